@@ -9,17 +9,35 @@ first, in the order listed.
 Cell stream, layer event buffer to clusterer (core_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The receivers pass each cell on while the rest of the frame is still on the
+wire, and the verdict on the layer event follows its last cell. A layer's two
+pairs decode two halves of the payload at the same time, so the slots do not
+arrive in slot order.
+
 ===================== ===== =====================================================
 Signal                Bits  Meaning
 ===================== ===== =====================================================
-``cell_valid``        1     high for 32 consecutive cycles per event, slot 0 to 31
-``cell_first``        1     with slot 0
+``cell_valid``        1     one cycle per slot, 32 per event, at most one per cycle
+``cell_first``        1     with the first cell of an event
+``cell_slot``         5     slot number of the cell
 ``cell_address``      9     slot address
-``cell_energy``       8     slot energy, zero for an empty slot or emptied layer
-``layer_flags``       3     with ``cell_first``: pair ``2l`` alignment, pair ``2l+1`` alignment, CRC
+``cell_energy``       8     slot energy, zero for an empty slot
+``layer_verdict``     1     one cycle after the event's last cell
+``layer_flags``       3     with ``layer_verdict``: pair ``2l`` alignment, pair ``2l+1`` alignment, CRC
 ===================== ===== =====================================================
 
-The buffer removes nothing. The clusterer drops empty slots and duplicates.
+The cycles of the 32 cells and of the verdict within the core event slot are
+fixed by the receiver and the same for every layer and event (specification,
+Link receivers). Every slot is delivered exactly once per event, the verdict
+comes after the last cell of its event and before the first cell of the next,
+and no more than 60 cycles separate ``cell_first`` from ``layer_verdict``.
+A consumer must not depend on the order of the slots in between.
+
+The buffer removes nothing. The clusterer drops empty slots and duplicates,
+where the duplicate rule compares slot numbers, not arrival order. A verdict
+with any flag set empties the layer for the event: the clusterer publishes no
+2D cluster and a layer sum of zero. The clusterer's latency is counted from
+``layer_verdict``.
 
 2D record, clusterer to sorter and sorter to linker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
