@@ -1,20 +1,22 @@
 # Sorter and finalize: lint, smoke tests, planted faults, out-of-context timing
 SORTFINAL_DIR := $(BUILD)/sortfinal
 SORTFINAL_SORT := rtl/sort/sorter.v
+SORTFINAL_SORT_ALL := $(wildcard rtl/sort/*.v)
+SORTFINAL_SORT_REST := $(filter-out $(SORTFINAL_SORT),$(SORTFINAL_SORT_ALL))
 SORTFINAL_FINAL := rtl/final/finalize.v
 SORTFINAL_VECTORS := $(SORTFINAL_DIR)/final_smoke
 
 .PHONY: sortfinal-lint sortfinal-smoke sortfinal-sort-smoke sortfinal-final-smoke sortfinal-model sortfinal-faults sortfinal-ooc
 
 sortfinal-lint:
-	verilator --lint-only -Wall --top-module sorter $(SORTFINAL_SORT)
+	verilator --lint-only -Wall --top-module sorter $(SORTFINAL_SORT_ALL)
 	verilator --lint-only -Wall --top-module finalize $(SORTFINAL_FINAL)
 
 sortfinal-smoke: sortfinal-sort-smoke sortfinal-final-smoke
 
-$(SORTFINAL_DIR)/sort_smoke.vvp: tests/tb/sort_smoke_tb.v $(SORTFINAL_SORT)
+$(SORTFINAL_DIR)/sort_smoke.vvp: tests/tb/sort_smoke_tb.v $(SORTFINAL_SORT_ALL)
 	@mkdir -p $(@D)
-	iverilog -g2012 -o $@ $(SORTFINAL_SORT) tests/tb/sort_smoke_tb.v
+	iverilog -g2012 -o $@ $(SORTFINAL_SORT_ALL) tests/tb/sort_smoke_tb.v
 
 # the summary line must end in PASS, a crash or time-out leaves none, and
 # no assertion may have fired
@@ -48,7 +50,7 @@ sortfinal-model:
 	done
 	@mkdir -p $(SORTFINAL_DIR)
 	iverilog -g2012 -P sort_smoke_model_tb.CASE=\"$(SORTFINAL_CASE)\" -P sort_smoke_model_tb.EVENTS=$(SORTFINAL_CASE_EVENTS) \
-		-o $(SORTFINAL_DIR)/sort_smoke_model.vvp $(SORTFINAL_SORT) tests/tb/sort_smoke_model_tb.v
+		-o $(SORTFINAL_DIR)/sort_smoke_model.vvp $(SORTFINAL_SORT_ALL) tests/tb/sort_smoke_model_tb.v
 	timeout 900 vvp -n $(SORTFINAL_DIR)/sort_smoke_model.vvp > $(SORTFINAL_DIR)/sort_smoke_model.log 2>&1 || true
 	@grep "^sort_smoke_model:" $(SORTFINAL_DIR)/sort_smoke_model.log || { tail -n 20 $(SORTFINAL_DIR)/sort_smoke_model.log; exit 1; }
 	@grep -q "^PASS$$" $(SORTFINAL_DIR)/sort_smoke_model.log
@@ -62,9 +64,13 @@ sortfinal-model:
 # Each planted fault must make its smoke test fail; a fault whose sed finds
 # nothing to change is an error too.
 SORTFINAL_SORT_FAULTS := \
-	"tie_to_higher_layer:s/a < b)$$/a > b)/" \
+	"tie_to_higher_layer:s/key_low\[14\*\([ag]\) +: 14\] >= key_high/key_low[14*\1 +: 14] > key_high/" \
 	"read_past_window:s/LAST_SELECT = 58;/LAST_SELECT = 60;/" \
-	"merge_order:s/key2 > key1/key2 < key1/"
+	"merge_order:s/second\[21:9\] > first\[21:9\]/second[21:9] < first[21:9]/" \
+	"merge_tie_order:s/second\[8:0\] > first\[8:0\]/second[8:0] < first[8:0]/" \
+	"lane_overflow:s/LANE_LIMIT = 15;/LANE_LIMIT = 17;/" \
+	"lane2_unthrottled:s/ || !lane2_room;/;/" \
+	"port_not_reset:s/if (reset || cluster_done)$$/if (cluster_done)/"
 SORTFINAL_FINAL_FAULTS := \
 	"no_rounding:s/su_shift\[10:1\] + su_shift\[0\]/su_shift[10:1] + 1'b0/" \
 	"tie_to_higher_index:s/{list_energy\[x\]\[s\], ~list_index\[x\]\[s\]}/{list_energy[x][s], list_index[x][s]}/" \
@@ -79,7 +85,7 @@ sortfinal-faults: $(SORTFINAL_VECTORS)/expect.hex
 		name=$${fault%%:*}; edit=$${fault#*:}; copy=$(SORTFINAL_DIR)/faults/sorter_$$name.v; \
 		sed "$$edit" $(SORTFINAL_SORT) > $$copy; \
 		if cmp -s $$copy $(SORTFINAL_SORT); then echo "fault $$name: edit matched nothing"; exit 1; fi; \
-		iverilog -g2012 -P sort_smoke_tb.EVENTS=40 -o $$copy.vvp $$copy tests/tb/sort_smoke_tb.v || exit 1; \
+		iverilog -g2012 -P sort_smoke_tb.EVENTS=40 -o $$copy.vvp $$copy $(SORTFINAL_SORT_REST) tests/tb/sort_smoke_tb.v || exit 1; \
 		timeout 600 vvp -n $$copy.vvp > $$copy.log 2>&1; \
 		if grep -q "^PASS$$" $$copy.log; then echo "fault $$name: not detected"; exit 1; fi; \
 		echo "fault $$name: detected, $$(grep -c ERROR $$copy.log) errors"; \
@@ -96,5 +102,5 @@ sortfinal-faults: $(SORTFINAL_VECTORS)/expect.hex
 
 # grade 7, a third above core_clk (100 MHz) and link_clk (60 MHz)
 sortfinal-ooc:
-	flow/ooc.sh sort sorter 133 7 1 $(SORTFINAL_SORT)
+	flow/ooc.sh sort sorter 133 7 1 $(SORTFINAL_SORT_ALL)
 	flow/ooc.sh final finalize 80 7 1 $(SORTFINAL_FINAL)

@@ -82,6 +82,13 @@ module sort_smoke_tb;
         last_address <= rank_address;
     end
 
+    // no unknown control output or read address once reset is released
+    always @(posedge clk)
+        if (!reset && ^{input_write_enable, input_commit, input_header_write, rank_address} === 1'bx) begin
+            $display("ERROR: unknown control output or read address at cycle %0d", cycle);
+            errors = errors + 1;
+        end
+
     // reference: repeated selection of the largest head, ties to the lower layer
     reg [5:0] taken [0:LAYERS-1];
     integer best, total, kept;

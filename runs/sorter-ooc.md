@@ -1,100 +1,207 @@
 # Sorter, out-of-context timing on grade 7
 
-The sorter (`rtl/sort/sorter.v`) runs on core_clk at 100 MHz, so it is timed
-at 133 MHz, a third above. Every run below is `flow/ooc.sh NAME sorter 133 7 1
-rtl/sort/sorter.v` (yosys `synth_ecp5 -nowidelut`, nextpnr-ecp5
-`--out-of-context --placer static`, seed 1), and its files are in
-`build/ooc/NAME-s7-seed1/`. The target is not met. The committed version is
-the one of sort-133f at 88.4 MHz, which also misses the 100 MHz of core_clk
-itself.
+The sorter (`rtl/sort/`) runs on core_clk at 100 MHz, so it is timed at
+133 MHz, a third above. Every run below is `flow/ooc.sh NAME sorter 133 7 SEED`
+on a copy of the files of `rtl/sort/` as they stood for that run (yosys
+`synth_ecp5 -nowidelut`, nextpnr-ecp5 `--out-of-context --placer static`), with
+seeds 1 and 2 side by side, and its reports are in `build/ooc/NAME-s7-seedN/`.
+LUT4 is nextpnr's TRELLIS_COMB count, which includes the LUTs of the
+distributed RAM and the carry cells. The plan's budget is 5,000 LUT4 and no EBR.
+
+The committed design is the one of sort-r11. It reaches 116.3 and 117.2 MHz
+on grade 7 (seeds 1 and 2) at 5,565 LUT4. That clears core_clk itself (the
+100 MHz floor) with about 1.4 ns of slack, but the 133 MHz target (7.52 ns)
+and the 5,000 LUT4 budget are both still missed. The latency is unchanged at
+7 core cycles from `cluster_done` to the commit, and the ports and the write
+schedule are unchanged.
+
+## Results
+
+| Run | Change | Fmax seed 1 (MHz) | Fmax seed 2 (MHz) | LUT4 | FF | RAMW |
+|---|---|---|---|---|---|---|
+| sort-base | design as it stood before this work (that of sort-133f) | 88.4 | 89.1 | 6,409 | 7,351 | 168 |
+| sort-r1 | take rule "at most one beater", end of list from the port rank, registered lane heads in the writer | 92.7 | 92.1 | 5,954 | 7,454 | 168 |
+| sort-r2 | lane room as a multiplexer of three precomputed compares | 95.8 | 97.2 | 5,881 | 7,444 | 168 |
+| sort-r3 | decision levels on kept wires, port rank cleared by a synchronous reset | 100.0 | 100.5 | 5,740 | 7,444 | 168 |
+| sort-r4 | last decision stage in a kept module, a second copy for the head enables, end of list by equality | 107.5 | 112.7 | 5,643 | 7,360 | 168 |
+| sort-r5 | writer compare split into energy chain, energy equality and tie chain, FIFO pointers cleared synchronously, four copies of the record select | 101.8 | 109.5 | 5,620 | 7,392 | 168 |
+| sort-r6 | cluster count summed over three cycles | 117.3 | 106.8 | 5,592 | 7,472 | 168 |
+| sort-r7 | writer choice worked out a cycle ahead and registered | 109.3 | 111.6 | 5,742 | 7,386 | 168 |
+| sort-r8 | two copies of each head key, incrementers written out | 108.6 | 111.8 | 5,617 | 7,386 | 168 |
+| sort-r9 | key part of each FIFO entry in its own RAM with its own read pointer | 107.7 | 105.1 | 5,591 | 7,386 | 172 |
+| sort-r10 | next live flag in a kept module | 118.4 | 119.5 | 5,583 | 7,386 | 172 |
+| sort-r11 | as sort-r10, head valid bit in its own register (committed) | 116.3 | 117.2 | 5,565 | 7,386 | 172 |
+| sort-r12 | record rank taken from the port, writer operands chosen before one compare (not kept) | 113.6 | 116.1 | 5,623 | 7,316 | 172 |
+
+Every version from sort-r1 on passed `make sortfinal-sort-smoke` (300 events)
+on the same files, and every one except sort-r3 also passed `make unit-sort`
+(48,269 checks against the model, latency 7).
 
 ## How the design spends its time
 
-Every cycle of the 57-cycle read window, each of the 14 layers exposes the key
-of its list head in a register, and a matrix of 91 comparators with a
-count of beaters per layer picks the best head (lane 1) and the best head of
-another layer (lane 2). A taken layer loads its next key from `rank_energy`
-at the end of the same cycle, because a layer that holds the top of the
-order must be taken on consecutive cycles. This selection loop is the limit:
-the register, one 14-bit carry-chain comparison, the two-level "none or
-exactly one beater" tree, the take, and the clock enable of the key
-register. In every run the loop or one of its neighbours (the lane throttle
-and the writer bookkeeping feeding the take) is within a nanosecond of the
-worst path.
+The structure is the one the sorter already had. Each cycle of the read window
+the best list head goes to lane 1 and the best head of another layer to lane 2,
+each lane feeds a FIFO per linker, and a writer per linker merges its two
+FIFOs. A layer must be able to supply the head on consecutive cycles, so the
+loop through the head register (register, comparator, decision, clock enable)
+has to close in one cycle. That loop was the limit of sort-base:
 
-## Runs
+```
+clk-to-q   0.46   0.46 head_key[9]
+routing    1.67   2.13
+logic      0.38   3.30 CCU2C chain of the 14-bit comparison
+logic      0.21   4.78 ... six LUT levels: (any, many) tree, take2, taken, capture
+routing    1.28  11.32 head_key[9] clock enable
+2.87 ns logic, 8.45 ns routing
+```
+
+Routing is about three quarters of every worst path in these runs. The 91
+comparators take about 900 carry cells, a hop between two cells of the loop
+costs 0.7 to 2 ns on grade 7, and the only lever that worked was to take LUT
+levels, and with them hops, out of the loops.
+
+## Cause and fix
+
+Take loop (sort-r1 to sort-r4, sort-r10). A layer is taken exactly when at most
+one other head beats it, so the lane decision is not needed inside the loop,
+and the 13 beaters fold into three LUT levels: groups of four (any, many),
+then two halves, then the take. The not-live case, the init cycle and a full
+lane 2 are folded into the halves, so they cost no level. Abc restructured the
+last level into two or three LUTs (sort-r2, sort-r3) until it was put into a
+small kept module (`sorter_take`, with a copy `sorter_enable` for the 14 head
+key enables). The other registers on the loop were cleaned up at the same
+time: the port rank clear became a synchronous reset with priority over the
+enable (no LUT in front of the enable), the end of a list became an equality
+of port rank and count, the port rank increment was written out bit by bit
+because yosys otherwise moves the enable into the adder's carry chain, and the
+next live flag got its own kept module because abc kept pulling the lane-1
+room logic in behind the take (sort-r9, two LUTs after the take). In sort-r10
+the loop is down to the comparator and four LUTs:
+
+```
+clk-to-q   0.46   0.46 key_high
+routing    1.84   2.30
+logic      0.38   3.40 comparator carry out
+logic      0.21   4.85 decide[9].any4
+logic      0.21   5.81 decide[9].p
+logic      0.21   6.75 decide[9].lane_take.taken
+routing    1.36   8.11
+logic      0.21   8.32 live_update[9].next_live
+setup      0.00   8.44 live[9]
+2.39 ns logic, 6.05 ns routing
+```
+
+Lane throttle (sort-r1, sort-r2). The reservation count sat behind the take
+flags (14-input OR, adder, compare, then the live flag: 9.3 ns). The count now
+tracks only the current event's lanes, and is compared against the three
+limits its update can need, so the room flag is one multiplexer after the OR.
+A full lane 1 now stops both lanes. This is safe because lane 1 always takes
+the best remaining head, so while it holds 14 or more unwritten entries every
+entry above the last of them is already selected.
+
+Writer (sort-r4 to sort-r7, sort-r9). The merge compare of the 22-bit order
+keys ran on one carry chain over four tiles, and its choice then fanned out to
+138 multiplexer LUTs. The compare is now split (energy on a 13-bit chain,
+energy equality on LUTs, the tie fields on a 9-bit chain), the choice is worked
+out a cycle ahead for each of the three things the current cycle can do and
+registered, four copies of the select drive the record multiplexer, and the
+keys sit in their own RAM with their own read pointer. The visibility argument
+is the one the writer already relied on: position i is selected by t0 + 2 + i
+and readable from t0 + 5 + i, which is the cycle in which its choice is made.
+In sort-r10 this path is level with the take loop:
+
+```
+clk-to-q   0.46   0.46 read_head (copy of read_pointer)
+routing    1.90   2.36
+logic      0.21   2.57 head_keys_a2 DPRAM read
+logic      0.38   4.57 energy compare carry out
+logic      0.21   7.51 equality and tie merge, then the three-way choice
+setup      0.00   8.37 second_wins
+```
+
+Header count (sort-r5). With the loops shortened, the sum of the 14 cluster
+counts in one cycle became the worst path (8 LUT levels, 9.8 ns). It is now a
+registered tree over three cycles. The total is needed only for the record
+count at t0 + 5 and the header at t0 + 6.
+
+## Area
+
+LUT4 went from 6,409 to 5,565. The saving came from the simpler take rule, the
+pipelined count tree and the equality end-of-list test. For sort-r2, a pack of
+the netlist (`nextpnr-ecp5 --pack-only`) showed where the rest goes:
+
+| Part | LUT4 |
+|---|---|
+| 91 head comparators, carry cells included | about 1,850 |
+| two lane funnels, 14-input OR over 143 bits each | 1,358 |
+| four lane FIFOs and key copies (168 DPR16X4, 6 LUT4 each) | 1,008 |
+| writer record multiplexers | 276 |
+| everything else | about 1,400 |
+
+A 14-bit `>=` costs 19 LUT4 after packing. Written as an addition or as a
+subtraction with an explicit borrow it came out at 37 and 23. The four FIFOs
+are needed because the last writes of one event and the first of the next
+share cycles. The first four parts alone come to about 4,500 LUT4, so the
+budget cannot be met without a different structure, and no structure was found
+that keeps the schedule and costs less.
+
+## The committed run and the last attempt
+
+sort-r11 differs from sort-r10 only in a register that lint asked for, and its
+two seeds (116.3 and 117.2 MHz) against sort-r10's (118.4 and 119.5 MHz) show
+the spread that placement alone gives here. Its worst paths are the two loops
+once more, the take loop on seed 1 and the writer's look-ahead compare on
+seed 2 (its 13-bit energy equality took three LUT levels):
+
+```
+seed 1  key_low -> comparator -> any4 -> p_many -> taken -> head_rank enable   8.60 ns
+seed 2  read_head -> head_keys_b2 read -> equality tree -> merge -> choice     8.53 ns
+```
+
+sort-r12 moved the record's rank off the take loop (taken from the port one
+cycle later instead of from a register loaded by the take) and chose the
+writer's operands before a single compare, with the energy compared both ways
+on two carry chains. The writer dropped off the worst path, but both seeds
+were then limited by the take loop (8.80 and 8.61 ns) and came out lower, at
+58 LUT4 more, so it was not kept.
+
+## What did not work and what is left
+
+- Two copies of each head key (sort-r8) did not shorten the key-to-comparator
+  hop (still 1.5 to 2.1 ns) and were kept only because they cost no LUTs.
+- A keep attribute on a wire did not stop abc from folding logic across it
+  (sort-r9). Kept module boundaries did.
+- The remaining 1 ns to 133 MHz is in both the take loop and the writer's
+  look-ahead compare. The known way to take the comparators out of the take
+  loop is to register the pairwise order and update it from precomputed
+  comparisons of the next keys, which needs about three times the comparators
+  (roughly 3,500 LUT4 more). That is not affordable within the budget and was
+  not tried.
+
+Not checked: seeds other than 1 and 2, the heap placer, and the paths from the
+clusterers' `rank_energy` and `rank_record` and into the linkers' input
+buffers, which are unconstrained out of context. The read port is cleared
+synchronously, so `rank_address` and the FIFO pointers are cleared only if
+core_clk runs while reset is asserted.
+
+## Earlier runs
+
+These runs tuned the sorter before the restructuring above. Each was
+`flow/ooc.sh NAME sorter 133 7 1 rtl/sort/sorter.v`, seed 1 only.
 
 | Run | Change | Fmax (MHz) | LUT4 | FF | RAMW |
 |---|---|---|---|---|---|
 | sort-133 | first version | 62.9 | 6,258 | 7,307 | 144 |
-| sort-133b | loop variables local to each block; balanced "exactly one" tree; throttle from the previous cycle's takes | 86.9 | 6,062 | 7,307 | 144 |
-| sort-133c | head valid bit folded into a 14-bit comparison; one take function per layer | 89.8 | 5,962 | 7,307 | 144 |
+| sort-133b | loop variables local to each block, balanced "exactly one" tree, throttle from the previous cycle's takes | 86.9 | 6,062 | 7,307 | 144 |
+| sort-133c | head valid bit folded into a 14-bit comparison, one take function per layer | 89.8 | 5,962 | 7,307 | 144 |
 | sort-dev-nomerge | development run only, writer comparison stubbed out (`build/sortfinal/dev/`) | 87.5 | 5,744 | 7,135 | 140 |
 | sort-133d | writer decides one cycle ahead from key copies, latency 6 to 7 | 85.0 | 6,383 | 7,329 | 168 |
 | sort-133e | registered room flags for the lane throttle | 87.5 | 6,401 | 7,333 | 168 |
-| sort-133f | registered writing flags in the writer (committed) | 88.4 | 6,409 | 7,351 | 168 |
-| sort-133g | head keys cleared at cluster_done and a tie bit in the comparison, so the first cycle needs no separate enable (reverted) | 88.9 | 9,399 | 7,351 | 168 |
+| sort-133f | registered writing flags in the writer | 88.4 | 6,409 | 7,351 | 168 |
+| sort-133g | head keys cleared at cluster_done and a tie bit in the comparison (reverted) | 88.9 | 9,399 | 7,351 | 168 |
 
-LUT4 is nextpnr's TRELLIS_COMB count, which includes the LUTs of the
-distributed RAM. The plan's budget is 5,000 LUT4 and no EBR.
-
-## Cause and fix, run by run
-
-sort-133 failed at 62.9 MHz. The worst path (15.9 ns) went from `head_key`
-through a comparator, the exactly-one test written as `x & (x - 1)` (a 14-bit
-subtractor on a carry chain), the take and on into the adder of the lane
-reservation counter. Yosys also warned of "Drivers conflicting with a constant
-driver" on 32-bit registers: loop integers shared between always blocks had
-become flip-flops. Giving each loop its own variable, a balanced (any, many)
-tree and a throttle that counts the previous cycle's takes gave 86.9 MHz.
-
-In sort-133b the path was still the selection loop (11.5 ns: comparator
-3.0 ns, five LUT levels, the key register's clock enable). Folding the valid
-bit into the comparison removed one level (sort-133c, 89.8 MHz), after which
-the writer became the worst path:
-
-```
-clk-to-q   0.46   0.46 read_pointer[0]
-logic      0.21   1.91 fifo_a1.0.0$DPRAM_COMB0
-...        CCU2C chain of the 22-bit order key comparison
-setup      0.00  11.14 lane_linker_s ... (reservation counter)
-```
-
-The development run with the writer's comparison stubbed out showed the
-throttle next (take of the previous cycle, a 14-input OR, an add and a compare,
-then the take: 11.4 ns). sort-133d moved the writer's decision one cycle
-ahead, reading a copy of the order keys one entry ahead, and lost 4.8 MHz
-because the throttle path was unchanged. sort-133e registered the throttle as
-room flags (87.5 MHz), and its worst path became the writer's own
-bookkeeping (`slot < records`, pop, reservation adder, room compare,
-11.4 ns). sort-133f registered that condition as two flags, and the worst path
-is now the selection loop itself:
-
-```
-clk-to-q   0.46   0.46 head_key[9]
-logic      0.38   3.30 CCU2C chain of the 14-bit comparison
-logic      0.21   6.50 (any, many) tree
-logic      0.21   8.77 take2
-logic      0.21   9.17 taken
-logic      0.21  10.04 capture[9] (take or first cycle), clock enable
-setup      0.00  11.32 head_key[9]
-```
-
-sort-133g tried to drop the "or first cycle" term from the enable. The extra
-tie bit made the comparison of a pair differ between its two directions, so
-yosys could no longer share one carry chain per pair: CCU2C cells went from
-919 to 1,556 and LUT4 from 6,409 to 9,399 for a gain of 0.5 MHz. It was
-reverted.
-
-## What did not work and what is left
-
-The selection loop itself takes about 11 ns on grade 7 with this structure,
-so the 7.5 ns of the target need a different loop, not more local fixes. The
-known way out costs area: precompute the comparisons of each layer's next key
-(already on `rank_energy`) against the other heads, so that the loop only
-selects among registered results. With two lanes that is 182 to 273 more
-comparators, roughly 2,500 to 3,800 LUT4. It was not tried.
-
-Not checked: seeds other than 1, the heap placer, and the input paths from
-the clusterers' `rank_energy` and `rank_record`, which are unconstrained out
-of context.
+In sort-133 the exactly-one test was written as `x & (x - 1)`, a 14-bit
+subtractor on a carry chain, and loop integers shared between always blocks
+had become flip-flops. sort-133g showed that a comparison that differs between
+its two directions stops yosys from sharing one carry chain per pair (919 to
+1,556 CCU2C cells).
