@@ -81,8 +81,9 @@ Cells
 
 A slot with zero energy is empty and its address is ignored. Empty slots may
 appear anywhere, and a layer may carry fewer than 32 cells. A slot whose
-address equals the address of an earlier non-empty slot in the same layer
-event is a duplicate. It is dropped, so the first slot wins, and its energy
+address equals the address of a non-empty slot with a lower slot number in
+the same layer event is a duplicate. It is dropped, so the lowest slot wins
+whatever the order in which the slots arrive, and its energy
 counts nowhere. The front end must not send duplicates, and the rule exists
 only to keep the result defined.
 

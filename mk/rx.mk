@@ -15,11 +15,11 @@ rx-lint:
 rx-smoke: $(RX_DIR)/smoke.vvp $(RX_DIR)/models.vvp
 	@for seed in $(RX_SEEDS); do \
 	    timeout 900 vvp -n $(RX_DIR)/smoke.vvp +seed=$$seed > $(RX_DIR)/smoke-$$seed.log 2>&1; \
-	    grep -v skew $(RX_DIR)/smoke-$$seed.log | grep "rx_smoke:" | tail -4; \
+	    grep -v skew $(RX_DIR)/smoke-$$seed.log | grep "rx_smoke:" | tail -9; \
 	    grep -q "^rx_smoke: PASS" $(RX_DIR)/smoke-$$seed.log || exit 1; \
 	done
 	timeout 900 vvp -n $(RX_DIR)/smoke.vvp +seed=1 +repeat_marker +relock_layer=3 +events=200 > $(RX_DIR)/smoke-relock.log 2>&1; \
-	    grep -v skew $(RX_DIR)/smoke-relock.log | grep "rx_smoke:" | tail -4; \
+	    grep -v skew $(RX_DIR)/smoke-relock.log | grep "rx_smoke:" | tail -9; \
 	    grep -q "^rx_smoke: PASS" $(RX_DIR)/smoke-relock.log
 	@for phase in 0 1; do \
 	    timeout 300 vvp -n $(RX_DIR)/models.vvp +pll_phase=$$phase +clkdivf_phase=$$phase > $(RX_DIR)/models-$$phase.log 2>&1; \
@@ -38,11 +38,11 @@ $(RX_DIR)/models.vvp: tests/tb/rx_smoke_models_tb.v $(RX_MODELS)
 rx-smoke-verilator: $(RX_DIR)/verilator/rx_smoke $(RX_DIR)/verilator-models/rx_smoke_models
 	@for seed in $(RX_SEEDS); do \
 	    timeout 900 $(RX_DIR)/verilator/rx_smoke +seed=$$seed > $(RX_DIR)/vsmoke-$$seed.log 2>&1; \
-	    grep -v skew $(RX_DIR)/vsmoke-$$seed.log | grep "rx_smoke:" | tail -4; \
+	    grep -v skew $(RX_DIR)/vsmoke-$$seed.log | grep "rx_smoke:" | tail -9; \
 	    grep -q "^rx_smoke: PASS" $(RX_DIR)/vsmoke-$$seed.log || exit 1; \
 	done
 	timeout 900 $(RX_DIR)/verilator/rx_smoke +seed=2 +repeat_marker +relock_layer=3 +events=200 > $(RX_DIR)/vsmoke-relock.log 2>&1; \
-	    grep -v skew $(RX_DIR)/vsmoke-relock.log | grep "rx_smoke:" | tail -4; \
+	    grep -v skew $(RX_DIR)/vsmoke-relock.log | grep "rx_smoke:" | tail -9; \
 	    grep -q "^rx_smoke: PASS" $(RX_DIR)/vsmoke-relock.log
 	@for phase in 0 1; do \
 	    timeout 300 $(RX_DIR)/verilator-models/rx_smoke_models +pll_phase=$$phase +clkdivf_phase=$$phase > $(RX_DIR)/vmodels-$$phase.log 2>&1; \
@@ -58,6 +58,25 @@ $(RX_DIR)/verilator/rx_smoke: tests/tb/rx_smoke_tb.v $(RX_RTL) $(RX_MODELS)
 $(RX_DIR)/verilator-models/rx_smoke_models: tests/tb/rx_smoke_models_tb.v $(RX_MODELS)
 	$(RX_VERILATOR) --top-module rx_smoke_models_tb -Mdir $(RX_DIR)/verilator-models -o rx_smoke_models $^
 
-# receive logic without the I/O primitives, both clocks held to 120 MHz
-rx-ooc:
-	flow/ooc.sh rx rx_logic 120 7 1 $(RX_LOGIC)
+# Receive logic without the I/O primitives on grade 7, rx_sclk at 160 MHz and
+# core_clk at 133 MHz, the seeds placed side by side. flow/ooc.sh takes one
+# frequency for all clocks, so the clocks are set here in a pre-pack script.
+RX_OOC := $(RX_DIR)/ooc
+RX_OOC_SEEDS ?= 1 2
+
+$(RX_OOC)/rx_logic.json: $(RX_LOGIC)
+	@mkdir -p $(RX_OOC)
+	yosys -q -l $(RX_OOC)/synth.log -p "read_verilog -sv $^; synth_ecp5 -nowidelut -top rx_logic -json $@"
+
+rx-ooc: $(RX_OOC)/rx_logic.json
+	printf 'ctx.addClock("rx_sclk", 160)\nctx.addClock("core_clk", 133)\n' > $(RX_OOC)/clocks.py
+	@pids=""; for seed in $(RX_OOC_SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA756 --speed 7 --out-of-context --json $< \
+	        --pre-pack $(RX_OOC)/clocks.py --seed $$seed --placer static \
+	        --report $(RX_OOC)/report-$$seed.json --detailed-timing-report \
+	        --log $(RX_OOC)/nextpnr-$$seed.log -q & pids="$$pids $$!"; \
+	done; failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for seed in $(RX_OOC_SEEDS); do \
+	    echo "seed $$seed"; python3 flow/report.py $(RX_OOC)/report-$$seed.json | tee $(RX_OOC)/summary-$$seed.txt || failed=1; \
+	done; exit $$failed

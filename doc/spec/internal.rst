@@ -30,8 +30,12 @@ The cycles of the 32 cells and of the verdict within the core event slot are
 fixed by the receiver and the same for every layer and event (specification,
 Link receivers). Every slot is delivered exactly once per event, the verdict
 comes after the last cell of its event and before the first cell of the next,
-and no more than 60 cycles separate ``cell_first`` from ``layer_verdict``.
-A consumer must not depend on the order of the slots in between.
+at most 59 cycles separate ``cell_first`` from ``layer_verdict``, and two
+verdicts are at least 60 cycles apart (a long slot after a shift of the event
+phase only adds cycles). A consumer must not depend on the order of the slots
+or on the cycles between them. A core_reset cuts a stream at once and its
+event gets no verdict, so the consumer drops a started event when the next
+``cell_first`` comes without a verdict in between.
 
 The buffer removes nothing. The clusterer drops empty slots and duplicates,
 where the duplicate rule compares slot numbers, not arrival order. A verdict
@@ -84,12 +88,10 @@ Finalize writes the words of 24 bits of each frame into the framer buffer in
 link_clk, word 0 holding frame bits 0 to 23 with bit 0 in word bit 23. It
 writes word pairs 0 to 28 only, since the framer fills the zero field, the
 marker and the CRC. A frame has 57 words before that field, and link_clk has
-36 cycles per event, so the
-port carries two words per cycle (48 bits, word ``2p`` in the upper half),
-at address ``64b + p`` for pair ``p`` of buffer half ``b``. A writer that
-fills a frame in every slot writes from 73 tx_sclk cycles after the previous
-decision cycle (about 8.3 ns into the slot) until its commit, which must be
-sampled 25 ns before the next decision cycle, about 33 link_clk cycles for
-29 writes and the commit. The framer reads the buffer at a
-fixed tx_sclk phase after ``tx_event_start``, inserts the frame marker and
-computes the frame CRC as the words go out.
+36 cycles per event, so the port carries two words per cycle (48 bits, word
+``2p`` in the upper half), at address ``64b + p`` for pair ``p`` of buffer
+half ``b``. The framer reads one pair every two tx_sclk cycles, the rate at
+which finalize writes them, so finalize commits with its first pair and the
+framer starts sending while the rest is written. The commit and read rules,
+with the margins of the image's schedule, are in the framer and trigger path
+sections under Latency.

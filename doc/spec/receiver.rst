@@ -21,8 +21,9 @@ Sample positions and offsets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The IDDRX2F returns in each rx_sclk cycle four consecutive samples, Q0 the
-earliest and Q3 the latest. All pairs share a frame counter that runs from 0
-to 71 on rx_sclk. A marker is recognized at one of four sample positions
+earliest and Q3 the latest. All pairs count offsets against one frame
+counter that runs from 0 to 71 on rx_sclk. Each layer holds its own copy,
+and the copies start equal without a reset, so they never differ. A marker is recognized at one of four sample positions
 ``b`` (0 to 3) in the cycle with counter value ``c``, and its offset is
 ``4c + b`` (0 to 287). The offset is the marker's first sample position plus
 12, taken modulo 288, so offsets keep the order of positions. The offsets of a
@@ -161,11 +162,12 @@ false lock of tb-rx, delivers again within 32 events of the first event that
 breaks it: 3 bad events, a search and a failed try of ``(a, t1)``, three
 searches and the locking trial of ``(t0, t1)``, and the delivery.
 
-The unit's smoke test in Verilator locked all 28 pairs at 35.0, 36.8 and
-35.6 us of simulated time on seeds 1 to 3 (``core_reset`` released at 0.2
-us), and at 39.2 us with a repeated payload that holds a second marker on
-each pair. Its forced relock of layer 3 in that run (the marker of pair 7
-inverted in three events) left the layer flagged for 33 events.
+The unit's smoke test in Verilator locked all 28 pairs at 35.0, 38.0 and
+35.0 us of simulated time on seeds 1 to 3 (``core_reset`` released at 0.2
+us), with pair ``2l+1`` lagging pair ``2l`` by -8 to +8 samples, and at
+42.8 us with a repeated payload that holds a second marker on each pair.
+Its forced relock of layer 3 in that run (the marker of pair 7 inverted in
+three events) left the layer flagged for 33 events.
 
 Layer event
 ~~~~~~~~~~~
@@ -186,8 +188,8 @@ Otherwise the event is incomplete and counts as bad. On completion the layer
 writes a verdict word, advances its write pointer and, while locked, pulses
 ``layer_frame_done``.
 
-The flags of an event go into the output frame through ``layer_flags`` and
-empty the layer.
+The flags of an event go with its verdict (``layer_flags``) to the clusterer,
+which empties a flagged layer, and on into the output frame.
 
 ========================================= ============================ ==============================
 Condition                                 Flag                         Counter, while locked
@@ -212,36 +214,132 @@ Each layer has one dual-clock EBR of 1,024 words of 18 bits, written on
 rx_sclk and read on core_clk. It holds 16 event blocks of 64 words. Words 0 to
 31 of a block hold slots 0 to 31 as ``{address, energy}``, word 32 holds the
 verdict (bit 3 locked, bit 2 marker of pair ``2l``, bit 1 marker of pair
-``2l+1``, bit 0 CRC good). The write pointer counts completed blocks and
-crosses into core_clk in Gray code. It advances by one per completed event,
-one cycle after the verdict has been written.
+``2l+1``, bit 0 CRC good). The layer has one write port and writes each cell
+as soon as its pair has decoded it, the first pair first when both have one.
+Slot 16 is written once the first pair's frame has ended, and the verdict
+word after it. The write pointer counts completed blocks and crosses into
+core_clk in Gray code. It advances by one per completed event, on the same
+rx_sclk edge that writes the verdict word.
 
 Core side
 ~~~~~~~~~
 
-The read side counts core_clk cycles from ``core_event_start`` (cycle 0). A
-layer event arrives when the synchronized write pointer steps by one. Arrival
-is on time when it is seen in the window of 24 cycles that ends at cycle
-``CELL_START - 5`` and so reaches back into the previous event slot. At cycle
-``CELL_START - 4`` each layer decides. Exactly one on-time arrival, and no
-other arrival since the previous decision, gives a valid event, whose verdict
-and then slots are read. Anything else (no arrival, a late or early one, a
-pointer that jumped) flags both pairs of the layer and empties it.
+The core side reads each layer's cells from the block that is still being
+written, at fixed cycles, and gives its verdict once the frame's completion
+has been seen. We count core_clk cycles from ``core_event_start`` (cycle 0),
+and cycles before it belong to the previous slot. ``WINDOW_END`` is a
+parameter of ``rx_links`` (default 3).
 
-The cell stream starts at cycle ``CELL_START`` (parameter, default 8) with
-``cell_first`` and slot 0, and ``cell_valid`` is high for the 32 cycles of
-slots 0 to 31. ``layer_flags`` is valid with ``cell_first`` and held until
-the next one. The energy of every slot of a flagged layer is zero, and its
-addresses are passed as read. All 14 layers stream in the same cycles. No
-stream is sent before the first ``core_event_start``.
+A layer event arrives when the synchronized write pointer steps by one. The
+arrival is on time when it is seen in the window of 24 cycles that ends at
+cycle ``WINDOW_END`` (cycles -20 to 3 by default). At cycle ``WINDOW_END + 1``
+each layer decides. Exactly one on-time arrival, and no other arrival since
+the previous decision, gives a valid event, and its flags come from the
+verdict word. Anything else (no arrival, a late or early one, a pointer that
+jumped) sets both alignment flags.
 
-The timing unit must place ``core_event_start`` so that every layer's frame
-completion is seen inside the window. In the smoke test a layer event is seen
-on core_clk about 100 ns after the last bit of its frame reaches the pins
-(cycle -4 of the slot there). The cell stream starts 5 cycles after the end
-of the window, so at the earliest about 150 ns (6 crossings) after the last
-frame bit, which is more than the 4 crossings that the latency budget gives to
-this step.
+The read sequence of an event starts at cycle ``WINDOW_END - 33`` and runs
+for 36 cycles whatever the strobe does, so a slot stretched by a phase shift
+does not cut a stream. Every read goes to the block that the pointer will
+step past, which is the synchronized pointer until the arrival and the
+arrived block after it. Each read takes three cycles to reach the outputs
+(the EBR address and output registers and the cell register). The read order
+follows the decoding, since both pairs decode at the same time: slot 0, then
+slot ``k`` and slot ``16+k`` for ``k`` from 1 to 15, and slot 16 last,
+because its upper bits end the first pair's frame. The verdict word is read
+after slot 16, so its data is there in the decision cycle.
+
+=============================== ======================== =======================
+Read                            Address cycle            Output cycle
+=============================== ======================== =======================
+slot 0                          ``W - 33``               ``W - 30``
+slot ``k``, ``k`` = 1 to 15      ``W - 34 + 2k``          ``W - 31 + 2k``
+slot ``16+k``, ``k`` = 1 to 15   ``W - 33 + 2k``          ``W - 30 + 2k``
+slot 16                         ``W - 2``                ``W + 1``
+verdict word                    ``W - 1``                ``W + 2``, as ``layer_verdict``
+=============================== ======================== =======================
+
+Here ``W`` is ``WINDOW_END``. With the default the cells leave at cycles -27
+to 4 of the slot, slot 0 first at -27, slots 1 and 17 at -26 and -25, slots
+15 and 31 at 2 and 3, slot 16 at 4, and the verdict follows at cycle 5. From
+``cell_first`` to ``layer_verdict`` is 32 cycles.
+
+Read margins
+^^^^^^^^^^^^
+
+A read is safe when the word was written at least one rx_sclk period
+(8.33 ns) before the core_clk edge that latches the read address, in every
+case that the window admits. The latest admitted case is an arrival seen in
+cycle ``W``. The pointer passes two flip-flops on core_clk, so an arrival seen
+in cycle ``W`` means that the pointer moved more than 10 ns before that cycle
+began.
+
+Let ``x`` be the number of rx_sclk cycles by which the write of a word
+precedes the pointer move. A cell whose last bit is in payload word ``i`` (0
+to 69) of its pair is written at the end of cycle ``F - 68 + i``, where ``F``
+is the cycle in which that pair signals its frame end. The pointer moves at
+the end of cycle ``C + 2``, where ``C`` is the later of the two frame ends,
+or ``C + 3`` when the first pair ends last, because slot 16 is written in
+between. Pair ends may differ by up to 3 cycles. Taking the least value over
+these cases gives
+
+* slot ``k`` (0 to 15), last bit in word ``floor((17k + 16) / 4)``:
+  ``x = 71 - floor((17k + 16) / 4)``, from 67 for slot 0 down to 4 for slot 15,
+* slot ``16+k`` (1 to 15), last bit in word ``floor((17k + 8) / 4)`` of the
+  second pair: ``x = 69 - floor((17k + 8) / 4)``, the same values as slot
+  ``k``, down to 4 for slot 31 (one cycle is lost when both pairs write in the
+  same cycle),
+* slot 16: ``x = 1``,
+* verdict word: ``x = 0``.
+
+For a read address in cycle ``R`` the latch edge is at the start of cycle
+``R + 1``, so the margin is ``10 (R + 2 - W) + 8.33 x`` ns. The table gives
+the four smallest. Every other slot has more than 26 ns.
+
+============= ============ ===== ==========
+Read          Cycle ``R``  ``x`` Margin
+============= ============ ===== ==========
+slot 16       ``W - 2``    1     8.33 ns
+verdict word  ``W - 1``    0     10.0 ns
+slot 15       ``W - 4``    4     13.3 ns
+slot 31       ``W - 3``    4     23.3 ns
+============= ============ ===== ==========
+
+Slot 16 and the verdict word set the end of the stream. Read a cycle
+earlier, slot 16 would have -1.7 ns and the verdict word none, so the last cell at ``W + 1`` and
+the verdict at ``W + 2`` are the earliest that the window allows. Every
+further cycle of late margin in the window therefore costs 10 ns of latency.
+
+The smoke test measures the margin of every word of every unflagged layer
+event, shifted to an arrival in cycle ``W``. It also drives one layer that
+is seen in cycle ``W`` itself and must be read correctly, and one that is
+seen at cycle 7 and must be flagged in every event.
+
+Stream
+^^^^^^
+
+``cell_valid`` is high for the 32 cycles of the cells, with ``cell_first``
+in the first one and the slot number in ``cell_slot``. ``layer_verdict`` is
+high for one cycle right after the last cell, with the event's flags in
+``layer_flags``, which hold until the next verdict. All 14 layers stream in
+the same cycles.
+
+A flagged layer still sends its 32 cells, and its energies are not zeroed.
+They hold whatever its block held when each word was read. That is the
+event's own cells when only the CRC failed, and may be a mix of a partly
+written event and one 16 blocks old when the layer was late, early or
+unlocked. The clusterer empties a layer whose verdict has a flag set.
+
+No stream is sent before the first ``core_event_start``. While
+``core_reset`` is asserted no stream is sent, and a stream under way is cut
+without its verdict. After the release, the next stream starts with a full
+read sequence.
+
+In the smoke test, with layer events seen at cycles -4 and -3, the verdict
+left 805 ns (32.2 crossings) after the first marker bit of the event (seed 1,
+``rx_smoke_tb``). In general it comes ``W + 2 - k`` cycles after an arrival
+seen in cycle ``k``. Before the stream overlapped reception, the first cell
+and the flags left at cycle 8 and the last cell at cycle 39.
 
 Reset
 ~~~~~
@@ -257,7 +355,7 @@ Clock crossings
 ======================================= ==================== ==========================================
 Signal                                  From, to             Synchronizer
 ======================================= ==================== ==========================================
-event buffer data                       rx_sclk, core_clk    dual-clock EBR, read only after the pointer shows the block complete
+event buffer data                       rx_sclk, core_clk    dual-clock EBR, each word read at least 8.33 ns after its write for every admitted arrival (Read margins)
 event buffer write pointer, 4 bits      rx_sclk, core_clk    Gray code, two flip-flops per bit
 rx_sclk activity toggle                 rx_sclk, core_clk    three flip-flops
 receive logic restart reset             core_clk, rx_sclk    asserted asynchronously, released by two flip-flops on rx_sclk
@@ -274,8 +372,8 @@ Resets and clock loss
 
 ``rx_reset`` returns every pair to its eye search and every layer to
 unlocked. It clears nothing in the event buffers and leaves the counters
-unchanged. ``core_reset`` flags the events decided while it is asserted and
-does not touch the receive side.
+unchanged. ``core_reset`` stops the streams (see Stream above) and does not
+touch the receive side.
 
 A monitor on core_clk watches rx_sclk. When it sees no rx_sclk activity for
 16 cycles, the forwarded clock is lost and the receive logic is held in its
@@ -300,9 +398,11 @@ Port                           Bits   Clock     Meaning
 ``rx_sclk``                    1                word clock, 120 MHz
 ``layer_frame_done``           14     rx_sclk   one-cycle pulse per completed event of a locked layer
 ``cell_valid``, ``cell_first`` 14, 14 core_clk  cell stream of each layer
+``cell_slot``                  14x5   core_clk  layer ``l`` in bits ``5l+4`` to ``5l``
 ``cell_address``               14x9   core_clk  layer ``l`` in bits ``9l+8`` to ``9l``
 ``cell_energy``                14x8   core_clk  layer ``l`` in bits ``8l+7`` to ``8l``
-``layer_flags``                14x3   core_clk  bit ``3l+2`` pair ``2l``, ``3l+1`` pair ``2l+1``, ``3l`` CRC
+``layer_verdict``              14     core_clk  one cycle per event, after the layer's last cell
+``layer_flags``                14x3   core_clk  with ``layer_verdict``: bit ``3l+2`` pair ``2l``, ``3l+1`` pair ``2l+1``, ``3l`` CRC
 ``pair_status``                28x32  rx_sclk   register layout of the pair status
 ``pair_alignment_errors``      28x32  rx_sclk   free-running counters
 ``layer_crc_errors``           14x32  rx_sclk   free-running counters

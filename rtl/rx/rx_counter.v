@@ -6,7 +6,7 @@
 // increment by up to 64 cycles. Increments must be at least 32 cycles apart.
 module rx_counter (
     input  wire        clk,
-    input  wire [4:0]  phase,
+    input  wire        start,
     input  wire        increment,
     output reg  [31:0] value
 );
@@ -16,7 +16,6 @@ module rx_counter (
     reg        carry = 1'b0;
     initial value = 32'd0;
 
-    wire start = phase == 5'd0;
     wire carry_in = start ? pending : carry;
 
     always @(posedge clk) begin

@@ -1,6 +1,6 @@
 // Link receivers: I/O primitives of the 28 pairs and the forwarded clock
 module rx_links #(
-    parameter CELL_START = 8
+    parameter WINDOW_END = 3
 ) (
     input  wire [27:0]      rx_data,
     input  wire             rx_clk_in,
@@ -13,8 +13,10 @@ module rx_links #(
     output wire [13:0]      layer_frame_done,
     output wire [13:0]      cell_valid,
     output wire [13:0]      cell_first,
+    output wire [14*5-1:0]  cell_slot,
     output wire [14*9-1:0]  cell_address,
     output wire [14*8-1:0]  cell_energy,
+    output wire [13:0]      layer_verdict,
     output wire [14*3-1:0]  layer_flags,
     output wire [28*32-1:0] pair_status,
     output wire [28*32-1:0] pair_alignment_errors,
@@ -56,14 +58,15 @@ module rx_links #(
         end
     endgenerate
 
-    rx_logic #(.CELL_START(CELL_START)) receive (
+    rx_logic #(.WINDOW_END(WINDOW_END)) receive (
         .rx_sclk(rx_sclk), .rx_reset(rx_reset), .rx_words(rx_words),
         .delay_loadn(delay_loadn), .delay_move(delay_move),
         .eclk_stop(eclk_stop), .divider_reset(divider_reset),
         .core_clk(core_clk), .core_reset(core_reset), .core_event_start(core_event_start),
         .layer_frame_done(layer_frame_done),
-        .cell_valid(cell_valid), .cell_first(cell_first),
-        .cell_address(cell_address), .cell_energy(cell_energy), .layer_flags(layer_flags),
+        .cell_valid(cell_valid), .cell_first(cell_first), .cell_slot(cell_slot),
+        .cell_address(cell_address), .cell_energy(cell_energy),
+        .layer_verdict(layer_verdict), .layer_flags(layer_flags),
         .pair_status(pair_status), .pair_alignment_errors(pair_alignment_errors),
         .layer_crc_errors(layer_crc_errors), .layer_relocks(layer_relocks)
     );

@@ -1,6 +1,6 @@
 // Receive logic of the 28 pairs and 14 layers, without the I/O primitives
 module rx_logic #(
-    parameter CELL_START = 8
+    parameter WINDOW_END = 3
 ) (
     input  wire           rx_sclk,
     input  wire           rx_reset,
@@ -17,8 +17,10 @@ module rx_logic #(
     output wire [13:0]    layer_frame_done,
     output wire [13:0]    cell_valid,
     output wire [13:0]    cell_first,
+    output wire [14*5-1:0] cell_slot,
     output wire [14*9-1:0] cell_address,
     output wire [14*8-1:0] cell_energy,
+    output wire [13:0]    layer_verdict,
     output wire [14*3-1:0] layer_flags,
 
     output wire [28*32-1:0] pair_status,
@@ -40,65 +42,79 @@ module rx_logic #(
 
     wire reset = rx_reset | restart_reset;
 
-    // Common frame counter, the reference of all bit offsets
-    reg [6:0] frame_late = 7'd71;
-    reg [6:0] frame_count = 7'd0;
-    reg [6:0] frame_next = 7'd1;
-    always @(posedge rx_sclk) begin
-        frame_late <= frame_count;
-        frame_count <= frame_next;
-        frame_next <= frame_next == 7'd71 ? 7'd0 : frame_next + 7'd1;
-    end
-
     // Turn of the bit-serial error counters
     reg [4:0] counter_phase = 5'd0;
     always @(posedge rx_sclk)
         counter_phase <= counter_phase + 5'd1;
 
-    // Core event schedule, cycle k of the slot has since == k, cycle 0 has 60
-    localparam integer DECIDE = CELL_START - 4;
-    localparam integer WINDOW_FIRST = CELL_START - 28;
-    localparam integer WINDOW_LAST = CELL_START - 5;
+    // Core event schedule. Cycle k of a slot has since == k, cycle 0 has 60.
+    // The sequence of an event runs at positions 0 to 35 from cycle
+    // WINDOW_END - 33, which lies in the previous slot: reads of the cells
+    // at 0 to 31 and of the verdict word at 32, the window at 10 to 33, the
+    // decision at 34. Cells leave at 3 to 34 and the verdict at 35.
+    localparam integer LEAD_START = WINDOW_END + 26;
 
     reg [5:0] since = 6'd63;
-    reg [5:0] read_count = 6'd63;
     wire [5:0] since_next = core_event_start ? 6'd1 : since != 6'd63 ? since + 6'd1 : since;
-    always @(posedge core_clk) begin
+    always @(posedge core_clk)
         since <= since_next;
+
+    // position plus one
+    reg [5:0] lead = 6'd63;
+    always @(posedge core_clk) begin
+        if (core_reset)
+            lead <= 6'd63;
+        else if ({26'd0, since_next} == LEAD_START)
+            lead <= 6'd0;
+        else if (lead != 6'd63)
+            lead <= lead == 6'd36 ? 6'd63 : lead + 6'd1;
     end
 
-    function window_has;
-        input [5:0] value;
-        integer k;
+    // Read order: slot 0, then slot k and 16+k as the two pairs decode them,
+    // slot 16 last because its upper bits end the first pair's frame, then
+    // the verdict word.
+    function [5:0] read_order;
+        input [5:0] position;
         begin
-            window_has = 1'b0;
-            for (k = WINDOW_FIRST; k <= WINDOW_LAST; k = k + 1)
-                if ({26'd0, value} == (k <= 0 ? k + 60 : k))
-                    window_has = 1'b1;
+            if (position == 6'd0)
+                read_order = 6'd0;
+            else if (position <= 6'd30)
+                read_order = position[0] ? {2'b00, position[4:1]} + 6'd1 : {2'b01, position[4:1]};
+            else if (position == 6'd31)
+                read_order = 6'd16;
+            else
+                read_order = 6'd32;
         end
     endfunction
 
-    // decision and window registered from the next value of since
-    reg decide = 1'b0;
-    reg in_window = 1'b0;
+    reg [5:0] read_word = 6'd32;
+    reg       in_window = 1'b0;
+    reg       decide = 1'b0;
     always @(posedge core_clk) begin
-        decide <= {26'd0, since_next} == DECIDE;
-        in_window <= window_has(since_next);
+        read_word <= read_order(lead);
+        in_window <= lead >= 6'd10 && lead <= 6'd33;
+        decide <= lead == 6'd34;
     end
 
-    // read sequence: verdict word, then slots 0 to 31
+    // stream strobes and slot numbers, common to all layers
+    reg       stream_valid = 1'b0;
+    reg       stream_first = 1'b0;
+    reg       stream_verdict = 1'b0;
+    reg [4:0] slot_delay [0:1];
+    reg [4:0] stream_slot = 5'd0;
     always @(posedge core_clk) begin
-        if (core_reset)
-            read_count <= 6'd63;
-        else if (decide)
-            read_count <= 6'd0;
-        else if (read_count != 6'd63)
-            read_count <= read_count + 6'd1;
+        stream_valid <= lead >= 6'd3 && lead <= 6'd34;
+        stream_first <= lead == 6'd3;
+        stream_verdict <= lead == 6'd35;
+        slot_delay[0] <= read_word[4:0];
+        slot_delay[1] <= slot_delay[0];
+        stream_slot <= slot_delay[1];
     end
-    wire [5:0] read_word = decide ? 6'd32 : {1'b0, read_count[4:0]};
-    wire       verdict_cycle = read_count == 6'd1;
-    wire       cell_cycle = read_count >= 6'd2 && read_count <= 6'd33;
-    wire       first_cycle = read_count == 6'd2;
+
+    assign cell_valid = {14{stream_valid}};
+    assign cell_first = {14{stream_first}};
+    assign cell_slot = {14{stream_slot}};
+    assign layer_verdict = {14{stream_verdict}};
 
     genvar l;
     generate
@@ -132,6 +148,18 @@ module rx_logic #(
                 else
                     reset_chain <= {reset_chain[0], 1'b0};
             wire layer_reset = reset_chain[1];
+
+            // Frame counter, the reference of all bit offsets. Every layer
+            // has its own copy to keep the compares in the pairs local. The
+            // copies have no reset and start equal, so they never differ.
+            reg [6:0] frame_late = 7'd71;
+            reg [6:0] frame_count = 7'd0;
+            reg [6:0] frame_next = 7'd1;
+            always @(posedge rx_sclk) begin
+                frame_late <= frame_count;
+                frame_count <= frame_next;
+                frame_next <= frame_next == 7'd71 ? 7'd0 : frame_next + 7'd1;
+            end
 
             rx_search search (
                 .clk(rx_sclk), .reset(layer_reset), .frame_count(frame_late), .frame_next(frame_count),
@@ -208,9 +236,7 @@ module rx_logic #(
             rx_reader reader (
                 .clk(core_clk), .reset(core_reset),
                 .pointer_gray(pointer_gray), .in_window(in_window), .decide(decide),
-                .verdict_cycle(verdict_cycle), .cell_cycle(cell_cycle), .first_cycle(first_cycle),
                 .read_block(read_block), .read_data(read_data),
-                .cell_valid(cell_valid[l]), .cell_first(cell_first[l]),
                 .cell_address(cell_address[9*l+8 -: 9]), .cell_energy(cell_energy[8*l+7 -: 8]),
                 .layer_flags(layer_flags[3*l+2 -: 3])
             );

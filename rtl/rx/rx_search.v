@@ -59,8 +59,27 @@ module rx_search (
     // Hits are taken through a register, so the engine runs a cycle behind
     // the pairs and is given the common counter delayed by one cycle.
     reg  [3:0] hit;
+    wire [3:0] pair_hit = select ? second_hit : first_hit;
     always @(posedge clk)
-        hit <= select ? second_hit : first_hit;
+        hit <= pair_hit;
+
+    // Qualified hits and counter ends, registered beside the hits. Each is
+    // used only while its select, bit or state has been stable for at least
+    // a cycle: a new candidate or scan bit restarts the count, and the
+    // counter flags are taken only in the state that set them.
+    reg       hit_candidate, hit_shifted;
+    reg       count_71, count_72, was_waiting;
+    reg [3:0] above, later;
+    always @(posedge clk) begin
+        hit_candidate <= pair_hit[candidate_bit];
+        hit_shifted <= candidate_bit == 2'd0 ? pair_hit[1] : candidate_bit == 2'd1 ? pair_hit[2] : pair_hit[3];
+        count_71 <= count == 7'd70 && state == S_VERIFY;
+        count_72 <= count == 7'd71 && state == S_SCAN;
+        was_waiting <= state == S_WAIT;
+        above <= scan_bit == 2'd0 ? 4'b1111 : scan_bit == 2'd1 ? 4'b1110 : scan_bit == 2'd2 ? 4'b1100 : 4'b1000;
+        later <= candidate_bit == 2'd0 ? 4'b1110 : candidate_bit == 2'd1 ? 4'b1100 :
+                 candidate_bit == 2'd2 ? 4'b1000 : 4'b0000;
+    end
     wire [8:0] pair_offset = select ? second_offset : first_offset;
 
     // the offset after the candidate, also the probe one sample later
@@ -69,7 +88,7 @@ module rx_search (
 
     // A verified candidate goes to its pair through a register, and the pair
     // starts its frame at the next marker.
-    wire adopt_now = state == S_VERIFY && count == 7'd71 && hit[candidate_bit] && !probe_mode;
+    wire adopt_now = state == S_VERIFY && count_71 && hit_candidate && !probe_mode;
     always @(posedge clk or posedge reset)
         if (reset) begin
             adopt <= 2'b00;
@@ -85,14 +104,14 @@ module rx_search (
         at_cycle <= frame_next == wait_cycle;
 
     // search masks: first cycle from the start bit on, last cycle below it
-    wire [3:0] above = scan_bit == 2'd0 ? 4'b1111 : scan_bit == 2'd1 ? 4'b1110 :
-                       scan_bit == 2'd2 ? 4'b1100 : 4'b1000;
-    wire [3:0] scan_hits = hit & (state == S_WAIT ? above : count == 7'd72 ? ~above : 4'b1111);
+    wire [3:0] scan_hits = hit & (state == S_WAIT ? above : count_72 ? ~above : 4'b1111);
     wire [1:0] scan_first = scan_hits[0] ? 2'd0 : scan_hits[1] ? 2'd1 : scan_hits[2] ? 2'd2 : 2'd3;
-    wire [3:0] later_hits = hit & (candidate_bit == 2'd0 ? 4'b1110 : candidate_bit == 2'd1 ? 4'b1100 :
-                                   candidate_bit == 2'd2 ? 4'b1000 : 4'b0000);
+    wire [3:0] later_hits = hit & later;
     wire [1:0] later_first = later_hits[1] ? 2'd1 : later_hits[2] ? 2'd2 : 2'd3;
-    wire       search_over = attempts == (probe_mode ? PROBE_LIMIT : SEARCH_LIMIT) - 3'd1;
+    // registered, attempts and probe_mode never change in the cycle before a use
+    reg        search_over;
+    always @(posedge clk)
+        search_over <= attempts == (probe_mode ? PROBE_LIMIT : SEARCH_LIMIT) - 3'd1;
 
     // Eye: the run closed at a point, and the middle of the best run in units
     // of 4 taps. A run cut by an end of the range is placed half a bit
@@ -100,24 +119,40 @@ module rx_search (
     wire       run_better = run_length > best_length;
     wire [3:0] closed_start = run_better ? run_start : best_start;
     wire [4:0] closed_length = run_better ? run_length : best_length;
-    wire [3:0] closed_last = closed_start + closed_length[3:0] - 4'd1;
-    wire [4:0] low_end = {closed_last, 1'b0} - 5'd10;
-    wire [5:0] high_end = {1'b0, closed_start, 1'b0} + 6'd10;
-    reg  [4:0] center;
-    always @* begin
-        if (closed_start == 4'd0 && closed_last == 4'd15)
-            center = 5'd16;
-        else if (closed_start == 4'd0)
-            center = closed_last < 4'd5 ? 5'd0 : low_end;
-        else if (closed_last == 4'd15)
-            center = high_end[5] || high_end[4:0] == 5'd31 ? 5'd31 : high_end[4:0];
-        else
-            center = closed_start + closed_last;
+
+    // The centre is worked out in two registered steps while S_CENTER
+    // waits, which keeps the run compare and the adders off the state paths.
+    reg  [3:0] final_start;
+    reg  [4:0] final_length;
+    always @(posedge clk) begin
+        final_start <= closed_start;
+        final_length <= closed_length;
     end
 
-    wire [1:0] check_result = hit[candidate_bit] ? POINT_SAME
-                            : (candidate_bit == 2'd0 ? hit[1] : candidate_bit == 2'd1 ? hit[2] : hit[3]) ? POINT_SHIFT
-                            : POINT_MISS;
+    wire [3:0] final_last = final_start + final_length[3:0] - 4'd1;
+    wire [4:0] low_end = {final_last, 1'b0} - 5'd10;
+    wire [5:0] high_end = {1'b0, final_start, 1'b0} + 6'd10;
+    reg  [4:0] center;
+    always @* begin
+        if (final_start == 4'd0 && final_last == 4'd15)
+            center = 5'd16;
+        else if (final_start == 4'd0)
+            center = final_last < 4'd5 ? 5'd0 : low_end;
+        else if (final_last == 4'd15)
+            center = high_end[5] || high_end[4:0] == 5'd31 ? 5'd31 : high_end[4:0];
+        else
+            center = final_start + final_last;
+    end
+
+    reg [4:0] center_tap;
+    reg       center_empty;
+    reg [1:0] center_wait;
+    always @(posedge clk) begin
+        center_tap <= center;
+        center_empty <= final_length == 5'd0;
+    end
+
+    wire [1:0] check_result = hit_candidate ? POINT_SAME : hit_shifted ? POINT_SHIFT : POINT_MISS;
 
     // taps of both pairs, only the served one moves
     wire [6:0] tap = select ? second_tap : first_tap;
@@ -159,6 +194,7 @@ module rx_search (
             attempts <= 3'd0;
             moves <= 7'd0;
             move_to_idle <= 1'b0;
+            center_wait <= 2'd0;
             probe_mode <= 1'b1;
             probe_valid <= 1'b0;
             probe_missed <= 1'b0;
@@ -181,6 +217,7 @@ module rx_search (
             loadn <= 1'b1;
             tap_clear <= 1'b0;
             tap_step <= 1'b0;
+            center_wait <= 2'd0;
             count <= count + 7'd1;
 
             // requests wait here until served, an eye request drops the eye at once
@@ -317,16 +354,19 @@ module rx_search (
 
                 // from tap 0 to the middle of the best run
                 S_CENTER: begin
-                    loadn <= 1'b0;
-                    tap_clear <= 1'b1;
-                    moves <= {center, 2'b00};
-                    move_to_idle <= 1'b1;
-                    state <= closed_length == 5'd0 ? S_LOAD : S_MOVE;
+                    center_wait <= center_wait + 2'd1;
+                    if (center_wait == 2'd2) begin
+                        loadn <= 1'b0;
+                        tap_clear <= 1'b1;
+                        moves <= {center_tap, 2'b00};
+                        move_to_idle <= 1'b1;
+                        state <= center_empty ? S_LOAD : S_MOVE;
+                    end
                 end
 
                 // first cycle of the search frame
                 S_WAIT: begin
-                    if (count != 7'd0 && at_cycle) begin
+                    if (was_waiting && at_cycle) begin
                         count <= 7'd1;
                         state <= S_SCAN;
                         if (|scan_hits) begin
@@ -344,7 +384,7 @@ module rx_search (
                         candidate_bit <= scan_first;
                         count <= 7'd0;
                         state <= S_VERIFY;
-                    end else if (count == 7'd72) begin
+                    end else if (count_72) begin
                         attempts <= attempts + 3'd1;
                         count <= 7'd0;
                         state <= S_WAIT;
@@ -359,8 +399,8 @@ module rx_search (
 
                 // same offset one frame later
                 S_VERIFY: begin
-                    if (count == 7'd71) begin
-                        if (hit[candidate_bit]) begin
+                    if (count_71) begin
+                        if (hit_candidate) begin
                             if (probe_mode) begin
                                 probe_valid <= 1'b1;
                                 point_result <= POINT_SAME;

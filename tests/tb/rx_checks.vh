@@ -99,9 +99,9 @@
         declare("all 28 pairs lock");
         declare("event alignment found");
         declare("layer payloads match layers.hex");
-        declare("flagged layers are emptied");
         declare("cell stream shape");
-        declare("bad CRC empties and flags only its layer");
+        declare("cell schedule as specified, the same in every layer and event");
+        declare("bad CRC flags only its layer");
         declare("CRC error counted once");
         declare("repeated payload with the marker on both pairs locks correctly");
         declare("forced false lock taken");
@@ -208,75 +208,173 @@
                 $display("pair %0d status %h", i, pair_status[32 * i +: 32]);
     end
 
-    // Cell streams. Slots are collected per layer and compared when the
-    // stream ends.
+    // Cell streams. Each layer's cells are collected by slot number and the
+    // event is compared at the verdict, which all 14 layers give in the same
+    // cycle. Stream cycles count from the core_event_start cycle before
+    // cell_first, so a stream may run on into the next slot.
+    localparam integer STREAM_LIMIT = 60;
     reg [543:0] cells [0:LAYERS-1];
     reg [2:0] flags [0:LAYERS-1];
-    reg [LAYERS-1:0] any_energy;
-    integer stream_cycle = -1;
-    integer cycles_since_start = 0;
+    reg [31:0] slots_seen [0:LAYERS-1];
+    reg [LAYERS-1:0] streaming = 0;
+    reg [LAYERS-1:0] verdicts;
+    integer stream_clock = 0;
+    integer slot_start = -1;
     integer core_events = 0;
+    integer stream_event [0:LAYERS-1];
+    integer stream_base [0:LAYERS-1];
+    integer stream_first [0:LAYERS-1];
+    integer stream_last [0:LAYERS-1];
+    integer stream_count [0:LAYERS-1];
+    integer stream_order [0:LAYERS-1][0:31];
+    integer stream_cycle [0:LAYERS-1][0:31];
     integer delay = 0;
     reg aligned = 1'b0;
     integer recovered [0:LAYERS-1];
     integer false_lock_events = 0;
     integer repeated_good = 0;
 
-    always @(posedge core_clk) begin
-        if (core_event_start) begin
-            cycles_since_start <= 1;
-            core_events <= core_events + 1;
-        end else
-            cycles_since_start <= cycles_since_start + 1;
-    end
+    // Schedule of the first whole stream, which every later one must keep.
+    // The receiver sends slot 0, then k and 16+k for k from 1 to 15, then
+    // slot 16, in 32 consecutive cycles with the verdict right after. A
+    // testbench that knows WINDOW_END sets the cycle of the first cell,
+    // counted from the core_event_start before it.
+    reg schedule_known = 1'b0;
+    integer schedule_slot [0:31];
+    integer schedule_cycle [0:31];
+    integer schedule_verdict;
+    integer specified_first_cycle = -1;
 
-    always @(posedge core_clk) begin : capture
-        integer slot;
-        if (!core_reset) begin
-            if (cell_valid != 0 || cell_first != 0) begin
-                check("cell stream shape",
-                      cell_valid == {LAYERS{1'b1}} && cell_first == {LAYERS{stream_cycle < 0}} &&
-                      (stream_cycle >= 0 || cycles_since_start == CELL_START),
-                      $sformatf("valid %h first %h slot %0d cycle %0d", cell_valid, cell_first,
-                                stream_cycle + 1, cycles_since_start));
-                if (cell_first != 0)
-                    stream_cycle = 0;
-                else
-                    stream_cycle = stream_cycle + 1;
-                slot = stream_cycle;
-                for (l = 0; l < LAYERS; l = l + 1) begin
-                    if (slot == 0)
-                        flags[l] = layer_flags[3 * l +: 3];
-                    if (slot >= 0 && slot < 32)
-                        cells[l][543 - 17 * slot -: 17] = {cell_address[9 * l +: 9], cell_energy[8 * l +: 8]};
-                end
-                if (stream_cycle == 31) begin
-                    compare_event(core_events - 1);
-                    stream_cycle = -1;
-                end
-            end else if (stream_cycle >= 0) begin
-                check("cell stream shape", 1'b0, $sformatf("stream stopped after %0d slots", stream_cycle + 1));
-                stream_cycle = -1;
-            end
-        end
-    end
+    function integer specified_slot(input integer p);
+        specified_slot = p == 0 ? 0 : p == 31 ? 16 : p % 2 == 1 ? (p + 1) / 2 : 16 + p / 2;
+    endfunction
 
-    function bit energies_zero(input [543:0] slots);
-        integer s;
+    function bit schedule_as_specified(input integer verdict_cycle);
+        integer p;
         begin
-            energies_zero = 1'b1;
-            for (s = 0; s < 32; s = s + 1)
-                if (slots[543 - 17 * s - 9 -: 8] != 0)
-                    energies_zero = 1'b0;
+            schedule_as_specified = verdict_cycle == schedule_cycle[0] + 32 &&
+                                    (specified_first_cycle < 0 || schedule_cycle[0] == specified_first_cycle);
+            for (p = 0; p < 32; p = p + 1)
+                if (schedule_slot[p] != specified_slot(p) || schedule_cycle[p] != schedule_cycle[0] + p)
+                    schedule_as_specified = 1'b0;
         end
     endfunction
+
+    task stream_fault(input integer l, input string what);
+        check("cell stream shape", 1'b0, $sformatf("layer %0d core event %0d: %s", l, core_events - 1, what));
+    endtask
+
+    function bit schedule_kept(input integer l, input integer verdict_cycle);
+        integer p;
+        begin
+            schedule_kept = verdict_cycle == schedule_verdict;
+            for (p = 0; p < 32; p = p + 1)
+                if (stream_order[l][p] != schedule_slot[p] || stream_cycle[l][p] != schedule_cycle[p])
+                    schedule_kept = 1'b0;
+        end
+    endfunction
+
+    always @(posedge core_clk) begin : capture
+        integer slot, p, k;
+        stream_clock = stream_clock + 1;
+        if (core_event_start) begin
+            slot_start = stream_clock;
+            core_events = core_events + 1;
+        end
+        verdicts = 0;
+        if (core_reset)
+            streaming = 0;
+        else
+            for (l = 0; l < LAYERS; l = l + 1) begin
+                if (cell_valid[l]) begin
+                    if (cell_first[l]) begin
+                        if (streaming[l])
+                            stream_fault(l, $sformatf("cell_first after %0d cells without a verdict",
+                                                      stream_count[l]));
+                        streaming[l] = 1'b1;
+                        slots_seen[l] = 0;
+                        stream_count[l] = 0;
+                        stream_event[l] = core_events - 1;
+                        stream_base[l] = slot_start;
+                        stream_first[l] = stream_clock;
+                    end else if (!streaming[l])
+                        stream_fault(l, "cell without cell_first");
+                    if (slot_start < 0)
+                        stream_fault(l, "cell before the first core_event_start");
+                    if (streaming[l]) begin
+                        slot = cell_slot[5 * l +: 5];
+                        if (slots_seen[l][slot])
+                            stream_fault(l, $sformatf("slot %0d twice", slot));
+                        slots_seen[l][slot] = 1'b1;
+                        cells[l][543 - 17 * slot -: 17] = {cell_address[9 * l +: 9], cell_energy[8 * l +: 8]};
+                        if (stream_count[l] < 32) begin
+                            stream_order[l][stream_count[l]] = slot;
+                            stream_cycle[l][stream_count[l]] = stream_clock - stream_base[l];
+                        end
+                        stream_count[l] = stream_count[l] + 1;
+                        stream_last[l] = stream_clock;
+                    end
+                end
+                if (layer_verdict[l]) begin
+                    if (!streaming[l])
+                        stream_fault(l, "verdict without cells");
+                    else begin
+                        check("cell stream shape",
+                              slots_seen[l] == 32'hFFFFFFFF && stream_count[l] == 32 && !cell_valid[l] &&
+                              stream_last[l] == stream_clock - 1 && stream_clock - stream_first[l] <= STREAM_LIMIT,
+                              $sformatf("layer %0d core event %0d: %0d cells, slots %h, verdict %0d cycles after the last cell and %0d after cell_first",
+                                        l, stream_event[l], stream_count[l], slots_seen[l],
+                                        stream_clock - stream_last[l], stream_clock - stream_first[l]));
+                        flags[l] = layer_flags[3 * l +: 3];
+                        if (!schedule_known && stream_count[l] == 32) begin
+                            for (p = 0; p < 32; p = p + 1) begin
+                                schedule_slot[p] = stream_order[l][p];
+                                schedule_cycle[p] = stream_cycle[l][p];
+                            end
+                            schedule_verdict = stream_clock - stream_base[l];
+                            schedule_known = 1'b1;
+                            $display("cell schedule: first cell in cycle %0d, last in cycle %0d, verdict in cycle %0d, slots %0d %0d %0d ... %0d %0d",
+                                     schedule_cycle[0], schedule_cycle[31], schedule_verdict, schedule_slot[0],
+                                     schedule_slot[1], schedule_slot[2], schedule_slot[30], schedule_slot[31]);
+                            check("cell schedule as specified, the same in every layer and event",
+                                  schedule_as_specified(schedule_verdict),
+                                  $sformatf("slots %0d %0d %0d ... %0d %0d in cycles %0d to %0d, verdict in %0d, first cell expected in %0d",
+                                            schedule_slot[0], schedule_slot[1], schedule_slot[2], schedule_slot[30],
+                                            schedule_slot[31], schedule_cycle[0], schedule_cycle[31],
+                                            schedule_verdict, specified_first_cycle));
+                        end
+                        check("cell schedule as specified, the same in every layer and event",
+                              stream_count[l] == 32 && schedule_kept(l, stream_clock - stream_base[l]),
+                              $sformatf("layer %0d core event %0d: first cell in cycle %0d slot %0d, verdict in cycle %0d",
+                                        l, stream_event[l], stream_cycle[l][0], stream_order[l][0],
+                                        stream_clock - stream_base[l]));
+                        verdicts[l] = 1'b1;
+                    end
+                    streaming[l] = 1'b0;
+                end else if (streaming[l] && stream_clock - stream_first[l] >= STREAM_LIMIT) begin
+                    stream_fault(l, $sformatf("no verdict %0d cycles after cell_first", stream_clock - stream_first[l]));
+                    streaming[l] = 1'b0;
+                end
+            end
+        if (verdicts != 0) begin
+            k = -1;
+            for (l = 0; l < LAYERS; l = l + 1)
+                if (verdicts[l] && k < 0)
+                    k = stream_event[l];
+            for (l = 0; l < LAYERS; l = l + 1)
+                if (!verdicts[l] || stream_event[l] != k)
+                    stream_fault(l, $sformatf("verdicts of the layers apart (%b)", verdicts));
+            if (verdicts == {LAYERS{1'b1}})
+                compare_event(k);
+        end
+    end
 
     function bit delivered(input integer l, input integer e);
         reg [559:0] expected;
         begin
             expected = expected_payload(e, l);
             if (sent_flags(e, l) != 0)
-                delivered = flags[l] == sent_flags(e, l) && energies_zero(cells[l]);
+                delivered = flags[l] == sent_flags(e, l);
             else
                 delivered = flags[l] == 3'b000 && cells[l] == expected[559:16];
         end
@@ -349,9 +447,6 @@
             if (aligned) begin
                 e = k - delay;
                 for (l = 0; l < LAYERS; l = l + 1) begin
-                    if (flags[l] != 0)
-                        check("flagged layers are emptied", energies_zero(cells[l]),
-                              $sformatf("layer %0d event %0d", l, e));
                     if (l == disturb_pair / 2 && e == disturb_first)
                         recovered[l] = -1;
                     if (excused(l, e)) begin
@@ -459,8 +554,9 @@
             if (e == crc_event && crc_hook)
                 for (l = 0; l < LAYERS; l = l + 1)
                     if (l == CRC_LAYER || !excused(l, e))
-                        check("bad CRC empties and flags only its layer",
-                              l == CRC_LAYER ? flags[l] == 3'b001 && energies_zero(cells[l]) : delivered(l, e),
+                        check("bad CRC flags only its layer",
+                              l == CRC_LAYER ? flags[l] == 3'b001 && cells[l] == sent_payload(e, l) >> 16 :
+                                               delivered(l, e),
                               $sformatf("layer %0d flags %b", l, flags[l]));
             // A counter shows an event up to 64 rx_sclk cycles after it, so a
             // read after the delivery of event x counts the events up to x-1

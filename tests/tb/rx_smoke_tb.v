@@ -1,4 +1,4 @@
-// Smoke test of rx_links: 28 skewed pairs lock, cells arrive, one bad CRC, optional forced relock
+// Smoke test of rx_links: 28 skewed pairs lock, cell streams against the sent payloads
 `timescale 1ns/1ps
 
 module rx_smoke_tb;
@@ -6,7 +6,7 @@ module rx_smoke_tb;
     localparam real BIT = 25.0 / 12.0;
     localparam real START = 100.0;
     localparam integer FRAME = 288;
-    localparam integer CELL_START = 8;
+    localparam integer WINDOW_END = 3;
 
     // Settings
     integer seed = 5;
@@ -18,6 +18,14 @@ module rx_smoke_tb;
     real    window = 0.2;
     real    lock_limit_us = 45.0;
     real    skew [0:27];
+
+    // Layer late_layer is delayed past the window and must be flagged in
+    // every event. Layer edge_layer is delayed to the end of the window and
+    // must still be read. Pair 2l+1 lags pair 2l by pair_lag(l) samples.
+    integer late_layer = 9;
+    integer edge_layer = 12;
+    real    late_delay = 100.0;
+    real    edge_delay = 70.0;
 
     // +repeat_marker: every event repeats one payload per layer, whose cells
     // hold no marker pattern except one planted in each half. +relock_layer=L: the marker of pair 2L+1 is
@@ -103,10 +111,31 @@ module rx_smoke_tb;
         if (repeat_marker)
             lock_limit_us = 66.0;
         if ($value$plusargs("relock_layer=%d", relock_layer)) ;
+        if ($value$plusargs("late_layer=%d", late_layer)) ;
+        if ($value$plusargs("edge_layer=%d", edge_layer)) ;
+        if ($value$plusargs("late_delay=%f", late_delay)) ;
+        if ($value$plusargs("edge_delay=%f", edge_delay)) ;
         state = seed;
         for (p = 0; p < 28; p = p + 1)
             skew[p] = skew_limit * (($urandom(state) % 2001) / 1000.0 - 1.0);
     end
+
+    // from -8 to +8 samples, two rx_sclk cycles either way
+    function automatic integer pair_lag(input integer l);
+        pair_lag = (l % 5 - 2) * 4;
+    endfunction
+
+    function automatic real lane_delay(input integer g);
+        begin
+            lane_delay = skew[g];
+            if (g % 2 == 1)
+                lane_delay = lane_delay + pair_lag(g / 2) * BIT;
+            if (g / 2 == late_layer)
+                lane_delay = lane_delay + late_delay;
+            if (g / 2 == edge_layer)
+                lane_delay = lane_delay + edge_delay;
+        end
+    endfunction
 
     genvar g;
     generate
@@ -123,7 +152,7 @@ module rx_smoke_tb;
                     if (n % FRAME == 0)
                         frame = pair_frame(g, n / FRAME);
                     next = frame[FRAME - 1 - n % FRAME];
-                    edge_time = START + n * BIT + skew[g];
+                    edge_time = START + n * BIT + lane_delay(g);
                     if (next != level) begin
                         #(edge_time - window / 2.0 - $realtime);
                         rx_data[g] = $urandom(lane_state) & 1;
@@ -166,19 +195,21 @@ module rx_smoke_tb;
 
     // DUT
     wire        rx_sclk;
-    wire [13:0] layer_frame_done, cell_valid, cell_first;
+    wire [13:0] layer_frame_done, cell_valid, cell_first, layer_verdict;
+    wire [14*5-1:0] cell_slot;
     wire [14*9-1:0] cell_address;
     wire [14*8-1:0] cell_energy;
     wire [14*3-1:0] layer_flags;
     wire [28*32-1:0] pair_status, pair_alignment_errors;
     wire [14*32-1:0] layer_crc_errors, layer_relocks;
 
-    rx_links #(.CELL_START(CELL_START)) dut (
+    rx_links #(.WINDOW_END(WINDOW_END)) dut (
         .rx_data(rx_data), .rx_clk_in(rx_clk_in), .rx_reset(rx_reset),
         .core_clk(core_clk), .core_reset(core_reset), .core_event_start(core_event_start),
         .rx_sclk(rx_sclk), .layer_frame_done(layer_frame_done),
-        .cell_valid(cell_valid), .cell_first(cell_first),
-        .cell_address(cell_address), .cell_energy(cell_energy), .layer_flags(layer_flags),
+        .cell_valid(cell_valid), .cell_first(cell_first), .cell_slot(cell_slot),
+        .cell_address(cell_address), .cell_energy(cell_energy),
+        .layer_verdict(layer_verdict), .layer_flags(layer_flags),
         .pair_status(pair_status), .pair_alignment_errors(pair_alignment_errors),
         .layer_crc_errors(layer_crc_errors), .layer_relocks(layer_relocks)
     );
@@ -222,84 +253,260 @@ module rx_smoke_tb;
                          pair_status[64 * layer_index] === 1'b1 ? "locked" : "unlocked", $realtime / 1000.0);
             end
 
-    // Cell streams, compared from the second event after lock
-    integer slot_index = 0;
-    integer checked_events = 0, checked_layers = 0, flagged_layers = 0;
-    integer stream_event, l, s;
-    real    stream_start;
-    reg [16:0] expected;
-    reg [2:0]  expected_flags;
-    reg [559:0] layer_sent;
+    // Stream schedule of the receiver specification: slot 0, then k and
+    // 16+k, slot 16 last, cells from cycle WINDOW_END - 30, verdict after
+    function automatic integer slot_position(input integer s);
+        slot_position = s == 0 ? 0 : s == 16 ? 31 : s < 16 ? 2 * s - 1 : 2 * (s - 16);
+    endfunction
+
+    function automatic integer read_word_at(input integer position);
+        integer s;
+        begin
+            read_word_at = 32;
+            for (s = 0; s < 32; s = s + 1)
+                if (slot_position(s) == position)
+                    read_word_at = s;
+        end
+    endfunction
+
+    function automatic integer slot_cycle_of(input integer position);
+        slot_cycle_of = (WINDOW_END - 30 + position + 120) % 60;
+    endfunction
+
+    // first marker bit of event e on the earliest pair
+    function automatic real event_start(input integer e);
+        integer p;
+        real earliest;
+        begin
+            earliest = lane_delay(0);
+            for (p = 1; p < 28; p = p + 1)
+                if (lane_delay(p) < earliest)
+                    earliest = lane_delay(p);
+            event_start = START + e * 600.0 + earliest;
+        end
+    endfunction
+
+    // Cell streams, checked for shape from the start and against the sent
+    // payloads from 1.3 us after lock
+    integer checked_events = 0, checked_layers = 0, flagged_layers = 0, late_flagged = 0;
     integer relock_flagged = 0, last_relock_flag = -1;
+    integer cycle_now = -1, stream_event, l, s, k;
+    integer stream_cycles [0:13];
+    reg     in_stream [0:13];
+    reg     checking [0:13];
+    reg     was_valid [0:13];
+    reg [31:0] seen [0:13];
+    reg [16:0] stream_cells [0:14*32-1];
+    reg [16:0] expected;
+    reg [2:0]  expected_flags, flags;
+    reg [559:0] layer_sent;
+    real    verdict_time, latency, latency_min = 1.0e9, latency_max = -1.0e9;
+    integer verdicts = 0;
+
+    initial
+        for (l = 0; l < 14; l = l + 1) begin
+            in_stream[l] = 1'b0;
+            checking[l] = 1'b0;
+            was_valid[l] = 1'b0;
+            seen[l] = 32'd0;
+            stream_cycles[l] = 0;
+        end
+
+    task automatic stream_fail(input integer layer, input [8*64-1:0] what);
+        begin
+            failures = failures + 1;
+            if (failures < 30)
+                $display("rx_smoke: FAIL layer %0d %0s at %0.1f ns", layer, what, $realtime);
+        end
+    endtask
 
     always @(posedge core_clk) begin
-        if (cell_first[0]) begin
-            slot_index = 0;
-            // the slot after frame e ends on the wire carries event e
-            stream_event = $rtoi(($realtime - START - (start_cycle - 16) * 10.0 - 600.0 - 80.0) / 600.0 + 0.5);
+        // cycle of the slot that ends at this edge
+        cycle_now = core_event_start ? 0 : cycle_now >= 0 ? cycle_now + 1 : -1;
+
+        if ((cell_valid != 14'd0 && cell_valid != 14'h3fff) || (cell_first != 14'd0 && cell_first != 14'h3fff) ||
+            (layer_verdict != 14'd0 && layer_verdict != 14'h3fff) || cell_slot != {14{cell_slot[4:0]}}) begin
+            failures = failures + 1;
+            $display("rx_smoke: FAIL layers out of step at %0.1f ns", $realtime);
         end
-        if (cell_valid[0] && lock_time > 0.0 && $realtime > lock_time + 1300.0 && stream_event < events - 1) begin
-            for (l = 0; l < 14; l = l + 1) begin
-                if (cell_valid[l] !== 1'b1 || cell_first[l] !== (slot_index == 0)) begin
-                    failures = failures + 1;
-                    $display("rx_smoke: FAIL layer %0d stream timing at slot %0d", l, slot_index);
-                end
-                expected_flags = (stream_event == bad_event && l == bad_layer) ? 3'b001 : 3'b000;
-                if (l == relock_layer && stream_event >= relock_event && layer_flags[3 * l +: 3] !== 3'b000 &&
-                    (layer_flags[3 * l +: 3] === 3'b010 || layer_flags[3 * l +: 3] === 3'b110)) begin
-                    expected_flags = layer_flags[3 * l +: 3];
-                    if (slot_index == 0)
-                        relock_flagged = relock_flagged + 1;
-                    if (slot_index == 0)
-                        last_relock_flag = stream_event;
-                end
-                layer_sent = sent_payload(stream_event, l);
-                expected = layer_sent[559 - 17 * slot_index -: 17];
-                if (expected_flags != 3'b000)
-                    expected[7:0] = 8'd0;
-                if (slot_index == 0 && layer_flags[3 * l +: 3] !== expected_flags) begin
-                    failures = failures + 1;
-                    $display("rx_smoke: FAIL event %0d layer %0d flags %b expected %b",
-                             stream_event, l, layer_flags[3 * l +: 3], expected_flags);
-                end
-                if (slot_index == 0 && expected_flags != 3'b000 && l != relock_layer)
-                    flagged_layers = flagged_layers + 1;
-                if ({cell_address[9 * l +: 9], cell_energy[8 * l +: 8]} !== expected) begin
-                    failures = failures + 1;
-                    if (failures < 20)
-                        $display("rx_smoke: FAIL event %0d layer %0d slot %0d cell %h expected %h",
-                                 stream_event, l, slot_index, {cell_address[9 * l +: 9], cell_energy[8 * l +: 8]},
-                                 expected);
-                end
-                if (slot_index == 31)
-                    checked_layers = checked_layers + 1;
+
+        for (l = 0; l < 14; l = l + 1) begin
+            if (cell_first[l] && !cell_valid[l])
+                stream_fail(l, "cell_first without cell_valid");
+            if (cell_valid[l]) begin
+                if (cell_first[l]) begin
+                    if (in_stream[l])
+                        stream_fail(l, "cell_first before the verdict");
+                    in_stream[l] = 1'b1;
+                    seen[l] = 32'd0;
+                    stream_cycles[l] = 0;
+                    checking[l] = lock_time > 0.0 && $realtime > lock_time + 1300.0;
+                end else if (!in_stream[l])
+                    stream_fail(l, "cell outside a stream");
+                s = cell_slot[5 * l +: 5];
+                if (seen[l][s])
+                    stream_fail(l, "slot twice in one event");
+                seen[l][s] = 1'b1;
+                stream_cells[32 * l + s] = {cell_address[9 * l +: 9], cell_energy[8 * l +: 8]};
+                if (cycle_now != slot_cycle_of(slot_position(s)))
+                    stream_fail(l, "cell off its cycle");
             end
-            if (slot_index == 31)
-                checked_events = checked_events + 1;
+            if (in_stream[l])
+                stream_cycles[l] = stream_cycles[l] + 1;
+
+            if (layer_verdict[l]) begin
+                if (!in_stream[l])
+                    stream_fail(l, "verdict outside a stream");
+                if (!was_valid[l] || cell_valid[l])
+                    stream_fail(l, "verdict not one cycle after the last cell");
+                if (seen[l] != 32'hffffffff)
+                    stream_fail(l, "verdict before every slot was sent");
+                if (cycle_now != (WINDOW_END + 2) % 60)
+                    stream_fail(l, "verdict off its cycle");
+                if (stream_cycles[l] > 61)
+                    stream_fail(l, "more than 60 cycles from cell_first to the verdict");
+                in_stream[l] = 1'b0;
+
+                // the verdict of frame e comes 0 to 600 ns after frame e+1 starts
+                verdict_time = $realtime - 10.0;
+                stream_event = $rtoi((verdict_time - START - 600.0) / 600.0);
+                if (checking[l] && stream_event < events - 1) begin
+                    flags = layer_flags[3 * l +: 3];
+                    expected_flags = l == late_layer ? 3'b110
+                                   : stream_event == bad_event && l == bad_layer ? 3'b001 : 3'b000;
+                    if (l == relock_layer && stream_event >= relock_event && (flags === 3'b010 || flags === 3'b110)) begin
+                        expected_flags = flags;
+                        relock_flagged = relock_flagged + 1;
+                        last_relock_flag = stream_event;
+                    end
+                    if (flags !== expected_flags) begin
+                        failures = failures + 1;
+                        $display("rx_smoke: FAIL event %0d layer %0d flags %b expected %b",
+                                 stream_event, l, flags, expected_flags);
+                    end
+                    if (expected_flags != 3'b000 && l != relock_layer && l != late_layer)
+                        flagged_layers = flagged_layers + 1;
+                    if (l == late_layer && flags === 3'b110)
+                        late_flagged = late_flagged + 1;
+
+                    // a flagged layer's cells are whatever its block held
+                    layer_sent = sent_payload(stream_event, l);
+                    if (expected_flags == 3'b000)
+                        for (k = 0; k < 32; k = k + 1) begin
+                            expected = layer_sent[559 - 17 * k -: 17];
+                            if (stream_cells[32 * l + k] !== expected) begin
+                                failures = failures + 1;
+                                if (failures < 30)
+                                    $display("rx_smoke: FAIL event %0d layer %0d slot %0d cell %h expected %h",
+                                             stream_event, l, k, stream_cells[32 * l + k], expected);
+                            end
+                        end
+
+                    if (l != late_layer && l != edge_layer) begin
+                        latency = verdict_time - event_start(stream_event);
+                        if (latency < latency_min) latency_min = latency;
+                        if (latency > latency_max) latency_max = latency;
+                    end
+                    checked_layers = checked_layers + 1;
+                    if (l == 13)
+                        checked_events = checked_events + 1;
+                end
+                verdicts = verdicts + 1;
+            end
+            was_valid[l] = cell_valid[l];
         end
-        if (cell_valid[0])
-            slot_index = slot_index + 1;
     end
 
     // Arrival of the layer events on core_clk, in cycles from core_event_start
-    integer arrival_earliest = 99, arrival_latest = -99;
-    integer arrival_cycle;
+    integer arrival_earliest [0:13];
+    integer arrival_latest [0:13];
+    initial
+        for (l = 0; l < 14; l = l + 1) begin
+            arrival_earliest[l] = 99;
+            arrival_latest[l] = -99;
+        end
+
+    // Read margins. For every event read without flags and every word read,
+    // the time from the write of the word to the read edge is taken as if
+    // the arrival had been seen in the last cycle of the window, with the
+    // pointer moved 10 ns before that cycle. It must be at least one rx_sclk
+    // period.
+    real margin_min [0:32];
+    real interval_min [0:32];
+    integer margin_events = 0;
+    initial
+        for (k = 0; k <= 32; k = k + 1) begin
+            margin_min[k] = 1.0e9;
+            interval_min[k] = 1.0e9;
+        end
+
     genvar a;
     generate
         for (a = 0; a < 14; a = a + 1) begin : arrival
-            always @(posedge core_clk)
+            integer arrival_cycle, position, i, word, address;
+            real    write_time [0:1023];
+            real    read_edge [0:32];
+            reg [3:0] read_block_at [0:32];
+            real    pointer_time = -1.0e9, previous_pointer_time = -1.0e9;
+            real    arrival_start = 0.0, window_end_time = 0.0, margin;
+
+            initial
+                for (i = 0; i < 1024; i = i + 1)
+                    write_time[i] = -1.0e9;
+
+            always @(posedge rx_sclk) begin
+                if (dut.receive.layer[a].control.ram_write)
+                    write_time[dut.receive.layer[a].control.ram_address] = $realtime;
+                if (dut.receive.layer[a].control.verdict_written) begin
+                    previous_pointer_time = pointer_time;
+                    pointer_time = $realtime;
+                end
+            end
+
+            always @(posedge core_clk) begin
                 if (lock_time > 0.0 && dut.receive.layer[a].reader.arrival && !core_reset) begin
                     arrival_cycle = dut.receive.since == 6'd60 ? 0 : dut.receive.since > 30 ? dut.receive.since - 60
                                   : dut.receive.since;
-                    if (arrival_cycle < arrival_earliest) arrival_earliest = arrival_cycle;
-                    if (arrival_cycle > arrival_latest) arrival_latest = arrival_cycle;
+                    if (arrival_cycle < arrival_earliest[a]) arrival_earliest[a] = arrival_cycle;
+                    if (arrival_cycle > arrival_latest[a]) arrival_latest[a] = arrival_cycle;
                 end
+
+                position = dut.receive.lead - 1;
+                if (position >= 0 && position <= 32) begin
+                    read_edge[position] = $realtime;
+                    read_block_at[position] = dut.receive.layer[a].reader.read_block;
+                end
+                if (position == 33)
+                    window_end_time = $realtime;
+                if (dut.receive.layer[a].reader.arrival)
+                    arrival_start = $realtime - 10.0;
+
+                if (dut.receive.decide && dut.receive.layer[a].reader.arrived && !dut.receive.layer[a].reader.out_of_order &&
+                    !core_reset && lock_time > 0.0 && $realtime > lock_time + 1300.0) begin
+                    if (pointer_time < arrival_start - 20.001 || pointer_time > arrival_start - 9.999)
+                        stream_fail(a, "pointer move not 10 to 20 ns before its arrival");
+                    for (i = 0; i <= 32; i = i + 1) begin
+                        word = read_word_at(i);
+                        address = 64 * read_block_at[i] + word;
+                        if (write_time[address] <= previous_pointer_time)
+                            stream_fail(a, "word read before its write in this event");
+                        margin = read_edge[i] - write_time[address] - (window_end_time - 20.0 - pointer_time);
+                        if (margin < margin_min[word]) margin_min[word] = margin;
+                        if (read_edge[i] - write_time[address] < interval_min[word])
+                            interval_min[word] = read_edge[i] - write_time[address];
+                    end
+                    margin_events = margin_events + 1;
+                end
+            end
         end
     endgenerate
 
     // Summary
     initial begin : finish
-        integer k;
+        integer k, arrival_low, arrival_high;
+        real    margin_low;
+        arrival_low = 99;
+        arrival_high = -99;
         #1;
         #(START + (events - 1) * 600.0);
         if (lock_time < 0.0 || lock_time > lock_limit_us * 1000.0) begin
@@ -337,8 +544,48 @@ module rx_smoke_tb;
                 failures = failures + 1;
                 $display("rx_smoke: FAIL pair %0d alignment error count %0d", k, pair_alignment_errors[32 * k +: 32]);
             end
+
+        // late and edge layers, and where the others arrive
+        for (k = 0; k < 14; k = k + 1)
+            if (k != late_layer && k != edge_layer) begin
+                if (arrival_earliest[k] < arrival_low) arrival_low = arrival_earliest[k];
+                if (arrival_latest[k] > arrival_high) arrival_high = arrival_latest[k];
+            end
         $display("rx_smoke: layer events seen on core_clk at cycles %0d to %0d of the event slot",
-                 arrival_earliest, arrival_latest);
+                 arrival_low, arrival_high);
+        if (late_layer >= 0) begin
+            $display("rx_smoke: late layer %0d seen at cycles %0d to %0d, flagged in %0d of %0d events",
+                     late_layer, arrival_earliest[late_layer], arrival_latest[late_layer], late_flagged, checked_events);
+            if (late_flagged != checked_events || arrival_earliest[late_layer] <= WINDOW_END) begin
+                failures = failures + 1;
+                $display("rx_smoke: FAIL late layer not flagged in every event");
+            end
+        end
+        if (edge_layer >= 0) begin
+            $display("rx_smoke: edge layer %0d seen at cycles %0d to %0d", edge_layer,
+                     arrival_earliest[edge_layer], arrival_latest[edge_layer]);
+            if (arrival_latest[edge_layer] < WINDOW_END - 1 || arrival_latest[edge_layer] > WINDOW_END) begin
+                failures = failures + 1;
+                $display("rx_smoke: FAIL edge layer not in the last two cycles of the window");
+            end
+        end
+
+        // read margins against the latest arrival the window admits
+        margin_low = 1.0e9;
+        for (k = 0; k <= 32; k = k + 1)
+            if (margin_min[k] < margin_low)
+                margin_low = margin_min[k];
+        $display("rx_smoke: read margins over %0d layer events: %0.2f ns least, slot 16 %0.2f, slot 15 %0.2f, slot 31 %0.2f, verdict %0.2f",
+                 margin_events, margin_low, margin_min[16], margin_min[15], margin_min[31], margin_min[32]);
+        $display("rx_smoke: write to read as run: slot 16 %0.2f ns, verdict %0.2f ns at least",
+                 interval_min[16], interval_min[32]);
+        if (margin_events == 0 || margin_low < 4.0 * BIT - 0.01) begin
+            failures = failures + 1;
+            $display("rx_smoke: FAIL read margin below one rx_sclk period");
+        end
+
+        $display("rx_smoke: first marker bit to verdict %0.1f to %0.1f ns (%0.2f to %0.2f BX)",
+                 latency_min, latency_max, latency_min / 25.0, latency_max / 25.0);
         $display("rx_smoke: %0d events checked on 14 layers (%0d layer events), %0d flagged",
                  checked_events, checked_layers, flagged_layers);
         if (failures == 0)

@@ -7,7 +7,6 @@ module tb_rx;
 
     localparam integer PAIRS = 28;
     localparam integer LAYERS = 14;
-    localparam integer CELL_START = 8;
     localparam integer MAX_EVENTS = 256;
 
     // Pins and clocks
@@ -21,7 +20,8 @@ module tb_rx;
     reg core_event_start = 1'b0;
 
     wire rx_sclk;
-    wire [LAYERS-1:0] layer_frame_done, cell_valid, cell_first;
+    wire [LAYERS-1:0] layer_frame_done, cell_valid, cell_first, layer_verdict;
+    wire [LAYERS*5-1:0] cell_slot;
     wire [LAYERS*9-1:0] cell_address;
     wire [LAYERS*8-1:0] cell_energy;
     wire [LAYERS*3-1:0] layer_flags;
@@ -32,8 +32,9 @@ module tb_rx;
         .rx_data(rx_data), .rx_clk_in(rx_clk_in), .rx_reset(rx_reset),
         .core_clk(core_clk), .core_reset(core_reset), .core_event_start(core_event_start),
         .rx_sclk(rx_sclk), .layer_frame_done(layer_frame_done),
-        .cell_valid(cell_valid), .cell_first(cell_first),
-        .cell_address(cell_address), .cell_energy(cell_energy), .layer_flags(layer_flags),
+        .cell_valid(cell_valid), .cell_first(cell_first), .cell_slot(cell_slot),
+        .cell_address(cell_address), .cell_energy(cell_energy),
+        .layer_verdict(layer_verdict), .layer_flags(layer_flags),
         .pair_status(pair_status), .pair_alignment_errors(pair_alignment_errors),
         .layer_crc_errors(layer_crc_errors), .layer_relocks(layer_relocks)
     );
@@ -77,5 +78,8 @@ module tb_rx;
     integer lock_limit_ns = 66200;
 
     `include "rx_checks.vh"
+
+    // first cell WINDOW_END - 30 cycles from the event start, so in the slot before
+    initial specified_first_cycle = (dut.WINDOW_END + 30) % 60;
 
 endmodule

@@ -42,3 +42,81 @@ the RTL before them with the same flow.
 The same RTL as run 5 gave 99.19 MHz here against 105.56 MHz there, so the
 placement alone moves rx_sclk by about 6 MHz from run to run. Only seed 1 was
 run.
+
+## Runs 7 to 11, per-clock targets and the search engine
+
+From run 7 on, `make rx-ooc` no longer calls `flow/ooc.sh`, because that
+script sets one frequency for every clock. The target synthesizes
+`rx_logic` once with the same `synth_ecp5 -nowidelut` and places it with
+seeds 1 and 2 side by side (`--placer static`, grade 7), with rx_sclk
+constrained to 160 MHz and core_clk to 133 MHz through a pre-pack script.
+No run used `--timing-allow-fail`. Every run below missed 160 MHz on
+rx_sclk, so the target exits non-zero.
+
+Run 7 is the streaming core side with the search engine as in run 6. Its
+rx_sclk path was again inside the engine, 11 LUT levels (2.54 ns logic,
+7.07 ns routing). To find the cause, we placed `rx_search` alone in a
+development run (seed 1, 160 MHz, with `--timing-allow-fail`, not kept),
+where it reached 110 MHz. Yosys already recodes the engine state one-hot,
+so the one-hot decode of the previous plan would have changed nothing. The
+engine's register names showed two deep cones instead:
+
+* the eye centre, from the run compare through two adders and the edge
+  cases into `moves` (carry chains at both ends),
+* the candidate search, from `scan_bit` through the mask, the hit
+  qualification and `count == 71` or `count == 72` into `candidate_cycle`,
+  `candidate_bit`, `count` and the state.
+
+| Run | Change | LUT4 | FF | rx_sclk MHz, seeds 1 and 2 | core_clk MHz, seeds 1 and 2 |
+|---|---|---|---|---|---|
+| 7 | streaming core side, search as in run 6 | 14,094 | 11,601 | 104.1, 104.7 | 149.0, 136.6 |
+| 8 | eye centre in two registered steps, S_CENTER waits for them | 14,091 | | 137.1, 138.4 | 135.3, 144.1 |
+| 9 | hits qualified, search masks and counter ends registered beside the hits | 14,121 | 11,993 | 133.3, 143.5 | 147.4, 135.5 |
+| 10 | counter turn start registered per layer, search limit registered | 14,067 | 12,008 | 147.8, 154.8 | 139.0, 141.1 |
+| 11 | frame counter copied into every layer | 14,083 | 12,281 | 147.1, 142.8 | 147.4, 147.8 |
+
+Run 11 is the committed RTL. Its report lines (seed 2):
+
+```
+Info:         logic LUTs:  11987/83640    14%
+Info:         carry LUTs:   2096/83640     2%
+Info: Max frequency for clock 'core_clk': 147.82 MHz (PASS at 133.01 MHz)
+ERROR: Max frequency for clock  'rx_sclk': 142.76 MHz (FAIL at 160.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source layer[11].search.above_TRELLIS_FF_Q_1.Q
+Info:    routing  1.74  2.20 Net layer[11].search.above[0] (80,59) -> (67,49)
+```
+
+The registered qualifications are exact because each one is used only
+while its inputs have been stable for at least a cycle. A new candidate or
+scan bit always restarts `count` at 0 or 1, so the registered masks and
+the hit at the candidate bit are not used before count 71. The counter
+ends are registered together with the state that uses them
+(`count == 70` in S_VERIFY, `count == 71` in S_SCAN), and `count != 0` in
+S_WAIT became "the previous cycle was S_WAIT", because every entry into
+S_WAIT clears the count. The eye search takes two cycles longer. One
+smoke test seed (Icarus) passed after each of runs 8 to 11, and the whole
+set (seeds 1 to 3 and the relock run, in Icarus and Verilator) on the
+committed RTL.
+
+In run 10 the worst path of seed 1 went from the shared frame counter to
+the boundary compare of a pair on the far side of the die (5.47 ns of
+routing), hence the copies in run 11. After run 11 the worst paths are
+again inside the engines: in seed 1 from the final run to `center_tap`
+(7 levels with carry cells, 2.29 ns logic, 4.51 ns routing), in seed 2 from
+the registered masks through 6 LUT levels into the state machine (1.71 ns
+logic, 5.30 ns routing). Routing is now three quarters of every path, and
+the two seeds of one RTL differ by up to 12 MHz, so single changes are
+hard to judge from one pair of seeds.
+
+Not met: rx_sclk at 160 MHz. The best figure is 154.8 MHz (run 10,
+seed 2), the committed RTL gives 142.8 to 147.1 MHz. Both clocks meet
+their 120 and 100 MHz operating frequencies on both seeds. The next steps
+would be a third stage for the eye centre, the S_VERIFY and S_SCAN
+decisions (attempts, later hits, state) taken a cycle after the hits, and
+a placement region per layer so that an engine is not spread over 15
+columns.
+
+Area: 14,083 LUT4 against the 8,400 planned, unchanged by this work. The
+readers and the schedule of the streaming core side cost about the same as
+the burst they replaced. Not checked: seeds 3 and 4, grade 8, and the
+I/O primitives, as before.
