@@ -74,7 +74,7 @@ SORTFINAL_SORT_FAULTS := \
 SORTFINAL_FINAL_FAULTS := \
 	"no_rounding:s/su_shift\[10:1\] + su_shift\[0\]/su_shift[10:1] + 1'b0/" \
 	"tie_to_higher_index:s/{list_energy\[x\]\[s\], ~list_index\[x\]\[s\]}/{list_energy[x][s], list_index[x][s]}/" \
-	"gearbox_cut:s/{previous\[31:0\], current\[63:48\]}/{previous[31:0], current[47:32]}/" \
+	"gearbox_cut:s/{current\[31:0\], word_9_value\[63:48\]}/{current[31:0], word_9_value[47:32]}/" \
 	"variance_no_rounding:s/width_u_shift\[12:1\] + width_u_shift\[0\]/width_u_shift[12:1] + 1'b0/" \
 	"cross_term_weight:s/su_cross_3, 19'd0}/su_cross_3, 18'd0}/" \
 	"negative_numerator_kept:s/nu_v\[54\] ? 54'd0 : nu_v\[53:0\]/nu_v[53:0]/"

@@ -1,8 +1,11 @@
 # Top level: lint, pin check, synthesis, pack and place and route
 
 TOP_BUILD := $(BUILD)/top
-TOP_UNITS := rtl/rx/rx_links.v rtl/timing/timing_unit.v rtl/tx/tx_framer.v
-TOP_SOURCES = $(wildcard rtl/top/*.v rtl/rx/*.v rtl/timing/*.v rtl/tx/*.v)
+TOP_UNITS := rtl/rx/rx_links.v rtl/timing/timing_unit.v rtl/tx/tx_framer.v rtl/cluster/cluster_layer.v \
+	rtl/sort/sorter.v rtl/link/cone_linker.v rtl/final/finalize.v
+TOP_SOURCES = $(wildcard rtl/top/*.v rtl/rx/*.v rtl/timing/*.v rtl/tx/*.v rtl/cluster/*.v rtl/sort/*.v \
+	rtl/link/*.v rtl/final/*.v)
+TOP_HEADERS := rtl/top/trigger_schedule.vh
 TOP_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 TOP_LPF := constraints/chickweed.lpf
 TOP_SPEED ?= 8
@@ -44,16 +47,31 @@ top-pincheck:
 	    else echo "top-pincheck: $$bad.lpf fails as it must: $$(head -1 $(TOP_BUILD)/pincheck/$$bad.log)"; fi; \
 	done
 
-$(TOP_BUILD)/chickweed_top.json: $(TOP_SOURCES) | top-units
+# The hierarchy is kept, so that the 14 clusterers (one module) and the two
+# linkers are each mapped once, and nextpnr flattens it when it reads the
+# netlist. Flattened, the same sources took 20 min 41 s in yosys against
+# 3 min 52 s kept. A flattened netlist also loses most of the trigger path
+# while the register bus master is tied idle: the run never starts, the
+# outputs are constant, and the logic behind them is swept away, so its size
+# says nothing about the image.
+$(TOP_BUILD)/chickweed_top.json: $(TOP_SOURCES) $(TOP_HEADERS) | top-units
 	@mkdir -p $(TOP_BUILD)
-	yosys -q -l $(TOP_BUILD)/synth.log \
-	    -p "read_verilog -sv $(TOP_SOURCES); synth_ecp5 -top chickweed_top -json $@; tee -q -o $(TOP_BUILD)/synth_stat.txt stat"
+	@start=$$(date +%s); \
+	yosys -q -l $(TOP_BUILD)/synth.log -p "read_verilog -sv $(TOP_SOURCES); \
+	    synth_ecp5 -noflatten -top chickweed_top -json $@.tmp; tee -q -o $(TOP_BUILD)/synth_stat.txt stat" \
+	    && mv $@.tmp $@ && echo "top-synth: yosys took $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/synth_time.txt
 
 top-synth: $(TOP_BUILD)/chickweed_top.json
-	@grep -E "^ +[0-9]+ +[A-Z][A-Z0-9_]+$$" $(TOP_BUILD)/synth_stat.txt
+	@cat $(TOP_BUILD)/synth_time.txt
+	@awk '/=== design hierarchy ===/ {whole = 1} whole' $(TOP_BUILD)/synth_stat.txt \
+	    | grep -E "^ +[0-9]+ +[A-Z][A-Z0-9_]+$$"
 
 # Pack places every pin, PLL, edge clock and I/O register. A clock constraint
 # that names no net fails, unless the net waits for a unit not built yet.
+# nextpnr packs a design larger than the device without an error (the image
+# needs about twice the device's logic today), so pack stays a check of
+# everything else. The utilization is printed against the device, with a
+# note when it is over, and the missing utilization report fails.
 top-pack: $(TOP_BUILD)/chickweed_top.json top-pincheck
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(TOP_SPEED) --json $< --lpf $(TOP_LPF) \
 	    --pack-only --log $(TOP_BUILD)/pack.log -q
@@ -61,7 +79,12 @@ top-pack: $(TOP_BUILD)/chickweed_top.json top-pincheck
 	    $(TOP_BUILD)/pack.log | grep -vxF $(TOP_PENDING_CLOCKS:%=-e %)); \
 	if [ -n "$$missing" ]; then echo "top-pack: clock constraint on a missing net: $$missing"; exit 1; fi
 	@grep -E "placed PLL|Promoted|Derived frequency|Input frequency" $(TOP_BUILD)/pack.log
-	@grep -A40 "Device utilisation" $(TOP_BUILD)/pack.log | grep -E "TRELLIS_IO|EHXPLLL|ECLKSYNCB|CLKDIVF|DELAYF|IDDRX2F|ODDRX2F|ODDRX1F|TRELLIS_SLICE|DP16KD|MULT18"
+	@grep -A40 "Device utilisation" $(TOP_BUILD)/pack.log | grep -E "TRELLIS_IO|EHXPLLL|ECLKSYNCB|CLKDIVF|DELAYF|IDDRX2F|ODDRX2F|ODDRX1F|DP16KD|MULT18"
+	@awk '/Device utilisation/ {report = 1} \
+	    report && $$2 ~ /^TRELLIS_(COMB|FF|RAMW):$$/ {print; found++; split($$3, used, "/"); \
+	        if (used[1] + 0 > $$4 + 0) over = over " " $$2} \
+	    END {if (found != 3) {print "top-pack: logic utilisation missing from the pack log"; exit 1} \
+	        if (over != "") print "top-pack: over the device in" over " placement will fail"}' $(TOP_BUILD)/pack.log
 
 # Full place and route, a development run until every unit is built
 top-pnr: $(TOP_BUILD)/chickweed_top.json top-pincheck
@@ -93,3 +116,38 @@ top-slice-test:
 	if grep -qx PASS $(TOP_BUILD)/slice/tb_no_reload.log; then \
 	    echo "top-slice-test: the copy without reload passed but must fail"; exit 1; \
 	else echo "top-slice-test: the copy without reload fails as it must: $$(grep -m1 FAIL $(TOP_BUILD)/slice/tb_no_reload.log)"; fi
+
+# Trigger path from the cell streams to the framer's output words, against the
+# model, in both phase cases of core_clk and link_clk (one PLL, one case) and
+# of tx_sclk, and with the receivers' cell order as well as a spread one
+TOP_TRIGGER_BUILD := $(BUILD)/trigger
+TOP_TRIGGER_RTL = rtl/top/trigger_path.v rtl/top/sync_level.v $(wildcard rtl/cluster/*.v rtl/sort/*.v \
+	rtl/link/*.v rtl/final/*.v) rtl/tx/tx_framer_core.v
+TOP_TRIGGER_CASES := smoke isolated badcrc full badtable
+TOP_TRIGGER_PHASES := "+core_case=0 +tx_case=0" "+core_case=1 +tx_case=0" "+core_case=0 +tx_case=1" \
+	"+core_case=1 +tx_case=1" "+core_case=0 +tx_case=1 +stream=receiver" "+core_case=1 +tx_case=0 +stream=receiver"
+TOP_TRIGGER_FULL_EVENTS ?= 300
+
+.PHONY: trigger-smoke
+
+$(TOP_TRIGGER_BUILD)/obj/simulate: tests/tb/trigger_smoke_tb.v tests/tb/tb_report.vh $(TOP_HEADERS) $(TOP_TRIGGER_RTL)
+	@mkdir -p $(TOP_TRIGGER_BUILD)
+	rm -rf $(TOP_TRIGGER_BUILD)/obj
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -Itests/tb \
+	    --top-module trigger_smoke_tb -Mdir $(TOP_TRIGGER_BUILD)/obj -o simulate \
+	    tests/tb/trigger_smoke_tb.v $(TOP_TRIGGER_RTL) > $(TOP_TRIGGER_BUILD)/build.log 2>&1 || \
+	    { tail -n 30 $(TOP_TRIGGER_BUILD)/build.log; exit 1; }
+
+# A run passes only when it exits with zero, its last line counts no failure
+# and no schedule check of the trigger path has fired. Every phase case is
+# run, and the target fails if any did.
+trigger-smoke: $(TOP_TRIGGER_BUILD)/obj/simulate $(foreach name,$(TOP_TRIGGER_CASES),$(MODEL_CASES)/$(name)/frames.hex)
+	@failed=0; run=0; for phases in $(TOP_TRIGGER_PHASES); do \
+	    run=$$((run + 1)); log=$(TOP_TRIGGER_BUILD)/run$$run.log; \
+	    status=0; timeout 900 $< +verilator+quiet $$phases +full_events=$(TOP_TRIGGER_FULL_EVENTS) \
+	        +case_root=$(MODEL_CASES) > $$log 2>&1 || status=$$?; \
+	    grep -E "^phase cases|^frames checked|^first cell|^margins|FAIL|rror" $$log | head -20; tail -n 1 $$log; \
+	    if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -Eq '^[0-9]+ passed, 0 failed$$' \
+	        || grep -q "trigger_path:" $$log; then \
+	        echo "trigger-smoke: $$phases failed (exit $$status)"; failed=1; fi; \
+	done; exit $$failed

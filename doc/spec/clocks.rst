@@ -111,6 +111,31 @@ the timing unit relies on in each phase case. The Markers part of the
 latency section turns this into a marker delay between -1.5 and +1.5 ns,
 which includes the clock arrivals at both ends.
 
+Trigger path
+~~~~~~~~~~~~
+
+The trigger path hands each event from core_clk to link_clk and from link_clk
+to tx_sclk at fixed cycles of the event slots, so these transfers are
+fixed-phase and not synchronized. Their needs and least margins in every
+phase case are in the trigger path schedule under Latency.
+
+=============================== ==================== ============================================== =========
+Signal                          From, to             Synchronizer                                   Bound
+=============================== ==================== ============================================== =========
+linker input buffer, records    core_clk, link_clk   dual-clock EBR, written before its slot is     8 ns
+                                                     read, fixed phase
+linker commit toggle            core_clk, link_clk   two flip-flops, 66.7 ns ahead of the linker    8 ns
+                                                     start
+linker header and half          core_clk, link_clk   held from the commit until the half is         8 ns
+                                                     written again
+linker turn                     link_clk, core_clk   two flip-flops, stable 10 ns around the read   8 ns
+configuration state             eth_clk, core, link  two flip-flops, tables held stable by run      none
+                                                     control
+run state                       eth_clk, tx_sclk     two flip-flops                                 none
+frame pairs                     link_clk, tx_sclk    dual-clock RAM, each pair written a tx_sclk    8 ns
+                                                     period or more before its read
+=============================== ==================== ============================================== =========
+
 Output framer
 ~~~~~~~~~~~~~
 
@@ -119,7 +144,8 @@ Signal                          From, to             Synchronizer               
 =============================== ==================== ============================================== =========
 frame buffer, two halves        link_clk, tx_sclk    dual-clock RAM, a half is read only after its  8 ns
                                                      commit has been seen
-commit toggle                   link_clk, tx_sclk    three flip-flops, edge detect                  8 ns
+commit toggle                   link_clk, tx_sclk    three flip-flops, edge detect, seen in the     8 ns
+                                                     decision cycle at 16.7 ns ahead
 committed half                  link_clk, tx_sclk    held from the commit toggle until the next     8 ns
                                                      commit
 =============================== ==================== ============================================== =========

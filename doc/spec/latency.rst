@@ -27,43 +27,65 @@ Margin                                                  6     120
 Budget against the units as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The units built so far do not yet add up to the budget. The figures below
-come from the units' own testbenches and run records, counted from ``t_in``
-and rounded to tenths of a crossing.
+The integrated path is measured by the trigger path smoke test
+(``make trigger-smoke``), which drives the 14 clusterers with the model's
+layer cells and checks every output word, and the receivers' part follows
+from the latency figure below. Figures are in crossings from ``t_in``, for
+the streaming receivers with the verdict in core cycle 5 and the clusterer's
+56 cycles from the verdict.
 
-=============================================== ======= ==============================
-Step                                            BX      Source
-=============================================== ======= ==============================
-Frame on the wire, verdict, first cell           30      receiver smoke test (6 BX after the last bit)
-Cell burst and clustering to ``cluster_done``    33.2    clusterer, 83 core cycles from the first cell
-Sorter to commit                                 2.8     sorter, 7 core cycles
-Commit to linker start, linking to table ready   49      linker, 3 plus 72 link cycles
-Finalize to framer commit                        27.3    finalize, 41 link cycles
-Framer decision to first output bit              3       framer, 7 tx_sclk cycles and the next decision
-Total                                            145.3
-=============================================== ======= ==============================
+========================================== ===== ===========================================================
+Step                                       BX    Source
+========================================== ===== ===========================================================
+First input bit to the event edge ``E``    28    ``floor((h + ARRIVAL_RX) / 3) + 1``, h 3 to 5
+``E`` to the layer verdict, core cycle 5   4.0   schedule, 100 ns in case 0
+Verdict to ``cluster_done``                22.4  clusterer, 56 core cycles
+Sorter start to its commit toggle          3.2   sorter, 8 core cycles
+Commit to the linker start                 3.1   76.7 ns in case 0, of which 66.7 ns are needed
+Linker start to ``table_ready``            48    linker, 72 link cycles
+``table_ready`` to the first pair's commit 8.0   finalize, 12 link cycles
+Commit to the framer decision              1.3   33.3 ns in case 0, of which 25 ns are needed
+Decision to bit 0 on the pin               2.3   framer, 7 tx_sclk cycles
+Total                                      120.3 ``OUTPUT_BX`` 92 plus 28, so L is 120
+========================================== ===== ===========================================================
 
-Three changes bring it within the 120 crossings. The first is done and the
-other two are open.
+The smoke test found every frame at exactly ``OUTPUT_BX`` crossings after its
+event edge, in both cases of PLL B combined with both of tx_sclk, and with
+the receivers' cell order as well as its own spread order. The margins it
+measured are those of the schedule below. From the first cell of an event to
+bit 0 of its frame it measured 2,524.2 to 2,533.3 ns (101.0 to 101.3
+crossings) with the receivers' order, in which the first cell comes 32 cycles
+before the verdict, and 2,754.2 to 2,763.3 ns with its own order, which starts
+55 cycles before the verdict.
 
-* The clusterer ends 52 core cycles after its last cell, within the 60 of
-  the budget, but at 6,454 LUT4 per layer it does not fit the device 14
-  times. With the cells spread over the reception it can work at the
-  plan's pace and size.
-* The framer must start sending while finalize is still writing, at a fixed
-  offset from the first written word, instead of after the commit of a whole
-  frame. Words are written two per link cycle and read one per tx_sclk cycle,
-  so the rates match and the offset can be fixed. This takes finalize from
-  27.3 to about 8 crossings (its first pair is written 12 link cycles after
-  the table is ready).
-* The cell burst of 32 core cycles (12.8 crossings) after the CRC verdict
-  must overlap the reception, as the plan intended, with the verdict
-  delivered after the last cell. The receivers write each cell as it is
-  decoded, so the read side can follow the write side at a fixed distance.
+The image meets the limit of 120 with no crossing to spare. Three changes
+brought the units as built from 145.3 crossings down to this figure: the
+cells overlap the reception, the framer reads while finalize is still
+writing, and two cycles came off the end of the path (finalize writes each
+pair straight from its last stage, and the framer's decision takes a commit
+that arrives in the decision cycle itself). ``OUTPUT_BX`` depends on the cycle
+``V`` of the verdict as below, with every margin of the schedule kept, so a
+receiver change that moves the verdict later than cycle 5 puts the image over
+the limit.
 
-With the last two the chain comes to about 114 crossings (30 to the
-verdict with the last cell, 20.8, 2.8, 49, 8 and 3). The linker's 72 cycles
-are 3 over the plan's 69.
+============= ========== =========== ========= ===
+Verdict cycle LINK_START READ_OFFSET OUTPUT_BX L
+============= ========== =========== ========= ===
+-3 to 0       8 to 9     47          90        118
+1             10         50          91        119
+2 to 5        11 to 12   53          92        120
+6             13         56          93        121
+7 to 8        14         59          94        122
+============= ========== =========== ========= ===
+
+Counted in time, the figure is a little over the 3.0 us of the requirements.
+In the receivers' smoke test the verdict came 805 ns after ``t_in``, so ``E``
+was about 705 ns after it, and bit 0 leaves 2,308.3 ns after ``E`` in case 0, which
+puts it 3,013 ns after ``t_in`` plus the output delay. L is 120 because both
+ends are counted in whole crossings. The specification's limit is in
+crossings, the requirements' in microseconds, and the two differ by up to one
+crossing. Meeting 3.0 us in time for every arrival phase needs ``OUTPUT_BX`` of
+91, that is the verdict in cycle 1 or earlier, or 25 ns more off the path.
 
 Event phase
 ~~~~~~~~~~~
@@ -149,7 +171,8 @@ link      ``LINK_START``   E + (LINK_START + 1) x 16.67 ns     E + (LINK_START +
 
 The parameters lie between 0 and the cycles per event less one, and all three
 are 0 by default. The image sets ``CORE_START`` to 4 for the receivers'
-window, as derived under "Core event start" below. A strobe therefore never
+window, as derived under "Core event start" below, and ``LINK_START`` to 12
+for the linkers (see Trigger path schedule). A strobe therefore never
 moves by more than half its own period between cases, and two strobes of
 different domains move against each other by at most 12.5 ns (half a link_clk
 period and half a tx_sclk period). A fixed-phase transfer between domains is
@@ -244,10 +267,10 @@ bx_reset is asserted or the synchronized ``bx_clock_present`` goes low.
 Core event start
 ^^^^^^^^^^^^^^^^
 
-The receivers read a layer event only when its completion is seen on
-core_clk in a window of 24 cycles that ends at cycle ``CELL_START - 5`` of
-the core slot (cycle 0 is ``core_event_start``). With ``CELL_START`` 8 that
-is cycles -20 to 3. We place ``core_event_start`` so that the completion of
+The receivers take a layer event only when its completion is seen on
+core_clk in a window of 24 cycles that ends at cycle ``WINDOW_END`` of the
+core slot (cycle 0 is ``core_event_start``). With ``WINDOW_END`` 3 that is
+cycles -20 to 3. We place ``core_event_start`` so that the completion of
 every correctly locked layer falls in cycles -7 to -3, which leaves at least
 6 cycles to the end of the window and 13 to its start. The figures below are
 times after ``T_A``.
@@ -256,8 +279,8 @@ times after ``T_A``.
   ``(h + 0.75)`` rx_sclk cycles, with ``h`` 3, 4 or 5 at the first
   acquisition. That is 22.9 to 47.9 ns.
 * The layer writes its verdict after the cell writes still queued and moves
-  its write pointer one cycle later, two or three rx_sclk cycles (16.7 or
-  25 ns) after its pulse in every testbench run. The pointer passes two
+  its write pointer, two or three rx_sclk cycles (16.7 or 25 ns) after its
+  pulse in every testbench run. The pointer passes two
   flip-flops on core_clk, so the reader sees the completion in the core cycle
   that starts 10 to 20 ns after the pointer moved, in all 26.7 to 45 ns after
   ``T_A``.
@@ -300,14 +323,14 @@ same testbench (link phase 3 ns) acquired the phase from the falsely locked
 layer, and every other layer was seen in cycle 5, two cycles after the
 window, so no event could be read.
 
-The cell stream then starts at cycle 8, 110 to 150 ns after the completion is
-seen and 148 to 178 ns after ``T_A``. In the top-level testbench the first
-cell came 821 to 823 ns (32.9 crossings) after ``t_in``, against the 30
-crossings of the receiver smoke test in the budget above. This is the cost of
-the margin, and it adds to the trigger path from ``E`` that ``OUTPUT_BX``
-counts, because the core slot now begins 40 ns later. The latency in crossings
+The cells of the event stream while it is still arriving, in cycles -27 to
+4, and the verdict with the flags follows in cycle 5, after the window has
+closed (specification, Link receivers). The receivers' smoke test measured
+the verdict 805 ns (32.2 crossings) after ``t_in``. The margin of the window
+adds to the trigger path from ``E`` that ``OUTPUT_BX`` counts, because the
+core slot begins 40 ns later than with the default. The latency in crossings
 stays the same for every event and acquisition, since ``CORE_START`` moves no
-event edge and the output is still placed from ``E`` by ``TX_START``.
+event edge and the output is still placed from ``E``.
 
 ``tx_enable`` (tx_sclk) is high while ``phase_acquired`` and
 ``bx_clock_present``, each synchronized into tx_sclk, are high and the
@@ -323,8 +346,9 @@ majority edge, the figure holds only while the correctly locked layers
 complete in the same rx_sclk cycle as the earliest pair would, which the
 pair skew of the testbench (0.35 ns to either side) keeps. ``OUTPUT_BX`` is
 ``i(t_out) - i(E)`` for the event whose slot starts at ``E``, a figure of the
-trigger path from the event edge to the output pins, which the integration
-sets. The latency register reports
+trigger path from the event edge to the output pins. The image sets it to 92
+(see Trigger path schedule), which assumes an output delay below 16 ns from
+the tx_sclk edge to the pin. The latency register reports
 
     ``latency_bx = OUTPUT_BX + floor((h + ARRIVAL_RX) / 3) + 1``
 
@@ -338,12 +362,80 @@ than the design figure, and the register may be one off. The testbench sets
 its input phase inside the window for the exact check and outside it for the
 constancy check.
 
+Trigger path schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+Every stage of the trigger path starts at a fixed cycle of its own domain's
+event slot and never waits on data, so an event crosses the path on one
+timetable. The numbers live in ``rtl/top/trigger_schedule.vh``, which the top
+level, the trigger path and its smoke test include. The table follows one
+event. Times are nominal and relative to the event edge ``E`` of the core slot
+in which its verdict comes, and the cycle is counted from that domain's
+strobe in the slot named.
+
+=============================== ======= =================== =========== ===========
+Step                            Domain  Cycle               Case 0      Case 1
+=============================== ======= =================== =========== ===========
+layer verdict                   core    5 of slot 0         100         95
+``cluster_done``, sorter start  core    1 of slot 1         660         655
+commit toggle (end of cycle 8)  core    9 of slot 1         740         735
+linker start, ``LINK_START`` 12 link    0 of link slot 1    816.7       808.3
+``table_ready``                 link    0 of link slot 3    2,016.7     2,008.3
+first pair and its commit       link    11 of link slot 3   2,200.0     2,191.7
+commit toggle                   link    12 of link slot 3   2,216.7     2,208.3
+framer decision                 tx      53 of tx slot 3     2,250.0     2,245.8
+bit 0 leaves                    tx      60 of tx slot 3     2,308.3     2,304.2
+=============================== ======= =================== =========== ===========
+
+The strobe of each domain moves by half its period between its two cases,
+and the transfers below are placed so that they hold in every combination of
+the cases with one period of the receiving clock to spare. Core and link come
+from PLL B and always share their case, so the tied combinations are the ones
+that occur. The smoke test measures each margin in time in every run and
+fails below the need.
+
+================================ ============ ================================================ ============
+Transfer                         From, to     Need                                             Least margin
+================================ ============ ================================================ ============
+sorter commit to linker start    core, link   toggle 3 link cycles and one more ahead, 66.7 ns 73.3 ns
+linker turn to the sorter        link, core   stable 10 ns on both sides of its sample          180 ns
+sorter record n to linker read   core, link   written before it is read                        90 ns
+finalize commit to decision      link, tx     16.7 ns and one tx period, 25 ns                 29.2 ns
+frame pair p to its read         link, tx     written before it is read                        45.8 ns
+================================ ============ ================================================ ============
+
+The least margins are over the two cases of PLL B and the two of tx_sclk.
+With the core and link cases set apart, which cannot happen on the board but
+which the smoke test can run, the first three come to 68.3, 175 and 85 ns
+and still meet their needs.
+
+The sorter writes record n at the core edge ``Tc + 10n`` ns after the commit
+toggle ``Tc``, and the linker reads it at ``L + 16.7(n + 1)`` from its start
+``L``, so the margin only grows along the event. The same holds for the frame
+pairs, written one per link cycle from the commit toggle ``Tw`` and read one per
+two tx_sclk cycles from ``D + 16.7`` ns, where ``D`` is the decision cycle. A
+buffer half is written again two events later (1,200 ns for the framer, 2,400
+ns for a linker), long after its last read.
+
+The linker turn is the choice of linker. A link_clk register toggles in every
+``link_event_start`` cycle and so names the linker of the next link slot.
+Linker A takes the slots in which it is low and B the others. The core side
+reads it through two flip-flops when the sorter starts and sends the event
+to that linker, alternating the buffer halves of each linker, so the choice
+follows the link side after any reset of either domain.
+
+``OUTPUT_BX`` is 92. ``LINK_START`` and ``READ_OFFSET`` are the smallest that
+meet the needs above, with one condition more on ``READ_OFFSET``: bit 0 must
+leave 4.2 or 8.3 ns into its crossing (``TX_START + READ_OFFSET + 8`` one more
+than a multiple of three), so that both tx cases and an output delay below
+16 ns land in the same crossing.
+
 Output framer
 ~~~~~~~~~~~~~
 
 The framer sends one frame per tx_sclk event slot. Let ``s`` count tx_sclk
 cycles in the slot, with ``s = 0`` in the ``tx_event_start`` cycle. In the
-decision cycle ``s = READ_OFFSET`` (parameter, 0 by default) the framer
+decision cycle ``s = READ_OFFSET`` (parameter, 0 by default and 53 in the image) the framer
 decides whether the slot carries a frame, and it reads word ``k`` of the
 chosen buffer half in cycle ``READ_OFFSET + 1 + k``. Word ``k`` is at the
 ODDRX2F inputs during cycle ``READ_OFFSET + 5 + k``, with the clock pattern
@@ -370,11 +462,25 @@ with ``frame_write_data[47:24]`` holding word ``2p`` and
 that the framer fills. The commit applies to the half of the latest write
 at or before the commit cycle. A frame is available for a slot when a commit
 reached the tx_sclk domain after the previous decision cycle and by the
-start of this one. A commit sampled at a link_clk edge at least 25 ns before
+start of this one. A commit sampled at a link_clk edge at least 16.7 ns before
 the decision cycle begins is always in time, and one sampled less than 8.4 ns
-before it never is. The available frame is the half of the most recent
+before it never is. A commit seen in the decision cycle itself goes with that
+decision. The available frame is the half of the most recent
 commit. A committed half that is not sent in its slot is dropped, so a late
 frame never goes out in a later slot.
+
+The framer does not wait for a whole frame. It reads pair ``p`` of the
+chosen half at the tx_sclk edge that begins cycle ``READ_OFFSET + 2 + 2p``, one
+pair every two tx_sclk cycles, which is the rate of a writer that writes one
+pair per link_clk cycle. A writer may therefore commit with its first pair
+and go on writing while the frame goes out, as long as it stays ahead of the
+reads: every pair must be written at a link_clk edge before the tx_sclk edge
+that reads it, by one tx_sclk period or more in every phase case. Finalize
+in the image commits with pair 0 and writes pairs 1 to 28 in the next 28
+link_clk cycles, and the schedule of the trigger path places the decision
+cycle 29.2 ns or more after that commit and every read 45.8 ns or more after
+its write. A writer that commits after its last pair, as finalize's own
+testbenches do, meets the same rule with room to spare.
 
 The writer must not write the half being sent from the decision cycle that
 chose it until 73 tx_sclk cycles later, and commits must be at least eight

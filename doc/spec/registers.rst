@@ -25,7 +25,7 @@ Address                     Access Content
 ``0x0200 + 4p``             RO     pair ``p`` alignment error count
 ``0x0300 + 4l``             RO     layer ``l`` CRC error count
 ``0x0380 + 4l``             RO     layer ``l`` relock count
-``0x0010_0000 + A``         RW     geometry table, ``A = (layer << 13) + (cell << 4) + (word << 2)``
+``0x0010_0000 + A``         WO     geometry table, ``A = (layer << 13) + (cell << 4) + (word << 2)``
 ``0x0020_0000 + 4i``        RW     electron table entry ``i``, bit 0
 ``0x0040_0000`` and up      none   framer registers, none yet
 ``0x0080_0000`` and up      none   SDRAM window, not built yet
@@ -34,7 +34,41 @@ Address                     Access Content
 A geometry entry is three words: word 0 holds neighbors 0 to 2 (bits 29 to 0
 of the entry's bits 49 to 20), word 1 neighbors 3 to 5 (entry bits 79 to 50)
 and word 2 holds u and v (entry bits 19 to 0). Tables are written only in the
-configuration state. A table write outside it completes with an error.
+configuration state. A table write outside it completes with an error, and so
+does a write to a layer above 13 or a word above 2. The electron table reads
+back in any state. The geometry tables cannot be read, because the
+clusterers give their tables no read port for the bus, and a read of a
+geometry address completes with an error. The table check of the next
+section tests their consistency, but not that they hold what was written.
+
+Run control and the table check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The image comes out of the board reset in the configuration state. The host
+loads the tables and the settings there and then clears run control bit 0.
+Every clusterer then checks its geometry table against the two rules of Layer
+geometry, which takes 3,587 core_clk cycles (35.9 us). When all 14 tables
+pass, the run starts and the output pairs carry frames from the next tx_sclk
+slot on. When one fails, the run is refused: status bit 0 (table error) is
+set and run control bit 0 returns to 1 by itself. The table error stays set
+until the configuration state is left again.
+
+The trigger path keeps its schedule in every state, but the output pairs idle
+(zeros, clock low) in the configuration state, during the check and after a
+refused run, as they do while ``tx_enable`` is low. Setting bit 0 during a
+run idles the outputs within 100 ns, and the frame on the wire is cut short.
+The check result is kept through every domain reset, so a run goes on after
+a core or link reset with the tables it has. A core reset during the check
+leaves the run waiting, and the host then sets and clears bit 0 again.
+
+The configuration state reaches core_clk and link_clk through two flip-flops
+each, the run state goes from core_clk to tx_sclk the same way, and the table
+error returns to eth_clk with the other status levels.
+
+The cone radius and the seed threshold can be written in any state. An event
+that is being linked when one of them changes may be linked with both values,
+so the host changes them in the configuration state when the output must
+match the model.
 
 Register slice protocol
 ~~~~~~~~~~~~~~~~~~~~~~~

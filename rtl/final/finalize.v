@@ -26,15 +26,21 @@
 //   table_write_enable    in   1       electron table write
 //   table_write_address   in   12      {em[7:4], width_u[7:4], width_v[7:4]}
 //   table_write_data      in   1
+//   electron_read_address in   12      electron table read for the register bus
+//   electron_read_data    out  1       entry at electron_read_address, one cycle later
 //   frame_write_enable    out  1       word pair write
 //   frame_write_address   out  7       {buffer half, pair index}, pair p holds words 2p and 2p+1
 //   frame_write_data      out  48      {word 2p, word 2p+1}
-//   frame_write_commit    out  1       one cycle after the last pair
+//   frame_write_commit    out  1       one cycle, with pair COMMIT_PAIR (29: after the last pair)
 //
 // Timing: table_ready in cycle T; pair p (0 to 28, words 0 to 57) is written in
-// cycle T + LATENCY + p and the commit follows in cycle T + LATENCY + 29. The
-// buffer half is the linker index. Events must be at least 36 cycles apart.
-module finalize (
+// cycle T + LATENCY + p and the commit comes in cycle T + LATENCY + COMMIT_PAIR.
+// The buffer half is the linker index. Events must be at least 36 cycles apart.
+module finalize #(
+    // The image commits with pair 0, so that the framer can read at a fixed
+    // distance behind the writes.
+    parameter integer COMMIT_PAIR = 29
+) (
     input  wire          clk,
     input  wire          reset,
     input  wire [1:0]    energy_write,
@@ -51,13 +57,15 @@ module finalize (
     input  wire          table_write_enable,
     input  wire [11:0]   table_write_address,
     input  wire          table_write_data,
+    input  wire [11:0]   electron_read_address,
+    output reg           electron_read_data,
     output reg           frame_write_enable,
     output reg  [6:0]    frame_write_address,
     output reg  [47:0]   frame_write_data,
     output reg           frame_write_commit
 );
 
-    localparam LATENCY = 12;
+    localparam LATENCY = 11;
     localparam PAIRS = 29;
 
     // ------------------------------------------------------------------
@@ -521,6 +529,7 @@ module finalize (
         if (table_write_enable)
             electron_table[table_write_address] <= table_write_data;
         electron_9 <= electron_table[{em_8[7:4], width_u_8[7:4], width_v_8[7:4]}];
+        electron_read_data <= electron_table[electron_read_address];
     end
 
     reg        present_9, valid_9, tail_9;
@@ -588,16 +597,14 @@ module finalize (
 
     wire [63:0] word_9_value = tail_9 ? tail_word : valid_9 ? {fields_9, electron_9, 2'b00} : 64'd0;
 
-    reg [31:0] previous;
-    reg [63:0] current;
+    reg [47:0] current;
     always @(posedge clk)
-        if (present_9) begin
-            previous <= current[31:0];
-            current <= word_9_value;
-        end
+        if (present_9)
+            current <= word_9_value[47:0];
 
-    // frame write: starts with the window holding word 0, ten cycles after
-    // its issue; the next event may issue before the last pairs are out
+    // frame write: each pair is cut from the word in stage 9 and the one
+    // before it, so the first pair leaves with word 0, nine cycles after its
+    // issue; the next event may issue before the last pairs are out
     reg        writing;
     reg        writing_half;
     reg [5:0]  pair;
@@ -622,9 +629,9 @@ module finalize (
     reg  [47:0] pair_value;
     always @*
         case (pair[1:0])
-            2'd0: pair_value = current[63:16];
-            2'd1: pair_value = {previous[15:0], current[63:32]};
-            2'd2: pair_value = {previous[31:0], current[63:48]};
+            2'd0: pair_value = word_9_value[63:16];
+            2'd1: pair_value = {current[15:0], word_9_value[63:32]};
+            2'd2: pair_value = {current[31:0], word_9_value[63:48]};
             default: pair_value = current[47:0];
         endcase
 
@@ -634,7 +641,7 @@ module finalize (
             frame_write_commit <= 1'b0;
         end else begin
             frame_write_enable <= writing && pair < PAIRS;
-            frame_write_commit <= writing && pair == PAIRS;
+            frame_write_commit <= writing && pair == COMMIT_PAIR[5:0];
         end
 
     always @(posedge clk) begin

@@ -2,8 +2,9 @@
 //
 // The top holds the pins, the three PLLs, the domain resets with their clock
 // monitors and the register bus with one slice per clock domain, and connects
-// the link receivers, the timing unit and the output framer. Interfaces of
-// units not built yet keep their pins with the outputs held inactive.
+// the link receivers, the timing unit, the trigger path and the output framer.
+// Interfaces of units not built yet keep their pins with the outputs held
+// inactive.
 module chickweed_top (
     // input links
     input  wire [27:0] rx_data,
@@ -44,6 +45,8 @@ module chickweed_top (
     inout  wire [15:0] sdram_dq,
     output wire [1:0]  sdram_dqm
 );
+
+`include "rtl/top/trigger_schedule.vh"
 
     // --------------------------------------------------------------- clocks
 
@@ -129,7 +132,6 @@ module chickweed_top (
             bx_lost <= bx_present && !(bx_clk_running && pll_a_locked_seen);
         end
 
-    wire       config_state;
     wire [6:0] domain_reset_request;
     wire       phy_running = 1'b0;
 
@@ -176,8 +178,10 @@ module chickweed_top (
     wire [13:0]        layer_frame_done;
     wire [13:0]        cell_valid;
     wire [13:0]        cell_first;
+    wire [14*5-1:0]    cell_slot;
     wire [14*9-1:0]    cell_address;
     wire [14*8-1:0]    cell_energy;
+    wire [13:0]        layer_verdict;
     wire [14*3-1:0]    layer_flags;
     wire [28*32-1:0]   pair_status;
     wire [28*32-1:0]   pair_alignment_errors;
@@ -195,6 +199,8 @@ module chickweed_top (
         .layer_frame_done(layer_frame_done),
         .cell_valid(cell_valid),
         .cell_first(cell_first),
+        .cell_slot(cell_slot),
+        .layer_verdict(layer_verdict),
         .cell_address(cell_address),
         .cell_energy(cell_energy),
         .layer_flags(layer_flags),
@@ -204,9 +210,16 @@ module chickweed_top (
         .layer_relocks(layer_relocks)
     );
 
-    // The core slot starts 4 cycles later than the default, so the layer
-    // completions fall inside the receivers' window with margin on both sides.
-    timing_unit #(.CORE_START(4)) timing (
+    // The core slot starts later than the default, so the layer completions
+    // fall inside the receivers' window with margin on both sides. The link
+    // slot is placed behind the sorter's commit and the framer's read behind
+    // finalize's first pair, as the schedule derives.
+    timing_unit #(
+        .CORE_START(CORE_START),
+        .LINK_START(LINK_START),
+        .TX_START(TX_START),
+        .OUTPUT_BX(OUTPUT_BX)
+    ) timing (
         .bx_clk(bx_clk),
         .bx_reset(bx_reset),
         .bx_shift_clk(bx_shift_clk),
@@ -230,13 +243,69 @@ module chickweed_top (
         .latency_bx(latency_bx)
     );
 
-    // The frame buffer stays empty until finalize is built.
-    wire        frame_write_enable = 1'b0;
-    wire [6:0]  frame_write_address = 7'd0;
-    wire [47:0] frame_write_data = 48'd0;
-    wire        frame_write_commit = 1'b0;
+    // run control into the trigger path's domains
+    wire config_state;
+    wire configuration_core;
+    wire configuration_link;
+    wire running;
+    wire running_tx;
+    wire table_error;
 
-    tx_framer framer (
+    sync_level configuration_core_sync (.clock(core_clk), .level_in(config_state), .level_out(configuration_core));
+    sync_level configuration_link_sync (.clock(link_clk), .level_in(config_state), .level_out(configuration_link));
+    sync_level running_sync (.clock(tx_sclk), .level_in(running), .level_out(running_tx));
+
+    wire [13:0]      geometry_write_enable;
+    wire [10:0]      geometry_write_address;
+    wire [31:0]      geometry_write_data;
+    wire [10:0]      cone_radius;
+    wire [12:0]      seed_threshold;
+    wire             electron_write_enable;
+    wire [11:0]      electron_write_address;
+    wire             electron_write_data;
+    wire [11:0]      electron_read_address;
+    wire             electron_read_data;
+    wire             frame_write_enable;
+    wire [6:0]       frame_write_address;
+    wire [47:0]      frame_write_data;
+    wire             frame_write_commit;
+
+    trigger_path trigger (
+        .core_clk(core_clk),
+        .core_reset(core_reset),
+        .core_event_start(core_event_start),
+        .cell_valid(cell_valid),
+        .cell_first(cell_first),
+        .cell_slot(cell_slot),
+        .cell_address(cell_address),
+        .cell_energy(cell_energy),
+        .layer_verdict(layer_verdict),
+        .layer_flags(layer_flags),
+        .geometry_write_enable(geometry_write_enable),
+        .geometry_write_address(geometry_write_address),
+        .geometry_write_data({14{geometry_write_data}}),
+        .configuration(configuration_core),
+        .running(running),
+        .table_error(table_error),
+        .link_clk(link_clk),
+        .link_reset(link_reset),
+        .link_event_start(link_event_start),
+        .event_number(event_number),
+        .cone_radius(cone_radius),
+        .seed_threshold(seed_threshold),
+        .electron_write_enable(electron_write_enable),
+        .electron_write_address(electron_write_address),
+        .electron_write_data(electron_write_data),
+        .electron_read_address(electron_read_address),
+        .electron_read_data(electron_read_data),
+        .frame_write_enable(frame_write_enable),
+        .frame_write_address(frame_write_address),
+        .frame_write_data(frame_write_data),
+        .frame_write_commit(frame_write_commit)
+    );
+
+    // The outputs idle in the configuration state and after a refused run.
+    tx_framer #(.READ_OFFSET(READ_OFFSET)) framer (
         .tx_eclk(tx_eclk),
         .tx_reset(tx_reset),
         .link_clk(link_clk),
@@ -246,7 +315,7 @@ module chickweed_top (
         .frame_write_data(frame_write_data),
         .frame_write_commit(frame_write_commit),
         .tx_event_start(tx_event_start),
-        .tx_enable(tx_enable),
+        .tx_enable(tx_enable && running_tx),
         .tx_sclk(tx_sclk),
         .tx_data(tx_data),
         .tx_clk_out(tx_clk_out)
@@ -293,7 +362,7 @@ module chickweed_top (
         .slice_error(slice_error),
         .config_state(config_state),
         .domain_reset_request(domain_reset_request),
-        .table_error(1'b0),
+        .table_error(table_error),
         .bx_present(bx_present),
         .phase_acquired(phase_acquired),
         .rx_present(rx_present),
@@ -375,23 +444,27 @@ module chickweed_top (
         .layer_relocks(layer_relocks)
     );
 
-    // geometry tables belong to the clusterers
-    register_absent core_block (
+    core_registers core_block (
         .clock(core_clk),
         .reset(local_reset[2]),
+        .configuration(configuration_core),
         .local_valid(local_valid[2]),
+        .local_write(local_write[2]),
+        .local_address(local_address[64 +: 32]),
+        .local_write_data(local_write_data[64 +: 32]),
         .local_done(local_done[2]),
         .local_read_data(local_read_data[64 +: 32]),
-        .local_error(local_error[2])
+        .local_error(local_error[2]),
+        .geometry_write_enable(geometry_write_enable),
+        .geometry_write_address(geometry_write_address),
+        .geometry_write_data(geometry_write_data)
     );
-
-    wire [10:0] cone_radius;
-    wire [12:0] seed_threshold;
 
     link_registers link_block (
         .clock(link_clk),
         .config_reset(link_config_reset),
         .reset(local_reset[3]),
+        .configuration(configuration_link),
         .local_valid(local_valid[3]),
         .local_write(local_write[3]),
         .local_address(local_address[96 +: 32]),
@@ -400,7 +473,12 @@ module chickweed_top (
         .local_read_data(local_read_data[96 +: 32]),
         .local_error(local_error[3]),
         .cone_radius(cone_radius),
-        .seed_threshold(seed_threshold)
+        .seed_threshold(seed_threshold),
+        .electron_write_enable(electron_write_enable),
+        .electron_write_address(electron_write_address),
+        .electron_write_data(electron_write_data),
+        .electron_read_address(electron_read_address),
+        .electron_read_data(electron_read_data)
     );
 
     register_absent tx_block (

@@ -7,20 +7,26 @@ lint_off -rule PROCASSINIT
 // ECP5 primitives come from the black boxes of the Yosys installation.
 lint_off -file "*/yosys/ecp5/cells_bb.v"
 
-// Outputs and inputs of units not built yet: Ethernet MAC, clusterers,
-// linkers, finalize
+// Outputs and inputs of units not built yet: Ethernet MAC
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'rgmii_rx_ctl'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'rgmii_rxd'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'reg_done'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'reg_read_data'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'reg_error'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'config_state'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'link_event_start'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'event_number'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'cell_*'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'layer_flags'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'cone_radius'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'seed_threshold'*"
+
+// The clusterers and linkers are linted by their own targets with these
+// rules off. VARHIDDEN is reported only in the whole image, where loop
+// variables and function arguments meet names of other modules' scopes.
+lint_off -rule DECLFILENAME -file "*rtl/cluster/*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cluster/*"
+lint_off -rule UNUSEDPARAM -file "*rtl/cluster/*"
+lint_off -rule WIDTH -file "*rtl/cluster/*"
+lint_off -rule DECLFILENAME -file "*rtl/link/*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/*"
+lint_off -rule UNUSEDPARAM -file "*rtl/link/*"
+lint_off -rule WIDTH -file "*rtl/link/*"
+lint_off -rule VARHIDDEN -file "*rtl/link/*"
+lint_off -rule VARHIDDEN -file "*rtl/cluster/*"
 
 // Monitor outputs and slice fields that only some domains use
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chickweed_top.v" -match "*'bx_clk_stopped'*"

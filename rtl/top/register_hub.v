@@ -92,13 +92,24 @@ module register_hub (
     wire [5:0] target = aligned ? {to_mem, to_tx, to_link, to_core, to_rx, to_bx} : 6'd0;
 
     // run control, kept through an eth reset
+    // A table check that fails refuses the run: the configuration state
+    // comes back when the table error rises, ahead of a host write.
+    reg  table_error_previous;
+    wire run_refused = status_seen[0] && !table_error_previous;
+
     always @(posedge clock or posedge config_reset)
         if (config_reset) begin
             config_state <= 1'b1;
             domain_reset_request <= 7'd0;
-        end else if (reg_valid && reg_write && reg_address == 32'h0000_0004) begin
-            config_state <= reg_write_data[0];
-            domain_reset_request <= reg_write_data[14:8];
+            table_error_previous <= 1'b0;
+        end else begin
+            table_error_previous <= status_seen[0];
+            if (reg_valid && reg_write && reg_address == 32'h0000_0004) begin
+                config_state <= reg_write_data[0];
+                domain_reset_request <= reg_write_data[14:8];
+            end
+            if (run_refused)
+                config_state <= 1'b1;
         end
 
     // bus

@@ -1,9 +1,10 @@
 // Fabric part of the output framer: frame buffer, commit crossing, word
 // pipeline with marker, zero field and frame CRC insertion.
 // Finalize writes frames into two buffer halves on link_clk and commits each
-// one. In the decision cycle of every tx slot the framer takes the half of the
-// latest commit seen since the previous decision, or idles for the whole slot,
-// and streams its 72 words towards the ODDRX2F inputs, one per tx_sclk cycle.
+// one, with its first word pair. In the decision cycle of every tx slot the
+// framer takes the half of the latest commit seen since the previous decision,
+// or idles for the whole slot, and streams its 72 words towards the ODDRX2F
+// inputs, one per tx_sclk cycle, behind the writes that are still going on.
 module tx_framer_core #(
     parameter integer READ_OFFSET = 0
 ) (
@@ -70,17 +71,25 @@ module tx_framer_core #(
             slot_count <= slot_count + 1'b1;
 
     // availability
-    reg available;
-    reg latest_half;
+    // A commit seen in the decision cycle itself is taken at once, which
+    // brings the last commit in time for a slot 8.3 ns closer to its decision.
+    reg  available;
+    reg  latest_half;
+    wire frame_ready = available || commit_seen;
+    wire ready_half = commit_seen ? commit_half : latest_half;
+
     always @(posedge tx_sclk or posedge tx_reset)
         if (tx_reset) begin
             available <= 1'b0;
             latest_half <= 1'b0;
-        end else if (commit_seen) begin
-            available <= 1'b1;
-            latest_half <= commit_half;
-        end else if (decide)
-            available <= 1'b0;
+        end else begin
+            if (commit_seen)
+                latest_half <= commit_half;
+            if (decide)
+                available <= 1'b0;
+            else if (commit_seen)
+                available <= 1'b1;
+        end
 
     // read address
     reg       reading;
@@ -94,8 +103,8 @@ module tx_framer_core #(
         end else if (!tx_enable) begin
             reading <= 1'b0;
         end else if (decide) begin
-            reading <= available;
-            read_half <= latest_half;
+            reading <= frame_ready;
+            read_half <= ready_half;
             read_word <= 7'd0;
         end else if (reading) begin
             if (read_word == 7'd71)

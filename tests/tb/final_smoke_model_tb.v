@@ -5,7 +5,7 @@ module final_smoke_model_tb;
     parameter CASE = "build/cases/smoke";
     parameter EVENTS = 20;
 
-    localparam LATENCY = 12;
+    localparam LATENCY = 11;
     localparam PAIRS = 29;
 
     reg clk = 1'b0;

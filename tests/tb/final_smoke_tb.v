@@ -5,7 +5,7 @@ module final_smoke_tb;
     parameter EVENTS = 40;
     parameter VECTORS = "build/sortfinal/final_smoke";
 
-    localparam LATENCY = 12;
+    localparam LATENCY = 11;
     localparam PAIRS = 29;
     localparam UPDATES = 64;
 

@@ -1,0 +1,367 @@
+// Trigger path: 14 layer clusterers, the sorter, cone linkers A and B and finalize
+//
+// Every stage starts at a fixed cycle of its own domain's event slot and never
+// waits on data. The sorter starts at DONE_CYCLE of the core slot and commits
+// each event to the linker that takes the next link slot, linker A and B taking
+// turns. Finalize writes each frame into the framer buffer as soon as its table
+// is ready and commits it with the first word pair, so the framer reads at a
+// fixed tx phase while the rest of the frame is still being written.
+module trigger_path (
+    // cell streams
+    input  wire             core_clk,
+    input  wire             core_reset,
+    input  wire             core_event_start,
+    input  wire [13:0]      cell_valid,
+    input  wire [13:0]      cell_first,
+    input  wire [14*5-1:0]  cell_slot,
+    input  wire [14*9-1:0]  cell_address,
+    input  wire [14*8-1:0]  cell_energy,
+    input  wire [13:0]      layer_verdict,
+    input  wire [14*3-1:0]  layer_flags,
+
+    // geometry tables and run state, core_clk
+    input  wire [13:0]      geometry_write_enable,
+    input  wire [10:0]      geometry_write_address,
+    input  wire [14*32-1:0] geometry_write_data,
+    input  wire             configuration,
+    output reg              running,
+    output reg              table_error,
+
+    // linkers and finalize
+    input  wire             link_clk,
+    input  wire             link_reset,
+    input  wire             link_event_start,
+    input  wire [23:0]      event_number,
+    input  wire [10:0]      cone_radius,
+    input  wire [12:0]      seed_threshold,
+    input  wire             electron_write_enable,
+    input  wire [11:0]      electron_write_address,
+    input  wire             electron_write_data,
+    input  wire [11:0]      electron_read_address,
+    output wire             electron_read_data,
+
+    // framer buffer, link_clk
+    output wire             frame_write_enable,
+    output wire [6:0]       frame_write_address,
+    output wire [47:0]      frame_write_data,
+    output wire             frame_write_commit
+);
+
+`include "rtl/top/trigger_schedule.vh"
+
+    localparam LAYERS = 14;
+
+    // ------------------------------------------------------------ core slot
+
+    reg  [6:0] core_count;
+    wire [6:0] core_cycle = core_event_start ? 7'd0 : core_count;
+    wire       sort_start = core_cycle == DONE_CYCLE[6:0];
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            core_count <= 7'd127;
+        else if (core_event_start)
+            core_count <= 7'd1;
+        else if (core_count != 7'd127)
+            core_count <= core_count + 1'b1;
+
+    // ------------------------------------------------------- table check
+
+    // The check starts when run control leaves the configuration state. Its
+    // result is cleared only by the next configuration, so a core reset in a
+    // run keeps the run going with the tables it has.
+    wire [LAYERS-1:0] check_done;
+    wire [LAYERS-1:0] check_error;
+    reg               configuration_previous = 1'b0;
+    reg               checking = 1'b0;
+    reg  [LAYERS-1:0] checked_layers = {LAYERS{1'b0}};
+    wire              check_start = configuration_previous && !configuration;
+    wire [LAYERS-1:0] checked_now = checked_layers | check_done;
+
+    initial running = 1'b0;
+    initial table_error = 1'b0;
+
+    always @(posedge core_clk) begin
+        configuration_previous <= configuration;
+        if (configuration) begin
+            checking <= 1'b0;
+            running <= 1'b0;
+        end else if (check_start) begin
+            checking <= 1'b1;
+            checked_layers <= {LAYERS{1'b0}};
+            table_error <= 1'b0;
+        end else if (checking) begin
+            checked_layers <= checked_now;
+            if (&checked_now) begin
+                checking <= 1'b0;
+                running <= !(|check_error);
+                table_error <= |check_error;
+            end
+        end
+    end
+
+    // -------------------------------------------------------- clusterers
+
+    wire [LAYERS-1:0]     cluster_done;
+    wire [LAYERS*6-1:0]   cluster_count;
+    wire [LAYERS*13-1:0]  layer_sum;
+    wire [LAYERS*5-1:0]   rank_address;
+    wire [LAYERS*13-1:0]  rank_energy;
+    wire [LAYERS*138-1:0] rank_record;
+
+    // Flags come with the verdict and go to the sorter with cluster_done.
+    // When the clusterer takes longer than a slot, the next verdict has come
+    // in between, so the flags are kept one verdict longer.
+    localparam integer FLAG_DEPTH = (CLUSTER_LATENCY - 1) / 60;
+
+    wire [LAYERS*3-1:0]  link_flags;
+
+    // The layer number goes into the record here and not by parameter, so
+    // the 14 clusterers are one module, which synthesis maps only once. The
+    // sorter reads records of valid ranks only.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [LAYERS*138-1:0] unit_record;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    genvar layer;
+    generate
+        for (layer = 0; layer < LAYERS; layer = layer + 1) begin : cluster
+            cluster_layer unit (
+                .clk(core_clk),
+                .rst(core_reset),
+                .cell_valid(cell_valid[layer]),
+                .cell_first(cell_first[layer]),
+                .cell_slot(cell_slot[5*layer +: 5]),
+                .cell_address(cell_address[9*layer +: 9]),
+                .cell_energy(cell_energy[8*layer +: 8]),
+                .layer_verdict(layer_verdict[layer]),
+                .layer_flags(layer_flags[3*layer +: 3]),
+                .cluster_done(cluster_done[layer]),
+                .cluster_count(cluster_count[6*layer +: 6]),
+                .layer_sum(layer_sum[13*layer +: 13]),
+                .rank_address(rank_address[5*layer +: 5]),
+                .rank_energy(rank_energy[13*layer +: 13]),
+                .rank_record(unit_record[138*layer +: 138]),
+                .table_write_enable(geometry_write_enable[layer]),
+                .table_write_address(geometry_write_address),
+                .table_write_data(geometry_write_data[32*layer +: 32]),
+                .check_start(check_start),
+                .check_done(check_done[layer]),
+                .check_error(check_error[layer])
+            );
+
+            reg [2:0] flags_held [0:FLAG_DEPTH];
+
+            always @(posedge core_clk)
+                if (layer_verdict[layer]) begin
+                    flags_held[0] <= layer_flags[3*layer +: 3];
+                    for (integer stage = 1; stage <= FLAG_DEPTH; stage = stage + 1)
+                        flags_held[stage] <= flags_held[stage-1];
+                end
+
+            assign link_flags[3*layer +: 3] = flags_held[FLAG_DEPTH];
+            assign rank_record[138*layer +: 138] = {layer[3:0], unit_record[138*layer +: 134]};
+        end
+    endgenerate
+
+    // ------------------------------------------------------------ sorter
+
+    // Each event goes to the linker that takes the next link slot after the
+    // commit, and each linker's buffer halves take turns.
+    reg        next_linker_link;
+    wire       next_linker;
+    reg  [1:0] buffer_half;
+
+    sync_level linker_sync (.clock(core_clk), .level_in(next_linker_link), .level_out(next_linker));
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            buffer_half <= 2'b00;
+        else if (sort_start)
+            buffer_half[next_linker] <= ~buffer_half[next_linker];
+
+    wire [1:0]   input_write_enable;
+    wire [13:0]  input_write_address;
+    wire [275:0] input_write_data;
+    wire [1:0]   input_header_write;
+    wire [240:0] input_header_data;
+    wire [1:0]   input_commit;
+
+    sorter sort (
+        .clk(core_clk),
+        .reset(core_reset),
+        .cluster_done(sort_start),
+        .event_slot({buffer_half[next_linker], next_linker}),
+        .cluster_count(cluster_count),
+        .layer_sum(layer_sum),
+        .link_flags(link_flags),
+        .rank_address(rank_address),
+        .rank_energy(rank_energy),
+        .rank_record(rank_record),
+        .input_write_enable(input_write_enable),
+        .input_write_address(input_write_address),
+        .input_write_data(input_write_data),
+        .input_header_write(input_header_write),
+        .input_header_data(input_header_data),
+        .input_commit(input_commit)
+    );
+
+    // ----------------------------------------------------------- linkers
+
+    always @(posedge link_clk or posedge link_reset)
+        if (link_reset)
+            next_linker_link <= 1'b0;
+        else if (link_event_start)
+            next_linker_link <= ~next_linker_link;
+
+    wire [1:0]   linker_start = {link_event_start && next_linker_link, link_event_start && !next_linker_link};
+    wire [11:0]  table_read_address;
+    wire [323:0] table_read_data;
+    wire [1:0]   table_ready;
+    wire [13:0]  table_entry_count;
+    wire [33:0]  table_unlinked_sum;
+    wire [13:0]  table_unlinked_count;
+    wire [481:0] table_header;
+    wire [1:0]   table_input_late;
+    wire [1:0]   energy_write;
+    wire [11:0]  energy_index;
+    wire [33:0]  energy_value;
+    wire [5:0]   final_read_address;
+
+    genvar linker;
+    generate
+        for (linker = 0; linker < 2; linker = linker + 1) begin : link
+            assign table_read_address[6*linker +: 6] = final_read_address;
+
+            cone_linker unit (
+                .core_clk(core_clk),
+                .core_reset(core_reset),
+                .input_write_enable(input_write_enable[linker]),
+                .input_write_address(input_write_address[7*linker +: 7]),
+                .input_write_data(input_write_data[138*linker +: 138]),
+                .input_header_write(input_header_write[linker]),
+                .input_header_data(input_header_data),
+                .input_commit(input_commit[linker]),
+                .link_clk(link_clk),
+                .link_reset(link_reset),
+                .event_start(linker_start[linker]),
+                .cone_radius(cone_radius),
+                .seed_threshold(seed_threshold),
+                .table_read_address(table_read_address[6*linker +: 6]),
+                .table_read_data(table_read_data[162*linker +: 162]),
+                .table_ready(table_ready[linker]),
+                .table_entry_count(table_entry_count[7*linker +: 7]),
+                .table_unlinked_sum(table_unlinked_sum[17*linker +: 17]),
+                .table_unlinked_count(table_unlinked_count[7*linker +: 7]),
+                .table_header(table_header[241*linker +: 241]),
+                .table_input_late(table_input_late[linker]),
+                .energy_write(energy_write[linker]),
+                .energy_index(energy_index[6*linker +: 6]),
+                .energy_value(energy_value[17*linker +: 17])
+            );
+        end
+    endgenerate
+
+    // ---------------------------------------------------------- finalize
+
+    finalize #(.COMMIT_PAIR(0)) final_unit (
+        .clk(link_clk),
+        .reset(link_reset),
+        .energy_write(energy_write),
+        .energy_index(energy_index),
+        .energy_value(energy_value),
+        .table_ready(table_ready),
+        .table_read_address(final_read_address),
+        .table_read_data(table_read_data),
+        .table_entry_count(table_entry_count),
+        .table_unlinked_sum(table_unlinked_sum),
+        .table_unlinked_count(table_unlinked_count),
+        .table_header(table_header),
+        .event_number(event_number),
+        .table_write_enable(electron_write_enable),
+        .table_write_address(electron_write_address),
+        .table_write_data(electron_write_data),
+        .electron_read_address(electron_read_address),
+        .electron_read_data(electron_read_data),
+        .frame_write_enable(frame_write_enable),
+        .frame_write_address(frame_write_address),
+        .frame_write_data(frame_write_data),
+        .frame_write_commit(frame_write_commit)
+    );
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------- schedule checks
+
+    // Every strobe of the path must come at its fixed cycle. Each unit's own
+    // latency is checked always, and the places in the slot only after two
+    // slots of regular length, because a shift of the event phase while it
+    // is acquired lengthens one slot of each domain.
+    reg [LAYERS-1:0] verdict_delay [0:CLUSTER_LATENCY-1];
+    reg [SORT_LATENCY-1:0] sort_delay = {SORT_LATENCY{1'b0}};
+    reg [1:0] linker_delay [0:SORT_LATENCY-1];
+    integer core_regular = 0;
+
+    always @(posedge core_clk)
+        if (core_reset)
+            core_regular <= 0;
+        else if (core_event_start)
+            core_regular <= core_count == 7'd60 ? core_regular + 1 : 0;
+
+    initial
+        for (integer n = 0; n < CLUSTER_LATENCY; n = n + 1)
+            verdict_delay[n] = {LAYERS{1'b0}};
+
+    always @(posedge core_clk) begin
+        verdict_delay[0] <= core_reset ? {LAYERS{1'b0}} : layer_verdict;
+        for (integer n = 1; n < CLUSTER_LATENCY; n = n + 1)
+            verdict_delay[n] <= core_reset ? {LAYERS{1'b0}} : verdict_delay[n-1];
+        sort_delay <= {sort_delay[SORT_LATENCY-2:0], sort_start && !core_reset};
+        linker_delay[0] <= next_linker ? 2'b10 : 2'b01;
+        for (integer n = 1; n < SORT_LATENCY; n = n + 1)
+            linker_delay[n] <= linker_delay[n-1];
+
+        if (!core_reset) begin
+            for (integer l = 0; l < LAYERS; l = l + 1)
+                if (layer_verdict[l] && core_cycle != VERDICT_CYCLE[6:0] && core_regular >= 2)
+                    $error("trigger_path: layer %0d verdict in core cycle %0d, expected %0d", l, core_cycle,
+                           VERDICT_CYCLE);
+            if (cluster_done != verdict_delay[CLUSTER_LATENCY-1])
+                $error("trigger_path: cluster_done %b, verdicts %0d cycles before %b", cluster_done,
+                       CLUSTER_LATENCY, verdict_delay[CLUSTER_LATENCY-1]);
+            if (cluster_done != {LAYERS{1'b0}} && !sort_start && core_regular >= 2)
+                $error("trigger_path: cluster_done in core cycle %0d, the sorter starts in %0d", core_cycle,
+                       DONE_CYCLE);
+            if (input_commit != (sort_delay[SORT_LATENCY-1] ? linker_delay[SORT_LATENCY-1] : 2'b00))
+                $error("trigger_path: sorter commit %b, expected %b", input_commit,
+                       sort_delay[SORT_LATENCY-1] ? linker_delay[SORT_LATENCY-1] : 2'b00);
+        end
+    end
+
+    // Each linker's table is ready in the cycle in which that linker starts
+    // its next event, and finalize commits FINAL_LATENCY cycles later. Once
+    // both paths have run a few regular slots, every linker event must find
+    // its commit.
+    reg [FINAL_LATENCY-1:0] ready_delay = {FINAL_LATENCY{1'b0}};
+    integer link_slots = 0;
+    integer link_count = 0;
+
+    always @(posedge link_clk) begin
+        ready_delay <= {ready_delay[FINAL_LATENCY-2:0], table_ready != 2'b00 && !link_reset};
+        link_count <= link_event_start ? 1 : link_count + 1;
+        if (link_reset || core_reset)
+            link_slots <= 0;
+        else if (link_event_start)
+            link_slots <= link_count == 36 ? link_slots + 1 : 0;
+        if (!link_reset) begin
+            if ((table_ready & ~linker_start) != 2'b00 && link_slots > 3)
+                $error("trigger_path: table_ready %b outside its linker's start %b", table_ready, linker_start);
+            if ((table_ready & table_input_late) != 2'b00 && link_slots > 6)
+                $error("trigger_path: linker input late %b after %0d link slots", table_input_late, link_slots);
+            if (frame_write_commit != ready_delay[FINAL_LATENCY-1])
+                $error("trigger_path: finalize commit %b, table ready %0d cycles before %b", frame_write_commit,
+                       FINAL_LATENCY, ready_delay[FINAL_LATENCY-1]);
+        end
+    end
+`endif
+
+endmodule
