@@ -60,8 +60,10 @@ UNITS_RUN = $(UNITS_BUILD)/$(1)/simulate +verilator+quiet +cases=$(2) $(3) > $(U
 	cat $(UNITS_BUILD)/$(1).err; grep -v '^FAIL' $(UNITS_BUILD)/$(1).log | tail -n 12; \
 	test $$status -eq 0 && tail -n 1 $(UNITS_BUILD)/$(1).log | grep -q '^[0-9]* passed, 0 failed$$'
 
+# schedules in turn, then the receiver's schedule alone
 unit-cluster: $(UNITS_BUILD)/cluster-ci/simulate $(UNITS_INPUTS)
 	@$(call UNITS_RUN,cluster-ci,$(UNITS_CELL_LIST),+events=$(UNITS_CI_EVENTS))
+	@$(call UNITS_RUN,cluster-ci,$(UNITS_CELL_LIST),+events=$(UNITS_CI_EVENTS) +order=1)
 
 unit-sort: $(UNITS_BUILD)/sort-ci/simulate $(UNITS_INPUTS)
 	@$(call UNITS_RUN,sort-ci,$(UNITS_CELL_LIST),+events=$(UNITS_CI_EVENTS))

@@ -1,33 +1,12 @@
 // Layer clusterer with 2D moments, one per calorimeter layer.
 //
-// Cells are ranked as they arrive, so their processing order (descending
-// energy, then address) is known three cycles after the last slot. The pass then
-// takes one cell per cycle in that order, reads its six neighbors from a cell
-// map, follows its parent to the parent's cluster or opens its own, and adds
-// its moments to the cluster sums. A rank array keeps the clusters ordered
-// while their sums grow, so the ranked list is published with cluster_done a
-// fixed DONE_LATENCY cycles after cell_first.
-//
-// Port                Dir  Bits  Meaning
-// clk                 in   1     core_clk
-// rst                 in   1     core reset, asynchronous assert
-// cell_valid          in   1     cell stream, 32 consecutive slots per event
-// cell_first          in   1     with slot 0
-// cell_address        in   9     slot address
-// cell_energy         in   8     slot energy, zero when empty
-// layer_flags         in   3     link flags with cell_first, not used here
-// cluster_done        out  1     one-cycle strobe, new list readable
-// cluster_count       out  6     number of 2D clusters, 0 to 32
-// layer_sum           out  13    sum of the kept cell energies
-// rank_address        in   5     rank to read, 0 is the most energetic
-// rank_energy         out  13    E of that rank, same cycle, zero past the count
-// rank_record         out  138   2D record of that rank, one cycle later
-// table_write_enable  in   1     geometry table write
-// table_write_address in   11    cell (10:2) and word (1:0)
-// table_write_data    in   32    word 0 neighbors 0-2, 1 neighbors 3-5, 2 u and v
-// check_start         in   1     start the geometry table check
-// check_done          out  1     one-cycle strobe at the end of the check
-// check_error         out  1     table broke a rule, held until the next start
+// Cells arrive in any slot order and are ranked as they come, so their
+// processing order (descending energy, then address) is known three cycles
+// after the verdict. The pass then takes one cell per cycle in that order,
+// reads its six neighbors from a cell map, follows its parent to the parent's
+// cluster or opens its own, and adds its moments to the cluster sums. A rank
+// array keeps the clusters ordered while their sums grow, and the list is
+// published DONE_LATENCY cycles after layer_verdict.
 module cluster_layer #(
     parameter [3:0] LAYER = 4'd0
 ) (
@@ -35,8 +14,10 @@ module cluster_layer #(
     input  wire         rst,
     input  wire         cell_valid,
     input  wire         cell_first,
+    input  wire [4:0]   cell_slot,
     input  wire [8:0]   cell_address,
     input  wire [7:0]   cell_energy,
+    input  wire         layer_verdict,
     input  wire [2:0]   layer_flags,
     output reg          cluster_done,
     output reg  [5:0]   cluster_count,
@@ -51,26 +32,24 @@ module cluster_layer #(
     output wire         check_done,
     output wire         check_error
 );
-    // cell_first to cluster_done, checked by the smoke testbench
-    localparam DONE_LATENCY = 83;
+    // layer_verdict to cluster_done, checked by the smoke testbench
+    localparam DONE_LATENCY = 56;
 
-    // Slots below EARLY reach the map through a delay line on port B, because
-    // port A still serves the lookups of the previous event when they arrive.
-    localparam EARLY = 8;
+    // Pass phase 0 is four cycles after the verdict. The map lookups take
+    // phases 3 to 34, the sweep 36 to 51.
+    localparam PUBLISH_PHASE = DONE_LATENCY - 5;
+    localparam SWEEP_PHASE   = 36;
 
     // event counter
-    // Not reset on purpose: the map tags come from it, so a core reset must
-    // not bring back tags that stale map entries still carry.
+    // It steps at the verdict, so the cells after it carry the next event's
+    // map bank (bit 0) and tag (bits 5 to 1). It needs no reset, because the
+    // map is cleared after every reset.
     reg  [5:0] event_number;
-    wire       event_start = cell_valid && cell_first;
 
     initial event_number = 6'd0;
 
     always @(posedge clk)
-        if (event_start) event_number <= event_number + 1'b1;
-
-    wire       bank = event_number[0];
-    wire [4:0] tag  = event_number[5:1];
+        if (layer_verdict) event_number <= event_number + 1'b1;
 
     //------------------------------------------------------------------
     // intake
@@ -79,167 +58,182 @@ module cluster_layer #(
     reg [8:0] in_address;
     reg [7:0] in_energy;
     reg [4:0] in_slot;
+    reg [5:0] in_event;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             in_valid <= 1'b0;
             in_first <= 1'b0;
-            in_slot  <= 5'd0;
         end else begin
             in_valid <= cell_valid;
-            in_first <= event_start;
-            if (cell_valid) in_slot <= event_start ? 5'd0 : in_slot + 1'b1;
+            in_first <= cell_valid && cell_first;
         end
     end
 
     always @(posedge clk) begin
+        in_slot    <= cell_slot;
         in_address <= cell_address;
         in_energy  <= cell_energy;
+        in_event   <= event_number;
     end
 
     // duplicates and processing order
     wire         keep;
-    wire         order_settled;
+    wire [4:0]   keep_slot;
     wire [31:0]  order_kept;
     wire [159:0] order_ranks;
 
     cluster_order order (
-        .clk     (clk),
-        .rst     (rst),
-        .valid   (in_valid),
-        .first   (in_first),
-        .slot    (in_slot),
-        .address (in_address),
-        .energy  (in_energy),
-        .keep    (keep),
-        .kept    (order_kept),
-        .settled (order_settled),
-        .ranks   (order_ranks)
+        .clk       (clk),
+        .rst       (rst),
+        .valid     (in_valid),
+        .first     (in_first),
+        .slot      (in_slot),
+        .address   (in_address),
+        .energy    (in_energy),
+        .keep      (keep),
+        .keep_slot (keep_slot),
+        .kept      (order_kept),
+        .ranks     (order_ranks)
     );
 
     // cells by slot, two events deep
-    wire [4:0] p1_slot_read;
-    reg        pass_bank;
+    wire [4:0]  p1_slot_read;
+    reg         pass_bank;
     wire [16:0] slot_cell;
 
     cluster_ram_lut #(.W(17), .A(6)) cells (
         .clk           (clk),
         .write         (in_valid),
-        .write_address ({bank, in_slot}),
+        .write_address ({in_event[0], in_slot}),
         .data          ({in_address, in_energy}),
         .read_address  ({pass_bank, p1_slot_read}),
         .q             (slot_cell)
     );
 
-    // The keep decision comes one cycle after the intake, and the map is
-    // written one cycle after that.
-    reg       kept_valid, kept_first;
-    reg [8:0] kept_address;
-    reg [7:0] kept_energy;
-    reg [4:0] kept_slot;
+    // The keep decision comes two cycles after the intake.
+    reg [8:0] counted_address, fill_address;
+    reg [7:0] counted_energy, fill_energy;
+    reg [5:0] counted_event, fill_event;
+
+    always @(posedge clk) begin
+        counted_address <= in_address;
+        counted_energy  <= in_energy;
+        counted_event   <= in_event;
+        fill_address    <= counted_address;
+        fill_energy     <= counted_energy;
+        fill_event      <= counted_event;
+    end
+
+    //------------------------------------------------------------------
+    // cell map clear after reset
+    //------------------------------------------------------------------
+    // A reset can cut a stream or a sweep, and the cut event's number is used
+    // again by the next one, so map entries could match a later tag. The whole
+    // map is therefore zeroed after every reset, two entries per cycle for 512
+    // cycles. Kept cells are not queued meanwhile, and an event that met the
+    // clear is published empty, like a flagged one.
+    reg       clearing, stale;
+    reg [8:0] clear_count;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            kept_valid <= 1'b0;
-            kept_first <= 1'b0;
+            clearing    <= 1'b1;
+            clear_count <= 9'd0;
+            stale       <= 1'b1;
         end else begin
-            kept_valid <= in_valid;
-            kept_first <= in_first;
+            if (clearing) begin
+                clear_count <= clear_count + 1'b1;
+                if (clear_count == 9'd511) clearing <= 1'b0;
+            end
+            if (clearing)
+                stale <= 1'b1;
+            else if (cell_valid && cell_first)
+                stale <= 1'b0;
         end
     end
 
-    always @(posedge clk) begin
-        kept_address <= in_address;
-        kept_energy  <= in_energy;
-        kept_slot    <= in_slot;
-    end
+    //------------------------------------------------------------------
+    // cell map write queue
+    //------------------------------------------------------------------
+    // Kept cells wait here until the map ports are free, because the lookups
+    // of the previous event hold every port while the next event's cells
+    // arrive. Entries alternate between two halves so that two leave per
+    // cycle, and the two at the head are read a cycle ahead into registers,
+    // so the map addresses come from flip-flops. An entry is seen by that read
+    // one cycle after it is written. The read pointer is kept with its next
+    // three values, so that no adder sits between the fill decision and the
+    // queue read. Entry: same address as the entry before, bank, tag, slot,
+    // energy, address.
+    wire        fill_a, fill_b, enqueue;
+    reg  [5:0]  queue_write, queue_written;
+    reg  [5:0]  queue_read, queue_read_1, queue_read_2, queue_read_3;
+    reg  [9:0]  queue_last;
+    reg  [28:0] queue_head, queue_next;
+    wire        queue_one   = queue_written != queue_read;
+    wire        queue_two   = queue_one && queue_written != queue_read_1;
+    wire [5:0]  queue_ahead = fill_b ? queue_read_2 : fill_a ? queue_read_1 : queue_read;
+    wire [5:0]  queue_after = fill_b ? queue_read_3 : fill_a ? queue_read_2 : queue_read_1;
+    wire [28:0] queue_even, queue_odd;
+    wire [28:0] queue_in = {queue_last == {fill_event[0], fill_address},
+                            fill_event[0], fill_event[5:1], keep_slot, fill_energy, fill_address};
 
-    // layer energy
-    reg [12:0] energy_sum;
+    // Any start value is safe, since a false match only delays a write.
+    initial queue_last = 10'd0;
 
     always @(posedge clk)
-        if (kept_valid)
-            energy_sum <= (kept_first ? 13'd0 : energy_sum) + (keep ? kept_energy : 8'd0);
+        if (enqueue) queue_last <= {fill_event[0], fill_address};
 
-    reg       fill_keep;
-    reg [8:0] fill_address;
-    reg [7:0] fill_energy;
-    reg [4:0] fill_slot;
+    cluster_ram_lut #(.W(29), .A(4)) queue_even_half (
+        .clk           (clk),
+        .write         (enqueue && !queue_write[0]),
+        .write_address (queue_write[4:1]),
+        .data          (queue_in),
+        .read_address  (queue_after[4:1]),
+        .q             (queue_even)
+    );
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) fill_keep <= 1'b0;
-        else     fill_keep <= keep;
-    end
-
-    always @(posedge clk) begin
-        fill_address <= kept_address;
-        fill_energy  <= kept_energy;
-        fill_slot    <= kept_slot;
-    end
-
-    //------------------------------------------------------------------
-    // cell map fill
-    //------------------------------------------------------------------
-    // Entry: tag (17:13), slot (12:8), energy (7:0). The bank is the event
-    // parity and the tag the next five event bits. Entries are never cleared
-    // after use. Instead 16 entries of the idle bank are zeroed per event, so
-    // every entry is swept before its tag can come round again 64 events later.
-    reg [EARLY-1:0] delay_keep;
-    reg [21:0]      delay_cell [0:EARLY-1];
-
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            delay_keep <= {EARLY{1'b0}};
-        else
-            delay_keep <= {delay_keep[EARLY-2:0], fill_keep && fill_slot < EARLY};
-    end
+    cluster_ram_lut #(.W(29), .A(4)) queue_odd_half (
+        .clk           (clk),
+        .write         (enqueue && queue_write[0]),
+        .write_address (queue_write[4:1]),
+        .data          (queue_in),
+        .read_address  (queue_ahead[4:1]),
+        .q             (queue_odd)
+    );
 
     always @(posedge clk) begin
-        delay_cell[0] <= {fill_address, fill_slot, fill_energy};
-        for (integer n = 1; n < EARLY; n = n + 1)
-            delay_cell[n] <= delay_cell[n-1];
+        queue_head <= queue_ahead[0] ? queue_odd : queue_even;
+        queue_next <= queue_ahead[0] ? queue_even : queue_odd;
     end
-
-    wire [21:0] delayed     = delay_cell[EARLY-1];
-    wire        delay_write = delay_keep[EARLY-1];
-    wire        fill_write  = fill_keep && fill_slot >= EARLY;
-
-    reg  [4:0] sweep_count;
-    wire       sweeping = !sweep_count[4];
-
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            sweep_count <= 5'd16;
-        else if (in_valid && in_slot == 5'd17)
-            sweep_count <= 5'd0;
-        else if (sweeping)
-            sweep_count <= sweep_count + 1'b1;
-    end
-
-    wire [9:0]  fill_entry  = {bank, fill_address};
-    wire [17:0] fill_data   = {tag, fill_slot, fill_energy};
-    wire [9:0]  delay_entry = {bank, delayed[21:13]};
-    wire [17:0] delay_data  = {tag, delayed[12:0]};
-    wire [9:0]  sweep_entry = {~bank, tag, sweep_count[3:0]};
 
     //------------------------------------------------------------------
     // pass control
     //------------------------------------------------------------------
-    // The pass starts once the ranks of an event are final and runs on the
-    // copies taken then, because the next event overwrites the order array
-    // from cycle 61 on.
-    wire         pass_load = order_settled;
-    reg  [5:0]   phase;
-    reg  [4:0]   pass_tag;
-    reg  [31:0]  copy_kept;
-    reg  [4:0]   copy_rank [0:31];
-    reg  [12:0]  pass_sum;
-    wire         publish = phase == 6'd46;
+    // The pass starts three cycles after the verdict, when the last cell's
+    // rank is final, and runs on copies taken then, because the next event's cells
+    // may follow the verdict at once. A flagged verdict empties the layer.
+    reg         verdict_seen, verdict_held, pass_load;
+    reg         pass_flagged;
+    reg  [4:0]  pass_tag;
+    reg  [5:0]  phase;
+    reg  [31:0] copy_kept;
+    reg  [4:0]  copy_rank [0:31];
+    reg  [12:0] pass_sum;
+    wire [31:0] pass_kept = pass_flagged ? 32'd0 : order_kept;
+    wire        publish   = phase == PUBLISH_PHASE;
+    wire        sweeping  = phase >= SWEEP_PHASE && phase < SWEEP_PHASE + 16;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
-            phase <= 6'd63;
-        else begin
+        if (rst) begin
+            verdict_seen <= 1'b0;
+            verdict_held <= 1'b0;
+            pass_load    <= 1'b0;
+            phase        <= 6'd63;
+        end else begin
+            verdict_seen <= layer_verdict;
+            verdict_held <= verdict_seen;
+            pass_load    <= verdict_held;
             if (pass_load)
                 phase <= 6'd0;
             else if (phase != 6'd63)
@@ -248,11 +242,15 @@ module cluster_layer #(
     end
 
     always @(posedge clk)
+        if (layer_verdict) begin
+            pass_bank    <= event_number[0];
+            pass_tag     <= event_number[5:1];
+            pass_flagged <= layer_flags != 3'd0 || stale;
+        end
+
+    always @(posedge clk)
         if (pass_load) begin
-            pass_bank <= bank;
-            pass_tag  <= tag;
-            pass_sum  <= energy_sum;
-            copy_kept <= order_kept;
+            copy_kept <= pass_kept;
             for (integer n = 0; n < 32; n = n + 1)
                 copy_rank[n] <= order_ranks[5*n +: 5];
         end
@@ -268,7 +266,7 @@ module cluster_layer #(
     always @(*) begin
         position_slot = 5'd0;
         for (integer n = 0; n < 32; n = n + 1) begin
-            at_next[n] = pass_load ? order_kept[n] && order_ranks[5*n +: 5] == 5'd0 :
+            at_next[n] = pass_load ? pass_kept[n] && order_ranks[5*n +: 5] == 5'd0 :
                                      copy_kept[n] && copy_rank[n] == upcoming && phase < 6'd31;
             if (at_position[n]) position_slot = position_slot | n[4:0];
         end
@@ -304,6 +302,12 @@ module cluster_layer #(
 
     assign p1_slot_read = position_slot;
 
+    // layer energy over the kept cells
+    always @(posedge clk)
+        if (pass_load)
+            pass_sum <= 13'd0;
+        else if (p1_valid)
+            pass_sum <= pass_sum + p1_energy;
     //------------------------------------------------------------------
     // geometry table and check
     //------------------------------------------------------------------
@@ -396,10 +400,39 @@ module cluster_layer #(
         p3_v         <= geometry_2[9:0];
     end
 
-    // Port A: fill from slot EARLY on, then the backward lookups.
-    // Port B: delayed fill of the early slots, sweep, then the forward lookups.
+    // Port A: clear, queued fill, backward lookups.
+    // Port B: clear, sweep, second queued fill, forward lookups.
+    // Entries are never cleared after use. Instead 16 entries of the finished
+    // bank are zeroed after its lookups, so every entry is swept before its
+    // tag can come round again 64 events later.
+
+    // Two queued cells with one address never go out together, because the
+    // two ports would write one entry in the same cycle. The later one must
+    // win, and it does by going out in the next cycle.
+    assign fill_a  = !p3_valid && !clearing && queue_one;
+    assign fill_b  = !p3_valid && !clearing && !sweeping && queue_two && !queue_next[28];
+    assign enqueue = keep && !clearing;
+    wire [9:0]  sweep_entry = {pass_bank, pass_tag, phase[3:0] - SWEEP_PHASE[3:0]};
     wire [17:0] map_a [0:2];
     wire [17:0] map_b [0:2];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            queue_write   <= 6'd0;
+            queue_written <= 6'd0;
+            queue_read    <= 6'd0;
+            queue_read_1  <= 6'd1;
+            queue_read_2  <= 6'd2;
+            queue_read_3  <= 6'd3;
+        end else begin
+            queue_write   <= queue_write + enqueue;
+            queue_written <= queue_write;
+            queue_read    <= queue_ahead;
+            queue_read_1  <= queue_ahead + 6'd1;
+            queue_read_2  <= queue_ahead + 6'd2;
+            queue_read_3  <= queue_ahead + 6'd3;
+        end
+    end
 
     genvar k;
     generate
@@ -409,14 +442,16 @@ module cluster_layer #(
 
             cluster_ram_tdp #(.W(18), .A(10)) copy (
                 .clk       (clk),
-                .address_a (fill_write ? fill_entry : {pass_bank, backward}),
-                .write_a   (fill_write),
-                .data_a    (fill_data),
+                .address_a (clearing ? {clear_count, 1'b0} :
+                            fill_a   ? {queue_head[27], queue_head[8:0]} : {pass_bank, backward}),
+                .write_a   (clearing || fill_a),
+                .data_a    (clearing ? 18'd0 : queue_head[26:9]),
                 .q_a       (map_a[k]),
-                .address_b (delay_write ? delay_entry :
-                            sweeping    ? sweep_entry : {pass_bank, forward}),
-                .write_b   (delay_write || sweeping),
-                .data_b    (delay_write ? delay_data : 18'd0),
+                .address_b (clearing ? {clear_count, 1'b1} :
+                            sweeping ? sweep_entry :
+                            fill_b   ? {queue_next[27], queue_next[8:0]} : {pass_bank, forward}),
+                .write_b   (clearing || sweeping || fill_b),
+                .data_b    (clearing || sweeping ? 18'd0 : queue_next[26:9]),
                 .q_b       (map_b[k])
             );
         end
@@ -424,8 +459,12 @@ module cluster_layer #(
 
     `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (p3_valid && (fill_write || delay_write || sweeping) || delay_write && sweeping)
+        if (p3_valid && (sweeping || clearing))
             $display("%m: map port collision at %0t", $time);
+        if (p3_valid && queue_one && queue_head[27:22] == {pass_bank, pass_tag})
+            $display("%m: map write late at %0t", $time);
+        if (queue_write - queue_read > 6'd32)
+            $display("%m: map queue overflow at %0t", $time);
         if (p1_valid && check_busy)
             $display("%m: geometry port collision at %0t", $time);
     end
@@ -490,24 +529,24 @@ module cluster_layer #(
     //------------------------------------------------------------------
     // neighbors and parent
     //------------------------------------------------------------------
-    // A neighbor comes earlier in the processing order when its key
+    // The chosen parent comes earlier in the processing order when its key
     // {energy, address} is higher. A dominating parent that does not is the
     // fallback case of an inconsistent table.
-    reg [5:0] dominant, earlier;
+    reg [5:0] dominant;
 
     always @(*)
         for (integer n = 0; n < 6; n = n + 1) begin
             dominant[n] = p5_present[n] && p5_entry[n][17:13] == pass_tag &&
                           p5_entry[n][7:0] != 8'd0 &&
                           (p5_entry[n][7:0] > p5_energy || (p5_entry[n][7:0] == p5_energy && n < 3));
-            earlier[n]  = {p5_entry[n][7:0], p5_neighbor_address[9*n +: 9]} > {p5_energy, p5_address};
         end
 
     reg        p6_valid;
     reg [4:0]  p6_slot;
     reg [8:0]  p6_address;
     reg [7:0]  p6_energy;
-    reg [5:0]  p6_dominant, p6_earlier;
+    reg [5:0]  p6_dominant;
+    reg [8:0]  p6_neighbor_address [0:5];
     reg [7:0]  p6_neighbor_energy [0:5];
     reg [4:0]  p6_neighbor_slot   [0:5];
     reg [17:0] p6_eu, p6_ev;
@@ -523,9 +562,9 @@ module cluster_layer #(
         p6_address  <= p5_address;
         p6_energy   <= p5_energy;
         p6_dominant <= dominant;
-        p6_earlier  <= earlier;
         for (integer n = 0; n < 6; n = n + 1) begin
-            p6_neighbor_energy[n] <= p5_entry[n][7:0];
+            p6_neighbor_energy[n]  <= p5_entry[n][7:0];
+            p6_neighbor_address[n] <= p5_neighbor_address[9*n +: 9];
             p6_neighbor_slot[n]   <= p5_entry[n][12:8];
         end
         p6_eu  <= p5_eu;
@@ -538,7 +577,7 @@ module cluster_layer #(
     reg       pair_found  [0:2];
     reg [7:0] pair_energy [0:2];
     reg [4:0] pair_slot   [0:2];
-    reg       pair_earlier [0:2];
+    reg [8:0] pair_address [0:2];
 
     always @(*)
         for (integer n = 0; n < 3; n = n + 1) begin
@@ -547,11 +586,11 @@ module cluster_layer #(
                                      p6_neighbor_energy[2*n] >= p6_neighbor_energy[2*n+1])) begin
                 pair_energy[n] = p6_neighbor_energy[2*n];
                 pair_slot[n]   = p6_neighbor_slot[2*n];
-                pair_earlier[n] = p6_earlier[2*n];
+                pair_address[n] = p6_neighbor_address[2*n];
             end else begin
                 pair_energy[n] = p6_neighbor_energy[2*n+1];
                 pair_slot[n]   = p6_neighbor_slot[2*n+1];
-                pair_earlier[n] = p6_earlier[2*n+1];
+                pair_address[n] = p6_neighbor_address[2*n+1];
             end
         end
 
@@ -562,7 +601,7 @@ module cluster_layer #(
     reg        p7_pair_found  [0:2];
     reg [7:0]  p7_pair_energy [0:2];
     reg [4:0]  p7_pair_slot   [0:2];
-    reg        p7_pair_earlier [0:2];
+    reg [8:0]  p7_pair_address [0:2];
     reg [17:0] p7_eu, p7_ev;
     reg [27:0] p7_euu, p7_evv;
 
@@ -579,7 +618,7 @@ module cluster_layer #(
             p7_pair_found[n]  <= pair_found[n];
             p7_pair_energy[n] <= pair_energy[n];
             p7_pair_slot[n]   <= pair_slot[n];
-            p7_pair_earlier[n] <= pair_earlier[n];
+            p7_pair_address[n] <= pair_address[n];
         end
         p7_eu  <= p6_eu;
         p7_ev  <= p6_ev;
@@ -594,12 +633,14 @@ module cluster_layer #(
     wire       first_pair  = p7_pair_found[0] && (!p7_pair_found[1] || first_over_second);
     wire       front_found = p7_pair_found[0] || p7_pair_found[1];
     wire [4:0] front_slot  = first_pair ? p7_pair_slot[0] : p7_pair_slot[1];
-    wire       front_earlier = first_pair ? p7_pair_earlier[0] : p7_pair_earlier[1];
+    wire [7:0] front_energy  = first_pair ? p7_pair_energy[0] : p7_pair_energy[1];
+    wire [8:0] front_address = first_pair ? p7_pair_address[0] : p7_pair_address[1];
     wire       front_wins  = front_found &&
                              (!p7_pair_found[2] || (first_pair ? first_over_third : second_over_third));
 
     reg        p8_valid, p8_found;
-    reg        p8_earlier;
+    reg  [7:0] p8_parent_energy;
+    reg  [8:0] p8_parent_address;
     reg [4:0]  p8_slot, p8_parent;
     reg [8:0]  p8_address;
     reg [7:0]  p8_energy;
@@ -614,7 +655,8 @@ module cluster_layer #(
     always @(posedge clk) begin
         p8_found   <= front_found || p7_pair_found[2];
         p8_parent  <= front_wins ? front_slot : p7_pair_slot[2];
-        p8_earlier <= front_wins ? front_earlier : p7_pair_earlier[2];
+        p8_parent_energy  <= front_wins ? front_energy : p7_pair_energy[2];
+        p8_parent_address <= front_wins ? front_address : p7_pair_address[2];
         p8_slot    <= p7_slot;
         p8_address <= p7_address;
         p8_energy  <= p7_energy;
@@ -630,7 +672,7 @@ module cluster_layer #(
     // The cluster is named by the slot of its seed. A parent that comes
     // earlier has been processed and has its final cluster.
     wire [4:0] parent_cluster;
-    wire       joins   = p8_found && p8_earlier;
+    wire       joins   = p8_found && {p8_parent_energy, p8_parent_address} > {p8_energy, p8_address};
     wire [4:0] cluster = joins ? parent_cluster : p8_slot;
 
     cluster_ram_lut #(.W(5), .A(5)) cluster_of_slot (
@@ -689,13 +731,15 @@ module cluster_layer #(
     );
 
     // records by cluster, two events deep: SU, SV, SUU and SVV down to bit 4
-    // in block RAM, E, the seed and the low 4 bits of SVV in distributed RAM
+    // in block RAM, E, the seed and the low 4 bits of SVV in distributed RAM.
+    // E is read in the address cycle for rank_energy, the rest with the held
+    // cluster in the next one.
     wire [4:0]   record_cluster;
     reg  [4:0]   record_cluster_held;
     reg          published_bank;
     wire [107:0] record_wide;
-    wire [12:0]  record_energy;
-    wire [25:0]  record_rest;
+    wire [12:0]  record_energy, record_energy_held;
+    wire [12:0]  record_rest;
 
     cluster_ram_sdp #(.W(108), .A(6)) records (
         .clk           (clk),
@@ -715,14 +759,13 @@ module cluster_layer #(
         .q             (record_energy)
     );
 
-    // read with the held cluster, in the cycle the record is due
     cluster_ram_lut #(.W(26), .A(6)) rest_of_cluster (
         .clk           (clk),
         .write         (p9_valid),
         .write_address ({pass_bank, p9_cluster}),
         .data          ({sums_new[124:112], sums_new[133:125], sums_new[3:0]}),
         .read_address  ({published_bank, record_cluster_held}),
-        .q             (record_rest)
+        .q             ({record_energy_held, record_rest})
     );
 
     //------------------------------------------------------------------
@@ -743,25 +786,36 @@ module cluster_layer #(
         p10_key     <= {sums_new[124:112], sums_new[133:125]};
     end
 
-    wire [5:0]   rank_count;
-    wire [159:0] rank_clusters;
+    wire [31:0]  rank_opened;
+    wire [159:0] rank_of_cluster;
 
     cluster_rank rank (
-        .clk      (clk),
-        .rst      (rst),
-        .clear    (pass_load),
-        .update   (p10_valid),
-        .open     (p10_open),
-        .cluster  (p10_cluster),
-        .key      (p10_key),
-        .count    (rank_count),
-        .clusters (rank_clusters)
+        .clk     (clk),
+        .rst     (rst),
+        .clear   (pass_load),
+        .update  (p10_valid),
+        .cluster (p10_cluster),
+        .key     (p10_key),
+        .opened  (rank_opened),
+        .ranks   (rank_of_cluster)
     );
+
+    reg [5:0] opened_count;
+
+    always @(posedge clk)
+        if (pass_load)
+            opened_count <= 6'd0;
+        else if (p10_valid && p10_open)
+            opened_count <= opened_count + 1'b1;
 
     //------------------------------------------------------------------
     // published list
     //------------------------------------------------------------------
-    reg [4:0] published_cluster [0:31];
+    // The ranks are copied at publish, and a rank is looked up by matching
+    // it against the copy, so that no table of the cluster at each rank is
+    // kept while the ranks move.
+    reg [31:0] published_open;
+    reg [4:0]  published_rank [0:31];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -769,12 +823,14 @@ module cluster_layer #(
             cluster_count  <= 6'd0;
             layer_sum      <= 13'd0;
             published_bank <= 1'b0;
+            published_open <= 32'd0;
         end else begin
             cluster_done <= publish;
             if (publish) begin
-                cluster_count  <= rank_count;
+                cluster_count  <= opened_count;
                 layer_sum      <= pass_sum;
                 published_bank <= pass_bank;
+                published_open <= rank_opened;
             end
         end
     end
@@ -782,12 +838,21 @@ module cluster_layer #(
     always @(posedge clk)
         if (publish)
             for (integer n = 0; n < 32; n = n + 1)
-                published_cluster[n] <= rank_clusters[5*n +: 5];
+                published_rank[n] <= rank_of_cluster[5*n +: 5];
 
     // rank lookup
+    reg [4:0] matched;
+
+    always @(*) begin
+        matched = 5'd0;
+        for (integer n = 0; n < 32; n = n + 1)
+            if (published_open[n] && published_rank[n] == rank_address)
+                matched = matched | n[4:0];
+    end
+
     wire rank_valid = {1'b0, rank_address} < cluster_count;
 
-    assign record_cluster = published_cluster[rank_address];
+    assign record_cluster = matched;
     assign rank_energy    = rank_valid ? record_energy : 13'd0;
 
     reg record_valid;
@@ -798,6 +863,6 @@ module cluster_layer #(
     end
 
     assign rank_record = record_valid ?
-                         {LAYER, record_rest[25:13], record_wide, record_rest[3:0], record_rest[12:4]} :
+                         {LAYER, record_energy_held, record_wide, record_rest[3:0], record_rest[12:4]} :
                          138'd0;
 endmodule

@@ -1,12 +1,12 @@
-// Arrival order of the layer's cells: duplicate check and rank counters
+// Arrival order of the layer's cells: duplicate rule and rank counters
 //
-// Each arriving cell is compared with every cell already kept in the event.
-// An equal address makes it a duplicate, and the key {energy, address} gives
-// its rank among the earlier cells, while every earlier cell below it moves one
-// rank down. Rank 0 is processed first (descending energy, then address). The
-// work is spread over three cycles (compare, keep and part counts, rank
-// update), so the ranks are final three cycles after the last slot, when
-// settled is strobed.
+// Cells come in any slot order. Every non-empty cell is stored at its slot and
+// ranked by its key {energy, address} among the non-empty cells seen so far,
+// ties going below, so the ranks form one order over all of them. A cell is
+// kept unless a lower slot holds the same address, and a kept cell with a
+// higher slot and the same address is dropped when the lower one comes. The
+// dropped cells keep their ranks, and the pass skips them. Ranks are final two
+// cycles after the last cell's intake.
 module cluster_order (
     input  wire         clk,
     input  wire         rst,
@@ -15,25 +15,37 @@ module cluster_order (
     input  wire [4:0]   slot,
     input  wire [8:0]   address,
     input  wire [7:0]   energy,
-    output wire         keep,
+    output reg          keep,
+    output reg  [4:0]   keep_slot,
     output reg  [31:0]  kept,
-    output reg          settled,
     output wire [159:0] ranks
 );
-    reg [8:0] address_of [0:31];
-    reg [7:0] energy_of  [0:31];
-    reg [4:0] rank_of    [0:31];
+    reg [8:0]  address_of [0:31];
+    reg [7:0]  energy_of  [0:31];
+    reg [4:0]  rank_of    [0:31];
+    reg [31:0] filled;
 
     // compare
-    // Every slot is stored as it arrives, kept or not. The kept bits alone
-    // say which stored cells take part.
-    reg [31:0] same, above;
+    // One subtraction per stored cell gives both the order (its borrow) and
+    // the duplicate test (its address bits all zero).
+    wire [31:0] stored = first ? 32'd0 : filled;
+    wire [31:0] lower  = (32'd1 << slot) - 1'b1;
+    reg  [31:0] same, above;
+    reg  [17:0] difference;
 
     always @(*)
         for (integer i = 0; i < 32; i = i + 1) begin
-            same[i]  = address_of[i] == address;
-            above[i] = {energy_of[i], address_of[i]} > {energy, address};
+            difference = {1'b0, energy_of[i], address_of[i]} - {1'b0, energy, address};
+            above[i]   = !difference[17];
+            same[i]    = difference[8:0] == 9'd0;
         end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            filled <= 32'd0;
+        else if (valid)
+            filled <= stored | ({31'd0, energy != 8'd0} << slot);
+    end
 
     always @(posedge clk)
         if (valid) begin
@@ -41,101 +53,83 @@ module cluster_order (
             energy_of[slot]  <= energy;
         end
 
-    // The previous cell is still deciding, so its kept bit is not there yet.
-    // It is compared by address here and joined with its keep decision in
-    // the next cycle.
-    reg        compared_valid, compared_first, compared_empty;
-    reg        compared_older, compared_previous;
-    reg [4:0]  compared_slot;
-    reg [8:0]  compared_address;
-    reg [31:0] compared_above;
-    wire [31:0] older = first || compared_first ? 32'd0 : kept;
+    reg        counted_valid, counted_first;
+    reg [4:0]  counted_slot;
+    reg [31:0] counted_above, counted_below, counted_lower, counted_higher, counted_target;
 
     always @(posedge clk or posedge rst) begin
-        if (rst) compared_valid <= 1'b0;
-        else     compared_valid <= valid;
+        if (rst) counted_valid <= 1'b0;
+        else     counted_valid <= valid && energy != 8'd0;
     end
 
     always @(posedge clk) begin
-        compared_first    <= first;
-        compared_empty    <= energy == 8'd0;
-        compared_slot     <= slot;
-        compared_address  <= address;
-        compared_older    <= |(same & older);
-        compared_previous <= !first && compared_valid && compared_address == address;
-        compared_above    <= above;
+        counted_first  <= first;
+        counted_slot   <= slot;
+        counted_above  <= stored & above;
+        counted_below  <= stored & ~above;
+        counted_lower  <= stored & same & lower;
+        counted_higher <= stored & same & ~lower;
+        counted_target <= 32'd1 << slot;
     end
 
-    // keep and part counts
-    reg         previous_keep;
-    wire [31:0] live       = compared_first ? 32'd0 : kept;
-    wire [31:0] live_above = compared_above & live;
-    wire [3:0]  part [0:3];
-
-    assign keep = compared_valid && !compared_empty &&
-                  !compared_older && !(compared_previous && previous_keep);
+    // rank and keep
+    // The count above the new cell is summed over two cycles, so its rank is
+    // loaded one cycle after the others move. The cell counted in that cycle
+    // may already move it down, which the load adds in.
+    reg        loading;
+    reg [31:0] load_target;
+    reg [2:0]  load_part [0:7];
 
     always @(posedge clk or posedge rst) begin
-        if (rst) previous_keep <= 1'b0;
-        else     previous_keep <= keep;
+        if (rst) loading <= 1'b0;
+        else     loading <= counted_valid;
     end
+
+    always @(posedge clk) begin
+        load_target <= counted_target;
+        for (integer n = 0; n < 8; n = n + 1)
+            load_part[n] <= counted_above[4*n] + counted_above[4*n+1] +
+                            counted_above[4*n+2] + counted_above[4*n+3];
+    end
+
+    wire [5:0] rank_new = ((load_part[0] + load_part[1]) + (load_part[2] + load_part[3])) +
+                          ((load_part[4] + load_part[5]) + (load_part[6] + load_part[7]));
+    wire       bump     = counted_valid && |(counted_below & load_target);
+
+    always @(posedge clk)
+        for (integer i = 0; i < 32; i = i + 1)
+            if (loading && load_target[i])
+                rank_of[i] <= rank_new[4:0] + bump;
+            else if (counted_valid && counted_below[i])
+                rank_of[i] <= rank_of[i] + 1'b1;
+
+    // An empty first slot still opens the event, so kept is cleared with the
+    // first cell whether it is kept or not.
+    reg first_seen;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
-            kept <= 32'd0;
-        else if (compared_valid) begin
-            if (compared_first) kept <= {31'd0, keep} << compared_slot;
-            else                kept[compared_slot] <= keep;
-        end
+        if (rst) first_seen <= 1'b0;
+        else     first_seen <= valid && first;
     end
-
-    genvar k;
-    generate
-        for (k = 0; k < 4; k = k + 1) begin : count8
-            assign part[k] = live_above[8*k]   + live_above[8*k+1] + live_above[8*k+2] +
-                             live_above[8*k+3] + live_above[8*k+4] + live_above[8*k+5] +
-                             live_above[8*k+6] + live_above[8*k+7];
-        end
-    endgenerate
-
-    reg        counted_keep, counted_last;
-    reg [4:0]  counted_slot;
-    reg [31:0] counted_below;
-    reg [3:0]  counted_part [0:3];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            counted_keep <= 1'b0;
-            counted_last <= 1'b0;
+            kept <= 32'd0;
+            keep <= 1'b0;
         end else begin
-            counted_keep <= keep;
-            counted_last <= compared_valid && compared_slot == 5'd31;
+            keep <= counted_valid && counted_lower == 32'd0;
+            if (counted_valid)
+                kept <= ((counted_first ? 32'd0 : kept) & ~counted_higher) |
+                        (counted_lower == 32'd0 ? counted_target : 32'd0);
+            else if (first_seen)
+                kept <= 32'd0;
         end
     end
 
-    always @(posedge clk) begin
-        counted_slot  <= compared_slot;
-        counted_below <= live & ~compared_above;
-        for (integer n = 0; n < 4; n = n + 1)
-            counted_part[n] <= part[n];
-    end
-
-    // rank update
-    wire [5:0] rank_new = (counted_part[0] + counted_part[1]) + (counted_part[2] + counted_part[3]);
-
     always @(posedge clk)
-        if (counted_keep)
-            for (integer i = 0; i < 32; i = i + 1)
-                if (i == counted_slot)
-                    rank_of[i] <= rank_new[4:0];
-                else if (counted_below[i])
-                    rank_of[i] <= rank_of[i] + 1'b1;
+        keep_slot <= counted_slot;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) settled <= 1'b0;
-        else     settled <= counted_last;
-    end
-
+    genvar k;
     generate
         for (k = 0; k < 32; k = k + 1) begin : flat
             assign ranks[5*k +: 5] = rank_of[k];

@@ -1,14 +1,18 @@
 // Smoke testbench of the layer clusterer against a plain sequential reference
 `timescale 1ns/1ps
 module cluster_smoke_tb;
-    localparam LATENCY = 83;
-    localparam EVENTS  = 400;
+    localparam LATENCY = 56;
+    localparam EVENTS  = 600;
+    localparam SOURCE  = EVENTS;
 
     reg clk = 1'b0;
     always #5 clk = ~clk;
 
     reg          rst = 1'b1;
     reg          cell_valid = 1'b0, cell_first = 1'b0;
+    reg  [4:0]   cell_slot = 5'd0;
+    reg          layer_verdict = 1'b0;
+    reg  [2:0]   layer_flags = 3'd0;
     reg  [8:0]   cell_address = 9'd0;
     reg  [7:0]   cell_energy = 8'd0;
     wire         cluster_done;
@@ -25,8 +29,9 @@ module cluster_smoke_tb;
 
     cluster_layer #(.LAYER(4'd5)) dut (
         .clk(clk), .rst(rst),
-        .cell_valid(cell_valid), .cell_first(cell_first),
-        .cell_address(cell_address), .cell_energy(cell_energy), .layer_flags(3'd0),
+        .cell_valid(cell_valid), .cell_first(cell_first), .cell_slot(cell_slot),
+        .cell_address(cell_address), .cell_energy(cell_energy),
+        .layer_verdict(layer_verdict), .layer_flags(layer_flags),
         .cluster_done(cluster_done), .cluster_count(cluster_count), .layer_sum(layer_sum),
         .rank_address(rank_address), .rank_energy(rank_energy), .rank_record(rank_record),
         .table_write_enable(table_write_enable), .table_write_address(table_write_address),
@@ -98,8 +103,12 @@ module cluster_smoke_tb;
     //------------------------------------------------------------------
     // reference model
     //------------------------------------------------------------------
-    reg [8:0]   slot_address [0:EVENTS-1][0:31];
-    reg [7:0]   slot_energy  [0:EVENTS-1][0:31];
+    reg [8:0]   slot_address [0:EVENTS+15][0:31];
+    reg [7:0]   slot_energy  [0:EVENTS+15][0:31];
+    reg [2:0]   event_flags  [0:EVENTS+15];
+    reg         forced_empty [0:EVENTS-1];
+    reg         lost         [0:EVENTS-1];
+    integer     verdict_cycle [0:EVENTS-1];
     reg [5:0]   expect_count [0:EVENTS-1];
     reg [12:0]  expect_sum   [0:EVENTS-1];
     reg [137:0] expect_list  [0:EVENTS-1][0:31];
@@ -120,7 +129,7 @@ module cluster_smoke_tb;
                 energy_at[a] = 0; done_at[a] = 0; cluster_at[a] = 0;
             end
             n = 0; sum = 0;
-            for (s = 0; s < 32; s = s + 1) begin
+            for (s = 0; s < 32 && event_flags[ev] == 3'd0 && !forced_empty[ev]; s = s + 1) begin
                 a = slot_address[ev][s];
                 if (slot_energy[ev][s] != 0 && energy_at[a] == 0) begin
                     energy_at[a] = slot_energy[ev][s];
@@ -176,33 +185,131 @@ module cluster_smoke_tb;
     //------------------------------------------------------------------
     // stimulus
     //------------------------------------------------------------------
-    integer event_count = 0;
+    // Stream of one event. The slot lasts period cycles and the verdict
+    // takes its last cycle, right after the last cell. Schedule: 0 a burst
+    // before the verdict, 1 a burst at the start and the last cell alone,
+    // 2 random gaps, 3 two cells every 3.5 cycles.
+    // Order: 0 slots 0 to 31, 1 slot k then 16+k, 2 random, 3 slots 31 to 0,
+    // 4 the receivers' order 0, 1, 17, 2, 18 and so on to 15, 31, 16.
+    integer cycle = 0, event_count = 0;
+    integer schedule = 0, order = 0, period = 60;
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    // reset in cycle reset_at of the slot for three cycles, cutting this
+    // event's stream when cut_stream is set
+    integer reset_at = -1, reset_left = 0, clear_until = 0;
+    reg     cut_stream = 1'b0;
 
     task send_event;
-        integer s, ev;
+        integer s, ev, c, n, t, pick, start;
+        integer cell_cycle [0:31];
+        integer slot_at [0:31];
+        reg [127:0] busy;
         begin
             ev = event_count;
-            reference(ev);
-            for (s = 0; s < 32; s = s + 1) begin
+            if ($test$plusargs("trace"))
+                $display("event %0d order %0d schedule %0d period %0d flags %0d", ev, order, schedule, period,
+                         event_flags[ev]);
+            // slot order
+            for (n = 0; n < 32; n = n + 1)
+                case (order)
+                    0: slot_at[n] = n;
+                    1: slot_at[n] = n[0] ? 16 + n / 2 : n / 2;
+                    3: slot_at[n] = 31 - n;
+                    4: slot_at[n] = n == 0 ? 0 : n == 31 ? 16 : n[0] ? (n + 1) / 2 : 16 + n / 2;
+                    default: slot_at[n] = n;
+                endcase
+            if (order == 2)
+                for (n = 31; n > 0; n = n - 1) begin
+                    pick = {$random} % (n + 1);
+                    t = slot_at[n]; slot_at[n] = slot_at[pick]; slot_at[pick] = t;
+                end
+            // cycles, increasing, the last one at period - 2 and none more than
+            // 60 cycles before the verdict
+            start = period - 60;
+            case (schedule)
+                0: for (n = 0; n < 32; n = n + 1) cell_cycle[n] = period - 33 + n;
+                1: for (n = 0; n < 32; n = n + 1) cell_cycle[n] = n < 31 ? start + n : period - 2;
+                3: for (n = 0; n < 32; n = n + 1) cell_cycle[n] = period - 2 - (31 - n) / 2 * 7 / 2 - (n % 2 == 0);
+                default: begin
+                    busy = 128'd0;
+                    busy[period - 2] = 1'b1;
+                    for (n = 1; n < 32; n = n + 1) begin
+                        c = start + {$random} % 58;
+                        while (busy[c]) c = c == period - 3 ? start : c + 1;
+                        busy[c] = 1'b1;
+                    end
+                    n = 0;
+                    for (c = 0; c < period - 1; c = c + 1)
+                        if (busy[c]) begin cell_cycle[n] = c; n = n + 1; end
+                end
+            endcase
+            lost[ev] = cut_stream;
+            n = 0;
+            for (c = 0; c < period; c = c + 1) begin
                 @(negedge clk);
-                cell_valid   = 1'b1;
-                cell_first   = (s == 0);
-                cell_address = slot_address[ev][s];
-                cell_energy  = slot_energy[ev][s];
+                cell_valid = 1'b0; cell_first = 1'b0; layer_verdict = 1'b0;
+                cell_slot = $random; cell_address = $random; cell_energy = $random; layer_flags = $random;
+                if (reset_left > 0) begin
+                    reset_left = reset_left - 1;
+                    if (reset_left == 0) begin
+                        rst = 1'b0;
+                        clear_until = cycle + 512;
+                    end
+                end
+                if (c == reset_at) begin
+                    rst = 1'b1;
+                    reset_left = 3;
+                end
+                // An event whose first cell comes while the map is cleared
+                // after a reset is published empty. The sequence keeps first
+                // cells well away from the end of the clear.
+                if (n == 0 && cell_cycle[0] == c && !(cut_stream && c >= reset_at)) begin
+                    forced_empty[ev] = cycle < clear_until;
+                    if (cycle >= clear_until - 16 && cycle < clear_until + 16) begin
+                        errors = errors + 1;
+                        $display("FAIL event %0d: first cell too close to the end of the map clear", ev);
+                    end
+                    reference(ev);
+                end
+                if (cut_stream && c >= reset_at) begin
+                    if (n < 32 && cell_cycle[n] == c) n = n + 1;
+                end else if (n < 32 && cell_cycle[n] == c) begin
+                    cell_valid   = 1'b1;
+                    cell_first   = n == 0;
+                    cell_slot    = slot_at[n];
+                    cell_address = slot_address[ev][slot_at[n]];
+                    cell_energy  = slot_energy[ev][slot_at[n]];
+                    n = n + 1;
+                end else if (c == period - 1) begin
+                    layer_verdict = 1'b1;
+                    layer_flags   = event_flags[ev];
+                    verdict_cycle[ev] = cycle;
+                end
             end
-            @(negedge clk);
-            cell_valid = 1'b0; cell_first = 1'b0;
-            cell_address = 9'd0; cell_energy = 8'd0;
-            repeat (27) @(negedge clk);
+            reset_at = -1;
+            cut_stream = 1'b0;
             event_count = event_count + 1;
+        end
+    endtask
+
+    task stop_stream;
+        begin
+            @(negedge clk);
+            cell_valid = 1'b0; cell_first = 1'b0; layer_verdict = 1'b0;
         end
     endtask
 
     task clear_event(input integer ev);
         integer s;
-        for (s = 0; s < 32; s = s + 1) begin
-            slot_address[ev][s] = $random;
-            slot_energy[ev][s]  = 8'd0;
+        begin
+            event_flags[ev] = 3'd0;
+            for (s = 0; s < 32; s = s + 1) begin
+                slot_address[ev][s] = $random;
+                slot_energy[ev][s]  = 8'd0;
+            end
         end
     endtask
 
@@ -213,12 +320,19 @@ module cluster_smoke_tb;
         end
     endtask
 
+    // The stale entry case below keeps its address out of the events
+    // between.
+    integer   stale_event = -1000;
+    reg [5:0] stale_number;
+    reg [8:0] stale_address;
+
     // random cells around a few centres, sometimes duplicated
     task random_event(input integer ev);
         integer s, centre, a, r, c, kind;
         begin
             clear_event(ev);
-            kind = {$random} % 4;
+            kind = {$random} % 5;
+            if ({$random} % 8 == 0) event_flags[ev] = 1 + {$random} % 7;
             centre = {$random} % 512;
             for (s = 0; s < 32; s = s + 1) begin
                 if ({$random} % 6 == 0) centre = {$random} % 512;
@@ -231,33 +345,32 @@ module cluster_smoke_tb;
                     put(ev, s, a, {$random} % 4 + 1);
                 else if (kind == 2)
                     put(ev, s, {$random} % 512, ({$random} % 3 == 0) ? 0 : {$random} % 256);
-                else
+                else if (kind == 3)
                     put(ev, s, a, ({$random} % 5 == 0) ? 0 : 10 + {$random} % 8);
+                else
+                    put(ev, s, 64 + {$random} % 12, ({$random} % 4 == 0) ? 0 : 1 + {$random} % 255);
             end
+            if (ev > stale_event && ev <= stale_event + 64)
+                for (s = 0; s < 32; s = s + 1)
+                    if (slot_address[ev][s] == stale_address) slot_address[ev][s] = stale_address ^ 9'h100;
         end
     endtask
 
     //------------------------------------------------------------------
     // checker
     //------------------------------------------------------------------
-    integer cycle = 0, done_count = 0, first_cycle [0:EVENTS-1], started = 0;
+    integer done_count = 0, next_event = 0, lost_count = 0;
     integer reading = -1, read_event, r;
 
     always @(posedge clk) begin
-        cycle <= cycle + 1;
-        if (cell_valid && cell_first) begin
-            first_cycle[started] = cycle;
-            started = started + 1;
-        end
-    end
-
-    always @(posedge clk) begin
         if (cluster_done) begin
-            read_event = done_count;
-            if (cycle - first_cycle[read_event] != LATENCY) begin
+            while (next_event < event_count && lost[next_event]) next_event = next_event + 1;
+            read_event = next_event;
+            next_event = next_event + 1;
+            if (cycle - verdict_cycle[read_event] != LATENCY) begin
                 errors = errors + 1;
-                $display("FAIL event %0d: cluster_done %0d cycles after cell_first", read_event,
-                         cycle - first_cycle[read_event]);
+                $display("FAIL event %0d: cluster_done %0d cycles after layer_verdict", read_event,
+                         cycle - verdict_cycle[read_event]);
             end
             if (cluster_count !== expect_count[read_event] || layer_sum !== expect_sum[read_event]) begin
                 errors = errors + 1;
@@ -302,10 +415,31 @@ module cluster_smoke_tb;
         end
     end
 
+    // one directed event in all five slot orders
+    integer directed_order;
+
+    task send_all_orders(input integer source);
+        integer s;
+        begin
+            for (directed_order = 0; directed_order < 5; directed_order = directed_order + 1) begin
+                event_flags[event_count] = event_flags[source];
+                for (s = 0; s < 32; s = s + 1) begin
+                    slot_address[event_count][s] = slot_address[source][s];
+                    slot_energy[event_count][s]  = slot_energy[source][s];
+                end
+                order    = directed_order;
+                schedule = (source + directed_order) % 4;
+                period   = 60;
+                send_event;
+            end
+            stop_stream;
+        end
+    endtask
+
     //------------------------------------------------------------------
     // sequence
     //------------------------------------------------------------------
-    integer i, a, directed_end;
+    integer i, a;
 
     initial begin
         build_grid;
@@ -314,23 +448,30 @@ module cluster_smoke_tb;
         for (a = 0; a < 512; a = a + 1) write_entry(a);
         run_check(1'b0, "grid");
 
+        // Directed events are each sent in every slot order, with the
+        // schedules taken in turn.
         // two equal neighbors: only the higher address is a seed
-        clear_event(0); put(0, 0, 100, 50); put(0, 1, 101, 50);
+        clear_event(SOURCE + 0); put(SOURCE + 0, 0, 100, 50); put(SOURCE + 0, 1, 101, 50);
         // plateau chain along a row, all equal
-        clear_event(1); for (i = 0; i < 8; i = i + 1) put(1, 7 - i, 200 + i, 30);
+        clear_event(SOURCE + 1); for (i = 0; i < 8; i = i + 1) put(SOURCE + 1, 7 - i, 200 + i, 30);
         // cell not adjacent to its seed: a falling ridge
-        clear_event(2); for (i = 0; i < 5; i = i + 1) put(2, i, 300 + i, 100 - 10 * i);
-        put(2, 5, 320, 5); put(2, 6, 322, 5);
-        // duplicates: the first slot wins, the copies count nowhere
-        clear_event(3); put(3, 0, 40, 9); put(3, 3, 40, 200); put(3, 4, 41, 7); put(3, 31, 41, 250);
-        put(3, 1, 40, 0);
+        clear_event(SOURCE + 2); for (i = 0; i < 5; i = i + 1) put(SOURCE + 2, i, 300 + i, 100 - 10 * i);
+        put(SOURCE + 2, 5, 320, 5); put(SOURCE + 2, 6, 322, 5);
+        // duplicates: the lowest non-empty slot wins, the copies count nowhere
+        clear_event(SOURCE + 3); put(SOURCE + 3, 0, 40, 9); put(SOURCE + 3, 3, 40, 200); put(SOURCE + 3, 4, 41, 7); put(SOURCE + 3, 31, 41, 250);
+        put(SOURCE + 3, 1, 40, 0); put(SOURCE + 3, 17, 41, 99); put(SOURCE + 3, 16, 42, 0); put(SOURCE + 3, 30, 42, 31);
         // 32 cells, every slot used, a dense patch
-        clear_event(4); for (i = 0; i < 32; i = i + 1) put(4, i, 64 * 2 + (i / 8) * 32 + (i % 8), 1 + (i * 37) % 200);
+        clear_event(SOURCE + 4); for (i = 0; i < 32; i = i + 1) put(SOURCE + 4, i, 64 * 2 + (i / 8) * 32 + (i % 8), 1 + (i * 37) % 200);
         // 32 isolated seeds
-        clear_event(5); for (i = 0; i < 32; i = i + 1) put(5, i, (i / 8) * 64 + (i % 8) * 4, 255 - i);
+        clear_event(SOURCE + 5); for (i = 0; i < 32; i = i + 1) put(SOURCE + 5, i, (i / 8) * 64 + (i % 8) * 4, 255 - i);
         // empty event
-        clear_event(6);
-        for (i = 0; i < 7; i = i + 1) send_event;
+        clear_event(SOURCE + 6);
+        // flagged verdicts empty a full layer
+        clear_event(SOURCE + 7); for (i = 0; i < 32; i = i + 1) put(SOURCE + 7, i, 64 * 2 + (i / 8) * 32 + (i % 8), 1 + (i * 37) % 200);
+        event_flags[SOURCE + 7] = 3'b001;
+        clear_event(SOURCE + 8); for (i = 0; i < 32; i = i + 1) put(SOURCE + 8, i, (i / 8) * 64 + (i % 8) * 4, 255 - i);
+        event_flags[SOURCE + 8] = 3'b110;
+        for (i = 0; i < 9; i = i + 1) send_all_orders(SOURCE + i);
         repeat (4 * 60) @(negedge clk);
 
         // inconsistent table: 400 and 401 list each other as direction 1
@@ -340,29 +481,80 @@ module cluster_smoke_tb;
         neighbor[410][0] = 10'd0; neighbor[410][3] = {1'b1, 9'd411};
         write_entry(400); write_entry(401); write_entry(410);
         run_check(1'b1, "inconsistent");
-        clear_event(7); put(7, 0, 400, 60); put(7, 1, 401, 60); put(7, 2, 402, 20); put(7, 3, 369, 10);
-        clear_event(8); put(8, 0, 401, 60); put(8, 1, 400, 60);
-        clear_event(9); put(9, 0, 410, 40); put(9, 1, 411, 40);
-        clear_event(10); put(10, 5, 411, 40); put(10, 20, 410, 40); put(10, 21, 442, 12);
-        send_event; send_event; send_event; send_event;
+        clear_event(SOURCE + 9); put(SOURCE + 9, 0, 400, 60); put(SOURCE + 9, 1, 401, 60); put(SOURCE + 9, 2, 402, 20); put(SOURCE + 9, 3, 369, 10);
+        clear_event(SOURCE + 10); put(SOURCE + 10, 0, 401, 60); put(SOURCE + 10, 1, 400, 60);
+        clear_event(SOURCE + 11); put(SOURCE + 11, 0, 410, 40); put(SOURCE + 11, 1, 411, 40);
+        clear_event(SOURCE + 12); put(SOURCE + 12, 5, 411, 40); put(SOURCE + 12, 20, 410, 40); put(SOURCE + 12, 21, 442, 12);
+        for (i = 9; i < 13; i = i + 1) send_all_orders(SOURCE + i);
         repeat (4 * 60) @(negedge clk);
         build_grid;
         write_entry(400); write_entry(401); write_entry(410);
         run_check(1'b0, "restored");
 
-        directed_end = event_count;
-        for (i = directed_end; i < EVENTS; i = i + 1) begin
-            random_event(i);
+        // Core resets. The first cuts a stream and ends in the last cycle of
+        // the slot, so the next event's first cell comes in the first cycle
+        // after it. That event and those after it until the map clear ends
+        // are published empty. The second reset cuts the pass of the event
+        // before, again with a cell in the first cycle after the reset.
+        random_event(event_count); order = 4; schedule = 0; period = 60; send_event;
+        random_event(event_count); order = 2; schedule = 0; period = 110;
+        reset_at = 107; cut_stream = 1'b1; send_event;
+        repeat (7) begin
+            random_event(event_count); order = 4; schedule = 1; period = 60; send_event;
+        end
+        random_event(event_count); order = 1; schedule = 0; period = 100; send_event;
+        random_event(event_count); order = 0; schedule = 0; period = 60; send_event;
+        // The event whose pass the next reset cuts leaves a cell in the map,
+        // in the addresses that its own sweep would have zeroed. The event 64
+        // later carries the same bank and tag and a lower neighbor of that
+        // cell, which must stay a seed.
+        stale_event   = event_count;
+        stale_number  = dut.event_number;
+        stale_address = {stale_number[5:1], 4'd5};
+        random_event(event_count);
+        put(event_count, 0, stale_address, 200);
+        order = 4; schedule = 0; period = 60; send_event;
+        random_event(event_count); order = 3; schedule = 1; period = 93;
+        reset_at = 30; send_event;
+        lost[event_count - 2] = 1'b1;
+        repeat (7) begin
+            random_event(event_count); order = 2; schedule = 2; period = 60; send_event;
+        end
+        random_event(event_count); order = 4; schedule = 0; period = 110; send_event;
+
+        // random events, orders, schedules and slot lengths
+        while (event_count < EVENTS) begin
+            random_event(event_count);
+            if (event_count == stale_event + 64) begin
+                clear_event(event_count);
+                put(event_count, 0, stale_address + 1, 50);
+                if (dut.event_number !== stale_number) begin
+                    errors = errors + 1;
+                    $display("FAIL stale entry case: event number %0d, expected %0d", dut.event_number, stale_number);
+                end
+            end
+            order    = {$random} % 5;
+            schedule = {$random} % 4;
+            period   = ({$random} % 10 == 0) ? 61 + {$random} % 12 : 60;
             send_event;
         end
+        stop_stream;
         repeat (4 * 60) @(negedge clk);
 
-        if (done_count != EVENTS) begin
+        for (i = 0; i < EVENTS; i = i + 1) lost_count = lost_count + lost[i];
+        if (done_count != EVENTS - lost_count) begin
             errors = errors + 1;
-            $display("FAIL %0d cluster_done strobes for %0d events", done_count, EVENTS);
+            $display("FAIL %0d cluster_done strobes for %0d events, %0d of them cut by a reset", done_count,
+                     EVENTS, lost_count);
         end
         if (errors == 0) $display("PASS %0d events", EVENTS);
         else             $display("FAIL %0d errors", errors);
+        $finish;
+    end
+    // a run that hangs is a failure
+    initial begin
+        #2_000_000;
+        $display("FAIL time-out");
         $finish;
     end
 endmodule

@@ -7,9 +7,19 @@ module unit_cluster_tb;
     localparam LAYERS = 14;
     localparam EVENT_CYCLES = 60;
 
+    // The bench places every verdict in the last cycle of its 60-cycle slot,
+    // so verdicts stay 60 cycles apart whatever the schedule, and the next
+    // event's first cell can follow a verdict by one cycle.
+    localparam VERDICT_CYCLE = 59;
+
+    // Clustering after the last cell may take 60 core cycles (latency
+    // budget), so cluster_done comes at most 59 cycles after the verdict.
+    localparam LATENCY_BUDGET = 59;
+
     // check names, counted separately so a report says which one failed
     localparam C_TABLE_CHECK = 0, C_CHECK_DONE = 1, C_COUNT_SUM = 2, C_RECORD = 3, C_ENERGY = 4,
-               C_UNUSED_ENERGY = 5, C_LATENCY = 6, C_DONE_COUNT = 7, C_CHECKS = 8;
+               C_UNUSED_ENERGY = 5, C_LATENCY = 6, C_DONE_COUNT = 7, C_FLAGGED = 8, C_BUDGET = 9,
+               C_CHECKS = 10;
     integer passed [0:C_CHECKS-1];
     integer failed [0:C_CHECKS-1];
     string  check_name [0:C_CHECKS-1];
@@ -26,9 +36,10 @@ module unit_cluster_tb;
             passed[check] = passed[check] + 1;
         else begin
             failed[check] = failed[check] + 1;
-            if (messages < 40)
+            if (messages < 40 && failed[check] <= 8) begin
                 $display("FAIL %s: %s", check_name[check], text);
-            messages = messages + 1;
+                messages = messages + 1;
+            end
         end
     endtask
 
@@ -42,6 +53,8 @@ module unit_cluster_tb;
     reg                rst = 1'b1;
     reg                cell_valid = 1'b0;
     reg                cell_first = 1'b0;
+    reg  [4:0]         cell_slot = 5'd0;
+    reg                layer_verdict = 1'b0;
     reg  [8:0]         cell_address [0:LAYERS-1];
     reg  [7:0]         cell_energy  [0:LAYERS-1];
     reg  [2:0]         layer_flags  [0:LAYERS-1];
@@ -66,8 +79,10 @@ module unit_cluster_tb;
                 .rst                 (rst),
                 .cell_valid          (cell_valid),
                 .cell_first          (cell_first),
+                .cell_slot           (cell_slot),
                 .cell_address        (cell_address[g]),
                 .cell_energy         (cell_energy[g]),
+                .layer_verdict       (layer_verdict),
                 .layer_flags         (layer_flags[g]),
                 .cluster_done        (cluster_done[g]),
                 .cluster_count       (cluster_count[g]),
@@ -95,8 +110,10 @@ module unit_cluster_tb;
     string      geometry_folder;
 
     // Cases follow each other in one run, so the latency is compared across
-    // them as well. Event k of the run starts in first_cycle[k].
-    integer first_cycle [0:16*MAX_EVENTS-1];
+    // them as well. Event k of the run has its verdict in verdict_cycle[k],
+    // and emptied[k] marks the layers whose verdict carried a flag.
+    integer verdict_cycle [0:16*MAX_EVENTS-1];
+    reg [LAYERS-1:0] emptied [0:16*MAX_EVENTS-1];
     integer case_base = 0;
     integer run_events = 0;
     integer latency = -1;
@@ -256,33 +273,134 @@ module unit_cluster_tb;
         end
     endtask
 
-    // stimulus, slot s of layer l from the payload bits 559-17s down
-    task automatic drive_event(input integer e);
-        integer s, l;
-        reg [559:0] bits;
-        for (s = 0; s < 32; s = s + 1) begin
-            @(negedge clk);
-            if (s == 0) begin
-                first_cycle[run_events] = cycle;
-                run_events = run_events + 1;
-            end
-            cell_valid = 1'b1;
-            cell_first = s == 0;
-            for (l = 0; l < LAYERS; l = l + 1) begin
-                bits = payload[LAYERS*e + l];
-                cell_address[l] = bits[559 - 17*s -: 9];
-                cell_energy[l] = bits[550 - 17*s -: 8];
-                layer_flags[l] = s == 0 ? header[65*e][48 - 3*l -: 3] : $random;
-            end
+    // Stream schedules: slot of each position and its cycle after cell_first.
+    // Event k of the run takes schedule k mod 5 unless +order=N holds one.
+    // The receiver keeps one schedule, but the clusterer must take any that
+    // the stream allows, so the bench changes it from event to event and
+    // draws the random one anew for every event.
+    localparam ORDERS = 5;
+    localparam ORDER_ASCENDING = 0, ORDER_RECEIVER = 1, ORDER_RECEIVER_GAPS = 2, ORDER_RANDOM = 3,
+               ORDER_DESCENDING = 4;
+    string  order_name [0:ORDERS-1];
+    integer order_events [0:ORDERS-1];
+    integer fixed_order = -1;
+    integer plan_slot [0:31];
+    integer plan_cycle [0:31];
+    integer plan_span;
+    integer stream_seed = 7;
+
+    // Receiver order: slot 0, then k and 16+k as the two pairs decode them,
+    // and slot 16 last, whose upper bits end the first pair's frame
+    function automatic integer receiver_slot(input integer p);
+        receiver_slot = p == 0 ? 0 : p == 31 ? 16 : p % 2 == 1 ? (p + 1) / 2 : 16 + p / 2;
+    endfunction
+
+    task automatic plan(input integer order);
+        integer i, j, held, placed, c;
+        bit [63:0] used;
+        for (i = 0; i < 32; i = i + 1) begin
+            plan_slot[i] = order == ORDER_DESCENDING ? 31 - i :
+                           order == ORDER_RECEIVER || order == ORDER_RECEIVER_GAPS ? receiver_slot(i) : i;
+            // back to back, or spread over the longest span with gaps of one or two
+            plan_cycle[i] = order == ORDER_RECEIVER || order == ORDER_DESCENDING ? i : (i * 58 + 15) / 31;
         end
-        for (s = 32; s < EVENT_CYCLES; s = s + 1) begin
+        plan_span = order == ORDER_RECEIVER || order == ORDER_DESCENDING ? 32 : 59;
+        if (order == ORDER_RANDOM) begin
+            for (i = 31; i > 0; i = i - 1) begin
+                j = {$random(stream_seed)} % (i + 1);
+                held = plan_slot[i];
+                plan_slot[i] = plan_slot[j];
+                plan_slot[j] = held;
+            end
+            plan_span = 32 + {$random(stream_seed)} % 28;
+            used = 64'd1 | (64'd1 << (plan_span - 1));
+            placed = 2;
+            while (placed < 32) begin
+                c = 1 + {$random(stream_seed)} % (plan_span - 2);
+                if (!used[c]) begin
+                    used[c] = 1'b1;
+                    placed = placed + 1;
+                end
+            end
+            j = 0;
+            for (c = 0; c < plan_span; c = c + 1)
+                if (used[c]) begin
+                    plan_cycle[j] = c;
+                    j = j + 1;
+                end
+        end
+    endtask
+
+    // A flag is added to one layer in every fifth event, on top of the
+    // case's own, so flags also meet layers with cells.
+    function automatic [2:0] added_flags(input integer k, input integer l);
+        reg [2:0] pattern;
+        pattern = (k / 5) % 5 == 0 ? 3'b001 : (k / 5) % 5 == 1 ? 3'b100 : (k / 5) % 5 == 2 ? 3'b010 :
+                  (k / 5) % 5 == 3 ? 3'b110 : 3'b111;
+        added_flags = k % 5 == 2 && l == (k / 5) % LAYERS ? pattern : 3'b000;
+    endfunction
+
+    // Event e of the case, slot s of layer l from payload bits 559-17s down.
+    // A layer flagged by the case has an all-zero payload line, so it gets
+    // random cells with energy instead, as a stale buffer block would give,
+    // and the clusterer must drop them.
+    task automatic drive_event(input integer e);
+        integer t, p, l, s, first, order, k, missing;
+        reg [559:0] bits;
+        reg [2:0] flags [0:LAYERS-1];
+        k = run_events;
+        order = fixed_order >= 0 ? fixed_order : k % ORDERS;
+        order_events[order] = order_events[order] + 1;
+        plan(order);
+        first = VERDICT_CYCLE - plan_span;
+        for (l = 0; l < LAYERS; l = l + 1) begin
+            flags[l] = header[65*e][48 - 3*l -: 3] | added_flags(k, l);
+            emptied[k][l] = flags[l] != 3'b000;
+        end
+        run_events = run_events + 1;
+
+        // +plant=missing leaves out the first slot of layer 0 that has a cell, in event 1 of the run
+        missing = -1;
+        if (plant == "missing" && k == 1)
+            for (p = 31; p >= 0; p = p - 1) begin
+                bits = payload[LAYERS*e];
+                if (bits[550 - 17*plan_slot[p] -: 8] != 0) missing = p;
+            end
+
+        p = 0;
+        for (t = 0; t < EVENT_CYCLES; t = t + 1) begin
             @(negedge clk);
             cell_valid = 1'b0;
             cell_first = 1'b0;
+            cell_slot = $random;
+            layer_verdict = 1'b0;
             for (l = 0; l < LAYERS; l = l + 1) begin
                 cell_address[l] = $random;
                 cell_energy[l] = $random;
                 layer_flags[l] = $random;
+            end
+            if (p < 32 && t == first + plan_cycle[p]) begin
+                s = plan_slot[p];
+                if (p != missing) begin
+                    cell_valid = 1'b1;
+                    cell_first = p == 0;
+                    cell_slot = s;
+                    for (l = 0; l < LAYERS; l = l + 1) begin
+                        bits = payload[LAYERS*e + l];
+                        cell_address[l] = bits[559 - 17*s -: 9];
+                        cell_energy[l] = bits[550 - 17*s -: 8];
+                        if (header[65*e][48 - 3*l -: 3] != 3'b000) begin
+                            cell_address[l] = $random;
+                            cell_energy[l] = $random | 1;
+                        end
+                    end
+                end
+                p = p + 1;
+            end
+            if (t == VERDICT_CYCLE) begin
+                verdict_cycle[k] = cycle;
+                layer_verdict = 1'b1;
+                for (l = 0; l < LAYERS; l = l + 1) layer_flags[l] = flags[l];
             end
         end
     endtask
@@ -338,15 +456,33 @@ module unit_cluster_tb;
                                                             g, cycle));
                     end else begin
                         done_count[g] = done_count[g] + 1;
-                        if (latency < 0) latency = cycle - first_cycle[done_count[g] - 1];
-                        result(C_LATENCY, cycle - first_cycle[done_count[g] - 1] == latency + (plant == "latency"),
+                        // the first list sets the latency, which must be the unit's own figure
+                        if (latency < 0) begin
+                            latency = cycle - verdict_cycle[done_count[g] - 1];
+                            result(C_LATENCY, latency == layer[g].unit.DONE_LATENCY,
+                                   $sformatf("latency %0d, the unit's DONE_LATENCY is %0d", latency,
+                                             layer[g].unit.DONE_LATENCY));
+                        end
+                        result(C_LATENCY, cycle - verdict_cycle[done_count[g] - 1] == latency + (plant == "latency"),
                                $sformatf("event %0d layer %0d latency %0d, expected %0d", event_index, g,
-                                         cycle - first_cycle[done_count[g] - 1], latency));
+                                         cycle - verdict_cycle[done_count[g] - 1], latency));
+                        result(C_BUDGET, cycle - verdict_cycle[done_count[g] - 1] <= LATENCY_BUDGET,
+                               $sformatf("event %0d layer %0d latency %0d over %0d", event_index, g,
+                                         cycle - verdict_cycle[done_count[g] - 1], LATENCY_BUDGET));
                         expected = clusters[33*(LAYERS*event_index + g)];
-                        count = expected[18:13];
-                        result(C_COUNT_SUM, cluster_count[g] === expected[18:13] && layer_sum[g] === expected[12:0],
-                               $sformatf("event %0d layer %0d count %0d sum %0d, expected %0d and %0d", event_index,
-                                         g, cluster_count[g], layer_sum[g], expected[18:13], expected[12:0]));
+                        if (emptied[done_count[g] - 1][g]) begin
+                            // flagged verdict, nothing published
+                            count = 0;
+                            result(C_FLAGGED, cluster_count[g] === 6'd0 && layer_sum[g] === 13'd0,
+                                   $sformatf("event %0d layer %0d flagged, count %0d sum %0d", event_index, g,
+                                             cluster_count[g], layer_sum[g]));
+                        end else begin
+                            count = expected[18:13];
+                            result(C_COUNT_SUM, cluster_count[g] === expected[18:13] && layer_sum[g] === expected[12:0],
+                                   $sformatf("event %0d layer %0d count %0d sum %0d, expected %0d and %0d",
+                                             event_index, g, cluster_count[g], layer_sum[g], expected[18:13],
+                                             expected[12:0]));
+                        end
                         phase <= 1;
                         rank_address[g] <= 5'd0;
                     end
@@ -383,6 +519,10 @@ module unit_cluster_tb;
                    $sformatf("layer %0d gave %0d lists for %0d events", l, done_count[l], run_events));
         case_base = run_events;
         for (e = 0; e < events; e = e + 1) drive_event(e);
+        @(negedge clk);
+        cell_valid = 1'b0;
+        cell_first = 1'b0;
+        layer_verdict = 1'b0;
         for (n = 0; n < 400; n = n + 1) @(posedge clk);
         for (l = 0; l < LAYERS; l = l + 1)
             result(C_DONE_COUNT, done_count[l] == run_events + (plant == "done"),
@@ -401,6 +541,16 @@ module unit_cluster_tb;
         check_name[C_UNUSED_ENERGY] = "rank energy past the count is zero";
         check_name[C_LATENCY] = "fixed latency";
         check_name[C_DONE_COUNT] = "one list per event";
+        check_name[C_FLAGGED] = "flagged verdict empties the layer";
+        check_name[C_BUDGET] = "latency within the budget";
+        order_name[ORDER_ASCENDING] = "slots 0 to 31 with gaps";
+        order_name[ORDER_RECEIVER] = "receiver order back to back";
+        order_name[ORDER_RECEIVER_GAPS] = "receiver order with gaps";
+        order_name[ORDER_RANDOM] = "random order and gaps";
+        order_name[ORDER_DESCENDING] = "slots 31 to 0 back to back";
+        for (i = 0; i < ORDERS; i = i + 1) order_events[i] = 0;
+        if ($value$plusargs("order=%d", fixed_order)) ;
+        if ($value$plusargs("stream_seed=%d", stream_seed)) ;
         for (i = 0; i < C_CHECKS; i = i + 1) begin
             passed[i] = 0;
             failed[i] = 0;
@@ -433,7 +583,9 @@ module unit_cluster_tb;
                 run_case(folder, limit);
             end
 
-        $display("latency cell_first to cluster_done: %0d core_clk cycles", latency);
+        for (i = 0; i < ORDERS; i = i + 1)
+            $display("schedule %-28s %0d events", order_name[i], order_events[i]);
+        $display("latency layer_verdict to cluster_done: %0d core_clk cycles", latency);
         total_passed = 0;
         total_failed = 0;
         for (i = 0; i < C_CHECKS; i = i + 1) begin

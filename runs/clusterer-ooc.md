@@ -5,235 +5,312 @@ LFE5U-85F, speed grade 7, at 133 MHz, which is the 100 MHz core_clk with a
 third to spare. Every run below used `flow/ooc.sh cluster cluster_layer 133 7
 SEED` with the RTL files of `mk/cluster.mk` (`make cluster-ooc`, seed 1 by
 default, `CLUSTER_SEED=2` for the second), so the outputs land in
-`build/ooc/cluster-s7-seedN`. From run 3 on, seeds 1 and 2 were run side by
-side.
+`build/ooc/cluster-s7-seedN`. Seeds 1 and 2 were run side by side. Runs 1 to
+18 were made on the earlier interface (32 consecutive slots in slot order,
+latency counted from cell_first) and are summarized at the end.
 
 ## Design
 
-The old design sorted the cells after their arrival in a merge sorter, read
-the six neighbors of each cell from a map with two steps per cell for half of
-them, and ranked the clusters in a second merge sorter. That took 176 cycles
-from cell_first to cluster_done, 145 after the last cell, against a budget of
-60 after the last cell. We now do the sorting while the cells arrive and the
-ranking while the sums grow, so that only one pass of 32 cycles and its
-pipeline are left after the last cell.
+The clusterer takes the cell stream of the specification (Internal interfaces,
+"Cell stream, layer event buffer to clusterer"). The slots of an event come in
+any order and with any gaps, at most one per cycle, and `layer_verdict` follows
+the last cell. The list is published a fixed 56 cycles after the verdict.
 
-* Order on arrival (`cluster_order`). Each arriving cell is compared with the
-  32 stored slots. An equal address among the kept cells makes it a duplicate,
-  and the key {energy, address} gives its rank among the earlier cells, while
-  every kept cell below it moves one rank down. The ranks are final three
-  cycles after slot 31.
-* One pass in that order. The cell at rank k is taken at cycle 36 + k. Its
-  geometry row gives six neighbor addresses, which are looked up in a cell map
-  (three true dual-port block RAMs, a forward and a backward lookup on each).
-  The parent is the highest dominating neighbor, ties to the lower direction.
-  If the parent's key {energy, address} is higher than the cell's, the parent
-  was processed earlier and the cell takes its cluster from a 32-entry table.
-  Otherwise the cell opens its own cluster, named by its slot. This is the
-  sequential rule of the specification in one pass: a parent processed
-  earlier already has its final cluster, and a dominating parent with a lower
-  key is exactly the fallback case of an inconsistent table.
-* Ranking while the sums grow (`cluster_rank`). A new cluster always enters at
-  the bottom, because its key is below every key opened before it (an equal
-  energy sum there can only be a single-cell cluster whose seed has a higher
-  address). A cluster that grows is compared with all others at once, the
-  clusters it passes move one rank down, and it takes the count of those still
-  above it. A table of the cluster at each rank follows the ranks.
-* Publishing. The rank table is copied when it has settled, so `rank_address`
-  selects the cluster in one 32-to-1 select. `rank_energy` comes from
-  distributed RAM in the same cycle. For `rank_record` the selected cluster is
-  registered, E, the seed and the low 4 bits of SVV are read from a second
-  distributed RAM in the next cycle, and SU, SV, SUU and the rest of SVV come
-  from block RAM addressed in the first cycle. All of them hold two events,
-  selected by event parity.
+| Port | Bits | Use |
+|---|---|---|
+| `cell_valid`, `cell_first` | 1, 1 | one cycle per slot, first cell of the event |
+| `cell_slot`, `cell_address`, `cell_energy` | 5, 9, 8 | the slot and its content |
+| `layer_verdict`, `layer_flags` | 1, 3 | after the last cell, flags sampled with it |
+| `cluster_done`, `cluster_count`, `layer_sum` | 1, 6, 13 | published list, 56 cycles after `layer_verdict` |
+| `rank_address`, `rank_energy`, `rank_record` | 5, 13, 138 | read by rank, E in the same cycle, record in the next |
+| table write, `check_start`, `check_done`, `check_error` | | geometry table and its check, unchanged |
 
-The cell map is written as the cells are kept, with tags from the event number
-so that it is never cleared. Its ports carry the lookups of the previous event
-until cycle 10, so slots 0 to 7 are written on port B through an 8-cycle delay
-line (cycles 11 to 18), slots 8 to 31 on port A (cycles 11 to 34), and 16
-entries of the idle bank are swept on port B in cycles 19 to 34. The lookups
-of the event then hold both ports in cycles 39 to 70. A simulation check
-reports any overlap of these uses as a collision.
+We keep the single pass in descending key order {energy, address} of the
+earlier design. In that order a cell finds its parent's cluster already
+final, and the sums need one read per cell. What changed is everything around
+it.
 
-| Step | Cycles after cell_first |
+* Arrival order (`cluster_order`). Every non-empty slot is stored at its slot
+  number and compared with the stored cells. One subtraction per stored cell
+  gives the order (the borrow) and the duplicate test (address bits all zero).
+  The ranks count all non-empty cells, ties going below, so a duplicate keeps a
+  rank and the pass skips it. A cell is kept unless a lower slot has its
+  address, and a kept cell is dropped when a lower slot with the same address
+  comes later. The duplicate rule therefore follows slot numbers whatever the
+  arrival order. The count above a new cell is summed over two cycles, and its
+  rank loaded one cycle after the other ranks move, with the move that the
+  next cell gives it added in. Ranks and kept bits are final at the end of
+  V + 2 for a verdict in cycle V.
+* Cell map write queue. The cell map (three true dual-port block RAMs, bank
+  from the event parity, tag from the next five event bits) is read on all six
+  ports by the pass of the previous event while the next event's cells arrive.
+  Kept cells therefore wait in a 32-entry queue in two distributed RAM halves
+  and are written whenever the pass does not use the ports, two per cycle.
+  Two queued cells with one address never go out in the same cycle, so the
+  later one (the lower slot) wins. A simulation check reports any lookup that
+  finds a queued entry of its own event ("map write late").
+* Sweep. Sixteen map entries of the finished bank are zeroed in phases 36 to
+  51, after the lookups, so every entry is swept within 32 uses of its bank,
+  before its tag comes round again.
+* Clear after reset. A reset can cut a stream, whose event number the next
+  event then uses again, or a pass before its sweep, which leaves entries that
+  would match an event 64 later. The whole map is therefore zeroed after every
+  reset, two entries per cycle for 512 cycles. Meanwhile no kept cell is
+  queued, and an event whose first cell comes during the clear is published
+  empty, as if flagged.
+* Pass. Three cycles after the verdict the ranks and kept bits are copied, and
+  phase 0 follows. A flagged verdict copies no kept bits, so the layer is empty
+  and its sum zero. The rank k cell is read at phase k + 1, its six neighbors
+  are looked up at phase k + 3, and it opens or joins a cluster at phase k + 8.
+  Only the chosen parent's key is compared with the cell's key (parent
+  processed earlier, else the fallback seed of the specification, Clustering,
+  Assignment). The layer sum is accumulated over the visited cells.
+* Ranking (`cluster_rank`). Each cluster keeps its key {E, seed address} and
+  its rank. An update compares the new key with all keys in one cycle, and in
+  the next the clusters it passed (higher rank before, lower key now) move one
+  down, while it takes the count of keys still above it. A new cluster passes
+  nobody, because its key is below every cluster opened before it.
+* Publishing. At phase 51 the ranks are copied and `cluster_done` follows. A
+  rank is looked up by matching it against the copied ranks, so the earlier
+  table of the cluster at each rank, shifted on every update, is gone.
+  `rank_energy` comes from distributed RAM in the address cycle, the record
+  from block RAM (SU, SV, SUU, SVV above bit 4) and distributed RAM (E, seed,
+  low SVV bits) read with the held cluster. Both hold two events.
+
+| Step | Cycle, verdict in cycle V |
 |---|---|
-| Slot s on the input | s |
-| Compare, keep and part counts, rank update of slot s | s + 1, s + 2, s + 3 |
-| Ranks final, pass copies them | 35 |
-| Rank k: cell read, geometry, map read, map data, dominance, pairs, parent, cluster, sums | 36 + k to 45 + k |
-| Rank k: cluster compare, part counts, rank update, rank table decode and update | 46 + k to 50 + k |
-| List published, cluster_done high | 83 |
+| Last cell on the input | V - 1 |
+| Last cell compared, kept and ranked | V, V + 1, V + 2 |
+| Ranks copied (pass load) | V + 3 |
+| Rank k cell read, neighbors looked up | V + 5 + k, V + 7 + k |
+| Rank k cell opens or joins, its cluster's rank updated | V + 12 + k, V + 14 + k and V + 15 + k |
+| Last rank update (k = 31) | V + 46 |
+| Sweep of the finished bank | V + 40 to V + 55 |
+| List published, `cluster_done` high | V + 56 |
 
-The latency is 83 cycles from cell_first (`DONE_LATENCY`), 52 after the last
-cell, 8 cycles inside the budget. It is fixed: every step runs on this schedule
-whatever the data, and the smoke testbench checks the strobe on every event.
-The schedule assumes the 32 consecutive slots of the current interface. With
-gaps in the stream the pass start, the delay line and the sweep would have to
-be tied to a fixed event phase instead of to slot numbers, and the latency
-would count from that phase.
+The latency is 56 cycles from `layer_verdict` (`DONE_LATENCY`), 57 from the
+last cell, within the specification's 60 (Latency, the budget table). It is
+fixed, and the smoke and unit testbenches check it on every event. The design
+assumes verdicts at least 60 cycles apart, which the fixed event slot gives,
+and at most 60 cycles from `cell_first` to the verdict. The last cell is
+kept in V + 2 and can be written to the map in V + 4, three cycles before the
+first lookup. The queue check above never fired in the smoke runs, which
+include the receivers' schedule (32 consecutive cells in the order 0, 1, 17,
+2, 18 and so on to 15, 31, 16, verdict right after).
+
+A core reset clears the pass, the arrival order, the queue and the published
+list (`cluster_done` low, count and sum zero, `rank_energy` zero). The event
+whose stream or pass it cuts is lost and gives no `cluster_done`. The map is
+then zeroed for 512 cycles, and the events whose first cell falls in that time
+are published empty at the usual latency, about eight events after a reset
+ends. The geometry tables and the event counter are kept, the counter on
+purpose, because the map tags come from it.
 
 ## Before and after
 
-| Figure | Budget | Old design, run 1 | New design, run 18 |
+| Figure | Aim | Earlier design, run 18 | This design, run 26 |
 |---|---|---|---|
-| cell_first to cluster_done | 91 cycles | 176 | 83 |
-| Last cell to cluster_done | 60 cycles | 145 | 52 |
-| LUT4 (nextpnr total, with carry and RAM) | about 1,500 | 108,028 (129% of the device) | 6,454 |
-| FF | | 57,647 | 4,127 |
-| EBR (DP16KD) | 7 | 7 | 9 |
-| MULT18X18D | 4 | 6 | 4 |
-| Fmax, grade 7, seeds 1 and 2 | 133 MHz | not placed | 116.6, 121.1 (fails) |
+| Stream | any slot order, gaps | 32 consecutive slots in order | any order and gaps |
+| LUT4 (nextpnr TRELLIS_COMB) | about 2,000 | 6,454 | 6,765 |
+| FF | | 4,127 | 3,949 |
+| EBR (DP16KD) | 7 to 8 | 9 | 9 |
+| MULT18X18D | 4 | 4 | 4 |
+| Fmax, grade 7, seeds 1 and 2 | 133 MHz | 116.6, 121.1 | 107.1, 112.2 |
+| Latency | 60 after the last cell | 52 after the last cell | 56 after the verdict, 57 after the last cell |
 
-The latency is met. Timing at 133 MHz is not (below), and neither is the
-area: the unit is about four times the planning figure in LUT4 and two block
-RAMs over. A hierarchical synthesis of the final RTL (`synth_ecp5 -nowidelut
--noflatten`, counting LUT4 plus two per CCU2C plus four per distributed RAM
-block) shows where it goes:
+The stream interface and the latency are met. The area aim is not: the unit is
+about the same size as before, 14 units need about 95,000 LUT4 against the
+device's 83,640, and the image still cannot be placed. Timing at 133 MHz is
+missed by 1.8 and 1.4 ns, and the 100 MHz floor is met with 0.7 ns on seed 1.
+
+## Where the area goes
+
+A hierarchical synthesis of the final RTL (`synth_ecp5 -nowidelut
+-noflatten`, counting LUT4 plus two per CCU2C plus six per distributed RAM
+block) gives 6,128 against nextpnr's 6,765.
 
 | Part | LUT4 equivalent | FF |
 |---|---|---|
-| Cluster ranking (`cluster_rank`) | 2,196 | 1,386 |
-| Order on arrival (`cluster_order`) | 1,651 | 843 |
-| Pass, map control, publishing (`cluster_layer` itself) | 1,476 | 1,851 |
-| Distributed RAMs (sums 32 x 134, cells 64 x 17, record parts 64 x 26 and 64 x 13, cluster table 32 x 5) | 867 | |
+| Cluster ranking (`cluster_rank`) | 1,582 | 993 |
+| Arrival order and duplicates (`cluster_order`) | 1,525 | 999 |
+| Pass, queue, map clear, parent choice, publishing (`cluster_layer` itself) | 1,588 | 1,889 |
+| Cluster sums, 32 x 134 distributed RAM | 544 | |
+| Record parts, 64 x 26 and 64 x 13 | 389 | |
+| Cells by slot 64 x 17, queue 2 x 16 x 29, cluster table 32 x 5 | 302 | |
 | Table check | 198 | 128 |
 
-The two comparator arrays alone are about 3,850. We looked for a design with
-one or none and found none that meets the latency: the map lookups alone take
-32 cycles after the last cell at six reads per cycle, so a cluster sum is only
-final about 40 cycles after the last cell, and any ranking that starts then
-and writes its 32 ranks one by one ends near 75 cycles after the last cell.
-Sorting the cells with the old merge sorter instead of the order array would
-save a few hundred LUT4 (the sorter alone came to about 1,000 LUT4 equivalent
-in a trial synthesis, without a duplicate check) and cost about 9 cycles.
-Fourteen units of this size need about 90,000 LUT4, more than the device has,
-so the device budget of the plan does not hold with this clusterer. That is
-open.
+The weight of each kind of logic was measured in a small calibration
+synthesis and pack (`nextpnr-ecp5 --pack-only`, a throwaway test that is not
+in the repository). A 32 x 125 distributed RAM
+with one read port packs into 512 TRELLIS_COMB, about six per 16 x 4 block.
+A 32-entry array of 22-bit keys with a comparator and a rank counter per entry
+packed into 2,159. A comparator costs one LUT4 per bit in carry logic, so 32
+of them cost 550 to 700 before any counter or multiplexer is added.
 
-The records need 134 bits (seed, E, SU, SV, SUU, SVV) for two events. Three
-block RAMs take 108 of them, and E, the seed and 4 bits of SVV sit in
-distributed RAM, because a fourth block RAM would make 10 per unit, and the
-plan's 168 block RAMs with 10 instead of 7 for each of the 14 units come to
-210 of the device's 208.
+The pass needs the cells in descending key order, and the ranking needs to
+follow cluster sums that grow until the last cell. Each is a 32-entry array
+of that kind, and together they are half of the unit. We looked at the ways to
+drop one of them and found none that fits the 56 cycles and the nine block
+RAMs.
+
+* Cells in slot order with a union of labels (about 130 LUT4) removes the
+  arrival array, but a cell's earlier descendants must then be merged into its
+  parent's sums, which needs a second 134-bit read port on the sums (another
+  544 plus an adder), the ranking must also remove clusters, and the seed
+  address must be read by label. The estimate came to about 75 LUT4 less.
+* Cells in ascending key order close each cluster once, so the ranking could
+  take final keys only, but the order array stays and the sums again need two
+  read ports.
+* Ranking after the pass needs all 496 comparisons in the dozen cycles
+  between the last sum (V + 44) and publishing, which is more comparators
+  than now.
+* Time-multiplexing either array over two cycles halves its comparators but
+  takes one cell every two cycles, and the receivers send 32 cells in 32
+  consecutive cycles (specification, Link receivers), so the ranks would be
+  final 32 cycles late.
+* Sums and records in block RAM would save about 930 LUT4, but the published
+  list is read for 60 cycles while the next pass updates the sums, so they need
+  two sets of four 36-bit block RAMs, 14 instead of 9 per unit.
+
+The unit is thus far from the plan's 1,500 because both sorts must be done
+within the event at one item per cycle, and every structure we found for that
+has a comparator per entry. Reaching about 2,000 needs a change of the contract
+rather than of the RTL, for example ranking done once per event by the sorter
+for all layers together, a latency that leaves 32 cycles for a sequential
+sort, or more block RAM per unit. That decision is open.
 
 ## Runs
 
-Run 1 is the old design, started before this work. Yosys could not map the
-three true dual-port map copies to block RAM (its read and write collision
-check refused them) and built them from 55,296 flip-flops. The nextpnr log
-ends after the utilization report, at 129% of the LUT4 of the device, and the
-run made no placement. The new design marks its block RAMs `no_rw_check`,
-which is safe because no read whose data is used meets a write at the same
-address in the same cycle (the collision check in simulation covers the cell
-map, the records are written in one bank and read in the other, and the
-geometry is written only in the configuration state).
-
 | Run | Change | Fmax seed 1, 2 (MHz) | LUT4 | FF | Worst path (ns) |
 |---|---|---|---|---|---|
-| 2 | first cut of the new design | 63.6, not run | 6,566 | 3,917 | geometry block RAM, old check's row select, read address (15.7) |
-| 3 | check rewritten, `no_rw_check` on the simple dual-port RAMs, block RAM outputs registered, parent choice over two cycles | 70.8, 68.2 | 5,799 | 3,838 | cluster compare, 32-bit count, rank (14.1) |
-| 4 | compare and rank update one cycle apart in both arrays | 86.8, 79.7 | 5,820 | 4,002 | rank select, compare, rank (11.5); block RAM into the check's compare (12.6) |
-| 5 | rank select one-hot, check registers its reads | 88.7, 82.3 | 5,817 | 4,029 | 32-bit count in one cycle (11.3, 12.2) |
-| 6 | counts split into 8-bit parts, order array in three steps | 99.1, 96.6 | 5,994 | 4,124 | published rank match, encoder, distributed RAM (10.1, 10.4) |
-| 7 | rank table kept by the ranking, read by a 32-to-1 select | 97.5, 94.1 | 6,075 | 3,841 | part sum into the rank table shift (10.6); forwarded rank (10.3) |
-| 8 | rank table one cycle behind the ranks | 116.0, 113.4 | 6,250 | 3,858 | key fan-out, compare, part count (8.6); forwarded rank (8.8) |
-| 9 | compare registered before the part counts | 109.6, 109.7 | 6,216 | 3,966 | forwarded rank loop (9.1); check verdict (9.1) |
-| 10 | forwarded rank tested once on the selected rank, check verdict registered | 111.1, 112.6 | 6,221 | 3,968 | kept bits, duplicate, keep, kept bits (9.0) |
-| 11 | duplicate of the previous cell checked apart from the older ones | 109.8, 112.5 | 6,198 | 3,938 | forwarded rank loop (9.1); rank table select, distributed RAM (8.9) |
-| 12 | record parts read with the held cluster | 115.1, 113.7 | 6,267 | 3,930 | forwarded rank loop (8.7); parent compare chain (8.8) |
-| 13 | parent pair comparisons side by side | 116.1, 112.6 | 6,252 | 3,930 | forwarded rank loop (8.6); processed flags, cluster table write (8.9) |
-| 14 | precedence from the key instead of processed flags, forwarded rank as base plus bump | 118.0, 118.5 | 6,360 | 4,017 | position match, encoder (8.5); forwarded bump (8.4) |
-| 15 | position matched one cycle ahead | 126.4, 127.7 | 6,388 | 4,054 | rank table shift decode (7.9); cell read into the geometry address (7.8) |
-| 16 | cell read one stage earlier, rank table decoded in the update step | 120.7, 116.1 | 6,425 | 4,123 | part sum, rank table decode (8.3, 8.6) |
-| 17 | rank table decoded in a step of its own (latency 83) | 112.6, 121.5 | 6,439 | 4,140 | rank table select, distributed RAM, held record energy (8.9, 8.2) |
-| 18 | record energy read with the held cluster | 116.6, 121.1 | 6,454 | 4,127 | forwarded bump: cluster select, rank compare (8.6, 8.3) |
+| 19 | any slot order: slot-indexed arrival array, duplicates by slot, write queue, pass from the verdict, earlier ranking | 100.6, 97.8 | 7,496 | 4,032 | queue RAM, same-address compare, map address (9.9, 10.2) |
+| 20 | ranking by rank counters and a match on the copied ranks, counts as adder trees, same-address flag kept in the queue entry | 101.1, 96.3 | 6,806 | 3,740 | rank match, distributed RAM, held record (9.9); queue RAM, map address (10.4) |
+| 21 | queue head read a cycle ahead into registers | 94.9, 94.5 | 6,827 | 3,797 | queue count and pointer adders, queue RAM (10.5, 10.6) |
+| 22 | read pointer kept with its next three values, record rest read with the held cluster | 102.8, 108.1 | 6,944 | 3,791 | rank loop into the rank enables (9.7); arrival count into a rank (9.2) |
+| 23 | one subtraction per stored cell for order and duplicate, one precedence compare per cell | 107.1, 107.4 | 6,703 | 3,880 | rank loop into the rank enables (9.3, 9.3) |
+| 24 | map cleared for 512 cycles after a reset | 104.6, 110.8 | 6,762 | 3,891 | arrival count into a rank (9.6); rank loop (9.0) |
+| 25 | two unused wires and a comment removed | 104.6, 114.3 | 6,762 | 3,891 | arrival count into a rank (9.6, 8.8) |
+| 26 | count above a new cell summed over two cycles, pass one cycle later, same latency | 107.1, 112.2 | 6,765 | 3,949 | rank loop into the rank enables (9.3, 8.9) |
 
-Most fixes split a loop or a long cone across a register, and several cost a
-cycle of latency each, from 74 cycles in run 2 to 83 in run 17. The hardest
-path is the forwarded rank: when two different clusters are updated in
-consecutive cycles, the second needs its rank after the first one's update,
-which depends on whether the first passes it. We keep that as a base rank
-and a one-bit bump so that the loop has no adder, and test the bump on the
-selected rank only.
-
-Run 18 was repeated with `make cluster-ooc` (`CLUSTER_SEED` 1 and 2) on the
-final RTL, which differs only by the event counter's initial value written as
-an initial statement for the lint and by comments, and gave the same figures.
-The make target exits with an error, as it must while timing fails.
-
-Run 18 misses 133 MHz (7.52 ns) on both seeds, by 1.05 ns on seed 1 and 0.74
-ns on seed 2. The slack histograms put a few hundred endpoints of seed 1 and
-under a hundred of seed 2 below zero. The worst path of seed 1, from the
-report:
+Run 19 is the first cut on the new stream. Dropping the shifting rank table in
+run 20 saved 614 LUT4 in the ranking. The queue paths of runs 19 to 21 ran from
+a distributed RAM read through an adder or a compare into the addresses of
+three block RAMs, and they went once the map addresses came from registers and
+no adder sat before the queue read. Run 22 paid 139 LUT4 for a second
+distributed RAM, so that E for `rank_energy` is read in the address cycle and
+the rest of the record with the held cluster, which took the rank match off
+the register-to-register paths. Run 24 added the map clear after a reset,
+which a smoke case showed to be needed (below). Its worst path counted the
+stored cells above an arriving cell (a tree of 32 bits) and loaded the count
+as that cell's rank, with 0.4 ns to spare at 100 MHz. Run 26 sums the count
+over two cycles and adds in the move that the next cell gives the new rank,
+and the pass starts one cycle later, which the latency had room for. Run 26
+is the final RTL. Its worst path, from the report of seed 1:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source rank.compared_target_TRELLIS_FF_Q_18.Q
-Info:      logic  0.21  8.45 Source rank.held_bump_TRELLIS_FF_Q_DI_LUT4_Z.F
-Info:      setup  0.00  8.57 Source rank.held_bump_TRELLIS_FF_Q.DI
-Info: 2.56 ns logic, 6.02 ns routing
-ERROR: Max frequency for clock 'clk': 116.63 MHz (FAIL at 133.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source rank.held_target_TRELLIS_FF_Q_22.Q
+Info:      setup  0.00  9.34 Source rank.rank_of[10]_TRELLIS_FF_Q.CE
+Info: 2.49 ns logic, 6.84 ns routing
+ERROR: Max frequency for clock 'clk': 107.09 MHz (FAIL at 133.00 MHz)
 ```
 
-Between these lines it selects the rank of the compared cluster out of 32
-(one-hot select) and compares it with the held base on a carry chain. Routing
-is 70% of the path. The bump says whether the update before passes this
-cluster, and it could be taken from the keys instead: one update earlier, the
-old key of the cluster being updated and the key of the next one can be
-selected and compared, which removes the loop through the held rank at the
-cost of two 22-bit selects and a comparator (about 500 LUT4). A small
-placement region for `cluster_rank` is the other option. Neither was tried.
-At the real 100 MHz core clock both seeds have 1.4 ns or more of slack.
+This is the rank loop of the ranking: the old rank of the updated cluster is
+selected out of 32, compared with every rank, and the result enables the rank
+registers that move down. Routing is three quarters of it. Taking the old rank
+a cycle ahead with a correction for the update before (as the earlier design
+did) puts as many logic levels on the new path, so we left it. Run 26 was
+repeated on the final RTL, which differs from it only in comments, and gave
+the same figures. The make target exits with an error, as it must while
+timing fails.
 
 ## Checks
 
-The smoke testbench `tests/tb/cluster_smoke_tb.v` (`make cluster-smoke`)
-drives 400 events back to back every 60 cycles and compares count, layer sum,
-every `rank_energy` and every `rank_record` with a sequential reference in the
-testbench, and cluster_done against the fixed latency. The directed events of
-the old testbench are kept: two equal neighbors, a plateau chain of eight
-equal cells, a falling ridge, duplicates, 32 cells in a patch, 32 isolated
-seeds, an empty event, and two cells that list each other as direction 1 (the
-fallback, in both arrival orders). Two events were added for an inconsistent
-table in which cell 410 lists the higher cell 411 as direction 3 and nothing
-as direction 0, both at energy 40, in both arrival orders and once with a
-lower neighbor attached. Only the tie rule of direction 3 decides there
-whether 410 is a seed. The table check is run on the grid (no error), on the
-inconsistent table (error) and after restoring it. It passes (`PASS 400
-events`).
+`make cluster-smoke` (`tests/tb/cluster_smoke_tb.v`) drives 600 events, one
+per slot of 60 cycles and every tenth slot longer (61 to 72 cycles), and
+compares count, layer sum, every `rank_energy` and every `rank_record` with a
+sequential reference in the testbench, and `cluster_done` with the fixed
+latency from the verdict. Every event has one of five slot orders (0 to 31,
+k then 16 + k, random, 31 to 0, the receivers' order) and one of four
+schedules (a burst right before the verdict, a burst at the start of the slot
+and the last cell alone, random gaps, two cells every 3.5 cycles). The
+directed events are sent in all five orders: two equal neighbors, a plateau
+chain of eight equal cells, a falling ridge, duplicates with lower and higher
+slots arriving in both orders, 32 cells in a patch, 32 isolated seeds, an
+empty event, two full events with flagged verdicts, and the inconsistent
+tables (cells that list each other as direction 1, and a direction 3 that
+only the tie rule decides). The table check is run on the grid (no error), on
+the inconsistent table (error) and after restoring it. About one random event
+in eight has a flagged verdict.
 
-The unit testbench of the project (`make unit-cluster`, which compares 14
-clusterers with the C++ model on the directed, bad table, false lock and full
-cases) also passes on this RTL: 458,979 checks passed, 0 failed, with a
-measured latency of 83 cycles and one list per event. `make cluster-lint`
-(Verilator, the flags of the linker's lint) is clean, and it was seen to fail
-on a copy with a misspelt signal.
+Two core resets are in the sequence. The first cuts a stream in its last
+three cycles, so the next event's first cell comes in the first cycle after
+the reset. The second cuts the pass of the event before, again with a cell in
+the first cycle after it. The cut events must give no `cluster_done`, the
+events whose first cell comes during the map clear must be published empty,
+and no first cell may come within 16 cycles of the end of the clear. The
+event whose pass is cut carries a cell in the addresses its own sweep would
+have zeroed, and the event 64 later, which has the same bank and tag, carries
+a lower neighbor of it that must stay a seed (the testbench reads the unit's
+event counter to set this case up). A watchdog at 2 ms of simulated time
+reports a time-out as a failure, and it was seen to fire with a shortened
+limit. The run passes (`PASS 600 events`), and the target fails on any FAIL
+line or any map report of the RTL.
 
-Planted faults, each in a copy of the final RTL under `build/cluster/faults/`,
-run with the same testbench:
+`make unit-cluster` (14 clusterers against the C++ model, directed, bad
+table, false lock and full cases, with the stream in the receivers' order)
+passes on the final RTL: 462,208 checks passed, 0 failed, latency 56 from
+the verdict. `make cluster-lint` is clean, and it was seen to fail on a copy
+with a misspelt signal.
+
+Planted faults, each in a copy of the final RTL made by a throwaway script
+under `build/cluster/faults/` (not in the repository), run with the smoke
+testbench:
 
 | Fault | Result |
 |---|---|
-| tie rule `d < 3` widened to `d < 4` | caught, 10 errors, first at event 9 (the new direction 3 case) |
-| parent tie goes to the higher direction of a pair | caught, 17 errors, first at event 10 |
-| parent precedence by energy only, no address tie-break | caught, 3,694 errors, first at event 0 |
-| duplicate check against older cells removed | caught, 6,152 errors, first at event 3 |
-| duplicate check against the previous cell removed | caught, 1,992 errors, first at event 12 |
-| cluster ranking ignores the comparison (every cluster above moves down) | caught, 1,278 errors, first at event 4 |
-| cluster ranking compares energy sums only, no seed tie-break | caught, 370 errors, first at event 11 |
-| forwarded bump dropped | caught, 333 errors, first at event 4 |
-| rank table shift one rank short | caught, 2,258 errors, first at event 4 |
-| rank test `<` widened to `<=` in the ranking | not caught, equivalent: outside the bump case the only rank equal to the held base is the held cluster's own, which the test leaves out |
-| early slots on the delay line cut from 8 to 7 | caught, 3 collision reports and 9 errors |
-| map sweep disabled | caught, 2,389 errors, first at event 66 |
-| table check never raises its error | caught, the inconsistent table is passed |
+| duplicates decided by arrival, not by slot | caught, first at event 16 |
+| two queued cells with one address written together | caught, first at event 212 |
+| map sweep disabled | caught, first at event 152 (tags come round after 64 events) |
+| flags ignored at the verdict | caught, first at event 35 |
+| ranking moves every lower key down, ignoring the old rank | caught, first at event 20 |
+| latency 57 in the RTL | caught, event 0 |
+| parent precedence by energy only | caught, event 0 |
+| queue entries read in the cycle they are written | caught, event 0, with 156 map reports |
+| map clear after reset writes nothing | caught, event 140 only (the stale entry case) |
+| map clear after reset ends after one cycle | caught, first at event 68 |
+| rank load of a new cell without the move from the next cell | caught, event 0 |
+
+The runner first counted a copy that did not compile as caught. It now
+reports such a copy as not built, and a run without its closing line as not
+finished. The smoke target also failed on real faults during the work: two
+queued cells with one address written in one cycle (fixed by the flag
+above), and a testbench schedule that dropped a cell in slots over 65 cycles.
+The hazard behind the map clear was found by working through a reset case,
+not by a failing run. The stale entry case was added for it, and it fails
+without the clear (table above).
+
+## Earlier design, runs 1 to 18
+
+Runs 1 to 18 took the clusterer from a merge-sort design (176 cycles from
+`cell_first`, 108,028 LUT4, not placed) to the array design of run 18 (83
+cycles from `cell_first`, 52 after the last cell, 6,454 LUT4, 4,127 FF, 9 EBR,
+4 MULT18X18D, 116.6 and 121.1 MHz). Most steps split a loop or a long cone
+across a register. The block RAMs are marked `no_rw_check`. This stays safe
+in the new design, because no read whose data is used meets a write at the
+same address in the same cycle: queued writes wait for cycles without
+lookups, sweep and clear never share a cycle with them (a simulation check
+reports it), two queued writes to one address never go out together, records
+are written in
+one bank and read in the other, and the geometry is written only in the
+configuration state.
 
 ## Not checked
 
-Resets in mid-traffic, a table check overlapping events (the check takes the
-geometry read ports, and the RTL reports a collision in simulation if a pass
-reads then), streams with gaps, and four-state behaviour after reset beyond
-the smoke run are not covered. The `rank_address` to `rank_energy` path
-(select, distributed RAM) and the block RAM output to `rank_record` are port
-paths, which the out-of-context run does not time. In the image they meet
+Resets other than the two core resets above, a table check overlapping
+events, four-state behaviour after reset beyond the smoke run, and streams
+with gaps or other orders in the unit testbench (its CI run uses the
+receivers' order only) are not covered. The `rank_address` to `rank_energy`
+path (match on the copied ranks, distributed RAM) and the block RAM output to
+`rank_record` are port paths, which the out-of-context run does not time. In the image they meet
 registers of the sorter and need checking there. The 133 MHz target and the
-area budget are missed, as above.
+area aim are missed, as above.
