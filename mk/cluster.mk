@@ -17,7 +17,7 @@ cluster-smoke: $(CLUSTER_RTL) tests/tb/cluster_smoke_tb.v
 	iverilog -g2012 -Wall -o $(CLUSTER_BUILD)/smoke tests/tb/cluster_smoke_tb.v $(CLUSTER_RTL)
 	vvp -n $(CLUSTER_BUILD)/smoke | tee $(CLUSTER_BUILD)/smoke.log
 	grep -q '^PASS' $(CLUSTER_BUILD)/smoke.log
-	! grep -q 'FAIL\|collision\|late\|overflow' $(CLUSTER_BUILD)/smoke.log
+	! grep -q 'FAIL\|collision\|late\|overflow\|in flight' $(CLUSTER_BUILD)/smoke.log
 
 cluster-ooc: $(CLUSTER_RTL)
 	flow/ooc.sh cluster cluster_layer 133 7 $(CLUSTER_SEED) $(CLUSTER_RTL)

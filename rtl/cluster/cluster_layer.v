@@ -6,7 +6,8 @@
 // reads its six neighbors from a cell map, follows its parent to the parent's
 // cluster or opens its own, and adds its moments to the cluster sums. A rank
 // array keeps the clusters ordered while their sums grow, and the list is
-// published DONE_LATENCY cycles after layer_verdict.
+// published DONE_LATENCY cycles after layer_verdict, as soon as the last rank
+// update is in.
 module cluster_layer #(
     parameter [3:0] LAYER = 4'd0
 ) (
@@ -28,16 +29,21 @@ module cluster_layer #(
     input  wire         table_write_enable,
     input  wire [10:0]  table_write_address,
     input  wire [31:0]  table_write_data,
+    input  wire         table_read_enable,
+    input  wire [10:0]  table_read_address,
+    output reg  [31:0]  table_read_data,
     input  wire         check_start,
     output wire         check_done,
     output wire         check_error
 );
     // layer_verdict to cluster_done, checked by the smoke testbench
-    localparam DONE_LATENCY = 56;
+    localparam DONE_LATENCY = 47;
 
     // Pass phase 0 is four cycles after the verdict. The map lookups take
-    // phases 3 to 34, the sweep 36 to 51.
-    localparam PUBLISH_PHASE = DONE_LATENCY - 5;
+    // phases 3 to 34, the sweep 36 to 51, and the last rank update lands at
+    // the end of phase 42. cluster_done is high in phase 43, in which the
+    // ranks are copied, so the list is readable from the cycle after it.
+    localparam PUBLISH_PHASE = DONE_LATENCY - 4;
     localparam SWEEP_PHASE   = 36;
 
     // event counter
@@ -221,6 +227,7 @@ module cluster_layer #(
     reg  [4:0]  copy_rank [0:31];
     reg  [12:0] pass_sum;
     wire [31:0] pass_kept = pass_flagged ? 32'd0 : order_kept;
+    wire        announce  = phase == PUBLISH_PHASE - 1;
     wire        publish   = phase == PUBLISH_PHASE;
     wire        sweeping  = phase >= SWEEP_PHASE && phase < SWEEP_PHASE + 16;
 
@@ -294,9 +301,12 @@ module cluster_layer #(
         else     p1_valid <= |at_position;
     end
 
+    // A bus read takes the pass's geometry address for one cycle and its
+    // entry comes back in p3. It is meant for the configuration state, where
+    // the outputs idle, because the cell it displaces is clustered wrongly.
     always @(posedge clk) begin
         p1_slot    <= position_slot;
-        p1_address <= slot_cell[16:8];
+        p1_address <= table_read_enable ? table_read_address[10:2] : slot_cell[16:8];
         p1_energy  <= slot_cell[7:0];
     end
 
@@ -400,6 +410,23 @@ module cluster_layer #(
         p3_v         <= geometry_2[9:0];
     end
 
+    // bus read data, valid in the third cycle after the request only
+    reg [1:0] read_word [1:3];
+
+    always @(posedge clk) begin
+        read_word[1] <= table_read_address[1:0];
+        read_word[2] <= read_word[1];
+        read_word[3] <= read_word[2];
+    end
+
+    always @(*)
+        case (read_word[3])
+            2'd0:    table_read_data = {2'd0, p3_neighbors[29:0]};
+            2'd1:    table_read_data = {2'd0, p3_neighbors[59:30]};
+            2'd2:    table_read_data = {12'd0, p3_u, p3_v};
+            default: table_read_data = 32'd0;
+        endcase
+
     // Port A: clear, queued fill, backward lookups.
     // Port B: clear, sweep, second queued fill, forward lookups.
     // Entries are never cleared after use. Instead 16 entries of the finished
@@ -467,6 +494,8 @@ module cluster_layer #(
             $display("%m: map queue overflow at %0t", $time);
         if (p1_valid && check_busy)
             $display("%m: geometry port collision at %0t", $time);
+        if (table_read_enable && check_busy)
+            $display("%m: geometry port collision with a bus read at %0t", $time);
     end
     `endif
 
@@ -813,24 +842,32 @@ module cluster_layer #(
     //------------------------------------------------------------------
     // The ranks are copied at publish, and a rank is looked up by matching
     // it against the copy, so that no table of the cluster at each rank is
-    // kept while the ranks move.
+    // kept while the ranks move. cluster_done, the count and the sum are
+    // high in the copy cycle itself, because the sorter reads ranks only from
+    // the cycle after cluster_done. The lookup keeps its own count, so the
+    // old list still answers whole in that cycle.
     reg [31:0] published_open;
     reg [4:0]  published_rank [0:31];
+    reg [5:0]  published_count;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            cluster_done   <= 1'b0;
-            cluster_count  <= 6'd0;
-            layer_sum      <= 13'd0;
-            published_bank <= 1'b0;
-            published_open <= 32'd0;
+            cluster_done    <= 1'b0;
+            cluster_count   <= 6'd0;
+            layer_sum       <= 13'd0;
+            published_bank  <= 1'b0;
+            published_open  <= 32'd0;
+            published_count <= 6'd0;
         end else begin
-            cluster_done <= publish;
+            cluster_done <= announce;
+            if (announce) begin
+                cluster_count <= opened_count;
+                layer_sum     <= pass_sum;
+            end
             if (publish) begin
-                cluster_count  <= opened_count;
-                layer_sum      <= pass_sum;
-                published_bank <= pass_bank;
-                published_open <= rank_opened;
+                published_bank  <= pass_bank;
+                published_open  <= rank_opened;
+                published_count <= cluster_count;
             end
         end
     end
@@ -850,7 +887,7 @@ module cluster_layer #(
                 matched = matched | n[4:0];
     end
 
-    wire rank_valid = {1'b0, rank_address} < cluster_count;
+    wire rank_valid = {1'b0, rank_address} < published_count;
 
     assign record_cluster = matched;
     assign rank_energy    = rank_valid ? record_energy : 13'd0;
@@ -865,4 +902,17 @@ module cluster_layer #(
     assign rank_record = record_valid ?
                          {LAYER, record_energy_held, record_wide, record_rest[3:0], record_rest[12:4]} :
                          138'd0;
+
+    // fixed latency
+    // The count must be final when it goes out and the ranks when they are
+    // copied, so no cell of the pass may still be on its way.
+    `ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (announce && (p1_valid || p10_valid))
+            $display("%m: count published in flight at %0t", $time);
+        if (publish && (|at_position || p1_valid || p2_valid || p3_valid || p4_valid || p5_valid ||
+                        p6_valid || p7_valid || p8_valid || p9_valid || p10_valid || rank.held_update))
+            $display("%m: ranks published in flight at %0t", $time);
+    end
+    `endif
 endmodule

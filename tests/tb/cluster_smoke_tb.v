@@ -1,7 +1,7 @@
 // Smoke testbench of the layer clusterer against a plain sequential reference
 `timescale 1ns/1ps
 module cluster_smoke_tb;
-    localparam LATENCY = 56;
+    localparam LATENCY = 47;
     localparam EVENTS  = 600;
     localparam SOURCE  = EVENTS;
 
@@ -24,6 +24,9 @@ module cluster_smoke_tb;
     reg          table_write_enable = 1'b0;
     reg  [10:0]  table_write_address = 11'd0;
     reg  [31:0]  table_write_data = 32'd0;
+    reg          table_read_enable = 1'b0;
+    reg  [10:0]  table_read_address = 11'd0;
+    wire [31:0]  table_read_data;
     reg          check_start = 1'b0;
     wire         check_done, check_error;
 
@@ -36,6 +39,8 @@ module cluster_smoke_tb;
         .rank_address(rank_address), .rank_energy(rank_energy), .rank_record(rank_record),
         .table_write_enable(table_write_enable), .table_write_address(table_write_address),
         .table_write_data(table_write_data),
+        .table_read_enable(table_read_enable), .table_read_address(table_read_address),
+        .table_read_data(table_read_data),
         .check_start(check_start), .check_done(check_done), .check_error(check_error)
     );
 
@@ -86,6 +91,50 @@ module cluster_smoke_tb;
     endtask
 
     integer errors = 0;
+
+    // Bus reads go out in runs with random gaps, and each word must be on
+    // table_read_data exactly three cycles after its request.
+    function [31:0] table_word(input [8:0] entry, input [1:0] word);
+        case (word)
+            2'd0:    table_word = {2'd0, neighbor[entry][2], neighbor[entry][1], neighbor[entry][0]};
+            2'd1:    table_word = {2'd0, neighbor[entry][5], neighbor[entry][4], neighbor[entry][3]};
+            2'd2:    table_word = {12'd0, coord_u[entry], coord_v[entry]};
+            default: table_word = 32'd0;
+        endcase
+    endfunction
+
+    task read_back(input integer first, input integer last, input [8*24-1:0] name);
+        integer k, issued, total, failures, tail;
+        reg [11:0] request [0:3];
+        reg [10:0] address;
+        begin
+            total    = 4 * (last - first + 1);
+            issued   = 0;
+            failures = 0;
+            tail     = 0;
+            for (k = 0; k < 4; k = k + 1) request[k] = 12'd0;
+            k = 0;
+            while (tail < 3) begin
+                @(negedge clk);
+                address = request[(k + 1) % 4][10:0];
+                if (request[(k + 1) % 4][11] && table_read_data !== table_word(address[10:2], address[1:0])) begin
+                    failures = failures + 1;
+                    if (failures <= 4)
+                        $display("FAIL read-back %0s: cell %0d word %0d read %h, expected %h", name,
+                                 address[10:2], address[1:0], table_read_data, table_word(address[10:2], address[1:0]));
+                end
+                table_read_enable  = issued < total && {$random} % 4 != 0;
+                table_read_address = {first[8:0] + issued[10:2], issued[1:0]};
+                request[k % 4]     = {table_read_enable, table_read_address};
+                if (table_read_enable) issued = issued + 1;
+                if (issued == total && !table_read_enable) tail = tail + 1;
+                k = k + 1;
+            end
+            table_read_enable = 1'b0;
+            errors = errors + failures;
+            $display("table read-back %0s: %0d words, %0d wrong", name, total, failures);
+        end
+    endtask
 
     task run_check(input expect_error, input [8*24-1:0] name);
         begin
@@ -362,7 +411,48 @@ module cluster_smoke_tb;
     integer done_count = 0, next_event = 0, lost_count = 0;
     integer reading = -1, read_event, r;
 
+    // The list is read from the cycle after cluster_done until the next
+    // cluster_done, ranks 0 to 31 first and then random ranks. In the cycle
+    // of a cluster_done the old list must still answer, and after a reset
+    // an empty one. The record of the address given in that cycle is not
+    // checked, because the list changes under it.
+    reg [4:0] last_address;
+    reg       last_valid = 1'b0, list_live = 1'b0;
+    integer   last_event;
+
+    always @(negedge clk) begin
+        if (rst)
+            reading = -1;
+        else if (reading >= 0) begin
+            rank_address = reading < 32 ? reading : $random;
+            reading = reading + 1;
+        end
+    end
+
     always @(posedge clk) begin
+        if (rst) begin
+            list_live  = 1'b0;
+            last_valid = 1'b0;
+        end
+        if (last_valid && last_address < expect_count[last_event] &&
+            rank_record !== expect_list[last_event][last_address]) begin
+            errors = errors + 1;
+            $display("FAIL event %0d rank %0d: record %h, expected %h", last_event, last_address,
+                     rank_record, expect_list[last_event][last_address]);
+        end
+        last_valid = 1'b0;
+        if (reading > 0 || cluster_done) begin
+            if (list_live ? rank_energy !== expect_list[read_event][rank_address][133:121] : rank_energy !== 13'd0) begin
+                errors = errors + 1;
+                $display("FAIL event %0d rank %0d%0s: energy %0d, expected %0d", read_event, rank_address,
+                         cluster_done ? " in the next cluster_done cycle" : "", rank_energy,
+                         list_live ? expect_list[read_event][rank_address][133:121] : 13'd0);
+            end
+            last_valid   = list_live && !cluster_done;
+            last_address = rank_address;
+            last_event   = read_event;
+        end
+
         if (cluster_done) begin
             while (next_event < event_count && lost[next_event]) next_event = next_event + 1;
             read_event = next_event;
@@ -379,39 +469,7 @@ module cluster_smoke_tb;
             end
             done_count = done_count + 1;
             reading = 0;
-        end
-    end
-
-    // read every rank in the 60 cycles after cluster_done
-    reg [4:0] last_address;
-    reg       last_valid = 1'b0;
-    integer   last_event;
-
-    always @(negedge clk) begin
-        if (reading >= 0 && reading < 32) begin
-            rank_address = reading;
-            reading = reading + 1;
-        end else
-            reading = -1;
-    end
-
-    always @(posedge clk) begin
-        if (last_valid && last_address < expect_count[last_event] &&
-            rank_record !== expect_list[last_event][last_address]) begin
-            errors = errors + 1;
-            $display("FAIL event %0d rank %0d: record %h, expected %h", last_event, last_address,
-                     rank_record, expect_list[last_event][last_address]);
-        end
-        last_valid = 1'b0;
-        if (reading > 0) begin
-            if (rank_energy !== expect_list[read_event][rank_address][133:121]) begin
-                errors = errors + 1;
-                $display("FAIL event %0d rank %0d: energy %0d, expected %0d", read_event, rank_address,
-                         rank_energy, expect_list[read_event][rank_address][133:121]);
-            end
-            last_valid   = 1'b1;
-            last_address = rank_address;
-            last_event   = read_event;
+            list_live = 1'b1;
         end
     end
 
@@ -446,6 +504,7 @@ module cluster_smoke_tb;
         repeat (4) @(negedge clk);
         rst = 1'b0;
         for (a = 0; a < 512; a = a + 1) write_entry(a);
+        read_back(0, 511, "grid");
         run_check(1'b0, "grid");
 
         // Directed events are each sent in every slot order, with the
@@ -480,6 +539,7 @@ module cluster_smoke_tb;
         // so only the tie rule of direction 3 decides whether 410 is a seed
         neighbor[410][0] = 10'd0; neighbor[410][3] = {1'b1, 9'd411};
         write_entry(400); write_entry(401); write_entry(410);
+        read_back(399, 411, "inconsistent");
         run_check(1'b1, "inconsistent");
         clear_event(SOURCE + 9); put(SOURCE + 9, 0, 400, 60); put(SOURCE + 9, 1, 401, 60); put(SOURCE + 9, 2, 402, 20); put(SOURCE + 9, 3, 369, 10);
         clear_event(SOURCE + 10); put(SOURCE + 10, 0, 401, 60); put(SOURCE + 10, 1, 400, 60);

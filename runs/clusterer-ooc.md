@@ -7,23 +7,28 @@ SEED` with the RTL files of `mk/cluster.mk` (`make cluster-ooc`, seed 1 by
 default, `CLUSTER_SEED=2` for the second), so the outputs land in
 `build/ooc/cluster-s7-seedN`. Seeds 1 and 2 were run side by side. Runs 1 to
 18 were made on the earlier interface (32 consecutive slots in slot order,
-latency counted from cell_first) and are summarized at the end.
+latency counted from cell_first) and are summarized at the end. The baseline
+runs of seeds 3 and 4 used the same script on a copy of the run 26 RTL, with
+the name `cluster-base`, and the area split below a copy of the run 28 RTL
+without the read port, named `cluster-noread`.
 
 ## Design
 
 The clusterer takes the cell stream of the specification (Internal interfaces,
 "Cell stream, layer event buffer to clusterer"). The slots of an event come in
 any order and with any gaps, at most one per cycle, and `layer_verdict` follows
-the last cell. The list is published a fixed 56 cycles after the verdict.
+the last cell. The list is published a fixed 47 cycles after the verdict.
 
 | Port | Bits | Use |
 |---|---|---|
 | `cell_valid`, `cell_first` | 1, 1 | one cycle per slot, first cell of the event |
 | `cell_slot`, `cell_address`, `cell_energy` | 5, 9, 8 | the slot and its content |
 | `layer_verdict`, `layer_flags` | 1, 3 | after the last cell, flags sampled with it |
-| `cluster_done`, `cluster_count`, `layer_sum` | 1, 6, 13 | published list, 56 cycles after `layer_verdict` |
-| `rank_address`, `rank_energy`, `rank_record` | 5, 13, 138 | read by rank, E in the same cycle, record in the next |
-| table write, `check_start`, `check_done`, `check_error` | | geometry table and its check, unchanged |
+| `cluster_done`, `cluster_count`, `layer_sum` | 1, 6, 13 | published list, 47 cycles after `layer_verdict` |
+| `rank_address`, `rank_energy`, `rank_record` | 5, 13, 138 | read by rank from the cycle after `cluster_done`, E in the same cycle, record in the next |
+| `table_write_enable`, `table_write_address`, `table_write_data` | 1, 11, 32 | geometry table write, address {cell, word} |
+| `table_read_enable`, `table_read_address`, `table_read_data` | 1, 11, 32 | geometry table read for the register bus, data in the third cycle |
+| `check_start`, `check_done`, `check_error` | 1, 1, 1 | table check, unchanged |
 
 We keep the single pass in descending key order {energy, address} of the
 earlier design. In that order a cell finds its parent's cluster already
@@ -70,9 +75,11 @@ it.
   the next the clusters it passed (higher rank before, lower key now) move one
   down, while it takes the count of keys still above it. A new cluster passes
   nobody, because its key is below every cluster opened before it.
-* Publishing. At phase 51 the ranks are copied and `cluster_done` follows. A
-  rank is looked up by matching it against the copied ranks, so the earlier
-  table of the cluster at each rank, shifted on every update, is gone.
+* Publishing. The last rank update lands at the end of phase 42. In phase 43
+  `cluster_done` is high with the count and the layer sum, and the ranks, the
+  opened flags and the count are copied for the lookup at the end of that
+  cycle. A rank is looked up by matching it against the copied ranks, so the
+  earlier table of the cluster at each rank, shifted on every update, is gone.
   `rank_energy` comes from distributed RAM in the address cycle, the record
   from block RAM (SU, SV, SUU, SVV above bit 4) and distributed RAM (E, seed,
   low SVV bits) read with the held cluster. Both hold two events.
@@ -85,10 +92,11 @@ it.
 | Rank k cell read, neighbors looked up | V + 5 + k, V + 7 + k |
 | Rank k cell opens or joins, its cluster's rank updated | V + 12 + k, V + 14 + k and V + 15 + k |
 | Last rank update (k = 31) | V + 46 |
+| `cluster_done` high with count and sum, ranks copied | V + 47 |
+| List read by rank | V + 48 to V + 107 |
 | Sweep of the finished bank | V + 40 to V + 55 |
-| List published, `cluster_done` high | V + 56 |
 
-The latency is 56 cycles from `layer_verdict` (`DONE_LATENCY`), 57 from the
+The latency is 47 cycles from `layer_verdict` (`DONE_LATENCY`), 48 from the
 last cell, within the specification's 60 (Latency, the budget table). It is
 fixed, and the smoke and unit testbenches check it on every event. The design
 assumes verdicts at least 60 cycles apart, which the fixed event slot gives,
@@ -106,26 +114,123 @@ are published empty at the usual latency, about eight events after a reset
 ends. The geometry tables and the event counter are kept, the counter on
 purpose, because the map tags come from it.
 
+## Latency cut from 56 to 47
+
+The image met the limit of 120 crossings but was a little over the 3.0 us of
+the requirements in time at the worst arrival phase (specification, Latency),
+and every core cycle taken out of the clusterer moves the rest of the chain. We went through every registered
+stage from the last cell to `cluster_done` and found nine cycles.
+
+* Eight cycles were idle. The list was copied at phase 51, the end of the
+  sweep, while the last rank update lands at the end of phase 42. Nothing
+  after the pass waits for the publishing: the sweep and the queued map
+  writes go on as before, and the next event's pass starts no earlier than
+  V + 63. The copy is now made at phase 43.
+* One cycle comes from what the sorter reads. It takes the count, the sum and
+  the flags in the `cluster_done` cycle and reads ranks from the next cycle on
+  (addresses from t0 + 1 to t0 + 59, port table of `sorter.v`), and both
+  testbenches do the same. So `cluster_done`, the count and the sum go out in
+  phase 43, taken from phase 42, when the count is already final, and the
+  copy for the lookup is made at the end of phase 43. The lookup keeps its own
+  copy of the count (6 FF), so in the `cluster_done` cycle the previous list
+  still answers whole, in its sixtieth cycle.
+
+For a list published in cycle t0, `rank_energy` answers for addresses in
+t0 + 1 to t0 + 60 and `rank_record` for addresses in t0 + 1 to t0 + 59, the
+record coming one cycle later. Before the change these windows were t0 to
+t0 + 59 and t0 to t0 + 58.
+
+Three further ideas gave no cycle.
+
+* Starting the pass with the last cell instead of the verdict. The pass
+  already starts in the first cycle in which the ranks are final: the last
+  cell's rank is loaded at the end of V + 2 and the ranks are copied in V + 3.
+  Knowing the last cell a cycle earlier (the 32nd cell, or the verdict one
+  cycle after it) only helps if the order array also gets a cycle shorter,
+  and its count over two cycles is what run 26 needed for timing.
+* Publishing the low ranks early. The last cell of a pass can join any
+  cluster and lift it over the one above it, so even rank 0 can change with
+  the very last update. For example, two clusters of E 100 with seeds 50 and
+  40 are ranks 0 and 1, and a last cell of energy 1 that joins the second
+  swaps them. No rank is final before the last update.
+* Taking a register out of the pass. The stages after the geometry and map
+  block RAMs register their outputs, because the block RAM clock-to-output
+  time is most of the cycle. The parent choice was split over three stages
+  in the earlier runs to meet timing, and the register in front of the rank
+  compare feeds the rank loop, which is the worst path of the unit. We did
+  not try removing any of them, because each would lengthen a path that was
+  split for timing.
+
+The latency is the same for every event because `phase` restarts only at
+the pass load, three cycles after each verdict, and `cluster_done` is decoded
+from it. The pass visits rank k in phase k whatever the data (positions past
+the kept cells are simply empty), and a cell needs 11 stages from its
+position to its rank update, so the last update of any event lands at the end
+of phase 42 at the latest. Two simulation checks in the RTL hold this up on
+every event: one reports a count taken while a cell is still in p1 or p10,
+the other a rank copy with a cell anywhere between the position register and
+the rank update. `make cluster-smoke` fails on either message. With the copy
+one cycle earlier (latency 46, planted) the smoke run reported 701 errors
+(counts, energies and records) and 146 copies in flight, so 47 is the floor
+for this pipeline and not a margin.
+
+## Table read port
+
+The geometry table can be read over the register bus in the configuration
+state. A request puts its cell on the pass's geometry address register (p1)
+for one cycle, and the entry comes back through the registers that hold the
+block RAM outputs for the pass (p3), so the read uses no new block RAM and no
+new RAM port. The word number follows the request through three registers
+and picks the word out of p3.
+
+| Port | Bits | Use |
+|---|---|---|
+| `table_read_enable` | 1 | request, one cycle per word |
+| `table_read_address` | 11 | {cell, word}, as `table_write_address` |
+| `table_read_data` | 32 | the word as written (word 0 neighbors 0 to 2, word 1 neighbors 3 to 5, word 2 u and v), unused bits zero, word 3 reads zero |
+
+A request in cycle t returns its word in cycle t + 3, valid in that cycle
+only, and a request can be made every cycle. A read takes the address of
+whatever cell the pass has in p1 in that cycle, so that cell is clustered
+wrongly. That is harmless in the configuration state, where the outputs idle,
+and the reason the port is only for that state. During the table check,
+words 0 and 1 return the check's entries instead, and the simulation reports
+a geometry port collision.
+
+The top level drives the port from the same register as the table writes. For
+a read of `0x0010_0000 + A` in the configuration state it raises
+`table_read_enable` of layer `A[16:13]` for one cycle with
+`table_read_address = {A[12:4], A[3:2]}`, takes that layer's
+`table_read_data` three cycles later and completes the request with it. A read
+outside the configuration state, of a layer above 13 or of word 3 should
+complete with an error, like a write.
+
 ## Before and after
 
-| Figure | Aim | Earlier design, run 18 | This design, run 26 |
-|---|---|---|---|
-| Stream | any slot order, gaps | 32 consecutive slots in order | any order and gaps |
-| LUT4 (nextpnr TRELLIS_COMB) | about 2,000 | 6,454 | 6,765 |
-| FF | | 4,127 | 3,949 |
-| EBR (DP16KD) | 7 to 8 | 9 | 9 |
-| MULT18X18D | 4 | 4 | 4 |
-| Fmax, grade 7, seeds 1 and 2 | 133 MHz | 116.6, 121.1 | 107.1, 112.2 |
-| Latency | 60 after the last cell | 52 after the last cell | 56 after the verdict, 57 after the last cell |
+| Figure | Aim | Earlier design, run 18 | Run 26 | This design, run 28 |
+|---|---|---|---|---|
+| Stream | any slot order, gaps | 32 consecutive slots in order | any order and gaps | any order and gaps |
+| LUT4 (nextpnr TRELLIS_COMB) | about 2,000 | 6,454 | 6,765 | 6,857 |
+| FF | | 4,127 | 3,949 | 3,961 |
+| EBR (DP16KD) | 7 to 8 | 9 | 9 | 9 |
+| MULT18X18D | 4 | 4 | 4 | 4 |
+| Fmax, grade 7, seeds 1 and 2 | 133 MHz | 116.6, 121.1 | 107.1, 112.2 | 105.6, 109.8 |
+| Fmax, grade 7, seeds 3 and 4 | | | 108.7, 107.3 | 109.8, 110.6 |
+| Latency | 60 after the last cell | 52 after the last cell | 56 after the verdict, 57 after the last cell | 47 after the verdict, 48 after the last cell |
+| Geometry table read | register bus | none | none | 3 cycles, no new block RAM |
 
-The stream interface and the latency are met. The area aim is not: the unit is
-about the same size as before, 14 units need about 95,000 LUT4 against the
-device's 83,640, and the image still cannot be placed. Timing at 133 MHz is
-missed by 1.8 and 1.4 ns, and the 100 MHz floor is met with 0.7 ns on seed 1.
+The stream interface, the latency and the read port are met. The area aim is
+not: 14 units need about 96,000 LUT4 against the device's 83,640, and the
+image still cannot be placed. The run 28 RTL is 92 LUT4 and 12 FF larger
+than run 26. A run of it with the read port taken out (seed 1, 112.8 MHz)
+gave 6,782 LUT4 and 3,955 FF, so the latency cut costs 17 LUT4 and 6 FF and
+the read port 75 LUT4 and 6 FF. The port's logic is a word select of 30 data
+bits with two or three inputs each and a select of 9 address bits. Timing at 133 MHz is missed by 1.9 and 1.6 ns, and the 100 MHz
+floor is met with 0.5 ns on seed 1.
 
 ## Where the area goes
 
-A hierarchical synthesis of the final RTL (`synth_ecp5 -nowidelut
+A hierarchical synthesis of the run 26 RTL (`synth_ecp5 -nowidelut
 -noflatten`, counting LUT4 plus two per CCU2C plus six per distributed RAM
 block) gives 6,128 against nextpnr's 6,765.
 
@@ -150,8 +255,8 @@ of them cost 550 to 700 before any counter or multiplexer is added.
 The pass needs the cells in descending key order, and the ranking needs to
 follow cluster sums that grow until the last cell. Each is a 32-entry array
 of that kind, and together they are half of the unit. We looked at the ways to
-drop one of them and found none that fits the 56 cycles and the nine block
-RAMs.
+drop one of them and found none that fits the 56 cycles of run 26 and the
+nine block RAMs. At 47 cycles there is even less room.
 
 * Cells in slot order with a union of labels (about 130 LUT4) removes the
   arrival array, but a cell's earlier descendants must then be merged into its
@@ -162,8 +267,8 @@ RAMs.
   take final keys only, but the order array stays and the sums again need two
   read ports.
 * Ranking after the pass needs all 496 comparisons in the dozen cycles
-  between the last sum (V + 44) and publishing, which is more comparators
-  than now.
+  between the last sum (V + 44) and publishing at run 26's latency, which is
+  more comparators than now. At 47 cycles there are three.
 * Time-multiplexing either array over two cycles halves its comparators but
   takes one cell every two cycles, and the receivers send 32 cells in 32
   consecutive cycles (specification, Link receivers), so the ranks would be
@@ -191,6 +296,8 @@ sort, or more block RAM per unit. That decision is open.
 | 24 | map cleared for 512 cycles after a reset | 104.6, 110.8 | 6,762 | 3,891 | arrival count into a rank (9.6); rank loop (9.0) |
 | 25 | two unused wires and a comment removed | 104.6, 114.3 | 6,762 | 3,891 | arrival count into a rank (9.6, 8.8) |
 | 26 | count above a new cell summed over two cycles, pass one cycle later, same latency | 107.1, 112.2 | 6,765 | 3,949 | rank loop into the rank enables (9.3, 8.9) |
+| 27 | latency 47 (ranks copied in phase 43 with `cluster_done`, count and sum taken a cycle earlier), read port with its own address select on the three geometry RAMs and a held data register | 106.5, 106.3 | 6,851 | 3,988 | rank loop into the rank enables (9.4, 9.4) |
+| 28 | read port through the pass's p1 address and p3 registers, data in the third cycle only | 105.6, 109.8 | 6,857 | 3,961 | new rank count into the rank registers (9.5, 9.1) |
 
 Run 19 is the first cut on the new stream. Dropping the shifting rank table in
 run 20 saved 614 LUT4 in the ranking. The queue paths of runs 19 to 21 ran from
@@ -205,7 +312,8 @@ stored cells above an arriving cell (a tree of 32 bits) and loaded the count
 as that cell's rank, with 0.4 ns to spare at 100 MHz. Run 26 sums the count
 over two cycles and adds in the move that the next cell gives the new rank,
 and the pass starts one cycle later, which the latency had room for. Run 26
-is the final RTL. Its worst path, from the report of seed 1:
+was the final RTL before the latency cut. Its worst path, from the report of
+seed 1:
 
 ```
 Info:   clk-to-q  0.46  0.46 Source rank.held_target_TRELLIS_FF_Q_22.Q
@@ -219,9 +327,38 @@ selected out of 32, compared with every rank, and the result enables the rank
 registers that move down. Routing is three quarters of it. Taking the old rank
 a cycle ahead with a correction for the update before (as the earlier design
 did) puts as many logic levels on the new path, so we left it. Run 26 was
-repeated on the final RTL, which differs from it only in comments, and gave
+repeated on its final RTL, which differs from it only in comments, and gave
 the same figures. The make target exits with an error, as it must while
 timing fails.
+
+Runs 27 and 28 cut the latency and added the read port. Run 27 gave the read
+its own address select in front of the three geometry RAMs and a 32-bit data
+register. Run 28 sends the read address through the pass's p1 register
+instead and takes the data from the p3 registers, which saved 27 FF. Run 28
+is the final RTL (the comments were edited after it). Neither run touched the
+ranking, and both worst paths are still in it. Run 28, seed 1:
+
+```
+Info:   clk-to-q  0.46  0.46 Source rank.held_above_TRELLIS_FF_Q_18.Q
+Info:      setup  0.00  9.47 Source rank.rank_of[30]_TRELLIS_FF_Q.DI
+Info: 2.49 ns logic, 6.98 ns routing
+ERROR: Max frequency for clock 'clk': 105.55 MHz (FAIL at 133.00 MHz)
+```
+
+Seed 1 came out 1.5 MHz and seed 2 2.4 MHz below run 26, on paths whose logic
+did not change, so we ran seeds 3 and 4 on both RTL versions to see the
+spread.
+
+| Seed | Run 26 RTL (MHz) | Run 28 RTL (MHz) |
+|---|---|---|
+| 1 | 107.1 | 105.6 |
+| 2 | 112.2 | 109.8 |
+| 3 | 108.7 | 109.8 |
+| 4 | 107.3 | 110.6 |
+| Mean | 108.8 | 108.9 |
+
+The two versions have the same mean, and the seeds spread over about 5 MHz
+in both, so the change in Fmax is placement noise. Every run meets 100 MHz.
 
 ## Checks
 
@@ -229,7 +366,10 @@ timing fails.
 per slot of 60 cycles and every tenth slot longer (61 to 72 cycles), and
 compares count, layer sum, every `rank_energy` and every `rank_record` with a
 sequential reference in the testbench, and `cluster_done` with the fixed
-latency from the verdict. Every event has one of five slot orders (0 to 31,
+latency from the verdict. The list is read in every cycle from the one after
+`cluster_done` to the next `cluster_done`, ranks 0 to 31 first and random
+ranks after them. In the cycle of the next `cluster_done` the old list must
+still answer (an empty one after a reset). Every event has one of five slot orders (0 to 31,
 k then 16 + k, random, 31 to 0, the receivers' order) and one of four
 schedules (a burst right before the verdict, a burst at the start of the slot
 and the last cell alone, random gaps, two cells every 3.5 cycles). The
@@ -239,8 +379,12 @@ slots arriving in both orders, 32 cells in a patch, 32 isolated seeds, an
 empty event, two full events with flagged verdicts, and the inconsistent
 tables (cells that list each other as direction 1, and a direction 3 that
 only the tie rule decides). The table check is run on the grid (no error), on
-the inconsistent table (error) and after restoring it. About one random event
-in eight has a flagged verdict.
+the inconsistent table (error) and after restoring it. Before each of the
+first two checks the table is read back over the read port, all 2,048 words
+of the grid and the 52 words of cells 399 to 411 after the inconsistent
+entries are written. The reads go out in runs with random gaps, and each word
+is compared in exactly the third cycle after its request. About one random
+event in eight has a flagged verdict.
 
 Two core resets are in the sequence. The first cuts a stream in its last
 three cycles, so the next event's first cell comes in the first cycle after
@@ -254,15 +398,39 @@ a lower neighbor of it that must stay a seed (the testbench reads the unit's
 event counter to set this case up). A watchdog at 2 ms of simulated time
 reports a time-out as a failure, and it was seen to fire with a shortened
 limit. The run passes (`PASS 600 events`), and the target fails on any FAIL
-line or any map report of the RTL.
+line, any map or geometry port report, or a report of a publish in flight.
 
 `make unit-cluster` (14 clusterers against the C++ model, directed, bad
 table, false lock and full cases, with the stream in the receivers' order)
-passes on the final RTL: 462,208 checks passed, 0 failed, latency 56 from
-the verdict. `make cluster-lint` is clean, and it was seen to fail on a copy
-with a misspelt signal.
+passes on the run 28 RTL: 462,208 checks passed, 0 failed, with every one of
+the 5,223 lists at 47 cycles from the verdict, the unit's `DONE_LATENCY`. Its
+testbench leaves the read port unconnected. `make cluster-lint` is clean, and
+it was seen to fail on a copy with a misspelt signal.
 
-Planted faults, each in a copy of the final RTL made by a throwaway script
+Planted faults in copies of the run 28 RTL, made and run with the smoke
+testbench by a throwaway script under `build/cluster/faults/` (not in the
+repository):
+
+| Fault | Result |
+|---|---|
+| ranks copied one cycle earlier, latency 46, testbench at 46 | caught, 701 errors from event 25 on, 146 count and 146 rank copies in flight |
+| latency 48 in the RTL | caught, event 0 |
+| word 1 of a read returns word 0 | caught, 525 errors |
+| read data one cycle early | caught, 2,099 errors |
+| read address taken from the wrong bits | caught, 1,572 errors |
+| lookup with the new count in the `cluster_done` cycle | caught, 131 errors, first at event 14 |
+
+With the read fault in place, `make cluster-smoke` with `CLUSTER_RTL` pointed
+at the copy exited with an error. Two things failed during this work. A first
+version of the read port held its data in a register, and the read-back then
+went out one word per cycle without gaps, so a data register loaded one cycle
+early gave only two errors, the last word of each burst. The gaps were added
+for that. And the first smoke run with reads up to the next `cluster_done`
+failed on a record read in the cycle in which a reset was asserted. The reset
+clears the published list at once, so the testbench no longer checks the
+record of an address given before a reset.
+
+Planted faults in copies of the run 26 RTL, by the same kind of script:
 under `build/cluster/faults/` (not in the repository), run with the smoke
 testbench:
 
@@ -306,7 +474,12 @@ configuration state.
 
 ## Not checked
 
-Resets other than the two core resets above, a table check overlapping
+The new latency has not been run through the trigger path, whose schedule
+(`CLUSTER_LATENCY` of the top level) still says 56, so `make trigger-smoke`
+and the top-level testbenches will fail until the top level takes 47 and
+wires the read port. Bus reads during a pass or during the table check, and
+reads through the register slice, are not covered. Resets other than the two
+core resets above, a table check overlapping
 events, four-state behaviour after reset beyond the smoke run, and streams
 with gaps or other orders in the unit testbench (its CI run uses the
 receivers' order only) are not covered. The `rank_address` to `rank_energy`
