@@ -4,6 +4,8 @@ RX_RTL := $(wildcard rtl/rx/*.v)
 RX_LOGIC := $(filter-out rtl/rx/rx_links.v,$(RX_RTL))
 RX_MODELS := $(wildcard sim/ecp5/*.v)
 RX_SEEDS := 1 2 3
+RX_RX_RESET_EVENTS := 560
+RX_CORE_RESET_EVENTS := 160
 
 .PHONY: rx-lint rx-smoke rx-smoke-verilator rx-ooc
 
@@ -21,6 +23,14 @@ rx-smoke: $(RX_DIR)/smoke.vvp $(RX_DIR)/models.vvp
 	timeout 900 vvp -n $(RX_DIR)/smoke.vvp +seed=1 +repeat_marker +relock_layer=3 +events=200 > $(RX_DIR)/smoke-relock.log 2>&1; \
 	    grep -v skew $(RX_DIR)/smoke-relock.log | grep "rx_smoke:" | tail -9; \
 	    grep -q "^rx_smoke: PASS" $(RX_DIR)/smoke-relock.log
+	timeout 1500 vvp -n $(RX_DIR)/smoke.vvp +seed=2 +rx_reset_test +events=$(RX_RX_RESET_EVENTS) > $(RX_DIR)/smoke-rx-reset.log 2>&1; \
+	    grep "rx_smoke: \(rx reset\|all layers\|FAIL\)" $(RX_DIR)/smoke-rx-reset.log | head -30; \
+	    grep "rx_smoke:" $(RX_DIR)/smoke-rx-reset.log | tail -6; \
+	    grep -q "^rx_smoke: PASS" $(RX_DIR)/smoke-rx-reset.log
+	timeout 900 vvp -n $(RX_DIR)/smoke.vvp +seed=3 +core_reset_test +events=$(RX_CORE_RESET_EVENTS) > $(RX_DIR)/smoke-core-reset.log 2>&1; \
+	    grep "rx_smoke: \(core reset\|receive logic\|FAIL\)" $(RX_DIR)/smoke-core-reset.log | head -30; \
+	    grep "rx_smoke:" $(RX_DIR)/smoke-core-reset.log | tail -6; \
+	    grep -q "^rx_smoke: PASS" $(RX_DIR)/smoke-core-reset.log
 	@for phase in 0 1; do \
 	    timeout 300 vvp -n $(RX_DIR)/models.vvp +pll_phase=$$phase +clkdivf_phase=$$phase > $(RX_DIR)/models-$$phase.log 2>&1; \
 	    grep "rx_smoke_models:" $(RX_DIR)/models-$$phase.log; \
@@ -44,6 +54,14 @@ rx-smoke-verilator: $(RX_DIR)/verilator/rx_smoke $(RX_DIR)/verilator-models/rx_s
 	timeout 900 $(RX_DIR)/verilator/rx_smoke +seed=2 +repeat_marker +relock_layer=3 +events=200 > $(RX_DIR)/vsmoke-relock.log 2>&1; \
 	    grep -v skew $(RX_DIR)/vsmoke-relock.log | grep "rx_smoke:" | tail -9; \
 	    grep -q "^rx_smoke: PASS" $(RX_DIR)/vsmoke-relock.log
+	timeout 900 $(RX_DIR)/verilator/rx_smoke +seed=1 +rx_reset_test +events=$(RX_RX_RESET_EVENTS) > $(RX_DIR)/vsmoke-rx-reset.log 2>&1; \
+	    grep "rx_smoke: \(rx reset\|all layers\|FAIL\)" $(RX_DIR)/vsmoke-rx-reset.log | head -30; \
+	    grep "rx_smoke:" $(RX_DIR)/vsmoke-rx-reset.log | tail -6; \
+	    grep -q "^rx_smoke: PASS" $(RX_DIR)/vsmoke-rx-reset.log
+	timeout 900 $(RX_DIR)/verilator/rx_smoke +seed=2 +core_reset_test +events=$(RX_CORE_RESET_EVENTS) > $(RX_DIR)/vsmoke-core-reset.log 2>&1; \
+	    grep "rx_smoke: \(core reset\|receive logic\|FAIL\)" $(RX_DIR)/vsmoke-core-reset.log | head -30; \
+	    grep "rx_smoke:" $(RX_DIR)/vsmoke-core-reset.log | tail -6; \
+	    grep -q "^rx_smoke: PASS" $(RX_DIR)/vsmoke-core-reset.log
 	@for phase in 0 1; do \
 	    timeout 300 $(RX_DIR)/verilator-models/rx_smoke_models +pll_phase=$$phase +clkdivf_phase=$$phase > $(RX_DIR)/vmodels-$$phase.log 2>&1; \
 	    grep "rx_smoke_models:" $(RX_DIR)/vmodels-$$phase.log; \
@@ -66,7 +84,7 @@ RX_OOC_SEEDS ?= 1 2
 
 $(RX_OOC)/rx_logic.json: $(RX_LOGIC)
 	@mkdir -p $(RX_OOC)
-	yosys -q -l $(RX_OOC)/synth.log -p "read_verilog -sv $^; synth_ecp5 -nowidelut -top rx_logic -json $@"
+	TMPDIR=/tmp yosys -q -l $(RX_OOC)/synth.log -p "read_verilog -sv $^; synth_ecp5 -nowidelut -top rx_logic -json $@"
 
 rx-ooc: $(RX_OOC)/rx_logic.json
 	printf 'ctx.addClock("rx_sclk", 160)\nctx.addClock("core_clk", 133)\n' > $(RX_OOC)/clocks.py

@@ -119,8 +119,10 @@ Lock time
 
 The engine serves eye requests before candidate searches and pair ``2l``
 before pair ``2l+1``, so the two eye searches of a layer run one after the
-other. The lock time is counted from the release of ``core_reset`` with the
-forwarded clock running. The table gives the maximum of each step and the
+other. The lock time is counted from the first release of ``core_reset``
+after configuration, with the forwarded clock running. After ``rx_reset`` it
+is counted from the release of ``rx_reset`` and has no clock start sequence.
+The table gives the maximum of each step and the
 range seen in tb-rx (link seeds 1 to 7, phase case 0). The candidate search
 maximum is the largest seen, and the others follow from the RTL.
 
@@ -217,18 +219,44 @@ verdict (bit 3 locked, bit 2 marker of pair ``2l``, bit 1 marker of pair
 ``2l+1``, bit 0 CRC good). The layer has one write port and writes each cell
 as soon as its pair has decoded it, the first pair first when both have one.
 Slot 16 is written once the first pair's frame has ended, and the verdict
-word after it. The write pointer counts completed blocks and crosses into
-core_clk in Gray code. It advances by one per completed event, on the same
-rx_sclk edge that writes the verdict word.
+word after it.
+
+The write pointer is the only block number of the write side. Every word of
+an event, its cells, slot 16 and the verdict word, goes into the block that
+the pointer names, and the pointer advances by one on the rx_sclk edge that
+writes the verdict word, 2 or 3 cycles after the completion. It crosses into
+core_clk in Gray code. The next event's first cell is set up at least one
+cycle after that edge, because slot 0 ends in payload word 4 of the next
+frame, so an event never spills into the block of its neighbor.
+
+A receive reset (``rx_reset`` or the restart) that comes after a completion
+and before its verdict write cuts the event. Its verdict is never written,
+the pointer stays on its block, and the core side sees no arrival for it, so
+that event slot is flagged. The next complete event after the relock is
+written into the same block, cells and verdict together, and only then does
+the pointer move. A cut event is therefore never delivered, neither with
+its own flags nor as the cells of a later event. For example, with the
+pointer at 5, an event that completes and is cut by a reset leaves its cells
+in block 5. After the relock the next event rewrites block 5 and moves the
+pointer to 6, and the core side reads that event from block 5.
 
 Core side
 ~~~~~~~~~
 
 The core side reads each layer's cells from the block that is still being
 written, at fixed cycles, and gives its verdict once the frame's completion
-has been seen. We count core_clk cycles from ``core_event_start`` (cycle 0),
-and cycles before it belong to the previous slot. ``WINDOW_END`` is a
-parameter of ``rx_links`` (default 3).
+has been seen. ``WINDOW_END`` is a parameter of ``rx_links`` (default 3).
+
+The whole sequence of an event (reads, window, decision and outputs) is
+timed from the ``core_event_start`` before it. It starts ``WINDOW_END + 27``
+cycles after that strobe and then runs for 36 cycles whatever the strobe
+does. We give its cycles counted from the next ``core_event_start`` (cycle
+0), with cycles before it in the previous slot, which holds for the usual
+slot of 60 cycles. After a shift of the event phase one slot is longer (see
+Event-start strobes under Latency). Its next strobe then comes later, while the
+sequence keeps its place after the previous strobe, so counted from that
+strobe the window, the decision and the outputs lie earlier by the extra
+cycles. This happens only while ``phase_acquired`` is low.
 
 A layer event arrives when the synchronized write pointer steps by one. The
 arrival is on time when it is seen in the window of 24 cycles that ends at
@@ -238,9 +266,8 @@ the previous decision, gives a valid event, and its flags come from the
 verdict word. Anything else (no arrival, a late or early one, a pointer that
 jumped) sets both alignment flags.
 
-The read sequence of an event starts at cycle ``WINDOW_END - 33`` and runs
-for 36 cycles whatever the strobe does, so a slot stretched by a phase shift
-does not cut a stream. Every read goes to the block that the pointer will
+The read sequence of an event starts at cycle ``WINDOW_END - 33``, and a
+long slot never cuts a stream. Every read goes to the block that the pointer will
 step past, which is the synchronized pointer until the arrival and the
 arrived block after it. Each read takes three cycles to reach the outputs
 (the EBR address and output registers and the cell register). The read order
@@ -333,7 +360,9 @@ unlocked. The clusterer empties a layer whose verdict has a flag set.
 No stream is sent before the first ``core_event_start``. While
 ``core_reset`` is asserted no stream is sent, and a stream under way is cut
 without its verdict. After the release, the next stream starts with a full
-read sequence.
+read sequence. An arrival seen between the release and the first window
+belongs to the cut sequence and is ignored, so the first full sequence gives
+a valid event when its own arrival is on time.
 
 In the smoke test, with layer events seen at cycles -4 and -3, the verdict
 left 805 ns (32.2 crossings) after the first marker bit of the event (seed 1,
@@ -362,10 +391,11 @@ receive logic restart reset             core_clk, rx_sclk    asserted asynchrono
 ECLKSYNCB STOP, CLKDIVF and IDDRX2F RST core_clk, primitives asynchronous control inputs of the primitives
 ======================================= ==================== ==========================================
 
-The write pointers and blocks are not reset by ``rx_reset`` or by the restart
-(they start at zero with the configuration), and the read side takes the
-current pointer as its own during ``core_reset``. A reset of either side
-therefore never makes a pointer jump or a stale block appear as new.
+The write pointers are not reset by ``rx_reset`` or by the restart (they
+start at zero with the configuration), and the read side takes the current
+pointer as its own during ``core_reset``. A reset of either side therefore
+never makes a pointer jump or a stale block appear as new (see Event buffer
+for an event cut by a reset).
 
 Resets and clock loss
 ~~~~~~~~~~~~~~~~~~~~~
@@ -373,16 +403,39 @@ Resets and clock loss
 ``rx_reset`` returns every pair to its eye search and every layer to
 unlocked. It clears nothing in the event buffers and leaves the counters
 unchanged. ``core_reset`` stops the streams (see Stream above) and does not
-touch the receive side.
+touch the receive side. The pairs stay locked through it, no eye search or
+relock follows, and the streams resume with the first full read sequence
+after the release.
 
 A monitor on core_clk watches rx_sclk. When it sees no rx_sclk activity for
 16 cycles, the forwarded clock is lost and the receive logic is held in its
 restart reset, so every layer is down. When rx_sclk has run for 64 cycles,
-and also once after ``core_reset``, the monitor runs the start sequence of the
-edge clock: STOP high for 24 cycles, the CLKDIVF and IDDRX2F reset for the
-middle 8 of them, then STOP low. The restart reset is released once rx_sclk
-runs again, at least 32 cycles after STOP falls. Relock of a layer never uses
-STOP or the CLKDIVF reset.
+the monitor runs the start sequence of the edge clock: STOP high for 24
+cycles, the CLKDIVF and IDDRX2F reset for the middle 8 of them, then STOP
+low. The restart reset is released once rx_sclk runs again, at least 32
+cycles after STOP falls. The sequence therefore runs after configuration and
+after every loss of rx_sclk that the monitor sees. ``core_reset`` starts it
+again only while it has not yet finished, which covers the first lock of
+PLL B after configuration. Once it has finished, ``core_reset`` leaves the
+monitor running, so a loss of rx_sclk during ``core_reset`` is still seen.
+Relock of a layer never uses STOP or the CLKDIVF reset.
+
+The monitor runs on core_clk, so it cannot see a loss of rx_sclk while
+core_clk itself is stopped (PLL B unlocked, as in the simulation model of
+EHXPLLL). The top level then still asserts ``rx_reset`` from its own rx_sclk
+monitor on eth_clk, so every layer relocks, but the start sequence is not
+repeated. The CLKDIVF may then start on the other edge, which the word
+alignment absorbs as after any start.
+
+The smoke test checks both rules (``make rx-smoke-verilator``). With
+``+rx_reset_test`` (seed 1) six rx resets were placed at cycles ``C+1``,
+``C+2``, ``C+3``, ``C``, ``C+4`` and ``C-20`` of a completion ``C`` of one
+layer. They cut 32 layer events between completion and pointer step, every
+layer relocked within 37.2 us of each release, and every layer event checked
+after a relock carried its own cells and flags (1,433 after the last reset).
+With ``+core_reset_test`` (seed 2) three core resets of 20, 6 and 200
+cycles in mid-traffic left every pair locked, with no restart and no relock,
+and each time the next full sequence delivered a valid event.
 
 Ports
 ~~~~~

@@ -3,9 +3,9 @@
 // The layer holds the candidate of its first pair while the second pair steps
 // through all of its candidates, then steps the first pair, so every
 // combination is tried in each round. After a relock the failed combination
-// is the last of its round. Completed events are written into the event
-// buffer with a verdict word, and the write pointer crosses to core_clk in
-// Gray code.
+// is the last of its round. Every word of an event, cells and verdict, goes
+// into the block of the write pointer, which steps when the verdict is
+// written and crosses to core_clk in Gray code.
 module rx_layer (
     input  wire        clk,
     input  wire        reset,
@@ -86,9 +86,10 @@ module rx_layer (
         end
     end
 
-    // Write pointer and block: configuration init only, so a reset never
-    // makes the pointer seen on core_clk jump.
-    reg [3:0] block = 4'd0;
+    // Write pointer, configuration init only, so a reset never makes the
+    // pointer seen on core_clk jump. It is also the block being written, so
+    // a reset that cuts an event before its verdict leaves the pointer on
+    // that block and the next event overwrites it.
     reg [3:0] pointer = 4'd0;
     initial pointer_gray = 4'd0;
 
@@ -97,21 +98,16 @@ module rx_layer (
     reg        first_pending, second_pending, middle_pending, verdict_pending;
     reg [8:0]  middle_low;
     reg [16:0] middle_data;
-    reg [3:0]  middle_block, verdict_block;
     reg [3:0]  verdict_data;
     reg        verdict_written;
 
     always @(posedge clk) begin
         if (second_cell_valid && second_cell_index == 4'd0)
             middle_low <= second_cell_data[8:0];
-        if (first_frame_end) begin
+        if (first_frame_end)
             middle_data <= {first_tail, middle_low};
-            middle_block <= block;
-        end
-        if (complete) begin
+        if (complete)
             verdict_data <= {locked, first_marker, second_marker, crc_good};
-            verdict_block <= block;
-        end
     end
 
     always @(posedge clk or posedge reset) begin
@@ -130,18 +126,21 @@ module rx_layer (
             verdict_written <= 1'b0;
             ram_write <= 1'b1;
 
-            // one write per cycle, first pair first
+            // One write per cycle, first pair first. The next event's first
+            // cell is set up at least a cycle after the pointer has stepped
+            // (slot 0 ends in payload word 4), so every cell goes to the block
+            // that its own verdict closes.
             if (first_pending) begin
-                ram_address <= {block, 2'b00, first_cell_index};
+                ram_address <= {pointer, 2'b00, first_cell_index};
                 ram_data <= {1'b0, first_cell_data};
             end else if (second_pending) begin
-                ram_address <= {block, 2'b01, second_cell_index};
+                ram_address <= {pointer, 2'b01, second_cell_index};
                 ram_data <= {1'b0, second_cell_data};
             end else if (middle_pending) begin
-                ram_address <= {middle_block, 6'd16};
+                ram_address <= {pointer, 6'd16};
                 ram_data <= {1'b0, middle_data};
             end else if (verdict_pending) begin
-                ram_address <= {verdict_block, 6'd32};
+                ram_address <= {pointer, 6'd32};
                 ram_data <= {14'd0, verdict_data};
                 verdict_written <= 1'b1;
             end else
@@ -154,10 +153,9 @@ module rx_layer (
         end
     end
 
-    // The block advances at completion, the pointer once the verdict is in.
+    // The pointer steps on the edge that writes the verdict word, and a
+    // reset clears ram_write and verdict_written together.
     always @(posedge clk) begin
-        if (complete && !reset)
-            block <= block + 4'd1;
         if (verdict_written) begin
             pointer <= pointer + 4'd1;
             pointer_gray <= (pointer + 4'd1) ^ ((pointer + 4'd1) >> 1);

@@ -35,25 +35,33 @@ module rx_reader (
                           pointer_sync[3] ^ pointer_sync[2] ^ pointer_sync[1] ^ pointer_sync[0]};
 
     reg  [3:0] last_pointer;
-    reg        arrived, out_of_order;
+    reg        arrived, out_of_order, armed;
     reg  [3:0] arrived_block;
     wire       arrival = pointer != last_pointer;
     wire       step = pointer == last_pointer + 4'd1;
 
+    // An arrival between the release of reset and the first window belongs
+    // to a sequence that the reset cut, so it is ignored instead of spoiling
+    // the first decision.
     always @(posedge clk) begin
         last_pointer <= pointer;
         if (reset) begin
             arrived <= 1'b0;
             out_of_order <= 1'b0;
-        end else if (decide) begin
-            arrived <= 1'b0;
-            out_of_order <= arrival;
-        end else if (arrival) begin
-            if (in_window && step && !arrived) begin
-                arrived <= 1'b1;
-                arrived_block <= last_pointer;
-            end else
-                out_of_order <= 1'b1;
+            armed <= 1'b0;
+        end else begin
+            if (in_window)
+                armed <= 1'b1;
+            if (decide) begin
+                arrived <= 1'b0;
+                out_of_order <= arrival;
+            end else if (arrival) begin
+                if (in_window && step && !arrived) begin
+                    arrived <= 1'b1;
+                    arrived_block <= last_pointer;
+                end else if (armed || in_window)
+                    out_of_order <= 1'b1;
+            end
         end
     end
 

@@ -1,9 +1,10 @@
 // Forwarded clock monitor and edge clock start sequence, on core_clk.
 //
 // rx_sclk activity is seen through a toggle. While it is missing the receive
-// logic is held in reset. Once it has run for 64 cycles, and once after
-// core_reset, the edge clock is stopped, the CLKDIVF and IDDRX2F are reset
-// within the stop, and the receive logic is released when rx_sclk runs again.
+// logic is held in reset. Once it has run for 64 cycles the edge clock is
+// stopped, the CLKDIVF and IDDRX2F are reset within the stop, and the receive
+// logic is released when rx_sclk runs again. The sequence runs after
+// configuration and after every loss of rx_sclk, never for core_reset alone.
 module rx_restart (
     input  wire core_clk,
     input  wire core_reset,
@@ -35,12 +36,18 @@ module rx_restart (
     localparam [2:0] R_ABSENT = 3'd0, R_STOP = 3'd1, R_RESET = 3'd2, R_RELEASE = 3'd3,
                      R_START = 3'd4, R_RUN = 3'd5;
 
-    reg [2:0] state;
-    reg [6:0] count;
+    reg [2:0] state = R_ABSENT;
+    reg [6:0] count = 7'd0;
     reg       hold = 1'b1;
 
+    // Once the sequence has finished, core_reset leaves the state machine
+    // alone, because the edge clock and rx_sclk do not depend on core_clk and
+    // a restart would send every pair back to its eye search. Before that,
+    // core_reset starts the sequence again from the beginning.
+    wire started = state == R_RUN;
+
     always @(posedge core_clk) begin
-        if (core_reset) begin
+        if (core_reset && !started) begin
             state <= R_ABSENT;
             count <= 7'd0;
             hold <= 1'b1;

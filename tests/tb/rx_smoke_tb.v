@@ -1,4 +1,4 @@
-// Smoke test of rx_links: 28 skewed pairs lock, cell streams against the sent payloads
+// Smoke test of rx_links: 28 skewed pairs lock, cell streams against the sent payloads, rx and core resets
 `timescale 1ns/1ps
 
 module rx_smoke_tb;
@@ -33,6 +33,15 @@ module rx_smoke_tb;
     reg     repeat_marker = 1'b0;
     integer relock_layer = -1;
     integer relock_event = -1;
+
+    // +rx_reset_test: rx resets placed at fixed rx_sclk cycles from a layer
+    // event completion, each followed by a relock. +core_reset_test: core
+    // resets in mid-traffic, which must leave every pair locked.
+    reg     rx_reset_test = 1'b0;
+    reg     core_reset_test = 1'b0;
+    localparam integer RX_RESETS = 6;
+    integer rx_resets_done = 0, cut_events = 0, checked_after_resets = 0;
+    real    relock_time_max = 0.0;
 
     // Event content: cell s of layer l in event e, energy zero now and then
     function automatic [31:0] mix(input [31:0] x);
@@ -111,6 +120,8 @@ module rx_smoke_tb;
         if (repeat_marker)
             lock_limit_us = 66.0;
         if ($value$plusargs("relock_layer=%d", relock_layer)) ;
+        rx_reset_test = $test$plusargs("rx_reset_test");
+        core_reset_test = $test$plusargs("core_reset_test");
         if ($value$plusargs("late_layer=%d", late_layer)) ;
         if ($value$plusargs("edge_layer=%d", edge_layer)) ;
         if ($value$plusargs("late_delay=%f", late_delay)) ;
@@ -176,7 +187,9 @@ module rx_smoke_tb;
 
     // Core side, one event start per 60 cycles
     reg core_clk = 1'b0;
-    reg core_reset = 1'b1;
+    reg core_reset_initial = 1'b1;
+    reg core_reset_pulse = 1'b0;
+    wire core_reset = core_reset_initial | core_reset_pulse;
     reg rx_reset = 1'b1;
     reg core_event_start = 1'b0;
     integer core_cycle = 0;
@@ -190,7 +203,7 @@ module rx_smoke_tb;
         core_cycle <= core_cycle + 1;
         core_event_start <= (core_cycle + 1) % 60 == start_cycle;
         if (core_cycle == 20)
-            core_reset <= 1'b0;
+            core_reset_initial <= 1'b0;
     end
 
     // DUT
@@ -214,10 +227,14 @@ module rx_smoke_tb;
         .layer_crc_errors(layer_crc_errors), .layer_relocks(layer_relocks)
     );
 
-    // rx_reset released on rx_sclk
+    // rx_reset asserted at once by rx_reset_request, released on rx_sclk
+    reg       rx_reset_request = 1'b0;
     reg [1:0] rx_reset_sync = 2'b11;
-    always @(posedge rx_sclk)
-        rx_reset_sync <= {rx_reset_sync[0], 1'b0};
+    always @(posedge rx_sclk or posedge rx_reset_request)
+        if (rx_reset_request)
+            rx_reset_sync <= 2'b11;
+        else
+            rx_reset_sync <= {rx_reset_sync[0], 1'b0};
     always @* rx_reset = rx_reset_sync[1];
 
     // Lock
@@ -242,16 +259,38 @@ module rx_smoke_tb;
         end
     end
 
-    // lock and relock of each layer
+    // Lock and relock of each layer. After the first full lock only the
+    // relock layer and the rx resets may unlock a layer. A layer's streams
+    // are checked again from 1.3 us after it has relocked from an rx reset.
     reg [13:0] layer_locked = 14'd0;
-    integer layer_index;
+    real       settle_time [0:13];
+    integer    layer_index;
+    integer    unexpected_unlocks = 0;
+    initial
+        for (layer_index = 0; layer_index < 14; layer_index = layer_index + 1)
+            settle_time[layer_index] = 0.0;
+
     always @(posedge rx_sclk)
         for (layer_index = 0; layer_index < 14; layer_index = layer_index + 1)
             if (pair_status[64 * layer_index] !== layer_locked[layer_index]) begin
                 layer_locked[layer_index] <= pair_status[64 * layer_index] === 1'b1;
                 $display("rx_smoke: layer %0d %s at %0.2f us", layer_index,
                          pair_status[64 * layer_index] === 1'b1 ? "locked" : "unlocked", $realtime / 1000.0);
+                if (pair_status[64 * layer_index] === 1'b1)
+                    settle_time[layer_index] = $realtime + 1300.0;
+                else if (lock_time > 0.0 && layer_index != relock_layer && !rx_reset_request && !rx_reset) begin
+                    unexpected_unlocks = unexpected_unlocks + 1;
+                    $display("rx_smoke: FAIL layer %0d unlocked without an rx reset", layer_index);
+                end
             end
+
+    // restarts of the receive logic by the clock monitor after the first lock
+    integer restarts_after_lock = 0;
+    always @(posedge dut.receive.restart_reset)
+        if (lock_time > 0.0) begin
+            restarts_after_lock = restarts_after_lock + 1;
+            $display("rx_smoke: receive logic restarted at %0.2f us", $realtime / 1000.0);
+        end
 
     // Stream schedule of the receiver specification: slot 0, then k and
     // 16+k, slot 16 last, cells from cycle WINDOW_END - 30, verdict after
@@ -289,7 +328,7 @@ module rx_smoke_tb;
     // Cell streams, checked for shape from the start and against the sent
     // payloads from 1.3 us after lock
     integer checked_events = 0, checked_layers = 0, flagged_layers = 0, late_flagged = 0;
-    integer relock_flagged = 0, last_relock_flag = -1;
+    integer relock_flagged = 0, last_relock_flag = -1, late_checked = 0;
     integer cycle_now = -1, stream_event, l, s, k;
     integer stream_cycles [0:13];
     reg     in_stream [0:13];
@@ -302,6 +341,8 @@ module rx_smoke_tb;
     reg [559:0] layer_sent;
     real    verdict_time, latency, latency_min = 1.0e9, latency_max = -1.0e9;
     integer verdicts = 0;
+    integer wrong_with_good_verdict = 0;
+    reg     cells_wrong;
 
     initial
         for (l = 0; l < 14; l = l + 1) begin
@@ -320,9 +361,36 @@ module rx_smoke_tb;
         end
     endtask
 
+    // after a core reset the next stream must start with the next full
+    // read sequence and be complete
+    real    core_release_time = -1.0;
+    integer resumed_streams = 0;
+    integer cut_cycles = 0;
+    reg     core_reset_seen = 1'b0;
+
     always @(posedge core_clk) begin
         // cycle of the slot that ends at this edge
         cycle_now = core_event_start ? 0 : cycle_now >= 0 ? cycle_now + 1 : -1;
+
+        // A stream cut by core_reset has no verdict. Its outputs may run
+        // on for two cycles, which are not checked.
+        if (core_reset)
+            cut_cycles = 4;
+        else if (cut_cycles > 0)
+            cut_cycles = cut_cycles - 1;
+        if (cut_cycles > 0)
+            for (l = 0; l < 14; l = l + 1)
+                in_stream[l] = 1'b0;
+        if (core_reset_seen && !core_reset && lock_time > 0.0)
+            core_release_time = $realtime;
+        core_reset_seen = core_reset;
+        if (core_release_time > 0.0 && cell_first[0]) begin
+            if ($realtime - core_release_time > 64 * 10.0 + 0.1)
+                stream_fail(0, "first stream after the core reset later than the next sequence");
+            else
+                resumed_streams = resumed_streams + 1;
+            core_release_time = -1.0;
+        end
 
         if ((cell_valid != 14'd0 && cell_valid != 14'h3fff) || (cell_first != 14'd0 && cell_first != 14'h3fff) ||
             (layer_verdict != 14'd0 && layer_verdict != 14'h3fff) || cell_slot != {14{cell_slot[4:0]}}) begin
@@ -330,7 +398,7 @@ module rx_smoke_tb;
             $display("rx_smoke: FAIL layers out of step at %0.1f ns", $realtime);
         end
 
-        for (l = 0; l < 14; l = l + 1) begin
+        for (l = 0; l < 14; l = l + 1) if (cut_cycles == 0) begin
             if (cell_first[l] && !cell_valid[l])
                 stream_fail(l, "cell_first without cell_valid");
             if (cell_valid[l]) begin
@@ -340,7 +408,8 @@ module rx_smoke_tb;
                     in_stream[l] = 1'b1;
                     seen[l] = 32'd0;
                     stream_cycles[l] = 0;
-                    checking[l] = lock_time > 0.0 && $realtime > lock_time + 1300.0;
+                    checking[l] = lock_time > 0.0 && $realtime > lock_time + 1300.0 &&
+                                  $realtime > settle_time[l];
                 end else if (!in_stream[l])
                     stream_fail(l, "cell outside a stream");
                 s = cell_slot[5 * l +: 5];
@@ -386,15 +455,19 @@ module rx_smoke_tb;
                     end
                     if (expected_flags != 3'b000 && l != relock_layer && l != late_layer)
                         flagged_layers = flagged_layers + 1;
+                    if (l == late_layer)
+                        late_checked = late_checked + 1;
                     if (l == late_layer && flags === 3'b110)
                         late_flagged = late_flagged + 1;
 
                     // a flagged layer's cells are whatever its block held
                     layer_sent = sent_payload(stream_event, l);
+                    cells_wrong = 1'b0;
                     if (expected_flags == 3'b000)
                         for (k = 0; k < 32; k = k + 1) begin
                             expected = layer_sent[559 - 17 * k -: 17];
                             if (stream_cells[32 * l + k] !== expected) begin
+                                cells_wrong = 1'b1;
                                 failures = failures + 1;
                                 if (failures < 30)
                                     $display("rx_smoke: FAIL event %0d layer %0d slot %0d cell %h expected %h",
@@ -402,12 +475,17 @@ module rx_smoke_tb;
                             end
                         end
 
+                    if (cells_wrong && flags === 3'b000)
+                        wrong_with_good_verdict = wrong_with_good_verdict + 1;
+
                     if (l != late_layer && l != edge_layer) begin
                         latency = verdict_time - event_start(stream_event);
                         if (latency < latency_min) latency_min = latency;
                         if (latency > latency_max) latency_max = latency;
                     end
                     checked_layers = checked_layers + 1;
+                    if (rx_resets_done == RX_RESETS && rx_reset_test)
+                        checked_after_resets = checked_after_resets + 1;
                     if (l == 13)
                         checked_events = checked_events + 1;
                 end
@@ -440,6 +518,15 @@ module rx_smoke_tb;
             interval_min[k] = 1.0e9;
         end
 
+    // Completions and pointer steps per layer. A layer event is cut when a
+    // reset comes after its completion and before its pointer step. The
+    // next event's cells must never be set up while a verdict waits, since
+    // they would go into the block that the verdict closes.
+    reg [13:0] layer_complete = 14'd0;
+    reg [13:0] awaiting_verdict = 14'd0;
+    integer    cells_before_verdict = 0;
+    integer    least_step_to_cell = 1000;
+
     genvar a;
     generate
         for (a = 0; a < 14; a = a + 1) begin : arrival
@@ -454,12 +541,30 @@ module rx_smoke_tb;
                 for (i = 0; i < 1024; i = i + 1)
                     write_time[i] = -1.0e9;
 
+            integer since_step = 1000;
+
             always @(posedge rx_sclk) begin
                 if (dut.receive.layer[a].control.ram_write)
                     write_time[dut.receive.layer[a].control.ram_address] = $realtime;
                 if (dut.receive.layer[a].control.verdict_written) begin
                     previous_pointer_time = pointer_time;
                     pointer_time = $realtime;
+                end
+
+                layer_complete[a] = dut.receive.layer[a].control.complete;
+                if (dut.receive.layer[a].control.complete)
+                    awaiting_verdict[a] = 1'b1;
+                else if (dut.receive.layer[a].control.verdict_written)
+                    awaiting_verdict[a] = 1'b0;
+
+                since_step = dut.receive.layer[a].control.verdict_written ? 0 : since_step + 1;
+                if (dut.receive.layer[a].control.first_pending || dut.receive.layer[a].control.second_pending) begin
+                    if (dut.receive.layer[a].control.verdict_pending) begin
+                        cells_before_verdict = cells_before_verdict + 1;
+                        stream_fail(a, "next event's cell set up before the verdict write");
+                    end
+                    if (since_step < least_step_to_cell)
+                        least_step_to_cell = since_step;
                 end
             end
 
@@ -500,6 +605,107 @@ module rx_smoke_tb;
             end
         end
     endgenerate
+
+    // rx resets. Reset n is asserted in cycle C + k(n) of a completion C of
+    // one layer and held for four rx_sclk cycles. The other layers complete
+    // up to a few cycles earlier or later, so they see other placements.
+    function automatic integer reset_placement(input integer n);
+        case (n)
+            0: reset_placement = 1;
+            1: reset_placement = 2;
+            2: reset_placement = 3;
+            3: reset_placement = 0;
+            4: reset_placement = 4;
+            default: reset_placement = -20;
+        endcase
+    endfunction
+
+    initial begin : rx_resets
+        integer n, k, reference, cut, i;
+        real    release_time, settled;
+        if ($test$plusargs("rx_reset_test")) begin
+            wait (lock_time > 0.0);
+            #(12000.0);
+            for (n = 0; n < RX_RESETS; n = n + 1) begin
+                k = reset_placement(n);
+                reference = (5 * n) % 14;
+
+                // every layer locked and checked for two events
+                wait (layer_locked == 14'h3fff);
+                settled = 0.0;
+                for (i = 0; i < 14; i = i + 1)
+                    if (settle_time[i] > settled)
+                        settled = settle_time[i];
+                if (settled + 1200.0 > $realtime)
+                    #(settled + 1200.0 - $realtime);
+
+                @(posedge rx_sclk);
+                #0.1;
+                while (!layer_complete[reference]) begin
+                    @(posedge rx_sclk);
+                    #0.1;
+                end
+                repeat (71 + k) @(posedge rx_sclk);
+                #1.0;
+                cut = 0;
+                for (i = 0; i < 14; i = i + 1)
+                    if (awaiting_verdict[i])
+                        cut = cut + 1;
+                cut_events = cut_events + cut;
+                rx_reset_request = 1'b1;
+                for (i = 0; i < 14; i = i + 1) begin
+                    settle_time[i] = 1.0e18;
+                    checking[i] = 1'b0;
+                end
+                $display("rx_smoke: rx reset %0d at cycle C%s%0d of layer %0d at %0.2f us, %0d layer events cut before their pointer step",
+                         n, k < 0 ? "-" : "+", k < 0 ? -k : k, reference, $realtime / 1000.0, cut);
+                repeat (4) @(posedge rx_sclk);
+                #1.0;
+                rx_reset_request = 1'b0;
+                awaiting_verdict = 14'd0;
+                release_time = $realtime;
+
+                wait (layer_locked == 14'h3fff);
+                $display("rx_smoke: all layers locked again %0.2f us after rx reset %0d", ($realtime - release_time) / 1000.0, n);
+                if ($realtime - release_time > relock_time_max)
+                    relock_time_max = $realtime - release_time;
+                rx_resets_done = rx_resets_done + 1;
+            end
+        end
+    end
+
+    // core resets in mid-traffic, at a slot cycle and for a number of cycles
+    function automatic integer core_reset_cycle(input integer n);
+        core_reset_cycle = n == 0 ? -10 : n == 1 ? 0 : 20;
+    endfunction
+
+    function automatic integer core_reset_length(input integer n);
+        core_reset_length = n == 0 ? 20 : n == 1 ? 6 : 200;
+    endfunction
+
+    localparam integer CORE_RESETS = 3;
+    integer core_resets_done = 0, core_reset_left = 0;
+    real    core_reset_after = -1.0;
+
+    always @(posedge core_clk) begin
+        if (core_reset_test && lock_time > 0.0 && core_reset_after < 0.0)
+            core_reset_after = lock_time + 8000.0;
+        if (core_reset_left > 0) begin
+            core_reset_left = core_reset_left - 1;
+            if (core_reset_left == 0) begin
+                core_reset_pulse <= 1'b0;
+                core_reset_after = $realtime + 6000.0;
+            end
+        end else if (core_reset_test && core_resets_done < CORE_RESETS && core_reset_after > 0.0 &&
+                     $realtime > core_reset_after &&
+                     (core_cycle + 1) % 60 == (start_cycle + core_reset_cycle(core_resets_done) + 60) % 60) begin
+            core_reset_pulse <= 1'b1;
+            core_reset_left = core_reset_length(core_resets_done);
+            $display("rx_smoke: core reset %0d from slot cycle %0d for %0d cycles at %0.2f us", core_resets_done,
+                     core_reset_cycle(core_resets_done), core_reset_left, $realtime / 1000.0);
+            core_resets_done = core_resets_done + 1;
+        end
+    end
 
     // Summary
     initial begin : finish
@@ -555,8 +761,8 @@ module rx_smoke_tb;
                  arrival_low, arrival_high);
         if (late_layer >= 0) begin
             $display("rx_smoke: late layer %0d seen at cycles %0d to %0d, flagged in %0d of %0d events",
-                     late_layer, arrival_earliest[late_layer], arrival_latest[late_layer], late_flagged, checked_events);
-            if (late_flagged != checked_events || arrival_earliest[late_layer] <= WINDOW_END) begin
+                     late_layer, arrival_earliest[late_layer], arrival_latest[late_layer], late_flagged, late_checked);
+            if (late_flagged != late_checked || late_checked < 10 || arrival_earliest[late_layer] <= WINDOW_END) begin
                 failures = failures + 1;
                 $display("rx_smoke: FAIL late layer not flagged in every event");
             end
@@ -583,6 +789,40 @@ module rx_smoke_tb;
             failures = failures + 1;
             $display("rx_smoke: FAIL read margin below one rx_sclk period");
         end
+
+        // resets and the write order
+        if (unexpected_unlocks != 0) begin
+            failures = failures + 1;
+            $display("rx_smoke: FAIL %0d layer unlocks without an rx reset", unexpected_unlocks);
+        end
+        if (restarts_after_lock != 0) begin
+            failures = failures + 1;
+            $display("rx_smoke: FAIL %0d restarts of the receive logic after lock", restarts_after_lock);
+        end
+        $display("rx_smoke: least distance from a pointer step to the next cell set-up: %0d cycles, %0d cells set up while a verdict waited",
+                 least_step_to_cell, cells_before_verdict);
+        if (least_step_to_cell < 2 || least_step_to_cell == 1000) begin
+            failures = failures + 1;
+            $display("rx_smoke: FAIL a cell set up less than a cycle after a pointer step, or no step seen");
+        end
+        if (rx_reset_test) begin
+            $display("rx_smoke: %0d of %0d rx resets, %0d layer events cut before their pointer step, relock within %0.2f us, %0d layer events checked after the last",
+                     rx_resets_done, RX_RESETS, cut_events, relock_time_max / 1000.0, checked_after_resets);
+            if (rx_resets_done != RX_RESETS || cut_events < 3 || relock_time_max > 45000.0 || checked_after_resets < 140) begin
+                failures = failures + 1;
+                $display("rx_smoke: FAIL rx reset test incomplete");
+            end
+        end
+        if (core_reset_test) begin
+            $display("rx_smoke: %0d of %0d core resets, %0d streams resumed at the next sequence",
+                     core_resets_done, CORE_RESETS, resumed_streams);
+            if (core_resets_done != CORE_RESETS || resumed_streams != CORE_RESETS) begin
+                failures = failures + 1;
+                $display("rx_smoke: FAIL core reset test incomplete");
+            end
+        end
+
+        $display("rx_smoke: %0d layer events with wrong cells under a good verdict", wrong_with_good_verdict);
 
         $display("rx_smoke: first marker bit to verdict %0.1f to %0.1f ns (%0.2f to %0.2f BX)",
                  latency_min, latency_max, latency_min / 25.0, latency_max / 25.0);

@@ -120,3 +120,51 @@ Area: 14,083 LUT4 against the 8,400 planned, unchanged by this work. The
 readers and the schedule of the streaming core side cost about the same as
 the burst they replaced. Not checked: seeds 3 and 4, grade 8, and the
 I/O primitives, as before.
+
+## Run 12, the reset fixes
+
+Run 12 times the reset fixes. The write side of `rx_layer` now has one
+block number, the write pointer, for every word of an event, where it had a
+block counter that ran ahead of the pointer. `rx_restart` runs the clock
+start sequence for `core_reset` only while the sequence has not yet
+finished, and `rx_reader` ignores arrivals between a core reset and the
+first window. The flow is that of runs 7 to 11 (`make rx-ooc`, seeds 1 and
+2 side by side, static placer, grade 7, rx_sclk at 160 MHz and core_clk at
+133 MHz). No run used `--timing-allow-fail`, and the target again exited
+non-zero because rx_sclk missed 160 MHz on both seeds.
+
+| Run | RTL | LUT4 | FF | rx_sclk MHz, seeds 1 and 2 | core_clk MHz, seeds 1 and 2 |
+|---|---|---|---|---|---|
+| 11 | before the reset fixes | 14,083 | 12,281 | 147.1, 142.8 | 147.4, 147.8 |
+| 12 | after the reset fixes | 14,043 | 12,111 | 157.2, 154.1 | 141.6, 140.3 |
+
+Report lines (seed 2):
+
+```
+Info:         logic LUTs:  11951/83640    14%
+Info:         carry LUTs:   2092/83640     2%
+Info:      Total DFFs:     12111/83640    14%
+Info: Max frequency for clock 'core_clk': 140.31 MHz (PASS at 133.01 MHz)
+ERROR: Max frequency for clock  'rx_sclk': 154.13 MHz (FAIL at 160.00 MHz)
+```
+
+The fix removes three 4-bit registers per layer (the block counter and its
+copies for slot 16 and the verdict) and adds one flip-flop per reader,
+which matches the 170 fewer flip-flops. rx_sclk came out 10 to 11 MHz
+faster, but neither worst path touches the changed logic. In seed 1 it runs
+inside the search engine of layer 6, from `hit` to `candidate_bit` (1.71 ns
+logic, 4.65 ns routing), and in seed 2 inside an engine's tap stepping
+(`delay_move`, 1.50 ns logic, 4.99 ns routing). We therefore read the gain
+as placement spread, which run 11 already showed at up to 12 MHz between
+the seeds of one RTL, and not as an effect of the fix. The unit is at least
+not slower than before.
+
+core_clk lost 6 to 7 MHz and stays above its 133 MHz target. Its seed 1
+path goes from the pointer synchronizer of reader 11 through the arrival
+compare into the enable of `arrived_block` (1.71 ns logic, 5.35 ns
+routing), whose logic the fix does not change. The seed 2 path is the EBR
+read of layer 13 (5.05 ns clock to output, 2.08 ns routing into
+`read_data`), which no RTL change here can shorten.
+
+Not met: rx_sclk at 160 MHz, best figure now 157.2 MHz. Not checked, as
+before: seeds 3 and 4, grade 8 and the I/O primitives.
