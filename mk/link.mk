@@ -7,7 +7,7 @@ LINK_CASES := smoke badcrc falselock badtable isolated
 .PHONY: link-smoke link-model link-fault link-ooc link-lint
 
 link-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTH --top-module cone_linker $(LINK_RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTH -Wno-PROCASSINIT --top-module cone_linker $(LINK_RTL)
 
 $(LINK_BUILD)/smoke.vvp: tests/tb/link_smoke_tb.v $(LINK_RTL)
 	mkdir -p $(LINK_BUILD)
@@ -39,8 +39,9 @@ link-smoke: $(LINK_BUILD)/smoke.vvp
 link-model: $(LINK_BUILD)/smoke.vvp $(BUILD)/cases/full/frames.hex
 	$(call link_case,$(BUILD)/cases/full)
 
-# The smoke test must catch a cold select that keeps no second best: the
-# directed events with far records between must fail on this copy.
+# The smoke test must catch a cold select that keeps no second best (the
+# directed events with far records between fail on this copy) and a limit of
+# 6 instead of 7 on k of a cold candidate (the directed event 5 fails).
 link-fault: tests/tb/link_smoke_tb.v $(LINK_RTL)
 	mkdir -p $(LINK_BUILD)/fault
 	python3 -c "import sys; s = open('rtl/link/cone_group.v').read(); \
@@ -54,8 +55,18 @@ link-fault: tests/tb/link_smoke_tb.v $(LINK_RTL)
 	tail -n 2 $(LINK_BUILD)/fault/smoke.log
 	grep -q '^FAIL$$' $(LINK_BUILD)/fault/smoke.log
 	grep -q '^ERROR event [234] ' $(LINK_BUILD)/fault/smoke.log
+	python3 -c "s = open('rtl/link/cone_linker.v').read(); \
+	    old = \"difference > 6'd6 ? 3'd6\"; \
+	    assert s.count(old) == 1, 'fault site not found'; \
+	    open('$(LINK_BUILD)/fault/cone_linker.v', 'w').write(s.replace(old, \"difference > 6'd5 ? 3'd5\"))"
+	iverilog -g2012 -Plink_smoke_tb.EVENTS=6 -o $(LINK_BUILD)/fault/limit.vvp \
+	    tests/tb/link_smoke_tb.v rtl/link/cone_group.v $(LINK_BUILD)/fault/cone_linker.v
+	vvp -n $(LINK_BUILD)/fault/limit.vvp +seed=1 > $(LINK_BUILD)/fault/limit.log 2>&1
+	tail -n 2 $(LINK_BUILD)/fault/limit.log
+	grep -q '^FAIL$$' $(LINK_BUILD)/fault/limit.log
+	grep -q '^ERROR event 5' $(LINK_BUILD)/fault/limit.log
 
-# full place and route, about a quarter of an hour per seed
+# full place and route, six to eight minutes per seed
 LINK_OOC_SEED ?= 1
 link-ooc:
 	flow/ooc.sh link cone_linker 80 7 $(LINK_OOC_SEED) $(LINK_RTL)

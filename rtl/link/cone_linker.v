@@ -50,19 +50,19 @@ module cone_linker (
         end
     endfunction
 
-    // k = bitlen(S) - bitlen(E) + 1, limited to 1 to 7
-    function [2:0] weight_shift;
+    // k - 1 = bitlen(S) - bitlen(E), limited to 0 to 6
+    function [2:0] limit_shift;
         input [4:0] entry_bits, record_bits;
-        reg signed [6:0] k;
+        reg   [5:0] difference;
         begin
-            k = $signed({2'b00, entry_bits}) - $signed({2'b00, record_bits}) + 7'sd1;
-            weight_shift = k < 7'sd1 ? 3'd1 : k > 7'sd7 ? 3'd7 : k[2:0];
+            difference = {1'b0, entry_bits} - {1'b0, record_bits};
+            limit_shift = difference[5] ? 3'd0 : difference > 6'd6 ? 3'd6 : difference[2:0];
         end
     endfunction
 
-    // k - 1 for the next record from S alone: k >= j when S reaches
-    // 2^(bitlen(E) + j - 2), one mask per j = 2 to 7. Kept free of carry chains
-    // because it sits in the decision loop.
+    // k - 1 from S alone, k = bitlen(S) - bitlen(E) + 1 limited to 1 to 7: k >= j
+    // when S reaches 2^(bitlen(E) + j - 2), one mask per j = 2 to 7. Kept free of
+    // carry chains because it sits in the decision loop.
     function [2:0] shift_code;
         input [16:0]  energy;
         input [101:0] masks;
@@ -82,39 +82,41 @@ module cone_linker (
 
     (* syn_ramstyle = "block_ram" *)
     reg [125:0] input_ram [0:127];
-    reg [240:0] header_half [0:1];
-    reg         commit_toggle;
-    reg         commit_half;
+    reg [240:0] header_low, header_high;
+    reg         commit_toggle = 1'b0;
+    reg         commit_half = 1'b0;
 
     always @(posedge core_clk) begin
         if (input_write_enable)
             input_ram[input_write_address] <= {input_write_data[137:134] < 4'd8, input_write_data[133:9]};
-        if (input_header_write)
-            header_half[input_write_address[6]] <= input_header_data;
+        if (input_header_write && !input_write_address[6])
+            header_low <= input_header_data;
+        if (input_header_write && input_write_address[6])
+            header_high <= input_header_data;
     end
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
-            commit_toggle <= 1'b0;
-            commit_half <= 1'b0;
-        end else if (input_commit) begin
+    // The commit crossing has no reset, so that neither reset can make a
+    // commit appear. A commit during core_reset is ignored.
+    always @(posedge core_clk)
+        if (input_commit && !core_reset) begin
             commit_toggle <= ~commit_toggle;
             commit_half <= input_write_address[6];
         end
 
     // commit crossing: commit_half and the header are stable for the whole
     // link_clk event once the toggle has passed the synchronizer
-    reg [2:0] commit_sync;
+    (* async_reg = "true" *) reg [2:0] commit_sync = 3'd0;
     reg       pending;
     reg       pending_half;
 
+    always @(posedge link_clk)
+        commit_sync <= {commit_sync[1:0], commit_toggle};
+
     always @(posedge link_clk or posedge link_reset)
         if (link_reset) begin
-            commit_sync <= 3'd0;
             pending <= 1'b0;
             pending_half <= 1'b0;
         end else begin
-            commit_sync <= {commit_sync[1:0], commit_toggle};
             if (commit_sync[2] != commit_sync[1]) begin
                 pending <= 1'b1;
                 pending_half <= commit_half;
@@ -132,7 +134,8 @@ module cone_linker (
     reg [240:0] event_header;
     reg        event_late;
 
-    wire [6:0] start_count = pending ? header_half[pending_half][6:0] : 7'd0;
+    wire [240:0] pending_header = pending_half ? header_high : header_low;
+    wire [6:0]   start_count = pending ? pending_header[6:0] : 7'd0;
     wire [5:0] slot_now = event_start ? 6'd0 : read_slot;
     wire       half_now = event_start ? pending_half : read_half;
     wire       slot_active = event_start || reading;
@@ -154,7 +157,7 @@ module cone_linker (
         if (event_start) begin
             read_half <= pending_half;
             record_count <= start_count > 7'd64 ? 7'd64 : start_count;
-            event_header <= pending ? header_half[pending_half] : 241'd0;
+            event_header <= pending ? pending_header : 241'd0;
             event_late <= !pending;
         end
 
@@ -208,15 +211,17 @@ module cone_linker (
         energy_bits_p3 <= energy_bits_p2;
     end
 
+    // (P + 2^(16+b)) >> (17+b) is (floor(P / 2^(16+b)) + 1) >> 1, so we shift
+    // first and round on eleven bits instead of adding across the product
     function [9:0] quotient;
         input [40:0] product;
         input [4:0]  bits;
-        reg   [41:0] rounded;
-        reg   [41:0] shifted;
+        reg   [24:0] halves;
+        reg   [11:0] rounded;
         begin
-            rounded = {1'b0, product} + (42'd1 << (16 + bits));
-            shifted = rounded >> (17 + bits);
-            quotient = shifted > 42'd1023 ? 10'd1023 : shifted[9:0];
+            halves = product[40:16] >> bits;
+            rounded = {1'b0, halves[10:0]} + 12'd1;
+            quotient = |halves[24:11] || rounded[11] ? 10'd1023 : rounded[10:1];
         end
     endfunction
 
@@ -264,42 +269,39 @@ module cone_linker (
     // earlier.
     wire table_clear = tag_p3[2];
 
-    reg [240:0] loop_header;
-    reg         loop_late;
-    always @(posedge link_clk)
-        if (table_clear) begin
-            loop_header <= event_header;
-            loop_late <= event_late;
-        end
-
     // ------------------------------------------------------------------
-    // entry array: axes and bitlen(S) in flip-flops for the distance stage, S in
-    // a small RAM per group read by the decision, all written one cycle after
+    // entry array: axes in flip-flops for the distance stage, S and bitlen(S) in
+    // a small RAM per group read by the cold select, all written one cycle after
     // each decision
 
     reg [9:0]  axis_u [0:63];
     reg [9:0]  axis_v [0:63];
-    reg [4:0]  entry_bits [0:63];
     reg [63:0] entry_open;
 
     // newest decision, from the select
     reg         new_valid;
     reg         new_open;
+    reg         new_unlinked;
     reg [5:0]   new_index;
     reg [10:0]  new_x_u, new_x_v;
     reg [16:0]  new_energy;
+
+    wire [4:0] new_bits = bitlen(new_energy);
 
     // a' = p(next) - x, with the next record now in the decision stage
     wire [10:0] write_u = {1'b0, pu_d} - new_x_u;
     wire [10:0] write_v = {1'b0, pv_d} - new_x_v;
 
+    // the winner leaves the decision as an index only, decoded here and in
+    // the recency list so that no 64-bit select hangs on the loop
+    wire [63:0] new_onehot = {63'd0, new_valid} << new_index;
+
     integer j;
     always @(posedge link_clk)
         for (j = 0; j < 64; j = j + 1)
-            if (new_valid && new_index == j) begin
+            if (new_onehot[j]) begin
                 axis_u[j] <= write_u[9:0];
                 axis_v[j] <= write_v[9:0];
-                entry_bits[j] <= bitlen(new_energy);
             end
 
     always @(posedge link_clk or posedge link_reset)
@@ -307,23 +309,21 @@ module cone_linker (
             entry_open <= 64'd0;
         else if (table_clear)
             entry_open <= 64'd0;
-        else if (new_valid && new_open)
-            entry_open[new_index] <= 1'b1;
+        else if (new_open)
+            entry_open <= entry_open | new_onehot;
 
     // ------------------------------------------------------------------
-    // distance stage: all 64 distances, k, and the order inside each group
+    // distance stage: all 64 distances and the order inside each group
 
     reg [10:0] du_c [0:63];
     reg [10:0] dv_c [0:63];
     reg [10:0] distance_c [0:63];
-    reg [2:0]  shift_c [0:63];
     reg [63:0] live_c;
     reg [27:0] later_c [0:7];
 
-    // the same per-entry state one stage later, for the decision's fetch
+    // the differences one stage later, for the decision's fetch
     reg [10:0] du_d [0:63];
     reg [10:0] dv_d [0:63];
-    reg [2:0]  shift_d [0:63];
 
     wire [10:0] distance_a [0:63];
     genvar g, h, q;
@@ -339,10 +339,8 @@ module cone_linker (
                 du_c[g] <= du;
                 dv_c[g] <= dv;
                 distance_c[g] <= distance_a[g];
-                shift_c[g] <= weight_shift(entry_bits[g], bits_a) - 3'd1;
                 du_d[g] <= du_c[g];
                 dv_d[g] <= dv_c[g];
-                shift_d[g] <= shift_c[g];
             end
         end
         for (g = 0; g < 8; g = g + 1) begin : order
@@ -364,17 +362,13 @@ module cone_linker (
     // recency list and cold candidates
 
     // Slot r holds the entry touched by the decision r + 1 cycles back, with
-    // x = p - a against the record in the decision stage and its negation, so
-    // the decision forms |x| with a select. A slot whose entry was touched
-    // again later is invalid, the newer copy being nearer the front.
+    // x = p - a against the record in the decision stage. A slot whose entry
+    // was touched again later is invalid, the newer copy being nearer the front.
     reg         recent_valid [0:RECENT-1];
     reg [5:0]   recent_index [0:RECENT-1];
-    reg [63:0]  recent_onehot [0:RECENT-1];
+    reg [63:0]  recent_onehot [1:RECENT-1];
     reg [10:0]  recent_x_u [0:RECENT-1];
-    reg [10:0]  recent_nx_u [0:RECENT-1];
     reg [10:0]  recent_x_v [0:RECENT-1];
-    reg [10:0]  recent_nx_v [0:RECENT-1];
-    reg [2:0]   recent_shift [0:RECENT-1];
     reg [16:0]  recent_energy [0:RECENT-1];
 
     reg         cold_valid [0:GROUPS-1];
@@ -382,9 +376,16 @@ module cone_linker (
     reg [10:0]  cold_distance [0:GROUPS-1];
     reg [7:0]   cold_chosen [0:GROUPS-1];
     reg [16:0]  cold_energy [0:GROUPS-1];
+    reg [4:0]   cold_bits [0:GROUPS-1];
 
     wire [CANDIDATES-1:0] wins;
-    wire [63:0] masked_c = recent_onehot[0] | recent_onehot[1];
+    // We keep the front slot's entry once more per group, as a flag and a local
+    // index, so that each group decodes its own mask bits. A central decode of
+    // recent_index[0] cost about 4 ns of routing at the start of the cold select.
+    reg  [7:0]  front_here;
+    reg  [2:0]  front_local [0:GROUPS-1];
+    wire [63:0] front_onehot;
+    wire [63:0] masked_c = front_onehot | recent_onehot[1];
     wire [63:0] oldest_c = recent_valid[2] ? recent_onehot[2] : 64'd0;
 
     wire        cold_valid_c [0:GROUPS-1];
@@ -401,6 +402,8 @@ module cone_linker (
             for (h = 0; h < 8; h = h + 1) begin : member
                 assign distances[11*h+:11] = distance_c[8*g+h];
             end
+            assign front_onehot[8*g+:8] = {7'd0, front_here[g]} << front_local[g];
+
             cone_group select (
                 .live(live_c[8*g+:8]), .masked(masked_c[8*g+:8]), .later_wins(later_c[g]),
                 .distance(distances),
@@ -423,16 +426,22 @@ module cone_linker (
                     cold_chosen[g] <= table_clear ? 8'd0 : cold_chosen_c[g];
                 end
 
-            // S of the group's entries, read for the best and the second best
+            // S and bitlen(S) of the group's entries in two copies, read for the
+            // best and the second best. From a single RAM, synthesis merges the two
+            // reads into one behind the hit, which puts the RAM after the loop.
             (* syn_ramstyle = "distributed" *)
-            reg [16:0] energy_store [0:7];
+            reg [21:0] energy_best_store [0:7];
+            (* syn_ramstyle = "distributed" *)
+            reg [21:0] energy_second_store [0:7];
             always @(posedge link_clk)
-                if (new_valid && new_index[5:3] == g)
-                    energy_store[new_index[2:0]] <= new_energy;
-            wire [16:0] energy_best = energy_store[best_local_c[g]];
-            wire [16:0] energy_second = energy_store[second_local_c[g]];
+                if (new_valid && new_index[5:3] == g) begin
+                    energy_best_store[new_index[2:0]] <= {new_bits, new_energy};
+                    energy_second_store[new_index[2:0]] <= {new_bits, new_energy};
+                end
+            wire [21:0] energy_best = energy_best_store[best_local_c[g]];
+            wire [21:0] energy_second = energy_second_store[second_local_c[g]];
             always @(posedge link_clk)
-                cold_energy[g] <= hit_c[g] ? energy_second : energy_best;
+                {cold_bits[g], cold_energy[g]} <= hit_c[g] ? energy_second : energy_best;
         end
     endgenerate
 
@@ -440,26 +449,39 @@ module cone_linker (
     // decision
 
     wire        record_valid = tag_d[0];
+
+    // record may open an entry: valid and at the seed threshold, from stage c
+    reg         may_open;
+    always @(posedge link_clk or posedge link_reset)
+        if (link_reset)
+            may_open <= 1'b0;
+        else
+            may_open <= tag_c[0] && {3'b000, energy_c} >= seed_threshold;
+
     wire [10:0] step_u = {1'b0, pu_c} - {1'b0, pu_d};
     wire [10:0] step_v = {1'b0, pv_c} - {1'b0, pv_d};
-    wire [10:0] back_u = {1'b0, pu_d} - {1'b0, pu_c};
-    wire [10:0] back_v = {1'b0, pv_d} - {1'b0, pv_c};
-    // masks for shift_code against the next record, formed a cycle ahead
-    reg  [101:0] next_masks;
+
+    // masks for shift_code against the record in the decision: mask m holds
+    // the bits i >= bitlen(E) + m, so all six are the one thermometer shifted
+    reg  [16:0]  record_reach;
+    reg  [101:0] record_masks;
     integer i, m2;
     always @(posedge link_clk)
+        for (i = 0; i < 17; i = i + 1)
+            record_reach[i] <= i >= bits_c;
+    always @* begin
+        record_masks = 102'd0;
         for (m2 = 0; m2 < 6; m2 = m2 + 1)
-            for (i = 0; i < 17; i = i + 1)
-                next_masks[17*m2+i] <= i >= bits_a + m2;
+            for (i = m2; i < 17; i = i + 1)
+                record_masks[17*m2+i] = record_reach[i-m2];
+    end
 
     reg [6:0]   entry_count;
-    reg [63:0]  count_onehot;
     reg [16:0]  unlinked_sum;
     reg [6:0]   unlinked_count;
 
     reg         cand_valid [0:CANDIDATES-1];
     reg [5:0]   cand_index [0:CANDIDATES-1];
-    reg [63:0]  cand_onehot [0:CANDIDATES-1];
     reg [10:0]  cand_distance [0:CANDIDATES-1];
     reg [10:0]  cand_du [0:CANDIDATES-1];
     reg [10:0]  cand_dv [0:CANDIDATES-1];
@@ -471,30 +493,31 @@ module cone_linker (
         for (c = 0; c < RECENT; c = c + 1) begin
             cand_valid[c] = recent_valid[c];
             cand_index[c] = recent_index[c];
-            cand_onehot[c] = recent_onehot[c];
-            cand_distance[c] = (recent_x_u[c][10] ? recent_nx_u[c] : recent_x_u[c]) +
-                               (recent_x_v[c][10] ? recent_nx_v[c] : recent_x_v[c]);
+            // |x_u| + |x_v| as ones' complement plus the two signs, one carry chain
+            cand_distance[c] = (recent_x_u[c] ^ {11{recent_x_u[c][10]}}) +
+                               (recent_x_v[c] ^ {11{recent_x_v[c][10]}}) +
+                               {10'd0, recent_x_u[c][10]} + {10'd0, recent_x_v[c][10]};
             cand_du[c] = recent_x_u[c];
             cand_dv[c] = recent_x_v[c];
-            cand_shift[c] = recent_shift[c];
             cand_energy[c] = recent_energy[c];
         end
         // cold state fetched by the registered one-hot, written as AND-OR
         for (c = 0; c < GROUPS; c = c + 1) begin
             cand_valid[RECENT+c] = cold_valid[c];
             cand_index[RECENT+c] = {c[2:0], cold_local[c]};
-            cand_onehot[RECENT+c] = {56'd0, cold_chosen[c]} << (8 * c);
             cand_distance[RECENT+c] = cold_distance[c];
             cand_du[RECENT+c] = 11'd0;
             cand_dv[RECENT+c] = 11'd0;
-            cand_shift[RECENT+c] = 3'd0;
             for (e = 0; e < 8; e = e + 1) begin
                 cand_du[RECENT+c] = cand_du[RECENT+c] | ({11{cold_chosen[c][e]}} & du_d[8*c+e]);
                 cand_dv[RECENT+c] = cand_dv[RECENT+c] | ({11{cold_chosen[c][e]}} & dv_d[8*c+e]);
-                cand_shift[RECENT+c] = cand_shift[RECENT+c] | ({3{cold_chosen[c][e]}} & shift_d[8*c+e]);
             end
             cand_energy[RECENT+c] = cold_energy[c];
+            cand_shift[RECENT+c] = limit_shift(cold_bits[c], bits_d);
         end
+        // k - 1 of a recency entry from S, so the joined states carry none
+        for (c = 0; c < RECENT; c = c + 1)
+            cand_shift[c] = shift_code(cand_energy[c], record_masks);
     end
 
     // in the cone, and pairwise order by distance then index; equal keys go to
@@ -529,79 +552,78 @@ module cone_linker (
     endgenerate
 
     // Joined state of every candidate against the next record: x = x + step -
-    // (x >>> k) and its negation, S + E and the next k - 1. The distance of
-    // x is formed by the next decision, which keeps it out of this loop.
+    // (x >>> k) and S + E. The distance of x is formed by the next decision,
+    // which keeps it out of this loop.
     reg [10:0] join_x_u [0:CANDIDATES-1];
-    reg [10:0] join_nx_u [0:CANDIDATES-1];
     reg [10:0] join_x_v [0:CANDIDATES-1];
-    reg [10:0] join_nx_v [0:CANDIDATES-1];
     reg [16:0] join_energy [0:CANDIDATES-1];
-    reg [2:0]  join_shift [0:CANDIDATES-1];
-    reg [10:0] move_u, move_v, base_u, base_v;
+    reg [10:0] move_u, move_v;
 
     always @* begin
         for (c = 0; c < CANDIDATES; c = c + 1) begin
             move_u = ($signed(cand_du[c]) >>> 1) >>> cand_shift[c];
             move_v = ($signed(cand_dv[c]) >>> 1) >>> cand_shift[c];
-            base_u = cand_du[c] + step_u;
-            base_v = cand_dv[c] + step_v;
-            join_x_u[c] = base_u - move_u;
-            join_nx_u[c] = move_u - base_u;
-            join_x_v[c] = base_v - move_v;
-            join_nx_v[c] = move_v - base_v;
+            join_x_u[c] = cand_du[c] + step_u - move_u;
+            join_x_v[c] = cand_dv[c] + step_v - move_v;
             join_energy[c] = cand_energy[c] + energy_d;
-            join_shift[c] = shift_code(join_energy[c], next_masks);
         end
     end
 
+    // The counters take the previous decision one cycle late, so only one
+    // flip-flop per counter waits on this decision's winner.
+    wire [6:0]  entry_count_now = entry_count + {6'd0, new_open};
+
     wire joined = |wins;
-    wire open = !joined && record_valid && {3'b000, energy_d} >= seed_threshold && entry_count < 7'd64;
+    wire open = !joined && may_open && !entry_count_now[6];
     wire unlinked = !joined && !open && record_valid;
     wire touch = joined || open;
 
     reg [5:0]  pick_index;
-    reg [63:0] pick_onehot;
-    reg [10:0] pick_x_u, pick_nx_u, pick_x_v, pick_nx_v;
+    reg [10:0] pick_x_u, pick_x_v;
     reg [16:0] pick_energy;
-    reg [2:0]  pick_shift;
 
     // The select is written as AND-OR on purpose: a mux here lets synthesis
     // share the per-candidate adders behind it, which puts them back in the loop.
     always @* begin
-        pick_index = {6{open}} & entry_count[5:0];
-        pick_onehot = {64{open}} & count_onehot;
+        pick_index = {6{open}} & entry_count_now[5:0];
         pick_x_u = {11{open}} & step_u;
-        pick_nx_u = {11{open}} & back_u;
         pick_x_v = {11{open}} & step_v;
-        pick_nx_v = {11{open}} & back_v;
         pick_energy = {17{open}} & {4'd0, energy_d};
-        pick_shift = {3{open}} & shift_code({4'd0, energy_d}, next_masks);
         for (c = 0; c < CANDIDATES; c = c + 1) begin
             pick_index = pick_index | ({6{wins[c]}} & cand_index[c]);
-            pick_onehot = pick_onehot | ({64{wins[c]}} & cand_onehot[c]);
             pick_x_u = pick_x_u | ({11{wins[c]}} & join_x_u[c]);
-            pick_nx_u = pick_nx_u | ({11{wins[c]}} & join_nx_u[c]);
             pick_x_v = pick_x_v | ({11{wins[c]}} & join_x_v[c]);
-            pick_nx_v = pick_nx_v | ({11{wins[c]}} & join_nx_v[c]);
             pick_energy = pick_energy | ({17{wins[c]}} & join_energy[c]);
-            pick_shift = pick_shift | ({3{wins[c]}} & join_shift[c]);
+        end
+    end
+
+    // The front slot's copy per group is taken from the wins directly, beside
+    // the pick, because a compare behind pick_index lengthens the loop.
+    reg [GROUPS-1:0] pick_here;
+    reg [2:0]        pick_local [0:GROUPS-1];
+    reg              take;
+    integer          member, slot;
+    always @* begin
+        for (member = 0; member < GROUPS; member = member + 1) begin
+            take = open && entry_count_now[5:3] == member;
+            pick_here[member] = wins[RECENT+member] || take;
+            pick_local[member] = ({3{wins[RECENT+member]}} & cold_local[member]) | ({3{take}} & entry_count_now[2:0]);
+            for (slot = 0; slot < RECENT; slot = slot + 1) begin
+                take = wins[slot] && recent_index[slot][5:3] == member;
+                pick_here[member] = pick_here[member] || take;
+                pick_local[member] = pick_local[member] | ({3{take}} & recent_index[slot][2:0]);
+            end
         end
     end
 
     // recency entries not chosen move on to the next record
     reg [10:0] skip_x_u [0:RECENT-1];
-    reg [10:0] skip_nx_u [0:RECENT-1];
     reg [10:0] skip_x_v [0:RECENT-1];
-    reg [10:0] skip_nx_v [0:RECENT-1];
-    reg [2:0]  skip_shift [0:RECENT-1];
 
     always @* begin
         for (c = 0; c < RECENT; c = c + 1) begin
             skip_x_u[c] = recent_x_u[c] + step_u;
-            skip_nx_u[c] = recent_nx_u[c] - step_u;
             skip_x_v[c] = recent_x_v[c] + step_v;
-            skip_nx_v[c] = recent_nx_v[c] - step_v;
-            skip_shift[c] = shift_code(recent_energy[c], next_masks);
         end
     end
 
@@ -612,70 +634,69 @@ module cone_linker (
     integer r;
     always @(posedge link_clk or posedge link_reset)
         if (link_reset) begin
-            for (r = 0; r < RECENT; r = r + 1) begin
+            for (r = 0; r < RECENT; r = r + 1)
                 recent_valid[r] <= 1'b0;
-                recent_onehot[r] <= 64'd0;
-            end
+            recent_onehot[1] <= 64'd0;
+            recent_onehot[2] <= 64'd0;
+            front_here <= 8'd0;
         end else if (table_clear) begin
-            for (r = 0; r < RECENT; r = r + 1) begin
+            for (r = 0; r < RECENT; r = r + 1)
                 recent_valid[r] <= 1'b0;
-                recent_onehot[r] <= 64'd0;
-            end
+            recent_onehot[1] <= 64'd0;
+            recent_onehot[2] <= 64'd0;
+            front_here <= 8'd0;
         end else begin
             recent_valid[0] <= touch;
-            recent_onehot[0] <= pick_onehot;
-            for (r = 1; r < RECENT; r = r + 1) begin
+            recent_onehot[1] <= front_onehot;
+            recent_onehot[2] <= recent_onehot[1];
+            front_here <= pick_here;
+            for (r = 1; r < RECENT; r = r + 1)
                 recent_valid[r] <= recent_valid[r-1] && !wins[r-1];
-                recent_onehot[r] <= recent_onehot[r-1];
-            end
         end
 
+    integer t;
     always @(posedge link_clk) begin
+        for (t = 0; t < GROUPS; t = t + 1)
+            front_local[t] <= pick_local[t];
         recent_index[0] <= pick_index;
         recent_energy[0] <= pick_energy;
         recent_x_u[0] <= pick_x_u;
-        recent_nx_u[0] <= pick_nx_u;
         recent_x_v[0] <= pick_x_v;
-        recent_nx_v[0] <= pick_nx_v;
-        recent_shift[0] <= pick_shift;
-        for (r = 1; r < RECENT; r = r + 1) begin
-            recent_index[r] <= recent_index[r-1];
-            recent_energy[r] <= recent_energy[r-1];
-            recent_x_u[r] <= skip_x_u[r-1];
-            recent_nx_u[r] <= skip_nx_u[r-1];
-            recent_x_v[r] <= skip_x_v[r-1];
-            recent_nx_v[r] <= skip_nx_v[r-1];
-            recent_shift[r] <= skip_shift[r-1];
+        for (t = 1; t < RECENT; t = t + 1) begin
+            recent_index[t] <= recent_index[t-1];
+            recent_energy[t] <= recent_energy[t-1];
+            recent_x_u[t] <= skip_x_u[t-1];
+            recent_x_v[t] <= skip_x_v[t-1];
         end
     end
 
     always @(posedge link_clk or posedge link_reset)
         if (link_reset) begin
             new_valid <= 1'b0;
+            new_open <= 1'b0;
+            new_unlinked <= 1'b0;
             entry_count <= 7'd0;
-            count_onehot <= 64'd1;
             unlinked_sum <= 17'd0;
             unlinked_count <= 7'd0;
         end else if (table_clear) begin
             new_valid <= 1'b0;
+            new_open <= 1'b0;
+            new_unlinked <= 1'b0;
             entry_count <= 7'd0;
-            count_onehot <= 64'd1;
             unlinked_sum <= 17'd0;
             unlinked_count <= 7'd0;
         end else begin
             new_valid <= touch;
-            if (open) begin
-                entry_count <= entry_count + 1'b1;
-                count_onehot <= count_onehot << 1;
-            end
-            if (unlinked) begin
-                unlinked_sum <= unlinked_sum + energy_d;
+            new_open <= open;
+            new_unlinked <= unlinked;
+            entry_count <= entry_count_now;
+            if (new_unlinked) begin
+                unlinked_sum <= unlinked_sum + sums_w[124:112];
                 unlinked_count <= unlinked_count + 1'b1;
             end
         end
 
     always @(posedge link_clk) begin
-        new_open <= open;
         new_index <= pick_index;
         new_x_u <= pick_x_u;
         new_x_v <= pick_x_v;
@@ -695,38 +716,32 @@ module cone_linker (
     end
 
     // ------------------------------------------------------------------
-    // moment sums, two sets swapped at table_ready
+    // entry sums, two sets swapped at table_ready
 
     reg         active_set;
     reg         accumulate_s, open_s, em_s, last_s, forward_s;
     reg [5:0]   index_s;
     reg [111:0] sums_s;
     reg [12:0]  energy_s;
+    reg [16:0]  total_s;
 
-    // SU, SV, SUU, SVV in block RAM; S and EEM in distributed RAM
+    // One block RAM word per entry holds S, SU, SV, SUU, SVV and EEM, the 162-bit
+    // entry that finalize reads. S is written with the sums in stage s.
     (* syn_ramstyle = "block_ram" *)
-    reg [127:0] moment_ram [0:127];
-    (* syn_ramstyle = "distributed" *)
-    reg [16:0]  energy_ram [0:127];
-    (* syn_ramstyle = "distributed" *)
-    reg [16:0]  em_ram [0:127];
+    reg [161:0] sum_ram [0:127];
 
-    reg [127:0] moment_old_s;
-    reg [16:0]  em_old_s;
-    reg [127:0] moment_new_hold;
-    reg [16:0]  em_new_hold;
+    reg [161:0] sum_old_s;
+    reg [144:0] sum_new_hold;
 
     always @(posedge link_clk) begin
-        moment_old_s <= moment_ram[{active_set, new_index}];
-        em_old_s <= em_ram[{active_set, new_index}];
+        sum_old_s <= sum_ram[{active_set, new_index}];
         open_s <= new_open;
         index_s <= new_index;
         sums_s <= sums_w[111:0];
         energy_s <= sums_w[124:112];
         em_s <= em_w;
+        total_s <= new_energy;
         forward_s <= accumulate_s && index_s == new_index;
-        if (new_valid)
-            energy_ram[{active_set, new_index}] <= new_energy;
     end
 
     always @(posedge link_clk or posedge link_reset)
@@ -738,22 +753,20 @@ module cone_linker (
             last_s <= tag_w[1];
         end
 
-    wire [127:0] moment_base = open_s ? 128'd0 : forward_s ? moment_new_hold : moment_old_s;
-    wire [16:0]  em_base = open_s ? 17'd0 : forward_s ? em_new_hold : em_old_s;
-    wire [127:0] moment_new = {
-        moment_base[127:101] + sums_s[111:89],
-        moment_base[100:74] + sums_s[88:66],
-        moment_base[73:37] + sums_s[65:33],
-        moment_base[36:0] + sums_s[32:0]};
-    wire [16:0]  em_new = em_base + (em_s ? energy_s : 13'd0);
+    // moments and EEM: zero for an opening, the previous write for a join of
+    // the same entry one cycle earlier
+    wire [144:0] sum_base = open_s ? 145'd0 : forward_s ? sum_new_hold : sum_old_s[144:0];
+    wire [144:0] sum_new = {
+        sum_base[144:118] + sums_s[111:89],
+        sum_base[117:91] + sums_s[88:66],
+        sum_base[90:54] + sums_s[65:33],
+        sum_base[53:17] + sums_s[32:0],
+        sum_base[16:0] + (em_s ? energy_s : 13'd0)};
 
     always @(posedge link_clk) begin
-        if (accumulate_s) begin
-            moment_ram[{active_set, index_s}] <= moment_new;
-            em_ram[{active_set, index_s}] <= em_new;
-        end
-        moment_new_hold <= moment_new;
-        em_new_hold <= em_new;
+        if (accumulate_s)
+            sum_ram[{active_set, index_s}] <= {total_s, sum_new};
+        sum_new_hold <= sum_new;
     end
 
     // ------------------------------------------------------------------
@@ -774,14 +787,12 @@ module cone_linker (
             table_entry_count <= entry_count;
             table_unlinked_sum <= unlinked_sum;
             table_unlinked_count <= unlinked_count;
-            table_header <= loop_header;
-            table_input_late <= loop_late;
+            table_header <= event_header;
+            table_input_late <= event_late;
         end
 
     wire finished_set = ~active_set;
     always @(posedge link_clk)
-        table_read_data <= {energy_ram[{finished_set, table_read_address}],
-                            moment_ram[{finished_set, table_read_address}],
-                            em_ram[{finished_set, table_read_address}]};
+        table_read_data <= sum_ram[{finished_set, table_read_address}];
 
 endmodule

@@ -188,6 +188,27 @@ module link_smoke_tb;
         end
     endtask
 
+    // A cold entry of S = 8000 joined by a record of E = 3 moves by (x >>> 1) >>> 6,
+    // the largest shift, because k is limited to 7. With a limit of 6 it would move
+    // by one unit, and the last record, at exactly R from the unmoved axis, would
+    // fall out of the cone.
+    task build_weight(input integer ev);
+        integer i;
+        begin
+            radius_of[ev] = 200;
+            threshold_of[ev] = 0;
+            i = 0;
+            record[ev][i] = make_record(1, 8000, 500, 500, 1); i = i + 1;   // A
+            record[ev][i] = make_record(2, 7000, 100, 900, 2); i = i + 1;   // far
+            record[ev][i] = make_record(3, 6000, 900, 100, 3); i = i + 1;   // far
+            record[ev][i] = make_record(4, 5000, 100, 100, 4); i = i + 1;   // far
+            record[ev][i] = make_record(5, 3, 600, 500, 5); i = i + 1;      // joins A, k = 7
+            record[ev][i] = make_record(6, 2, 300, 500, 6); i = i + 1;      // 200 from A
+            record_total[ev] = i;
+            set_header(ev);
+        end
+    endtask
+
     task build_random(input integer ev, input integer radius, input integer threshold);
         integer i, n, centers, c, energy;
         integer cu [0:7], cv [0:7];
@@ -428,11 +449,24 @@ module link_smoke_tb;
         for (ev = 0; ev < 5; ev = ev + 1)
             build_pitfall(ev, ev);
         run_group(0, 5);
-        if (expect_choice[0][5] != 2)
+        if (expect_choice[0][5] != 2) begin
             $display("ERROR reference: pitfall record joins %0d instead of C", expect_choice[0][5]);
+            errors = errors + 1;
+        end
+
+        // directed: the limit of k on a cold entry
+        ev = 5;
+        if (EVENTS > 5) begin
+            build_weight(5);
+            run_group(5, 1);
+            if (expect_choice[5][5] != 0) begin
+                $display("ERROR reference: weight record joins %0d instead of A", expect_choice[5][5]);
+                errors = errors + 1;
+            end
+            ev = 6;
+        end
 
         // random groups
-        ev = 5;
         group = 0;
         while (ev < EVENTS) begin
             size = 4 + $urandom % 12;

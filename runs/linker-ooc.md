@@ -4,7 +4,10 @@ The target is 80 MHz on LFE5U-85F speed grade 7 (60 MHz link_clk with a third
 to spare), against the device budget of the architecture plan (section Device
 budget): about 6,500 LUT4, 14 EBR and 12 MULT18 per linker. Every run below used `flow/ooc.sh` (synth_ecp5 -nowidelut,
 nextpnr-ecp5 0.11 with `--placer static`, no allow-fail option), two seeds side
-by side. The target is not met: the best run reaches 57.60 MHz (run 5).
+by side. The target is not met. The first three attempts reached 57.60 MHz at
+best (run 5). The fourth attempt, at the end, aimed at half the area, cut it
+by about a quarter and reached 61.48 and 59.47 MHz (run 16, the design in the
+repository).
 
 | Run | Design | Fmax seed 1 | Fmax seed 2 | TRELLIS_COMB | TRELLIS_FF | EBR | MULT18 | Latency |
 |---|---|---|---|---|---|---|---|---|
@@ -13,6 +16,7 @@ by side. The target is not met: the best run reaches 57.60 MHz (run 5).
 | 3 | run 2 with the select and list update written as AND-OR | 53.07 MHz | 52.06 MHz | 26,469 | 8,278 | 13 | 4 | 72 cycles |
 | 4 | third attempt: narrow cold select, held state fetched by one-hot, distance of the joined state in the next decision | 52.60 MHz | 51.96 MHz | 22,287 | 8,807 | 13 | 4 | 72 cycles |
 | 5 | run 4 with a shifting recency list, k from threshold masks, S read in the select stage | 55.61 MHz | 57.60 MHz | 22,756 | 8,942 | 13 | 4 | 72 cycles |
+| 16 | fourth attempt: k for the candidates only, sums in one block RAM, counters a cycle late, winner as an index | 61.48 MHz | 59.47 MHz | 17,652 | 8,223 | 15 | 4 | 72 cycles |
 
 Fmax is the figure after routing. Latency is `event_start` to `table_ready`
 as the smoke testbench sees it. TRELLIS_COMB counts LUT4s, the halves of
@@ -298,3 +302,204 @@ No run at 60 MHz was made, and hold times were not looked at. `make
 link-model` (2,000 heavy events) was not run on runs 4 or 5; `make
 unit-link`, `make link-smoke` and `make link-fault` were run on the run 5
 design. The unlinked-counter change above was not made or timed.
+
+## Fourth attempt: area
+
+The aim of this attempt was about 11,000 TRELLIS_COMB per linker, half of run
+5, with Fmax on grade 7 no lower than run 5 and the same latency and ports.
+We reached 17,652 TRELLIS_COMB (78% of run 5) at 61.48 and 59.47 MHz (run
+16), so the speed aim is met and the area aim is not. Runs 6 to 16 used
+`flow/ooc.sh` as before, with the names given below, and all of them fail the
+80 MHz constraint, which ooc.sh reports as an error.
+
+### Where the area went
+
+We first synthesized pieces of run 5 alone (`synth_ecp5 -nowidelut`, then
+`nextpnr-ecp5 --pack-only --out-of-context`, throw-away files in
+`build/link/exp2`) and then the whole unit after each change in the same
+way. The table gives TRELLIS_COMB after packing. The pieces do not add up
+exactly to the unit, because packing differs in context, so the last row is
+the unit's figure from place and route less the pieces.
+
+| Function | Run 5 | Run 16 |
+|---|---|---|
+| 64 distance units, `\|du\| + \|dv\|` | 4,354 | 4,354 |
+| pairwise order, 8 groups of 28 comparators | 3,376 | 3,376 |
+| group selects, 8 `cone_group` | 2,361 | 2,361 |
+| k - 1 for all 64 entries | 2,494 | 0 |
+| decision, fetch, sums, memories, input, position, counters | 10,171 | 7,561 |
+| unit after place and route | 22,756 | 17,652 |
+
+A distance unit is three carry chains (18 CCU2C) and 20 LUT4, 68
+TRELLIS_COMB. A comparator of eleven bits costs 15 either as a chain (five
+CCU2C, one LUT4 and the packer's chain ends) or as plain LUT4, so writing the
+comparators as logic saves nothing. The per-entry k - 1 was the largest
+single waste: a signed subtraction and two limits per entry, 39 TRELLIS_COMB
+each, for a value that only the chosen candidates use.
+
+### Changes kept
+
+* k - 1 is formed for the candidates only. A cold candidate reads bitlen(S)
+  with S from its group's RAM (five more bits per word, one shared bitlen
+  after the decision) and limits bitlen(S) - bitlen(E) in the decision. A
+  recency slot forms it from S with the masks, which now sit at the use and
+  no longer after every candidate's S + E.
+* The recency list carries `x` only. Its distance is formed as ones'
+  complement magnitudes plus both signs, which synthesis maps to one chain,
+  so the negated copies and their subtractors are gone.
+* S, the four moments and EEM share one 162-bit word in block RAM. This
+  removes 120 distributed RAM cells and costs one more block RAM than the
+  plan (15 per linker against 14).
+* The two headers are plain registers (a distributed RAM before), the
+  header copy taken in cycle 3 is gone, the rounding of DIV shifts first and
+  increments eleven bits, and the decision leaves as an index (the 64-bit
+  one-hot of the pick is gone, run 13), with the front slot's index kept per
+  group for the masks (runs 14 and 16). The six masks of k - 1 are one
+  registered thermometer and its shifts (run 15, 152 TRELLIS_COMB and 185
+  flip-flops less).
+* The counters take each decision one cycle late, and the threshold test is
+  registered in stage c.
+
+Measured on the whole unit with `--pack-only` while the changes went in (on
+the quad version of run 6, see below): the first two items and the quads
+together gave 19,409, the block RAM sums and k at the use 17,574, the header,
+rounding and array write changes 17,172, and k of the cold candidates from
+the stored bitlen 16,863.
+
+### Runs
+
+| Run | Name | Design | Fmax seed 1 | Fmax seed 2 | TRELLIS_COMB | TRELLIS_FF | EBR | RAMW |
+|---|---|---|---|---|---|---|---|---|
+| 5 | link5 | before this attempt | 55.61 MHz | 57.60 MHz | 22,756 | 8,942 | 13 | 221 |
+| 6 | link6 | quads of four with their pairwise order, merged in stage c; k at the use; sums in one RAM | 53.46 MHz | | 17,564 | 8,118 | 15 | 101 |
+| 7 | link-varB | run 6 with header registers, rounding, cold k from stored bitlen, S read before the hit | 54.03 MHz | | 16,825 | 8,438 | 15 | 48 |
+| 8 | link-varA | run 7 with the pairwise groups of eight back | 59.45 MHz | | 17,393 | 8,566 | 15 | 48 |
+| 9 | link7 | run 8 with the counters one cycle late | 56.25 MHz | 57.94 MHz | 17,419 | 8,568 | 15 | 48 |
+| 10 | link-varD | run 11 with the negated copies of `x` back | 60.22 MHz | | 18,510 | 8,634 | 15 | 96 |
+| 11 | link-varC | run 9 with two S RAM copies and the 17-bit key | 62.11 MHz | 57.33 MHz | 17,913 | 8,568 | 15 | 96 |
+| 12 | link-varE | run 9 with two S RAM copies | 57.43 MHz | | 17,930 | 8,568 | 15 | 96 |
+| 13 | link-varF | run 11 with the winner as an index | 55.58 MHz | 57.69 MHz | 17,634 | 8,376 | 15 | 96 |
+| 14 | link-varG | run 13 with the front index kept per group | 58.34 MHz | 62.24 MHz | 17,618 | 8,408 | 15 | 96 |
+| 15 | link9 | run 14 with the masks as one thermometer | 60.81 MHz | 56.92 MHz | 17,470 | 8,223 | 15 | 96 |
+| 16 | link-varI | run 15 with the per-group copy formed from the wins | 61.48 MHz | 59.47 MHz | 17,652 | 8,223 | 15 | 96 |
+
+Fmax is after routing. All runs have 4 MULT18X18D and a latency of 72
+cycles. Run 16 is the design in the repository: its copy under
+`build/link/varI` and `rtl/link/` are the same files (compared with `cmp`).
+Runs 6 to 14 and 16 read their RTL from copies under `build/link/`. Run 14's
+logic with only comments changed and one unused register removed (`link8`,
+seed 1) gave 59.29 MHz against 58.34 MHz, which shows how far the figures move
+between syntheses that should be equal.
+
+**Quads (runs 6 and 7).** Pairwise order inside quads of four needs 96
+comparators instead of 224, and a group of eight then merges its two quads
+with three comparators in stage c. It saved about 570 TRELLIS_COMB against
+the pairwise groups (run 7 against run 8), but it puts a comparator behind
+the masks in stage c, and stage c became the worst path of both runs:
+
+```
+Info:   clk-to-q  0.46  0.46 Source pick_onehot_..._TRELLIS_FF_Q_1.Q
+Info:      logic  0.40 10.08 Source cold_local_c[0]_..._CCU2C_COUT_...$CCU2_COMB0.FCO
+Info:      logic  0.21 18.39 Source group[0].energy_store.0.3$DPRAM_COMB1.F
+Info:      setup  0.00 18.51 Source cold_energy[0]_TRELLIS_FF_Q_4.DI
+```
+
+We went back to the pairwise groups, whose stage c has no carry chain.
+
+**Counters and the S RAM (runs 9 to 12).** Run 9's worst path (seed 1,
+17.78 ns) went from a recency distance through the winner and the group's
+hit into the S RAM read. The two reads of the best and the second best had
+been merged by synthesis into one read whose address follows the hit. Two
+RAM copies (run 12) removed that path. Runs 6 to 9 and 12 compared a recency
+slot with an 11-bit key and the index order as carry-in, since
+`{d1, i1} < {d2, i2}` holds exactly when `d1 < d2 + (i1 < i2)`, instead of
+the 17-bit key {distance, index}. It was neither smaller nor faster (run 12
+against run 11), so the 17-bit key stays. Bringing back the negated copies
+of `x` (run 10) cost 600 TRELLIS_COMB and gained nothing.
+
+**The pick (runs 11 and 13).** In run 11 seed 2 (17.44 ns) the winner drove
+the 64-bit one-hot of the pick, with 3.3 ns on its last net. Run 13 keeps
+only the index and decodes it later, which moved the decode of the front
+slot's mask to the start of stage c, with 2.6 to 3.7 ns of routing on the
+decoded bits, and stage c was worst again. Run 14 keeps a copy of the index
+per group (a flag and the local index) so that each group decodes its own
+eight bits. Its worst paths were the decision loop into the group's hit
+and the cold join:
+
+```
+seed 1, 17.14 ns: decision loop into the group's hit
+Info:   clk-to-q  0.46  0.46 Source recent_x_v[2]_TRELLIS_FF_Q_9.Q
+Info:      logic  0.40  3.53 Source cold_local_c[2]_..._CCU2C_COUT_...
+Info:      logic  0.21 17.02 Source cold_local_c[5]_LUT4_C.F
+Info:      setup  0.00 17.14 Source cold_local_c[5]_LUT4_C_Z_TRELLIS_FF_DI.DI
+Info: 4.33 ns logic, 12.81 ns routing
+
+seed 2, 16.07 ns: cold join, bitlen(E) through k - 1, the step and the pick
+Info:   clk-to-q  0.46  0.46 Source bits_d_TRELLIS_FF_Q_1.Q
+Info:      logic  0.40  2.88 Source pick_x_u_..._CCU2C_S0_CIN_...
+Info:      logic  0.21 15.94 Source pick_x_v_LUT4_Z_8.F
+Info:      setup  0.00 16.07 Source recent_x_v[0]_TRELLIS_FF_Q_10.DI
+Info: 4.73 ns logic, 11.33 ns routing
+```
+
+**The last two runs (15 and 16).** Run 15 only simplified the masks, and
+its seed 2 (17.57 ns) went from a recency distance through the winner into
+`pick_index` and then through the compare that formed the per-group copy.
+Run 16 forms the copy from the wins directly, beside the pick. Its worst
+paths are stage c from that copy and the decision loop into the hit:
+
+```
+seed 1, 16.26 ns: per-group copy, masks, best and second best, S RAM
+Info:   clk-to-q  0.46  0.46 Source front_local[1]_TRELLIS_FF_Q.Q
+Info:      logic  0.21 13.34 Source group[1].select.local2_LUT4_Z_1.F
+Info:      logic  0.21 15.29 Source group[1].energy_second_store.0.2$DPRAM_COMB2.F
+Info:      setup  0.00 16.26 Source cold_energy[1]_TRELLIS_FF_Q_1.DI
+Info: 2.96 ns logic, 13.31 ns routing
+
+seed 2, 16.81 ns: recency distance, comparators, winner, hit
+Info:   clk-to-q  0.46  0.46 Source recent_x_u[1]_TRELLIS_FF_Q_10.Q
+Info:      logic  0.38  4.29 Source energy_write_..._CCU2C_CIN_...
+Info:      logic  0.21 16.69 Source cold_local_c[2]_LUT4_D.F
+Info:      setup  0.00 16.81 Source cold_local_c[2]_LUT4_D_Z_TRELLIS_FF_DI.DI
+Info: 4.09 ns logic, 12.72 ns routing
+```
+
+### Where the fourth attempt leaves the linker
+
+The linker now takes 17,652 TRELLIS_COMB, and two of them about 35,300 of
+the device's 83,640 LUT4, against about 45,500 before and 13,000 in the plan.
+Of the 17,652, 10,091 are the 64 distances, the pairwise order and the group
+selects, which every one-record-per-cycle search of this kind needs. The
+11,000 aimed at is therefore out of reach without a search that drops late
+entries without the pairwise order, as the third attempt already concluded.
+Quads were the one such search we built, and they cost speed.
+
+Speed is better than run 5 on both seeds (61.48 and 59.47 MHz against 55.61
+and 57.60), but seed 2 is still below the 60 MHz link_clk and both are far
+from 80 MHz. The worst paths carry 12.7 to 13.3 ns of routing against 3 to 4
+ns of logic. Runs 14 to 16 show that the same design moves by about 3 MHz
+from seed to seed, so a single seed above 60 MHz proves little.
+
+### Checks of the new logic
+
+We built nine one-off copies of the run 16 design, each with one fault in
+logic that this attempt added, and ran the smoke testbench (seed 1, 120
+events) on each (`build/link/mut`). Eight failed: the count without the
+pending opening (1,244 errors), the front slot missing from the masks (44),
+the masks unshifted (11), the per-group local index of a recency win dropped
+(98), DIV without its rounding increment (79), the recency distance without
+the sign of `x_v` (23), the second S RAM read at the best's address (4), and
+the unlinked sum taken from the wrong stage (50). The ninth, the limit of k
+at 6 instead of 7 for a cold candidate, passed, because no event of the
+testbench joins a cold entry with bitlen(S) - bitlen(E) of 6 or more and
+then depends on the one-unit move. We added a directed event for it (event
+5 of the smoke testbench), which fails on that copy, and `make link-fault`
+now plants this fault as well.
+
+### Not checked
+
+No run at 60 MHz was made, hold times were not looked at, and only seeds 1
+and 2 were run. Runs 6, 7, 8, 10 and 12 ran seed 1 only, because they
+decided between variants. The area figures of the pieces come from
+pack-only runs, not from placement. The tests on the final design are listed
+in the linker's description (section Status).

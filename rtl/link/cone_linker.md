@@ -11,7 +11,7 @@ the entry sums in a table that finalize reads. The unit is `cone_linker` in
 
 | Port | Dir | Bits | Clock | Meaning |
 |---|---|---|---|---|
-| `core_reset` | in | 1 | core_clk | asynchronous reset of the commit toggle |
+| `core_reset` | in | 1 | core_clk | a commit while it is asserted is ignored; the commit crossing itself has no reset |
 | `input_write_enable` | in | 1 | core_clk | writes `input_write_data` at `input_write_address` |
 | `input_write_address` | in | 7 | core_clk | bit 6 buffer half, bits 5 to 0 rank |
 | `input_write_data` | in | 138 | core_clk | 2D record |
@@ -73,12 +73,12 @@ on the data.
 | read | n | input buffer address |
 | p1 | n + 1 | record out of the buffer, bitlen(E), reciprocal table index |
 | p2 | n + 2 | products SU x R and SV x R |
-| p3 | n + 3 | rounding, shift and limit to 1023 |
-| a | n + 4 | all 64 distances, k per entry, order inside each group of eight |
-| c | n + 5 | one cold candidate per group |
+| p3 | n + 3 | shift, rounding and limit to 1023 |
+| a | n + 4 | all 64 distances, order inside each group of eight |
+| c | n + 5 | one cold candidate per group, its S and bitlen(S) read |
 | d | n + 6 | decision, joined state selected |
-| w | n + 7 | entry array write, sum read, `energy_write` one cycle later |
-| s | n + 8 | sums added and written |
+| w | n + 7 | entry array write, sum read, counters, `energy_write` one cycle later |
+| s | n + 8 | sums added and written with S |
 
 Slot 63 is in s in cycle 71 and `table_ready` is asserted in cycle 72, so the
 linker's fixed latency from `event_start` to `table_ready` is 72 link_clk
@@ -90,9 +90,11 @@ not part of this figure.
 
 The table of an event is read from the `table_ready` cycle until the linker's
 next `table_ready`, 72 cycles later. The counts and the header are held for
-the same time. The next event of the same linker clears the entry state in
-its cycle 3, after the previous event's last decision (its cycle 69) and last
-array write (its cycle 70).
+the same time. The header register taken at `event_start` is copied to
+`table_header` in cycle 71, so the next `event_start` must come at least 72
+cycles later, which the linker's event slots always give. The next event of
+the same linker clears the entry state in its cycle 3, after the previous
+event's last decision (its cycle 69) and last array write (its cycle 70).
 
 ## Linking loop
 
@@ -102,18 +104,19 @@ split the candidates in two kinds. Entries touched by the last three decisions
 are kept fresh in a recency list, and every other entry is cold, so its state
 in the entry array is exact and its distance can be computed ahead.
 
-The entry array (axis and bitlen(S) per entry, and an open bit) is held in
-flip-flops and written with a one-hot enable in cycle w from the newest
-decision. S of each entry lives in a small distributed RAM per group of eight,
-written at the same time. The distance stage of slot n (cycle n + 4)
-therefore sees every decision up to slot n - 4, and the decisions of slots
-n - 3 to n - 1 are not in it.
+The entry array (axis per entry and an open bit) is held in flip-flops and
+written in cycle w, with the index of the newest decision decoded into the
+enables. S and bitlen(S) of each entry live in a small distributed RAM per
+group of eight, written at the same time. The distance stage of slot n
+(cycle n + 4) therefore sees every decision up to slot n - 4, and the
+decisions of slots n - 3 to n - 1 are not in it.
 
 **Recency list.** Three slots. Slot r holds the entry touched by the decision
 r + 1 cycles back, or nothing when that record was left unlinked. Each slot
 carries the difference `x = p - a` to the record in the decision stage on
-both axes, and also `-x`, so that the decision forms `|x|` with a select
-rather than a negation. It also carries S and k - 1 for this record. The list
+both axes and S. The decision forms `|x_u| + |x_v|` as ones' complement
+magnitudes plus the two sign bits, which synthesis maps to one carry chain,
+and k - 1 from S (below), so the list carries neither `-x` nor k. The list
 shifts every cycle: the front takes the decision's pick and every other slot
 takes the slot before it, moved on to the next record by `x + (p' - p)`. A
 slot that has just won goes invalid as it moves, because its joined copy is
@@ -122,20 +125,26 @@ n - 1, n - 2 and n - 3 when slot n is decided, and only the newest copy of an
 entry is valid.
 
 **Cold candidates.** The distance stage computes all 64 distances
-(`|du| + |dv|` as ones' complement plus the two sign bits, which saves the
-negation chains), k - 1 for every entry, and inside each group of eight
-consecutive indices the 28 pairwise comparisons. In stage c each group drops
-the entries in recency slots 0 and 1 (touched by slots n - 2 and n - 3), and
+(`|du| + |dv|` in the same ones' complement form) and inside each group of
+eight consecutive indices the 28 pairwise comparisons. In stage c each group
+drops the entries in recency slots 0 and 1 (touched by slots n - 2 and n - 3),
+and
 forms the best and the second best of the rest by (distance, index). The
 decision of slot n - 1 runs in the same cycle. If it touches the group's
 best, the group passes the second best, otherwise the best. That decision can
 touch an undropped entry only through the group's own cold candidate or
 recency slot 2 (last touched by slot n - 4, so exact in the array), and both
 are checked. Only the distance and the local index leave the group, with a
-one-hot of the chosen entry. S of the best and of the second best is read
-from the group's RAM in the same stage and selected by the same hit. The
-decision fetches the rest (`du`, `dv`, k - 1) with the registered one-hot as
-an AND-OR from a copy of the per-entry state held one stage longer.
+one-hot of the chosen entry. S and bitlen(S) of the best and of the second
+best are read from the group's RAM in the same stage and selected by the same
+hit. The RAM is kept in two copies, one per read, because synthesis merges two
+reads of one RAM into a single read behind the hit, and the hit comes from the
+decision loop. The decision fetches `du` and `dv` with the registered one-hot
+as an AND-OR from a copy of the differences held one stage longer, and forms
+k - 1 = bitlen(S) - bitlen(E), limited to 0 to 6, for the eight cold
+candidates only. An earlier version kept k - 1 for all 64 entries, which took
+about 2,500 TRELLIS_COMB of subtractors and limits for values that only the
+chosen candidates use.
 
 Why this equals the sequential rule: every open entry is either in the
 recency list with its current state, or untouched since the array was read
@@ -145,19 +154,32 @@ entries is thus the nearest in-cone entry among the 11 candidates. Ties
 between a recency and a cold copy of one entry cannot arise with this list,
 and if they did the tie would go to the lower position, the recency copy.
 
-**Decision.** The recency slots form their distances from `x` and `-x`, and
-the 11 candidates are compared pairwise on (distance, index), with only the
-distance between cold candidates since their groups already order them. The
-results are ANDed with the cone test into a one-hot winner. In parallel every
-candidate computes its own joined state for this record: the step
-`(x >>> 1) >>> (k - 1)`, the new difference `x + (p' - p) - step` to the next
-record `p'` and its negation, S + E, and k - 1 for the next record. The last
-is taken from S + E alone: k reaches j when S + E reaches
-`2^(bitlen(E') + j - 2)`, tested against six masks formed a cycle ahead from
-the next record's energy E', so no carry chain sits in the loop. The winner
-(or the opening, which is computed from the record alone) selects one joined
-state into the front of the recency list as an AND-OR. The new axis
-`a' = p' - x` and bitlen(S) are written into the array one cycle later.
+**Decision.** The recency slots form their distances from `x`, and the 11
+candidates are compared pairwise on (distance, index), with only the distance
+between cold candidates since their groups already order them. The results
+are ANDed with the cone test into a one-hot winner over the candidates. In
+parallel every candidate computes its own joined state for this record: the
+step `(x >>> 1) >>> (k - 1)`, the new difference `x + (p' - p) - step` to the
+next record `p'`, and S + E. A recency
+slot takes k - 1 from its S without a carry chain: k reaches j when S reaches
+`2^(bitlen(E) + j - 2)`, tested against six masks. The masks are one
+thermometer of bitlen(E), registered as the record leaves stage c, and its
+shifts by one to five bits, which are only wiring. The winner (or the opening, which is computed from the record
+alone) selects one joined state into the front of the recency list as an
+AND-OR. The entry leaves the decision as a 6-bit index, not as a 64-bit
+one-hot, so the winner drives 45 bits of selects. The front slot's
+one-hot, which stage c needs as a mask in the next cycle, is decoded there
+from a copy kept per group, a flag that the entry is in the group and its
+local index. The decision forms the copy from the wins beside the pick, not
+from the picked index, to keep a compare off the loop. The new axis
+`a' = p' - x` is written into the array one cycle later.
+
+The entry count and the unlinked sum and count take each decision one cycle
+late, in w. The next decision adds the pending opening to the count itself
+(`entry_count + new_open`), so the winner drives one flip-flop per counter
+instead of the enables of the count and its 64-bit one-hot, which was the
+worst path of an earlier run. The threshold test `E >= T` of the record is
+registered in stage c.
 
 The example that motivated the spare (R = 20, entries A, B, C at 10, 11, 12
 from record X, the two records before X moving A to 15 and B to 14) is a
@@ -167,22 +189,39 @@ is joined and still looks best to its group for X, so the group must pass C.
 `make link-fault` builds a copy whose groups never pass the second best and
 requires the smoke testbench to fail on those events.
 
+A second directed event checks the limit of k on a cold candidate. Entry A
+opens with S = 8000, three far records follow so that A is cold, and a
+record of E = 3 joins A from 100 units away. Its k is 12 before the limit, so
+A moves by `(100 >>> 1) >>> 6 = 0`. A last record at exactly R = 200 from A
+then joins it. With the limit at 6 instead of 7, A would move by one unit and
+the last record would open an entry of its own. `make link-fault` also builds
+that copy and requires event 5 to fail.
+
 ## Position
 
 `pu = DIV(SU, E, 1023)` uses the reciprocal table of the specification,
 `floor((2^27 - 1) / m)` for m from 512 to 1023, filled at elaboration by an
-`initial` loop. Two multipliers of 23 x 18 bits form the products. A record
-with E = 0 cannot come from a clusterer. The rule leaves DIV undefined there,
-and the linker gives it position (0, 0).
+`initial` loop. Two multipliers of 23 x 18 bits form the products. The
+rounding uses `(P + 2^(16+e)) >> (17+e) = (floor(P / 2^(16+e)) + 1) >> 1`, so
+the product is shifted first and only eleven bits are incremented before the
+limit to 1023. A record with E = 0 cannot come from a clusterer. The rule
+leaves DIV undefined there, and the linker gives it position (0, 0).
 
 ## Sums
 
-SU, SV, SUU and SVV (128 bits per entry) live in block RAM, 64 entries per set
-and two sets. S and EEM live in distributed RAM. An event accumulates into
-one set while finalize reads the other, and the sets swap at `table_ready`. A
-join reads the entry in w and writes the sum in s, and a join of the same
-entry in the next cycle takes the sum from s instead of the RAM. An opening
-writes the record's own sums, so a set is never cleared.
+An entry's S, SU, SV, SUU, SVV and EEM (162 bits, the table entry as
+finalize reads it) share one block RAM word, 64 entries per set and two sets.
+An event accumulates into one set while finalize reads the other, and the
+sets swap at `table_ready`. A join reads the entry in w and writes the sums
+and the new S in s, and a join of the same entry in the next cycle takes the
+sums from s instead of the RAM. An opening writes the record's own sums, so a
+set is never cleared. The RAM has two read addresses (the join and the table
+read), so synthesis keeps two copies of five block RAMs each. Together with
+the input buffer (four) and the reciprocal table (one) that makes 15 block
+RAMs, one more than the 14 per linker in the device budget of the
+architecture plan. S and EEM took 120
+distributed RAM cells before, which the packer counts as 480 TRELLIS_COMB
+and 120 TRELLIS_RAMW, plus their read multiplexers.
 
 `energy_write`, `energy_index` and `energy_value` report every change of an
 entry's S in cycle s, for the running top 16 of finalize. The last one of an
@@ -191,9 +230,13 @@ linker's next event in cycle 78 of this one.
 
 ## Status
 
-The smoke testbench (`make link-smoke`) runs two seeds of 120 events (five of
-them the directed case, the rest random in groups of back-to-back events)
-against its own sequential reference, then the committed model cases under
+The smoke testbench (`make link-smoke`) runs two seeds of 120 events (six of
+them directed, the rest random in groups of back-to-back events) against its
+own sequential reference, then the committed model cases under
 `tests/cases/model/` against the model's `table3d.hex`. `make link-model`
 runs the 2,000 heavy events of `build/cases/full`. The out-of-context runs
 and their figures are in the linker's run record.
+
+On the present design `make link-smoke`, `make link-fault`, `make unit-link`
+(25,244 checks, none failed) and `make link-model` (2,000 events, no error)
+pass, and the latency is 72 cycles.
