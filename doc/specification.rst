@@ -332,6 +332,14 @@ is the pattern ``1010`` on a seventh ODDRX2F, a 240 MHz clock edge-aligned
 with the data. While the bunch clock is lost, or before the event phase is
 acquired, the data pairs send zeros and the forwarded clock is held low.
 
+The output idles in the same way for whole slots in the configuration
+state, during the table check, after a refused run, until the first event
+clustered after the check, and in the slots of events lost to a core or link
+reset (Latency, Lost events). A link reset or entering the configuration
+state cuts the frame on the wire, and a cut frame carries no marker and no
+CRC. A frame with a valid marker and CRC therefore always holds the model's
+content for its event.
+
 Link receivers
 --------------
 

@@ -119,7 +119,9 @@ top-slice-test:
 
 # Trigger path from the cell streams to the framer's output words, against the
 # model, in both phase cases of core_clk and link_clk (one PLL, one case) and
-# of tx_sclk, and with the receivers' cell order as well as a spread one
+# of tx_sclk, and with the receivers' cell order as well as a spread one.
+# Each run also restarts a table check with a reset and puts 13 core and link
+# resets into a run, where every frame that leaves must still be the model's.
 TOP_TRIGGER_BUILD := $(BUILD)/trigger
 TOP_TRIGGER_RTL = rtl/top/trigger_path.v rtl/top/sync_level.v $(wildcard rtl/cluster/*.v rtl/sort/*.v \
 	rtl/link/*.v rtl/final/*.v) rtl/tx/tx_framer_core.v
@@ -146,8 +148,34 @@ trigger-smoke: $(TOP_TRIGGER_BUILD)/obj/simulate $(foreach name,$(TOP_TRIGGER_CA
 	    run=$$((run + 1)); log=$(TOP_TRIGGER_BUILD)/run$$run.log; \
 	    status=0; timeout 900 $< +verilator+quiet $$phases +full_events=$(TOP_TRIGGER_FULL_EVENTS) \
 	        +case_root=$(MODEL_CASES) > $$log 2>&1 || status=$$?; \
-	    grep -E "^phase cases|^frames checked|^first cell|^margins|FAIL|rror" $$log | head -20; tail -n 1 $$log; \
+	    grep -E "^phase cases|^frames checked|^first cell|^margins|^resets|FAIL|rror" $$log | head -20; tail -n 1 $$log; \
 	    if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -Eq '^[0-9]+ passed, 0 failed$$' \
 	        || grep -q "trigger_path:" $$log; then \
 	        echo "trigger-smoke: $$phases failed (exit $$status)"; failed=1; fi; \
 	done; exit $$failed
+
+# Register path through the bus master port: geometry and electron tables,
+# settings, run control, the table check with a refused run, and a core reset
+# in the middle of the check
+TOP_REGISTERS_RTL = rtl/top/register_hub.v rtl/top/register_slice.v rtl/top/register_absent.v \
+	rtl/top/core_registers.v rtl/top/link_registers.v rtl/top/top_resets.v rtl/top/reset_sync.v \
+	$(TOP_TRIGGER_RTL)
+
+.PHONY: trigger-registers
+
+$(TOP_TRIGGER_BUILD)/registers/simulate: tests/tb/trigger_registers_tb.v tests/tb/tb_report.vh $(TOP_HEADERS) \
+	    $(TOP_REGISTERS_RTL)
+	@mkdir -p $(TOP_TRIGGER_BUILD)
+	rm -rf $(@D)
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -Itests/tb \
+	    --top-module trigger_registers_tb -Mdir $(@D) -o simulate \
+	    tests/tb/trigger_registers_tb.v $(TOP_REGISTERS_RTL) > $(TOP_TRIGGER_BUILD)/registers.build.log 2>&1 || \
+	    { tail -n 30 $(TOP_TRIGGER_BUILD)/registers.build.log; exit 1; }
+
+trigger-registers: $(TOP_TRIGGER_BUILD)/registers/simulate
+	@log=$(TOP_TRIGGER_BUILD)/registers.log; status=0; \
+	timeout 600 $< +verilator+quiet > $$log 2>&1 || status=$$?; \
+	grep -E "check took|check ended|FAIL|rror" $$log | head -20; \
+	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); echo "$$summary"; \
+	if [ $$status -ne 0 ] || ! echo "$$summary" | grep -Eq '^[0-9]+ passed, 0 failed$$' \
+	    || grep -q "trigger_path:" $$log; then echo "trigger-registers: failed (exit $$status)"; exit 1; fi

@@ -32,8 +32,11 @@ Crossings
 
 A single-bit level crosses through two flip-flops (three where noted) with no
 logic between them. A multi-bit value crosses only as a Gray-coded pointer,
-through dual-clock RAM written before its pointer moves, or held stable from
-before a synchronized toggle until after it is acknowledged. The bound on the
+through dual-clock RAM written before its pointer moves, through dual-clock
+RAM written and read at fixed cycles with a margin derived for every phase
+case (the receivers' event buffer, the linkers' input buffers and the frame
+buffer, each with its own rule below), or held stable from before a
+synchronized toggle until after it is acknowledged. The bound on the
 routed delay applies to every net from the launching flip-flop or RAM to the
 first flip-flop of the destination, and must be met in the routed design.
 
@@ -69,8 +72,9 @@ that toggle when it comes back up.
 The phase case bits of the timing unit come from the tx, core and link
 domains and are read in bx_clk. They change only while the phase is acquired,
 so a read during acquisition may return a mixed value. The status levels
-(table error, phase acquired, PLL locks, domains in reset) are independent
-bits, each with its own synchronizer.
+(table error, check in progress, run active, run refused, phase acquired, PLL
+locks, domains in reset) are independent bits, each with its own
+synchronizer.
 
 Link receivers
 ~~~~~~~~~~~~~~
@@ -78,7 +82,10 @@ Link receivers
 =============================== ==================== ============================================== =========
 Signal                          From, to             Synchronizer                                   Bound
 =============================== ==================== ============================================== =========
-layer event buffer              rx_sclk, core_clk    dual-clock EBR, read after its pointer moves   10 ns
+layer event buffer              rx_sclk, core_clk    dual-clock EBR, a block is read while it is    none
+                                                     written, so its safety rests on the arrival
+                                                     window and the read margins (Link receivers,
+                                                     Read margins), not on the pointer
 write pointer, 4 bits           rx_sclk, core_clk    Gray code, two flip-flops                      8 ns
 rx_sclk activity toggle         rx_sclk, core_clk    three flip-flops                               8 ns
 restart hold                    core_clk, rx_sclk    reset synchronizer of 2 stages                 none
@@ -131,7 +138,10 @@ linker header and half          core_clk, link_clk   held from the commit until 
 linker turn                     link_clk, core_clk   two flip-flops, stable 10 ns around the read   8 ns
 configuration state             eth_clk, core, link  two flip-flops, tables held stable by run      none
                                                      control
-run state                       eth_clk, tx_sclk     two flip-flops                                 none
+output enable (run state)       core_clk, tx_sclk    two flip-flops, from ``output_enable``, seen   8 ns
+                                                     210 ns or more from a decision
+core abort level                core_clk, link_clk   two flip-flops, seen within 50 ns, 93 ns       8 ns
+                                                     ahead of the first clean linker start
 frame pairs                     link_clk, tx_sclk    dual-clock RAM, each pair written a tx_sclk    8 ns
                                                      period or more before its read
 =============================== ==================== ============================================== =========
@@ -148,6 +158,8 @@ commit toggle                   link_clk, tx_sclk    three flip-flops, edge dete
                                                      decision cycle at 16.7 ns ahead
 committed half                  link_clk, tx_sclk    held from the commit toggle until the next     8 ns
                                                      commit
+writer alive                    link_clk, tx_sclk    three flip-flops, cleared asynchronously by    8 ns
+                                                     link_reset, output idle within 41.7 ns
 =============================== ==================== ============================================== =========
 
 The framer's CLKDIVF runs free, so tx_sclk never depends on tx_reset.

@@ -5,7 +5,19 @@ the first marker bit of the event's earliest input pair reaches its pin, and
 With ``i(t)`` the index of the last rising edge of the bunch clock at
 ``bx_clk_in`` at or before ``t``, the latency is ``L = i(t_out) - i(t_in)``.
 L must be the same for every event, across relocks of any link and across
-losses and returns of the bunch clock, and at most 120.
+losses and returns of the bunch clock.
+
+The requirement is 3.0 us from the first input word to the first output
+word, in time. Counted in crossings as above, L of 120 still allows
+``t_out - t_in`` up to 3,025 ns plus the output delay, so the two figures
+disagree and the requirement's is kept: ``t_out - t_in`` must be at most
+3,000 ns for the latest arrival phase, the largest ``d`` that a later
+acquisition can give and an output delay of 16 ns. With the figures of the
+receivers and the schedule below that is
+``658.3 + 56.3 + 2,233.3 + 16 = 2,963.9`` ns (``t_in`` to ``T_A``, ``T_A``
+to ``E``, ``E`` to bit 0 at the tx_sclk edge, output delay), so the image
+meets it with 36 ns to spare and L is 117. The earliest case is
+``650 + 14.6 + 2,229.2 = 2,893.8`` ns.
 
 The budget below is the plan's and sums to 114 crossings. The figure that the
 image achieves is a fixed number, set at design time, and reported in the
@@ -32,21 +44,21 @@ The integrated path is measured by the trigger path smoke test
 layer cells and checks every output word, and the receivers' part follows
 from the latency figure below. Figures are in crossings from ``t_in``, for
 the streaming receivers with the verdict in core cycle 5 and the clusterer's
-56 cycles from the verdict.
+47 cycles from the verdict.
 
 ========================================== ===== ===========================================================
 Step                                       BX    Source
 ========================================== ===== ===========================================================
 First input bit to the event edge ``E``    28    ``floor((h + ARRIVAL_RX) / 3) + 1``, h 3 to 5
 ``E`` to the layer verdict, core cycle 5   4.0   schedule, 100 ns in case 0
-Verdict to ``cluster_done``                22.4  clusterer, 56 core cycles
+Verdict to ``cluster_done``                18.8  clusterer, 47 core cycles
 Sorter start to its commit toggle          3.2   sorter, 8 core cycles
-Commit to the linker start                 3.1   76.7 ns in case 0, of which 66.7 ns are needed
+Commit to the linker start                 3.3   83.3 ns in case 0, of which 66.7 ns are needed
 Linker start to ``table_ready``            48    linker, 72 link cycles
 ``table_ready`` to the first pair's commit 8.0   finalize, 12 link cycles
-Commit to the framer decision              1.3   33.3 ns in case 0, of which 25 ns are needed
+Commit to the framer decision              1.7   41.7 ns in case 0, of which 25 ns are needed
 Decision to bit 0 on the pin               2.3   framer, 7 tx_sclk cycles
-Total                                      120.3 ``OUTPUT_BX`` 92 plus 28, so L is 120
+Total                                      117.3 ``OUTPUT_BX`` 89 plus 28, so L is 117
 ========================================== ===== ===========================================================
 
 The smoke test found every frame at exactly ``OUTPUT_BX`` crossings after its
@@ -377,14 +389,14 @@ strobe in the slot named.
 Step                            Domain  Cycle               Case 0      Case 1
 =============================== ======= =================== =========== ===========
 layer verdict                   core    5 of slot 0         100         95
-``cluster_done``, sorter start  core    1 of slot 1         660         655
-commit toggle (end of cycle 8)  core    9 of slot 1         740         735
-linker start, ``LINK_START`` 12 link    0 of link slot 1    816.7       808.3
-``table_ready``                 link    0 of link slot 3    2,016.7     2,008.3
-first pair and its commit       link    11 of link slot 3   2,200.0     2,191.7
-commit toggle                   link    12 of link slot 3   2,216.7     2,208.3
-framer decision                 tx      53 of tx slot 3     2,250.0     2,245.8
-bit 0 leaves                    tx      60 of tx slot 3     2,308.3     2,304.2
+``cluster_done``, sorter start  core    52 of slot 0        570         565
+commit toggle (end of cycle 59) core    0 of slot 1         650         645
+linker start, ``LINK_START`` 7  link    0 of link slot 1    733.3       725.0
+``table_ready``                 link    0 of link slot 3    1,933.3     1,925.0
+first pair and its commit       link    11 of link slot 3   2,116.7     2,108.3
+commit toggle                   link    12 of link slot 3   2,133.3     2,125.0
+framer decision                 tx      44 of tx slot 3     2,175.0     2,170.8
+bit 0 leaves                    tx      51 of tx slot 3     2,233.3     2,229.2
 =============================== ======= =================== =========== ===========
 
 The strobe of each domain moves by half its period between its two cases,
@@ -397,25 +409,28 @@ fails below the need.
 ================================ ============ ================================================ ============
 Transfer                         From, to     Need                                             Least margin
 ================================ ============ ================================================ ============
-sorter commit to linker start    core, link   toggle 3 link cycles and one more ahead, 66.7 ns 73.3 ns
-linker turn to the sorter        link, core   stable 10 ns on both sides of its sample          180 ns
-sorter record n to linker read   core, link   written before it is read                        90 ns
-finalize commit to decision      link, tx     16.7 ns and one tx period, 25 ns                 29.2 ns
-frame pair p to its read         link, tx     written before it is read                        45.8 ns
+sorter commit to linker start    core, link   toggle 3 link cycles and one more ahead, 66.7 ns 80.0 ns
+linker turn to the sorter        link, core   stable 10 ns on both sides of its sample          186.7 ns
+sorter record n to linker read   core, link   written before it is read                        96.7 ns
+finalize commit to decision      link, tx     16.7 ns and one tx period, 25 ns                 37.5 ns
+frame pair p to its read         link, tx     written before it is read                        54.2 ns
 ================================ ============ ================================================ ============
 
 The least margins are over the two cases of PLL B and the two of tx_sclk.
-With the core and link cases set apart, which cannot happen on the board but
-which the smoke test can run, the first three come to 68.3, 175 and 85 ns
-and still meet their needs.
+With the core and link cases set apart, which cannot happen on the board, the
+commit and the first record keep 75.0 and 91.7 ns by the same arithmetic and
+still meet their needs. The smoke test can run that way but was not run so on
+this schedule.
 
 The sorter writes record n at the core edge ``Tc + 10n`` ns after the commit
 toggle ``Tc``, and the linker reads it at ``L + 16.7(n + 1)`` from its start
-``L``, so the margin only grows along the event. The same holds for the frame
-pairs, written one per link cycle from the commit toggle ``Tw`` and read one per
-two tx_sclk cycles from ``D + 16.7`` ns, where ``D`` is the decision cycle. A
-buffer half is written again two events later (1,200 ns for the framer, 2,400
-ns for a linker), long after its last read.
+``L``, so the record margin grows by 6.7 ns per record and is least for record
+0. The frame pairs are written one per link cycle from the commit toggle
+``Tw`` and read one per two tx_sclk cycles from ``D + 16.7`` ns, where ``D`` is
+the decision cycle. Both run at 16.7 ns per pair, so the pair margin stays at
+its least value along the whole frame and does not grow. A buffer half is
+written again two events later (1,200 ns for the framer, 2,400 ns for a
+linker), long after its last read.
 
 The linker turn is the choice of linker. A link_clk register toggles in every
 ``link_event_start`` cycle and so names the linker of the next link slot.
@@ -424,7 +439,69 @@ reads it through two flip-flops when the sorter starts and sends the event
 to that linker, alternating the buffer halves of each linker, so the choice
 follows the link side after any reset of either domain.
 
-``OUTPUT_BX`` is 92. ``LINK_START`` and ``READ_OFFSET`` are the smallest that
+Lost events
+^^^^^^^^^^^
+
+An event that a reset may have damaged is never sent. Its slot idles, as for
+any slot without a frame (see Idle under Output framer), so a frame with a
+valid marker and CRC always carries the content that the model gives for its
+event. The framer cuts the frame on the wire when its writer is lost (Resets
+under Output framer). Ahead of the framer the trigger path decides for each
+linker event whether it is lost, and finalize's commit of a lost event is held
+back. Finalize still writes its pairs into the buffer half, which no decision
+then takes.
+
+A linker event is lost when any of the following holds.
+
+* The core abort level was high, as seen on link_clk, in any cycle from the
+  linker's start to its ``table_ready``.
+* Its commit did not arrive before its start (``table_input_late``), so the
+  linker ran empty.
+* It starts in one of the first four link slots after a link reset. The reset
+  clears the linkers' pending commits and the linker turn, so the first start
+  of each linker after the release may take a stale half or none.
+
+The abort level is a core_clk register that core_reset sets asynchronously.
+It is cleared when the sorter starts the first event whose cells all came
+after the clusterers had recovered from the reset. After the release every
+clusterer zeroes its cell map for 512 core_clk cycles and publishes the events
+that meet the clear as empty, with clean flags. We count the first strobe after
+the release as the start of slot 1 and its cycles from there on. The release
+comes one to 60 cycles before that strobe, so the clear ends by cycle 511. The
+cells of the event with its verdict in slot ``k`` come after the verdict of
+slot ``k - 1``, that is from cycle ``60(k - 2) + 6``, which is past 511 for
+``k`` of 11 and more (cycle 546 for ``k`` = 11, 486 for ``k`` = 10). The sorter
+takes the event of slot ``k`` at ``DONE_CYCLE`` (52) of the same slot, so the
+abort level is cleared at the sorter start after the eleventh strobe.
+``trigger_path.v`` derives both numbers from ``VERDICT_CYCLE``,
+``CLUSTER_LATENCY`` and the length of the clear.
+
+The level reaches link_clk through two flip-flops, within three link_clk edges
+(50 ns) of a change. A core reset at time ``r`` cuts the record stream of the
+event being written (records from ``Tc`` to ``Tc + 630`` ns). That event's
+linker starts 80 ns or more after ``Tc`` and has its table 1,200 ns after
+its start, so it sees the level by ``r + 50`` ns whether it started before or
+after the reset. The level then stays high for more than eleven slots, so
+every event that could hold cells, clusters or records from before the release
+or from the clear sees it. The level drops at the end of cycle 52 of the slot
+of the eleventh strobe and is seen on link_clk within 50 ns, while the clean
+event's commit toggles 70 ns after the drop and its linker starts at least
+80 ns later. The clean event is therefore kept with 100 ns to spare.
+
+We idle the slot instead of sending a flagged frame. The flags in the frame
+describe the links of an event that did arrive, and a receiver that checks
+only the CRC would take a flagged partial event for a real one. The event
+number of the next frame shows the gap.
+
+The rule is conservative. It also drops events that were complete in a linker
+when the core reset came, and the first four link slots after a link reset
+even when their commit was not stale. In the reset run of the trigger path
+smoke test (``make trigger-smoke``, 13 resets of 30 to 1,000 ns placed on
+the frame, the record stream and the linker event) a core reset cost 13 to 15
+slots and a link reset 7 to 9 slots, including the cut frame, in every phase
+case. Every other frame of the run equalled the model's.
+
+``OUTPUT_BX`` is 89. ``LINK_START`` and ``READ_OFFSET`` are the smallest that
 meet the needs above, with one condition more on ``READ_OFFSET``: bit 0 must
 leave 4.2 or 8.3 ns into its crossing (``TX_START + READ_OFFSET + 8`` one more
 than a multiple of three), so that both tx cases and an output delay below
@@ -478,7 +555,7 @@ reads: every pair must be written at a link_clk edge before the tx_sclk edge
 that reads it, by one tx_sclk period or more in every phase case. Finalize
 in the image commits with pair 0 and writes pairs 1 to 28 in the next 28
 link_clk cycles, and the schedule of the trigger path places the decision
-cycle 29.2 ns or more after that commit and every read 45.8 ns or more after
+cycle 37.5 ns or more after that commit and every read 54.2 ns or more after
 its write. A writer that commits after its last pair, as finalize's own
 testbenches do, meets the same rule with room to spare.
 
@@ -491,9 +568,10 @@ Idle
 
 The output idles, with every data pair at 0 and the forwarded clock held low,
 for a whole slot when ``tx_enable`` is low in its decision cycle or no frame
-is available for it. If ``tx_enable`` goes low or tx_reset is asserted
-during a frame, the output idles from the next cycle on and the rest of the
-frame is lost. A frame is never started in the middle of a slot.
+is available for it. If ``tx_enable`` goes low, tx_reset is asserted or the
+writer is lost during a frame, the output idles from the next cycle on and
+the rest of the frame is lost. A frame is never started in the middle of a
+slot.
 
 Resets
 ^^^^^^
@@ -502,8 +580,26 @@ A tx_reset alone idles the output, clears the availability and loses the
 frames committed while it is asserted. The buffer content is kept, and the
 first slot after the release takes a frame only if a commit arrives after
 the release. A link_reset alone ignores writes and commits while it is
-asserted and leaves the tx_sclk side running. The commit crossing has no
-reset, so neither reset makes a commit appear.
+asserted and in the cycle of its release. The commit crossing has no reset,
+so neither reset makes a commit appear.
+
+A link_reset also means that the pairs behind a committed first pair may
+never be written. The framer therefore treats a lost writer as it treats
+``tx_enable`` low. A link_clk flip-flop (writer alive) is cleared
+asynchronously by link_reset, so a stopped link_clk counts as well, and is set
+again by the first link_clk edge after the release. It reaches tx_sclk
+through three flip-flops. While the synchronized level is low, the output
+idles, the frame on the wire is cut and the available frame is dropped. A
+frame committed before the reset is thus never sent after it, and the first
+frame after the release needs a commit made after the release.
+
+The synchronized level falls on the third tx_sclk edge after link_reset is
+asserted, or on the fourth when the first stage resolves late, and the output
+idles from the next edge, at most 41.7 ns after the assertion. The last word
+sent was read from the buffer at most one tx_sclk cycle (8.3 ns) after the
+assertion. Every pair is written 54.2 ns or more before its first read, so
+every word that leaves was written before the reset, 45.8 ns to spare, and a
+cut frame never carries a marker or a CRC.
 
 In the timing unit, each domain's reset clears that domain's strobe and
 measurement. The marker synchronizers have no reset. A bx_reset stops the

@@ -13,7 +13,7 @@ Address                     Access Content
 =========================== ====== =====================================================
 ``0x0000``                  RO     identifier ``0x43414C4F``
 ``0x0004``                  RW     run control, bit 0 configuration state (1 after reset), bits 14 to 8 hold a domain in reset (bx, rx, core, link, tx, mem, rgmii_rx)
-``0x0008``                  RO     status, bit 0 table error, bit 1 bunch clock present, bit 2 event phase acquired, bit 3 input clock present, bits 6 to 4 PLL A, B and C locked, bits 22 to 16 domain in reset (order as in run control)
+``0x0008``                  RO     status, bit 0 table error, bit 1 bunch clock present, bit 2 event phase acquired, bit 3 input clock present, bits 6 to 4 PLL A, B and C locked, bit 7 table check in progress, bit 8 run active, bit 9 run refused, bits 22 to 16 domain in reset (order as in run control)
 ``0x000C``                  RO     latency L in crossings
 ``0x0010``                  RW     cone radius R, 11 bits
 ``0x0014``                  RW     seed threshold T, 13 bits
@@ -25,7 +25,7 @@ Address                     Access Content
 ``0x0200 + 4p``             RO     pair ``p`` alignment error count
 ``0x0300 + 4l``             RO     layer ``l`` CRC error count
 ``0x0380 + 4l``             RO     layer ``l`` relock count
-``0x0010_0000 + A``         WO     geometry table, ``A = (layer << 13) + (cell << 4) + (word << 2)``
+``0x0010_0000 + A``         RW     geometry table, ``A = (layer << 13) + (cell << 4) + (word << 2)``
 ``0x0020_0000 + 4i``        RW     electron table entry ``i``, bit 0
 ``0x0040_0000`` and up      none   framer registers, none yet
 ``0x0080_0000`` and up      none   SDRAM window, not built yet
@@ -36,10 +36,11 @@ of the entry's bits 49 to 20), word 1 neighbors 3 to 5 (entry bits 79 to 50)
 and word 2 holds u and v (entry bits 19 to 0). Tables are written only in the
 configuration state. A table write outside it completes with an error, and so
 does a write to a layer above 13 or a word above 2. The electron table reads
-back in any state. The geometry tables cannot be read, because the
-clusterers give their tables no read port for the bus, and a read of a
-geometry address completes with an error. The table check of the next
-section tests their consistency, but not that they hold what was written.
+back in any state. A geometry table reads back in the configuration state
+only, because the read borrows the port of the clusterer's pass for one
+cycle: a read outside it, or of a layer above 13 or a word above 2,
+completes with an error. A geometry read completes four core_clk cycles
+after the slice hands it over.
 
 Run control and the table check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -47,23 +48,56 @@ Run control and the table check
 The image comes out of the board reset in the configuration state. The host
 loads the tables and the settings there and then clears run control bit 0.
 Every clusterer then checks its geometry table against the two rules of Layer
-geometry, which takes 3,587 core_clk cycles (35.9 us). When all 14 tables
-pass, the run starts and the output pairs carry frames from the next tx_sclk
-slot on. When one fails, the run is refused: status bit 0 (table error) is
-set and run control bit 0 returns to 1 by itself. The table error stays set
-until the configuration state is left again.
+geometry, which takes 3,587 core_clk cycles (35.9 us), and status bit 7 is
+set meanwhile. When all 14 tables pass, the run starts (status bit 8). When
+one fails, the run is refused: status bits 0 (table error) and 9 (run
+refused) are set and the outputs stay idle.
+
+Run control is written only by the host, and a refusal leaves bit 0 clear. To
+load corrected tables the host sets bit 0, which clears the refusal, writes
+the tables and clears bit 0 again. The table error stays set until the next
+check starts. Because the hardware never changes bit 0, a write by value that
+only sets or clears a domain reset bit keeps the state as it is, and starts
+no check.
 
 The trigger path keeps its schedule in every state, but the output pairs idle
-(zeros, clock low) in the configuration state, during the check and after a
-refused run, as they do while ``tx_enable`` is low. Setting bit 0 during a
-run idles the outputs within 100 ns, and the frame on the wire is cut short.
+(zeros, clock low) in the configuration state, during the check, after a
+refused run, and for the first slots of a run, as they do while ``tx_enable``
+is low. Setting bit 0 during a run idles the outputs within 100 ns, and the
+frame on the wire is cut short.
+
+While the check runs, the clusterers give their geometry read ports to it,
+so an event whose cells arrive during the check is clustered wrongly even if
+the check passes. The outputs are turned on with the fifth core strobe after
+the check ends, which makes the first frame sent that of the first event
+whose cells all came after the check:
+
+* The check ends in core slot ``j``, after that slot's strobe and before the
+  next one. The cells of the event with its verdict
+  in slot ``j + 1`` may have come before that, and those of the event with
+  its verdict in slot ``j + 2`` come after the verdict of slot ``j + 1``, so
+  the event of slot ``j + 2`` is the first good one.
+* Its frame is decided 2,175 ns after the event edge of its slot (Trigger path
+  schedule), and that of the event before it at 1,575 ns.
+* The fifth strobe after the check begins at 1,845 to 1,850 ns after the event
+  edge of slot ``j + 2``. The output enable is a core_clk register set at the
+  end of that strobe cycle and reaches tx_sclk through two flip-flops, so it
+  is seen in tx_sclk between 1,860 and 1,885 ns. That is 285 ns after the
+  decision of slot ``j + 1`` and 290 ns before that of slot ``j + 2``.
+
+Bit 0 of that frame leaves 2,233 ns after the event edge of slot ``j + 2``,
+so the first frame leaves 2.8 to 3.4 us after the check ends.
+
 The check result is kept through every domain reset, so a run goes on after
 a core or link reset with the tables it has. A core reset during the check
-leaves the run waiting, and the host then sets and clears bit 0 again.
+stops the clusterers' check units, so the check starts again from the
+beginning in the second core_clk cycle after the release, with status bit 7
+set throughout.
 
 The configuration state reaches core_clk and link_clk through two flip-flops
-each, the run state goes from core_clk to tx_sclk the same way, and the table
-error returns to eth_clk with the other status levels.
+each, the output enable goes from core_clk to tx_sclk the same way, and the
+table error, check, run and refusal levels return to eth_clk with the other
+status levels.
 
 The cone radius and the seed threshold can be written in any state. An event
 that is being linked when one of them changes may be linked with both values,

@@ -25,15 +25,15 @@ Reset of one domain alone
      - Latency and phase case answer with an error. The held phase distance is kept.
    * - rx
      - rx_sclk stopped (front end off)
-     - Every layer loses lock and is emptied, with its flags set in the output frame, until it has relocked after the release.
+     - Every layer loses lock and is emptied, with its flags set in the output frame, until it has relocked after the release. An event that the reset cuts before its verdict is never delivered. A core reset alone leaves every layer locked.
      - Pair status and counters answer with an error. The counters keep their values.
    * - core
      - PLL B unlocked
-     - Events in the clusterers and the sorter are lost. The content of the frames of those events is stated with those units.
+     - Every event in the clusterers, the sorter and the linkers is lost, and so are the events sorted in the eleven slots after the release, while the clusterers clear their cell maps. Their slots idle. A table check in progress starts again at the release.
      - Geometry tables answer with an error.
    * - link
      - PLL B unlocked
-     - Events in the linkers and finalize are lost.
+     - The frame on the wire is cut. Every event in the linkers and finalize is lost, and so are the events that start in the first four link slots after the release. Their slots idle.
      - Cone radius, seed threshold and the electron table answer with an error. The values are kept.
    * - tx
      - PLL A unlocked
@@ -51,6 +51,11 @@ Reset of one domain alone
      - PHY in reset
      - Received packets are dropped.
      - Not affected.
+
+A slot whose event was lost to a reset idles for the whole slot, as when no
+frame is available, and never carries a frame with a valid marker and CRC
+whose content differs from the model's. The rules that make it so are under
+Lost events and under the framer's Resets, both in the latency section.
 
 The bunch clock loss and a PLL A unlock reset the bx, core, link and tx
 domains together. A PLL B unlock resets core and link. Only the run control
@@ -70,8 +75,13 @@ domain's register slice. The slice follows these rules.
 * It may have been carried out just before the reset, so an error reply to a
   write means that the write may or may not have taken effect. Every register
   is written by value, so the host can repeat the write.
-* The first request after the far domain leaves reset is carried out normally.
-  It may wait a few cycles until the slice has seen the release.
+* A request issued in the first cycles after the far domain leaves reset,
+  while the near half still sees the far half down (its eight-cycle hold and
+  the synchronizer, under 1 us at the slowest far clock), completes with an
+  error at once like a request to a domain in reset, and is never carried
+  out. The first request after the near
+  half has seen the far half come up is carried out normally, so a host that
+  repeats a failed request gets the normal reply.
 
 Inside the slice, the far half goes down on either domain's reset and stays
 down for at least eight far clock cycles. While it is down, its acknowledge

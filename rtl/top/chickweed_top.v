@@ -248,16 +248,21 @@ module chickweed_top (
     wire configuration_core;
     wire configuration_link;
     wire running;
-    wire running_tx;
+    wire checking;
     wire table_error;
+    wire run_refused;
+    wire output_enable;
+    wire output_enable_tx;
 
     sync_level configuration_core_sync (.clock(core_clk), .level_in(config_state), .level_out(configuration_core));
     sync_level configuration_link_sync (.clock(link_clk), .level_in(config_state), .level_out(configuration_link));
-    sync_level running_sync (.clock(tx_sclk), .level_in(running), .level_out(running_tx));
+    sync_level output_enable_sync (.clock(tx_sclk), .level_in(output_enable), .level_out(output_enable_tx));
 
     wire [13:0]      geometry_write_enable;
     wire [10:0]      geometry_write_address;
     wire [31:0]      geometry_write_data;
+    wire [13:0]      geometry_read_enable;
+    wire [14*32-1:0] geometry_read_data;
     wire [10:0]      cone_radius;
     wire [12:0]      seed_threshold;
     wire             electron_write_enable;
@@ -284,9 +289,14 @@ module chickweed_top (
         .geometry_write_enable(geometry_write_enable),
         .geometry_write_address(geometry_write_address),
         .geometry_write_data({14{geometry_write_data}}),
+        .geometry_read_enable(geometry_read_enable),
+        .geometry_read_data(geometry_read_data),
         .configuration(configuration_core),
         .running(running),
+        .checking(checking),
         .table_error(table_error),
+        .run_refused(run_refused),
+        .output_enable(output_enable),
         .link_clk(link_clk),
         .link_reset(link_reset),
         .link_event_start(link_event_start),
@@ -304,7 +314,8 @@ module chickweed_top (
         .frame_write_commit(frame_write_commit)
     );
 
-    // The outputs idle in the configuration state and after a refused run.
+    // The outputs idle in the configuration state, during the table check,
+    // after a refused run and until the first event clustered after the check.
     tx_framer #(.READ_OFFSET(READ_OFFSET)) framer (
         .tx_eclk(tx_eclk),
         .tx_reset(tx_reset),
@@ -315,7 +326,7 @@ module chickweed_top (
         .frame_write_data(frame_write_data),
         .frame_write_commit(frame_write_commit),
         .tx_event_start(tx_event_start),
-        .tx_enable(tx_enable && running_tx),
+        .tx_enable(tx_enable && output_enable_tx),
         .tx_sclk(tx_sclk),
         .tx_data(tx_data),
         .tx_clk_out(tx_clk_out)
@@ -363,6 +374,9 @@ module chickweed_top (
         .config_state(config_state),
         .domain_reset_request(domain_reset_request),
         .table_error(table_error),
+        .checking(checking),
+        .run_active(running),
+        .run_refused(run_refused),
         .bx_present(bx_present),
         .phase_acquired(phase_acquired),
         .rx_present(rx_present),
@@ -457,7 +471,9 @@ module chickweed_top (
         .local_error(local_error[2]),
         .geometry_write_enable(geometry_write_enable),
         .geometry_write_address(geometry_write_address),
-        .geometry_write_data(geometry_write_data)
+        .geometry_write_data(geometry_write_data),
+        .geometry_read_enable(geometry_read_enable),
+        .geometry_read_data(geometry_read_data)
     );
 
     link_registers link_block (

@@ -33,6 +33,9 @@ module register_hub (
 
     // status, asynchronous unless noted
     input  wire         table_error,
+    input  wire         checking,
+    input  wire         run_active,
+    input  wire         run_refused,
     input  wire         bx_present,
     input  wire         phase_acquired,
     input  wire         rx_present,
@@ -52,15 +55,15 @@ module register_hub (
     localparam MEM = 5;
 
     // status synchronizers
-    wire [11:0] status_seen;
+    wire [14:0] status_seen;
 
-    sync_level #(.WIDTH(12)) status_sync (
+    sync_level #(.WIDTH(15)) status_sync (
         .clock(clock),
-        .level_in({domain_in_reset, pll_locked, phase_acquired, table_error}),
+        .level_in({run_refused, run_active, checking, domain_in_reset, pll_locked, phase_acquired, table_error}),
         .level_out(status_seen)
     );
 
-    wire [31:0] status = {9'd0, status_seen[11:5], 9'd0, status_seen[4:2], rx_present,
+    wire [31:0] status = {9'd0, status_seen[11:5], 6'd0, status_seen[14:12], status_seen[4:2], rx_present,
                           status_seen[1], bx_present, status_seen[0]};
 
     // error counters, never cleared
@@ -91,29 +94,21 @@ module register_hub (
     wire to_mem = reg_address[31:23] == 9'd1;
     wire [5:0] target = aligned ? {to_mem, to_tx, to_link, to_core, to_rx, to_bx} : 6'd0;
 
-    // run control, kept through an eth reset
-    // A table check that fails refuses the run: the configuration state
-    // comes back when the table error rises, ahead of a host write.
-    reg  table_error_previous;
-    wire run_refused = status_seen[0] && !table_error_previous;
+    reg waiting;
 
+    // Run control, kept through an eth reset. Only the host writes it. A
+    // refused run leaves bit 0 clear and shows in status, so a write by value
+    // that changes only a domain reset bit never starts another check.
     always @(posedge clock or posedge config_reset)
         if (config_reset) begin
             config_state <= 1'b1;
             domain_reset_request <= 7'd0;
-            table_error_previous <= 1'b0;
-        end else begin
-            table_error_previous <= status_seen[0];
-            if (reg_valid && reg_write && reg_address == 32'h0000_0004) begin
-                config_state <= reg_write_data[0];
-                domain_reset_request <= reg_write_data[14:8];
-            end
-            if (run_refused)
-                config_state <= 1'b1;
+        end else if (reg_valid && reg_write && reg_address == 32'h0000_0004 && !waiting && !reset) begin
+            config_state <= reg_write_data[0];
+            domain_reset_request <= reg_write_data[14:8];
         end
 
     // bus
-    reg waiting;
 
     always @(posedge clock or posedge reset)
         if (reset) begin

@@ -5,7 +5,9 @@
 // each event to the linker that takes the next link slot, linker A and B taking
 // turns. Finalize writes each frame into the framer buffer as soon as its table
 // is ready and commits it with the first word pair, so the framer reads at a
-// fixed tx phase while the rest of the frame is still being written.
+// fixed tx phase while the rest of the frame is still being written. An event
+// that a core reset or a missing commit may have damaged is never committed,
+// so its slot idles.
 module trigger_path (
     // cell streams
     input  wire             core_clk,
@@ -23,9 +25,14 @@ module trigger_path (
     input  wire [13:0]      geometry_write_enable,
     input  wire [10:0]      geometry_write_address,
     input  wire [14*32-1:0] geometry_write_data,
+    input  wire [13:0]      geometry_read_enable,
+    output wire [14*32-1:0] geometry_read_data,
     input  wire             configuration,
     output reg              running,
+    output reg              checking,
     output reg              table_error,
+    output reg              run_refused,
+    output reg              output_enable,
 
     // linkers and finalize
     input  wire             link_clk,
@@ -69,36 +76,74 @@ module trigger_path (
 
     // The check starts when run control leaves the configuration state. Its
     // result is cleared only by the next configuration, so a core reset in a
-    // run keeps the run going with the tables it has.
+    // run keeps the run going with the tables it has. A core reset during the
+    // check stops the clusterers' check units, so the check starts again in
+    // the second cycle after the release.
     wire [LAYERS-1:0] check_done;
     wire [LAYERS-1:0] check_error;
     reg               configuration_previous = 1'b0;
-    reg               checking = 1'b0;
     reg  [LAYERS-1:0] checked_layers = {LAYERS{1'b0}};
-    wire              check_start = configuration_previous && !configuration;
+    reg               core_released = 1'b1;
+    reg               check_restart = 1'b0;
+    wire              check_enter = configuration_previous && !configuration;
+    wire              check_start = check_enter || check_restart;
     wire [LAYERS-1:0] checked_now = checked_layers | check_done;
 
     initial running = 1'b0;
+    initial checking = 1'b0;
     initial table_error = 1'b0;
+    initial run_refused = 1'b0;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            core_released <= 1'b1;
+        else
+            core_released <= 1'b0;
 
     always @(posedge core_clk) begin
         configuration_previous <= configuration;
+        check_restart <= core_released && !core_reset && checking && !configuration;
         if (configuration) begin
             checking <= 1'b0;
             running <= 1'b0;
+            run_refused <= 1'b0;
         end else if (check_start) begin
             checking <= 1'b1;
             checked_layers <= {LAYERS{1'b0}};
             table_error <= 1'b0;
-        end else if (checking) begin
+        end else if (checking && !core_reset) begin
             checked_layers <= checked_now;
             if (&checked_now) begin
                 checking <= 1'b0;
                 running <= !(|check_error);
                 table_error <= |check_error;
+                run_refused <= |check_error;
             end
         end
     end
+
+    // Output enable
+    // Events whose cells came while the check held the geometry read ports
+    // were clustered wrongly. The first good event has its verdict in the
+    // slot of the second strobe after the check ends, and its frame is
+    // decided 2,175 ns after that slot's event edge. The enable rises with
+    // the fifth strobe, 1,850 ns after that edge, which is after the decision
+    // of the event before it (1,575 ns).
+    localparam integer ENABLE_STROBES = 5;
+
+    reg [2:0] enable_count = 3'd0;
+
+    always @(posedge core_clk) begin
+        if (!running || configuration) begin
+            enable_count <= 3'd0;
+            output_enable <= 1'b0;
+        end else if (core_event_start && !output_enable) begin
+            enable_count <= enable_count + 1'b1;
+            output_enable <= enable_count == 3'(ENABLE_STROBES - 1);
+        end
+    end
+
+    initial output_enable = 1'b0;
 
     // -------------------------------------------------------- clusterers
 
@@ -145,6 +190,9 @@ module trigger_path (
                 .table_write_enable(geometry_write_enable[layer]),
                 .table_write_address(geometry_write_address),
                 .table_write_data(geometry_write_data[32*layer +: 32]),
+                .table_read_enable(geometry_read_enable[layer]),
+                .table_read_address(geometry_write_address),
+                .table_read_data(geometry_read_data[32*layer +: 32]),
                 .check_start(check_start),
                 .check_done(check_done[layer]),
                 .check_error(check_error[layer])
@@ -163,6 +211,34 @@ module trigger_path (
             assign rank_record[138*layer +: 138] = {layer[3:0], unit_record[138*layer +: 134]};
         end
     endgenerate
+
+    // ---------------------------------------------------- core abort level
+
+    // A core reset may cut the sorter's record stream after its commit, and
+    // after the release every clusterer zeroes its cell map for MAP_CLEAR
+    // cycles and publishes the events that meet the clear as empty. The abort
+    // level is set by the reset and cleared when the sorter starts the first
+    // event whose cells all came after the clear. Counting the first strobe
+    // after the release as slot 1, that event has its verdict in slot
+    // CLEAN_SLOT and is sorted after strobe CLEAN_STROBES. Every linker event
+    // that sees the level is dropped. MAP_CLEAR must follow the clusterer.
+    localparam integer MAP_CLEAR = 512;
+    localparam integer CLEAN_SLOT = 2 + (MAP_CLEAR - VERDICT_CYCLE + 58) / 60;
+    localparam integer CLEAN_STROBES = CLEAN_SLOT + (VERDICT_CYCLE + CLUSTER_LATENCY) / 60;
+
+    reg [3:0] strobes_since_reset;
+    reg       core_abort;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            strobes_since_reset <= 4'd0;
+            core_abort <= 1'b1;
+        end else begin
+            if (core_event_start && strobes_since_reset != 4'd15)
+                strobes_since_reset <= strobes_since_reset + 1'b1;
+            if (sort_start && strobes_since_reset >= CLEAN_STROBES[3:0])
+                core_abort <= 1'b0;
+        end
 
     // ------------------------------------------------------------ sorter
 
@@ -262,6 +338,43 @@ module trigger_path (
         end
     endgenerate
 
+    // ------------------------------------------------------ lost events
+
+    // A linker event is lost when the abort level was seen at any time from
+    // its start to its table, when its commit came late, or when it is one of
+    // the first four link slots after a link reset, which clears the linkers'
+    // pending commits and the turn. Finalize still writes a lost event, but
+    // its commit is held back, so the framer idles for that slot.
+    wire abort_seen;
+
+    sync_level abort_sync (.clock(link_clk), .level_in(core_abort), .level_out(abort_seen));
+
+    reg [2:0] link_settle;
+    reg [1:0] event_abort;
+    reg [FINAL_LATENCY-1:0] lost_delay;
+    wire      link_fresh = link_settle != 3'd4;
+    wire      table_lost = |(table_ready & (event_abort | table_input_late)) || abort_seen;
+
+    always @(posedge link_clk or posedge link_reset)
+        if (link_reset) begin
+            link_settle <= 3'd0;
+            event_abort <= 2'b11;
+            lost_delay <= {FINAL_LATENCY{1'b0}};
+        end else begin
+            if (link_event_start && link_fresh)
+                link_settle <= link_settle + 1'b1;
+            for (integer x = 0; x < 2; x = x + 1)
+                if (linker_start[x])
+                    event_abort[x] <= abort_seen || link_fresh;
+                else if (abort_seen)
+                    event_abort[x] <= 1'b1;
+            lost_delay <= {lost_delay[FINAL_LATENCY-2:0], table_ready != 2'b00 && table_lost};
+        end
+
+    wire final_commit;
+
+    assign frame_write_commit = final_commit && !lost_delay[FINAL_LATENCY-1];
+
     // ---------------------------------------------------------- finalize
 
     finalize #(.COMMIT_PAIR(0)) final_unit (
@@ -286,7 +399,7 @@ module trigger_path (
         .frame_write_enable(frame_write_enable),
         .frame_write_address(frame_write_address),
         .frame_write_data(frame_write_data),
-        .frame_write_commit(frame_write_commit)
+        .frame_write_commit(final_commit)
     );
 
 `ifndef SYNTHESIS
@@ -294,8 +407,9 @@ module trigger_path (
 
     // Every strobe of the path must come at its fixed cycle. Each unit's own
     // latency is checked always, and the places in the slot only after two
-    // slots of regular length, because a shift of the event phase while it
-    // is acquired lengthens one slot of each domain.
+    // slots of regular length and inside the regular length of the current
+    // one, because a shift of the event phase while it is acquired
+    // lengthens one slot of each domain.
     reg [LAYERS-1:0] verdict_delay [0:CLUSTER_LATENCY-1];
     reg [SORT_LATENCY-1:0] sort_delay = {SORT_LATENCY{1'b0}};
     reg [1:0] linker_delay [0:SORT_LATENCY-1];
@@ -315,20 +429,20 @@ module trigger_path (
         verdict_delay[0] <= core_reset ? {LAYERS{1'b0}} : layer_verdict;
         for (integer n = 1; n < CLUSTER_LATENCY; n = n + 1)
             verdict_delay[n] <= core_reset ? {LAYERS{1'b0}} : verdict_delay[n-1];
-        sort_delay <= {sort_delay[SORT_LATENCY-2:0], sort_start && !core_reset};
+        sort_delay <= core_reset ? {SORT_LATENCY{1'b0}} : {sort_delay[SORT_LATENCY-2:0], sort_start};
         linker_delay[0] <= next_linker ? 2'b10 : 2'b01;
         for (integer n = 1; n < SORT_LATENCY; n = n + 1)
             linker_delay[n] <= linker_delay[n-1];
 
         if (!core_reset) begin
             for (integer l = 0; l < LAYERS; l = l + 1)
-                if (layer_verdict[l] && core_cycle != VERDICT_CYCLE[6:0] && core_regular >= 2)
+                if (layer_verdict[l] && core_cycle != VERDICT_CYCLE[6:0] && core_regular >= 2 && core_cycle < 7'd60)
                     $error("trigger_path: layer %0d verdict in core cycle %0d, expected %0d", l, core_cycle,
                            VERDICT_CYCLE);
             if (cluster_done != verdict_delay[CLUSTER_LATENCY-1])
                 $error("trigger_path: cluster_done %b, verdicts %0d cycles before %b", cluster_done,
                        CLUSTER_LATENCY, verdict_delay[CLUSTER_LATENCY-1]);
-            if (cluster_done != {LAYERS{1'b0}} && !sort_start && core_regular >= 2)
+            if (cluster_done != {LAYERS{1'b0}} && !sort_start && core_regular >= 2 && core_cycle < 7'd60)
                 $error("trigger_path: cluster_done in core cycle %0d, the sorter starts in %0d", core_cycle,
                        DONE_CYCLE);
             if (input_commit != (sort_delay[SORT_LATENCY-1] ? linker_delay[SORT_LATENCY-1] : 2'b00))
@@ -346,19 +460,19 @@ module trigger_path (
     integer link_count = 0;
 
     always @(posedge link_clk) begin
-        ready_delay <= {ready_delay[FINAL_LATENCY-2:0], table_ready != 2'b00 && !link_reset};
+        ready_delay <= link_reset ? {FINAL_LATENCY{1'b0}} : {ready_delay[FINAL_LATENCY-2:0], table_ready != 2'b00};
         link_count <= link_event_start ? 1 : link_count + 1;
         if (link_reset || core_reset)
             link_slots <= 0;
         else if (link_event_start)
             link_slots <= link_count == 36 ? link_slots + 1 : 0;
         if (!link_reset) begin
-            if ((table_ready & ~linker_start) != 2'b00 && link_slots > 3)
+            if ((table_ready & ~linker_start) != 2'b00 && link_slots > 3 && (link_count < 36 || link_event_start))
                 $error("trigger_path: table_ready %b outside its linker's start %b", table_ready, linker_start);
             if ((table_ready & table_input_late) != 2'b00 && link_slots > 6)
                 $error("trigger_path: linker input late %b after %0d link slots", table_input_late, link_slots);
-            if (frame_write_commit != ready_delay[FINAL_LATENCY-1])
-                $error("trigger_path: finalize commit %b, table ready %0d cycles before %b", frame_write_commit,
+            if (final_commit != ready_delay[FINAL_LATENCY-1])
+                $error("trigger_path: finalize commit %b, table ready %0d cycles before %b", final_commit,
                        FINAL_LATENCY, ready_delay[FINAL_LATENCY-1]);
         end
     end

@@ -7,12 +7,12 @@
 localparam integer CORE_START = 4;
 
 // The receivers send the verdict in core cycle 5 of the slot that decided the
-// event, and the clusterer publishes 56 cycles after the verdict.
+// event, and the clusterer publishes 47 cycles after the verdict.
 localparam integer VERDICT_CYCLE = 5;
-localparam integer CLUSTER_LATENCY = 56;
-localparam integer LINK_START = 12;
-localparam integer READ_OFFSET = 53;
-localparam integer OUTPUT_BX = 92;
+localparam integer CLUSTER_LATENCY = 47;
+localparam integer LINK_START = 7;
+localparam integer READ_OFFSET = 44;
+localparam integer OUTPUT_BX = 89;
 
 localparam integer TX_START = 0;
 

@@ -5,6 +5,7 @@
 // framer takes the half of the latest commit seen since the previous decision,
 // or idles for the whole slot, and streams its 72 words towards the ODDRX2F
 // inputs, one per tx_sclk cycle, behind the writes that are still going on.
+// A link reset stops those writes, so it cuts the frame like tx_enable low.
 module tx_framer_core #(
     parameter integer READ_OFFSET = 0
 ) (
@@ -26,11 +27,20 @@ module tx_framer_core #(
     // link_clk side
     // ------------------------------------------------------------------
 
+    // The writer is alive from the first link_clk edge after link_reset and
+    // drops asynchronously with it, so a stopped link_clk reads as lost too.
+    reg writer_alive = 1'b0;
+    always @(posedge link_clk or posedge link_reset)
+        if (link_reset)
+            writer_alive <= 1'b0;
+        else
+            writer_alive <= 1'b1;
+
     // two halves of 36 word pairs, word 2p in the upper half
     reg [47:0] buffer [0:127];
 
     always @(posedge link_clk)
-        if (frame_write_enable && !link_reset)
+        if (frame_write_enable && writer_alive)
             buffer[frame_write_address] <= frame_write_data;
 
     // The commit crossing has no reset, so a reset on either side can never
@@ -39,7 +49,7 @@ module tx_framer_core #(
     reg commit_toggle = 1'b0;
     reg commit_half = 1'b0;
     always @(posedge link_clk)
-        if (!link_reset) begin
+        if (writer_alive) begin
             if (frame_write_enable)
                 last_half <= frame_write_address[6];
             if (frame_write_commit) begin
@@ -56,6 +66,16 @@ module tx_framer_core #(
     always @(posedge tx_sclk)
         commit_sync <= {commit_sync[1:0], commit_toggle};
     wire commit_seen = commit_sync[1] ^ commit_sync[2];
+
+    // Losing the writer acts like tx_enable low and also drops the frame
+    // that is available, because the pairs behind its first one may never be
+    // written. Three flip-flops (25 ns) fit in the 54.2 ns by which every
+    // pair is written ahead of its read.
+    (* async_reg = "true" *) reg [2:0] alive_sync = 3'b000;
+    always @(posedge tx_sclk)
+        alive_sync <= {alive_sync[1:0], writer_alive};
+    wire writer_seen = alive_sync[2];
+    wire send_enable = tx_enable && writer_seen;
 
     // slot position
     reg [6:0] slot_count;
@@ -85,7 +105,7 @@ module tx_framer_core #(
         end else begin
             if (commit_seen)
                 latest_half <= commit_half;
-            if (decide)
+            if (decide || !writer_seen)
                 available <= 1'b0;
             else if (commit_seen)
                 available <= 1'b1;
@@ -100,7 +120,7 @@ module tx_framer_core #(
             reading <= 1'b0;
             read_half <= 1'b0;
             read_word <= 7'd0;
-        end else if (!tx_enable) begin
+        end else if (!send_enable) begin
             reading <= 1'b0;
         end else if (decide) begin
             reading <= frame_ready;
@@ -141,7 +161,7 @@ module tx_framer_core #(
             data_valid <= 1'b0;
             data_word <= 7'd0;
         end else begin
-            buffer_valid <= reading && tx_enable;
+            buffer_valid <= reading && send_enable;
             buffer_word <= read_word;
             data_valid <= buffer_valid && tx_enable;
             data_word <= buffer_word;
@@ -169,7 +189,7 @@ module tx_framer_core #(
             send_last <= 1'b0;
         end else begin
             send_word <= frame_word;
-            send_valid <= data_valid && tx_enable;
+            send_valid <= data_valid && send_enable;
             send_last <= data_word == 7'd71;
         end
 
@@ -219,7 +239,7 @@ module tx_framer_core #(
         if (tx_reset) begin
             out_word <= 24'h000000;
             out_clock <= 4'b0000;
-        end else if (send_valid && tx_enable) begin
+        end else if (send_valid && send_enable) begin
             out_word <= send_last ? {8'hA3, crc_marker(crc)} : send_word;
             out_clock <= 4'b1010;
         end else begin

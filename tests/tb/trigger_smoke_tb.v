@@ -18,8 +18,10 @@ module trigger_smoke_tb;
     integer link_case = -1;
     integer tx_case = 0;
     integer full_events = 300;
+    integer reset_only = -1;
     string  case_root = "build/cases";
-    string  case_list = "smoke,isolated,badcrc,full,badtable";
+    localparam string CASE_LIST = "smoke,isolated,badcrc,full,badtable,restart:smoke,resets:full";
+    string  case_list = CASE_LIST;
 
     initial begin
         if (!$value$plusargs("core_case=%d", core_case)) core_case = 0;
@@ -27,8 +29,10 @@ module trigger_smoke_tb;
         if (link_case < 0) link_case = core_case;
         if (!$value$plusargs("tx_case=%d", tx_case)) tx_case = 0;
         if (!$value$plusargs("full_events=%d", full_events)) full_events = 300;
-        if (!$value$plusargs("cases=%s", case_list)) case_list = "smoke,isolated,badcrc,full,badtable";
+        if (!$value$plusargs("cases=%s", case_list)) case_list = CASE_LIST;
         if (!$value$plusargs("case_root=%s", case_root)) case_root = "build/cases";
+        if (!$value$plusargs("verbose=%d", check_verbose)) check_verbose = 4;
+        if (!$value$plusargs("reset_only=%d", reset_only)) reset_only = -1;
     end
 
     // ------------------------------------------------------------- clocks
@@ -137,7 +141,11 @@ module trigger_smoke_tb;
     reg  [14*32-1:0]   geometry_write_data = 0;
     reg                configuration = 1'b1;
     wire               running;
+    wire               checking;
     wire               table_error;
+    wire               run_refused;
+    wire               output_enable;
+    wire               output_enable_tx;
     reg  [10:0]        cone_radius = 11'd0;
     reg  [12:0]        seed_threshold = 13'd0;
     reg                electron_write_enable = 1'b0;
@@ -166,9 +174,14 @@ module trigger_smoke_tb;
         .geometry_write_enable(geometry_write_enable),
         .geometry_write_address(geometry_write_address),
         .geometry_write_data(geometry_write_data),
+        .geometry_read_enable(14'd0),
+        .geometry_read_data(),
         .configuration(configuration),
         .running(running),
+        .checking(checking),
         .table_error(table_error),
+        .run_refused(run_refused),
+        .output_enable(output_enable),
         .link_clk(link_clk),
         .link_reset(link_reset),
         .link_event_start(link_event_start),
@@ -186,6 +199,11 @@ module trigger_smoke_tb;
         .frame_write_commit(frame_write_commit)
     );
 
+    // run state into tx_sclk, as the top level takes it
+    sync_level output_enable_sync (.clock(tx_sclk), .level_in(output_enable), .level_out(output_enable_tx));
+
+    bit force_output = 1'b0;
+
     tx_framer_core #(.READ_OFFSET(READ_OFFSET)) framer (
         .tx_sclk(tx_sclk),
         .tx_reset(tx_reset),
@@ -196,7 +214,7 @@ module trigger_smoke_tb;
         .frame_write_data(frame_write_data),
         .frame_write_commit(frame_write_commit),
         .tx_event_start(tx_event_start),
-        .tx_enable(1'b1),
+        .tx_enable(output_enable_tx || force_output),
         .out_word(out_word),
         .out_clock(out_clock)
     );
@@ -348,17 +366,30 @@ module trigger_smoke_tb;
 
     // Core slot n carries event plan_event[n] of the loaded case, or an empty
     // event when it is -1.
+    // A slot may also be marked idle, where no frame may leave, or excused,
+    // where a reset may cost its frame. A frame that does leave in an excused
+    // slot is still compared with the model.
     integer plan_event [0:MAX_SLOTS-1];
     integer plan_case [0:MAX_SLOTS-1];
+    bit     slot_idle [0:MAX_SLOTS-1];
+    bit     slot_excused [0:MAX_SLOTS-1];
     integer case_number = -1;
     integer frames_checked = 0;
     integer frames_planned = 0;
+    integer frames_lost = 0;
+    integer frames_cut = 0;
+    integer frames_seen = 0;
     real    cell_first_time [0:MAX_SLOTS-1];
+    real    cut_allowed_until = -1.0;
+    integer cut_by_reset = 0;
+    real    reset_quiet_until = -1.0;
 
     initial
         for (integer n = 0; n < MAX_SLOTS; n = n + 1) begin
             plan_event[n] = -1;
             plan_case[n] = -1;
+            slot_idle[n] = 1'b0;
+            slot_excused[n] = 1'b0;
         end
 
     // ---------------------------------------------------------- cell driver
@@ -460,10 +491,17 @@ module trigger_smoke_tb;
             end else
                 word_index = word_index + 1;
             frame_bits[1727 - 24 * word_index -: 24] = out_word;
-            if (word_index == 71) frame_done;
+            if (word_index == 71) begin
+                frames_seen = frames_seen + 1;
+                frame_done;
+            end
         end else begin
-            check("no idle cycle inside a frame", word_index < 0 || word_index == 71,
-                  $sformatf("idle after word %0d", word_index));
+            // A link reset cuts the frame on the wire, and nothing else may.
+            if (word_index >= 0 && word_index < 71 && $realtime < cut_allowed_until)
+                frames_cut = frames_cut + cut_by_reset;
+            else
+                check("no idle cycle inside a frame", word_index < 0 || word_index == 71,
+                      $sformatf("idle after word %0d", word_index));
             word_index = -1;
         end
     end
@@ -491,6 +529,9 @@ module trigger_smoke_tb;
         number_known = 1'b1;
         number_previous = number;
         slot_previous = slot;
+        if (placed && slot >= 0 && slot < MAX_SLOTS)
+            check("no frame before the first event clustered after the check", !slot_idle[slot],
+                  $sformatf("%s: frame in slot %0d", case_name, slot));
         if (placed && slot >= 0 && slot < MAX_SLOTS && plan_event[slot] >= 0 && plan_case[slot] == case_number) begin
             e = plan_event[slot];
             check("frame equals the model", (frame_bits & ~NUMBER_MASK & ~CRC_MASK) === (frames[e] & ~NUMBER_MASK & ~CRC_MASK),
@@ -536,7 +577,8 @@ module trigger_smoke_tb;
     always @(posedge core_clk) begin
         for (integer x = 0; x < 2; x = x + 1)
             if (dut.input_commit[x] === 1'b1) commit_time[x] = $realtime;
-        if (!core_reset && slot_cycle(core_edge, CORE_START, core_case, 60) == DONE_CYCLE - 1) begin
+        if (!core_reset && slot_cycle(core_edge, CORE_START, core_case, 60) == DONE_CYCLE - 1
+            && $realtime >= reset_quiet_until) begin
             sample_time = $realtime;
             if ($realtime - flip_time < margin_turn_min) margin_turn_min = $realtime - flip_time;
             check("linker turn settled before its sample", $realtime - flip_time >= 10.0 - 0.01,
@@ -546,13 +588,13 @@ module trigger_smoke_tb;
 
     always @(posedge link_clk) begin
         // the turn flips at the end of each link_event_start cycle
-        if (link_event_start === 1'b1 && !link_reset) begin
+        if (link_event_start === 1'b1 && !link_reset && $realtime >= reset_quiet_until) begin
             flip_time = $realtime;
             if ($realtime - sample_time < margin_turn_min) margin_turn_min = $realtime - sample_time;
             check("linker turn held after its sample", $realtime - sample_time >= 10.0 - 0.01,
                   $sformatf("changed %0.3f ns after the sample", $realtime - sample_time));
         end
-        if (frame_write_commit === 1'b1) final_commit_time = $realtime;
+        if (dut.final_commit === 1'b1) final_commit_time = $realtime;
     end
 
     // linker_start is seen at the edge that ends its cycle
@@ -562,7 +604,8 @@ module trigger_smoke_tb;
                 real started;
                 started = $realtime - 600.0 / 36;
                 link_starts = link_starts + 1;
-                if (commit_time[x] > start_time[x]) begin
+                if ($realtime < reset_quiet_until) begin
+                end else if (commit_time[x] > start_time[x]) begin
                     if (started - commit_time[x] < margin_link_min) margin_link_min = started - commit_time[x];
                     check("sorter commit 4 link cycles before the linker start",
                           started - commit_time[x] >= 4 * 600.0 / 36 - 0.01,
@@ -574,7 +617,8 @@ module trigger_smoke_tb;
             end
 
     always @(posedge tx_sclk)
-        if (slot_cycle(tx_edge, TX_START, tx_case, 72) == READ_OFFSET && final_commit_time > 0.0 && running) begin
+        if (slot_cycle(tx_edge, TX_START, tx_case, 72) == READ_OFFSET && final_commit_time > 0.0 && running
+            && $realtime >= reset_quiet_until) begin
             if ($realtime - final_commit_time < margin_tx_min) margin_tx_min = $realtime - final_commit_time;
             check("finalize commit 17 ns and a tx cycle before the decision",
                   $realtime - final_commit_time >= 3 * 600.0 / 72 - 0.01 && $realtime - final_commit_time < 600.0,
@@ -587,16 +631,49 @@ module trigger_smoke_tb;
         current_slot = core_slot_of(core_edge < 0 ? 0 : core_edge);
     endfunction
 
-    task automatic run_case(input string name, input integer limit);
-        integer first, e, n, wait_cycles;
+    // Resets of the reset run, each in its own slot: the offset from that
+    // slot's event edge, the length, and whether it is a link reset. The link
+    // resets fall on the frame of the slot (decision at 2,250 ns, writes up
+    // to 2,683 ns, reads to 2,850 ns), the core resets on the sorter's record
+    // stream (commit at 740 ns, record 63 at 1,370 ns) and on the linker's
+    // event (reads from 817 ns, table at 2,017 ns).
+    localparam integer RESETS = 13;
+    localparam integer RESET_SPACING = 20;
+    localparam real RESET_OFFSET [0:RESETS-1] = '{2230.0, 2300.0, 2450.0, 2650.0, 2800.0,
+                                                  745.0, 800.0, 940.0, 1140.0, 1370.0, 1000.0, 1500.0, 1950.0};
+    localparam real RESET_LENGTH [0:RESETS-1] = '{50.0, 1000.0, 50.0, 300.0, 50.0,
+                                                  30.0, 1000.0, 30.0, 300.0, 30.0, 30.0, 1000.0, 30.0};
+    localparam bit RESET_LINK [0:RESETS-1] = '{1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0};
+
+    // The reset is asserted at any time and released just after a rising
+    // edge of its clock, as the reset synchronizers do.
+    task automatic pulse_reset(input bit link, input real length);
+        if (link) link_reset = 1'b1;
+        else core_reset = 1'b1;
+        #(length);
+        if (link) begin
+            @(posedge link_clk);
+            #0.1 link_reset = 1'b0;
+        end else begin
+            @(posedge core_clk);
+            #0.1 core_reset = 1'b0;
+        end
+    endtask
+
+    task automatic run_case(input string name, input integer limit, input string mode);
+        integer first, e, n, k, base, wait_cycles, lost, excused;
+        real    at;
         bit broken;
         case_name = name;
         read_case({case_root, "/", name}, limit);
         broken = table_broken();
 
-        // configuration: tables, then the check when it is left
+        // configuration: tables, then the check when it is left. Entering it
+        // cuts the frame on the wire.
         @(negedge core_clk);
         configuration = 1'b1;
+        cut_allowed_until = $realtime + 150.0;
+        cut_by_reset = 0;
         repeat (4) @(negedge core_clk);
         cone_radius = case_radius[10:0];
         seed_threshold = case_threshold[12:0];
@@ -605,32 +682,119 @@ module trigger_smoke_tb;
         case_number = case_number + 1;
         @(negedge core_clk);
         configuration = 1'b0;
+        n = current_slot();
+        frames_seen = 0;
+
+        // A loss of the bunch clock 10 us into the check resets every domain
+        // of the path for 2 us. The check must start again at the release.
+        if (mode == "restart") begin
+            #10000.0;
+            check("check in progress before the reset", checking && !running && !table_error,
+                  $sformatf("checking %b running %b table error %b", checking, running, table_error));
+            core_reset = 1'b1;
+            link_reset = 1'b1;
+            tx_reset = 1'b1;
+            #2000.0;
+            @(posedge core_clk) #0.1 core_reset = 1'b0;
+            @(posedge link_clk) #0.1 link_reset = 1'b0;
+            @(posedge tx_sclk) #0.1 tx_reset = 1'b0;
+        end
+
         for (wait_cycles = 0; wait_cycles < 20000 && !running && !table_error; wait_cycles = wait_cycles + 1)
             @(negedge core_clk);
         check("table check verdict", running != table_error && table_error == broken,
               $sformatf("%s: running %b, table error %b, table broken %b after %0d cycles", name, running,
                         table_error, broken, wait_cycles));
-        $display("%s: table check %0d core cycles, table error %b", name, wait_cycles, table_error);
+        check("run state flags", !checking && run_refused == broken,
+              $sformatf("%s: checking %b, run refused %b, table broken %b", name, checking, run_refused, broken));
+        $display("%s%s: table check %0d core cycles, table error %b", mode == "" ? "" : {mode, " "}, name,
+                 wait_cycles, table_error);
 
-        // The run is refused on a broken table, but the path still runs and
-        // its frames still follow the model's fallback rule.
+        // No frame of an event whose cells came during the check may leave.
+        // A refused run sends nothing, but the path still runs and its frames
+        // still follow the model's fallback rule, so the testbench turns the
+        // output on by itself to compare them.
         first = current_slot() + 2;
+        for (k = n; k < first; k = k + 1) slot_idle[k] = 1'b1;
+        if (broken) begin
+            repeat (6) @(posedge tx_event_start);
+            check("refused run keeps the outputs idle", !output_enable && !output_enable_tx && frames_seen == 0,
+                  $sformatf("%s: output enable %b, %0d frames since the check", name, output_enable, frames_seen));
+            @(negedge core_clk);
+            force_output = 1'b1;
+            first = current_slot() + 2;
+        end
         for (e = 0; e < case_events; e = e + 1) begin
             plan_case[first + e] = case_number;
             plan_event[first + e] = e;
         end
         frames_planned = frames_planned + case_events;
+
+        // Each reset excuses the slots whose events it can reach, from 3,000
+        // ns before it to 2,700 ns after its release for a link reset, and to
+        // 7,200 ns for a core reset, whose release starts the clusterers' map
+        // clear.
+        if (mode == "resets")
+            for (k = 0; k < RESETS; k = k + 1) if (reset_only < 0 || reset_only == k) begin
+                base = first + 6 + RESET_SPACING * k;
+                at = 600.0 * base + RESET_OFFSET[k];
+                for (e = base - 5; e <= base + 16; e = e + 1)
+                    if (600.0 * e >= at - 3000.0
+                        && 600.0 * e <= at + RESET_LENGTH[k] + (RESET_LINK[k] ? 2700.0 : 7200.0))
+                        slot_excused[e] = 1'b1;
+                if (base + 16 >= first + case_events)
+                    fail_now($sformatf("%s has too few events for %0d resets", name, RESETS));
+            end
+
+        if (mode == "resets")
+            for (k = 0; k < RESETS; k = k + 1) if (reset_only < 0 || reset_only == k) begin
+                base = first + 6 + RESET_SPACING * k;
+                at = 600.0 * base + RESET_OFFSET[k];
+                #(at - $realtime);
+                reset_quiet_until = at + RESET_LENGTH[k] + 3000.0;
+                if (RESET_LINK[k]) begin
+                    cut_allowed_until = at + 100.0;
+                    cut_by_reset = 1;
+                end
+                pulse_reset(RESET_LINK[k], RESET_LENGTH[k]);
+            end
+
         n = first + case_events + 6;
         while (current_slot() < n + OUTPUT_BX / 24 + 2) @(negedge core_clk);
-        for (e = 0; e < case_events; e = e + 1)
-            check("every planned frame seen", plan_event[first + e] == -2,
-                  $sformatf("%s event %0d (slot %0d) gave no frame", name, e, first + e));
+        cut_allowed_until = $realtime + 150.0;
+        cut_by_reset = 0;
+        force_output = 1'b0;
+        lost = 0;
+        excused = 0;
+        for (e = 0; e < case_events; e = e + 1) begin
+                excused = excused + slot_excused[first + e];
+            if (slot_excused[first + e] && plan_event[first + e] != -2)
+                lost = lost + 1;
+            else
+                check("every planned frame seen", plan_event[first + e] == -2,
+                      $sformatf("%s event %0d (slot %0d) gave no frame", name, e, first + e));
+        end
+        frames_lost = frames_lost + lost;
+        if (mode == "resets") begin
+            for (k = 0; k < RESETS; k = k + 1) if (reset_only < 0 || reset_only == k) begin : per_reset
+                integer slots_lost;
+                base = first + 6 + RESET_SPACING * k;
+                slots_lost = 0;
+                for (e = base - 5; e <= base + 16; e = e + 1)
+                    slots_lost = slots_lost + (slot_excused[e] && plan_event[e] != -2);
+                $display("reset %0d: %s reset at %0.0f ns for %0.0f ns, %0d frames lost", k,
+                         RESET_LINK[k] ? "link" : "core", RESET_OFFSET[k], RESET_LENGTH[k], slots_lost);
+            end
+            $display("resets: %0d in %0d excused slots, %0d frames lost, %0d cut", RESETS, excused, lost, frames_cut);
+            check("frames cut by the link resets", frames_cut > 0 && frames_cut <= 5 || reset_only >= 0,
+                  $sformatf("%0d frames cut", frames_cut));
+        end
         $display("%s: %0d events in slots %0d to %0d", name, case_events, first, first + case_events - 1);
     endtask
 
     initial begin : main
-        string list, name;
-        integer i, start;
+        string list, name, mode;
+        integer i, start, colon;
         declare("frame equals the model");
         declare("frame starts OUTPUT_BX crossings after its event edge");
         declare("frame CRC");
@@ -642,6 +806,10 @@ module trigger_smoke_tb;
         declare("finalize commit 17 ns and a tx cycle before the decision");
         declare("linker turn settled before its sample");
         declare("linker turn held after its sample");
+        declare("no frame before the first event clustered after the check");
+        declare("run state flags");
+        declare("refused run keeps the outputs idle");
+        declare("no idle cycle inside a frame");
         #1;
         $display("phase cases: core %0d, link %0d, tx %0d; full case %0d events; %s stream", core_case, link_case,
                  tx_case, full_events, stream);
@@ -656,10 +824,22 @@ module trigger_smoke_tb;
             if (list[i] == ",") begin
                 name = list.substr(start, i - 1);
                 start = i + 1;
-                if (name.len() > 0) run_case(name, name == "full" ? full_events : 0);
+                mode = "";
+                colon = -1;
+                for (integer c = 0; c < name.len(); c = c + 1)
+                    if (name[c] == ":") colon = c;
+                if (colon > 0) begin
+                    mode = name.substr(0, colon - 1);
+                    name = name.substr(colon + 1, name.len() - 1);
+                end
+                if (mode != "" && mode != "restart" && mode != "resets")
+                    fail_now({"unknown run ", mode});
+                if (name.len() > 0)
+                    run_case(name, name == "full" ? (mode == "resets" ? 6 + RESET_SPACING * RESETS + 10 : full_events) : 0,
+                             mode);
             end
 
-        $display("frames checked: %0d of %0d planned", frames_checked, frames_planned);
+        $display("frames checked: %0d of %0d planned, %0d lost to resets", frames_checked, frames_planned, frames_lost);
         $display("first cell to first output bit: %0.3f to %0.3f ns (%0.2f to %0.2f crossings)",
                  latency_first_min, latency_first_max, latency_first_min / 25.0, latency_first_max / 25.0);
         $display("event edge to first output bit: OUTPUT_BX %0d crossings", OUTPUT_BX);

@@ -3,8 +3,9 @@
 Finalize (`rtl/final/finalize.v`) runs on link_clk at 60 MHz, so it is timed at
 80 MHz, a third above. Every run in the table is `flow/ooc.sh NAME finalize 80
 7 1 rtl/final/finalize.v` (seed 1, static placer), with its files in
-`build/ooc/NAME-s7-seed1/`, except final-80i, which was run on a copy. The
-committed version meets the target at 83.1 MHz (final-80h). Its LUT4 and
+`build/ooc/NAME-s7-seed1/`, except final-80i, which was run on a copy, and
+final-80j, run on seeds 1 and 2. The committed version (final-80j) meets the
+target at 81.8 and 82.7 MHz. Its LUT4 and
 MULT18 counts do not fit the plan's budget.
 
 | Run | Change | Fmax (MHz) | LUT4 | FF | MULT18 | EBR |
@@ -16,8 +17,9 @@ MULT18 counts do not fit the plan's budget.
 | final-80e | found-above chain as one OR per slot | 61.4 | 5,702 | 3,391 | 22 | 2 |
 | final-80f | found-above chain through kept groups of four | 59.2 | 5,710 | 3,391 | 22 | 2 |
 | final-80g | slot match no longer gates the comparison, squares of the top nine bits of SU and SV from a table | 64.9 | 6,137 | 3,355 | 20 | 3 |
-| final-80h | bitlen(S x S) from bitlen(S), normalization one stage later (committed) | 83.1 | 6,186 | 3,371 | 20 | 3 |
+| final-80h | bitlen(S x S) from bitlen(S), normalization one stage later | 83.1 | 6,186 | 3,371 | 20 | 3 |
 | final-80i | final-80h with two stages merged for latency 10 (not committed) | 67.9 | 6,311 | 3,122 | 20 | 3 |
+| final-80j | pairs cut from the last stage (latency 11), commit with the first pair in the image, electron table read port; seeds 1 and 2 | 81.8, 82.7 | 6,422 | 3,324 | 20 | 4 |
 
 The plan's budget is 3,500 LUT4, 6 EBR and 12 MULT18.
 
