@@ -15,24 +15,35 @@ pass it silently.
 Testbenches
 -----------
 
-=================== ================= ================================ ===================================
-Testbench           Make target       Device under test                Stimulus and reference
-=================== ================= ================================ ===================================
-``tb_link_driver``  ``tb-driver``     the link driver model itself     ``tests/cases/tb/link_random``
-``tb_rx``           ``tb-rx``         ``rx_links`` with the DELAYF,    model cases ``badcrc`` (traffic) and
-                                      IDDRX2F, ECLKSYNCB and CLKDIVF   ``falselock`` (repeated layer), the
-                                      models                           directed false-lock payload
-``tb_top``          ``tb-top``        ``chickweed_top`` from its pins, the same as ``tb_rx``, with core_clk
-                                      cell streams tapped inside       and the event start from the image
-``tb_framer``       ``tb-framer``     ``tx_framer`` with the ODDRX2F   model case ``smoke`` (``frames.hex``)
-                                      models
-``tb_fourstate``    ``tb-fourstate``  ``chickweed_top`` in Icarus      model case ``smoke``
-=================== ================= ================================ ===================================
+======================== ===================== ================================== ========================================
+Testbench                Make target           Device under test                  Stimulus and reference
+======================== ===================== ================================== ========================================
+``tb_link_driver``       ``tb-driver``         the link driver model itself       ``tests/cases/tb/link_random``
+``tb_rx``                ``tb-rx``             ``rx_links`` with the DELAYF,      model cases ``badcrc`` (traffic) and
+                                               IDDRX2F, ECLKSYNCB and CLKDIVF     ``falselock`` (repeated layer), the
+                                               models                             directed false-lock payload
+``tb_top``               ``tb-top``            ``chickweed_top`` from its pins,   the same as ``tb_rx``, with core_clk and
+                                               cell streams tapped inside         the event start from the image
+``tb_framer``            ``tb-framer``         ``tx_framer`` with the ODDRX2F     model case ``smoke`` (``frames.hex``)
+                                               models
+``tb_fourstate``         ``tb-fourstate``      ``chickweed_top`` in Icarus        model case ``smoke``
+``unit_cluster_tb``      ``unit-cluster``      14 ``cluster_layer`` on the cell   directed unit cases and model cases,
+                                               stream                             ``clusters.hex``
+``trigger_smoke_tb``     ``trigger-smoke``     ``trigger_path`` and the framer    model cases ``smoke``, ``isolated``,
+                                               core from the cell streams, ideal  ``badcrc``, ``full``, ``badtable``
+                                               strobes                            (``words.hex``), 13 core and link resets
+``trigger_registers_tb`` ``trigger-registers`` register hub, slices, core and     directed accesses, bad and good geometry
+                                               link registers and the trigger     tables
+                                               path
+``tb_system``            ``tb-system``         ``chickweed_top`` from its pins,   generated case with every listed event
+                                               whole trigger path                 kind (``frames.hex``)
+======================== ===================== ================================== ========================================
 
 ``tb_rx`` and ``tb_top`` share their checks (``tests/tb/rx_checks.vh``). The
 targets build the model cases they need through the model's own rules, and
 ``tb-cases`` regenerates the directed link cases and compares them with the
-committed ones. ``tb`` runs all five. Verilator (``--timing``) runs every
+committed ones. ``tb`` runs the five of the receive path, the framer and the
+top level, and ``tb-system``. Verilator (``--timing``) runs every
 testbench except the four-state one, which needs Icarus (``-g2012``).
 ``tb-framer`` also runs once in Icarus.
 
@@ -79,10 +90,18 @@ eight events later one layer (2) gets a bad CRC, and 30 events after the end
 of calibration one pair (17, odd pair of layer 8) is replaced by random bits
 for six events, which must make its layer relock.
 
-The core side delivers sent event ``k - D`` at core event ``k``. D is found
-once by matching the locked layers against the recent events, and is then
-fixed, so a delivery that moves by an event fails the comparison. A layer is
-compared from its first correct delivery on.
+The checks collect each layer's cells by ``cell_slot`` and compare the event
+when its ``layer_verdict`` comes. A stream belongs to core event ``k`` when
+its ``cell_first`` follows the ``k``-th ``core_event_start``, even when the
+stream runs on into the next slot, and it must carry sent event ``k - D``. D
+is found once by matching the locked layers against the recent events, and
+is then fixed, so a delivery that moves by an event fails the comparison. A
+layer is compared from its first correct delivery on.
+
+The cells of a flagged layer are not compared, because the receiver passes
+them as they are read and the clusterer empties the layer. The emptying is
+checked in the clusterer's unit testbench (flagged verdict empties the
+layer, below).
 
 =============================================================== ==========================================================
 Check                                                           Rule
@@ -90,10 +109,10 @@ Check                                                           Rule
 case files consistent                                           every layers.hex line is the payload of its two pair frames, or zero when the CRC is bad
 all 28 pairs lock                                               every layer locked within the receiver's bound after core_reset is released: 45 us, or 66 us for the two layers whose payload carries a second marker
 event alignment found                                           one D matches every locked layer
-layer payloads match layers.hex                                 every event of every compared layer: 544 cell bits and flags equal; a flagged event has zero energies and the expected flags; every layer delivers by the end
-flagged layers are emptied                                      any flagged layer has all 32 energies zero
-cell stream shape                                               32 consecutive valid cycles, first with slot 0, all 14 layers together, first at ``CELL_START`` after the event start
-bad CRC empties and flags only its layer                        the hooked layer has flags 001 and no energy, every other compared layer is exact
+layer payloads match layers.hex                                 every event of every compared layer: unflagged, the 544 cell bits by slot number and flags 000; flagged, the expected flags; every layer delivers by the end
+cell stream shape                                               every event of every layer: ``cell_first`` with the first cell, each of the 32 slots exactly once, no cell before the first ``core_event_start`` or between a verdict and the next ``cell_first``, the verdict one cycle after the last cell and at most 60 cycles after ``cell_first``, all 14 verdicts in one cycle
+cell schedule as specified, the same in every layer and event   the first stream has the receiver's order (0, 1, 17, 2, 18 ... 15, 31, 16) in 32 consecutive cycles with the verdict next, its first cell in cycle ``WINDOW_END + 30`` after the event start before it (tb-rx only), and every later stream has the same slots in the same cycles
+bad CRC flags only its layer                                    the hooked layer has flags 001 and carries its own cells, every other compared layer is exact
 CRC error counted once                                          each layer's CRC counter steps by the number of bad CRCs sent (one event of lag allowed)
 repeated payload with the marker on both pairs locks correctly  the last 8 calibration events of layer 5 are exact
 forced false lock taken                                         layer 4 delivers the false-offset payload unflagged for at least 4 of the last 8 calibration events, both pairs locked
@@ -138,6 +157,66 @@ all frames decoded                             the number of whole frames equals
 writer keeps its schedule                      every commit sampled at least 25 ns before the decision cycle of its slot
 ============================================== ===============================================================
 
+Clusterer unit testbench
+------------------------
+
+``unit_cluster_tb`` (``make unit-cluster``) drives the 14 clusterers with the
+cell stream and compares every published list with the model's
+``clusters.hex``. The cases are the directed ones of ``tests/cases/units/``
+and the model cases ``smoke``, ``badcrc``, ``badtable``, ``falselock`` and the
+first 300 events of ``full``, one after the other in one run, each after its
+geometry table has been written and checked.
+
+Every event has its verdict in cycle 59 of its 60-cycle slot and its first
+cell 32 to 59 cycles before, so the verdicts stay 60 cycles apart and the
+next event's first cell may follow a verdict by one cycle. Between cells the
+bench drives random addresses, energies, slots and flags with ``cell_valid``
+low. The slot order and the cycles change from event to event over five
+schedules:
+
+============================== ================================== ====================================
+Schedule                       Slot order                         Cycles
+============================== ================================== ====================================
+slots 0 to 31 with gaps        0 to 31                            spread over 59 cycles, gaps of 1 or 2
+receiver order back to back    0, 1, 17, 2, 18 ... 15, 31, 16     32 consecutive cycles
+receiver order with gaps       the same                           spread over 59 cycles
+random order and gaps          a new permutation in every event   32 to 59 cycles, random gaps
+slots 31 to 0 back to back     31 down to 0                       32 consecutive cycles
+============================== ================================== ====================================
+
+The receiver keeps one schedule, but a consumer must not depend on the order
+of the slots, so the bench changes it from event to event. The descending
+schedule sends every duplicate ahead of the slot that wins against it. The
+stream allows 60 cycles from ``cell_first`` to the verdict, but a schedule
+that repeats every 60 cycles, with each first cell after the previous
+verdict, can use at most 59, which is the longest span the bench sends.
+``make unit-cluster`` runs the cases twice, once with the schedules in turn
+and once with the receiver's schedule alone (``+order=1``).
+
+A layer that the case flags has an all-zero line in ``layers.hex``. The bench
+sends random cells with energy in its place, as a stale buffer block would
+carry. In every fifth event one more layer is flagged while it carries its
+own cells (flags 001, 100, 010, 110 and 111 in turn). A flagged layer must
+publish nothing.
+
+==================================== ==========================================================================
+Check                                Rule
+==================================== ==========================================================================
+table check flag                     ``check_error`` of every layer equals the bench's own test of the two table rules, after ``check_done`` and 20 cycles later
+table check done strobe              one ``check_done`` per layer for each ``check_start``
+cluster count and layer sum          at ``cluster_done`` of an unflagged layer, equal to the header line of ``clusters.hex``
+flagged verdict empties the layer    at ``cluster_done`` after a verdict with any flag, count 0 and layer sum 0
+2D record by rank                    ``rank_record`` one cycle after its address equals the record of that rank, for ranks below the count
+rank energy                          ``rank_energy`` in the cycle of its address, ranks below the count
+rank energy past the count is zero   ``rank_energy`` of ranks at or above the count, so every rank of a flagged layer
+fixed latency                        ``cluster_done`` the same number of cycles after ``layer_verdict`` in every event and layer, across cases and schedules, and equal to the unit's ``DONE_LATENCY``
+latency within the budget            at most 59 cycles from ``layer_verdict``, the 60 core cycles after the last cell of the latency budget
+one list per event                   one ``cluster_done`` per layer and event, none without an event
+==================================== ==========================================================================
+
+Ranks are read in cycles 1 to 59 after ``cluster_done``, 0 to 31 and then 31
+down to 5, so the end of the window is read too.
+
 Four-state run
 --------------
 
@@ -161,9 +240,11 @@ Case                                                                       Test 
 Pair frame, marker, 280-bit halves, CRC-16 of the layer payload            tb-driver, tb-rx case checks     passing
 All 28 pairs lock from the forwarded clock (review R1)                     tb-rx, tb-top                    passing
 Every layer payload delivered bit for bit at a fixed event distance        tb-rx, tb-top                    passing
-Cell stream timing (``CELL_START``, 32 slots, all layers together)         tb-rx, tb-top                    passing
-Bad CRC empties and flags only its layer, counted once                     tb-rx, tb-top                    passing in tb-rx
-Layer with a flag has no energy                                            tb-rx, tb-top                    passing
+Cell stream: each slot once, verdict after the last cell, one schedule     tb-rx, tb-top                    passing in tb-rx
+Bad CRC flags only its layer, counted once                                 tb-rx, tb-top                    passing in tb-rx
+Flagged verdict empties the layer (no 2D cluster, layer sum zero)          unit-cluster                     passing
+Clusterer takes any slot order and gaps, duplicates by slot number         unit-cluster                     passing
+Clusterer latency fixed from the verdict and within the budget             unit-cluster                     passing
 Relock of one pair leaves the other 27 unchanged (R1)                      tb-rx, tb-top                    passing
 Recovery from a forced false lock on a payload with the marker (R11)       tb-rx, tb-top                    passing
 Repeated payload with the marker once on each pair, second review S3       tb-rx, tb-top                    passing in tb-rx
@@ -182,7 +263,7 @@ No unknown control output after reset                                      tb-fo
 Every output frame equal to the model, with truncations                    tb-top                           not yet built (finalize not in the top)
 Latency L constant and at most 120 crossings, in every phase case (R5)     tb-top                           not yet built
 Event phase after bunch clock loss and return, idle outputs (R6)           tb-top                           not yet built (hook exists)
-Seeds, assignment, exactly one 2D cluster, bad table refused (R7)          model and clusterer benches      not in these testbenches
+Seeds, assignment, exactly one 2D cluster, bad table refused (R7)          unit-cluster, model              passing
 Register slice resets with a transfer in flight (R8)                       tb-top                           not yet built
 Spy, playback and SDRAM (R9, R10)                                          none                             not yet built
 Full events at full rate against the model (R3)                            tb-top with model case ``full``  not yet built
@@ -234,17 +315,19 @@ Testbench       Simulated   Wall time               Result
 tb-driver       3.6 us      0.2 s                   8 passed, 0 failed
 tb-framer       37 us       0.07 s, Icarus 2 s,     12 passed, 0 failed in each of the three runs
                             build 15 s
-tb-rx           121 us      12 s per run,           14 passed, 0 failed in both runs
-                            build about 70 s
+tb-rx           121 us      13 s per run,           14 passed, 0 failed in both runs
+                            build about 50 s
 tb-top          138 us      14 s, build 148 s       14 passed, 0 failed
 tb-fourstate    9 us        8 s                     2 passed, 0 failed
 =============== =========== ======================= =============================================
 
 In ``tb-rx`` all 28 pairs locked 41.5 us after the start, and over link
-seeds 2 to 7 in both phases between 41.5 and 42.7 us. The falsely locked
-layer delivers again 20 events after the first frame that breaks its false
-offsets, and the disturbed layer 13 events after its frames are clean again,
-with one relock. Earlier runs of these testbenches found three faults in the
+seeds 2 to 7 in both phases between 41.5 and 42.7 us, all 12 runs passing.
+The falsely locked layer delivers again 21 events after the first frame that
+breaks its false offsets, and the disturbed layer 13 or 14 events after its
+frames are clean again, with one relock. Every stream had its first cell in
+cycle 33 after the event start before it (cycle -27 of the next slot), its
+last in cycle 64 and its verdict in cycle 65. Earlier runs of these testbenches found three faults in the
 receiver (a search round that never ended after a false lock, a relock that
 always fell back to eye searches, and a lock time over the bound) and one in
 the timing unit (a single early layer setting the event phase), all fixed
@@ -257,6 +340,13 @@ The simulated time is small against the CI budget: about 0.1 s of wall time
 per microsecond for the receivers and the top level in Verilator. The lock
 time of the receiver, not the simulation, sets the length of the runs.
 
+``make unit-cluster`` passed both of its runs, each with 462,208 results
+and no failure, in about 8 s per run after a build of about 80 s. A run
+covers 373 events (5,222 published lists), of which 75, 75, 75, 74 and 74
+took the five schedules in the first run, and 83 flagged lists. The
+clusterer published every list 56 core_clk cycles after ``layer_verdict``,
+which is 57 after the last cell and within the 60 of the budget.
+
 Checks seen to fail
 -------------------
 
@@ -265,6 +355,9 @@ testbench, built and run on its own. The lock, false lock recovery,
 disturbed layer relock, other 27 pairs unchanged and CRC error checks were
 also seen to fail on the receiver RTL before its fixes, and the lock check
 once more with the bound for ordinary layers set to 30 us (11 layers over).
+The checks of the cell stream were made to fail on copies of the receiver
+RTL, each with one fault, in ``tb-rx`` at phase 0 (table below, figures are
+bad results of all results of the check). These copies are not kept.
 
 =================================================== ==============================================================
 Check                                               Planted fault
@@ -290,12 +383,335 @@ writer keeps its schedule                           writes started 60 ns into th
 frame in every slot                                 ``+skip_slot=12``, a slot the writer leaves empty
 case files consistent                               pair payloads of event 3 taken with one bit inverted
 event alignment found                               one more matching layer required than exist
-layer payloads match layers.hex                     one payload bit of layer 3 expected inverted
-flagged layers are emptied                          layer 7 never taken as empty
-cell stream shape                                   first slot expected one cycle later
-bad CRC empties and flags only its layer            alignment flag expected instead of the CRC flag
+layer payloads match layers.hex                     one payload bit of layer 3 expected inverted, and a receiver that never sets the CRC flag (40 of 1,830)
+event alignment found                               a receiver that leaves out the cell at position 20 of every stream (no sent event matches)
+cell stream shape                                   the same receiver (3,206 of 3,206), one that sends the verdict two cycles after the last cell (2,814 of 2,814), and one whose read sequence runs before the first ``core_event_start``, with ``+start_shift=30`` (154 of 3,374, where the correct receiver passes the same run)
+cell schedule as specified, the same in every ...   a receiver whose read sequence starts one cycle later in every other slot (1,401 of 2,815), one that reads slot 31 before slot 15 (1 of 2,815), and the late verdict (1 of 2,815)
+bad CRC flags only its layer                        a receiver that never sets the CRC flag (1 of 12)
 repeated payload with the marker on both pairs      two payload bits of layer 5 changed in the driver only
 forced false lock taken                             false payload computed one bit off
 layer_frame_done once per event                     15 pulses expected
 control pins known after reset                      SDRAM data bit 0 (high impedance) added to the pins
 =================================================== ==============================================================
+
+The clusterer's unit checks were made to fail on the directed case alone
+(``cluster_directed``) with the planted faults of ``make unit-plants`` and
+``+plant=missing``, and on the whole case list of ``make unit-cluster`` with
+copies of the clusterer. Two of these copies put a slot buffer in front of
+the previous clusterer, which took a burst of 32 cells in slot order. The
+buffer stores the cells by ``cell_slot`` and replays them in slot order after
+the verdict, 84 cycles before ``cluster_done``. None of the copies is kept.
+
+=================================== ===================================================================================
+Check                               Bad input and result
+=================================== ===================================================================================
+table check flag                    ``+plant=table``, layer 0 expected with the other flag (2 of 56)
+table check done strobe             ``+plant=strobe``, a strobe expected that never comes (28 of 56)
+cluster count and layer sum         bit 0 of the first header of ``clusters.hex`` flipped (1 of 163), ``+plant=missing``, the first slot with energy of layer 0 left out of event 1 (7 of 163), and the slot buffer storing the cells by arrival instead of by slot, so that a later duplicate can win (8 of 5,139)
+2D record by rank                   bit 0 of the first record flipped (1 of 1,403), ``+plant=missing`` (5 of 1,403), the arrival buffer (23 of 137,799)
+rank energy                         bit 121 of the first record flipped (1 of 1,448), ``+plant=missing`` (5 of 1,448)
+rank energy past the count is zero  ``+plant=unused``, energy 1 expected (8,464 of 8,464)
+fixed latency                       ``+plant=latency``, one cycle more expected (168 of 169), and a slot buffer whose ``DONE_LATENCY`` says 83 against 84 measured (1 of 5,223)
+one list per event                  ``+plant=done``, one list more expected (14 of 28)
+flagged verdict empties the layer   the present clusterer with ``layer_flags`` ignored (82 of 83), which also fails rank energy past the count (2,073 of 165,432)
+latency within the budget           the slot buffer, 84 cycles after the verdict (5,222 of 5,222)
+=================================== ===================================================================================
+
+Trigger path tests
+------------------
+
+``trigger_smoke_tb`` drives the 14 clusterers of ``trigger_path`` with the
+model's layer cells, in the receivers' slot order and in a spread order, with
+ideal event-start strobes in every combination of the phase cases, and
+compares every frame word that reaches the framer core with ``words.hex``. It
+measures the transfer margins of the schedule in time and fails below their
+needs, and a run of 13 core and link resets checks that every frame with a
+valid marker and CRC is the model's and that each reset costs only the slots
+that the specification's rule for lost events allows. ``trigger_registers_tb``
+runs the register hub and slices with the core and link registers and the
+trigger path.
+
+=========================================== ==========================================================
+Check                                       Rule
+=========================================== ==========================================================
+every frame word                            equal to ``words.hex`` for its event
+fixed offsets                               every frame at ``OUTPUT_BX`` after its event edge
+transfer margins                            each at or above its need in the schedule
+resets                                      frames after a reset are the model's, or the slot idles
+                                            within the allowed slots, or the frame is cut
+geometry reads back                         a geometry word written in the configuration state reads
+                                            back
+first access after a reset                  completes, with the value or with an error and no
+                                            effect, and a repeat within 1 us returns the value
+table check                                 a bad table refuses the run, a good one starts it, a core
+                                            reset during the check restarts it
+=========================================== ==========================================================
+
+The first-access check first expected the reply of the first request after a
+link reset to be normal. The register slice answers such a request with an
+error while it still sees the far half down, as the protocol of the register
+bus specifies and its Murphi model checks, so the check failed on the RTL.
+The specification's reset section said the opposite and now follows the
+protocol, and the check follows the specification. The geometry read-back
+check was written when the tables were write-only and expected an error; it
+now expects the written value. Seen failing: the old framer with a link reset
+(four mixed frames with a valid CRC), the old trigger path with core resets
+(95 wrong frames with a valid CRC), and the geometry read before the read
+port was wired (data zero). On the earlier schedule (``LINK_START`` 12,
+``READ_OFFSET`` 53) a linker start one link cycle earlier and a decision one
+tx_sclk cycle earlier each failed their margin checks; the present schedule
+was not planted that way.
+
+System testbench
+----------------
+
+``tb_system`` runs the whole image, ``chickweed_top`` with the trigger path,
+from its pins. The link driver sends a model case on the 28 input pairs with
+the forwarded clock and the bunch clock. The bench then works as a host
+would. It waits until status shows PLL B locked and core and link out of
+reset, writes the 14 geometry tables and the electron table through the
+register bus master port (25,600 writes), reads a spread of entries back,
+sets the cone radius and the seed threshold from the case's
+``config.txt``, clears run control bit 0, and 40 us later (the table check
+takes 36 us) reads run control and status. Every output frame is then taken
+from the six output pairs and the forwarded clock, with the decoder of
+``tb_framer``, and compared with the model's ``frames.hex``.
+
+The event of a frame is found once by content: the first frame that matches
+exactly one of the last 16 sent events fixes the pairing. Every later frame
+belongs to the event sent a whole number of 600 ns periods later, so a frame
+that is dropped, repeated or late by an event fails the comparison even when
+neighbouring events are equal. The event number field is masked for the
+comparison and checked to step by one.
+
+The latency of every compared frame is counted as the specification defines
+it. The bench keeps the time of every rising edge of the bunch clock at
+``bx_clk_in`` and takes ``L = i(t_out) - i(t_in)``, with ``t_in`` the first
+marker bit of the event's earliest pair (from the driver's own timeline)
+and ``t_out`` the first edge of the forwarded output clock, at which bit 0
+of the frame leaves ``tx_data[0]``. L must be the same for every event of a
+run, at most 120, and equal to the latency register (``0x000C``) for every
+event whose first marker bit comes 2.1 to 12.5 ns after a bunch clock edge.
+The register is read after every acquisition. The runs use a link phase of
+6 ns, so every event is inside that window, except one run at 14 ns, which
+checks only that L stays the same.
+
+Frames of events sent before the links locked, before the configuration
+state was left or before the event phase was acquired are not compared.
+Around a bunch clock loss the events from 200 crossings before the loss until
+the phase is acquired again are left out, and around a loss of PLL B lock the
+events from 200 crossings before it until 1 us plus twice the PLL lock time
+after it ends. The frames that come out for these events are counted as
+skipped.
+
+Cases
+~~~~~
+
+The cases are written by the model's generator into ``build/tb/system/cases``
+(``make tb-system-cases``). Every part uses seed 2 and the random electron
+table, so the parts share one electron table and the default registers
+(cone radius 96, seed threshold 12), and the CI case sends them one after
+the other, 64 events that the driver repeats. The make rule refuses parts
+whose electron tables or registers differ, and a ``pairs.hex`` without 28
+lines per frame. Each of the three was seen to fail on copies of the parts
+with one electron entry changed, the cone radius changed and one line
+removed.
+
+=========== ====== ================================================================ ===============================================
+Part        Events Generator options (besides ``--seed 2 --electron random``)       Content
+=========== ====== ================================================================ ===============================================
+isolated    4      ``--isolated-shower``                                            32 isolated seeds of 20, then a 14-layer shower of 19
+plateau     8      ``--duplicates 1`` and planted cells                             equal neighbours (layer 0 cells 100 and 101 at 60),
+                                                                                    a flat patch of four (layer 5 cells 196, 197, 228,
+                                                                                    229 at 30) and a chain of six equal cells (layer 9
+                                                                                    cells 300 to 305 at 45), in every event
+badcrc      12     ``--bad-crc 2:0 --bad-crc 5:13 --bad-crc 6:7 --bad-crc 6:8``     one broken CRC, two in one event, one broken
+                   ``--bad-marker 9:21``                                            marker
+heavy       40     ``--heavy --duplicates 1``                                       more than 64 2D and more than 16 3D clusters in
+                                                                                    every event, back to back
+full        2,000  ``--heavy --duplicates 1``                                       the long run, the same events as the model's
+                                                                                    ``full`` case
+=========== ====== ================================================================ ===============================================
+
+Runs
+~~~~
+
+The phase cases come from the primitive models. ``+pll_phase`` picks the
+lock phase of PLL B against bx_clk and ``+clkdivf_phase`` the tx_eclk edge
+on which the framer's CLKDIVF starts. ``+pll_phase_relock`` and
+``+clkdivf_phase_relock`` pick them again for every later lock and for a
+restart of the edge clock, so one run crosses from one case to the other.
+Which case of the specification a setting gives depends on the bunch clock
+edge that the acquisition chose, so the results list the phase case register
+(``0x002C``) as read back. A
+bunch clock loss (``+bunch_loss_after=N``, 2 us after N compared frames)
+stops PLL A, hence every bunch-family clock, and the bench checks that the
+outputs idle from 1 us into the loss until the phase is acquired again. A
+loss of PLL B lock alone (``+pll_b_unlock_after=N``, 500 ns) resets core and
+link only.
+
+======================= ===================================================================== ======== ================
+Target                  Run                                                                   Events   PLL B, CLKDIVF
+======================= ===================================================================== ======== ================
+``tb-system`` (CI)      CI case, links started after the configuration, bunch clock loss      96       0 and 0,
+                        after 32 frames, PLL B relock after 64                                         then 1 and 1
+``tb-system-long``      ``full``, links running during the configuration                      3,000    1 and 1
+                        CI case, bunch clock loss after 32 frames                             96       1 and 0, then 0 and 1
+                        CI case, PLL B relock after 32 frames                                 96       0 and 1, then 1 and 1
+                        CI case, link phase 14 ns, bunch clock loss after 32 frames           96       1 and 1, then 0 and 0
+``tb-system-planted``   one short run per planted fault, listed below                         16 or 64 drawn at random
+======================= ===================================================================== ======== ================
+
+A run passes when every check passed and no assertion of the RTL fired (a
+``%Error`` line). The targets also require every run to report the same
+latency. The table load takes 2.84 of the 3.03 ms that a CI run simulates
+but only about 50 s of its wall time, because the links, which dominate the
+simulation, are held until the configuration state is left. The long run
+keeps them running, as a front end would.
+
+Checks
+~~~~~~
+
+=================================================== ===================================================================================
+Check                                               Rule
+=================================================== ===================================================================================
+case complete                                       frames, pair frames, 14 geometry tables, electron table and registers read, every frame with its marker
+register bus answers                                identifier ``0x43414C4F`` and run control in the configuration state
+tables loaded without error                         every one of the 25,600 table writes completes without ``reg_error``
+tables read back                                    6 cells of every layer and 13 electron entries read back as written
+cone radius and seed threshold set                  both written and read back
+configuration state left                            the run control write completes without an error
+table accepted                                      40 us later run control bit 0 and status bit 0 (table error) are clear
+table write refused outside the configuration state a geometry write then completes with ``reg_error``
+all 28 pairs lock                                   every pair status shows its layer locked within 200 us of the configuration
+event phase acquired                                ``phase_acquired`` within 250 us of the configuration
+latency register read                               the latency register answers without an error and is not zero, after every acquisition
+frames match an event of the case                   one of the first 8 compared frames matches exactly one of the last 16 sent events
+frame marker                                        every decoded frame, bits 1696 to 1711 are ``0xC5A3``
+frame CRC                                           every decoded frame, bits 1712 to 1727 are the CRC of bits 0 to 1711 as received
+frame matches frames.hex                            every compared frame, event number masked, bit for bit, the first differing field named
+event number steps by one                           between compared frames, by the distance of their events, a bunch clock loss aside
+latency the same for every event                    every compared frame has the L of the first
+latency at most 120 crossings                       every compared frame
+latency equals the latency register                 every compared frame whose first marker bit is 2.1 to 12.5 ns after its crossing
+first marker bit outside the exact window           in the run at 14 ns instead of the check above, every compared frame's first marker bit is outside that window
+one frame per event, none dropped                   every event from the first to the last compared one has exactly one frame, the excluded events aside
+all wanted events compared                          the run compared the number of frames it asked for
+outputs idle while the bunch clock is lost          every 10 ns from 1 us into the loss until the phase is acquired again, clock and data low
+frames resume after the bunch clock loss            at least 8 frames compared for events sent after the loss
+frames resume after the PLL B relock                at least 8 frames compared for events sent after the relock
+=================================================== ===================================================================================
+
+Results of the system runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL changed while these runs were made, so each figure names the build
+it comes from. ``make tb-system-long`` ran on one build (Verilator 5.046,
+``+verilator+seed+1``, ``+pll_lock_ns=2000``, one core) and took 25 min 25 s
+of wall time, of which the first run took about 16 min (2.9 ms of table load
+with the links running, then 1.8 ms of traffic). Its last run was made before
+``+outside_register_window`` existed, so the register check of that run
+counted as never run.
+
+========================================= ============ ========== ========= ============ ============================
+Run                                       Compared     Matching   Latency   Register     Phase case (0x002C)
+========================================= ============ ========== ========= ============ ============================
+``full``, 3,000 events                    3,000        3,000      120       120          1000
+CI case, bunch clock loss                 96           95         120       120          1001, then 1000
+CI case, PLL B relock                     96           45         120       120          1110, then 1000
+CI case, link phase 14 ns, loss           96           95         120       120          1000, then 1001
+========================================= ============ ========== ========= ============ ============================
+
+Phase case bits are tx_sclk (bit 0), core_clk (1), link_clk (2) and valid
+(3), so both cases of every domain were run, and the latency stayed at 120
+crossings on every compared event of every run, across each relock. The
+3,000 events of the first run went through at one event per 600 ns with no
+frame missing, repeated or late.
+
+``make tb-system``, the CI run, took 2 min 1 s of wall time for 3.03 ms of
+simulated time (2.87 ms of it the configuration), plus 2 to 3.5 min to build
+the bench with ``-j 2``, depending on the RTL. On a later build it compared
+96 events at 120 crossings each, register 120, phase case 1111 before the
+bunch clock loss and 1110 after it. 64 frames matched. The 32 others are the
+frames after the PLL B relock, described below. The only other failures are
+the table read-back and the RTL's assertions.
+
+The last build tried, after the trigger path had changed again, completed
+neither target. Its assertion ``cluster_done 11111111111111, verdicts 56
+cycles before 00000000000000`` fired in every event from 4.5 us on, in the
+configuration state, and the run stopped at the error limit of 1,000 after
+204 us.
+
+The first run with a bunch clock loss failed the idle check, with the
+forwarded output clock still toggling 1 us into the loss. The cause was the
+PLL model, whose outputs went on in Verilator after the reference stopped.
+The model now stops them from its loss poll, and the check passed on every
+later run.
+
+The runs found these faults in the RTL. They stay as failing checks.
+
+* After a loss of PLL B lock alone (core and link reset, phase still
+  acquired), the frames of 51 events in a row, about 31 us, have all 16
+  cluster words zero. The first compared event after the relock in the long
+  run is sent event 4906 (case event 42, the heavy part): cluster 0 energy
+  expected ``0x192``, received 0, 494 bits differ. The frames are right again
+  from sent event 4957 on, 34 us after PLL B locked again. The specification
+  loses only the events in the clusterers and the sorter at the reset.
+* After a bunch clock loss and the new acquisition, the fourth event sent
+  after the acquisition (sent event 4968, case event 40, which is event 16
+  of the heavy part) differs in both long runs that have the loss: cluster
+  11 energy expected ``0x0B3``, received ``0x0B5``, 60 bits differ. The same
+  event matches in steady traffic (``full`` event 16 in the long run), so
+  some state survives the reset of core and link. The later CI build did not
+  show it, and the long runs have not been repeated on that build.
+* The trigger path's own assertions fire while the event phase is acquired,
+  when one slot of each domain is longer than 600 ns: ``cluster_done in core
+  cycle 61, the sorter starts in 1``, ``layer 0 verdict in core cycle 65,
+  expected 5`` and ``table_ready 01 outside its linker's start 00``, each time
+  around the acquisition. The specification requires units to accept the long
+  slot while ``phase_acquired`` is low. The clusterers also print ``geometry
+  port collision`` in the same cycles.
+* Every read of a geometry table entry completes with an error, and so did
+  every electron table read on the build of the long runs. The
+  specification's register map gives both tables as RW.
+
+System checks seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tb-system-planted`` runs each planted fault and requires its check to
+report a failure after it ran (a check that never ran does not count). The
+plants are plusargs of the bench, or bad inputs that the bench already
+accepts. Each row below was seen to fail in a run of the target, 17 of them
+on the build of the long runs and the other five on the later CI build. The
+missing case had first run on to the time limit of its run, and the bench
+now stops at once when the case is incomplete. A planted run takes 2 to 6
+min, the target about an hour.
+
+=================================================== ==================================================================================
+Check                                               Planted fault
+=================================================== ==================================================================================
+frame matches frames.hex                            ``+plant_flip_event=30 +plant_flip_bit=700``, one bit of one expected frame inverted
+one frame per event, none dropped                   ``+plant_lost_frame=5``, the fifth compared frame not counted
+latency equals the latency register                 ``+plant_register_offset=1``, register taken one higher
+latency the same for every event                    ``+plant_latency_step=1``, one crossing added to every odd event
+frame CRC                                           ``+plant_received_bit=1720``, one received CRC bit inverted
+frame marker                                        ``+plant_received_bit=1700``, one received marker bit inverted
+register bus answers                                ``+plant_identifier=43414C4E``, identifier expected one lower
+cone radius and seed threshold set                  ``+plant_radius=95``, 95 written and 96 expected back
+table accepted                                      ``+geometry=tests/cases/geometry_bad``, the inconsistent table of layer 3
+table write refused outside the configuration state ``+plant_stay_in_configuration``, run control bit 0 written as 1
+configuration state left                            ``+plant_control_address=8``, run control written at the status address
+all 28 pairs lock                                   ``+plant_dead_pair=3``, pair 3 carries random bits for the whole run
+outputs idle while the bunch clock is lost          ``+plant_idle_from_start``, idle required from 1 us before the loss
+case complete                                       a case folder that does not exist
+all wanted events compared                          2,000 events asked for in 3 ms
+frames resume after the bunch clock loss            a bunch clock loss of 1 ms that outlasts the run
+event phase acquired                                ``+plant_dead_bunch``, no bunch clock at all
+frames match an event of the case                   ``+plant_flip_event=-2 +plant_flip_bit=5``, a bit of every expected frame inverted
+first marker bit outside the exact window           ``+outside_register_window`` at the link phase of 6 ns
+latency register read                               ``+plant_dead_bunch``, so the bx domain stays in reset
+frames resume after the PLL B relock                a loss of PLL B lock of 1 ms that outlasts the run
+tables loaded without error                         ``+plant_no_wait``, tables written before core_clk is out of reset
+latency at most 120 crossings                       none, it failed on an earlier build of the image (121 crossings on all 96 events of the CI run)
+tables read back                                    none, every geometry table read of the image completes with an error
+=================================================== ==================================================================================

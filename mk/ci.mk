@@ -9,7 +9,8 @@ CI_CHECKS := \
 	link-smoke link-fault \
 	sortfinal-smoke cluster-smoke \
 	unit-cluster unit-sort unit-link unit-final \
-	tb-rx tb-framer tb-top tb-fourstate \
+	trigger-smoke trigger-registers \
+	tb-rx tb-framer tb-top tb-system tb-fourstate \
 	top-pack \
 	mutants
 
@@ -25,7 +26,7 @@ mutants:
 # Stage targets of the flow
 .PHONY: lint sim synth pack pnr ooc
 lint: top-lint tx-lint rx-lint link-lint sortfinal-lint cluster-lint
-sim: tb-rx tb-framer tb-top tb-fourstate
+sim: trigger-smoke trigger-registers tb-rx tb-framer tb-top tb-system tb-fourstate
 synth: top-synth
 pack: top-pack
 pnr: top-pnr

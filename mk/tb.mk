@@ -7,7 +7,8 @@ TB_RX_RTL = $(wildcard rtl/rx/*.v)
 TB_RX_MODELS := sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v
 TB_TX_RTL := rtl/tx/tx_framer.v rtl/tx/tx_framer_core.v
 TB_TX_MODELS := sim/ecp5/ODDRX2F.v sim/ecp5/CLKDIVF.v sim/ecp5/ECLKSYNCB.v
-TB_TOP_RTL = $(wildcard rtl/top/*.v rtl/rx/*.v rtl/timing/*.v rtl/tx/*.v)
+TB_TOP_RTL = $(wildcard rtl/top/*.v rtl/top/*.vh rtl/rx/*.v rtl/timing/*.v rtl/tx/*.v rtl/cluster/*.v rtl/sort/*.v \
+	rtl/link/*.v rtl/final/*.v)
 TB_TOP_MODELS = $(wildcard sim/ecp5/*.v)
 TB_RX_CASES := $(MODEL_CASES)/badcrc/frames.hex $(MODEL_CASES)/falselock/frames.hex
 TB_SEED ?= 1
@@ -26,6 +27,13 @@ define tb_run
 	    echo "$(4): run failed (exit $$status)"; echo "$(2)" >> $(TB_BUILD)/$(4).failed; fi
 endef
 
+# An assertion of the RTL fails the run. The error limit of the run keeps it
+# going after one, so that its checks still report.
+define tb_assertions
+	@if grep -q '%Error' $(TB_BUILD)/$(1).run; then grep -m 5 '%Error' $(TB_BUILD)/$(1).run; \
+	    echo "$(1): assertions of the RTL fired"; echo assertions >> $(TB_BUILD)/$(1).failed; fi
+endef
+
 define tb_result
 	@if [ -f $(TB_BUILD)/$(1).failed ]; then echo "$(1): failed"; exit 1; fi
 	@echo "$(1): passed"
@@ -33,7 +41,7 @@ endef
 
 .PHONY: tb tb-driver tb-rx tb-framer tb-top tb-fourstate tb-cases
 
-tb: tb-driver tb-framer tb-rx tb-fourstate tb-top
+tb: tb-driver tb-framer tb-rx tb-fourstate tb-top tb-system
 
 # directed link cases, checked against their generator
 tb-cases:
@@ -82,19 +90,184 @@ tb-framer: $(TB_BUILD)/framer/tb_framer $(TB_BUILD)/tb_framer.vvp $(MODEL_CASES)
 # top level from its pins, PLL lock shortened
 $(TB_BUILD)/top/tb_top: tests/tb/tb_top.v tests/tb/rx_checks.vh $(TB_SHARED) $(TB_TOP_RTL) $(TB_TOP_MODELS)
 	$(TB_VERILATOR) --top-module tb_top -Mdir $(TB_BUILD)/top -o tb_top \
-	    tests/tb/tb_top.v tests/tb/link_driver.v $(TB_TOP_RTL) $(TB_TOP_MODELS)
+	    tests/tb/tb_top.v tests/tb/link_driver.v $(filter %.v,$(TB_TOP_RTL)) $(TB_TOP_MODELS)
 
 tb-top: $(TB_BUILD)/top/tb_top $(TB_RX_CASES) tb-cases
 	@rm -f $(TB_BUILD)/tb-top.log $(TB_BUILD)/tb-top.failed
-	$(call tb_run,$<,+verilator+quiet +verilator+seed+$(TB_SEED) +pll_lock_ns=2000,900,tb-top)
+	$(call tb_run,$<,+verilator+quiet +verilator+seed+$(TB_SEED) +verilator+error+limit+1000 +pll_lock_ns=2000,900,tb-top)
+	$(call tb_assertions,tb-top)
 	$(call tb_result,tb-top)
 
 # four-state run of the top level after reset
 $(TB_BUILD)/tb_fourstate.vvp: tests/tb/tb_fourstate.v $(TB_SHARED) $(TB_TOP_RTL) $(TB_TOP_MODELS)
 	@mkdir -p $(TB_BUILD)
-	iverilog -g2012 -Itests/tb -o $@ tests/tb/tb_fourstate.v tests/tb/link_driver.v $(TB_TOP_RTL) $(TB_TOP_MODELS)
+	iverilog -g2012 -Itests/tb -o $@ tests/tb/tb_fourstate.v tests/tb/link_driver.v $(filter %.v,$(TB_TOP_RTL)) $(TB_TOP_MODELS)
 
 tb-fourstate: $(TB_BUILD)/tb_fourstate.vvp $(MODEL_CASES)/smoke/frames.hex
 	@rm -f $(TB_BUILD)/tb-fourstate.log $(TB_BUILD)/tb-fourstate.failed
 	$(call tb_run,vvp -n $<,+pll_lock_ns=2000,900,tb-fourstate)
 	$(call tb_result,tb-fourstate)
+
+# ------------------------------------------------------------------ system
+
+# The whole image against the model: tables loaded over the register bus,
+# frames decoded from the output pins, latency measured on every event.
+TB_SYSTEM_BUILD := $(TB_BUILD)/system
+TB_SYSTEM_CASES := $(TB_SYSTEM_BUILD)/cases
+TB_SYSTEM_BIN := $(TB_SYSTEM_BUILD)/obj/tb_system
+TB_SYSTEM_RUN := +verilator+quiet +verilator+seed+$(TB_SEED) +verilator+error+limit+1000 +pll_lock_ns=2000
+
+# Every part uses seed 2 and the random electron table, so the parts share
+# one electron table and one set of registers and can be sent as one case.
+TB_SYSTEM_COMMON := --seed 2 --electron random
+TB_SYSTEM_CASE_isolated := --events 4 --isolated-shower
+TB_SYSTEM_CASE_plateau := --events 8 --duplicates 1 --plant 0:100:60 --plant 0:101:60 \
+	--plant 5:196:30 --plant 5:197:30 --plant 5:228:30 --plant 5:229:30 \
+	--plant 9:300:45 --plant 9:301:45 --plant 9:302:45 --plant 9:303:45 --plant 9:304:45 --plant 9:305:45
+TB_SYSTEM_CASE_badcrc := --events 12 --bad-crc 2:0 --bad-crc 5:13 --bad-crc 6:7 --bad-crc 6:8 --bad-marker 9:21
+TB_SYSTEM_CASE_heavy := --events 40 --heavy --duplicates 1
+TB_SYSTEM_CASE_full := --events 2000 --heavy --duplicates 1
+TB_SYSTEM_MIX := isolated plateau badcrc heavy
+
+$(TB_SYSTEM_CASES)/%/frames.hex: $(MODEL_BIN) $(MODEL_GEOMETRY) mk/tb.mk
+	rm -rf $(@D)
+	$(MODEL_BIN) generate --out $(@D) $(TB_SYSTEM_COMMON) $(TB_SYSTEM_CASE_$*)
+	$(MODEL_BIN) run $(@D)
+
+# The CI case is the parts one after the other. They must agree on the
+# registers and the electron table.
+$(TB_SYSTEM_CASES)/ci/frames.hex: $(foreach part,$(TB_SYSTEM_MIX),$(TB_SYSTEM_CASES)/$(part)/frames.hex)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	@for part in $(TB_SYSTEM_MIX); do \
+	    grep -v '^//' $(TB_SYSTEM_CASES)/$$part/electron.hex | cmp -s - <(grep -v '^//' $(TB_SYSTEM_CASES)/isolated/electron.hex) \
+	        || { echo "tb-system: electron table of $$part differs"; exit 1; }; \
+	    grep -E '^(cone_radius|seed_threshold|geometry) ' $(TB_SYSTEM_CASES)/$$part/config.txt \
+	        | cmp -s - <(grep -E '^(cone_radius|seed_threshold|geometry) ' $(TB_SYSTEM_CASES)/isolated/config.txt) \
+	        || { echo "tb-system: registers of $$part differ"; exit 1; }; done
+	echo "// parts $(TB_SYSTEM_MIX) of mk/tb.mk, one after the other" > $(@D)/pairs.hex
+	echo "// parts $(TB_SYSTEM_MIX) of mk/tb.mk, one after the other" > $(@D)/frames.hex
+	for part in $(TB_SYSTEM_MIX); do \
+	    grep -v '^//' $(TB_SYSTEM_CASES)/$$part/pairs.hex >> $(@D)/pairs.hex.tmp; \
+	    grep -v '^//' $(TB_SYSTEM_CASES)/$$part/frames.hex >> $(@D)/frames.hex.tmp; done
+	cat $(@D)/pairs.hex.tmp >> $(@D)/pairs.hex
+	cat $(@D)/frames.hex.tmp >> $(@D)/frames.hex
+	rm $(@D)/pairs.hex.tmp $(@D)/frames.hex.tmp
+	cp $(TB_SYSTEM_CASES)/isolated/electron.hex $(@D)/electron.hex
+	grep -E '^(cone_radius|seed_threshold|geometry|electron) ' $(TB_SYSTEM_CASES)/isolated/config.txt > $(@D)/config.txt
+	echo "events $$(grep -vc '^//' $(@D)/frames.hex)" >> $(@D)/config.txt
+	test $$(grep -vc '^//' $(@D)/pairs.hex) -eq $$((28 * $$(grep -vc '^//' $(@D)/frames.hex)))
+
+.PHONY: tb-system tb-system-cases tb-system-long tb-system-planted
+
+tb-system-cases: $(TB_SYSTEM_CASES)/ci/frames.hex $(TB_SYSTEM_CASES)/full/frames.hex
+
+$(TB_SYSTEM_BIN): tests/tb/tb_system.v $(TB_SHARED) $(TB_TOP_RTL) $(TB_TOP_MODELS)
+	$(TB_VERILATOR) --top-module tb_system -Mdir $(@D) -o tb_system \
+	    tests/tb/tb_system.v tests/tb/link_driver.v $(filter %.v,$(TB_TOP_RTL)) $(TB_TOP_MODELS)
+
+# A system run passes only when tb_run passes and no assertion of the RTL
+# fired.
+define tb_system_run
+	$(call tb_run,$(TB_SYSTEM_BIN),$(TB_SYSTEM_RUN) $(1),$(2),$(3))
+	$(call tb_assertions,$(3))
+	@grep -h '^latency: ' $(TB_BUILD)/$(3).run | sed 's/^/$(3): /' >> $(TB_BUILD)/$(3).latency || true
+endef
+
+# Every run must measure the same latency, whatever its phase cases.
+define tb_system_latency
+	@echo "$(1) latencies:"; cat $(TB_BUILD)/$(1).latency 2>/dev/null || true
+	@runs=$$(grep -c ' crossings, ' $(TB_BUILD)/$(1).latency); \
+	figures=$$(sed -n 's/.*latency: \([0-9]*\) to \([0-9]*\) crossings.*/\1 \2/p' $(TB_BUILD)/$(1).latency | tr ' ' '\n' | sort -u); \
+	if [ "$$runs" -ne $(2) ] || [ $$(echo "$$figures" | grep -c .) -ne 1 ]; then \
+	    echo "$(1): latency differs between runs or was not measured in all $(2)"; echo latency >> $(TB_BUILD)/$(1).failed; fi
+endef
+
+# CI: the mixed case with the links started after the configuration, a bunch
+# clock loss that moves every phase case, and a relock of PLL B alone.
+tb-system: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex
+	@rm -f $(TB_BUILD)/tb-system.log $(TB_BUILD)/tb-system.failed $(TB_BUILD)/tb-system.latency
+	$(call tb_system_run,+link_phase=6.0 +case=$(TB_SYSTEM_CASES)/ci +events=96 +links_after_configuration \
+	    +pll_phase=0 +clkdivf_phase=0 +bunch_loss_after=32 +pll_phase_relock=1 +clkdivf_phase_relock=1 \
+	    +pll_b_unlock_after=64,1200,tb-system)
+	$(call tb_system_latency,tb-system,1)
+	$(call tb_result,tb-system)
+
+# Outside CI: 3,000 heavy events back to back with the links running from the
+# start, then the mixed case in the other phase cases, each with a relock
+# into the opposite case, and once with the input phase outside the window
+# in which the latency register is exact.
+tb-system-long: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex $(TB_SYSTEM_CASES)/full/frames.hex
+	@rm -f $(TB_BUILD)/tb-system-long.log $(TB_BUILD)/tb-system-long.failed $(TB_BUILD)/tb-system-long.latency
+	$(call tb_system_run,+link_phase=6.0 +case=$(TB_SYSTEM_CASES)/full +events=3000 +run_limit_us=8000 \
+	    +pll_phase=1 +clkdivf_phase=1,14400,tb-system-long)
+	$(call tb_system_run,+link_phase=6.0 +case=$(TB_SYSTEM_CASES)/ci +events=96 +links_after_configuration \
+	    +pll_phase=1 +clkdivf_phase=0 +bunch_loss_after=32 +pll_phase_relock=0 +clkdivf_phase_relock=1,1800,tb-system-long)
+	$(call tb_system_run,+link_phase=6.0 +case=$(TB_SYSTEM_CASES)/ci +events=96 +links_after_configuration \
+	    +pll_phase=0 +clkdivf_phase=1 +pll_b_unlock_after=32 +pll_phase_relock=1,1800,tb-system-long)
+	$(call tb_system_run,+link_phase=14.0 +outside_register_window +case=$(TB_SYSTEM_CASES)/ci +events=96 +links_after_configuration \
+	    +pll_phase=1 +clkdivf_phase=1 +bunch_loss_after=32 +pll_phase_relock=0 +clkdivf_phase_relock=0,1800,tb-system-long)
+	$(call tb_system_latency,tb-system-long,4)
+	$(call tb_result,tb-system-long)
+
+# Each check of tb_system must fail on its planted fault. A plant names its
+# plusargs, which come first and so win over the defaults after them, and the
+# check that must report it as failed after it ran.
+TB_SYSTEM_PLANTED := flip lost offset step crc marker identifier radius badtable kept control deadpair idle \
+	missing short resume deadbunch allflip window latency unlock early
+TB_SYSTEM_PLANT_flip := +plant_flip_event=30 +plant_flip_bit=700 +events=64
+TB_SYSTEM_CHECK_flip := frame matches frames.hex
+TB_SYSTEM_PLANT_lost := +plant_lost_frame=5
+TB_SYSTEM_CHECK_lost := one frame per event, none dropped
+TB_SYSTEM_PLANT_offset := +plant_register_offset=1
+TB_SYSTEM_CHECK_offset := latency equals the latency register
+TB_SYSTEM_PLANT_step := +plant_latency_step=1
+TB_SYSTEM_CHECK_step := latency the same for every event
+TB_SYSTEM_PLANT_crc := +plant_received_bit=1720
+TB_SYSTEM_CHECK_crc := frame CRC
+TB_SYSTEM_PLANT_marker := +plant_received_bit=1700
+TB_SYSTEM_CHECK_marker := frame marker
+TB_SYSTEM_PLANT_identifier := +plant_identifier=43414C4E
+TB_SYSTEM_CHECK_identifier := register bus answers
+TB_SYSTEM_PLANT_radius := +plant_radius=95
+TB_SYSTEM_CHECK_radius := cone radius and seed threshold set
+TB_SYSTEM_PLANT_badtable := +geometry=tests/cases/geometry_bad
+TB_SYSTEM_CHECK_badtable := table accepted
+TB_SYSTEM_PLANT_kept := +plant_stay_in_configuration
+TB_SYSTEM_CHECK_kept := table write refused outside the configuration state
+TB_SYSTEM_PLANT_control := +plant_control_address=8
+TB_SYSTEM_CHECK_control := configuration state left
+TB_SYSTEM_PLANT_deadpair := +plant_dead_pair=3
+TB_SYSTEM_CHECK_deadpair := all 28 pairs lock
+TB_SYSTEM_PLANT_idle := +bunch_loss_after=4 +plant_idle_from_start
+TB_SYSTEM_CHECK_idle := outputs idle while the bunch clock is lost
+TB_SYSTEM_PLANT_missing := +case=$(TB_SYSTEM_CASES)/none
+TB_SYSTEM_CHECK_missing := case complete
+TB_SYSTEM_PLANT_short := +events=2000 +run_limit_us=3000
+TB_SYSTEM_CHECK_short := all wanted events compared
+TB_SYSTEM_PLANT_resume := +bunch_loss_after=4 +bunch_loss_ns=1000000 +run_limit_us=3500
+TB_SYSTEM_CHECK_resume := frames resume after the bunch clock loss
+TB_SYSTEM_PLANT_deadbunch := +plant_dead_bunch +run_limit_us=3500
+TB_SYSTEM_CHECK_deadbunch := event phase acquired
+TB_SYSTEM_PLANT_allflip := +plant_flip_event=-2 +plant_flip_bit=5
+TB_SYSTEM_CHECK_allflip := frames match an event of the case
+TB_SYSTEM_PLANT_window := +outside_register_window
+TB_SYSTEM_CHECK_window := first marker bit outside the exact window
+TB_SYSTEM_PLANT_latency := +plant_dead_bunch +run_limit_us=3500
+TB_SYSTEM_CHECK_latency := latency register read
+TB_SYSTEM_PLANT_unlock := +pll_b_unlock_after=4 +pll_b_unlock_ns=1000000 +run_limit_us=3500
+TB_SYSTEM_CHECK_unlock := frames resume after the PLL B relock
+TB_SYSTEM_PLANT_early := +plant_no_wait
+TB_SYSTEM_CHECK_early := tables loaded without error
+
+TB_PAREN := (
+
+tb-system-planted: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex
+	@rm -f $(TB_SYSTEM_BUILD)/planted.failed
+	@$(foreach plant,$(TB_SYSTEM_PLANTED), \
+	    timeout 1200 $(TB_SYSTEM_BIN) $(TB_SYSTEM_PLANT_$(plant)) $(TB_SYSTEM_RUN) +link_phase=6.0 \
+	        +case=$(TB_SYSTEM_CASES)/ci +events=16 +links_after_configuration > $(TB_SYSTEM_BUILD)/planted_$(plant).log 2>&1; \
+	    if grep -Eq '^FAIL  $(TB_SYSTEM_CHECK_$(plant)) [$(TB_PAREN)][0-9]+ of' $(TB_SYSTEM_BUILD)/planted_$(plant).log; then \
+	        echo "$(plant): '$(TB_SYSTEM_CHECK_$(plant))' fails as it must"; \
+	    else echo "$(plant): '$(TB_SYSTEM_CHECK_$(plant))' did not fail"; touch $(TB_SYSTEM_BUILD)/planted.failed; fi;)
+	@test ! -f $(TB_SYSTEM_BUILD)/planted.failed

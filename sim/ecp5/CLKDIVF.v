@@ -11,10 +11,14 @@ module CLKDIVF #(
 );
 
     // The first output rise after a reset falls on the first or the second
-    // input rise, from +clkdivf_phase or at random for each reset.
+    // input rise, from +clkdivf_phase or at random for each reset. A pause of
+    // the input clock, as while its PLL relocks, also loses the phase, which
+    // +clkdivf_phase_relock then picks.
     integer hold;
     integer chosen;
     reg     align_last;
+    realtime last_input, input_period;
+    reg     restarted;
 
     task pick_phase;
         begin
@@ -32,6 +36,8 @@ module CLKDIVF #(
         end
         CDIVX = 1'b0;
         align_last = 1'b0;
+        last_input = 0.0;
+        input_period = 0.0;
         pick_phase;
     end
 
@@ -44,13 +50,24 @@ module CLKDIVF #(
             CDIVX <= 1'b0;
             align_last <= 1'b0;
         end else begin
+            restarted = input_period > 0.0 && $realtime - last_input > 4.0 * input_period;
+            if (restarted) begin
+                if ($value$plusargs("clkdivf_phase_relock=%d", chosen))
+                    hold = chosen % 2;
+                else
+                    pick_phase;
+            end else if (last_input > 0.0)
+                input_period = $realtime - last_input;
+            last_input = $realtime;
             align_last <= ALIGNWD === 1'b1;
             if (ALIGNWD === 1'b1 && !align_last)
                 hold = hold + 1;
-            if (hold > 0)
+            if (hold > 0) begin
                 hold = hold - 1;
-            else
-                CDIVX <= ~CDIVX;
+                if (restarted)
+                    CDIVX <= 1'b0;
+            end else
+                CDIVX <= restarted ? 1'b1 : ~CDIVX;
         end
     end
 

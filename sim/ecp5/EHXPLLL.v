@@ -140,15 +140,13 @@ module EHXPLLL #(
         reference_present = 1'b0;
     end
 
-
-    always begin
-        #1;
-        if (reference_present && $realtime - last_reference > 4.0 * reference_period)
-            reference_present = 1'b0;
-    end
-
     // Lock: the phase case is drawn when the reference is there and the
     // reset is released, outputs start at half the lock time, LOCK at the end.
+    // +pll_phase picks the case of the first lock and +pll_phase_relock that
+    // of every later one. A testbench can raise unlock_request to make the
+    // PLL lose lock as if its loop had been disturbed.
+    reg      unlock_request;
+    integer  lock_count;
     reg      running;
     integer  phase_case;
     integer  anchor_edge;
@@ -159,12 +157,29 @@ module EHXPLLL #(
     integer  chosen;
 
     initial begin
+        unlock_request = 1'b0;
+        lock_count = 0;
         running = 1'b0;
         acquiring = 1'b0;
         LOCK = 1'b0;
         anchor_time = 0.0;
         common_period = 0.0;
         vco_period = 0.0;
+    end
+
+    // The loss is looked for once per reference period, not every
+    // nanosecond, because each poll costs a simulator time step. The poll
+    // stops the outputs itself, because in Verilator a block waiting for the
+    // falling edge of reference_present never ran and the outputs went on.
+    always begin
+        wait (reference_present);
+        #(reference_period);
+        if (reference_present && $realtime - last_reference > 4.0 * reference_period) begin
+            reference_present = 1'b0;
+            acquiring = 1'b0;
+            running = 1'b0;
+            LOCK = 1'b0;
+        end
     end
 
     // one process per reference edge: period, count, then lock and anchor
@@ -175,7 +190,7 @@ module EHXPLLL #(
         reference_count = reference_count + 1;
         reference_present = reference_count > 2;
 
-        if (RST === 1'b1 || !reference_present) begin
+        if (RST === 1'b1 || unlock_request || !reference_present) begin
             acquiring = 1'b0;
             running = 1'b0;
             LOCK = 1'b0;
@@ -183,10 +198,13 @@ module EHXPLLL #(
             if (!acquiring) begin
                 acquiring = 1'b1;
                 start_time = $realtime;
-                if ($value$plusargs("pll_phase=%d", chosen))
+                if (lock_count > 0 && $value$plusargs("pll_phase_relock=%d", chosen))
+                    phase_case = chosen % cases;
+                else if ($value$plusargs("pll_phase=%d", chosen))
                     phase_case = chosen % cases;
                 else
                     phase_case = $urandom % cases;
+                lock_count = lock_count + 1;
             end
             // each common period starts on an edge of the chosen case
             if ((reference_count - 1) % cases == phase_case) begin
@@ -204,13 +222,7 @@ module EHXPLLL #(
         end
     end
 
-    always @(posedge RST) begin
-        acquiring = 1'b0;
-        running = 1'b0;
-        LOCK = 1'b0;
-    end
-
-    always @(negedge reference_present) begin
+    always @(posedge RST or posedge unlock_request) begin
         acquiring = 1'b0;
         running = 1'b0;
         LOCK = 1'b0;

@@ -8,7 +8,6 @@ module tb_top;
 
     localparam integer PAIRS = 28;
     localparam integer LAYERS = 14;
-    localparam integer CELL_START = 8;
     localparam integer MAX_EVENTS = 256;
 
     // Pins
@@ -59,6 +58,8 @@ module tb_top;
     wire [LAYERS-1:0] layer_frame_done = dut.layer_frame_done;
     wire [LAYERS-1:0] cell_valid = dut.cell_valid;
     wire [LAYERS-1:0] cell_first = dut.cell_first;
+    wire [LAYERS*5-1:0] cell_slot = dut.cell_slot;
+    wire [LAYERS-1:0] layer_verdict = dut.layer_verdict;
     wire [LAYERS*9-1:0] cell_address = dut.cell_address;
     wire [LAYERS*8-1:0] cell_energy = dut.cell_energy;
     wire [LAYERS*3-1:0] layer_flags = dut.layer_flags;

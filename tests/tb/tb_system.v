@@ -1,0 +1,981 @@
+// Whole image from its pins: output frames against the model, latency per event
+`timescale 1ns/1ps
+
+module tb_system;
+
+    `include "tb_report.vh"
+
+    localparam integer PAIRS = 28;
+    localparam integer LAYERS = 14;
+    localparam integer CELLS = 512;
+    localparam integer MAX_EVENTS = 2048;
+    localparam integer LATENCY_LIMIT = 120;
+    localparam real EVENT_NS = 600.0;
+    localparam real BIT = 25.0 / 12.0;
+
+    // Pins
+    wire [PAIRS-1:0] rx_data;
+    wire rx_clk_in, bunch_clock;
+    link_driver #(.MAX_EVENTS(MAX_EVENTS)) driver (.data(rx_data), .clock(rx_clk_in), .bunch_clock(bunch_clock));
+
+    reg osc_125 = 1'b0;
+    reg board_reset_n = 1'b0;
+    reg rgmii_rxc = 1'b0;
+    wire [5:0] tx_data;
+    wire tx_clk_out;
+    wire [3:0] led;
+    wire rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n;
+    wire [3:0] rgmii_txd;
+    wire mdio;
+    wire sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+    wire [1:0] sdram_ba, sdram_dqm;
+    wire [12:0] sdram_a;
+    wire [15:0] sdram_dq;
+
+    chickweed_top dut (
+        .rx_data(rx_data), .rx_clk_in(rx_clk_in), .bx_clk_in(bunch_clock),
+        .tx_data(tx_data), .tx_clk_out(tx_clk_out),
+        .osc_125(osc_125), .board_reset_n(board_reset_n), .led(led),
+        .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'd0),
+        .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
+        .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
+        .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+        .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+        .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dq(sdram_dq), .sdram_dqm(sdram_dqm)
+    );
+
+    initial forever #4.0 osc_125 = ~osc_125;
+    initial begin
+        #1.3;
+        forever #4.0 rgmii_rxc = ~rgmii_rxc;
+    end
+    initial #100.0 board_reset_n = 1'b1;
+
+    wire eth_clk = dut.eth_clk;
+
+    integer i;
+    integer pll_lock_ns = 20000;
+
+    // Run settings
+    string case_folder;
+    integer events_wanted = 64;
+    integer bunch_loss_after = -1;
+    real bunch_loss_ns = 2000.0;
+    integer pll_b_unlock_after = -1;
+    real pll_b_unlock_ns = 500.0;
+    integer register_offset = 0;
+    integer flip_event = -1;
+    integer flip_bit = 0;
+    integer run_limit_us = 4000;
+    integer received_bit = -1;
+    integer latency_step = 0;
+    integer lost_frame = -1;
+    reg [31:0] identifier = 32'h4341_4C4F;
+    integer radius_plant = -1;
+    integer dead_pair = -1;
+    string geometry_override = "";
+    bit stay_in_configuration;
+    bit dead_bunch;
+    reg [31:0] control_address = 32'h0000_0004;
+    bit idle_from_start;
+    bit outside_window;
+    bit no_wait;
+    reg settings_read = 1'b0;
+
+    task read_settings;
+        begin
+            if (!$value$plusargs("case=%s", case_folder))
+                case_folder = "build/tb/system/cases/ci";
+            if ($value$plusargs("events=%d", events_wanted)) ;
+            if ($value$plusargs("bunch_loss_after=%d", bunch_loss_after)) ;
+            if ($value$plusargs("bunch_loss_ns=%f", bunch_loss_ns)) ;
+            if ($value$plusargs("pll_b_unlock_after=%d", pll_b_unlock_after)) ;
+            if ($value$plusargs("pll_b_unlock_ns=%f", pll_b_unlock_ns)) ;
+            if ($value$plusargs("run_limit_us=%d", run_limit_us)) ;
+
+            // planted faults, to see the checks fail
+            if ($value$plusargs("plant_register_offset=%d", register_offset)) ;
+            if ($value$plusargs("plant_flip_event=%d", flip_event)) ;
+            if ($value$plusargs("plant_flip_bit=%d", flip_bit)) ;
+            if ($value$plusargs("plant_received_bit=%d", received_bit)) ;
+            if ($value$plusargs("plant_latency_step=%d", latency_step)) ;
+            if ($value$plusargs("plant_lost_frame=%d", lost_frame)) ;
+            if ($value$plusargs("plant_identifier=%h", identifier)) ;
+            if ($value$plusargs("plant_radius=%d", radius_plant)) ;
+            if ($value$plusargs("plant_dead_pair=%d", dead_pair)) ;
+            if ($value$plusargs("geometry=%s", geometry_override)) ;
+            if ($value$plusargs("plant_control_address=%h", control_address)) ;
+            stay_in_configuration = $test$plusargs("plant_stay_in_configuration");
+            dead_bunch = $test$plusargs("plant_dead_bunch");
+            idle_from_start = $test$plusargs("plant_idle_from_start");
+            outside_window = $test$plusargs("outside_register_window");
+            no_wait = $test$plusargs("plant_no_wait");
+            settings_read = 1'b1;
+        end
+    endtask
+
+    // ---------------------------------------------------------------- case
+
+    reg [1727:0] expected_frames [0:MAX_EVENTS-1];
+    reg [79:0] geometry [0:LAYERS*CELLS-1];
+    reg [3:0] electron [0:4095];
+    reg [79:0] geometry_layer [0:CELLS-1];
+    string geometry_folder;
+    string electron_file;
+    integer cone_radius = -1;
+    integer seed_threshold = -1;
+    integer case_events = 0;
+
+    task read_config;
+        integer file, fields;
+        string line, name, value;
+        begin
+            geometry_folder = "";
+            electron_file = "";
+            file = $fopen({case_folder, "/config.txt"}, "r");
+            if (file == 0)
+                $display("cannot open %s/config.txt", case_folder);
+            else begin
+                while (!$feof(file)) begin
+                    line = "";
+                    fields = $fgets(line, file);
+                    name = "";
+                    value = "";
+                    fields = $sscanf(line, "%s %s", name, value);
+                    if (name == "cone_radius")
+                        fields = $sscanf(value, "%d", cone_radius);
+                    else if (name == "seed_threshold")
+                        fields = $sscanf(value, "%d", seed_threshold);
+                    else if (name == "geometry")
+                        geometry_folder = value;
+                    else if (name == "electron")
+                        electron_file = value;
+                end
+                $fclose(file);
+            end
+        end
+    endtask
+
+    task read_case;
+        integer i, l, file;
+        string name;
+        begin
+            read_config();
+            driver.load(case_folder);
+            case_events = driver.event_count;
+            for (i = 0; i < MAX_EVENTS; i = i + 1)
+                expected_frames[i] = 0;
+            $readmemh({case_folder, "/frames.hex"}, expected_frames);
+            for (i = 0; i < MAX_EVENTS; i = i + 1)
+                if (i == flip_event || flip_event == -2)
+                    expected_frames[i][1727 - flip_bit] = ~expected_frames[i][1727 - flip_bit];
+
+            if (geometry_override != "")
+                geometry_folder = geometry_override;
+            for (i = 0; i < LAYERS * CELLS; i = i + 1)
+                geometry[i] = 80'hx;
+            for (l = 0; l < LAYERS; l = l + 1) begin
+                name = $sformatf("%s/layer_%02d.hex", geometry_folder, l);
+                file = $fopen(name, "r");
+                if (file != 0) begin
+                    $fclose(file);
+                    for (i = 0; i < CELLS; i = i + 1)
+                        geometry_layer[i] = 80'hx;
+                    $readmemh(name, geometry_layer);
+                    for (i = 0; i < CELLS; i = i + 1)
+                        geometry[l * CELLS + i] = geometry_layer[i];
+                end
+            end
+            for (i = 0; i < 4096; i = i + 1)
+                electron[i] = 4'hx;
+            file = $fopen({case_folder, "/", electron_file}, "r");
+            if (file != 0) begin
+                $fclose(file);
+                $readmemh({case_folder, "/", electron_file}, electron);
+            end
+            $display("case %s: %0d events, cone radius %0d, seed threshold %0d, geometry %s, electron %s",
+                     case_folder, case_events, cone_radius, seed_threshold, geometry_folder, electron_file);
+        end
+    endtask
+
+    function bit case_complete;
+        integer i;
+        begin
+            case_complete = case_events > 0 && cone_radius >= 0 && seed_threshold >= 0;
+            for (i = 0; i < LAYERS * CELLS; i = i + 1)
+                if (^geometry[i] === 1'bx)
+                    case_complete = 1'b0;
+            for (i = 0; i < 4096; i = i + 1)
+                if (^electron[i] === 1'bx)
+                    case_complete = 1'b0;
+            for (i = 0; i < case_events; i = i + 1)
+                if (expected_frames[i][1727 - 1696 -: 16] != 16'hC5A3)
+                    case_complete = 1'b0;
+        end
+    endfunction
+
+    // ------------------------------------------------------- register bus
+
+    // One request at a time, driven and sampled on the falling edge of
+    // eth_clk, so the port sees stable fields at its rising edge.
+    integer register_timeouts = 0;
+
+    task register_access(input bit write, input [31:0] address, input [31:0] data,
+                         output [31:0] read_data, output bit error);
+        integer waited;
+        begin
+            @(negedge eth_clk);
+            dut.reg_valid = 1'b1;
+            dut.reg_write = write;
+            dut.reg_address = address;
+            dut.reg_write_data = data;
+            @(negedge eth_clk);
+            dut.reg_valid = 1'b0;
+            waited = 0;
+            while (dut.reg_done !== 1'b1 && waited < 4000) begin
+                @(negedge eth_clk);
+                waited = waited + 1;
+            end
+            if (dut.reg_done !== 1'b1) begin
+                register_timeouts = register_timeouts + 1;
+                read_data = 32'hx;
+                error = 1'b1;
+            end else begin
+                read_data = dut.reg_read_data;
+                error = dut.reg_error;
+            end
+        end
+    endtask
+
+    task register_write(input [31:0] address, input [31:0] data, output bit error);
+        reg [31:0] unused;
+        register_access(1'b1, address, data, unused, error);
+    endtask
+
+    task register_read(input [31:0] address, output [31:0] data, output bit error);
+        register_access(1'b0, address, 32'd0, data, error);
+    endtask
+
+    function [31:0] geometry_address(input integer l, input integer cell_index, input integer word);
+        geometry_address = 32'h0010_0000 + (l << 13) + (cell_index << 4) + (word << 2);
+    endfunction
+
+    function [31:0] geometry_word(input [79:0] entry, input integer word);
+        case (word)
+            0: geometry_word = {2'd0, entry[49:20]};
+            1: geometry_word = {2'd0, entry[79:50]};
+            default: geometry_word = {12'd0, entry[19:0]};
+        endcase
+    endfunction
+
+    // ------------------------------------------------------- configuration
+
+    real config_done_time = -1.0;
+    integer latency_register = -1;
+    integer phase_case_register = -1;
+    integer table_errors = 0;
+
+    task configure;
+        reg [31:0] data;
+        bit error;
+        integer l, c, w, i, bad;
+        begin
+            // eth_clk comes from PLL C, which locks after the lock time
+            wait (dut.eth_reset === 1'b0);
+            repeat (16) @(negedge eth_clk);
+            register_read(32'h0000_0000, data, error);
+            check("register bus answers", !error && data == identifier,
+                  $sformatf("identifier %h error %b", data, error));
+            register_read(32'h0000_0004, data, error);
+            check("register bus answers", !error && data[0] == 1'b1,
+                  $sformatf("run control %h error %b, configuration state expected", data, error));
+
+            // The tables live in core_clk and link_clk, which come out of
+            // reset only after PLL B has locked.
+            data = 32'hFFFF_FFFF;
+            while ((data[5] !== 1'b1 || data[19:18] !== 2'b00) && $realtime < 200000.0 && !no_wait) begin
+                register_read(32'h0000_0008, data, error);
+                repeat (100) @(negedge eth_clk);
+            end
+            $display("%0.1f ns: status %h", $realtime, data);
+
+            // tables, with every write answered
+            $display("%0.1f ns: loading the geometry and electron tables", $realtime);
+            for (l = 0; l < LAYERS; l = l + 1) begin
+                if (l > 0)
+                    $display("%0.1f ns: geometry of layer %0d loaded", $realtime, l - 1);
+                for (c = 0; c < CELLS; c = c + 1)
+                    for (w = 0; w < 3 && register_timeouts < 8; w = w + 1) begin
+                        register_write(geometry_address(l, c, w), geometry_word(geometry[l * CELLS + c], w), error);
+                        if (error) begin
+                            if (table_errors < 4)
+                                $display("geometry write layer %0d cell %0d word %0d failed", l, c, w);
+                            table_errors = table_errors + 1;
+                        end
+                    end
+            end
+            for (i = 0; i < 4096 && register_timeouts < 8; i = i + 1) begin
+                register_write(32'h0020_0000 + 4 * i, {31'd0, electron[i][0]}, error);
+                if (error) begin
+                    if (table_errors < 4)
+                        $display("electron table write %0d failed", i);
+                    table_errors = table_errors + 1;
+                end
+            end
+            check("tables loaded without error", table_errors == 0,
+                  $sformatf("%0d of %0d table writes failed, %0d never completed", table_errors,
+                            LAYERS * CELLS * 3 + 4096, register_timeouts));
+            $display("%0.1f ns: tables loaded", $realtime);
+
+            // read back a spread of entries
+            bad = 0;
+            for (l = 0; l < LAYERS; l = l + 1)
+                for (c = l; c < CELLS; c = c + 97)
+                    for (w = 0; w < 3; w = w + 1) begin
+                        register_read(geometry_address(l, c, w), data, error);
+                        if (error || data != geometry_word(geometry[l * CELLS + c], w)) begin
+                            if (bad < 4)
+                                $display("geometry layer %0d cell %0d word %0d read %h error %b, written %h", l, c, w,
+                                         data, error, geometry_word(geometry[l * CELLS + c], w));
+                            bad = bad + 1;
+                        end
+                    end
+            for (i = 5; i < 4096; i = i + 331) begin
+                register_read(32'h0020_0000 + 4 * i, data, error);
+                if (error || data != {31'd0, electron[i][0]}) begin
+                    if (bad < 8)
+                        $display("electron entry %0d read %h error %b, written %h", i, data, error, electron[i][0]);
+                    bad = bad + 1;
+                end
+            end
+            check("tables read back", bad == 0, $sformatf("%0d entries read back wrong or with an error", bad));
+
+            // settings
+            register_write(32'h0000_0010, radius_plant >= 0 ? radius_plant : cone_radius, error);
+            bad = error;
+            register_write(32'h0000_0014, seed_threshold, error);
+            bad = bad + error;
+            register_read(32'h0000_0010, data, error);
+            bad = bad + (error || data != cone_radius);
+            register_read(32'h0000_0014, data, error);
+            bad = bad + (error || data != seed_threshold);
+            check("cone radius and seed threshold set", bad == 0,
+                  $sformatf("%0d of 4 accesses failed or read back wrong", bad));
+
+            // leave the configuration state
+            register_write(control_address, {31'd0, stay_in_configuration}, error);
+            check("configuration state left", !error, "run control write failed");
+            config_done_time = $realtime;
+            $display("%0.1f ns: configuration state left", $realtime);
+        end
+    endtask
+
+    // The table check takes 36 us, after which the run must still be on
+    // and the table flag clear.
+    task check_run_started;
+        reg [31:0] control, status;
+        bit error, control_error;
+        begin
+            #40000.0;
+            register_read(32'h0000_0004, control, control_error);
+            register_read(32'h0000_0008, status, error);
+            check("table accepted", !error && !control_error && status[0] == 1'b0 && control[0] == 1'b0,
+                  $sformatf("run control %h status %h, error %b %b", control, status, control_error, error));
+            register_write(geometry_address(0, 0, 0), geometry_word(geometry[0], 0), error);
+            check("table write refused outside the configuration state", error === 1'b1,
+                  "a geometry write completed without an error");
+        end
+    endtask
+
+    // Latency and phase case registers, read after each acquisition
+    task read_timing_registers;
+        reg [31:0] data;
+        bit error, latency_error;
+        begin
+            register_read(32'h0000_000C, data, latency_error);
+            latency_register = latency_error ? -1 : data;
+            register_read(32'h0000_002C, data, error);
+            phase_case_register = error ? -1 : data;
+            check("latency register read", !latency_error && latency_register > 0,
+                  $sformatf("latency register %0d error %b", latency_register, latency_error));
+            $display("%0.1f ns: latency register %0d, phase case %b", $realtime, latency_register,
+                     phase_case_register[3:0]);
+        end
+    endtask
+
+    // ----------------------------------------------------- bunch crossings
+
+    // Rising edges of the bunch clock at its pin, with their times, so that
+    // i(t) counts the crossings that actually arrived.
+    localparam integer EDGE_HISTORY = 4096;
+    real edge_time [0:EDGE_HISTORY-1];
+    integer edge_count = 0;
+
+    always @(posedge bunch_clock) begin
+        edge_time[edge_count % EDGE_HISTORY] = $realtime;
+        edge_count = edge_count + 1;
+    end
+
+    function integer crossing_index(input real t);
+        integer k;
+        begin
+            k = edge_count - 1;
+            while (k >= 0 && k > edge_count - EDGE_HISTORY && edge_time[k % EDGE_HISTORY] > t)
+                k = k - 1;
+            crossing_index = k;
+        end
+    endfunction
+
+    function real crossing_phase(input real t);
+        integer k;
+        begin
+            k = crossing_index(t);
+            crossing_phase = k < 0 ? -1.0 : t - edge_time[k % EDGE_HISTORY];
+        end
+    endfunction
+
+    // ------------------------------------------------------------- frames
+
+    // Fields of the output frame, for naming the first difference
+    function string field_at(input integer b);
+        integer w, r;
+        string part;
+        begin
+            if (b < 1024) begin
+                w = b / 64;
+                r = b % 64;
+                if (r < 17)
+                    part = "energy";
+                else if (r < 27)
+                    part = "u";
+                else if (r < 37)
+                    part = "v";
+                else if (r < 45)
+                    part = "width_u";
+                else if (r < 53)
+                    part = "width_v";
+                else if (r < 61)
+                    part = "em";
+                else if (r < 62)
+                    part = "electron bit";
+                else
+                    part = "zero bits";
+                field_at = {$sformatf("cluster %0d ", w), part};
+            end else if (b < 1206)
+                field_at = $sformatf("layer %0d sum", (b - 1024) / 13);
+            else if (b < 1222)
+                field_at = "EM sum";
+            else if (b < 1238)
+                field_at = "hadronic sum";
+            else if (b < 1255)
+                field_at = "total sum";
+            else if (b < 1272)
+                field_at = "unlinked sum";
+            else if (b < 1281)
+                field_at = "2D cluster count";
+            else if (b < 1288)
+                field_at = "3D cluster count";
+            else if (b < 1295)
+                field_at = "unlinked count";
+            else if (b < 1296)
+                field_at = "2D overflow";
+            else if (b < 1297)
+                field_at = "3D overflow";
+            else if (b < 1325)
+                field_at = $sformatf("pair %0d alignment flag", b - 1297);
+            else if (b < 1339)
+                field_at = $sformatf("layer %0d CRC flag", b - 1325);
+            else if (b < 1363)
+                field_at = "event number";
+            else if (b < 1696)
+                field_at = "zero field";
+            else if (b < 1712)
+                field_at = "frame marker";
+            else
+                field_at = "frame CRC";
+        end
+    endfunction
+
+    function integer field_first(input integer b);
+        integer f;
+        begin
+            f = b;
+            while (f > 0 && field_at(f - 1) == field_at(b))
+                f = f - 1;
+            field_first = f;
+        end
+    endfunction
+
+    function string first_difference(input [1727:0] received, input [1727:0] expected);
+        integer b, f, last, differing;
+        begin
+            first_difference = "";
+            differing = 0;
+            for (b = 0; b < 1728; b = b + 1)
+                if (received[1727 - b] !== expected[1727 - b])
+                    differing = differing + 1;
+            for (b = 0; b < 1728 && first_difference == ""; b = b + 1)
+                if (received[1727 - b] !== expected[1727 - b]) begin
+                    f = field_first(b);
+                    last = f;
+                    while (last < 1727 && field_at(last + 1) == field_at(f))
+                        last = last + 1;
+                    first_difference = $sformatf("first difference in %s (bits %0d to %0d): expected %h, received %h, %0d bits differ in all",
+                                                 field_at(f), f, last, field_value(expected, f, last),
+                                                 field_value(received, f, last), differing);
+                end
+        end
+    endfunction
+
+    function [63:0] field_value(input [1727:0] frame, input integer first, input integer last);
+        integer b;
+        begin
+            field_value = 0;
+            for (b = first; b <= last && b < first + 64; b = b + 1)
+                field_value = {field_value[62:0], frame[1727 - b]};
+        end
+    endfunction
+
+    // Pin decoder. Every forwarded clock edge starts a bit, which is sampled
+    // half a bit later. A pause of the clock ends a run of frames.
+    reg [287:0] pair_bits [0:5];
+    integer run_bits = 0;
+    real last_edge = -100.0;
+    real run_start = 0.0;
+    integer partial_frames = 0;
+
+    always @(tx_clk_out) begin : decode
+        integer p;
+        if ($realtime > 1.0) begin
+            if ($realtime - last_edge > 3.0) begin
+                if (run_bits % 288 != 0) begin
+                    partial_frames = partial_frames + 1;
+                    $display("%0.1f ns: partial frame of %0d bits", $realtime, run_bits % 288);
+                end
+                run_bits = 0;
+            end
+            if (run_bits % 288 == 0)
+                run_start = $realtime;
+            last_edge = $realtime;
+            #(BIT / 2.0);
+            for (p = 0; p < 6; p = p + 1)
+                pair_bits[p][287 - run_bits % 288] = tx_data[p];
+            run_bits = run_bits + 1;
+            if (run_bits % 288 == 0)
+                frame_done(run_start);
+        end
+    end
+
+    // A frame is compared once the links are locked, the configuration state
+    // is left and the event phase is acquired. Its event is found once by
+    // content and then follows from its time, since one event goes in and one
+    // frame comes out every 600 ns. After a bunch clock loss, events sent
+    // before the phase was acquired again are not compared.
+    real lock_time = -1.0;
+    real acquired_time = -1.0;
+    real loss_start = -1.0;
+    real loss_end = -1.0;
+    real unlock_start = -1.0;
+
+    // The core reset that a bunch clock loss or a PLL B relock brings idles
+    // the slots up to the twelfth core strobe after its release
+    // (specification, Latency, Lost events).
+    real loss_release = -1.0;
+    real unlock_release = -1.0;
+    always @(negedge dut.core_reset)
+        if (unlock_start > 0.0)
+            unlock_release = $realtime;
+        else if (loss_start > 0.0)
+            loss_release = $realtime;
+    function automatic bit after_release(input real event_start, input real released_at);
+        after_release = released_at > 0.0 && event_start < released_at + 1000.0 + 12 * EVENT_NS &&
+                        event_start > released_at - 200 * 25.0;
+    endfunction
+    function automatic bit lost_to_reset(input real event_start);
+        lost_to_reset = after_release(event_start, loss_release) || after_release(event_start, unlock_release);
+    endfunction
+    real compare_from = 1.0e30;
+    integer anchor_event = -1;
+    real anchor_time = 0.0;
+    integer frames_seen = 0;
+    integer frames_compared = 0;
+    integer frames_matching = 0;
+    integer mismatch_count = 0;
+    integer mismatch_events [0:63];
+    integer frames_skipped = 0;
+    integer frames_after_loss = 0;
+    integer frames_after_unlock = 0;
+    integer first_latency = -1;
+    integer latency_min = 1 << 30;
+    integer latency_max = -1;
+    integer register_compared = 0;
+    integer previous_event = -1;
+    integer previous_number = 0;
+    real previous_time = 0.0;
+    integer anchor_tries = 0;
+    localparam integer EVENT_HISTORY = 65536;
+    integer sent_frames [0:EVENT_HISTORY-1];
+    integer first_compared_event = -1;
+    integer last_compared_event = -1;
+    real phase_min = 1.0e9;
+    real phase_max = -1.0e9;
+
+    initial
+        for (i = 0; i < EVENT_HISTORY; i = i + 1)
+            sent_frames[i] = 0;
+
+    function [1727:0] expected_of(input integer e);
+        expected_of = expected_frames[e % case_events];
+    endfunction
+
+    // received frame with the event number cleared, as the model writes it
+    function [1727:0] masked(input [1727:0] frame);
+        reg [1727:0] result;
+        reg [15:0] crc;
+        integer b;
+        begin
+            result = frame;
+            result[1727 - 1339 -: 24] = 0;
+            crc = 16'hFFFF;
+            for (b = 0; b < 1712; b = b + 1)
+                crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ result[1727 - b]) ? 16'h1021 : 16'h0000);
+            result[15:0] = crc;
+            masked = result;
+        end
+    endfunction
+
+    // Sent events whose first bit went out 60 to 360 crossings before t
+    task find_anchor(input [1727:0] frame, input real t);
+        integer e, found, matched, newest;
+        begin
+            found = -1;
+            matched = 0;
+            newest = $rtoi((t - driver.link_phase) / EVENT_NS);
+            for (e = newest; e >= 0 && e > newest - 16; e = e - 1)
+                if (t - driver.event_time(e) >= 60 * 25.0 && masked(frame) === expected_of(e)) begin
+                    if (found < 0 || expected_of(e) !== expected_of(found))
+                        matched = matched + 1;
+                    if (found < 0)
+                        found = e;
+                end
+            anchor_tries = anchor_tries + 1;
+            if (matched == 1) begin
+                check("frames match an event of the case", 1'b1, "");
+                anchor_event = found;
+                anchor_time = t;
+                $display("%0.1f ns: frame of sent event %0d (case event %0d) found, %0d crossings after its first bit",
+                         t, found, found % case_events, crossing_index(t) - crossing_index(driver.event_time(found)));
+            end else if (anchor_tries == 8)
+                check("frames match an event of the case", 1'b0,
+                      $sformatf("%0d frames after the start, none matches exactly one sent event", anchor_tries));
+        end
+    endtask
+
+    task frame_done(input real t);
+        reg [1727:0] frame, expected;
+        reg [15:0] crc;
+        integer w, p, b, e, number, latency;
+        real phase;
+        bit compare;
+        begin
+            for (w = 0; w < 72; w = w + 1)
+                for (p = 0; p < 6; p = p + 1)
+                    for (b = 0; b < 4; b = b + 1)
+                        frame[1727 - (24 * w + 4 * p + b)] = pair_bits[p][287 - (4 * w + b)];
+            frames_seen = frames_seen + 1;
+            if (received_bit >= 0)
+                frame[1727 - received_bit] = ~frame[1727 - received_bit];
+
+            // marker and CRC as sent, on every frame
+            check("frame marker", frame[1727 - 1696 -: 16] == 16'hC5A3,
+                  $sformatf("%0.1f ns: %h", t, frame[1727 - 1696 -: 16]));
+            crc = 16'hFFFF;
+            for (b = 0; b < 1712; b = b + 1)
+                crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ frame[1727 - b]) ? 16'h1021 : 16'h0000);
+            check("frame CRC", crc == frame[15:0], $sformatf("%0.1f ns: sent %h computed %h", t, frame[15:0], crc));
+
+            compare = t >= compare_from && !(loss_start > 0.0 && t > loss_start && acquired_time < loss_start);
+            if (compare && anchor_event < 0)
+                find_anchor(frame, t);
+            if (compare && anchor_event >= 0) begin
+                e = anchor_event + $rtoi($floor((t - anchor_time) / EVENT_NS + 0.5));
+                compare = driver.event_time(e) >= compare_from &&
+                          !(loss_start > 0.0 && driver.event_time(e) > loss_start - 200 * 25.0 &&
+                            driver.event_time(e) < acquired_time);
+                if (unlock_start > 0.0 && driver.event_time(e) > unlock_start - 200 * 25.0 &&
+                        driver.event_time(e) < unlock_start + pll_b_unlock_ns + 2.0 * pll_lock_ns + 1000.0 + 12 * EVENT_NS)
+                    compare = 1'b0;
+            end
+            if (!compare) begin
+                frames_skipped = frames_skipped + 1;
+            end else begin
+                // content, bit for bit
+                expected = expected_of(e);
+                frames_compared = frames_compared + 1;
+                if (first_compared_event < 0)
+                    first_compared_event = e;
+                last_compared_event = e;
+                if (frames_compared != lost_frame)
+                    sent_frames[e % EVENT_HISTORY] = sent_frames[e % EVENT_HISTORY] + 1;
+                check("frame matches frames.hex", masked(frame) === expected,
+                      $sformatf("sent event %0d, case event %0d: %s", e, e % case_events,
+                                first_difference(masked(frame), expected)));
+                if (masked(frame) === expected)
+                    frames_matching = frames_matching + 1;
+                else begin
+                    if (mismatch_count < 64)
+                        mismatch_events[mismatch_count] = e;
+                    mismatch_count = mismatch_count + 1;
+                end
+                if (loss_start > 0.0 && driver.event_time(e) > loss_end)
+                    frames_after_loss = frames_after_loss + 1;
+                if (unlock_start > 0.0 && driver.event_time(e) > unlock_start)
+                    frames_after_unlock = frames_after_unlock + 1;
+
+                // event number, one step per event unless the phase was taken again
+                number = frame[1727 - 1339 -: 24];
+                if (previous_event >= 0 && !(loss_start > 0.0 && previous_time < loss_start && t > loss_start) &&
+                        !(unlock_start > 0.0 && previous_time < unlock_start && t > unlock_start))
+                    check("event number steps by one", ((number - previous_number) & 24'hFFFFFF) == e - previous_event,
+                          $sformatf("sent event %0d number %h, sent event %0d number %h", e, number,
+                                    previous_event, previous_number));
+                previous_event = e;
+                previous_number = number;
+                previous_time = t;
+
+                // latency in crossings at the bunch clock pin
+                latency = crossing_index(t) - crossing_index(driver.event_time(e)) + (e % 2) * latency_step;
+                phase = crossing_phase(driver.event_time(e));
+                if (phase < phase_min)
+                    phase_min = phase;
+                if (phase > phase_max)
+                    phase_max = phase;
+                if (first_latency < 0) begin
+                    first_latency = latency;
+                    $display("%0.1f ns: latency %0d crossings, first marker bit %0.2f ns after its crossing",
+                             t, latency, phase);
+                end
+                if (latency < latency_min)
+                    latency_min = latency;
+                if (latency > latency_max)
+                    latency_max = latency;
+                check("latency the same for every event", latency == first_latency,
+                      $sformatf("sent event %0d: %0d crossings, first frame %0d", e, latency, first_latency));
+                check("latency at most 120 crossings", latency <= LATENCY_LIMIT,
+                      $sformatf("sent event %0d: %0d crossings", e, latency));
+                if (outside_window)
+                    check("first marker bit outside the exact window", phase < 2.1 || phase > 12.5,
+                          $sformatf("sent event %0d: %0.2f ns after its crossing", e, phase));
+                if (phase >= 2.1 && phase <= 12.5) begin
+                    register_compared = register_compared + 1;
+                    check("latency equals the latency register", latency == latency_register + register_offset,
+                          $sformatf("sent event %0d: %0d crossings, register %0d", e, latency,
+                                    latency_register + register_offset));
+                end
+            end
+        end
+    endtask
+
+    // Every event between the first and the last compared one sends exactly
+    // one frame, the events of a bunch clock loss aside. A PLL B relock resets
+    // core and link, and the specification (Latency, Lost events) idles the
+    // slots up to the twelfth core strobe after the release.
+    task count_frames;
+        integer e, missing, doubled;
+        begin
+            missing = 0;
+            doubled = 0;
+            for (e = first_compared_event; e <= last_compared_event && e >= 0 &&
+                                           e < first_compared_event + EVENT_HISTORY; e = e + 1)
+                if (!(loss_start > 0.0 && driver.event_time(e) > loss_start - 200 * 25.0 &&
+                      driver.event_time(e) < acquired_time) && !lost_to_reset(driver.event_time(e)) &&
+                    !(unlock_start > 0.0 && driver.event_time(e) > unlock_start - 200 * 25.0 &&
+                      driver.event_time(e) < unlock_start + pll_b_unlock_ns + 2.0 * pll_lock_ns + 1000.0 + 12 * EVENT_NS)) begin
+                    if (sent_frames[e % EVENT_HISTORY] == 0)
+                        missing = missing + 1;
+                    if (sent_frames[e % EVENT_HISTORY] > 1)
+                        doubled = doubled + 1;
+                end
+            check("one frame per event, none dropped", first_compared_event >= 0 && missing == 0 && doubled == 0,
+                  $sformatf("events %0d to %0d: %0d without a frame, %0d with more than one",
+                            first_compared_event, last_compared_event, missing, doubled));
+        end
+    endtask
+
+    // ------------------------------------------------ bunch clock loss
+
+    // While the bunch clock is lost and until the phase is acquired again,
+    // the output pairs idle. The check starts 1 us into the loss, which
+    // leaves the monitor and the PLL time to see it.
+    integer idle_samples = 0;
+    always #10.0
+        if (loss_start > 0.0 && $realtime > (idle_from_start ? loss_start - 1000.0 : loss_start + 1000.0) &&
+                ($realtime < loss_end || !dut.phase_acquired)) begin
+            idle_samples = idle_samples + 1;
+            check("outputs idle while the bunch clock is lost", tx_clk_out === 1'b0 && tx_data === 6'd0,
+                  $sformatf("clock %b data %b", tx_clk_out, tx_data));
+        end
+
+    // ------------------------------------------------------------ sequence
+
+    always @(dut.phase_acquired)
+        $display("%0.1f ns: phase_acquired %b", $realtime, dut.phase_acquired);
+    always @(dut.core_reset or dut.link_reset or dut.tx_reset or dut.bx_reset)
+        $display("%0.1f ns: resets bx %b core %b link %b tx %b", $realtime, dut.bx_reset, dut.core_reset,
+                 dut.link_reset, dut.tx_reset);
+
+    always @(posedge dut.core_clk)
+        if (lock_time < 0.0 && dut.pair_status !== {PAIRS*32{1'bx}}) begin : lock
+            integer p, locked;
+            locked = 0;
+            for (p = 0; p < PAIRS; p = p + 1)
+                locked = locked + (dut.pair_status[32 * p] === 1'b1);
+            if (locked == PAIRS) begin
+                lock_time = $realtime;
+                $display("%0.1f ns: all 28 pairs locked", lock_time);
+            end
+        end
+
+    initial begin
+        read_settings();
+        if ($value$plusargs("pll_lock_ns=%d", pll_lock_ns)) ;
+        declare("case complete");
+        declare("register bus answers");
+        declare("tables loaded without error");
+        declare("tables read back");
+        declare("cone radius and seed threshold set");
+        declare("configuration state left");
+        declare("table accepted");
+        declare("table write refused outside the configuration state");
+        declare("all 28 pairs lock");
+        declare("event phase acquired");
+        declare("latency register read");
+        declare("frames match an event of the case");
+        declare("frame marker");
+        declare("frame CRC");
+        declare("frame matches frames.hex");
+        declare("event number steps by one");
+        declare("latency the same for every event");
+        declare("latency at most 120 crossings");
+        if (outside_window)
+            declare("first marker bit outside the exact window");
+        else
+            declare("latency equals the latency register");
+        declare("one frame per event, none dropped");
+        declare("all wanted events compared");
+        if (bunch_loss_after >= 0) begin
+            declare("outputs idle while the bunch clock is lost");
+            declare("frames resume after the bunch clock loss");
+        end
+        if (pll_b_unlock_after >= 0)
+            declare("frames resume after the PLL B relock");
+
+        wait (driver.ready);
+        read_case();
+        check("case complete", case_complete(), "case files missing, short or unreadable");
+        if (!case_complete())
+            finish();
+        if (dead_bunch) begin
+            driver.bunch_stop_start = 0.0;
+            driver.bunch_stop_end = 1.0e12;
+        end
+        if (dead_pair >= 0) begin
+            driver.disturb_pair = dead_pair;
+            driver.disturb_start = 0.0;
+            driver.disturb_end = 1.0e12;
+        end
+        if (!$test$plusargs("links_after_configuration"))
+            driver.go = 1'b1;
+
+        configure();
+        driver.go = 1'b1;
+        check_run_started();
+
+        // links locked, phase acquired
+        while (lock_time < 0.0 && $realtime < config_done_time + 200000.0)
+            #100.0;
+        check("all 28 pairs lock", lock_time > 0.0, "not every pair locked by 200 us after the configuration");
+        while (dut.phase_acquired !== 1'b1 && $realtime < config_done_time + 250000.0)
+            #100.0;
+        check("event phase acquired", dut.phase_acquired === 1'b1, "no acquisition by 250 us after the configuration");
+        acquired_time = $realtime;
+        read_timing_registers();
+        compare_from = (lock_time > config_done_time ? lock_time : config_done_time) + 2.0 * EVENT_NS;
+        if (acquired_time + 2.0 * EVENT_NS > compare_from)
+            compare_from = acquired_time + 2.0 * EVENT_NS;
+        $display("%0.1f ns: frames of events sent from %0.1f ns on are compared", $realtime, compare_from);
+
+        // the disturbance, then the rest of the run
+        if (bunch_loss_after >= 0) begin
+            while (frames_compared < bunch_loss_after && $realtime < run_limit_us * 1000.0)
+                #100.0;
+            loss_start = $realtime + 100.0;
+            loss_end = loss_start + bunch_loss_ns;
+            driver.bunch_stop_start = loss_start;
+            driver.bunch_stop_end = loss_end;
+            $display("%0.1f ns: bunch clock stopped until %0.1f ns", loss_start, loss_end);
+            #(bunch_loss_ns + 200.0);
+            while (dut.phase_acquired !== 1'b0 && $realtime < loss_end + 2000.0)
+                #10.0;
+            while (dut.phase_acquired !== 1'b1 && $realtime < loss_end + 100000.0)
+                #10.0;
+            acquired_time = $realtime;
+            $display("%0.1f ns: event phase acquired again", $realtime);
+            #20000.0;
+            read_timing_registers();
+        end
+        if (pll_b_unlock_after >= 0) begin
+            while (frames_compared < pll_b_unlock_after && $realtime < run_limit_us * 1000.0)
+                #100.0;
+            unlock_start = $realtime;
+            $display("%0.1f ns: PLL B loses lock for %0.1f ns", $realtime, pll_b_unlock_ns);
+            dut.clocks.pll_b.unlock_request = 1'b1;
+            #(pll_b_unlock_ns);
+            dut.clocks.pll_b.unlock_request = 1'b0;
+            while (dut.pll_b_locked !== 1'b1 && $realtime < unlock_start + 100000.0)
+                #10.0;
+            $display("%0.1f ns: PLL B locked again", $realtime);
+            #20000.0;
+            read_timing_registers();
+        end
+
+        while (frames_compared < events_wanted && $realtime < run_limit_us * 1000.0)
+            #100.0;
+        finish();
+    end
+
+    task finish;
+        begin
+            check("all wanted events compared", frames_compared >= events_wanted,
+                  $sformatf("%0d of %0d events compared", frames_compared, events_wanted));
+            count_frames();
+            if (bunch_loss_after >= 0)
+                check("frames resume after the bunch clock loss", frames_after_loss >= 8,
+                      $sformatf("%0d frames compared after the loss", frames_after_loss));
+            if (pll_b_unlock_after >= 0)
+                check("frames resume after the PLL B relock", frames_after_unlock >= 8,
+                      $sformatf("%0d frames compared after the relock", frames_after_unlock));
+            $display("frames: %0d decoded, %0d compared, %0d matching, %0d skipped, %0d partial",
+                     frames_seen, frames_compared, frames_matching, frames_skipped, partial_frames);
+            $display("sent events compared: %0d to %0d", first_compared_event, last_compared_event);
+            for (i = 0; i < mismatch_count && i < 64; i = i + 1)
+                $display("frame of sent event %0d (case event %0d, %0.1f ns) differs", mismatch_events[i],
+                         mismatch_events[i] % case_events, driver.event_time(mismatch_events[i]));
+            if (first_latency >= 0)
+                $display("latency: %0d to %0d crossings, register %0d, compared with the register on %0d frames, input phase %0.2f to %0.2f ns",
+                         latency_min, latency_max, latency_register, register_compared, phase_min, phase_max);
+            else
+                $display("latency: not measured");
+            $display("run ends at %0.1f ns", $realtime);
+            report();
+        end
+    endtask
+
+    initial begin
+        wait (settings_read);
+        #(run_limit_us * 1000.0 + 50000.0);
+        check("all wanted events compared", 1'b0, "run timed out");
+        finish();
+    end
+
+endmodule
