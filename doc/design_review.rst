@@ -1,8 +1,9 @@
 Design review
 =============
 
-The architecture plan was reviewed twice against the requirements, each time
-by working concrete cases through it. Each finding below is a
+The architecture plan was reviewed twice against the requirements, and the
+changes that put the trigger path into the image a third time, each time by
+working concrete cases through it. Each finding below is a
 concrete case that breaks the plan, with the fix now in the design and the
 test or run that covers it. Severity is critical when no event can be
 processed, and major when some events or accesses give a wrong result.
@@ -189,3 +190,109 @@ The first review found sound the link frames of 560 and 288 bits, the
 linker cycles, the latency budget of 114 crossings with 6 to spare, the PLL
 VCO ranges, the seed rule on a hexagonal grid, the SDRAM traffic of 113 of
 140 MB/s and the pin counts per bank.
+
+Third review
+------------
+
+The third review covered the changes that put the trigger path into the
+image: cells streamed during reception with the verdict after the last cell,
+the framer reading while finalize writes, the fixed schedule of the whole
+path with its transfers between clock domains, and run control with the table
+check. The severity of T2 is critical because every later event of the layer
+is wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - major
+     - With L counted in crossings, 120 allows up to 3,025 ns plus the output
+       delay. At the latest arrival phase, a later acquisition and 16 ns of
+       output delay the path gave 3,039 ns against the 3.0 us of the
+       requirements.
+     - The limit is kept in time (specification, Latency). The clusterer
+       publishes nine cycles earlier, the linker starts at ``LINK_START`` 7
+       and the framer decides at ``READ_OFFSET`` 44, so bit 0 leaves 75 ns
+       earlier, ``OUTPUT_BX`` is 89 and the worst case is 2,963.9 ns.
+     - ``make trigger-smoke`` (every frame at ``OUTPUT_BX`` after its event
+       edge in every phase case); ``tests/tb/tb_system.v`` (latency of every
+       event and the latency register)
+   * - T2
+     - critical
+     - An rx reset in the two or three rx_sclk cycles between a layer's
+       completion and its verdict write left the write block one ahead of
+       the pointer for good. Every later event of the layer then carried the
+       previous event's cells under a good verdict.
+     - The cells, slot 16 and the verdict go into the block of the write
+       pointer, which steps on the edge that writes the verdict, so a reset
+       cancels both and the next complete event rewrites the block.
+     - ``make rx-smoke`` (six receive resets around a completion; the old
+       RTL gave 1,551 layer events with wrong cells under a good verdict)
+   * - T3
+     - major
+     - A core reset, from run control or a PLL B relock, restarted the edge
+       clocks of the receivers, so all 28 pairs searched their eyes again and
+       every layer was flagged for up to 45 us.
+     - A core reset restarts the edge clocks only while their start sequence
+       has not finished once since configuration.
+     - ``make rx-smoke`` (three core resets in mid-traffic, every pair stays
+       locked; the old RTL lost 14 layers); ``tests/tb/tb_system.v`` (frames
+       equal to the model after a PLL B relock)
+   * - T4
+     - major
+     - A link reset during a frame stopped finalize's writes while the framer
+       went on reading, so the rest of the frame came from the event two
+       slots earlier and left with a valid marker and CRC.
+     - A writer-alive level crosses into tx_sclk, and the framer cuts the
+       frame and idles as with ``tx_enable`` low.
+     - ``make trigger-smoke`` (link resets at five points of a frame; the old
+       framer sent four mixed frames there)
+   * - T5
+     - major
+     - A core reset reset the linker's commit toggle, which the link side
+       took as a commit of an old half. A core reset after a commit left the
+       linker reading records of an older event, and a linker slot without a
+       commit went out as a clean empty event.
+     - The commit crossing has no reset. A core abort level, held until the
+       first event clustered after the clusterers' map clear, reaches
+       link_clk, and every linker event that sees it, runs late or starts in
+       the first four link slots after a link reset idles its slot.
+     - ``make trigger-smoke`` (13 core and link resets; the old path sent 95
+       frames with a valid CRC and wrong content)
+   * - T6
+     - major
+     - A core reset during the table check reset the clusterers' checks, so
+       the run never started and the status showed nothing wrong.
+     - The check restarts when core_reset is released with a check pending.
+       Status bits 7 to 9 show the check, the run and a refusal.
+     - ``make trigger-registers``
+   * - T7
+     - major
+     - The clusterers gave their geometry read ports to the check while the
+       schedule went on, and the output was enabled in the next slot after
+       the check, so the first three or four frames carried clusters made
+       during the check.
+     - The output is enabled at the fifth core strobe after the check ends,
+       before the decision of the first event clustered after it
+       (specification, Register bus).
+     - ``make trigger-smoke``
+   * - T8
+     - minor
+     - After a refusal the image set run control bit 0 again, so a host
+       write by value with bit 0 clear started a new check and cleared the
+       table error.
+     - Only the host writes bit 0, and the refusal shows in status bit 9.
+     - ``make trigger-registers``
+
+The third review found sound the read margins of the streamed cells (8.3 ns
+at least, slot 16), the stream contract, the duplicate rule by slot number,
+the schedule table and the margins of every transfer in every phase case, the
+choice of linker, the reuse of the buffer halves, the placement of bit 0 in
+its crossing, the long slot after a shift of the event phase and a tx reset
+alone.

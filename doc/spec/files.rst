@@ -69,10 +69,10 @@ headers are packed most significant field first in the order given.
 File             Lines     Content per event
 ================ ========= =====================================================================
 ``clusters.hex`` 14 x 33   per layer, layer 0 first: a header of the 2D cluster count (6 bits) and the layer sum (13), then the 32 records by rank
-``sorted.hex``             65        the sorter header, then the 64 records in sorted order
-``links.hex``              64        per sorted record: present (1), linked (1), entry index (6), the entry's ``au`` and ``av`` after the record (10 each)
-``table3d.hex``            65        a header of the entry count (7), unlinked sum (17) and unlinked count (7), then the 64 entries in the order opened
-``words.hex``              72        the 24-bit frame words as finalize writes them, with the marker, CRC and event number zero
+``sorted.hex``   65        the sorter header, then the 64 records in sorted order
+``links.hex``    64        per sorted record: present (1), linked (1), entry index (6), the entry's ``au`` and ``av`` after the record (10 each)
+``table3d.hex``  65        a header of the entry count (7), unlinked sum (17) and unlinked count (7), then the 64 entries in the order opened
+``words.hex``    72        the 24-bit frame words as finalize writes them, with the marker, CRC and event number zero
 ================ ========= =====================================================================
 
 A 2D record is the 138-bit record of the internal interface and a 3D entry the
@@ -113,10 +113,10 @@ still writes them unchanged.
 ============= ====== ====================================================================
 Case          Events Content
 ============= ====== ====================================================================
-``smoke``                  20     ordinary events, one duplicate slot per event
-``full``                   2,000  heavy events back to back (more than 64 2D and more than 16 3D clusters each), random electron table
-``badcrc``                 12     CRC of layer 0 in event 2, layer 13 in event 5, layers 7 and 8 in event 6 broken, marker of pair 21 in event 9
+``smoke``     20     ordinary events, one duplicate slot per event
+``full``      2,000  heavy events back to back (more than 64 2D and more than 16 3D clusters each), random electron table
+``badcrc``    12     CRC of layer 0 in event 2, layer 13 in event 5, layers 7 and 8 in event 6 broken, marker of pair 21 in event 9
 ``falselock`` 12     one event repeated, whose layer 5 carries the marker once more on each pair
-``badtable``               12     inconsistent geometry, cells 170 and 203 of layer 3 at 200 in every event
-``isolated``               4      32 isolated cells of 20 (rows 0, 2 .. 14, columns 0, 8, 16, 24, cell ``i`` in layer ``i mod 14``), then a shower of 19 at row 7 column 4 in all 14 layers, which needs 33 3D entries
+``badtable``  12     inconsistent geometry, cells 170 and 203 of layer 3 at 200 in every event
+``isolated``  4      32 isolated cells of 20 (rows 0, 2 .. 14, columns 0, 8, 16, 24, cell ``i`` in layer ``i mod 14``), then a shower of 19 at row 7 column 4 in all 14 layers, which needs 33 3D entries
 ============= ====== ====================================================================
