@@ -87,7 +87,14 @@ top-pack: $(TOP_BUILD)/chickweed_top.json top-pincheck
 	        if (over != "") print "top-pack: over the device in" over " placement will fail"}' $(TOP_BUILD)/pack.log
 
 # Full place and route, a development run until every unit is built
-top-pnr: $(TOP_BUILD)/chickweed_top.json top-pincheck
+# The static placer never converges on a design above the device's size, so
+# an image that does not fit stops here with its utilisation.
+top-pnr: top-pack
+	@awk '/Device utilisation/ {report = 1} \
+	    report && $$2 ~ /^(TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D):$$/ {split($$3, used, "/"); \
+	        if (used[1] + 0 > $$4 + 0) {print "top-pnr: " $$2 " " $$3 $$4 " is over the device"; over = 1}} \
+	    END {if (over) {print "top-pnr: the image does not fit the LFE5U-85F, no placement run"; exit 1}}' \
+	    $(TOP_BUILD)/pack.log
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(TOP_SPEED) --json $< --lpf $(TOP_LPF) \
 	    --seed $(TOP_SEED) --placer static --report $(TOP_BUILD)/pnr_report.json --detailed-timing-report \
 	    --textcfg $(TOP_BUILD)/chickweed_top.config --log $(TOP_BUILD)/pnr.log -q
