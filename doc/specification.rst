@@ -340,6 +340,11 @@ state cuts the frame on the wire, and a cut frame carries no marker and no
 CRC. A frame with a valid marker and CRC therefore always holds the model's
 content for its event.
 
+Device budget
+-------------
+
+.. include:: spec/budget.rst
+
 Link receivers
 --------------
 
