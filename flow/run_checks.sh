@@ -2,16 +2,34 @@
 # Run each make target given, keep its log, and close with one summary line.
 # A target listed in tests/known_misses.txt still runs and counts as failed,
 # but does not fail the run; one that passes there must leave the list.
+# CHECK_JOBS targets run at a time (1 by default), so their shared inputs
+# must be built before.
 set -uo pipefail
 logs=build/checks
 mkdir -p "$logs"
 misses=$(sed -n 's/^\([a-z0-9-]*\) .*/\1/p' tests/known_misses.txt)
+jobs_max=${CHECK_JOBS:-1}
+
+run_one() {
+    local target=$1 start
+    start=$(date +%s)
+    make --no-print-directory "$target" > "$logs/$target.log" 2>&1
+    echo $? > "$logs/$target.rc"
+    echo $(( $(date +%s) - start )) > "$logs/$target.time"
+}
+
+for target in "$@"; do
+    rm -f "$logs/$target.rc" "$logs/$target.time"
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do wait -n; done
+    run_one "$target" &
+done
+wait
+
 passed=0 failed=0 known=0 unexpected=0
 for target in "$@"; do
-    start=$(date +%s)
     listed=no
     grep -qx "$target" <<< "$misses" && listed=yes
-    if make --no-print-directory "$target" > "$logs/$target.log" 2>&1; then
+    if [ "$(cat "$logs/$target.rc" 2>/dev/null)" = 0 ]; then
         passed=$((passed + 1))
         if [ $listed = yes ]; then
             result="PASS, but listed as a known miss"; unexpected=$((unexpected + 1))
@@ -26,7 +44,7 @@ for target in "$@"; do
             result=FAIL; unexpected=$((unexpected + 1))
         fi
     fi
-    printf '%-20s %-32s %5d s\n' "$target" "$result" $(( $(date +%s) - start ))
+    printf '%-20s %-32s %5s s\n' "$target" "$result" "$(cat "$logs/$target.time" 2>/dev/null || echo '?')"
     if [ "$result" != PASS ]; then
         tail -15 "$logs/$target.log" | sed 's/^/    /'
     fi

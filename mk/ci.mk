@@ -14,9 +14,14 @@ CI_CHECKS := \
 	top-pack \
 	mutants
 
+# The model, its cases and the generated link cases are built first, because
+# the checks share them and four run at a time.
+CI_INPUTS := refmodel model-cases tb-cases tb-system-cases
+
 .PHONY: test
 test:
-	flow/run_checks.sh $(CI_CHECKS)
+	$(MAKE) --no-print-directory $(CI_INPUTS)
+	CHECK_JOBS=4 flow/run_checks.sh $(CI_CHECKS)
 
 # Planted faults from the committed table, each of which its check must catch
 .PHONY: mutants
