@@ -163,6 +163,7 @@ $(TB_SYSTEM_CASES)/ci/frames.hex: $(foreach part,$(TB_SYSTEM_MIX),$(TB_SYSTEM_CA
 tb-system-cases: $(TB_SYSTEM_CASES)/ci/frames.hex $(TB_SYSTEM_CASES)/full/frames.hex
 
 $(TB_SYSTEM_BIN): tests/tb/tb_system.v $(TB_SHARED) $(TB_TOP_RTL) $(TB_TOP_MODELS)
+	@mkdir -p $(@D)
 	$(TB_VERILATOR) --top-module tb_system -Mdir $(@D) -o tb_system \
 	    tests/tb/tb_system.v tests/tb/link_driver.v $(filter %.v,$(TB_TOP_RTL)) $(TB_TOP_MODELS)
 
