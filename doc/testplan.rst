@@ -605,75 +605,50 @@ frames resume after the PLL B relock                at least 8 frames compared f
 Results of the system runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL changed while these runs were made, so each figure names the build
-it comes from. ``make tb-system-long`` ran on one build (Verilator 5.046,
-``+verilator+seed+1``, ``+pll_lock_ns=2000``, one core) and took 25 min 25 s
-of wall time, of which the first run took about 16 min (2.9 ms of table load
-with the links running, then 1.8 ms of traffic). Its last run was made before
-``+outside_register_window`` existed, so the register check of that run
-counted as never run.
+Both targets ran on the RTL of the commit that changed this section last
+(Verilator 5.046, ``+verilator+seed+1``, ``+pll_lock_ns=2000``).
+``make tb-system-long`` took 25 min 47 s of wall time, most of it the 3,000
+heavy events of the first run after 2.9 ms of table load. ``make tb-system``
+took 4 min 27 s with its build in the parallel CI run.
 
 ========================================= ============ ========== ========= ============ ============================
 Run                                       Compared     Matching   Latency   Register     Phase case (0x002C)
 ========================================= ============ ========== ========= ============ ============================
-``full``, 3,000 events                    3,000        3,000      120       120          1000
-CI case, bunch clock loss                 96           95         120       120          1001, then 1000
-CI case, PLL B relock                     96           45         120       120          1110, then 1000
-CI case, link phase 14 ns, loss           96           95         120       120          1000, then 1001
+``full``, 3,000 events                    3,000        3,000      117       117          1000
+CI case, bunch clock loss                 96           96         117       117          1001, then 1000
+CI case, PLL B relock                     96           96         117       117          1110, then 1000
+CI case, link phase 14 ns, loss           96           96         117       117          1000, then 1001
+``make tb-system`` (CI)                   96           96         117       117          1111, then 1110
 ========================================= ============ ========== ========= ============ ============================
 
 Phase case bits are tx_sclk (bit 0), core_clk (1), link_clk (2) and valid
-(3), so both cases of every domain were run, and the latency stayed at 120
-crossings on every compared event of every run, across each relock. The
+(3), so both cases of every domain were run. The latency stayed at 117
+crossings on every compared event of every run, across each relock, and the
 3,000 events of the first run went through at one event per 600 ns with no
-frame missing, repeated or late.
+frame missing, repeated or late. The run at 14 ns has its input phase
+outside the window in which the register is exact, so there the register is
+compared with no frame, as specified. Each run with a loss or a relock has
+one partial frame, the frame on the wire when the bunch clock stopped or
+the link reset came, which the specification lets the image cut.
 
-``make tb-system``, the CI run, took 2 min 1 s of wall time for 3.03 ms of
-simulated time (2.87 ms of it the configuration), plus 2 to 3.5 min to build
-the bench with ``-j 2``, depending on the RTL. On a later build it compared
-96 events at 120 crossings each, register 120, phase case 1111 before the
-bunch clock loss and 1110 after it. 64 frames matched. The 32 others are the
-frames after the PLL B relock, described below. The only other failures are
-the table read-back and the RTL's assertions.
+The events excused from "one frame per event" are those sent from 5 us
+before a bunch clock loss until the phase is acquired again, from 5 us before
+a PLL B unlock until 1 us plus 12 event slots after the release of the core
+reset that follows it (the specification's rule for lost events idles the
+slots up to the eleventh core strobe after the release), and the same after
+the core reset of a bunch clock loss. Frames inside those windows are not
+compared either.
 
-The last build tried, after the trigger path had changed again, completed
-neither target. Its assertion ``cluster_done 11111111111111, verdicts 56
-cycles before 00000000000000`` fired in every event from 4.5 us on, in the
-configuration state, and the run stopped at the error limit of 1,000 after
-204 us.
-
-The first run with a bunch clock loss failed the idle check, with the
-forwarded output clock still toggling 1 us into the loss. The cause was the
-PLL model, whose outputs went on in Verilator after the reference stopped.
-The model now stops them from its loss poll, and the check passed on every
-later run.
-
-The runs found these faults in the RTL. They stay as failing checks.
-
-* After a loss of PLL B lock alone (core and link reset, phase still
-  acquired), the frames of 51 events in a row, about 31 us, have all 16
-  cluster words zero. The first compared event after the relock in the long
-  run is sent event 4906 (case event 42, the heavy part): cluster 0 energy
-  expected ``0x192``, received 0, 494 bits differ. The frames are right again
-  from sent event 4957 on, 34 us after PLL B locked again. The specification
-  loses only the events in the clusterers and the sorter at the reset.
-* After a bunch clock loss and the new acquisition, the fourth event sent
-  after the acquisition (sent event 4968, case event 40, which is event 16
-  of the heavy part) differs in both long runs that have the loss: cluster
-  11 energy expected ``0x0B3``, received ``0x0B5``, 60 bits differ. The same
-  event matches in steady traffic (``full`` event 16 in the long run), so
-  some state survives the reset of core and link. The later CI build did not
-  show it, and the long runs have not been repeated on that build.
-* The trigger path's own assertions fire while the event phase is acquired,
-  when one slot of each domain is longer than 600 ns: ``cluster_done in core
-  cycle 61, the sorter starts in 1``, ``layer 0 verdict in core cycle 65,
-  expected 5`` and ``table_ready 01 outside its linker's start 00``, each time
-  around the acquisition. The specification requires units to accept the long
-  slot while ``phase_acquired`` is low. The clusterers also print ``geometry
-  port collision`` in the same cycles.
-* Every read of a geometry table entry completes with an error, and so did
-  every electron table read on the build of the long runs. The
-  specification's register map gives both tables as RW.
+Earlier builds of the image failed four checks, each fixed since and each
+passing on the runs above: after a PLL B relock the frames of about 50
+events had all cluster words zero (a core reset restarted the receivers'
+edge clocks, specification Design review T3); after a bunch clock loss one
+event differed in one cluster energy (a core reset left entries of the
+clusterers' cell map that a later event took for its own, and the clusterer
+now clears its map after every core reset); the trigger path's own
+assertions fired in the long slot while the event phase is acquired (they now
+skip a slot longer than 600 ns); and geometry table reads completed with an
+error (the tables now read back in the configuration state).
 
 System checks seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -713,5 +688,5 @@ latency register read                               ``+plant_dead_bunch``, so th
 frames resume after the PLL B relock                a loss of PLL B lock of 1 ms that outlasts the run
 tables loaded without error                         ``+plant_no_wait``, tables written before core_clk is out of reset
 latency at most 120 crossings                       none, it failed on an earlier build of the image (121 crossings on all 96 events of the CI run)
-tables read back                                    none, every geometry table read of the image completes with an error
+tables read back                                    none planted, it failed on earlier builds, whose geometry reads completed with an error
 =================================================== ==================================================================================

@@ -48,7 +48,9 @@ Runs outside CI:
 | `make lint`, `sim`, `synth`, `pack` | the stages of the flow, each also part of `make test` |
 | `make model` | Murphi models of the protocol blocks (needs rumur) |
 | `make ooc` (or one of `rx-ooc`, `cluster-ooc`, `sortfinal-ooc`, `link-ooc`, `tx-ooc`) | out-of-context timing of the units on grade 7 |
-| `make pnr` | place and route of the whole image on grade 8 |
+| `make pnr` | place and route of the whole image on grade 8; it stops with the pack utilisation while the image does not fit |
+| `make tb-system-long` | the system testbench on 3,000 heavy events back to back and three more phase and fault runs (about 25 minutes) |
+| `make rx-smoke` | the receivers' smoke test in Icarus, with the reset runs (about 12 minutes) |
 
 `build/` holds every output. It may be a link to a cache folder, and every
 stage is rebuilt from committed files.
@@ -56,70 +58,75 @@ stage is rebuilt from committed files.
 ## Status
 
 Each figure below comes from a run record in `runs/`, made on the RTL of the
-commit that added or last changed that record (`git log -- runs/NAME.md`).
-Test results come from `make test` at the commit that changed this file last.
+commit that added or last changed that record (`git log -- runs/NAME.md`), or
+from the make target named, run at the commit that changed this file last.
 
 ### Met
 
 | What | Figure | Record |
 |---|---|---|
 | Pins, banks and I/O standards | 97 ports on 134 pins, bank rules checked, fails on five broken copies | `runs/top-pack.md` |
-| Pack on LFE5U-85F CABGA756 | every pin, 3 PLLs, 3 ECLKSYNCB, 2 CLKDIVF, 28 DELAYF and IDDRX2F, 7 ODDRX2F accepted | `runs/top-pack.md` |
+| Pack on LFE5U-85F CABGA756 | every pin, 3 PLLs, 3 ECLKSYNCB, 2 CLKDIVF, 28 DELAYF and IDDRX2F, 7 ODDRX2F accepted; 176 of 208 EBR, 84 of 156 MULT18 | `runs/top-pack.md`, `runs/top-full-pnr.md` |
 | PLL B reference from PLL A | routed in the development place and route | `runs/top-pack.md` |
 | I/O ring placed and routed, grade 8 | every clock met, rx_sclk 120.9 MHz at 120 (development run with `--timing-allow-fail`, seed 1, trigger path absent) | `runs/top-dev-pnr.md` |
 | Bit-exact model | 25 hand-worked tests, a second implementation in Python, 18 planted faults caught | `make model-test` |
 | Register slice protocol | Murphi model, 93,687 states, no error | `make model` |
-| Framer and timing unit | grade 7: framer 164 MHz at 120, timing unit every clock a third above its rate | `runs/tx-ooc.md` |
-| Finalize | grade 7: 83.1, 82.6 and 83.9 MHz on three seeds at 80 aimed for | `runs/finalize-ooc.md` |
-| Clusterer latency | 83 core cycles from the first cell, 52 after the last (budget 60) | `runs/clusterer-ooc.md` |
+| Whole image against the model through its pins | 3,000 heavy events back to back at one per 600 ns, every frame bit for bit; 96 of 96 frames in each of four runs across bunch clock losses and PLL B relocks, both phase cases of every domain | `make tb-system`, `make tb-system-long` |
+| Latency | 117 crossings on every event, equal to the latency register; 2,964 ns at the worst arrival phase against 3.0 us | `make tb-system`, specification, Latency |
+| Trigger path schedule | every frame word equal to the model in every phase case, every transfer above its need (least 80.0 ns core to link, 37.5 ns link to tx), 13 core and link resets without a wrong frame | `make trigger-smoke` |
+| Register bus | tables written and read back, bad table refused, check restarted after a core reset, 18 of 18 checks | `make trigger-registers` |
+| Link receive path through the real pins | all 28 pairs lock with per-pair skew and drift, streamed cells bit for bit, bad CRC flags only its layer, one pair relocks under traffic, forced false lock recovers; 14 of 14 checks | `make tb-rx tb-top` |
+| Output framer at its pins | six pairs and clock decoded, marker, CRC and content equal to the model; 12 of 12 checks | `make tb-framer` |
 | Trigger-path units against the model | clusterer, sorter, linker, finalize bit for bit on back-to-back events | `make unit-cluster unit-sort unit-link unit-final` |
-| Link receive path through the real pins | all 28 pairs lock with per-pair skew and drift, payloads bit for bit, bad CRC empties only its layer, one pair relocks under traffic, forced false lock recovers; 14 of 14 checks | `make tb-rx tb-top`, `doc/testplan.rst` |
-| Output framer at its pins | six pairs and clock decoded, marker, CRC and content equal to the model, a frame in every slot; 12 of 12 checks | `make tb-framer` |
+| Framer, timing unit and finalize, grade 7 | framer 163.5 MHz at 120, timing unit every clock a third above its rate, finalize 81.8 and 82.7 MHz at 80 | `runs/tx-ooc.md`, `runs/finalize-ooc.md` |
+| Clusterer latency | 47 core cycles from the verdict (48 after the last cell, budget 60) | `runs/clusterer-ooc.md` |
 | Planted faults | 4 of 4 caught, one of them in the LPF | `make mutants`, `tests/mutations.tsv` |
+| CI | `make test` on a clean clone with an empty HOME: 28 passed, 0 failed, 9 min 31 s with four checks at a time | `.ci/run` |
 
 ### Open
 
 | What | Best figure | Target | Record |
 |---|---|---|---|
-| Linker loop, grade 7 | 57.6 MHz at 22,756 LUT4 (three attempts) | 80 MHz, about 6,500 LUT4 | `runs/linker-ooc.md` |
-| Clusterer, grade 7 | 121.1 MHz at 6,454 LUT4, 9 EBR | 133 MHz, about 1,500 LUT4, 7 EBR | `runs/clusterer-ooc.md` |
-| Sorter, grade 7 | 88.4 MHz at 6,409 LUT4 | 133 MHz, 5,000 LUT4 | `runs/sorter-ooc.md` |
-| Receivers, grade 7 | rx_sclk 104.4 MHz at 14,077 LUT4 | 160 MHz, 8,400 LUT4 | `runs/rx-ooc.md` |
-| Latency of the units as built | 145 crossings | 120 | specification, Latency |
-| Trigger path in the top level | units built and tested alone | whole path under the top-level testbench | |
-| Ethernet MAC, SDRAM controller, spy and playback | not built, pins held inactive | | |
+| Whole image on the device | 175,891 LUT4 (210%) and 98,016 FF (117%), so no placement | about 75,000 LUT4 | `runs/top-full-pnr.md`, specification, Device budget |
+| Whole-image place and route, every clock | not possible until the image fits | every clock met on grade 8, then 7 | `runs/top-full-pnr.md` |
+| Linker loop, grade 7 | 61.5 and 59.5 MHz at 17,652 LUT4 (four attempts) | 80 MHz, about 6,500 LUT4 | `runs/linker-ooc.md` |
+| Clusterer, grade 7 | 105.6 to 110.6 MHz at 6,857 LUT4, 9 EBR | 133 MHz, about 1,500 LUT4, 7 EBR | `runs/clusterer-ooc.md` |
+| Sorter, grade 7 | 116.3 and 117.2 MHz at 5,565 LUT4 | 133 MHz, 5,000 LUT4 | `runs/sorter-ooc.md` |
+| Receivers, grade 7 | rx_sclk 157.2 and 154.1 MHz at 14,043 LUT4 | 160 MHz, 8,400 LUT4 | `runs/rx-ooc.md` |
+| Finalize area | 6,422 LUT4, 20 MULT18 | 3,500 LUT4, 12 MULT18 | `runs/finalize-ooc.md` |
+| Ethernet MAC, SDRAM controller, spy and playback | not built, pins held inactive; the testbenches drive the register bus inside the image | | |
 
 ## Known issues
 
-- The two linkers at 22,756 LUT4 each and 14 clusterers at 6,454 each do
-  not fit the 83,640 LUT4 of the device together, so the whole image can't
-  be placed yet. The linker misses 80 MHz after three restructurings of its
-  loop; the cause is eight logic levels in the decision loop at 1.2 to 1.6 ns
-  of routing each (`runs/linker-ooc.md`).
-- The clusterer meets its latency only with two comparator arrays, because
-  the cell stream is a 32-cycle burst after the CRC verdict. The plan meant
-  the cells to arrive spread over the reception, which the receivers do not
-  do yet.
-- The latency of the units as built adds up to 145 crossings against 120.
-  The framer takes a frame only after finalize has committed all of it,
-  which costs about 19 crossings, and the cell burst after the verdict costs
-  12.8 (specification, Latency).
-- The sorter misses even its own 100 MHz clock (88.4 MHz on grade 7), and
-  the receivers miss rx_sclk itself on grade 7 (104.4 MHz against 120 out of
-  context) and meet it on grade 8 by 0.8% (120.9 MHz in the development
-  place and route). In both units the worst path is a state machine of
-  about 12 LUT levels.
+- The image does not fit the device: 210% of the logic and 117% of the
+  flip-flops (`runs/top-full-pnr.md`). The 14 clusterers are 61% of the
+  logic and the two linkers 22%. The clusterer's two arrays of 32
+  comparators and the linker's 64 distance units with the pairwise order of
+  its groups cause it. The specification (Device budget) lists the changes
+  of the design that would cut it, none of them made or reviewed yet. Until
+  then no clock of the whole image has a figure and no bitstream is packed.
+- The linker misses 80 MHz after four attempts (three on its loop, one on its
+  area), best 61.5 MHz; seed 2 of the last run is below the 60 MHz link_clk
+  itself. The cause is the decision loop of about eight LUT levels, 13 ns of
+  it routing (`runs/linker-ooc.md`).
+- The clusterer, the sorter and the receivers miss their margin of a third on
+  grade 7 but meet their own clocks out of context; the clusterer and the
+  sorter read each other's lists in the same cycle, a path that neither
+  out-of-context run times.
 - The event phase is taken from the majority of the layers, so it can
   still be set wrong when falsely locked layers are the majority. The
   specification does not bound the skew between layers, on which the
   latency register depends.
-- Finalize uses 20 MULT18 and 6,186 LUT4 against 12 and 3,500 planned,
-  since the widths now form the variance numerator exactly before the one
-  division (the earlier rule gave a cluster with no spread a width of up to
-  21). Its timing margin is 0.5 ns on grade 7 (`runs/finalize-ooc.md`).
+- A core or link reset costs 7 to 15 event slots, which idle, because the
+  rule for lost events also drops events that were complete in a linker
+  (specification, Latency, Lost events).
+- The receivers' rx_sclk monitor runs on core_clk, so a loss of rx_sclk while
+  PLL B is unlocked is seen only by the eth_clk monitor, which relocks the
+  layers without repeating the edge-clock start sequence. Whether the
+  hardware needs that sequence there is not known.
 - The routed delays of the clock crossings and of the timing unit's markers
   are written as bounds in the specification but not yet checked against a
-  routed design.
+  routed design, since the whole image has not been placed.
 - Release checks not yet built: line coverage, a smoke test of the
   synthesized netlist, and place and route of the whole image on four
   seeds. The planted-fault table has four rows.
