@@ -624,7 +624,9 @@ CI case, link phase 14 ns, loss           96           96         117       117 
 Phase case bits are tx_sclk (bit 0), core_clk (1), link_clk (2) and valid
 (3), so both cases of every domain were run. The latency stayed at 117
 crossings on every compared event of every run, across each relock, and the
-3,000 events of the first run went through at one event per 600 ns with no
+3,000 events of the first run (the 2,000 of the case, then its first 1,000
+again, since the link driver repeats a case) went through at one event per
+600 ns with no
 frame missing, repeated or late. The run at 14 ns has its input phase
 outside the window in which the register is exact, so there the register is
 compared with no frame, as specified. Each run with a loss or a relock has

@@ -32,23 +32,36 @@ within the latency. A linker holds 64 distance units, the pairwise order of
 its eight groups of entries and the selects that feed the 11 candidates of
 its loop, about 10,000 LUT4 that the loop's one record per link cycle needs.
 
-These changes of the design would each remove a large share, and none is
-made yet:
+Three changes of the design were proposed and reviewed by working cases
+through them. None is built.
 
 * The front end sends each layer's cells in descending order of energy and
-  address, in the order in which the receivers decode the slots. The
-  clusterer then takes each cell's neighbors and cluster as it arrives, which
-  removes the order array and the pass after the verdict (about 1,800 LUT4
-  and 30 core cycles per layer). The rule for a cell out of order and the
-  parent rule for an inconsistent table must be written so that they match a
-  pass in arrival order. For a consistent table the result is unchanged.
-* With the pass gone, the ranking can run after the last cell in the freed
-  cycles. Batcher's odd-even merge network for 32 keys has 191
-  compare-exchange steps in 15 stages of at most 16, which is 30 cycles on
-  eight shared comparators instead of 32 dedicated ones.
-* The linker's search over 64 entries needs a way to leave out the entries
-  touched in the last cycles without keeping a spare per group, which would
-  remove the pairwise order (3,376 LUT4 per linker).
+  address, in the order in which the receivers decode the slots (0, 1, 17,
+  2, 18 and so on), and the clusterer processes each cell as it arrives,
+  taking its parent among the cells already arrived. For a consistent table
+  the result is that of the present rules (20,000 random events of a model
+  written from this specification gave no difference). It removes the order
+  array and the pass after the verdict, and the list would be published
+  about 12 core cycles after the last cell instead of 48. It needs three more
+  rules. The map must take each cell's write before a later neighbor reads
+  it, which its six read ports leave no room for in a 32-cycle stream, so the
+  receivers must spread their reads over the frame with forwarding over the
+  newest cells. A repeated address can no longer be decided by slot number,
+  so it is dropped in decoding order or empties the layer. A cell out of
+  order must empty and flag the layer, since a seed that is not a local
+  maximum would break the requirements. With these the saving is about 1,300
+  to 1,500 LUT4 per layer, 18,000 to 21,000 in all.
+* Ranking the clusters after the last cell on a shared sorting network
+  (Batcher's odd-even merge for 32 keys, 191 steps in 15 stages) adds logic:
+  the selects that move 27-bit items between eight comparators and the
+  registers come to about 4,500 LUT4, against about 1,700 for the present
+  ranking. It is not pursued.
+* A linker search that needs no spare candidate per group was not found.
+  Every structure tried either gives a stale distance for the entry touched
+  by the decision in the same cycle, or carries it as a spare in another
+  form, or lengthens the loop.
 
-Each needs the review that any change of the architecture gets before it is
-built.
+With the first change the image would still need about 155,000 LUT4, so it
+does not fit on its own. The linkers (35,304 LUT4) and the clusterers'
+ranking (about 1,700 per layer) need changes of their own, and the next
+review of the architecture starts from these figures.

@@ -71,7 +71,7 @@ from the make target named, run at the commit that changed this file last.
 | I/O ring placed and routed, grade 8 | every clock met, rx_sclk 120.9 MHz at 120 (development run with `--timing-allow-fail`, seed 1, trigger path absent) | `runs/top-dev-pnr.md` |
 | Bit-exact model | 25 hand-worked tests, a second implementation in Python, 18 planted faults caught | `make model-test` |
 | Register slice protocol | Murphi model, 93,687 states, no error | `make model` |
-| Whole image against the model through its pins | 3,000 heavy events back to back at one per 600 ns, every frame bit for bit; 96 of 96 frames in each of four runs across bunch clock losses and PLL B relocks, both phase cases of every domain | `make tb-system`, `make tb-system-long` |
+| Whole image against the model through its pins | 3,000 heavy events back to back at one per 600 ns (the 2,000 of the case, then its first 1,000 again), every frame bit for bit; 96 of 96 frames in each of four runs across bunch clock losses and PLL B relocks, both phase cases of every domain | `make tb-system`, `make tb-system-long` |
 | Latency | 117 crossings on every event, equal to the latency register; 2,964 ns at the worst arrival phase against 3.0 us | `make tb-system`, specification, Latency |
 | Trigger path schedule | every frame word equal to the model in every phase case, every transfer above its need (least 80.0 ns core to link, 37.5 ns link to tx), 13 core and link resets without a wrong frame | `make trigger-smoke` |
 | Register bus | tables written and read back, bad table refused, check restarted after a core reset, 18 of 18 checks | `make trigger-registers` |
@@ -81,7 +81,7 @@ from the make target named, run at the commit that changed this file last.
 | Framer, timing unit and finalize, grade 7 | framer 163.5 MHz at 120, timing unit every clock a third above its rate, finalize 81.8 and 82.7 MHz at 80 | `runs/tx-ooc.md`, `runs/finalize-ooc.md` |
 | Clusterer latency | 47 core cycles from the verdict (48 after the last cell, budget 60) | `runs/clusterer-ooc.md` |
 | Planted faults | 4 of 4 caught, one of them in the LPF | `make mutants`, `tests/mutations.tsv` |
-| CI | `make test` on a clean clone with an empty HOME: 28 passed, 0 failed, 9 min 31 s with four checks at a time | `.ci/run` |
+| CI | `make test` on a clean clone with an empty HOME: 28 passed, 0 failed, 9 min 37 s with four checks at a time (commit 5fcb8e3) | `.ci/run` |
 
 ### Open
 
@@ -102,9 +102,12 @@ from the make target named, run at the commit that changed this file last.
   flip-flops (`runs/top-full-pnr.md`). The 14 clusterers are 61% of the
   logic and the two linkers 22%. The clusterer's two arrays of 32
   comparators and the linker's 64 distance units with the pairwise order of
-  its groups cause it. The specification (Device budget) lists the changes
-  of the design that would cut it, none of them made or reviewed yet. Until
-  then no clock of the whole image has a figure and no bitstream is packed.
+  its groups cause it. The specification (Device budget) records three
+  proposed changes of the design and their review: cells sent in key order
+  would save about 20,000 LUT4, the other two do not work, none is built,
+  and the first alone would still leave the image at about 155,000 LUT4.
+  Until it fits, no clock of the whole image has a figure and no bitstream
+  is packed.
 - The linker misses 80 MHz after four attempts (three on its loop, one on its
   area), best 61.5 MHz; seed 2 of the last run is below the 60 MHz link_clk
   itself. The cause is the decision loop of about eight LUT levels, 13 ns of
