@@ -51,6 +51,7 @@ Runs outside CI:
 | `make pnr` | place and route of the whole image on grade 8; it stops with the pack utilisation while the image does not fit |
 | `make tb-system-long` | the system testbench on 3,000 heavy events back to back and three more phase and fault runs (about 25 minutes) |
 | `make rx-smoke` | the receivers' smoke test in Icarus, with the reset runs (about 12 minutes) |
+| `make coverage` | line coverage of the RTL under the top-level testbenches, fails below 90% (about 9 minutes with its build) |
 
 `build/` holds every output. It may be a link to a cache folder, and every
 stage is rebuilt from committed files.
@@ -80,6 +81,7 @@ from the make target named, run at the commit that changed this file last.
 | Trigger-path units against the model | clusterer, sorter, linker, finalize bit for bit on back-to-back events | `make unit-cluster unit-sort unit-link unit-final` |
 | Framer, timing unit and finalize, grade 7 | framer 163.5 MHz at 120, timing unit every clock a third above its rate, finalize 81.8 and 82.7 MHz at 80 | `runs/tx-ooc.md`, `runs/finalize-ooc.md` |
 | Clusterer latency | 47 core cycles from the verdict (48 after the last cell, budget 60) | `runs/clusterer-ooc.md` |
+| Line coverage of the RTL | 96.5% (2,779 of 2,880 lines) under `tb-system` and `tb-top`, against 90% | `make coverage`, `runs/coverage.md` |
 | Planted faults | 4 of 4 caught, one of them in the LPF | `make mutants`, `tests/mutations.tsv` |
 | CI | `make test` on a clean clone with an empty HOME: 28 passed, 0 failed, 9 min 37 s with four checks at a time (commit 5fcb8e3) | `.ci/run` |
 
@@ -130,6 +132,7 @@ from the make target named, run at the commit that changed this file last.
 - The routed delays of the clock crossings and of the timing unit's markers
   are written as bounds in the specification but not yet checked against a
   routed design, since the whole image has not been placed.
-- Release checks not yet built: line coverage, a smoke test of the
-  synthesized netlist, and place and route of the whole image on four
-  seeds. The planted-fault table has four rows.
+- Release checks not yet built: a smoke test of the synthesized netlist,
+  and place and route of the whole image on four seeds. The planted-fault
+  table has four rows. The receive status registers are read by no
+  testbench (27.6% of their lines executed, `runs/coverage.md`).
