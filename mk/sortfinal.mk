@@ -3,7 +3,7 @@ SORTFINAL_DIR := $(BUILD)/sortfinal
 SORTFINAL_SORT := rtl/sort/sorter.v
 SORTFINAL_SORT_ALL := $(wildcard rtl/sort/*.v)
 SORTFINAL_SORT_REST := $(filter-out $(SORTFINAL_SORT),$(SORTFINAL_SORT_ALL))
-SORTFINAL_FINAL := rtl/final/finalize.v
+SORTFINAL_FINAL := $(wildcard rtl/final/*.v)
 SORTFINAL_VECTORS := $(SORTFINAL_DIR)/final_smoke
 
 .PHONY: sortfinal-lint sortfinal-smoke sortfinal-sort-smoke sortfinal-final-smoke sortfinal-model sortfinal-faults sortfinal-ooc
@@ -73,7 +73,7 @@ SORTFINAL_SORT_FAULTS := \
 	"port_not_reset:s/if (reset || cluster_done)$$/if (cluster_done)/"
 SORTFINAL_FINAL_FAULTS := \
 	"no_rounding:s/su_shift\[10:1\] + su_shift\[0\]/su_shift[10:1] + 1'b0/" \
-	"tie_to_higher_index:s/{list_energy\[x\]\[s\], ~list_index\[x\]\[s\]}/{list_energy[x][s], list_index[x][s]}/" \
+	"tie_to_higher_index:s/{1'b0, key_energy\[s\], key_inverse\[s\]}/{1'b0, key_energy[s], ~key_inverse[s]}/" \
 	"gearbox_cut:s/{current\[31:0\], word_9_value\[63:48\]}/{current[31:0], word_9_value[47:32]}/" \
 	"variance_no_rounding:s/width_u_shift\[12:1\] + width_u_shift\[0\]/width_u_shift[12:1] + 1'b0/" \
 	"cross_term_weight:s/su_cross_3, 19'd0}/su_cross_3, 18'd0}/" \
@@ -91,16 +91,32 @@ sortfinal-faults: $(SORTFINAL_VECTORS)/expect.hex
 		echo "fault $$name: detected, $$(grep -c ERROR $$copy.log) errors"; \
 	done
 	@for fault in $(SORTFINAL_FINAL_FAULTS); do \
-		name=$${fault%%:*}; edit=$${fault#*:}; copy=$(SORTFINAL_DIR)/faults/finalize_$$name.v; \
-		sed "$$edit" $(SORTFINAL_FINAL) > $$copy; \
-		if cmp -s $$copy $(SORTFINAL_FINAL); then echo "fault $$name: edit matched nothing"; exit 1; fi; \
-		iverilog -g2012 -P final_smoke_tb.VECTORS=\"$(SORTFINAL_VECTORS)\" -o $$copy.vvp $$copy tests/tb/final_smoke_tb.v || exit 1; \
+		name=$${fault%%:*}; edit=$${fault#*:}; copy=$(SORTFINAL_DIR)/faults/finalize_$$name; \
+		rm -rf $$copy; mkdir -p $$copy; changed=0; \
+		for file in $(SORTFINAL_FINAL); do \
+			sed "$$edit" $$file > $$copy/$$(basename $$file); \
+			cmp -s $$copy/$$(basename $$file) $$file || changed=$$((changed + 1)); \
+		done; \
+		if [ $$changed -ne 1 ]; then echo "fault $$name: edit changed $$changed files, not one"; exit 1; fi; \
+		iverilog -g2012 -P final_smoke_tb.VECTORS=\"$(SORTFINAL_VECTORS)\" -o $$copy.vvp $$copy/*.v tests/tb/final_smoke_tb.v || exit 1; \
 		timeout 600 vvp -n $$copy.vvp > $$copy.log 2>&1; \
 		if grep -q "^PASS$$" $$copy.log; then echo "fault $$name: not detected"; exit 1; fi; \
 		echo "fault $$name: detected, $$(grep -c ERROR $$copy.log) errors"; \
 	done
 
 # grade 7, a third above core_clk (100 MHz) and link_clk (60 MHz)
-sortfinal-ooc:
+sortfinal-ooc: sortfinal-final-ooc
 	flow/ooc.sh sort sorter 133 7 1 $(SORTFINAL_SORT_ALL)
-	flow/ooc.sh final finalize 80 7 1 $(SORTFINAL_FINAL)
+
+# finalize on two seeds side by side, one core each; either failing fails the target
+SORTFINAL_FINAL_SEEDS := 1 2
+.PHONY: sortfinal-final-ooc
+sortfinal-final-ooc:
+	@mkdir -p $(BUILD)/ooc
+	@pids=; for seed in $(SORTFINAL_FINAL_SEEDS); do \
+		flow/ooc.sh final finalize 80 7 $$seed $(SORTFINAL_FINAL) > $(BUILD)/ooc/final-seed$$seed.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(SORTFINAL_FINAL_SEEDS); do echo "finalize, seed $$seed:"; cat $(BUILD)/ooc/final-seed$$seed.log; done; \
+	exit $$status

@@ -1,41 +1,9 @@
-// 3D finalize: turns a finished linker table into the 1,728-bit output frame.
+// 3D finalize: turns a finished linker table into the output frame words.
 // Each linker's 16 most energetic entries are kept in a running list that
-// follows the linker's energy writes, so the top 16 is known when the table is
-// ready. The 16 entries are then read three in every four cycles and pass a
-// ten-stage pipeline (reciprocals, products, rounding, variance numerators and
-// their division by S x S, widths, electron bit);
-// the 64-bit cluster words and the sector sums go through a 64-to-48-bit
-// gearbox and are written as word pairs into the framer buffer.
-//
-// Ports (linker A is index 0 of every per-linker bus)
-//
-//   port                  dir  width   meaning
-//   clk                   in   1       link_clk
-//   reset                 in   1       link reset, asynchronous assert
-//   energy_write          in   2       per linker: an entry's S changed (join or opening)
-//   energy_index          in   2x6     per linker: entry index
-//   energy_value          in   2x17    per linker: the entry's new S
-//   table_ready           in   2       per linker: table finished, every energy write of the event seen
-//   table_read_address    out  6       entry index, to both linkers
-//   table_read_data       in   2x162   entry {S, SU, SV, SUU, SVV, EEM}, one cycle after the address
-//   table_entry_count     in   2x7     3D entries of the finished event
-//   table_unlinked_sum    in   2x17
-//   table_unlinked_count  in   2x7
-//   table_header          in   2x241   sorter header of the finished event
-//   event_number          in   24      event slot number of the event, with table_ready
-//   table_write_enable    in   1       electron table write
-//   table_write_address   in   12      {em[7:4], width_u[7:4], width_v[7:4]}
-//   table_write_data      in   1
-//   electron_read_address in   12      electron table read for the register bus
-//   electron_read_data    out  1       entry at electron_read_address, one cycle later
-//   frame_write_enable    out  1       word pair write
-//   frame_write_address   out  7       {buffer half, pair index}, pair p holds words 2p and 2p+1
-//   frame_write_data      out  48      {word 2p, word 2p+1}
-//   frame_write_commit    out  1       one cycle, with pair COMMIT_PAIR (29: after the last pair)
-//
-// Timing: table_ready in cycle T; pair p (0 to 28, words 0 to 57) is written in
-// cycle T + LATENCY + p and the commit comes in cycle T + LATENCY + COMMIT_PAIR.
-// The buffer half is the linker index. Events must be at least 36 cycles apart.
+// follows its energy writes, so the top 16 is known when the table is ready.
+// The 16 entries are then read three in every four cycles through a ten-stage
+// datapath, and the cluster words and the sector sums go through a 64-to-48-bit
+// gearbox into the framer buffer, one word pair per cycle.
 module finalize #(
     // The image commits with pair 0, so that the framer can read at a fixed
     // distance behind the writes.
@@ -69,94 +37,36 @@ module finalize #(
     localparam PAIRS = 29;
 
     // ------------------------------------------------------------------
-    // running top 16 per linker, ordered by S descending, ties to the lower index
+    // running top 16 per linker
 
-    reg        list_valid [0:1][0:15];
-    reg [5:0]  list_index [0:1][0:15];
-    reg [16:0] list_energy [0:1][0:15];
+    wire [63:0] list_heights [0:1];
+    wire [4:0]  list_count [0:1];
+    wire        list_half [0:1];
+    wire [22:0] list_key [0:1];
+    wire [4:0]  key_address;
 
-    reg [15:0] hit [0:1];
-    reg [15:0] ahead [0:1];
-    reg [15:0] hit_before [0:1];
-    (* keep *) wire [3:0] hit_group [0:1];
-    reg [15:0] insert [0:1];
-    reg [15:0] shift [0:1];
-
-    always @*
-        for (integer x = 0; x < 2; x = x + 1)
-            for (integer s = 0; s < 16; s = s + 1)
-                hit[x][s] = list_valid[x][s] && list_index[x][s] == energy_index[6*x +: 6];
-
-    for (genvar x = 0; x < 2; x = x + 1) begin : group_linker
-        for (genvar g = 0; g < 4; g = g + 1) begin : group_slot
-            assign hit_group[x][g] = |hit[x][4*g +: 4];
-        end
+    for (genvar x = 0; x < 2; x = x + 1) begin : linker_list
+        final_list list (
+            .clk(clk),
+            .reset(reset),
+            .clear(table_ready[x]),
+            .write(energy_write[x]),
+            .index(energy_index[6*x +: 6]),
+            .value(energy_value[17*x +: 17]),
+            .heights(list_heights[x]),
+            .count(list_count[x]),
+            .half(list_half[x]),
+            .read_address(key_address),
+            .read_data(list_key[x])
+        );
     end
-
-    // S of an entry never falls within an event, so its old slot is never
-    // ahead of the new value and the match need not gate the comparison. The
-    // list is sorted with its valid slots first, so ahead is a prefix.
-    always @* begin
-        for (integer x = 0; x < 2; x = x + 1) begin
-            for (integer s = 0; s < 16; s = s + 1) begin
-                ahead[x][s] = list_valid[x][s] &&
-                    {list_energy[x][s], ~list_index[x][s]} > {energy_value[17*x +: 17], ~energy_index[6*x +: 6]};
-            end
-            // found above, through kept ORs of four slots rather than a
-            // 16-step ripple, which sat on the list's critical path
-            for (integer s = 0; s < 16; s = s + 1)
-                hit_before[x][s] = |(hit_group[x] & ((4'd1 << s[3:2]) - 4'd1)) |
-                                   |(hit[x][4*s[3:2] +: 4] & ((4'd1 << s[1:0]) - 4'd1));
-            // the new value goes below the entries ahead of it; the entries
-            // between there and its old slot (or the end) move down by one
-            for (integer s = 0; s < 16; s = s + 1) begin
-                insert[x][s] = energy_write[x] && !ahead[x][s] && (s == 0 || ahead[x][s-1]);
-                shift[x][s] = energy_write[x] && s != 0 && !ahead[x][s-1] && !hit_before[x][s];
-            end
-        end
-    end
-
-`ifndef SYNTHESIS
-    // the list update above is wrong for a write that lowers S
-    always @(posedge clk)
-        for (integer x = 0; x < 2; x = x + 1)
-            for (integer s = 0; s < 16; s = s + 1)
-                if (energy_write[x] && hit[x][s] && list_energy[x][s] > energy_value[17*x +: 17])
-                    $error("finalize: linker %0d lowered S of entry %0d", x, list_index[x][s]);
-`endif
-
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            for (integer x = 0; x < 2; x = x + 1)
-                for (integer s = 0; s < 16; s = s + 1)
-                    list_valid[x][s] <= 1'b0;
-        end else
-            for (integer x = 0; x < 2; x = x + 1)
-                for (integer s = 0; s < 16; s = s + 1)
-                    if (table_ready[x])
-                        list_valid[x][s] <= 1'b0;
-                    else if (insert[x][s])
-                        list_valid[x][s] <= 1'b1;
-                    else if (shift[x][s])
-                        list_valid[x][s] <= list_valid[x][s-1];
-
-    always @(posedge clk)
-        for (integer x = 0; x < 2; x = x + 1)
-            for (integer s = 0; s < 16; s = s + 1)
-                if (insert[x][s]) begin
-                    list_index[x][s] <= energy_index[6*x +: 6];
-                    list_energy[x][s] <= energy_value[17*x +: 17];
-                end else if (shift[x][s]) begin
-                    list_index[x][s] <= list_index[x][s-1];
-                    list_energy[x][s] <= list_energy[x][s-1];
-                end
 
     // ------------------------------------------------------------------
-    // event sequence: snapshot of the list, then 22 words in 29 cycles
+    // event sequence: heights of the finished list, then 22 words in 29 cycles
 
-    reg        chosen_valid [0:15];
-    reg [5:0]  chosen_index [0:15];
-    reg [16:0] chosen_energy [0:15];
+    reg [63:0] chosen_heights;
+    reg [4:0]  chosen_count;
+    reg        chosen_half;
     reg        linker;
     reg [23:0] number;
     reg [5:0]  event_phase;
@@ -179,11 +89,9 @@ module finalize #(
         if (table_ready != 2'b00) begin
             linker <= table_ready[1];
             number <= event_number;
-            for (integer s = 0; s < 16; s = s + 1) begin
-                chosen_valid[s] <= list_valid[table_ready[1]][s];
-                chosen_index[s] <= list_index[table_ready[1]][s];
-                chosen_energy[s] <= list_energy[table_ready[1]][s];
-            end
+            chosen_heights <= list_heights[table_ready[1]];
+            chosen_count <= list_count[table_ready[1]];
+            chosen_half <= list_half[table_ready[1]];
         end
 
     // word k issues in event cycle 1 + floor(4k/3): three words, one idle cycle
@@ -201,13 +109,20 @@ module finalize #(
                 word_number <= word_number + 1'b1;
         end
 
-    // the finished event's held outputs
+    // the slot that holds rank word_number, at height 15 less it
+    reg [3:0] word_slot;
+    always @* begin
+        word_slot = 4'd0;
+        for (integer s = 0; s < 16; s = s + 1)
+            if (chosen_heights[4*s +: 4] == ~word_number[3:0])
+                word_slot = word_slot | 4'(s);
+    end
+    assign key_address = {chosen_half, word_slot};
+    wire [22:0] word_key = list_key[linker];
+
+    // the finished event's table entry, S coming from the list
     /* verilator lint_off UNUSEDSIGNAL */
     wire [161:0] entry = linker ? table_read_data[323:162] : table_read_data[161:0];
-    wire [240:0] header = linker ? table_header[481:241] : table_header[240:0];
-    wire [6:0]   entry_count = linker ? table_entry_count[13:7] : table_entry_count[6:0];
-    wire [16:0]  unlinked_sum = linker ? table_unlinked_sum[33:17] : table_unlinked_sum[16:0];
-    wire [6:0]   unlinked_count = linker ? table_unlinked_count[13:7] : table_unlinked_count[6:0];
     /* verilator lint_on UNUSEDSIGNAL */
 
     // ------------------------------------------------------------------
@@ -219,13 +134,12 @@ module finalize #(
 
     always @(posedge clk) begin
         present_1 <= issue;
-        valid_1 <= issue && word_number < 5'd16 && chosen_valid[word_number[3:0]];
+        valid_1 <= issue && !word_number[4] && {1'b0, word_number[3:0]} < chosen_count;
         tail_1 <= issue && word_number >= 5'd16;
         word_1 <= word_number[2:0];
-        energy_1 <= chosen_energy[word_number[3:0]];
-        table_read_address <= chosen_index[word_number[3:0]];
+        energy_1 <= word_key[16:0];
+        table_read_address <= word_key[22:17];
     end
-
     reg [4:0] bits_1;
     always @* begin
         bits_1 = 5'd0;
@@ -257,10 +171,10 @@ module finalize #(
             square_table[k] = 18'(k * k);
 
     reg [17:0] reciprocal_2;
-    reg [33:0] square_2;
+    reg [16:0] normal_2;
     always @(posedge clk) begin
         reciprocal_2 <= reciprocal_table[normal_1[15:7]];
-        square_2 <= energy_1 * energy_1;
+        normal_2 <= normal_1;
     end
 
     // ------------------------------------------------------------------
@@ -280,15 +194,13 @@ module finalize #(
         energy_2 <= energy_1;
     end
 
-    // bitlen(S x S) is 2 bitlen(S) or one less, which the top candidate bit
-    // tells; normalization and the table read follow a stage later
-    reg  [5:0]  square_bits_2;
-    wire [5:0]  square_top = {bits_2, 1'b0} - 6'd1;
-    always @*
-        if (bits_2 == 5'd0)
-            square_bits_2 = 6'd0;
-        else
-            square_bits_2 = square_2[square_top] ? {bits_2, 1'b0} : square_top;
+    // We square the normalized S rather than S, so S x S comes out normalized
+    // but for one bit, and bitlen(S x S), 2 bitlen(S) or one less, is its top
+    // bit. Normalizing S x S itself took a 34-bit shifter.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] square_normal_3;
+    /* verilator lint_on UNUSEDSIGNAL */
+    final_product square_multiplier (.clk(clk), .a({1'b0, normal_2}), .b({1'b0, normal_2}), .p(square_normal_3));
 
     wire [26:0] su = entry[144:118];
     wire [26:0] sv = entry[117:91];
@@ -300,17 +212,7 @@ module finalize #(
     reg [2:0]  word_3;
     reg [4:0]  bits_3;
     reg [16:0] energy_3;
-    reg [35:0] su_low_3, sv_low_3;
-    reg [26:0] su_high_3, sv_high_3;
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg [35:0] em_3;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg [33:0] square_3;
-    reg [5:0]  square_bits_3;
     reg        suu_top_3, svv_top_3;
-    reg [34:0] suu_low_3, suu_high_3, svv_low_3, svv_high_3;
-    reg [35:0] su_square_low_3, sv_square_low_3;
-    reg [26:0] su_cross_3, sv_cross_3;
     reg [17:0] su_square_high_3, sv_square_high_3;
 
     always @(posedge clk) begin
@@ -320,27 +222,47 @@ module finalize #(
         word_3 <= word_2;
         bits_3 <= bits_2;
         energy_3 <= energy_2;
-        su_low_3 <= su[17:0] * reciprocal_2;
-        su_high_3 <= su[26:18] * reciprocal_2;
-        sv_low_3 <= sv[17:0] * reciprocal_2;
-        sv_high_3 <= sv[26:18] * reciprocal_2;
-        em_3 <= eem * reciprocal_2;
-
-        square_3 <= square_2;
-        square_bits_3 <= square_bits_2;
         suu_top_3 <= suu[36];
         svv_top_3 <= svv[36];
-        suu_low_3 <= suu[17:0] * energy_2;
-        suu_high_3 <= suu[35:18] * energy_2;
-        svv_low_3 <= svv[17:0] * energy_2;
-        svv_high_3 <= svv[35:18] * energy_2;
-        su_square_low_3 <= su[17:0] * su[17:0];
-        su_cross_3 <= su[17:0] * su[26:18];
         su_square_high_3 <= square_table[su[26:18]];
-        sv_square_low_3 <= sv[17:0] * sv[17:0];
-        sv_cross_3 <= sv[17:0] * sv[26:18];
         sv_square_high_3 <= square_table[sv[26:18]];
     end
+
+    // products of the entry sums, registered in the multipliers
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] su_low_full, su_high_full, sv_low_full, sv_high_full, em_full;
+    wire [35:0] suu_low_full, suu_high_full, svv_low_full, svv_high_full;
+    wire [35:0] su_square_full, su_cross_full, sv_square_full, sv_cross_full;
+    /* verilator lint_on UNUSEDSIGNAL */
+    final_product su_low_multiplier (.clk(clk), .a(su[17:0]), .b(reciprocal_2), .p(su_low_full));
+    final_product su_high_multiplier (.clk(clk), .a({9'd0, su[26:18]}), .b(reciprocal_2), .p(su_high_full));
+    final_product sv_low_multiplier (.clk(clk), .a(sv[17:0]), .b(reciprocal_2), .p(sv_low_full));
+    final_product sv_high_multiplier (.clk(clk), .a({9'd0, sv[26:18]}), .b(reciprocal_2), .p(sv_high_full));
+    final_product em_multiplier (.clk(clk), .a({1'b0, eem}), .b(reciprocal_2), .p(em_full));
+    final_product suu_low_multiplier (.clk(clk), .a(suu[17:0]), .b({1'b0, energy_2}), .p(suu_low_full));
+    final_product suu_high_multiplier (.clk(clk), .a(suu[35:18]), .b({1'b0, energy_2}), .p(suu_high_full));
+    final_product svv_low_multiplier (.clk(clk), .a(svv[17:0]), .b({1'b0, energy_2}), .p(svv_low_full));
+    final_product svv_high_multiplier (.clk(clk), .a(svv[35:18]), .b({1'b0, energy_2}), .p(svv_high_full));
+    final_product su_square_multiplier (.clk(clk), .a(su[17:0]), .b(su[17:0]), .p(su_square_full));
+    final_product su_cross_multiplier (.clk(clk), .a(su[17:0]), .b({9'd0, su[26:18]}), .p(su_cross_full));
+    final_product sv_square_multiplier (.clk(clk), .a(sv[17:0]), .b(sv[17:0]), .p(sv_square_full));
+    final_product sv_cross_multiplier (.clk(clk), .a(sv[17:0]), .b({9'd0, sv[26:18]}), .p(sv_cross_full));
+
+    wire [35:0] su_low_3 = su_low_full;
+    wire [26:0] su_high_3 = su_high_full[26:0];
+    wire [35:0] sv_low_3 = sv_low_full;
+    wire [26:0] sv_high_3 = sv_high_full[26:0];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] em_3 = em_full;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [34:0] suu_low_3 = suu_low_full[34:0];
+    wire [34:0] suu_high_3 = suu_high_full[34:0];
+    wire [34:0] svv_low_3 = svv_low_full[34:0];
+    wire [34:0] svv_high_3 = svv_high_full[34:0];
+    wire [35:0] su_square_low_3 = su_square_full;
+    wire [26:0] su_cross_3 = su_cross_full[26:0];
+    wire [35:0] sv_square_low_3 = sv_square_full;
+    wire [26:0] sv_cross_3 = sv_cross_full[26:0];
 
     // ------------------------------------------------------------------
     // stage 3: full products; SU and SV times R already divided by 2^17
@@ -355,9 +277,9 @@ module finalize #(
     reg [5:0]  square_bits_4;
     reg [53:0] suu_s_4, svv_s_4, su_su_4, sv_sv_4;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [33:0] square_normal_3 = square_3 << (6'd34 - square_bits_3);
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire       square_top_3 = square_normal_3[33];
+    wire [5:0] square_bits_3 = bits_3 == 5'd0 ? 6'd0 : {bits_3, 1'b0} - {5'd0, !square_top_3};
+    wire [8:0] square_index_3 = square_top_3 ? square_normal_3[32:24] : square_normal_3[31:23];
 
     // the low 17 bits only carry into the kept part
     /* verilator lint_off UNUSEDSIGNAL */
@@ -375,7 +297,7 @@ module finalize #(
         su_4 <= su_product[44:17];
         sv_4 <= sv_product[44:17];
         em_4 <= em_3[34:9];          // EEM x 256 x R, divided by 2^17
-        square_reciprocal_4 <= reciprocal_table[square_normal_3[32:24]];
+        square_reciprocal_4 <= reciprocal_table[square_index_3];
         square_bits_4 <= square_bits_3;
         suu_s_4 <= {19'd0, suu_low_3} + {1'b0, suu_high_3, 18'd0} +
                    (suu_top_3 ? {1'b0, energy_3, 36'd0} : 54'd0);
@@ -390,10 +312,31 @@ module finalize #(
     // after the fixed division by 2^17 the round bit is bit e-1. Variance
     // numerators SUU x S - SU x SU.
 
+    // shift by whole bytes, then by the rest, as for the widths below
     wire [4:0]  right = bits_4 - 1'b1;
-    wire [27:0] su_shift = su_4 >> right;
-    wire [27:0] sv_shift = sv_4 >> right;
-    wire [25:0] em_shift = em_4 >> right;
+    reg  [18:0] su_byte, sv_byte;
+    reg  [16:0] em_byte;
+    always @*
+        case (right[4:3])
+            2'd0: begin
+                su_byte = {|su_4[27:18], su_4[17:0]};
+                sv_byte = {|sv_4[27:18], sv_4[17:0]};
+                em_byte = {|em_4[25:16], em_4[15:0]};
+            end
+            2'd1: begin
+                su_byte = {|su_4[27:26], su_4[25:8]};
+                sv_byte = {|sv_4[27:26], sv_4[25:8]};
+                em_byte = {|em_4[25:24], em_4[23:8]};
+            end
+            default: begin
+                su_byte = {7'd0, su_4[27:16]};
+                sv_byte = {7'd0, sv_4[27:16]};
+                em_byte = {7'd0, em_4[25:16]};
+            end
+        endcase
+    wire [18:0] su_shift = su_byte >> right[2:0];
+    wire [18:0] sv_shift = sv_byte >> right[2:0];
+    wire [16:0] em_shift = em_byte >> right[2:0];
 
     wire [10:0] u_sum = su_shift[10:1] + su_shift[0];
     wire [10:0] v_sum = sv_shift[10:1] + sv_shift[0];
@@ -419,9 +362,9 @@ module finalize #(
         tail_5 <= tail_4;
         word_5 <= word_4;
         energy_5 <= energy_4;
-        u_5 <= (|su_shift[27:11] || u_sum[10]) ? 10'd1023 : u_sum[9:0];
-        v_5 <= (|sv_shift[27:11] || v_sum[10]) ? 10'd1023 : v_sum[9:0];
-        em_5 <= (|em_shift[25:9] || em_sum[8]) ? 8'd255 : em_sum[7:0];
+        u_5 <= (|su_shift[18:11] || u_sum[10]) ? 10'd1023 : u_sum[9:0];
+        v_5 <= (|sv_shift[18:11] || v_sum[10]) ? 10'd1023 : v_sum[9:0];
+        em_5 <= (|em_shift[16:9] || em_sum[8]) ? 8'd255 : em_sum[7:0];
         square_reciprocal_5 <= square_reciprocal_4;
         square_bits_5 <= square_bits_4;
         nu_u_5 <= nu_u[54] ? 54'd0 : nu_u[53:0];
@@ -429,7 +372,7 @@ module finalize #(
     end
 
     // ------------------------------------------------------------------
-    // stage 5: numerators times the reciprocal of S x S
+    // stage 5: numerators times the reciprocal of S x S, in the multipliers
 
     reg        present_6, valid_6, tail_6;
     reg [2:0]  word_6;
@@ -437,8 +380,6 @@ module finalize #(
     reg [9:0]  u_6, v_6;
     reg [7:0]  em_6;
     reg [5:0]  square_bits_6;
-    reg [35:0] nu_u_low_6, nu_u_middle_6, nu_u_high_6;
-    reg [35:0] nu_v_low_6, nu_v_middle_6, nu_v_high_6;
 
     always @(posedge clk) begin
         present_6 <= present_5;
@@ -450,13 +391,16 @@ module finalize #(
         v_6 <= v_5;
         em_6 <= em_5;
         square_bits_6 <= square_bits_5;
-        nu_u_low_6 <= nu_u_5[17:0] * square_reciprocal_5;
-        nu_u_middle_6 <= nu_u_5[35:18] * square_reciprocal_5;
-        nu_u_high_6 <= nu_u_5[53:36] * square_reciprocal_5;
-        nu_v_low_6 <= nu_v_5[17:0] * square_reciprocal_5;
-        nu_v_middle_6 <= nu_v_5[35:18] * square_reciprocal_5;
-        nu_v_high_6 <= nu_v_5[53:36] * square_reciprocal_5;
     end
+
+    wire [35:0] nu_u_low_6, nu_u_middle_6, nu_u_high_6;
+    wire [35:0] nu_v_low_6, nu_v_middle_6, nu_v_high_6;
+    final_product nu_u_low_multiplier (.clk(clk), .a(nu_u_5[17:0]), .b(square_reciprocal_5), .p(nu_u_low_6));
+    final_product nu_u_middle_multiplier (.clk(clk), .a(nu_u_5[35:18]), .b(square_reciprocal_5), .p(nu_u_middle_6));
+    final_product nu_u_high_multiplier (.clk(clk), .a(nu_u_5[53:36]), .b(square_reciprocal_5), .p(nu_u_high_6));
+    final_product nu_v_low_multiplier (.clk(clk), .a(nu_v_5[17:0]), .b(square_reciprocal_5), .p(nu_v_low_6));
+    final_product nu_v_middle_multiplier (.clk(clk), .a(nu_v_5[35:18]), .b(square_reciprocal_5), .p(nu_v_middle_6));
+    final_product nu_v_high_multiplier (.clk(clk), .a(nu_v_5[53:36]), .b(square_reciprocal_5), .p(nu_v_high_6));
 
     // ------------------------------------------------------------------
     // stage 6: 72-bit products, divided by 2^17
@@ -492,9 +436,36 @@ module finalize #(
     // stage 7: variance DIV, rounded at bit e-1 as above; the width needs
     // only whether the quotient reaches 4,096
 
+    // The shift goes in two steps, by whole bytes and then by the rest, and
+    // keeps only the bits that the rounding and the limit look at. The plain
+    // shift of 55 bits cost about three times the logic.
     wire [5:0]  square_right = square_bits_7 - 1'b1;
-    wire [54:0] width_u_shift = variance_u_7 >> square_right;
-    wire [54:0] width_v_shift = variance_v_7 >> square_right;
+    reg  [20:0] variance_u_byte, variance_v_byte;
+    always @*
+        case (square_right[5:3])
+            3'd0: begin
+                variance_u_byte = {|variance_u_7[54:20], variance_u_7[19:0]};
+                variance_v_byte = {|variance_v_7[54:20], variance_v_7[19:0]};
+            end
+            3'd1: begin
+                variance_u_byte = {|variance_u_7[54:28], variance_u_7[27:8]};
+                variance_v_byte = {|variance_v_7[54:28], variance_v_7[27:8]};
+            end
+            3'd2: begin
+                variance_u_byte = {|variance_u_7[54:36], variance_u_7[35:16]};
+                variance_v_byte = {|variance_v_7[54:36], variance_v_7[35:16]};
+            end
+            3'd3: begin
+                variance_u_byte = {|variance_u_7[54:44], variance_u_7[43:24]};
+                variance_v_byte = {|variance_v_7[54:44], variance_v_7[43:24]};
+            end
+            default: begin
+                variance_u_byte = {|variance_u_7[54:52], variance_u_7[51:32]};
+                variance_v_byte = {|variance_v_7[54:52], variance_v_7[51:32]};
+            end
+        endcase
+    wire [20:0] width_u_shift = variance_u_byte >> square_right[2:0];
+    wire [20:0] width_v_shift = variance_v_byte >> square_right[2:0];
     /* verilator lint_off UNUSEDSIGNAL */
     wire [12:0] width_u_sum = width_u_shift[12:1] + width_u_shift[0];
     wire [12:0] width_v_sum = width_v_shift[12:1] + width_v_shift[0];
@@ -516,8 +487,8 @@ module finalize #(
         u_8 <= u_7;
         v_8 <= v_7;
         em_8 <= em_7;
-        width_u_8 <= (|width_u_shift[54:13] || width_u_sum[12]) ? 8'd255 : width_u_sum[11:4];
-        width_v_8 <= (|width_v_shift[54:13] || width_v_sum[12]) ? 8'd255 : width_v_sum[11:4];
+        width_u_8 <= (|width_u_shift[20:13] || width_u_sum[12]) ? 8'd255 : width_u_sum[11:4];
+        width_v_8 <= (|width_v_shift[20:13] || width_v_sum[12]) ? 8'd255 : width_v_sum[11:4];
     end
 
     // ------------------------------------------------------------------
@@ -547,8 +518,20 @@ module finalize #(
     // ------------------------------------------------------------------
     // sector sums and flags after the 16 cluster words (frame bits 1024 to 1407)
 
+    // The tail words are cut straight from the linker's held outputs, which
+    // stay until its next table_ready. The select moves in event phase 4, after
+    // the previous event's last tail word has left stage 9, and the event
+    // number is kept because the next table_ready comes before its last word.
+    reg         tail_linker;
+    reg [23:0]  tail_number;
     reg [15:0]  em_sum_event, hadron_sum_event;
-    reg [383:0] tail;
+    reg [16:0]  total_sum_event;
+
+    wire [240:0] header = tail_linker ? table_header[481:241] : table_header[240:0];
+    wire [6:0]   entry_count = tail_linker ? table_entry_count[13:7] : table_entry_count[6:0];
+    wire [16:0]  unlinked_sum = tail_linker ? table_unlinked_sum[33:17] : table_unlinked_sum[16:0];
+    wire [6:0]   unlinked_count = tail_linker ? table_unlinked_count[13:7] : table_unlinked_count[6:0];
+
     reg [15:0]  em_add, hadron_add;
     reg [27:0]  alignment;
     reg [13:0]  crc;
@@ -568,18 +551,21 @@ module finalize #(
     end
 
     always @(posedge clk) begin
-        if (running && event_phase == 6'd1) begin
+        if (running && event_phase == 6'd4) begin
+            tail_linker <= linker;
+            tail_number <= number;
+        end
+        if (running && event_phase == 6'd5) begin
             em_sum_event <= em_add;
             hadron_sum_event <= hadron_add;
         end
-        // loaded at phase 4 so that the previous event's last tail word,
-        // nine stages behind its issue, is read first at the minimum spacing
-        if (running && event_phase == 6'd4)
-            tail <= {header[230:49], em_sum_event, hadron_sum_event,
-                     {1'b0, em_sum_event} + {1'b0, hadron_sum_event}, unlinked_sum,
-                     header[240:232], entry_count, unlinked_count, header[231], entry_count > 7'd16,
-                     alignment, crc, number, 45'd0};
+        if (running && event_phase == 6'd6)
+            total_sum_event <= {1'b0, em_sum_event} + {1'b0, hadron_sum_event};
     end
+
+    wire [383:0] tail = {header[230:49], em_sum_event, hadron_sum_event, total_sum_event, unlinked_sum,
+                         header[240:232], entry_count, unlinked_count, header[231], entry_count > 7'd16,
+                         alignment, crc, tail_number, 45'd0};
 
     // ------------------------------------------------------------------
     // gearbox: pair 4m+i is cut from words 3m to 3m+2
