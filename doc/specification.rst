@@ -79,16 +79,28 @@ front end is seen as an error.
 Cells
 ~~~~~
 
-A slot with zero energy is empty and its address is ignored. Empty slots may
-appear anywhere, and a layer may carry fewer than 32 cells. A slot whose
-address equals the address of a non-empty slot with a lower slot number in
-the same layer event is a duplicate. It is dropped, so the lowest slot wins
-whatever the order in which the slots arrive, and its energy
-counts nowhere. The front end must not send duplicates, and the rule exists
-only to keep the result defined.
+A slot with zero energy is empty and its address is ignored. The front end
+sends each layer's non-empty cells in descending order of energy, ties by
+descending address, in the order in which the receivers decode the slots:
+slot 0, then slot ``k`` and slot ``16+k`` for ``k`` from 1 to 15, and slot 16
+last (Link receivers, Core side). For example, a layer with four cells puts
+the highest in slot 0, then slots 1, 17 and 2. Empty slots may appear
+anywhere, and a layer may carry fewer than 32 cells.
 
-The cells kept after these two rules are the layer's cells for the event. The
-layer energy sum is the sum of their energies (13 bits, at most 8,160).
+Taken in decoding order, every non-empty slot must have a lower key
+``{E, address}`` than the non-empty slot before it, and no address may
+appear in two non-empty slots. The address of an empty slot is never
+compared. A layer event that the receivers pass without a flag and that
+breaks either rule is rejected. It is emptied like a layer whose CRC failed
+and its payload flag is set, so a front end that sends cells out of order or
+twice is seen at once and never gives a cluster that the rules below would
+not. A layer that the receivers flag keeps exactly their flags. The rules cost the clusterer one
+comparator and one lookup per cell, where putting the cells in order on
+arrival cost an array of 32 comparators in each of the 14 layers
+(Device budget).
+
+The cells of an accepted layer event are the layer's cells for the event.
+The layer energy sum is the sum of their energies (13 bits, at most 8,160).
 
 Layer geometry
 --------------
@@ -304,7 +316,7 @@ Frame bits    Width Field
 1295          1     2D overflow, more than 64 2D clusters
 1296          1     3D overflow, more than 16 3D clusters
 1297 to 1324  28    alignment flag per pair, pair 0 first
-1325 to 1338  14    CRC flag per layer, layer 0 first
+1325 to 1338  14    payload flag per layer, layer 0 first
 1339 to 1362  24    event number
 1363 to 1695  333   zero
 1696 to 1711  16    frame marker ``0xC5A3``
@@ -312,10 +324,11 @@ Frame bits    Width Field
 ============= ===== ==================================================
 
 A pair's alignment flag is set for an event when its layer was not locked or
-its marker was missing at the locked offset. A layer's CRC flag is set when
-both markers were in place and the CRC failed. A layer with any of its three
-flags set is emptied for the event: its cells are dropped before clustering
-and its energy sum is zero.
+its marker was missing at the locked offset. A layer's payload flag is set
+when both markers were in place and the CRC failed, or when the layer had no
+receiver flag and its cells broke the order or address rule (Cells). A layer with any of
+its three flags set is emptied for the event: its cells are dropped before
+clustering and its energy sum is zero.
 
 The event number counts event slots from the acquisition of the event phase,
 modulo 2^24. It comes from the timing unit, so the model takes the first

@@ -167,55 +167,81 @@ and the model cases ``smoke``, ``badcrc``, ``badtable``, ``falselock`` and the
 first 300 events of ``full``, one after the other in one run, each after its
 geometry table has been written and checked.
 
-Every event has its verdict in cycle 59 of its 60-cycle slot and its first
-cell 32 to 59 cycles before, so the verdicts stay 60 cycles apart and the
+The cells always come in the receivers' decoding order (slot 0, then slots
+``k`` and ``16+k``, slot 16 last), because the order and address rule of the
+input format is defined on that order and the clusterer checks the cells as
+they arrive. Every event has its verdict in cycle 59 of its 60-cycle slot,
+one cycle after its last cell, so the verdicts stay 60 cycles apart and the
 next event's first cell may follow a verdict by one cycle. Between cells the
 bench drives random addresses, energies, slots and flags with ``cell_valid``
-low. The slot order and the cycles change from event to event over five
+low. The cycles of the cells change from event to event over three
 schedules:
 
-============================== ================================== ====================================
-Schedule                       Slot order                         Cycles
-============================== ================================== ====================================
-slots 0 to 31 with gaps        0 to 31                            spread over 59 cycles, gaps of 1 or 2
-receiver order back to back    0, 1, 17, 2, 18 ... 15, 31, 16     32 consecutive cycles
-receiver order with gaps       the same                           spread over 59 cycles
-random order and gaps          a new permutation in every event   32 to 59 cycles, random gaps
-slots 31 to 0 back to back     31 down to 0                       32 consecutive cycles
-============================== ================================== ====================================
+============================== ====================================================
+Schedule                       Cycles of the 32 cells
+============================== ====================================================
+32 cycles back to back         cycles 27 to 58, as the receivers send them
+spread over 59 cycles          cycles 0 to 58, gaps of 1 or 2
+random gaps                    32 to 59 cycles ending in cycle 58, random gaps
+============================== ====================================================
 
-The receiver keeps one schedule, but a consumer must not depend on the order
-of the slots, so the bench changes it from event to event. The descending
-schedule sends every duplicate ahead of the slot that wins against it. The
-stream allows 60 cycles from ``cell_first`` to the verdict, but a schedule
-that repeats every 60 cycles, with each first cell after the previous
-verdict, can use at most 59, which is the longest span the bench sends.
-``make unit-cluster`` runs the cases twice, once with the schedules in turn
-and once with the receiver's schedule alone (``+order=1``).
+The stream allows gaps between cells, so the clusterer must not depend on
+the cycles. ``make unit-cluster`` runs the cases twice, once with the
+schedules in turn and once with the receivers' schedule alone
+(``+schedule=0``).
 
-A layer that the case flags has an all-zero line in ``layers.hex``. The bench
-sends random cells with energy in its place, as a stale buffer block would
-carry. In every fifth event one more layer is flagged while it carries its
-own cells (flags 001, 100, 010, 110 and 111 in turn). A flagged layer must
-publish nothing.
+The bench takes the receivers' verdict from the case. The alignment flags
+are those of ``sorted.hex``. The payload flag there is the receivers' CRC
+flag when the layer's line in ``layers.hex`` fails its CRC, and a rejection
+by the clusterer when the CRC is good. The model writes an all-zero line for
+a layer that its receivers flag, and the bench then sends random cells with
+energy, as a stale buffer block would carry. The directed cases write the
+cells as read instead, so rule-breaking cells also meet a flagged verdict.
+In every fifth event one more layer is flagged while it carries its own
+cells (flags 001, 100, 010, 110 and 111 in turn). Every other time that
+layer is one that the case rejects, if the event has one, and the flag then
+hides the rejection. A flagged or rejected layer must publish nothing, and
+``cluster_reject`` is expected exactly for a rejected layer whose verdict has
+no flag.
+
+The bench also checks each case against its own reading of the rule. For
+every layer whose verdict has no flag, the payload flag of the case must be
+set exactly when the cells in decoding order break the rule, and a rejected
+layer must have a zero header in ``clusters.hex``.
 
 ==================================== ==========================================================================
 Check                                Rule
 ==================================== ==========================================================================
 table check flag                     ``check_error`` of every layer equals the bench's own test of the two table rules, after ``check_done`` and 20 cycles later
 table check done strobe              one ``check_done`` per layer for each ``check_start``
-cluster count and layer sum          at ``cluster_done`` of an unflagged layer, equal to the header line of ``clusters.hex``
-flagged verdict empties the layer    at ``cluster_done`` after a verdict with any flag, count 0 and layer sum 0
+cluster count and layer sum          at ``cluster_done`` of a layer that is neither flagged nor rejected, equal to the header line of ``clusters.hex``
+flagged or rejected layer is empty   at ``cluster_done`` after a verdict with any flag or of a rejected layer, count 0 and layer sum 0
+reject flag                          ``cluster_reject`` at every ``cluster_done``, high exactly for a layer that the case rejects and whose verdict has no flag
+case flag follows the cell rule      at the start of each event, for every layer whose verdict has no flag, as described above
 2D record by rank                    ``rank_record`` one cycle after its address equals the record of that rank, for ranks below the count
 rank energy                          ``rank_energy`` in the cycle of its address, ranks below the count
-rank energy past the count is zero   ``rank_energy`` of ranks at or above the count, so every rank of a flagged layer
+rank energy past the count is zero   ``rank_energy`` of ranks at or above the count, so every rank of an empty layer
 fixed latency                        ``cluster_done`` the same number of cycles after ``layer_verdict`` in every event and layer, across cases and schedules, and equal to the unit's ``DONE_LATENCY``
 latency within the budget            at most 59 cycles from ``layer_verdict``, the 60 core cycles after the last cell of the latency budget
 one list per event                   one ``cluster_done`` per layer and event, none without an event
 ==================================== ==========================================================================
 
 Ranks are read in cycles 1 to 59 after ``cluster_done``, 0 to 31 and then 31
-down to 5, so the end of the window is read too.
+down to 5, so the end of the window is read too. A check that never ran is
+reported as failed.
+
+``cluster_smoke_tb`` (``make cluster-smoke``) runs one clusterer in Icarus
+against a plain sequential reference of its own, on the project's grid and
+on an inconsistent table, with 600 events. Its generator sorts each random
+event into decoding order and breaks the rule in about one event in eight,
+in one of four ways (two neighboring cells swapped, a cell given the address
+of an earlier one, a cell copied into a later empty slot, a cell of 255 put
+into an empty slot after the first cell). Directed events cover a rising
+pair, a repeated address with falling keys, equal keys with empty slots
+between, a full layer broken by slot 16 and a full layer in slot order
+under a flagged verdict, each in all four of its schedules. It checks
+``cluster_reject`` at every ``cluster_done`` next to the count, sum, records,
+latency and the two core resets, and fails when no event was rejected.
 
 Four-state run
 --------------
@@ -243,7 +269,9 @@ Every layer payload delivered bit for bit at a fixed event distance        tb-rx
 Cell stream: each slot once, verdict after the last cell, one schedule     tb-rx, tb-top                    passing in tb-rx
 Bad CRC flags only its layer, counted once                                 tb-rx, tb-top                    passing in tb-rx
 Flagged verdict empties the layer (no 2D cluster, layer sum zero)          unit-cluster                     passing
-Clusterer takes any slot order and gaps, duplicates by slot number         unit-cluster                     passing
+Cells out of order or with a repeated address reject the layer             unit-cluster, cluster-smoke      passing
+Rule broken under a flagged verdict keeps the receiver's flags only        unit-cluster, cluster-smoke      passing
+Clusterer takes the receivers' decoding order with any gaps                unit-cluster                     passing
 Clusterer latency fixed from the verdict and within the budget             unit-cluster                     passing
 Relock of one pair leaves the other 27 unchanged (R1)                      tb-rx, tb-top                    passing
 Recovery from a forced false lock on a payload with the marker (R11)       tb-rx, tb-top                    passing
@@ -340,12 +368,19 @@ The simulated time is small against the CI budget: about 0.1 s of wall time
 per microsecond for the receivers and the top level in Verilator. The lock
 time of the receiver, not the simulation, sets the length of the runs.
 
-``make unit-cluster`` passed both of its runs, each with 462,208 results
-and no failure, in about 8 s per run after a build of about 80 s. A run
-covers 373 events (5,222 published lists), of which 75, 75, 75, 74 and 74
-took the five schedules in the first run, and 83 flagged lists. The
-clusterer published every list 56 core_clk cycles after ``layer_verdict``,
-which is 57 after the last cell and within the 60 of the budget.
+``make unit-cluster`` passed both of its runs on the clusterer with
+``cluster_reject``, each with 472,044 results and no failure, in about 9 s per
+run. A run covers 374 events (5,236 published lists), of which 125, 125 and
+124 took the three schedules in the first run, with 85 flagged lists and 13
+rejected ones, every rejection of the cases. The clusterer published every
+list 47 core_clk cycles after ``layer_verdict``, its ``DONE_LATENCY``, which
+is 48 after the last cell and within the 60 of the budget.
+``make unit-cluster-long`` passed with 5,903,240 results over 5,074 events,
+all 2,000 of ``full`` and 3,000 ordinary events among them, with 17 rejected
+lists.
+``make cluster-smoke`` passed its 600 events, 64 of them rejected as its
+reference expected, and 10 flagged events whose cells broke the rule raised no
+``cluster_reject``.
 
 Checks seen to fail
 -------------------
@@ -400,7 +435,13 @@ The clusterer's unit checks were made to fail on the directed case alone
 copies of the clusterer. Two of these copies put a slot buffer in front of
 the previous clusterer, which took a burst of 32 cells in slot order. The
 buffer stores the cells by ``cell_slot`` and replays them in slot order after
-the verdict, 84 cycles before ``cluster_done``. None of the copies is kept.
+the verdict, 84 cycles before ``cluster_done``. These and the duplicate
+figures below date from the earlier cell contract. Two more copies, of the
+clusterer with ``cluster_reject``, fail the order and address rule: one
+ignores repeated addresses and one lets empty slots into the order check.
+None of the copies is kept. A check that never ran was seen reported as
+failed on a copy of ``cluster_directed`` with every layer flagged, where the
+count and sum, both rank checks and the case flag check had nothing to check.
 
 =================================== ===================================================================================
 Check                               Bad input and result
@@ -413,9 +454,18 @@ rank energy                         bit 121 of the first record flipped (1 of 1,
 rank energy past the count is zero  ``+plant=unused``, energy 1 expected (8,464 of 8,464)
 fixed latency                       ``+plant=latency``, one cycle more expected (168 of 169), and a slot buffer whose ``DONE_LATENCY`` says 83 against 84 measured (1 of 5,223)
 one list per event                  ``+plant=done``, one list more expected (14 of 28)
-flagged verdict empties the layer   the present clusterer with ``layer_flags`` ignored (82 of 83), which also fails rank energy past the count (2,073 of 165,432)
+flagged or rejected layer is empty  the clusterer with ``layer_flags`` ignored (82 of 83), which also fails rank energy past the count (2,073 of 165,432), bit 46 of the first header of ``sorted.hex`` set, a payload flag on sorted cells (1 of 19), and the copy without the address rule (3 of 98)
 latency within the budget           the slot buffer, 84 cycles after the verdict (5,222 of 5,222)
+reject flag                         ``+plant=reject``, every expectation inverted (182 of 182), bit 46 of the header of event 4 in ``sorted.hex`` cleared, so the rejection of layer 0 is not expected (1 of 182), the copy without the address rule (3 of 5,236) and the copy with empty slots in the order check (644 of 5,236, which also fails count and sum 644 of 5,138)
+case flag follows the cell rule     bit 46 of the first header of ``sorted.hex`` set (1 of 176)
 =================================== ===================================================================================
+
+In ``cluster_smoke_tb`` the reject check failed on every published event with
+``+plant_reject`` (598 errors), on the copy without the address rule (11
+reject errors, 53 of 64 rejections seen) and on the copy with empty slots in
+the order check (487 rejections against 64). The guard that fails a run
+without any rejection was seen to fire on a copy of the bench that counts no
+expected rejection.
 
 Trigger path tests
 ------------------

@@ -1,7 +1,6 @@
 # Layer clusterer: smoke testbench and out-of-context timing
 
-CLUSTER_RTL := rtl/cluster/cluster_layer.v rtl/cluster/cluster_order.v \
-               rtl/cluster/cluster_rank.v \
+CLUSTER_RTL := rtl/cluster/cluster_layer.v rtl/cluster/cluster_rank.v \
                rtl/cluster/cluster_ram.v rtl/cluster/cluster_table_check.v
 CLUSTER_BUILD := $(BUILD)/cluster
 CLUSTER_SEED ?= 1

@@ -43,7 +43,8 @@ $(MODEL_TEST_BIN): $(MODEL_TEST_OBJECTS) $(MODEL_LIBRARY)
 # standard cases, the small ones are also committed under tests/cases/model
 MODEL_CASE_smoke := --events 20 --seed 1 --duplicates 1
 MODEL_CASE_full := --events 2000 --seed 2 --heavy --duplicates 1 --electron random
-MODEL_CASE_badcrc := --events 12 --seed 3 --bad-crc 2:0 --bad-crc 5:13 --bad-crc 6:7 --bad-crc 6:8 --bad-marker 9:21
+MODEL_CASE_badcrc := --events 12 --seed 3 --bad-crc 2:0 --bad-crc 5:13 --bad-crc 6:7 --bad-crc 6:8 --bad-marker 9:21 \
+	--bad-order 3:4 --repeat-address 4:11 --bad-order 11:0 --bad-order 6:7 --repeat-address 9:10
 MODEL_CASE_falselock := --events 12 --seed 4 --false-lock 5
 MODEL_CASE_badtable := --events 12 --seed 5 --geometry tests/cases/geometry_bad \
 	--plant 3:170:200 --plant 3:203:200
@@ -51,11 +52,18 @@ MODEL_CASE_isolated := --events 4 --isolated-shower
 MODEL_SMALL_CASES := smoke badcrc falselock badtable isolated
 MODEL_ALL_CASES := smoke full badcrc falselock badtable isolated
 
+# layers that the cell rules must reject in a case, zero unless given
+MODEL_REJECTED_badcrc := 3
+model_rejected = $(or $(MODEL_REJECTED_$(1)),0)
+
+# A failed check removes the folder, so that the next run does not take the
+# case as made.
 $(MODEL_CASES)/%/frames.hex: $(MODEL_BIN) $(MODEL_GEOMETRY) $(MODEL_GEOMETRY_BAD) mk/model.mk
 	rm -rf $(@D)
-	$(MODEL_BIN) generate --out $(@D) $(MODEL_CASE_$*)
-	$(MODEL_BIN) run $(@D)
-	python3 model/tests/crosscheck.py $(@D)
+	$(MODEL_BIN) generate --out $(@D) $(MODEL_CASE_$*) && \
+	$(MODEL_BIN) run $(@D) > $(@D).run && cat $(@D).run && \
+	grep -q ", $(call model_rejected,$*) rejected by the cell rules," $(@D).run && \
+	python3 model/tests/crosscheck.py $(@D) || { rm -rf $(@D); echo "model case $* failed"; exit 1; }
 
 model-cases: $(foreach name,$(MODEL_ALL_CASES),$(MODEL_CASES)/$(name)/frames.hex)
 
@@ -76,7 +84,9 @@ model-test: $(MODEL_BIN) $(MODEL_TEST_BIN)
 	grep -q "cell 203 direction 1 is 170" $(MODEL_BUILD)/regenerated/bad_table.txt
 	$(MODEL_BIN) deserialize tests/cases/model/smoke/outpairs.hex $(MODEL_BUILD)/regenerated/deserialized.hex
 	grep -v "^//" tests/cases/model/smoke/frames.hex | diff - $(MODEL_BUILD)/regenerated/deserialized.hex
-	$(foreach name,$(MODEL_SMALL_CASES),$(MODEL_BIN) run tests/cases/model/$(name) && \
+	$(foreach name,$(MODEL_SMALL_CASES),$(MODEL_BIN) run tests/cases/model/$(name) > $(MODEL_BUILD)/regenerated/$(name).run && \
+		cat $(MODEL_BUILD)/regenerated/$(name).run && \
+		grep -q ", $(call model_rejected,$(name)) rejected by the cell rules," $(MODEL_BUILD)/regenerated/$(name).run && \
 		python3 model/tests/crosscheck.py tests/cases/model/$(name) && \
 		$(MODEL_BIN) generate --out $(MODEL_BUILD)/regenerated/$(name) $(MODEL_CASE_$(name)) && \
 		diff -r tests/cases/model/$(name) $(MODEL_BUILD)/regenerated/$(name) &&) true

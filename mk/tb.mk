@@ -124,7 +124,8 @@ TB_SYSTEM_CASE_isolated := --events 4 --isolated-shower
 TB_SYSTEM_CASE_plateau := --events 8 --duplicates 1 --plant 0:100:60 --plant 0:101:60 \
 	--plant 5:196:30 --plant 5:197:30 --plant 5:228:30 --plant 5:229:30 \
 	--plant 9:300:45 --plant 9:301:45 --plant 9:302:45 --plant 9:303:45 --plant 9:304:45 --plant 9:305:45
-TB_SYSTEM_CASE_badcrc := --events 12 --bad-crc 2:0 --bad-crc 5:13 --bad-crc 6:7 --bad-crc 6:8 --bad-marker 9:21
+TB_SYSTEM_CASE_badcrc := --events 12 --bad-crc 2:0 --bad-crc 5:13 --bad-crc 6:7 --bad-crc 6:8 --bad-marker 9:21 \
+	--bad-order 3:4 --repeat-address 4:11 --bad-order 6:7 --repeat-address 10:2
 TB_SYSTEM_CASE_heavy := --events 40 --heavy --duplicates 1
 TB_SYSTEM_CASE_full := --events 2000 --heavy --duplicates 1
 TB_SYSTEM_MIX := isolated plateau badcrc heavy

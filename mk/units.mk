@@ -19,10 +19,14 @@ $(UNITS_CASES)/done: $(UNITS_BUILD)/make_units $(MODEL_GEOMETRY) $(MODEL_GEOMETR
 	$< $(UNITS_CASES)
 	touch $@
 
-# ordinary events for the long runs, next to the heavy ones of the full case
+# ordinary events for the long runs, next to the heavy ones of the full case,
+# with a few layers whose cells break the order or address rule, one of them
+# also with a bad CRC
 $(UNITS_BUILD)/long/config.txt: $(MODEL_BIN) $(MODEL_GEOMETRY)
 	rm -rf $(@D)
-	$(MODEL_BIN) generate --out $(@D) --events $(UNITS_LONG_EVENTS) --seed 31 --duplicates 2
+	$(MODEL_BIN) generate --out $(@D) --events $(UNITS_LONG_EVENTS) --seed 31 --duplicates 2 \
+		--bad-order 100:2 --repeat-address 200:9 --bad-order 1500:13 --repeat-address 2999:0 \
+		--bad-order 2001:5 --bad-crc 2001:5
 
 UNITS_MODEL_CASES := smoke badcrc badtable falselock full
 UNITS_MODEL_FILES := $(foreach name,$(UNITS_MODEL_CASES),$(MODEL_CASES)/$(name)/frames.hex)
@@ -60,10 +64,10 @@ UNITS_RUN = $(UNITS_BUILD)/$(1)/simulate +verilator+quiet +cases=$(2) $(3) > $(U
 	cat $(UNITS_BUILD)/$(1).err; grep -v '^FAIL' $(UNITS_BUILD)/$(1).log | tail -n 12; \
 	test $$status -eq 0 && tail -n 1 $(UNITS_BUILD)/$(1).log | grep -q '^[0-9]* passed, 0 failed$$'
 
-# schedules in turn, then the receiver's schedule alone
+# schedules in turn, then the receiver's own schedule alone
 unit-cluster: $(UNITS_BUILD)/cluster-ci/simulate $(UNITS_INPUTS)
 	@$(call UNITS_RUN,cluster-ci,$(UNITS_CELL_LIST),+events=$(UNITS_CI_EVENTS))
-	@$(call UNITS_RUN,cluster-ci,$(UNITS_CELL_LIST),+events=$(UNITS_CI_EVENTS) +order=1)
+	@$(call UNITS_RUN,cluster-ci,$(UNITS_CELL_LIST),+events=$(UNITS_CI_EVENTS) +schedule=0)
 
 unit-sort: $(UNITS_BUILD)/sort-ci/simulate $(UNITS_INPUTS)
 	@$(call UNITS_RUN,sort-ci,$(UNITS_CELL_LIST),+events=$(UNITS_CI_EVENTS))
@@ -100,6 +104,10 @@ UNITS_PLANTS := \
 	cluster,cluster_directed,+plant=unused,rank_energy_past_the_count_is_zero \
 	cluster,cluster_directed,+plant=latency,fixed_latency \
 	cluster,cluster_directed,+plant=done,one_list_per_event \
+	cluster,cluster_directed,+plant=reject,reject_flag \
+	cluster,cluster_directed,sorted.hex:0:46,case_flag_follows_the_cell_rule \
+	cluster,cluster_directed,sorted.hex:0:46,flagged_or_rejected_layer_is_empty \
+	cluster,cluster_directed,sorted.hex:260:46,reject_flag \
 	sort,cluster_directed,sorted.hex:0:232,sorter_header \
 	sort,cluster_directed,sorted.hex:1:0,sorted_record \
 	sort,cluster_directed,+plant=written,every_position_below_the_count_written \

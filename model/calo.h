@@ -61,6 +61,20 @@ struct LayerInput {
     bool emptied() const { return alignment[0] || alignment[1] || crc_error; }
 };
 
+// Slots in the order in which the receivers decode them: 0, 1, 17, 2, 18 .. 15, 31, 16
+constexpr std::array<int, slot_count> decoding_order = [] {
+    std::array<int, slot_count> order{};
+    order[0] = 0;
+    for (int k = 1; k < 16; ++k) {
+        order[2 * k - 1] = k;
+        order[2 * k] = 16 + k;
+    }
+    order[slot_count - 1] = 16;
+    return order;
+}();
+
+inline uint32_t cell_key(const Cell& cell) { return uint32_t(cell.energy) << 9 | (cell.address & 0x1FF); }
+
 Bits encode_payload(const LayerSlots& slots);
 LayerSlots payload_slots(const Bits& payload);
 bool payload_crc_good(const Bits& payload);
@@ -68,6 +82,10 @@ std::array<Bits, 2> pair_frames(const Bits& payload);
 Bits join_pairs(const Bits& even, const Bits& odd);
 LayerInput decode_layer(const Bits& even, const Bits& odd);
 std::vector<Cell> layer_cells(const LayerSlots& slots);
+bool cells_accepted(const std::vector<Cell>& cells);
+void place_cells(LayerSlots& slots, std::vector<Cell> cells, std::vector<int> free_slots);
+void break_order(LayerSlots& slots);
+void repeat_address(LayerSlots& slots);
 std::vector<int> false_marker_offsets(const Bits& pair);
 
 // Geometry
@@ -159,7 +177,7 @@ struct FrameFields {
     uint32_t count2d = 0, count3d = 0, unlinked_count = 0;
     bool overflow2d = false, overflow3d = false;
     std::array<bool, pair_count> alignment{};
-    std::array<bool, layer_count> crc_error{};
+    std::array<bool, layer_count> crc_error{};  // payload flag, frame bits 1325 to 1338
     uint32_t event_number = 0;
 };
 
@@ -181,6 +199,7 @@ struct Settings {
 
 struct EventResult {
     std::array<LayerInput, layer_count> inputs;
+    std::array<bool, layer_count> rejected{};  // accepted by the receivers, refused by the cell rules
     std::array<LayerClusters, layer_count> layers;
     SortedList sorted;
     LinkResult linked;
@@ -198,7 +217,7 @@ struct GeneratorOptions {
     uint64_t seed = 1;
     bool heavy = false;
     bool isolated_shower = false;
-    int duplicates = 0;
+    int duplicates = 0;  // empty slots that repeat the address of a cell
     struct Plant {
         int layer;
         int address;
@@ -228,6 +247,8 @@ struct CaseOptions {
     };
     std::vector<Corruption> bad_crc;     // index is the layer
     std::vector<Corruption> bad_marker;  // index is the pair
+    std::vector<Corruption> bad_order;   // index is the layer
+    std::vector<Corruption> repeated_address;  // index is the layer
     GeneratorOptions generator;
     Settings settings;
     std::string command;

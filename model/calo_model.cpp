@@ -16,13 +16,15 @@ const char* usage =
     "      --seed S               generator seed (1)\n"
     "      --heavy                more than 64 2D and more than 16 3D clusters per event\n"
     "      --isolated-shower      32 isolated cells of 20, then a 14-layer shower of 19\n"
-    "      --duplicates N         duplicate slots added per event (0)\n"
+    "      --duplicates N         empty slots per event that repeat the address of a cell (0)\n"
     "      --geometry FOLDER      geometry tables (tests/cases/geometry)\n"
     "      --cone-radius R        cone radius register (96)\n"
     "      --seed-threshold T     seed threshold register (12)\n"
     "      --electron rule|random electron table (rule)\n"
     "      --bad-crc EVENT:LAYER  flip the last CRC bit of a layer in one event\n"
     "      --bad-marker EVENT:PAIR flip the last marker bit of a pair in one event\n"
+    "      --bad-order EVENT:LAYER swap the last two cells of a layer in one event\n"
+    "      --repeat-address EVENT:LAYER give a later cell an earlier address, keys still falling\n"
     "      --plant LAYER:CELL:E   force a cell energy in every event\n"
     "      --repeat               send the first event in every slot\n"
     "      --false-lock LAYER     repeated event with the marker elsewhere on both pairs of LAYER\n"
@@ -82,6 +84,12 @@ int generate(int argc, char** argv)
             if (numbers.second < 0 || numbers.second >= pair_count)
                 throw Error("no pair " + std::to_string(numbers.second));
             options.bad_marker.push_back({numbers.first, numbers.second});
+        } else if (option == "--bad-order" || option == "--repeat-address") {
+            auto numbers = two_numbers(value());
+            if (numbers.second < 0 || numbers.second >= layer_count)
+                throw Error("no layer " + std::to_string(numbers.second));
+            (option == "--bad-order" ? options.bad_order : options.repeated_address)
+                .push_back({numbers.first, numbers.second});
         } else if (option == "--plant") {
             int layer, cell, energy;
             char tail;
@@ -131,7 +139,7 @@ int run(const std::string& folder)
     std::vector<std::string> expected = checked_lines(folder + "/frames.hex", size_t(config.events));
 
     std::vector<std::string> frames;
-    int layer_mismatches = 0, emptied = 0, fallbacks = 0;
+    int layer_mismatches = 0, emptied = 0, rejected = 0, fallbacks = 0;
     for (int event = 0; event < config.events; ++event) {
         std::array<Bits, pair_count> streams;
         for (int p = 0; p < pair_count; ++p)
@@ -144,6 +152,7 @@ int run(const std::string& folder)
             Bits payload = result.inputs[l].emptied() ? Bits(payload_bits, 0)
                                                       : join_pairs(streams[2 * l], streams[2 * l + 1]);
             emptied += result.inputs[l].emptied();
+            rejected += result.rejected[l];
             if (to_hex(payload) != layers[size_t(event) * layer_count + l])
                 ++layer_mismatches;
         }
@@ -157,7 +166,8 @@ int run(const std::string& folder)
                                                from_hex(frames[event], frame_bits))
                           << '\n';
         }
-    std::cout << folder << ": " << config.events << " events, " << emptied << " layers emptied, " << fallbacks
+    std::cout << folder << ": " << config.events << " events, " << emptied << " layers emptied by their link flags, "
+              << rejected << " rejected by the cell rules, " << fallbacks
               << " fallback seeds, " << mismatches << " frame mismatches, " << layer_mismatches
               << " layer mismatches\n";
     return mismatches || layer_mismatches ? 1 : 0;

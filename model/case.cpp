@@ -90,7 +90,7 @@ void make_folder(const std::string& folder)
 
 void write_case(const CaseOptions& options)
 {
-    for (const auto* list : {&options.bad_crc, &options.bad_marker})
+    for (const auto* list : {&options.bad_crc, &options.bad_marker, &options.bad_order, &options.repeated_address})
         for (const auto& bad : *list)
             if (bad.event < 0 || bad.event >= options.events)
                 throw Error("a corruption names event " + std::to_string(bad.event) + ", outside the case");
@@ -140,6 +140,14 @@ void write_case(const CaseOptions& options)
         EventSlots slots = options.repeat || options.false_lock_layer >= 0
                                ? repeated
                                : generate_event(options.generator, uint64_t(event), geometry, settings);
+
+        // front end faults, sent with a good CRC
+        for (const auto& bad : options.bad_order)
+            if (bad.event == event)
+                break_order(slots[bad.index]);
+        for (const auto& bad : options.repeated_address)
+            if (bad.event == event)
+                repeat_address(slots[bad.index]);
 
         // link bits and corruptions
         std::array<Bits, pair_count> pairs;
@@ -194,9 +202,9 @@ void write_case(const CaseOptions& options)
         for (int l = 0; l < layer_count; ++l)
             sorted_head.add(13, result.layers[l].sum);
         for (int l = 0; l < layer_count; ++l) {
-            sorted_head.add(1, result.inputs[l].alignment[0]);
-            sorted_head.add(1, result.inputs[l].alignment[1]);
-            sorted_head.add(1, result.inputs[l].crc_error);
+            sorted_head.add(1, result.fields.alignment[2 * l]);
+            sorted_head.add(1, result.fields.alignment[2 * l + 1]);
+            sorted_head.add(1, result.fields.crc_error[l]);
         }
         sorted_head.add(7, result.sorted.records.size());
         sorted_file() << sorted_head.hex() << '\n';
@@ -308,7 +316,7 @@ std::string frame_differences(const Bits& expected, const Bits& received)
     if (a.alignment != b.alignment)
         text << " alignment";
     if (a.crc_error != b.crc_error)
-        text << " crc_flags";
+        text << " payload_flags";
     if (!std::equal(expected.begin() + 1363, expected.begin() + 1712, received.begin() + 1363))
         text << " padding_or_marker";
     if (get_field(expected, 1339, 24) != get_field(received, 1339, 24))

@@ -140,17 +140,21 @@ EventResult process_layers(const std::array<LayerInput, layer_count>& inputs, co
     result.inputs = inputs;
     FrameFields& fields = result.fields;
 
-    // clustering
+    // cell rules and clustering
     for (int l = 0; l < layer_count; ++l) {
         std::vector<Cell> cells;
-        if (!inputs[l].emptied())
+        if (!inputs[l].emptied()) {
             cells = layer_cells(inputs[l].slots);
+            result.rejected[l] = !cells_accepted(cells);
+            if (result.rejected[l])
+                cells.clear();
+        }
         result.layers[l] = cluster_layer(l, cells, geometry[l]);
         fields.layer_sums[l] = result.layers[l].sum;
         (l < em_layer_count ? fields.em_sum : fields.hadronic_sum) += result.layers[l].sum;
         fields.alignment[2 * l] = inputs[l].alignment[0];
         fields.alignment[2 * l + 1] = inputs[l].alignment[1];
-        fields.crc_error[l] = inputs[l].crc_error;
+        fields.crc_error[l] = inputs[l].crc_error || result.rejected[l];
     }
     fields.total_sum = fields.em_sum + fields.hadronic_sum;
 

@@ -139,7 +139,9 @@ EventSlots build_event(const GeneratorOptions& options, uint64_t seed, const Geo
     std::array<std::vector<int>, layer_count> planted;
     for (const auto& plant : options.plants) {
         deposits[plant.layer][plant.address] = uint32_t(plant.energy);
-        planted[plant.layer].push_back(plant.address);
+        std::vector<int>& list = planted[plant.layer];
+        if (std::find(list.begin(), list.end(), plant.address) == list.end())
+            list.push_back(plant.address);
     }
 
     // the 32 most energetic cells per layer, planted cells first
@@ -158,7 +160,8 @@ EventSlots build_event(const GeneratorOptions& options, uint64_t seed, const Geo
             if (cells.size() < slot_count)
                 cells.push_back(cell);
 
-        // random slot order, empty slots with a random address
+        // random slots for the cells, filled in decoding order by falling key,
+        // empty slots with a random address
         std::array<int, slot_count> order;
         for (int s = 0; s < slot_count; ++s)
             order[s] = s;
@@ -166,19 +169,19 @@ EventSlots build_event(const GeneratorOptions& options, uint64_t seed, const Geo
             std::swap(order[s], order[random.below(s + 1)]);
         for (int s = 0; s < slot_count; ++s)
             event[l][s] = {uint16_t(random.below(cell_count)), 0};
-        for (size_t i = 0; i < cells.size(); ++i)
-            event[l][order[i]] = {cells[i].address, cells[i].energy};
+        place_cells(event[l], cells, std::vector<int>(order.begin(), order.begin() + cells.size()));
     }
 
-    // duplicates of an earlier slot
+    // empty slots that repeat the address of a cell, which the address rule
+    // must not count
     for (int i = 0; i < options.duplicates; ++i) {
         for (int attempt = 0; attempt < 50; ++attempt) {
             int l = int(random.below(layer_count));
             int source = int(random.below(slot_count));
             int target = int(random.below(slot_count));
-            if (target <= source || event[l][source].energy == 0 || event[l][target].energy != 0)
+            if (event[l][source].energy == 0 || event[l][target].energy != 0)
                 continue;
-            event[l][target] = {event[l][source].address, uint8_t(1 + random.below(255))};
+            event[l][target].address = event[l][source].address;
             break;
         }
     }
@@ -189,16 +192,19 @@ EventSlots build_event(const GeneratorOptions& options, uint64_t seed, const Geo
 // needs a 33rd 3D entry
 EventSlots isolated_shower_event()
 {
-    EventSlots event{};
-    std::array<int, layer_count> used{};
+    std::array<std::vector<Cell>, layer_count> cells;
     int index = 0;
     for (int row = 0; row < 16; row += 2)
-        for (int column = 0; column < 32; column += 8) {
-            int l = index++ % layer_count;
-            event[l][used[l]++] = {uint16_t(32 * row + column), 20};
-        }
-    for (int l = 0; l < layer_count; ++l)
-        event[l][used[l]++] = {uint16_t(32 * 7 + 4), 19};
+        for (int column = 0; column < 32; column += 8)
+            cells[index++ % layer_count].push_back({uint16_t(32 * row + column), 20});
+    EventSlots event{};
+    for (int l = 0; l < layer_count; ++l) {
+        cells[l].push_back({uint16_t(32 * 7 + 4), 19});
+        std::vector<int> slots(cells[l].size());
+        for (size_t s = 0; s < slots.size(); ++s)
+            slots[s] = int(s);
+        place_cells(event[l], cells[l], slots);
+    }
     return event;
 }
 

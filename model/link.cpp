@@ -1,6 +1,7 @@
 // Bit strings, CRC and the input link format
 #include "calo.h"
 
+#include <algorithm>
 #include <cctype>
 
 namespace calo {
@@ -136,16 +137,93 @@ LayerInput decode_layer(const Bits& even, const Bits& odd)
 std::vector<Cell> layer_cells(const LayerSlots& slots)
 {
     std::vector<Cell> cells;
-    for (const Slot& slot : slots) {
-        if (slot.energy == 0)
-            continue;
-        bool duplicate = false;
-        for (const Cell& cell : cells)
-            duplicate |= cell.address == slot.address;
-        if (!duplicate)
+    for (int position = 0; position < slot_count; ++position) {
+        const Slot& slot = slots[decoding_order[position]];
+        if (slot.energy != 0)
             cells.push_back({uint16_t(slot.address & 0x1FF), slot.energy});
     }
     return cells;
+}
+
+// Keys must fall strictly from cell to cell and no address may come twice.
+// A repeated address can hide behind a falling key (60 at 77, then 30 at 77),
+// so both rules are checked.
+bool cells_accepted(const std::vector<Cell>& cells)
+{
+    std::array<bool, cell_count> seen{};
+    for (size_t i = 0; i < cells.size(); ++i) {
+        if (i > 0 && cell_key(cells[i]) >= cell_key(cells[i - 1]))
+            return false;
+        if (seen[cells[i].address])
+            return false;
+        seen[cells[i].address] = true;
+    }
+    return true;
+}
+
+// Cells go into the free slots in decoding order, highest key first
+void place_cells(LayerSlots& slots, std::vector<Cell> cells, std::vector<int> free_slots)
+{
+    if (cells.size() > free_slots.size())
+        throw Error("more cells than free slots");
+    std::array<int, slot_count> position{};
+    for (int i = 0; i < slot_count; ++i)
+        position[decoding_order[i]] = i;
+    std::sort(free_slots.begin(), free_slots.end(), [&](int a, int b) { return position[a] < position[b]; });
+    std::sort(cells.begin(), cells.end(), [](const Cell& a, const Cell& b) { return cell_key(a) > cell_key(b); });
+    for (size_t i = 0; i < cells.size(); ++i)
+        slots[free_slots[i]] = {cells[i].address, cells[i].energy};
+}
+
+// front end faults for the cases
+namespace {
+
+std::vector<int> cell_slots(const LayerSlots& slots)
+{
+    std::vector<int> found;
+    for (int slot : decoding_order)
+        if (slots[slot].energy != 0)
+            found.push_back(slot);
+    return found;
+}
+
+}  // namespace
+
+// Swaps the last two cells in decoding order. Only a check of each cell
+// against the one before it sees this, a check against the first does not.
+void break_order(LayerSlots& slots)
+{
+    std::vector<int> used = cell_slots(slots);
+    if (used.size() < 2)
+        throw Error("a layer needs two cells to break their order");
+    std::swap(slots[used[used.size() - 2]], slots[used.back()]);
+}
+
+// A later cell takes the address of an earlier, more energetic one, chosen
+// so that the keys still fall and only the address rule is broken.
+void repeat_address(LayerSlots& slots)
+{
+    std::vector<int> used = cell_slots(slots);
+    for (size_t target = used.size(); target-- > 1;) {
+        Slot& later = slots[used[target]];
+        for (size_t source = 0; source < target; ++source) {
+            const Slot& earlier = slots[used[source]];
+            if (earlier.energy <= later.energy)
+                continue;
+            Cell changed = {earlier.address, later.energy};
+            const Slot& before = slots[used[target - 1]];
+            if (cell_key(changed) >= cell_key({before.address, before.energy}))
+                continue;
+            if (target + 1 < used.size()) {
+                const Slot& after = slots[used[target + 1]];
+                if (cell_key(changed) <= cell_key({after.address, after.energy}))
+                    continue;
+            }
+            later.address = earlier.address;
+            return;
+        }
+    }
+    throw Error("no cell can repeat an earlier address while the keys still fall");
 }
 
 // Offsets other than 0 at which the marker appears in the repeated frame

@@ -21,7 +21,7 @@ File                       Content
 ``config.txt``             ``name value`` lines: ``events``, ``cone_radius``, ``seed_threshold``, ``geometry`` (folder), ``electron`` (file)
 ``electron.hex``           4,096 lines of one digit, bit 0 is the table entry
 ``pairs.hex``              28 lines per event, pair 0 first, each the 288-bit pair frame as 72 digits with its marker
-``layers.hex``             14 lines per event, layer 0 first, each the 560-bit layer payload as 140 digits, as the receivers must deliver it (all zero for a layer the image must empty, whose cells the receivers pass on as read and the clusterer drops, so only the layers without a flag are compared)
+``layers.hex``             14 lines per event, layer 0 first, each the 560-bit layer payload as 140 digits, as the receivers must deliver it (all zero for a layer with a link flag, whose cells the receivers pass on as read and the clusterer drops, so only the layers without a link flag are compared, and the whole payload for a layer that breaks the cell rules, which the receivers deliver with a clean verdict)
 ``frames.hex``             1 line per event, the 1,728-bit output frame as 432 digits, event number zero and CRC computed for that
 ``outpairs.hex``           6 lines per event, output pair 0 first, each the 288 bits that the pair sends for the frame, as 72 digits
 ========================== ======================================================
@@ -80,7 +80,9 @@ A 2D record is the 138-bit record of the internal interface and a 3D entry the
 2D count (9), 2D overflow (1), the 14 layer sums (13 each, layer 0 first), the
 42 link flags and the number of records written (7). The link flags are three
 per layer, layer 0 first, each group being pair ``2l`` alignment, pair
-``2l+1`` alignment and CRC, as in ``layer_flags``. An unlinked record has
+``2l+1`` alignment and the payload flag, as in ``layer_flags``. The payload
+flag here is the one of the frame, so it is also set for a layer that the
+cell rules reject, whose ``clusters.hex`` header is zero. An unlinked record has
 linked, entry and axis zero in ``links.hex``.
 
 Model conventions
@@ -97,6 +99,16 @@ In the false-lock case every event is the same, so the testbench can replay
 event 0 for as long as the lock takes and compare each locked frame with
 frame 0.
 
+Every generated layer is sent as the front end must send it (Cells). The
+cells go into randomly chosen slots, filled in decoding order by falling key
+``{E, address}``, and the other slots are empty with a random address. Two
+options break the rule in one layer of one event before the CRC is computed,
+so that only the cell rules catch it. ``--bad-order EVENT:LAYER`` swaps the
+last two cells in decoding order, and ``--repeat-address EVENT:LAYER`` gives a
+later cell the address of an earlier, more energetic one while the keys still
+fall. ``--duplicates N`` copies the address of a cell into N empty slots per
+event, which the address rule must ignore.
+
 Seeds and parents are decided from the cell's own table entry. A neighbor
 field that names the cell itself, or one cell in two directions, is used as it
 stands, so a cell that names itself as neighbor 0 to 2 is never a seed by the
@@ -106,16 +118,18 @@ Standard cases
 ~~~~~~~~~~~~~~
 
 ``make model-cases`` writes the cases below into ``build/cases/`` and checks
-each by decoding its ``pairs.hex`` again. The small ones are also kept in
+each by decoding its ``pairs.hex`` again, with the second implementation and
+by the number of layers that the cell rules reject (three in ``badcrc``, none
+in the others). The small ones are also kept in
 ``tests/cases/model/``, and ``make model-test`` checks that the generator
 still writes them unchanged.
 
 ============= ====== ====================================================================
 Case          Events Content
 ============= ====== ====================================================================
-``smoke``     20     ordinary events, one duplicate slot per event
+``smoke``     20     ordinary events, each with one empty slot that carries the address of a cell
 ``full``      2,000  heavy events back to back (more than 64 2D and more than 16 3D clusters each), random electron table
-``badcrc``    12     CRC of layer 0 in event 2, layer 13 in event 5, layers 7 and 8 in event 6 broken, marker of pair 21 in event 9
+``badcrc``    12     CRC of layer 0 in event 2, layer 13 in event 5, layers 7 and 8 in event 6 broken, marker of pair 21 in event 9, cell order broken in layer 4 of event 3 and layer 0 of event 11, an address repeated in layer 11 of event 4, and the same faults under the broken CRC of layer 7 in event 6 and the broken marker of layer 10 in event 9
 ``falselock`` 12     one event repeated, whose layer 5 carries the marker once more on each pair
 ``badtable``  12     inconsistent geometry, cells 170 and 203 of layer 3 at 200 in every event
 ``isolated``  4      32 isolated cells of 20 (rows 0, 2 .. 14, columns 0, 8, 16, 24, cell ``i`` in layer ``i mod 14``), then a shower of 19 at row 7 column 4 in all 14 layers, which needs 33 3D entries

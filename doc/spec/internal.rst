@@ -11,8 +11,9 @@ Cell stream, layer event buffer to clusterer (core_clk)
 
 The receivers pass each cell on while the rest of the frame is still on the
 wire, and the verdict on the layer event follows its last cell. A layer's two
-pairs decode two halves of the payload at the same time, so the slots do not
-arrive in slot order.
+pairs decode two halves of the payload at the same time, so the slots arrive
+in decoding order (0, 1, 17, 2, 18 and so on to 15, 31, 16), which is the
+order that the input format defines for the cells (Cells).
 
 ===================== ===== =====================================================
 Signal                Bits  Meaning
@@ -28,19 +29,23 @@ Signal                Bits  Meaning
 
 The cycles of the 32 cells and of the verdict within the core event slot are
 fixed by the receiver and the same for every layer and event (specification,
-Link receivers). Every slot is delivered exactly once per event, the verdict
-comes after the last cell of its event and before the first cell of the next,
-at most 59 cycles separate ``cell_first`` from ``layer_verdict``, and two
-verdicts are at least 60 cycles apart (a long slot after a shift of the event
-phase only adds cycles). A consumer must not depend on the order of the slots
-or on the cycles between them. A core_reset cuts a stream at once and its
-event gets no verdict, so the consumer drops a started event when the next
-``cell_first`` comes without a verdict in between.
+Link receivers). Every slot is delivered exactly once per event in decoding
+order, the verdict comes after the last cell of its event and before the
+first cell of the next, at most 59 cycles separate ``cell_first`` from
+``layer_verdict``, and two verdicts are at least 60 cycles apart (a long slot
+after a shift of the event phase only adds cycles). A consumer must not
+depend on the cycles between the slots. A core_reset cuts a stream at once
+and its event gets no verdict, so the consumer drops a started event when
+the next ``cell_first`` comes without a verdict in between.
 
-The buffer removes nothing. The clusterer drops empty slots and duplicates,
-where the duplicate rule compares slot numbers, not arrival order. A verdict
-with any flag set empties the layer for the event: the clusterer publishes no
-2D cluster and a layer sum of zero. The clusterer's latency is counted from
+The buffer removes nothing. The clusterer drops empty slots and checks the
+non-empty ones in arrival order against the order and address rule of the
+input format (Cells). A verdict with any flag set, or a layer event that
+breaks the rule, empties the layer for the event: the clusterer publishes no
+2D cluster and a layer sum of zero. A broken rule in an event whose verdict
+has no flag set is reported with ``cluster_reject`` in the ``cluster_done``
+cycle, and the trigger path sets the layer's payload flag (the CRC bit of
+``layer_flags``) with it. The clusterer's latency is counted from
 ``layer_verdict``.
 
 2D record, clusterer to sorter and sorter to linker
@@ -62,7 +67,7 @@ through one write port per linker, because the last records of one event and
 the first of the next are written in the same cycles. Entry ``i`` holds the
 record of rank ``i`` in the sorted order. With them it writes one 241-bit
 header: 2D count (9 bits), 2D overflow, the 14 layer sums (layer 0 first),
-the 28 pair alignment flags (pair 0 first), the 14 layer CRC flags and the
+the 28 pair alignment flags (pair 0 first), the 14 layer payload flags and the
 number of records written (7 bits). The port tables at the top of
 ``rtl/sort/sorter.v`` and in ``rtl/link/cone_linker.md`` give the signals.
 

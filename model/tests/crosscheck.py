@@ -8,6 +8,10 @@ usage: crosscheck.py CASE [MAX_EVENTS]
 import sys
 
 
+# slot 0, then slots k and 16 + k for k = 1 to 15, then slot 16
+DECODING_ORDER = [0] + [slot for k in range(1, 16) for slot in (k, 16 + k)] + [16]
+
+
 def hex_lines(path):
     lines = []
     for line in open(path):
@@ -118,18 +122,27 @@ def event_frame(pairs, geometry, radius, threshold, electron):
         payload = even[8:] + odd[8:]
         align = [even[:8] != "11100100", odd[:8] != "11100100"]
         bad_crc = not any(align) and crc16(payload[:544]) != int(payload[544:], 2)
-        frame[1297 + 2 * layer] = "1" if align[0] else "0"
-        frame[1298 + 2 * layer] = "1" if align[1] else "0"
-        frame[1325 + layer] = "1" if bad_crc else "0"
+        payload_flag = bad_crc
         cells = []
         if any(align) or bad_crc:
             payload = "0" * 560
         else:
-            for s in range(32):
+            sent = []
+            for s in DECODING_ORDER:
                 address = int(payload[17 * s:17 * s + 9], 2)
                 e = int(payload[17 * s + 9:17 * s + 17], 2)
-                if e and address not in [c[0] for c in cells]:
-                    cells.append((address, e))
+                if e:
+                    sent.append((address, e))
+            keys = [(e, address) for address, e in sent]
+            falling = all(keys[i] < keys[i - 1] for i in range(1, len(keys)))
+            distinct = len(set(address for address, e in sent)) == len(sent)
+            if falling and distinct:
+                cells = sent
+            else:
+                payload_flag = True
+        frame[1297 + 2 * layer] = "1" if align[0] else "0"
+        frame[1298 + 2 * layer] = "1" if align[1] else "0"
+        frame[1325 + layer] = "1" if payload_flag else "0"
         payloads.append(payload)
         sums.append(sum(e for a, e in cells))
         records += cluster(layer, cells, geometry[layer])

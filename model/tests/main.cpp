@@ -26,6 +26,9 @@ void fail(const char* file, int line, const std::string& message)
 
 int main()
 {
+    // line buffered, so a crash leaves the lines of the tests before it
+    std::setvbuf(stdout, nullptr, _IOLBF, 0);
+
     int passed = 0, failed = 0;
     for (const check::Test& test : check::registry()) {
         int before = check::failures;

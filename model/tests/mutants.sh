@@ -43,7 +43,15 @@ mutant tie_direction cluster.cpp 'direction < 3' 'direction <= 3'
 mutant parent_tie cluster.cpp 'e > parent_energy' 'e >= parent_energy'
 mutant rank_tie cluster.cpp 'opened\[a\].seed > opened\[b\].seed' 'opened[a].seed < opened[b].seed'
 mutant sort_layer cluster.cpp 'a.layer < b.layer' 'a.layer > b.layer'
-mutant duplicate_rule link.cpp 'if (slot.energy == 0)' 'if (false)'
+
+# cell order and address rules, and the order in which the generator sends
+mutant order_rule link.cpp 'cell_key(cells\[i\]) >= cell_key(cells\[i - 1\])' 'cells[i].energy > cells[i - 1].energy'
+mutant order_first link.cpp 'cell_key(cells\[i - 1\])' 'cell_key(cells[0])'
+mutant address_rule link.cpp 'if (seen\[cells\[i\].address\])' 'if (false)'
+mutant slot_order link.cpp 'slots\[decoding_order\[position\]\]' 'slots[position]'
+mutant reject_flag frame.cpp 'inputs\[l\].crc_error || result.rejected\[l\]' 'inputs[l].crc_error'
+mutant send_order link.cpp 'return cell_key(a) > cell_key(b);' 'return cell_key(a) < cell_key(b);'
+mutant flagged_checked frame.cpp 'if (!inputs\[l\].emptied()) {' 'if (true) {'
 
 # arithmetic
 mutant crc_init link.cpp 'uint16_t crc = 0xFFFF' 'uint16_t crc = 0x0000'
@@ -59,6 +67,26 @@ mutant overflow_3d frame.cpp 'fields.count3d > output_cluster_count' 'fields.cou
 mutant serializer frame.cpp 'frame\[24 \* w + 4 \* p + b\]);' 'frame[24 * w + 4 * p + 3 - b]);'
 mutant width_guard frame.cpp 'product < square' 'product > square'
 mutant product_64 linker.cpp 'static_cast<unsigned __int128>(num) \* reciprocal(den)' 'static_cast<unsigned __int128>(num * reciprocal(den))'
+
+# the second implementation without one of the cell rules must disagree with
+# the badcrc case, which breaks each rule in a layer with a good CRC
+crosscheck_mutant() {
+    local name=$1 from=$2 to=$3
+    local copy=$work/crosscheck_$name.py
+    sed "s/$from/$to/" model/tests/crosscheck.py > "$copy"
+    if cmp -s model/tests/crosscheck.py "$copy"; then
+        echo "crosscheck mutant $name: pattern not found"
+        status=1
+    elif python3 "$copy" tests/cases/model/badcrc > "$work/crosscheck_$name.log" 2>&1 ||
+        ! grep -q "^frame $4 differs" "$work/crosscheck_$name.log"; then
+        echo "crosscheck mutant $name: badcrc passes or fails elsewhere but must fail in frame $4"
+        status=1
+    else
+        echo "crosscheck mutant $name: fails as it must ($(tail -1 "$work/crosscheck_$name.log"))"
+    fi
+}
+crosscheck_mutant order 'keys\[i\] < keys\[i - 1\]' 'keys[i] <= keys[i - 1] or True' 3
+crosscheck_mutant address 'distinct = len' 'distinct = True or len' 4
 
 # frame checker on received frames: good ones pass, a changed bit and a skipped event number fail
 case=tests/cases/model/smoke

@@ -127,3 +127,36 @@ TEST(generator_limits_and_determinism)
     CHECK(result.fields.count2d > 64);
     CHECK(result.fields.count3d > 16);
 }
+
+TEST(generated_events_keep_the_cell_rules)
+{
+    Geometry geometry = grid_geometry();
+    Settings settings;
+    GeneratorOptions ordinary;
+    ordinary.seed = 11;
+    ordinary.duplicates = 2;
+    ordinary.plants = {{3, 170, 200}, {3, 203, 200}};
+    GeneratorOptions heavy;
+    heavy.seed = 12;
+    heavy.heavy = true;
+    heavy.duplicates = 1;
+    GeneratorOptions isolated;
+    isolated.isolated_shower = true;
+
+    int layers = 0, broken = 0, repeats = 0;
+    for (const GeneratorOptions* options : {&ordinary, &heavy, &isolated})
+        for (uint64_t index = 0; index < 6; ++index) {
+            EventSlots event = generate_event(*options, index, geometry, settings);
+            for (int l = 0; l < layer_count; ++l) {
+                std::vector<Cell> cells = layer_cells(event[l]);
+                ++layers;
+                broken += !cells_accepted(cells);
+                for (const Slot& slot : event[l])
+                    for (const Cell& cell : cells)
+                        repeats += slot.energy == 0 && slot.address == cell.address;
+            }
+        }
+    CHECK_EQ(layers, 3 * 6 * layer_count);
+    CHECK_EQ(broken, 0);
+    CHECK(repeats >= 18);  // at least two per ordinary event and one per heavy event
+}

@@ -23,8 +23,6 @@ std::array<LayerInput, layer_count> quiet_layers()
     return inputs;
 }
 
-}  // namespace
-
 TEST(crc_check_value)
 {
     Bits text = ascii_bits("123456789");
@@ -53,31 +51,212 @@ TEST(payload_and_pair_layout)
     CHECK_EQ(get_field(pairs[1], 272, 16), get_field(payload, 544, 16));
 }
 
-TEST(duplicate_and_empty_slots)
+// Layer 4 on the grid: 300 (row 9), then 12 and 11 of row 0 at 40, then 5
+// and 7 of row 0. Slot 2 comes before slot 17 in slot order but after it in
+// decoding order, and slot 16 is decoded last.
+LayerSlots ordered_layer()
 {
     LayerSlots slots{};
-    slots[0] = {5, 0};    // empty
-    slots[1] = {5, 12};   // kept, the earlier slot with its address was empty
-    slots[2] = {5, 30};   // duplicate of slot 1
-    slots[3] = {9, 7};
-    slots[4] = {9, 0};    // empty
-    slots[5] = {300, 0};  // empty
-    std::array<Bits, 2> pairs = pair_frames(encode_payload(slots));
-    LayerInput input = decode_layer(pairs[0], pairs[1]);
-    CHECK(!input.emptied());
-    std::vector<Cell> cells = layer_cells(input.slots);
-    CHECK_EQ(cells.size(), 2u);
-    CHECK_EQ(cells.at(0).address, 5);
-    CHECK_EQ(cells.at(0).energy, 12);
-    CHECK_EQ(cells.at(1).address, 9);
-    CHECK_EQ(cells.at(1).energy, 7);
+    slots[0] = {300, 90};
+    slots[1] = {5, 0};    // empty, repeats the address of slot 31
+    slots[17] = {12, 40};
+    slots[2] = {11, 40};  // equal energy, lower address
+    slots[18] = {12, 0};  // empty
+    slots[31] = {5, 3};
+    slots[16] = {7, 1};
+    return slots;
+}
 
-    std::array<LayerInput, layer_count> inputs = quiet_layers();
-    inputs[4] = input;
-    EventResult result = process_layers(inputs, grid_geometry(), Settings());
-    CHECK_EQ(result.fields.layer_sums[4], 19u);
-    CHECK_EQ(result.fields.em_sum, 19u);
-    CHECK_EQ(result.fields.count2d, 2u);
+std::array<Bits, pair_count> quiet_pairs()
+{
+    std::array<Bits, pair_count> pairs;
+    for (int l = 0; l < layer_count; ++l) {
+        std::array<Bits, 2> halves = pair_frames(encode_payload(LayerSlots{}));
+        pairs[2 * l] = halves[0];
+        pairs[2 * l + 1] = halves[1];
+    }
+    return pairs;
+}
+
+EventResult send_layer(int layer, const LayerSlots& slots)
+{
+    std::array<Bits, pair_count> pairs = quiet_pairs();
+    std::array<Bits, 2> halves = pair_frames(encode_payload(slots));
+    pairs[2 * layer] = halves[0];
+    pairs[2 * layer + 1] = halves[1];
+    return process_pairs(pairs, grid_geometry(), Settings());
+}
+
+// A rejected layer: no cluster, sum zero, payload flag set, no alignment flag
+void check_rejected(const EventResult& result, int layer)
+{
+    CHECK(!result.inputs[layer].emptied());
+    CHECK(result.rejected[layer]);
+    CHECK_EQ(result.layers[layer].ranked.size(), 0u);
+    CHECK_EQ(result.fields.layer_sums[layer], 0u);
+    CHECK_EQ(result.fields.total_sum, 0u);
+    CHECK_EQ(result.fields.count2d, 0u);
+    CHECK_EQ(get_field(result.frame, 1325, 14), 1u << (13 - layer));
+    CHECK_EQ(get_field(result.frame, 1297, 28), 0u);
+}
+
+}  // namespace
+
+TEST(decoding_order)
+{
+    CHECK_EQ(decoding_order[0], 0);
+    CHECK_EQ(decoding_order[1], 1);
+    CHECK_EQ(decoding_order[2], 17);
+    CHECK_EQ(decoding_order[3], 2);
+    CHECK_EQ(decoding_order[29], 15);
+    CHECK_EQ(decoding_order[30], 31);
+    CHECK_EQ(decoding_order[31], 16);
+}
+
+TEST(cells_in_decoding_order_accepted)
+{
+    std::vector<Cell> cells = layer_cells(ordered_layer());
+    CHECK_EQ(cells.size(), 5u);
+    if (cells.size() != 5)
+        return;
+    const int addresses[5] = {300, 12, 11, 5, 7};
+    for (int i = 0; i < 5; ++i)
+        CHECK_EQ(cells[i].address, addresses[i]);
+    CHECK(cells_accepted(cells));
+
+    // 300 alone, 12 takes 11 (its direction 3), 5 and 7 alone
+    EventResult result = send_layer(4, ordered_layer());
+    CHECK(!result.rejected[4]);
+    CHECK_EQ(result.fields.layer_sums[4], 174u);
+    CHECK_EQ(result.fields.em_sum, 174u);
+    CHECK_EQ(result.fields.count2d, 4u);
+    CHECK_EQ(result.layers[4].ranked.at(0).seed, 300);
+    CHECK_EQ(result.layers[4].ranked.at(1).seed, 12);
+    CHECK_EQ(result.layers[4].ranked.at(1).energy, 80u);
+    CHECK_EQ(get_field(result.frame, 1297, 42), 0u);
+}
+
+TEST(equal_keys_rejected)
+{
+    LayerSlots slots{};
+    slots[0] = {50, 20};
+    slots[1] = {50, 20};
+    CHECK(!cells_accepted(layer_cells(slots)));
+    check_rejected(send_layer(4, slots), 4);
+}
+
+TEST(one_swap_rejected)
+{
+    // slots 17 and 2 exchanged: 11 at 40 comes before 12 at 40
+    LayerSlots slots = ordered_layer();
+    std::swap(slots[17], slots[2]);
+    CHECK(!cells_accepted(layer_cells(slots)));
+    check_rejected(send_layer(4, slots), 4);
+
+    // slots 31 and 16 exchanged, which is still falling in slot order
+    slots = ordered_layer();
+    std::swap(slots[31], slots[16]);
+    CHECK(!cells_accepted(layer_cells(slots)));
+    check_rejected(send_layer(11, slots), 11);
+
+    // the generator option swaps the last two cells, here slots 31 and 16
+    slots = ordered_layer();
+    break_order(slots);
+    CHECK_EQ(slots[31].address, 7);
+    CHECK_EQ(slots[16].address, 5);
+    CHECK(!cells_accepted(layer_cells(slots)));
+}
+
+TEST(repeated_address_rejected_in_key_order)
+{
+    // 60 at 77, 50 at 3, 30 at 77: the keys fall, the address comes twice
+    LayerSlots slots{};
+    slots[0] = {77, 60};
+    slots[1] = {3, 50};
+    slots[17] = {77, 30};
+    CHECK(!cells_accepted(layer_cells(slots)));
+    check_rejected(send_layer(0, slots), 0);
+
+    // the generator option: slot 16 (1 at 7) takes address 300 of slot 0,
+    // and 1 at 300 is still below 3 at 5
+    slots = ordered_layer();
+    repeat_address(slots);
+    CHECK_EQ(slots[16].address, 300);
+    CHECK_EQ(slots[16].energy, 1);
+    std::vector<Cell> cells = layer_cells(slots);
+    for (size_t i = 1; i < cells.size(); ++i)
+        CHECK(cell_key(cells[i]) < cell_key(cells[i - 1]));
+    CHECK(!cells_accepted(cells));
+    check_rejected(send_layer(13, slots), 13);
+}
+
+TEST(empty_slots_anywhere_accepted)
+{
+    // one cell in slot 16, decoded last, and 31 empty slots naming its address
+    LayerSlots slots{};
+    for (Slot& slot : slots)
+        slot = {9, 0};
+    slots[16] = {9, 5};
+    EventResult result = send_layer(2, slots);
+    CHECK(!result.rejected[2]);
+    CHECK_EQ(result.fields.layer_sums[2], 5u);
+    CHECK_EQ(result.fields.count2d, 1u);
+
+    // no cell at all
+    result = send_layer(2, LayerSlots{});
+    CHECK(!result.rejected[2]);
+    CHECK_EQ(get_field(result.frame, 1325, 14), 0u);
+
+    // 32 cells of 7, addresses 31 down to 0 in decoding order
+    for (int i = 0; i < slot_count; ++i)
+        slots[decoding_order[i]] = {uint16_t(31 - i), 7};
+    result = send_layer(2, slots);
+    CHECK(!result.rejected[2]);
+    CHECK_EQ(result.fields.layer_sums[2], 224u);
+}
+
+TEST(flagged_layer_keeps_its_own_flags)
+{
+    LayerSlots slots = ordered_layer();
+    std::swap(slots[17], slots[2]);
+
+    // broken marker of pair 13: its alignment flag only
+    std::array<Bits, pair_count> pairs = quiet_pairs();
+    std::array<Bits, 2> halves = pair_frames(encode_payload(slots));
+    pairs[12] = halves[0];
+    pairs[13] = halves[1];
+    pairs[13][7] ^= 1;
+    EventResult result = process_pairs(pairs, grid_geometry(), Settings());
+    CHECK(!result.rejected[6]);
+    CHECK_EQ(get_field(result.frame, 1297, 28), 0x4000u);  // pair 13 of 0 to 27, pair 0 first
+    CHECK_EQ(get_field(result.frame, 1325, 14), 0u);
+    CHECK_EQ(result.fields.layer_sums[6], 0u);
+
+    // bad CRC: the payload flag, from the CRC, and no rule check
+    pairs[13][7] ^= 1;
+    pairs[13][287] ^= 1;
+    result = process_pairs(pairs, grid_geometry(), Settings());
+    CHECK(result.inputs[6].crc_error);
+    CHECK(!result.rejected[6]);
+    CHECK_EQ(get_field(result.frame, 1297, 28), 0u);
+    CHECK_EQ(get_field(result.frame, 1325, 14), 0x80u);  // layer 6 of 0 to 13
+    CHECK_EQ(result.fields.layer_sums[6], 0u);
+
+    // good link: rejected by the rule, same payload flag
+    pairs[13][287] ^= 1;
+    result = process_pairs(pairs, grid_geometry(), Settings());
+    CHECK(!result.inputs[6].crc_error);
+    check_rejected(result, 6);
+
+    // a flagged verdict whose cells are still passed on, as the receivers do
+    std::array<LayerInput, layer_count> inputs;
+    inputs[6].slots = slots;
+    inputs[6].alignment[0] = true;
+    result = process_layers(inputs, grid_geometry(), Settings());
+    CHECK(!result.rejected[6]);
+    CHECK_EQ(get_field(result.frame, 1297, 28), 0x8000u);  // pair 12
+    CHECK_EQ(get_field(result.frame, 1325, 14), 0u);
+    CHECK_EQ(result.fields.layer_sums[6], 0u);
 }
 
 TEST(bad_crc_empties_layer)

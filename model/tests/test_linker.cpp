@@ -18,13 +18,16 @@ Record2D single(int layer, uint32_t energy, uint64_t u, uint64_t v)
     return record;
 }
 
+// cells sent as the front end must, in decoding order by falling key
 std::array<LayerInput, layer_count> layers_from(const std::vector<std::vector<Slot>>& cells)
 {
     std::array<LayerInput, layer_count> inputs;
     for (int l = 0; l < layer_count; ++l) {
         inputs[l].slots = LayerSlots{};
-        for (size_t s = 0; s < cells[l].size(); ++s)
-            inputs[l].slots[s] = cells[l][s];
+        std::vector<Cell> list;
+        for (const Slot& slot : cells[l])
+            list.push_back({slot.address, slot.energy});
+        place_cells(inputs[l].slots, list, std::vector<int>(decoding_order.begin(), decoding_order.end()));
     }
     return inputs;
 }
@@ -262,14 +265,14 @@ TEST(more_than_64_2d_clusters)
     CHECK_EQ(result.sorted.count, 70);
     CHECK(result.sorted.overflow);
     CHECK_EQ(result.sorted.records.size(), 64u);
-    CHECK_EQ(result.sorted.records[0].layer, 13);
-    CHECK_EQ(result.sorted.records[0].seed, 400);
-    CHECK_EQ(result.sorted.records[4].seed, 0);
-    CHECK_EQ(result.sorted.records[5].layer, 0);
-    CHECK_EQ(result.sorted.records[5].seed, 400);
-    CHECK_EQ(result.sorted.records[63].layer, 11);  // 5 + 11 x 5 + 4
-    CHECK_EQ(result.sorted.records[63].rank, 3);
-    CHECK_EQ(result.sorted.records[63].seed, 100);
+    CHECK_EQ(result.sorted.records.at(0).layer, 13);
+    CHECK_EQ(result.sorted.records.at(0).seed, 400);
+    CHECK_EQ(result.sorted.records.at(4).seed, 0);
+    CHECK_EQ(result.sorted.records.at(5).layer, 0);
+    CHECK_EQ(result.sorted.records.at(5).seed, 400);
+    CHECK_EQ(result.sorted.records.at(63).layer, 11);  // 5 + 11 x 5 + 4
+    CHECK_EQ(result.sorted.records.at(63).rank, 3);
+    CHECK_EQ(result.sorted.records.at(63).seed, 100);
     CHECK_EQ(result.fields.count2d, 70u);
     CHECK(result.fields.overflow2d);
     CHECK_EQ(get_field(result.frame, 1272, 9), 70u);

@@ -1,13 +1,15 @@
 // Layer clusterer with 2D moments, one per calorimeter layer.
 //
-// Cells arrive in any slot order and are ranked as they come, so their
-// processing order (descending energy, then address) is known three cycles
-// after the verdict. The pass then takes one cell per cycle in that order,
-// reads its six neighbors from a cell map, follows its parent to the parent's
-// cluster or opens its own, and adds its moments to the cluster sums. A rank
-// array keeps the clusters ordered while their sums grow, and the list is
-// published DONE_LATENCY cycles after layer_verdict, as soon as the last rank
-// update is in.
+// The front end sends the layer's non-empty cells in processing order
+// (descending energy, then address), so each cell is stored at its position in
+// arrival order, and its key and address are checked against the cells before
+// it. The pass then takes one cell per cycle by position, reads its six
+// neighbors from a cell map, follows its parent to the parent's cluster or
+// opens its own, and adds its moments to the cluster sums. A rank array keeps
+// the clusters ordered while their sums grow, and the list is published
+// DONE_LATENCY cycles after layer_verdict. An event without flags whose cells
+// break the order or address rule is published empty, like a flagged one,
+// with cluster_reject high in the cluster_done cycle.
 module cluster_layer #(
     parameter [3:0] LAYER = 4'd0
 ) (
@@ -23,6 +25,7 @@ module cluster_layer #(
     output reg          cluster_done,
     output reg  [5:0]   cluster_count,
     output reg  [12:0]  layer_sum,
+    output reg          cluster_reject,
     input  wire [4:0]   rank_address,
     output wire [12:0]  rank_energy,
     output wire [137:0] rank_record,
@@ -60,10 +63,10 @@ module cluster_layer #(
     //------------------------------------------------------------------
     // intake
     //------------------------------------------------------------------
+    // cell_slot is not used. The position in arrival order names a cell.
     reg       in_valid, in_first;
     reg [8:0] in_address;
     reg [7:0] in_energy;
-    reg [4:0] in_slot;
     reg [5:0] in_event;
 
     always @(posedge clk or posedge rst) begin
@@ -77,59 +80,48 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        in_slot    <= cell_slot;
         in_address <= cell_address;
         in_energy  <= cell_energy;
         in_event   <= event_number;
     end
 
-    // duplicates and processing order
-    wire         keep;
-    wire [4:0]   keep_slot;
-    wire [31:0]  order_kept;
-    wire [159:0] order_ranks;
+    // position and order rule
+    // A non-empty cell must have a lower key {energy, address} than the
+    // non-empty cell before it in the same event. The count stops at 32, so
+    // a stream that breaks the interface cannot run the pass past its phases.
+    wire        in_cell  = in_valid && in_energy != 8'd0;
+    reg  [5:0]  cell_count;
+    reg  [16:0] previous_key;
+    reg         misordered;
+    wire [5:0]  position = in_first ? 6'd0 : cell_count;
+    wire        in_order = {in_energy, in_address} < previous_key;
 
-    cluster_order order (
-        .clk       (clk),
-        .rst       (rst),
-        .valid     (in_valid),
-        .first     (in_first),
-        .slot      (in_slot),
-        .address   (in_address),
-        .energy    (in_energy),
-        .keep      (keep),
-        .keep_slot (keep_slot),
-        .kept      (order_kept),
-        .ranks     (order_ranks)
-    );
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cell_count <= 6'd0;
+            misordered <= 1'b0;
+        end else if (in_valid) begin
+            cell_count <= position + (in_cell && !position[5]);
+            misordered <= (!in_first && misordered) || (in_cell && position != 6'd0 && !in_order);
+        end
+    end
 
-    // cells by slot, two events deep
-    wire [4:0]  p1_slot_read;
+    always @(posedge clk)
+        if (in_cell) previous_key <= {in_energy, in_address};
+
+    // cells by position, two events deep
     reg         pass_bank;
-    wire [16:0] slot_cell;
+    reg  [5:0]  phase;
+    wire [16:0] position_cell;
 
     cluster_ram_lut #(.W(17), .A(6)) cells (
         .clk           (clk),
-        .write         (in_valid),
-        .write_address ({in_event[0], in_slot}),
+        .write         (in_cell),
+        .write_address ({in_event[0], position[4:0]}),
         .data          ({in_address, in_energy}),
-        .read_address  ({pass_bank, p1_slot_read}),
-        .q             (slot_cell)
+        .read_address  ({pass_bank, phase[4:0]}),
+        .q             (position_cell)
     );
-
-    // The keep decision comes two cycles after the intake.
-    reg [8:0] counted_address, fill_address;
-    reg [7:0] counted_energy, fill_energy;
-    reg [5:0] counted_event, fill_event;
-
-    always @(posedge clk) begin
-        counted_address <= in_address;
-        counted_energy  <= in_energy;
-        counted_event   <= in_event;
-        fill_address    <= counted_address;
-        fill_energy     <= counted_energy;
-        fill_event      <= counted_event;
-    end
 
     //------------------------------------------------------------------
     // cell map clear after reset
@@ -137,8 +129,8 @@ module cluster_layer #(
     // A reset can cut a stream or a sweep, and the cut event's number is used
     // again by the next one, so map entries could match a later tag. The whole
     // map is therefore zeroed after every reset, two entries per cycle for 512
-    // cycles. Kept cells are not queued meanwhile, and an event that met the
-    // clear is published empty, like a flagged one.
+    // cycles. Cells are not queued meanwhile, and an event that met the clear
+    // is published empty, like a flagged one.
     reg       clearing, stale;
     reg [8:0] clear_count;
 
@@ -162,16 +154,17 @@ module cluster_layer #(
     //------------------------------------------------------------------
     // cell map write queue
     //------------------------------------------------------------------
-    // Kept cells wait here until the map ports are free, because the lookups
-    // of the previous event hold every port while the next event's cells
+    // Cells wait here until the map ports are free, because the lookups of
+    // the previous event hold every port while the next event's cells
     // arrive. Entries alternate between two halves so that two leave per
     // cycle, and the two at the head are read a cycle ahead into registers,
     // so the map addresses come from flip-flops. An entry is seen by that read
     // one cycle after it is written. The read pointer is kept with its next
     // three values, so that no adder sits between the fill decision and the
-    // queue read. Entry: same address as the entry before, bank, tag, slot,
-    // energy, address.
-    wire        fill_a, fill_b, enqueue;
+    // queue read. Entry: same address as the entry before, bank, tag,
+    // position, energy, address.
+    wire        fill_a, fill_b;
+    wire        enqueue = in_cell && !clearing;
     reg  [5:0]  queue_write, queue_written;
     reg  [5:0]  queue_read, queue_read_1, queue_read_2, queue_read_3;
     reg  [9:0]  queue_last;
@@ -181,14 +174,14 @@ module cluster_layer #(
     wire [5:0]  queue_ahead = fill_b ? queue_read_2 : fill_a ? queue_read_1 : queue_read;
     wire [5:0]  queue_after = fill_b ? queue_read_3 : fill_a ? queue_read_2 : queue_read_1;
     wire [28:0] queue_even, queue_odd;
-    wire [28:0] queue_in = {queue_last == {fill_event[0], fill_address},
-                            fill_event[0], fill_event[5:1], keep_slot, fill_energy, fill_address};
+    wire [28:0] queue_in = {queue_last == {in_event[0], in_address},
+                            in_event[0], in_event[5:1], position[4:0], in_energy, in_address};
 
     // Any start value is safe, since a false match only delays a write.
     initial queue_last = 10'd0;
 
     always @(posedge clk)
-        if (enqueue) queue_last <= {fill_event[0], fill_address};
+        if (enqueue) queue_last <= {in_event[0], in_address};
 
     cluster_ram_lut #(.W(29), .A(4)) queue_even_half (
         .clk           (clk),
@@ -216,20 +209,21 @@ module cluster_layer #(
     //------------------------------------------------------------------
     // pass control
     //------------------------------------------------------------------
-    // The pass starts three cycles after the verdict, when the last cell's
-    // rank is final, and runs on copies taken then, because the next event's cells
-    // may follow the verdict at once. A flagged verdict empties the layer.
+    // The pass starts three cycles after the verdict and runs on values taken
+    // then or in the cycle after it, because the next event's cells may
+    // follow the verdict at once. The count and the order flag are final one
+    // cycle after the verdict, when the last cell has left the intake. A
+    // flagged verdict empties the layer. The pass could start earlier, but
+    // DONE_LATENCY is part of the trigger path's schedule.
     reg         verdict_seen, verdict_held, pass_load;
-    reg         pass_flagged;
+    reg         pass_flagged, pass_misordered;
     reg  [4:0]  pass_tag;
-    reg  [5:0]  phase;
-    reg  [31:0] copy_kept;
-    reg  [4:0]  copy_rank [0:31];
+    reg  [5:0]  pass_count;
     reg  [12:0] pass_sum;
-    wire [31:0] pass_kept = pass_flagged ? 32'd0 : order_kept;
-    wire        announce  = phase == PUBLISH_PHASE - 1;
-    wire        publish   = phase == PUBLISH_PHASE;
-    wire        sweeping  = phase >= SWEEP_PHASE && phase < SWEEP_PHASE + 16;
+    wire        pass_reading = phase < pass_count;
+    wire        announce     = phase == PUBLISH_PHASE - 1;
+    wire        publish      = phase == PUBLISH_PHASE;
+    wire        sweeping     = phase >= SWEEP_PHASE && phase < SWEEP_PHASE + 16;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -255,69 +249,44 @@ module cluster_layer #(
             pass_flagged <= layer_flags != 3'd0 || stale;
         end
 
-    always @(posedge clk)
-        if (pass_load) begin
-            copy_kept <= pass_kept;
-            for (integer n = 0; n < 32; n = n + 1)
-                copy_rank[n] <= order_ranks[5*n +: 5];
-        end
-
-    // position to slot
-    // The slot of the next position is matched one cycle ahead and held
-    // one-hot, taken straight from the order array for position 0.
-    reg  [4:0]  upcoming;
-    reg  [31:0] at_position;
-    reg  [31:0] at_next;
-    reg  [4:0]  position_slot;
-
-    always @(*) begin
-        position_slot = 5'd0;
-        for (integer n = 0; n < 32; n = n + 1) begin
-            at_next[n] = pass_load ? pass_kept[n] && order_ranks[5*n +: 5] == 5'd0 :
-                                     copy_kept[n] && copy_rank[n] == upcoming && phase < 6'd31;
-            if (at_position[n]) position_slot = position_slot | n[4:0];
-        end
-    end
-
     always @(posedge clk or posedge rst) begin
         if (rst)
-            at_position <= 32'd0;
-        else
-            at_position <= at_next;
+            pass_count <= 6'd0;
+        else if (verdict_seen)
+            pass_count <= pass_flagged ? 6'd0 : cell_count;
     end
 
     always @(posedge clk)
-        upcoming <= pass_load ? 5'd1 : upcoming + 1'b1;
+        if (verdict_seen) pass_misordered <= misordered;
 
     // The cell is read here, so that the geometry address comes from a
     // register.
     reg       p1_valid;
-    reg [4:0] p1_slot;
+    reg [4:0] p1_position;
     reg [8:0] p1_address;
     reg [7:0] p1_energy;
 
     always @(posedge clk or posedge rst) begin
         if (rst) p1_valid <= 1'b0;
-        else     p1_valid <= |at_position;
+        else     p1_valid <= pass_reading;
     end
 
     // A bus read takes the pass's geometry address for one cycle and its
     // entry comes back in p3. It is meant for the configuration state, where
     // the outputs idle, because the cell it displaces is clustered wrongly.
     always @(posedge clk) begin
-        p1_slot    <= position_slot;
-        p1_address <= table_read_enable ? table_read_address[10:2] : slot_cell[16:8];
-        p1_energy  <= slot_cell[7:0];
+        p1_position <= phase[4:0];
+        p1_address  <= table_read_enable ? table_read_address[10:2] : position_cell[16:8];
+        p1_energy   <= position_cell[7:0];
     end
 
-    assign p1_slot_read = position_slot;
-
-    // layer energy over the kept cells
+    // layer energy over the cells of the event
     always @(posedge clk)
         if (pass_load)
             pass_sum <= 13'd0;
         else if (p1_valid)
             pass_sum <= pass_sum + p1_energy;
+
     //------------------------------------------------------------------
     // geometry table and check
     //------------------------------------------------------------------
@@ -369,7 +338,7 @@ module cluster_layer #(
     );
 
     reg       p2_valid;
-    reg [4:0] p2_slot;
+    reg [4:0] p2_position;
     reg [8:0] p2_address;
     reg [7:0] p2_energy;
 
@@ -379,9 +348,9 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p2_slot    <= p1_slot;
-        p2_address <= p1_address;
-        p2_energy  <= p1_energy;
+        p2_position <= p1_position;
+        p2_address  <= p1_address;
+        p2_energy   <= p1_energy;
     end
 
     //------------------------------------------------------------------
@@ -390,7 +359,7 @@ module cluster_layer #(
     // Every block RAM output is registered in the fabric before use, because
     // its clock-to-output time alone takes two thirds of the cycle.
     reg        p3_valid;
-    reg [4:0]  p3_slot;
+    reg [4:0]  p3_position;
     reg [8:0]  p3_address;
     reg [7:0]  p3_energy;
     reg [59:0] p3_neighbors;
@@ -402,7 +371,7 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p3_slot      <= p2_slot;
+        p3_position  <= p2_position;
         p3_address   <= p2_address;
         p3_energy    <= p2_energy;
         p3_neighbors <= {geometry_1, geometry_0};
@@ -433,12 +402,12 @@ module cluster_layer #(
     // bank are zeroed after its lookups, so every entry is swept before its
     // tag can come round again 64 events later.
 
-    // Two queued cells with one address never go out together, because the
-    // two ports would write one entry in the same cycle. The later one must
-    // win, and it does by going out in the next cycle.
+    // Two queued cells with one address never go out together. Two writes
+    // to one entry in a cycle would leave it undefined, perhaps with a tag
+    // that a later event matches, and the repeated-address check below must
+    // see the first write when the second goes in.
     assign fill_a  = !p3_valid && !clearing && queue_one;
     assign fill_b  = !p3_valid && !clearing && !sweeping && queue_two && !queue_next[28];
-    assign enqueue = keep && !clearing;
     wire [9:0]  sweep_entry = {pass_bank, pass_tag, phase[3:0] - SWEEP_PHASE[3:0]};
     wire [17:0] map_a [0:2];
     wire [17:0] map_b [0:2];
@@ -500,7 +469,7 @@ module cluster_layer #(
     `endif
 
     reg        p4_valid;
-    reg [4:0]  p4_slot;
+    reg [4:0]  p4_position;
     reg [8:0]  p4_address;
     reg [7:0]  p4_energy;
     reg [5:0]  p4_present;
@@ -513,9 +482,9 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p4_slot    <= p3_slot;
-        p4_address <= p3_address;
-        p4_energy  <= p3_energy;
+        p4_position <= p3_position;
+        p4_address  <= p3_address;
+        p4_energy   <= p3_energy;
         for (integer n = 0; n < 6; n = n + 1) begin
             p4_present[n]                 <= p3_neighbors[10*n+9];
             p4_neighbor_address[9*n +: 9] <= p3_neighbors[10*n +: 9];
@@ -525,7 +494,7 @@ module cluster_layer #(
     end
 
     reg        p5_valid;
-    reg [4:0]  p5_slot;
+    reg [4:0]  p5_position;
     reg [8:0]  p5_address;
     reg [7:0]  p5_energy;
     reg [5:0]  p5_present;
@@ -540,10 +509,10 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p5_slot    <= p4_slot;
-        p5_address <= p4_address;
-        p5_energy  <= p4_energy;
-        p5_present <= p4_present;
+        p5_position         <= p4_position;
+        p5_address          <= p4_address;
+        p5_energy           <= p4_energy;
+        p5_present          <= p4_present;
         p5_neighbor_address <= p4_neighbor_address;
         for (integer n = 0; n < 3; n = n + 1) begin
             p5_entry[n]   <= map_b[n];
@@ -553,6 +522,57 @@ module cluster_layer #(
         p5_v  <= p4_v;
         p5_eu <= p4_energy * p4_u;
         p5_ev <= p4_energy * p4_v;
+    end
+
+    //------------------------------------------------------------------
+    // repeated address
+    //------------------------------------------------------------------
+    // The map is in read-before-write mode, so a queued write reads the entry
+    // it replaces. If that entry has the writer's tag and a non-zero energy,
+    // an earlier cell of the same event had the address. The entry of copy 0
+    // is taken from the p5 registers two cycles after the write. An entry of
+    // one bank and tag from an earlier event can never be there, because the
+    // sweep and the clear after reset have zeroed it.
+    reg        written_a [1:2];
+    reg        written_b [1:2];
+    reg  [5:0] written_event_a [1:2];
+    reg  [5:0] written_event_b [1:2];
+    reg  [1:0] repeated;
+    wire       repeat_a = written_a[2] && p5_entry[3][7:0] != 8'd0 &&
+                          p5_entry[3][17:13] == written_event_a[2][4:0];
+    wire       repeat_b = written_b[2] && p5_entry[0][7:0] != 8'd0 &&
+                          p5_entry[0][17:13] == written_event_b[2][4:0];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            written_a[1] <= 1'b0;
+            written_a[2] <= 1'b0;
+            written_b[1] <= 1'b0;
+            written_b[2] <= 1'b0;
+        end else begin
+            written_a[1] <= fill_a;
+            written_a[2] <= written_a[1];
+            written_b[1] <= fill_b;
+            written_b[2] <= written_b[1];
+        end
+    end
+
+    always @(posedge clk) begin
+        written_event_a[1] <= queue_head[27:22];
+        written_event_a[2] <= written_event_a[1];
+        written_event_b[1] <= queue_next[27:22];
+        written_event_b[2] <= written_event_b[1];
+    end
+
+    // one flag per bank, cleared by the first cell of the bank's next event
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            repeated <= 2'b00;
+        else
+            for (integer b = 0; b < 2; b = b + 1)
+                repeated[b] <= (repeated[b] && !(in_first && in_event[0] == b[0])) ||
+                               (repeat_a && written_event_a[2][5] == b[0]) ||
+                               (repeat_b && written_event_b[2][5] == b[0]);
     end
 
     //------------------------------------------------------------------
@@ -571,13 +591,13 @@ module cluster_layer #(
         end
 
     reg        p6_valid;
-    reg [4:0]  p6_slot;
+    reg [4:0]  p6_position;
     reg [8:0]  p6_address;
     reg [7:0]  p6_energy;
     reg [5:0]  p6_dominant;
     reg [8:0]  p6_neighbor_address [0:5];
     reg [7:0]  p6_neighbor_energy [0:5];
-    reg [4:0]  p6_neighbor_slot   [0:5];
+    reg [4:0]  p6_neighbor_position   [0:5];
     reg [17:0] p6_eu, p6_ev;
     reg [27:0] p6_euu, p6_evv;
 
@@ -587,14 +607,14 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p6_slot     <= p5_slot;
+        p6_position <= p5_position;
         p6_address  <= p5_address;
         p6_energy   <= p5_energy;
         p6_dominant <= dominant;
         for (integer n = 0; n < 6; n = n + 1) begin
-            p6_neighbor_energy[n]  <= p5_entry[n][7:0];
-            p6_neighbor_address[n] <= p5_neighbor_address[9*n +: 9];
-            p6_neighbor_slot[n]   <= p5_entry[n][12:8];
+            p6_neighbor_energy[n]   <= p5_entry[n][7:0];
+            p6_neighbor_address[n]  <= p5_neighbor_address[9*n +: 9];
+            p6_neighbor_position[n] <= p5_entry[n][12:8];
         end
         p6_eu  <= p5_eu;
         p6_ev  <= p5_ev;
@@ -605,7 +625,7 @@ module cluster_layer #(
     // highest dominating neighbor, the lower direction wins a tie
     reg       pair_found  [0:2];
     reg [7:0] pair_energy [0:2];
-    reg [4:0] pair_slot   [0:2];
+    reg [4:0] pair_position   [0:2];
     reg [8:0] pair_address [0:2];
 
     always @(*)
@@ -614,22 +634,22 @@ module cluster_layer #(
             if (p6_dominant[2*n] && (!p6_dominant[2*n+1] ||
                                      p6_neighbor_energy[2*n] >= p6_neighbor_energy[2*n+1])) begin
                 pair_energy[n] = p6_neighbor_energy[2*n];
-                pair_slot[n]   = p6_neighbor_slot[2*n];
+                pair_position[n]   = p6_neighbor_position[2*n];
                 pair_address[n] = p6_neighbor_address[2*n];
             end else begin
                 pair_energy[n] = p6_neighbor_energy[2*n+1];
-                pair_slot[n]   = p6_neighbor_slot[2*n+1];
+                pair_position[n]   = p6_neighbor_position[2*n+1];
                 pair_address[n] = p6_neighbor_address[2*n+1];
             end
         end
 
     reg        p7_valid;
-    reg [4:0]  p7_slot;
+    reg [4:0]  p7_position;
     reg [8:0]  p7_address;
     reg [7:0]  p7_energy;
     reg        p7_pair_found  [0:2];
     reg [7:0]  p7_pair_energy [0:2];
-    reg [4:0]  p7_pair_slot   [0:2];
+    reg [4:0]  p7_pair_position   [0:2];
     reg [8:0]  p7_pair_address [0:2];
     reg [17:0] p7_eu, p7_ev;
     reg [27:0] p7_euu, p7_evv;
@@ -640,14 +660,14 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p7_slot    <= p6_slot;
-        p7_address <= p6_address;
-        p7_energy  <= p6_energy;
+        p7_position <= p6_position;
+        p7_address  <= p6_address;
+        p7_energy   <= p6_energy;
         for (integer n = 0; n < 3; n = n + 1) begin
-            p7_pair_found[n]  <= pair_found[n];
-            p7_pair_energy[n] <= pair_energy[n];
-            p7_pair_slot[n]   <= pair_slot[n];
-            p7_pair_address[n] <= pair_address[n];
+            p7_pair_found[n]    <= pair_found[n];
+            p7_pair_energy[n]   <= pair_energy[n];
+            p7_pair_position[n] <= pair_position[n];
+            p7_pair_address[n]  <= pair_address[n];
         end
         p7_eu  <= p6_eu;
         p7_ev  <= p6_ev;
@@ -661,7 +681,7 @@ module cluster_layer #(
     wire       second_over_third = p7_pair_energy[1] >= p7_pair_energy[2];
     wire       first_pair  = p7_pair_found[0] && (!p7_pair_found[1] || first_over_second);
     wire       front_found = p7_pair_found[0] || p7_pair_found[1];
-    wire [4:0] front_slot  = first_pair ? p7_pair_slot[0] : p7_pair_slot[1];
+    wire [4:0] front_position  = first_pair ? p7_pair_position[0] : p7_pair_position[1];
     wire [7:0] front_energy  = first_pair ? p7_pair_energy[0] : p7_pair_energy[1];
     wire [8:0] front_address = first_pair ? p7_pair_address[0] : p7_pair_address[1];
     wire       front_wins  = front_found &&
@@ -670,7 +690,7 @@ module cluster_layer #(
     reg        p8_valid, p8_found;
     reg  [7:0] p8_parent_energy;
     reg  [8:0] p8_parent_address;
-    reg [4:0]  p8_slot, p8_parent;
+    reg [4:0]  p8_position, p8_parent;
     reg [8:0]  p8_address;
     reg [7:0]  p8_energy;
     reg [17:0] p8_eu, p8_ev;
@@ -682,32 +702,32 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p8_found   <= front_found || p7_pair_found[2];
-        p8_parent  <= front_wins ? front_slot : p7_pair_slot[2];
+        p8_found          <= front_found || p7_pair_found[2];
+        p8_parent         <= front_wins ? front_position : p7_pair_position[2];
         p8_parent_energy  <= front_wins ? front_energy : p7_pair_energy[2];
         p8_parent_address <= front_wins ? front_address : p7_pair_address[2];
-        p8_slot    <= p7_slot;
-        p8_address <= p7_address;
-        p8_energy  <= p7_energy;
-        p8_eu      <= p7_eu;
-        p8_ev      <= p7_ev;
-        p8_euu     <= p7_euu;
-        p8_evv     <= p7_evv;
+        p8_position       <= p7_position;
+        p8_address        <= p7_address;
+        p8_energy         <= p7_energy;
+        p8_eu             <= p7_eu;
+        p8_ev             <= p7_ev;
+        p8_euu            <= p7_euu;
+        p8_evv            <= p7_evv;
     end
 
     //------------------------------------------------------------------
     // cluster assignment
     //------------------------------------------------------------------
-    // The cluster is named by the slot of its seed. A parent that comes
+    // The cluster is named by the position of its seed. A parent that comes
     // earlier has been processed and has its final cluster.
     wire [4:0] parent_cluster;
     wire       joins   = p8_found && {p8_parent_energy, p8_parent_address} > {p8_energy, p8_address};
-    wire [4:0] cluster = joins ? parent_cluster : p8_slot;
+    wire [4:0] cluster = joins ? parent_cluster : p8_position;
 
-    cluster_ram_lut #(.W(5), .A(5)) cluster_of_slot (
+    cluster_ram_lut #(.W(5), .A(5)) cluster_of_position (
         .clk           (clk),
         .write         (p8_valid),
-        .write_address (p8_slot),
+        .write_address (p8_position),
         .data          (cluster),
         .read_address  (p8_parent),
         .q             (parent_cluster)
@@ -846,6 +866,10 @@ module cluster_layer #(
     // high in the copy cycle itself, because the sorter reads ranks only from
     // the cycle after cluster_done. The lookup keeps its own count, so the
     // old list still answers whole in that cycle.
+    // A broken order or address rule counts only in an event without flags,
+    // and empties it like one.
+    wire rejected = !pass_flagged && (pass_misordered || repeated[pass_bank]);
+
     reg [31:0] published_open;
     reg [4:0]  published_rank [0:31];
     reg [5:0]  published_count;
@@ -854,6 +878,7 @@ module cluster_layer #(
         if (rst) begin
             cluster_done    <= 1'b0;
             cluster_count   <= 6'd0;
+            cluster_reject  <= 1'b0;
             layer_sum       <= 13'd0;
             published_bank  <= 1'b0;
             published_open  <= 32'd0;
@@ -861,8 +886,9 @@ module cluster_layer #(
         end else begin
             cluster_done <= announce;
             if (announce) begin
-                cluster_count <= opened_count;
-                layer_sum     <= pass_sum;
+                cluster_count  <= rejected ? 6'd0 : opened_count;
+                layer_sum      <= rejected ? 13'd0 : pass_sum;
+                cluster_reject <= rejected;
             end
             if (publish) begin
                 published_bank  <= pass_bank;
@@ -910,7 +936,7 @@ module cluster_layer #(
     always @(posedge clk) begin
         if (announce && (p1_valid || p10_valid))
             $display("%m: count published in flight at %0t", $time);
-        if (publish && (|at_position || p1_valid || p2_valid || p3_valid || p4_valid || p5_valid ||
+        if (publish && (pass_reading || p1_valid || p2_valid || p3_valid || p4_valid || p5_valid ||
                         p6_valid || p7_valid || p8_valid || p9_valid || p10_valid || rank.held_update))
             $display("%m: ranks published in flight at %0t", $time);
     end

@@ -5,7 +5,8 @@
 // The two ports never write one address in the same cycle, and no read whose
 // data is used meets a write of the other port at one address, so yosys is
 // told to skip the collision check that would otherwise stop it mapping to
-// DP16KD.
+// DP16KD. A write returns the entry it replaces on its own port, which maps to
+// the READBEFOREWRITE mode and which the repeated-address check relies on.
 module cluster_ram_tdp #(
     parameter W = 18,
     parameter A = 10

@@ -148,6 +148,7 @@ module trigger_path (
     // -------------------------------------------------------- clusterers
 
     wire [LAYERS-1:0]     cluster_done;
+    wire [LAYERS-1:0]     cluster_reject;
     wire [LAYERS*6-1:0]   cluster_count;
     wire [LAYERS*13-1:0]  layer_sum;
     wire [LAYERS*5-1:0]   rank_address;
@@ -182,6 +183,7 @@ module trigger_path (
                 .layer_verdict(layer_verdict[layer]),
                 .layer_flags(layer_flags[3*layer +: 3]),
                 .cluster_done(cluster_done[layer]),
+                .cluster_reject(cluster_reject[layer]),
                 .cluster_count(cluster_count[6*layer +: 6]),
                 .layer_sum(layer_sum[13*layer +: 13]),
                 .rank_address(rank_address[5*layer +: 5]),
@@ -207,7 +209,9 @@ module trigger_path (
                         flags_held[stage] <= flags_held[stage-1];
                 end
 
-            assign link_flags[3*layer +: 3] = flags_held[FLAG_DEPTH];
+            // A rejected cell order goes out as the payload flag, which the
+            // clusterer raises only for a verdict without flags.
+            assign link_flags[3*layer +: 3] = flags_held[FLAG_DEPTH] | {2'b00, cluster_reject[layer]};
             assign rank_record[138*layer +: 138] = {layer[3:0], unit_record[138*layer +: 134]};
         end
     endgenerate

@@ -16,6 +16,7 @@ module cluster_smoke_tb;
     reg  [8:0]   cell_address = 9'd0;
     reg  [7:0]   cell_energy = 8'd0;
     wire         cluster_done;
+    wire         cluster_reject;
     wire [5:0]   cluster_count;
     wire [12:0]  layer_sum;
     reg  [4:0]   rank_address = 5'd0;
@@ -35,7 +36,8 @@ module cluster_smoke_tb;
         .cell_valid(cell_valid), .cell_first(cell_first), .cell_slot(cell_slot),
         .cell_address(cell_address), .cell_energy(cell_energy),
         .layer_verdict(layer_verdict), .layer_flags(layer_flags),
-        .cluster_done(cluster_done), .cluster_count(cluster_count), .layer_sum(layer_sum),
+        .cluster_done(cluster_done), .cluster_reject(cluster_reject), .cluster_count(cluster_count),
+        .layer_sum(layer_sum),
         .rank_address(rank_address), .rank_energy(rank_energy), .rank_record(rank_record),
         .table_write_enable(table_write_enable), .table_write_address(table_write_address),
         .table_write_data(table_write_data),
@@ -160,7 +162,39 @@ module cluster_smoke_tb;
     integer     verdict_cycle [0:EVENTS-1];
     reg [5:0]   expect_count [0:EVENTS-1];
     reg [12:0]  expect_sum   [0:EVENTS-1];
+    reg         expect_reject [0:EVENTS-1];
     reg [137:0] expect_list  [0:EVENTS-1][0:31];
+
+    // slot 0, then k and 16+k for k = 1 to 15, and slot 16 last
+    function integer decoding_slot(input integer p);
+        decoding_slot = p == 0 ? 0 : p == 31 ? 16 : p % 2 == 1 ? (p + 1) / 2 : 16 + p / 2;
+    endfunction
+
+    // Taken in decoding order, every non-empty slot must have a lower key
+    // {E, address} than the non-empty slot before it, and no address may
+    // come twice.
+    function breaks_rule(input integer ev);
+        integer p, s;
+        reg [16:0] key, previous;
+        reg [511:0] seen;
+        reg any;
+        begin
+            breaks_rule = 1'b0;
+            seen = 512'd0;
+            any = 1'b0;
+            previous = 17'd0;
+            for (p = 0; p < 32; p = p + 1) begin
+                s = decoding_slot(p);
+                key = {slot_energy[ev][s], slot_address[ev][s]};
+                if (key[16:9] != 8'd0) begin
+                    if ((any && key >= previous) || seen[key[8:0]]) breaks_rule = 1'b1;
+                    seen[key[8:0]] = 1'b1;
+                    previous = key;
+                    any = 1'b1;
+                end
+            end
+        end
+    endfunction
 
     task reference(input integer ev);
         reg [7:0]  energy_at [0:511];
@@ -178,7 +212,8 @@ module cluster_smoke_tb;
                 energy_at[a] = 0; done_at[a] = 0; cluster_at[a] = 0;
             end
             n = 0; sum = 0;
-            for (s = 0; s < 32 && event_flags[ev] == 3'd0 && !forced_empty[ev]; s = s + 1) begin
+            expect_reject[ev] = event_flags[ev] == 3'd0 && !forced_empty[ev] && breaks_rule(ev);
+            for (s = 0; s < 32 && event_flags[ev] == 3'd0 && !forced_empty[ev] && !expect_reject[ev]; s = s + 1) begin
                 a = slot_address[ev][s];
                 if (slot_energy[ev][s] != 0 && energy_at[a] == 0) begin
                     energy_at[a] = slot_energy[ev][s];
@@ -234,14 +269,13 @@ module cluster_smoke_tb;
     //------------------------------------------------------------------
     // stimulus
     //------------------------------------------------------------------
-    // Stream of one event. The slot lasts period cycles and the verdict
-    // takes its last cycle, right after the last cell. Schedule: 0 a burst
-    // before the verdict, 1 a burst at the start and the last cell alone,
-    // 2 random gaps, 3 two cells every 3.5 cycles.
-    // Order: 0 slots 0 to 31, 1 slot k then 16+k, 2 random, 3 slots 31 to 0,
-    // 4 the receivers' order 0, 1, 17, 2, 18 and so on to 15, 31, 16.
+    // Stream of one event, in the receivers' decoding order. The slot lasts
+    // period cycles and the verdict takes its last cycle, right after the
+    // last cell. Schedule: 0 the receivers' burst of 32 cycles before the
+    // verdict, 1 a burst at the start and the last cell alone, 2 random
+    // gaps, 3 two cells every 3.5 cycles.
     integer cycle = 0, event_count = 0;
-    integer schedule = 0, order = 0, period = 60;
+    integer schedule = 0, period = 60;
 
     always @(posedge clk)
         cycle <= cycle + 1;
@@ -259,22 +293,8 @@ module cluster_smoke_tb;
         begin
             ev = event_count;
             if ($test$plusargs("trace"))
-                $display("event %0d order %0d schedule %0d period %0d flags %0d", ev, order, schedule, period,
-                         event_flags[ev]);
-            // slot order
-            for (n = 0; n < 32; n = n + 1)
-                case (order)
-                    0: slot_at[n] = n;
-                    1: slot_at[n] = n[0] ? 16 + n / 2 : n / 2;
-                    3: slot_at[n] = 31 - n;
-                    4: slot_at[n] = n == 0 ? 0 : n == 31 ? 16 : n[0] ? (n + 1) / 2 : 16 + n / 2;
-                    default: slot_at[n] = n;
-                endcase
-            if (order == 2)
-                for (n = 31; n > 0; n = n - 1) begin
-                    pick = {$random} % (n + 1);
-                    t = slot_at[n]; slot_at[n] = slot_at[pick]; slot_at[pick] = t;
-                end
+                $display("event %0d schedule %0d period %0d flags %0d", ev, schedule, period, event_flags[ev]);
+            for (n = 0; n < 32; n = n + 1) slot_at[n] = decoding_slot(n);
             // cycles, increasing, the last one at period - 2 and none more than
             // 60 cycles before the verdict
             start = period - 60;
@@ -402,6 +422,91 @@ module cluster_smoke_tb;
             if (ev > stale_event && ev <= stale_event + 64)
                 for (s = 0; s < 32; s = s + 1)
                     if (slot_address[ev][s] == stale_address) slot_address[ev][s] = stale_address ^ 9'h100;
+            sort_event(ev);
+        end
+    endtask
+
+    // Puts the cells of an event into decoding order by falling key, in the
+    // slots that held cells. A cell whose address came earlier in decoding
+    // order is emptied and keeps its address, which the rule must ignore.
+    task sort_event(input integer ev);
+        integer p, s, n, i, t;
+        integer position [0:31];
+        reg [16:0] sorted_key [0:31];
+        reg [16:0] held;
+        reg [511:0] seen;
+        begin
+            n = 0;
+            seen = 512'd0;
+            for (p = 0; p < 32; p = p + 1) begin
+                s = decoding_slot(p);
+                if (slot_energy[ev][s] != 8'd0) begin
+                    if (seen[slot_address[ev][s]])
+                        slot_energy[ev][s] = 8'd0;
+                    else begin
+                        seen[slot_address[ev][s]] = 1'b1;
+                        position[n] = s;
+                        sorted_key[n] = {slot_energy[ev][s], slot_address[ev][s]};
+                        n = n + 1;
+                    end
+                end
+            end
+            for (i = 0; i < n; i = i + 1)
+                for (t = i + 1; t < n; t = t + 1)
+                    if (sorted_key[t] > sorted_key[i]) begin
+                        held = sorted_key[i]; sorted_key[i] = sorted_key[t]; sorted_key[t] = held;
+                    end
+            for (i = 0; i < n; i = i + 1) begin
+                slot_energy[ev][position[i]]  = sorted_key[i][16:9];
+                slot_address[ev][position[i]] = sorted_key[i][8:0];
+            end
+        end
+    endtask
+
+    // Breaks the rule of a sorted event: 0 swaps two neighboring cells, 1
+    // gives a cell the address of an earlier one, 2 copies a cell into an
+    // empty slot after it, 3 puts a cell of 255 into an empty slot after the
+    // first cell. The reference decides whether the result breaks the rule.
+    task break_event(input integer ev, input integer kind);
+        integer p, s, n, i, j, gap, previous_slot;
+        integer position [0:31];
+        reg [8:0]  address;
+        reg [7:0]  energy;
+        begin
+            n = 0;
+            gap = -1;
+            previous_slot = -1;
+            for (p = 0; p < 32; p = p + 1) begin
+                s = decoding_slot(p);
+                if (slot_energy[ev][s] != 8'd0) begin
+                    position[n] = s;
+                    n = n + 1;
+                end else if (n > 0 && gap < 0) begin
+                    gap = s;
+                    previous_slot = position[n - 1];
+                end
+            end
+            if (gap < 0 && kind >= 2) kind = 0;
+            if (n < 2 && kind < 2) kind = 3;
+            if (kind == 0) begin
+                i = {$random} % (n - 1);
+                address = slot_address[ev][position[i]];
+                energy  = slot_energy[ev][position[i]];
+                slot_address[ev][position[i]] = slot_address[ev][position[i + 1]];
+                slot_energy[ev][position[i]]  = slot_energy[ev][position[i + 1]];
+                slot_address[ev][position[i + 1]] = address;
+                slot_energy[ev][position[i + 1]]  = energy;
+            end else if (kind == 1) begin
+                i = 1 + {$random} % (n - 1);
+                j = {$random} % i;
+                slot_address[ev][position[i]] = slot_address[ev][position[j]];
+            end else if (kind == 2 && gap >= 0) begin
+                slot_address[ev][gap] = slot_address[ev][previous_slot];
+                slot_energy[ev][gap]  = slot_energy[ev][previous_slot];
+            end else if (gap >= 0) begin
+                slot_address[ev][gap] = {$random} % 512;
+                slot_energy[ev][gap]  = 8'd255;
+            end
         end
     endtask
 
@@ -409,6 +514,8 @@ module cluster_smoke_tb;
     // checker
     //------------------------------------------------------------------
     integer done_count = 0, next_event = 0, lost_count = 0;
+    integer rejects_expected = 0, rejects_seen = 0, flagged_breakers = 0;
+    reg     plant_reject = 1'b0;
     integer reading = -1, read_event, r;
 
     // The list is read from the cycle after cluster_done until the next
@@ -462,6 +569,15 @@ module cluster_smoke_tb;
                 $display("FAIL event %0d: cluster_done %0d cycles after layer_verdict", read_event,
                          cycle - verdict_cycle[read_event]);
             end
+            if (cluster_reject !== (expect_reject[read_event] ^ plant_reject)) begin
+                errors = errors + 1;
+                $display("FAIL event %0d: cluster_reject %b, expected %b", read_event, cluster_reject,
+                         expect_reject[read_event]);
+            end
+            rejects_expected = rejects_expected + expect_reject[read_event];
+            rejects_seen     = rejects_seen + (cluster_reject === 1'b1);
+            if (event_flags[read_event] != 3'd0 && breaks_rule(read_event))
+                flagged_breakers = flagged_breakers + 1;
             if (cluster_count !== expect_count[read_event] || layer_sum !== expect_sum[read_event]) begin
                 errors = errors + 1;
                 $display("FAIL event %0d: count %0d sum %0d, expected %0d %0d", read_event,
@@ -473,25 +589,28 @@ module cluster_smoke_tb;
         end
     end
 
-    // one directed event in all five slot orders
-    integer directed_order;
+    // one directed event in all four schedules
+    integer directed_schedule;
 
-    task send_all_orders(input integer source);
+    task send_all_schedules(input integer source);
         integer s;
         begin
-            for (directed_order = 0; directed_order < 5; directed_order = directed_order + 1) begin
+            for (directed_schedule = 0; directed_schedule < 4; directed_schedule = directed_schedule + 1) begin
                 event_flags[event_count] = event_flags[source];
                 for (s = 0; s < 32; s = s + 1) begin
                     slot_address[event_count][s] = slot_address[source][s];
                     slot_energy[event_count][s]  = slot_energy[source][s];
                 end
-                order    = directed_order;
-                schedule = (source + directed_order) % 4;
+                schedule = directed_schedule;
                 period   = 60;
                 send_event;
             end
             stop_stream;
         end
+    endtask
+
+    task put_at(input integer ev, input integer p, input integer a, input integer e);
+        put(ev, decoding_slot(p), a, e);
     endtask
 
     //------------------------------------------------------------------
@@ -500,6 +619,7 @@ module cluster_smoke_tb;
     integer i, a;
 
     initial begin
+        plant_reject = $test$plusargs("plant_reject");
         build_grid;
         repeat (4) @(negedge clk);
         rst = 1'b0;
@@ -507,30 +627,42 @@ module cluster_smoke_tb;
         read_back(0, 511, "grid");
         run_check(1'b0, "grid");
 
-        // Directed events are each sent in every slot order, with the
-        // schedules taken in turn.
+        // Directed events are each sent in every schedule. Those that keep
+        // the rule are put in decoding order by sort_event.
         // two equal neighbors: only the higher address is a seed
-        clear_event(SOURCE + 0); put(SOURCE + 0, 0, 100, 50); put(SOURCE + 0, 1, 101, 50);
+        clear_event(SOURCE + 0); put(SOURCE + 0, 0, 100, 50); put(SOURCE + 0, 1, 101, 50); sort_event(SOURCE + 0);
         // plateau chain along a row, all equal
         clear_event(SOURCE + 1); for (i = 0; i < 8; i = i + 1) put(SOURCE + 1, 7 - i, 200 + i, 30);
-        // cell not adjacent to its seed: a falling ridge
+        sort_event(SOURCE + 1);
+        // cell not adjacent to its seed: a falling ridge, empty slots between in decoding order
         clear_event(SOURCE + 2); for (i = 0; i < 5; i = i + 1) put(SOURCE + 2, i, 300 + i, 100 - 10 * i);
-        put(SOURCE + 2, 5, 320, 5); put(SOURCE + 2, 6, 322, 5);
-        // duplicates: the lowest non-empty slot wins, the copies count nowhere
-        clear_event(SOURCE + 3); put(SOURCE + 3, 0, 40, 9); put(SOURCE + 3, 3, 40, 200); put(SOURCE + 3, 4, 41, 7); put(SOURCE + 3, 31, 41, 250);
-        put(SOURCE + 3, 1, 40, 0); put(SOURCE + 3, 17, 41, 99); put(SOURCE + 3, 16, 42, 0); put(SOURCE + 3, 30, 42, 31);
+        put(SOURCE + 2, 5, 320, 5); put(SOURCE + 2, 6, 322, 5); sort_event(SOURCE + 2);
+        // rule broken: a rising pair among empty slots
+        clear_event(SOURCE + 3); put_at(SOURCE + 3, 0, 40, 9); put_at(SOURCE + 3, 2, 41, 200); put_at(SOURCE + 3, 5, 42, 3);
         // 32 cells, every slot used, a dense patch
         clear_event(SOURCE + 4); for (i = 0; i < 32; i = i + 1) put(SOURCE + 4, i, 64 * 2 + (i / 8) * 32 + (i % 8), 1 + (i * 37) % 200);
+        sort_event(SOURCE + 4);
         // 32 isolated seeds
         clear_event(SOURCE + 5); for (i = 0; i < 32; i = i + 1) put(SOURCE + 5, i, (i / 8) * 64 + (i % 8) * 4, 255 - i);
+        sort_event(SOURCE + 5);
         // empty event
         clear_event(SOURCE + 6);
-        // flagged verdicts empty a full layer
+        // flagged verdicts empty a full layer, the second in slot order and
+        // so out of decoding order, which a flagged verdict must not report
         clear_event(SOURCE + 7); for (i = 0; i < 32; i = i + 1) put(SOURCE + 7, i, 64 * 2 + (i / 8) * 32 + (i % 8), 1 + (i * 37) % 200);
+        sort_event(SOURCE + 7);
         event_flags[SOURCE + 7] = 3'b001;
         clear_event(SOURCE + 8); for (i = 0; i < 32; i = i + 1) put(SOURCE + 8, i, (i / 8) * 64 + (i % 8) * 4, 255 - i);
         event_flags[SOURCE + 8] = 3'b110;
-        for (i = 0; i < 9; i = i + 1) send_all_orders(SOURCE + i);
+        // rule broken: an address again with a lower energy, the keys falling
+        clear_event(SOURCE + 13); put_at(SOURCE + 13, 0, 300, 90); put_at(SOURCE + 13, 1, 301, 60); put_at(SOURCE + 13, 2, 300, 30);
+        // rule broken: the same key twice with empty slots between
+        clear_event(SOURCE + 14); put_at(SOURCE + 14, 3, 77, 33); put_at(SOURCE + 14, 20, 77, 33);
+        // rule broken by the last slot (16) of a full sorted layer
+        clear_event(SOURCE + 15); for (i = 0; i < 31; i = i + 1) put_at(SOURCE + 15, i, (i / 8) * 64 + (i % 8) * 4, 250 - 2 * i);
+        put_at(SOURCE + 15, 31, 7 * 64 + 30, 191);
+        for (i = 0; i < 9; i = i + 1) send_all_schedules(SOURCE + i);
+        for (i = 13; i < 16; i = i + 1) send_all_schedules(SOURCE + i);
         repeat (4 * 60) @(negedge clk);
 
         // inconsistent table: 400 and 401 list each other as direction 1
@@ -545,7 +677,10 @@ module cluster_smoke_tb;
         clear_event(SOURCE + 10); put(SOURCE + 10, 0, 401, 60); put(SOURCE + 10, 1, 400, 60);
         clear_event(SOURCE + 11); put(SOURCE + 11, 0, 410, 40); put(SOURCE + 11, 1, 411, 40);
         clear_event(SOURCE + 12); put(SOURCE + 12, 5, 411, 40); put(SOURCE + 12, 20, 410, 40); put(SOURCE + 12, 21, 442, 12);
-        for (i = 9; i < 13; i = i + 1) send_all_orders(SOURCE + i);
+        for (i = 9; i < 13; i = i + 1) begin
+            sort_event(SOURCE + i);
+            send_all_schedules(SOURCE + i);
+        end
         repeat (4 * 60) @(negedge clk);
         build_grid;
         write_entry(400); write_entry(401); write_entry(410);
@@ -556,14 +691,14 @@ module cluster_smoke_tb;
         // after it. That event and those after it until the map clear ends
         // are published empty. The second reset cuts the pass of the event
         // before, again with a cell in the first cycle after the reset.
-        random_event(event_count); order = 4; schedule = 0; period = 60; send_event;
-        random_event(event_count); order = 2; schedule = 0; period = 110;
+        random_event(event_count); schedule = 0; period = 60; send_event;
+        random_event(event_count); schedule = 0; period = 110;
         reset_at = 107; cut_stream = 1'b1; send_event;
         repeat (7) begin
-            random_event(event_count); order = 4; schedule = 1; period = 60; send_event;
+            random_event(event_count); schedule = 1; period = 60; send_event;
         end
-        random_event(event_count); order = 1; schedule = 0; period = 100; send_event;
-        random_event(event_count); order = 0; schedule = 0; period = 60; send_event;
+        random_event(event_count); schedule = 0; period = 100; send_event;
+        random_event(event_count); schedule = 0; period = 60; send_event;
         // The event whose pass the next reset cuts leaves a cell in the map,
         // in the addresses that its own sweep would have zeroed. The event 64
         // later carries the same bank and tag and a lower neighbor of that
@@ -573,16 +708,17 @@ module cluster_smoke_tb;
         stale_address = {stale_number[5:1], 4'd5};
         random_event(event_count);
         put(event_count, 0, stale_address, 200);
-        order = 4; schedule = 0; period = 60; send_event;
-        random_event(event_count); order = 3; schedule = 1; period = 93;
+        sort_event(event_count);
+        schedule = 0; period = 60; send_event;
+        random_event(event_count); schedule = 1; period = 93;
         reset_at = 30; send_event;
         lost[event_count - 2] = 1'b1;
         repeat (7) begin
-            random_event(event_count); order = 2; schedule = 2; period = 60; send_event;
+            random_event(event_count); schedule = 2; period = 60; send_event;
         end
-        random_event(event_count); order = 4; schedule = 0; period = 110; send_event;
+        random_event(event_count); schedule = 0; period = 110; send_event;
 
-        // random events, orders, schedules and slot lengths
+        // random events, some of them broken, schedules and slot lengths
         while (event_count < EVENTS) begin
             random_event(event_count);
             if (event_count == stale_event + 64) begin
@@ -593,7 +729,7 @@ module cluster_smoke_tb;
                     $display("FAIL stale entry case: event number %0d, expected %0d", dut.event_number, stale_number);
                 end
             end
-            order    = {$random} % 5;
+            if ({$random} % 8 == 0) break_event(event_count, {$random} % 4);
             schedule = {$random} % 4;
             period   = ({$random} % 10 == 0) ? 61 + {$random} % 12 : 60;
             send_event;
@@ -607,6 +743,12 @@ module cluster_smoke_tb;
             $display("FAIL %0d cluster_done strobes for %0d events, %0d of them cut by a reset", done_count,
                      EVENTS, lost_count);
         end
+        if (rejects_expected == 0) begin
+            errors = errors + 1;
+            $display("FAIL no event broke the rule, so cluster_reject was never tested");
+        end
+        $display("%0d events rejected, %0d expected, %0d flagged events broke the rule", rejects_seen,
+                 rejects_expected, flagged_breakers);
         if (errors == 0) $display("PASS %0d events", EVENTS);
         else             $display("FAIL %0d errors", errors);
         $finish;

@@ -394,10 +394,11 @@ module trigger_smoke_tb;
 
     // ---------------------------------------------------------- cell driver
 
-    // By default slot k, then 16 + k, spread over the 55 cycles before the
-    // verdict with gaps, which is a longer stream than the receivers'. With
-    // +stream=receiver the cells come as the receivers send them: slot 0,
-    // then k and 16 + k, slot 16 last, in the 32 cycles before the verdict.
+    // Both streams send the slots in decoding order (0, 1, 17, 2, 18 and so
+    // on to 15, 31, 16). By default they are spread over the 55 cycles before
+    // the verdict with gaps, which is a longer stream than the receivers'.
+    // With +stream=receiver they come in the 32 cycles before the verdict,
+    // as the receivers send them.
     integer cell_at [0:59];
     integer first_at;
     integer verdict_at = 55;
@@ -414,7 +415,9 @@ module trigger_smoke_tb;
             cell_at[first_at + 31] = 16;
         end else begin
             first_at = 0;
-            for (i = 0; i < 32; i = i + 1) cell_at[(i * 54) / 31] = i[0] ? 16 + i / 2 : i / 2;
+            cell_at[0] = 0;
+            for (i = 1; i < 31; i = i + 1) cell_at[(i * 54) / 31] = i[0] ? (i + 1) / 2 : 16 + i / 2;
+            cell_at[54] = 16;
         end
     end
 
@@ -451,8 +454,12 @@ module trigger_smoke_tb;
             end
             if (position == verdict_at) begin
                 layer_verdict <= {LAYERS{1'b1}};
+                // A layer that the cell rules reject has its payload in
+                // layers.hex and a clean verdict, so its payload flag in the
+                // header is the clusterer's to raise.
                 for (l = 0; l < LAYERS; l = l + 1)
-                    layer_flags[3 * l +: 3] <= e >= 0 && c == case_number ? sorted[65 * e][48 - 3 * l -: 3] : 3'd0;
+                    layer_flags[3 * l +: 3] <= e >= 0 && c == case_number && payload[LAYERS * e + l] == 560'd0 ?
+                                               sorted[65 * e][48 - 3 * l -: 3] : 3'd0;
             end else
                 for (l = 0; l < LAYERS; l = l + 1) layer_flags[3 * l +: 3] <= $random;
         end

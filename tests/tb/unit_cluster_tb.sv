@@ -19,7 +19,7 @@ module unit_cluster_tb;
     // check names, counted separately so a report says which one failed
     localparam C_TABLE_CHECK = 0, C_CHECK_DONE = 1, C_COUNT_SUM = 2, C_RECORD = 3, C_ENERGY = 4,
                C_UNUSED_ENERGY = 5, C_LATENCY = 6, C_DONE_COUNT = 7, C_FLAGGED = 8, C_BUDGET = 9,
-               C_CHECKS = 10;
+               C_REJECT = 10, C_CASE_RULE = 11, C_CHECKS = 12;
     integer passed [0:C_CHECKS-1];
     integer failed [0:C_CHECKS-1];
     string  check_name [0:C_CHECKS-1];
@@ -59,6 +59,7 @@ module unit_cluster_tb;
     reg  [7:0]         cell_energy  [0:LAYERS-1];
     reg  [2:0]         layer_flags  [0:LAYERS-1];
     wire [LAYERS-1:0]  cluster_done;
+    wire [LAYERS-1:0]  cluster_reject;
     wire [5:0]         cluster_count [0:LAYERS-1];
     wire [12:0]        layer_sum     [0:LAYERS-1];
     reg  [4:0]         rank_address  [0:LAYERS-1];
@@ -85,6 +86,7 @@ module unit_cluster_tb;
                 .layer_verdict       (layer_verdict),
                 .layer_flags         (layer_flags[g]),
                 .cluster_done        (cluster_done[g]),
+                .cluster_reject      (cluster_reject[g]),
                 .cluster_count       (cluster_count[g]),
                 .layer_sum           (layer_sum[g]),
                 .rank_address        (rank_address[g]),
@@ -110,14 +112,19 @@ module unit_cluster_tb;
     string      geometry_folder;
 
     // Cases follow each other in one run, so the latency is compared across
-    // them as well. Event k of the run has its verdict in verdict_cycle[k],
-    // and emptied[k] marks the layers whose verdict carried a flag.
+    // them as well. Event k of the run has its verdict in verdict_cycle[k].
+    // emptied[k] marks the layers that must publish nothing, because their
+    // verdict carried a flag or their cells broke the rule, and rejected[k]
+    // those of the second kind.
     integer verdict_cycle [0:16*MAX_EVENTS-1];
     reg [LAYERS-1:0] emptied [0:16*MAX_EVENTS-1];
+    reg [LAYERS-1:0] rejected [0:16*MAX_EVENTS-1];
     integer case_base = 0;
     integer run_events = 0;
     integer latency = -1;
     integer done_count [0:LAYERS-1];
+    integer flagged_lists = 0;
+    integer rejected_lists = 0;
 
     task automatic read_config(input string folder);
         integer fd, n;
@@ -273,45 +280,35 @@ module unit_cluster_tb;
         end
     endtask
 
-    // Stream schedules: slot of each position and its cycle after cell_first.
-    // Event k of the run takes schedule k mod 5 unless +order=N holds one.
-    // The receiver keeps one schedule, but the clusterer must take any that
-    // the stream allows, so the bench changes it from event to event and
-    // draws the random one anew for every event.
-    localparam ORDERS = 5;
-    localparam ORDER_ASCENDING = 0, ORDER_RECEIVER = 1, ORDER_RECEIVER_GAPS = 2, ORDER_RANDOM = 3,
-               ORDER_DESCENDING = 4;
-    string  order_name [0:ORDERS-1];
-    integer order_events [0:ORDERS-1];
-    integer fixed_order = -1;
+    // Stream schedules. The cells always come in the receivers' decoding
+    // order, because the order rule is defined on it, and only their cycles
+    // change. Event k of the run takes schedule k mod 3 unless +schedule=N
+    // holds one.
+    localparam SCHEDULES = 3;
+    localparam SCHEDULE_BURST = 0, SCHEDULE_SPREAD = 1, SCHEDULE_RANDOM = 2;
+    string  schedule_name [0:SCHEDULES-1];
+    integer schedule_events [0:SCHEDULES-1];
+    integer fixed_schedule = -1;
     integer plan_slot [0:31];
     integer plan_cycle [0:31];
     integer plan_span;
     integer stream_seed = 7;
 
-    // Receiver order: slot 0, then k and 16+k as the two pairs decode them,
-    // and slot 16 last, whose upper bits end the first pair's frame
+    // slot 0, then k and 16+k as the two pairs decode them, and slot 16
+    // last, whose upper bits end the first pair's frame
     function automatic integer receiver_slot(input integer p);
         receiver_slot = p == 0 ? 0 : p == 31 ? 16 : p % 2 == 1 ? (p + 1) / 2 : 16 + p / 2;
     endfunction
 
-    task automatic plan(input integer order);
-        integer i, j, held, placed, c;
+    task automatic plan(input integer schedule);
+        integer i, j, placed, c;
         bit [63:0] used;
         for (i = 0; i < 32; i = i + 1) begin
-            plan_slot[i] = order == ORDER_DESCENDING ? 31 - i :
-                           order == ORDER_RECEIVER || order == ORDER_RECEIVER_GAPS ? receiver_slot(i) : i;
-            // back to back, or spread over the longest span with gaps of one or two
-            plan_cycle[i] = order == ORDER_RECEIVER || order == ORDER_DESCENDING ? i : (i * 58 + 15) / 31;
+            plan_slot[i] = receiver_slot(i);
+            plan_cycle[i] = schedule == SCHEDULE_BURST ? i : (i * 58 + 15) / 31;
         end
-        plan_span = order == ORDER_RECEIVER || order == ORDER_DESCENDING ? 32 : 59;
-        if (order == ORDER_RANDOM) begin
-            for (i = 31; i > 0; i = i - 1) begin
-                j = {$random(stream_seed)} % (i + 1);
-                held = plan_slot[i];
-                plan_slot[i] = plan_slot[j];
-                plan_slot[j] = held;
-            end
+        plan_span = schedule == SCHEDULE_BURST ? 32 : 59;
+        if (schedule == SCHEDULE_RANDOM) begin
             plan_span = 32 + {$random(stream_seed)} % 28;
             used = 64'd1 | (64'd1 << (plan_span - 1));
             placed = 2;
@@ -331,31 +328,92 @@ module unit_cluster_tb;
         end
     endtask
 
+    // CRC-16/CCITT-FALSE of the cell bits. A case line whose CRC fails is
+    // a layer that the receivers flagged, so a set payload flag there is
+    // theirs and not a rejection.
+    function automatic bit crc_good(input reg [559:0] bits);
+        reg [15:0] crc;
+        integer i;
+        crc = 16'hFFFF;
+        for (i = 559; i >= 16; i = i - 1)
+            crc = {crc[14:0], 1'b0} ^ ((bits[i] ^ crc[15]) ? 16'h1021 : 16'h0000);
+        crc_good = crc == bits[15:0];
+    endfunction
+
+    // Order and address rule of the input format, evaluated here
+    // independently of the model and the unit
+    function automatic bit breaks_rule(input reg [559:0] bits);
+        integer p, s;
+        reg [16:0] key, previous;
+        bit [511:0] seen;
+        bit any;
+        breaks_rule = 1'b0;
+        seen = 0;
+        any = 1'b0;
+        previous = 0;
+        for (p = 0; p < 32; p = p + 1) begin
+            s = receiver_slot(p);
+            key = {bits[550 - 17*s -: 8], bits[559 - 17*s -: 9]};
+            if (key[16:9] != 0) begin
+                if ((any && key >= previous) || seen[key[8:0]]) breaks_rule = 1'b1;
+                seen[key[8:0]] = 1'b1;
+                previous = key;
+                any = 1'b1;
+            end
+        end
+    endfunction
+
     // A flag is added to one layer in every fifth event, on top of the
-    // case's own, so flags also meet layers with cells.
-    function automatic [2:0] added_flags(input integer k, input integer l);
-        reg [2:0] pattern;
-        pattern = (k / 5) % 5 == 0 ? 3'b001 : (k / 5) % 5 == 1 ? 3'b100 : (k / 5) % 5 == 2 ? 3'b010 :
-                  (k / 5) % 5 == 3 ? 3'b110 : 3'b111;
-        added_flags = k % 5 == 2 && l == (k / 5) % LAYERS ? pattern : 3'b000;
+    // case's own, so flags also meet layers with cells. Every other time the
+    // layer is one that the case rejects, if there is one, so a broken rule
+    // also meets a flagged verdict, which must then raise no cluster_reject.
+    // The other times leave the rejections of the event alone.
+    function automatic [2:0] added_flags(input integer k);
+        added_flags = (k / 5) % 5 == 0 ? 3'b001 : (k / 5) % 5 == 1 ? 3'b100 : (k / 5) % 5 == 2 ? 3'b010 :
+                      (k / 5) % 5 == 3 ? 3'b110 : 3'b111;
     endfunction
 
     // Event e of the case, slot s of layer l from payload bits 559-17s down.
-    // A layer flagged by the case has an all-zero payload line, so it gets
-    // random cells with energy instead, as a stale buffer block would give,
-    // and the clusterer must drop them.
+    // The receivers' verdict is the case's flags, except that a payload flag
+    // on a line with a good CRC is a rejection by the clusterer. A flagged
+    // layer with an all-zero payload line gets random cells with energy
+    // instead, as a stale buffer block would give, and the clusterer must
+    // drop them.
     task automatic drive_event(input integer e);
-        integer t, p, l, s, first, order, k, missing;
+        integer t, p, l, s, first, schedule, k, missing, chosen;
         reg [559:0] bits;
+        reg [2:0] case_flags, receiver;
         reg [2:0] flags [0:LAYERS-1];
+        reg [18:0] case_head;
+        bit broken, good;
         k = run_events;
-        order = fixed_order >= 0 ? fixed_order : k % ORDERS;
-        order_events[order] = order_events[order] + 1;
-        plan(order);
+        schedule = fixed_schedule >= 0 ? fixed_schedule : k % SCHEDULES;
+        schedule_events[schedule] = schedule_events[schedule] + 1;
+        plan(schedule);
         first = VERDICT_CYCLE - plan_span;
+        chosen = (k / 5) % LAYERS;
+        for (l = LAYERS - 1; l >= 0; l = l - 1) begin
+            bits = payload[LAYERS*e + l];
+            case_flags = header[65*e][48 - 3*l -: 3];
+            case_head = clusters[33*(LAYERS*e + l)][18:0];
+            good = crc_good(bits);
+            broken = breaks_rule(bits);
+            receiver = {case_flags[2:1], case_flags[0] && !good};
+            if (receiver == 3'b000)
+                result(C_CASE_RULE, case_flags[0] == broken && good && (!broken || case_head == 0),
+                       $sformatf("case event %0d layer %0d: payload flag %b, rule %s, CRC %s, count %0d sum %0d",
+                                 e, l, case_flags[0], broken ? "broken" : "kept", good ? "good" : "bad",
+                                 case_head[18:13], case_head[12:0]));
+            flags[l] = receiver;
+            rejected[k][l] = receiver == 3'b000 && case_flags[0];
+            if (rejected[k][l] && (k / 5) % 2 == 1) chosen = l;
+        end
         for (l = 0; l < LAYERS; l = l + 1) begin
-            flags[l] = header[65*e][48 - 3*l -: 3] | added_flags(k, l);
-            emptied[k][l] = flags[l] != 3'b000;
+            if (k % 5 == 2 && l == chosen) begin
+                flags[l] = flags[l] | added_flags(k);
+                rejected[k][l] = 1'b0;
+            end
+            emptied[k][l] = flags[l] != 3'b000 || rejected[k][l];
         end
         run_events = run_events + 1;
 
@@ -389,7 +447,7 @@ module unit_cluster_tb;
                         bits = payload[LAYERS*e + l];
                         cell_address[l] = bits[559 - 17*s -: 9];
                         cell_energy[l] = bits[550 - 17*s -: 8];
-                        if (header[65*e][48 - 3*l -: 3] != 3'b000) begin
+                        if (flags[l] != 3'b000 && payload[LAYERS*e + l] == 560'd0) begin
                             cell_address[l] = $random;
                             cell_energy[l] = $random | 1;
                         end
@@ -470,11 +528,17 @@ module unit_cluster_tb;
                                $sformatf("event %0d layer %0d latency %0d over %0d", event_index, g,
                                          cycle - verdict_cycle[done_count[g] - 1], LATENCY_BUDGET));
                         expected = clusters[33*(LAYERS*event_index + g)];
+                        result(C_REJECT, cluster_reject[g] === (rejected[done_count[g] - 1][g] ^ (plant == "reject")),
+                               $sformatf("event %0d layer %0d cluster_reject %b, expected %b", event_index, g,
+                                         cluster_reject[g], rejected[done_count[g] - 1][g]));
                         if (emptied[done_count[g] - 1][g]) begin
-                            // flagged verdict, nothing published
+                            // flagged verdict or broken rule, nothing published
                             count = 0;
+                            if (rejected[done_count[g] - 1][g]) rejected_lists = rejected_lists + 1;
+                            else flagged_lists = flagged_lists + 1;
                             result(C_FLAGGED, cluster_count[g] === 6'd0 && layer_sum[g] === 13'd0,
-                                   $sformatf("event %0d layer %0d flagged, count %0d sum %0d", event_index, g,
+                                   $sformatf("event %0d layer %0d %s, count %0d sum %0d", event_index, g,
+                                             rejected[done_count[g] - 1][g] ? "rejected" : "flagged",
                                              cluster_count[g], layer_sum[g]));
                         end else begin
                             count = expected[18:13];
@@ -541,15 +605,15 @@ module unit_cluster_tb;
         check_name[C_UNUSED_ENERGY] = "rank energy past the count is zero";
         check_name[C_LATENCY] = "fixed latency";
         check_name[C_DONE_COUNT] = "one list per event";
-        check_name[C_FLAGGED] = "flagged verdict empties the layer";
+        check_name[C_FLAGGED] = "flagged or rejected layer is empty";
         check_name[C_BUDGET] = "latency within the budget";
-        order_name[ORDER_ASCENDING] = "slots 0 to 31 with gaps";
-        order_name[ORDER_RECEIVER] = "receiver order back to back";
-        order_name[ORDER_RECEIVER_GAPS] = "receiver order with gaps";
-        order_name[ORDER_RANDOM] = "random order and gaps";
-        order_name[ORDER_DESCENDING] = "slots 31 to 0 back to back";
-        for (i = 0; i < ORDERS; i = i + 1) order_events[i] = 0;
-        if ($value$plusargs("order=%d", fixed_order)) ;
+        check_name[C_REJECT] = "reject flag";
+        check_name[C_CASE_RULE] = "case flag follows the cell rule";
+        schedule_name[SCHEDULE_BURST] = "32 cycles back to back";
+        schedule_name[SCHEDULE_SPREAD] = "spread over 59 cycles";
+        schedule_name[SCHEDULE_RANDOM] = "random gaps";
+        for (i = 0; i < SCHEDULES; i = i + 1) schedule_events[i] = 0;
+        if ($value$plusargs("schedule=%d", fixed_schedule)) ;
         if ($value$plusargs("stream_seed=%d", stream_seed)) ;
         for (i = 0; i < C_CHECKS; i = i + 1) begin
             passed[i] = 0;
@@ -583,12 +647,17 @@ module unit_cluster_tb;
                 run_case(folder, limit);
             end
 
-        for (i = 0; i < ORDERS; i = i + 1)
-            $display("schedule %-28s %0d events", order_name[i], order_events[i]);
+        for (i = 0; i < SCHEDULES; i = i + 1)
+            $display("schedule %-28s %0d events", schedule_name[i], schedule_events[i]);
         $display("latency layer_verdict to cluster_done: %0d core_clk cycles", latency);
+        $display("lists: %0d flagged, %0d rejected", flagged_lists, rejected_lists);
         total_passed = 0;
         total_failed = 0;
         for (i = 0; i < C_CHECKS; i = i + 1) begin
+            if (passed[i] + failed[i] == 0) begin
+                $display("FAIL %s: never ran", check_name[i]);
+                failed[i] = 1;
+            end
             $display("%-40s %0d passed, %0d failed", check_name[i], passed[i], failed[i]);
             total_passed = total_passed + passed[i];
             total_failed = total_failed + failed[i];

@@ -124,8 +124,13 @@ void write_case(const Case& c, const std::string& top, const std::string& comman
             const auto& inputs = c.cell_events[event];
             EventResult result = process_layers(inputs, geometry, settings);
             for (int l = 0; l < layer_count; ++l) {
-                layers_file << to_hex(inputs[l].emptied() ? Bits(payload_bits, 0) : encode_payload(inputs[l].slots))
-                            << '\n';
+                // Flagged layers carry their cells as read, and a CRC-flagged
+                // one its last CRC bit inverted, so the bench can tell the
+                // receiver's CRC flag from a rejection.
+                Bits payload = encode_payload(inputs[l].slots);
+                if (inputs[l].crc_error)
+                    payload[payload_bits - 1] ^= 1;
+                layers_file << to_hex(payload) << '\n';
                 const LayerClusters& layer = result.layers[l];
                 Fields head;
                 head.add(6, layer.ranked.size());
@@ -135,9 +140,9 @@ void write_case(const Case& c, const std::string& top, const std::string& comman
                     clusters_file << (r < int(layer.ranked.size()) ? record_hex(layer.ranked[r]) : std::string(35, '0'))
                                   << '\n';
                 layer_sums[l] = layer.sum;
-                flags[3 * l] = inputs[l].alignment[0];
-                flags[3 * l + 1] = inputs[l].alignment[1];
-                flags[3 * l + 2] = inputs[l].crc_error;
+                flags[3 * l] = result.frame[size_t(1297 + 2 * l)];
+                flags[3 * l + 1] = result.frame[size_t(1298 + 2 * l)];
+                flags[3 * l + 2] = result.frame[size_t(1325 + l)];
             }
             records = result.sorted.records;
             count2d = result.sorted.count;
@@ -230,10 +235,57 @@ void write_case(const Case& c, const std::string& top, const std::string& comman
 // ---------------------------------------------------------------------------
 // cell-level events
 
+// Receivers decode slot 0, then slots k and 16+k for k = 1 to 15, and slot 16 last.
+int decoding_slot(int position)
+{
+    if (position == 0)
+        return 0;
+    if (position == slot_count - 1)
+        return 16;
+    return position % 2 ? (position + 1) / 2 : 16 + position / 2;
+}
+
+// The order and address rule of the input format, written here from the
+// specification and not taken from the model
+bool breaks_rule(const LayerSlots& slots)
+{
+    std::vector<bool> seen(cell_count, false);
+    int previous = -1;
+    for (int position = 0; position < slot_count; ++position) {
+        const Slot& slot = slots[decoding_slot(position)];
+        if (slot.energy == 0)
+            continue;
+        int key = slot.energy << 9 | slot.address;
+        if ((previous >= 0 && key >= previous) || seen[slot.address])
+            return true;
+        seen[slot.address] = true;
+        previous = key;
+    }
+    return false;
+}
+
+// Non-empty slots in decoding order
+std::vector<Cell> arrived_cells(const LayerSlots& slots)
+{
+    std::vector<Cell> cells;
+    for (int position = 0; position < slot_count; ++position) {
+        const Slot& slot = slots[decoding_slot(position)];
+        if (slot.energy)
+            cells.push_back({slot.address, slot.energy});
+    }
+    return cells;
+}
+
+// A layer is filled either with put(), whose cells go out sorted by key with
+// empty slots at the positions given to gap(), or with send(), whose slots go
+// out in decoding order exactly as given, to break the rule on purpose.
 struct Layer {
     const LayerGeometry* table;
-    LayerInput input;
-    int next_slot = 0;
+    std::vector<Cell> cells;
+    std::vector<std::pair<int, int>> gaps;
+    std::vector<Slot> sent;
+    bool alignment[2] = {false, false};
+    bool crc_error = false;
 
     int cell(int row, int column) const { return 32 * row + column; }
     int neighbor(int cell, int direction) const
@@ -245,12 +297,60 @@ struct Layer {
     }
     void put(int address, int energy)
     {
-        require(next_slot < slot_count, "more than 32 slots");
-        input.slots[next_slot].address = uint16_t(address);
-        input.slots[next_slot].energy = uint8_t(energy);
-        ++next_slot;
+        require(sent.empty(), "put() after send()");
+        require(energy > 0 && energy < 256, "cell energy out of range");
+        cells.push_back({uint16_t(address), uint8_t(energy)});
     }
-    void skip(int address) { put(address, 0); }
+    void gap(int position, int address) { gaps.push_back({position, address}); }
+    void send(int address, int energy)
+    {
+        require(cells.empty() && gaps.empty(), "send() after put()");
+        sent.push_back({uint16_t(address), uint8_t(energy)});
+    }
+
+    LayerSlots slots() const
+    {
+        std::vector<Slot> sequence = sent;
+        if (sent.empty()) {
+            std::vector<Cell> order = cells;
+            std::sort(order.begin(), order.end(), [](const Cell& a, const Cell& b) {
+                return a.energy != b.energy ? a.energy > b.energy : a.address > b.address;
+            });
+            size_t next = 0;
+            for (int position = 0; position < slot_count; ++position) {
+                auto gap = std::find_if(gaps.begin(), gaps.end(),
+                                        [&](const std::pair<int, int>& g) { return g.first == position; });
+                if (gap != gaps.end())
+                    sequence.push_back({uint16_t(gap->second), 0});
+                else if (next < order.size()) {
+                    sequence.push_back({order[next].address, order[next].energy});
+                    ++next;
+                } else
+                    sequence.push_back(unused_slot(position));
+            }
+            require(next == order.size(), "more cells than free slots");
+        }
+        require(sequence.size() <= size_t(slot_count), "more than 32 slots");
+
+        LayerSlots result{};
+        for (int position = 0; position < slot_count; ++position)
+            result[decoding_slot(position)] =
+                position < int(sequence.size()) ? sequence[size_t(position)] : unused_slot(position);
+        return result;
+    }
+    // empty, with an address that is not zero
+    static Slot unused_slot(int position) { return {uint16_t((97 * position + 13) % cell_count), 0}; }
+    bool receiver_flag() const { return alignment[0] || alignment[1] || crc_error; }
+    bool rejected() const { return !receiver_flag() && breaks_rule(slots()); }
+    LayerInput input() const
+    {
+        LayerInput result;
+        result.slots = slots();
+        result.alignment[0] = alignment[0];
+        result.alignment[1] = alignment[1];
+        result.crc_error = crc_error;
+        return result;
+    }
 };
 
 struct CellEvent {
@@ -266,16 +366,14 @@ struct CellEvent {
     {
         std::array<LayerInput, layer_count> result;
         for (int l = 0; l < layer_count; ++l)
-            result[l] = layers[l].input;
+            result[l] = layers[l].input();
         return result;
     }
 };
 
-std::vector<Cell> kept_cells(const LayerInput& input) { return layer_cells(input.slots); }
-
 LayerClusters clusters_of(const CellEvent& event, int layer)
 {
-    return cluster_layer(layer, kept_cells(event.layers[layer].input), event.geometry[layer]);
+    return cluster_layer(layer, arrived_cells(event.layers[layer].slots()), event.geometry[layer]);
 }
 
 // 32 cells of one layer, two rows and two columns apart, so none touch
@@ -297,15 +395,36 @@ void require_single(const CellEvent& event, int layer, int seed, uint32_t energy
     require(result.ranked[0].energy == energy, what + ": energy " + std::to_string(energy));
 }
 
-
-void require_every_cell_joins(const CellEvent& event, const std::string& what)
+// Every layer filled with put() must obey the rule and every layer filled
+// with send() must break it. The model must then empty exactly the rejected
+// layers and set their payload flag, and keep the receiver's flags alone
+// where the verdict already had one.
+void require_contract(const CellEvent& event, const std::string& what)
 {
+    EventResult result = process_layers(event.inputs(), event.geometry, Settings());
     for (int l = 0; l < layer_count; ++l) {
-        LayerClusters result = clusters_of(event, l);
-        uint32_t total = 0;
-        for (const Record2D& record : result.ranked)
-            total += record.energy;
-        require(total == result.sum, what + ": every cell in one 2D cluster, layer " + std::to_string(l));
+        const Layer& layer = event.layers[l];
+        std::string where = what + ", layer " + std::to_string(l);
+        require(breaks_rule(layer.slots()) == !layer.sent.empty(),
+                where + (layer.sent.empty() ? ": sorted cells break the rule" : ": sent cells obey the rule"));
+        bool payload_flag = layer.crc_error || layer.rejected();
+        require(result.frame[size_t(1325 + l)] == payload_flag,
+                where + ": payload flag " + std::to_string(int(result.frame[size_t(1325 + l)])) + ", expected " +
+                    std::to_string(int(payload_flag)));
+        require(result.frame[size_t(1297 + 2 * l)] == layer.alignment[0] &&
+                    result.frame[size_t(1298 + 2 * l)] == layer.alignment[1],
+                where + ": alignment flags");
+        if (layer.receiver_flag() || layer.rejected())
+            require(result.layers[l].ranked.empty() && result.layers[l].sum == 0, where + ": layer not emptied");
+        else {
+            LayerClusters own = clusters_of(event, l);
+            require(result.layers[l].sum == own.sum && result.layers[l].ranked.size() == own.ranked.size(),
+                    where + ": accepted layer differs from its own clustering");
+            uint32_t total = 0;
+            for (const Record2D& record : own.ranked)
+                total += record.energy;
+            require(total == own.sum, where + ": every cell in one 2D cluster");
+        }
     }
 }
 
@@ -314,7 +433,7 @@ Case cluster_directed(const Geometry& geometry)
     Case c;
     c.name = "cluster_directed";
     auto add = [&](const CellEvent& e, const std::string& what) {
-        require_every_cell_joins(e, what);
+        require_contract(e, what);
         c.cell_events.push_back(e.inputs());
     };
 
@@ -420,42 +539,122 @@ Case cluster_directed(const Geometry& geometry)
         add(e, "far from seed");
     }
 
-    // duplicates and empty slots
+    // sorted cells with empty slots anywhere, accepted
     {
         CellEvent e(geometry);
         int a = e[0].cell(5, 5), b = e[0].neighbor(a, 0), up = e[0].neighbor(a, 1);
-        e[0].put(a, 50);
-        e[0].skip(a);
         e[0].put(a, 70);
-        e[0].put(b, 40);
-        e[0].skip(b);
-        e[0].skip(up);
         e[0].put(up, 60);
-        e[0].put(b, 255);
-        require(clusters_of(e, 0).sum == 150, "first non-empty slot wins");
+        e[0].put(b, 40);
+        e[0].gap(0, a);
+        e[0].gap(2, b);
+        e[0].gap(3, a);
+        e[0].gap(6, up);
+        require(clusters_of(e, 0).sum == 170, "empty slots that repeat an address are ignored");
         e[1].put(a, 10);
-        for (int s = 1; s < slot_count; ++s)
-            e[1].put(a, 255);
-        require_single(e, 1, a, 10, "31 duplicates");
-        for (int s = 0; s < slot_count; ++s)
-            e[2].skip((s * 37) % 512);
+        for (int position = 0; position < slot_count - 1; ++position)
+            e[1].gap(position, position == 0 ? a : 511 - position);
+        require(e[1].slots()[16].energy == 10, "only cell in slot 16");
+        require_single(e, 1, a, 10, "only cell last in decoding order");
+        for (int position = 0; position < slot_count; ++position)
+            e[2].gap(position, (position * 37) % 512);
         require(clusters_of(e, 2).ranked.empty(), "all slots empty");
-        e[3].put(a, 20);
-        for (int s = 1; s < slot_count - 1; ++s)
-            e[3].skip(a);
-        e[3].put(a, 99);
-        require_single(e, 3, a, 20, "duplicate in the last slot");
-        for (int s = 0; s < slot_count; ++s)
-            if (s == 5 || s == 17 || s == 31)
-                e[4].put(e[4].cell(2 * (s / 4), 2 * (s % 4)), 11 * s % 251 + 1);
-            else
-                e[4].skip(s);
-        require(clusters_of(e, 4).ranked.size() == 3, "cells between empty slots");
-        e[5].put(a, 10);
-        e[5].put(b, 20);
-        e[5].put(a, 200);
-        require_single(e, 5, b, 30, "duplicate does not change the seed");
-        add(e, "duplicates");
+        for (int position = 0; position < slot_count; ++position)
+            if (position != 5 && position != 17 && position != 30)
+                e[3].gap(position, e[3].cell(2, 2));
+        e[3].put(e[3].cell(2, 2), 200);
+        e[3].put(e[3].cell(6, 8), 90);
+        e[3].put(e[3].cell(12, 20), 1);
+        require(clusters_of(e, 3).ranked.size() == 3, "cells between empty slots");
+        // equal energies go out by descending address
+        for (int column = 0; column < 12; ++column)
+            e[4].put(e[4].cell(3 + column % 3, 2 * column), 77);
+        for (int position = 1; position < slot_count; position += 3)
+            e[4].gap(position, e[4].cell(3, 0));
+        require(clusters_of(e, 4).sum == 12 * 77, "equal energies by address");
+        // keys that differ only in the lowest address bit, and in energy by one
+        e[5].put(e[5].cell(8, 1), 128);
+        e[5].put(e[5].cell(8, 0), 128);
+        e[5].put(e[5].cell(9, 9), 127);
+        e[5].put(e[5].cell(9, 8), 255);
+        e[5].put(e[5].cell(15, 31), 1);
+        e[5].put(e[5].cell(0, 0), 1);
+        require(clusters_of(e, 5).sum == 640, "close keys");
+        add(e, "sorted cells and empty slots");
+    }
+
+    // order and address rule broken, one way per layer
+    {
+        CellEvent e(geometry);
+        int a = e[0].cell(5, 5), b = e[0].neighbor(a, 0), up = e[0].neighbor(a, 1);
+        // swapped pair
+        e[0].send(a, 70);
+        e[0].send(b, 40);
+        e[0].send(up, 60);
+        // equal keys, the same cell twice
+        e[1].send(a, 50);
+        e[1].send(a, 50);
+        // an address again with a lower energy, the keys still falling
+        e[2].send(a, 90);
+        e[2].send(b, 60);
+        e[2].send(a, 30);
+        // equal energies with the address rising
+        e[3].send(a, 50);
+        e[3].send(b, 50);
+        // 31 sorted cells, the last one in slot 16 above its predecessor
+        {
+            std::vector<int> cells = isolated_cells(32, 0);
+            for (int i = 0; i < 31; ++i)
+                e[4].send(cells[size_t(i)], 250 - 2 * i);
+            e[4].send(cells[31], 191);
+        }
+        // higher cell after empty slots, compared with the last cell and not the last slot
+        e[5].send(a, 10);
+        e[5].send(b, 0);
+        e[5].send(up, 0);
+        e[5].send(up, 200);
+        // address repeated at the far end with the lowest energy
+        {
+            std::vector<int> cells = isolated_cells(31, 9);
+            for (int i = 0; i < 31; ++i)
+                e[6].send(cells[size_t(i)], 255 - i);
+            e[6].send(cells[0], 1);
+        }
+        // swapped pair in layers whose verdict already carries a flag
+        for (int l : {7, 8, 9}) {
+            e[l].send(b, 40);
+            e[l].send(a, 70);
+        }
+        e[7].crc_error = true;
+        e[8].alignment[0] = true;
+        e[9].alignment[1] = true;
+        // a rising key and a repeated address at once
+        e[10].send(a, 20);
+        e[10].send(b, 30);
+        e[10].send(a, 40);
+        // the same key twice with empty slots between
+        e[11].send(up, 33);
+        for (int i = 0; i < 20; ++i)
+            e[11].send(up, 0);
+        e[11].send(up, 33);
+        // an ordinary accepted layer next to them
+        for (int cell : isolated_cells(6, 3))
+            e[12].put(cell, 40 + cell % 50);
+        // a single swap deep in a full layer
+        {
+            std::vector<int> cells = isolated_cells(32, 60);
+            std::vector<int> energies;
+            for (int i = 0; i < 32; ++i)
+                energies.push_back(240 - 7 * i);
+            std::swap(energies[20], energies[21]);
+            for (int i = 0; i < 32; ++i)
+                e[13].send(cells[size_t(i)], energies[size_t(i)]);
+        }
+        for (int l : {0, 1, 2, 3, 4, 5, 6, 10, 11, 13})
+            require(e[l].rejected(), "layer " + std::to_string(l) + " rejected");
+        for (int l : {7, 8, 9, 12})
+            require(!e[l].rejected(), "layer " + std::to_string(l) + " not rejected");
+        add(e, "rule broken");
     }
 
     // 32 cells in every layer
@@ -471,7 +670,7 @@ Case cluster_directed(const Geometry& geometry)
                 std::swap(region[i], region[size_t(random.below(int(i + 1)))]);
             for (int s = 0; s < slot_count; ++s)
                 e[l].put(region[s], l % 3 == 0 ? 10 * (1 + random.below(3)) : 1 + random.below(255));
-            require(kept_cells(e[l].input).size() == 32, "32 kept cells");
+            require(arrived_cells(e[l].slots()).size() == 32, "32 cells");
         }
         for (int row = 4; row <= 7; ++row)
             for (int column = 0; column <= 7; ++column)
@@ -548,9 +747,9 @@ Case cluster_directed(const Geometry& geometry)
         for (int l = 0; l < layer_count; ++l)
             for (int cell : isolated_cells(4, l))
                 flagged[l].put(cell, 20 + l);
-        flagged[2].input.alignment[0] = true;
-        flagged[7].input.crc_error = true;
-        flagged[13].input.alignment[1] = true;
+        flagged[2].alignment[0] = true;
+        flagged[7].crc_error = true;
+        flagged[13].alignment[1] = true;
         add(flagged, "emptied layers");
     }
     return c;
@@ -576,7 +775,7 @@ Case cluster_badtable(const Geometry& bad)
             if (l != 3)
                 for (int cell : isolated_cells(3, l))
                     e[l].put(cell, 40);
-        require_every_cell_joins(e, "inconsistent table");
+        require_contract(e, "inconsistent table");
         c.cell_events.push_back(e.inputs());
     }
     return c;

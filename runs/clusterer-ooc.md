@@ -10,9 +10,267 @@ default, `CLUSTER_SEED=2` for the second), so the outputs land in
 latency counted from cell_first) and are summarized at the end. The baseline
 runs of seeds 3 and 4 used the same script on a copy of the run 26 RTL, with
 the name `cluster-base`, and the area split below a copy of the run 28 RTL
-without the read port, named `cluster-noread`.
+without the read port, named `cluster-noread`. Run 29 takes the cells in
+processing order, run 30 is its final RTL, and both are described first. The
+sections after them describe the run 28 design, of which everything but the arrival order still holds.
 
-## Design
+## Cells in processing order (runs 29 and 30)
+
+The front end now sends each layer's non-empty cells already in processing
+order, in the receivers' decoding order (specification, Input link format,
+Cells). The arrival-order array (`cluster_order`) is therefore gone, together
+with the position-to-slot match that fed the pass from it. As the cells come
+in, we count the non-empty ones and store each at its position in the cell
+RAM that used to be indexed by slot, and the pass reads position k in phase k.
+The k-th non-empty cell in arrival order is thus processed k-th. The cluster is
+named by its seed's position instead of its slot. The map and its write queue,
+the sweep, the clear after reset, the parent choice, the sums, the ranking
+(`cluster_rank`) and the publishing are those of run 28, and so is the pass
+schedule, so `DONE_LATENCY` stays 47.
+
+Two rules are checked on the way in, and an event without flags that breaks
+either is rejected. It is published like a flagged one (count 0, layer sum 0,
+every rank reads zero) and `cluster_reject` is high with its `cluster_done`.
+
+### Ports
+
+| Port | Bits | Use |
+|---|---|---|
+| `clk`, `rst` | 1, 1 | core_clk and core_reset, reset asserted asynchronously |
+| `cell_valid`, `cell_first` | 1, 1 | one cycle per slot, first cell of the event |
+| `cell_slot` | 5 | not used, the receivers still drive it |
+| `cell_address`, `cell_energy` | 9, 8 | the slot's content, energy 0 for an empty slot |
+| `layer_verdict`, `layer_flags` | 1, 3 | after the last cell, flags sampled with it |
+| `cluster_done`, `cluster_count`, `layer_sum` | 1, 6, 13 | published list, 47 cycles after `layer_verdict` |
+| `cluster_reject` | 1 | rule broken, set with `cluster_count` |
+| `rank_address`, `rank_energy`, `rank_record` | 5, 13, 138 | read by rank from the cycle after `cluster_done`, E in the same cycle, record in the next |
+| `table_write_enable`, `table_write_address`, `table_write_data` | 1, 11, 32 | geometry table write, address {cell, word} |
+| `table_read_enable`, `table_read_address`, `table_read_data` | 1, 11, 32 | geometry table read, data in the third cycle |
+| `check_start`, `check_done`, `check_error` | 1, 1, 1 | table check |
+
+The parameter `LAYER` (4 bits) goes into bits 137 to 134 of `rank_record`.
+
+`cluster_count`, `layer_sum` and `cluster_reject` are registers loaded at the
+end of the cycle before `cluster_done`, so all three are valid in the
+`cluster_done` cycle (V + 47 for a verdict in cycle V) and hold until the next
+one. A reset clears them. `cluster_reject` is high exactly when the event's
+verdict had no flag, its first cell did not come during the map clear after a
+reset, and its non-empty cells broke the order or the address rule. In that
+case `cluster_count` and `layer_sum` are zero. A flagged event and an event
+that met the clear are published empty with `cluster_reject` low, whatever
+their cells, because the rule applies only to events without flags and the
+events that meet the clear are published "with clean flags" and then lost
+(specification, Latency, Lost events). The trigger path ORs `cluster_reject`
+into the payload bit of the layer's flags.
+
+### Cycles
+
+| Step | Cycle, verdict in cycle V |
+|---|---|
+| Last cell on the input | V - 1 |
+| Last cell in the intake: stored at its position, key compared, queued | V |
+| Count and order flag copied for the pass | V + 1 |
+| Last queued map write, at the latest | V + 2 |
+| Pass load | V + 3 |
+| Repeated address of the last write compared, flag set at the end | V + 4 |
+| Position k read, neighbors looked up | V + 5 + k, V + 7 + k |
+| Position k opens or joins, its cluster's rank updated | V + 12 + k, V + 14 + k and V + 15 + k |
+| `cluster_done` with count, sum and `cluster_reject` | V + 47 |
+
+The last map write comes at V + 2 at the latest because the queue drains at
+least one entry per cycle from the end of the previous event's lookups
+(V' + 38, with V' at most V - 60) and two per cycle outside the sweep, while
+cells arrive at most one per cycle. With all 32 cells queued behind those
+lookups, the queue is empty at V' + 62. The "map write late" simulation check
+did not fire in any run below.
+
+### Order rule
+
+Each non-empty cell's key {E, address} is compared in the intake register with
+the key of the non-empty cell before it in the same event (`previous_key`,
+one 17-bit comparator). A key that is not lower sets `misordered`, which the
+first cell of the next event clears. It is copied for the pass one cycle after
+the verdict, when the last cell has left the intake and before the next event's
+first cell can get there. Note that two equal keys have equal addresses, so
+a repeated key also breaks the address rule. The rule is checked in arrival
+order, which the receivers make the decoding order of the specification, and
+`cell_slot` is not looked at.
+
+### Address rule
+
+The three map copies were already mapped to DP16KD in read-before-write mode
+(`WRITEMODE_A` and `WRITEMODE_B` are `READBEFOREWRITE` in the netlists of
+runs 28, 29 and 30), and the queued writes leave the read data of their port
+unused. So a queued write returns the entry that it replaces, and we take
+copy 0's outputs from the p5 registers two cycles after each write. If that
+entry has the writer's tag and a non-zero energy, an earlier cell of the same
+event had the address. For example, cells of energy 60 and then 30 at address
+77 give keys that fall, but the second write reads {tag, position 0, 60} and
+the event is rejected. The result is held in one flag per bank, which the
+first cell of the bank's next event clears and which is read at publishing.
+
+The check costs no block RAM, 28 flip-flops of write delay and two 5-bit
+compares, and it is exact for three reasons.
+
+* Every non-empty cell of an event that did not meet the clear is written once
+  through the queue, in arrival order.
+* Two queue entries with one address never go out in the same cycle (the
+  same-address bit of run 20), so a later write always reads the earlier one.
+* An entry with the same bank and tag from an earlier event cannot be there.
+  The sweep zeroes every entry within 32 uses of its bank, and the clear after
+  a reset zeroes the entries of a cut stream or pass. A zeroed entry has
+  energy 0, and a written one never has.
+
+A repeated cell's map write cannot reach a later event. Both writes carry the
+rejected event's own tag and are swept like any other entry before that tag
+comes round again, and they never share a cycle, so no entry is left with a
+mixed value. The pass of a rejected event still runs. With cells out of order a
+parent may come later, and the cell then reads a stale cluster number and
+updates sums and ranks of a cluster that this event did not open. The opened
+flags, the rank array and the count restart at every pass load, and a
+cluster's sums restart when it opens, so none of this survives into the next
+event, and the published count of 0 hides the list itself.
+
+### Runs
+
+| Run | Change | Fmax seed 1, 2 (MHz) | LUT4 | FF | Worst path (ns) |
+|---|---|---|---|---|---|
+| 29 | cells by arrival position, no order array, order and repeated-address rules, `cluster_reject` | 108.1, 111.5 | 4,825 | 2,744 | rank loop into the rank enables (9.25, 8.97) |
+| 30 | pass count reset (below) | 107.9, 112.1 | 4,814 | 2,744 | rank loop into the rank enables (9.27, 8.92) |
+| 30b | run 30 with the ranking's moves decided from keys (below), not kept | 113.3, 112.5 | 5,785 | 2,759 | new rank count into the rank registers (8.82, 8.89) |
+
+Runs 29 and 30 used 9 DP16KD, 4 MULT18X18D and 152 TRELLIS_RAMW on both
+seeds. Run 30 is the final RTL (the comments were edited after it). Its worst
+path, seed 1:
+
+```
+Info:   clk-to-q  0.46  0.46 Source rank.rank_of[0]_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  9.27 Source rank.rank_of[17]_TRELLIS_FF_Q_1.CE
+Info: 2.77 ns logic, 6.50 ns routing
+ERROR: Max frequency for clock 'clk': 107.91 MHz (FAIL at 133.00 MHz)
+```
+
+This is the rank loop of runs 26 and 28, which did not change. The old rank of
+the updated cluster is selected out of 32 and compared with every rank. The make target
+exits with an error, as it must while 133 MHz is missed.
+
+Run 30b (`flow/ooc.sh cluster-keywin`, on copies under `build/cluster/keywin/`)
+tried one way out of that loop. A cluster moves down when its key lies between
+the updated cluster's old key and its new one, and the old key is the E and
+seed read from the sums at p9. With a second 22-bit compare per cluster in the
+compare cycle, the rank select and the rank compares go. It gave the same
+counts, energies and records as run 30 on both check cases below, and the
+worst path moved to the count of the clusters above (held_above into
+rank_of). Over run 30 it gained 5.4 MHz on seed 1 and 0.4 MHz on
+seed 2 for 971 LUT4 more, which would break the area aim, so it is not in the
+RTL. Reaching 133 MHz would need both that and a count
+split over two cycles.
+
+### Before and after
+
+| Figure | Aim | Run 28 | Run 30 |
+|---|---|---|---|
+| Cell order | processing order from the front end | any slot order, sorted on arrival | processing order, checked |
+| LUT4 (nextpnr TRELLIS_COMB) | at most 5,200 | 6,857 | 4,814 |
+| FF | at most 3,000 | 3,961 | 2,744 |
+| EBR (DP16KD) | at most 10 | 9 | 9 |
+| MULT18X18D | | 4 | 4 |
+| Fmax, grade 7, seeds 1 and 2 | 105.6 and 109.8, 133 if possible | 105.6, 109.8 | 107.9, 112.1 |
+| `cluster_done` after `layer_verdict` | 47 | 47 | 47 |
+
+The area aims are met. Fmax is a little above run 28 on both seeds, but the
+worst path did not change, so we count the difference as placement noise. 133 MHz is missed
+by 1.8 and 1.4 ns, and the 100 MHz floor is met with 0.73 ns on seed 1.
+Fourteen units at 4,814 come to 67,396 LUT4, against 95,998 at run 28. That is
+an estimate from the out-of-context figure and has not been packed into the
+image.
+
+### Least latency
+
+The pass schedule is kept so that `DONE_LATENCY` stays 47, but the pass can
+start earlier now that no order array has to settle. A copy with the pass load one cycle after the verdict
+(phase 0 at V + 2, `cluster_done` at V + 45) passed the check bench below on
+both cases with no in-flight or map-late report. Starting one cycle earlier
+still would need the count and the order flag taken from the intake in the
+verdict cycle (44), and reading position 0 in the verdict cycle itself would
+give 43, with the first lookup in V + 3 just after the last possible map write
+in V + 2. Neither was tried. Below 43 the first lookup would meet that write
+and need forwarding, so by this argument 43 is the floor of this pipeline and
+45 the least that was run.
+
+### Checks
+
+`make cluster-lint` is clean. It failed on a copy with a misspelt signal
+(`cell_cuont`), passed in through `CLUSTER_RTL`.
+
+`make cluster-smoke`, with the smoke testbench as it stands in the tree for
+the new rules, passed on run 30: `PASS 600 events`, with 64 events rejected of
+64 expected and 10 flagged events that broke the rule. With the repeated-address
+check removed (the first fault below), the same target failed with 203 FAIL
+lines, the first `FAIL event 36: cluster_reject 0, expected 1`.
+
+A throwaway bench under `build/cluster/tb/` (not in the repository) drives 14
+clusterers with model case files and compares, for every layer and event,
+`cluster_count`, `layer_sum`, `cluster_reject`, the 47-cycle latency and all 32
+ranks of `rank_energy` and `rank_record` with the model's `clusters.hex` and
+the payload flags of `sorted.hex`. The cells go in the receivers' decoding
+order, in three schedules (a burst right before the verdict, cells spread over
+the slot, a burst at the start), and every fifth or seventh event forces an
+alignment or CRC flag on about half of its layers, which must then be empty
+and not rejected. The model (`model/`, built into `build/cluster/model` with
+the flags of `mk/model.mk`) wrote two cases:
+
+| Case | Events | Content | Result |
+|---|---|---|---|
+| `rules` | 40 | seed 5, two empty slots per event that repeat a cell's address, order broken in 6 layer events (one also with a bad CRC), an address repeated in 5 (one of them also out of order), one marker error | 36,400 checks, 0 errors, 7 rejects expected and seen |
+| `repeats` | 60 | seed 9, three empty slots per event that repeat a cell's address, two layers with a repeated address in every event, order broken in one more layer in 15 events | 54,600 checks, 0 errors, 128 rejects expected and seen |
+
+Forced flags hit a layer event with a broken rule in both cases (events 4 and
+34 of `rules`), so `cluster_reject` is seen to stay low there.
+
+Planted faults in copies of the run 30 RTL, run with this bench on the
+`repeats` case by a script under `build/cluster/faults/`:
+
+| Fault | Result |
+|---|---|
+| repeated address not seen on port A writes | caught, first at event 0 |
+| repeated address not seen on port B writes | caught, first at event 2 |
+| reject raised for flagged events too | caught, first at event 13 |
+| order rule not checked | caught, first at event 1 |
+| repeated-address flag never cleared | caught, first at event 2 |
+| rejected event keeps its count | caught, first at event 0 |
+| each cell compared with the event's first cell, not the one before | caught, first at event 1 |
+
+The script reports a copy that does not compile as not built and a run
+without its closing line as not finished. Its first pass reported every copy
+as not built, because the bench had lost the default of its latency macro.
+
+The port B fault was missed on the `rules` case, whose repeated writes all
+went through port A, which is why the `repeats` case was written.
+
+One thing failed during the work. The first run of the bench, on the run 29
+RTL, gave X for every count. The pass count had no reset, so
+`phase < pass_count` was X after reset, and through `p1_valid` it reached the
+queue's fill decision and the repeated-address flags. The count is now reset. In the device it was harmless
+(phase stays 63 until the first pass load), but the four-state run needs it.
+Run 30 is run 29 with that reset.
+
+### Not checked
+
+`make unit-cluster` was not run on run 30. Resets were exercised only by the
+smoke testbench. The read-before-write behaviour of DP16KD is taken from the
+yosys mapping library, which offers `WRITEMODE` `READBEFOREWRITE` for the map's
+18-bit ports, and from our own RAM model. It has not been seen on a device.
+A run of the bench with one unit replaced by the synthesized netlist of run 30
+was tried and gave X on that unit, because the yosys ECP5 simulation library
+has DP16KD only as a black box, so the netlist is not simulated either. The
+mode is said to exist only for port widths of 9 and 18 bits in a public ECP5
+RAM wrapper that we read, which the map's width meets, but we have not checked
+this in the vendor's documentation. The trigger path with `cluster_reject`,
+the image's pack and the port paths named in the run 28 section are not
+covered by these runs.
+
+## Design up to run 28
 
 The clusterer takes the cell stream of the specification (Internal interfaces,
 "Cell stream, layer event buffer to clusterer"). The slots of an event come in
@@ -114,7 +372,7 @@ are published empty at the usual latency, about eight events after a reset
 ends. The geometry tables and the event counter are kept, the counter on
 purpose, because the map tags come from it.
 
-## Latency cut from 56 to 47
+## Latency cut from 56 to 47 (run 27)
 
 The image met the limit of 120 crossings but was a little over the 3.0 us of
 the requirements in time at the worst arrival phase (specification, Latency),
@@ -205,7 +463,7 @@ a read of `0x0010_0000 + A` in the configuration state it raises
 outside the configuration state, of a layer above 13 or of word 3 should
 complete with an error, like a write.
 
-## Before and after
+## Before and after, runs 18 to 28
 
 | Figure | Aim | Earlier design, run 18 | Run 26 | This design, run 28 |
 |---|---|---|---|---|
@@ -228,7 +486,7 @@ the read port 75 LUT4 and 6 FF. The port's logic is a word select of 30 data
 bits with two or three inputs each and a select of 9 address bits. Timing at 133 MHz is missed by 1.9 and 1.6 ns, and the 100 MHz
 floor is met with 0.5 ns on seed 1.
 
-## Where the area goes
+## Where the area went at run 26
 
 A hierarchical synthesis of the run 26 RTL (`synth_ecp5 -nowidelut
 -noflatten`, counting LUT4 plus two per CCU2C plus six per distributed RAM
@@ -284,7 +542,7 @@ rather than of the RTL, for example ranking done once per event by the sorter
 for all layers together, a latency that leaves 32 cycles for a sequential
 sort, or more block RAM per unit. That decision is open.
 
-## Runs
+## Runs 19 to 28
 
 | Run | Change | Fmax seed 1, 2 (MHz) | LUT4 | FF | Worst path (ns) |
 |---|---|---|---|---|---|
@@ -360,7 +618,7 @@ spread.
 The two versions have the same mean, and the seeds spread over about 5 MHz
 in both, so the change in Fmax is placement noise. Every run meets 100 MHz.
 
-## Checks
+## Checks up to run 28
 
 `make cluster-smoke` (`tests/tb/cluster_smoke_tb.v`) drives 600 events, one
 per slot of 60 cycles and every tenth slot longer (61 to 72 cycles), and
@@ -472,7 +730,7 @@ are written in
 one bank and read in the other, and the geometry is written only in the
 configuration state.
 
-## Not checked
+## Not checked at run 28
 
 The new latency has not been run through the trigger path, whose schedule
 (`CLUSTER_LATENCY` of the top level) still says 56, so `make trigger-smoke`
