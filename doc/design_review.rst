@@ -1,9 +1,10 @@
 Design review
 =============
 
-The architecture plan was reviewed twice against the requirements, and the
-changes that put the trigger path into the image a third time, each time by
-working concrete cases through it. Each finding below is a
+The architecture plan was reviewed twice against the requirements, the
+changes that put the trigger path into the image a third time, and the change
+of the input contract that removed the clusterers' arrival-order array a
+fourth time, each time by working concrete cases through it. Each finding below is a
 concrete case that breaks the plan, with the fix now in the design and the
 test or run that covers it. Severity is critical when no event can be
 processed, and major when some events or accesses give a wrong result.
@@ -296,3 +297,103 @@ the schedule table and the margins of every transfer in every phase case, the
 choice of linker, the reuse of the buffer halves, the placement of bit 0 in
 its crossing, the long slot after a shift of the event phase and a tx reset
 alone.
+
+Fourth review
+-------------
+
+The fourth review covered the change of the input contract that removes the
+clusterers' arrival-order array. The front end sends each layer's non-empty
+cells in decoding order by falling key, the clusterer checks the order and
+the addresses as the cells arrive, and a layer that breaks either rule is
+emptied and raises its payload flag. The review worked the cases through the
+edited specification and the planned clusterer before its RTL was written.
+Its first finding was that a separate block RAM for the address test is not
+needed, because the cell map already returns the entry that each write
+replaces. The clusterer was built that way, so the faults of a separate table
+(its sweep during the next stream, its tags and its clear, reads that meet a
+write on the other port) do not arise and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - major
+     - The address rule did not say "non-empty". Empty slots carry any
+       address, so with 10 cells about a third of the layers would have been
+       rejected by a reading that compares them.
+     - Only non-empty slots are compared (specification, Cells). The
+       clusterer queues and writes non-empty cells only.
+     - ``--duplicates`` in the smoke, heavy and full cases copies cell
+       addresses into empty slots; ``make unit-cluster``, ``tb-system``
+   * - F2
+     - major
+     - The start of the order check was open. A previous key of all ones
+       rejects a first cell of 255 at address 511, a key loaded from empty
+       slots rejects valid layers, and one cleared only at the verdict lets a
+       cut stream reach the next event.
+     - The first non-empty cell of an event, counted from ``cell_first``, is
+       not compared, and the previous key is loaded from non-empty cells
+       only.
+     - ``make unit-cluster`` (directed rule events), ``make cluster-smoke``
+       (cut streams after resets)
+   * - F3
+     - major
+     - The cell stream contract still said that a consumer must not depend
+       on the slot order, while the clusterer now checks in arrival order.
+     - The stream delivers the slots in decoding order, the order that the
+       input format defines (specification, Internal interfaces).
+     - The testbenches send decoding order only. No assertion checks
+       ``cell_slot`` in the clusterer, which ignores it.
+   * - F4
+     - major
+     - The payload flag of the output frame was set "when the CRC was good
+       and the cells broke the rule", which would flag late or unlocked
+       layers whose stale cells are out of order.
+     - The rule applies only to a layer without receiver flags, and a
+       flagged layer keeps exactly its flags (specification, Cells and
+       Output frame).
+     - ``badcrc`` case: order and address faults under a broken CRC and a
+       missing marker
+   * - F5
+     - minor
+     - If the model wrote zeros to ``layers.hex`` for a rejected layer, the
+       receiver testbench would fail on a correct delivery, and the smoke
+       case with a duplicate in every event would reject a layer each time.
+     - ``layers.hex`` holds the whole payload of a rejected layer, and the
+       smoke case repeats addresses in empty slots only.
+     - ``make model-test``, ``tb-rx``
+   * - F6
+     - minor
+     - ``cluster_reject`` could fire for events that meet the map clear after
+       a reset, which are published empty with clean flags.
+     - The clusterer gates it with the clear.
+     - ``make cluster-smoke`` (no reject after a reset)
+   * - F7
+     - minor
+     - Texts still called the payload flag the CRC flag, and the Device
+       budget predated the decision.
+     - Renamed in the specification and the case file description. The
+       model keeps its field name ``crc_error``.
+     - none (documentation)
+   * - F8
+     - minor
+     - No register counts rejected layers, so a front end that sends cells
+       in slot order shows only as empty layers with a CRC count of zero.
+     - Not fixed. The payload flag of each frame shows the rejection.
+     - none; listed under known issues
+
+The fourth review found sound the decoding order against the receivers' read
+table, equal energies (an equal key is also a repeated address), the
+inconsistent table of the ``badtable`` case, whose result is unchanged, the
+first event after a core reset, a rejected layer's pass, whose cluster
+numbers and sums cannot reach the next event, the latency of 47 cycles with
+the order flag final at V + 1 and the address flag at V + 4, and the trigger
+path, where ``cluster_reject`` and the receivers' flags of one event meet in
+the ``cluster_done`` cycle for any clusterer latency up to 60. The block RAM
+count of the image does not change (176 of 208).
