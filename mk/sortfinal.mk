@@ -70,7 +70,9 @@ SORTFINAL_SORT_FAULTS := \
 	"merge_tie_order:s/second\[8:0\] > first\[8:0\]/second[8:0] < first[8:0]/" \
 	"lane_overflow:s/LANE_LIMIT = 15;/LANE_LIMIT = 17;/" \
 	"lane2_unthrottled:s/ || !lane2_room;/;/" \
-	"port_not_reset:s/if (reset || cluster_done)$$/if (cluster_done)/"
+	"port_not_reset:s/if (reset || cluster_done)$$/if (cluster_done)/" \
+	"lane2_flushed_early:s/LANE2_FIRST = 10;/LANE2_FIRST = 9;/" \
+	"lane2_seen_by_both:s/valid_next\[1\] \&\& lane2_owner, valid_next\[1\] \&\& !lane2_owner/valid_next[1], valid_next[1]/"
 SORTFINAL_FINAL_FAULTS := \
 	"no_rounding:s/su_shift\[10:1\] + su_shift\[0\]/su_shift[10:1] + 1'b0/" \
 	"tie_to_higher_index:s/{1'b0, key_energy\[s\], key_inverse\[s\]}/{1'b0, key_energy[s], ~key_inverse[s]}/" \
@@ -106,7 +108,27 @@ sortfinal-faults: $(SORTFINAL_VECTORS)/expect.hex
 
 # grade 7, a third above core_clk (100 MHz) and link_clk (60 MHz)
 sortfinal-ooc: sortfinal-final-ooc
-	flow/ooc.sh sort sorter 133 7 1 $(SORTFINAL_SORT_ALL)
+	@$(MAKE) --no-print-directory sortfinal-sort-ooc
+
+# Sorter on two seeds side by side, one core each. nextpnr stops without a
+# summary when the clock misses its target, so the summary is made here from
+# the report, which is deleted first so that a stale one cannot pass.
+SORTFINAL_SORT_SEEDS := 1 2
+.PHONY: sortfinal-sort-ooc
+sortfinal-sort-ooc:
+	@mkdir -p $(BUILD)/ooc
+	@pids=; for seed in $(SORTFINAL_SORT_SEEDS); do \
+		rm -f $(BUILD)/ooc/sort-s7-seed$$seed/report.json; \
+		flow/ooc.sh sort sorter 133 7 $$seed $(SORTFINAL_SORT_ALL) > $(BUILD)/ooc/sort-seed$$seed.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(SORTFINAL_SORT_SEEDS); do \
+		echo "sorter, seed $$seed:"; report=$(BUILD)/ooc/sort-s7-seed$$seed/report.json; \
+		if [ ! -s $$report ]; then tail -n 5 $(BUILD)/ooc/sort-seed$$seed.log; echo "no report from seed $$seed"; status=1; \
+		else python3 flow/report.py $$report 133 || status=1; fi; \
+	done; \
+	exit $$status
 
 # finalize on two seeds side by side, one core each; either failing fails the target
 SORTFINAL_FINAL_SEEDS := 1 2

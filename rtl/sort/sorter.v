@@ -1,9 +1,10 @@
 // 2D cluster sorter: merges the 14 ranked layer lists into the 64 most energetic
 // 2D clusters of the event and writes them, in order, into the input buffer of
-// the linker that takes the event. Every cycle of the read window the two best
-// list heads (from different layers) are taken, one per lane, so each lane
-// yields a descending stream. A two-way merge per linker restores the full
-// order as the records are written, one per cycle at a fixed latency.
+// the linker that takes the event. Every cycle of the read window the best
+// list head is taken into lane 1, and from cycle 10 on the best head of another
+// layer into lane 2, so each lane yields a descending stream. A two-way merge
+// per linker restores the full order as the records are written, one per cycle
+// at a fixed latency.
 //
 // Ports (layer l of a per-layer bus sits at bits [W*l +: W]; linker A is index 0)
 //
@@ -14,7 +15,7 @@
 //   event_slot            in   2      with cluster_done: bit 0 linker (0 = A), bit 1 buffer half
 //   cluster_count         in   14x6   2D clusters per layer, 0 to 32, with cluster_done
 //   layer_sum             in   14x13  layer energy sums, with cluster_done
-//   link_flags            in   14x3   {pair 2l alignment, pair 2l+1 alignment, CRC}, with cluster_done
+//   link_flags            in   14x3   {pair 2l alignment, pair 2l+1 alignment, payload}, with cluster_done
 //   rank_address          out  14x5   list read address
 //   rank_energy           in   14x13  E of rank_address, same cycle
 //   rank_record           in   14x138 record of rank_address, one cycle later
@@ -84,11 +85,9 @@ module sorter #(
     // next key is on rank_energy and the head's record arrives the cycle after
     // the head moves
     reg [5:0]   port_rank [0:LAYERS-1];
-    reg [4:0]   head_rank [0:LAYERS-1];
     reg [5:0]   count_hold [0:LAYERS-1];
     reg [LAYERS-1:0] live, taken_d, take1_d, take2_d;
     reg [133:0] held_record [0:LAYERS-1];
-    reg [4:0]   held_rank [0:LAYERS-1];
 
     genvar g;
     generate
@@ -212,12 +211,9 @@ module sorter #(
     /* verilator lint_on SYNCASYNCNET */
 
     always @(posedge clk)
-        for (integer l = 0; l < LAYERS; l = l + 1) begin
-            if (taken[l])
-                head_rank[l] <= port_rank[l][4:0];
+        for (integer l = 0; l < LAYERS; l = l + 1)
             if (cluster_done)
                 count_hold[l] <= cluster_count[6*l +: 6];
-        end
 
     // next live flag, one LUT after the take (its own module, so that abc
     // cannot fold the lane throttle in behind the take)
@@ -246,14 +242,14 @@ module sorter #(
     // the head's record is on rank_record in the cycle after the head moved
     always @(posedge clk)
         for (integer l = 0; l < LAYERS; l = l + 1)
-            if (taken_d[l]) begin
+            if (taken_d[l])
                 held_record[l] <= rank_record[138*l +: 134];
-                held_rank[l] <= head_rank[l];
-            end
 
-    // staging: a taken record is copied into its lane's staging register the
+    // Staging: a taken record is copied into its lane's staging register the
     // cycle after the take, every other staging register is cleared, so the
-    // lane funnel is a plain OR over the layers
+    // lane funnel is a plain OR over the layers. The rank field is the read
+    // port, which by then is two ranks past the taken head, and order_key
+    // undoes it.
     reg              lane_linker_d, lane_linker_s;
     reg              lane1_valid_s, lane2_valid_s;
     reg [ENTRY-1:0]  staged1 [0:LAYERS-1];
@@ -272,8 +268,8 @@ module sorter #(
         lane_linker_d <= event_linker;
         lane_linker_s <= lane_linker_d;
         for (integer l = 0; l < LAYERS; l = l + 1) begin
-            staged1[l] <= take1_d[l] ? {l[3:0], held_record[l], held_rank[l]} : {ENTRY{1'b0}};
-            staged2[l] <= take2_d[l] ? {l[3:0], held_record[l], held_rank[l]} : {ENTRY{1'b0}};
+            staged1[l] <= take1_d[l] ? {l[3:0], held_record[l], port_rank[l][4:0]} : {ENTRY{1'b0}};
+            staged2[l] <= take2_d[l] ? {l[3:0], held_record[l], port_rank[l][4:0]} : {ENTRY{1'b0}};
         end
     end
 
@@ -288,104 +284,97 @@ module sorter #(
     end
 
     /* verilator lint_off UNUSEDSIGNAL */
+    // ~rank is 1 minus the staged port rank, which is the taken rank plus two
     function [21:0] order_key(input [ENTRY-1:0] entry);
-        order_key = {entry[138:126], ~entry[142:139], ~entry[4:0]};
+        order_key = {entry[138:126], ~entry[142:139], 5'd1 - entry[4:0]};
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Lane FIFOs in distributed RAM, index {linker, lane}. The order key
-    // {E, ~layer, ~rank} of an entry is kept apart from the rest of its record
-    // and read through its own copy of the read pointer, so that the writer's
-    // compare starts from six RAM cells instead of 37. A second copy of the
-    // keys is read one entry past the head.
+    // Lane FIFOs in distributed RAM: lane 1 of linker A, lane 2, lane 1 of
+    // linker B. The order key {E, ~layer, ~rank} of an entry is kept apart
+    // from the rest of its record and read through its own copy of the read
+    // pointer, so that the writer's compare starts from six RAM cells instead
+    // of 37. A second copy of the keys is read one entry past the head.
+    //
+    // Lane 2 has one FIFO for both linkers, and the owner bit says which
+    // writer sees it. Lane 2 takes only from cycle LANE2_FIRST of an event on,
+    // and its FIFO is flushed in the cycle before. The previous event reads
+    // its last position (63) in cycle 9 of this one at the latest, which is
+    // the flush cycle, so LANE2_FIRST must not be lowered. The first lane 2
+    // entry of the event is written in cycle LANE2_FIRST + 2. Lane 1 alone
+    // takes 57 heads in the window, so lane 2 has 49 cycles for the 7 or more
+    // that it must add.
+    localparam LANE2_FIRST = 10;
+
     reg [21:0]  head_keys_a1 [0:15];
-    reg [21:0]  head_keys_a2 [0:15];
+    reg [21:0]  head_keys_2 [0:15];
     reg [21:0]  head_keys_b1 [0:15];
-    reg [21:0]  head_keys_b2 [0:15];
     reg [120:0] fifo_a1 [0:15];
-    reg [120:0] fifo_a2 [0:15];
+    reg [120:0] fifo_2 [0:15];
     reg [120:0] fifo_b1 [0:15];
-    reg [120:0] fifo_b2 [0:15];
     reg [21:0]  keys_a1 [0:15];
-    reg [21:0]  keys_a2 [0:15];
+    reg [21:0]  keys_2 [0:15];
     reg [21:0]  keys_b1 [0:15];
-    reg [21:0]  keys_b2 [0:15];
-    reg [4:0]   write_pointer [0:3];
-    reg [4:0]   read_pointer [0:3];
-    reg [4:0]   read_next [0:3];
-    (* keep *) reg [15:0] read_head;   // copy of read_pointer[3:0] for the key RAMs
+    reg [4:0]   write_pointer [0:2];
+    reg [4:0]   read_pointer [0:2];
+    reg [4:0]   read_next [0:2];
+    (* keep *) reg [11:0] read_head;   // copy of read_pointer[3:0] for the key RAMs
 
     wire [21:0] funnel1_key = order_key(funnel1);
     wire [21:0] funnel2_key = order_key(funnel2);
 
+    wire [2:0] push;
+    assign push[0] = lane1_valid_s && !lane_linker_s;
+    assign push[1] = lane2_valid_s;
+    assign push[2] = lane1_valid_s && lane_linker_s;
+
     always @(posedge clk) begin
-        if (lane1_valid_s && !lane_linker_s) begin
+        if (push[0]) begin
             head_keys_a1[write_pointer[0][3:0]] <= funnel1_key;
             fifo_a1[write_pointer[0][3:0]] <= funnel1[125:5];
             keys_a1[write_pointer[0][3:0]] <= funnel1_key;
         end
-        if (lane2_valid_s && !lane_linker_s) begin
-            head_keys_a2[write_pointer[1][3:0]] <= funnel2_key;
-            fifo_a2[write_pointer[1][3:0]] <= funnel2[125:5];
-            keys_a2[write_pointer[1][3:0]] <= funnel2_key;
+        if (push[1]) begin
+            head_keys_2[write_pointer[1][3:0]] <= funnel2_key;
+            fifo_2[write_pointer[1][3:0]] <= funnel2[125:5];
+            keys_2[write_pointer[1][3:0]] <= funnel2_key;
         end
-        if (lane1_valid_s && lane_linker_s) begin
+        if (push[2]) begin
             head_keys_b1[write_pointer[2][3:0]] <= funnel1_key;
             fifo_b1[write_pointer[2][3:0]] <= funnel1[125:5];
             keys_b1[write_pointer[2][3:0]] <= funnel1_key;
         end
-        if (lane2_valid_s && lane_linker_s) begin
-            head_keys_b2[write_pointer[3][3:0]] <= funnel2_key;
-            fifo_b2[write_pointer[3][3:0]] <= funnel2[125:5];
-            keys_b2[write_pointer[3][3:0]] <= funnel2_key;
-        end
     end
 
-    wire [21:0] head_key [0:3];
+    wire [21:0] head_key [0:2];
     assign head_key[0] = head_keys_a1[read_head[3:0]];
-    assign head_key[1] = head_keys_a2[read_head[7:4]];
+    assign head_key[1] = head_keys_2[read_head[7:4]];
     assign head_key[2] = head_keys_b1[read_head[11:8]];
-    assign head_key[3] = head_keys_b2[read_head[15:12]];
 
-    wire [120:0] head_rest [0:3];
+    wire [120:0] head_rest [0:2];
     assign head_rest[0] = fifo_a1[read_pointer[0][3:0]];
-    assign head_rest[1] = fifo_a2[read_pointer[1][3:0]];
+    assign head_rest[1] = fifo_2[read_pointer[1][3:0]];
     assign head_rest[2] = fifo_b1[read_pointer[2][3:0]];
-    assign head_rest[3] = fifo_b2[read_pointer[3][3:0]];
 
     // record as written: {layer, E, the rest}
-    wire [137:0] head_record [0:3];
+    wire [137:0] head_record [0:2];
     generate
-        for (g = 0; g < 4; g = g + 1) begin : record_join
+        for (g = 0; g < 3; g = g + 1) begin : record_join
             assign head_record[g] = {~head_key[g][8:5], head_key[g][21:9], head_rest[g]};
         end
     endgenerate
 
-    wire [21:0] next_key [0:3];
+    wire [21:0] next_key [0:2];
     assign next_key[0] = keys_a1[read_next[0][3:0]];
-    assign next_key[1] = keys_a2[read_next[1][3:0]];
+    assign next_key[1] = keys_2[read_next[1][3:0]];
     assign next_key[2] = keys_b1[read_next[2][3:0]];
-    assign next_key[3] = keys_b2[read_next[3][3:0]];
 
-    wire [3:0] push;
-    assign push[0] = lane1_valid_s && !lane_linker_s;
-    assign push[1] = lane2_valid_s && !lane_linker_s;
-    assign push[2] = lane1_valid_s && lane_linker_s;
-    assign push[3] = lane2_valid_s && lane_linker_s;
-
-    // header
-    reg [181:0] sums_hold;
-    reg [41:0]  flags_hold;
+    // Header. Sums and flags go straight into the output register, which is
+    // read only with a header write, seven cycles later, and changes next at
+    // the following cluster_done.
     reg [8:0]   total;
     reg [6:0]   records [0:1];
     reg         half [0:1];
-
-    always @(posedge clk)
-        if (cluster_done)
-            for (integer l = 0; l < LAYERS; l = l + 1) begin
-                sums_hold[13*(LAYERS-1-l) +: 13] <= layer_sum[13*l +: 13];
-                flags_hold[3*(LAYERS-1-l) +: 3] <= link_flags[3*l +: 3];
-            end
 
     // cluster count summed over three cycles: pairs, quads, total
     reg [6:0] count_pair [0:6];
@@ -407,7 +396,10 @@ module sorter #(
     // written), and the one that happens is registered. An entry written into
     // the FIFO in that cycle is missed until the next one. It was selected at
     // least one cycle after position i was, so it comes later in the order.
-    reg [3:0]  head_valid;
+    // pop is indexed {writer, lane}.
+    reg [2:0]  head_valid;
+    reg [1:0]  lane2_valid;   // lane 2 head valid, as seen by each writer
+    reg        lane2_owner;
     reg [1:0]  writing;
     reg [6:0]  left [0:1];
     reg [6:0]  slot [0:1];
@@ -426,11 +418,11 @@ module sorter #(
     always @*
         for (integer x = 0; x < 2; x = x + 1)
             if (pop[2*x])
-                second_wins_next[x] = second_first(head_key[2*x+1], next_key[2*x]);
+                second_wins_next[x] = second_first(head_key[1], next_key[2*x]);
             else if (pop[2*x+1])
-                second_wins_next[x] = second_first(next_key[2*x+1], head_key[2*x]);
+                second_wins_next[x] = second_first(next_key[1], head_key[2*x]);
             else
-                second_wins_next[x] = second_first(head_key[2*x+1], head_key[2*x]);
+                second_wins_next[x] = second_first(head_key[1], head_key[2*x]);
 
     // copies of the choice for the record multiplexer, one per 35 bits
     wire [3:0] data_select [0:1];
@@ -438,7 +430,7 @@ module sorter #(
         for (g = 0; g < 2; g = g + 1) begin : choice
             for (genvar c = 0; c < 4; c = c + 1) begin : copy
                 (* keep *) sorter_choose data_choice (
-                    .first_valid(head_valid[2*g]), .second_valid(head_valid[2*g+1]),
+                    .first_valid(head_valid[2*g]), .second_valid(lane2_valid[g]),
                     .second_wins(second_wins[g]), .choose(data_select[g][c]));
             end
         end
@@ -446,7 +438,7 @@ module sorter #(
 
     always @* begin
         for (integer x = 0; x < 2; x = x + 1) begin
-            choose_second[x] = head_valid[2*x+1] && (!head_valid[2*x] || second_wins[x]);
+            choose_second[x] = lane2_valid[x] && (!head_valid[2*x] || second_wins[x]);
             pop[2*x] = writing[x] && !choose_second[x];
             pop[2*x+1] = writing[x] && choose_second[x];
         end
@@ -456,7 +448,7 @@ module sorter #(
     always @*
         for (integer x = 0; x < 2; x = x + 1)
             for (integer b = 0; b < 138; b = b + 1)
-                written_record[x][b] = data_select[x][b / 35] ? head_record[2*x+1][b] : head_record[2*x][b];
+                written_record[x][b] = data_select[x][b / 35] ? head_record[1][b] : head_record[2*x][b];
 
     // Lane throttles. A lane's reserved count holds its entries of the current
     // event that were taken and not yet written, with takes and writes each
@@ -464,7 +456,7 @@ module sorter #(
     // stops at 15 and never holds more than the 16 entries of its FIFO. A
     // full lane 1 stops both lanes. The count is compared before its update,
     // against the three limits that the update can need, so the room flag is
-    // one LUT after the take flags.
+    // one LUT after the take flags. Lane 2 has no room before LANE2_FIRST.
     reg [4:0] reserved [0:1];
     reg [2:0] below [0:1];
     reg [1:0] lane_took, lane_wrote, room_next;
@@ -479,27 +471,42 @@ module sorter #(
         lane1_run_next = window_next && room_next[0];
     end
 
+    wire lane2_open_next = phase >= LANE2_FIRST - 1;
+
     always @(posedge clk or posedge reset)
         if (reset) begin
             reserved[0] <= 5'd0;
             reserved[1] <= 5'd0;
-            lane2_room <= 1'b1;
+            lane2_room <= 1'b0;
         end else begin
             for (integer j = 0; j < 2; j = j + 1)
                 if (cluster_done)
                     reserved[j] <= 5'd0;
                 else
                     reserved[j] <= reserved[j] + {4'd0, lane_took[j]} - {4'd0, lane_wrote[j]};
-            lane2_room <= cluster_done || room_next[1];
+            lane2_room <= lane2_open_next && room_next[1];
         end
 
-    // A new event of a linker flushes that linker's FIFOs, whose previous event
-    // finished writing 50 cycles earlier. The flush is a synchronous clear, by
-    // reset too, so that it needs no LUT in front of the pointer enables.
+    // A new event of a linker flushes that linker's lane 1 FIFO, whose
+    // previous event finished writing 50 cycles earlier, and lane 2 is flushed
+    // in the cycle before LANE2_FIRST. The flushes are synchronous clears, by
+    // reset too, so that they need no LUT in front of the pointer enables.
+    wire [2:0] flush;
+    assign flush[0] = reset || (cluster_done && !event_slot[0]);
+    assign flush[1] = reset || phase == LANE2_FIRST - 1;
+    assign flush[2] = reset || (cluster_done && event_slot[0]);
+
+    wire [2:0] pull = {pop[2], pop[1] || pop[3], pop[0]};
+    reg  [2:0] valid_next;
+
+    always @*
+        for (integer k = 0; k < 3; k = k + 1)
+            valid_next[k] = pull[k] ? read_next[k] != write_pointer[k] : read_pointer[k] != write_pointer[k];
+
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge clk)
-        for (integer k = 0; k < 4; k = k + 1)
-            if (reset || (cluster_done && event_slot[0] == k[1])) begin
+        for (integer k = 0; k < 3; k = k + 1)
+            if (flush[k]) begin
                 write_pointer[k] <= 5'd0;
                 read_pointer[k] <= 5'd0;
                 read_head[4*k +: 4] <= 4'd0;
@@ -508,14 +515,20 @@ module sorter #(
             end else begin
                 if (push[k])
                     write_pointer[k] <= write_pointer[k] + 1'b1;
-                if (pop[k]) begin
+                if (pull[k]) begin
                     read_pointer[k] <= read_next[k];
                     read_head[4*k +: 4] <= read_next[k][3:0];
                     read_next[k] <= step(read_next[k]);
-                    head_valid[k] <= read_next[k] != write_pointer[k];
-                end else
-                    head_valid[k] <= read_pointer[k] != write_pointer[k];
+                end
+                head_valid[k] <= valid_next[k];
             end
+
+    always @(posedge clk)
+        if (flush[1]) begin
+            lane2_owner <= event_linker && !reset;
+            lane2_valid <= 2'b00;
+        end else
+            lane2_valid <= {valid_next[1] && lane2_owner, valid_next[1] && !lane2_owner};
     /* verilator lint_on SYNCASYNCNET */
 
     always @(posedge clk or posedge reset)
@@ -571,8 +584,16 @@ module sorter #(
             input_write_address[7*x +: 7] <= {half[x], slot[x][5:0]};
             input_write_data[138*x +: 138] <= written_record[x];
         end
-        if (phase == LATENCY - 1)
-            input_header_data <= {total, total > 9'd64, sums_hold, flags_hold, record_count};
+
+        if (cluster_done)
+            for (integer l = 0; l < LAYERS; l = l + 1) begin
+                input_header_data[49 + 13*(LAYERS-1-l) +: 13] <= layer_sum[13*l +: 13];
+                input_header_data[7 + 3*(LAYERS-1-l) +: 3] <= link_flags[3*l +: 3];
+            end
+        if (phase == LATENCY - 1) begin
+            input_header_data[240:231] <= {total, total > 9'd64};
+            input_header_data[6:0] <= record_count;
+        end
     end
 
 endmodule

@@ -8,14 +8,144 @@ seeds 1 and 2 side by side, and its reports are in `build/ooc/NAME-s7-seedN/`.
 LUT4 is nextpnr's TRELLIS_COMB count, which includes the LUTs of the
 distributed RAM and the carry cells. The plan's budget is 5,000 LUT4 and no EBR.
 
-The committed design is the one of sort-r11. It reaches 116.3 and 117.2 MHz
-on grade 7 (seeds 1 and 2) at 5,565 LUT4. That clears core_clk itself (the
-100 MHz floor) with about 1.4 ns of slack, but the 133 MHz target (7.52 ns)
-and the 5,000 LUT4 budget are both still missed. The latency is unchanged at
-7 core cycles from `cluster_done` to the commit, and the ports and the write
-schedule are unchanged.
+The committed design is the one measured as `sort` by `make
+sortfinal-sort-ooc`. It reaches 120.4 and 118.8 MHz on grade 7 (seeds 1 and
+2) at 5,309 LUT4, 7,000 FF and 129 RAMW. The 133 MHz target, the plan's 5,000
+LUT4 and the aims of 4,500 LUT4 and 4,000 FF are all still missed. The latency
+is 7 core cycles from `cluster_done` to the commit, and the ports, the read
+window (addresses from t0 + 1 to t0 + 59) and the write schedule are those of
+sort-r11, which the sections after the next one describe.
 
-## Results
+## Area and flip-flops
+
+We cut the holding registers and one lane FIFO without touching the take
+loop. `make sortfinal-sort-ooc` now runs seeds 1 and 2 side by side and prints
+both summaries from the reports, and the sort-h runs are the same flow on
+copies in `build/sort/`. The synthesis column counts LUT4, two per CCU2C and
+six per DPR16X4 from `synth_ecp5 -nowidelut -noflatten`, which is the figure
+that nextpnr prints as Total LUT4s before packing.
+
+| Run | Change | Fmax seed 1 (MHz) | Fmax seed 2 (MHz) | LUT4 | FF | RAMW | Synthesis LUT4 |
+|---|---|---|---|---|---|---|---|
+| sort-h0 | sort-r11 again, the design before this work | 116.3 | 117.2 | 5,565 | 7,386 | 172 | 5,055 |
+| sort-h1 | header sums and flags straight into the header output register, one lane 2 FIFO for both linkers, rank of a taken head from `head_rank` | 114.7 | 113.2 | 5,322 | 7,070 | 129 | 4,800 |
+| sort-h2 | as sort-h1, `head_rank` removed and the rank taken from the read port | 114.8 | 117.3 | 5,293 | 7,000 | 129 | 4,779 |
+| sort | sort-h2 with the lane 2 owner cleared by reset and a simpler lane 2 room flag (committed) | 120.4 | 118.8 | 5,309 | 7,000 | 129 | 4,791 |
+| sort-hx | as sort-h2, staging registers replaced by an AND-OR funnel from `held_record` (not kept) | 120.0 | 123.6 | 6,527 | 3,368 | 129 | 6,013 |
+
+The header held its 14 sums and 42 flags for one cycle in `sums_hold` and
+`flags_hold` before they were copied into `input_header_data`. They now go
+into `input_header_data` at `cluster_done`, and only the count fields are
+loaded six cycles later. This relies on the linker sampling the header only
+with `input_header_write`, which `cone_linker` does, and on the next
+`cluster_done` coming at least 60 cycles later. The rank of a taken head came
+from `held_rank`, a copy of `head_rank`, which in turn is always the read
+port minus one. The staging registers now take the port rank itself, which is two
+past the taken head by then, and `order_key` forms ~rank as 1 minus it. That
+removed 140 flip-flops, and the 70 of `head_rank` had their enable on the take
+loop.
+
+Lane 2 had a FIFO per linker because the last writes of one event overlap the
+first of the next. Lane 2 now takes only from cycle 10 of an event on
+(`LANE2_FIRST`), and its one FIFO is flushed in cycle 9, the cycle in which the
+previous event reads its last position at the latest. An owner bit gives the
+lane 2 head to the writer of its event only. Lane 1 alone takes 57 heads in
+the window, so lane 2 has 49 cycles for the 7 or more that it must add, and it
+is still stopped by its reservation count. This saved 43 DPR16X4 (258 LUT4 in
+the synthesis count).
+
+Seed 1 of the committed run is limited by the writer's look-ahead compare and
+seed 2 by the take loop, neither of which we changed except that the lane 2
+key RAM now feeds both writers:
+
+```
+seed 1
+clk-to-q   0.46   0.46 read_pointer[1] copy
+routing    1.04   1.50
+logic      0.21   1.71 head_keys_2 DPRAM read
+logic      0.21   3.43 energy compare
+logic      0.21   6.00 equality and tie merge
+logic      0.21   8.19 second_wins_next
+setup      0.00   8.31 second_wins
+1.92 ns logic, 6.39 ns routing
+
+seed 2
+clk-to-q   0.46   0.46 key_high
+routing    1.60   2.06
+logic      0.38   3.22 comparator carry out
+logic      0.21   4.74 decide[0].any4
+logic      0.21   5.49 decide[0].p
+logic      0.21   7.35 decide[0].lane_take.taken
+logic      0.21   8.30 live_update[0].next_live
+setup      0.00   8.42 live[0]
+2.46 ns logic, 5.96 ns routing
+```
+
+The runs between sort-h1 and the committed one (113.2 to 120.4 MHz) have the
+same two loops, so we read their spread as placement, as between sort-r10 and
+sort-r11.
+
+Where the committed design spends its logic (synthesis count):
+
+| Part | LUT4 | FF |
+|---|---|---|
+| 91 head comparators, 637 CCU2C | 1,274 | |
+| two lane funnels, OR over the 14 staging registers of each lane | 1,350 | 3,918 |
+| held head records, 14 of 134 bits | | 1,876 |
+| three lane FIFOs with two key copies each, 129 DPR16X4 | 774 | |
+| writer record multiplexers and write data | 276 | 276 |
+| header output register | | 241 |
+| head keys | | 196 |
+| list counts, read ports and everything else | 1,117 | 493 |
+
+Two other levers gave nothing. The 14-bit `>=` of the head
+comparators already maps to 7 CCU2C and no LUT, and one 22-bit carry chain for
+the writer's compare came out 21 LUT4 larger than the split compare
+(synthesis only, not kept). The two copies of each head key in the RTL are
+merged by yosys into one, so there is no duplicate to remove.
+
+The aims cannot both be met with the present read port. A head can be taken
+in consecutive cycles, and then the sorter needs the record of rank h and the
+energy of rank h + 1 in the same cycle from a port that reads one rank, so
+every layer must hold its head record (1,876 FF). Up to 64 records leave these
+14 registers per 60-cycle event, and one 14-to-1 selection moves at most one
+record per cycle, so two selections of about 139 bits are needed. With the
+staging registers cleared by their synchronous reset, each selection is a
+plain OR of 5 LUT4 per bit and costs 14 FF per bit. Without them it is an
+AND-OR of about 9 LUT4 per bit. sort-hx measures the second way: 3,368 FF and
+120.0 and 123.6 MHz, but 1,218 LUT4 more than the committed design. We kept the
+staging registers because the image is short of LUT4 (210%) far more than of
+flip-flops (117%). If flip-flops become the limit, sort-hx is a change of the
+staging block only and passes the same smoke test (300 events). Meeting both
+aims needs a different interface, for example a second read address on the
+clusterers' lists for `rank_record` alone, so that a record can be fetched by
+pointer when it is written. That costs a read port in each of the 14
+clusterers and was not studied further.
+
+What was run on the committed files: `make unit-sort` (48,313 checks, 0
+failed, latency 7), the same testbench on the case list of `unit-sort-long`
+(668,713 checks over 5,074 events, 0 failed), `make sortfinal-sort-smoke`
+(300 events, 16,600 records, 0 errors), `make sortfinal-faults` (all 9 sorter
+faults and the 6 finalize faults detected), `make sortfinal-lint`, the
+trigger path smoke test of `mk/top.mk` in all six phase cases (17 passed, 0
+failed in every case, 498 frames against the model with 13 core and link
+resets, and the same with the sorter of sort-h0), and the four-state run of
+the top level (2 passed, 0 failed). The long unit run, the trigger path test
+and the four-state run were built in `build/sort/` with the commands of their
+make targets. The two new planted faults, `lane2_flushed_early`
+(LANE2_FIRST 9) and `lane2_seen_by_both` (owner bit ignored), fail the smoke
+test with 24 and 593 errors, and LANE2_FIRST 52 failed it too (42 errors),
+because lane 2 then has too few cycles. `make sortfinal-sort-ooc` fails as it
+must, since both seeds miss 133 MHz, and with a sorter that does not parse it
+reports "no report from seed 1" and seed 2 and exits non-zero. The FIFO
+pointer increment keeps the text of row 2 of `tests/mutations.tsv`, and that
+planted fault (increment by 0) fails the smoke test with 16,598 errors.
+
+Not checked: seeds other than 1 and 2, the system testbench, and the whole
+image's placement with the new figures. The budget table of the
+specification (Device budget) still gives sort-r11's 5,565 LUT4.
+
+## Timing runs up to sort-r11
 
 | Run | Change | Fmax seed 1 (MHz) | Fmax seed 2 (MHz) | LUT4 | FF | RAMW |
 |---|---|---|---|---|---|---|
@@ -30,7 +160,7 @@ schedule are unchanged.
 | sort-r8 | two copies of each head key, incrementers written out | 108.6 | 111.8 | 5,617 | 7,386 | 168 |
 | sort-r9 | key part of each FIFO entry in its own RAM with its own read pointer | 107.7 | 105.1 | 5,591 | 7,386 | 172 |
 | sort-r10 | next live flag in a kept module | 118.4 | 119.5 | 5,583 | 7,386 | 172 |
-| sort-r11 | as sort-r10, head valid bit in its own register (committed) | 116.3 | 117.2 | 5,565 | 7,386 | 172 |
+| sort-r11 | as sort-r10, head valid bit in its own register (committed before the area work) | 116.3 | 117.2 | 5,565 | 7,386 | 172 |
 | sort-r12 | record rank taken from the port, writer operands chosen before one compare (not kept) | 113.6 | 116.1 | 5,623 | 7,316 | 172 |
 
 Every version from sort-r1 on passed `make sortfinal-sort-smoke` (300 events)
@@ -140,12 +270,12 @@ the netlist (`nextpnr-ecp5 --pack-only`) showed where the rest goes:
 
 A 14-bit `>=` costs 19 LUT4 after packing. Written as an addition or as a
 subtraction with an explicit borrow it came out at 37 and 23. The four FIFOs
-are needed because the last writes of one event and the first of the next
-share cycles. The first four parts alone come to about 4,500 LUT4, so the
+were needed because the last writes of one event and the first of the next
+share cycles (the area work above shares the lane 2 FIFO). The first four parts alone come to about 4,500 LUT4, so the
 budget cannot be met without a different structure, and no structure was found
 that keeps the schedule and costs less.
 
-## The committed run and the last attempt
+## sort-r11 and the last timing attempt
 
 sort-r11 differs from sort-r10 only in a register that lint asked for, and its
 two seeds (116.3 and 117.2 MHz) against sort-r10's (118.4 and 119.5 MHz) show
