@@ -66,7 +66,19 @@ link-fault: tests/tb/link_smoke_tb.v $(LINK_RTL)
 	grep -q '^FAIL$$' $(LINK_BUILD)/fault/limit.log
 	grep -q '^ERROR event 5' $(LINK_BUILD)/fault/limit.log
 
-# full place and route, six to eight minutes per seed
-LINK_OOC_SEED ?= 1
+# Full place and route on grade 7, both seeds side by side (two cores, about ten
+# minutes). ooc.sh stops before its summary when a seed misses 80 MHz, so the
+# summaries are printed here from fresh reports.
+LINK_OOC_SEEDS := 1 2
 link-ooc:
-	flow/ooc.sh link cone_linker 80 7 $(LINK_OOC_SEED) $(LINK_RTL)
+	mkdir -p $(LINK_BUILD)
+	rm -f $(foreach seed,$(LINK_OOC_SEEDS),build/ooc/link-s7-seed$(seed)/report.json)
+	status=0; pids=; \
+	for seed in $(LINK_OOC_SEEDS); do \
+	    flow/ooc.sh link cone_linker 80 7 $$seed $(LINK_RTL) > $(LINK_BUILD)/ooc-seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(LINK_OOC_SEEDS); do \
+	    echo "seed $$seed"; python3 flow/report.py build/ooc/link-s7-seed$$seed/report.json 80 || status=1; \
+	done; \
+	exit $$status

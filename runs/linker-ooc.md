@@ -7,7 +7,10 @@ nextpnr-ecp5 0.11 with `--placer static`, no allow-fail option), two seeds side
 by side. The target is not met. The first three attempts reached 57.60 MHz at
 best (run 5). The fourth attempt, at the end, aimed at half the area, cut it
 by about a quarter and reached 61.48 and 59.47 MHz (run 16, the design in the
-repository).
+repository). The fifth attempt tried top-2 trees for the cold candidates and
+a cheaper fetch of their state. Its best, run 24, took 16,622 TRELLIS_COMB at
+59.52 and 58.15 MHz, and it was not kept, because it gives up the seed that
+met 60 MHz for 6% of the area.
 
 | Run | Design | Fmax seed 1 | Fmax seed 2 | TRELLIS_COMB | TRELLIS_FF | EBR | MULT18 | Latency |
 |---|---|---|---|---|---|---|---|---|
@@ -17,6 +20,7 @@ repository).
 | 4 | third attempt: narrow cold select, held state fetched by one-hot, distance of the joined state in the next decision | 52.60 MHz | 51.96 MHz | 22,287 | 8,807 | 13 | 4 | 72 cycles |
 | 5 | run 4 with a shifting recency list, k from threshold masks, S read in the select stage | 55.61 MHz | 57.60 MHz | 22,756 | 8,942 | 13 | 4 | 72 cycles |
 | 16 | fourth attempt: k for the candidates only, sums in one block RAM, counters a cycle late, winner as an index | 61.48 MHz | 59.47 MHz | 17,652 | 8,223 | 15 | 4 | 72 cycles |
+| 24 | fifth attempt: cold candidates' S and axis from one RAM per group | 59.52 MHz | 58.15 MHz | 16,622 | 5,103 | 15 | 4 | 72 cycles |
 
 Fmax is the figure after routing. Latency is `event_start` to `table_ready`
 as the smoke testbench sees it. TRELLIS_COMB counts LUT4s, the halves of
@@ -503,3 +507,174 @@ and 2 were run. Runs 6, 7, 8, 10 and 12 ran seed 1 only, because they
 decided between variants. The area figures of the pieces come from
 pack-only runs, not from placement. The tests on the final design are listed
 in the linker's description (section Status).
+
+## Fifth attempt: top-2 trees and the cold state in a RAM
+
+The aim was at most 10,000 TRELLIS_COMB per linker and at least 60 MHz on
+grade 7 on both seeds, with the linking rule, the ports, the latency of 72
+cycles and the timing of `energy_write` unchanged. Neither is met. Its best
+design reads the state of its cold candidates from one small RAM per group and
+keeps the pairwise order of run 16. It takes 16,622 TRELLIS_COMB (run 24,
+1,030 fewer than run 16) and reached 59.52 and 58.15 MHz against 61.48 and
+59.47. The loop must hold 60 MHz on grade 7, and run 16 does on seed 1, so run
+24 was not kept and the repository still holds run 16. The top-2 trees that this attempt set out to build
+saved another 800 but lost 3 to 6 MHz, and they are not in the repository.
+
+### Where a tree can drop the entries in flight
+
+A decision is known as a mask from the cycle after it. A tree node that keeps
+the best and the second best of its inputs stays exact when one of them is
+masked before the node compares, but when a mask arrives after the node has
+reduced its inputs, the node's second best may be the wrong one. So every cycle
+between the masks and the decision costs one more kept entry at every node. The
+masks of slots n - 3 and n - 2 are known in stage c at the latest, and slot
+n - 1 decides during stage c, so one spare is enough only if the whole
+reduction after the masks fits in stage c. A tree spread over stages a and c
+would need the best three at every node, which the fourth attempt already
+found dearer than the pairwise order. A top-2 tree over all 64 entries in
+stage c alone is six levels of compare and select, about 20 ns by the
+calibration of the first attempt. We therefore put top-2 trees inside the
+groups, with the order of each pair taken in stage a and the merges in stage c,
+and kept the spare per group and the eight cold candidates.
+
+### Cold state from a RAM
+
+The fourth attempt fetched `du` and `dv` of each cold candidate with a
+registered one-hot from copies of all 64 differences held one stage longer, and
+read S and bitlen(S) in stage c from two RAM copies per group. Here one
+distributed RAM per group holds S, bitlen(S) and the axis of its eight entries,
+written with the entry array, and the decision reads it by the registered local
+index and forms `du` and `dv` with one subtraction each. This removes 3,120
+flip-flops and about 1,050 TRELLIS_COMB (run 19 against run 16), but the cold
+candidates' joined state now starts with a RAM read and a subtraction, and
+that path is the worst of run 19 on both seeds:
+
+```
+run 19, seed 1, 17.13 ns
+Info:   clk-to-q  0.46  0.46 Source cold_local[0]_TRELLIS_FF_Q_1.Q
+Info:      logic  0.21  3.62 Source group[0].state_store.0.9$DPRAM_COMB3.F
+Info:      logic  0.38  7.42 Source $nextpnr_CCU2C_1111$CCU2_COMB0.F
+Info:      logic  0.21 11.12 Source group[0].state_store.0.2_DO_3_CCU2C_B1_S1_LUT4_Z.F
+Info:      logic  0.21 17.01 Source pick_x_u_LUT4_Z_10.F
+Info:      setup  0.00 17.13 Source recent_x_u[0]_TRELLIS_FF_Q_10.DI
+Info: 4.94 ns logic, 12.19 ns routing
+```
+
+### Runs
+
+All runs used `flow/ooc.sh` on grade 7 with an 80 MHz target, so every one of
+them reports the constraint as failed. Runs 17 to 23 read their RTL from copies
+under `build/link-five/`, run 24 is `make link-ooc` on the files of the attempt,
+which are the logic of run 19 with names and comments changed, and run 25 is a
+last try at the worst path of run 24 that did not help (its worst path still
+starts with 3.7 ns to the RAM output).
+
+| Run | Name | Design | Fmax seed 1 | Fmax seed 2 | TRELLIS_COMB | TRELLIS_FF | EBR | RAMW |
+|---|---|---|---|---|---|---|---|---|
+| 16 | link-varI | before this attempt | 61.48 MHz | 59.47 MHz | 17,652 | 8,223 | 15 | 96 |
+| 17 | link-5a | top-2 tree per group of eight, cold state from a RAM per group | 55.07 MHz | 54.13 MHz | 15,787 | 4,911 | 15 | 88 |
+| 18 | link-5b | run 17 with groups of 16 (four cold candidates) | 42.04 MHz | | 14,413 | 4,843 | 15 | 44 |
+| 19 | link-5c | pairwise order of run 16, cold state from a RAM per group | 58.38 MHz | 59.08 MHz | 16,598 | 5,103 | 15 | 88 |
+| 20 | link-5d | run 17 with the entry of recency slot 1 masked in stage a | 52.36 MHz | | 15,742 | 4,847 | 15 | 88 |
+| 21 | link-5e | run 20 with the differences fetched as in run 16, S from the RAM | 52.96 MHz | | 16,208 | 7,727 | 15 | 48 |
+| 22 | link-5k | run 20 with an invalid bit per entry and the pair order taken on valid entries | 55.43 MHz | 55.25 MHz | 15,810 | 4,847 | 15 | 88 |
+| 23 | link-5m | run 22 with the fetch of run 21 | 53.42 MHz | 51.16 MHz | 16,241 | 7,727 | 15 | 48 |
+| 24 | link | run 19 cleaned up, `make link-ooc`, not kept | 59.52 MHz | 58.15 MHz | 16,622 | 5,103 | 15 | 88 |
+| 25 | link-5p | run 24 with a second copy of the local index for the RAM read only | 57.24 MHz | | 16,600 | 5,103 | 15 | 88 |
+
+Fmax is after routing. Every run has 4 MULT18X18D and a latency of 72 cycles.
+On grade 8 (seed 1 only) run 22 reached 65.33 MHz and run 19 66.56 MHz.
+
+Four more variants were only synthesized and packed (`synth_ecp5 -nowidelut`,
+then `nextpnr-ecp5 --pack-only`), against 17,778 TRELLIS_COMB for the files of
+run 16 in the same flow: groups of 32 with two cold candidates 14,017, run 18
+with `du` and `dv` computed in one carry chain 14,365 (against 14,413, so the
+shared chain is not worth it), and pairs registered sorted in stage a with the
+four cross comparisons of each quad taken in stage c 16,519.
+
+**Trees (runs 17, 18, 20, 22).** The tree costs 811 TRELLIS_COMB less than the
+pairwise order with the same fetch (run 17 against run 19). The pairwise order
+makes stage c pure logic over registered comparison bits, and the tree puts two
+comparisons in series behind the masks. In run 17 stage c was the worst path
+on seed 1, with about eight LUT levels before the first carry chain:
+
+```
+run 17, seed 1, 18.16 ns
+Info:   clk-to-q  0.46  0.46 Source front_local[6]_TRELLIS_FF_Q.Q
+Info:      logic  0.40 12.15 Source group[6].select.chosen_..._CCU2C_B0_COUT_CCU2C_CIN$CCU2_COMB1.FCO
+Info:      logic  0.21 18.04 Source group[6].select.chosen_LUT4_Z_2.F
+Info:      setup  0.00 18.16 Source cold_local[6]_TRELLIS_FF_Q_2.DI
+Info: 4.35 ns logic, 13.81 ns routing
+```
+
+Masking the entry of recency slot 1 already in stage a (its decision is known
+there) and keeping an invalid bit per entry took stage c off the worst path
+(run 22), and the cold join from the RAM became the worst, at 18.04 and 18.10
+ns. Fetching the differences as in run 16 instead (runs 21 and 23) cost about
+450 TRELLIS_COMB and did not help: the worst paths went to the loop into the
+group's hit (run 21), to the S read in the decision and back to stage c (run
+23). Groups of 16 (run 18) would cut
+the decision to seven candidates and save another 1,374 TRELLIS_COMB, but
+stage c then has three merges in series and reached 42 MHz (23.78 ns, 17.14 ns
+of it routing).
+
+### Where this leaves the linker
+
+Run 24 is 16,622 TRELLIS_COMB, two of them 33,244 against 35,304 for run 16
+and 13,000 in the plan, and 1 to 2 MHz slower than run 16. Run 24 has the same
+worst path as run 19 on both seeds (16.80 and 17.20 ns), the cold candidates'
+joined state behind the RAM read.
+
+The smallest complete design we routed is run 18 at 14,413, and the smallest
+packed is 14,017 with two groups. None of them comes near 10,000. The 64
+distance units alone are about 4,350 (fourth attempt). The eight trees of run
+17 come to about 4,900, the 5,737 of the pairwise order and group selects
+measured in the fourth attempt less the 811 that run 17 saves against run 19.
+Each decision candidate costs about 340 (run 18 against run 17, four
+candidates fewer but a deeper tree). The position, the sums, the input and the
+recency list come on top. A linker of 10,000 needs fewer distance units or
+fewer decision candidates than one record per cycle over 64 entries gives with
+this structure. We found no such structure, and the budget of the plan needs
+to be revisited with these figures.
+
+The worst paths of runs 17 and 19 to 25 were the decision loop, the loop into a
+group's hit, the cold candidates' joined state and stage c, between 16.8 and
+19.6 ns on grade 7 and each mostly routing (12 to 14 ns). Shortening one of
+them by a LUT level only moves the worst path to the next.
+
+### Checks of this attempt
+
+On the run 24 design `make unit-link` (25,110 checks, none failed), `make
+unit-link-long` (131,870 checks, none failed), `make link-smoke` (two seeds of
+120 events and the five model cases) and `make link-fault` pass, and the
+latency is 72 cycles. `make link-model` (the 2,000 heavy events, 12 minutes)
+gave no error. None of these testbenches looks at `energy_write`, so we
+also traced `energy_write`, `energy_index`, `energy_value` and `table_ready`
+in every cycle of the smoke testbench (seed 2, 120 events) on run 16's files
+and on run 24's. The two traces of 2,976 lines are identical. The
+same trace from a copy with the limit of k at 6 differs from line 53 on.
+
+The planted faults of `make link-fault`, moved to run 24's group file,
+still failed the smoke testbench (8 errors for the group without its second best,
+2 for the limit of k). The assertion that finds the planted line fails on a
+group file without it. On the tree of runs 22 and 23 we planted two faults of
+its own and ran the smoke testbench (seed 1): without the stage c mask of
+recency slot 0 it gave 26 errors, and without the stage a mask of the entry
+that is in recency slot 1 at stage c it gave 23. The files of runs 17 and 19
+to 23 and of the sorted-pair variant passed the smoke testbench (run 17 the
+whole `make link-smoke` and `make link-fault`, the others one seed). Run 18 and
+the two other packed variants were not simulated.
+
+`make link-ooc` now runs both seeds side by side and prints both summaries. It
+fails, as before, because neither seed reaches 80 MHz. The repository went
+back to run 16's files, with the planted faults at their old place, and the
+files of run 24 are not kept.
+
+### Not checked
+
+No run at 60 MHz was made and hold times were not looked at. Runs 18, 20, 21
+and 25 ran seed 1 only. The trigger path smoke test and the four-state
+testbench, which see the linker inside the image, were not run, because they
+build in other units' folders. The grade 8 figures are from seed 1 only. The area of the
+pieces is inferred from differences between whole designs, not from separate
+syntheses.
