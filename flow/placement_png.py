@@ -26,7 +26,11 @@ DEFAULT_COLOURS = {
     "sorter": (90, 220, 200),
     "linker": (250, 140, 0),
     "finalize": (120, 120, 250),
+    "trigger": (230, 230, 230),
 }
+
+# instances inside the trigger path, by generate block or instance name
+TRIGGER_UNITS = {"cluster": "cluster", "sort": "sorter", "link": "linker", "final_unit": "finalize"}
 
 
 def png(width, height, pixels):
@@ -63,7 +67,10 @@ def main():
         if not match:
             continue
         placed += 1
-        unit = re.split(r"[.\\/]", name.lstrip("\\"), maxsplit=1)[0]
+        parts = re.split(r"[.\\/]", name.lstrip("\\"), maxsplit=2)
+        unit = parts[0]
+        if unit == "trigger" and len(parts) > 1:
+            unit = TRIGGER_UNITS.get(re.sub(r"\[.*", "", parts[1]), "trigger")
         tiles.setdefault((int(match.group(1)), int(match.group(2))), unit)
     if not placed:
         sys.exit("placement_png.py: no cell has a placement (NEXTPNR_BEL)")

@@ -100,6 +100,29 @@ top-pnr: top-pack
 	    --textcfg $(TOP_BUILD)/chickweed_top.config --log $(TOP_BUILD)/pnr.log -q
 	python3 flow/report.py $(TOP_BUILD)/pnr_report.json | tee $(TOP_BUILD)/pnr_summary.txt
 
+# Development place and route of a smaller image. Only the first
+# TOP_DEV_LAYERS layers get a clusterer and the others publish empty lists, so
+# the rest of the trigger path, every clock and every pin are placed while the
+# whole image does not fit. It uses --timing-allow-fail and never counts for
+# sign-off.
+TOP_DEV_LAYERS ?= 2
+TOP_DEV_BUILD := $(TOP_BUILD)/dev-layers
+
+$(TOP_DEV_BUILD)/chickweed_top.json: $(TOP_SOURCES) $(TOP_HEADERS) | top-units
+	@mkdir -p $(TOP_DEV_BUILD)
+	yosys -q -l $(TOP_DEV_BUILD)/synth.log -p "read_verilog -sv $(TOP_SOURCES); \
+	    chparam -set CLUSTER_LAYERS $(TOP_DEV_LAYERS) trigger_path; \
+	    synth_ecp5 -noflatten -top chickweed_top -json $@.tmp; tee -q -o $(TOP_DEV_BUILD)/synth_stat.txt stat" \
+	    && mv $@.tmp $@
+
+.PHONY: top-dev-pnr
+top-dev-pnr: $(TOP_DEV_BUILD)/chickweed_top.json top-pincheck
+	nextpnr-ecp5 --85k --package CABGA756 --speed $(TOP_SPEED) --json $< --lpf $(TOP_LPF) \
+	    --seed $(TOP_SEED) --placer static --timing-allow-fail --report $(TOP_DEV_BUILD)/report.json \
+	    --detailed-timing-report --write $(TOP_DEV_BUILD)/routed.json --log $(TOP_DEV_BUILD)/pnr.log -q
+	python3 flow/report.py $(TOP_DEV_BUILD)/report.json | tee $(TOP_DEV_BUILD)/summary.txt
+	python3 flow/placement_png.py $(TOP_DEV_BUILD)/routed.json $(TOP_DEV_BUILD)/placement.png
+
 # Register slice under random requests and resets, at the far clock rates of
 # 120, 100, 60 and 40 MHz. A copy without the reload at release must fail.
 TOP_SLICE_SOURCES := rtl/top/reset_sync.v rtl/top/sync_level.v

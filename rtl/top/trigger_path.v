@@ -8,7 +8,12 @@
 // fixed tx phase while the rest of the frame is still being written. An event
 // that a core reset or a missing commit may have damaged is never committed,
 // so its slot idles.
-module trigger_path (
+module trigger_path #(
+    // Development builds only: layers from CLUSTER_LAYERS up get no
+    // clusterer and publish empty lists, so that a smaller image can be
+    // placed. Every release and every test uses 14.
+    parameter integer CLUSTER_LAYERS = 14
+) (
     // cell streams
     input  wire             core_clk,
     input  wire             core_reset,
@@ -172,6 +177,7 @@ module trigger_path (
     genvar layer;
     generate
         for (layer = 0; layer < LAYERS; layer = layer + 1) begin : cluster
+            if (layer < CLUSTER_LAYERS) begin : built
             cluster_layer unit (
                 .clk(core_clk),
                 .rst(core_reset),
@@ -199,6 +205,17 @@ module trigger_path (
                 .check_done(check_done[layer]),
                 .check_error(check_error[layer])
             );
+            end else begin : empty
+                assign cluster_done[layer] = cluster_done[0];
+                assign cluster_reject[layer] = 1'b0;
+                assign cluster_count[6*layer +: 6] = 6'd0;
+                assign layer_sum[13*layer +: 13] = 13'd0;
+                assign rank_energy[13*layer +: 13] = 13'd0;
+                assign unit_record[138*layer +: 138] = 138'd0;
+                assign geometry_read_data[32*layer +: 32] = 32'd0;
+                assign check_done[layer] = check_done[0];
+                assign check_error[layer] = 1'b0;
+            end
 
             reg [2:0] flags_held [0:FLAG_DEPTH];
 
