@@ -106,7 +106,7 @@ top-pnr: top-pack
 # whole image does not fit. It uses --timing-allow-fail and never counts for
 # sign-off.
 TOP_DEV_LAYERS ?= 2
-TOP_DEV_BUILD := $(TOP_BUILD)/dev-layers
+TOP_DEV_BUILD = $(TOP_BUILD)/dev-layers$(TOP_DEV_LAYERS)
 
 $(TOP_DEV_BUILD)/chickweed_top.json: $(TOP_SOURCES) $(TOP_HEADERS) | top-units
 	@mkdir -p $(TOP_DEV_BUILD)
