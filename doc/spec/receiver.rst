@@ -23,7 +23,8 @@ Sample positions and offsets
 The IDDRX2F returns in each rx_sclk cycle four consecutive samples, Q0 the
 earliest and Q3 the latest. All pairs count offsets against one frame
 counter that runs from 0 to 71 on rx_sclk. Each layer holds its own copy,
-and the copies start equal without a reset, so they never differ. A marker is recognized at one of four sample positions
+a register of a counter that runs one cycle ahead. Neither has a reset, so
+the copies never differ. A marker is recognized at one of four sample positions
 ``b`` (0 to 3) in the cycle with counter value ``c``, and its offset is
 ``4c + b`` (0 to 287). The offset is the marker's first sample position plus
 12, taken modulo 288, so offsets keep the order of positions. The offsets of a
@@ -176,7 +177,11 @@ Layer event
 
 Each pair with a candidate runs its own frame from its marker. Its 70 payload
 words go through a four-bit CRC and a gearbox that cuts them into 17-bit
-cells. Pair ``2l`` delivers slots 0 to 15 and the upper 8 bits of slot 16,
+cells. A pair hands each cell over as the 20 gearbox bits that hold it, and
+the layer aligns the cell that it writes, so one aligner serves both pairs.
+Below cell ``k`` of either pair lie ``(3 - k)`` modulo 4 bits of the next
+cell, because both frames start the gearbox at a multiple of 4 bits (0 or
+8). Pair ``2l`` delivers slots 0 to 15 and the upper 8 bits of slot 16,
 pair ``2l+1`` the lower 9 bits of slot 16, slots 17 to 31 and the CRC. The
 layer CRC is checked without a serial pass over both halves. Pair ``2l`` runs
 a CRC register advanced by 280 zero bits (it holds ``A^280`` times the usual
@@ -466,6 +471,13 @@ Pair status bits 14 to 8 hold the current DELAYF tap, which is updated during
 the eye search, and bits 24 to 16 the offset of the pair's latest candidate
 (0 before the first). Bit 1 (marker in place) is the marker check of the
 pair's latest frame.
+
+The register block (``rx_registers``) reads these outputs for the register
+bus. It decodes the address into one select line per register word in the
+cycle that the slice hands a read over, and takes the word with an AND-OR of
+the selected lines in the next cycle, so the value is that of the outputs in
+that cycle and ``local_done`` follows a cycle later. Status bits that the
+receivers do not drive read as zero.
 
 Simulation models
 ~~~~~~~~~~~~~~~~~

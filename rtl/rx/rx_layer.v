@@ -14,13 +14,14 @@ module rx_layer (
     // first pair
     input  wire        first_eye_done,
     input  wire        first_candidate_new,
+    input  wire        first_adopt,
     input  wire [8:0]  first_offset,
     input  wire        first_frame_end,
     input  wire        first_marker,
     input  wire [15:0] first_crc,
     input  wire        first_cell_valid,
     input  wire [3:0]  first_cell_index,
-    input  wire [16:0] first_cell_data,
+    input  wire [19:0] first_cell_raw,
     input  wire [7:0]  first_tail,
     output reg         first_next,
     output reg         first_eye,
@@ -28,13 +29,15 @@ module rx_layer (
     // second pair
     input  wire        second_eye_done,
     input  wire        second_candidate_new,
+    input  wire        second_adopt,
     input  wire [8:0]  second_offset,
+    input  wire [8:0]  adopt_offset,
     input  wire        second_frame_end,
     input  wire        second_marker,
     input  wire [15:0] second_crc,
     input  wire        second_cell_valid,
     input  wire [3:0]  second_cell_index,
-    input  wire [16:0] second_cell_data,
+    input  wire [19:0] second_cell_raw,
     output reg         second_next,
     output reg         second_eye,
 
@@ -101,13 +104,28 @@ module rx_layer (
     reg [3:0]  verdict_data;
     reg        verdict_written;
 
+    // cell 0 has shift 0
     always @(posedge clk) begin
         if (second_cell_valid && second_cell_index == 4'd0)
-            middle_low <= second_cell_data[8:0];
+            middle_low <= second_cell_raw[11:3];
         if (first_frame_end)
             middle_data <= {first_tail, middle_low};
         if (complete)
             verdict_data <= {locked, first_marker, second_marker, crc_good};
+    end
+
+    // cell of the pair being written, aligned by its shift of -index modulo 4
+    wire [19:0] cell_raw = first_pending ? first_cell_raw : second_cell_raw;
+    wire [1:0]  cell_phase = first_pending ? first_cell_index[1:0] : second_cell_index[1:0];
+    wire [1:0]  cell_shift = {cell_phase[1] ^ cell_phase[0], cell_phase[0]};
+    reg  [16:0] cell_aligned;
+    always @* begin
+        case (cell_shift)
+            2'd1: cell_aligned = cell_raw[16:0];
+            2'd2: cell_aligned = cell_raw[17:1];
+            2'd3: cell_aligned = cell_raw[18:2];
+            default: cell_aligned = cell_raw[19:3];
+        endcase
     end
 
     always @(posedge clk or posedge reset) begin
@@ -132,10 +150,10 @@ module rx_layer (
             // that its own verdict closes.
             if (first_pending) begin
                 ram_address <= {pointer, 2'b00, first_cell_index};
-                ram_data <= {1'b0, first_cell_data};
+                ram_data <= {1'b0, cell_aligned};
             end else if (second_pending) begin
                 ram_address <= {pointer, 2'b01, second_cell_index};
-                ram_data <= {1'b0, second_cell_data};
+                ram_data <= {1'b0, cell_aligned};
             end else if (middle_pending) begin
                 ram_address <= {pointer, 6'd16};
                 ram_data <= {1'b0, middle_data};
@@ -169,7 +187,6 @@ module rx_layer (
     reg       first_waiting, second_waiting;
     reg       first_new_round, second_new_round;
     reg [8:0] first_round, second_round;
-    reg [8:0] first_from, second_from;
     reg       start_untried;
     reg [1:0] skip_events;
     reg [1:0] event_count;
@@ -183,16 +200,35 @@ module rx_layer (
     // then lies in the cyclic range (from, to] of the search. Landing on it
     // is not enough, because that candidate may be gone (a false marker of a
     // calibration payload) and no search would return to it.
+    //
+    // The compares are written out bit by bit so that they map to LUTs.
+    // As carry chains the six of them cost 24 CCU2C per layer.
+    function above;
+        input [8:0] a, b;
+        integer i;
+        begin
+            above = 1'b0;
+            for (i = 0; i < 9; i = i + 1)
+                above = (a[i] && !b[i]) || (a[i] == b[i] && above);
+        end
+    endfunction
+
     function passed;
         input [8:0] from, to, round;
         begin
-            passed = to > from ? round > from && round <= to : round > from || round <= to;
+            passed = above(to, from) ? above(round, from) && !above(round, to)
+                                     : above(round, from) || !above(round, to);
         end
     endfunction
 
     // The event verdict, a new candidate and the round test are taken a
     // cycle late through registers, to keep the CRC and offset compares off
     // the paths into the state machine.
+    //
+    // The round test compares the pair's offset, which is the start of its
+    // search until the adoption, with the engine's adopt_offset, which holds
+    // the new candidate for at least 70 cycles before it. The result is held
+    // from the adoption until it is used, the cycle after candidate_new.
     always @(posedge clk or posedge reset) begin
         if (reset) begin
             verdict_seen <= 1'b0;
@@ -206,8 +242,10 @@ module rx_layer (
             verdict_good <= event_good;
             first_adopted <= first_candidate_new;
             second_adopted <= second_candidate_new;
-            first_round_over <= passed(first_from, first_offset, first_round);
-            second_round_over <= passed(second_from, second_offset, second_round);
+            if (!(first_adopt || first_candidate_new))
+                first_round_over <= passed(first_offset, adopt_offset, first_round);
+            if (!(second_adopt || second_candidate_new))
+                second_round_over <= passed(second_offset, adopt_offset, second_round);
         end
     end
 
@@ -220,8 +258,6 @@ module rx_layer (
             second_new_round <= 1'b1;
             first_round <= 9'd0;
             second_round <= 9'd0;
-            first_from <= 9'd0;
-            second_from <= 9'd0;
             start_untried <= 1'b0;
             skip_events <= 2'd2;
             event_count <= 2'd0;
@@ -236,10 +272,6 @@ module rx_layer (
             second_next <= 1'b0;
             first_eye <= 1'b0;
             second_eye <= 1'b0;
-            if (first_next)
-                first_from <= first_offset;
-            if (second_next)
-                second_from <= second_offset;
 
             if (state != L_WAIT && !(first_eye_done && second_eye_done)) begin
                 state <= L_WAIT;

@@ -42,6 +42,12 @@ module rx_logic #(
 
     wire reset = rx_reset | restart_reset;
 
+    // Frame counter one cycle ahead of the layer copies. It has no reset,
+    // so every copy runs in step with it from configuration on.
+    reg [6:0] frame_ahead = 7'd2;
+    always @(posedge rx_sclk)
+        frame_ahead <= frame_ahead == 7'd71 ? 7'd0 : frame_ahead + 7'd1;
+
     // Turn of the bit-serial error counters
     reg [4:0] counter_phase = 5'd0;
     always @(posedge rx_sclk)
@@ -128,7 +134,7 @@ module rx_logic #(
             wire [15:0] first_crc, second_crc;
             wire        first_cell_valid, second_cell_valid;
             wire [3:0]  first_cell_index, second_cell_index;
-            wire [16:0] first_cell_data, second_cell_data;
+            wire [19:0] first_cell_raw, second_cell_raw;
             wire [7:0]  first_tail;
             wire        first_next, second_next, first_eye, second_eye;
             wire [6:0]  first_tap, second_tap;
@@ -150,16 +156,12 @@ module rx_logic #(
             wire layer_reset = reset_chain[1];
 
             // Frame counter, the reference of all bit offsets. Every layer
-            // has its own copy to keep the compares in the pairs local. The
-            // copies have no reset and start equal, so they never differ.
-            reg [6:0] frame_late = 7'd71;
-            reg [6:0] frame_count = 7'd0;
-            reg [6:0] frame_next = 7'd1;
-            always @(posedge rx_sclk) begin
-                frame_late <= frame_count;
-                frame_count <= frame_next;
-                frame_next <= frame_next == 7'd71 ? 7'd0 : frame_next + 7'd1;
-            end
+            // has its own copy to keep the compares in the pairs local.
+            wire [6:0] frame_late, frame_count, frame_next;
+            rx_frame_copy frame (
+                .clk(rx_sclk), .frame_ahead(frame_ahead),
+                .frame_next(frame_next), .frame_count(frame_count), .frame_late(frame_late)
+            );
 
             rx_search search (
                 .clk(rx_sclk), .reset(layer_reset), .frame_count(frame_late), .frame_next(frame_count),
@@ -183,7 +185,7 @@ module rx_logic #(
                 .adopt(adopt[0]), .stop(stop[0]), .adopt_offset(adopt_offset), .offset(first_offset),
                 .frame_end(first_frame_end), .end_marker(first_marker), .marker_in_place(first_in_place),
                 .crc_final(first_crc), .cell_valid(first_cell_valid), .cell_index(first_cell_index),
-                .cell_data(first_cell_data), .tail(first_tail)
+                .cell_raw(first_cell_raw), .tail(first_tail)
             );
 
             rx_pair #(.SECOND(1)) second (
@@ -192,7 +194,7 @@ module rx_logic #(
                 .adopt(adopt[1]), .stop(stop[1]), .adopt_offset(adopt_offset), .offset(second_offset),
                 .frame_end(second_frame_end), .end_marker(second_marker), .marker_in_place(second_in_place),
                 .crc_final(second_crc), .cell_valid(second_cell_valid), .cell_index(second_cell_index),
-                .cell_data(second_cell_data), .tail()
+                .cell_raw(second_cell_raw), .tail()
             );
 
             wire        ram_write;
@@ -202,17 +204,18 @@ module rx_logic #(
 
             rx_layer control (
                 .clk(rx_sclk), .reset(layer_reset), .counter_phase(counter_phase),
-                .first_eye_done(first_eye_done), .first_candidate_new(first_candidate_new),
+                .first_eye_done(first_eye_done), .first_candidate_new(first_candidate_new), .first_adopt(adopt[0]),
                 .first_offset(first_offset), .first_frame_end(first_frame_end),
                 .first_marker(first_marker), .first_crc(first_crc),
                 .first_cell_valid(first_cell_valid), .first_cell_index(first_cell_index),
-                .first_cell_data(first_cell_data), .first_tail(first_tail),
+                .first_cell_raw(first_cell_raw), .first_tail(first_tail),
                 .first_next(first_next), .first_eye(first_eye),
-                .second_eye_done(second_eye_done), .second_candidate_new(second_candidate_new),
+                .second_eye_done(second_eye_done), .second_candidate_new(second_candidate_new), .second_adopt(adopt[1]),
+                .adopt_offset(adopt_offset),
                 .second_offset(second_offset), .second_frame_end(second_frame_end),
                 .second_marker(second_marker), .second_crc(second_crc),
                 .second_cell_valid(second_cell_valid), .second_cell_index(second_cell_index),
-                .second_cell_data(second_cell_data),
+                .second_cell_raw(second_cell_raw),
                 .second_next(second_next), .second_eye(second_eye),
                 .locked(locked), .frame_done(layer_frame_done[l]),
                 .ram_write(ram_write), .ram_address(ram_address), .ram_data(ram_data),

@@ -3,7 +3,10 @@
 // The pair detects the marker at each of the four sample positions of a word
 // for its layer's search engine. Once the engine adopts an offset the pair
 // runs its own frame from the marker, feeds the 70 payload words through a
-// four-bit CRC and cuts them into 17-bit cells.
+// four-bit CRC and cuts them into 17-bit cells. A cell leaves as the 20 bits
+// of the gearbox that hold it, and the layer aligns the cell that it writes,
+// so one aligner serves both pairs. The shift follows from the cell index,
+// because every frame starts the gearbox at a multiple of 4 bits.
 module rx_pair #(
     parameter SECOND = 0
 ) (
@@ -25,7 +28,7 @@ module rx_pair #(
     output reg  [15:0] crc_final,
     output reg         cell_valid,
     output reg  [3:0]  cell_index,
-    output reg  [16:0] cell_data,
+    output reg  [19:0] cell_raw,
     output wire [7:0]  tail
 );
 
@@ -83,9 +86,9 @@ module rx_pair #(
         hit[3] <= history[8:1] == MARKER;
     end
 
-    // Frame from the marker of the adopted offset: positions 0 and 1 hold
-    // the marker, 2 to 71 the payload words.
-    reg  [6:0] position;
+    // Frame from the marker of the adopted offset: the boundary cycle and
+    // the one after it hold the marker, the next 70 the payload words.
+    reg        after_boundary;
     reg        frame_started;
     reg        frame_marker;
     reg  [3:0] payload;
@@ -125,7 +128,7 @@ module rx_pair #(
 
     always @(posedge clk or posedge reset) begin
         if (reset) begin
-            position <= 7'd0;
+            after_boundary <= 1'b0;
             frame_started <= 1'b0;
             frame_marker <= 1'b0;
             frame_end <= 1'b0;
@@ -135,14 +138,13 @@ module rx_pair #(
             gear_fill <= 5'd0;
             cell_valid <= 1'b0;
             cell_index <= 4'd0;
-            cell_data <= 17'd0;
+            cell_raw <= 20'd0;
         end else begin
             frame_end <= 1'b0;
             cell_valid <= 1'b0;
-            position <= position + 7'd1;
+            after_boundary <= boundary;
 
             if (boundary) begin
-                position <= 7'd1;
                 frame_end <= frame_started;
                 end_marker <= frame_marker;
                 crc_final <= crc_register;
@@ -153,7 +155,7 @@ module rx_pair #(
                 cell_index <= 4'd15;
             end else if (!running || adopt) begin
                 frame_started <= 1'b0;
-            end else if (frame_started && position != 7'd1) begin
+            end else if (frame_started && !after_boundary) begin
                 crc_register <= crc_nibble(crc_register, 4'b0000)
                               ^ (payload[0] ? COLUMN0 : 16'h0000) ^ (payload[1] ? COLUMN1 : 16'h0000)
                               ^ (payload[2] ? COLUMN2 : 16'h0000) ^ (payload[3] ? COLUMN3 : 16'h0000);
@@ -163,12 +165,7 @@ module rx_pair #(
                     gear_fill <= fill_next - 5'd17;
                     cell_valid <= 1'b1;
                     cell_index <= cell_index + 4'd1;
-                    case (fill_next[1:0])
-                        2'd1: cell_data <= gear_next[16:0];
-                        2'd2: cell_data <= gear_next[17:1];
-                        2'd3: cell_data <= gear_next[18:2];
-                        default: cell_data <= gear_next[19:3];
-                    endcase
+                    cell_raw <= gear_next;
                 end
             end
         end
@@ -176,5 +173,14 @@ module rx_pair #(
 
     assign tail = gear[7:0];
     assign marker_in_place = frame_marker;
+
+`ifndef SYNTHESIS
+    // the gearbox shift of cell k is -k modulo 4
+    wire [3:0] next_index = cell_index + 4'd1;
+    always @(posedge clk)
+        if (!reset && !boundary && running && !adopt && frame_started && !after_boundary && fill_next >= 5'd17
+                && fill_next[1:0] != {next_index[1] ^ next_index[0], next_index[0]})
+            $error("rx_pair: cell %0d with gearbox shift %0d", next_index, fill_next[1:0]);
+`endif
 
 endmodule

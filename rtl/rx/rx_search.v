@@ -122,24 +122,39 @@ module rx_search (
 
     // The centre is worked out in two registered steps while S_CENTER
     // waits, which keeps the run compare and the adders off the state paths.
-    reg  [3:0] final_start;
-    reg  [4:0] final_length;
+    // The first step takes the last point of both runs in parallel with the
+    // compare, so that the second step is left with one adder and tables.
+    wire [3:0] run_last = run_start + run_length[3:0] - 4'd1;
+    wire [3:0] best_last = best_start + best_length[3:0] - 4'd1;
+    reg  [3:0] final_start, final_last;
+    reg        final_empty;
     always @(posedge clk) begin
         final_start <= closed_start;
-        final_length <= closed_length;
+        final_last <= run_better ? run_last : best_last;
+        final_empty <= closed_length == 5'd0;
     end
 
-    wire [3:0] final_last = final_start + final_length[3:0] - 4'd1;
-    wire [4:0] low_end = {final_last, 1'b0} - 5'd10;
-    wire [5:0] high_end = {1'b0, final_start, 1'b0} + 6'd10;
+    // a run from point 0, and a run to point 15
+    reg  [4:0] low_center, high_center;
+    always @* begin
+        case (final_last)
+            4'd0, 4'd1, 4'd2, 4'd3, 4'd4: low_center = 5'd0;
+            default: low_center = {final_last, 1'b0} - 5'd10;
+        endcase
+        case (final_start)
+            4'd11, 4'd12, 4'd13, 4'd14, 4'd15: high_center = 5'd31;
+            default: high_center = {final_start, 1'b0} + 5'd10;
+        endcase
+    end
+
     reg  [4:0] center;
     always @* begin
         if (final_start == 4'd0 && final_last == 4'd15)
             center = 5'd16;
         else if (final_start == 4'd0)
-            center = final_last < 4'd5 ? 5'd0 : low_end;
+            center = low_center;
         else if (final_last == 4'd15)
-            center = high_end[5] || high_end[4:0] == 5'd31 ? 5'd31 : high_end[4:0];
+            center = high_center;
         else
             center = final_start + final_last;
     end
@@ -149,7 +164,7 @@ module rx_search (
     reg [1:0] center_wait;
     always @(posedge clk) begin
         center_tap <= center;
-        center_empty <= final_length == 5'd0;
+        center_empty <= final_empty;
     end
 
     wire [1:0] check_result = hit_candidate ? POINT_SAME : hit_shifted ? POINT_SHIFT : POINT_MISS;

@@ -168,3 +168,153 @@ read of layer 13 (5.05 ns clock to output, 2.08 ns routing into
 
 Not met: rx_sclk at 160 MHz, best figure now 157.2 MHz. Not checked, as
 before: seeds 3 and 4, grade 8 and the I/O primitives.
+
+## Run 13, area of the receivers and their register block
+
+The image needs about twice the device's logic, and the receivers were
+14,043 LUT4 out of context against the 8,400 of the plan, with the read
+select of `rtl/top/rx_registers.v` on top of that. This run cuts both
+without changing what the receivers do. In the equivalence runs below every
+output of `rx_logic` and every register read stayed the same, bit for bit
+and cycle for cycle, and a register read now completes one rx_sclk cycle
+later.
+
+We first measured where the area goes with a hierarchical synthesis of the
+receive logic and the register block together, as the image connects them
+(`make rx-area`, `synth_ecp5 -nowidelut -noflatten` of
+`flow/rx_unit.v`, LUT4 equivalents with a CCU2C counted as 2). The
+reference is commit 7cbce201 with the same flow.
+
+| Module | Count | LUT4 eq, before | LUT4 eq, after | FF, before | FF, after |
+|---|---|---|---|---|---|
+| rx_search | 14 | 5,768 | 5,852 | 2,142 | 2,142 |
+| rx_layer | 14 | 3,514 | 4,116 | 1,876 | 1,624 |
+| rx_pair, both | 28 | 4,452 | 2,254 | 3,276 | 3,192 |
+| rx_registers | 1 | 2,387 | 1,688 | 34 | 120 |
+| rx_counter | 56 | 168 | 168 | 3,696 | 3,696 |
+| rx_reader | 14 | 392 | 392 | 546 | 546 |
+| rx_logic, rx_frame_copy | 1, 14 | 225 | 85 | 339 | 346 |
+| rx_restart, rx_event_ram | 1, 14 | 60 | 60 | 276 | 276 |
+| Total | | 16,966 | 14,615 | 12,185 | 11,942 |
+
+The changes, each checked by the equivalence run described below:
+
+* `rx_registers` decodes the address into one select line per register word
+  (84 lines) in the cycle that the slice hands the read over, and ORs the
+  selected word out of the four buses in the next. The old read was a mux
+  tree on the address bits, 2,387 LUT4 for 2,688 inputs. The AND-OR costs
+  about two thirds of a LUT4 per input, and the 14 status bits per pair that
+  the receivers never drive are left out of it.
+* The pairs no longer align their cells. A pair hands over the 20 gearbox
+  bits that hold a cell, and the layer aligns the one it writes, so one
+  17-bit 4:1 mux serves both pairs. The shift of cell ``k`` is ``-k`` modulo
+  4 in both pairs, because every frame starts the gearbox at 0 or 8 bits, so
+  it comes from the cell index. `rx_pair` asserts this in simulation.
+* The 7-bit position counter of a pair was only ever compared with 1, which
+  it reaches one cycle after a boundary while a frame runs, so it became a
+  flag.
+* The round test of `rx_layer` uses LUT compares, and takes the pair's own
+  offset as the start of the search and the engine's `adopt_offset` as its
+  end, which removes the two 9-bit start registers. `adopt_offset` holds the
+  candidate for at least 70 cycles before the adoption, and the result is
+  held from the adoption until it is read.
+* The 14 frame counter copies are registers of one counter that runs a cycle
+  ahead, instead of 14 counters with their own adders. They sit in a
+  `keep_hierarchy` module (`rx_frame_copy`), because synthesis merged the 14
+  equal registers into one otherwise.
+* The eye centre of `rx_search` takes the last point of both runs in its
+  first registered step (this costs area and was done for timing, see below).
+
+Equivalence was checked by `make rx-equivalence`, which takes the receive
+logic and `rx_registers` of commit 7cbce201 from git, runs them beside the
+current RTL under `rx_smoke_tb` (`tests/tb/rx_links_compare.v` stands in
+for `rx_links`) and compares every output on every edge of its clock, with a
+random register read every 4 to 11 cycles. On the final RTL the four runs
+(seed 1, the relock run, the rx reset run and the core reset run) passed
+their smoke checks with 0 mismatches over 73,084 rx_sclk cycles, 61,000
+core_clk cycles and 9,102 register reads. The run was seen to fail on three
+faults planted in copies of the RTL: the position flag held low (cell
+mismatches from 27.6 us on, and the smoke test failed), the marker bit
+dropped from the status mask (the smoke test passed, the register reads
+mismatched), and the second pair's gearbox started at 9 bits (the shift
+assertion stopped the run).
+
+The receivers' own checks passed unchanged on the final RTL: `make rx-smoke`
+(seeds 1 to 3, the relock run, the rx and core reset runs and both model
+runs, 819 s), `make tb-rx` (14 of 14 checks in each phase case), `make
+tb-top` (14 of 14, no RTL assertion) and `make tb-fourstate` (2 of 2).
+`make trigger-registers` passed (18 of 18), but it builds none of the
+changed files. `make rx-lint` and `make top-lint` are clean. None of these
+reads a receiver register over the bus, so the equivalence run is the only
+check of `rx_registers`.
+
+Out of context on grade 7, seeds 1 and 2 side by side, rx_sclk at 160 MHz
+and core_clk at 133 MHz as in runs 7 to 12. `make rx-ooc` places `rx_logic`
+alone as before, and `make rx-ooc-unit` places the unit with `rx_registers`,
+which also times the register read. Both targets exit non-zero, because
+rx_sclk misses 160 MHz on every seed.
+
+| Run | Design | LUT4 | FF | rx_sclk MHz, seeds 1 and 2 | core_clk MHz, seeds 1 and 2 |
+|---|---|---|---|---|---|
+| 12 | rx_logic before | 14,043 | 12,111 | 157.2, 154.1 | 141.6, 140.3 |
+| 13 | rx_logic after | 12,510 | 11,782 | 149.1, 157.9 | 149.9, 140.2 |
+| 13 | unit before (7cbce201) | 16,966 | 12,185 | 131.4, 124.1 | 148.8, 156.7 |
+| 13 | unit after | 14,615 | 11,942 | 158.9, 155.9 | 149.4, 147.4 |
+
+Report lines of the unit after (seed 2):
+
+```
+Info:     Total LUT4s:     14615/83640    17%
+Info:      Total DFFs:     11942/83640    14%
+Info: Max frequency for clock 'core_clk': 147.40 MHz (PASS at 133.01 MHz)
+ERROR: Max frequency for clock  'rx_sclk': 155.90 MHz (FAIL at 160.00 MHz)
+```
+
+The register read was the worst path of the unit before, from a pair's
+offset or marker register through the address mux into `local_read_data`
+(6 LUT levels, 5.9 ns of routing in seed 1). After the change the worst
+paths of the unit lie in the layer's CRC compare, from `crc_final` of a pair
+through the 16-bit compare into `event_good` or the CRC counter's `pending`
+(5 and 6 LUT levels, 4.7 and 4.8 ns of routing), logic that this work did
+not change. An earlier placement of the same register block had its AND-OR
+as the worst path at 150.0 MHz (seed 2), from a select line through 5 LUT
+levels with 5.2 ns of routing.
+
+`rx_logic` alone gave 149.1 and 157.9 MHz, against 157.2 and 154.1 MHz in
+run 12. The worst path of seed 1 runs inside the search engine of layer 3,
+from `hit` through the scan decode into one of the engine's registers
+(6 LUT levels, 1.71 ns logic, 5.00 ns routing). Seed 2 has its worst path
+inside `rx_layer` of layer 7, from a register of the verdict through the
+lock decode into another (6 LUT levels, 4.62 ns routing). The synthesized
+names do not tell which registers. Over this work, netlists that differ in
+small steps gave 143.5 to 157.9 MHz on seeds 1 and 2, always with the worst
+path in the engines or the layers' lock and verdict logic. The last two
+differ only by a lint fix that narrowed one wire, and moved from 152.6 and
+147.6 MHz to 149.1 and 157.9 MHz. One of those netlists had the eye centre as its worst
+path, from `final_length` through the `final_last` adder and the edge cases
+into `center_tap` (7 levels, 143.5 MHz in seed 1), hence the eye centre
+change above. We read the rest as placement spread, as in runs 11 and 12.
+On seed 3, placed the same way, the netlist of run 12 gave 151.7 MHz and the
+final one 154.0 MHz (157.5 MHz before the lint fix), so the netlists before
+and after lie within one spread.
+
+Not met: the aim of 10,000 LUT4 and 8,000 FF for the receivers with their
+register block (14,615 and 11,942), and rx_sclk at 154 MHz or more on both
+seeds for `rx_logic` alone (149.1 MHz on seed 1). Two structures hold most
+of what is left, and neither can change under the rules of this work:
+
+* The 56 error counters take 3,696 FF (a 32-bit turn register and a 32-bit
+  output register each), and their outputs feed the 1,792 counter inputs of
+  the read select. Both exist because `rx_links` has the four 32-bit buses
+  as ports, which the top level wires to `rx_registers` and which the
+  testbenches read directly (`tb_rx`, `rx_smoke_tb` and `tb_top` through
+  `rx_checks.vh`). With 56 count strobes in their place, the counters could
+  live in one EBR in `rx_registers`, saving about 3,500 FF and 1,100 LUT4
+  (estimate, not run). That changes the top level and three testbenches.
+* The 14 search engines are 40% of the logic. One engine for two layers
+  would save about 2,700 LUT4 and 1,000 FF (estimate, not run), but doubles
+  the eye search time of a layer and makes one layer's relock wait for its
+  neighbour, which changes the lock times and the status outputs.
+
+Not checked: grade 8, the I/O primitives, the image place and route, seed 4,
+the unit on seed 3, and `tb-system`.
