@@ -57,9 +57,11 @@ bits 8 to 0.
 
 A clusterer publishes its ranked list once per event with a one-cycle
 ``cluster_done`` strobe, together with ``cluster_count`` (6 bits, 0 to 32) and
-``layer_sum`` (13 bits). The list stays readable by rank for the next 60
-cycles: ``rank_energy`` returns E for ``rank_address`` in the same cycle, and
-``rank_record`` returns the record one cycle after the address.
+``layer_sum`` (13 bits). For a list published in cycle t0, ``rank_energy``
+returns E for a ``rank_address`` given in cycles t0 + 1 to t0 + 60, in the
+same cycle, and ``rank_record`` returns the record for an address given in
+t0 + 1 to t0 + 59, one cycle after the address. A rank at or above the count
+reads zero energy and a zero record.
 
 The sorter writes each event's sorted records into the input buffer of the
 linker that takes the event, linker A for even event slots and B for odd,

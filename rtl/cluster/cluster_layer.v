@@ -42,12 +42,35 @@ module cluster_layer #(
     // layer_verdict to cluster_done, checked by the smoke testbench
     localparam DONE_LATENCY = 47;
 
-    // Pass phase 0 is four cycles after the verdict. The map lookups take
+    // Pass phase 0 is two cycles after the verdict. The map lookups take
     // phases 3 to 34, the sweep 36 to 51, and the last rank update lands at
-    // the end of phase 42. cluster_done is high in phase 43, in which the
+    // the end of phase 42. cluster_done is high in phase 45, in which the
     // ranks are copied, so the list is readable from the cycle after it.
-    localparam PUBLISH_PHASE = DONE_LATENCY - 4;
+    localparam PUBLISH_PHASE = DONE_LATENCY - 2;
     localparam SWEEP_PHASE   = 36;
+
+    // Short counters and compares are written out as gates. nextpnr packs
+    // every carry chain with four extra cells, more than these need as LUT4.
+    function [8:0] increment(input [8:0] value);
+        reg carry;
+        begin
+            carry = 1'b1;
+            for (integer b = 0; b < 9; b = b + 1) begin
+                increment[b] = value[b] ^ carry;
+                carry        = carry & value[b];
+            end
+        end
+    endfunction
+
+    function lower(input [8:0] left, input [8:0] right);
+        reg result;
+        begin
+            result = 1'b0;
+            for (integer b = 0; b < 9; b = b + 1)
+                result = (!left[b] && right[b]) || (left[b] == right[b] && result);
+            lower = result;
+        end
+    endfunction
 
     // event counter
     // It steps at the verdict, so the cells after it carry the next event's
@@ -58,7 +81,7 @@ module cluster_layer #(
     initial event_number = 6'd0;
 
     always @(posedge clk)
-        if (layer_verdict) event_number <= event_number + 1'b1;
+        if (layer_verdict) event_number <= increment(event_number);
 
     //------------------------------------------------------------------
     // intake
@@ -101,7 +124,7 @@ module cluster_layer #(
             cell_count <= 6'd0;
             misordered <= 1'b0;
         end else if (in_valid) begin
-            cell_count <= position + (in_cell && !position[5]);
+            cell_count <= in_cell && !position[5] ? increment(position) : position;
             misordered <= (!in_first && misordered) || (in_cell && position != 6'd0 && !in_order);
         end
     end
@@ -109,17 +132,19 @@ module cluster_layer #(
     always @(posedge clk)
         if (in_cell) previous_key <= {in_energy, in_address};
 
-    // cells by position, two events deep
-    reg         pass_bank;
+    // cells by position
+    // One event deep is enough, because the pass reads position k two cycles
+    // after the verdict plus k, and the next event's cell k cannot be written
+    // before the end of that cycle.
     reg  [5:0]  phase;
     wire [16:0] position_cell;
 
-    cluster_ram_lut #(.W(17), .A(6)) cells (
+    cluster_ram_lut #(.W(17), .A(5)) cells (
         .clk           (clk),
         .write         (in_cell),
-        .write_address ({in_event[0], position[4:0]}),
+        .write_address (position[4:0]),
         .data          ({in_address, in_energy}),
-        .read_address  ({pass_bank, phase[4:0]}),
+        .read_address  (phase[4:0]),
         .q             (position_cell)
     );
 
@@ -141,7 +166,7 @@ module cluster_layer #(
             stale       <= 1'b1;
         end else begin
             if (clearing) begin
-                clear_count <= clear_count + 1'b1;
+                clear_count <= increment(clear_count);
                 if (clear_count == 9'd511) clearing <= 1'b0;
             end
             if (clearing)
@@ -161,29 +186,36 @@ module cluster_layer #(
     // so the map addresses come from flip-flops. An entry is seen by that read
     // one cycle after it is written. The read pointer is kept with its next
     // three values, so that no adder sits between the fill decision and the
-    // queue read. Entry: same address as the entry before, bank, tag,
-    // position, energy, address.
+    // queue read, and whether one or two entries wait is registered, so the
+    // fill decision comes from flip-flops too. Entry: same address as the
+    // entry before, bank, position, energy, address. The tag is kept once per
+    // bank, because the queue never holds two events of one bank.
     wire        fill_a, fill_b;
     wire        enqueue = in_cell && !clearing;
-    reg  [5:0]  queue_write, queue_written;
+    reg  [5:0]  queue_write;
+    reg         queue_one, queue_two;
     reg  [5:0]  queue_read, queue_read_1, queue_read_2, queue_read_3;
     reg  [9:0]  queue_last;
-    reg  [28:0] queue_head, queue_next;
-    wire        queue_one   = queue_written != queue_read;
-    wire        queue_two   = queue_one && queue_written != queue_read_1;
+    reg  [23:0] queue_head, queue_next;
+    reg  [4:0]  bank_tag [0:1];
     wire [5:0]  queue_ahead = fill_b ? queue_read_2 : fill_a ? queue_read_1 : queue_read;
     wire [5:0]  queue_after = fill_b ? queue_read_3 : fill_a ? queue_read_2 : queue_read_1;
-    wire [28:0] queue_even, queue_odd;
-    wire [28:0] queue_in = {queue_last == {in_event[0], in_address},
-                            in_event[0], in_event[5:1], position[4:0], in_energy, in_address};
+    wire [23:0] queue_even, queue_odd;
+    wire [23:0] queue_in = {queue_last == {in_event[0], in_address},
+                            in_event[0], position[4:0], in_energy, in_address};
+    wire [5:0]  head_event = {queue_head[22], bank_tag[queue_head[22]]};
+    wire [5:0]  next_event = {queue_next[22], bank_tag[queue_next[22]]};
 
     // Any start value is safe, since a false match only delays a write.
     initial queue_last = 10'd0;
 
     always @(posedge clk)
-        if (enqueue) queue_last <= {in_event[0], in_address};
+        if (enqueue) begin
+            queue_last             <= {in_event[0], in_address};
+            bank_tag[in_event[0]] <= in_event[5:1];
+        end
 
-    cluster_ram_lut #(.W(29), .A(4)) queue_even_half (
+    cluster_ram_lut #(.W(24), .A(4)) queue_even_half (
         .clk           (clk),
         .write         (enqueue && !queue_write[0]),
         .write_address (queue_write[4:1]),
@@ -192,7 +224,7 @@ module cluster_layer #(
         .q             (queue_even)
     );
 
-    cluster_ram_lut #(.W(29), .A(4)) queue_odd_half (
+    cluster_ram_lut #(.W(24), .A(4)) queue_odd_half (
         .clk           (clk),
         .write         (enqueue && queue_write[0]),
         .write_address (queue_write[4:1]),
@@ -209,36 +241,33 @@ module cluster_layer #(
     //------------------------------------------------------------------
     // pass control
     //------------------------------------------------------------------
-    // The pass starts three cycles after the verdict and runs on values taken
-    // then or in the cycle after it, because the next event's cells may
-    // follow the verdict at once. The count and the order flag are final one
-    // cycle after the verdict, when the last cell has left the intake. A
-    // flagged verdict empties the layer. The pass could start earlier, but
-    // DONE_LATENCY is part of the trigger path's schedule.
-    reg         verdict_seen, verdict_held, pass_load;
-    reg         pass_flagged, pass_misordered;
+    // The pass is loaded one cycle after the verdict, when the last cell has
+    // left the intake, and runs on values taken then or in the verdict cycle,
+    // because the next event's cells may follow the verdict at once. A
+    // flagged verdict empties the layer.
+    reg         verdict_seen;
+    reg         pass_bank, pass_flagged, pass_misordered;
     reg  [4:0]  pass_tag;
     reg  [5:0]  pass_count;
     reg  [12:0] pass_sum;
-    wire        pass_reading = phase < pass_count;
+    wire        pass_load    = verdict_seen;
+    wire        pass_reading = lower(phase, pass_count);
     wire        announce     = phase == PUBLISH_PHASE - 1;
     wire        publish      = phase == PUBLISH_PHASE;
-    wire        sweeping     = phase >= SWEEP_PHASE && phase < SWEEP_PHASE + 16;
+    reg         sweeping;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             verdict_seen <= 1'b0;
-            verdict_held <= 1'b0;
-            pass_load    <= 1'b0;
+            sweeping     <= 1'b0;
             phase        <= 6'd63;
         end else begin
             verdict_seen <= layer_verdict;
-            verdict_held <= verdict_seen;
-            pass_load    <= verdict_held;
+            sweeping     <= !pass_load && (phase == SWEEP_PHASE - 1 || (sweeping && phase != SWEEP_PHASE + 15));
             if (pass_load)
                 phase <= 6'd0;
             else if (phase != 6'd63)
-                phase <= phase + 1'b1;
+                phase <= increment(phase);
         end
     end
 
@@ -262,7 +291,6 @@ module cluster_layer #(
     // The cell is read here, so that the geometry address comes from a
     // register.
     reg       p1_valid;
-    reg [4:0] p1_position;
     reg [8:0] p1_address;
     reg [7:0] p1_energy;
 
@@ -275,7 +303,6 @@ module cluster_layer #(
     // entry comes back in p3. It is meant for the configuration state, where
     // the outputs idle, because the cell it displaces is clustered wrongly.
     always @(posedge clk) begin
-        p1_position <= phase[4:0];
         p1_address  <= table_read_enable ? table_read_address[10:2] : position_cell[16:8];
         p1_energy   <= position_cell[7:0];
     end
@@ -303,6 +330,7 @@ module cluster_layer #(
         .write_address (table_cell),
         .data          (table_write_data[29:0]),
         .read_address  (check_busy ? check_address_0 : p1_address),
+        .read_clear    (1'b0),
         .q             (geometry_0)
     );
 
@@ -312,6 +340,7 @@ module cluster_layer #(
         .write_address (table_cell),
         .data          (table_write_data[29:0]),
         .read_address  (check_busy ? check_address_1 : p1_address),
+        .read_clear    (1'b0),
         .q             (geometry_1)
     );
 
@@ -321,24 +350,11 @@ module cluster_layer #(
         .write_address (table_cell),
         .data          (table_write_data[19:0]),
         .read_address  (p1_address),
+        .read_clear    (1'b0),
         .q             (geometry_2)
     );
 
-    cluster_table_check check (
-        .clk        (clk),
-        .rst        (rst),
-        .start      (check_start),
-        .busy       (check_busy),
-        .address_0  (check_address_0),
-        .address_1  (check_address_1),
-        .word_0     (geometry_0),
-        .word_1     (geometry_1),
-        .done       (check_done),
-        .error      (check_error)
-    );
-
     reg       p2_valid;
-    reg [4:0] p2_position;
     reg [8:0] p2_address;
     reg [7:0] p2_energy;
 
@@ -348,7 +364,6 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p2_position <= p1_position;
         p2_address  <= p1_address;
         p2_energy   <= p1_energy;
     end
@@ -359,7 +374,6 @@ module cluster_layer #(
     // Every block RAM output is registered in the fabric before use, because
     // its clock-to-output time alone takes two thirds of the cycle.
     reg        p3_valid;
-    reg [4:0]  p3_position;
     reg [8:0]  p3_address;
     reg [7:0]  p3_energy;
     reg [59:0] p3_neighbors;
@@ -371,13 +385,25 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p3_position  <= p2_position;
         p3_address   <= p2_address;
         p3_energy    <= p2_energy;
         p3_neighbors <= {geometry_1, geometry_0};
         p3_u         <= geometry_2[19:10];
         p3_v         <= geometry_2[9:0];
     end
+
+    cluster_table_check check (
+        .clk        (clk),
+        .rst        (rst),
+        .start      (check_start),
+        .busy       (check_busy),
+        .address_0  (check_address_0),
+        .address_1  (check_address_1),
+        .data_0     (p3_neighbors[29:0]),
+        .data_1     (p3_neighbors[59:30]),
+        .done       (check_done),
+        .error      (check_error)
+    );
 
     // bus read data, valid in the third cycle after the request only
     reg [1:0] read_word [1:3];
@@ -407,26 +433,30 @@ module cluster_layer #(
     // that a later event matches, and the repeated-address check below must
     // see the first write when the second goes in.
     assign fill_a  = !p3_valid && !clearing && queue_one;
-    assign fill_b  = !p3_valid && !clearing && !sweeping && queue_two && !queue_next[28];
-    wire [9:0]  sweep_entry = {pass_bank, pass_tag, phase[3:0] - SWEEP_PHASE[3:0]};
+    assign fill_b  = !p3_valid && !clearing && !sweeping && queue_two && !queue_next[23];
+    // phases 36 to 51 take every value of phase[3:0] once
+    wire [9:0]  sweep_entry = {pass_bank, pass_tag, phase[3:0]};
     wire [17:0] map_a [0:2];
     wire [17:0] map_b [0:2];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             queue_write   <= 6'd0;
-            queue_written <= 6'd0;
+            queue_one     <= 1'b0;
+            queue_two     <= 1'b0;
             queue_read    <= 6'd0;
             queue_read_1  <= 6'd1;
             queue_read_2  <= 6'd2;
             queue_read_3  <= 6'd3;
         end else begin
-            queue_write   <= queue_write + enqueue;
-            queue_written <= queue_write;
+            queue_write   <= enqueue ? increment(queue_write) : queue_write;
+            queue_one     <= queue_write != queue_ahead;
+            queue_two     <= queue_write != queue_ahead && queue_write != queue_after;
             queue_read    <= queue_ahead;
-            queue_read_1  <= queue_ahead + 6'd1;
-            queue_read_2  <= queue_ahead + 6'd2;
-            queue_read_3  <= queue_ahead + 6'd3;
+            queue_read_1  <= increment(queue_ahead);
+            queue_read_2  <= {increment(queue_ahead[5:1]), queue_ahead[0]};
+            queue_read_3  <= queue_ahead[0] ? {increment(increment(queue_ahead[5:1])), 1'b0} :
+                                              {increment(queue_ahead[5:1]), 1'b1};
         end
     end
 
@@ -439,15 +469,15 @@ module cluster_layer #(
             cluster_ram_tdp #(.W(18), .A(10)) copy (
                 .clk       (clk),
                 .address_a (clearing ? {clear_count, 1'b0} :
-                            fill_a   ? {queue_head[27], queue_head[8:0]} : {pass_bank, backward}),
+                            fill_a   ? {queue_head[22], queue_head[8:0]} : {pass_bank, backward}),
                 .write_a   (clearing || fill_a),
-                .data_a    (clearing ? 18'd0 : queue_head[26:9]),
+                .data_a    (clearing ? 18'd0 : {head_event[4:0], queue_head[21:9]}),
                 .q_a       (map_a[k]),
                 .address_b (clearing ? {clear_count, 1'b1} :
                             sweeping ? sweep_entry :
-                            fill_b   ? {queue_next[27], queue_next[8:0]} : {pass_bank, forward}),
+                            fill_b   ? {queue_next[22], queue_next[8:0]} : {pass_bank, forward}),
                 .write_b   (clearing || sweeping || fill_b),
-                .data_b    (clearing || sweeping ? 18'd0 : queue_next[26:9]),
+                .data_b    (clearing || sweeping ? 18'd0 : {next_event[4:0], queue_next[21:9]}),
                 .q_b       (map_b[k])
             );
         end
@@ -457,7 +487,7 @@ module cluster_layer #(
     always @(posedge clk) begin
         if (p3_valid && (sweeping || clearing))
             $display("%m: map port collision at %0t", $time);
-        if (p3_valid && queue_one && queue_head[27:22] == {pass_bank, pass_tag})
+        if (p3_valid && queue_one && head_event == {pass_bank, pass_tag})
             $display("%m: map write late at %0t", $time);
         if (queue_write - queue_read > 6'd32)
             $display("%m: map queue overflow at %0t", $time);
@@ -469,11 +499,9 @@ module cluster_layer #(
     `endif
 
     reg        p4_valid;
-    reg [4:0]  p4_position;
     reg [8:0]  p4_address;
     reg [7:0]  p4_energy;
     reg [5:0]  p4_present;
-    reg [53:0] p4_neighbor_address;
     reg [9:0]  p4_u, p4_v;
 
     always @(posedge clk or posedge rst) begin
@@ -482,26 +510,20 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p4_position <= p3_position;
-        p4_address  <= p3_address;
-        p4_energy   <= p3_energy;
-        for (integer n = 0; n < 6; n = n + 1) begin
-            p4_present[n]                 <= p3_neighbors[10*n+9];
-            p4_neighbor_address[9*n +: 9] <= p3_neighbors[10*n +: 9];
-        end
+        p4_address <= p3_address;
+        p4_energy  <= p3_energy;
+        for (integer n = 0; n < 6; n = n + 1)
+            p4_present[n] <= p3_neighbors[10*n+9];
         p4_u <= p3_u;
         p4_v <= p3_v;
     end
 
     reg        p5_valid;
-    reg [4:0]  p5_position;
     reg [8:0]  p5_address;
     reg [7:0]  p5_energy;
     reg [5:0]  p5_present;
-    reg [53:0] p5_neighbor_address;
     reg [17:0] p5_entry [0:5];
     reg [9:0]  p5_u, p5_v;
-    reg [17:0] p5_eu, p5_ev;
 
     always @(posedge clk or posedge rst) begin
         if (rst) p5_valid <= 1'b0;
@@ -509,19 +531,15 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p5_position         <= p4_position;
-        p5_address          <= p4_address;
-        p5_energy           <= p4_energy;
-        p5_present          <= p4_present;
-        p5_neighbor_address <= p4_neighbor_address;
+        p5_address <= p4_address;
+        p5_energy  <= p4_energy;
+        p5_present <= p4_present;
         for (integer n = 0; n < 3; n = n + 1) begin
             p5_entry[n]   <= map_b[n];
             p5_entry[n+3] <= map_a[n];
         end
-        p5_u  <= p4_u;
-        p5_v  <= p4_v;
-        p5_eu <= p4_energy * p4_u;
-        p5_ev <= p4_energy * p4_v;
+        p5_u <= p4_u;
+        p5_v <= p4_v;
     end
 
     //------------------------------------------------------------------
@@ -558,9 +576,9 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        written_event_a[1] <= queue_head[27:22];
+        written_event_a[1] <= head_event;
         written_event_a[2] <= written_event_a[1];
-        written_event_b[1] <= queue_next[27:22];
+        written_event_b[1] <= next_event;
         written_event_b[2] <= written_event_b[1];
     end
 
@@ -578,28 +596,38 @@ module cluster_layer #(
     //------------------------------------------------------------------
     // neighbors and parent
     //------------------------------------------------------------------
-    // The chosen parent comes earlier in the processing order when its key
-    // {energy, address} is higher. A dominating parent that does not is the
-    // fallback case of an inconsistent table.
+    // Of each pair of directions (0 and 1, 2 and 3, 4 and 5) the higher
+    // dominating neighbor is kept, the lower direction winning a tie, and
+    // the three survivors are compared in the next stage. A zeroed map entry
+    // needs no test of its own, because the cell's energy is never zero.
     reg [5:0] dominant;
+    reg       pair_found    [0:2];
+    reg [7:0] pair_energy   [0:2];
+    reg [4:0] pair_position [0:2];
 
-    always @(*)
-        for (integer n = 0; n < 6; n = n + 1) begin
+    always @(*) begin
+        for (integer n = 0; n < 6; n = n + 1)
             dominant[n] = p5_present[n] && p5_entry[n][17:13] == pass_tag &&
-                          p5_entry[n][7:0] != 8'd0 &&
-                          (p5_entry[n][7:0] > p5_energy || (p5_entry[n][7:0] == p5_energy && n < 3));
+                          (lower(p5_energy, p5_entry[n][7:0]) || (p5_entry[n][7:0] == p5_energy && n < 3));
+        for (integer n = 0; n < 3; n = n + 1) begin
+            pair_found[n] = dominant[2*n] || dominant[2*n+1];
+            if (dominant[2*n] && (!dominant[2*n+1] || !lower(p5_entry[2*n][7:0], p5_entry[2*n+1][7:0]))) begin
+                pair_energy[n]   = p5_entry[2*n][7:0];
+                pair_position[n] = p5_entry[2*n][12:8];
+            end else begin
+                pair_energy[n]   = p5_entry[2*n+1][7:0];
+                pair_position[n] = p5_entry[2*n+1][12:8];
+            end
         end
+    end
 
     reg        p6_valid;
-    reg [4:0]  p6_position;
     reg [8:0]  p6_address;
     reg [7:0]  p6_energy;
-    reg [5:0]  p6_dominant;
-    reg [8:0]  p6_neighbor_address [0:5];
-    reg [7:0]  p6_neighbor_energy [0:5];
-    reg [4:0]  p6_neighbor_position   [0:5];
-    reg [17:0] p6_eu, p6_ev;
-    reg [27:0] p6_euu, p6_evv;
+    reg        p6_pair_found    [0:2];
+    reg [7:0]  p6_pair_energy   [0:2];
+    reg [4:0]  p6_pair_position [0:2];
+    reg [9:0]  p6_u, p6_v;
 
     always @(posedge clk or posedge rst) begin
         if (rst) p6_valid <= 1'b0;
@@ -607,52 +635,32 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p6_position <= p5_position;
-        p6_address  <= p5_address;
-        p6_energy   <= p5_energy;
-        p6_dominant <= dominant;
-        for (integer n = 0; n < 6; n = n + 1) begin
-            p6_neighbor_energy[n]   <= p5_entry[n][7:0];
-            p6_neighbor_address[n]  <= p5_neighbor_address[9*n +: 9];
-            p6_neighbor_position[n] <= p5_entry[n][12:8];
+        p6_address <= p5_address;
+        p6_energy  <= p5_energy;
+        for (integer n = 0; n < 3; n = n + 1) begin
+            p6_pair_found[n]    <= pair_found[n];
+            p6_pair_energy[n]   <= pair_energy[n];
+            p6_pair_position[n] <= pair_position[n];
         end
-        p6_eu  <= p5_eu;
-        p6_ev  <= p5_ev;
-        p6_euu <= p5_eu * p5_u;
-        p6_evv <= p5_ev * p5_v;
+        p6_u <= p5_u;
+        p6_v <= p5_v;
     end
 
-    // highest dominating neighbor, the lower direction wins a tie
-    reg       pair_found  [0:2];
-    reg [7:0] pair_energy [0:2];
-    reg [4:0] pair_position   [0:2];
-    reg [8:0] pair_address [0:2];
+    // the three pair comparisons side by side, then the winner
+    wire       first_over_second = !lower(p6_pair_energy[0], p6_pair_energy[1]);
+    wire       first_over_third  = !lower(p6_pair_energy[0], p6_pair_energy[2]);
+    wire       second_over_third = !lower(p6_pair_energy[1], p6_pair_energy[2]);
+    wire       first_pair     = p6_pair_found[0] && (!p6_pair_found[1] || first_over_second);
+    wire       front_found    = p6_pair_found[0] || p6_pair_found[1];
+    wire [4:0] front_position = first_pair ? p6_pair_position[0] : p6_pair_position[1];
+    wire       front_wins     = front_found &&
+                                (!p6_pair_found[2] || (first_pair ? first_over_third : second_over_third));
 
-    always @(*)
-        for (integer n = 0; n < 3; n = n + 1) begin
-            pair_found[n] = p6_dominant[2*n] || p6_dominant[2*n+1];
-            if (p6_dominant[2*n] && (!p6_dominant[2*n+1] ||
-                                     p6_neighbor_energy[2*n] >= p6_neighbor_energy[2*n+1])) begin
-                pair_energy[n] = p6_neighbor_energy[2*n];
-                pair_position[n]   = p6_neighbor_position[2*n];
-                pair_address[n] = p6_neighbor_address[2*n];
-            end else begin
-                pair_energy[n] = p6_neighbor_energy[2*n+1];
-                pair_position[n]   = p6_neighbor_position[2*n+1];
-                pair_address[n] = p6_neighbor_address[2*n+1];
-            end
-        end
-
-    reg        p7_valid;
-    reg [4:0]  p7_position;
+    reg        p7_valid, p7_found;
+    reg [4:0]  p7_parent;
     reg [8:0]  p7_address;
     reg [7:0]  p7_energy;
-    reg        p7_pair_found  [0:2];
-    reg [7:0]  p7_pair_energy [0:2];
-    reg [4:0]  p7_pair_position   [0:2];
-    reg [8:0]  p7_pair_address [0:2];
-    reg [17:0] p7_eu, p7_ev;
-    reg [27:0] p7_euu, p7_evv;
+    reg [9:0]  p7_u, p7_v;
 
     always @(posedge clk or posedge rst) begin
         if (rst) p7_valid <= 1'b0;
@@ -660,41 +668,29 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p7_position <= p6_position;
-        p7_address  <= p6_address;
-        p7_energy   <= p6_energy;
-        for (integer n = 0; n < 3; n = n + 1) begin
-            p7_pair_found[n]    <= pair_found[n];
-            p7_pair_energy[n]   <= pair_energy[n];
-            p7_pair_position[n] <= pair_position[n];
-            p7_pair_address[n]  <= pair_address[n];
-        end
-        p7_eu  <= p6_eu;
-        p7_ev  <= p6_ev;
-        p7_euu <= p6_euu;
-        p7_evv <= p6_evv;
+        p7_found   <= front_found || p6_pair_found[2];
+        p7_parent  <= front_wins ? front_position : p6_pair_position[2];
+        p7_address <= p6_address;
+        p7_energy  <= p6_energy;
+        p7_u       <= p6_u;
+        p7_v       <= p6_v;
     end
 
-    // the three pair comparisons side by side, then the winner
-    wire       first_over_second = p7_pair_energy[0] >= p7_pair_energy[1];
-    wire       first_over_third  = p7_pair_energy[0] >= p7_pair_energy[2];
-    wire       second_over_third = p7_pair_energy[1] >= p7_pair_energy[2];
-    wire       first_pair  = p7_pair_found[0] && (!p7_pair_found[1] || first_over_second);
-    wire       front_found = p7_pair_found[0] || p7_pair_found[1];
-    wire [4:0] front_position  = first_pair ? p7_pair_position[0] : p7_pair_position[1];
-    wire [7:0] front_energy  = first_pair ? p7_pair_energy[0] : p7_pair_energy[1];
-    wire [8:0] front_address = first_pair ? p7_pair_address[0] : p7_pair_address[1];
-    wire       front_wins  = front_found &&
-                             (!p7_pair_found[2] || (first_pair ? first_over_third : second_over_third));
+    // Stage k holds position phase - k whenever it is valid, because the pass
+    // never stalls, so the positions are taken from the phase.
+    wire [4:0] p8_position = {phase[4] ^ !phase[3], !phase[3], phase[2:0]};
+    wire [4:0] p7_position = increment(p8_position);
 
-    reg        p8_valid, p8_found;
-    reg  [7:0] p8_parent_energy;
-    reg  [8:0] p8_parent_address;
-    reg [4:0]  p8_position, p8_parent;
+    // A parent at a lower position has been processed and holds its final
+    // cluster, and a cell whose parent comes later is its own seed. In an
+    // event that keeps the order rule a lower position is a higher key, and
+    // a rejected event is published empty.
+    reg        p8_valid, p8_joins;
+    reg [4:0]  p8_parent;
     reg [8:0]  p8_address;
     reg [7:0]  p8_energy;
+    reg [9:0]  p8_u, p8_v;
     reg [17:0] p8_eu, p8_ev;
-    reg [27:0] p8_euu, p8_evv;
 
     always @(posedge clk or posedge rst) begin
         if (rst) p8_valid <= 1'b0;
@@ -702,27 +698,22 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p8_found          <= front_found || p7_pair_found[2];
-        p8_parent         <= front_wins ? front_position : p7_pair_position[2];
-        p8_parent_energy  <= front_wins ? front_energy : p7_pair_energy[2];
-        p8_parent_address <= front_wins ? front_address : p7_pair_address[2];
-        p8_position       <= p7_position;
-        p8_address        <= p7_address;
-        p8_energy         <= p7_energy;
-        p8_eu             <= p7_eu;
-        p8_ev             <= p7_ev;
-        p8_euu            <= p7_euu;
-        p8_evv            <= p7_evv;
+        p8_joins   <= p7_found && lower(p7_parent, p7_position);
+        p8_parent  <= p7_parent;
+        p8_address <= p7_address;
+        p8_energy  <= p7_energy;
+        p8_u       <= p7_u;
+        p8_v       <= p7_v;
+        p8_eu      <= p7_energy * p7_u;
+        p8_ev      <= p7_energy * p7_v;
     end
 
     //------------------------------------------------------------------
     // cluster assignment
     //------------------------------------------------------------------
-    // The cluster is named by the position of its seed. A parent that comes
-    // earlier has been processed and has its final cluster.
+    // The cluster is named by the position of its seed.
     wire [4:0] parent_cluster;
-    wire       joins   = p8_found && {p8_parent_energy, p8_parent_address} > {p8_energy, p8_address};
-    wire [4:0] cluster = joins ? parent_cluster : p8_position;
+    wire [4:0] cluster = p8_joins ? parent_cluster : p8_position;
 
     cluster_ram_lut #(.W(5), .A(5)) cluster_of_position (
         .clk           (clk),
@@ -746,14 +737,14 @@ module cluster_layer #(
     end
 
     always @(posedge clk) begin
-        p9_open    <= !joins;
+        p9_open    <= !p8_joins;
         p9_cluster <= cluster;
         p9_address <= p8_address;
         p9_energy  <= p8_energy;
         p9_eu      <= p8_eu;
         p9_ev      <= p8_ev;
-        p9_euu     <= p8_euu;
-        p9_evv     <= p8_evv;
+        p9_euu     <= p8_eu * p8_u;
+        p9_evv     <= p8_ev * p8_v;
     end
 
     //------------------------------------------------------------------
@@ -782,7 +773,10 @@ module cluster_layer #(
     // records by cluster, two events deep: SU, SV, SUU and SVV down to bit 4
     // in block RAM, E, the seed and the low 4 bits of SVV in distributed RAM.
     // E is read in the address cycle for rank_energy, the rest with the held
-    // cluster in the next one.
+    // cluster in the next one. E is kept twice, because holding the first
+    // read would put the rank match and a distributed RAM read on one
+    // register path, too long for 100 MHz.
+    wire         rank_valid;
     wire [4:0]   record_cluster;
     reg  [4:0]   record_cluster_held;
     reg          published_bank;
@@ -796,6 +790,7 @@ module cluster_layer #(
         .write_address ({pass_bank, p9_cluster}),
         .data          (sums_new[111:4]),
         .read_address  ({published_bank, record_cluster}),
+        .read_clear    (!rank_valid),
         .q             (record_wide)
     );
 
@@ -835,7 +830,6 @@ module cluster_layer #(
         p10_key     <= {sums_new[124:112], sums_new[133:125]};
     end
 
-    wire [31:0]  rank_opened;
     wire [159:0] rank_of_cluster;
 
     cluster_rank rank (
@@ -845,7 +839,6 @@ module cluster_layer #(
         .update  (p10_valid),
         .cluster (p10_cluster),
         .key     (p10_key),
-        .opened  (rank_opened),
         .ranks   (rank_of_cluster)
     );
 
@@ -855,7 +848,7 @@ module cluster_layer #(
         if (pass_load)
             opened_count <= 6'd0;
         else if (p10_valid && p10_open)
-            opened_count <= opened_count + 1'b1;
+            opened_count <= increment(opened_count);
 
     //------------------------------------------------------------------
     // published list
@@ -870,7 +863,6 @@ module cluster_layer #(
     // and empties it like one.
     wire rejected = !pass_flagged && (pass_misordered || repeated[pass_bank]);
 
-    reg [31:0] published_open;
     reg [4:0]  published_rank [0:31];
     reg [5:0]  published_count;
 
@@ -881,7 +873,6 @@ module cluster_layer #(
             cluster_reject  <= 1'b0;
             layer_sum       <= 13'd0;
             published_bank  <= 1'b0;
-            published_open  <= 32'd0;
             published_count <= 6'd0;
         end else begin
             cluster_done <= announce;
@@ -892,7 +883,6 @@ module cluster_layer #(
             end
             if (publish) begin
                 published_bank  <= pass_bank;
-                published_open  <= rank_opened;
                 published_count <= cluster_count;
             end
         end
@@ -904,16 +894,19 @@ module cluster_layer #(
                 published_rank[n] <= rank_of_cluster[5*n +: 5];
 
     // rank lookup
+    // A cluster that did not open holds rank 31, which is a valid rank only
+    // when all 32 clusters are open, so a false match is always masked by
+    // rank_valid.
     reg [4:0] matched;
 
     always @(*) begin
         matched = 5'd0;
         for (integer n = 0; n < 32; n = n + 1)
-            if (published_open[n] && published_rank[n] == rank_address)
+            if (published_rank[n] == rank_address)
                 matched = matched | n[4:0];
     end
 
-    wire rank_valid = {1'b0, rank_address} < published_count;
+    assign rank_valid = lower(rank_address, published_count);
 
     assign record_cluster = matched;
     assign rank_energy    = rank_valid ? record_energy : 13'd0;
@@ -925,9 +918,9 @@ module cluster_layer #(
         record_cluster_held <= record_cluster;
     end
 
-    assign rank_record = record_valid ?
-                         {LAYER, record_energy_held, record_wide, record_rest[3:0], record_rest[12:4]} :
-                         138'd0;
+    // The block RAM part is cleared by its own output reset.
+    assign rank_record = {record_valid ? {LAYER, record_energy_held} : 17'd0, record_wide,
+                          record_valid ? {record_rest[3:0], record_rest[12:4]} : 13'd0};
 
     // fixed latency
     // The count must be final when it goes out and the ranks when they are

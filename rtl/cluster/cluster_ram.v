@@ -40,7 +40,9 @@ endmodule
 //
 // No read whose data is used meets a write at one address (the geometry is
 // written only in the configuration state, the records of the published event
-// never), so the collision check is skipped here too.
+// never), so the collision check is skipped here too. The read data can be
+// cleared with the read, which maps to the DP16KD output reset and saves a
+// gate per bit behind it.
 module cluster_ram_sdp #(
     parameter W = 36,
     parameter A = 9
@@ -50,6 +52,7 @@ module cluster_ram_sdp #(
     input  wire [A-1:0] write_address,
     input  wire [W-1:0] data,
     input  wire [A-1:0] read_address,
+    input  wire         read_clear,
     output reg  [W-1:0] q
 );
     (* no_rw_check *) reg [W-1:0] memory [0:(1<<A)-1];
@@ -58,7 +61,10 @@ module cluster_ram_sdp #(
 
     always @(posedge clk) begin
         if (write) memory[write_address] <= data;
-        q <= memory[read_address];
+        if (read_clear)
+            q <= {W{1'b0}};
+        else
+            q <= memory[read_address];
     end
 endmodule
 

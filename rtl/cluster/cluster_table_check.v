@@ -3,8 +3,8 @@
 // Each cell takes seven cycles. Its row is read first, then its forward
 // neighbors (directions 0 to 2, word 1 of the neighbor) and backward neighbors
 // (directions 3 to 5, word 0) are read in pairs, one of each per cycle. The
-// read data is registered before use, so each pair is compared two cycles
-// after its read.
+// words come from the pass's registers behind the block RAMs, so each pair is
+// compared two cycles after its read.
 module cluster_table_check (
     input  wire        clk,
     input  wire        rst,
@@ -12,21 +12,36 @@ module cluster_table_check (
     output reg         busy,
     output reg  [8:0]  address_0,
     output reg  [8:0]  address_1,
-    input  wire [29:0] word_0,
-    input  wire [29:0] word_1,
+    input  wire [29:0] data_0,
+    input  wire [29:0] data_1,
     output reg         done,
     output reg         error
 );
     reg [8:0]  position;
     reg [2:0]  phase;
-    reg [29:0] data_0, data_1;
     reg [29:0] forward_row, backward_row;
 
-    always @(posedge clk)
+    // counter and compare as gates, to avoid short carry chains
+    function [8:0] increment(input [8:0] value);
+        reg carry;
         begin
-            data_0 <= word_0;
-            data_1 <= word_1;
+            carry = 1'b1;
+            for (integer b = 0; b < 9; b = b + 1) begin
+                increment[b] = value[b] ^ carry;
+                carry        = carry & value[b];
+            end
         end
+    endfunction
+
+    function lower(input [8:0] left, input [8:0] right);
+        reg result;
+        begin
+            result = 1'b0;
+            for (integer b = 0; b < 9; b = b + 1)
+                result = (!left[b] && right[b]) || (left[b] == right[b] && result);
+            lower = result;
+        end
+    endfunction
 
     always @(posedge clk)
         if (phase == 3'd2) begin
@@ -56,34 +71,64 @@ module cluster_table_check (
         endcase
 
     // pair k is compared at phase k + 4
-    reg [9:0] forward, backward, back_of_forward, back_of_backward;
+    // The present bits and the tie order are taken when the pair is read,
+    // from the address going out, and wait two cycles for the answer. Each
+    // neighbor's three back pointers are compared with the cell and the
+    // result is picked by phase, which is cheaper than picking the field.
+    reg        forward_present, backward_present;
+    reg  [1:0] forward_waiting, backward_waiting, tie_waiting;
+    wire [2:0] forward_back_ok, backward_back_ok;
+    reg        forward_back_match, backward_back_match;
+
+    always @(*)
+        case (phase)
+            3'd2: begin
+                forward_present  = data_0[9];
+                backward_present = data_1[9];
+            end
+            3'd3: begin
+                forward_present  = forward_row[19];
+                backward_present = backward_row[19];
+            end
+            default: begin
+                forward_present  = forward_row[29];
+                backward_present = backward_row[29];
+            end
+        endcase
+
+    always @(posedge clk) begin
+        forward_waiting  <= {forward_waiting[0], forward_present};
+        backward_waiting <= {backward_waiting[0], backward_present};
+        tie_waiting      <= {tie_waiting[0], lower(position, address_1)};
+    end
+
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : pointer
+            assign forward_back_ok[k]  = data_1[10*k+9 -: 10] == {1'b1, position};
+            assign backward_back_ok[k] = data_0[10*k+9 -: 10] == {1'b1, position};
+        end
+    endgenerate
 
     always @(*)
         case (phase)
             3'd4: begin
-                forward          = forward_row[9:0];
-                backward         = backward_row[9:0];
-                back_of_forward  = data_1[9:0];
-                back_of_backward = data_0[9:0];
+                forward_back_match  = forward_back_ok[0];
+                backward_back_match = backward_back_ok[0];
             end
             3'd5: begin
-                forward          = forward_row[19:10];
-                backward         = backward_row[19:10];
-                back_of_forward  = data_1[19:10];
-                back_of_backward = data_0[19:10];
+                forward_back_match  = forward_back_ok[1];
+                backward_back_match = backward_back_ok[1];
             end
             default: begin
-                forward          = forward_row[29:20];
-                backward         = backward_row[29:20];
-                back_of_forward  = data_1[29:20];
-                back_of_backward = data_0[29:20];
+                forward_back_match  = forward_back_ok[2];
+                backward_back_match = backward_back_ok[2];
             end
         endcase
 
     wire checking     = busy && phase >= 3'd4;
-    wire forward_bad  = forward[9] &&
-                        (back_of_forward != {1'b1, position} || forward[8:0] <= position);
-    wire backward_bad = backward[9] && back_of_backward != {1'b1, position};
+    wire forward_bad  = forward_waiting[1] && (!forward_back_match || !tie_waiting[1]);
+    wire backward_bad = backward_waiting[1] && !backward_back_match;
 
     // The verdict of a pair is registered before it reaches the error flag,
     // so done follows the last pair by two cycles.
@@ -113,7 +158,7 @@ module cluster_table_check (
                 if (busy) begin
                     phase <= (phase == 3'd6) ? 3'd0 : phase + 1'b1;
                     if (phase == 3'd6) begin
-                        position <= position + 1'b1;
+                        position <= increment(position);
                         if (position == 9'd511) begin
                             busy      <= 1'b0;
                             finishing <= 1'b1;

@@ -154,9 +154,9 @@ module cluster_smoke_tb;
     //------------------------------------------------------------------
     // reference model
     //------------------------------------------------------------------
-    reg [8:0]   slot_address [0:EVENTS+15][0:31];
-    reg [7:0]   slot_energy  [0:EVENTS+15][0:31];
-    reg [2:0]   event_flags  [0:EVENTS+15];
+    reg [8:0]   slot_address [0:EVENTS+16][0:31];
+    reg [7:0]   slot_energy  [0:EVENTS+16][0:31];
+    reg [2:0]   event_flags  [0:EVENTS+16];
     reg         forced_empty [0:EVENTS-1];
     reg         lost         [0:EVENTS-1];
     integer     verdict_cycle [0:EVENTS-1];
@@ -547,6 +547,10 @@ module cluster_smoke_tb;
             $display("FAIL event %0d rank %0d: record %h, expected %h", last_event, last_address,
                      rank_record, expect_list[last_event][last_address]);
         end
+        if (last_valid && last_address >= expect_count[last_event] && rank_record !== 138'd0) begin
+            errors = errors + 1;
+            $display("FAIL event %0d rank %0d: record past the count %h", last_event, last_address, rank_record);
+        end
         last_valid = 1'b0;
         if (reading > 0 || cluster_done) begin
             if (list_live ? rank_energy !== expect_list[read_event][rank_address][133:121] : rank_energy !== 13'd0) begin
@@ -662,7 +666,10 @@ module cluster_smoke_tb;
         clear_event(SOURCE + 15); for (i = 0; i < 31; i = i + 1) put_at(SOURCE + 15, i, (i / 8) * 64 + (i % 8) * 4, 250 - 2 * i);
         put_at(SOURCE + 15, 31, 7 * 64 + 30, 191);
         for (i = 0; i < 9; i = i + 1) send_all_schedules(SOURCE + i);
-        for (i = 13; i < 16; i = i + 1) send_all_schedules(SOURCE + i);
+        // 31 isolated seeds, so one cluster never opens
+        clear_event(SOURCE + 16); for (i = 0; i < 31; i = i + 1) put(SOURCE + 16, i, (i / 8) * 64 + (i % 8) * 4, 250 - i);
+        sort_event(SOURCE + 16);
+        for (i = 13; i < 17; i = i + 1) send_all_schedules(SOURCE + i);
         repeat (4 * 60) @(negedge clk);
 
         // inconsistent table: 400 and 401 list each other as direction 1

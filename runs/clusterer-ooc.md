@@ -10,9 +10,271 @@ default, `CLUSTER_SEED=2` for the second), so the outputs land in
 latency counted from cell_first) and are summarized at the end. The baseline
 runs of seeds 3 and 4 used the same script on a copy of the run 26 RTL, with
 the name `cluster-base`, and the area split below a copy of the run 28 RTL
-without the read port, named `cluster-noread`. Run 29 takes the cells in
-processing order, run 30 is its final RTL, and both are described first. The
-sections after them describe the run 28 design, of which everything but the arrival order still holds.
+without the read port, named `cluster-noread`. Runs 31 to 39 cut the area of
+run 30 and are described first. Run 29 takes the cells in processing order and
+run 30 is its final RTL. The sections after them describe the run 28 design,
+of which everything but the arrival order still holds.
+
+## Area cut (runs 31 to 39)
+
+Runs 31 to 39 took the unit from 4,814 to 3,959 LUT4 and from 2,744 to 2,124
+FF. The ports, `DONE_LATENCY` (47), the list timing, the rules and the
+results are those of run 30, and the unit still uses 9 DP16KD and 4
+MULT18X18D. Fourteen units at 3,959 come to 55,426 LUT4, against 67,396 at
+run 30. Like that figure, it is an estimate from the out-of-context run and
+has not been packed into the image. Runs 31 to 36, 38 and 39 were first made
+on copies (`flow/ooc.sh cluster-r2vN`, copies under `build/cluster/r2/`), and
+runs 37 to 39 with `make cluster-ooc` on the RTL in the tree.
+
+### How nextpnr counts
+
+The TRELLIS_COMB count of nextpnr is the LUT4 count of yosys, plus two per
+CCU2C, plus six per TRELLIS_DPR16X4, plus four for every carry chain and two
+for the constants. The packer adds a carry-in cell and a carry-out cell of its
+own to every chain, used or not. We found this with small packs
+(`nextpnr-ecp5 --pack-only`): one 8-bit adder packs into 12 cells, one 32-bit
+adder into 38, and 32 separate 8-bit adders into 386. The formula gives the
+nextpnr count of run 30 and of every run from 33 on exactly from the netlist
+of `flow/ooc.sh`. So a 5-bit compare written as `<` costs two CCU2C, a LUT4 and
+four chain cells, nine in all, where about six LUT4 do it as gates. Run 30
+had 130 chains (520 cells), 97 of them in the ranking. Run 39 has 40, and 33
+of them are in the ranking, the 32 key compares and the count.
+
+### Where the area was
+
+The split below is `make cluster-split` (`synth_ecp5 -nowidelut -noflatten`,
+LUT4 plus two per CCU2C plus six per DPR16X4). It leaves out the chain cells
+and keeps the module boundaries, so it differs from nextpnr's count, lower at
+run 30 and a little higher at run 39. A copy of the run 30 RTL gave the first
+two columns.
+
+| Part | Run 30 LUT4 | Run 30 FF | Run 39 LUT4 | Run 39 FF |
+|---|---|---|---|---|
+| Pass, queue logic, map clear, parent choice, publishing (`cluster_layer` itself) | 1,410 | 1,683 | 1,182 | 1,108 |
+| Ranking (`cluster_rank`) | 1,584 | 993 | 1,530 | 953 |
+| Table check | 199 | 128 | 173 | 63 |
+| Cluster sums, 32 x 134 | 544 | | 544 | |
+| Record parts, 64 x 26 and 64 x 13 | 389 | | 389 | |
+| Cells by position | 175 (64 x 17) | | 79 (32 x 17) | |
+| Queue, two halves of 16 entries | 96 (29 bits) | | 72 (24 bits) | |
+| Cluster of each position, 32 x 5 | 31 | | 31 | |
+| Whole unit | 4,428 | 2,804 | 4,000 | 2,124 |
+| nextpnr, TRELLIS_COMB and TRELLIS_FF | 4,814 | 2,744 | 3,959 | 2,124 |
+
+### What changed
+
+* Parent by position. A cell now joins its parent's cluster when the parent
+  has a lower position, where run 30 compared the keys {E, address}. In an
+  event that keeps the order rule the positions follow the keys, so the two
+  are the same, and an event that breaks it is published empty. The six
+  neighbor addresses no longer travel from p3 to p8 (198 FF), and a 22-bit
+  compare becomes a 5-bit one. A cell whose parent comes later is its own
+  seed, as before, and a cell can now join only clusters opened in the same
+  pass, even in a rejected event.
+* Late products. E·u and E·v are formed from p7 into p8, E·u² and E·v² from
+  p8 into p9, so u and v (20 bits) travel down the pipeline instead of up to
+  92 bits of products. The dominance test and the choice within each pair of
+  directions share one stage, so p6 holds the three survivors (42 FF) and p7
+  only the parent.
+* Positions from the phase. The pass never stalls, so stage k holds position
+  `phase - k`, and the position registers of p1 to p8 are gone.
+* Check on the pass registers. The table check reads the geometry words from
+  the p3 registers, which hold the same block RAM outputs that it used to
+  register itself (60 FF). It compares all three back pointers of a word with
+  the cell and then picks one result by phase. The present bits and the tie
+  order of a pair are taken when the pair is read, from the address going
+  out, and wait two cycles for the answer (run 39).
+* Pass two cycles earlier, cells one event deep. The pass is loaded one cycle
+  after the verdict (phase 0 in V + 2), and `cluster_done` comes in phase 45
+  instead of 43, so the latency stays 47. Position k is read in V + 2 + k,
+  and the next event's cell k is written at the end of that cycle at the
+  earliest, so one bank of the cell RAM is enough.
+* Unopened clusters at key 0 and rank 31. The pass load clears every key to
+  0 and every rank to 31, through the flip-flops' own set and reset. A cluster
+  that never opens then lies below every update and never moves, and the
+  updated cluster's old key always lies below its new one. The opened flags,
+  the masks made with them and their copy at publishing are gone, and one
+  32-bit register holds the compare for both the moves and the count. Rank 31
+  is a valid rank only when all 32 clusters are open, so a false match of the
+  lookup is always masked by `rank_valid`.
+* Gates for short arithmetic. The counters, the rank increments and the
+  compares of 5 to 9 bits are written as gates (functions `increment` and
+  `lower`). With the energy compares of run 34 this removed 90 carry chains.
+* Record reset in the block RAM. The 108 record bits from the block RAM are
+  cleared by the DP16KD output reset when the rank is past the count
+  (`RESETMODE` `SYNC` with `RSTB` driven, in the netlist), instead of by 108
+  gates behind it.
+* Queue. An entry no longer carries its tag (24 bits instead of 29). The tag
+  is kept once per bank, because the queue never holds two events of one
+  bank. Whether one or two entries wait, and the sweep, are registered, so the
+  fill decision comes from flip-flops.
+* No zero test in the dominance. A map entry of energy 0 cannot dominate,
+  because every cell of the pass has an energy of 1 or more.
+* Rank count begun early. The count of the keys above an update is summed
+  four bits at a time in the compare cycle (24 FF), which takes two LUT4 off
+  the rank loop.
+
+The cycles of run 30 change as follows. The rest of its cycle table holds.
+
+| Step | Cycle, verdict in cycle V |
+|---|---|
+| Count and order flag copied, pass loaded | V + 1 |
+| Last queued map write, at the latest | V + 2 |
+| Position k in p1, neighbors looked up | V + 3 + k, V + 5 + k |
+| Position k opens or joins, its cluster's rank updated | V + 10 + k, V + 12 + k and V + 13 + k |
+| Last rank update (k = 31) | V + 44 |
+| Sweep of the finished bank | V + 38 to V + 53 |
+| `cluster_done` with count, sum and `cluster_reject` | V + 47 |
+
+The lookups now end at V' + 36 and the sweep at V' + 53 for a verdict in V',
+so 32 cells queued behind the lookups are written by V' + 60, which is V at
+the earliest. The first lookup of the next pass is in V + 5, three cycles
+after the last possible write. The "map write late" check did not fire in any
+run of the testbenches below.
+
+### Runs
+
+| Run | Change | Fmax seed 1, 2 (MHz) | LUT4 | FF | Worst path (ns) |
+|---|---|---|---|---|---|
+| 31 | parent by position, late products, positions from the phase, check on p3, record E held from the first read | 105.97, 99.45 | 4,641 | 2,217 | rank match into the held E (9.44, 10.06) |
+| 32 | E kept twice again, pass two cycles earlier with one cell bank, rank 31 for unopened clusters | 105.85, 108.83 | 4,605 | 2,171 | rank loop into the rank enables (9.45, 9.19) |
+| 33 | short counters and compares as gates | 110.86, 113.52 | 4,195 | 2,171 | rank loop (9.02, 8.81) |
+| 34 | record reset in the block RAM, check compares first, 8-bit energy compares as gates, queue tag per bank | 116.24, 104.32 | 3,989 | 2,171 | rank loop (8.60); queue fill into the head registers (9.59) |
+| 35 | queue counts and sweep registered | 118.23, 121.04 | 4,032 | 2,169 | rank loop (8.46, 8.26) |
+| 36 | keys cleared to 0, opened flags gone | 116.65, 117.76 | 3,973 | 2,105 | rank loop (8.57, 8.49) |
+| 37 | no zero test in the dominance, sweep set and cleared by phase | 107.47, 117.61 | 3,949 | 2,105 | rank count into the ranks (9.31) |
+| 38 | rank count begun in the compare cycle | 115.78, 119.06 | 3,980 | 2,129 | rank loop into the rank enables (8.64, 8.40) |
+| 39 | present bits and tie order of the check taken at the read | 123.35, 119.55 | 3,959 | 2,124 | rank loop into the rank enables (8.11, 8.36) |
+
+Every run used 9 DP16KD and 4 MULT18X18D. Run 39 is the final RTL, with 138
+TRELLIS_RAMW against 152 in run 30. Its worst path, seed 2:
+
+```
+Info:   clk-to-q  0.46  0.46 Source rank.held_target_TRELLIS_FF_Q_12.Q
+Info:      setup  0.00  8.36 Source rank.rank_of[24]_TRELLIS_FF_Q_4.CE
+Info: 2.12 ns logic, 6.24 ns routing
+ERROR: Max frequency for clock 'clk': 119.55 MHz (FAIL at 133.00 MHz)
+```
+
+This is the old rank select and the rank compares into the enables of the
+moving ranks, the loop of runs 26 to 30 without the count. The make target
+exits with an error, as it must while 133 MHz is missed.
+
+Three runs failed on the way. Run 31 held E for the record from the read in
+the address cycle, to drop the 13 E bits of the 64 x 26 RAM. That put the rank
+match, the distributed RAM read and its 4:1 select on one register path
+(`published_rank` to `record_energy_held`, 9.44 and 10.06 ns), which in the
+image would also start at the sorter's address register. Run 32 keeps E twice
+again. Run 34 met the area aim, but seed 2 placed the queue's fill decision
+far from the queue RAM, and the path from the pointer compare through the fill
+decision, the queue RAM and the head select took 9.59 ns (104.3 MHz). Run 35
+registers the pointer compares for the next cycle and the sweep flag, which
+took those LUT4 levels off and cost 43 LUT4. Run 37 gave seed 1 at 107.47 MHz,
+under run 30's 107.91, on the count of the keys above an update, which went
+from the held compare through a 32-bit count into the new rank. Run 38 starts
+the count in the compare cycle. Run 39 took 21 LUT4 out of the table check.
+
+### Before and after
+
+| Figure | Aim | Run 30 | Run 39 |
+|---|---|---|---|
+| LUT4 (nextpnr TRELLIS_COMB) | at most 4,000 | 4,814 | 3,959 |
+| FF | at most 2,300 | 2,744 | 2,124 |
+| DP16KD | 9, no new one under 400 LUT4 saved | 9 | 9 |
+| MULT18X18D | | 4 | 4 |
+| TRELLIS_RAMW | | 152 | 138 |
+| Carry chains | | 130 | 40 |
+| Fmax, grade 7, seeds 1 and 2 | not below run 30 | 107.9, 112.1 | 123.4, 119.6 |
+| `cluster_done` after `layer_verdict` | 47 | 47 | 47 |
+
+133 MHz is still missed, by 0.84 ns on seed 2, and 100 MHz is met with 1.6 ns
+to spare.
+
+These ideas were tried and not kept.
+
+* Holding E for the record (run 31, above).
+* Dropping the zero select in front of the cluster sums. A copy without it
+  (wrong results, area only) was no smaller, because the select shares a LUT4
+  with the read select of the 32-deep RAM.
+* Picking the table check's addresses by fewer phase bits, which came out 49
+  LUT4 larger after abc.
+* Comparing the queue pointers for every possible fill ahead of the fill
+  decision, 22 LUT4 more than the form of run 35.
+* The 26 held record bits in a tenth DP16KD. It would save the 64 x 26 RAM
+  (250 LUT4), less than the 400 LUT4 that a new block RAM must save.
+
+### Checks
+
+All on the run 39 RTL.
+
+| Check | Result |
+|---|---|
+| `make cluster-lint` | clean |
+| `make cluster-smoke` | `PASS 600 events`, 64 events rejected of 64 expected |
+| `make unit-cluster` | 472,044 passed, 0 failed, in both of its runs |
+| `make trigger-smoke` | 17 passed, 0 failed, in each of the six phase cases |
+| `make tb-fourstate` | 2 passed, 0 failed |
+| `make cluster-ooc`, seeds 3 and 4 | 120.08 and 120.03 MHz, 3,959 LUT4 and 2,124 FF |
+
+The trigger path and the four-state run used the receivers, the sorter and
+the linkers of the tree at the time, which other work was changing.
+
+Planted faults in copies of the run 39 RTL, run with the smoke testbench by a
+script under `build/cluster/r2/faults/` (not in the repository):
+
+| Fault | Result with `make cluster-smoke` |
+|---|---|
+| parent taken even when it comes later | caught, 35 errors, first at event 48 (inconsistent table) |
+| stage positions one off | caught, first at event 0 |
+| keys not cleared at the pass load | caught, first at event 8 |
+| record block RAM not cleared past the count | not caught |
+| pass loaded one cycle later, same latency | caught, first at event 95 |
+| queue tag kept for the other bank | caught, first at event 0 |
+| second fill without the second pointer compare | caught, first at event 0, with 21,027 queue reports |
+| unopened clusters at rank 30 | not caught |
+| tie rule for directions 0 and 1 only | caught, first at event 86 |
+| one bit of a four-bit count wrong | caught, first at event 16 |
+| sweep one entry short | caught, first at event 173 (a reject 64 events after the skipped entry) |
+
+Two of them pass both testbenches of the project. Neither bench reads a
+record past the count, and neither has a layer with exactly 31 clusters, the
+one case in which a cluster that never opened shares a rank with an open one.
+Run 30 also read zero past the count, but nothing checked it. A copy of the
+smoke testbench under `build/cluster/r2/tb/` adds both (a zero check on every
+record past the count, and 31 isolated seeds in place of the empty directed
+event). It passes on run 39 and on the run 30 RTL, and fails on those two
+faults (32,015 records past the count not zero, and 13 errors from the 31-seed
+event, the first at rank 30). Both belong in the project's testbenches.
+
+The table check of run 39 takes the tie order from the outgoing address. A
+bench of the check alone under `build/cluster/r2/tie/` (an empty table, a
+symmetric pair that breaks only the tie order, the same pair kept, and a
+broken symmetry) passes on runs 38 and 39, and fails with the tie compare
+removed ("tie only" not flagged) or taken one cycle early ("tie kept"
+flagged). With the tie compare removed, `make cluster-smoke` still passes,
+because its inconsistent table also breaks the symmetry, and the unit
+testbench fails (2 failed in each of its runs).
+
+`make cluster-split` failed as it must on a statistics file cut after its
+first lines (`cluster-split: no module table in the statistics`).
+
+### Not checked
+
+The DP16KD output reset is taken from the netlist parameters only. Like the
+read-before-write mode of the map, it is not simulated below the RTL, because
+the yosys ECP5 library has DP16KD as a black box. The path from `rank_address`
+through `rank_valid` into that reset is a new port path and, like the lookup,
+is not timed out of context. The run 39 RTL has not been through the image's
+synthesis and pack. The margin to the aim is 41 LUT4, and abc moved the
+count of a few trial copies by 20 to 50 LUT4 on changes of a few gates,
+so a small change may cross 4,000 again. Seeds 1 to 4 of run 39 spread from
+119.6 to 123.4 MHz, those of run 38 from 113.0 to 123.8 MHz, and in run 37
+seed 1 fell by 9 MHz on a change that did not touch its worst path.
+
+The specification does not say what a rank past the count reads, and the
+testbenches expect zero only for its energy. The area table of the
+specification (Device budget) still gives the clusterers at 96,000 LUT4 from
+run 28.
 
 ## Cells in processing order (runs 29 and 30)
 
