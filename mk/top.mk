@@ -53,12 +53,14 @@ top-pincheck:
 # 3 min 52 s kept. A flattened netlist also loses most of the trigger path
 # while the register bus master is tied idle: the run never starts, the
 # outputs are constant, and the logic behind them is swept away, so its size
-# says nothing about the image.
+# says nothing about the image. Wide LUTs are left out as in the units'
+# out-of-context runs: at commit 8f68feb the pack took 122,011 TRELLIS_COMB
+# without them and 138,308 with them.
 $(TOP_BUILD)/chickweed_top.json: $(TOP_SOURCES) $(TOP_HEADERS) | top-units
 	@mkdir -p $(TOP_BUILD)
 	@start=$$(date +%s); \
 	yosys -q -l $(TOP_BUILD)/synth.log -p "read_verilog -sv $(TOP_SOURCES); \
-	    synth_ecp5 -noflatten -top chickweed_top -json $@.tmp; tee -q -o $(TOP_BUILD)/synth_stat.txt stat" \
+	    synth_ecp5 -nowidelut -noflatten -top chickweed_top -json $@.tmp; tee -q -o $(TOP_BUILD)/synth_stat.txt stat" \
 	    && mv $@.tmp $@ && echo "top-synth: yosys took $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/synth_time.txt
 
 top-synth: $(TOP_BUILD)/chickweed_top.json
@@ -112,7 +114,7 @@ $(TOP_DEV_BUILD)/chickweed_top.json: $(TOP_SOURCES) $(TOP_HEADERS) | top-units
 	@mkdir -p $(TOP_DEV_BUILD)
 	yosys -q -l $(TOP_DEV_BUILD)/synth.log -p "read_verilog -sv $(TOP_SOURCES); \
 	    chparam -set CLUSTER_LAYERS $(TOP_DEV_LAYERS) trigger_path; \
-	    synth_ecp5 -noflatten -top chickweed_top -json $@.tmp; tee -q -o $(TOP_DEV_BUILD)/synth_stat.txt stat" \
+	    synth_ecp5 -nowidelut -noflatten -top chickweed_top -json $@.tmp; tee -q -o $(TOP_DEV_BUILD)/synth_stat.txt stat" \
 	    && mv $@.tmp $@
 
 .PHONY: top-dev-pnr
