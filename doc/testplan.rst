@@ -571,12 +571,14 @@ removed.
 Part        Events Generator options (besides ``--seed 2 --electron random``)       Content
 =========== ====== ================================================================ ===============================================
 isolated    4      ``--isolated-shower``                                            32 isolated seeds of 20, then a 14-layer shower of 19
-plateau     8      ``--duplicates 1`` and planted cells                             equal neighbours (layer 0 cells 100 and 101 at 60),
+plateau     8      ``--duplicates 1`` and planted cells                             an empty slot with a cell's address, equal neighbours (layer 0 cells 100 and 101 at 60),
                                                                                     a flat patch of four (layer 5 cells 196, 197, 228,
                                                                                     229 at 30) and a chain of six equal cells (layer 9
                                                                                     cells 300 to 305 at 45), in every event
 badcrc      12     ``--bad-crc 2:0 --bad-crc 5:13 --bad-crc 6:7 --bad-crc 6:8``     one broken CRC, two in one event, one broken
-                   ``--bad-marker 9:21``                                            marker
+                   ``--bad-marker 9:21 --bad-order 3:4 --repeat-address 4:11``      marker, layers that the cell rules reject (two
+                   ``--bad-order 6:7 --repeat-address 10:2``                        out of order, two with a repeated address, one
+                                                                                    of them under a broken CRC)
 heavy       40     ``--heavy --duplicates 1``                                       more than 64 2D and more than 16 3D clusters in
                                                                                     every event, back to back
 full        2,000  ``--heavy --duplicates 1``                                       the long run, the same events as the model's

@@ -1,67 +1,89 @@
 The LFE5U-85F has 83,640 LUT4 and as many flip-flops, 208 block RAMs and 156
 MULT18. The plan gives the image 59,400 LUT4 (71%), 168 block RAMs and 92
 multipliers, and placement on this device gets hard above about 90% of the
-logic (75,000 LUT4). The units as built are far above that. The figures of the whole-image
-synthesis count LUT4, two per carry cell and four per distributed RAM block,
-from the synthesis of ``runs/top-full-pnr.md``. The Ethernet MAC is not built
-and its share of the plan's 3,000 for Ethernet and the register bus is not
-counted.
+logic (75,000 LUT4). The table gives each unit from its own out-of-context
+run on grade 7 (nextpnr's TRELLIS_COMB, in which a carry cell counts two and a
+carry chain adds a few cells of its own), and the whole image from its pack.
 
 ================================ ====== ================ ================= ===================================
 Unit                             Count  Plan LUT4 total  Built LUT4 total  Run
 ================================ ====== ================ ================= ===================================
-Link receivers                   14     8,400            14,043            ``runs/rx-ooc.md``, run 12
-Layer clusterers                 14     21,000           96,000            ``runs/clusterer-ooc.md``, run 28
-Sorter                           1      5,000            5,565             ``runs/sorter-ooc.md``, sort-r11
+Link receivers                   14     8,400            12,510            ``runs/rx-ooc.md``, run 13
+Layer clusterers                 14     21,000           55,426            ``runs/clusterer-ooc.md``, run 39
+Sorter                           1      5,000            5,309             ``runs/sorter-ooc.md``, area section
 Cone linkers                     2      13,000           35,304            ``runs/linker-ooc.md``, run 16
-Finalize                         1      3,500            6,422             ``runs/finalize-ooc.md``, final-80j
+Finalize                         1      3,500            5,076             ``runs/finalize-ooc.md``, final-cut
 Framer and timing unit           1      3,000            about 750         whole-image synthesis
-Register bus and its blocks      1      3,000            about 3,900       whole-image synthesis
+Register bus and its blocks      1      3,000            about 4,000       whole-image synthesis
 SDRAM, spy and playback          1      2,500            not built
-Whole image as packed            1      59,400           175,891 (210%)    ``runs/top-full-pnr.md``
+Whole image as packed            1      59,400           122,011 (145%)             ``runs/top-full-pnr.md``
 ================================ ====== ================ ================= ===================================
 
-The image therefore cannot be placed, and the release needs the logic cut by
-a little more than half. Two units carry most of it.
+The image therefore cannot be placed. It came down from 175,891 LUT4 (210%)
+and 98,016 FF (117%) because the front end now sends the cells in order
+(Cells), which removed the clusterers' arrival-order array, and because the
+clusterer, finalize, the sorter and the receivers were made smaller without
+changing what they do. The flip-flops now fit (69,698, 83%).
 
-A clusterer holds two arrays of 32 comparators. One puts the cells into
-processing order as they arrive, the other keeps the 2D clusters ranked while
-their sums grow. Each costs 1,500 to 2,100 LUT4, and both exist because the
-pass in processing order can start only after the last cell and must end
-within the latency. A linker holds 64 distance units, the pairwise order of
-its eight groups of entries and the selects that feed the 11 candidates of
-its loop, about 10,000 LUT4 that the loop's one record per link cycle needs.
+Why it cannot fit
+~~~~~~~~~~~~~~~~~
 
-Three changes of the design were proposed and reviewed by working cases
-through them. None is built.
+Suppose every unit but the clusterers reached the plan's own figure: 38,400
+LUT4 for the receivers, sorter, linkers, finalize, framer, spy and SDRAM,
+Ethernet and timing. For placement at about 90% each clusterer would then
+have (75,000 - 38,400) / 14 = 2,614 LUT4, against 3,959 today. Two of its
+parts are set by the rules and the rates rather than by how they are
+written:
 
-* The front end sends each layer's cells in descending order of energy and
-  address, in the order in which the receivers decode the slots (0, 1, 17,
-  2, 18 and so on), and the clusterer processes each cell as it arrives,
-  taking its parent among the cells already arrived. For a consistent table
-  the result is that of the present rules (20,000 random events of a model
-  written from this specification gave no difference). It removes the order
-  array and the pass after the verdict, and the list would be published
-  about 12 core cycles after the last cell instead of 48. It needs three more
-  rules. The map must take each cell's write before a later neighbor reads
-  it, which its six read ports leave no room for in a 32-cycle stream, so the
-  receivers must spread their reads over the frame with forwarding over the
-  newest cells. A repeated address can no longer be decided by slot number,
-  so it is dropped in decoding order or empties the layer. A cell out of
-  order must empty and flag the layer, since a seed that is not a local
-  maximum would break the requirements. With these the saving is about 1,300
-  to 1,500 LUT4 per layer, 18,000 to 21,000 in all.
-* Ranking the clusters after the last cell on a shared sorting network
-  (Batcher's odd-even merge for 32 keys, 191 steps in 15 stages) adds logic:
-  the selects that move 27-bit items between eight comparators and the
-  registers come to about 4,500 LUT4, against about 1,700 for the present
-  ranking. It is not pursued.
-* A linker search that needs no spare candidate per group was not found.
-  Every structure tried either gives a stale distance for the entry touched
-  by the decision in the same cycle, or carries it as a spare in another
-  form, or lengthens the loop.
+* The ranking, 1,530 LUT4. A layer's clusters must be in order when the
+  list is published, and any cell of the pass can move its cluster past any
+  other, so each of the 32 keys is compared with the key that changes in
+  every cycle of the pass.
+* The cluster sums and the published records, 32 x 134 bits with a
+  read-modify-write port and the parts of the list that the sorter reads for
+  60 cycles while the next pass runs, about 900.
 
-With the first change the image would still need about 155,000 LUT4, so it
-does not fit on its own. The linkers (35,304 LUT4) and the clusterers'
-ranking (about 1,700 per layer) need changes of their own, and the next
-review of the architecture starts from these figures.
+That leaves about 180 LUT4 for the pass, the cell map control, the two cell
+rules and the table check, which take about 1,500 today.
+
+The pass could only be cheaper if it were slower, and the latency leaves it
+no room. It takes one cell per core cycle, 32 cycles in the 47 between the
+verdict and the published list. At one cell every two cycles the ranking
+would need half its comparators, but the list would come 32 cycles later, and
+the worst case in time would be 2,963.9 + 320 = 3,284 ns against the 3.0 us
+of the requirements (Latency). Ranking once after the pass, with fewer
+comparators working over several cycles, adds at least as much.
+
+The linkers are the other large part. Each needs 64 distance units (about
+4,350 LUT4) and a search that gives the nearest entry in every link cycle,
+and five attempts (``runs/linker-ooc.md``) came no closer than 14,000 per
+linker, against the plan's 6,500.
+
+A placed image therefore needs a decision of the requirements, not only of
+the design. Changes that would make room are a higher latency limit with a
+slower pass, fewer layers per device, or a larger device than the largest
+ECP5. None of them is reviewed.
+
+Changes that were tried
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Cells in order from the front end, built. The clusterer takes the k-th
+  non-empty cell as the k-th of the pass, and its arrival-order array of 32
+  comparators went away: 6,857 to 4,814 LUT4 and 3,961 to 2,744 FF per
+  layer, with the same latency and results for every accepted event. A second
+  round on the rest of the clusterer brought it to 3,959 LUT4 and 2,124 FF.
+* Processing each cell on arrival, reviewed earlier and not built. The map
+  would have to take each cell's write before a later neighbor reads it, and
+  its six read ports leave no room for that in a 32-cycle stream, so the
+  receivers would have to spread their reads over the frame with forwarding
+  over the newest cells. It would publish about 12 cycles after the last cell
+  instead of 48, but it keeps the ranking and saves only the write queue.
+* Ranking after the last cell on a shared sorting network (Batcher's
+  odd-even merge for 32 keys) adds logic: the selects that move 27-bit items
+  between eight comparators and the registers come to about 4,500 LUT4. Not
+  pursued.
+* Top-2 trees in place of the pairwise order of the linker's groups saved
+  about 800 TRELLIS_COMB more but lost 3 to 6 MHz, and a search without a
+  spare candidate per group was not found. Every structure tried either gives
+  a stale distance for the entry touched by the decision in the same cycle,
+  or carries it as a spare in another form, or lengthens the loop.

@@ -2,11 +2,65 @@
 
 The image with the whole trigger path (14 clusterers, the sorter, two
 linkers, finalize) was synthesized and packed for the LFE5U-85F, CABGA756,
-speed grade 8, with `constraints/chickweed.lpf`. It does not fit: the logic
-is 2.1 times the device and the flip-flops 1.2 times, so no placement exists
-and no clock has a figure yet.
+speed grade 8, with `constraints/chickweed.lpf`. It still does not fit: after
+the area work below the logic is 1.45 times the device, while the flip-flops
+now fit at 83%. No placement of the whole image exists and no clock of it has
+a figure. The specification (Device budget) shows why it cannot fit as
+specified.
 
-## Run
+## Pack after the area work
+
+`make top-pack` inside `make test` on a clean clone of commit 8f68feb (CI,
+synthesis 219 s):
+
+```
+Info: 	              DP16KD:     176/    208    84%
+Info: 	          MULT18X18D:      84/    156    53%
+Info: 	          TRELLIS_FF:   69698/  83640    83%
+Info: 	        TRELLIS_COMB:  138308/  83640   165%
+Info: 	        TRELLIS_RAMW:    2277/  10455    21%
+```
+
+| Figure | Commit bc4cc80 | Commit 51d7c65 | Commit 8f68feb | 8f68feb without wide LUTs |
+|---|---|---|---|---|
+| TRELLIS_COMB | 175,891 (210%) | 146,951 (175%) | 138,308 (165%) | 122,011 (145%) |
+| TRELLIS_FF | 98,016 (117%) | 79,847 (95%) | 69,698 (83%) | 69,698 (83%) |
+| DP16KD | 176 | 176 | 176 | 176 |
+| MULT18X18D | 84 | 84 | 84 | 84 |
+
+Commit 51d7c65 is the sorted cell contract, which removed the clusterers'
+arrival-order array. Between it and 8f68feb the clusterer, finalize, the
+sorter and the receivers were cut without changing what they do. The units
+out of context on grade 7 are now:
+
+| Unit | Count | LUT4 each | LUT4 total | FF total | Record |
+|---|---|---|---|---|---|
+| Layer clusterer | 14 | 3,959 | 55,426 | 29,736 | `runs/clusterer-ooc.md`, run 39 |
+| Cone linker | 2 | 17,652 | 35,304 | 16,446 | `runs/linker-ooc.md`, run 16 |
+| Link receivers | 1 | 12,510 | 12,510 | 11,782 | `runs/rx-ooc.md`, run 13 |
+| Sorter | 1 | 5,309 | 5,309 | 7,000 | `runs/sorter-ooc.md`, area section |
+| Finalize | 1 | 5,076 | 5,076 | 2,193 | `runs/finalize-ooc.md`, final-cut |
+| Sum of the units | | | 113,625 | 67,157 | |
+
+The image was synthesized with wide LUTs until then, while every unit was
+timed without them. The same sources synthesized with `synth_ecp5 -nowidelut
+-noflatten` and packed the same way (by hand on the clone of 8f68feb, now what
+`make top-synth` does) take 16,297 TRELLIS_COMB less, with the same
+flip-flops:
+
+```
+Info: 	          TRELLIS_FF:   69698/  83640    83%
+Info: 	        TRELLIS_COMB:  122011/  83640   145%
+```
+
+With wide LUTs the pack counts about 24,700 more than the sum. The register blocks, the
+timing unit and the framer take about 5,000 of it. The rest is the difference
+between the units in context and out of context, which we have not taken
+apart. The image is synthesized without `-nowidelut`, and the savings do not
+carry over whole: between 51d7c65 and 8f68feb the units' out-of-context
+figures came down by about 14,300 LUT4 and the pack by 8,643.
+
+## Earlier run, commit bc4cc80
 
 `make top-pnr` on a clean clone at commit bc4cc80 (yosys `synth_ecp5` with the
 hierarchy kept, 238 s, then `nextpnr-ecp5 --pack-only`):
