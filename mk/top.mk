@@ -54,8 +54,8 @@ top-pincheck:
 # while the register bus master is tied idle: the run never starts, the
 # outputs are constant, and the logic behind them is swept away, so its size
 # says nothing about the image. Wide LUTs are left out as in the units'
-# out-of-context runs: at commit 8f68feb the pack took 122,011 TRELLIS_COMB
-# without them and 138,308 with them.
+# out-of-context runs: the sources of commit 8f68feb packed to 122,268
+# TRELLIS_COMB without them and 138,308 with them.
 $(TOP_BUILD)/chickweed_top.json: $(TOP_SOURCES) $(TOP_HEADERS) | top-units
 	@mkdir -p $(TOP_BUILD)
 	@start=$$(date +%s); \

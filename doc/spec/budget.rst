@@ -16,7 +16,7 @@ Finalize                         1      3,500            5,076             ``run
 Framer and timing unit           1      3,000            about 750         whole-image synthesis
 Register bus and its blocks      1      3,000            about 4,000       whole-image synthesis
 SDRAM, spy and playback          1      2,500            not built
-Whole image as packed            1      59,400           122,011 (145%)             ``runs/top-full-pnr.md``
+Whole image as packed            1      59,400           122,268 (146%)    ``runs/top-full-pnr.md``
 ================================ ====== ================ ================= ===================================
 
 The image therefore cannot be placed. It came down from 175,891 LUT4 (210%)

@@ -49,6 +49,8 @@ Runs outside CI:
 | `make model` | Murphi models of the protocol blocks (needs rumur) |
 | `make ooc` (or one of `rx-ooc`, `cluster-ooc`, `sortfinal-ooc`, `link-ooc`, `tx-ooc`) | out-of-context timing of the units on grade 7 |
 | `make pnr` | place and route of the whole image on grade 8; it stops with the pack utilisation while the image does not fit |
+| `make top-dev-pnr TOP_DEV_LAYERS=N` | development place and route of the image with clusterers on the first N layers only, with `--timing-allow-fail`, for clock figures and a placement picture while the whole image does not fit |
+| `make rx-equivalence` | the receivers and their registers beside those of an earlier commit, every output compared (needs the git history) |
 | `make tb-system-long` | the system testbench on 3,000 heavy events back to back and three more phase and fault runs (about 25 minutes) |
 | `make rx-smoke` | the receivers' smoke test in Icarus, with the reset runs (about 12 minutes) |
 | `make coverage` | line coverage of the RTL under the top-level testbenches, fails below 90% (about 9 minutes with its build) |
@@ -67,10 +69,11 @@ from the make target named, run at the commit that changed this file last.
 | What | Figure | Record |
 |---|---|---|
 | Pins, banks and I/O standards | 97 ports on 134 pins, bank rules checked, fails on five broken copies | `runs/top-pack.md` |
-| Pack on LFE5U-85F CABGA756 | every pin, 3 PLLs, 3 ECLKSYNCB, 2 CLKDIVF, 28 DELAYF and IDDRX2F, 7 ODDRX2F accepted; 176 of 208 EBR, 84 of 156 MULT18 | `runs/top-pack.md`, `runs/top-full-pnr.md` |
+| Pack on LFE5U-85F CABGA756 | every pin, 3 PLLs, 3 ECLKSYNCB, 2 CLKDIVF, 28 DELAYF and IDDRX2F, 7 ODDRX2F accepted; 176 of 208 EBR, 84 of 156 MULT18, 69,698 of 83,640 FF | `runs/top-pack.md`, `runs/top-full-pnr.md` |
 | PLL B reference from PLL A | routed in the development place and route | `runs/top-pack.md` |
 | I/O ring placed and routed, grade 8 | every clock met, rx_sclk 120.9 MHz at 120 (development run with `--timing-allow-fail`, seed 1, trigger path absent) | `runs/top-dev-pnr.md` |
-| Bit-exact model | 25 hand-worked tests, a second implementation in Python, 18 planted faults caught | `make model-test` |
+| Bit-exact model | 32 hand-worked tests, a second implementation in Python, 24 planted faults caught | `make model-test`, `make model-mutants` |
+| Cell order from the front end | a layer out of order or with a repeated address is emptied and flagged; reviewed (specification, Design review, fourth review) and checked in the model, the clusterer's testbenches and the system testbench | `make unit-cluster cluster-smoke tb-system` |
 | Register slice protocol | Murphi model, 93,687 states, no error | `make model` |
 | Whole image against the model through its pins | 3,000 heavy events back to back at one per 600 ns (the 2,000 of the case, then its first 1,000 again), every frame bit for bit; 96 of 96 frames in each of four runs across bunch clock losses and PLL B relocks, both phase cases of every domain | `make tb-system`, `make tb-system-long` |
 | Latency | 117 crossings on every event, equal to the latency register; 2,964 ns at the worst arrival phase against 3.0 us | `make tb-system`, specification, Latency |
@@ -79,45 +82,55 @@ from the make target named, run at the commit that changed this file last.
 | Link receive path through the real pins | all 28 pairs lock with per-pair skew and drift, streamed cells bit for bit, bad CRC flags only its layer, one pair relocks under traffic, forced false lock recovers; 14 of 14 checks | `make tb-rx tb-top` |
 | Output framer at its pins | six pairs and clock decoded, marker, CRC and content equal to the model; 12 of 12 checks | `make tb-framer` |
 | Trigger-path units against the model | clusterer, sorter, linker, finalize bit for bit on back-to-back events | `make unit-cluster unit-sort unit-link unit-final` |
-| Framer, timing unit and finalize, grade 7 | framer 163.5 MHz at 120, timing unit every clock a third above its rate, finalize 81.8 and 82.7 MHz at 80 | `runs/tx-ooc.md`, `runs/finalize-ooc.md` |
+| Framer, timing unit and finalize, grade 7 | framer 163.5 MHz at 120, timing unit every clock a third above its rate, finalize 84.1 and 85.0 MHz at 80 | `runs/tx-ooc.md`, `runs/finalize-ooc.md` |
 | Clusterer latency | 47 core cycles from the verdict (48 after the last cell, budget 60) | `runs/clusterer-ooc.md` |
 | Line coverage of the RTL | 96.5% (2,779 of 2,880 lines) under `tb-system` and `tb-top`, against 90% | `make coverage`, `runs/coverage.md` |
 | Planted faults | 4 of 4 caught, one of them in the LPF | `make mutants`, `tests/mutations.tsv` |
-| CI | `make test` on a clean clone with an empty HOME: 28 passed, 0 failed, 9 min 37 s with four checks at a time (commit 5fcb8e3) | `.ci/run` |
+| CI | `make test` on a clean clone with an empty HOME: 28 passed, 0 failed, 9 min 58 s with four checks at a time (commit 3832516) | `.ci/run` |
 
 ### Open
 
 | What | Best figure | Target | Record |
 |---|---|---|---|
-| Whole image on the device | 175,891 LUT4 (210%) and 98,016 FF (117%), so no placement | about 75,000 LUT4 | `runs/top-full-pnr.md`, specification, Device budget |
-| Whole-image place and route, every clock | not possible until the image fits | every clock met on grade 8, then 7 | `runs/top-full-pnr.md` |
-| Linker loop, grade 7 | 61.5 and 59.5 MHz at 17,652 LUT4 (four attempts) | 80 MHz, about 6,500 LUT4 | `runs/linker-ooc.md` |
-| Clusterer, grade 7 | 105.6 to 110.6 MHz at 6,857 LUT4, 9 EBR | 133 MHz, about 1,500 LUT4, 7 EBR | `runs/clusterer-ooc.md` |
-| Sorter, grade 7 | 116.3 and 117.2 MHz at 5,565 LUT4 | 133 MHz, 5,000 LUT4 | `runs/sorter-ooc.md` |
-| Receivers, grade 7 | rx_sclk 157.2 and 154.1 MHz at 14,043 LUT4 | 160 MHz, 8,400 LUT4 | `runs/rx-ooc.md` |
-| Finalize area | 6,422 LUT4, 20 MULT18 | 3,500 LUT4, 12 MULT18 | `runs/finalize-ooc.md` |
+| Whole image on the device | 122,268 LUT4 (146%) and 69,698 FF (83%), so no placement | about 75,000 LUT4 | `runs/top-full-pnr.md`, specification, Device budget |
+| Whole-image place and route, every clock | not possible while the image does not fit; development runs of smaller images (clusterers on no layer or on two) did not finish routing in the session | every clock met on grade 8, then 7 | `runs/top-full-pnr.md` |
+| Linker loop, grade 7 | 61.5 and 59.5 MHz at 17,652 LUT4 (five attempts, the fifth on area) | 80 MHz, about 6,500 LUT4 | `runs/linker-ooc.md` |
+| Clusterer, grade 7 | 123.4 and 119.6 MHz at 3,959 LUT4, 9 EBR (run 39) | 133 MHz, about 1,500 LUT4, 7 EBR | `runs/clusterer-ooc.md` |
+| Sorter, grade 7 | 120.4 and 118.8 MHz at 5,309 LUT4 | 133 MHz, 5,000 LUT4 | `runs/sorter-ooc.md` |
+| Receivers, grade 7 | rx_sclk 149.1 and 157.9 MHz at 12,510 LUT4 (run 13) | 160 MHz, 8,400 LUT4 | `runs/rx-ooc.md` |
+| Finalize area | 5,076 LUT4, 20 MULT18 | 3,500 LUT4, 12 MULT18 | `runs/finalize-ooc.md` |
 | Ethernet MAC, SDRAM controller, spy and playback | not built, pins held inactive; the testbenches drive the register bus inside the image | | |
 
 ## Known issues
 
-- The image does not fit the device: 210% of the logic and 117% of the
-  flip-flops (`runs/top-full-pnr.md`). The 14 clusterers are 61% of the
-  logic and the two linkers 22%. The clusterer's two arrays of 32
-  comparators and the linker's 64 distance units with the pairwise order of
-  its groups cause it. The specification (Device budget) records three
-  proposed changes of the design and their review: cells sent in key order
-  would save about 20,000 LUT4, the other two do not work, none is built,
-  and the first alone would still leave the image at about 155,000 LUT4.
-  Until it fits, no clock of the whole image has a figure and no bitstream
-  is packed.
-- The linker misses 80 MHz after four attempts (three on its loop, one on its
-  area), best 61.5 MHz; seed 2 of the last run is below the 60 MHz link_clk
+- The image does not fit the device: 122,268 LUT4 (146%) and 69,698 FF (83%) (`runs/top-full-pnr.md`).
+  It came down from 210% when the front end took over the order of the cells
+  and the clusterer, finalize, the sorter and the receivers were made
+  smaller. The specification (Device budget) shows why it cannot fit as
+  specified: with every other unit at the plan's figure a clusterer would
+  have 2,614 LUT4, and its ranking and its sums and records alone take about
+  2,430 at the one cell per cycle that the 3.0 us latency forces, while the
+  two linkers need about 35,000. A placed image needs a decision of the
+  requirements (a higher latency limit with a slower pass, fewer layers per
+  device, or a larger device). Until then no clock of the whole image has a
+  figure and no bitstream is packed.
+- The linker misses 80 MHz after five attempts (three on its loop, two on
+  its area), best 61.5 MHz; seed 2 of run 16 is below the 60 MHz link_clk
   itself. The cause is the decision loop of about eight LUT levels, 13 ns of
-  it routing (`runs/linker-ooc.md`).
+  it routing (`runs/linker-ooc.md`). The fifth attempt's smaller design
+  (16,622 LUT4) was not kept because it missed 60 MHz on both seeds.
 - The clusterer, the sorter and the receivers miss their margin of a third on
   grade 7 but meet their own clocks out of context; the clusterer and the
   sorter read each other's lists in the same cycle, a path that neither
   out-of-context run times.
+- No register counts the layers that the cell rules reject; only the frame's
+  payload flag shows them (Design review, F8). The clusterer does not check
+  that `cell_slot` follows the decoding order, which the receivers
+  guarantee.
+- The clusterer zeroes records past the count with the block RAM's output
+  reset, and finalize uses the multipliers' output registers; neither is
+  simulated below the RTL, because the simulation library has no model of
+  these primitives with those settings.
 - The event phase is taken from the majority of the layers, so it can
   still be set wrong when falsely locked layers are the majority. The
   specification does not bound the skew between layers, on which the
@@ -131,8 +144,9 @@ from the make target named, run at the commit that changed this file last.
   hardware needs that sequence there is not known.
 - The routed delays of the clock crossings and of the timing unit's markers
   are written as bounds in the specification but not yet checked against a
-  routed design, since the whole image has not been placed.
+  routed design of the whole image.
 - Release checks not yet built: a smoke test of the synthesized netlist,
   and place and route of the whole image on four seeds. The planted-fault
   table has four rows. The receive status registers are read by no
-  testbench (27.6% of their lines executed, `runs/coverage.md`).
+  testbench in CI (27.6% of their lines executed, `runs/coverage.md`);
+  `make rx-equivalence` compares them with the earlier design outside CI.

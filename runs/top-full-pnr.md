@@ -3,7 +3,7 @@
 The image with the whole trigger path (14 clusterers, the sorter, two
 linkers, finalize) was synthesized and packed for the LFE5U-85F, CABGA756,
 speed grade 8, with `constraints/chickweed.lpf`. It still does not fit: after
-the area work below the logic is 1.45 times the device, while the flip-flops
+the area work below the logic is 1.46 times the device, while the flip-flops
 now fit at 83%. No placement of the whole image exists and no clock of it has
 a figure. The specification (Device budget) shows why it cannot fit as
 specified.
@@ -21,9 +21,9 @@ Info: 	        TRELLIS_COMB:  138308/  83640   165%
 Info: 	        TRELLIS_RAMW:    2277/  10455    21%
 ```
 
-| Figure | Commit bc4cc80 | Commit 51d7c65 | Commit 8f68feb | 8f68feb without wide LUTs |
+| Figure | Commit bc4cc80 | Commit 51d7c65 | Commit 8f68feb | Commit 3832516, without wide LUTs |
 |---|---|---|---|---|
-| TRELLIS_COMB | 175,891 (210%) | 146,951 (175%) | 138,308 (165%) | 122,011 (145%) |
+| TRELLIS_COMB | 175,891 (210%) | 146,951 (175%) | 138,308 (165%) | 122,268 (146%) |
 | TRELLIS_FF | 98,016 (117%) | 79,847 (95%) | 69,698 (83%) | 69,698 (83%) |
 | DP16KD | 176 | 176 | 176 | 176 |
 | MULT18X18D | 84 | 84 | 84 | 84 |
@@ -43,14 +43,15 @@ out of context on grade 7 are now:
 | Sum of the units | | | 113,625 | 67,157 | |
 
 The image was synthesized with wide LUTs until then, while every unit was
-timed without them. The same sources synthesized with `synth_ecp5 -nowidelut
--noflatten` and packed the same way (by hand on the clone of 8f68feb, now what
-`make top-synth` does) take 16,297 TRELLIS_COMB less, with the same
-flip-flops:
+timed without them. Commit 3832516 has the RTL of 8f68feb, and its `make
+top-pack` (CI, on a clean clone) synthesizes with `synth_ecp5 -nowidelut
+-noflatten`. It takes 16,040 TRELLIS_COMB less, with the same flip-flops (a
+synthesis of the same sources by hand, with the files read in another order,
+gave 122,011):
 
 ```
 Info: 	          TRELLIS_FF:   69698/  83640    83%
-Info: 	        TRELLIS_COMB:  122011/  83640   145%
+Info: 	        TRELLIS_COMB:  122268/  83640   146%
 ```
 
 With wide LUTs the pack counts about 24,700 more than the sum. The register blocks, the
