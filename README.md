@@ -93,7 +93,7 @@ from the make target named, run at the commit that changed this file last.
 | What | Best figure | Target | Record |
 |---|---|---|---|
 | Whole image on the device | 122,268 LUT4 (146%) and 69,698 FF (83%), so no placement | about 75,000 LUT4 | `runs/top-full-pnr.md`, specification, Device budget |
-| Whole-image place and route, every clock | not possible while the image does not fit; development runs of smaller images (clusterers on no layer or on two) did not finish routing in the session | every clock met on grade 8, then 7 | `runs/top-full-pnr.md` |
+| Whole-image place and route, every clock | not possible while the image does not fit; development runs of smaller images (clusterers on no layer or on two, 76% to 86% of the logic) did not converge in routing | every clock met on grade 8, then 7 | `runs/top-full-pnr.md` |
 | Linker loop, grade 7 | 61.5 and 59.5 MHz at 17,652 LUT4 (five attempts, the fifth on area) | 80 MHz, about 6,500 LUT4 | `runs/linker-ooc.md` |
 | Clusterer, grade 7 | 123.4 and 119.6 MHz at 3,959 LUT4, 9 EBR (run 39) | 133 MHz, about 1,500 LUT4, 7 EBR | `runs/clusterer-ooc.md` |
 | Sorter, grade 7 | 120.4 and 118.8 MHz at 5,309 LUT4 | 133 MHz, 5,000 LUT4 | `runs/sorter-ooc.md` |

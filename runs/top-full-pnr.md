@@ -61,6 +61,33 @@ apart. The image is synthesized without `-nowidelut`, and the savings do not
 carry over whole: between 51d7c65 and 8f68feb the units' out-of-context
 figures came down by about 14,300 LUT4 and the pack by 8,643.
 
+## Development place and route of smaller images
+
+To get every clock a figure with the real pins while the whole image does not
+fit, `make top-dev-pnr TOP_DEV_LAYERS=N` builds the image with clusterers on
+the first N layers only and places and routes it on grade 8 with
+`--timing-allow-fail` (a development run, never for sign-off). The netlists
+are those of commit 062d842 (wide LUTs) and ad6362a (without), whose RTL is
+that of 8f68feb but for the clusterer of run 30 in the first. Seed 1, static
+placer. None of the runs finished routing before the end of the session, so
+there is still no clock figure, no placement picture and no bitstream.
+
+| Run | Netlist | Clusterers | TRELLIS_COMB | Router | Result |
+|---|---|---|---|---|---|
+| dev-layers2 | wide LUTs | 2 | 84,117 (100.6%) | | stopped while legalising, over the device |
+| dev-layers1 | wide LUTs | 1 | 78,898 (94%) | router1 | about 102,000 arcs still overused after 85 min, stopped |
+| dev-layers0 | wide LUTs | 0 | 73,655 (88%) | router1 | 25,270 overused after 8,400 s of routing, stopped |
+| dev-layers0-r2 | wide LUTs | 0 | 73,655 (88%) | router2 | overuse fell to 25,000 by iteration 9, then rose to 40,000, stopped |
+| nw0 | without | 0 | 63,887 (76%) | router1 | 39,283 overused after 3,530 s, falling no more, stopped |
+| nw2 | without | 2 | 72,245 (86%) | router1 | 65,603 overused after 3,120 s, stopped |
+| nw2-r2 | without | 2 | 72,245 (86%) | router2 | 41,287 overused at iteration 14, stopped |
+
+Even at 76% of the logic the router does not converge, so the image is more
+congested than its fill suggests. The wide buses between the units (138-bit
+records from 14 layers into the sorter, 162-bit table entries from two
+linkers into finalize) are the first suspects, but we did not look at the
+congestion map, and a floorplan of the trigger path was not tried.
+
 ## Earlier run, commit bc4cc80
 
 `make top-pnr` on a clean clone at commit bc4cc80 (yosys `synth_ecp5` with the
