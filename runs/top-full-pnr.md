@@ -67,15 +67,16 @@ To get every clock a figure with the real pins while the whole image does not
 fit, `make top-dev-pnr TOP_DEV_LAYERS=N` builds the image with clusterers on
 the first N layers only and places and routes it on grade 8 with
 `--timing-allow-fail` (a development run, never for sign-off). The netlists
-are those of commit 062d842 (wide LUTs) and ad6362a (without), whose RTL is
-that of 8f68feb but for the clusterer of run 30 in the first. Seed 1, static
+are those of commit 062d842 and the one after it (wide LUTs) and of ad6362a
+(without). The RTL of ad6362a is that of 8f68feb, and the earlier one still
+had the clusterer of run 30 and the receivers before run 13. Seed 1, static
 placer. None of the runs finished routing before the end of the session, so
 there is still no clock figure, no placement picture and no bitstream.
 
 | Run | Netlist | Clusterers | TRELLIS_COMB | Router | Result |
 |---|---|---|---|---|---|
 | dev-layers2 | wide LUTs | 2 | 84,117 (100.6%) | | stopped while legalising, over the device |
-| dev-layers1 | wide LUTs | 1 | 78,898 (94%) | router1 | about 102,000 arcs still overused after 85 min, stopped |
+| dev-layers1 | wide LUTs | 1 | 78,898 (94%) | router1 | about 102,000 overused when stopped, 88 min after the start |
 | dev-layers0 | wide LUTs | 0 | 73,655 (88%) | router1 | 25,270 overused after 8,400 s of routing, stopped |
 | dev-layers0-r2 | wide LUTs | 0 | 73,655 (88%) | router2 | overuse fell to 25,000 by iteration 9, then rose to 40,000, stopped |
 | nw0 | without | 0 | 63,887 (76%) | router1 | 39,283 overused after 3,530 s, falling no more, stopped |
