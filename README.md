@@ -75,7 +75,7 @@ from the make target named, run at the commit that changed this file last.
 | Bit-exact model | 32 hand-worked tests, a second implementation in Python, 24 planted faults caught | `make model-test`, `make model-mutants` |
 | Cell order from the front end | a layer out of order or with a repeated address is emptied and flagged; reviewed (specification, Design review, fourth review) and checked in the model, the clusterer's testbenches and the system testbench | `make unit-cluster cluster-smoke tb-system` |
 | Register slice protocol | Murphi model, 93,687 states, no error | `make model` |
-| Whole image against the model through its pins | 3,000 heavy events back to back at one per 600 ns (the 2,000 of the case, then its first 1,000 again), every frame bit for bit; 96 of 96 frames in each of four runs across bunch clock losses and PLL B relocks, both phase cases of every domain | `make tb-system`, `make tb-system-long` |
+| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock (`make tb-system`, in CI at commit 3832516, with four layers that the cell rules reject); 3,000 heavy events back to back at one per 600 ns and three more phase and fault runs, every frame bit for bit (`make tb-system-long` at commit 7cbce20, before the cell contract changed) | `make tb-system`, `make tb-system-long` |
 | Latency | 117 crossings on every event, equal to the latency register; 2,964 ns at the worst arrival phase against 3.0 us | `make tb-system`, specification, Latency |
 | Trigger path schedule | every frame word equal to the model in every phase case, every transfer above its need (least 80.0 ns core to link, 37.5 ns link to tx), 13 core and link resets without a wrong frame | `make trigger-smoke` |
 | Register bus | tables written and read back, bad table refused, check restarted after a core reset, 18 of 18 checks | `make trigger-registers` |
@@ -84,7 +84,6 @@ from the make target named, run at the commit that changed this file last.
 | Trigger-path units against the model | clusterer, sorter, linker, finalize bit for bit on back-to-back events | `make unit-cluster unit-sort unit-link unit-final` |
 | Framer, timing unit and finalize, grade 7 | framer 163.5 MHz at 120, timing unit every clock a third above its rate, finalize 84.1 and 85.0 MHz at 80 | `runs/tx-ooc.md`, `runs/finalize-ooc.md` |
 | Clusterer latency | 47 core cycles from the verdict (48 after the last cell, budget 60) | `runs/clusterer-ooc.md` |
-| Line coverage of the RTL | 96.5% (2,779 of 2,880 lines) under `tb-system` and `tb-top`, against 90% | `make coverage`, `runs/coverage.md` |
 | Planted faults | 4 of 4 caught, one of them in the LPF | `make mutants`, `tests/mutations.tsv` |
 | CI | `make test` on a clean clone with an empty HOME: 28 passed, 0 failed, 9 min 58 s with four checks at a time (commit 3832516) | `.ci/run` |
 
@@ -99,6 +98,7 @@ from the make target named, run at the commit that changed this file last.
 | Sorter, grade 7 | 120.4 and 118.8 MHz at 5,309 LUT4 | 133 MHz, 5,000 LUT4 | `runs/sorter-ooc.md` |
 | Receivers, grade 7 | rx_sclk 149.1 and 157.9 MHz at 12,510 LUT4 (run 13) | 160 MHz, 8,400 LUT4 | `runs/rx-ooc.md` |
 | Finalize area | 5,076 LUT4, 20 MULT18 | 3,500 LUT4, 12 MULT18 | `runs/finalize-ooc.md` |
+| Line coverage of the RTL | `make coverage` fails at commit 1ca2d4f, because its `tb_top` run finds no event alignment in four tries (below); the last figure is 96.5% (2,779 of 2,880 lines) at commit 0b9f1d7 | 90% | `make coverage`, `runs/coverage.md` |
 | Ethernet MAC, SDRAM controller, spy and playback | not built, pins held inactive; the testbenches drive the register bus inside the image | | |
 
 ## Known issues
@@ -145,6 +145,12 @@ from the make target named, run at the commit that changed this file last.
 - The routed delays of the clock crossings and of the timing unit's markers
   are written as bounds in the specification but not yet checked against a
   routed design of the whole image.
+- `make coverage` fails at commit 1ca2d4f. Its `tb_top` run, built with
+  Verilator's line coverage, locks the layers with slightly other DELAYF
+  taps than the plain `make tb-top` build with the same seed, the event
+  phase comes one event later, and the check "event alignment found" gives
+  up after four tries (the fifth matches). The plain `tb-top` passes in CI.
+  The cause of the different taps between the two builds was not found.
 - Release checks not yet built: a smoke test of the synthesized netlist,
   and place and route of the whole image on four seeds. The planted-fault
   table has four rows. The receive status registers are read by no
