@@ -75,7 +75,7 @@ from the make target named, run at the commit that changed this file last.
 | Bit-exact model | 32 hand-worked tests, a second implementation in Python, 24 planted faults caught | `make model-test`, `make model-mutants` |
 | Cell order from the front end | a layer out of order or with a repeated address is emptied and flagged; reviewed (specification, Design review, fourth review) and checked in the model, the clusterer's testbenches and the system testbench | `make unit-cluster cluster-smoke tb-system` |
 | Register slice protocol | Murphi model, 93,687 states, no error | `make model` |
-| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock (`make tb-system`, in CI at commit 3832516, with four layers that the cell rules reject); 3,000 heavy events back to back at one per 600 ns and three more phase and fault runs, every frame bit for bit (`make tb-system-long` at commit 7cbce20, before the cell contract changed) | `make tb-system`, `make tb-system-long` |
+| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock (`make tb-system`, in CI at commit 3832516, with four layers that the cell rules reject); 3,000 heavy events back to back at one per 600 ns, every frame bit for bit, and three more phase and fault runs, latency 117 crossings in every run (`make tb-system-long` on a clean clone of commit 1ca2d4f, 34 min) | `make tb-system`, `make tb-system-long` |
 | Latency | 117 crossings on every event, equal to the latency register; 2,964 ns at the worst arrival phase against 3.0 us | `make tb-system`, specification, Latency |
 | Trigger path schedule | every frame word equal to the model in every phase case, every transfer above its need (least 80.0 ns core to link, 37.5 ns link to tx), 13 core and link resets without a wrong frame | `make trigger-smoke` |
 | Register bus | tables written and read back, bad table refused, check restarted after a core reset, 18 of 18 checks | `make trigger-registers` |
