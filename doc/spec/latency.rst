@@ -65,39 +65,30 @@ The smoke test found every frame at exactly ``OUTPUT_BX`` crossings after its
 event edge, in both cases of PLL B combined with both of tx_sclk, and with
 the receivers' cell order as well as its own spread order. The margins it
 measured are those of the schedule below. From the first cell of an event to
-bit 0 of its frame it measured 2,524.2 to 2,533.3 ns (101.0 to 101.3
+bit 0 of its frame it measured 2,449.2 to 2,458.3 ns (98.0 to 98.3
 crossings) with the receivers' order, in which the first cell comes 32 cycles
-before the verdict, and 2,754.2 to 2,763.3 ns with its own order, which starts
+before the verdict, and 2,679.2 to 2,688.3 ns with its own order, which starts
 55 cycles before the verdict.
 
-The image meets the limit of 120 with no crossing to spare. Three changes
-brought the units as built from 145.3 crossings down to this figure: the
-cells overlap the reception, the framer reads while finalize is still
-writing, and two cycles came off the end of the path (finalize writes each
-pair straight from its last stage, and the framer's decision takes a commit
-that arrives in the decision cycle itself). ``OUTPUT_BX`` depends on the cycle
-``V`` of the verdict as below, with every margin of the schedule kept, so a
-receiver change that moves the verdict later than cycle 5 puts the image over
-the limit.
+The path is this short because the cells overlap the reception, the framer
+reads while finalize is still writing, finalize writes each pair straight
+from its last stage, and the framer's decision takes a commit that arrives in
+the decision cycle itself. ``OUTPUT_BX`` depends on the cycle ``V`` of the
+verdict as below, with every margin of the schedule kept. Every crossing of
+``OUTPUT_BX`` above 89 adds 25 ns to the worst case of 2,963.9 ns, so a
+verdict in cycle 9 or earlier keeps ``t_out - t_in`` within 3.0 us, and a
+receiver change that moves it to cycle 10 or later puts the image over the
+limit.
 
 ============= ========== =========== ========= ===
 Verdict cycle LINK_START READ_OFFSET OUTPUT_BX L
 ============= ========== =========== ========= ===
--3 to 0       8 to 9     47          90        118
-1             10         50          91        119
-2 to 5        11 to 12   53          92        120
-6             13         56          93        121
-7 to 8        14         59          94        122
+1 to 4        5 to 6     41          88        116
+5             7          44          89        117
+6 to 9        8 to 9     47          90        118
+10            10         50          91        119
+11 to 14      11 to 12   53          92        120
 ============= ========== =========== ========= ===
-
-Counted in time, the figure is a little over the 3.0 us of the requirements.
-In the receivers' smoke test the verdict came 805 ns after ``t_in``, so ``E``
-was about 705 ns after it, and bit 0 leaves 2,308.3 ns after ``E`` in case 0, which
-puts it 3,013 ns after ``t_in`` plus the output delay. L is 120 because both
-ends are counted in whole crossings. The specification's limit is in
-crossings, the requirements' in microseconds, and the two differ by up to one
-crossing. Meeting 3.0 us in time for every arrival phase needs ``OUTPUT_BX`` of
-91, that is the verdict in cycle 1 or earlier, or 25 ns more off the path.
 
 Event phase
 ~~~~~~~~~~~
@@ -183,7 +174,7 @@ link      ``LINK_START``   E + (LINK_START + 1) x 16.67 ns     E + (LINK_START +
 
 The parameters lie between 0 and the cycles per event less one, and all three
 are 0 by default. The image sets ``CORE_START`` to 4 for the receivers'
-window, as derived under "Core event start" below, and ``LINK_START`` to 12
+window, as derived under "Core event start" below, and ``LINK_START`` to 7
 for the linkers (see Trigger path schedule). A strobe therefore never
 moves by more than half its own period between cases, and two strobes of
 different domains move against each other by at most 12.5 ns (half a link_clk
@@ -240,8 +231,9 @@ The first acquisition after configuration takes the smallest ``j`` with
 ``m(j)`` at least the guard ``GUARD_RX`` (3 by default) and stores
 ``h = m(j)``. The new event edge then follows the arrival by between 2.75 and
 5.75 rx_sclk cycles (22.9 to 47.9 ns) with the default guard. The stored
-distance ``h`` is held in a register that only configuration clears, so it
-survives bx_reset, losses of the bunch clock and every other reset. Every
+distance ``h`` is cleared only by loading the bitstream. The board reset, the
+configuration state, bx_reset, losses of the bunch clock and every other reset
+keep it. Every
 later acquisition takes the ``j`` with ``m(j)`` equal to ``h - 1``, ``h`` or
 ``h + 1``. Exactly one candidate qualifies, because candidates are three
 cycles apart. This picks the same edge as before as long as the arrival has
@@ -358,7 +350,7 @@ majority edge, the figure holds only while the correctly locked layers
 complete in the same rx_sclk cycle as the earliest pair would, which the
 pair skew of the testbench (0.35 ns to either side) keeps. ``OUTPUT_BX`` is
 ``i(t_out) - i(E)`` for the event whose slot starts at ``E``, a figure of the
-trigger path from the event edge to the output pins. The image sets it to 92
+trigger path from the event edge to the output pins. The image sets it to 89
 (see Trigger path schedule), which assumes an output delay below 16 ns from
 the tx_sclk edge to the pin. The latency register reports
 
@@ -512,7 +504,7 @@ Output framer
 
 The framer sends one frame per tx_sclk event slot. Let ``s`` count tx_sclk
 cycles in the slot, with ``s = 0`` in the ``tx_event_start`` cycle. In the
-decision cycle ``s = READ_OFFSET`` (parameter, 0 by default and 53 in the image) the framer
+decision cycle ``s = READ_OFFSET`` (parameter, 0 by default and 44 in the image) the framer
 decides whether the slot carries a frame, and it reads word ``k`` of the
 chosen buffer half in cycle ``READ_OFFSET + 1 + k``. Word ``k`` is at the
 ODDRX2F inputs during cycle ``READ_OFFSET + 5 + k``, with the clock pattern
@@ -568,10 +560,12 @@ Idle
 
 The output idles, with every data pair at 0 and the forwarded clock held low,
 for a whole slot when ``tx_enable`` is low in its decision cycle or no frame
-is available for it. If ``tx_enable`` goes low, tx_reset is asserted or the
-writer is lost during a frame, the output idles from the next cycle on and
-the rest of the frame is lost. A frame is never started in the middle of a
-slot.
+is available for it. If ``tx_enable`` goes low or the writer is lost during a
+frame, the output idles from the next cycle on and the rest of the frame is
+lost. tx_reset resets the ODDRX2F asynchronously, so the output stops at
+once, possibly inside a bit. This can leave one pulse on ``tx_clk_out`` that
+is shorter than a bit (2.08 ns), for example about 600 ps. A frame is never
+started in the middle of a slot.
 
 Resets
 ^^^^^^
@@ -582,6 +576,12 @@ first slot after the release takes a frame only if a commit arrives after
 the release. A link_reset alone ignores writes and commits while it is
 asserted and in the cycle of its release. The commit crossing has no reset,
 so neither reset makes a commit appear.
+
+A tx_reset also clears the tx_sclk phase case in the timing unit. The case
+must be measured again on two markers before ``tx_enable`` can rise, at the
+next tx strobe, so the first frame after the release goes out in the third
+slot that begins after it. With the frame that the reset stops, a tx reset
+of 30 ns to 1 us costs 3 to 6 slots.
 
 A link_reset also means that the pairs behind a committed first pair may
 never be written. The framer therefore treats a lost writer as it treats

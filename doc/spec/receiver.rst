@@ -189,9 +189,11 @@ register), pair ``2l+1`` a plain CRC register started at zero over its 280
 bits, CRC field included. The payload is good when the two final values are
 equal.
 
-A layer event completes when both pairs have reached the end of their frames,
-and the two ends must lie within 3 rx_sclk cycles of each other (12 samples).
-Otherwise the event is incomplete and counts as bad. On completion the layer
+A layer event completes when both pairs have reached the end of their frames
+within 3 rx_sclk cycles of each other. A skew of up to 12 samples between a
+layer's two pairs is always accepted, one of 16 or more never, and one of 13
+to 15 depending on where the earlier frame ends in its word. An event whose
+ends lie further apart is incomplete and counts as bad. On completion the layer
 writes a verdict word, advances its write pointer and, while locked, pulses
 ``layer_frame_done``.
 

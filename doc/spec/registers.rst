@@ -42,16 +42,23 @@ cycle: a read outside it, or of a layer above 13 or a word above 2,
 completes with an error. A geometry read completes four core_clk cycles
 after the slice hands it over.
 
+Bits above a register's field (cone radius 31 to 11, seed threshold 31 to 13,
+electron entry 31 to 1, geometry words 0 and 1 bits 31 to 30, word 2 bits 31
+to 20) read as zero, and writes to them are ignored.
+
 Run control and the table check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The image comes out of the board reset in the configuration state. The host
-loads the tables and the settings there and then clears run control bit 0.
-Every clusterer then checks its geometry table against the two rules of Layer
-geometry, which takes 3,587 core_clk cycles (35.9 us), and status bit 7 is
-set meanwhile. When all 14 tables pass, the run starts (status bit 8). When
-one fails, the run is refused: status bits 0 (table error) and 9 (run
-refused) are set and the outputs stay idle.
+The image comes out of the board reset in the configuration state. The
+geometry and electron tables are undefined until the host writes them, so the
+host writes every entry of both before the first run, loads the settings and
+then clears run control bit 0. Every clusterer then checks its geometry table
+against the two rules of Layer geometry, which takes 3,587 core_clk cycles
+(35.9 us), and status bit 7 is set meanwhile. When all 14 tables pass, the
+run starts (status bit 8). When one fails, the run is refused: status bits 0
+(table error) and 9 (run refused) are set and the outputs stay idle. Setting
+bit 0 during the check stops it without a result (bit 7 clears), and clearing
+it again starts a full check.
 
 Run control is written only by the host, and a refusal leaves bit 0 clear. To
 load corrected tables the host sets bit 0, which clears the refusal, writes

@@ -7,6 +7,7 @@ whose clock has stopped stays in reset until the clock runs again.
 Settings loaded by the host (run control, cone radius, seed threshold) and
 every error counter are cleared by the board reset only. No domain reset
 touches them, so the host never has to load them again after a clock loss.
+The board reset sets R and T to 0 and keeps the geometry and electron tables.
 
 Reset of one domain alone
 -------------------------
@@ -68,13 +69,18 @@ Register slices
 Every register access to a domain other than eth_clk goes through that
 domain's register slice. The slice follows these rules.
 
-* A request to a domain in reset completes at once with an error and is never
-  carried out later.
-* A request outstanding when either the eth domain or the far domain enters
-  reset completes with an error, and is never carried out after the reset.
+* A request to a domain in reset completes at once with an error, that is
+  with ``reg_done`` and ``reg_error`` in the third cycle after ``reg_valid``,
+  two cycles after an eth_clk register would answer. It is never carried out
+  later.
+* A request outstanding when the far domain enters reset completes with an
+  error, and is never carried out after the reset.
 * It may have been carried out just before the reset, so an error reply to a
   write means that the write may or may not have taken effect. Every register
   is written by value, so the host can repeat the write.
+* A request outstanding when the eth domain enters reset is lost with the bus
+  master and is not counted in ``0x0028``, even when its reply arrives in the
+  cycle in which the eth reset begins.
 * A request issued in the first cycles after the far domain leaves reset,
   while the near half still sees the far half down (its eight-cycle hold and
   the synchronizer, under 1 us at the slowest far clock), completes with an
