@@ -4,8 +4,9 @@
 // from every sampling edge. Each domain places its strobe from the capture of
 // the marker and measures its phase case from the marker spacing. The phase
 // itself is taken from the layer frames of an event, at the cycle in which
-// most layers have completed, measured in rx_sclk cycles, and the chosen
-// distance is held across every reset.
+// most layers have completed, measured in rx_sclk cycles. The chosen
+// distance is held across every reset and is taken again only when the
+// arrival moves against the bunch clock while the phase is acquired.
 module timing_unit #(
     parameter integer TX_START = 0,
     parameter integer CORE_START = 0,
@@ -74,7 +75,7 @@ module timing_unit #(
     always @(posedge bx_shift_clk)
         mark_rise <= mark_fall;
 
-    // held distance, cleared only by configuration
+    // stored distance, kept through every reset
     reg       held_valid = 1'b0;
     reg [6:0] held_distance = 7'd0;
 
@@ -87,13 +88,18 @@ module timing_unit #(
         ack_bx <= {ack_bx[0], measure_ack};
 
     // The edge choice divides by three with repeated subtraction, which
-    // takes at most 45 cycles and keeps the bx_clk logic short.
-    localparam [2:0] SETTLE = 3'd0, ASK = 3'd1, DIVIDE = 3'd2, DECIDE = 3'd3, ACQUIRED = 3'd4, SHIFT = 3'd5;
+    // takes at most 45 cycles and keeps the bx_clk logic short. The
+    // measurements go on while the phase is acquired, and two in a row that
+    // find the arrival at another edge end the acquisition.
+    localparam [2:0] SETTLE = 3'd0, ASK = 3'd1, DIVIDE = 3'd2, DECIDE = 3'd3, SHIFT = 3'd5;
     reg [2:0] state;
     reg [6:0] settle_count;
     reg [6:0] count_bx;
     reg [7:0] remainder;
     reg [5:0] quotient;
+    reg       fresh;
+    reg       moved_once;
+    reg       store_distance;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0] edge_distance = {quotient, 1'b0} + {2'b00, quotient} - {1'b0, count_bx} - 8'd3;
@@ -112,13 +118,18 @@ module timing_unit #(
             count_bx <= 7'd0;
             remainder <= 8'd0;
             quotient <= 6'd0;
+            fresh <= 1'b0;
+            moved_once <= 1'b0;
+            store_distance <= 1'b0;
         end else begin
             shift_apply <= 1'b0;
+            store_distance <= 1'b0;
             if (!present_bx[1]) begin
                 state <= SETTLE;
                 settle_count <= 7'd64;
                 measure_request <= 1'b0;
                 phase_acquired <= 1'b0;
+                moved_once <= 1'b0;
             end else case (state)
                 SETTLE: begin
                     if (settle_count != 0)
@@ -135,6 +146,7 @@ module timing_unit #(
                         remainder <= held_valid ? {1'b0, measure_count} + {1'b0, held_distance} + 8'd4
                                                 : {1'b0, measure_count} + GUARD_RX[7:0] + 8'd5;
                         quotient <= 6'd0;
+                        fresh <= !held_valid;
                         state <= DIVIDE;
                     end
                 end
@@ -146,10 +158,28 @@ module timing_unit #(
                         state <= DECIDE;
                 end
                 DECIDE: begin
-                    if (held_valid && edge_wrapped == 6'd0) begin
+                    if (!fresh && edge_wrapped == 6'd0) begin
                         phase_acquired <= 1'b1;
-                        state <= ACQUIRED;
+                        moved_once <= 1'b0;
+                        settle_count <= 7'd0;
+                        state <= SETTLE;
+                    end else if (phase_acquired && !moved_once) begin
+                        moved_once <= 1'b1;
+                        settle_count <= 7'd0;
+                        state <= SETTLE;
+                    end else if (phase_acquired && edge_distance[6:0] != held_distance) begin
+                        // The arrival has moved against the bunch clock, not
+                        // only the count, so the distance is taken afresh.
+                        phase_acquired <= 1'b0;
+                        moved_once <= 1'b0;
+                        remainder <= {1'b0, count_bx} + GUARD_RX[7:0] + 8'd5;
+                        quotient <= 6'd0;
+                        fresh <= 1'b1;
+                        state <= DIVIDE;
                     end else begin
+                        phase_acquired <= 1'b0;
+                        moved_once <= 1'b0;
+                        store_distance <= fresh;
                         shift_crossings <= edge_wrapped[4:0];
                         state <= SHIFT;
                     end
@@ -169,41 +199,47 @@ module timing_unit #(
             endcase
         end
 
-    // The distance register has no reset, so it keeps its choice across
-    // losses of the bunch clock. It is written once, from the first measurement.
+    // Quotient and count still hold the decision in the cycle after it.
     always @(posedge bx_clk)
-        if (present_bx[1] && state == DECIDE && !held_valid) begin
+        if (store_distance) begin
             held_valid <= 1'b1;
             held_distance <= edge_distance[6:0];
         end
 
-    // latency figure, divided the same way once the distance is stored
-    reg [8:0] latency_remainder;
-    reg [7:0] latency_quotient;
-    reg [1:0] latency_state;
+    // latency figure, divided again whenever the distance is stored
+    reg [8:0] latency_remainder = 9'd0;
+    reg [7:0] latency_quotient = 8'd0;
+    reg       latency_busy = 1'b0;
+    initial latency_bx = 8'd0;
+    always @(posedge bx_clk)
+        if (store_distance) begin
+            latency_remainder <= {2'b00, edge_distance[6:0]} + ARRIVAL_RX[8:0];
+            latency_quotient <= 8'd0;
+            latency_busy <= 1'b1;
+        end else if (latency_busy) begin
+            if (latency_remainder >= 9'd3) begin
+                latency_remainder <= latency_remainder - 9'd3;
+                latency_quotient <= latency_quotient + 1'b1;
+            end else begin
+                latency_bx <= OUTPUT_BX[7:0] + latency_quotient + 8'd1;
+                latency_busy <= 1'b0;
+            end
+        end
+
+    // event slots since the acquisition, counted at each event edge
+    reg [23:0] slot_count;
+    reg        slot_counting;
     always @(posedge bx_clk or posedge bx_reset)
         if (bx_reset) begin
-            latency_bx <= 8'd0;
-            latency_remainder <= 9'd0;
-            latency_quotient <= 8'd0;
-            latency_state <= 2'd0;
-        end else case (latency_state)
-            2'd0:
-                if (held_valid) begin
-                    latency_remainder <= {2'b00, held_distance} + ARRIVAL_RX[8:0];
-                    latency_quotient <= 8'd0;
-                    latency_state <= 2'd1;
-                end
-            2'd1:
-                if (latency_remainder >= 9'd3) begin
-                    latency_remainder <= latency_remainder - 9'd3;
-                    latency_quotient <= latency_quotient + 1'b1;
-                end else begin
-                    latency_bx <= OUTPUT_BX[7:0] + latency_quotient + 8'd1;
-                    latency_state <= 2'd2;
-                end
-            default: ;
-        endcase
+            slot_count <= 24'd0;
+            slot_counting <= 1'b0;
+        end else if (!phase_acquired) begin
+            slot_count <= 24'd0;
+            slot_counting <= 1'b0;
+        end else if (phase_next == 5'd0) begin
+            slot_count <= slot_counting ? slot_count + 1'b1 : 24'd0;
+            slot_counting <= 1'b1;
+        end
 
     // ------------------------------------------------------------------
     // rx_sclk domain: arrival of the first layer frame of an event
@@ -258,7 +294,11 @@ module timing_unit #(
     wire [4:0] group_sum = {1'b0, group_count} + {1'b0, pulses};
     wire [3:0] count_before = group_first ? 4'd0 : group_count;
     wire [3:0] count_after = group_first ? pulses : group_sum[4] ? 4'd15 : group_sum[3:0];
-    wire [3:0] needed_final = {1'b0, group_count[3:1]} + 4'd1;
+    // The group has been quiet for 36 cycles when this is used, so the
+    // register lags nothing that matters.
+    reg  [3:0] needed_final;
+    always @(posedge rx_sclk)
+        needed_final <= {1'b0, group_count[3:1]} + 4'd1;
 
     always @(posedge rx_sclk or posedge rx_reset)
         if (rx_reset) begin
@@ -424,13 +464,30 @@ module timing_unit #(
         .strobe_next(tx_strobe_next)
     );
 
-    wire tx_allowed = acquired_tx[1] && present_tx[1] && tx_valid;
+    // The output waits for the fourth tx strobe after the acquisition is
+    // seen, so that the first frame sent is that of an event whose layer
+    // window came after the last shift of the phase.
+    reg [1:0] strobes_acquired = 2'd0;
+    always @(posedge tx_sclk)
+        if (!acquired_tx[1])
+            strobes_acquired <= 2'd0;
+        else if (tx_event_start && strobes_acquired != 2'd3)
+            strobes_acquired <= strobes_acquired + 1'b1;
+
+    // both conditions registered, to keep the strobe path short
+    reg tx_allowed = 1'b0;
+    reg enable_ready = 1'b0;
+    always @(posedge tx_sclk) begin
+        tx_allowed <= acquired_tx[1] && present_tx[1] && tx_valid;
+        enable_ready <= strobes_acquired == 2'd3;
+    end
+
     always @(posedge tx_sclk or posedge tx_reset)
         if (tx_reset)
             tx_enable <= 1'b0;
         else if (!tx_allowed)
             tx_enable <= 1'b0;
-        else if (tx_strobe_next)
+        else if (tx_strobe_next && enable_ready)
             tx_enable <= 1'b1;
 
 
@@ -485,11 +542,8 @@ module timing_unit #(
     // ------------------------------------------------------------------
 
     (* async_reg = "true" *) reg [2:0] rise_link = 3'b000;
-    (* async_reg = "true" *) reg [1:0] acquired_link = 2'b00;
-    always @(posedge link_clk) begin
+    always @(posedge link_clk)
         rise_link <= {rise_link[1:0], mark_rise};
-        acquired_link <= {acquired_link[0], phase_acquired};
-    end
     wire rise_rise_link = rise_link[1] & ~rise_link[2];
     wire fall_rise_link = ~rise_link[1] & rise_link[2];
 
@@ -527,19 +581,24 @@ module timing_unit #(
         .strobe_next(link_strobe_next)
     );
 
-    // event number
-    reg numbering;
-    always @(posedge link_clk or posedge link_reset)
-        if (link_reset) begin
-            event_number <= 24'd0;
-            numbering <= 1'b0;
-        end else if (!acquired_link[1]) begin
-            event_number <= 24'd0;
-            numbering <= 1'b0;
-        end else if (link_strobe_next) begin
-            event_number <= numbering ? event_number + 1'b1 : 24'd0;
-            numbering <= 1'b1;
+    // Event number. The slot count changed at the event edge and stays put
+    // for the whole slot, so it is taken when the marker rise is seen, at
+    // least two link_clk cycles after the edge, and needs no synchronizer.
+    reg [23:0] number_held;
+    reg        counting_held;
+    always @(posedge link_clk)
+        if (rise_rise_link) begin
+            number_held <= slot_count;
+            counting_held <= slot_counting;
         end
+
+    wire [23:0] number_now = rise_rise_link ? slot_count : number_held;
+    wire        counting_now = rise_rise_link ? slot_counting : counting_held;
+    always @(posedge link_clk or posedge link_reset)
+        if (link_reset)
+            event_number <= 24'd0;
+        else if (link_strobe_next)
+            event_number <= counting_now ? number_now : 24'd0;
 
     // case report, bit 3 in tx_sclk
     assign phase_case = {tx_valid && valid_core_tx[1] && valid_link_tx[1], link_case, core_case, tx_case};

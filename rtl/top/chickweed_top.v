@@ -120,16 +120,30 @@ module chickweed_top (
 
     sync_level lock_sync (.clock(eth_clk), .level_in(pll_a_locked), .level_out(pll_a_locked_seen));
 
-    reg bx_present;
-    reg bx_lost;
+    // A gap of a few periods leaves PLL A locked and the divided clock
+    // running, but PLL A may drop output edges while it lines up again, so
+    // the crossing count would fall behind. A missing edge at the pin counts
+    // as a loss of the bunch clock.
+    wire bx_gap;
+
+    bunch_gap_monitor bx_gap_monitor (
+        .bunch_clock(bx_clk_in),
+        .clock(eth_clk),
+        .reset(eth_config_reset),
+        .gap(bx_gap)
+    );
+
+    wire bx_good = bx_clk_running && pll_a_locked_seen && !bx_gap;
+    reg  bx_present;
+    reg  bx_lost;
 
     always @(posedge eth_clk or posedge eth_config_reset)
         if (eth_config_reset) begin
             bx_present <= 1'b0;
             bx_lost <= 1'b0;
         end else begin
-            bx_present <= bx_clk_running && pll_a_locked_seen;
-            bx_lost <= bx_present && !(bx_clk_running && pll_a_locked_seen);
+            bx_present <= bx_good;
+            bx_lost <= bx_present && !bx_good;
         end
 
     wire [6:0] domain_reset_request;

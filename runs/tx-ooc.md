@@ -96,3 +96,34 @@ Info:    routing  1.11  6.16 Net buffer_data[33] (62,46) -> (62,48)
 With the select moved behind the second register, into the logic that
 already forms the frame word, the same run passes: tx_sclk 165.6 MHz,
 link_clk 765.7 MHz, 187 LUT4, 157 FF, 2 EBR (one before).
+
+## Timing unit with the ongoing measurement and the bx_clk slot count
+
+The acquisition now goes on measuring while the phase is acquired, the event
+number is counted on bx_clk and taken into link_clk at the marker, and
+tx_enable waits for the fourth tx strobe after the acquisition. The first
+`make tx-ooc-clocks` failed:
+
+```
+ERROR: Max frequency for clock      'tx_sclk': 155.42 MHz (FAIL at 160.00 MHz)
+ERROR: Max frequency for clock      'rx_sclk': 159.46 MHz (FAIL at 160.00 MHz)
+```
+
+The tx_sclk path ran from the strobe counter through `tx_strobe_next` into the
+enable of `tx_enable`, one LUT longer for the strobe count. The rx_sclk path
+ran from `group_count` through the majority of a closed group into the enable
+of `ack_rx`. Both conditions beside the strobe are now registers, and the
+majority of a closed group is registered too, since the group has been quiet
+for 36 cycles when it is used. The second run passes.
+
+| Clock | Target MHz | Before | After |
+|---|---|---|---|
+| rx_sclk | 160 | 175.2 | 169.8 |
+| tx_sclk | 160 | 189.1 | 164.2 |
+| core_clk | 133.3 | 225.0 | 191.8 |
+| link_clk | 80 | 183.8 | 168.5 |
+| bx_clk | 53.3 | 162.5 | 121.4 |
+
+The unit grew from 611 LUT4 and 259 FF to 694 LUT4 and 316 FF. The tx_sclk
+path is still the strobe counter's compare chain, eight LUT levels, 4% above
+its target. Only seed 1 was run.
