@@ -152,6 +152,18 @@ stop. The bunch clock therefore counts as present only while the bx_clk
 monitor sees it and PLL A is locked. Loss of the bunch clock resets the bx,
 core, link and tx domains, and the timing unit idles the outputs.
 
+A gap of a few bunch clock periods is shorter than the monitor's timeout and
+leaves PLL A locked, yet a PLL may drop output edges while it lines up with
+the reference again, and the crossing count would then fall behind the
+machine's. A third monitor therefore samples the bunch clock pin on eth_clk
+every 8 ns. With a duty cycle between 36% and 64% each level lasts 9 to 16 ns
+and is seen in three samples in a row at most. Four equal samples mean that
+an edge went missing, and the bunch clock then counts as lost for 255
+eth_clk cycles (2.04 us). The loss is counted like any other, the bunch
+domains are reset, the outputs idle, and the phase is taken again with the
+stored distance, so L is unchanged after the gap. Every missing edge is seen,
+because a level of 32 ns or more holds four clean samples.
+
 The receiver stops rx_sclk for 24 core_clk cycles (240 ns) during its own
 edge clock restart. This gap is well below the 1.02 us timeout, so a restart
 does not reset the rx domain.

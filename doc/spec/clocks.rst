@@ -107,7 +107,10 @@ measure acknowledge             rx_sclk, bx_clk      two flip-flops             
 measured count, 7 bits          rx_sclk, bx_clk      held from the acknowledge until the request    8 ns
                                                      drops
 bunch clock present             eth_clk, bx and tx   two flip-flops                                 none
-phase acquired                  bx_clk, tx and link  two flip-flops                                 none
+phase acquired                  bx_clk, tx           two flip-flops                                 none
+slot count, 24 bits             bx_clk, link_clk     taken when the marker rise is seen, 33 ns or   30 ns
+                                                     more after the count changed
+bunch clock pin                 pin, eth_clk         three flip-flops (gap monitor)                 none
 core and link case valid        core, link, tx_sclk  two flip-flops                                 none
 =============================== ==================== ============================================== ============
 

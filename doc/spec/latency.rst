@@ -191,9 +191,17 @@ below), so one slot of each domain is longer than usual and no slot is ever
 shorter than 600 ns. Units must accept the long slot while
 ``phase_acquired`` is low.
 
-``event_number`` (link_clk) is 0 in the first ``link_event_start`` cycle
-after the acquisition completes and steps by one, modulo 2^24, in every
-later one. It changes in the same cycle as the strobe goes high.
+The bx_clk domain counts the event edges from the first one after the
+acquisition completes, starting at 0, and clears the count while
+``phase_acquired`` is low. ``event_number`` (link_clk) takes the count of the
+slot's event edge, modulo 2^24, in each ``link_event_start`` cycle, and is 0
+while the phase is not acquired. A core or link reset, a PLL B unlock or a tx
+reset therefore leaves the numbering alone, and the first frame after it
+shows the lost slots as a gap. Only a new acquisition restarts the count. The
+link_clk domain takes the count when it sees the marker rise, two or three
+link_clk cycles after the event edge at which the count changed, and the
+count then holds for the rest of the slot, so the transfer needs no
+synchronizer.
 
 Acquisition
 ^^^^^^^^^^^
@@ -233,8 +241,8 @@ The first acquisition after configuration takes the smallest ``j`` with
 5.75 rx_sclk cycles (22.9 to 47.9 ns) with the default guard. The stored
 distance ``h`` is cleared only by loading the bitstream. The board reset, the
 configuration state, bx_reset, losses of the bunch clock and every other reset
-keep it. Every
-later acquisition takes the ``j`` with ``m(j)`` equal to ``h - 1``, ``h`` or
+keep it, and it is stored again only when an acquired phase is lost to a move
+of the arrival (step 4 below). Every later acquisition takes the ``j`` with ``m(j)`` equal to ``h - 1``, ``h`` or
 ``h + 1``. Exactly one candidate qualifies, because candidates are three
 cycles apart. This picks the same edge as before as long as the arrival has
 moved by less than one rx_sclk cycle (8.33 ns) against bx_clk since the
@@ -262,11 +270,27 @@ The sequence is run by the bx_clk domain.
    which it stands at 22 or less and does not wrap below 0, so the marker of
    the old edge is never launched and the coming event edge is delayed by
    ``j mod 24`` crossings and never brought forward.
+4. While ``phase_acquired`` is set, repeat steps 2 and 3 without the wait.
+   A measurement with ``j`` a multiple of 24 confirms the phase. Two
+   measurements in a row with any other ``j`` end the acquisition:
+   ``phase_acquired`` drops and the count is shifted as in step 3. If the
+   second one's ``m(j)`` equals ``h``, only the count was disturbed and ``h``
+   still holds. Otherwise the arrival has moved against the bunch clock, so
+   ``j`` and ``h`` are taken afresh by the rule of the first acquisition and
+   ``h`` is stored again.
 
-A first acquisition therefore needs at least two measurements. The image
-never shifts the count while ``phase_acquired`` is set. ``phase_acquired``
-(a bx_clk level) drops, and the sequence starts again at step 1, when
-bx_reset is asserted or the synchronized ``bx_clock_present`` goes low.
+A first acquisition therefore needs at least two measurements.
+``phase_acquired`` (a bx_clk level) drops, and the sequence starts again at
+step 1, when bx_reset is asserted or the synchronized ``bx_clock_present``
+goes low.
+
+The usual move is that of falsely locked layers that were the majority at
+the first acquisition, for example on a repeated calibration payload. The
+event phase then follows their false frames. Once they relock at their true
+offsets, the arrival is measured at the true frames and the acquisition is
+taken again with a fresh ``h``, which puts L and the latency register back at
+their design figures. A move within ``h - 1`` to ``h + 1``, from drift or a
+new rx CLKDIVF phase, changes nothing.
 
 Core event start
 ^^^^^^^^^^^^^^^^
@@ -338,8 +362,13 @@ event edge and the output is still placed from ``E``.
 
 ``tx_enable`` (tx_sclk) is high while ``phase_acquired`` and
 ``bx_clock_present``, each synchronized into tx_sclk, are high and the
-tx_sclk phase case is valid. It rises only in a ``tx_event_start`` cycle and
-drops within four tx_sclk cycles of ``bx_clock_present`` going low.
+tx_sclk phase case is valid. It rises in the fourth ``tx_event_start`` cycle
+after ``phase_acquired`` is seen in tx_sclk, and drops within four tx_sclk
+cycles of ``bx_clock_present`` going low. The wait of three slots keeps back
+the event decided in the long slot of the last shift, whose layers came
+partly outside the receivers' window. The last shift comes at least 48
+crossings and one measurement before ``phase_acquired``, so the first frame
+sent is that of an event whose layer window lies wholly after the shift.
 
 Latency figure
 ^^^^^^^^^^^^^^
@@ -356,7 +385,9 @@ the tx_sclk edge to the pin. The latency register reports
 
     ``latency_bx = OUTPUT_BX + floor((h + ARRIVAL_RX) / 3) + 1``
 
-It reads 0 until the first acquisition has stored ``h``. With the guard
+It reads 0 until the first acquisition has stored ``h`` and keeps its value
+through every reset. When ``h`` is stored again, the register takes the new
+figure about 30 bx_clk cycles later and reads the old one until then. With the guard
 chosen so that ``GUARD_RX + ARRIVAL_RX`` is a multiple of
 three (as the defaults are), L is a design constant and equals the register
 whenever the first marker bit arrives between 2.1 and 12.5 ns after a bunch
