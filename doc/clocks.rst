@@ -31,6 +31,17 @@ mem_shift_clk 100    PLL C CLKOS2, 5 ns after mem_clk                      ``sdr
 rgmii_rxc     125    PHY receive clock on PCLKT1_0                         MAC receive front end
 ============= ====== ===================================================== ============================================
 
+The LPF has a FREQUENCY line for each clock input port and for each clock of
+this table at the top level. rx_eclk and the framer's edge clock stay inside
+their units, and nextpnr derives them from their inputs. ``make
+top-pincheck`` computes every clock from the PLL and divider parameters of
+the RTL, with the input ports at 40 MHz (``bx_clk_in``), 240 MHz
+(``rx_clk_in``) and 125 MHz (``osc_125``, ``rgmii_rxc``) as the only given
+figures. It fails on a line whose figure differs, on a clock without a line
+and on a line for a net that carries no clock. ``make top-pack`` fails when
+nextpnr reports that a user figure overrides the one it derived, or when a
+PLL has no input frequency.
+
 PLL settings
 ------------
 

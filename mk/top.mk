@@ -28,21 +28,36 @@ top-lint: top-units
 top-lpf:
 	python3 tools/make_lpf.py --lpf $(TOP_LPF) --doc doc/pins.rst --interface doc/interface.rst
 
-# The check must pass on the LPF and fail on each broken copy.
+# The check must pass on the LPF and fail on each broken copy. Its clock plan
+# comes from the PLL and divider parameters of the RTL as yosys elaborates
+# it. The elaboration is redone on every run, so that a removed source is
+# never read from an old copy. Processes are deleted because the JSON writer
+# refuses them, and running proc first would only add time for logic that
+# the plan never reads.
+TOP_ELABORATED := $(TOP_BUILD)/pincheck/elaborated.json
+
 top-pincheck:
 	@mkdir -p $(TOP_BUILD)/pincheck
+	rm -f $(TOP_ELABORATED)
+	yosys -p "read_verilog -lib +/ecp5/cells_bb.v; read_verilog -sv $(TOP_SOURCES); \
+	    hierarchy -check -top chickweed_top; delete */\$$proc\$$*; write_json $(TOP_ELABORATED)" \
+	    > $(TOP_BUILD)/pincheck/elaborate.log 2>&1 \
+	    || { grep ERROR $(TOP_BUILD)/pincheck/elaborate.log || tail -n 20 $(TOP_BUILD)/pincheck/elaborate.log; exit 1; }
 	python3 tools/make_lpf.py --lpf $(TOP_BUILD)/pincheck/fresh.lpf --doc "" --interface ""
 	cmp $(TOP_BUILD)/pincheck/fresh.lpf $(TOP_LPF)
-	python3 tools/check_lpf.py $(TOP_LPF) rtl/top/chickweed_top.v
+	python3 tools/check_lpf.py $(TOP_LPF) rtl/top/chickweed_top.v --design $(TOP_ELABORATED)
 	grep -v '"rx_data\[5\]" SITE' $(TOP_LPF) > $(TOP_BUILD)/pincheck/no_locate.lpf
 	sed 's/"led\[0\]" SITE "[A-Z0-9]*"/"led[0]" SITE "F15"/' $(TOP_LPF) > $(TOP_BUILD)/pincheck/wrong_bank.lpf
 	sed 's/"tx_data\[0\]" SITE "[A-Z0-9]*"/"tx_data[0]" SITE "Y28"/' $(TOP_LPF) > $(TOP_BUILD)/pincheck/not_true_lvds.lpf
 	sed -e 's/"rx_data\[9\]" SITE/"rx_data[x]" SITE/' -e 's/"rx_data\[16\]" SITE/"rx_data[9]" SITE/' \
 	    -e 's/"rx_data\[x\]" SITE/"rx_data[16]" SITE/' $(TOP_LPF) > $(TOP_BUILD)/pincheck/split_layer.lpf
 	sed 's/IO_TYPE=LVDS DIFFRESISTOR=100;/IO_TYPE=LVDS DIFFRESISTOR=100/' $(TOP_LPF) > $(TOP_BUILD)/pincheck/unparsed.lpf
-	@for bad in no_locate wrong_bank not_true_lvds split_layer unparsed; do \
+	sed 's/"core_clk" 100.0 MHz/"core_clk" 50.0 MHz/' $(TOP_LPF) > $(TOP_BUILD)/pincheck/slow_clock.lpf
+	grep -v 'FREQUENCY NET "mem_shift_clk"' $(TOP_LPF) > $(TOP_BUILD)/pincheck/no_clock.lpf
+	sed 's/NET "link_clk"/NET "linker_clk"/' $(TOP_LPF) > $(TOP_BUILD)/pincheck/renamed_clock.lpf
+	@for bad in no_locate wrong_bank not_true_lvds split_layer unparsed slow_clock no_clock renamed_clock; do \
 	    if python3 tools/check_lpf.py $(TOP_BUILD)/pincheck/$$bad.lpf rtl/top/chickweed_top.v \
-	        > $(TOP_BUILD)/pincheck/$$bad.log; then \
+	        --design $(TOP_ELABORATED) > $(TOP_BUILD)/pincheck/$$bad.log; then \
 	        echo "top-pincheck: $$bad.lpf passed but must fail"; exit 1; \
 	    else echo "top-pincheck: $$bad.lpf fails as it must: $$(head -1 $(TOP_BUILD)/pincheck/$$bad.log)"; fi; \
 	done
@@ -70,6 +85,10 @@ top-synth: $(TOP_BUILD)/chickweed_top.json
 
 # Pack places every pin, PLL, edge clock and I/O register. A clock constraint
 # that names no net fails, unless the net waits for a unit not built yet.
+# nextpnr derives the clocks behind each PLL and divider from their settings,
+# but a user figure on the same net wins with only a warning, so the pack
+# fails on that warning. It also fails when a PLL got no input frequency,
+# because then nothing behind it was derived and compared.
 # nextpnr packs a design larger than the device without an error (the image
 # needs about twice the device's logic today), so pack stays a check of
 # everything else. The utilization is printed against the device, with a
@@ -80,6 +99,14 @@ top-pack: $(TOP_BUILD)/chickweed_top.json top-pincheck
 	@missing=$$(sed -n "s/.*net '\([^']*\)' does not exist in design, ignoring clock constraint.*/\1/p" \
 	    $(TOP_BUILD)/pack.log | grep -vxF $(TOP_PENDING_CLOCKS:%=-e %)); \
 	if [ -n "$$missing" ]; then echo "top-pack: clock constraint on a missing net: $$missing"; exit 1; fi
+	@grep -q "Generating derived timing constraints" $(TOP_BUILD)/pack.log \
+	    || { echo "top-pack: no derived clock constraints in the pack log"; exit 1; }
+	@if grep -iE "overrid|user-specified constraint|unable to determine output frequencies" $(TOP_BUILD)/pack.log; \
+	then echo "top-pack: a user clock constraint stands in place of a derived one"; exit 1; fi
+	@plls=$$(sed -n "s/.*placed PLL '\([^']*\)'.*/\1/p" $(TOP_BUILD)/pack.log); \
+	[ -n "$$plls" ] || { echo "top-pack: no PLL placed"; exit 1; }; \
+	for pll in $$plls; do grep -qF "Input frequency of PLL '$$pll'" $(TOP_BUILD)/pack.log \
+	    || { echo "top-pack: PLL $$pll has no input frequency, so nothing behind it was derived"; exit 1; }; done
 	@grep -E "placed PLL|Promoted|Derived frequency|Input frequency" $(TOP_BUILD)/pack.log
 	@grep -A40 "Device utilisation" $(TOP_BUILD)/pack.log | grep -E "TRELLIS_IO|EHXPLLL|ECLKSYNCB|CLKDIVF|DELAYF|IDDRX2F|ODDRX2F|ODDRX1F|DP16KD|MULT18"
 	@awk '/Device utilisation/ {report = 1} \

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Check the LPF against the ports of chickweed_top and the board's bank rules."""
+"""Check the LPF against the ports and clock plan of chickweed_top and the board's bank rules."""
 import argparse
 import json
+import math
 import re
 import sys
 
@@ -11,6 +12,16 @@ PACKAGE = "CABGA756"
 VCCIO = {0: 3.3, 1: 3.3, 2: 2.5, 3: 2.5, 4: 3.3, 6: 2.5, 7: 2.5}
 IO_VOLTAGE = {"LVDS": 2.5, "LVCMOS25": 2.5, "LVCMOS33": 3.3}
 CLOCK_PORTS = {"bx_clk_in": 40.0, "rx_clk_in": 240.0, "osc_125": 125.0, "rgmii_rxc": 125.0}
+
+# clock cells of the ECP5 and how their outputs follow from their inputs
+PLL_OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
+FEEDBACK_OUTPUT = {"CLKOP": "CLKOP", "CLKOS": "CLKOS", "CLKOS2": "CLKOS2", "CLKOS3": "CLKOS3",
+                   "INT_OP": "CLKOP", "INT_OS": "CLKOS", "INT_OS2": "CLKOS2", "INT_OS3": "CLKOS3"}
+FOLLOWERS = {"ECLKSYNCB": ("ECLKI", "ECLKO"), "DCCA": ("CLKI", "CLKO")}
+DIVIDER_RATIOS = {"2.0": 2.0, "3.5": 3.5}
+UNSUPPORTED_CLOCK_CELLS = ("OSCG", "DCSC", "ECLKBRIDGECS", "DLLDELD", "DDRDLLA", "DQSBUFM", "EXTREFB", "DCUA",
+                           "PCSCLKDIV", "JTAGG")
+CLOCK_CELLS = ("EHXPLLL", "CLKDIVF") + tuple(FOLLOWERS) + UNSUPPORTED_CLOCK_CELLS
 
 errors = []
 
@@ -60,9 +71,11 @@ def read_lpf(path):
         if match:
             iobuf[match.group(1)] = dict(item.split("=") for item in match.group(2).split())
             continue
-        match = re.fullmatch(r'FREQUENCY (PORT|NET) "([^"]+)" ([0-9.]+) MHz;', line)
+        match = re.fullmatch(r'FREQUENCY (PORT|NET) "([^"]+)" ([0-9]+(?:\.[0-9]+)?) MHz;', line)
         if match:
-            frequency[(match.group(1), match.group(2))] = float(match.group(3))
+            if match.group(2) in frequency:
+                fail(f"line {number}: second FREQUENCY for {match.group(2)}")
+            frequency[match.group(2)] = (match.group(1), float(match.group(3)))
             continue
         fail(f"line {number}: cannot parse '{line}'")
     return locate, iobuf, frequency
@@ -81,16 +94,237 @@ def load_sites(path):
     return sites, by_place
 
 
+class Design:
+    """Hierarchy of the elaborated top, from the JSON that yosys writes before synthesis."""
+
+    def __init__(self, path, top):
+        try:
+            with open(path) as handle:
+                self.modules = json.load(handle)["modules"]
+        except (OSError, ValueError, KeyError) as error:
+            sys.exit(f"check_lpf.py: cannot read the elaborated design {path}: {error}")
+        if top not in self.modules:
+            sys.exit(f"check_lpf.py: {path} holds no module {top}")
+        self.module_of = {(): top}
+        self.connections = {}
+        self.port_bits = {}
+        self.names = {}
+        self.holds_clock_cells = {}
+
+    def is_module(self, kind):
+        return kind in self.modules and not self.modules[kind].get("attributes", {}).get("blackbox")
+
+    def has_clock_cells(self, kind):
+        if kind not in self.holds_clock_cells:
+            self.holds_clock_cells[kind] = False
+            for cell in self.modules[kind]["cells"].values():
+                child = cell["type"]
+                if child in CLOCK_CELLS or (self.is_module(child) and self.has_clock_cells(child)):
+                    self.holds_clock_cells[kind] = True
+                    break
+        return self.holds_clock_cells[kind]
+
+    def clock_cells(self, path=()):
+        """Every clock cell below path, as (path of its module, cell name, cell)."""
+        found = []
+        for name, cell in self.modules[self.module_of[path]]["cells"].items():
+            kind = cell["type"]
+            if self.is_module(kind):
+                if self.has_clock_cells(kind):
+                    child = path + (name,)
+                    self.module_of[child] = kind
+                    self.connections[child] = cell["connections"]
+                    found += self.clock_cells(child)
+            elif kind in CLOCK_CELLS:
+                found.append((path, name, cell))
+        return found
+
+    def bit_port(self, kind, bit):
+        if kind not in self.port_bits:
+            self.port_bits[kind] = {}
+            for name, port in self.modules[kind]["ports"].items():
+                for index, item in enumerate(port["bits"]):
+                    self.port_bits[kind].setdefault(item, (name, index))
+        return self.port_bits[kind].get(bit)
+
+    def resolve(self, path, bits):
+        """The net of a one-bit connection, as (path, bit) in the highest module that holds it."""
+        if not bits:
+            return None
+        bit = bits[0]
+        while path:
+            if isinstance(bit, str):
+                return None
+            port = self.bit_port(self.module_of[path], bit)
+            outer = self.connections[path].get(port[0], []) if port else []
+            if not port or port[1] >= len(outer):
+                break
+            bit = outer[port[1]]
+            path = path[:-1]
+        return None if isinstance(bit, str) else (path, bit)
+
+    def net_name(self, net):
+        """Name of a net as nextpnr sees it after flattening, and whether it is a port of the top."""
+        path, bit = net
+        kind = self.module_of[path]
+        if path == () and self.bit_port(kind, bit):
+            name, index = self.bit_port(kind, bit)
+            width = len(self.modules[kind]["ports"][name]["bits"])
+            return (name if width == 1 else f"{name}[{index}]"), True
+        if kind not in self.names:
+            self.names[kind] = {}
+            for name, item in self.modules[kind]["netnames"].items():
+                for index, each in enumerate(item["bits"]):
+                    if isinstance(each, str):
+                        continue
+                    width = len(item["bits"])
+                    offset = item.get("offset", 0)
+                    number = offset + (width - 1 - index if item.get("upto") else index)
+                    label = name if width == 1 else f"{name}[{number}]"
+                    self.names[kind].setdefault(each, []).append((item.get("hide_name", 0), len(label), label))
+        choices = sorted(self.names[kind].get(bit, []))
+        label = choices[0][2] if choices else f"$bit{bit}"
+        return ".".join(path + (label,)), False
+
+
+def integer(cell, label, name):
+    value = cell["parameters"].get(name)
+    if value is None or not re.fullmatch(r"[01]+", value):
+        raise ValueError(f"{label}: {name} is {'missing' if value is None else repr(value)}, an integer is needed")
+    return int(value, 2)
+
+
+def text(cell, label, name):
+    value = cell["parameters"].get(name)
+    if value is None:
+        raise ValueError(f"{label}: {name} is missing")
+    return value.strip()
+
+
+def clock_outputs(design, path, name, cell, frequency):
+    """Connected outputs of one clock cell with their frequencies, or None while its input is not known yet."""
+    label = ".".join(path + (name,))
+    kind, connections = cell["type"], cell["connections"]
+    if kind in UNSUPPORTED_CLOCK_CELLS:
+        raise ValueError(f"{label}: clock cell {kind} is not modelled, so its clocks cannot be checked")
+
+    if kind in FOLLOWERS:
+        source, target = FOLLOWERS[kind]
+        reference = design.resolve(path, connections.get(source))
+        if reference not in frequency:
+            return None
+        outputs = [(design.resolve(path, connections.get(target)), frequency[reference], f"{label} {target}")]
+        return [output for output in outputs if output[0] is not None]
+
+    if kind == "CLKDIVF":
+        reference = design.resolve(path, connections.get("CLKI"))
+        if reference not in frequency:
+            return None
+        ratio = text(cell, label, "DIV")
+        if ratio not in DIVIDER_RATIOS:
+            raise ValueError(f"{label}: DIV {ratio} is not a ratio of the CLKDIVF")
+        outputs = [(design.resolve(path, connections.get("CDIVX")), frequency[reference] / DIVIDER_RATIOS[ratio],
+                    f"{label} CDIVX, DIV {ratio}")]
+        return [output for output in outputs if output[0] is not None]
+
+    reference = design.resolve(path, connections.get("CLKI"))
+    if reference not in frequency:
+        return None
+    feedback_path = text(cell, label, "FEEDBK_PATH")
+    if feedback_path not in FEEDBACK_OUTPUT:
+        raise ValueError(f"{label}: FEEDBK_PATH {feedback_path} is not modelled")
+    feedback_output = FEEDBACK_OUTPUT[feedback_path]
+
+    # With external feedback the loop divides what reaches CLKFB, so that net must be the named output.
+    if not feedback_path.startswith("INT_"):
+        returned = design.resolve(path, connections.get("CLKFB"))
+        if returned is None or returned != design.resolve(path, connections.get(feedback_output)):
+            raise ValueError(f"{label}: CLKFB is not driven by {feedback_output}, as FEEDBK_PATH {feedback_path} needs")
+
+    vco = (frequency[reference] / integer(cell, label, "CLKI_DIV") * integer(cell, label, "CLKFB_DIV")
+           * integer(cell, label, f"{feedback_output}_DIV"))
+    outputs = []
+    for port in PLL_OUTPUTS:
+        net = design.resolve(path, connections.get(port))
+        if net is not None:
+            divider = integer(cell, label, f"{port}_DIV")
+            outputs.append((net, vco / divider, f"{label} {port}, VCO {vco:g} MHz / {divider}"))
+    return outputs
+
+
+def clock_plan(design_path, top):
+    """Clock frequency of every net that a clock cell drives, from the given port figures and the cells."""
+    design = Design(design_path, top)
+    frequency, source = {}, {}
+    ports = design.modules[top]["ports"]
+    for port, mhz in CLOCK_PORTS.items():
+        if port not in ports or len(ports[port]["bits"]) != 1:
+            fail(f"{port}: clock port missing from the elaborated {top}")
+            continue
+        net = ((), ports[port]["bits"][0])
+        frequency[net], source[net] = mhz, "given figure of the port"
+
+    waiting = design.clock_cells()
+    if not waiting:
+        fail(f"no clock cell found below {top}")
+    while waiting:
+        still_waiting = []
+        for item in waiting:
+            try:
+                outputs = clock_outputs(design, *item, frequency)
+            except ValueError as error:
+                fail(str(error))
+                continue
+            if outputs is None:
+                still_waiting.append(item)
+                continue
+            for net, mhz, origin in outputs:
+                if net in frequency:
+                    fail(f"{design.net_name(net)[0]}: driven by {origin} and by {source[net]}")
+                else:
+                    frequency[net], source[net] = mhz, origin
+        if len(still_waiting) == len(waiting):
+            for where, name, cell in still_waiting:
+                fail(f"{'.'.join(where + (name,))}: {cell['type']} input has no known frequency")
+            break
+        waiting = still_waiting
+
+    plan = {}
+    for net, mhz in frequency.items():
+        name, is_port = design.net_name(net)
+        plan[name] = {"kind": "PORT" if is_port else "NET", "mhz": mhz, "source": source[net],
+                      "required": net[0] == ()}
+    return plan
+
+
+def check_frequencies(frequency, plan):
+    for name, (kind, mhz) in frequency.items():
+        if name not in plan:
+            fail(f"{name}: FREQUENCY {kind} on a net that no clock input or clock cell drives")
+            continue
+        entry = plan[name]
+        if kind != entry["kind"]:
+            fail(f"{name}: FREQUENCY {kind}, but it is a {entry['kind'].lower()}")
+        if not math.isclose(mhz, entry["mhz"], rel_tol=1e-6):
+            fail(f"{name}: FREQUENCY {kind} of {mhz:g} MHz, the clock plan gives {entry['mhz']:g} MHz "
+                 f"({entry['source']})")
+    for name, entry in plan.items():
+        if entry["required"] and name not in frequency:
+            fail(f"{name}: no FREQUENCY {entry['kind']} line for its {entry['mhz']:g} MHz ({entry['source']})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lpf")
     parser.add_argument("top")
+    parser.add_argument("--design", required=True, help="JSON of the top as elaborated by yosys")
     parser.add_argument("--database", default=DATABASE)
     args = parser.parse_args()
 
     ports = read_ports(args.top)
     locate, iobuf, frequency = read_lpf(args.lpf)
     sites, by_place = load_sites(args.database)
+    plan = clock_plan(args.design, "chickweed_top")
 
     # coverage
     for port in ports:
@@ -101,9 +335,9 @@ def main():
     for port in set(locate) | set(iobuf):
         if port not in ports:
             fail(f"{port}: constrained but not a port of chickweed_top")
-    for port, mhz in CLOCK_PORTS.items():
-        if frequency.get(("PORT", port)) != mhz:
-            fail(f"{port}: no FREQUENCY PORT of {mhz} MHz")
+
+    # clocks
+    check_frequencies(frequency, plan)
 
     # sites
     used = {}
@@ -168,7 +402,8 @@ def main():
             print(f"check_lpf.py: {message}")
         print(f"check_lpf.py: FAIL, {len(errors)} errors")
         sys.exit(1)
-    print(f"check_lpf.py: {len(ports)} port bits, {len(used)} pins, bank rules hold")
+    print(f"check_lpf.py: {len(ports)} port bits, {len(used)} pins, bank rules hold, "
+          f"{len(frequency)} clock frequencies equal to the plan of the RTL")
 
 
 if __name__ == "__main__":

@@ -2,12 +2,15 @@
 """Planted faults: draw rows into the committed table, or run every row.
 
 draw: pick a random line of FILE where one of the fixed operators applies and
-append a row to tests/mutations.tsv. run: for each row, copy the committed
-tree, plant the fault and require CHECK to fail on the copy.
+append a row to tests/mutations.tsv. run: for each row, copy the checkout
+without its build folder, plant the fault and require CHECK (one or more make
+targets) to fail on the copy.
 """
 import argparse
+import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -26,6 +29,7 @@ OPERATORS = [
     ("greater-to-greater-equal", re.compile(r"(?<=\s)>(?=\s)"), ">="),
     ("literal-low-bit", re.compile(r"\b(\d+)'([hdb])([0-9a-fA-F_]+)\b"), None),
     ("lpf-frequency-half", re.compile(r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([0-9.]+) MHz"), None),
+    ("table-net-frequency-half", re.compile(r"\(\"NET\", (\"[^\"]+\"), ([0-9.]+)\)"), None),
     ("lpf-io-type", re.compile(r"IO_TYPE=LVDS\b"), "IO_TYPE=LVCMOS25"),
 ]
 
@@ -41,12 +45,18 @@ def half_frequency(match):
     return f"FREQUENCY {match.group(1)} {match.group(2)} {float(match.group(3)) / 2:.3f} MHz"
 
 
+def half_table_frequency(match):
+    return f"(\"NET\", {match.group(1)}, {float(match.group(2)) / 2})"
+
+
 def apply(operator, line):
     name, pattern, replacement = next(op for op in OPERATORS if op[0] == operator)
     if name == "literal-low-bit":
         return pattern.sub(flip_literal, line, count=1)
     if name == "lpf-frequency-half":
         return pattern.sub(half_frequency, line, count=1)
+    if name == "table-net-frequency-half":
+        return pattern.sub(half_table_frequency, line, count=1)
     return pattern.sub(replacement, line, count=1)
 
 
@@ -54,12 +64,14 @@ def code_part(line):
     return line.split("//", 1)[0] if not line.lstrip().startswith("#") else ""
 
 
-def applicable(path, line):
+def applicable(path, line, operator=None):
     if path.endswith(".lpf"):
         names = ["lpf-frequency-half", "lpf-io-type"]
     else:
         names = [op[0] for op in OPERATORS if not op[0].startswith("lpf")]
         line = code_part(line)
+    if operator:
+        names = [name for name in names if name == operator]
     return [name for name in names
             if next(op for op in OPERATORS if op[0] == name)[1].search(line)]
 
@@ -80,11 +92,11 @@ def draw(arguments):
     rows = read_table()
     generator = random.Random(arguments.seed)
     lines = Path(arguments.file).read_text().splitlines()
-    candidates = [(number, applicable(arguments.file, text))
+    candidates = [(number, applicable(arguments.file, text, arguments.operator))
                   for number, text in enumerate(lines, start=1)]
     candidates = [(number, names) for number, names in candidates if names]
     if not candidates:
-        sys.exit(f"mutate.py: no line of {arguments.file} takes an operator")
+        sys.exit(f"mutate.py: no line of {arguments.file} takes {arguments.operator or 'an operator'}")
     number, names = generator.choice(candidates)
     operator = generator.choice(names)
     identifier = max([int(row["id"]) for row in rows], default=0) + 1
@@ -95,6 +107,17 @@ def draw(arguments):
     print("\t".join(row))
 
 
+def copy_checkout(destination):
+    inside = Path(destination).resolve()
+    for entry in Path.cwd().iterdir():
+        if entry.name in (".git", "build") or inside.is_relative_to(entry.resolve()):
+            continue
+        if entry.is_dir() and not entry.is_symlink():
+            shutil.copytree(entry, Path(destination) / entry.name, symlinks=True)
+        else:
+            shutil.copy2(entry, Path(destination) / entry.name, follow_symlinks=False)
+
+
 def run(arguments):
     rows = read_table()
     if len(rows) < 3:
@@ -102,8 +125,7 @@ def run(arguments):
     caught = survived = 0
     for row in rows:
         with tempfile.TemporaryDirectory(prefix=f"mutant{row['id']}-", dir=arguments.work) as copy:
-            archive = subprocess.run(["git", "archive", "HEAD"], check=True, capture_output=True)
-            subprocess.run(["tar", "-x", "-C", copy], input=archive.stdout, check=True)
+            copy_checkout(copy)
             target = Path(copy) / row["file"]
             lines = target.read_text().splitlines(keepends=True)
             # the row's line may have moved; take the nearest line with its text
@@ -120,7 +142,7 @@ def run(arguments):
                 continue
             lines[index] = mutated
             target.write_text("".join(lines))
-            result = subprocess.run(["timeout", "1200", "make", "-C", copy, row["check"]],
+            result = subprocess.run(["timeout", "1200", "make", "-C", copy] + row["check"].split(),
                                     capture_output=True, text=True)
             expected_survivor = row["status"] == "equivalent"
             if result.returncode != 0 and not expected_survivor:
@@ -145,8 +167,9 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--file", required=True)
     drawing.add_argument("--check", required=True)
+    drawing.add_argument("--operator", help="draw only among lines that this operator applies to")
     running = commands.add_parser("run")
-    running.add_argument("--work", default="build/mutants")
+    running.add_argument("--work", default=os.path.join(os.environ.get("BUILD", "build"), "mutants"))
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments)
