@@ -2,9 +2,10 @@ Design review
 =============
 
 The architecture plan was reviewed twice against the requirements, the
-changes that put the trigger path into the image a third time, and the change
+changes that put the trigger path into the image a third time, the change
 of the input contract that removed the clusterers' arrival-order array a
-fourth time, each time by working concrete cases through it. Each finding below is a
+fourth time, and the timing unit's ongoing acquisition with the bunch gap
+monitor a fifth time, each time by working concrete cases through it. Each finding below is a
 concrete case that breaks the plan, with the fix now in the design and the
 test or run that covers it. Severity is critical when no event can be
 processed, and major when some events or accesses give a wrong result.
@@ -397,3 +398,83 @@ the order flag final at V + 1 and the address flag at V + 4, and the trigger
 path, where ``cluster_reject`` and the receivers' flags of one event meet in
 the ``cluster_done`` cycle for any clusterer latency up to 60. The block RAM
 count of the image does not change (176 of 208).
+
+Fifth review
+------------
+
+The fifth review covered the timing unit after four faults of the event phase
+were mended: the acquisition keeps measuring while the phase is acquired and
+takes the phase again when the arrival moves, the event number counts slots
+on bx_clk from the acquisition, ``tx_enable`` waits for the fourth tx strobe,
+and a missing edge at the bunch clock pin counts as a loss. The review worked
+the cases through the edited specification and the RTL, with a bench of the
+timing unit alone and runs of the system testbench. F1 to F4 were fixed before
+the change was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - major
+     - Layer completions spread over adjacent rx_sclk cycles (5 layers in
+       cycle 40, 2 in 41, 7 in 43, or 7 and 7 in two cycles with 5 ns of
+       drift). When one link relocks, the majority of the smaller group is
+       an earlier pulse, two measurements find the arrival two cycles early,
+       and the phase was taken again with a fresh distance: L one crossing
+       lower and about 6 us of idle slots, again when the link returned.
+     - A measurement counts only when the group before the arrival is at
+       least as large as that of the acquisition, and the phase holds while
+       the distance to the next event edge lies within ``h - 2`` to
+       ``h + 2`` (specification, Acquisition, step 4).
+     - timing unit testbench, spread and relock runs
+   * - F2
+     - major
+     - A layer falsely locked 58 ns early stays alone while the other 13
+       relock. The single-layer groups moved the phase to it, and frames
+       went out three crossings early carrying only its false payload.
+     - A group of one is smaller than the acquisition's and is ignored (F1).
+     - timing unit testbench, lone false layer run
+   * - F3
+     - minor
+     - With ``LINK_START`` 0 or 1 (the unit's default) the link strobe of a
+       slot comes before its marker is seen, so ``event_number`` carried the
+       count of the slot before, and the first two slots both read 0. The
+       image uses 7.
+     - For ``LINK_START`` below 2 the strobe takes the count of the slot
+       before plus one.
+     - timing unit testbench, event number for ``LINK_START`` 0, 1, 2, 7, 35
+   * - F4
+     - minor
+     - The text said that the first frame after an acquisition is that of
+       the first event whose layers came wholly after the shift. Four such
+       events are idled first.
+     - Text corrected (specification, Core event start).
+     - review of the text
+   * - F5
+     - major
+     - During a calibration with false markers on most layers the phase
+       follows the false frames, and until those layers relock the frames
+       carry their false payloads, unflagged, two or three crossings early,
+       while the register reads the design figure. This holds before the
+       change as well.
+     - Not fixed in the design. The specification (Acquisition) says that
+       frames sent during such a calibration are not valid events; the
+       phase is taken again once the false layers relock.
+     - system testbench, calibration runs
+
+The fifth review found sound the drift of the rx phase by 8 ns either way
+with every layer in one cycle, the return to the true frames after a
+calibration with false frames 260 and 202 bits after the true markers (the
+final edge and distance equal those of a first acquisition on the true
+frames), the four-strobe wait and the cost of a tx reset (3 to 6 slots), the
+slot count transfer (taken 41.7 or 50 ns after the event edge), the latency
+register (117 for every distance from 3 to 5), and the gap monitor at a duty
+cycle of 36% and 64% with 0.5 ns of edge jitter. It noted that the monitor
+would see false gaps if eth_clk ran above 187.5 MHz, so it is now held in
+reset with the eth domain while PLL C is unlocked.

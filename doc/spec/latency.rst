@@ -271,8 +271,12 @@ The sequence is run by the bx_clk domain.
    the old edge is never launched and the coming event edge is delayed by
    ``j mod 24`` crossings and never brought forward.
 4. While ``phase_acquired`` is set, repeat steps 2 and 3 without the wait.
-   A measurement with ``j`` a multiple of 24 confirms the phase. Two
-   measurements in a row with any other ``j`` end the acquisition:
+   The measurement also returns the number of pulses of the group before
+   the arrival, and one whose group is smaller than that of the measurement
+   that set ``phase_acquired`` is ignored, because a missing layer can move
+   the majority edge. A measurement that puts ``m(24)``, the distance to the
+   next event edge, between ``h - 2`` and ``h + 2`` confirms the phase. Two
+   counted measurements in a row outside that range end the acquisition:
    ``phase_acquired`` drops and the count is shifted as in step 3. If the
    second one's ``m(j)`` equals ``h``, only the count was disturbed and ``h``
    still holds. Otherwise the arrival has moved against the bunch clock, so
@@ -286,11 +290,17 @@ goes low.
 
 The usual move is that of falsely locked layers that were the majority at
 the first acquisition, for example on a repeated calibration payload. The
-event phase then follows their false frames. Once they relock at their true
-offsets, the arrival is measured at the true frames and the acquisition is
-taken again with a fresh ``h``, which puts L and the latency register back at
-their design figures. A move within ``h - 1`` to ``h + 1``, from drift or a
-new rx CLKDIVF phase, changes nothing.
+event phase then follows their false frames, and until they relock the frames
+carry their false payloads, unflagged, and leave two or three crossings early
+while the register reads the design figure. Once they relock at their true
+offsets and the group is whole again, the arrival is measured at the true
+frames and the acquisition is taken again with a fresh ``h``, which puts L
+and the latency register back at their design figures. Frames sent during a
+calibration with false markers are therefore not valid events. Drift, a new
+rx CLKDIVF phase and layers whose completions spread over adjacent cycles
+move the majority edge by two cycles at most and change nothing. False frames
+within two cycles (8 bits) of the true ones are not told apart, and may leave
+L one crossing off the register.
 
 Core event start
 ^^^^^^^^^^^^^^^^
@@ -366,9 +376,10 @@ tx_sclk phase case is valid. It rises in the fourth ``tx_event_start`` cycle
 after ``phase_acquired`` is seen in tx_sclk, and drops within four tx_sclk
 cycles of ``bx_clock_present`` going low. The wait of three slots keeps back
 the event decided in the long slot of the last shift, whose layers came
-partly outside the receivers' window. The last shift comes at least 48
-crossings and one measurement before ``phase_acquired``, so the first frame
-sent is that of an event whose layer window lies wholly after the shift.
+partly outside the receivers' window. The first frame sent is that of an
+event edge one slot or more after ``phase_acquired``, and the last shift
+comes at least 48 crossings before ``phase_acquired``, so a few events read
+in full are idled as well.
 
 Latency figure
 ^^^^^^^^^^^^^^

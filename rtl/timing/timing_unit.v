@@ -83,18 +83,23 @@ module timing_unit #(
     reg        measure_request;
     wire       measure_ack;
     wire [6:0] measure_count;
+    wire [3:0] measure_group;
     (* async_reg = "true" *) reg [1:0] ack_bx = 2'b00;
     always @(posedge bx_clk)
         ack_bx <= {ack_bx[0], measure_ack};
 
     // The edge choice divides by three with repeated subtraction, which
     // takes at most 45 cycles and keeps the bx_clk logic short. The
-    // measurements go on while the phase is acquired, and two in a row that
-    // find the arrival at another edge end the acquisition.
+    // measurements go on while the phase is acquired. Two in a row that find
+    // the arrival more than two cycles away from its place, each in a group
+    // at least as large as that of the acquisition, end the acquisition, so
+    // a layer that drops out and moves the majority edge is no move.
     localparam [2:0] SETTLE = 3'd0, ASK = 3'd1, DIVIDE = 3'd2, DECIDE = 3'd3, SHIFT = 3'd5;
     reg [2:0] state;
     reg [6:0] settle_count;
     reg [6:0] count_bx;
+    reg [3:0] group_bx;
+    reg [3:0] acquired_group;
     reg [7:0] remainder;
     reg [5:0] quotient;
     reg       fresh;
@@ -107,6 +112,12 @@ module timing_unit #(
                             : quotient >= 6'd24 ? quotient - 6'd24 : quotient;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // arrival within two cycles of the next event edge's place
+    wire in_reach = edge_wrapped == 6'd0
+                 || (edge_wrapped == 6'd23 && edge_distance[6:0] == held_distance - 7'd1)
+                 || (edge_wrapped == 6'd1 && edge_distance[6:0] == held_distance + 7'd1);
+    wire group_counts = group_bx >= acquired_group;
+
     always @(posedge bx_clk or posedge bx_reset)
         if (bx_reset) begin
             state <= SETTLE;
@@ -116,6 +127,8 @@ module timing_unit #(
             shift_apply <= 1'b0;
             shift_crossings <= 5'd0;
             count_bx <= 7'd0;
+            group_bx <= 4'd0;
+            acquired_group <= 4'd0;
             remainder <= 8'd0;
             quotient <= 6'd0;
             fresh <= 1'b0;
@@ -143,6 +156,7 @@ module timing_unit #(
                     if (ack_bx[1]) begin
                         measure_request <= 1'b0;
                         count_bx <= measure_count;
+                        group_bx <= measure_group;
                         remainder <= held_valid ? {1'b0, measure_count} + {1'b0, held_distance} + 8'd4
                                                 : {1'b0, measure_count} + GUARD_RX[7:0] + 8'd5;
                         quotient <= 6'd0;
@@ -158,13 +172,16 @@ module timing_unit #(
                         state <= DECIDE;
                 end
                 DECIDE: begin
-                    if (!fresh && edge_wrapped == 6'd0) begin
+                    if (!fresh && (phase_acquired ? in_reach : edge_wrapped == 6'd0)) begin
+                        if (!phase_acquired)
+                            acquired_group <= group_bx;
                         phase_acquired <= 1'b1;
                         moved_once <= 1'b0;
                         settle_count <= 7'd0;
                         state <= SETTLE;
-                    end else if (phase_acquired && !moved_once) begin
-                        moved_once <= 1'b1;
+                    end else if (phase_acquired && (!moved_once || !group_counts)) begin
+                        if (group_counts)
+                            moved_once <= 1'b1;
                         settle_count <= 7'd0;
                         state <= SETTLE;
                     end else if (phase_acquired && edge_distance[6:0] != held_distance) begin
@@ -278,6 +295,7 @@ module timing_unit #(
     reg       stale;
     reg [3:0] group_count;
     reg [3:0] group_needed;
+    reg [3:0] previous_total;
 
     // The arrival is the cycle in which more than half of the layers that
     // completed the previous event have completed this one, so a single
@@ -308,6 +326,7 @@ module timing_unit #(
             stale <= 1'b1;
             group_count <= 4'd0;
             group_needed <= 4'd0;
+            previous_total <= 4'd0;
         end else begin
             if (marker_rx)
                 since_marker <= 7'd0;
@@ -322,6 +341,8 @@ module timing_unit #(
                 quiet <= since_frame >= 7'd35;
                 stale <= since_frame >= 7'd99;
             end
+            if (group_first)
+                previous_total <= last_total;
             if (frame_any) begin
                 group_count <= count_after;
                 group_needed <= pulses >= needed_now ? 4'd0 : needed_now - pulses;
@@ -336,20 +357,25 @@ module timing_unit #(
     reg       marker_again;
     reg       ack_rx;
     reg [6:0] count_rx;
+    reg [3:0] group_rx;
+    reg [3:0] held_total;
     assign measure_ack = ack_rx;
     assign measure_count = count_rx;
+    assign measure_group = group_rx;
 
     // arrival registered before the sequence acts on it
     reg       arrival_seen = 1'b0;
     reg       arrival_together;
     reg [6:0] arrival_count;
     reg [3:0] arrival_before;
+    reg [3:0] arrival_total;
     reg [3:0] arrival_after;
     always @(posedge rx_sclk) begin
         arrival_seen <= arrival && rx_state == RX_ARRIVAL;
         arrival_together <= needed_now >= 4'd2;
         arrival_count <= since_marker;
         arrival_before <= count_before;
+        arrival_total <= group_first ? last_total : previous_total;
         arrival_after <= count_after;
     end
 
@@ -358,6 +384,8 @@ module timing_unit #(
             rx_state <= RX_IDLE;
             ack_rx <= 1'b0;
             count_rx <= 7'd0;
+            group_rx <= 4'd0;
+            held_total <= 4'd0;
             count_held <= 7'd0;
             held_before <= 4'd0;
             held_after <= 4'd0;
@@ -381,12 +409,14 @@ module timing_unit #(
                         rx_state <= RX_MARK;
                     else if (arrival_together) begin
                         count_rx <= arrival_count;
+                        group_rx <= arrival_total;
                         ack_rx <= 1'b1;
                         rx_state <= RX_ACK;
                     end else begin
                         count_held <= arrival_count;
                         held_before <= arrival_before;
                         held_after <= arrival_after;
+                        held_total <= arrival_total;
                         marker_again <= marker_rx;
                         rx_state <= RX_CLOSE;
                     end
@@ -398,6 +428,7 @@ module timing_unit #(
                 if (quiet) begin
                     if (held_before < needed_final && needed_final <= held_after) begin
                         count_rx <= count_held;
+                        group_rx <= held_total;
                         ack_rx <= 1'b1;
                         rx_state <= RX_ACK;
                     end else
@@ -592,8 +623,19 @@ module timing_unit #(
             counting_held <= slot_counting;
         end
 
-    wire [23:0] number_now = rise_rise_link ? slot_count : number_held;
-    wire        counting_now = rise_rise_link ? slot_counting : counting_held;
+    // With LINK_START below 2 the strobe of a slot comes before its marker
+    // is seen, so it takes the count of the slot before and adds one.
+    wire [23:0] number_now;
+    wire        counting_now;
+    generate
+        if (LINK_START >= 2) begin : number_after_marker
+            assign number_now = rise_rise_link ? slot_count : number_held;
+            assign counting_now = rise_rise_link ? slot_counting : counting_held;
+        end else begin : number_before_marker
+            assign number_now = number_held + 1'b1;
+            assign counting_now = counting_held;
+        end
+    endgenerate
     always @(posedge link_clk or posedge link_reset)
         if (link_reset)
             event_number <= 24'd0;
