@@ -127,3 +127,9 @@ for 36 cycles when it is used. The second run passes.
 The unit grew from 611 LUT4 and 259 FF to 694 LUT4 and 316 FF. The tx_sclk
 path is still the strobe counter's compare chain, eight LUT levels, 4% above
 its target. Only seed 1 was run.
+
+After the review's fixes (group size with each measurement, a reach of two
+cycles, the link strobe's count for LINK_START below 2), the same run:
+rx_sclk 161.4, tx_sclk 187.4, core_clk 194.7, link_clk 173.1, bx_clk 112.4
+MHz, 750 LUT4 and 340 FF. rx_sclk keeps 0.9% above its target, on the path
+from the group count into the arrival registers.
