@@ -5,7 +5,7 @@ CI_CHECKS := \
 	top-pincheck \
 	top-slice-test \
 	rx-smoke-verilator \
-	tx-smoke \
+	tx-smoke timing-unit \
 	link-smoke link-fault \
 	sortfinal-smoke cluster-smoke \
 	unit-cluster unit-sort unit-link unit-final \

@@ -30,6 +30,41 @@ tx-smoke: $(TX_DIR)/tx_smoke.vvp
 	done
 	@grep "^tx_smoke:" $(TX_DIR)/tx_smoke.log
 
+# timing unit and bunch gap monitor alone, each run a testbench and its arguments
+TIMING_UNIT_RUNS := \
+	"timing_unit_tb +scenario=number" \
+	"timing_unit_tb +scenario=spread" \
+	"timing_unit_tb +scenario=spread_drift +rx_offset=5.0" \
+	"timing_unit_tb +scenario=false_alone" \
+	"timing_unit_tb +scenario=false_majority +false_cycle=33" \
+	"timing_unit_tb +scenario=false_majority +false_cycle=18" \
+	"timing_unit_tb +scenario=false_majority +false_cycle=19" \
+	"bunch_gap_tb +duty=36" \
+	"bunch_gap_tb +duty=64"
+
+$(TX_DIR)/timing_unit_tb.vvp: tests/tb/timing_unit_tb.v tests/tb/tb_report.vh rtl/timing/timing_unit.v rtl/timing/event_strobe.v
+	@mkdir -p $(TX_DIR)
+	iverilog -g2012 -Itests/tb -o $@ $(filter %.v,$^)
+
+$(TX_DIR)/bunch_gap_tb.vvp: tests/tb/bunch_gap_tb.v tests/tb/tb_report.vh rtl/top/bunch_gap_monitor.v
+	@mkdir -p $(TX_DIR)
+	iverilog -g2012 -Itests/tb -o $@ $(filter %.v,$^)
+
+# A run passes when it exits with zero and its last line counts no failure.
+.PHONY: timing-unit
+timing-unit: $(TX_DIR)/timing_unit_tb.vvp $(TX_DIR)/bunch_gap_tb.vvp
+	@rm -f $(TX_DIR)/timing_unit.log; failed=0; \
+	for run in $(TIMING_UNIT_RUNS); do \
+		set -- $$run; echo "$$run"; \
+		timeout 300 vvp -n $(TX_DIR)/$$1.vvp "$${@:2}" > $(TX_DIR)/timing_unit.run 2>&1; status=$$?; \
+		cat $(TX_DIR)/timing_unit.run >> $(TX_DIR)/timing_unit.log; \
+		tail -1 $(TX_DIR)/timing_unit.run; \
+		if [ $$status -ne 0 ] || ! tail -1 $(TX_DIR)/timing_unit.run | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'; then \
+			grep FAIL $(TX_DIR)/timing_unit.run | head -20; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "timing-unit: $$failed runs failed"; exit 1; fi; \
+	echo "timing-unit: passed"
+
 # grade 7, a third above the fastest clock of each unit
 tx-ooc:
 	flow/ooc.sh tx_framer_core tx_framer_core 160 7 1 rtl/tx/tx_framer_core.v

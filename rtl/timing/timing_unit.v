@@ -624,7 +624,9 @@ module timing_unit #(
         end
 
     // With LINK_START below 2 the strobe of a slot comes before its marker
-    // is seen, so it takes the count of the slot before and adds one.
+    // is seen, so it takes the count of the slot before and adds one. The
+    // counting level then also comes through a synchronizer, so a strobe
+    // after the acquisition has ended carries 0.
     wire [23:0] number_now;
     wire        counting_now;
     generate
@@ -632,8 +634,11 @@ module timing_unit #(
             assign number_now = rise_rise_link ? slot_count : number_held;
             assign counting_now = rise_rise_link ? slot_counting : counting_held;
         end else begin : number_before_marker
+            (* async_reg = "true" *) reg [1:0] counting_link = 2'b00;
+            always @(posedge link_clk)
+                counting_link <= {counting_link[0], slot_counting};
             assign number_now = number_held + 1'b1;
-            assign counting_now = counting_held;
+            assign counting_now = counting_held && counting_link[1];
         end
     endgenerate
     always @(posedge link_clk or posedge link_reset)

@@ -1,0 +1,542 @@
+// Timing unit alone: event numbering, acquisition through relocks and false locks, output enable
+`timescale 1ns/1fs
+module timing_unit_tb;
+
+    `include "tb_report.vh"
+
+    localparam real BX = 25.0;
+    localparam real TX = 25.0 / 3.0;
+    localparam real RX = 25.0 / 3.0;
+    localparam real CORE = 10.0;
+    localparam real LINK = 50.0 / 3.0;
+    localparam real START = 100.0;
+    localparam real SLOT = 600.0;
+    localparam integer FRAME = 72;
+    localparam integer LAYERS = 14;
+
+    localparam integer CORE_START = 4;
+    localparam integer GUARD_RX = 3;
+    localparam integer ARRIVAL_RX = 78;
+    localparam integer OUTPUT_BX = 89;
+
+    // Every link start runs twice, with PLL B a crossing apart, so the two
+    // units of a pair always sit in opposite phase cases.
+    localparam integer STARTS = 5;
+    localparam [6*STARTS-1:0] LINK_STARTS = {6'd35, 6'd7, 6'd2, 6'd1, 6'd0};
+    localparam integer UNITS = 2 * STARTS;
+
+    string  scenario;
+    integer false_cycle;
+
+    // ------------------------------------------------------------------
+    // clocks, each edge placed from its absolute time
+    // ------------------------------------------------------------------
+
+    reg bx_clk = 0, bx_shift_clk = 0, tx_sclk = 0, rx_sclk = 0;
+    reg [1:0] core_clk = 2'b00, link_clk = 2'b00;
+
+    initial begin : bx_gen
+        integer n;
+        #(START);
+        for (n = 1; ; n = n + 1) begin
+            bx_clk = 1; #(BX / 2); bx_clk = 0;
+            #(START + n * BX - $realtime);
+        end
+    end
+
+    // PLL A, one VCO period behind bx_clk
+    initial begin : shift_gen
+        integer n;
+        #(START + BX / 12.0);
+        for (n = 1; ; n = n + 1) begin
+            bx_shift_clk = 1; #(BX / 2); bx_shift_clk = 0;
+            #(START + BX / 12.0 + n * BX - $realtime);
+        end
+    end
+
+    initial begin : tx_gen
+        integer n;
+        #(START);
+        for (n = 1; ; n = n + 1) begin
+            tx_sclk = 1; #(TX / 2); tx_sclk = 0;
+            #(START + n * TX - $realtime);
+        end
+    end
+
+    genvar pll;
+    generate
+        for (pll = 0; pll < 2; pll = pll + 1) begin : pll_b
+            initial begin : core_gen
+                integer n;
+                #(START + pll * BX);
+                for (n = 1; ; n = n + 1) begin
+                    core_clk[pll] = 1; #(CORE / 2); core_clk[pll] = 0;
+                    #(START + pll * BX + n * CORE - $realtime);
+                end
+            end
+            initial begin : link_gen
+                integer n;
+                #(START + pll * BX);
+                for (n = 1; ; n = n + 1) begin
+                    link_clk[pll] = 1; #(LINK / 2); link_clk[pll] = 0;
+                    #(START + pll * BX + n * LINK - $realtime);
+                end
+            end
+        end
+    endgenerate
+
+    // rx_sclk with a phase that drifts towards drift_target, 10 ps per cycle
+    localparam real DRIFT_STEP = 0.01;
+    real rx_offset = 3.1;
+    real rx_drift = 0.0;
+    real drift_target = 0.0;
+    initial begin : rx_gen
+        integer n;
+        if ($value$plusargs("rx_offset=%f", rx_offset)) ;
+        #(START + rx_offset);
+        for (n = 1; ; n = n + 1) begin
+            rx_sclk = 1; #(RX / 2); rx_sclk = 0;
+            if (rx_drift < drift_target)
+                rx_drift = rx_drift + DRIFT_STEP < drift_target ? rx_drift + DRIFT_STEP : drift_target;
+            else if (rx_drift > drift_target)
+                rx_drift = rx_drift - DRIFT_STEP > drift_target ? rx_drift - DRIFT_STEP : drift_target;
+            #(START + rx_offset + rx_drift + n * RX - $realtime);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // units
+    // ------------------------------------------------------------------
+
+    reg bx_reset = 1, core_reset = 1, link_reset = 1, tx_reset = 1, rx_reset = 1;
+    reg bx_clock_present = 0;
+    reg [LAYERS-1:0] layer_frame_done = 0;
+
+    // resets released in their own domains, both PLL B phases from one
+    initial begin
+        #(300);
+        @(posedge bx_clk) bx_reset <= 0;
+    end
+    always @(posedge core_clk[0]) if ($realtime > 300) core_reset <= 0;
+    always @(posedge link_clk[0]) if ($realtime > 300) link_reset <= 0;
+    always @(posedge tx_sclk) if ($realtime > 300) tx_reset <= 0;
+    always @(posedge rx_sclk) if ($realtime > 300) rx_reset <= 0;
+    initial #200 bx_clock_present = 1;
+
+    integer acquired_strobes [0:2*STARTS-1];
+
+    genvar unit;
+    generate
+        for (unit = 0; unit < UNITS; unit = unit + 1) begin : units
+            localparam integer LINK_START = LINK_STARTS[6*(unit/2) +: 6];
+            localparam integer PLL = unit % 2;
+
+            wire core_event_start, link_event_start, tx_event_start, tx_enable, phase_acquired;
+            wire [23:0] event_number;
+            wire [3:0] phase_case;
+            wire [7:0] latency_bx;
+
+            timing_unit #(
+                .CORE_START(CORE_START), .LINK_START(LINK_START),
+                .GUARD_RX(GUARD_RX), .ARRIVAL_RX(ARRIVAL_RX), .OUTPUT_BX(OUTPUT_BX)
+            ) timing (
+                .bx_clk(bx_clk), .bx_reset(bx_reset), .bx_shift_clk(bx_shift_clk),
+                .core_clk(core_clk[PLL]), .core_reset(core_reset),
+                .link_clk(link_clk[PLL]), .link_reset(link_reset),
+                .tx_sclk(tx_sclk), .tx_reset(tx_reset),
+                .rx_sclk(rx_sclk), .rx_reset(rx_reset),
+                .layer_frame_done(layer_frame_done), .bx_clock_present(bx_clock_present),
+                .core_event_start(core_event_start), .link_event_start(link_event_start),
+                .tx_event_start(tx_event_start), .event_number(event_number),
+                .tx_enable(tx_enable), .phase_acquired(phase_acquired),
+                .phase_case(phase_case), .latency_bx(latency_bx)
+            );
+
+            always @(posedge link_clk[PLL]) begin
+                #0.1;
+                if (link_event_start)
+                    link_strobe(LINK_START, PLL, unit / 2, event_number, phase_case);
+            end
+        end
+    endgenerate
+
+    // The bx_clk and rx_sclk domains are alike in every unit, so the first
+    // unit stands for all of them in the checks of the acquisition.
+    wire        phase_acquired = units[0].phase_acquired;
+    wire        tx_enable = units[0].tx_enable;
+    wire        tx_event_start = units[0].tx_event_start;
+    wire [7:0]  latency_bx = units[0].latency_bx;
+
+    // ------------------------------------------------------------------
+    // layer frames
+    // ------------------------------------------------------------------
+
+    // Completion cycle of each layer within its frame, -1 while it is
+    // absent. A pulse is launched at the rx_sclk edge that begins its cycle,
+    // as from a receiver's register, and the arrival is that edge.
+    integer completion [0:LAYERS-1];
+    integer arrival_cycle = 40;
+    integer rx_count = 0;
+    real    arrival_time = -1.0;
+    integer layer;
+
+    always @(posedge rx_sclk) begin
+        rx_count <= rx_count + 1;
+        for (layer = 0; layer < LAYERS; layer = layer + 1)
+            layer_frame_done[layer] <= completion[layer] == rx_count % FRAME;
+        if (rx_count % FRAME == arrival_cycle)
+            arrival_time = $realtime;
+    end
+
+    task set_layers(input integer first, input integer last, input integer cycle);
+        integer l;
+        for (l = first; l <= last; l = l + 1)
+            completion[l] = cycle;
+    endtask
+
+    task drift_to(input real target);
+        begin
+            drift_target = target;
+            while (rx_drift != drift_target)
+                @(posedge rx_sclk);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // event edges and the reference event count
+    // ------------------------------------------------------------------
+
+    localparam integer HISTORY = 8;
+    real    edge_time [0:HISTORY-1];
+    reg     edge_counted [0:HISTORY-1];
+    integer edge_number [0:HISTORY-1];
+    integer edges = 0;
+    integer count = 0;
+    reg     counting = 0;
+    real    edge_distance = -1.0;
+
+    real    rise_time = -1.0;
+    real    fall_time = -1.0;
+    reg     acquired_once = 0;
+    reg     keep_phase = 0;
+    real    kept_edge = -1.0;
+
+    always @(posedge phase_acquired) begin
+        rise_time = $realtime;
+        acquired_once = 1;
+    end
+    always @(negedge phase_acquired) fall_time = $realtime;
+
+    always @(phase_acquired)
+        if ($realtime > 0)
+            $display("%0.2f ns: phase_acquired %b, h %0d", $realtime, phase_acquired,
+                     units[0].timing.held_distance);
+
+    // Values are read ahead of the nonblocking updates, so phase_acquired is
+    // the level before the edge and phase_next the count that the edge sets.
+    always @(posedge bx_clk) begin : event_edges
+        reg acquired_before;
+        integer slot;
+        acquired_before = phase_acquired;
+        if (!acquired_before)
+            counting = 0;
+        if (acquired_once) begin
+            check("latency register nonzero after the first acquisition", latency_bx != 0,
+                  $sformatf("latency_bx %0d", latency_bx));
+            if (keep_phase)
+                check("phase_acquired held through relocks", acquired_before, "phase_acquired low");
+        end
+        if (!bx_reset && units[0].timing.phase_next == 5'd0) begin
+            slot = edges % HISTORY;
+            if (acquired_before) begin
+                count = counting ? count + 1 : 0;
+                counting = 1;
+            end
+            if (keep_phase && acquired_before && kept_edge < 0.0)
+                kept_edge = $realtime;
+            if (kept_edge >= 0.0)
+                check("event edge fixed through relocks", near(wrap($realtime - kept_edge, SLOT), 0.0),
+                      $sformatf("edge %0.2f ns away from its place", wrap($realtime - kept_edge, SLOT)));
+            edge_time[slot] = $realtime;
+            edge_counted[slot] = acquired_before;
+            edge_number[slot] = count;
+            edge_distance = arrival_time >= 0.0 ? $realtime - arrival_time : -1.0;
+            edges = edges + 1;
+        end
+    end
+
+    function bit near(input real a, input real b);
+        near = a - b < 0.01 && b - a < 0.01;
+    endfunction
+
+    // value modulo period, from -period / 2 to period / 2
+    function real wrap(input real value, input real period);
+        wrap = value - period * $floor(value / period + 0.5);
+    endfunction
+
+    // 0 when the edge sits on a rising edge of the clock, 1 when on a falling one
+    function integer half_phase(input real at, input real origin, input real period);
+        half_phase = $rtoi((at - origin) / (period / 2.0) + 0.5) % 2;
+    endfunction
+
+    // A strobe belongs to the slot whose event edge lies at the strobe's
+    // place in the specification's table, in the case that the edge gives.
+    // A strobe may come at the place of an edge that a shift took away.
+    task link_strobe(input integer link_start, input integer pll_offset, input integer pair,
+                     input [23:0] number, input [3:0] cases);
+        integer k, slot, found, link_case, core_case;
+        real strobe_at, slot_edge, place;
+        begin
+            strobe_at = $realtime - 0.1;
+            slot_edge = -1.0;
+            for (k = 0; k < 2; k = k + 1) begin
+                place = strobe_at - (link_start + (k ? 0.5 : 1.0)) * LINK;
+                if (near(place, START + BX * $rtoi((place - START) / BX + 0.5))
+                    && half_phase(place, START + pll_offset * BX, LINK) == k)
+                    slot_edge = place;
+            end
+            found = -1;
+            for (k = 1; k <= HISTORY && k <= edges; k = k + 1) begin
+                slot = (edges - k) % HISTORY;
+                if (near(edge_time[slot], slot_edge))
+                    found = slot;
+            end
+            link_case = half_phase(slot_edge, START + pll_offset * BX, LINK);
+            core_case = half_phase(slot_edge, START + pll_offset * BX, CORE);
+
+            if (phase_acquired && rise_time < strobe_at - SLOT && fall_time < rise_time)
+                check("link strobe placed from its event edge", found >= 0,
+                      $sformatf("LINK_START %0d, PLL B offset %0d, no event edge at its place",
+                                link_start, pll_offset));
+
+            if (found >= 0 && edge_counted[found] && fall_time < slot_edge) begin
+                check($sformatf("event number, LINK_START %0d", link_start),
+                      number == edge_number[found],
+                      $sformatf("PLL B case %0d, event_number %0d, event edge at %0.2f ns counted %0d",
+                                link_case, number, slot_edge, edge_number[found]));
+                check("phase_case against the clock phases",
+                      cases[3] && cases[2] == link_case[0] && cases[1] == core_case[0],
+                      $sformatf("phase_case %b, link case %0d, core case %0d", cases, link_case, core_case));
+                acquired_strobes[2 * pair + link_case] = acquired_strobes[2 * pair + link_case] + 1;
+            end else if (slot_edge >= 0.0 && !phase_acquired && rise_time < slot_edge && fall_time < slot_edge)
+                check("event number 0 while the phase is not acquired", number == 0,
+                      $sformatf("LINK_START %0d, event_number %0d, slot place %0.2f ns, %0s", link_start,
+                                number, slot_edge, found >= 0 ? "event edge there" : "no event edge there"));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // tx_enable
+    // ------------------------------------------------------------------
+
+    // The acquisition reaches tx_sclk through two flip-flops, or three when
+    // the first resolves late, so a tx strobe that begins within three
+    // cycles of the rise may or may not count as the first.
+    integer tx_strobes = 0;
+    reg     tx_unsure = 0;
+    reg     last_enable = 0;
+    always @(posedge phase_acquired) begin
+        tx_strobes = 0;
+        tx_unsure = 0;
+    end
+
+    always @(posedge tx_sclk) begin : enable_checks
+        real strobe_at;
+        #0.1;
+        strobe_at = $realtime - 0.1;
+        if (tx_enable && !last_enable && !tx_event_start)
+            check("tx_enable rises at the fourth tx strobe after phase_acquired", 0, "rise outside a strobe cycle");
+        if (tx_enable)
+            check("tx_enable low while phase_acquired is low",
+                  phase_acquired || (acquired_once && strobe_at - fall_time < 4.5 * TX),
+                  $sformatf("phase_acquired low since %0.2f ns", fall_time));
+        if (tx_event_start && phase_acquired && rise_time < strobe_at) begin
+            if (strobe_at - rise_time < 3.0 * TX + 0.01) begin
+                tx_unsure = 1;
+                check("tx_enable rises at the fourth tx strobe after phase_acquired", !tx_enable,
+                      "high in the first strobe");
+            end else begin
+                tx_strobes = tx_strobes + 1;
+                if (tx_strobes != 3 || !tx_unsure)
+                    check("tx_enable rises at the fourth tx strobe after phase_acquired",
+                          tx_enable == (tx_strobes >= 4),
+                          $sformatf("tx_enable %b in tx strobe %0d after phase_acquired at %0.2f ns",
+                                    tx_enable, tx_strobes, rise_time));
+            end
+        end
+        last_enable = tx_enable;
+    end
+
+    // ------------------------------------------------------------------
+    // final place of the event edge
+    // ------------------------------------------------------------------
+
+    // After the last acquisition the edge must lie where a first acquisition
+    // on the true frames puts it, and the register must read its figure.
+    task final_place(input real retaken_after);
+        integer h;
+        real d;
+        reg placed;
+        begin
+            h = units[0].timing.held_distance;
+            d = edge_distance / RX;
+            placed = phase_acquired && rise_time > retaken_after && units[0].timing.held_valid
+                  && h >= 3 && h <= 5 && d >= 2.75 - 0.01 && d <= 5.75 + 0.01
+                  && d >= h - 0.25 - 0.01 && d <= h + 0.75 + 0.01;
+            check("event edge placed from the true frames", placed,
+                  $sformatf("phase_acquired %b since %0.2f ns, h %0d, edge %0.3f rx cycles after the arrival",
+                            phase_acquired, rise_time, h, d));
+            check("latency register reads the design figure",
+                  latency_bx == OUTPUT_BX + (h + ARRIVAL_RX) / 3 + 1,
+                  $sformatf("latency_bx %0d with h %0d", latency_bx, h));
+            $display("%s: h %0d, edge %0.3f rx cycles after the arrival, latency_bx %0d",
+                     scenario, h, d, latency_bx);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // scenarios
+    // ------------------------------------------------------------------
+
+    task wait_slots(input integer slots);
+        #(slots * SLOT);
+    endtask
+
+    task wait_acquired(input integer slots);
+        integer n;
+        begin
+            for (n = 0; n < slots * 24 && phase_acquired !== 1'b1; n = n + 1)
+                @(posedge bx_clk);
+            check("phase acquired", phase_acquired === 1'b1, $sformatf("not within %0d slots", slots));
+        end
+    endtask
+
+    // A fault in one unit's event count, for showing that the number check can fail
+    initial
+        if ($test$plusargs("plant_number")) begin
+            wait (phase_acquired);
+            wait_slots(6);
+            units[4].timing.slot_count = units[4].timing.slot_count + 1;
+        end
+
+    integer i;
+
+    initial begin
+        if (!$value$plusargs("scenario=%s", scenario))
+            scenario = "number";
+        if (!$value$plusargs("false_cycle=%d", false_cycle))
+            false_cycle = 33;
+        for (i = 0; i < 2 * STARTS; i = i + 1)
+            acquired_strobes[i] = 0;
+        set_layers(0, LAYERS - 1, 40);
+
+        declare("phase acquired");
+        declare("link strobe placed from its event edge");
+        declare("phase_case against the clock phases");
+        for (i = 0; i < STARTS; i = i + 1)
+            declare($sformatf("event number, LINK_START %0d", LINK_STARTS[6*i +: 6]));
+        declare("event number 0 while the phase is not acquired");
+        declare("tx_enable rises at the fourth tx strobe after phase_acquired");
+        declare("tx_enable low while phase_acquired is low");
+        declare("latency register nonzero after the first acquisition");
+        declare("event edge placed from the true frames");
+        declare("latency register reads the design figure");
+
+        // bx_reset in mid-slot, then an arrival ten rx cycles later
+        if (scenario == "number") begin
+            wait_acquired(40);
+            wait_slots(12);
+            #(237.0);
+            bx_reset = 1;
+            #(300.0);
+            @(posedge bx_clk) bx_reset <= 0;
+            wait_acquired(40);
+            wait_slots(12);
+            arrival_cycle = 50;
+            set_layers(0, LAYERS - 1, 50);
+            wait_slots(30);
+            final_place(-1.0);
+
+        // 5 layers in cycle 40, 2 in 41 and 7 in 43, then layer 13 absent
+        end else if (scenario == "spread") begin
+            set_layers(5, 6, 41);
+            set_layers(7, 13, 43);
+            arrival_cycle = 43;
+            wait_acquired(40);
+            keep_phase = 1;
+            wait_slots(10);
+            completion[13] = -1;
+            wait_slots(30);
+            completion[13] = 43;
+            wait_slots(15);
+            final_place(-1.0);
+
+        // 7 layers in cycle 40 and 7 in 41, layer 13 absent at either end of the drift
+        end else if (scenario == "spread_drift") begin
+            set_layers(7, 13, 41);
+            arrival_cycle = 41;
+            wait_acquired(40);
+            keep_phase = 1;
+            wait_slots(5);
+            drift_to(-8.0);
+            wait_slots(3);
+            completion[13] = -1;
+            wait_slots(30);
+            completion[13] = 41;
+            wait_slots(8);
+            drift_to(8.0);
+            wait_slots(3);
+            completion[13] = -1;
+            wait_slots(30);
+            completion[13] = 41;
+            wait_slots(8);
+            drift_to(0.0);
+            wait_slots(8);
+            final_place(-1.0);
+
+        // layer 4 locked 7 cycles early, alone while the other 13 relock
+        end else if (scenario == "false_alone") begin
+            set_layers(0, LAYERS - 1, 42);
+            completion[4] = 35;
+            arrival_cycle = 42;
+            wait_acquired(40);
+            keep_phase = 1;
+            wait_slots(5);
+            set_layers(0, 3, -1);
+            set_layers(5, 13, -1);
+            wait_slots(20);
+            set_layers(0, 3, 42);
+            set_layers(5, 13, 42);
+            wait_slots(15);
+            final_place(-1.0);
+
+        // Layers 0 to 8 at a false offset through a calibration, then absent
+        // while they relock, then back at the true cycle.
+        end else if (scenario == "false_majority") begin
+            set_layers(0, 8, false_cycle);
+            wait_acquired(40);
+            wait_slots(20);
+            set_layers(0, 8, -1);
+            wait_slots(30);
+            set_layers(0, 8, 40);
+            wait_slots(40);
+            final_place($realtime - 40 * SLOT);
+
+        end else
+            check("known scenario", 0, scenario);
+
+        for (i = 0; i < STARTS; i = i + 1)
+            check("acquired link strobes in both PLL B cases",
+                  acquired_strobes[2 * i] >= 3 && acquired_strobes[2 * i + 1] >= 3,
+                  $sformatf("LINK_START %0d: %0d in case 0, %0d in case 1", LINK_STARTS[6*i +: 6],
+                            acquired_strobes[2 * i], acquired_strobes[2 * i + 1]));
+        report;
+    end
+
+    initial begin
+        #(400000.0);
+        check("scenario finished in time", 0, "");
+        report;
+    end
+
+endmodule
