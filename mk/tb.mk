@@ -60,15 +60,22 @@ tb-driver: $(TB_BUILD)/driver/tb_link_driver tb-cases
 	$(call tb_run,$<,+verilator+quiet +verilator+seed+$(TB_SEED),120,tb-driver)
 	$(call tb_result,tb-driver)
 
-# link receivers, at both phases of core_clk against the bunch clock
+# link receivers, at both phases of core_clk against the bunch clock, then
+# with clean frames that begin during the eye searches, each layer at its own
+# time from 10 to 50 us, and a step of every pair once all have locked
 $(TB_BUILD)/rx/tb_rx: tests/tb/tb_rx.v tests/tb/rx_checks.vh $(TB_SHARED) $(TB_RX_RTL) $(TB_RX_MODELS)
 	$(TB_VERILATOR) --top-module tb_rx -Mdir $(TB_BUILD)/rx -o tb_rx \
 	    tests/tb/tb_rx.v tests/tb/link_driver.v $(TB_RX_RTL) $(TB_RX_MODELS)
 
-tb-rx: $(TB_BUILD)/rx/tb_rx $(TB_RX_CASES) tb-cases
+TB_RX_RUN = +verilator+quiet +verilator+seed+$(TB_SEED) +repeated_case=$(MODEL_CASES)/falselock
+
+tb-rx: $(TB_BUILD)/rx/tb_rx $(TB_RX_CASES) $(MODEL_CASES)/smoke/frames.hex tb-cases
 	@rm -f $(TB_BUILD)/tb-rx.log $(TB_BUILD)/tb-rx.failed
-	$(call tb_run,$<,+verilator+quiet +verilator+seed+$(TB_SEED) +core_phase=0,600,tb-rx)
-	$(call tb_run,$<,+verilator+quiet +verilator+seed+$(TB_SEED) +core_phase=5 +link_phase=7.5,600,tb-rx)
+	$(call tb_run,$<,$(TB_RX_RUN) +case=$(MODEL_CASES)/badcrc +core_phase=0,600,tb-rx)
+	$(call tb_run,$<,$(TB_RX_RUN) +case=$(MODEL_CASES)/badcrc +core_phase=5 +link_phase=7.5,600,tb-rx)
+	$(call tb_run,$<,$(TB_RX_RUN) +case=$(MODEL_CASES)/smoke +core_phase=0 +frames_after_ns=10000,600,tb-rx)
+	$(call tb_run,$<,$(TB_RX_RUN) +case=$(MODEL_CASES)/smoke +core_phase=5 +link_phase=7.5 +link_seed=2 \
+	    +frames_after_ns=11000,600,tb-rx)
 	$(call tb_result,tb-rx)
 
 # output framer, both CLKDIVF phases, and once in the four-state simulator
@@ -87,14 +94,16 @@ tb-framer: $(TB_BUILD)/framer/tb_framer $(TB_BUILD)/tb_framer.vvp $(MODEL_CASES)
 	$(call tb_run,vvp -n $(TB_BUILD)/tb_framer.vvp,+clkdivf_phase=1,300,tb-framer)
 	$(call tb_result,tb-framer)
 
-# top level from its pins, PLL lock shortened
+# top level from its pins, PLL lock shortened, then the register bus through
+# an rx reset and a board reset
 $(TB_BUILD)/top/tb_top: tests/tb/tb_top.v tests/tb/rx_checks.vh $(TB_SHARED) $(TB_TOP_RTL) $(TB_TOP_MODELS)
 	$(TB_VERILATOR) --top-module tb_top -Mdir $(TB_BUILD)/top -o tb_top \
 	    tests/tb/tb_top.v tests/tb/link_driver.v $(filter %.v,$(TB_TOP_RTL)) $(TB_TOP_MODELS)
 
 tb-top: $(TB_BUILD)/top/tb_top $(TB_RX_CASES) tb-cases
 	@rm -f $(TB_BUILD)/tb-top.log $(TB_BUILD)/tb-top.failed
-	$(call tb_run,$<,+verilator+quiet +verilator+seed+$(TB_SEED) +verilator+error+limit+1000 +pll_lock_ns=2000,900,tb-top)
+	$(call tb_run,$<,+verilator+quiet +verilator+seed+$(TB_SEED) +verilator+error+limit+1000 +pll_lock_ns=2000 \
+	    +case=$(MODEL_CASES)/badcrc +repeated_case=$(MODEL_CASES)/falselock,900,tb-top)
 	$(call tb_assertions,tb-top)
 	$(call tb_result,tb-top)
 

@@ -56,6 +56,29 @@ from its inner end instead: tap ``8e - 40`` (at least 0) for a run from point
 points gives tap 64. If no point is good, the search starts again. The final
 tap is reached by loading tap 0 and stepping up.
 
+Before the front end sends frames, every point is bad because its probe
+search finds no marker, and the run of the first probe then starts where the
+frames began instead of at a bit edge. A point is silent when its probe
+search saw no marker in any of its frames. The frames were missing when two
+points of a pass were silent before its first probe, or when the previous
+pass of the same eye search found no good point. When the first probe of a
+pass follows missing frames, the search starts again from point 0, now with
+the frames running. That second pass is never repeated for this reason, so
+the search cannot loop. For example, frames that begin while point 6 is
+searched give the first probe at point 6 or 7 and then a second pass from
+point 0.
+
+One silent point is not enough, because a data transition also gives one
+when the payload holds few marker patterns. A point that saw a marker and
+still got no probe (payload markers that use up its three attempts) is an
+ordinary bad point, because frames were running there. The rule needs bits
+before the frames that never hold the marker pattern. Frames that begin
+while point 0 or 1 of the first pass is searched leave at most one silent
+point, so the search may go on without a second pass. If its first probe is
+then at point 1 and the run from point 1 to point ``e`` is the eye, its tap
+is ``4 (1 + e)`` instead of ``8e - 40``. That is at most 16 taps more,
+because such a run is the longest only for ``e`` of 7 or more.
+
 Candidate search
 ~~~~~~~~~~~~~~~~
 
@@ -152,9 +175,24 @@ and stepping pair ``2l`` adds two candidate searches (4.8 us). A layer whose
 pairs carry a second stable marker each (a repeated calibration payload)
 tries at most four combinations with one step of pair ``2l``, so it locks
 within 45 + 3 x 5.4 + 4.8 = 66 us. These bounds hold when no eye search
-loses its probe or is repeated, which is the case while no two neighboring
-test points of a pair sample inside a data transition and no trial meets
-more than one broken frame.
+loses its probe or is repeated and no trial meets more than one broken
+frame. The probe is kept while no two neighboring test points of a pair
+sample inside a data transition. With frames from the start, an eye search
+is not repeated, because two silent points before its first probe would need
+two data transitions a bit period (about 10 points) apart with every point
+between them bad.
+
+Frames that begin after the release fall into the eye search of pair
+``2l``, because a search that finds no good point starts again and the engine
+serves pair ``2l`` first, so pair ``2l+1`` waits meanwhile. The search takes its first probe at most 2.6 us after the
+layer's first frame begins. That is the rest of a probe search that has just
+passed the marker's offset (one frame), the step to the next point and the
+wait for its start offset (one frame and 24 cycles), and a search and check
+(two frames). The search then starts again from point 0 and takes 15.5 us.
+Counted from its first frame, the layer thus locks within 47 us, which is the
+44.9 us above without the 1.3 us clock start sequence and with the 2.6 us
+added (46.2 us), rounded up. With a second stable marker on each pair it
+locks within 47 + 3 x 5.4 + 4.8 = 68 us.
 
 After a relock at a combination whose eye and offsets are still good, the
 layer delivers again within 22 events after its frames are clean. That is

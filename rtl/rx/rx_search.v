@@ -50,6 +50,7 @@ module rx_search (
     reg [6:0] moves;
     reg       move_to_idle;
     reg       probe_mode, probe_valid, probe_missed;
+    reg       probe_taken, point_silent, silent_seen, frames_missing, repeated;
     reg       check_next, seen_here;
     reg [1:0] point_result;
     reg [3:0] point;
@@ -213,6 +214,11 @@ module rx_search (
             probe_mode <= 1'b1;
             probe_valid <= 1'b0;
             probe_missed <= 1'b0;
+            probe_taken <= 1'b0;
+            point_silent <= 1'b0;
+            silent_seen <= 1'b0;
+            frames_missing <= 1'b0;
+            repeated <= 1'b0;
             check_next <= 1'b0;
             seen_here <= 1'b0;
             point_result <= POINT_MISS;
@@ -285,6 +291,8 @@ module rx_search (
                     probe_mode <= 1'b1;
                     probe_valid <= 1'b0;
                     probe_missed <= 1'b0;
+                    probe_taken <= 1'b0;
+                    silent_seen <= 1'b0;
                     run_length <= 5'd0;
                     best_length <= 5'd0;
                     best_start <= 4'd0;
@@ -318,6 +326,7 @@ module rx_search (
                             state <= S_CHECK;
                         else begin
                             attempts <= 3'd0;
+                            point_silent <= 1'b1;
                             candidate_cycle <= 7'd71;
                             candidate_bit <= 2'd3;
                             wait_cycle <= 7'd0;
@@ -365,12 +374,33 @@ module rx_search (
                     moves <= 7'd8;
                     move_to_idle <= 1'b0;
                     state <= point == 4'd15 ? S_CENTER : S_MOVE;
+
+                    // Two points that saw no marker in any frame before the
+                    // first probe, or a pass without a good point, mean that
+                    // the frames began during the search, so the run of the
+                    // first probe need not start at a bit edge. The search
+                    // then starts again from point 0, once. One silent point
+                    // is left alone, because a data transition in a payload
+                    // with few marker patterns also gives one.
+                    if (point_result == POINT_SAME) begin
+                        probe_taken <= 1'b1;
+                        if (!probe_taken && frames_missing && !repeated) begin
+                            repeated <= 1'b1;
+                            state <= S_LOAD;
+                        end
+                    end else if (!probe_taken && point_silent) begin
+                        silent_seen <= 1'b1;
+                        if (silent_seen)
+                            frames_missing <= 1'b1;
+                    end
                 end
 
                 // from tap 0 to the middle of the best run
                 S_CENTER: begin
                     center_wait <= center_wait + 2'd1;
                     if (center_wait == 2'd2) begin
+                        repeated <= 1'b0;
+                        frames_missing <= center_empty;
                         loadn <= 1'b0;
                         tap_clear <= 1'b1;
                         moves <= {center_tap, 2'b00};
@@ -414,6 +444,7 @@ module rx_search (
 
                 // same offset one frame later
                 S_VERIFY: begin
+                    point_silent <= 1'b0;
                     if (count_71) begin
                         if (hit_candidate) begin
                             if (probe_mode) begin
@@ -451,6 +482,8 @@ module rx_search (
             // an eye request for the pair being served restarts its eye search
             if (eye_request[select] && state != S_IDLE) begin
                 eye_pending[select] <= 1'b0;
+                frames_missing <= 1'b0;
+                repeated <= 1'b0;
                 state <= S_LOAD;
             end
 

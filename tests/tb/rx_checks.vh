@@ -92,27 +92,71 @@
         end
     endfunction
 
+    // Late frames (tb_rx, +frames_after_ns): layer l sends random bits
+    // without the marker until frames_after_ns + l * frames_spacing_ns and
+    // frames from the next event on, so the frames of each layer begin at a
+    // different point of its eye search. There is no drift and no hook. Once
+    // every layer delivers, every pair is stepped by STEP_NS towards its
+    // nearer data transition, and the layers must go on delivering without
+    // an error or a relock.
+    localparam real STEP_NS = 0.6;
+    localparam integer STEP_EVENTS = 40;
+    localparam real LATE_LOCK_BOUND = 60500.0;
+    reg late_frames = 1'b0;
+    integer frames_after_ns = 10000;
+    integer frames_spacing_ns = 3000;
+    integer first_frame [0:LAYERS-1];
+    integer step_event = 1 << 30;
+    integer calibration_limit = CALIBRATION_LIMIT;
+    integer frame_count_from = 1 << 30;
+
+    function real frame_time(input integer l);
+        frame_time = late_frames ? driver.bit_time(2 * l, first_frame[l] * 288) : 0.0;
+    endfunction
+
+    function bit readable(input string file_name);
+        integer file;
+        begin
+            file = $fopen(file_name, "r");
+            readable = file != 0;
+            if (file != 0)
+                $fclose(file);
+            else
+                $display("cannot open %s", file_name);
+        end
+    endfunction
+
     // Setup
     integer i, l;
+    string repeated_folder;
     initial begin
+        late_frames = $value$plusargs("frames_after_ns=%d", frames_after_ns);
+        if ($value$plusargs("frames_spacing_ns=%d", frames_spacing_ns)) ;
         declare("case files consistent");
         declare("all 28 pairs lock");
         declare("event alignment found");
         declare("layer payloads match layers.hex");
         declare("cell stream shape");
         declare("cell schedule as specified, the same in every layer and event");
-        declare("bad CRC flags only its layer");
-        declare("CRC error counted once");
-        declare("repeated payload with the marker on both pairs locks correctly");
-        declare("forced false lock taken");
-        declare("false lock recovers at the true offsets");
-        declare("disturbed layer relocks once and recovers");
-        declare("relock leaves the other 27 pairs unchanged");
+        if (late_frames) begin
+            declare("sampling points clear of the step");
+            declare("no error or relock after the step");
+        end else begin
+            declare("bad CRC flags only its layer");
+            declare("CRC error counted once");
+            declare("repeated payload with the marker on both pairs locks correctly");
+            declare("forced false lock taken");
+            declare("false lock recovers at the true offsets");
+            declare("disturbed layer relocks once and recovers");
+            declare("relock leaves the other 27 pairs unchanged");
+        end
         declare("layer_frame_done once per event");
 
         wait (driver.ready);
         if (!$value$plusargs("case=%s", case_folder))
             case_folder = "build/cases/badcrc";
+        if (!$value$plusargs("repeated_case=%s", repeated_folder))
+            repeated_folder = "build/cases/falselock";
         if ($value$plusargs("disturb_pair=%d", disturb_pair)) ;
         if ($value$plusargs("crc_hook=%d", crc_hook)) ;
         driver.load(case_folder);
@@ -121,26 +165,46 @@
         $readmemh({case_folder, "/layers.hex"}, layers);
         $readmemh("tests/cases/tb/false_lock.hex", directed);
         repeated_case[REPEATED_LAYER] = 0;
-        $readmemh("build/cases/falselock/layers.hex", repeated_case);
+        if (!late_frames)
+            $readmemh({repeated_folder, "/layers.hex"}, repeated_case);
         repeated_payload = repeated_case[REPEATED_LAYER];
         false_offset[0] = directed[1];
         false_offset[1] = directed[2];
         $display("case %s, %0d events, link phase %0.3f ns", case_folder, driver.event_count,
                  driver.link_phase);
 
-        // Calibration: the false-lock layer has its true markers inverted and
-        // a payload that is CRC-good at the false offsets, and the repeated
-        // layer carries the marker once more on each pair.
-        driver.override_payload[FALSE_LOCK_LAYER] = directed[0];
-        driver.override_first[FALSE_LOCK_LAYER] = 0;
-        driver.override_last[FALSE_LOCK_LAYER] = 1 << 30;
-        driver.marker_off_first[2 * FALSE_LOCK_LAYER] = 0;
-        driver.marker_off_last[2 * FALSE_LOCK_LAYER] = 1 << 30;
-        driver.marker_off_first[2 * FALSE_LOCK_LAYER + 1] = 0;
-        driver.marker_off_last[2 * FALSE_LOCK_LAYER + 1] = 1 << 30;
-        driver.override_payload[REPEATED_LAYER] = repeated_payload;
-        driver.override_first[REPEATED_LAYER] = 0;
-        driver.override_last[REPEATED_LAYER] = 1 << 30;
+        // A missing case ends the run at once, because the driver cannot
+        // send an empty case.
+        if (driver.event_count == 0 || !readable({case_folder, "/layers.hex"}) ||
+                !readable("tests/cases/tb/false_lock.hex") ||
+                (!late_frames && !readable({repeated_folder, "/layers.hex"}))) begin
+            check("case files consistent", 1'b0, "case files missing");
+            finish();
+        end
+
+        if (late_frames) begin
+            driver.link_drift = 0.0;
+            driver.clock_drift = 0.0;
+            for (l = 0; l < LAYERS; l = l + 1) begin
+                first_frame[l] = (frames_after_ns + l * frames_spacing_ns - $rtoi(driver.link_phase) + 599) / 600;
+                $display("layer %0d sends random bits up to sent event %0d", l, first_frame[l]);
+            end
+            calibration_limit = CALIBRATION_LIMIT + first_frame[LAYERS - 1];
+        end else begin
+            // Calibration: the false-lock layer has its true markers inverted and
+            // a payload that is CRC-good at the false offsets, and the repeated
+            // layer carries the marker once more on each pair.
+            driver.override_payload[FALSE_LOCK_LAYER] = directed[0];
+            driver.override_first[FALSE_LOCK_LAYER] = 0;
+            driver.override_last[FALSE_LOCK_LAYER] = 1 << 30;
+            driver.marker_off_first[2 * FALSE_LOCK_LAYER] = 0;
+            driver.marker_off_last[2 * FALSE_LOCK_LAYER] = 1 << 30;
+            driver.marker_off_first[2 * FALSE_LOCK_LAYER + 1] = 0;
+            driver.marker_off_last[2 * FALSE_LOCK_LAYER + 1] = 1 << 30;
+            driver.override_payload[REPEATED_LAYER] = repeated_payload;
+            driver.override_first[REPEATED_LAYER] = 0;
+            driver.override_last[REPEATED_LAYER] = 1 << 30;
+        end
 
         driver.go = 1'b1;
 
@@ -180,26 +244,42 @@
 
     // Lock bounds of the receiver specification, from the release of
     // core_reset: 45 us for a layer with one stable marker per pair, 66 us
-    // for the layers whose payload carries a second one
+    // for the layers whose payload carries a second one. With late frames a
+    // layer may first finish or lose the eye search under way when its
+    // frames begin, so its bound is 45 us plus one eye search (15.5 us) from
+    // its first frame.
     real reset_release = -1.0;
+    real lock_start;
     integer late_layers = 0;
     always @(negedge core_reset)
         if (reset_release < 0.0)
             reset_release = $realtime;
 
     function real layer_bound(input integer layer);
-        layer_bound = (layer == REPEATED_LAYER || layer == FALSE_LOCK_LAYER) ? 66000.0 : 45000.0;
+        if (late_frames)
+            layer_bound = LATE_LOCK_BOUND;
+        else
+            layer_bound = (layer == REPEATED_LAYER || layer == FALSE_LOCK_LAYER) ? 66000.0 : 45000.0;
     endfunction
 
     initial begin
-        #(lock_limit_ns * 1.0);
-        for (i = 0; i < LAYERS; i = i + 1)
+        wait (driver.go);
+        if (late_frames) begin
+            // checked once all pairs have locked, because the run may end first
+            while (lock_time < 0.0 && $realtime < frame_time(LAYERS - 1) + LATE_LOCK_BOUND + 200.0)
+                #100.0;
+        end else
+            #(lock_limit_ns * 1.0);
+        for (i = 0; i < LAYERS; i = i + 1) begin
+            lock_start = late_frames ? frame_time(i) : reset_release;
             if (layer_lock_time[i] < 0.0 || reset_release < 0.0
-                    || layer_lock_time[i] - reset_release > layer_bound(i)) begin
+                    || layer_lock_time[i] - lock_start > layer_bound(i)) begin
                 late_layers = late_layers + 1;
-                $display("layer %0d locked at %0.1f ns, core_reset released at %0.1f ns, bound %0.0f ns",
-                         i, layer_lock_time[i], reset_release, layer_bound(i));
-            end
+                $display("layer %0d locked at %0.1f ns, bound %0.0f ns from %0.1f ns",
+                         i, layer_lock_time[i], layer_bound(i), lock_start);
+            end else if (late_frames)
+                $display("layer %0d locked %0.1f ns after its first frame", i, layer_lock_time[i] - lock_start);
+        end
         check("all 28 pairs lock", lock_time > 0.0 && late_layers == 0,
               $sformatf("%0d pairs locked after %0d ns, %0d layers over their bound",
                         locked_pairs, lock_limit_ns, late_layers));
@@ -458,7 +538,10 @@
                         check("layer payloads match layers.hex", delivered(l, e),
                               $sformatf("layer %0d event %0d flags %b expected %b", l, e, flags[l], sent_flags(e, l)));
                 end
-                directed_checks(e);
+                if (late_frames)
+                    step_checks(e);
+                else
+                    directed_checks(e);
                 count_frames(e);
                 if (e >= last_event)
                     finish();
@@ -468,7 +551,9 @@
 
     // Event until which a layer may stay down
     function integer hold_until(input integer l);
-        if (l == FALSE_LOCK_LAYER)
+        if (late_frames)
+            hold_until = -1;
+        else if (l == FALSE_LOCK_LAYER)
             hold_until = calibration_end - 1;
         else if (l == disturb_pair / 2)
             hold_until = disturb_first + DISTURB_EVENTS - 1;
@@ -631,6 +716,110 @@
         end
     endtask
 
+    // Sampling point of a pair in the time of its own data: the forwarded
+    // clock edge next to now less the pair's DELAYF delay, with its distance
+    // to the data transitions before and after it
+    localparam real BIT_NS = 25.0 / 12.0;
+    real delay_step = 0.025;
+    real capture_window = 0.060;
+    initial begin : primitive_options
+        integer picoseconds;
+        if ($value$plusargs("delayf_step_ps=%d", picoseconds))
+            delay_step = picoseconds / 1000.0;
+        if ($value$plusargs("iddr_window_ps=%d", picoseconds))
+            capture_window = picoseconds / 1000.0;
+    end
+
+    task sampling_point(input integer p, output real since_edge, output real to_edge);
+        integer n, m;
+        real edge_time, sample;
+        begin
+            n = $rtoi(($realtime - driver.link_phase) / BIT_NS);
+            edge_time = (n + 0.5) * BIT_NS;
+            edge_time = edge_time + driver.link_offset(edge_time) + driver.clock_offset(edge_time);
+            sample = edge_time - pair_status[32 * p + 8 +: 7] * delay_step;
+            m = n - 4;
+            while (driver.bit_time(p, m + 1) <= sample)
+                m = m + 1;
+            since_edge = sample - driver.bit_time(p, m);
+            to_edge = driver.bit_time(p, m + 1) - sample;
+        end
+    endtask
+
+    // The step, at the first bit of the step event. After it every sample
+    // must still lie outside the driver's unreliable window and the
+    // IDDRX2F capture window around a transition, so each pair needs the
+    // step plus half of both windows.
+    real step_margin;
+    initial begin : step
+        integer p;
+        real since_edge, to_edge, nearer;
+        wait (step_event < (1 << 30));
+        if (driver.bit_time(0, step_event * 288) > $realtime)
+            #(driver.bit_time(0, step_event * 288) - $realtime);
+        step_margin = STEP_NS + driver.window / 2.0 + capture_window / 2.0;
+        for (p = 0; p < PAIRS; p = p + 1) begin
+            sampling_point(p, since_edge, to_edge);
+            nearer = since_edge < to_edge ? since_edge : to_edge;
+            $display("pair %0d tap %0d samples %0.3f ns after a transition, %0.3f ns before the next, data moved %s",
+                     p, pair_status[32 * p + 8 +: 7], since_edge, to_edge, to_edge < since_edge ? "earlier" : "later");
+            check("sampling points clear of the step", nearer >= step_margin,
+                  $sformatf("pair %0d tap %0d, %0.3f ns from a transition, %0.3f ns needed", p,
+                            pair_status[32 * p + 8 +: 7], nearer, step_margin));
+            driver.skew[p] = driver.skew[p] + (to_edge < since_edge ? -STEP_NS : STEP_NS);
+        end
+    end
+
+    // Counters and status from two events before the step, read with the
+    // counter lag of the directed checks
+    reg [31:0] step_status [0:PAIRS-1];
+    reg [31:0] step_alignment [0:PAIRS-1];
+    reg [31:0] step_relocks [0:LAYERS-1];
+    reg [31:0] step_crc [0:LAYERS-1];
+
+    task step_checks(input integer e);
+        integer first;
+        begin
+            first = step_event - 2;
+            if (e == first) begin
+                for (p = 0; p < PAIRS; p = p + 1) begin
+                    step_status[p] = pair_status[32 * p +: 32];
+                    step_alignment[p] = pair_alignment_errors[32 * p +: 32];
+                end
+                for (l = 0; l < LAYERS; l = l + 1) begin
+                    step_relocks[l] = layer_relocks[32 * l +: 32];
+                    step_crc[l] = layer_crc_errors[32 * l +: 32];
+                end
+            end
+
+            if (e > first && e <= last_event) begin
+                for (p = 0; p < PAIRS; p = p + 1)
+                    check("no error or relock after the step",
+                          (pair_status[32 * p +: 32] | 2) == (step_status[p] | 2) && step_status[p][0] &&
+                          counted_in_window(pair_alignment_errors[32 * p +: 32] - step_alignment[p],
+                                            sent_marker_errors(p, first, e - 1), sent_marker_errors(p, first, e),
+                                            sent_marker_errors(p, first + 1, e - 1), sent_marker_errors(p, first + 1, e)),
+                          $sformatf("sent event %0d pair %0d status %h was %h, alignment errors %0d were %0d, %0d markers broken",
+                                    e, p, pair_status[32 * p +: 32], step_status[p], pair_alignment_errors[32 * p +: 32],
+                                    step_alignment[p], sent_marker_errors(p, first + 1, e)));
+                for (l = 0; l < LAYERS; l = l + 1)
+                    check("no error or relock after the step",
+                          layer_relocks[32 * l +: 32] == step_relocks[l] &&
+                          counted_in_window(layer_crc_errors[32 * l +: 32] - step_crc[l],
+                                            sent_crc_errors(l, first, e - 1), sent_crc_errors(l, first, e),
+                                            sent_crc_errors(l, first + 1, e - 1), sent_crc_errors(l, first + 1, e)),
+                          $sformatf("sent event %0d layer %0d relocks %0d were %0d, CRC errors %0d were %0d, %0d sent",
+                                    e, l, layer_relocks[32 * l +: 32], step_relocks[l], layer_crc_errors[32 * l +: 32],
+                                    step_crc[l], sent_crc_errors(l, first + 1, e)));
+            end
+
+            if (e == last_event)
+                for (l = 0; l < LAYERS; l = l + 1)
+                    check("layer payloads match layers.hex", recovered[l] >= 0 && recovered[l] <= first,
+                          $sformatf("layer %0d compared from sent event %0d, not before the step", l, recovered[l]));
+        end
+    endtask
+
     // Completed events per layer on rx_sclk, counted over 16 events of
     // steady traffic
     integer frame_done_count [0:LAYERS-1];
@@ -642,16 +831,16 @@
 
     task count_frames(input integer e);
         begin
-            if (e == crc_event + 4) begin
+            if (e == frame_count_from) begin
                 for (l = 0; l < LAYERS; l = l + 1)
                     frame_done_count[l] = 0;
                 counting_frames = 1'b1;
             end
-            if (e == crc_event + 20) begin
+            if (e == frame_count_from + 16) begin
                 counting_frames = 1'b0;
                 // only layers that delivered over the whole count
                 for (l = 0; l < LAYERS; l = l + 1)
-                    if (!excused(l, crc_event + 4))
+                    if (!excused(l, frame_count_from))
                         check("layer_frame_done once per event", frame_done_count[l] == 16,
                           $sformatf("layer %0d: %0d pulses in 16 events", l, frame_done_count[l]));
             end
@@ -668,10 +857,18 @@
             if (lock_time > 0.0 && aligned)
                 steady_events = steady_events + 1;
             for (l = 0; l < LAYERS; l = l + 1)
-                if (l != FALSE_LOCK_LAYER && recovered[l] < 0)
+                if ((late_frames || l != FALSE_LOCK_LAYER) && recovered[l] < 0)
                     steady_events = 0;
             now = $rtoi(($realtime - driver.link_phase) / 600.0);
-            if (calibration_end > now + 10 && (steady_events >= 10 || now >= CALIBRATION_LIMIT)) begin
+            if (late_frames && calibration_end > now + 10 && (steady_events >= 10 || now >= calibration_limit)) begin
+                calibration_end = now + 10;
+                step_event = calibration_end;
+                frame_count_from = step_event + 4;
+                last_event = step_event + STEP_EVENTS;
+                $display("calibration ends with sent event %0d, step at sent event %0d", calibration_end - 1,
+                         step_event);
+            end
+            if (!late_frames && calibration_end > now + 10 && (steady_events >= 10 || now >= CALIBRATION_LIMIT)) begin
                 calibration_end = now + 10;
                 driver.override_last[FALSE_LOCK_LAYER] = calibration_end - 1;
                 driver.marker_off_last[2 * FALSE_LOCK_LAYER] = calibration_end - 1;
@@ -680,6 +877,7 @@
 
                 // then one bad CRC and one pair disturbed for a while
                 crc_event = calibration_end + 8;
+                frame_count_from = crc_event + 4;
                 disturb_first = calibration_end + 30;
                 last_event = disturb_first + DISTURB_EVENTS + RECOVERY_LIMIT + 4;
                 if (crc_hook) begin
@@ -703,7 +901,8 @@
     endtask
 
     initial begin
-        #((CALIBRATION_LIMIT + 120) * 600.0);
+        wait (driver.go);
+        #((calibration_limit + 120) * 600.0);
         check("event alignment found", aligned, "run timed out before the last event");
         finish();
     end

@@ -10,9 +10,9 @@ module tb_rx;
     localparam integer MAX_EVENTS = 256;
 
     // Pins and clocks
-    wire [PAIRS-1:0] rx_data;
+    wire [PAIRS-1:0] rx_data, link_data;
     wire rx_clk_in, bunch_clock;
-    link_driver driver (.data(rx_data), .clock(rx_clk_in), .bunch_clock(bunch_clock));
+    link_driver driver (.data(link_data), .clock(rx_clk_in), .bunch_clock(bunch_clock));
 
     reg core_clk = 1'b0;
     reg core_reset = 1'b1;
@@ -29,7 +29,7 @@ module tb_rx;
     wire [LAYERS*32-1:0] layer_crc_errors, layer_relocks;
 
     rx_links dut (
-        .rx_data(rx_data), .rx_clk_in(rx_clk_in), .rx_reset(rx_reset),
+        .rx_data(rx_data), .rx_clk_in(rx_clk_in), .rx_reset(rx_reset), .rx_config_reset(1'b0),
         .core_clk(core_clk), .core_reset(core_reset), .core_event_start(core_event_start),
         .rx_sclk(rx_sclk), .layer_frame_done(layer_frame_done),
         .cell_valid(cell_valid), .cell_first(cell_first), .cell_slot(cell_slot),
@@ -78,6 +78,40 @@ module tb_rx;
     integer lock_limit_ns = 66200;
 
     `include "rx_checks.vh"
+
+    // With late frames each pair carries random bits until the first frame
+    // of its layer. A bit that would complete the marker is inverted.
+    genvar g;
+    generate
+        for (g = 0; g < PAIRS; g = g + 1) begin : lane
+            reg framed = 1'b1;
+            reg random_bit = 1'b0;
+            assign rx_data[g] = framed ? link_data[g] : random_bit;
+
+            initial begin : preamble
+                integer n, lane_seed;
+                reg [7:0] recent;
+                real first_bit;
+                wait (driver.go);
+                if (late_frames) begin
+                    framed = 1'b0;
+                    lane_seed = driver.seed * 7727 + g;
+                    recent = 8'd0;
+                    first_bit = driver.bit_time(g, first_frame[g / 2] * 288);
+                    for (n = 0; driver.bit_time(g, n) < first_bit; n = n + 1) begin
+                        if (driver.bit_time(g, n) > $realtime)
+                            #(driver.bit_time(g, n) - $realtime);
+                        recent = {recent[6:0], 1'b0} | ($random(lane_seed) & 1);
+                        if (recent == 8'hE4)
+                            recent[0] = 1'b1;
+                        random_bit = recent[0];
+                    end
+                    #(first_bit - $realtime);
+                    framed = 1'b1;
+                end
+            end
+        end
+    endgenerate
 
     // first cell WINDOW_END - 30 cycles from the event start, so in the slot before
     initial specified_first_cycle = (dut.WINDOW_END + 30) % 60;
