@@ -131,9 +131,10 @@ rgmii_rx_reset rgmii_rxc   board, PHY held in reset, run control
 the run control register, which the host sets and clears. The eth domain has
 no such bit, because it carries the register bus that would have to clear it.
 
-Two further resets follow the board reset alone: one in eth_clk for the run
-control register, the clock monitors and the error counters, and one in
-link_clk for the cone radius and seed threshold. A clock loss therefore keeps
+Three further resets follow the board reset alone: one in eth_clk for the
+run control register, the clock monitors and the error counters of the
+register bus, one in link_clk for the cone radius and seed threshold, and
+one in rx_sclk (``rx_config_reset``) for the receivers' error counters. A clock loss therefore keeps
 everything that the host has loaded.
 
 A domain whose clock is stopped stays in reset, because the synchronizer

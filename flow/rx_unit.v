@@ -5,6 +5,7 @@ module rx_unit #(
 ) (
     input  wire             rx_sclk,
     input  wire             rx_reset,
+    input  wire             rx_config_reset,
     input  wire [28*4-1:0]  rx_words,
     output wire [27:0]      delay_loadn,
     output wire [27:0]      delay_move,
@@ -37,7 +38,7 @@ module rx_unit #(
     wire [14*32-1:0] layer_crc_errors, layer_relocks;
 
     rx_logic #(.WINDOW_END(WINDOW_END)) receive (
-        .rx_sclk(rx_sclk), .rx_reset(rx_reset), .rx_words(rx_words),
+        .rx_sclk(rx_sclk), .rx_reset(rx_reset), .rx_config_reset(rx_config_reset), .rx_words(rx_words),
         .delay_loadn(delay_loadn), .delay_move(delay_move),
         .eclk_stop(eclk_stop), .divider_reset(divider_reset),
         .core_clk(core_clk), .core_reset(core_reset), .core_event_start(core_event_start),

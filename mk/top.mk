@@ -214,8 +214,8 @@ trigger-smoke: $(TOP_TRIGGER_BUILD)/obj/simulate $(foreach name,$(TOP_TRIGGER_CA
 	done; exit $$failed
 
 # Register path through the bus master port: geometry and electron tables,
-# settings, run control, the table check with a refused run, and a core reset
-# in the middle of the check
+# settings, run control, the table check with a refused run, a core reset in
+# the middle of the check, and every kind of failed request
 TOP_REGISTERS_RTL = rtl/top/register_hub.v rtl/top/register_slice.v rtl/top/register_absent.v \
 	rtl/top/core_registers.v rtl/top/link_registers.v rtl/top/top_resets.v rtl/top/reset_sync.v \
 	$(TOP_TRIGGER_RTL)

@@ -250,7 +250,8 @@ no frame or a frame outside the window    both alignment flags         none
 ========================================= ============================ ==============================
 
 Counters count only events of a locked layer, so they stay still while a link
-is down. Status bit 0 shows whether the layer is locked. The counters are
+is down. Only the board reset clears them (``rx_config_reset``), and they keep
+their values through ``rx_reset``. Status bit 0 shows whether the layer is locked. The counters are
 bit-serial. Their outputs change at most once per 32 rx_sclk cycles and show
 an event at most 64 cycles after it.
 
@@ -491,6 +492,7 @@ Port                           Bits   Clock     Meaning
 ``rx_data``                    28     pads      LVDS input pairs, pair ``2l`` and ``2l+1`` for layer ``l``
 ``rx_clk_in``                  1      pad       forwarded clock, 240 MHz
 ``rx_reset``                   1      rx_sclk   receive reset, asserted asynchronously
+``rx_config_reset``            1      rx_sclk   board reset alone, asserted asynchronously, clears the error counters
 ``core_clk``, ``core_reset``   1, 1             core clock and its reset
 ``core_event_start``           1      core_clk  event start strobe, once per 60 cycles
 ``rx_sclk``                    1                word clock, 120 MHz

@@ -104,7 +104,9 @@ set throughout.
 The configuration state reaches core_clk and link_clk through two flip-flops
 each, the output enable goes from core_clk to tx_sclk the same way, and the
 table error, check, run and refusal levels return to eth_clk with the other
-status levels.
+status levels. The core_clk copy of the configuration state starts set, as
+run control does, so when the host clears bit 0 before core_clk has first
+run, the check starts at the first release of the core reset.
 
 The cone radius and the seed threshold can be written in any state. An event
 that is being linked when one of them changes may be linked with both values,

@@ -9,6 +9,7 @@
 module rx_layer (
     input  wire        clk,
     input  wire        reset,
+    input  wire        config_reset,
     input  wire [4:0]  counter_phase,
 
     // first pair
@@ -373,30 +374,30 @@ module rx_layer (
         end
     end
 
-    // Error counters, never cleared. The turn start is registered here, so
-    // the shared phase counter drives one load per layer.
+    // Error counters, cleared by the board reset only. The turn start is
+    // registered here, so the shared phase counter drives one load per layer.
     reg counter_start = 1'b0;
     always @(posedge clk)
         counter_start <= counter_phase == 5'd31;
 
     wire counting = !reset && locked;
     rx_counter first_alignment (
-        .clk(clk), .start(counter_start),
+        .clk(clk), .reset(config_reset), .start(counter_start),
         .increment(counting && (timeout || (complete && !first_marker))),
         .value(first_alignment_errors)
     );
     rx_counter second_alignment (
-        .clk(clk), .start(counter_start),
+        .clk(clk), .reset(config_reset), .start(counter_start),
         .increment(counting && (timeout || (complete && !second_marker))),
         .value(second_alignment_errors)
     );
     rx_counter crc_failures (
-        .clk(clk), .start(counter_start),
+        .clk(clk), .reset(config_reset), .start(counter_start),
         .increment(counting && complete && first_marker && second_marker && !crc_good),
         .value(crc_errors)
     );
     rx_counter relock_count (
-        .clk(clk), .start(counter_start),
+        .clk(clk), .reset(config_reset), .start(counter_start),
         .increment(!reset && relock),
         .value(relocks)
     );

@@ -5,6 +5,7 @@ module rx_links #(
     input  wire [27:0]      rx_data,
     input  wire             rx_clk_in,
     input  wire             rx_reset,
+    input  wire             rx_config_reset,
     input  wire             core_clk,
     input  wire             core_reset,
     input  wire             core_event_start,
@@ -59,7 +60,7 @@ module rx_links #(
     endgenerate
 
     rx_logic #(.WINDOW_END(WINDOW_END)) receive (
-        .rx_sclk(rx_sclk), .rx_reset(rx_reset), .rx_words(rx_words),
+        .rx_sclk(rx_sclk), .rx_reset(rx_reset), .rx_config_reset(rx_config_reset), .rx_words(rx_words),
         .delay_loadn(delay_loadn), .delay_move(delay_move),
         .eclk_stop(eclk_stop), .divider_reset(divider_reset),
         .core_clk(core_clk), .core_reset(core_reset), .core_event_start(core_event_start),

@@ -4,6 +4,7 @@ module rx_logic #(
 ) (
     input  wire           rx_sclk,
     input  wire           rx_reset,
+    input  wire           rx_config_reset,
     input  wire [28*4-1:0] rx_words,
     output wire [27:0]    delay_loadn,
     output wire [27:0]    delay_move,
@@ -203,7 +204,7 @@ module rx_logic #(
             wire [3:0]  pointer_gray;
 
             rx_layer control (
-                .clk(rx_sclk), .reset(layer_reset), .counter_phase(counter_phase),
+                .clk(rx_sclk), .reset(layer_reset), .config_reset(rx_config_reset), .counter_phase(counter_phase),
                 .first_eye_done(first_eye_done), .first_candidate_new(first_candidate_new), .first_adopt(adopt[0]),
                 .first_offset(first_offset), .first_frame_end(first_frame_end),
                 .first_marker(first_marker), .first_crc(first_crc),

@@ -23,8 +23,8 @@ module bx_registers (
                 local_read_data <= 32'd0;
                 local_error <= local_write;
                 case (local_address)
-                    32'h0000_000C: local_read_data <= {24'd0, latency_bx};
-                    32'h0000_002C: local_read_data <= {28'd0, phase_case};
+                    32'h0000_000C: if (!local_write) local_read_data <= {24'd0, latency_bx};
+                    32'h0000_002C: if (!local_write) local_read_data <= {28'd0, phase_case};
                     default: local_error <= 1'b1;
                 endcase
             end

@@ -92,6 +92,7 @@ module chickweed_top (
     wire rgmii_rx_reset;
     wire eth_config_reset;
     wire link_config_reset;
+    wire rx_config_reset;
 
     wire bx_clk_running;
     wire bx_clk_stopped;
@@ -129,7 +130,7 @@ module chickweed_top (
     bunch_gap_monitor bx_gap_monitor (
         .bunch_clock(bx_clk_in),
         .clock(eth_clk),
-        .reset(eth_config_reset),
+        .reset(eth_reset),
         .gap(bx_gap)
     );
 
@@ -175,7 +176,8 @@ module chickweed_top (
         .mem_reset(mem_reset),
         .rgmii_rx_reset(rgmii_rx_reset),
         .eth_config_reset(eth_config_reset),
-        .link_config_reset(link_config_reset)
+        .link_config_reset(link_config_reset),
+        .rx_config_reset(rx_config_reset)
     );
 
     // ---------------------------------------------------------- trigger path
@@ -206,6 +208,7 @@ module chickweed_top (
         .rx_data(rx_data),
         .rx_clk_in(rx_clk_in),
         .rx_reset(rx_reset),
+        .rx_config_reset(rx_config_reset),
         .core_clk(core_clk),
         .core_reset(core_reset),
         .core_event_start(core_event_start),
@@ -268,7 +271,13 @@ module chickweed_top (
     wire output_enable;
     wire output_enable_tx;
 
-    sync_level configuration_core_sync (.clock(core_clk), .level_in(config_state), .level_out(configuration_core));
+    // The core copy starts set, as run control does, so a configuration
+    // state left before core_clk first runs still gives the falling edge
+    // that starts the table check.
+    wire configuration_left_core;
+
+    sync_level configuration_core_sync (.clock(core_clk), .level_in(!config_state), .level_out(configuration_left_core));
+    assign configuration_core = !configuration_left_core;
     sync_level configuration_link_sync (.clock(link_clk), .level_in(config_state), .level_out(configuration_link));
     sync_level output_enable_sync (.clock(tx_sclk), .level_in(output_enable), .level_out(output_enable_tx));
 

@@ -66,8 +66,12 @@ module core_registers (
         geometry_write_data <= local_write_data;
         if (local_valid)
             read_layer <= layer;
+
+        // zero unless a read completes
         if (read_stage[2])
             read_data <= geometry_read_data[32*read_layer +: 32];
+        else if (local_valid)
+            read_data <= 32'd0;
     end
 
     assign local_read_data = read_data;

@@ -96,6 +96,27 @@ module register_hub (
 
     reg waiting;
 
+    // eth_clk registers, read-only but for run control
+    reg [31:0] eth_read_data;
+    reg        eth_error;
+
+    always @* begin
+        eth_read_data = 32'd0;
+        eth_error = reg_write;
+        case (reg_address)
+            32'h0000_0000: eth_read_data = IDENTIFIER;
+            32'h0000_0004: begin
+                eth_read_data = {17'd0, domain_reset_request, 7'd0, config_state};
+                eth_error = 1'b0;
+            end
+            32'h0000_0008: eth_read_data = status;
+            32'h0000_0020: eth_read_data = bx_loss_count;
+            32'h0000_0024: eth_read_data = rx_loss_count;
+            32'h0000_0028: eth_read_data = error_count;
+            default: eth_error = 1'b1;
+        endcase
+    end
+
     // Run control, kept through an eth reset. Only the host writes it. A
     // refused run leaves bit 0 clear and shows in status, so a write by value
     // that changes only a domain reset bit never starts another check.
@@ -108,8 +129,16 @@ module register_hub (
             domain_reset_request <= reg_write_data[14:8];
         end
 
-    // bus
+    // slice replies
+    wire        slice_failed = |(slice_done & slice_error);
+    wire [31:0] slice_data = slice_read_data[32*BX +: 32] & {32{slice_done[BX]}}
+                           | slice_read_data[32*RX +: 32] & {32{slice_done[RX]}}
+                           | slice_read_data[32*CORE +: 32] & {32{slice_done[CORE]}}
+                           | slice_read_data[32*LINK +: 32] & {32{slice_done[LINK]}}
+                           | slice_read_data[32*TX +: 32] & {32{slice_done[TX]}}
+                           | slice_read_data[32*MEM +: 32] & {32{slice_done[MEM]}};
 
+    // bus
     always @(posedge clock or posedge reset)
         if (reset) begin
             waiting <= 1'b0;
@@ -127,13 +156,8 @@ module register_hub (
                 if (slice_done != 6'd0) begin
                     waiting <= 1'b0;
                     reg_done <= 1'b1;
-                    reg_error <= |(slice_done & slice_error);
-                    reg_read_data <= slice_read_data[32*BX +: 32] & {32{slice_done[BX]}}
-                                   | slice_read_data[32*RX +: 32] & {32{slice_done[RX]}}
-                                   | slice_read_data[32*CORE +: 32] & {32{slice_done[CORE]}}
-                                   | slice_read_data[32*LINK +: 32] & {32{slice_done[LINK]}}
-                                   | slice_read_data[32*TX +: 32] & {32{slice_done[TX]}}
-                                   | slice_read_data[32*MEM +: 32] & {32{slice_done[MEM]}};
+                    reg_error <= slice_failed;
+                    reg_read_data <= slice_failed ? 32'd0 : slice_data;
                 end
             end else if (reg_valid) begin
                 if (target != 6'd0) begin
@@ -144,34 +168,8 @@ module register_hub (
                     slice_write_data <= reg_write_data;
                 end else begin
                     reg_done <= 1'b1;
-                    reg_error <= 1'b0;
-                    reg_read_data <= 32'd0;
-                    case (reg_address)
-                        32'h0000_0000: begin
-                            reg_read_data <= IDENTIFIER;
-                            reg_error <= reg_write;
-                        end
-                        32'h0000_0004:
-                            reg_read_data <= {17'd0, domain_reset_request, 7'd0, config_state};
-                        32'h0000_0008: begin
-                            reg_read_data <= status;
-                            reg_error <= reg_write;
-                        end
-                        32'h0000_0020: begin
-                            reg_read_data <= bx_loss_count;
-                            reg_error <= reg_write;
-                        end
-                        32'h0000_0024: begin
-                            reg_read_data <= rx_loss_count;
-                            reg_error <= reg_write;
-                        end
-                        32'h0000_0028: begin
-                            reg_read_data <= error_count;
-                            reg_error <= reg_write;
-                        end
-                        default:
-                            reg_error <= 1'b1;
-                    endcase
+                    reg_error <= eth_error;
+                    reg_read_data <= eth_error ? 32'd0 : eth_read_data;
                 end
             end
         end

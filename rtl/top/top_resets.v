@@ -27,7 +27,8 @@ module top_resets (
     output wire       mem_reset,
     output wire       rgmii_rx_reset,
     output wire       eth_config_reset,
-    output wire       link_config_reset
+    output wire       link_config_reset,
+    output wire       rx_config_reset
 );
 
     // sources
@@ -48,5 +49,6 @@ module top_resets (
     // keeps what the host loaded.
     reset_sync eth_config_sync (.clock(eth_clk), .reset_source(board_reset), .reset(eth_config_reset));
     reset_sync link_config_sync (.clock(link_clk), .reset_source(board_reset), .reset(link_config_reset));
+    reset_sync rx_config_sync (.clock(rx_sclk), .reset_source(board_reset), .reset(rx_config_reset));
 
 endmodule

@@ -60,7 +60,7 @@ module rx_links #(
 
     // current logic, which drives the primitives and the testbench
     rx_logic #(.WINDOW_END(WINDOW_END)) receive (
-        .rx_sclk(rx_sclk), .rx_reset(rx_reset), .rx_words(rx_words),
+        .rx_sclk(rx_sclk), .rx_reset(rx_reset), .rx_config_reset(1'b0), .rx_words(rx_words),
         .delay_loadn(delay_loadn), .delay_move(delay_move),
         .eclk_stop(eclk_stop), .divider_reset(divider_reset),
         .core_clk(core_clk), .core_reset(core_reset), .core_event_start(core_event_start),

@@ -217,7 +217,7 @@ module rx_smoke_tb;
     wire [14*32-1:0] layer_crc_errors, layer_relocks;
 
     rx_links #(.WINDOW_END(WINDOW_END)) dut (
-        .rx_data(rx_data), .rx_clk_in(rx_clk_in), .rx_reset(rx_reset),
+        .rx_data(rx_data), .rx_clk_in(rx_clk_in), .rx_reset(rx_reset), .rx_config_reset(1'b0),
         .core_clk(core_clk), .core_reset(core_reset), .core_event_start(core_event_start),
         .rx_sclk(rx_sclk), .layer_frame_done(layer_frame_done),
         .cell_valid(cell_valid), .cell_first(cell_first), .cell_slot(cell_slot),

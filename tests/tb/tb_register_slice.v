@@ -44,6 +44,7 @@ module tb_register_slice;
     wire [31:0] local_write_data;
     reg         local_done = 1'b0;
     reg  [31:0] local_read_data = 32'd0;
+    reg         local_error = 1'b0;
     wire        local_reset;
 
     register_slice dut (
@@ -56,12 +57,16 @@ module tb_register_slice;
         .local_valid(local_valid), .local_write(local_write),
         .local_address(local_address), .local_write_data(local_write_data),
         .local_done(local_done), .local_read_data(local_read_data),
-        .local_error(1'b0), .local_reset(local_reset)
+        .local_error(local_error), .local_reset(local_reset)
     );
 
     // Local register file. Every request carries its number in the address
     // bits 31 to 16, so each execution can be told apart. A request is closed
     // by an error reply or by a near reset, and must never run after that.
+    // Word 15 refuses every access with an error and still drives its
+    // nonzero content, as a far block might.
+    localparam [3:0] REFUSED_WORD = 4'd15;
+
     reg [31:0] memory [0:15];
     integer    executed [0:REQUESTS];
     time       executed_at [0:REQUESTS];
@@ -70,6 +75,10 @@ module tb_register_slice;
     integer    i;
     integer    number;
     time       closed_at [0:REQUESTS];
+
+    initial
+        for (i = 0; i < 16; i = i + 1)
+            memory[i] = 32'hC0DE_0000 + i;
 
     initial
         for (i = 0; i <= REQUESTS; i = i + 1) begin
@@ -96,8 +105,9 @@ module tb_register_slice;
                     $display("FAIL request %0d executed twice at %0t", number, $time);
                     failures = failures + 1;
                 end
-                if (local_write)
+                if (local_write && local_address[5:2] != REFUSED_WORD)
                     memory[local_address[5:2]] <= local_write_data;
+                local_error <= local_address[5:2] == REFUSED_WORD;
                 read_value[number] = memory[local_address[5:2]];
                 local_read_data <= memory[local_address[5:2]];
             end
@@ -106,6 +116,7 @@ module tb_register_slice;
     // disturbances
     integer ok_replies = 0;
     integer error_replies = 0;
+    integer refusals = 0;
     integer lost = 0;
     integer near_resets = 0;
     integer far_resets = 0;
@@ -179,6 +190,7 @@ module tb_register_slice;
     integer gap;
     time    issued_at;
     reg     write;
+    reg     refused;
 
     initial begin
         @(negedge near_reset);
@@ -208,12 +220,24 @@ module tb_register_slice;
             #1;
             if (waiting) begin
                 waiting = 1'b0;
+                refused = request_address[5:2] == REFUSED_WORD;
                 if (request_error) begin
                     error_replies = error_replies + 1;
                     closed_at[number] = $time;
+                    // Only the far side's own refusal may carry its data.
+                    // An error of the slice itself returns zero.
+                    if (refused && executed[number] == 1)
+                        refusals = refusals + 1;
+                    else if (request_read_data !== 32'd0) begin
+                        $display("FAIL request %0d failed with read data %h", number, request_read_data);
+                        failures = failures + 1;
+                    end
                 end else begin
                     ok_replies = ok_replies + 1;
-                    if (executed[number] != 1) begin
+                    if (refused) begin
+                        $display("FAIL request %0d refused by the far side but answered ok", number);
+                        failures = failures + 1;
+                    end else if (executed[number] != 1) begin
                         $display("FAIL request %0d answered ok but executed %0d times", number, executed[number]);
                         failures = failures + 1;
                     end else if (!write && request_read_data !== read_value[number]) begin
@@ -225,9 +249,9 @@ module tb_register_slice;
         end
         finished = 1'b1;
         #2000000;
-        $display("far half period %0d ps: %0d ok, %0d errors, %0d lost, %0d near resets, %0d far resets, %0d stops",
-                 FAR_HALF_PERIOD, ok_replies, error_replies, lost, near_resets, far_resets, stops);
-        if (failures == 0 && ok_replies > REQUESTS / 10 && error_replies > 0 && lost > 0)
+        $display("far half period %0d ps: %0d ok, %0d errors (%0d refused), %0d lost, %0d near resets, %0d far resets, %0d stops",
+                 FAR_HALF_PERIOD, ok_replies, error_replies, refusals, lost, near_resets, far_resets, stops);
+        if (failures == 0 && ok_replies > REQUESTS / 10 && error_replies > refusals && refusals > 0 && lost > 0)
             $display("PASS");
         else
             $display("FAIL %0d failures", failures);

@@ -1,4 +1,5 @@
-// Register path of the trigger path through the bus master port: tables, run control and the table check
+// Register path of the trigger path through the bus master port: tables, run control, the table check
+// and failed requests
 `timescale 1ns / 1ps
 
 module trigger_registers_tb;
@@ -45,6 +46,7 @@ module trigger_registers_tb;
     // ------------------------------------------------------------- resets
 
     reg        board_reset = 1'b1;
+    reg        pll_b_locked = 1'b1;
     wire [6:0] domain_reset_request;
     wire       bx_reset, rx_reset, core_reset, link_reset, tx_reset, eth_reset, mem_reset;
     wire       rgmii_rx_reset, eth_config_reset, link_config_reset;
@@ -52,7 +54,7 @@ module trigger_registers_tb;
     top_resets resets (
         .board_reset(board_reset),
         .pll_a_locked(1'b1),
-        .pll_b_locked(1'b1),
+        .pll_b_locked(pll_b_locked),
         .pll_c_locked(1'b1),
         .bx_present(1'b1),
         .rx_present(1'b1),
@@ -359,6 +361,82 @@ module trigger_registers_tb;
         geometry_address = 32'h0010_0000 + (layer << 13) + (entry << 4) + (word << 2);
     endfunction
 
+    function automatic string request_name(input bit write, input [31:0] address);
+        if (write)
+            request_name = $sformatf("write %h", address);
+        else
+            request_name = $sformatf("read %h", address);
+    endfunction
+
+    // failed requests of every kind, the checks above included
+    always @(negedge eth_clk)
+        if (reg_done === 1'b1 && reg_error === 1'b1)
+            check("failed requests return zero read data", reg_read_data === 32'd0,
+                  $sformatf("%s: read data %h", request_name(reg_write, reg_address), reg_read_data));
+
+    // A failure right after a good read of a nonzero word, so that data held
+    // from that read would show.
+    task automatic failure_expect(input string name, input [31:0] held_address, input bit write,
+                                  input [31:0] address);
+        reg [31:0] data;
+        bit error;
+        access(1'b0, held_address, 32'd0, data, error);
+        check("nonzero word read before each failure", error === 1'b0 && data !== 32'd0 && !$isunknown(data),
+              $sformatf("read %h: %h, error %b", held_address, data, error));
+        access(write, address, 32'h5A5A_A5A4, data, error);
+        check(name, error === 1'b1 && data === 32'd0,
+              $sformatf("%s: error %b, read data %h", request_name(write, address), error, data));
+    endtask
+
+    task automatic failures_expect(input string name, input [31:0] held_address, input [31:0] address);
+        failure_expect(name, held_address, 1'b0, address);
+        failure_expect(name, held_address, 1'b1, address);
+    endtask
+
+    // run control with the configuration state kept, then released
+    task automatic hold_domains(input [6:0] domains);
+        write_expect("run control reads back", 32'h0000_0004, {17'd0, domains, 8'h01}, 1'b0);
+        repeat (30) @(negedge eth_clk);
+    endtask
+
+    task automatic release_domains;
+        write_expect("run control reads back", 32'h0000_0004, 32'h0000_0001, 1'b0);
+        wait (core_reset === 1'b0 && link_reset === 1'b0 && tx_reset === 1'b0 && mem_reset === 1'b0);
+        #1000.0;
+    endtask
+
+    // PLL B drops three eth_clk cycles into a read, so the core and link
+    // domains enter reset while the request is in the slice.
+    task automatic unlock_during_read(input [31:0] address);
+        reg [31:0] data;
+        bit error;
+        integer waited;
+        access(1'b0, address, 32'd0, data, error);
+        check("nonzero word read before each failure", error === 1'b0 && data !== 32'd0 && !$isunknown(data),
+              $sformatf("read %h: %h, error %b", address, data, error));
+        @(negedge eth_clk);
+        reg_valid = 1'b1;
+        reg_write = 1'b0;
+        reg_address = address;
+        @(negedge eth_clk);
+        reg_valid = 1'b0;
+        repeat (2) begin
+            @(negedge eth_clk);
+            check("domain entering reset during a request", reg_done === 1'b0, "request completed before the unlock");
+        end
+        pll_b_locked = 1'b0;
+        waited = 0;
+        while (reg_done !== 1'b1 && waited < 2000) begin
+            @(negedge eth_clk);
+            waited = waited + 1;
+        end
+        check("domain entering reset during a request", reg_done === 1'b1 && reg_error === 1'b1 && reg_read_data === 32'd0,
+              $sformatf("read %h: done %b, error %b, read data %h", address, reg_done, reg_error, reg_read_data));
+        #1000.0 pll_b_locked = 1'b1;
+        wait (core_reset === 1'b0 && link_reset === 1'b0);
+        #1000.0;
+    endtask
+
     // status bits: 0 table error, 7 check in progress, 8 run active, 9 run refused
     localparam [31:0] RUN_BITS = 32'h0000_0381;
 
@@ -397,6 +475,16 @@ module trigger_registers_tb;
         declare("outputs enabled after the run starts");
         declare("core reset during the check restarts it");
         declare("first access after a reset");
+        declare("failed requests return zero read data");
+        declare("nonzero word read before each failure");
+        declare("read-only register written");
+        declare("unmapped or misaligned address");
+        declare("unit not built");
+        declare("geometry address outside the tables");
+        declare("electron table address out of range");
+        declare("domain in reset");
+        declare("domain entering reset during a request");
+        declare("table access outside the configuration state");
 
         #100.0 board_reset = 1'b0;
         wait (eth_reset === 1'b0 && core_reset === 1'b0 && link_reset === 1'b0);
@@ -426,6 +514,50 @@ module trigger_registers_tb;
         read_expect("settings read back", 32'h0000_0010, 32'h0000_07FF, 32'd300, 1'b0);
         read_expect("settings read back", 32'h0000_0014, 32'h0000_1FFF, 32'd40, 1'b0);
 
+        // failed requests in the configuration state
+        failure_expect("read-only register written", 32'h0000_0000, 1'b1, 32'h0000_0000);
+        failure_expect("read-only register written", 32'h0000_0008, 1'b1, 32'h0000_0008);
+        failure_expect("read-only register written", 32'h0000_0000, 1'b1, 32'h0000_0020);
+        failure_expect("read-only register written", 32'h0000_0000, 1'b1, 32'h0000_0024);
+        failure_expect("read-only register written", 32'h0000_0028, 1'b1, 32'h0000_0028);
+        failures_expect("unmapped or misaligned address", 32'h0000_0000, 32'h0000_0018);
+        failures_expect("unmapped or misaligned address", 32'h0000_0000, 32'h0000_001C);
+        failures_expect("unmapped or misaligned address", 32'h0000_0008, 32'h0000_0030);
+        failures_expect("unmapped or misaligned address", 32'h0000_0008, 32'h0000_00FC);
+        failures_expect("unmapped or misaligned address", 32'h0000_0000, 32'h0100_0000);
+        failures_expect("unmapped or misaligned address", 32'h0000_0000, 32'hFFFF_FFFC);
+        failures_expect("unmapped or misaligned address", 32'h0000_0000, 32'h0000_0002);
+        failures_expect("unmapped or misaligned address", 32'h0000_0004, 32'h0000_0005);
+        failures_expect("unmapped or misaligned address", geometry_address(13, 511, 2), geometry_address(13, 511, 2) + 2);
+        failures_expect("unmapped or misaligned address", 32'h0000_0010, 32'h0020_0001);
+        failures_expect("unit not built", 32'h0000_0000, 32'h0040_0000);
+        failures_expect("unit not built", 32'h0000_0000, 32'h007F_FFFC);
+        failures_expect("unit not built", 32'h0000_0000, 32'h0080_0000);
+        failures_expect("unit not built", 32'h0000_0000, 32'h00FF_FFFC);
+        failures_expect("geometry address outside the tables", geometry_address(13, 511, 2), geometry_address(14, 0, 0));
+        failures_expect("geometry address outside the tables", geometry_address(13, 511, 2), geometry_address(15, 511, 2));
+        failures_expect("geometry address outside the tables", geometry_address(13, 511, 2), geometry_address(2, 0, 3));
+        failures_expect("geometry address outside the tables", geometry_address(13, 511, 2), geometry_address(13, 511, 3));
+        failures_expect("geometry address outside the tables", geometry_address(13, 511, 2), 32'h0012_0000);
+        failures_expect("geometry address outside the tables", geometry_address(13, 511, 2), 32'h001F_FFFC);
+        failures_expect("electron table address out of range", 32'h0020_0000 + 4 * 4095, 32'h0020_4000);
+        failures_expect("electron table address out of range", 32'h0000_0010, 32'h002F_FFFC);
+
+        // each far domain held in reset alone, then PLL B lost in mid-request
+        hold_domains(7'b0000100);
+        failures_expect("domain in reset", 32'h0000_0010, geometry_address(13, 511, 2));
+        release_domains;
+        hold_domains(7'b0001000);
+        failures_expect("domain in reset", 32'h0000_0000, 32'h0000_0010);
+        failures_expect("domain in reset", 32'h0000_0000, 32'h0020_0000 + 4 * 4095);
+        release_domains;
+        hold_domains(7'b0110000);
+        failures_expect("domain in reset", 32'h0000_0000, 32'h0040_0000);
+        failures_expect("domain in reset", 32'h0000_0000, 32'h0080_0000);
+        release_domains;
+        unlock_during_read(geometry_address(13, 511, 2));
+        unlock_during_read(32'h0020_0000 + 4 * 4095);
+
         // leave the configuration state: the check runs and refuses
         write_expect("run control reads back", 32'h0000_0004, 32'd0, 1'b0);
         repeat (50) @(negedge eth_clk);
@@ -437,6 +569,11 @@ module trigger_registers_tb;
         read_expect("refusal leaves run control bit 0 clear", 32'h0000_0004, 32'h0000_0001, 32'd0, 1'b0);
         write_expect("table writes refused outside the configuration state", geometry_address(3, 5, 0), 32'd0, 1'b1);
         write_expect("table writes refused outside the configuration state", 32'h0020_0000 + 4 * 8, 32'd1, 1'b1);
+        failure_expect("table access outside the configuration state", 32'h0000_0000, 1'b0, geometry_address(13, 511, 2));
+        failure_expect("table access outside the configuration state", 32'h0020_0000 + 4 * 7, 1'b1,
+                       geometry_address(13, 511, 2));
+        failure_expect("table access outside the configuration state", 32'h0020_0000 + 4 * 7, 1'b1,
+                       32'h0020_0000 + 4 * 8);
         read_expect("electron table reads back", 32'h0020_0000 + 4 * 7, 32'd1, 32'd1, 1'b0);
 
         // A write by value that holds the mem domain in reset and releases
