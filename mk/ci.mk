@@ -10,13 +10,13 @@ CI_CHECKS := \
 	sortfinal-smoke cluster-smoke \
 	unit-cluster unit-sort unit-link unit-final \
 	trigger-smoke trigger-registers \
-	tb-rx tb-framer tb-top tb-system tb-fourstate \
+	tb-rx tb-framer tb-top tb-system tb-system-calibration tb-fourstate \
 	top-pack \
 	mutants
 
 # The model, its cases and the generated link cases are built first, because
 # the checks share them and four run at a time.
-CI_INPUTS := refmodel model-cases tb-cases tb-system-cases
+CI_INPUTS := refmodel model-cases tb-cases tb-system-cases tb-system-build
 
 .PHONY: test
 test:

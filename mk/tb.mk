@@ -195,19 +195,28 @@ define tb_system_latency
 endef
 
 # CI: the mixed case with the links started after the configuration, a bunch
-# clock loss that moves every phase case, and a relock of PLL B alone.
+# clock loss that moves every phase case, and a relock of PLL B alone. A
+# second run resets the link domain, then core and link, leaves out two and
+# then three bunch clock edges 100 ns into an output frame, and resets the bx
+# domain twice. The resets come from run control.
+TB_SYSTEM_DISTURBANCES := +link_reset_after=16 +core_link_reset_after=28 +bunch_gap_after=44,56 \
+	+bunch_gap_periods=2,3 +bunch_gap_offset_ns=100 +bx_reset_after=68,80 +bx_reset_offset_ns=128,553
+
 tb-system: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex
 	@rm -f $(TB_BUILD)/tb-system.log $(TB_BUILD)/tb-system.failed $(TB_BUILD)/tb-system.latency
 	$(call tb_system_run,+link_phase=6.0 +case=$(TB_SYSTEM_CASES)/ci +events=96 +links_after_configuration \
 	    +pll_phase=0 +clkdivf_phase=0 +bunch_loss_after=32 +pll_phase_relock=1 +clkdivf_phase_relock=1 \
 	    +pll_b_unlock_after=64,1200,tb-system)
-	$(call tb_system_latency,tb-system,1)
+	$(call tb_system_run,+link_phase=6.0 +case=$(TB_SYSTEM_CASES)/ci +events=96 +links_after_configuration \
+	    +pll_phase=1 +clkdivf_phase=1 $(TB_SYSTEM_DISTURBANCES),1200,tb-system)
+	$(call tb_system_latency,tb-system,2)
 	$(call tb_result,tb-system)
 
 # Outside CI: 3,000 heavy events back to back with the links running from the
 # start, then the mixed case in the other phase cases, each with a relock
 # into the opposite case, and once with the input phase outside the window
-# in which the latency register is exact.
+# in which the latency register is exact. The last run has the bunch clock
+# gaps 300 ns into a frame and the bx resets at two more places in the slot.
 tb-system-long: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex $(TB_SYSTEM_CASES)/full/frames.hex
 	@rm -f $(TB_BUILD)/tb-system-long.log $(TB_BUILD)/tb-system-long.failed $(TB_BUILD)/tb-system-long.latency
 	$(call tb_system_run,+link_phase=6.0 +case=$(TB_SYSTEM_CASES)/full +events=3000 +run_limit_us=8000 \
@@ -218,14 +227,19 @@ tb-system-long: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex $(TB_SYSTEM_CA
 	    +pll_phase=0 +clkdivf_phase=1 +pll_b_unlock_after=32 +pll_phase_relock=1,1800,tb-system-long)
 	$(call tb_system_run,+link_phase=14.0 +outside_register_window +case=$(TB_SYSTEM_CASES)/ci +events=96 +links_after_configuration \
 	    +pll_phase=1 +clkdivf_phase=1 +bunch_loss_after=32 +pll_phase_relock=0 +clkdivf_phase_relock=0,1800,tb-system-long)
-	$(call tb_system_latency,tb-system-long,4)
+	$(call tb_system_run,+link_phase=6.0 +case=$(TB_SYSTEM_CASES)/ci +events=96 +links_after_configuration \
+	    +pll_phase=0 +clkdivf_phase=1 +bunch_gap_after=16,32 +bunch_gap_periods=2,3 +bunch_gap_offset_ns=300 \
+	    +bx_reset_after=48,64 +bx_reset_offset_ns=153,528 +core_link_reset_after=80,1800,tb-system-long)
+	$(call tb_system_latency,tb-system-long,5)
 	$(call tb_result,tb-system-long)
 
 # Each check of tb_system must fail on its planted fault. A plant names its
 # plusargs, which come first and so win over the defaults after them, and the
 # check that must report it as failed after it ran.
 TB_SYSTEM_PLANTED := flip lost offset step crc marker identifier radius badtable kept control deadpair idle \
-	missing short resume deadbunch allflip window latency unlock early
+	missing short resume deadbunch allflip window latency unlock early \
+	number gaplatency gapedges zeroread registerstep resetleft time settings \
+	calfalse calbound caldesign earlycore earlycheck earlyresult
 TB_SYSTEM_PLANT_flip := +plant_flip_event=30 +plant_flip_bit=700 +events=64
 TB_SYSTEM_CHECK_flip := frame matches frames.hex
 TB_SYSTEM_PLANT_lost := +plant_lost_frame=5
@@ -270,6 +284,34 @@ TB_SYSTEM_PLANT_unlock := +pll_b_unlock_after=4 +pll_b_unlock_ns=1000000 +run_li
 TB_SYSTEM_CHECK_unlock := frames resume after the PLL B relock
 TB_SYSTEM_PLANT_early := +plant_no_wait
 TB_SYSTEM_CHECK_early := tables loaded without error
+TB_SYSTEM_PLANT_number := +link_reset_after=4 +plant_number_step=1
+TB_SYSTEM_CHECK_number := event number kept through resets that keep the phase
+TB_SYSTEM_PLANT_gaplatency := +bunch_gap_after=4 +plant_gap_latency=1
+TB_SYSTEM_CHECK_gaplatency := latency kept after a bunch clock gap
+TB_SYSTEM_PLANT_gapedges := +bunch_gap_after=4 +plant_gap_edges=1
+TB_SYSTEM_CHECK_gapedges := bunch clock gap as planned
+TB_SYSTEM_PLANT_zeroread := +bx_reset_after=4 +plant_zero_read=3
+TB_SYSTEM_CHECK_zeroread := latency register keeps its figure after a bx reset
+TB_SYSTEM_PLANT_registerstep := +link_reset_after=4 +plant_register_step=1
+TB_SYSTEM_CHECK_registerstep := latency register unchanged after a disturbance
+TB_SYSTEM_PLANT_resetleft := +link_reset_after=4 +plant_reset_left=1000 +run_limit_us=3500
+TB_SYSTEM_CHECK_resetleft := frames resume after each disturbance
+TB_SYSTEM_PLANT_time := +plant_time_ns=100
+TB_SYSTEM_CHECK_time := first input bit to first output bit at most 3,000 ns
+TB_SYSTEM_PLANT_settings := +link_reset_after=4,x
+TB_SYSTEM_CHECK_settings := disturbance settings read
+TB_SYSTEM_PLANT_calfalse := +case=tests/cases/calibration/false_260 +link_start_phase=47 +plant_no_calibration
+TB_SYSTEM_CHECK_calfalse := false frames lock a majority of the layers
+TB_SYSTEM_PLANT_calbound := +case=tests/cases/calibration/false_260 +link_start_phase=47 +plant_relock_bound=8
+TB_SYSTEM_CHECK_calbound := layers locked again 32 events after the calibration
+TB_SYSTEM_PLANT_caldesign := +case=tests/cases/calibration/false_260 +link_start_phase=47 +design_latency=118
+TB_SYSTEM_CHECK_caldesign := latency equals the design figure
+TB_SYSTEM_PLANT_earlycore := +early_configuration_exit +bunch_clock_absent +plant_bunch_clock_early
+TB_SYSTEM_CHECK_earlycore := configuration state left while the core is in reset
+TB_SYSTEM_PLANT_earlycheck := +early_configuration_exit +bunch_clock_absent +plant_stay_in_configuration
+TB_SYSTEM_CHECK_earlycheck := table check runs after the core reset
+TB_SYSTEM_PLANT_earlyresult := +early_configuration_exit +bunch_clock_absent +early_limit_us=20
+TB_SYSTEM_CHECK_earlyresult := run starts or is refused after the table check
 
 TB_PAREN := (
 
@@ -282,3 +324,47 @@ tb-system-planted: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex
 	        echo "$(plant): '$(TB_SYSTEM_CHECK_$(plant))' fails as it must"; \
 	    else echo "$(plant): '$(TB_SYSTEM_CHECK_$(plant))' did not fail"; touch $(TB_SYSTEM_BUILD)/planted.failed; fi;)
 	@test ! -f $(TB_SYSTEM_BUILD)/planted.failed
+
+# ------------------------------------------------------------- calibration
+
+# Runs of the whole image on a calibration payload that carries the marker a
+# second time, and on a configuration state left before the core has run.
+TB_CALIBRATION_BUILD := $(TB_BUILD)/calibration
+TB_CALIBRATION_BIN := $(TB_CALIBRATION_BUILD)/make_calibration
+TB_CALIBRATION_DISTANCES := 260 202
+
+$(TB_CALIBRATION_BIN): tests/cases/calibration/make_calibration.cpp $(MODEL_LIBRARY)
+	@mkdir -p $(@D)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -o $@ $< $(MODEL_LIBRARY)
+
+.PHONY: tb-calibration-cases tb-system-calibration
+
+# committed cases, checked against their generator
+tb-calibration-cases: $(TB_CALIBRATION_BIN)
+	@for distance in $(TB_CALIBRATION_DISTANCES); do \
+	    rm -rf $(TB_CALIBRATION_BUILD)/false_$$distance; mkdir -p $(TB_CALIBRATION_BUILD)/false_$$distance; \
+	    echo "$(TB_CALIBRATION_BIN) $(TB_CALIBRATION_BUILD)/false_$$distance $$distance"; \
+	    $(TB_CALIBRATION_BIN) $(TB_CALIBRATION_BUILD)/false_$$distance $$distance || exit 1; \
+	    diff -r tests/cases/calibration/false_$$distance $(TB_CALIBRATION_BUILD)/false_$$distance || exit 1; done
+
+# The system testbench is built once before the checks that share it run.
+.PHONY: tb-system-build
+tb-system-build: $(TB_SYSTEM_BIN)
+
+# Two calibrations with nine layers locked at their second marker, each with a
+# bx reset after 24 compared frames, and a configuration state left while the
+# bunch clock is still absent. The links start 47 ns into an event, which puts
+# the true markers near offset 180 of the receivers' frame counter and the
+# second marker ahead of them in the candidate search, so those layers lock at
+# their false frames first.
+TB_CALIBRATION_RUN := +calibration +link_phase=6.0 +link_start_phase=47 +design_latency=117 +events=48 \
+	+links_after_configuration +bx_reset_after=24
+
+tb-system-calibration: $(TB_SYSTEM_BIN) tb-calibration-cases
+	@rm -f $(TB_BUILD)/tb-system-calibration.log $(TB_BUILD)/tb-system-calibration.failed \
+	    $(TB_BUILD)/tb-system-calibration.latency
+	$(call tb_system_run,+case=tests/cases/calibration/false_260 $(TB_CALIBRATION_RUN) +pll_phase=0 +clkdivf_phase=0,900,tb-system-calibration)
+	$(call tb_system_run,+case=tests/cases/calibration/false_202 $(TB_CALIBRATION_RUN) +pll_phase=1 +clkdivf_phase=1,900,tb-system-calibration)
+	$(call tb_system_run,+early_configuration_exit +bunch_clock_absent,300,tb-system-calibration)
+	$(call tb_system_latency,tb-system-calibration,2)
+	$(call tb_result,tb-system-calibration)

@@ -83,10 +83,13 @@ module trigger_path #(
     // result is cleared only by the next configuration, so a core reset in a
     // run keeps the run going with the tables it has. A core reset during the
     // check stops the clusterers' check units, so the check starts again in
-    // the second cycle after the release.
+    // the second cycle after the release. The edge detector starts in the
+    // configuration state, as run control and the configuration input's
+    // synchronizer do, so a state left before core_clk first runs still
+    // starts the check.
     wire [LAYERS-1:0] check_done;
     wire [LAYERS-1:0] check_error;
-    reg               configuration_previous = 1'b0;
+    reg               configuration_previous = 1'b1;
     reg  [LAYERS-1:0] checked_layers = {LAYERS{1'b0}};
     reg               core_released = 1'b1;
     reg               check_restart = 1'b0;
@@ -429,12 +432,14 @@ module trigger_path #(
     // Every strobe of the path must come at its fixed cycle. Each unit's own
     // latency is checked always, and the places in the slot only after two
     // slots of regular length and inside the regular length of the current
-    // one, because a shift of the event phase while it is acquired
-    // lengthens one slot of each domain.
+    // one, because a shift of the event phase lengthens one slot of each
+    // domain. The strobe cycle that ends a slot of any other length is
+    // skipped too, since the count of regular slots clears only after it.
     reg [LAYERS-1:0] verdict_delay [0:CLUSTER_LATENCY-1];
     reg [SORT_LATENCY-1:0] sort_delay = {SORT_LATENCY{1'b0}};
     reg [1:0] linker_delay [0:SORT_LATENCY-1];
     integer core_regular = 0;
+    wire    core_checked = core_regular >= 2 && (core_event_start ? core_count == 7'd60 : core_cycle < 7'd60);
 
     always @(posedge core_clk)
         if (core_reset)
@@ -457,13 +462,13 @@ module trigger_path #(
 
         if (!core_reset) begin
             for (integer l = 0; l < LAYERS; l = l + 1)
-                if (layer_verdict[l] && core_cycle != VERDICT_CYCLE[6:0] && core_regular >= 2 && core_cycle < 7'd60)
+                if (layer_verdict[l] && core_cycle != VERDICT_CYCLE[6:0] && core_checked)
                     $error("trigger_path: layer %0d verdict in core cycle %0d, expected %0d", l, core_cycle,
                            VERDICT_CYCLE);
             if (cluster_done != verdict_delay[CLUSTER_LATENCY-1])
                 $error("trigger_path: cluster_done %b, verdicts %0d cycles before %b", cluster_done,
                        CLUSTER_LATENCY, verdict_delay[CLUSTER_LATENCY-1]);
-            if (cluster_done != {LAYERS{1'b0}} && !sort_start && core_regular >= 2 && core_cycle < 7'd60)
+            if (cluster_done != {LAYERS{1'b0}} && !sort_start && core_checked)
                 $error("trigger_path: cluster_done in core cycle %0d, the sorter starts in %0d", core_cycle,
                        DONE_CYCLE);
             if (input_commit != (sort_delay[SORT_LATENCY-1] ? linker_delay[SORT_LATENCY-1] : 2'b00))
@@ -479,6 +484,7 @@ module trigger_path #(
     reg [FINAL_LATENCY-1:0] ready_delay = {FINAL_LATENCY{1'b0}};
     integer link_slots = 0;
     integer link_count = 0;
+    wire    link_checked = link_slots > 3 && (link_event_start ? link_count == 36 : link_count < 36);
 
     always @(posedge link_clk) begin
         ready_delay <= link_reset ? {FINAL_LATENCY{1'b0}} : {ready_delay[FINAL_LATENCY-2:0], table_ready != 2'b00};
@@ -488,7 +494,7 @@ module trigger_path #(
         else if (link_event_start)
             link_slots <= link_count == 36 ? link_slots + 1 : 0;
         if (!link_reset) begin
-            if ((table_ready & ~linker_start) != 2'b00 && link_slots > 3 && (link_count < 36 || link_event_start))
+            if ((table_ready & ~linker_start) != 2'b00 && link_checked)
                 $error("trigger_path: table_ready %b outside its linker's start %b", table_ready, linker_start);
             if ((table_ready & table_input_late) != 2'b00 && link_slots > 6)
                 $error("trigger_path: linker input late %b after %0d link slots", table_input_late, link_slots);

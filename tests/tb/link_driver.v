@@ -29,6 +29,12 @@ module link_driver #(
     reg [FRAME_BITS-1:0] frames [0:PAIRS*MAX_EVENTS-1];
     integer event_count = 0;
 
+    // A case may begin with calibration events, which are sent in turn up to
+    // and including sent event calibration_last. The other events of the case
+    // follow in turn from the next one on.
+    integer calibration_events = 0;
+    integer calibration_last = 1 << 30;
+
     // Corruption hooks, by event index as sent since time zero
     integer crc_error_event = -1;
     integer crc_error_layer = 0;
@@ -49,9 +55,16 @@ module link_driver #(
     reg ready = 1'b0;
     reg go = 1'b0;
 
+    // With +link_start_phase=T the lanes and the forwarded clock start at the
+    // first time after go that lies T ns into an event of 600 ns, so the
+    // receivers' frame counter starts at the same place in the frame
+    // whenever the bench raises go.
+    real    start_phase = -1.0;
+
     integer index;
     initial begin
         if ($value$plusargs("link_seed=%d", seed)) ;
+        if ($value$plusargs("link_start_phase=%f", start_phase)) ;
         if ($value$plusargs("link_phase=%f", link_phase)) ;
         if ($value$plusargs("link_window=%f", window)) ;
         if ($value$plusargs("link_skew=%f", skew_limit)) ;
@@ -123,6 +136,15 @@ module link_driver #(
         clock_offset = triangle(t, clock_drift, clock_drift_period);
     endfunction
 
+    function integer case_event(input integer e);
+        if (calibration_events <= 0 || calibration_events >= event_count)
+            case_event = event_count > 0 ? e % event_count : 0;
+        else if (e <= calibration_last)
+            case_event = e % calibration_events;
+        else
+            case_event = calibration_events + (e - calibration_last - 1) % (event_count - calibration_events);
+    endfunction
+
     // Frame of pair p in sent event e, with the hooks applied
     function [FRAME_BITS-1:0] pair_frame(input integer p, input integer e);
         reg [FRAME_BITS-1:0] frame;
@@ -130,7 +152,7 @@ module link_driver #(
         integer layer;
         begin
             layer = p / 2;
-            frame = event_count > 0 ? frames[(e % event_count) * PAIRS + p] : 0;
+            frame = event_count > 0 ? frames[case_event(e) * PAIRS + p] : 0;
             if (e >= override_first[layer] && e <= override_last[layer]) begin
                 payload = override_payload[layer];
                 frame = {8'hE4, p % 2 == 0 ? payload[559:280] : payload[279:0]};
@@ -169,6 +191,19 @@ module link_driver #(
             #(t - $realtime);
     endtask
 
+    task wait_start;
+        real start;
+        begin
+            wait (go);
+            if (start_phase >= 0.0) begin
+                start = FRAME_BITS * BIT * $floor($realtime / (FRAME_BITS * BIT)) + start_phase;
+                if (start < $realtime)
+                    start = start + FRAME_BITS * BIT;
+                wait_until(start);
+            end
+        end
+    endtask
+
     // Data pairs. Only edges that change the level are scheduled, and the
     // line carries a random bit for the unreliable window around the edge.
     genvar g;
@@ -183,7 +218,7 @@ module link_driver #(
                 data[g] = 1'b0;
                 level = 1'b0;
                 n = 0;
-                wait (go);
+                wait_start();
                 forever begin
                     e = n / FRAME_BITS;
                     if (n % FRAME_BITS == 0)
@@ -211,7 +246,7 @@ module link_driver #(
         real nominal, edge_time;
         clock = 1'b0;
         n = 0;
-        wait (go);
+        wait_start();
         forever begin
             nominal = (n + 0.5) * BIT;
             edge_time = nominal + link_offset(nominal) + clock_offset(nominal);
@@ -224,11 +259,16 @@ module link_driver #(
         end
     end
 
-    // Bunch clock, the time reference of the bench
+    // Bunch clock, the time reference of the bench. With +bunch_clock_absent
+    // it stays low until the testbench ends the stop.
     initial begin : bunch
         integer k;
         real edge_time;
         bunch_clock = 1'b0;
+        if ($test$plusargs("bunch_clock_absent")) begin
+            bunch_stop_start = 0.0;
+            bunch_stop_end = 1.0e12;
+        end
         k = 0;
         forever begin
             edge_time = k * BX / 2.0;

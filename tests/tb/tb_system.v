@@ -9,7 +9,8 @@ module tb_system;
     localparam integer LAYERS = 14;
     localparam integer CELLS = 512;
     localparam integer MAX_EVENTS = 2048;
-    localparam integer LATENCY_LIMIT = 120;
+    localparam real OUTPUT_DELAY = 16.0;
+    localparam real TIME_LIMIT = 3000.0;
     localparam real EVENT_NS = 600.0;
     localparam real BIT = 25.0 / 12.0;
 
@@ -150,6 +151,10 @@ module tb_system;
                         geometry_folder = value;
                     else if (name == "electron")
                         electron_file = value;
+                    else if (name == "calibration_events")
+                        fields = $sscanf(value, "%d", calibration_events);
+                    else if (name == "false_marker_layers")
+                        false_marker_list = value;
                 end
                 $fclose(file);
             end
@@ -405,8 +410,9 @@ module tb_system;
 
     // ----------------------------------------------------- bunch crossings
 
-    // Rising edges of the bunch clock at its pin, with their times, so that
-    // i(t) counts the crossings that actually arrived.
+    // Rising edges of the bunch clock at its pin. Crossings are counted on
+    // the driver's grid of rising edges at multiples of 25 ns, so that an
+    // edge missing in a gap still counts.
     localparam integer EDGE_HISTORY = 4096;
     real edge_time [0:EDGE_HISTORY-1];
     integer edge_count = 0;
@@ -417,21 +423,11 @@ module tb_system;
     end
 
     function integer crossing_index(input real t);
-        integer k;
-        begin
-            k = edge_count - 1;
-            while (k >= 0 && k > edge_count - EDGE_HISTORY && edge_time[k % EDGE_HISTORY] > t)
-                k = k - 1;
-            crossing_index = k;
-        end
+        crossing_index = $rtoi($floor(t / 25.0));
     endfunction
 
     function real crossing_phase(input real t);
-        integer k;
-        begin
-            k = crossing_index(t);
-            crossing_phase = k < 0 ? -1.0 : t - edge_time[k % EDGE_HISTORY];
-        end
+        crossing_phase = t - 25.0 * crossing_index(t);
     endfunction
 
     // ------------------------------------------------------------- frames
@@ -619,13 +615,15 @@ module tb_system;
     integer last_compared_event = -1;
     real phase_min = 1.0e9;
     real phase_max = -1.0e9;
+    real elapsed_min = 1.0e9;
+    real elapsed_max = -1.0e9;
 
     initial
         for (i = 0; i < EVENT_HISTORY; i = i + 1)
             sent_frames[i] = 0;
 
     function [1727:0] expected_of(input integer e);
-        expected_of = expected_frames[e % case_events];
+        expected_of = expected_frames[driver.case_event(e)];
     endfunction
 
     // received frame with the event number cleared, as the model writes it
@@ -675,7 +673,7 @@ module tb_system;
         reg [1727:0] frame, expected;
         reg [15:0] crc;
         integer w, p, b, e, number, latency;
-        real phase;
+        real phase, elapsed;
         bit compare;
         begin
             for (w = 0; w < 72; w = w + 1)
@@ -702,9 +700,6 @@ module tb_system;
                 compare = driver.event_time(e) >= compare_from &&
                           !(loss_start > 0.0 && driver.event_time(e) > loss_start - 200 * 25.0 &&
                             driver.event_time(e) < acquired_time);
-                if (unlock_start > 0.0 && driver.event_time(e) > unlock_start - 200 * 25.0 &&
-                        driver.event_time(e) < unlock_start + pll_b_unlock_ns + 2.0 * pll_lock_ns + 1000.0 + 12 * EVENT_NS)
-                    compare = 1'b0;
             end
             if (!compare) begin
                 frames_skipped = frames_skipped + 1;
@@ -732,13 +727,21 @@ module tb_system;
                 if (unlock_start > 0.0 && driver.event_time(e) > unlock_start)
                     frames_after_unlock = frames_after_unlock + 1;
 
-                // event number, one step per event unless the phase was taken again
+                // Event number, one step per slot unless the phase was taken
+                // again. A frame leaves up to 3 us after its event was numbered.
                 number = frame[1727 - 1339 -: 24];
                 if (previous_event >= 0 && !(loss_start > 0.0 && previous_time < loss_start && t > loss_start) &&
-                        !(unlock_start > 0.0 && previous_time < unlock_start && t > unlock_start))
-                    check("event number steps by one", ((number - previous_number) & 24'hFFFFFF) == e - previous_event,
-                          $sformatf("sent event %0d number %h, sent event %0d number %h", e, number,
-                                    previous_event, previous_number));
+                        last_acquired_rise < previous_time - 3000.0 && dut.phase_acquired === 1'b1) begin
+                    if (last_number_reset > previous_time - 3000.0)
+                        check("event number kept through resets that keep the phase",
+                              ((number + plant_number_step - previous_number) & 24'hFFFFFF) == e - previous_event,
+                              $sformatf("sent event %0d number %h, sent event %0d number %h, reset at %0.1f ns", e,
+                                        number + plant_number_step, previous_event, previous_number, last_number_reset));
+                    else
+                        check("event number steps by one", ((number - previous_number) & 24'hFFFFFF) == e - previous_event,
+                              $sformatf("sent event %0d number %h, sent event %0d number %h", e, number,
+                                        previous_event, previous_number));
+                end
                 previous_event = e;
                 previous_number = number;
                 previous_time = t;
@@ -761,8 +764,23 @@ module tb_system;
                     latency_max = latency;
                 check("latency the same for every event", latency == first_latency,
                       $sformatf("sent event %0d: %0d crossings, first frame %0d", e, latency, first_latency));
-                check("latency at most 120 crossings", latency <= LATENCY_LIMIT,
-                      $sformatf("sent event %0d: %0d crossings", e, latency));
+                if (design_latency >= 0)
+                    check("latency equals the design figure", latency == design_latency,
+                          $sformatf("sent event %0d: %0d crossings, design figure %0d", e, latency, design_latency));
+                if (last_gap > 0.0 && t > last_gap)
+                    check("latency kept after a bunch clock gap", latency + plant_gap_latency == first_latency,
+                          $sformatf("sent event %0d: %0d crossings, first frame %0d", e, latency + plant_gap_latency,
+                                    first_latency));
+
+                // first input bit to bit 0 at tx_data[0], which leaves with
+                // the first edge of the forwarded clock
+                elapsed = t - driver.event_time(e) + OUTPUT_DELAY + plant_time_ns;
+                if (elapsed < elapsed_min)
+                    elapsed_min = elapsed;
+                if (elapsed > elapsed_max)
+                    elapsed_max = elapsed;
+                check("first input bit to first output bit at most 3,000 ns", elapsed <= TIME_LIMIT,
+                      $sformatf("sent event %0d: %0.1f ns with the output delay", e, elapsed));
                 if (outside_window)
                     check("first marker bit outside the exact window", phase < 2.1 || phase > 12.5,
                           $sformatf("sent event %0d: %0.2f ns after its crossing", e, phase));
@@ -777,28 +795,49 @@ module tb_system;
     endtask
 
     // Every event between the first and the last compared one sends exactly
-    // one frame, the events of a bunch clock loss aside. A PLL B relock resets
-    // core and link, and the specification (Latency, Lost events) idles the
-    // slots up to the twelfth core strobe after the release.
+    // one frame, the events of a bunch clock loss and the slots that a
+    // disturbance may idle aside. A PLL B relock resets core and link, and the
+    // specification (Latency, Lost events) idles the slots up to the twelfth
+    // core strobe after the release.
     task count_frames;
-        integer e, missing, doubled;
+        integer e, w, missing, doubled, idled;
+        string listed;
         begin
             missing = 0;
+            listed = "";
             doubled = 0;
             for (e = first_compared_event; e <= last_compared_event && e >= 0 &&
                                            e < first_compared_event + EVENT_HISTORY; e = e + 1)
                 if (!(loss_start > 0.0 && driver.event_time(e) > loss_start - 200 * 25.0 &&
                       driver.event_time(e) < acquired_time) && !lost_to_reset(driver.event_time(e)) &&
+                    !may_idle(driver.event_time(e)) &&
                     !(unlock_start > 0.0 && driver.event_time(e) > unlock_start - 200 * 25.0 &&
                       driver.event_time(e) < unlock_start + pll_b_unlock_ns + 2.0 * pll_lock_ns + 1000.0 + 12 * EVENT_NS)) begin
-                    if (sent_frames[e % EVENT_HISTORY] == 0)
+                    if (sent_frames[e % EVENT_HISTORY] == 0) begin
+                        if (missing < 8)
+                            listed = {listed, $sformatf(" %0d (%0.1f ns)", e, driver.event_time(e))};
                         missing = missing + 1;
+                    end
                     if (sent_frames[e % EVENT_HISTORY] > 1)
                         doubled = doubled + 1;
                 end
             check("one frame per event, none dropped", first_compared_event >= 0 && missing == 0 && doubled == 0,
-                  $sformatf("events %0d to %0d: %0d without a frame, %0d with more than one",
-                            first_compared_event, last_compared_event, missing, doubled));
+                  $sformatf("events %0d to %0d: %0d without a frame, %0d with more than one", first_compared_event,
+                            last_compared_event, missing, doubled));
+            if (missing > 0)
+                $display("sent events without a frame:%s", listed);
+
+            // idle slots that the disturbances took
+            for (w = 0; w < idle_windows; w = w + 1) begin
+                idled = 0;
+                for (e = first_compared_event; e <= last_compared_event && e >= 0 &&
+                                               e < first_compared_event + EVENT_HISTORY; e = e + 1)
+                    if (driver.event_time(e) >= idle_from[w] && driver.event_time(e) <= idle_to[w] &&
+                            sent_frames[e % EVENT_HISTORY] == 0)
+                        idled = idled + 1;
+                $display("events sent from %0.1f to %0.1f ns: %0d of %0d slots idle", idle_from[w], idle_to[w], idled,
+                         $rtoi($floor((idle_to[w] - idle_from[w]) / EVENT_NS)) + 1);
+            end
         end
     endtask
 
@@ -815,6 +854,588 @@ module tb_system;
             check("outputs idle while the bunch clock is lost", tx_clk_out === 1'b0 && tx_data === 6'd0,
                   $sformatf("clock %b data %b", tx_clk_out, tx_data));
         end
+
+    // ------------------------------------------------------- disturbances
+
+    // Resets from run control and gaps of the bunch clock, in the order of
+    // the frame counts at which they start. Each starts at a set time after
+    // the first bit of an output frame.
+    localparam integer DISTURBANCE_LIMIT = 16;
+    localparam integer LINK_RESET = 0;
+    localparam integer CORE_LINK_RESET = 1;
+    localparam integer BUNCH_GAP = 2;
+    localparam integer BX_RESET = 3;
+    integer disturbance_count = 0;
+    integer disturbance_kind [0:DISTURBANCE_LIMIT-1];
+    integer disturbance_after [0:DISTURBANCE_LIMIT-1];
+    real disturbance_offset [0:DISTURBANCE_LIMIT-1];
+    integer disturbance_periods [0:DISTURBANCE_LIMIT-1];
+    bit disturbance_settings_bad;
+    integer plant_number_step = 0;
+    integer plant_gap_latency = 0;
+    integer plant_zero_read = -1;
+    integer plant_register_step = 0;
+    integer plant_gap_edges = 0;
+    reg [31:0] plant_reset_left = 32'd0;
+    real plant_time_ns = 0.0;
+
+    real list_values [0:DISTURBANCE_LIMIT-1];
+    integer list_count;
+
+    // comma-separated numbers of one plusarg
+    task read_list(input string name);
+        string text, format;
+        integer i, start;
+        byte c;
+        bit bad;
+        begin
+            list_count = 0;
+            bad = 1'b0;
+            format = {name, "=%s"};
+            if (name != "" && $value$plusargs(format, text)) begin
+                start = 0;
+                for (i = 0; i <= text.len(); i = i + 1)
+                    if (i == text.len() || text.getc(i) == ",") begin
+                        if (i == start || list_count == DISTURBANCE_LIMIT)
+                            bad = 1'b1;
+                        else begin
+                            list_values[list_count] = text.substr(start, i - 1).atoreal();
+                            list_count = list_count + 1;
+                        end
+                        start = i + 1;
+                    end else begin
+                        c = text.getc(i);
+                        if (!((c >= "0" && c <= "9") || c == "." || c == "-"))
+                            bad = 1'b1;
+                    end
+                if (bad)
+                    $display("cannot read +%s=%s", name, text);
+                disturbance_settings_bad = disturbance_settings_bad || bad;
+            end
+        end
+    endtask
+
+    // A list of starts, with its offsets and gap lengths. A shorter list of
+    // offsets or lengths repeats its last entry.
+    task add_disturbances(input integer kind, input string after_name, input string offset_name,
+                          input real offset_default, input string periods_name);
+        integer i, offset_count, periods_count;
+        real offsets [0:DISTURBANCE_LIMIT-1];
+        real periods [0:DISTURBANCE_LIMIT-1];
+        begin
+            read_list(offset_name);
+            offset_count = list_count;
+            for (i = 0; i < list_count; i = i + 1)
+                offsets[i] = list_values[i];
+            read_list(periods_name);
+            periods_count = list_count;
+            for (i = 0; i < list_count; i = i + 1)
+                periods[i] = list_values[i];
+            read_list(after_name);
+            for (i = 0; i < list_count && disturbance_count < DISTURBANCE_LIMIT; i = i + 1) begin
+                disturbance_kind[disturbance_count] = kind;
+                disturbance_after[disturbance_count] = $rtoi(list_values[i]);
+                disturbance_offset[disturbance_count] = offset_count == 0 ? offset_default :
+                    offsets[i < offset_count ? i : offset_count - 1];
+                disturbance_periods[disturbance_count] = periods_count == 0 ? 2 :
+                    $rtoi(periods[i < periods_count ? i : periods_count - 1]);
+                disturbance_count = disturbance_count + 1;
+            end
+        end
+    endtask
+
+    task read_disturbance_settings;
+        integer i, j, kind, after, periods;
+        real offset;
+        begin
+            disturbance_settings_bad = 1'b0;
+            add_disturbances(LINK_RESET, "link_reset_after", "link_reset_offset_ns", 100.0, "");
+            add_disturbances(CORE_LINK_RESET, "core_link_reset_after", "core_link_reset_offset_ns", 100.0, "");
+            add_disturbances(BUNCH_GAP, "bunch_gap_after", "bunch_gap_offset_ns", 100.0, "bunch_gap_periods");
+            add_disturbances(BX_RESET, "bx_reset_after", "bx_reset_offset_ns", 128.0, "");
+
+            // in order of their frame counts
+            for (i = 1; i < disturbance_count; i = i + 1)
+                for (j = i; j > 0 && disturbance_after[j - 1] > disturbance_after[j]; j = j - 1) begin
+                    kind = disturbance_kind[j];
+                    after = disturbance_after[j];
+                    offset = disturbance_offset[j];
+                    periods = disturbance_periods[j];
+                    disturbance_kind[j] = disturbance_kind[j - 1];
+                    disturbance_after[j] = disturbance_after[j - 1];
+                    disturbance_offset[j] = disturbance_offset[j - 1];
+                    disturbance_periods[j] = disturbance_periods[j - 1];
+                    disturbance_kind[j - 1] = kind;
+                    disturbance_after[j - 1] = after;
+                    disturbance_offset[j - 1] = offset;
+                    disturbance_periods[j - 1] = periods;
+                end
+
+            // planted faults
+            if ($value$plusargs("plant_number_step=%d", plant_number_step)) ;
+            if ($value$plusargs("plant_gap_latency=%d", plant_gap_latency)) ;
+            if ($value$plusargs("plant_zero_read=%d", plant_zero_read)) ;
+            if ($value$plusargs("plant_register_step=%d", plant_register_step)) ;
+            if ($value$plusargs("plant_gap_edges=%d", plant_gap_edges)) ;
+            if ($value$plusargs("plant_time_ns=%f", plant_time_ns)) ;
+            if ($value$plusargs("plant_reset_left=%h", plant_reset_left)) ;
+        end
+    endtask
+
+    function bit disturbed(input integer kind);
+        integer i;
+        begin
+            disturbed = 1'b0;
+            for (i = 0; i < disturbance_count; i = i + 1)
+                if (disturbance_kind[i] == kind)
+                    disturbed = 1'b1;
+        end
+    endfunction
+
+    // Slots that may idle, by the input time of their events. While a
+    // disturbance runs, every reset and every new acquisition that it brings
+    // adds the slots that the specification lets it cost (Latency, Lost
+    // events, and Resets under Output framer). An event in the framer,
+    // finalize or the linkers at the assertion is lost, which reaches back
+    // 3.6 us. After the release a link reset costs the events that start in
+    // the first four link slots, and a core reset those sorted in the eleven
+    // slots after it. The outputs come back in the fourth tx strobe after a
+    // new acquisition, so the events sent up to the acquisition are lost.
+    localparam integer WINDOW_LIMIT = 64;
+    localparam real IN_FLIGHT_NS = 3600.0;
+    localparam real LINK_RELEASE_NS = 2200.0;
+    localparam real CORE_RELEASE_NS = 6600.0;
+    localparam real TX_RELEASE_NS = 600.0;
+    localparam real ACQUIRED_NS = 0.0;
+    real idle_from [0:WINDOW_LIMIT-1];
+    real idle_to [0:WINDOW_LIMIT-1];
+    integer idle_windows = 0;
+    bit disturbance_active = 1'b0;
+
+    task add_idle_window(input real from, input real to, input string cause);
+        begin
+            if (idle_windows < WINDOW_LIMIT) begin
+                idle_from[idle_windows] = from;
+                idle_to[idle_windows] = to;
+                idle_windows = idle_windows + 1;
+            end
+            $display("%0.1f ns: %s, slots of events sent from %0.1f to %0.1f ns may idle", $realtime, cause, from, to);
+        end
+    endtask
+
+    function bit may_idle(input real event_start);
+        integer i;
+        begin
+            may_idle = 1'b0;
+            for (i = 0; i < idle_windows; i = i + 1)
+                if (event_start >= idle_from[i] && event_start <= idle_to[i])
+                    may_idle = 1'b1;
+        end
+    endfunction
+
+    real link_reset_rise = -1.0;
+    real core_reset_rise = -1.0;
+    real tx_reset_rise = -1.0;
+    real bx_reset_rise = -1.0;
+    real phase_drop = -1.0;
+    real last_number_reset = -1.0e9;
+    real last_acquired_rise = -1.0e9;
+    integer acquisitions = 0;
+
+    always @(posedge dut.link_reset) begin
+        link_reset_rise = $realtime;
+        last_number_reset = $realtime;
+    end
+    always @(negedge dut.link_reset)
+        if (disturbance_active && link_reset_rise > 0.0)
+            add_idle_window(link_reset_rise - IN_FLIGHT_NS, $realtime + LINK_RELEASE_NS, "link reset released");
+    always @(posedge dut.core_reset) begin
+        core_reset_rise = $realtime;
+        last_number_reset = $realtime;
+    end
+    always @(negedge dut.core_reset)
+        if (disturbance_active && core_reset_rise > 0.0)
+            add_idle_window(core_reset_rise - IN_FLIGHT_NS, $realtime + CORE_RELEASE_NS, "core reset released");
+    always @(posedge dut.tx_reset)
+        tx_reset_rise = $realtime;
+    always @(negedge dut.tx_reset)
+        if (disturbance_active && tx_reset_rise > 0.0)
+            add_idle_window(tx_reset_rise - IN_FLIGHT_NS, $realtime + TX_RELEASE_NS, "tx reset released");
+    always @(posedge dut.bx_reset)
+        bx_reset_rise = $realtime;
+    always @(negedge dut.phase_acquired)
+        phase_drop = $realtime;
+    always @(posedge dut.phase_acquired) begin
+        acquisitions = acquisitions + 1;
+        last_acquired_rise = $realtime;
+        if (disturbance_active && phase_drop > 0.0)
+            add_idle_window(phase_drop - IN_FLIGHT_NS, $realtime + ACQUIRED_NS, "event phase acquired again");
+    end
+
+    // gaps of the bunch clock made so far
+    integer gaps_made = 0;
+    real last_gap = -1.0;
+
+    function integer edges_between(input real from, input real to);
+        integer k;
+        begin
+            edges_between = 0;
+            for (k = edge_count - 1; k >= 0 && k > edge_count - EDGE_HISTORY && edge_time[k % EDGE_HISTORY] >= from;
+                 k = k - 1)
+                if (edge_time[k % EDGE_HISTORY] <= to)
+                    edges_between = edges_between + 1;
+        end
+    endfunction
+
+    integer first_latency_register = -1;
+
+    task disturb(input integer n);
+        reg [31:0] control, data;
+        bit error;
+        real first_bit, target, gap_edge, stop;
+        integer compared, acquired_before, periods, reads, zeros;
+        string name;
+        begin
+            stop = run_limit_us * 1000.0;
+            while (frames_compared < disturbance_after[n] && $realtime < stop)
+                #100.0;
+            register_read(32'h0000_0004, control, error);
+            control[14:8] = 7'd0;
+            acquired_before = acquisitions;
+            disturbance_active = 1'b1;
+
+            // first bit of the next frame
+            first_bit = run_start;
+            while (run_start == first_bit && $realtime < stop)
+                #5.0;
+            first_bit = run_start;
+            target = first_bit + disturbance_offset[n];
+
+            // A run control write takes effect 4 ns after the second falling
+            // edge of eth_clk from here, so it lands within 8 ns of the target.
+            while ($realtime < target - 12.0 && disturbance_kind[n] != BUNCH_GAP)
+                @(negedge eth_clk);
+            if (disturbance_kind[n] == BUNCH_GAP && target > $realtime)
+                #(target - $realtime);
+
+            case (disturbance_kind[n])
+                LINK_RESET, CORE_LINK_RESET: begin
+                    name = disturbance_kind[n] == LINK_RESET ? "link reset" : "core and link reset";
+                    register_write(32'h0000_0004, control | (disturbance_kind[n] == LINK_RESET ? 32'h0800 : 32'h0C00), error);
+                    $display("%0.1f ns: %s, asserted %0.1f ns after the first bit of a frame", $realtime, name,
+                             (disturbance_kind[n] == LINK_RESET ? link_reset_rise : core_reset_rise) - first_bit);
+                    #100.0;
+                    register_write(32'h0000_0004, control | plant_reset_left, error);
+                    while ((dut.link_reset !== 1'b0 || dut.core_reset !== 1'b0) && $realtime < stop)
+                        #10.0;
+                end
+                BUNCH_GAP: begin
+                    periods = disturbance_periods[n];
+                    $sformat(name, "bunch clock gap of %0d periods", periods);
+                    gap_edge = 25.0 * $ceil(target / 25.0);
+                    driver.bunch_stop_start = gap_edge - 6.25;
+                    driver.bunch_stop_end = gap_edge + (periods - 1) * 25.0 + 6.25;
+                    $display("%0.1f ns: %s, the edge %0.1f ns after the first bit of a frame is the first missing", $realtime,
+                             name, gap_edge - first_bit);
+                    #(gap_edge + periods * 25.0 + 1.0 - $realtime);
+                    check("bunch clock gap as planned",
+                          edges_between(gap_edge - 26.0, gap_edge + periods * 25.0 + 1.0) == 2 + plant_gap_edges,
+                          $sformatf("%0d rising edges from %0.1f to %0.1f ns, 2 expected", edges_between(gap_edge - 26.0,
+                                    gap_edge + periods * 25.0 + 1.0), gap_edge - 25.0, gap_edge + periods * 25.0));
+                    gaps_made = gaps_made + 1;
+                    last_gap = gap_edge;
+
+                    // The image may idle from the gap on and take the phase
+                    // again, which it must have begun within 10 us.
+                    target = $realtime + 10000.0;
+                    while (phase_drop < gap_edge && $realtime < target)
+                        #10.0;
+                    if (phase_drop > gap_edge) begin
+                        while ((acquisitions == acquired_before || dut.phase_acquired !== 1'b1) && $realtime < stop)
+                            #10.0;
+                        add_idle_window(gap_edge - IN_FLIGHT_NS, last_acquired_rise + ACQUIRED_NS,
+                                        "event phase acquired again after the gap");
+                    end
+                end
+                default: begin
+                    name = "bx reset";
+                    register_write(32'h0000_0004, control | 32'h0100, error);
+                    $display("%0.1f ns: %s, asserted %0.1f ns after the first bit of a frame", $realtime, name,
+                             bx_reset_rise - first_bit);
+                    #1000.0;
+                    register_write(32'h0000_0004, control, error);
+
+                    // latency register from the release on
+                    reads = 0;
+                    zeros = 0;
+                    target = $realtime + 6000.0;
+                    while ($realtime < target) begin
+                        register_read(32'h0000_000C, data, error);
+                        if (!error) begin
+                            reads = reads + 1;
+                            if (reads == plant_zero_read)
+                                data = 0;
+                            check("latency register keeps its figure after a bx reset", data == first_latency_register,
+                                  $sformatf("read %0d after the release: %0d, figure %0d", reads, data, first_latency_register));
+                            zeros = zeros + (data == 0);
+                        end
+                        repeat (3) @(negedge eth_clk);
+                    end
+                    $display("%0.1f ns: %0d reads of the latency register completed after the release, %0d of them 0",
+                             $realtime, reads, zeros);
+                    while ((acquisitions == acquired_before || dut.phase_acquired !== 1'b1) && $realtime < stop)
+                        #10.0;
+                end
+            endcase
+            $display("%0.1f ns: %s over", $realtime, name);
+
+            // registers and traffic after it
+            register_read(32'h0000_000C, data, error);
+            check("latency register unchanged after a disturbance", !error && data + plant_register_step == first_latency_register,
+                  $sformatf("after the %s: %0d, error %b, before %0d", name, data + plant_register_step, error,
+                            first_latency_register));
+            compared = frames_compared;
+            target = $realtime + 40000.0;
+            while (frames_compared < compared + 8 && $realtime < target && $realtime < stop)
+                #100.0;
+            check("frames resume after each disturbance", frames_compared >= compared + 8,
+                  $sformatf("%0d frames compared in the 40 us after the %s", frames_compared - compared, name));
+            disturbance_active = 1'b0;
+        end
+    endtask
+
+    task run_disturbances;
+        integer n;
+        begin
+            if (disturbance_count > 0 || disturbance_settings_bad)
+                check("disturbance settings read", !disturbance_settings_bad, "a list of disturbances could not be read");
+            first_latency_register = latency_register;
+            for (n = 0; n < disturbance_count; n = n + 1)
+                disturb(n);
+        end
+    endtask
+
+    // -------------------------------------------------------- calibration
+
+    // A case may begin with calibration events, whose layers in the listed
+    // set carry the marker a second time. The front end sends them until the
+    // phase is first acquired and then goes over to the ordinary events.
+    integer calibration_events = 0;
+    string false_marker_list = "";
+    reg [LAYERS-1:0] false_layers = 0;
+    integer relock_bound = 32;
+    integer design_latency = -1;
+    bit no_calibration;
+    real calibration_acquired = -1.0;
+    integer relocks_before [0:LAYERS-1];
+    integer relocks_after [0:LAYERS-1];
+
+    bit early_exit;
+    bit bunch_clock_early;
+    integer early_limit_us = 150;
+    real core_release = -1.0;
+
+    always @(negedge dut.core_reset)
+        core_release = $realtime;
+
+    always @(posedge dut.phase_acquired)
+        calibration_acquired = $realtime;
+
+    task read_calibration_settings;
+        begin
+            if ($value$plusargs("design_latency=%d", design_latency)) ;
+            if ($value$plusargs("plant_relock_bound=%d", relock_bound)) ;
+            no_calibration = $test$plusargs("plant_no_calibration");
+            early_exit = $test$plusargs("early_configuration_exit");
+            if ($value$plusargs("early_limit_us=%d", early_limit_us)) ;
+            bunch_clock_early = $test$plusargs("plant_bunch_clock_early");
+        end
+    endtask
+
+    // layer numbers separated by commas
+    function [LAYERS-1:0] layer_set(input string text);
+        integer i, number;
+        begin
+            layer_set = 0;
+            number = 0;
+            for (i = 0; i <= text.len() && text.len() > 0; i = i + 1)
+                if (i == text.len() || text.getc(i) == ",") begin
+                    if (number < LAYERS)
+                        layer_set[number] = 1'b1;
+                    number = 0;
+                end else
+                    number = 10 * number + (text.getc(i) - "0");
+        end
+    endfunction
+
+    // With +calibration a case without calibration events fails these checks.
+    task calibration_setup;
+        begin
+            if (calibration_events > 0 || $test$plusargs("calibration")) begin
+                declare("false frames lock a majority of the layers");
+                declare("layers locked again 32 events after the calibration");
+            end
+            if (calibration_events > 0) begin
+                false_layers = layer_set(false_marker_list);
+                driver.calibration_events = calibration_events;
+                if (no_calibration)
+                    driver.calibration_last = -1;
+                $display("calibration: %0d events, second marker on layers %s", calibration_events, false_marker_list);
+            end
+            if (design_latency >= 0)
+                declare("latency equals the design figure");
+        end
+    endtask
+
+    task read_relocks(input bit after, output integer failed);
+        reg [31:0] data;
+        bit error;
+        integer l;
+        begin
+            failed = 0;
+            for (l = 0; l < LAYERS; l = l + 1) begin
+                register_read(32'h0000_0380 + 4 * l, data, error);
+                if (after)
+                    relocks_after[l] = data;
+                else
+                    relocks_before[l] = data;
+                failed = failed + error;
+            end
+        end
+    endtask
+
+    function string pair_offsets;
+        integer p;
+        begin
+            pair_offsets = "";
+            for (p = 0; p < PAIRS; p = p + 1)
+                pair_offsets = {pair_offsets, $sformatf(" %0d", dut.pair_status[32 * p + 16 +: 9])};
+        end
+    endfunction
+
+    // Called once the phase is first acquired, with every pair locked.
+    task calibration_sequence;
+        integer l, p, failed, first_ordinary, bound_event, relocked, others, unlocked;
+        real bound_time;
+        begin
+            compare_from = 1.0e30;
+            read_relocks(1'b0, failed);
+
+            // ordinary events from the next but one on
+            if (driver.calibration_last >= 0)
+                driver.calibration_last = $rtoi(($realtime - driver.link_phase) / EVENT_NS) + 2;
+            first_ordinary = driver.calibration_last + 1;
+            $display("%0.1f ns: ordinary events from sent event %0d (%0.1f ns) on", $realtime, first_ordinary,
+                     driver.event_time(first_ordinary));
+            $display("%0.1f ns: pair offsets%s", $realtime, pair_offsets());
+
+            // A layer held at a false combination delivers again within 32
+            // events of the first event that breaks it (specification, Link
+            // receivers, Lock time), so the events from that one on must all
+            // arrive whole. Their frames are compared, or those from two
+            // events after the phase is acquired again, if that is later.
+            bound_event = first_ordinary + relock_bound;
+            bound_time = driver.event_time(bound_event);
+            if (bound_time + EVENT_NS > $realtime)
+                #(bound_time + EVENT_NS - $realtime);
+            unlocked = 0;
+            for (p = 0; p < PAIRS; p = p + 1)
+                unlocked = unlocked + (dut.pair_status[32 * p] !== 1'b1);
+            read_relocks(1'b1, l);
+            failed = failed + l;
+            relocked = 0;
+            others = 0;
+            for (l = 0; l < LAYERS; l = l + 1)
+                if (relocks_after[l] != relocks_before[l]) begin
+                    if (false_layers[l])
+                        relocked = relocked + 1;
+                    else
+                        others = others + 1;
+                end
+            check("false frames lock a majority of the layers", failed == 0 && relocked > LAYERS / 2 && others == 0,
+                  $sformatf("%0d layers with a second marker and %0d others relocked after the calibration, %0d relock reads failed",
+                            relocked, others, failed));
+            check("layers locked again 32 events after the calibration", unlocked == 0,
+                  $sformatf("%0d pairs not locked after sent event %0d", unlocked, bound_event));
+            $display("%0.1f ns: %0d layers relocked after the calibration, %0d pairs unlocked", $realtime,
+                     relocked + others, unlocked);
+            $display("%0.1f ns: pair offsets%s", $realtime, pair_offsets());
+
+            while (dut.phase_acquired !== 1'b1 && $realtime < bound_time + 100000.0)
+                #100.0;
+            read_timing_registers();
+            compare_from = bound_time;
+            if (calibration_acquired + 2.0 * EVENT_NS > compare_from)
+                compare_from = calibration_acquired + 2.0 * EVENT_NS;
+            $display("%0.1f ns: phase last acquired at %0.1f ns, frames of events sent from %0.1f ns on are compared",
+                     $realtime, calibration_acquired, compare_from);
+        end
+    endtask
+
+    // ------------------------------------------ early configuration exit
+
+    // Run control leaves the configuration state while the bunch clock, and
+    // with it core_clk, is still absent. Status is then read until the table
+    // check has run and the run has started or been refused. The check takes
+    // 3,587 core_clk cycles, so its result must come that long after the last
+    // release of the core reset.
+    task early_exit_run;
+        reg [31:0] identifier_read, control, status;
+        bit error, status_error, write_error, checking_seen, result_seen;
+        real bunch_start, result_time;
+        begin
+            declare("configuration state left while the core is in reset");
+            declare("table check runs after the core reset");
+            declare("run starts or is refused after the table check");
+            if (bunch_clock_early) begin
+                #1.0;
+                driver.bunch_stop_end = 0.0;
+            end
+            wait (dut.eth_reset === 1'b0);
+            repeat (16) @(negedge eth_clk);
+            register_read(32'h0000_0000, identifier_read, error);
+            register_read(32'h0000_0008, status, status_error);
+            while (bunch_clock_early && status[18] !== 1'b0 && $realtime < 50000.0)
+                register_read(32'h0000_0008, status, status_error);
+            register_write(32'h0000_0004, {31'd0, stay_in_configuration}, write_error);
+            register_read(32'h0000_0004, control, error);
+            check("configuration state left while the core is in reset",
+                  identifier_read == identifier && !status_error && !write_error && !error && status[18] && !status[1] &&
+                  control == {31'd0, stay_in_configuration},
+                  $sformatf("identifier %h, status %h before the write, run control %h, errors %b %b %b", identifier_read,
+                            status, control, status_error, write_error, error));
+            $display("%0.1f ns: run control written, status %h before", $realtime, status);
+
+            #2000.0;
+            bunch_start = $realtime;
+            driver.bunch_stop_end = bunch_start;
+            $display("%0.1f ns: bunch clock starts", $realtime);
+            checking_seen = 1'b0;
+            result_seen = 1'b0;
+            while (!result_seen && $realtime < bunch_start + early_limit_us * 1000.0) begin
+                register_read(32'h0000_0008, status, error);
+                if (!error && status[7] && !checking_seen) begin
+                    checking_seen = 1'b1;
+                    $display("%0.1f ns: table check in progress, status %h", $realtime, status);
+                end
+                if (!error && checking_seen && !status[7] && (status[8] || (status[0] && status[9]))) begin
+                    result_seen = 1'b1;
+                    result_time = $realtime;
+                    $display("%0.1f ns: table check over, status %h, %0.1f ns after the core reset", $realtime, status,
+                             result_time - core_release);
+                end
+                #500.0;
+            end
+            check("table check runs after the core reset", checking_seen,
+                  $sformatf("status bit 7 not seen in %0d us after the bunch clock started, status %h", early_limit_us, status));
+            check("run starts or is refused after the table check",
+                  result_seen && core_release > 0.0 && result_time - core_release >= 35870.0,
+                  result_seen ? $sformatf("result %0.1f ns after the core reset, status %h", result_time - core_release, status)
+                              : $sformatf("neither bit 8 nor bits 0 and 9 after the check in %0d us, status %h",
+                                          early_limit_us, status));
+            report();
+        end
+    endtask
 
     // ------------------------------------------------------------ sequence
 
@@ -839,6 +1460,11 @@ module tb_system;
     initial begin
         read_settings();
         if ($value$plusargs("pll_lock_ns=%d", pll_lock_ns)) ;
+        read_calibration_settings();
+        if (early_exit) begin
+            early_exit_run();
+            forever #1000000.0;
+        end
         declare("case complete");
         declare("register bus answers");
         declare("tables loaded without error");
@@ -856,7 +1482,7 @@ module tb_system;
         declare("frame matches frames.hex");
         declare("event number steps by one");
         declare("latency the same for every event");
-        declare("latency at most 120 crossings");
+        declare("first input bit to first output bit at most 3,000 ns");
         if (outside_window)
             declare("first marker bit outside the exact window");
         else
@@ -869,6 +1495,21 @@ module tb_system;
         end
         if (pll_b_unlock_after >= 0)
             declare("frames resume after the PLL B relock");
+        read_disturbance_settings();
+        if (disturbance_count > 0 || disturbance_settings_bad)
+            declare("disturbance settings read");
+        if (pll_b_unlock_after >= 0 || disturbed(LINK_RESET) || disturbed(CORE_LINK_RESET))
+            declare("event number kept through resets that keep the phase");
+        if (disturbed(BUNCH_GAP)) begin
+            declare("bunch clock gap as planned");
+            declare("latency kept after a bunch clock gap");
+        end
+        if (disturbed(BX_RESET))
+            declare("latency register keeps its figure after a bx reset");
+        if (disturbance_count > 0) begin
+            declare("latency register unchanged after a disturbance");
+            declare("frames resume after each disturbance");
+        end
 
         wait (driver.ready);
         read_case();
@@ -884,6 +1525,7 @@ module tb_system;
             driver.disturb_start = 0.0;
             driver.disturb_end = 1.0e12;
         end
+        calibration_setup();
         if (!$test$plusargs("links_after_configuration"))
             driver.go = 1'b1;
 
@@ -904,6 +1546,8 @@ module tb_system;
         if (acquired_time + 2.0 * EVENT_NS > compare_from)
             compare_from = acquired_time + 2.0 * EVENT_NS;
         $display("%0.1f ns: frames of events sent from %0.1f ns on are compared", $realtime, compare_from);
+        if (calibration_events > 0)
+            calibration_sequence();
 
         // the disturbance, then the rest of the run
         if (bunch_loss_after >= 0) begin
@@ -938,6 +1582,7 @@ module tb_system;
             #20000.0;
             read_timing_registers();
         end
+        run_disturbances();
 
         while (frames_compared < events_wanted && $realtime < run_limit_us * 1000.0)
             #100.0;
@@ -966,6 +1611,9 @@ module tb_system;
                          latency_min, latency_max, latency_register, register_compared, phase_min, phase_max);
             else
                 $display("latency: not measured");
+            if (elapsed_max > 0.0)
+                $display("first input bit to first output bit: %0.1f to %0.1f ns with the output delay",
+                         elapsed_min, elapsed_max);
             $display("run ends at %0.1f ns", $realtime);
             report();
         end
