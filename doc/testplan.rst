@@ -15,37 +15,50 @@ pass it silently.
 Testbenches
 -----------
 
-======================== ===================== ================================== ========================================
-Testbench                Make target           Device under test                  Stimulus and reference
-======================== ===================== ================================== ========================================
-``tb_link_driver``       ``tb-driver``         the link driver model itself       ``tests/cases/tb/link_random``
-``tb_rx``                ``tb-rx``             ``rx_links`` with the DELAYF,      model cases ``badcrc`` (traffic) and
-                                               IDDRX2F, ECLKSYNCB and CLKDIVF     ``falselock`` (repeated layer), the
-                                               models                             directed false-lock payload
-``tb_top``               ``tb-top``            ``chickweed_top`` from its pins,   the same as ``tb_rx``, with core_clk and
-                                               cell streams tapped inside         the event start from the image
-``tb_framer``            ``tb-framer``         ``tx_framer`` with the ODDRX2F     model case ``smoke`` (``frames.hex``)
-                                               models
-``tb_fourstate``         ``tb-fourstate``      ``chickweed_top`` in Icarus        model case ``smoke``
-``unit_cluster_tb``      ``unit-cluster``      14 ``cluster_layer`` on the cell   directed unit cases and model cases,
-                                               stream                             ``clusters.hex``
-``trigger_smoke_tb``     ``trigger-smoke``     ``trigger_path`` and the framer    model cases ``smoke``, ``isolated``,
-                                               core from the cell streams, ideal  ``badcrc``, ``full``, ``badtable``
-                                               strobes                            (``words.hex``), 13 core and link resets
-``trigger_registers_tb`` ``trigger-registers`` register hub, slices, core and     directed accesses, bad and good geometry
-                                               link registers and the trigger     tables
-                                               path
-``tb_system``            ``tb-system``         ``chickweed_top`` from its pins,   generated case with every listed event
-                                               whole trigger path                 kind (``frames.hex``)
-======================== ===================== ================================== ========================================
+======================== ========================= ================================== ========================================
+Testbench                Make target               Device under test                  Stimulus and reference
+======================== ========================= ================================== ========================================
+``tb_link_driver``       ``tb-driver``             the link driver model itself       ``tests/cases/tb/link_random``
+``tb_rx``                ``tb-rx``                 ``rx_links`` with the DELAYF,      model cases ``badcrc`` (traffic) and
+                                                   IDDRX2F, ECLKSYNCB and CLKDIVF     ``falselock`` (repeated layer), the
+                                                   models                             directed false-lock payload, and
+                                                                                      ``smoke`` with late frames
+``tb_top``               ``tb-top``                ``chickweed_top`` from its pins,   the same as ``tb_rx``, with core_clk and
+                                                   cell streams tapped inside         the event start from the image, then
+                                                                                      register requests and resets
+``tb_framer``            ``tb-framer``             ``tx_framer`` with the ODDRX2F     model case ``smoke`` (``frames.hex``)
+                                                   models
+``tb_fourstate``         ``tb-fourstate``          ``chickweed_top`` in Icarus        model case ``smoke``
+``timing_unit_tb``       ``timing-unit``           ten ``timing_unit``, five          directed ``layer_frame_done`` patterns
+                                                   ``LINK_START`` values in both
+                                                   PLL B cases
+``bunch_gap_tb``         ``timing-unit``           ``bunch_gap_monitor``              bunch clock with jitter and missing
+                                                                                      edges
+``unit_cluster_tb``      ``unit-cluster``          14 ``cluster_layer`` on the cell   directed unit cases and model cases,
+                                                   stream                             ``clusters.hex``
+``trigger_smoke_tb``     ``trigger-smoke``         ``trigger_path`` and the framer    model cases ``smoke``, ``isolated``,
+                                                   core from the cell streams, ideal  ``badcrc``, ``full``, ``badtable``
+                                                   strobes                            (``words.hex``), 13 core and link resets
+``trigger_registers_tb`` ``trigger-registers``     register hub, slices, core and     directed accesses, bad and good geometry
+                                                   link registers and the trigger     tables, requests that must fail
+                                                   path
+``tb_register_slice``    ``top-slice-test``        ``register_slice``                 random requests, resets and stops of the
+                                                                                      far clock
+``tb_system``            ``tb-system``,            ``chickweed_top`` from its pins,   generated case with every listed event
+                         ``tb-system-calibration`` whole trigger path                 kind (``frames.hex``), calibration
+                                                                                      cases
+======================== ========================= ================================== ========================================
 
-``tb_rx`` and ``tb_top`` share their checks (``tests/tb/rx_checks.vh``). The
-targets build the model cases they need through the model's own rules, and
-``tb-cases`` regenerates the directed link cases and compares them with the
-committed ones. ``tb`` runs the five of the receive path, the framer and the
-top level, and ``tb-system``. Verilator (``--timing``) runs every
-testbench except the four-state one, which needs Icarus (``-g2012``).
-``tb-framer`` also runs once in Icarus.
+``tb_rx`` and ``tb_top`` share their checks (``tests/tb/rx_checks.vh``) and
+take their cases from ``+case`` and ``+repeated_case``. The targets build the
+model cases they need through the model's own rules. ``tb-cases`` regenerates
+the directed link cases and compares them with the committed ones, and
+``tb-calibration-cases`` does the same for the calibration cases. ``tb`` runs
+the five of the receive path, the framer and the top level, and
+``tb-system``. Verilator (``--timing``) runs the testbenches of the receive
+path, the framer, the top level and the system. Icarus (``-g2012``) runs the
+four-state one, which needs it, and the small benches of the timing unit, the
+gap monitor and the register slice. ``tb-framer`` also runs once in Icarus.
 
 Link driver
 -----------
@@ -90,6 +103,20 @@ eight events later one layer (2) gets a bad CRC, and 30 events after the end
 of calibration one pair (17, odd pair of layer 8) is replaced by random bits
 for six events, which must make its layer relock.
 
+Two more runs of ``tb_rx`` send the ``smoke`` case with late frames, clean
+frames that begin while the receivers are still in their eye searches
+(``+frames_after_ns=10000``, and ``+frames_after_ns=11000`` with
+``+core_phase=5 +link_phase=7.5 +link_seed=2``). Each layer starts 3 us after
+the one before, so the first frames arrive from 10 to 50 us, each at another
+point of its layer's search. Until then both pairs of the layer carry random
+bits in which a bit that would complete ``0xE4`` is inverted. These runs have
+no drift and no hook, so the directed checks are left out. When the
+calibration ends, every pair is stepped by 600 ps towards its nearer data
+transition, and the layers must go on delivering for 40 events. The sampling
+point must then still clear the driver's unreliable window (250 ps) and the
+IDDRX2F capture window (60 ps) around the transition, so before the step it
+needs at least 600 + 125 + 30 = 755 ps from the transition.
+
 The checks collect each layer's cells by ``cell_slot`` and compare the event
 when its ``layer_verdict`` comes. A stream belongs to core event ``k`` when
 its ``cell_first`` follows the ``k``-th ``core_event_start``, even when the
@@ -107,9 +134,9 @@ layer, below).
 Check                                                           Rule
 =============================================================== ==========================================================
 case files consistent                                           every layers.hex line is the payload of its two pair frames, or zero when the CRC is bad
-all 28 pairs lock                                               every layer locked within the receiver's bound after core_reset is released: 45 us, or 66 us for the two layers whose payload carries a second marker
+all 28 pairs lock                                               every layer locked within the receiver's bound after core_reset is released: 45 us, or 66 us for the two layers whose payload carries a second marker, and with late frames 60.5 us (45 us and one eye search) after the layer's first frame
 event alignment found                                           one D matches every locked layer
-layer payloads match layers.hex                                 every event of every compared layer: unflagged, the 544 cell bits by slot number and flags 000; flagged, the expected flags; every layer delivers by the end
+layer payloads match layers.hex                                 every event of every compared layer: unflagged, the 544 cell bits by slot number and flags 000; flagged, the expected flags; every layer delivers by the end, with late frames from before the step
 cell stream shape                                               every event of every layer: ``cell_first`` with the first cell, each of the 32 slots exactly once, no cell before the first ``core_event_start`` or between a verdict and the next ``cell_first``, the verdict one cycle after the last cell and at most 60 cycles after ``cell_first``, all 14 verdicts in one cycle
 cell schedule as specified, the same in every layer and event   the first stream has the receiver's order (0, 1, 17, 2, 18 ... 15, 31, 16) in 32 consecutive cycles with the verdict next, its first cell in cycle ``WINDOW_END + 30`` after the event start before it (tb-rx only), and every later stream has the same slots in the same cycles
 bad CRC flags only its layer                                    the hooked layer has flags 001 and carries its own cells, every other compared layer is exact
@@ -120,6 +147,8 @@ false lock recovers at the true offsets                         layer 4 delivers
 disturbed layer relocks once and recovers                       layer 8 delivers again within 40 events after the disturbance, its relock counter stepped by one
 relock leaves the other 27 pairs unchanged                      pairs of other layers keep their status (bit 1 aside) and alignment counters, other layers keep their relock counters, the partner pair keeps its tap and status
 layer_frame_done once per event                                 16 pulses in 16 events for every compared layer
+sampling points clear of the step                               late frames only, every pair at least 755 ps from the nearer transition just before the step
+no error or relock after the step                               late frames only, from two events before the step to the 40th after it, every pair keeps its status (bit 1 aside) and every layer its relock count, and the alignment and CRC counters step only by the markers and CRCs that the case breaks
 =============================================================== ==========================================================
 
 Output framer checks
@@ -260,42 +289,51 @@ Coverage of the requirements and the specification
 The status column says what these testbenches do today. A check listed as
 failing has run and fails on the current RTL, as reported under results.
 
-========================================================================== ================================ =============================================
-Case                                                                       Test                             Status
-========================================================================== ================================ =============================================
-Pair frame, marker, 280-bit halves, CRC-16 of the layer payload            tb-driver, tb-rx case checks     passing
-All 28 pairs lock from the forwarded clock (review R1)                     tb-rx, tb-top                    passing
-Every layer payload delivered bit for bit at a fixed event distance        tb-rx, tb-top                    passing
-Cell stream: each slot once, verdict after the last cell, one schedule     tb-rx, tb-top                    passing in tb-rx
-Bad CRC flags only its layer, counted once                                 tb-rx, tb-top                    passing in tb-rx
-Flagged verdict empties the layer (no 2D cluster, layer sum zero)          unit-cluster                     passing
-Cells out of order or with a repeated address reject the layer             unit-cluster, cluster-smoke      passing
-Rule broken under a flagged verdict keeps the receiver's flags only        unit-cluster, cluster-smoke      passing
-Clusterer takes the receivers' decoding order with any gaps                unit-cluster                     passing
-Clusterer latency fixed from the verdict and within the budget             unit-cluster                     passing
-Relock of one pair leaves the other 27 unchanged (R1)                      tb-rx, tb-top                    passing
-Recovery from a forced false lock on a payload with the marker (R11)       tb-rx, tb-top                    passing
-Repeated payload with the marker once on each pair, second review S3       tb-rx, tb-top                    passing in tb-rx
-Missing marker on one pair flags that pair only                            none                             not yet built (hook exists)
-Frame outside the core window flags both pairs                             tb-rx ``+start_shift=``          not yet built as a check
-Loss and return of the forwarded clock, restart of the edge clock          none                             not yet built (hook exists)
-rx_reset and core_reset alone in mid-traffic, first event after release    none                             not yet built
-Output frame format, marker, CRC, zero field replaced                      tb-framer                        passing
-Output serialization, six pairs, forwarded clock ``1010``                  tb-framer                        passing
-Frame timing, bit 0 seven tx_sclk cycles after the start cycle             tb-framer                        passing
-Both CLKDIVF phases of the framer                                          tb-framer                        passing
-Commit rules (late commit dropped, latest half sent)                       tb-framer                        partly: schedule only
-Idle before enable, in idle slots and after tx_enable drops                tb-framer                        passing
-tx_reset and link_reset alone                                              none                             not yet built
-No unknown control output after reset                                      tb-fourstate                     passing
-Every output frame equal to the model, with truncations                    tb-top                           not yet built (finalize not in the top)
-Latency L constant and at most 120 crossings, in every phase case (R5)     tb-top                           not yet built
-Event phase after bunch clock loss and return, idle outputs (R6)           tb-top                           not yet built (hook exists)
-Seeds, assignment, exactly one 2D cluster, bad table refused (R7)          unit-cluster, model              passing
-Register slice resets with a transfer in flight (R8)                       tb-top                           not yet built
-Spy, playback and SDRAM (R9, R10)                                          none                             not yet built
-Full events at full rate against the model (R3)                            tb-top with model case ``full``  not yet built
-========================================================================== ================================ =============================================
+========================================================================== ========================================== =============================================
+Case                                                                       Test                                       Status
+========================================================================== ========================================== =============================================
+Pair frame, marker, 280-bit halves, CRC-16 of the layer payload            tb-driver, tb-rx case checks               passing
+All 28 pairs lock from the forwarded clock (review R1)                     tb-rx, tb-top                              passing
+Every layer payload delivered bit for bit at a fixed event distance        tb-rx, tb-top                              passing
+Cell stream: each slot once, verdict after the last cell, one schedule     tb-rx, tb-top                              passing in tb-rx
+Bad CRC flags only its layer, counted once                                 tb-rx, tb-top                              passing in tb-rx
+Flagged verdict empties the layer (no 2D cluster, layer sum zero)          unit-cluster                               passing
+Cells out of order or with a repeated address reject the layer             unit-cluster, cluster-smoke                passing
+Rule broken under a flagged verdict keeps the receiver's flags only        unit-cluster, cluster-smoke                passing
+Clusterer takes the receivers' decoding order with any gaps                unit-cluster                               passing
+Clusterer latency fixed from the verdict and within the budget             unit-cluster                               passing
+Relock of one pair leaves the other 27 unchanged (R1)                      tb-rx, tb-top                              passing
+Recovery from a forced false lock on a payload with the marker (R11)       tb-rx, tb-top                              passing
+Repeated payload with the marker once on each pair, second review S3       tb-rx, tb-top                              passing in tb-rx
+Lock on frames that begin during the eye search, then a 600 ps step        tb-rx                                      passing
+Missing marker on one pair flags that pair only                            none                                       not yet built (hook exists)
+Frame outside the core window flags both pairs                             tb-rx ``+start_shift=``                    not yet built as a check
+Loss and return of the forwarded clock, restart of the edge clock          none                                       not yet built (hook exists)
+rx_reset alone, error counters kept, first access after the release        tb-top                                     passing
+core_reset and link_reset alone in mid-traffic, frames after the release   trigger-smoke, tb-system                   passing
+Output frame format, marker, CRC, zero field replaced                      tb-framer                                  passing
+Output serialization, six pairs, forwarded clock ``1010``                  tb-framer                                  passing
+Frame timing, bit 0 seven tx_sclk cycles after the start cycle             tb-framer                                  passing
+Both CLKDIVF phases of the framer                                          tb-framer                                  passing
+Commit rules (late commit dropped, latest half sent)                       tb-framer                                  partly: schedule only
+Idle before enable, in idle slots and after tx_enable drops                tb-framer                                  passing
+tx_reset alone                                                             none                                       not yet built
+No unknown control output after reset                                      tb-fourstate                               passing
+Timing unit strobes, event number and tx_enable for every LINK_START       timing-unit                                passing
+Event phase back at the true frames after a false majority                 timing-unit, tb-system-calibration         passing
+Missing bunch clock edges seen as a gap, none on a clean clock             timing-unit                                passing
+Every output frame equal to the model, with truncations                    tb-system                                  passing
+Latency L constant and within 3.0 us, in every phase case (R5)             tb-system, tb-system-calibration           passing
+Latency and event number kept through resets, gaps and bx resets           tb-system                                  passing
+Event phase after bunch clock loss and return, idle outputs (R6)           tb-system                                  passing
+Seeds, assignment, exactly one 2D cluster, bad table refused (R7)          unit-cluster, model                        passing
+Register slice resets with a transfer in flight (R8)                       top-slice-test, trigger-registers          passing
+Every failed register request returns reg_error and zero data              trigger-registers, tb-top, top-slice-test  passing
+Configuration state left before the core has run                           tb-system-calibration                      passing
+Clock constraints equal to the clock plan of the RTL                       top-pincheck                               passing
+Spy, playback and SDRAM (R9, R10)                                          none                                       not yet built
+Full events at full rate against the model (R3)                            tb-system-long with ``full``               passing in the last long run
+========================================================================== ========================================== =============================================
 
 Cases from the second review
 ----------------------------
@@ -426,6 +464,8 @@ bad CRC flags only its layer                        a receiver that never sets t
 repeated payload with the marker on both pairs      two payload bits of layer 5 changed in the driver only
 forced false lock taken                             false payload computed one bit off
 layer_frame_done once per event                     15 pulses expected
+sampling points clear of the step                   the receiver's previous eye search, in both late-frame runs (5 and 7 of 28 pairs too close)
+no error or relock after the step                   the same receiver, in both runs (536 counter comparisons failed)
 control pins known after reset                      SDRAM data bit 0 (high impedance) added to the pins
 =================================================== ==============================================================
 
@@ -467,6 +507,79 @@ the order check (487 rejections against 64). The guard that fails a run
 without any rejection was seen to fire on a copy of the bench that counts no
 expected rejection.
 
+Timing unit and bunch gap monitor
+---------------------------------
+
+``timing_unit_tb`` (``make timing-unit``) runs ten timing units on ideal
+clocks that share bx_clk, tx_sclk and rx_sclk. They pair up by ``LINK_START``
+(0, 1, 2, 7 as in the image, and 35), and the second unit of each pair gets
+core_clk and link_clk one crossing later, so the two sit in opposite PLL B
+cases. The bench plays the receivers' ``layer_frame_done``, one pulse per
+layer and 72-cycle rx_sclk frame in a cycle that the scenario sets, or none.
+It keeps its own count of the event edges since the last acquisition and
+traces every link strobe back to the event edge at its place in the
+specification's table (Latency, Event-start strobes).
+
+================== =====================================================================================================
+Scenario           Layer completions and disturbances
+================== =====================================================================================================
+``number``         all 14 layers in cycle 40, a bx_reset of 300 ns, then all layers in cycle 50 from 12 slots after the new acquisition
+``spread``         5 layers in cycle 40, 2 in 41 and 7 in 43, then layer 13 absent for 30 slots
+``spread_drift``   7 layers in cycle 40 and 7 in 41, rx_sclk 5.0 ns after bx_clk (``+rx_offset=5.0``) and then
+                   drifted 8 ns to either side at 10 ps per cycle, layer 13 absent for 30 slots at each end
+``false_alone``    layer 4 in cycle 35, 7 cycles ahead of the other 13 in cycle 42, which then stay away for 20 slots
+``false_majority`` three runs, ``+false_cycle`` 33, 18 and 19: layers 0 to 8 in that cycle through the acquisition
+                   and 20 slots more, absent for 30 slots, then in cycle 40 with the others for 40 slots
+================== =====================================================================================================
+
+============================================================== ====================================================================
+Check                                                          Rule
+============================================================== ====================================================================
+phase acquired                                                 within 40 slots of the start and of the bx_reset release
+event number, LINK_START n                                     one check per ``LINK_START``: every link strobe after the acquisition carries the bench's count at its event edge, in both PLL B cases
+acquired link strobes in both PLL B cases                      at least 3 such strobes for every ``LINK_START`` in each case
+link strobe placed from its event edge                         every link strobe from one slot after the acquisition lies at the place of an event edge
+phase_case against the clock phases                            valid bit set, and the core and link bits equal to the cases of the strobe's event edge
+event number 0 while the phase is not acquired                 every link strobe of a slot after ``phase_acquired`` dropped, until it rises again
+tx_enable rises at the fourth tx strobe after phase_acquired   low in the first three tx strobes after the acquisition, high from the fourth, and rising only in a strobe cycle (a strobe within three tx_sclk cycles of the acquisition may count as the first or not, because the level crosses two or three flip-flops)
+tx_enable low while phase_acquired is low                      low from 4.5 tx_sclk cycles after the drop
+latency register nonzero after the first acquisition           every bx_clk edge from the first acquisition on, through the bx_reset
+phase_acquired held through relocks                            ``spread``, ``spread_drift`` and ``false_alone``, every bx_clk edge after the acquisition
+event edge fixed through relocks                               the same scenarios, every event edge after the acquisition within 10 ps of the first, modulo 600 ns
+event edge placed from the true frames                         at the end, and in ``false_majority`` from an acquisition taken after the layers returned: h of 3 to 5, and the edge 2.75 to 5.75 rx_sclk cycles after the arrival and h - 0.25 to h + 0.75 cycles after it
+latency register reads the design figure                       at the end, ``OUTPUT_BX + floor((h + ARRIVAL_RX) / 3) + 1`` with 89 and 78
+============================================================== ====================================================================
+
+Each check was seen to fail, on an earlier version of the timing unit or on
+a plant. The previous version of the timing unit fails ``event number,
+LINK_START 35`` and the tx_enable check in every scenario, the placement from
+the true frames in ``number`` and ``false_majority``, and the nonzero latency
+register in ``number``. ``+plant_number`` adds one to the event count of one
+unit (``LINK_START`` 2) six slots after the acquisition and fails its event
+number check.
+
+``bunch_gap_tb`` runs ``bunch_gap_monitor`` alone. Its eth_clk is 100 ppm
+fast, so the sampling phase sweeps across the bunch clock, and every edge of
+the bunch clock has its own jitter of up to 0.5 ns either way. The two runs
+take duty cycles of 36% and 64%. Between 20,000 clean periods at either end,
+the bench leaves out one rising edge, one falling edge, two periods and three
+periods, each followed by 500 clean periods.
+
+=================================== ================================================================================
+Check                               Rule
+=================================== ================================================================================
+no gap on a clean bunch clock       gap low on every eth_clk cycle outside the fault windows
+gap on one missing rising edge      exactly one gap pulse, rising from 3 eth_clk cycles into the long level to 6 cycles after it ends, and held for 255 cycles or longer, at most the level's length in cycles plus 256
+gap on one missing falling edge     the same
+gap on two missing periods          the same
+gap on three missing periods        the same
+=================================== ================================================================================
+
+``+plant_no_fault`` sends clean periods in place of the faults and fails the
+four gap checks, and so does the monitor built with a hold of 200 cycles
+(``HOLD``), on the length of the pulse. A copy of the monitor that takes three
+equal samples for a gap fails all five.
+
 Trigger path tests
 ------------------
 
@@ -507,10 +620,72 @@ check was written when the tables were write-only and expected an error; it
 now expects the written value. Seen failing: the old framer with a link reset
 (four mixed frames with a valid CRC), the old trigger path with core resets
 (95 wrong frames with a valid CRC), and the geometry read before the read
-port was wired (data zero). On the earlier schedule (``LINK_START`` 12,
-``READ_OFFSET`` 53) a linker start one link cycle earlier and a decision one
-tx_sclk cycle earlier each failed their margin checks; the present schedule
-was not planted that way.
+port was wired (data zero). On the present schedule a linker start one link
+cycle early (``LINK_START`` 6) fails the margin from the sorter commit (354 of
+354), and a decision one tx_sclk cycle early (``READ_OFFSET`` 43) fails the
+fixed offsets (271 of 271), both with core and tx in case 1. Both pass in case
+0.
+
+Failed requests
+~~~~~~~~~~~~~~~
+
+Every way in which a request can fail must complete with ``reg_error`` and
+zero read data (Interface, Register bus). ``trigger_registers_tb`` and
+``tb_top`` check every such reply, expected or not, and put each expected
+failure right after a good read of a nonzero word, so that data held over
+from that read would show. ``trigger_registers_tb`` covers the eth_clk
+registers and the core, link, tx and mem blocks. ``tb_top`` covers the bx and rx
+blocks while the receive checks run, from the moment pair 0 is locked and the
+latency register is set, without changing anything those checks see. After
+the receive checks it holds the bx and then the rx domain in reset through
+run control, reads the 56 receiver error counters (28 alignment, 14 CRC and
+14 relock counters) after the rx reset, and then asserts the board reset for
+1 us.
+
+============================================ ========================================================================
+Check                                        Rule
+============================================ ========================================================================
+failed requests return zero read data        every reply with ``reg_error`` in the run
+nonzero word read before each failure        the read before each expected failure returns known nonzero data without an error
+read-only register written                   ``0x0000``, ``0x0008``, ``0x0020``, ``0x0024`` and ``0x0028``, and in ``tb_top`` ``0x000C``, ``0x002C``, ``0x0100``, ``0x0200``, ``0x0300`` and ``0x0400``
+unmapped or misaligned address               a read and a write of each: ``0x0018``, ``0x001C``, ``0x0030``, ``0x00FC``, ``0x0100_0000``, ``0xFFFF_FFFC``, ``0x0002``, ``0x0005``, ``0x0020_0001`` and a geometry word plus 2, and in ``tb_top`` the holes of the rx blocks (``0x0170``, ``0x01FC``, ``0x0270``, ``0x02FC``, ``0x0338``, ``0x037C``, ``0x03B8``, ``0x03FC``) and ``0x0102``
+unit not built                               the first and last word of the tx and mem windows
+geometry address outside the tables          layers 14 and 15, word 3 of an entry, ``0x0012_0000`` and ``0x001F_FFFC``
+electron table address out of range          ``0x0020_4000`` and ``0x002F_FFFC``
+domain in reset                              the core, link, tx and mem domains held in reset from run control, each block's registers then read and written, and in ``tb_top`` the bx registers and the rx status and counters
+domain entering reset during a request       PLL B drops three eth_clk cycles into a read of a geometry word and of an electron entry, so core and link enter reset while the request is in the slice
+table access outside the configuration state a geometry read, a geometry write and an electron write after the run started
+error counters nonzero before the resets     ``tb_top``: some alignment, CRC and relock counters and the request error count (``0x0028``) are nonzero
+rx reset keeps the error counters            ``tb_top``: each of the 56 counters reads at least its value from just before the rx reset
+board reset clears every error counter       ``tb_top``: ``0x0028``, ``0x0024`` and ``0x0020``, read first, and the 56 receiver counters all read zero
+register bus answers after the board reset   ``tb_top``: the identifier reads back, and the rx domain leaves reset within 10 us
+run control written                          ``tb_top``: every run control write completes without an error
+register bus answers every request           ``tb_top``: no request waits more than 4,000 eth_clk cycles for ``reg_done``
+============================================ ========================================================================
+
+A read in the first cycles after a domain leaves reset may fail, as the
+register slice protocol allows, so ``tb_top`` repeats it for up to 1 us.
+Against the previous version of the register path, ``trigger_registers_tb``
+fails four of these checks: zero read data (18 of 73 failed replies),
+read-only register written (3 of 5), geometry address outside the tables
+(12 of 12) and table access outside the configuration state (2 of 3).
+``tb_top`` fails zero read data (2 of 30), read-only register written (2 of
+6) and the clearing by the board reset (1 of 4) there. The other checks of
+the table passed on that RTL and have not been seen to fail.
+
+``tb_register_slice`` (``make top-slice-test``) runs one slice in Icarus
+under 3,000 random requests with near and far resets, bursts of the shortest
+far resets and stops of the far clock, at far clocks of 120, 100, 60 and
+40 MHz. Word 15 of its far side refuses every access and still drives its
+nonzero content. A request answered normally must have been carried out
+exactly once and a read must return the register's value. A refusal by the
+far side must come back as an error, and every error that the slice makes
+itself must carry zero read data. A run passes only with more than 300
+normal replies, some refusals, some errors of the slice itself and some
+requests lost to a near reset. A copy of the slice without the reload at the
+far release must fail. Copies that return the last acknowledged data with
+their own error, or that drop the far side's error, were seen to fail at
+60 MHz.
 
 System testbench
 ----------------
@@ -532,27 +707,29 @@ exactly one of the last 16 sent events fixes the pairing. Every later frame
 belongs to the event sent a whole number of 600 ns periods later, so a frame
 that is dropped, repeated or late by an event fails the comparison even when
 neighbouring events are equal. The event number field is masked for the
-comparison and checked to step by one.
+comparison and checked to step by one per event, also across the resets that
+keep the event phase.
 
 The latency of every compared frame is counted as the specification defines
-it. The bench keeps the time of every rising edge of the bunch clock at
-``bx_clk_in`` and takes ``L = i(t_out) - i(t_in)``, with ``t_in`` the first
-marker bit of the event's earliest pair (from the driver's own timeline)
-and ``t_out`` the first edge of the forwarded output clock, at which bit 0
-of the frame leaves ``tx_data[0]``. L must be the same for every event of a
-run, at most 120, and equal to the latency register (``0x000C``) for every
-event whose first marker bit comes 2.1 to 12.5 ns after a bunch clock edge.
-The register is read after every acquisition. The runs use a link phase of
-6 ns, so every event is inside that window, except one run at 14 ns, which
-checks only that L stays the same.
+it, ``L = i(t_out) - i(t_in)``, with ``t_in`` the first marker bit of the
+event's earliest pair (from the driver's own timeline) and ``t_out`` the
+first edge of the forwarded output clock, at which bit 0 of the frame leaves
+``tx_data[0]``. The bench counts the crossings on the nominal 25 ns grid of
+the bunch clock, so an edge that is missing in a gap still counts. L must be
+the same for every event of a run and equal to the latency register
+(``0x000C``) for every event whose first marker bit comes 2.1 to 12.5 ns
+after a bunch clock edge. The register is read after every acquisition. The
+requirement's 3.0 us is checked in time: ``t_out - t_in`` plus an output
+delay of 16 ns must be at most 3,000 ns for every compared frame. The runs
+use a link phase of 6 ns, so every event is inside that window, except one
+run at 14 ns, which checks only that L stays the same.
 
 Frames of events sent before the links locked, before the configuration
 state was left or before the event phase was acquired are not compared.
 Around a bunch clock loss the events from 200 crossings before the loss until
-the phase is acquired again are left out, and around a loss of PLL B lock the
-events from 200 crossings before it until 1 us plus twice the PLL lock time
-after it ends. The frames that come out for these events are counted as
-skipped.
+the phase is acquired again are left out, and the frames that come out for
+them are counted as skipped. Every other frame is compared, through a loss
+of PLL B lock and the disturbances below as well.
 
 Cases
 ~~~~~
@@ -602,66 +779,150 @@ outputs idle from 1 us into the loss until the phase is acquired again. A
 loss of PLL B lock alone (``+pll_b_unlock_after=N``, 500 ns) resets core and
 link only.
 
-======================= ===================================================================== ======== ================
-Target                  Run                                                                   Events   PLL B, CLKDIVF
-======================= ===================================================================== ======== ================
-``tb-system`` (CI)      CI case, links started after the configuration, bunch clock loss      96       0 and 0,
-                        after 32 frames, PLL B relock after 64                                         then 1 and 1
-``tb-system-long``      ``full``, links running during the configuration                      3,000    1 and 1
-                        CI case, bunch clock loss after 32 frames                             96       1 and 0, then 0 and 1
-                        CI case, PLL B relock after 32 frames                                 96       0 and 1, then 1 and 1
-                        CI case, link phase 14 ns, bunch clock loss after 32 frames           96       1 and 1, then 0 and 0
-``tb-system-planted``   one short run per planted fault, listed below                         16 or 64 drawn at random
-======================= ===================================================================== ======== ================
+============================== ===================================================================== ======== ================
+Target                         Run                                                                   Events   PLL B, CLKDIVF
+============================== ===================================================================== ======== ================
+``tb-system`` (CI)             CI case, links started after the configuration, bunch clock loss      96       0 and 0,
+                               after 32 frames, PLL B relock after 64                                         then 1 and 1
+                               CI case, links started after the configuration, disturbances          96       1 and 1
+``tb-system-long``             ``full``, links running during the configuration                      3,000    1 and 1
+                               CI case, bunch clock loss after 32 frames                             96       1 and 0, then 0 and 1
+                               CI case, PLL B relock after 32 frames                                 96       0 and 1, then 1 and 1
+                               CI case, link phase 14 ns, bunch clock loss after 32 frames           96       1 and 1, then 0 and 0
+                               CI case, disturbances                                                 96       0 and 1
+``tb-system-calibration`` (CI) ``false_260``, bx reset after 24 frames                               48       0 and 0
+                               ``false_202``, bx reset after 24 frames                               48       1 and 1
+                               configuration state left before the bunch clock starts                none     drawn at random
+``tb-system-planted``          one short run per planted fault, listed below                         16 or 64 drawn at random
+============================== ===================================================================== ======== ================
 
 A run passes when every check passed and no assertion of the RTL fired (a
-``%Error`` line). The targets also require every run to report the same
-latency. The table load takes 2.84 of the 3.03 ms that a CI run simulates
-but only about 50 s of its wall time, because the links, which dominate the
-simulation, are held until the configuration state is left. The long run
-keeps them running, as a front end would.
+``%Error`` line). The targets also require every run that compares frames to
+report the same latency. The table load takes 2.84 of the 3.03 ms that a CI
+run simulates but only about 50 s of its wall time, because the links, which
+dominate the simulation, are held until the configuration state is left. The
+long run keeps them running, as a front end would.
+
+Disturbances
+~~~~~~~~~~~~
+
+A run can list resets from run control and gaps of the bunch clock, each
+after a number of compared frames and at a set time after the first bit of
+the next output frame (``+link_reset_after``, ``+core_link_reset_after``,
+``+bunch_gap_after`` with ``+bunch_gap_periods`` and ``+bx_reset_after``, each
+a list separated by commas, with the times in the matching ``_offset_ns``
+lists). A run control write lands within 8 ns of its time. A link reset, or a
+core and link reset, is held for 100 ns and a bx reset for 1 us. A gap
+removes the bunch clock at its pin for two or three periods from the first
+rising edge after its time.
+
+========================== ========================== ==========================
+Disturbance                ``tb-system``              ``tb-system-long``
+========================== ========================== ==========================
+link reset                 after 16 frames, 100 ns    none
+core and link reset        after 28 frames, 100 ns    after 80 frames, 100 ns
+bunch clock gap, 2 periods after 44 frames, 100 ns    after 16 frames, 300 ns
+bunch clock gap, 3 periods after 56 frames, 100 ns    after 32 frames, 300 ns
+bx reset                   after 68 frames, 128 ns    after 48 frames, 153 ns
+bx reset                   after 80 frames, 553 ns    after 64 frames, 528 ns
+========================== ========================== ==========================
+
+While a disturbance runs, every reset and every new acquisition that it brings
+excuses from "one frame per event" the slots that it may cost (specification,
+Latency, Lost events and Output framer). Such a window reaches back 3.6 us
+from the assertion, for the events still in the linkers, finalize and the
+framer. It reaches forward from the release by 2.2 us for a link reset, 6.6 us
+for a core reset and 0.6 us for a tx reset, and up to the acquisition when the
+phase is taken again. If the phase drops within 10 us of a gap, the bench
+waits for the new acquisition. After each disturbance the latency register
+must read its figure from before, and 8 frames must be compared within 40 us.
+A link reset, a core and link reset and a PLL B relock keep the event phase,
+so the event number must go on counting across them.
+
+Calibration
+~~~~~~~~~~~
+
+``make tb-system-calibration`` runs the image on two committed cases,
+``tests/cases/calibration/false_260`` and ``false_202``, written by
+``make_calibration.cpp`` on the model's library (``make
+tb-calibration-cases`` writes them again and compares). Each begins with one
+calibration event, which the driver repeats until the event phase is first
+acquired. In it nine layers (0, 2, 3, 5, 6, 8, 9, 11 and 13) carry the marker
+a second time, 260 or 202 bits after the true one on both pairs, and the 280
+bits behind the second marker form a payload with a good CRC. The other five
+layers carry an ordinary event. From the second event after the acquisition
+the driver sends the 16 ordinary events of the case in turn. The links start
+47 ns into an event (``+link_start_phase=47``), which puts the second marker
+ahead of the true one in the receivers' candidate search. The nine layers
+therefore lock at their false frames first and are the majority at the first
+acquisition, and the ordinary events must make them relock at the true
+frames. Frames are compared from the later of the 32nd ordinary event and two
+events after the phase is acquired again, and each run has a bx reset after
+24 compared frames.
+
+The third run leaves the configuration state while the bunch clock, and with
+it core_clk, is still absent at power-up (``+early_configuration_exit`` and
+``+bunch_clock_absent``). The bunch clock starts 2 us after the run control
+write. The table check must then run after the core reset and end with the run
+started or refused, no earlier than its 3,587 core_clk cycles after the last
+release of the core reset.
 
 Checks
 ~~~~~~
 
-=================================================== ===================================================================================
-Check                                               Rule
-=================================================== ===================================================================================
-case complete                                       frames, pair frames, 14 geometry tables, electron table and registers read, every frame with its marker
-register bus answers                                identifier ``0x43414C4F`` and run control in the configuration state
-tables loaded without error                         every one of the 25,600 table writes completes without ``reg_error``
-tables read back                                    6 cells of every layer and 13 electron entries read back as written
-cone radius and seed threshold set                  both written and read back
-configuration state left                            the run control write completes without an error
-table accepted                                      40 us later run control bit 0 and status bit 0 (table error) are clear
-table write refused outside the configuration state a geometry write then completes with ``reg_error``
-all 28 pairs lock                                   every pair status shows its layer locked within 200 us of the configuration
-event phase acquired                                ``phase_acquired`` within 250 us of the configuration
-latency register read                               the latency register answers without an error and is not zero, after every acquisition
-frames match an event of the case                   one of the first 8 compared frames matches exactly one of the last 16 sent events
-frame marker                                        every decoded frame, bits 1696 to 1711 are ``0xC5A3``
-frame CRC                                           every decoded frame, bits 1712 to 1727 are the CRC of bits 0 to 1711 as received
-frame matches frames.hex                            every compared frame, event number masked, bit for bit, the first differing field named
-event number steps by one                           between compared frames, by the distance of their events, a bunch clock loss aside
-latency the same for every event                    every compared frame has the L of the first
-latency at most 120 crossings                       every compared frame
-latency equals the latency register                 every compared frame whose first marker bit is 2.1 to 12.5 ns after its crossing
-first marker bit outside the exact window           in the run at 14 ns instead of the check above, every compared frame's first marker bit is outside that window
-one frame per event, none dropped                   every event from the first to the last compared one has exactly one frame, the excluded events aside
-all wanted events compared                          the run compared the number of frames it asked for
-outputs idle while the bunch clock is lost          every 10 ns from 1 us into the loss until the phase is acquired again, clock and data low
-frames resume after the bunch clock loss            at least 8 frames compared for events sent after the loss
-frames resume after the PLL B relock                at least 8 frames compared for events sent after the relock
-=================================================== ===================================================================================
+===================================================== ===================================================================================
+Check                                                 Rule
+===================================================== ===================================================================================
+case complete                                         frames, pair frames, 14 geometry tables, electron table and registers read, every frame with its marker
+register bus answers                                  identifier ``0x43414C4F`` and run control in the configuration state
+tables loaded without error                           every one of the 25,600 table writes completes without ``reg_error``
+tables read back                                      6 cells of every layer and 13 electron entries read back as written
+cone radius and seed threshold set                    both written and read back
+configuration state left                              the run control write completes without an error
+table accepted                                        40 us later run control bit 0 and status bit 0 (table error) are clear
+table write refused outside the configuration state   a geometry write then completes with ``reg_error``
+all 28 pairs lock                                     every pair status shows its layer locked within 200 us of the configuration
+event phase acquired                                  ``phase_acquired`` within 250 us of the configuration
+latency register read                                 the latency register answers without an error and is not zero, after every acquisition
+frames match an event of the case                     one of the first 8 compared frames matches exactly one of the last 16 sent events
+frame marker                                          every decoded frame, bits 1696 to 1711 are ``0xC5A3``
+frame CRC                                             every decoded frame, bits 1712 to 1727 are the CRC of bits 0 to 1711 as received
+frame matches frames.hex                              every compared frame, event number masked, bit for bit, the first differing field named
+event number steps by one                             between compared frames while the phase stays acquired, by the distance of their events, when no link or core reset came within 3 us before the earlier frame
+event number kept through resets that keep the phase  the same rule when a link reset, a core reset or a PLL B relock came within those 3 us
+latency the same for every event                      every compared frame has the L of the first
+first input bit to first output bit at most 3,000 ns  every compared frame, from the first marker bit to bit 0 at ``tx_data[0]``, with 16 ns of output delay added
+latency equals the latency register                   every compared frame whose first marker bit is 2.1 to 12.5 ns after its crossing
+first marker bit outside the exact window             in the run at 14 ns instead of the check above, every compared frame's first marker bit is outside that window
+one frame per event, none dropped                     every event from the first to the last compared one has exactly one frame, the excluded and excused events aside
+all wanted events compared                            the run compared the number of frames it asked for
+outputs idle while the bunch clock is lost            every 10 ns from 1 us into the loss until the phase is acquired again, clock and data low
+frames resume after the bunch clock loss              at least 8 frames compared for events sent after the loss
+frames resume after the PLL B relock                  at least 8 frames compared for events sent after the relock
+disturbance settings read                             every list of disturbances reads as numbers separated by commas
+bunch clock gap as planned                            only the rising edges before and after the gap reach the pin
+latency kept after a bunch clock gap                  every frame that leaves after the gap has the L of the first
+latency register keeps its figure after a bx reset    every read that completes in the 6 us after the release returns the figure from before, never 0
+latency register unchanged after a disturbance        read once the disturbance is over, the figure from before it
+frames resume after each disturbance                  at least 8 frames compared within 40 us after each disturbance
+false frames lock a majority of the layers            32 events after the first ordinary event, at least 8 of the 9 layers with a second marker, and no other layer, have stepped their relock counters since the acquisition
+layers locked again 32 events after the calibration   every pair locked at the end of the 32nd ordinary event (specification, Link receivers, Lock time)
+latency equals the design figure                      every compared frame has the L of ``+design_latency`` (117)
+configuration state left while the core is in reset   early exit: the identifier reads back, status shows the core domain in reset, and run control bit 0 is cleared and reads back, all without an error
+table check runs after the core reset                 early exit: status bit 7 seen within 150 us after the bunch clock starts
+run starts or is refused after the table check        early exit: status bit 8, or bits 0 and 9, once bit 7 has cleared, at least 35.87 us after the last release of the core reset
+===================================================== ===================================================================================
 
 Results of the system runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both targets ran on the RTL of the commit that changed this section last
-(Verilator 5.046, ``+verilator+seed+1``, ``+pll_lock_ns=2000``).
-``make tb-system-long`` took 25 min 47 s of wall time, most of it the 3,000
-heavy events of the first run after 2.9 ms of table load. ``make tb-system``
-took 4 min 27 s with its build in the parallel CI run.
+Every run used Verilator 5.046, ``+verilator+seed+1`` and
+``+pll_lock_ns=2000``. The rows of ``tb-system-long`` come from an earlier
+RTL, before the disturbances, the calibration runs and the time limit were
+added, and have not been repeated on the present one. ``make
+tb-system-long`` took 25 min 47 s of wall time then, most of it the 3,000
+heavy events of the first run after 2.9 ms of table load. The CI rows come
+from runs on the present RTL.
 
 ========================================= ============ ========== ========= ============ ============================
 Run                                       Compared     Matching   Latency   Register     Phase case (0x002C)
@@ -670,39 +931,44 @@ Run                                       Compared     Matching   Latency   Regi
 CI case, bunch clock loss                 96           96         117       117          1001, then 1000
 CI case, PLL B relock                     96           96         117       117          1110, then 1000
 CI case, link phase 14 ns, loss           96           96         117       117          1000, then 1001
-``make tb-system`` (CI)                   96           96         117       117          1111, then 1110
+``make tb-system``, loss and relock       96           96         117       117          1111, then 1110
+``make tb-system``, disturbances          96           96         117       117          1000
+``false_260``                             48           48         117       117          1111
+``false_202``                             48           48         117       117          1110, then 1000
 ========================================= ============ ========== ========= ============ ============================
 
-Phase case bits are tx_sclk (bit 0), core_clk (1), link_clk (2) and valid
-(3), so both cases of every domain were run. The latency stayed at 117
-crossings on every compared event of every run, across each relock, and the
-3,000 events of the first run (the 2,000 of the case, then its first 1,000
-again, since the link driver repeats a case) went through at one event per
-600 ns with no
-frame missing, repeated or late. The run at 14 ns has its input phase
-outside the window in which the register is exact, so there the register is
-compared with no frame, as specified. Each run with a loss or a relock has
-one partial frame, the frame on the wire when the bunch clock stopped or
-the link reset came, which the specification lets the image cut.
+Phase case bits are tx_sclk (bit 0), core_clk (1), link_clk (2) and valid (3),
+so both cases of every domain were run. The latency stayed at 117 crossings on
+every compared event of every run, across each relock, and the 3,000 events of
+the first run (the 2,000 of the case, then its first 1,000 again, since the
+link driver repeats a case) went through at one event per 600 ns with no frame
+missing, repeated or late. The run at 14 ns has its input phase outside the
+window in which the register is exact, so there the register is compared with
+no frame, as specified. Each run with a loss or a relock has one partial
+frame, the frame on the wire when the bunch clock stopped or the link reset
+came, which the specification lets the image cut, and the run with
+disturbances has one for each of its six. In the CI runs the first output bit
+left 2,939.3 to 2,944.7 ns after the first input bit, output delay included,
+against the 3,000 ns of the requirement.
 
 The events excused from "one frame per event" are those sent from 5 us
 before a bunch clock loss until the phase is acquired again, from 5 us before
 a PLL B unlock until 1 us plus 12 event slots after the release of the core
 reset that follows it (the specification's rule for lost events idles the
 slots up to the eleventh core strobe after the release), and the same after
-the core reset of a bunch clock loss. Frames inside those windows are not
-compared either.
+the core reset of a bunch clock loss. Frames inside the window of a bunch
+clock loss are not compared either, while those around a PLL B unlock are.
 
 Earlier builds of the image failed four checks, each fixed since and each
-passing on the runs above: after a PLL B relock the frames of about 50
-events had all cluster words zero (a core reset restarted the receivers'
-edge clocks, specification Design review T3); after a bunch clock loss one
-event differed in one cluster energy (a core reset left entries of the
-clusterers' cell map that a later event took for its own, and the clusterer
-now clears its map after every core reset); the trigger path's own
-assertions fired in the long slot while the event phase is acquired (they now
-skip a slot longer than 600 ns); and geometry table reads completed with an
-error (the tables now read back in the configuration state).
+passing on the runs above: after a PLL B relock the frames of about 50 events
+had all cluster words zero (a core reset restarted the receivers' edge clocks,
+specification Design review T3); after a bunch clock loss one event differed
+in one cluster energy (a core reset left entries of the clusterers' cell map
+that a later event took for its own, and the clusterer now clears its map
+after every core reset); the trigger path's own assertions fired in the long
+slot while the event phase is acquired (they skip every slot that is not 600
+ns long, including the strobe cycle that ends it); and geometry table reads
+completed with an error (the tables now read back in the configuration state).
 
 System checks seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -710,37 +976,96 @@ System checks seen to fail
 ``make tb-system-planted`` runs each planted fault and requires its check to
 report a failure after it ran (a check that never ran does not count). The
 plants are plusargs of the bench, or bad inputs that the bench already
-accepts. Each row below was seen to fail in a run of the target, 17 of them
-on the build of the long runs and the other five on the later CI build. The
-missing case had first run on to the time limit of its run, and the bench
-now stops at once when the case is incomplete. A planted run takes 2 to 6
-min, the target about an hour.
+accepts. The first 22 planted rows were seen to fail in runs of the target, 17
+of them on the build of the long runs and five on a later CI build. The last
+14, from the time limit on, were seen to fail on the present RTL with the
+target's own command lines. The missing case had first run on to the time
+limit of its run, and the bench now stops at once when the case is incomplete.
+A planted run on the CI case takes 2 to 6 min.
 
-=================================================== ==================================================================================
-Check                                               Planted fault
-=================================================== ==================================================================================
-frame matches frames.hex                            ``+plant_flip_event=30 +plant_flip_bit=700``, one bit of one expected frame inverted
-one frame per event, none dropped                   ``+plant_lost_frame=5``, the fifth compared frame not counted
-latency equals the latency register                 ``+plant_register_offset=1``, register taken one higher
-latency the same for every event                    ``+plant_latency_step=1``, one crossing added to every odd event
-frame CRC                                           ``+plant_received_bit=1720``, one received CRC bit inverted
-frame marker                                        ``+plant_received_bit=1700``, one received marker bit inverted
-register bus answers                                ``+plant_identifier=43414C4E``, identifier expected one lower
-cone radius and seed threshold set                  ``+plant_radius=95``, 95 written and 96 expected back
-table accepted                                      ``+geometry=tests/cases/geometry_bad``, the inconsistent table of layer 3
-table write refused outside the configuration state ``+plant_stay_in_configuration``, run control bit 0 written as 1
-configuration state left                            ``+plant_control_address=8``, run control written at the status address
-all 28 pairs lock                                   ``+plant_dead_pair=3``, pair 3 carries random bits for the whole run
-outputs idle while the bunch clock is lost          ``+plant_idle_from_start``, idle required from 1 us before the loss
-case complete                                       a case folder that does not exist
-all wanted events compared                          2,000 events asked for in 3 ms
-frames resume after the bunch clock loss            a bunch clock loss of 1 ms that outlasts the run
-event phase acquired                                ``+plant_dead_bunch``, no bunch clock at all
-frames match an event of the case                   ``+plant_flip_event=-2 +plant_flip_bit=5``, a bit of every expected frame inverted
-first marker bit outside the exact window           ``+outside_register_window`` at the link phase of 6 ns
-latency register read                               ``+plant_dead_bunch``, so the bx domain stays in reset
-frames resume after the PLL B relock                a loss of PLL B lock of 1 ms that outlasts the run
-tables loaded without error                         ``+plant_no_wait``, tables written before core_clk is out of reset
-latency at most 120 crossings                       none, it failed on an earlier build of the image (121 crossings on all 96 events of the CI run)
-tables read back                                    none planted, it failed on earlier builds, whose geometry reads completed with an error
-=================================================== ==================================================================================
+===================================================== ===================================================================================
+Check                                                 Planted fault
+===================================================== ===================================================================================
+frame matches frames.hex                              ``+plant_flip_event=30 +plant_flip_bit=700``, one bit of one expected frame inverted
+one frame per event, none dropped                     ``+plant_lost_frame=5``, the fifth compared frame not counted
+latency equals the latency register                   ``+plant_register_offset=1``, register taken one higher
+latency the same for every event                      ``+plant_latency_step=1``, one crossing added to every odd event
+frame CRC                                             ``+plant_received_bit=1720``, one received CRC bit inverted
+frame marker                                          ``+plant_received_bit=1700``, one received marker bit inverted
+register bus answers                                  ``+plant_identifier=43414C4E``, identifier expected one lower
+cone radius and seed threshold set                    ``+plant_radius=95``, 95 written and 96 expected back
+table accepted                                        ``+geometry=tests/cases/geometry_bad``, the inconsistent table of layer 3
+table write refused outside the configuration state   ``+plant_stay_in_configuration``, run control bit 0 written as 1
+configuration state left                              ``+plant_control_address=8``, run control written at the status address
+all 28 pairs lock                                     ``+plant_dead_pair=3``, pair 3 carries random bits for the whole run
+outputs idle while the bunch clock is lost            ``+plant_idle_from_start``, idle required from 1 us before the loss
+case complete                                         a case folder that does not exist
+all wanted events compared                            2,000 events asked for in 3 ms
+frames resume after the bunch clock loss              a bunch clock loss of 1 ms that outlasts the run
+event phase acquired                                  ``+plant_dead_bunch``, no bunch clock at all
+frames match an event of the case                     ``+plant_flip_event=-2 +plant_flip_bit=5``, a bit of every expected frame inverted
+first marker bit outside the exact window             ``+outside_register_window`` at the link phase of 6 ns
+latency register read                                 ``+plant_dead_bunch``, so the bx domain stays in reset
+frames resume after the PLL B relock                  a loss of PLL B lock of 1 ms that outlasts the run
+tables loaded without error                           ``+plant_no_wait``, tables written before core_clk is out of reset
+tables read back                                      none planted, it failed on earlier builds, whose geometry reads completed with an error
+first input bit to first output bit at most 3,000 ns  ``+plant_time_ns=100``, 100 ns added to every measured time
+event number kept through resets that keep the phase  ``+link_reset_after=4 +plant_number_step=1``, event number taken one higher in that check
+bunch clock gap as planned                            ``+bunch_gap_after=4 +plant_gap_edges=1``, one edge more expected
+latency kept after a bunch clock gap                  ``+bunch_gap_after=4 +plant_gap_latency=1``, one crossing added after the gap
+latency register keeps its figure after a bx reset    ``+bx_reset_after=4 +plant_zero_read=3``, the third read after the release taken as 0
+latency register unchanged after a disturbance        ``+link_reset_after=4 +plant_register_step=1``, register taken one higher after the reset
+frames resume after each disturbance                  ``+link_reset_after=4 +plant_reset_left=1000``, the release leaves the tx domain in reset
+disturbance settings read                             ``+link_reset_after=4,x``, a list with a letter in it
+false frames lock a majority of the layers            ``false_260`` with ``+plant_no_calibration``, ordinary events from the start
+layers locked again 32 events after the calibration   ``false_260`` with ``+plant_relock_bound=8``, relock required within 8 events
+latency equals the design figure                      ``false_260`` with ``+design_latency=118``
+configuration state left while the core is in reset   early exit with ``+plant_bunch_clock_early``, the bunch clock running from the start
+table check runs after the core reset                 early exit with ``+plant_stay_in_configuration``, run control bit 0 written as 1
+run starts or is refused after the table check        early exit with ``+early_limit_us=20``, 20 us allowed for the check
+===================================================== ===================================================================================
+
+Constraints and planted faults
+------------------------------
+
+``make top-pincheck`` writes the LPF afresh from ``tools/make_lpf.py`` and
+compares it with the committed one, then checks it with
+``tools/check_lpf.py`` against the pin rules and against the clock plan. The
+plan is computed from the PLL and divider settings of the RTL as yosys
+elaborates it (``--design``). Every ``FREQUENCY`` line must name a net that a
+clock input or a clock cell drives and give the frequency of the plan, and
+every clock of the plan must have its line. The check must pass on the LPF
+and fail on each of eight broken copies.
+
+================== =================================================================
+Copy               Fault
+================== =================================================================
+no_locate          ``rx_data[5]`` without its SITE
+wrong_bank         ``led[0]`` in bank 0
+not_true_lvds      ``tx_data[0]`` on a pin that is not a true LVDS output pair
+split_layer        ``rx_data[9]`` and ``rx_data[16]`` swapped, so layer 4 spans two banks
+unparsed           an IOBUF line without its semicolon
+slow_clock         core_clk at 50 MHz
+no_clock           the line of mem_shift_clk left out
+renamed_clock      link_clk renamed linker_clk
+================== =================================================================
+
+``make top-pack`` fails when nextpnr reports that a user clock constraint
+overrides a derived one ("Overriding derived constraint"), because the user
+figure would then win with only a warning. It also fails when a placed PLL
+has no input frequency, since nothing behind it is then derived, and when a
+clock constraint names a net that does not exist, mem_clk aside, which has
+no load until the Ethernet unit is built.
+
+``make mutants`` plants each fault of ``tests/mutations.tsv`` in a copy of
+the checkout and requires its check to fail there. All five are caught.
+
+== ================================= ======================================================== ==========================
+Id File and line                     Fault                                                    Check
+== ================================= ======================================================== ==========================
+1  ``rtl/tx/tx_framer_core.v`` 128   ``data_valid`` from ``||`` in place of ``&&``            ``tx-smoke``
+2  ``rtl/sort/sorter.v`` 427         write pointer incremented by 0                           ``sortfinal-smoke``
+3  ``rtl/final/finalize.v`` 164      word number starting at 1                                ``sortfinal-smoke``
+4  ``constraints/chickweed.lpf`` 10  tx_eclk constrained at half its frequency                ``top-pincheck``
+5  ``tools/make_lpf.py`` 155         mem_shift_clk at half its frequency in the clock table   ``top-lpf top-pincheck``
+== ================================= ======================================================== ==========================

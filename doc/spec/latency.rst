@@ -3,7 +3,9 @@ event to the first output word of its frame. Let ``t_in`` be the time at which
 the first marker bit of the event's earliest input pair reaches its pin, and
 ``t_out`` the time at which bit 0 of its output frame leaves ``tx_data[0]``.
 With ``i(t)`` the index of the last rising edge of the bunch clock at
-``bx_clk_in`` at or before ``t``, the latency is ``L = i(t_out) - i(t_in)``.
+``bx_clk_in`` at or before ``t``, counted on the machine's grid of crossings
+so that an edge missing from the pin still counts, the latency is
+``L = i(t_out) - i(t_in)``.
 L must be the same for every event, across relocks of any link and across
 losses and returns of the bunch clock.
 
