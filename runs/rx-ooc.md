@@ -318,3 +318,57 @@ of what is left, and neither can change under the rules of this work:
 
 Not checked: grade 8, the I/O primitives, the image place and route, seed 4,
 the unit on seed 3, and `tb-system`.
+
+## Eye search with frames that begin during the search
+
+A front end that sends random bits without the marker for 10 to 50 us
+before its first frames left one pair of each run 125 to 275 ps from a data
+transition: the points searched before the frames counted as bad, and the
+search took the start of the frames for an edge of the eye. The eye search
+now starts again from point 0, once, when two points before the first probe
+saw no marker at all or the previous pass found no good point.
+
+Three simpler rules were tried on the way and dropped, each on a lock bound
+of the specification (`make rx-smoke`, Verilator runs):
+
+| Rule for starting again | Result |
+|---|---|
+| any first probe after point 0 | seed 1 lock 38.04 to 47.64 us, over 45 us (4 of 28 pairs miss point 0 with frames running) |
+| two bad points before the first probe | seed 2 lock 47.05 us |
+| one silent point | relock run 42.84 to 52.44 us |
+| two silent points or an empty pass (kept) | 34.98, 38.04, 34.99 us, relock 42.84 us, as before |
+
+`make tb-rx`, two runs with the frames of each layer beginning 3 us after
+those of the layer before, from 10 or 11 us, then every pair stepped 600 ps
+towards its nearer transition:
+
+| Design | Pairs below 755 ps | Nearest | Counter changes after the step |
+|---|---|---|---|
+| before | 5 and 7 of 28 | 168 ps | 536 |
+| after | 0 | 764 ps | 0 |
+
+A private sweep of the receivers' smoke test with the late start from 10 to
+50 us in 2 us steps on five seeds (105 runs) gave a nearest point of 100 ps
+before and 701 ps after (median 792 ps), and lock at most 43.3 us after the
+first frame.
+
+Area and timing, grade 7, seeds 1 and 2, the same netlists as run 13 with
+the new `rx_search.v` only:
+
+| Build | rx_sclk MHz | core_clk MHz | LUT4 | Run 13 |
+|---|---|---|---|---|
+| `rx_logic` alone | 154.4 and 144.5 | 149.2 and 158.6 | 12,710 | 149.1 and 157.9 at 12,510 |
+| receivers with register block | 147.9 and 152.1 | 147.1 and 157.0 | 14,685 | 158.9 and 155.9 at 14,615 |
+
+The worst paths are in `rx_layer`'s lock and CRC control and the engine's
+scan decode, none through the new flags. Seed 3 of `rx_logic` alone gave
+139.5 MHz (154.0 before), on `rx_layer`'s lock control of layer 8. We read
+the spread as placement, as in runs 11 to 13, but it was not shown. The unit
+build with the register block also holds 28 LUT4 of the counters' board
+reset and the other work of the same round.
+
+Not covered: frames that begin while point 0 or 1 of the first pass is
+searched (the tap may then be up to 16 taps high), and a broken marker
+during an eye search, which can still cut the run of good points (pairs 9
+and 21 ended 564 and 640 ps from a transition in a tb-rx run with the
+badcrc case and frames from 10 us, not in CI).
