@@ -2,7 +2,7 @@
 
 TB_BUILD := $(BUILD)/tb
 TB_VERILATOR := verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -Itests/tb
-TB_SHARED := tests/tb/tb_report.vh tests/tb/link_driver.v
+TB_SHARED := tests/tb/tb_report.vh tests/tb/register_port.vh tests/tb/link_driver.v
 TB_RX_RTL = $(wildcard rtl/rx/*.v)
 TB_RX_MODELS := sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v
 TB_TX_RTL := rtl/tx/tx_framer.v rtl/tx/tx_framer_core.v
@@ -217,6 +217,11 @@ tb-system: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex
 # into the opposite case, and once with the input phase outside the window
 # in which the latency register is exact. The last run has the bunch clock
 # gaps 300 ns into a frame and the bx resets at two more places in the slot.
+# The lists sit in a variable, because a comma in the arguments of call
+# would split them.
+TB_SYSTEM_LONG_DISTURBANCES := +bunch_gap_after=16,32 +bunch_gap_periods=2,3 +bunch_gap_offset_ns=300 \
+	+bx_reset_after=48,64 +bx_reset_offset_ns=153,528 +core_link_reset_after=80
+
 tb-system-long: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex $(TB_SYSTEM_CASES)/full/frames.hex
 	@rm -f $(TB_BUILD)/tb-system-long.log $(TB_BUILD)/tb-system-long.failed $(TB_BUILD)/tb-system-long.latency
 	$(call tb_system_run,+link_phase=6.0 +case=$(TB_SYSTEM_CASES)/full +events=3000 +run_limit_us=8000 \
@@ -228,8 +233,7 @@ tb-system-long: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex $(TB_SYSTEM_CA
 	$(call tb_system_run,+link_phase=14.0 +outside_register_window +case=$(TB_SYSTEM_CASES)/ci +events=96 +links_after_configuration \
 	    +pll_phase=1 +clkdivf_phase=1 +bunch_loss_after=32 +pll_phase_relock=0 +clkdivf_phase_relock=0,1800,tb-system-long)
 	$(call tb_system_run,+link_phase=6.0 +case=$(TB_SYSTEM_CASES)/ci +events=96 +links_after_configuration \
-	    +pll_phase=0 +clkdivf_phase=1 +bunch_gap_after=16,32 +bunch_gap_periods=2,3 +bunch_gap_offset_ns=300 \
-	    +bx_reset_after=48,64 +bx_reset_offset_ns=153,528 +core_link_reset_after=80,1800,tb-system-long)
+	    +pll_phase=0 +clkdivf_phase=1 $(TB_SYSTEM_LONG_DISTURBANCES),1800,tb-system-long)
 	$(call tb_system_latency,tb-system-long,5)
 	$(call tb_result,tb-system-long)
 

@@ -471,7 +471,9 @@
     integer locked_layers = 0;
 
     // The sent event that matches most locked layers wins, at least six of
-    // them and with no tie. A locked layer that delivers wrongly is then
+    // them and with no tie. The tries start once the includer's
+    // events_placed is high, in the image once the event phase is acquired,
+    // because the receivers' window is placed from it. A locked layer that delivers wrongly is then
     // left to the payload check. Candidates are the events whose frames have
     // ended on the wire, newest first, and stop short of the case length,
     // which would match again. The core strobes start only after the PLLs
@@ -522,7 +524,7 @@
             for (l = 0; l < LAYERS; l = l + 1)
                 if (l != FALSE_LOCK_LAYER && l != REPEATED_LAYER && pair_status[64 * l])
                     locked_layers = locked_layers + 1;
-            if (!aligned && locked_layers >= 6)
+            if (!aligned && locked_layers >= 6 && events_placed)
                 find_alignment(k);
             if (aligned) begin
                 e = k - delay;

@@ -77,6 +77,9 @@ module tb_rx;
     // after the release of core_reset at 200 ns
     integer lock_limit_ns = 66200;
 
+    // the testbench places the core event start from the first cycle
+    wire events_placed = 1'b1;
+
     `include "rx_checks.vh"
 
     // With late frames each pair carries random bits until the first frame

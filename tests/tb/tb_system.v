@@ -223,34 +223,7 @@ module tb_system;
 
     // One request at a time, driven and sampled on the falling edge of
     // eth_clk, so the port sees stable fields at its rising edge.
-    integer register_timeouts = 0;
-
-    task register_access(input bit write, input [31:0] address, input [31:0] data,
-                         output [31:0] read_data, output bit error);
-        integer waited;
-        begin
-            @(negedge eth_clk);
-            dut.reg_valid = 1'b1;
-            dut.reg_write = write;
-            dut.reg_address = address;
-            dut.reg_write_data = data;
-            @(negedge eth_clk);
-            dut.reg_valid = 1'b0;
-            waited = 0;
-            while (dut.reg_done !== 1'b1 && waited < 4000) begin
-                @(negedge eth_clk);
-                waited = waited + 1;
-            end
-            if (dut.reg_done !== 1'b1) begin
-                register_timeouts = register_timeouts + 1;
-                read_data = 32'hx;
-                error = 1'b1;
-            end else begin
-                read_data = dut.reg_read_data;
-                error = dut.reg_error;
-            end
-        end
-    endtask
+    `include "register_port.vh"
 
     task register_write(input [31:0] address, input [31:0] data, output bit error);
         reg [31:0] unused;

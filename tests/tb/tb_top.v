@@ -84,32 +84,7 @@ module tb_top;
     // ------------------------------------------------------- register bus
 
     wire eth_clk = dut.eth_clk;
-    integer register_timeouts = 0;
-
-    task automatic register_access(input bit write, input [31:0] address, input [31:0] data,
-                                   output [31:0] read_data, output bit error);
-        integer waited;
-        @(negedge eth_clk);
-        dut.reg_valid = 1'b1;
-        dut.reg_write = write;
-        dut.reg_address = address;
-        dut.reg_write_data = data;
-        @(negedge eth_clk);
-        dut.reg_valid = 1'b0;
-        waited = 0;
-        while (dut.reg_done !== 1'b1 && waited < 4000) begin
-            @(negedge eth_clk);
-            waited = waited + 1;
-        end
-        if (dut.reg_done !== 1'b1) begin
-            register_timeouts = register_timeouts + 1;
-            read_data = 32'hx;
-            error = 1'b1;
-        end else begin
-            read_data = dut.reg_read_data;
-            error = dut.reg_error;
-        end
-    endtask
+    `include "register_port.vh"
 
     function automatic string request_name(input bit write, input [31:0] address);
         if (write)
@@ -360,6 +335,8 @@ module tb_top;
         task report;
             close_run();
         endtask
+
+        wire events_placed = dut.phase_acquired;
 
         `include "rx_checks.vh"
     end

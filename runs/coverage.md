@@ -147,3 +147,28 @@ sim/ecp5 or tests/tb changes.
 - The run checks of the target follow those of tb_run in mk/tb.mk but not the
   latency comparison of tb-system, which is a check of the design and not of
   coverage.
+
+## Three runs, and the alignment check after the acquisition
+
+`make coverage` had failed since commit 1ca2d4f in its tb_top run: the
+coverage build locked some layers a little later, the tries of "event
+alignment found" fell before the event phase was acquired (all layers
+flagged, first tries at up to 37.4 us, acquisition at 38.6 us), and the
+check gave up after four. The tries now start once the phase is acquired
+(`events_placed` in `rx_checks.vh`, the phase in tb_top and always in
+tb_rx). The coverage runs also follow the targets again: the second
+tb-system run with its resets and gaps, and tb-top with its cases.
+
+| Run | Lines hit | Hit by no other run |
+|---|---|---|
+| tb-system, bunch clock loss and PLL B relock | 2,851 | 4 |
+| tb-system, resets and gaps | 2,857 | 0 |
+| tb-top | 2,768 | 57 |
+| all | 2,918 of 3,008, 97.01% | |
+
+The least covered files are the register slice (82.4%, the paths of a far
+reset during a request), the receivers' restart and pair logic (90.8% and
+91.1%), the eye search (92.4%, the late-frame restart, which tb-rx runs but
+coverage does not merge) and the timing unit (94.3%, the re-phase after a
+move, which `make timing-unit` and `tb-system-calibration` run). The runs and
+report took 380 s with the binaries built.
