@@ -432,14 +432,14 @@ the change was committed.
        least as large as that of the acquisition, and the phase holds while
        the distance to the next event edge lies within ``h - 2`` to
        ``h + 2`` (specification, Acquisition, step 4).
-     - timing unit testbench, spread and relock runs
+     - ``make timing-unit``, spread and relock runs
    * - F2
      - major
      - A layer falsely locked 58 ns early stays alone while the other 13
        relock. The single-layer groups moved the phase to it, and frames
        went out three crossings early carrying only its false payload.
      - A group of one is smaller than the acquisition's and is ignored (F1).
-     - timing unit testbench, lone false layer run
+     - ``make timing-unit``, lone false layer run
    * - F3
      - minor
      - With ``LINK_START`` 0 or 1 (the unit's default) the link strobe of a
@@ -448,7 +448,7 @@ the change was committed.
        image uses 7.
      - For ``LINK_START`` below 2 the strobe takes the count of the slot
        before plus one.
-     - timing unit testbench, event number for ``LINK_START`` 0, 1, 2, 7, 35
+     - ``make timing-unit``, event number for ``LINK_START`` 0, 1, 2, 7, 35
    * - F4
      - minor
      - The text said that the first frame after an acquisition is that of
@@ -466,7 +466,7 @@ the change was committed.
      - Not fixed in the design. The specification (Acquisition) says that
        frames sent during such a calibration are not valid events; the
        phase is taken again once the false layers relock.
-     - system testbench, calibration runs
+     - ``make tb-system-calibration``
 
 The fifth review found sound the drift of the rx phase by 8 ns either way
 with every layer in one cycle, the return to the true frames after a
