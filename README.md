@@ -89,8 +89,8 @@ f1a402b.
 | Framer, timing unit and finalize, grade 7 | framer 163.5 MHz at 120, timing unit every clock a third above its rate, finalize 84.1 and 85.0 MHz at 80 | `runs/tx-ooc.md`, `runs/finalize-ooc.md` |
 | Line coverage of the RTL | 97.01% (2,918 of 3,008 lines) under the two tb-system runs and tb-top, against 90% | `make coverage`, `runs/coverage.md` |
 | Clusterer latency | 47 core cycles from the verdict (48 after the last cell, budget 60) | `runs/clusterer-ooc.md` |
-| Planted faults | 5 of 5 caught, one in the LPF and one in its generator's clock table | `make mutants`, `tests/mutations.tsv` |
-| CI | `make test` on a clean clone with an empty HOME: 30 passed, 0 failed, 15 min 49 s with four checks at a time and other simulations beside it (commit f1a402b) | `.ci/run` |
+| Planted faults | 5 of 5 caught, one in the LPF and one in its generator's clock table; all 36 plants of the system testbench caught by their checks (`make tb-system-planted` at commit f1a402b, run in three parts side by side) | `make mutants`, `tests/mutations.tsv`, `make tb-system-planted` |
+| CI | `make test` on a clean clone with an empty HOME: 30 passed, 0 failed, 11 min 23 s with four checks at a time (commit 9903b5e) | `.ci/run` |
 
 ### Open
 
