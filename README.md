@@ -51,7 +51,7 @@ Runs outside CI:
 | `make pnr` | place and route of the whole image on grade 8; it stops with the pack utilisation while the image does not fit |
 | `make top-dev-pnr TOP_DEV_LAYERS=N` | development place and route of the image with clusterers on the first N layers only, with `--timing-allow-fail`, for clock figures and a placement picture while the whole image does not fit |
 | `make rx-equivalence` | the receivers and their registers beside those of an earlier commit, every output compared (needs the git history) |
-| `make tb-system-long` | the system testbench on 3,000 heavy events back to back and three more phase and fault runs (about 25 minutes) |
+| `make tb-system-long` | the system testbench on 3,000 heavy events back to back and four more phase, fault, gap and reset runs (about 30 minutes) |
 | `make rx-smoke` | the receivers' smoke test in Icarus, with the reset runs (about 12 minutes) |
 | `make coverage` | line coverage of the RTL under the top-level testbenches, fails below 90% (about 9 minutes with its build) |
 
@@ -78,7 +78,7 @@ f1a402b.
 | Bit-exact model | 32 hand-worked tests, a second implementation in Python, 24 planted faults caught | `make model-test`, `make model-mutants` |
 | Cell order from the front end | a layer out of order or with a repeated address is emptied and flagged; reviewed (specification, Design review, fourth review) and checked in the model, the clusterer's testbenches and the system testbench | `make unit-cluster cluster-smoke tb-system` |
 | Register slice protocol | Murphi model, 93,687 states, no error | `make model` |
-| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock, with four layers that the cell rules reject, and 96 of 96 across a link reset, a core and link reset, bunch clock gaps of two and three periods and two bx resets, the event number counting slots through every reset that keeps the phase (`make tb-system`, in CI at commit f1a402b); 3,000 heavy events back to back at one per 600 ns, every frame bit for bit, and three more phase and fault runs, latency 117 crossings in every run (`make tb-system-long` on a clean clone of commit 1ca2d4f, 34 min) | `make tb-system`, `make tb-system-long` |
+| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock, with four layers that the cell rules reject, and 96 of 96 across a link reset, a core and link reset, bunch clock gaps of two and three periods and two bx resets, the event number counting slots through every reset that keeps the phase (`make tb-system`, in CI at commit f1a402b); 3,000 heavy events back to back at one per 600 ns, every frame bit for bit, and four more phase, fault, gap and reset runs, latency 117 crossings in every run (`make tb-system-long` on a clean clone of commit 9903b5e, 29 min 51 s) | `make tb-system`, `make tb-system-long` |
 | Latency | 117 crossings on every event, equal to the latency register, after gaps of the bunch clock and bx resets too; first input bit to bit 0 plus the 16 ns output delay checked on every frame against 3,000 ns, 2,939.9 to 2,944.1 ns measured, 2,963.9 ns at the worst arrival phase | `make tb-system`, specification, Latency |
 | Event phase | after a calibration with false frames on 9 of 14 layers (260 and 202 bits after the true markers) the phase is taken again at the true frames, L 117 equal to the register, also after a bx reset; spread layers, relocks and a lone false layer leave it alone; a missing bunch clock edge counts as a loss; reviewed (Design review, fifth review) | `make tb-system-calibration timing-unit`, `runs/event-phase.md` |
 | Trigger path schedule | every frame word equal to the model in every phase case, every transfer above its need (least 80.0 ns core to link, 37.5 ns link to tx), 13 core and link resets without a wrong frame | `make trigger-smoke` |
