@@ -62,7 +62,9 @@ tb-driver: $(TB_BUILD)/driver/tb_link_driver tb-cases
 
 # link receivers, at both phases of core_clk against the bunch clock, then
 # with clean frames that begin during the eye searches, each layer at its own
-# time from 10 to 50 us, and a step of every pair once all have locked
+# time from 10 to 50 us, after random bits without the marker and then after
+# random bits that hold it now and then, and a step of every pair once all
+# have locked
 $(TB_BUILD)/rx/tb_rx: tests/tb/tb_rx.v tests/tb/rx_checks.vh $(TB_SHARED) $(TB_RX_RTL) $(TB_RX_MODELS)
 	$(TB_VERILATOR) --top-module tb_rx -Mdir $(TB_BUILD)/rx -o tb_rx \
 	    tests/tb/tb_rx.v tests/tb/link_driver.v $(TB_RX_RTL) $(TB_RX_MODELS)
@@ -76,6 +78,12 @@ tb-rx: $(TB_BUILD)/rx/tb_rx $(TB_RX_CASES) $(MODEL_CASES)/smoke/frames.hex tb-ca
 	$(call tb_run,$<,$(TB_RX_RUN) +case=$(MODEL_CASES)/smoke +core_phase=0 +frames_after_ns=10000,600,tb-rx)
 	$(call tb_run,$<,$(TB_RX_RUN) +case=$(MODEL_CASES)/smoke +core_phase=5 +link_phase=7.5 +link_seed=2 \
 	    +frames_after_ns=11000,600,tb-rx)
+	$(call tb_run,$<,$(TB_RX_RUN) +case=$(MODEL_CASES)/smoke +core_phase=0 +preamble_markers +frames_after_ns=10000 \
+	    +frames_spacing_ns=3000,600,tb-rx)
+	$(call tb_run,$<,$(TB_RX_RUN) +case=$(MODEL_CASES)/smoke +core_phase=5 +link_phase=7.5 +link_seed=2 \
+	    +preamble_markers +frames_after_ns=11000 +frames_spacing_ns=3000,600,tb-rx)
+	$(call tb_run,$<,$(TB_RX_RUN) +case=$(MODEL_CASES)/smoke +core_phase=2.5 +link_phase=5.0 +link_seed=3 \
+	    +preamble_markers +frames_after_ns=10500 +frames_spacing_ns=3000,600,tb-rx)
 	$(call tb_result,tb-rx)
 
 # output framer, both CLKDIVF phases, and once in the four-state simulator

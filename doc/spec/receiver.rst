@@ -41,43 +41,68 @@ from point to point.
 
 * At the first point, and whenever the probe has been lost, the probe is taken
   by the candidate search described below, at most three attempts per point.
+  The search starts at offset 0, or after a lost probe at that probe's offset
+  ``o``, so that it finds the probe again at ``o`` or ``o+1`` before any other
+  marker.
 * At every other point the probe is looked for during one frame at its offset
   ``o`` and at ``o+1``. Found at ``o``, the point is good. Found only at
   ``o+1``, the sampling point has crossed a bit edge since the previous point,
   so the point is good but starts a new run, and the probe moves to ``o+1``.
   Found at neither, the point is bad. Two bad points in a row lose the probe.
 
-The eye is the longest run of good points (the first one on a tie). Taps are
-set in steps of 4. The final tap is the middle of the run, ``4 (s + e)`` for a
-run from point ``s`` to point ``e``. A run that touches point 0 or point 15
-may be cut by the end of the range, so it is placed about half a bit period
-from its inner end instead: tap ``8e - 40`` (at least 0) for a run from point
-0 and ``8s + 40`` (at most 124) for a run to point 15. A run over all 16
-points gives tap 64. If no point is good, the search starts again. The final
-tap is reached by loading tap 0 and stepping up.
+A run of good points goes on over a single bad point while the probe is
+held at ``o``, and it ends when the probe moves to ``o+1`` or is lost. An end
+of a run is an edge of the eye only where the probe was seen to cross a bit
+edge: the probe moved to ``o+1`` at the next point, or the search after a
+lost probe found it at ``o+1``. Every other end is open. That is the start of
+a run whose probe was newly taken (the first probe of the search, or one
+found at ``o`` or another offset after a loss), an end at point 15, and an
+end whose probe was lost and not found again. Bad points also come from
+missing frames, from random bits before the first frames and from broken
+markers, so an open end tells nothing about the eye.
 
-Before the front end sends frames, every point is bad because its probe
-search finds no marker, and the run of the first probe then starts where the
-frames began instead of at a bit edge. A point is silent when its probe
-search saw no marker in any of its frames. The frames were missing when two
-points of a pass were silent before its first probe, or when the previous
-pass of the same eye search found no good point. When the first probe of a
-pass follows missing frames, the search starts again from point 0, now with
-the frames running. That second pass is never repeated for this reason, so
-the search cannot loop. For example, frames that begin while point 6 is
-searched give the first probe at point 6 or 7 and then a second pass from
-point 0.
+An edge is placed at the good point at that end of the run, except where a
+bad point lies right inside it. That good point may then lie in the
+transition and have found the marker by chance, so the edge is placed at the
+good point beyond the bad one. For example, the points ``o+1``, bad,
+``o+1``, ``o+1`` after a crossing put the lower edge at the third of them.
 
-One silent point is not enough, because a data transition also gives one
-when the payload holds few marker patterns. A point that saw a marker and
-still got no probe (payload markers that use up its three attempts) is an
-ordinary bad point, because frames were running there. The rule needs bits
-before the frames that never hold the marker pattern. Frames that begin
-while point 0 or 1 of the first pass is searched leave at most one silent
-point, so the search may go on without a second pass. If its first probe is
-then at point 1 and the run from point 1 to point ``e`` is the eye, its tap
-is ``4 (1 + e)`` instead of ``8e - 40``. That is at most 16 taps more,
-because such a run is the longest only for ``e`` of 7 or more.
+The eye is the longest run with at least one edge (the first one on a tie).
+A run of fewer than three good points does not count, because random bits
+before the frames can hold the marker in two frames and then one bit later,
+which looks like a probe that crosses a bit edge. Nor does a run whose only
+edge would place the tap beyond either end of the range (a lower edge above
+point 11 or an upper edge below point 5).
+Taps are set in steps of 4. With both edges at points ``s`` and ``e``, the
+final tap is their middle, ``4 (s + e)``. With one edge, it lies 36 taps
+inside the edge: ``8s + 36`` for a lower edge at ``s`` and ``8e - 36`` for
+an upper edge at ``e``. A run over all 16 points gives tap 64. If no run
+counts, the search starts again. The final tap is reached by loading tap 0
+and stepping up.
+
+The 36 taps are half the width of the good points of an eye. They span the
+bit (2.08 ns) less the data transitions, which the link model of the
+testbench takes as 0.31 ns (an unreliable window of 0.25 ns and the IDDRX2F
+capture window of 0.06 ns), so 1.77 ns or 71 taps. The edge of the good
+points lies within 8 taps of the point where the edge is placed, on either
+side. It lies outside when the next point is bad, and inside when that point
+sits in the transition and still found the marker in its one frame. That
+happens often, because about four of the marker's bits follow a transition,
+and each of them is then random.
+
+The final tap therefore lies within 8.5 taps (0.21 ns) of the middle of the
+eye, or 8 taps with both edges, while no more than one point next to an edge
+finds the marker by chance. Two such points in a row, possible when the
+transition holds two points, can take it up to 16.5 taps (0.41 ns) away. A
+link whose transitions take more or less than 0.31 ns moves a tap placed from
+one edge by half the difference.
+
+For example, frames that begin after random bits while point 6 is searched
+give a first probe at point 6 or 7, with an open lower end. If the probe then
+moves to ``o+1`` at point 11, the run up to point 10 has its upper edge and
+gives tap 44. Frames that begin so late that the probe crosses no bit edge
+before point 15 leave no run that counts, and the search starts again with
+the frames running.
 
 Candidate search
 ~~~~~~~~~~~~~~~~
@@ -178,21 +203,26 @@ within 45 + 3 x 5.4 + 4.8 = 66 us. These bounds hold when no eye search
 loses its probe or is repeated and no trial meets more than one broken
 frame. The probe is kept while no two neighboring test points of a pair
 sample inside a data transition. With frames from the start, an eye search
-is not repeated, because two silent points before its first probe would need
-two data transitions a bit period (about 10 points) apart with every point
-between them bad.
+is repeated only when its first probe comes at point 5 or later, because a
+probe taken by point 4 crosses a bit edge a bit period (10.4 points) later,
+before point 15. A transition makes at most two points bad, so that needs at
+least three points in a row whose payload marker patterns use up all three
+attempts.
 
 Frames that begin after the release fall into the eye search of pair
-``2l``, because a search that finds no good point starts again and the engine
-serves pair ``2l`` first, so pair ``2l+1`` waits meanwhile. The search takes its first probe at most 2.6 us after the
-layer's first frame begins. That is the rest of a probe search that has just
-passed the marker's offset (one frame), the step to the next point and the
-wait for its start offset (one frame and 24 cycles), and a search and check
-(two frames). The search then starts again from point 0 and takes 15.5 us.
-Counted from its first frame, the layer thus locks within 47 us, which is the
-44.9 us above without the 1.3 us clock start sequence and with the 2.6 us
-added (46.2 us), rounded up. With a second stable marker on each pair it
-locks within 47 + 3 x 5.4 + 4.8 = 68 us.
+``2l``, because a search without a run that counts starts again and the engine serves
+pair ``2l`` first, so pair ``2l+1`` waits meanwhile. The search takes its
+first probe at most 2.6 us after the layer's first frame begins. That is the
+rest of a probe search that has just passed the marker's offset (one frame),
+the step to the next point and the wait for its start offset (one frame and
+24 cycles), and a search and check (two frames). The search goes on to point
+15 and starts again only when the probe crosses no bit edge on the way, which
+needs a first probe at point 5 or later, so at most 10 more points of one
+frame each (6 us). The repeated search takes 15.5 us. Counted from its first
+frame, the layer thus locks within 53 us, which is the 44.9 us above without
+the 1.3 us clock start sequence and with 2.6 and 6 us added (52.2 us),
+rounded up. With a second stable marker on each pair it locks within
+53 + 3 x 5.4 + 4.8 = 74 us.
 
 After a relock at a combination whose eye and offsets are still good, the
 layer delivers again within 22 events after its frames are clean. That is
@@ -232,8 +262,10 @@ within 3 rx_sclk cycles of each other. A skew of up to 12 samples between a
 layer's two pairs is always accepted, one of 16 or more never, and one of 13
 to 15 depending on where the earlier frame ends in its word. An event whose
 ends lie further apart is incomplete and counts as bad. On completion the layer
-writes a verdict word, advances its write pointer and, while locked, pulses
-``layer_frame_done``.
+writes a verdict word and advances its write pointer. A locked layer also
+pulses ``layer_frame_done`` for a good event (both markers in place and the
+CRC good), so the timing unit measures the event phase only from frames that
+the layer delivers.
 
 The flags of an event go with its verdict (``layer_flags``) to the clusterer,
 which empties a flagged layer, and on into the output frame.
@@ -496,7 +528,7 @@ Port                           Bits   Clock     Meaning
 ``core_clk``, ``core_reset``   1, 1             core clock and its reset
 ``core_event_start``           1      core_clk  event start strobe, once per 60 cycles
 ``rx_sclk``                    1                word clock, 120 MHz
-``layer_frame_done``           14     rx_sclk   one-cycle pulse per completed event of a locked layer
+``layer_frame_done``           14     rx_sclk   one-cycle pulse per good event of a locked layer
 ``cell_valid``, ``cell_first`` 14, 14 core_clk  cell stream of each layer
 ``cell_slot``                  14x5   core_clk  layer ``l`` in bits ``5l+4`` to ``5l``
 ``cell_address``               14x9   core_clk  layer ``l`` in bits ``9l+8`` to ``9l``

@@ -141,7 +141,7 @@ module rx_layer (
             frame_done <= 1'b0;
             verdict_written <= 1'b0;
         end else begin
-            frame_done <= complete && locked;
+            frame_done <= event_good && locked;
             verdict_written <= 1'b0;
             ram_write <= 1'b1;
 

@@ -49,13 +49,16 @@ module rx_search (
     reg [2:0] attempts;
     reg [6:0] moves;
     reg       move_to_idle;
-    reg       probe_mode, probe_valid, probe_missed;
-    reg       probe_taken, point_silent, silent_seen, frames_missing, repeated;
+    reg       probe_mode, probe_valid, probe_missed, point_fresh;
     reg       check_next, seen_here;
     reg [1:0] point_result;
     reg [3:0] point;
-    reg [3:0] run_start, best_start;
+    reg [3:0] run_start, best_start, best_last;
     reg [4:0] run_length, best_length;
+    reg       run_low, run_first_gap, run_last_gap;
+    reg       best_low, best_high;
+    reg [6:0] search_cycle, next_cycle;
+    reg [1:0] search_bit, next_bit;
 
     // Hits are taken through a register, so the engine runs a cycle behind
     // the pairs and is given the common counter delayed by one cycle.
@@ -114,50 +117,72 @@ module rx_search (
     always @(posedge clk)
         search_over <= attempts == (probe_mode ? PROBE_LIMIT : SEARCH_LIMIT) - 3'd1;
 
-    // Eye: the run closed at a point, and the middle of the best run in units
-    // of 4 taps. A run cut by an end of the range is placed half a bit
-    // (about 40 taps) from its inner end.
-    wire       run_better = run_length > best_length;
-    wire [3:0] closed_start = run_better ? run_start : best_start;
-    wire [4:0] closed_length = run_better ? run_length : best_length;
+    // Runs of good points. A run goes on over a single bad point while the
+    // probe is held at o, and closes when the probe moves or is lost. Its
+    // end is an eye edge only where the probe has crossed a bit edge, found
+    // at o+1 on the next point or by the search after a lost probe. Every
+    // other end is open, because missing frames, random bits and broken
+    // markers also make bad points.
+    wire       run_open = run_length != 5'd0;
+    wire       run_goes_on = run_open && !point_fresh && point_result == POINT_SAME;
+    wire       edge_below = run_open && (point_fresh ? found_next : point_result == POINT_SHIFT);
+    wire       run_full = run_length[4];
 
-    // The centre is worked out in two registered steps while S_CENTER
-    // waits, which keeps the run compare and the adders off the state paths.
-    // The first step takes the last point of both runs in parallel with the
-    // compare, so that the second step is left with one adder and tables.
+    // An edge point with a bad point on its inner side may itself lie in
+    // the transition and have found the marker by chance, so that edge is
+    // taken at the good point beyond the bad one. A run of fewer than three
+    // points, which random bits can mimic, or whose only edge would put the
+    // tap past either end of the range does not count.
     wire [3:0] run_last = run_start + run_length[3:0] - 4'd1;
-    wire [3:0] best_last = best_start + best_length[3:0] - 4'd1;
-    reg  [3:0] final_start, final_last;
-    reg        final_empty;
+    wire [3:0] low_anchor = run_start + {2'b00, run_first_gap, 1'b0};
+    wire [3:0] high_anchor = run_last - {2'b00, run_last_gap, 1'b0};
+    wire       low_fits = low_anchor <= 4'd11;
+    wire       high_fits = high_anchor >= 4'd5;
+
+    // The run terms are registered. The run and the best run change only in
+    // S_EVALUATE, and the next S_EVALUATE or S_CENTER comes cycles later.
+    wire       run_long = run_length > 5'd2;
+    reg        run_longer, run_counts_low, run_counts_edge;
     always @(posedge clk) begin
-        final_start <= closed_start;
-        final_last <= run_better ? run_last : best_last;
-        final_empty <= closed_length == 5'd0;
+        run_longer <= run_length > best_length;
+        run_counts_low <= run_long && run_low && low_fits;
+        run_counts_edge <= run_long && (run_low || high_fits);
+    end
+    wire       run_better = run_longer && (run_counts_low || (edge_below && run_counts_edge));
+
+    // The centre is worked out in three registered steps while S_CENTER
+    // waits, which keeps the run compare and the adders off the state paths.
+    // The open run has no known upper edge.
+    wire       final_better = run_longer && (run_counts_low || run_full);
+    reg  [3:0] final_start, final_last;
+    reg        final_low, final_high, final_full, final_empty;
+    always @(posedge clk) begin
+        final_start <= final_better ? low_anchor : best_start;
+        final_last <= best_last;
+        final_low <= final_better ? run_low : best_low;
+        final_high <= !final_better && best_high;
+        final_full <= final_better && run_full;
+        final_empty <= !final_better && best_length == 5'd0;
     end
 
-    // a run from point 0, and a run to point 15
-    reg  [4:0] low_center, high_center;
+    // With one edge only, the tap is 36 taps inside the good point at that
+    // edge, the middle of an eye whose good points span about 1.8 ns.
+    reg  [4:0] below_center, above_center;
     always @* begin
-        case (final_last)
-            4'd0, 4'd1, 4'd2, 4'd3, 4'd4: low_center = 5'd0;
-            default: low_center = {final_last, 1'b0} - 5'd10;
-        endcase
-        case (final_start)
-            4'd11, 4'd12, 4'd13, 4'd14, 4'd15: high_center = 5'd31;
-            default: high_center = {final_start, 1'b0} + 5'd10;
-        endcase
+        below_center = {final_last, 1'b0} - 5'd9;
+        above_center = {final_start, 1'b0} + 5'd9;
     end
 
     reg  [4:0] center;
     always @* begin
-        if (final_start == 4'd0 && final_last == 4'd15)
+        if (final_full)
             center = 5'd16;
-        else if (final_start == 4'd0)
-            center = low_center;
-        else if (final_last == 4'd15)
-            center = high_center;
-        else
+        else if (final_low && final_high)
             center = final_start + final_last;
+        else if (final_low)
+            center = above_center;
+        else
+            center = below_center;
     end
 
     reg [4:0] center_tap;
@@ -169,6 +194,11 @@ module rx_search (
     end
 
     wire [1:0] check_result = hit_candidate ? POINT_SAME : hit_shifted ? POINT_SHIFT : POINT_MISS;
+
+    // a fresh probe one sample after the lost one, a cycle ahead of S_EVALUATE
+    reg found_next;
+    always @(posedge clk)
+        found_next <= candidate_cycle == next_cycle && candidate_bit == next_bit;
 
     // taps of both pairs, only the served one moves
     wire [6:0] tap = select ? second_tap : first_tap;
@@ -214,11 +244,7 @@ module rx_search (
             probe_mode <= 1'b1;
             probe_valid <= 1'b0;
             probe_missed <= 1'b0;
-            probe_taken <= 1'b0;
-            point_silent <= 1'b0;
-            silent_seen <= 1'b0;
-            frames_missing <= 1'b0;
-            repeated <= 1'b0;
+            point_fresh <= 1'b0;
             check_next <= 1'b0;
             seen_here <= 1'b0;
             point_result <= POINT_MISS;
@@ -227,6 +253,16 @@ module rx_search (
             run_length <= 5'd0;
             best_start <= 4'd0;
             best_length <= 5'd0;
+            run_low <= 1'b0;
+            run_first_gap <= 1'b0;
+            run_last_gap <= 1'b0;
+            best_last <= 4'd0;
+            best_low <= 1'b0;
+            best_high <= 1'b0;
+            search_cycle <= 7'd0;
+            search_bit <= 2'd0;
+            next_cycle <= 7'd0;
+            next_bit <= 2'd0;
             loadn <= 1'b1;
             move <= 1'b0;
             tap_clear <= 1'b0;
@@ -291,11 +327,11 @@ module rx_search (
                     probe_mode <= 1'b1;
                     probe_valid <= 1'b0;
                     probe_missed <= 1'b0;
-                    probe_taken <= 1'b0;
-                    silent_seen <= 1'b0;
                     run_length <= 5'd0;
                     best_length <= 5'd0;
                     best_start <= 4'd0;
+                    search_cycle <= 7'd0;
+                    search_bit <= 2'd0;
                     count <= 7'd0;
                     state <= S_SETTLE;
                 end
@@ -318,19 +354,22 @@ module rx_search (
                     end
                 end
 
+                // A fresh probe is searched from offset 0, or from the lost
+                // probe's offset, so that it is found again there or one
+                // sample later before any other marker.
                 S_SETTLE: begin
                     wait_cycle <= candidate_cycle;
                     check_next <= 1'b0;
+                    point_fresh <= !probe_valid;
                     if (count == 7'd7) begin
                         if (probe_valid)
                             state <= S_CHECK;
                         else begin
                             attempts <= 3'd0;
-                            point_silent <= 1'b1;
                             candidate_cycle <= 7'd71;
                             candidate_bit <= 2'd3;
-                            wait_cycle <= 7'd0;
-                            scan_bit <= 2'd0;
+                            wait_cycle <= search_cycle;
+                            scan_bit <= search_bit;
                             count <= 7'd0;
                             state <= S_WAIT;
                         end
@@ -356,51 +395,47 @@ module rx_search (
                         candidate_cycle <= after_cycle;
                         candidate_bit <= candidate_bit + 2'd1;
                     end
-                    if (point_result == POINT_SAME) begin
-                        if (run_length == 5'd0)
-                            run_start <= point;
-                        run_length <= run_length + 5'd1;
-                        probe_missed <= 1'b0;
-                    end else begin
-                        best_start <= closed_start;
-                        best_length <= closed_length;
-                        run_start <= point;
-                        run_length <= {4'd0, point_result == POINT_SHIFT};
-                        probe_missed <= point_result == POINT_MISS;
-                        if (probe_missed && point_result == POINT_MISS)
+                    if (point_result == POINT_MISS) begin
+                        probe_missed <= 1'b1;
+                        if (probe_missed && !point_fresh) begin
                             probe_valid <= 1'b0;
+                            search_cycle <= candidate_cycle;
+                            search_bit <= candidate_bit;
+                            next_cycle <= after_cycle;
+                            next_bit <= candidate_bit + 2'd1;
+                        end
+                    end else begin
+                        probe_missed <= 1'b0;
+                        if (run_goes_on) begin
+                            run_length <= run_length + {3'd0, probe_missed, !probe_missed};
+                            run_last_gap <= probe_missed;
+                            if (run_length == 5'd1)
+                                run_first_gap <= probe_missed;
+                        end else begin
+                            if (run_better) begin
+                                best_start <= low_anchor;
+                                best_last <= high_anchor;
+                                best_length <= run_length;
+                                best_low <= run_low;
+                                best_high <= edge_below;
+                            end
+                            run_start <= point;
+                            run_length <= 5'd1;
+                            run_low <= edge_below;
+                            run_first_gap <= 1'b0;
+                            run_last_gap <= 1'b0;
+                        end
                     end
                     point <= point + 4'd1;
                     moves <= 7'd8;
                     move_to_idle <= 1'b0;
                     state <= point == 4'd15 ? S_CENTER : S_MOVE;
-
-                    // Two points that saw no marker in any frame before the
-                    // first probe, or a pass without a good point, mean that
-                    // the frames began during the search, so the run of the
-                    // first probe need not start at a bit edge. The search
-                    // then starts again from point 0, once. One silent point
-                    // is left alone, because a data transition in a payload
-                    // with few marker patterns also gives one.
-                    if (point_result == POINT_SAME) begin
-                        probe_taken <= 1'b1;
-                        if (!probe_taken && frames_missing && !repeated) begin
-                            repeated <= 1'b1;
-                            state <= S_LOAD;
-                        end
-                    end else if (!probe_taken && point_silent) begin
-                        silent_seen <= 1'b1;
-                        if (silent_seen)
-                            frames_missing <= 1'b1;
-                    end
                 end
 
                 // from tap 0 to the middle of the best run
                 S_CENTER: begin
                     center_wait <= center_wait + 2'd1;
-                    if (center_wait == 2'd2) begin
-                        repeated <= 1'b0;
-                        frames_missing <= center_empty;
+                    if (center_wait == 2'd3) begin
                         loadn <= 1'b0;
                         tap_clear <= 1'b1;
                         moves <= {center_tap, 2'b00};
@@ -444,7 +479,6 @@ module rx_search (
 
                 // same offset one frame later
                 S_VERIFY: begin
-                    point_silent <= 1'b0;
                     if (count_71) begin
                         if (hit_candidate) begin
                             if (probe_mode) begin
@@ -482,8 +516,6 @@ module rx_search (
             // an eye request for the pair being served restarts its eye search
             if (eye_request[select] && state != S_IDLE) begin
                 eye_pending[select] <= 1'b0;
-                frames_missing <= 1'b0;
-                repeated <= 1'b0;
                 state <= S_LOAD;
             end
 

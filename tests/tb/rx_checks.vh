@@ -95,14 +95,18 @@
     // Late frames (tb_rx, +frames_after_ns): layer l sends random bits
     // without the marker until frames_after_ns + l * frames_spacing_ns and
     // frames from the next event on, so the frames of each layer begin at a
-    // different point of its eye search. There is no drift and no hook. Once
-    // every layer delivers, every pair is stepped by STEP_NS towards its
-    // nearer data transition, and the layers must go on delivering without
-    // an error or a relock.
+    // different point of its eye search. With +preamble_markers the random
+    // bits may hold the marker. There is no drift and no hook. Once every
+    // layer delivers, every sampling point must lie near the middle of its
+    // eye. Every pair is then stepped by STEP_NS towards its nearer data
+    // transition, and the layers must go on delivering without an error or a
+    // relock.
     localparam real STEP_NS = 0.6;
     localparam integer STEP_EVENTS = 40;
-    localparam real LATE_LOCK_BOUND = 60500.0;
+    localparam real LATE_LOCK_BOUND = 53000.0;
+    localparam real MIDDLE_LIMIT_NS = 0.41;
     reg late_frames = 1'b0;
+    reg preamble_markers = 1'b0;
     integer frames_after_ns = 10000;
     integer frames_spacing_ns = 3000;
     integer first_frame [0:LAYERS-1];
@@ -132,6 +136,7 @@
     initial begin
         late_frames = $value$plusargs("frames_after_ns=%d", frames_after_ns);
         if ($value$plusargs("frames_spacing_ns=%d", frames_spacing_ns)) ;
+        preamble_markers = $test$plusargs("preamble_markers");
         declare("case files consistent");
         declare("all 28 pairs lock");
         declare("event alignment found");
@@ -139,6 +144,7 @@
         declare("cell stream shape");
         declare("cell schedule as specified, the same in every layer and event");
         if (late_frames) begin
+            declare("sampling points within 0.41 ns of the eye middle");
             declare("sampling points clear of the step");
             declare("no error or relock after the step");
         end else begin
@@ -150,7 +156,7 @@
             declare("disturbed layer relocks once and recovers");
             declare("relock leaves the other 27 pairs unchanged");
         end
-        declare("layer_frame_done once per event");
+        declare("layer_frame_done once per good event, none for a bad one");
 
         wait (driver.ready);
         if (!$value$plusargs("case=%s", case_folder))
@@ -185,6 +191,8 @@
         if (late_frames) begin
             driver.link_drift = 0.0;
             driver.clock_drift = 0.0;
+            if (preamble_markers)
+                $display("random bits before the frames may hold the marker");
             for (l = 0; l < LAYERS; l = l + 1) begin
                 first_frame[l] = (frames_after_ns + l * frames_spacing_ns - $rtoi(driver.link_phase) + 599) / 600;
                 $display("layer %0d sends random bits up to sent event %0d", l, first_frame[l]);
@@ -242,12 +250,13 @@
 
     end
 
-    // Lock bounds of the receiver specification, from the release of
-    // core_reset: 45 us for a layer with one stable marker per pair, 66 us
-    // for the layers whose payload carries a second one. With late frames a
-    // layer may first finish or lose the eye search under way when its
-    // frames begin, so its bound is 45 us plus one eye search (15.5 us) from
-    // its first frame.
+    // Lock bounds of the receiver specification. From the release of
+    // core_reset a layer with one stable marker per pair locks within 45 us,
+    // and the layers whose payload carries a second one within 66 us. With
+    // late frames the bound is counted from the layer's first frame instead
+    // and is 53 us, which covers the eye search that the frames break into
+    // and its repeat. These runs send no second marker, so the 74 us bound
+    // of such a payload does not apply.
     real reset_release = -1.0;
     real lock_start;
     integer late_layers = 0;
@@ -544,7 +553,7 @@
                     step_checks(e);
                 else
                     directed_checks(e);
-                count_frames(e);
+                frame_done_checks(e);
                 if (e >= last_event)
                     finish();
             end
@@ -748,28 +757,44 @@
         end
     endtask
 
-    // The step, at the first bit of the step event. After it every sample
-    // must still lie outside the driver's unreliable window and the
-    // IDDRX2F capture window around a transition, so each pair needs the
-    // step plus half of both windows.
+    // The step, at the first bit of the step event. Before it every sample
+    // must lie within MIDDLE_LIMIT_NS of the point halfway between the
+    // transitions around it. After it every sample must still lie outside
+    // the driver's unreliable window and the IDDRX2F capture window around a
+    // transition, so each pair needs the step plus half of both windows.
+    // The eye search places its tap within 0.21 ns of the middle while at
+    // most one test point next to each edge sees the marker by chance. Two
+    // such points in a row can take it to 0.41 ns, so we check that bound.
     real step_margin;
     initial begin : step
-        integer p;
-        real since_edge, to_edge, nearer;
+        integer p, farthest_pair;
+        real since_edge, to_edge, nearer, from_middle, farthest;
         wait (step_event < (1 << 30));
         if (driver.bit_time(0, step_event * 288) > $realtime)
             #(driver.bit_time(0, step_event * 288) - $realtime);
         step_margin = STEP_NS + driver.window / 2.0 + capture_window / 2.0;
+        farthest = -1.0;
+        farthest_pair = -1;
         for (p = 0; p < PAIRS; p = p + 1) begin
             sampling_point(p, since_edge, to_edge);
             nearer = since_edge < to_edge ? since_edge : to_edge;
-            $display("pair %0d tap %0d samples %0.3f ns after a transition, %0.3f ns before the next, data moved %s",
-                     p, pair_status[32 * p + 8 +: 7], since_edge, to_edge, to_edge < since_edge ? "earlier" : "later");
+            from_middle = (since_edge > to_edge ? since_edge - to_edge : to_edge - since_edge) / 2.0;
+            $display("pair %0d tap %0d samples %0.3f ns after a transition, %0.3f ns before the next, %0.3f ns from the middle, data moved %s",
+                     p, pair_status[32 * p + 8 +: 7], since_edge, to_edge, from_middle,
+                     to_edge < since_edge ? "earlier" : "later");
+            if (from_middle > farthest) begin
+                farthest = from_middle;
+                farthest_pair = p;
+            end
+            check("sampling points within 0.41 ns of the eye middle", from_middle <= MIDDLE_LIMIT_NS,
+                  $sformatf("pair %0d tap %0d, %0.3f ns from the middle, %0.3f ns after a transition, %0.3f ns before the next",
+                            p, pair_status[32 * p + 8 +: 7], from_middle, since_edge, to_edge));
             check("sampling points clear of the step", nearer >= step_margin,
                   $sformatf("pair %0d tap %0d, %0.3f ns from a transition, %0.3f ns needed", p,
                             pair_status[32 * p + 8 +: 7], nearer, step_margin));
             driver.skew[p] = driver.skew[p] + (to_edge < since_edge ? -STEP_NS : STEP_NS);
         end
+        $display("largest distance from the eye middle %0.3f ns, pair %0d", farthest, farthest_pair);
     end
 
     // Counters and status from two events before the step, read with the
@@ -822,29 +847,75 @@
         end
     endtask
 
-    // Completed events per layer on rx_sclk, counted over 16 events of
-    // steady traffic
-    integer frame_done_count [0:LAYERS-1];
-    reg counting_frames = 1'b0;
-    always @(posedge rx_sclk)
-        for (i = 0; i < LAYERS; i = i + 1)
-            if (counting_frames && layer_frame_done[i])
-                frame_done_count[i] = frame_done_count[i] + 1;
+    // layer_frame_done pulses per layer and sent event. A pulse belongs to
+    // the latest event whose frames have ended on both pairs of the layer.
+    localparam integer PULSE_EVENTS = 1024;
+    integer frame_pulses [0:LAYERS*PULSE_EVENTS-1];
+    real pulse_delay [0:LAYERS*PULSE_EVENTS-1];
 
-    task count_frames(input integer e);
+    initial begin : clear_pulses
+        integer n;
+        for (n = 0; n < LAYERS * PULSE_EVENTS; n = n + 1)
+            frame_pulses[n] = 0;
+    end
+
+    function real frame_end(input integer l, input integer e);
+        real even_end, odd_end;
         begin
-            if (e == frame_count_from) begin
-                for (l = 0; l < LAYERS; l = l + 1)
-                    frame_done_count[l] = 0;
-                counting_frames = 1'b1;
+            even_end = driver.bit_time(2 * l, (e + 1) * 288);
+            odd_end = driver.bit_time(2 * l + 1, (e + 1) * 288);
+            frame_end = even_end > odd_end ? even_end : odd_end;
+        end
+    endfunction
+
+    always @(posedge rx_sclk) begin : frame_done_events
+        integer layer, e;
+        for (layer = 0; layer < LAYERS; layer = layer + 1)
+            if (layer_frame_done[layer]) begin
+                e = $rtoi(($realtime - driver.link_phase) / 600.0) + 1;
+                while (e >= 0 && frame_end(layer, e) > $realtime)
+                    e = e - 1;
+                if (e >= 0 && e < PULSE_EVENTS) begin
+                    frame_pulses[layer * PULSE_EVENTS + e] = frame_pulses[layer * PULSE_EVENTS + e] + 1;
+                    pulse_delay[layer * PULSE_EVENTS + e] = $realtime - frame_end(layer, e);
+                end
             end
+    end
+
+    // Over 16 sent events of steady traffic, every compared layer must pulse
+    // once for each event that the case sends good and never for one that
+    // it sends with a broken marker or CRC. The sent frames are the
+    // reference, not the flags of the receiver.
+    task frame_done_checks(input integer e);
+        integer q, pulses, good_events, bad_events;
+        real delay, earliest, latest;
+        reg good;
+        string kind;
+        begin
             if (e == frame_count_from + 16) begin
-                counting_frames = 1'b0;
-                // only layers that delivered over the whole count
+                good_events = 0;
+                bad_events = 0;
+                earliest = 1.0e9;
+                latest = 0.0;
                 for (l = 0; l < LAYERS; l = l + 1)
                     if (!excused(l, frame_count_from))
-                        check("layer_frame_done once per event", frame_done_count[l] == 16,
-                          $sformatf("layer %0d: %0d pulses in 16 events", l, frame_done_count[l]));
+                        for (q = frame_count_from; q < frame_count_from + 16; q = q + 1) begin
+                            good = sent_flags(q, l) == 3'b000;
+                            kind = good ? "good" : "bad";
+                            pulses = q < PULSE_EVENTS ? frame_pulses[l * PULSE_EVENTS + q] : -1;
+                            check("layer_frame_done once per good event, none for a bad one",
+                                  pulses == (good ? 1 : 0),
+                                  $sformatf("layer %0d sent event %0d, %s, %0d pulses", l, q, kind, pulses));
+                            good_events = good_events + good;
+                            bad_events = bad_events + !good;
+                            if (good && pulses == 1) begin
+                                delay = pulse_delay[l * PULSE_EVENTS + q];
+                                earliest = delay < earliest ? delay : earliest;
+                                latest = delay > latest ? delay : latest;
+                            end
+                        end
+                $display("layer_frame_done over sent events %0d to %0d: %0d good and %0d bad layer events, pulses %0.1f to %0.1f ns after the frame end",
+                         frame_count_from, frame_count_from + 15, good_events, bad_events, earliest, latest);
             end
         end
     endtask

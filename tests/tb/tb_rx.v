@@ -83,7 +83,8 @@ module tb_rx;
     `include "rx_checks.vh"
 
     // With late frames each pair carries random bits until the first frame
-    // of its layer. A bit that would complete the marker is inverted.
+    // of its layer. A bit that would complete the marker is inverted, unless
+    // +preamble_markers lets the random bits hold the marker now and then.
     genvar g;
     generate
         for (g = 0; g < PAIRS; g = g + 1) begin : lane
@@ -105,7 +106,7 @@ module tb_rx;
                         if (driver.bit_time(g, n) > $realtime)
                             #(driver.bit_time(g, n) - $realtime);
                         recent = {recent[6:0], 1'b0} | ($random(lane_seed) & 1);
-                        if (recent == 8'hE4)
+                        if (recent == 8'hE4 && !preamble_markers)
                             recent[0] = 1'b1;
                         random_bit = recent[0];
                     end

@@ -372,3 +372,75 @@ searched (the tap may then be up to 16 taps high), and a broken marker
 during an eye search, which can still cut the run of good points (pairs 9
 and 21 ended 564 and 640 ps from a transition in a tb-rx run with the
 badcrc case and frames from 10 us, not in CI).
+
+## Eye edges only where the probe crosses a bit
+
+With random bits that hold the marker now and then before the first frames,
+the restart of the previous section never came: the candidate searches of
+the points before the frames found marker patterns, so no point was silent,
+and the run that began with the frames was centred as if the start of the
+frames were an edge of the eye. tb-rx with `+preamble_markers` left 5 or 6
+pairs of every run 0.33 to 0.87 ns from the middle of the eye.
+
+The eye search now takes an end of a run as an edge only where the probe is
+seen at o+1 (specification, Eye search). A run goes on over one bad point,
+an edge point with a bad point right inside it is replaced by the good point
+beyond, a run with one edge is placed 36 taps inside it, runs of fewer than
+three points and runs whose one edge puts the tap out of range do not
+count, and a pass without a run that counts starts again. The restart on
+silent points is gone.
+
+A first version placed one-edge runs 32 taps inside, joined runs over a
+lost probe found again at o, and counted runs of any length. The review
+(Design review, sixth review, G1, G2 and G8) showed that an edge point
+inside the transition carried a run 0.32 to 0.36 ns off centre, that a run
+at point 14 was cut to tap 124, and that random bits could make a one-point
+run with a false edge. The version here has the fixes.
+
+Sweep of tb-rx late-frame runs, link seeds 1 to 30, each with 28 pairs:
+frames from 10 us with core phase 0 and link phase 6.0 ns, and random bits
+holding the marker with frames from 12.5 us, core phase 5 and link phase
+7.5 ns. The testbench is that of this commit, the design that of the commit
+before (`before`) and of this commit (`after`), the latter with a print of
+every test point added for tracing.
+
+| Runs | Design | Runs failing | Largest from the middle | Median | Pairs above 0.21 ns | Slowest lock after the first frame |
+|---|---|---|---|---|---|---|
+| random bits without the marker | before | 1 of 30 (0.478 ns) | 0.478 ns | 0.096 ns | 162 of 840 | 40.3 us |
+| random bits without the marker | after | 0 of 30 | 0.215 ns | 0.074 ns | 4 of 840 | 45.1 us |
+| random bits with the marker | before | 30 of 30 | 0.904 ns | 0.167 ns | 344 of 840 | 47.5 us |
+| random bits with the marker | after | 0 of 30 | 0.256 ns | 0.074 ns | 7 of 840 | 41.5 us |
+
+Of the eleven pairs above 0.21 ns we traced two, the one at 0.256 ns and one
+of the nine at 0.215 ns, which share the same tap and sampling point. In
+both, two points inside one transition found the marker by chance, the
+first at o and the next at o+1, so the lower edge was taken a point early.
+The specification bounds that case at 0.41 ns. The nearest transition after the change was 0.786 ns, so
+every pair passed the 600 ps step. `make rx-smoke-verilator` locked all 28
+pairs at 34.98, 38.04 and 34.99 us on seeds 1 to 3 and at 42.84 us with the
+repeated marker, the same as before.
+
+Out of context, grade 7, `make rx-ooc RX_OOC_SEEDS="1 2 3"`, both designs
+run the same day:
+
+| Design | rx_sclk MHz (seeds 1, 2, 3) | core_clk MHz | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| before | 151.4, 154.4, 157.3 | 158.4, 141.8, 142.1 | 13,301 | 11,852 |
+| after | 146.6, 154.8, 155.1 | 149.7, 154.8, 155.4 | 13,615 | 12,272 |
+
+The change adds 314 TRELLIS_COMB and 420 FF. In a first run the new best-run
+compare was the worst path of seed 1 (153.5 MHz, a carry chain into the
+enables of the best run), so the run terms are now registered a cycle ahead
+and the centre takes one more cycle. The worst paths after that are the
+engine's scan decode (seed 1), the engine's select (seed 2) and the lock
+control of `rx_layer` (seed 3), none in the new logic. An intermediate
+version without the three-point rule gave 160.1, 160.1 and 160.6 MHz, so we
+read the spread of 146.6 to 160.6 MHz as placement, as in the runs above.
+rx_sclk still misses its 160 MHz. The receivers with their register block
+were not run.
+
+Not covered: links whose transitions are wider or narrower than the 0.31 ns
+of the link model, which move a one-edge tap by half the difference; two
+points in a row inside a transition that both find the marker by chance,
+which the sweep met ten times in 1,680 pairs and which can leave a pair up
+to 0.41 ns from the middle.
