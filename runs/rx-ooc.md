@@ -423,12 +423,12 @@ repeated marker, the same as before.
 Out of context, grade 7, `make rx-ooc RX_OOC_SEEDS="1 2 3"`, both designs
 run the same day:
 
-| Design | rx_sclk MHz (seeds 1, 2, 3) | core_clk MHz | TRELLIS_COMB | TRELLIS_FF |
+| Design | rx_sclk MHz (seeds 1, 2, 3) | core_clk MHz | LUT4 | FF |
 |---|---|---|---|---|
-| before | 151.4, 154.4, 157.3 | 158.4, 141.8, 142.1 | 13,301 | 11,852 |
-| after | 146.6, 154.8, 155.1 | 149.7, 154.8, 155.4 | 13,615 | 12,272 |
+| before | 151.4, 154.4, 157.3 | 158.4, 141.8, 142.1 | 12,695 | 11,852 |
+| after | 146.6, 154.8, 155.1 | 149.7, 154.8, 155.4 | 13,009 | 12,272 |
 
-The change adds 314 TRELLIS_COMB and 420 FF. In a first run the new best-run
+The change adds 314 LUT4 and 420 FF. In a first run the new best-run
 compare was the worst path of seed 1 (153.5 MHz, a carry chain into the
 enables of the best run), so the run terms are now registered a cycle ahead
 and the centre takes one more cycle. The worst paths after that are the
