@@ -103,19 +103,36 @@ eight events later one layer (2) gets a bad CRC, and 30 events after the end
 of calibration one pair (17, odd pair of layer 8) is replaced by random bits
 for six events, which must make its layer relock.
 
-Two more runs of ``tb_rx`` send the ``smoke`` case with late frames, clean
-frames that begin while the receivers are still in their eye searches
-(``+frames_after_ns=10000``, and ``+frames_after_ns=11000`` with
-``+core_phase=5 +link_phase=7.5 +link_seed=2``). Each layer starts 3 us after
-the one before, so the first frames arrive from 10 to 50 us, each at another
-point of its layer's search. Until then both pairs of the layer carry random
-bits in which a bit that would complete ``0xE4`` is inverted. These runs have
-no drift and no hook, so the directed checks are left out. When the
-calibration ends, every pair is stepped by 600 ps towards its nearer data
-transition, and the layers must go on delivering for 40 events. The sampling
-point must then still clear the driver's unreliable window (250 ps) and the
-IDDRX2F capture window (60 ps) around the transition, so before the step it
-needs at least 600 + 125 + 30 = 755 ps from the transition.
+Five more runs of ``tb_rx`` send the ``smoke`` case with late frames, clean
+frames that begin while the receivers are still in their eye searches. Each
+layer starts 3 us (``+frames_spacing_ns``) after the one before, so the first
+frames arrive from about 10 to 50 us, each at another point of its layer's
+search. Until then both pairs of the layer carry random bits. In the first
+two runs a bit that would complete ``0xE4`` is inverted, so the random bits
+never hold the marker. With ``+preamble_markers`` the bits are left as drawn
+and hold the marker now and then, which is what the eye search sees when the
+front end sends noise before its first frames.
+
+=== ====================================================================================
+Run Plusargs
+=== ====================================================================================
+1   ``+core_phase=0 +frames_after_ns=10000``
+2   ``+core_phase=5 +link_phase=7.5 +link_seed=2 +frames_after_ns=11000``
+3   ``+core_phase=0 +preamble_markers +frames_after_ns=10000 +frames_spacing_ns=3000``
+4   ``+core_phase=5 +link_phase=7.5 +link_seed=2 +preamble_markers +frames_after_ns=11000
+    +frames_spacing_ns=3000``
+5   ``+core_phase=2.5 +link_phase=5.0 +link_seed=3 +preamble_markers +frames_after_ns=10500
+    +frames_spacing_ns=3000``
+=== ====================================================================================
+
+These runs have no drift and no hook, so the directed checks are left out.
+When the calibration ends, every sampling point must lie near the middle of
+its eye, and the run prints the largest distance from the middle. Every pair
+is then stepped by 600 ps towards its nearer data transition, and the layers
+must go on delivering for 40 events. The sampling point must then still clear
+the driver's unreliable window (250 ps) and the IDDRX2F capture window
+(60 ps) around the transition, so before the step it needs at least 600 +
+125 + 30 = 755 ps from the transition.
 
 The checks collect each layer's cells by ``cell_slot`` and compare the event
 when its ``layer_verdict`` comes. A stream belongs to core event ``k`` when
@@ -134,7 +151,7 @@ layer, below).
 Check                                                           Rule
 =============================================================== ==========================================================
 case files consistent                                           every layers.hex line is the payload of its two pair frames, or zero when the CRC is bad
-all 28 pairs lock                                               every layer locked within the receiver's bound after core_reset is released: 45 us, or 66 us for the two layers whose payload carries a second marker, and with late frames 60.5 us (45 us and one eye search) after the layer's first frame
+all 28 pairs lock                                               every layer locked within the receiver's bound after core_reset is released: 45 us, or 66 us for the two layers whose payload carries a second marker, and with late frames 53 us after the layer's first frame
 event alignment found                                           one D matches every locked layer
 layer payloads match layers.hex                                 every event of every compared layer: unflagged, the 544 cell bits by slot number and flags 000; flagged, the expected flags; every layer delivers by the end, with late frames from before the step
 cell stream shape                                               every event of every layer: ``cell_first`` with the first cell, each of the 32 slots exactly once, no cell before the first ``core_event_start`` or between a verdict and the next ``cell_first``, the verdict one cycle after the last cell and at most 60 cycles after ``cell_first``, all 14 verdicts in one cycle
@@ -146,7 +163,8 @@ forced false lock taken                                         layer 4 delivers
 false lock recovers at the true offsets                         layer 4 delivers again within 40 events, and each pair's offset moved back by its false offset
 disturbed layer relocks once and recovers                       layer 8 delivers again within 40 events after the disturbance, its relock counter stepped by one
 relock leaves the other 27 pairs unchanged                      pairs of other layers keep their status (bit 1 aside) and alignment counters, other layers keep their relock counters, the partner pair keeps its tap and status
-layer_frame_done once per event                                 16 pulses in 16 events for every compared layer
+layer_frame_done once per good event, none for a bad one        over 16 sent events of steady traffic, every compared layer pulses once for each event sent with both markers and a good CRC and not at all for the others, each pulse counted for the latest event whose frames have ended on both pairs
+sampling points within 0.41 ns of the eye middle                late frames only, just before the step every pair samples within 0.41 ns of the point halfway between the data transitions around it
 sampling points clear of the step                               late frames only, every pair at least 755 ps from the nearer transition just before the step
 no error or relock after the step                               late frames only, from two events before the step to the 40th after it, every pair keeps its status (bit 1 aside) and every layer its relock count, and the alignment and CRC counters step only by the markers and CRCs that the case breaks
 =============================================================== ==========================================================
@@ -305,7 +323,7 @@ Clusterer latency fixed from the verdict and within the budget             unit-
 Relock of one pair leaves the other 27 unchanged (R1)                      tb-rx, tb-top                              passing
 Recovery from a forced false lock on a payload with the marker (R11)       tb-rx, tb-top                              passing
 Repeated payload with the marker once on each pair, second review S3       tb-rx, tb-top                              passing in tb-rx
-Lock on frames that begin during the eye search, then a 600 ps step        tb-rx                                      passing
+Lock on late frames, tap within 0.41 ns of the middle, then a 600 ps step  tb-rx                                      passing
 Missing marker on one pair flags that pair only                            none                                       not yet built (hook exists)
 Frame outside the core window flags both pairs                             tb-rx ``+start_shift=``                    not yet built as a check
 Loss and return of the forwarded clock, restart of the edge clock          none                                       not yet built (hook exists)
@@ -463,7 +481,8 @@ cell schedule as specified, the same in every ...   a receiver whose read sequen
 bad CRC flags only its layer                        a receiver that never sets the CRC flag (1 of 12)
 repeated payload with the marker on both pairs      two payload bits of layer 5 changed in the driver only
 forced false lock taken                             false payload computed one bit off
-layer_frame_done once per event                     15 pulses expected
+layer_frame_done once per good event, none for ...  the receiver that pulses for every completed event of a locked layer, in both ``badcrc`` runs (5 of 192 in each)
+sampling points within 0.41 ns of the eye middle    the receiver before the present eye search, in the three ``+preamble_markers`` runs (5, 5 and 6 of 28 pairs, up to 0.874 ns from the middle)
 sampling points clear of the step                   the receiver's previous eye search, in both late-frame runs (5 and 7 of 28 pairs too close)
 no error or relock after the step                   the same receiver, in both runs (536 counter comparisons failed)
 control pins known after reset                      SDRAM data bit 0 (high impedance) added to the pins
@@ -520,17 +539,58 @@ It keeps its own count of the event edges since the last acquisition and
 traces every link strobe back to the event edge at its place in the
 specification's table (Latency, Event-start strobes).
 
-================== =====================================================================================================
-Scenario           Layer completions and disturbances
-================== =====================================================================================================
-``number``         all 14 layers in cycle 40, a bx_reset of 300 ns, then all layers in cycle 50 from 12 slots after the new acquisition
-``spread``         5 layers in cycle 40, 2 in 41 and 7 in 43, then layer 13 absent for 30 slots
-``spread_drift``   7 layers in cycle 40 and 7 in 41, rx_sclk 5.0 ns after bx_clk (``+rx_offset=5.0``) and then
-                   drifted 8 ns to either side at 10 ps per cycle, layer 13 absent for 30 slots at each end
-``false_alone``    layer 4 in cycle 35, 7 cycles ahead of the other 13 in cycle 42, which then stay away for 20 slots
-``false_majority`` three runs, ``+false_cycle`` 33, 18 and 19: layers 0 to 8 in that cycle through the acquisition
-                   and 20 slots more, absent for 30 slots, then in cycle 40 with the others for 40 slots
-================== =====================================================================================================
+=========================== =====================================================================================================
+Scenario                    Layer completions and disturbances
+=========================== =====================================================================================================
+``number``                  all 14 layers in cycle 40, a bx_reset of 300 ns, then all layers in cycle 50 from 12 slots after the new acquisition
+``spread``                  5 layers in cycle 40, 2 in 41 and 7 in 43, then layer 13 absent for 30 slots
+``spread_drift``            7 layers in cycle 40 and 7 in 41, rx_sclk 5.0 ns after bx_clk (``+rx_offset=5.0``) and then
+                            drifted 8 ns to either side at 10 ps per cycle, layer 13 absent for 30 slots at each end
+``false_alone``             layer 4 in cycle 35, 7 cycles ahead of the other 13 in cycle 42, which then stay away for 20 slots
+``false_majority``          three runs, ``+false_cycle`` 33, 18 and 19: layers 0 to 8 in that cycle through the acquisition
+                            and 20 slots more, absent for 30 slots, then in cycle 40 with the others for 40 slots
+``false_majority_failed``   as ``false_majority`` in two runs, ``+false_cycle`` 33 and 18, with one true layer (13, or 9 with
+                            ``+failed_layer=9``) gone for good from 10 slots after the acquisition, before the false layers leave
+``pause``                   every layer absent for three slots, then back in cycle 40, and in a second run rx_sclk stopped for
+                            100 ns a slot into the pause (``+rx_stop_ns=100``)
+``spread_return``           the completions of ``spread``, or 7 layers in cycle 40 and 7 in 41 with ``+two_cycles``, every layer
+                            absent for five slots and then back one at a time, ``+gap`` slots apart, in an order shuffled from
+                            ``+order_seed``
+``false_pair``              layers 0 and 1 in cycle 33, 7 cycles ahead of the other twelve in cycle 40. Layers 4 to 13 stay away
+                            for 30 slots, layer 3 then for ``+drop_slots`` more (6 and 20 in two runs), and all are back for
+                            the last 40 slots
+``false_majority_failures`` layers 0 to 8 at ``+false_cycle`` through the acquisition and 10 slots more, ``+failures`` true layers
+                            from 13 down gone for good one slot apart, and 10 slots later the false layers absent for 10 slots and
+                            back in cycle 40 one at a time, ``+gap`` slots apart, in an order shuffled from ``+order_seed``
+=========================== =====================================================================================================
+
+``spread_return`` also moves rx_sclk against the bunch clock while the layers
+are away. With ``+rx_shift=1`` or ``-1`` rx_sclk stops for 100 ns a slot into
+the pause and comes back half a cycle later or earlier, as it does on a new rx
+CLKDIVF phase, and ``+drift_ns`` drifts it at 10 ps per cycle before the pause.
+Its runs and those of ``false_majority_failures`` are the following.
+
+============ ======================== ========= ===============
+Completions  rx_sclk                  ``+gap``  ``+order_seed``
+============ ======================== ========= ===============
+40, 41, 43   not moved                3         3
+40, 41, 43   half a cycle earlier     1         4
+40, 41, 43   half a cycle later       3         3
+40, 41, 43   drifted 1.5 ns earlier   3         4
+40 and 41    not moved                1         1
+40 and 41    half a cycle later       1         2
+40 and 41    half a cycle earlier     3         5
+============ ======================== ========= ===============
+
+================= ============== ========= ===============
+``+false_cycle``  ``+failures``  ``+gap``  ``+order_seed``
+================= ============== ========= ===============
+33                1              1         1
+18                2              3         2
+19                3              1         3
+33                4              3         1
+18                5              1         2
+================= ============== ========= ===============
 
 ============================================================== ====================================================================
 Check                                                          Rule
@@ -544,11 +604,18 @@ event number 0 while the phase is not acquired                 every link strobe
 tx_enable rises at the fourth tx strobe after phase_acquired   low in the first three tx strobes after the acquisition, high from the fourth, and rising only in a strobe cycle (a strobe within three tx_sclk cycles of the acquisition may count as the first or not, because the level crosses two or three flip-flops)
 tx_enable low while phase_acquired is low                      low from 4.5 tx_sclk cycles after the drop
 latency register nonzero after the first acquisition           every bx_clk edge from the first acquisition on, through the bx_reset
-phase_acquired held through relocks                            ``spread``, ``spread_drift`` and ``false_alone``, every bx_clk edge after the acquisition
+phase_acquired held through relocks                            ``spread``, ``spread_drift``, ``false_alone``, ``pause``, ``spread_return`` and ``false_pair``, every bx_clk edge after the acquisition
 event edge fixed through relocks                               the same scenarios, every event edge after the acquisition within 10 ps of the first, modulo 600 ns
-event edge placed from the true frames                         at the end, and in ``false_majority`` from an acquisition taken after the layers returned: h of 3 to 5, and the edge 2.75 to 5.75 rx_sclk cycles after the arrival and h - 0.25 to h + 0.75 cycles after it
+event edge placed from the true frames                         at the end, h of 3 to 5, and the edge 2.75 to 5.75 rx_sclk cycles after the arrival and h - 0.25 to h + 0.75 cycles after it. In ``false_majority`` and ``false_majority_failed`` the acquisition must have been taken after the layers returned, and in ``false_majority_failures`` after the false layers left. Runs with ``+rx_shift`` or ``+drift_ns`` leave this check out, because they move the arrival against an edge that must stay where it is
 latency register reads the design figure                       at the end, ``OUTPUT_BX + floor((h + ARRIVAL_RX) / 3) + 1`` with 89 and 78
 ============================================================== ====================================================================
+
+Besides the runs of the target, 333 runs passed on the present unit:
+``spread_return`` in both completion patterns, not moved, shifted half a
+cycle either way and drifted 1.5 ns either way, with gaps of 1 and 3 slots
+and seeds 1 to 12 (240 runs), ``false_pair`` with ``+drop_slots`` 2, 6 and 20,
+and ``false_majority_failures`` with false cycles 33, 18 and 19, one to five
+failures, gaps of 1 and 3 slots and seeds 1 to 3 (90 runs).
 
 Each check was seen to fail, on an earlier version of the timing unit or on
 a plant. The previous version of the timing unit fails ``event number,
@@ -557,6 +624,31 @@ the true frames in ``number`` and ``false_majority``, and the nonzero latency
 register in ``number``. ``+plant_number`` adds one to the event count of one
 unit (``LINK_START`` 2) six slots after the acquisition and fails its event
 number check.
+
+The runs that came with the present acquisition rules were also run on the
+unit before them, which counts a measurement only when its group is at least
+as large as that of the acquisition. It fails the placement from the true
+frames in both ``false_majority_failed`` runs and in all five
+``false_majority_failures`` runs, where the phase stays on the false frames
+and the edge ends 55.6 or 70.6 rx_sclk cycles after the true arrival. It
+passes the ``pause``, ``spread_return`` and ``false_pair`` runs, because it
+never lets part of the layers move the phase. The last two were made to fail
+on copies of the present unit, each with one rule taken back, which are not
+kept. No copy failed the ``pause`` runs.
+
+================================================ ============================================================================
+Copy of the timing unit                          Runs that fail
+================================================ ============================================================================
+reach of two cycles (``h - 2`` to ``h + 2``)     the four ``spread_return`` runs with completions in cycles 40, 41 and 43,
+                                                 phase_acquired held (240 to 385 bx_clk edges bad) and event edge fixed
+                                                 (5 to 33 edges bad)
+reach of one cycle                               the same four, ``spread`` and ``spread_drift``
+reach of none (``m(24)`` equal to ``h`` only)    the same six, and ``spread_return`` with ``+two_cycles +rx_shift=-1``,
+                                                 phase_acquired held (144 edges bad)
+confirmed group lowered by every confirmation    both ``false_pair`` runs, phase_acquired held and event edge fixed, and with
+whose group is smaller, compact or not           ``+drop_slots=6`` the placement, with h 5 and the edge 4.6 rx_sclk cycles
+                                                 after the arrival
+================================================ ============================================================================
 
 ``bunch_gap_tb`` runs ``bunch_gap_monitor`` alone. Its eth_clk is 100 ppm
 fast, so the sampling phase sweeps across the bunch clock, and every edge of
@@ -721,15 +813,23 @@ the same for every event of a run and equal to the latency register
 after a bunch clock edge. The register is read after every acquisition. The
 requirement's 3.0 us is checked in time: ``t_out - t_in`` plus an output
 delay of 16 ns must be at most 3,000 ns for every compared frame. The runs
-use a link phase of 6 ns, so every event is inside that window, except one
-run at 14 ns, which checks only that L stays the same.
+use a link phase of 6 ns, so every event is inside that window. The two runs
+with link gaps take 2.55 and 12.75 ns instead, which put the first marker bit
+of the earliest pair 2.2 and 12.4 ns after its crossing, near either end of
+the window, and they cut the drift of the links to 50 ps
+(``+link_drift=0.05``) to keep it there. One run at 14 ns checks only that L
+stays the same.
 
 Frames of events sent before the links locked, before the configuration
 state was left or before the event phase was acquired are not compared.
 Around a bunch clock loss the events from 200 crossings before the loss until
 the phase is acquired again are left out, and the frames that come out for
 them are counted as skipped. Every other frame is compared, through a loss
-of PLL B lock and the disturbances below as well.
+of PLL B lock and the disturbances below as well. A layer emptied by a link
+gap or by a failed layer leaves a frame that the model does not have. When
+such a frame's link flags differ from the model's, it is held to its layer
+flags and sums instead: every flagged layer must have a zero sum, and every
+other layer must have no flag and the model's sum.
 
 Cases
 ~~~~~
@@ -785,6 +885,10 @@ Target                         Run                                              
 ``tb-system`` (CI)             CI case, links started after the configuration, bunch clock loss      96       0 and 0,
                                after 32 frames, PLL B relock after 64                                         then 1 and 1
                                CI case, links started after the configuration, disturbances          96       1 and 1
+                               CI case, links started after the configuration, link phase 2.55 ns,   72       0 and 0,
+                               three link gaps                                                                then 0 and 1
+                               the same with link phase 12.75 ns                                     72       1 and 1,
+                                                                                                              then 1 and 0
 ``tb-system-long``             ``full``, links running during the configuration                      3,000    1 and 1
                                CI case, bunch clock loss after 32 frames                             96       1 and 0, then 0 and 1
                                CI case, PLL B relock after 32 frames                                 96       0 and 1, then 1 and 1
@@ -792,6 +896,8 @@ Target                         Run                                              
                                CI case, disturbances                                                 96       0 and 1
 ``tb-system-calibration`` (CI) ``false_260``, bx reset after 24 frames                               48       0 and 0
                                ``false_202``, bx reset after 24 frames                               48       1 and 1
+                               ``false_260``, layer 4 failed from the first ordinary event, bx       48       1 and 0
+                               reset after 24 frames
                                configuration state left before the bunch clock starts                none     drawn at random
 ``tb-system-planted``          one short run per planted fault, listed below                         16 or 64 drawn at random
 ============================== ===================================================================== ======== ================
@@ -839,6 +945,35 @@ must read its figure from before, and 8 frames must be compared within 40 us.
 A link reset, a core and link reset and a PLL B relock keep the event phase,
 so the event number must go on counting across them.
 
+A link gap (``+link_gap_after`` with ``+link_gap_ns`` and
+``+link_gap_offset_ns``, 100 ns and 150 ns by default) holds the forwarded
+clock and every data pair low, and they then resume on their old timeline.
+The lanes decide their bits ahead, so the gap is placed in the input event
+three events after the first bit of the next output frame, at its offset
+after that event's first bit. The receivers' CLKDIVF restarts on the phase
+of ``+clkdivf_phase_relock``, and every layer fails a few events and relocks,
+because the frame counter falls behind the frames. The frames of events sent
+from the one before the gap until two events after every pair is locked again
+may have lost layers. The two runs in ``tb-system`` have the following gaps,
+each after 16, 32 and 48 compared frames, and they must keep the event phase
+from the first acquisition to the end (``+phase_kept``).
+
+========== =================== =================== ===================
+Run        Gap after 16        Gap after 32        Gap after 48
+========== =================== =================== ===================
+2.55 ns    90 ns at 300 ns     100 ns at 20 ns     150 ns at 520 ns
+12.75 ns   150 ns at 20 ns     90 ns at 520 ns     100 ns at 300 ns
+========== =================== =================== ===================
+
+A failed layer (``+layer_fail=L``) has both pairs held low, or carrying
+random bits with ``+layer_fail_random``, from the event ``+layer_fail_after``
+(1 by default) after the one sent at the first acquisition, or after the last
+calibration event, to the end of the run. Every compared frame from then on
+must show the layer flagged and empty, L and the latency register must stay
+at their design figure, and the relock checks leave the layer out. Such a run
+has no frame that matches the model bit for bit, so it does not declare that
+check.
+
 Calibration
 ~~~~~~~~~~~
 
@@ -860,7 +995,12 @@ frames. Frames are compared from the later of the 32nd ordinary event and two
 events after the phase is acquired again, and each run has a bx reset after
 24 compared frames.
 
-The third run leaves the configuration state while the bunch clock, and with
+The third run repeats ``false_260`` with layer 4, one of the layers that lock
+at their true frames, failed from the first ordinary event
+(``+layer_fail=4 +layer_fail_after=1``), so the true frames must take the
+phase back with 13 layers while the false ones relock.
+
+The fourth run leaves the configuration state while the bunch clock, and with
 it core_clk, is still absent at power-up (``+early_configuration_exit`` and
 ``+bunch_clock_absent``). The bunch clock starts 2 us after the run control
 write. The table check must then run after the core reset and end with the run
@@ -887,7 +1027,7 @@ latency register read                                 the latency register answe
 frames match an event of the case                     one of the first 8 compared frames matches exactly one of the last 16 sent events
 frame marker                                          every decoded frame, bits 1696 to 1711 are ``0xC5A3``
 frame CRC                                             every decoded frame, bits 1712 to 1727 are the CRC of bits 0 to 1711 as received
-frame matches frames.hex                              every compared frame, event number masked, bit for bit, the first differing field named
+frame matches frames.hex                              every compared frame without lost layers, event number masked, bit for bit, the first differing field named
 event number steps by one                             between compared frames while the phase stays acquired, by the distance of their events, when no link or core reset came within 3 us before the earlier frame
 event number kept through resets that keep the phase  the same rule when a link reset, a core reset or a PLL B relock came within those 3 us
 latency the same for every event                      every compared frame has the L of the first
@@ -899,6 +1039,14 @@ all wanted events compared                            the run compared the numbe
 outputs idle while the bunch clock is lost            every 10 ns from 1 us into the loss until the phase is acquired again, clock and data low
 frames resume after the bunch clock loss              at least 8 frames compared for events sent after the loss
 frames resume after the PLL B relock                  at least 8 frames compared for events sent after the relock
+event phase kept after the first acquisition          with ``+phase_kept``, ``phase_acquired`` never drops after the first acquisition and is high at the end
+link gap as planned                                   from 3 ns after the start of each link gap to 0.5 ns before its end, no edge of the forwarded clock and every input pin low, sampled every 0.5 ns, and at least 8 clock edges in the 20 ns after it
+layers relock after a link gap                        every pair, those of a failed layer aside, locked again within 100 us from five events after the gap
+lost layers flagged and empty, the others as in ...   every compared frame around a link gap or after a layer failed whose link flags differ from the model's, by layer flags and sums as above
+event number counts the slots across a link gap       after the first link gap, the event number steps by the distance of the events between compared frames, unless a bx reset or a bunch clock loss or gap came within 3 us before the earlier frame
+latency and register at the design figure after a ... every compared frame after the first link gap has the L of ``+design_latency`` (or of the first frame), and so does the timing unit's ``latency_bx``
+failed layer flagged and empty in every frame         every compared frame from the failed layer's first event, that layer with a flag and a zero sum
+latency and register at the design figure with a ...  the same as after a link gap, for every compared frame from the failed layer's first event
 disturbance settings read                             every list of disturbances reads as numbers separated by commas
 bunch clock gap as planned                            only the rising edges before and after the gap reach the pin
 latency kept after a bunch clock gap                  every frame that leaves after the gap has the L of the first
@@ -977,10 +1125,12 @@ System checks seen to fail
 report a failure after it ran (a check that never ran does not count). The
 plants are plusargs of the bench, or bad inputs that the bench already
 accepts. The first 22 planted rows were seen to fail in runs of the target, 17
-of them on the build of the long runs and five on a later CI build. The last
-14, from the time limit on, were seen to fail on the present RTL with the
-target's own command lines. The missing case had first run on to the time
-limit of its run, and the bench now stops at once when the case is incomplete.
+of them on the build of the long runs and five on a later CI build. The next
+14, from the time limit to the early exit, were seen to fail on the present
+RTL with the target's own command lines, and so were the last eight, those of
+the link gaps and the failed layer. The missing case had first run on to the
+time limit of its run, and the bench now stops at once when the case is
+incomplete.
 A planted run on the CI case takes 2 to 6 min.
 
 ===================================================== ===================================================================================
@@ -1023,6 +1173,14 @@ latency equals the design figure                      ``false_260`` with ``+desi
 configuration state left while the core is in reset   early exit with ``+plant_bunch_clock_early``, the bunch clock running from the start
 table check runs after the core reset                 early exit with ``+plant_stay_in_configuration``, run control bit 0 written as 1
 run starts or is refused after the table check        early exit with ``+early_limit_us=20``, 20 us allowed for the check
+event phase kept after the first acquisition          ``+phase_kept +bx_reset_after=4``, a bx reset that drops the phase
+link gap as planned                                   ``+link_gap_after=4 +plant_link_gap_short=20``, the links stopped 20 ns shorter than the gap that is watched
+layers relock after a link gap                        ``+link_gap_after=4 +plant_relock_limit_ns=1``, relock required within 1 ns from five events after the gap
+lost layers flagged and empty, the others as in ...   ``+link_gap_after=4 +plant_lost_frame_bit=1036``, one bit of the sum of layer 0 inverted in every frame with lost layers
+event number counts the slots across a link gap       ``+link_gap_after=4 +plant_number_step=1``, event number taken one higher in that check
+latency and register at the design figure after a ... ``+link_gap_after=4 +design_latency=118``
+failed layer flagged and empty in every frame         ``+layer_fail=0 +plant_lost_frame_bit=1036``, the same bit inverted, so that layer 0 is not empty
+latency and register at the design figure with a ...  ``+layer_fail=0 +design_latency=118``
 ===================================================== ===================================================================================
 
 Constraints and planted faults

@@ -210,6 +210,15 @@ endef
 TB_SYSTEM_DISTURBANCES := +link_reset_after=16 +core_link_reset_after=28 +bunch_gap_after=44,56 \
 	+bunch_gap_periods=2,3 +bunch_gap_offset_ns=100 +bx_reset_after=68,80 +bx_reset_offset_ns=128,553
 
+# Two more runs stop the forwarded clock and every data pair for 90 to 150 ns
+# at three places in an input event, with the first marker bit 2.2 and then
+# 12.4 ns after its crossing, near both ends of the window in which the
+# latency register is exact. The drift of the links is cut to 50 ps to keep
+# the input phase there. The phase must hold throughout.
+TB_SYSTEM_LINK_GAPS := +design_latency=117 +phase_kept +link_drift=0.05 +link_gap_after=16,32,48
+TB_SYSTEM_LINK_GAPS_EARLY := +link_phase=2.55 +link_gap_ns=90,100,150 +link_gap_offset_ns=300,20,520
+TB_SYSTEM_LINK_GAPS_LATE := +link_phase=12.75 +link_gap_ns=150,90,100 +link_gap_offset_ns=20,520,300
+
 tb-system: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex
 	@rm -f $(TB_BUILD)/tb-system.log $(TB_BUILD)/tb-system.failed $(TB_BUILD)/tb-system.latency
 	$(call tb_system_run,+link_phase=6.0 +case=$(TB_SYSTEM_CASES)/ci +events=96 +links_after_configuration \
@@ -217,7 +226,11 @@ tb-system: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex
 	    +pll_b_unlock_after=64,1200,tb-system)
 	$(call tb_system_run,+link_phase=6.0 +case=$(TB_SYSTEM_CASES)/ci +events=96 +links_after_configuration \
 	    +pll_phase=1 +clkdivf_phase=1 $(TB_SYSTEM_DISTURBANCES),1200,tb-system)
-	$(call tb_system_latency,tb-system,2)
+	$(call tb_system_run,+case=$(TB_SYSTEM_CASES)/ci +events=72 +links_after_configuration +pll_phase=0 \
+	    +clkdivf_phase=0 +clkdivf_phase_relock=1 $(TB_SYSTEM_LINK_GAPS) $(TB_SYSTEM_LINK_GAPS_EARLY),1200,tb-system)
+	$(call tb_system_run,+case=$(TB_SYSTEM_CASES)/ci +events=72 +links_after_configuration +pll_phase=1 \
+	    +clkdivf_phase=1 +clkdivf_phase_relock=0 $(TB_SYSTEM_LINK_GAPS) $(TB_SYSTEM_LINK_GAPS_LATE),1200,tb-system)
+	$(call tb_system_latency,tb-system,4)
 	$(call tb_result,tb-system)
 
 # Outside CI: 3,000 heavy events back to back with the links running from the
@@ -251,7 +264,8 @@ tb-system-long: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex $(TB_SYSTEM_CA
 TB_SYSTEM_PLANTED := flip lost offset step crc marker identifier radius badtable kept control deadpair idle \
 	missing short resume deadbunch allflip window latency unlock early \
 	number gaplatency gapedges zeroread registerstep resetleft time settings \
-	calfalse calbound caldesign earlycore earlycheck earlyresult
+	calfalse calbound caldesign earlycore earlycheck earlyresult \
+	phasekept linkgap gaprelock gaplayers gapnumber gapdesign failedlayer faileddesign
 TB_SYSTEM_PLANT_flip := +plant_flip_event=30 +plant_flip_bit=700 +events=64
 TB_SYSTEM_CHECK_flip := frame matches frames.hex
 TB_SYSTEM_PLANT_lost := +plant_lost_frame=5
@@ -324,6 +338,22 @@ TB_SYSTEM_PLANT_earlycheck := +early_configuration_exit +bunch_clock_absent +pla
 TB_SYSTEM_CHECK_earlycheck := table check runs after the core reset
 TB_SYSTEM_PLANT_earlyresult := +early_configuration_exit +bunch_clock_absent +early_limit_us=20
 TB_SYSTEM_CHECK_earlyresult := run starts or is refused after the table check
+TB_SYSTEM_PLANT_phasekept := +phase_kept +bx_reset_after=4
+TB_SYSTEM_CHECK_phasekept := event phase kept after the first acquisition
+TB_SYSTEM_PLANT_linkgap := +link_gap_after=4 +plant_link_gap_short=20
+TB_SYSTEM_CHECK_linkgap := link gap as planned
+TB_SYSTEM_PLANT_gaprelock := +link_gap_after=4 +plant_relock_limit_ns=1
+TB_SYSTEM_CHECK_gaprelock := layers relock after a link gap
+TB_SYSTEM_PLANT_gaplayers := +link_gap_after=4 +plant_lost_frame_bit=1036
+TB_SYSTEM_CHECK_gaplayers := lost layers flagged and empty, the others as in the model
+TB_SYSTEM_PLANT_gapnumber := +link_gap_after=4 +plant_number_step=1
+TB_SYSTEM_CHECK_gapnumber := event number counts the slots across a link gap
+TB_SYSTEM_PLANT_gapdesign := +link_gap_after=4 +design_latency=118
+TB_SYSTEM_CHECK_gapdesign := latency and register at the design figure after a link gap
+TB_SYSTEM_PLANT_failedlayer := +layer_fail=0 +plant_lost_frame_bit=1036
+TB_SYSTEM_CHECK_failedlayer := failed layer flagged and empty in every frame
+TB_SYSTEM_PLANT_faileddesign := +layer_fail=0 +design_latency=118
+TB_SYSTEM_CHECK_faileddesign := latency and register at the design figure with a failed layer
 
 TB_PAREN := (
 
@@ -368,7 +398,9 @@ tb-system-build: $(TB_SYSTEM_BIN)
 # bunch clock is still absent. The links start 47 ns into an event, which puts
 # the true markers near offset 180 of the receivers' frame counter and the
 # second marker ahead of them in the candidate search, so those layers lock at
-# their false frames first.
+# their false frames first. In a third calibration, layer 4, one of those that
+# lock at their true frames, stops for good with the first ordinary event,
+# before the others relock.
 TB_CALIBRATION_RUN := +calibration +link_phase=6.0 +link_start_phase=47 +design_latency=117 +events=48 \
 	+links_after_configuration +bx_reset_after=24
 
@@ -377,6 +409,8 @@ tb-system-calibration: $(TB_SYSTEM_BIN) tb-calibration-cases
 	    $(TB_BUILD)/tb-system-calibration.latency
 	$(call tb_system_run,+case=tests/cases/calibration/false_260 $(TB_CALIBRATION_RUN) +pll_phase=0 +clkdivf_phase=0,900,tb-system-calibration)
 	$(call tb_system_run,+case=tests/cases/calibration/false_202 $(TB_CALIBRATION_RUN) +pll_phase=1 +clkdivf_phase=1,900,tb-system-calibration)
+	$(call tb_system_run,+case=tests/cases/calibration/false_260 $(TB_CALIBRATION_RUN) +pll_phase=1 +clkdivf_phase=0 \
+	    +layer_fail=4 +layer_fail_after=1,900,tb-system-calibration)
 	$(call tb_system_run,+early_configuration_exit +bunch_clock_absent,300,tb-system-calibration)
-	$(call tb_system_latency,tb-system-calibration,2)
+	$(call tb_system_latency,tb-system-calibration,3)
 	$(call tb_result,tb-system-calibration)

@@ -39,6 +39,24 @@ TIMING_UNIT_RUNS := \
 	"timing_unit_tb +scenario=false_majority +false_cycle=33" \
 	"timing_unit_tb +scenario=false_majority +false_cycle=18" \
 	"timing_unit_tb +scenario=false_majority +false_cycle=19" \
+	"timing_unit_tb +scenario=false_majority_failed +false_cycle=33" \
+	"timing_unit_tb +scenario=false_majority_failed +false_cycle=18 +failed_layer=9" \
+	"timing_unit_tb +scenario=pause" \
+	"timing_unit_tb +scenario=pause +rx_stop_ns=100" \
+	"timing_unit_tb +scenario=spread_return +gap=3 +order_seed=3" \
+	"timing_unit_tb +scenario=spread_return +rx_shift=-1 +gap=1 +order_seed=4" \
+	"timing_unit_tb +scenario=spread_return +rx_shift=1 +gap=3 +order_seed=3" \
+	"timing_unit_tb +scenario=spread_return +drift_ns=-1.5 +gap=3 +order_seed=4" \
+	"timing_unit_tb +scenario=spread_return +two_cycles +gap=1 +order_seed=1" \
+	"timing_unit_tb +scenario=spread_return +two_cycles +rx_shift=1 +gap=1 +order_seed=2" \
+	"timing_unit_tb +scenario=spread_return +two_cycles +rx_shift=-1 +gap=3 +order_seed=5" \
+	"timing_unit_tb +scenario=false_pair +drop_slots=6" \
+	"timing_unit_tb +scenario=false_pair +drop_slots=20" \
+	"timing_unit_tb +scenario=false_majority_failures +false_cycle=33 +failures=1 +gap=1 +order_seed=1" \
+	"timing_unit_tb +scenario=false_majority_failures +false_cycle=18 +failures=2 +gap=3 +order_seed=2" \
+	"timing_unit_tb +scenario=false_majority_failures +false_cycle=19 +failures=3 +gap=1 +order_seed=3" \
+	"timing_unit_tb +scenario=false_majority_failures +false_cycle=33 +failures=4 +gap=3 +order_seed=1" \
+	"timing_unit_tb +scenario=false_majority_failures +false_cycle=18 +failures=5 +gap=1 +order_seed=2" \
 	"bunch_gap_tb +duty=36" \
 	"bunch_gap_tb +duty=64"
 

@@ -208,7 +208,9 @@ synchronizer.
 Acquisition
 ^^^^^^^^^^^
 
-The ``layer_frame_done`` pulses of one event form a group. A pulse opens a
+The ``layer_frame_done`` pulses of one event form a group. A layer pulses
+only for a good event while locked (Link receivers), so the frames of a layer
+that is failing, and is about to relock, take no part. A pulse opens a
 new group when no pulse came in the 36 rx_sclk cycles before it, and the
 group ends after 36 cycles without a pulse. The arrival ``T_A`` of an event
 is the rx_sclk rising edge at which its pulses first number more than half of
@@ -219,11 +221,11 @@ false offset completes its frames at some other time within the frame. In the
 top-level testbench one such layer completes 7 rx_sclk cycles (58 ns) ahead
 of the others, and an arrival taken from it put every correctly locked layer
 behind the receivers' window. A group that follows an event without any
-pulse has no arrival. An arrival is measured at once when at least two
-pulses were still missing to the majority and came together at that edge,
-because a single outlying layer cannot supply them. Any other arrival is
-kept only if it is also the majority edge of its own group once that group
-has ended. For example, when a falsely locked layer was alone in the
+pulse has no arrival. An arrival is kept when at least two pulses were
+still missing to the majority and came together at that edge, because a
+single outlying layer cannot supply them. Any other arrival is kept only if
+it is also the majority edge of its own group once that group has ended.
+Either is measured once its group has ended. For example, when a falsely locked layer was alone in the
 previous event and three correctly locked layers join it, the arrival taken
 from the false layer is dropped. In the next event the majority needs three
 pulses, the three layers supply two of them together, and that arrival is
@@ -273,17 +275,32 @@ The sequence is run by the bx_clk domain.
    the old edge is never launched and the coming event edge is delayed by
    ``j mod 24`` crossings and never brought forward.
 4. While ``phase_acquired`` is set, repeat steps 2 and 3 without the wait.
-   The measurement also returns the number of pulses of the group before
-   the arrival, and one whose group is smaller than that of the measurement
-   that set ``phase_acquired`` is ignored, because a missing layer can move
-   the majority edge. A measurement that puts ``m(24)``, the distance to the
-   next event edge, between ``h - 2`` and ``h + 2`` confirms the phase. Two
-   counted measurements in a row outside that range end the acquisition:
+   A measurement that puts ``m(24)``, the distance to the next event edge,
+   between ``h - 4`` and ``h + 4`` confirms the phase, that is one whose
+   ``j`` is 23, 24 or 25 modulo 24. The reach covers the 3 cycles (12
+   samples) of skew that a layer accepts between its two pairs and one cycle
+   of drift or of a new rx CLKDIVF phase, so the majority edge of any part
+   of the correctly locked layers confirms. Two counted
+   measurements in a row outside that range end the acquisition:
    ``phase_acquired`` drops and the count is shifted as in step 3. If the
    second one's ``m(j)`` equals ``h``, only the count was disturbed and ``h``
    still holds. Otherwise the arrival has moved against the bunch clock, so
    ``j`` and ``h`` are taken afresh by the rule of the first acquisition and
-   ``h`` is stored again.
+   ``h`` is stored again. The measurement also returns the number of pulses
+   of the group before the arrival, and it counts only when that number is
+   more than half of the confirmed group. The confirmed group is set by the
+   measurement that sets ``phase_acquired``. Each confirmation sets it to
+   its own group when that is larger, and lowers it by one when its own
+   group is compact, with every pulse within four cycles of the arrival. A
+   falsely locked layer, or a few, left alone while the others relock thus
+   never move the phase, because the groups that hold them are not compact.
+   Layers that fail for good lower the confirmed group one measurement at a
+   time while the others go on confirming, so a move of the layers that
+   still deliver is followed however few they are. Every measurement waits
+   until its group has ended, to know whether it is compact. The acquisition
+   ends only where the count stands at 20 or less, four crossings or more
+   before the next event edge, so that the link domain sees the slot count
+   stop before the strobe of that edge.
 
 A first acquisition therefore needs at least two measurements.
 ``phase_acquired`` (a bx_clk level) drops, and the sequence starts again at
@@ -295,14 +312,19 @@ the first acquisition, for example on a repeated calibration payload. The
 event phase then follows their false frames, and until they relock the frames
 carry their false payloads, unflagged, and leave two or three crossings early
 while the register reads the design figure. Once they relock at their true
-offsets and the group is whole again, the arrival is measured at the true
-frames and the acquisition is taken again with a fresh ``h``, which puts L
-and the latency register back at their design figures. Frames sent during a
-calibration with false markers are therefore not valid events. Drift, a new
-rx CLKDIVF phase and layers whose completions spread over adjacent cycles
-move the majority edge by two cycles at most and change nothing. False frames
-within two cycles (8 bits) of the true ones are not told apart, and may leave
-L one crossing off the register.
+offsets, the true frames become the majority, the arrival is measured there
+and the acquisition is taken again with a fresh ``h``, which puts L and the
+latency register back at their design figures. This holds as well when some
+layers have failed for good. Frames sent during a calibration with false
+markers are therefore not valid events. Drift, a new rx CLKDIVF phase and
+layers whose completions spread over up to four adjacent cycles move the
+majority edge by four cycles at most and change nothing. A stop of the forwarded clock
+shorter than the input clock monitor's timeout leaves the receivers' frame
+counter behind the frames, so every layer fails its events until it has
+relocked, about 30 events in the system testbench. Those events give no
+pulses, and the phase holds. False frames
+within four cycles (16 bits) of the true ones are not told apart, and may
+leave L one crossing off the register.
 
 Core event start
 ^^^^^^^^^^^^^^^^

@@ -84,6 +84,7 @@ module timing_unit #(
     wire       measure_ack;
     wire [6:0] measure_count;
     wire [3:0] measure_group;
+    wire       measure_compact;
     (* async_reg = "true" *) reg [1:0] ack_bx = 2'b00;
     always @(posedge bx_clk)
         ack_bx <= {ack_bx[0], measure_ack};
@@ -91,15 +92,20 @@ module timing_unit #(
     // The edge choice divides by three with repeated subtraction, which
     // takes at most 45 cycles and keeps the bx_clk logic short. The
     // measurements go on while the phase is acquired. Two in a row that find
-    // the arrival more than two cycles away from its place, each in a group
-    // at least as large as that of the acquisition, end the acquisition, so
-    // a layer that drops out and moves the majority edge is no move.
+    // the arrival more than four cycles away from its place, each in a group
+    // larger than half of the confirmed group, end the acquisition, so a
+    // falsely locked layer left alone while the others relock is no move.
+    // A confirmation whose group is compact lowers the confirmed group by
+    // one at most, so layers that fail for good are followed down one
+    // measurement at a time, while a group with outlying false layers keeps
+    // it up.
     localparam [2:0] SETTLE = 3'd0, ASK = 3'd1, DIVIDE = 3'd2, DECIDE = 3'd3, SHIFT = 3'd5;
     reg [2:0] state;
     reg [6:0] settle_count;
     reg [6:0] count_bx;
     reg [3:0] group_bx;
-    reg [3:0] acquired_group;
+    reg       compact_bx;
+    reg [3:0] confirmed_group;
     reg [7:0] remainder;
     reg [5:0] quotient;
     reg       fresh;
@@ -112,11 +118,10 @@ module timing_unit #(
                             : quotient >= 6'd24 ? quotient - 6'd24 : quotient;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // arrival within two cycles of the next event edge's place
-    wire in_reach = edge_wrapped == 6'd0
-                 || (edge_wrapped == 6'd23 && edge_distance[6:0] == held_distance - 7'd1)
-                 || (edge_wrapped == 6'd1 && edge_distance[6:0] == held_distance + 7'd1);
-    wire group_counts = group_bx >= acquired_group;
+    // arrival within four cycles of the next event edge's place, which is
+    // the candidate next to it on either side
+    wire in_reach = edge_wrapped == 6'd0 || edge_wrapped == 6'd1 || edge_wrapped == 6'd23;
+    wire group_counts = {group_bx, 1'b0} > {1'b0, confirmed_group};
 
     always @(posedge bx_clk or posedge bx_reset)
         if (bx_reset) begin
@@ -128,7 +133,8 @@ module timing_unit #(
             shift_crossings <= 5'd0;
             count_bx <= 7'd0;
             group_bx <= 4'd0;
-            acquired_group <= 4'd0;
+            compact_bx <= 1'b0;
+            confirmed_group <= 4'd0;
             remainder <= 8'd0;
             quotient <= 6'd0;
             fresh <= 1'b0;
@@ -157,6 +163,7 @@ module timing_unit #(
                         measure_request <= 1'b0;
                         count_bx <= measure_count;
                         group_bx <= measure_group;
+                        compact_bx <= measure_compact;
                         remainder <= held_valid ? {1'b0, measure_count} + {1'b0, held_distance} + 8'd4
                                                 : {1'b0, measure_count} + GUARD_RX[7:0] + 8'd5;
                         quotient <= 6'd0;
@@ -173,8 +180,10 @@ module timing_unit #(
                 end
                 DECIDE: begin
                     if (!fresh && (phase_acquired ? in_reach : edge_wrapped == 6'd0)) begin
-                        if (!phase_acquired)
-                            acquired_group <= group_bx;
+                        if (!phase_acquired || group_bx >= confirmed_group)
+                            confirmed_group <= group_bx;
+                        else if (compact_bx)
+                            confirmed_group <= confirmed_group - 4'd1;
                         phase_acquired <= 1'b1;
                         moved_once <= 1'b0;
                         settle_count <= 7'd0;
@@ -184,6 +193,11 @@ module timing_unit #(
                             moved_once <= 1'b1;
                         settle_count <= 7'd0;
                         state <= SETTLE;
+                    end else if (phase_acquired && bx_phase > 5'd20) begin
+                        // The acquisition ends four crossings or more before
+                        // an event edge, so that the link domain sees the
+                        // count stop before the strobe of that edge.
+                        state <= DECIDE;
                     end else if (phase_acquired && edge_distance[6:0] != held_distance) begin
                         // The arrival has moved against the bunch clock, not
                         // only the count, so the distance is taken afresh.
@@ -349,19 +363,36 @@ module timing_unit #(
             end
         end
 
+    // first and last pulse of the group, against the marker like the arrival
+    reg [6:0] first_at, last_at;
+    always @(posedge rx_sclk) begin
+        if (group_first)
+            first_at <= since_marker;
+        if (frame_any)
+            last_at <= since_marker;
+    end
+
     localparam [2:0] RX_IDLE = 3'd0, RX_MARK = 3'd1, RX_ARRIVAL = 3'd2, RX_CLOSE = 3'd3, RX_ACK = 3'd4;
     reg [2:0] rx_state;
     reg [6:0] count_held;
     reg [3:0] held_before;
     reg [3:0] held_after;
+    reg       held_kept;
     reg       marker_again;
     reg       ack_rx;
     reg [6:0] count_rx;
     reg [3:0] group_rx;
+    reg       compact_rx;
     reg [3:0] held_total;
     assign measure_ack = ack_rx;
     assign measure_count = count_rx;
     assign measure_group = group_rx;
+    assign measure_compact = compact_rx;
+
+    // every pulse of the closed group within four cycles of the arrival
+    wire [6:0] lead = count_held - first_at;
+    wire [6:0] lag = last_at - count_held;
+    wire       compact = lead <= 7'd4 && lag <= 7'd4;
 
     // arrival registered before the sequence acts on it
     reg       arrival_seen = 1'b0;
@@ -385,10 +416,12 @@ module timing_unit #(
             ack_rx <= 1'b0;
             count_rx <= 7'd0;
             group_rx <= 4'd0;
+            compact_rx <= 1'b0;
             held_total <= 4'd0;
             count_held <= 7'd0;
             held_before <= 4'd0;
             held_after <= 4'd0;
+            held_kept <= 1'b0;
             marker_again <= 1'b0;
         end else if (!request_rx[1]) begin
             rx_state <= RX_IDLE;
@@ -401,22 +434,19 @@ module timing_unit #(
                 if (marker_rx)
                     rx_state <= RX_ARRIVAL;
             // An arrival that still needed two pulses or more in its own
-            // cycle is kept at once, because a single outlying layer cannot
-            // supply them.
+            // cycle is kept, because a single outlying layer cannot supply
+            // them. Every arrival waits for its group to close, so that the
+            // spread of the group is known.
             RX_ARRIVAL:
                 if (arrival_seen) begin
                     if (arrival_count > 7'd71)
                         rx_state <= RX_MARK;
-                    else if (arrival_together) begin
-                        count_rx <= arrival_count;
-                        group_rx <= arrival_total;
-                        ack_rx <= 1'b1;
-                        rx_state <= RX_ACK;
-                    end else begin
+                    else begin
                         count_held <= arrival_count;
                         held_before <= arrival_before;
                         held_after <= arrival_after;
                         held_total <= arrival_total;
+                        held_kept <= arrival_together;
                         marker_again <= marker_rx;
                         rx_state <= RX_CLOSE;
                     end
@@ -426,9 +456,10 @@ module timing_unit #(
                 if (marker_rx)
                     marker_again <= 1'b1;
                 if (quiet) begin
-                    if (held_before < needed_final && needed_final <= held_after) begin
+                    if (held_kept || (held_before < needed_final && needed_final <= held_after)) begin
                         count_rx <= count_held;
                         group_rx <= held_total;
+                        compact_rx <= compact;
                         ack_rx <= 1'b1;
                         rx_state <= RX_ACK;
                     end else

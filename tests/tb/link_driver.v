@@ -51,6 +51,17 @@ module link_driver #(
     real    clock_stop_start = -1.0;
     real    clock_stop_end = -1.0;
 
+    // Link stop. The forwarded clock and every data pair are held low for the
+    // bits whose edges fall in the window and resume on their old timeline.
+    real    link_stop_start = -1.0;
+    real    link_stop_end = -1.0;
+
+    // Failed layer. From sent event failed_from on, both pairs of the layer
+    // stay low, or carry random bits with failed_random.
+    integer failed_layer = -1;
+    integer failed_from = 1 << 30;
+    reg     failed_random = 1'b0;
+
     // The lanes start once the testbench has set its hooks and raised go.
     reg ready = 1'b0;
     reg go = 1'b0;
@@ -68,6 +79,7 @@ module link_driver #(
         if ($value$plusargs("link_phase=%f", link_phase)) ;
         if ($value$plusargs("link_window=%f", window)) ;
         if ($value$plusargs("link_skew=%f", skew_limit)) ;
+        if ($value$plusargs("link_drift=%f", link_drift)) ;
         for (index = 0; index < PAIRS; index = index + 1) begin
             marker_off_first[index] = -1;
             marker_off_last[index] = -2;
@@ -186,6 +198,13 @@ module link_driver #(
         end
     endfunction
 
+    task stop_links(input real start, input real length);
+        begin
+            link_stop_start = start;
+            link_stop_end = start + length;
+        end
+    endtask
+
     task wait_until(input real t);
         if (t > $realtime)
             #(t - $realtime);
@@ -227,6 +246,16 @@ module link_driver #(
                     edge_time = bit_time(g, n);
                     if (g == disturb_pair && edge_time >= disturb_start && edge_time < disturb_end)
                         next = $random(lane_seed) & 1;
+
+                    // A lane held low never changes level, so it waits once
+                    // a frame to let time advance.
+                    if (g / 2 == failed_layer && e >= failed_from) begin
+                        next = failed_random ? $random(lane_seed) & 1 : 1'b0;
+                        if (n % FRAME_BITS == 0)
+                            wait_until(edge_time - window);
+                    end
+                    if (edge_time >= link_stop_start && edge_time < link_stop_end)
+                        next = 1'b0;
                     if (next != level) begin
                         wait_until(edge_time - window / 2.0);
                         data[g] = $random(lane_seed) & 1;
@@ -251,7 +280,8 @@ module link_driver #(
             nominal = (n + 0.5) * BIT;
             edge_time = nominal + link_offset(nominal) + clock_offset(nominal);
             wait_until(edge_time);
-            if (edge_time >= clock_stop_start && edge_time < clock_stop_end)
+            if ((edge_time >= clock_stop_start && edge_time < clock_stop_end) ||
+                    (edge_time >= link_stop_start && edge_time < link_stop_end))
                 clock = 1'b0;
             else
                 clock = n % 2 == 0;

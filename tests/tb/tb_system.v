@@ -81,6 +81,10 @@ module tb_system;
     bit idle_from_start;
     bit outside_window;
     bit no_wait;
+    bit phase_kept;
+    integer failed_layer = -1;
+    integer failed_after = 1;
+    bit failed_random;
     reg settings_read = 1'b0;
 
     task read_settings;
@@ -93,6 +97,10 @@ module tb_system;
             if ($value$plusargs("pll_b_unlock_after=%d", pll_b_unlock_after)) ;
             if ($value$plusargs("pll_b_unlock_ns=%f", pll_b_unlock_ns)) ;
             if ($value$plusargs("run_limit_us=%d", run_limit_us)) ;
+            phase_kept = $test$plusargs("phase_kept");
+            if ($value$plusargs("layer_fail=%d", failed_layer)) ;
+            if ($value$plusargs("layer_fail_after=%d", failed_after)) ;
+            failed_random = $test$plusargs("layer_fail_random");
 
             // planted faults, to see the checks fail
             if ($value$plusargs("plant_register_offset=%d", register_offset)) ;
@@ -572,6 +580,8 @@ module tb_system;
     integer mismatch_count = 0;
     integer mismatch_events [0:63];
     integer frames_skipped = 0;
+    integer frames_with_lost_layers = 0;
+    integer failed_from_event = -1;
     integer frames_after_loss = 0;
     integer frames_after_unlock = 0;
     integer first_latency = -1;
@@ -615,7 +625,36 @@ module tb_system;
         end
     endfunction
 
-    // Sent events whose first bit went out 60 to 360 crossings before t
+    // 28 alignment flags, then 14 CRC flags
+    function [41:0] link_flags(input [1727:0] frame);
+        link_flags = frame[1727 - 1297 -: 42];
+    endfunction
+
+    function [2:0] layer_flags(input [1727:0] frame, input integer l);
+        layer_flags = {frame[1727 - (1297 + 2 * l)], frame[1727 - (1298 + 2 * l)], frame[1727 - (1325 + l)]};
+    endfunction
+
+    function [12:0] layer_sum(input [1727:0] frame, input integer l);
+        layer_sum = frame[1727 - (1024 + 13 * l) -: 13];
+    endfunction
+
+    // A flagged layer must be empty. A layer without flags must have the
+    // model's sum, and the model must not flag it either.
+    function string layer_differences(input [1727:0] received, input [1727:0] expected);
+        integer l;
+        begin
+            layer_differences = "";
+            for (l = 0; l < LAYERS; l = l + 1)
+                if (layer_flags(received, l) != 0 ? layer_sum(received, l) != 0 :
+                        layer_flags(expected, l) != 0 || layer_sum(received, l) != layer_sum(expected, l))
+                    layer_differences = {layer_differences, $sformatf(" layer %0d flags %b sum %0d, model flags %b sum %0d", l,
+                                         layer_flags(received, l), layer_sum(received, l), layer_flags(expected, l),
+                                         layer_sum(expected, l))};
+        end
+    endfunction
+
+    // Sent events whose first bit went out 60 to 360 crossings before t.
+    // Once a layer has failed, a frame can match only by its layer sums.
     task find_anchor(input [1727:0] frame, input real t);
         integer e, found, matched, newest;
         begin
@@ -623,7 +662,10 @@ module tb_system;
             matched = 0;
             newest = $rtoi((t - driver.link_phase) / EVENT_NS);
             for (e = newest; e >= 0 && e > newest - 16; e = e - 1)
-                if (t - driver.event_time(e) >= 60 * 25.0 && masked(frame) === expected_of(e)) begin
+                if (t - driver.event_time(e) >= 60 * 25.0 &&
+                        (masked(frame) === expected_of(e) ||
+                         (failed_from_event >= 0 && e >= failed_from_event && layer_flags(frame, failed_layer) != 0 &&
+                          layer_differences(frame, expected_of(e)) == ""))) begin
                     if (found < 0 || expected_of(e) !== expected_of(found))
                         matched = matched + 1;
                     if (found < 0)
@@ -645,9 +687,9 @@ module tb_system;
     task frame_done(input real t);
         reg [1727:0] frame, expected;
         reg [15:0] crc;
-        integer w, p, b, e, number, latency;
+        integer w, p, b, e, number, latency, figure;
         real phase, elapsed;
-        bit compare;
+        bit compare, layers_lost;
         begin
             for (w = 0; w < 72; w = w + 1)
                 for (p = 0; p < 6; p = p + 1)
@@ -677,7 +719,10 @@ module tb_system;
             if (!compare) begin
                 frames_skipped = frames_skipped + 1;
             end else begin
-                // content, bit for bit
+                // Content, bit for bit. Around a link gap and after a layer
+                // failed, a frame whose flags differ from the model's is held
+                // to its layer flags and sums, because the model has no
+                // frame for an event with lost layers.
                 expected = expected_of(e);
                 frames_compared = frames_compared + 1;
                 if (first_compared_event < 0)
@@ -685,16 +730,30 @@ module tb_system;
                 last_compared_event = e;
                 if (frames_compared != lost_frame)
                     sent_frames[e % EVENT_HISTORY] = sent_frames[e % EVENT_HISTORY] + 1;
-                check("frame matches frames.hex", masked(frame) === expected,
-                      $sformatf("sent event %0d, case event %0d: %s", e, e % case_events,
-                                first_difference(masked(frame), expected)));
+                layers_lost = (in_link_gap(driver.event_time(e)) || (failed_from_event >= 0 && e >= failed_from_event)) &&
+                              link_flags(frame) != link_flags(expected);
+                if (layers_lost && plant_lost_frame_bit >= 0)
+                    frame[1727 - plant_lost_frame_bit] = ~frame[1727 - plant_lost_frame_bit];
+                if (layers_lost) begin
+                    frames_with_lost_layers = frames_with_lost_layers + 1;
+                    check("lost layers flagged and empty, the others as in the model", layer_differences(frame, expected) == "",
+                          $sformatf("sent event %0d, case event %0d:%s", e, e % case_events, layer_differences(frame, expected)));
+                end else
+                    check("frame matches frames.hex", masked(frame) === expected,
+                          $sformatf("sent event %0d, case event %0d: %s", e, e % case_events,
+                                    first_difference(masked(frame), expected)));
                 if (masked(frame) === expected)
                     frames_matching = frames_matching + 1;
-                else begin
+                else if (!layers_lost) begin
                     if (mismatch_count < 64)
                         mismatch_events[mismatch_count] = e;
                     mismatch_count = mismatch_count + 1;
                 end
+                if (failed_from_event >= 0 && e >= failed_from_event)
+                    check("failed layer flagged and empty in every frame",
+                          layer_flags(frame, failed_layer) != 0 && layer_sum(frame, failed_layer) == 0,
+                          $sformatf("sent event %0d: layer %0d flags %b, sum %0d", e, failed_layer,
+                                    layer_flags(frame, failed_layer), layer_sum(frame, failed_layer)));
                 if (loss_start > 0.0 && driver.event_time(e) > loss_end)
                     frames_after_loss = frames_after_loss + 1;
                 if (unlock_start > 0.0 && driver.event_time(e) > unlock_start)
@@ -715,6 +774,15 @@ module tb_system;
                               $sformatf("sent event %0d number %h, sent event %0d number %h", e, number,
                                         previous_event, previous_number));
                 end
+
+                // Across a link gap the count goes on whatever phase_acquired
+                // did, since only a bx reset or a bunch clock loss may restart it.
+                if (first_link_gap > 0.0 && t > first_link_gap && previous_event >= 0 &&
+                        last_phase_reset < previous_time - 3000.0)
+                    check("event number counts the slots across a link gap",
+                          ((number + plant_number_step - previous_number) & 24'hFFFFFF) == e - previous_event,
+                          $sformatf("sent event %0d number %h, sent event %0d number %h", e, number + plant_number_step,
+                                    previous_event, previous_number));
                 previous_event = e;
                 previous_number = number;
                 previous_time = t;
@@ -744,6 +812,20 @@ module tb_system;
                     check("latency kept after a bunch clock gap", latency + plant_gap_latency == first_latency,
                           $sformatf("sent event %0d: %0d crossings, first frame %0d", e, latency + plant_gap_latency,
                                     first_latency));
+
+                // The register is read from the timing unit at each frame,
+                // because the register bus is busy with the disturbances.
+                figure = design_latency >= 0 ? design_latency : first_latency;
+                if (first_link_gap > 0.0 && t > first_link_gap)
+                    check("latency and register at the design figure after a link gap",
+                          latency == figure && dut.latency_bx == figure,
+                          $sformatf("sent event %0d: %0d crossings, register %0d, figure %0d", e, latency,
+                                    dut.latency_bx, figure));
+                if (failed_from_event >= 0 && e >= failed_from_event)
+                    check("latency and register at the design figure with a failed layer",
+                          latency == figure && dut.latency_bx == figure,
+                          $sformatf("sent event %0d: %0d crossings, register %0d, figure %0d", e, latency,
+                                    dut.latency_bx, figure));
 
                 // first input bit to bit 0 at tx_data[0], which leaves with
                 // the first edge of the forwarded clock
@@ -838,11 +920,12 @@ module tb_system;
     localparam integer CORE_LINK_RESET = 1;
     localparam integer BUNCH_GAP = 2;
     localparam integer BX_RESET = 3;
+    localparam integer LINK_GAP = 4;
     integer disturbance_count = 0;
     integer disturbance_kind [0:DISTURBANCE_LIMIT-1];
     integer disturbance_after [0:DISTURBANCE_LIMIT-1];
     real disturbance_offset [0:DISTURBANCE_LIMIT-1];
-    integer disturbance_periods [0:DISTURBANCE_LIMIT-1];
+    real disturbance_length [0:DISTURBANCE_LIMIT-1];
     bit disturbance_settings_bad;
     integer plant_number_step = 0;
     integer plant_gap_latency = 0;
@@ -889,43 +972,45 @@ module tb_system;
     endtask
 
     // A list of starts, with its offsets and gap lengths. A shorter list of
-    // offsets or lengths repeats its last entry.
+    // offsets or lengths repeats its last entry. A bunch clock gap is as long
+    // as its number of periods, a link gap in ns.
     task add_disturbances(input integer kind, input string after_name, input string offset_name,
-                          input real offset_default, input string periods_name);
-        integer i, offset_count, periods_count;
+                          input real offset_default, input string length_name, input real length_default);
+        integer i, offset_count, length_count;
         real offsets [0:DISTURBANCE_LIMIT-1];
-        real periods [0:DISTURBANCE_LIMIT-1];
+        real lengths [0:DISTURBANCE_LIMIT-1];
         begin
             read_list(offset_name);
             offset_count = list_count;
             for (i = 0; i < list_count; i = i + 1)
                 offsets[i] = list_values[i];
-            read_list(periods_name);
-            periods_count = list_count;
+            read_list(length_name);
+            length_count = list_count;
             for (i = 0; i < list_count; i = i + 1)
-                periods[i] = list_values[i];
+                lengths[i] = list_values[i];
             read_list(after_name);
             for (i = 0; i < list_count && disturbance_count < DISTURBANCE_LIMIT; i = i + 1) begin
                 disturbance_kind[disturbance_count] = kind;
                 disturbance_after[disturbance_count] = $rtoi(list_values[i]);
                 disturbance_offset[disturbance_count] = offset_count == 0 ? offset_default :
                     offsets[i < offset_count ? i : offset_count - 1];
-                disturbance_periods[disturbance_count] = periods_count == 0 ? 2 :
-                    $rtoi(periods[i < periods_count ? i : periods_count - 1]);
+                disturbance_length[disturbance_count] = length_count == 0 ? length_default :
+                    lengths[i < length_count ? i : length_count - 1];
                 disturbance_count = disturbance_count + 1;
             end
         end
     endtask
 
     task read_disturbance_settings;
-        integer i, j, kind, after, periods;
-        real offset;
+        integer i, j, kind, after;
+        real offset, length;
         begin
             disturbance_settings_bad = 1'b0;
-            add_disturbances(LINK_RESET, "link_reset_after", "link_reset_offset_ns", 100.0, "");
-            add_disturbances(CORE_LINK_RESET, "core_link_reset_after", "core_link_reset_offset_ns", 100.0, "");
-            add_disturbances(BUNCH_GAP, "bunch_gap_after", "bunch_gap_offset_ns", 100.0, "bunch_gap_periods");
-            add_disturbances(BX_RESET, "bx_reset_after", "bx_reset_offset_ns", 128.0, "");
+            add_disturbances(LINK_RESET, "link_reset_after", "link_reset_offset_ns", 100.0, "", 0.0);
+            add_disturbances(CORE_LINK_RESET, "core_link_reset_after", "core_link_reset_offset_ns", 100.0, "", 0.0);
+            add_disturbances(BUNCH_GAP, "bunch_gap_after", "bunch_gap_offset_ns", 100.0, "bunch_gap_periods", 2.0);
+            add_disturbances(BX_RESET, "bx_reset_after", "bx_reset_offset_ns", 128.0, "", 0.0);
+            add_disturbances(LINK_GAP, "link_gap_after", "link_gap_offset_ns", 150.0, "link_gap_ns", 100.0);
 
             // in order of their frame counts
             for (i = 1; i < disturbance_count; i = i + 1)
@@ -933,15 +1018,15 @@ module tb_system;
                     kind = disturbance_kind[j];
                     after = disturbance_after[j];
                     offset = disturbance_offset[j];
-                    periods = disturbance_periods[j];
+                    length = disturbance_length[j];
                     disturbance_kind[j] = disturbance_kind[j - 1];
                     disturbance_after[j] = disturbance_after[j - 1];
                     disturbance_offset[j] = disturbance_offset[j - 1];
-                    disturbance_periods[j] = disturbance_periods[j - 1];
+                    disturbance_length[j] = disturbance_length[j - 1];
                     disturbance_kind[j - 1] = kind;
                     disturbance_after[j - 1] = after;
                     disturbance_offset[j - 1] = offset;
-                    disturbance_periods[j - 1] = periods;
+                    disturbance_length[j - 1] = length;
                 end
 
             // planted faults
@@ -952,6 +1037,9 @@ module tb_system;
             if ($value$plusargs("plant_gap_edges=%d", plant_gap_edges)) ;
             if ($value$plusargs("plant_time_ns=%f", plant_time_ns)) ;
             if ($value$plusargs("plant_reset_left=%h", plant_reset_left)) ;
+            if ($value$plusargs("plant_link_gap_short=%f", plant_link_gap_short)) ;
+            if ($value$plusargs("plant_relock_limit_ns=%f", gap_relock_limit_ns)) ;
+            if ($value$plusargs("plant_lost_frame_bit=%d", plant_lost_frame_bit)) ;
         end
     endtask
 
@@ -1049,6 +1137,58 @@ module tb_system;
     integer gaps_made = 0;
     real last_gap = -1.0;
 
+    // A bx reset or a bunch clock loss or gap may take the phase again and
+    // restart the event numbers.
+    real last_phase_reset = -1.0e9;
+    always @(posedge dut.bx_reset)
+        last_phase_reset = $realtime;
+
+    // Link gaps, with the sent events whose frames may flag lost layers
+    integer link_gap_count = 0;
+    real link_gap_from [0:DISTURBANCE_LIMIT-1];
+    real link_gap_to [0:DISTURBANCE_LIMIT-1];
+    real first_link_gap = -1.0;
+    real gap_relock_limit_ns = 100000.0;
+    real plant_link_gap_short = 0.0;
+    integer plant_lost_frame_bit = -1;
+
+    function bit in_link_gap(input real event_start);
+        integer i;
+        begin
+            in_link_gap = 1'b0;
+            for (i = 0; i < link_gap_count; i = i + 1)
+                if (event_start >= link_gap_from[i] && event_start <= link_gap_to[i])
+                    in_link_gap = 1'b1;
+        end
+    endfunction
+
+    // pins while the links are stopped
+    real gap_watch_from = -1.0;
+    real gap_watch_to = -1.0;
+    real gap_watch_end = -1.0;
+    integer gap_clock_edges = 0;
+    integer gap_levels_high = 0;
+    integer gap_edges_after = 0;
+
+    always @(rx_clk_in)
+        if ($realtime >= gap_watch_from && $realtime < gap_watch_to)
+            gap_clock_edges = gap_clock_edges + 1;
+        else if ($realtime >= gap_watch_to && $realtime < gap_watch_end)
+            gap_edges_after = gap_edges_after + 1;
+    always #0.5
+        if ($realtime >= gap_watch_from && $realtime < gap_watch_to && (rx_data !== 0 || rx_clk_in !== 1'b0))
+            gap_levels_high = gap_levels_high + 1;
+
+    function integer unlocked_pairs;
+        integer p;
+        begin
+            unlocked_pairs = 0;
+            for (p = 0; p < PAIRS; p = p + 1)
+                if (p / 2 != failed_layer)
+                    unlocked_pairs = unlocked_pairs + (dut.pair_status[32 * p] !== 1'b1);
+        end
+    endfunction
+
     function integer edges_between(input real from, input real to);
         integer k;
         begin
@@ -1065,8 +1205,8 @@ module tb_system;
     task disturb(input integer n);
         reg [31:0] control, data;
         bit error;
-        real first_bit, target, gap_edge, stop;
-        integer compared, acquired_before, periods, reads, zeros;
+        real first_bit, target, gap_edge, stop, gap_start, gap_end;
+        integer compared, acquired_before, periods, reads, zeros, gap_event, window;
         string name;
         begin
             stop = run_limit_us * 1000.0;
@@ -1086,7 +1226,7 @@ module tb_system;
 
             // A run control write takes effect 4 ns after the second falling
             // edge of eth_clk from here, so it lands within 8 ns of the target.
-            while ($realtime < target - 12.0 && disturbance_kind[n] != BUNCH_GAP)
+            while ($realtime < target - 12.0 && disturbance_kind[n] != BUNCH_GAP && disturbance_kind[n] != LINK_GAP)
                 @(negedge eth_clk);
             if (disturbance_kind[n] == BUNCH_GAP && target > $realtime)
                 #(target - $realtime);
@@ -1103,7 +1243,7 @@ module tb_system;
                         #10.0;
                 end
                 BUNCH_GAP: begin
-                    periods = disturbance_periods[n];
+                    periods = $rtoi(disturbance_length[n]);
                     $sformat(name, "bunch clock gap of %0d periods", periods);
                     gap_edge = 25.0 * $ceil(target / 25.0);
                     driver.bunch_stop_start = gap_edge - 6.25;
@@ -1117,6 +1257,7 @@ module tb_system;
                                     gap_edge + periods * 25.0 + 1.0), gap_edge - 25.0, gap_edge + periods * 25.0));
                     gaps_made = gaps_made + 1;
                     last_gap = gap_edge;
+                    last_phase_reset = gap_edge;
 
                     // The image may idle from the gap on and take the phase
                     // again, which it must have begun within 10 us.
@@ -1129,6 +1270,50 @@ module tb_system;
                         add_idle_window(gap_edge - IN_FLIGHT_NS, last_acquired_rise + ACQUIRED_NS,
                                         "event phase acquired again after the gap");
                     end
+                end
+                LINK_GAP: begin
+                    $sformat(name, "link gap of %0.1f ns", disturbance_length[n]);
+
+                    // A lane decides its bits up to its next change of level,
+                    // which may be most of a frame ahead, so the gap is set
+                    // three events ahead.
+                    gap_event = $rtoi(($realtime - driver.link_phase) / EVENT_NS) + 3;
+                    gap_start = driver.event_time(gap_event) + disturbance_offset[n];
+                    gap_end = gap_start + disturbance_length[n];
+                    driver.stop_links(gap_start, disturbance_length[n] - plant_link_gap_short);
+                    window = link_gap_count;
+                    link_gap_count = link_gap_count + 1;
+                    link_gap_from[window] = driver.event_time(gap_event - 1);
+                    link_gap_to[window] = 1.0e30;
+                    if (first_link_gap < 0.0)
+                        first_link_gap = gap_start;
+
+                    // The edges of the stop and of the resumption have some
+                    // slack for the bit edge, its unreliable window and the skew.
+                    gap_watch_from = gap_start + 3.0;
+                    gap_watch_to = gap_end - 0.5;
+                    gap_watch_end = gap_end + 20.0;
+                    gap_clock_edges = 0;
+                    gap_levels_high = 0;
+                    gap_edges_after = 0;
+                    $display("%0.1f ns: %s from %0.1f ns, %0.1f ns after the first bit of sent event %0d", $realtime, name,
+                             gap_start, disturbance_offset[n], gap_event);
+                    #(gap_watch_end + 1.0 - $realtime);
+                    check("link gap as planned", gap_clock_edges == 0 && gap_levels_high == 0 && gap_edges_after >= 8,
+                          $sformatf("from %0.1f to %0.1f ns: %0d forwarded clock edges, %0d samples with a pin high, %0d clock edges in the 20 ns after",
+                                    gap_watch_from, gap_watch_to, gap_clock_edges, gap_levels_high, gap_edges_after));
+
+                    // Three bad events drop a layer's lock, and the events up
+                    // to the relock are lost.
+                    #(5 * EVENT_NS);
+                    target = $realtime + gap_relock_limit_ns;
+                    while (unlocked_pairs() != 0 && $realtime < target)
+                        #100.0;
+                    check("layers relock after a link gap", unlocked_pairs() == 0,
+                          $sformatf("%0d pairs unlocked %0.1f ns after the gap", unlocked_pairs(), $realtime - gap_end));
+                    link_gap_to[window] = $realtime + 2.0 * EVENT_NS;
+                    $display("%0.1f ns: layers locked again, frames of events sent from %0.1f to %0.1f ns may flag lost layers",
+                             $realtime, link_gap_from[window], link_gap_to[window]);
                 end
                 default: begin
                     name = "bx reset";
@@ -1187,6 +1372,39 @@ module tb_system;
                 disturb(n);
         end
     endtask
+
+    // ------------------------------------------------------ failed layer
+
+    // With +layer_fail=L the layer stops for good from the event
+    // +layer_fail_after=K (1 by default) after the one sent at the first
+    // acquisition, or after the last calibration event. Its pairs stay low,
+    // or carry random bits with +layer_fail_random. The lanes decide their
+    // bits ahead, so the failure comes two events from now at the earliest.
+    task fail_layer(input integer base_event);
+        integer now_event;
+        begin
+            now_event = $rtoi(($realtime - driver.link_phase) / EVENT_NS);
+            if (failed_layer >= 0 && failed_layer < LAYERS) begin
+                failed_from_event = base_event + failed_after;
+                if (failed_from_event < now_event + 2)
+                    failed_from_event = now_event + 2;
+                driver.failed_random = failed_random;
+                driver.failed_from = failed_from_event;
+                driver.failed_layer = failed_layer;
+                $display("%0.1f ns: layer %0d fails from sent event %0d (%0.1f ns) on, %s", $realtime, failed_layer,
+                         failed_from_event, driver.event_time(failed_from_event), failed_random ? "random bits" : "pairs low");
+            end
+        end
+    endtask
+
+    // Runs with +phase_kept must never lose the phase once it is acquired.
+    integer phase_drops = 0;
+    always @(negedge dut.phase_acquired)
+        if (phase_kept && acquired_time > 0.0) begin
+            phase_drops = phase_drops + 1;
+            check("event phase kept after the first acquisition", 1'b0,
+                  $sformatf("phase_acquired dropped, %0d times so far", phase_drops));
+        end
 
     // -------------------------------------------------------- calibration
 
@@ -1300,6 +1518,7 @@ module tb_system;
             first_ordinary = driver.calibration_last + 1;
             $display("%0.1f ns: ordinary events from sent event %0d (%0.1f ns) on", $realtime, first_ordinary,
                      driver.event_time(first_ordinary));
+            fail_layer(driver.calibration_last);
             $display("%0.1f ns: pair offsets%s", $realtime, pair_offsets());
 
             // A layer held at a false combination delivers again within 32
@@ -1312,14 +1531,13 @@ module tb_system;
             if (bound_time + EVENT_NS > $realtime)
                 #(bound_time + EVENT_NS - $realtime);
             unlocked = 0;
-            for (p = 0; p < PAIRS; p = p + 1)
-                unlocked = unlocked + (dut.pair_status[32 * p] !== 1'b1);
+            unlocked = unlocked_pairs();
             read_relocks(1'b1, l);
             failed = failed + l;
             relocked = 0;
             others = 0;
             for (l = 0; l < LAYERS; l = l + 1)
-                if (relocks_after[l] != relocks_before[l]) begin
+                if (relocks_after[l] != relocks_before[l] && l != failed_layer) begin
                     if (false_layers[l])
                         relocked = relocked + 1;
                     else
@@ -1452,7 +1670,9 @@ module tb_system;
         declare("frames match an event of the case");
         declare("frame marker");
         declare("frame CRC");
-        declare("frame matches frames.hex");
+        // A failed layer leaves no frame that the model gives bit for bit.
+        if (failed_layer < 0)
+            declare("frame matches frames.hex");
         declare("event number steps by one");
         declare("latency the same for every event");
         declare("first input bit to first output bit at most 3,000 ns");
@@ -1479,6 +1699,20 @@ module tb_system;
         end
         if (disturbed(BX_RESET))
             declare("latency register keeps its figure after a bx reset");
+        if (disturbed(LINK_GAP)) begin
+            declare("link gap as planned");
+            declare("layers relock after a link gap");
+            declare("event number counts the slots across a link gap");
+            declare("latency and register at the design figure after a link gap");
+        end
+        if (disturbed(LINK_GAP) || failed_layer >= 0)
+            declare("lost layers flagged and empty, the others as in the model");
+        if (failed_layer >= 0) begin
+            declare("failed layer flagged and empty in every frame");
+            declare("latency and register at the design figure with a failed layer");
+        end
+        if (phase_kept)
+            declare("event phase kept after the first acquisition");
         if (disturbance_count > 0) begin
             declare("latency register unchanged after a disturbance");
             declare("frames resume after each disturbance");
@@ -1521,6 +1755,8 @@ module tb_system;
         $display("%0.1f ns: frames of events sent from %0.1f ns on are compared", $realtime, compare_from);
         if (calibration_events > 0)
             calibration_sequence();
+        else
+            fail_layer($rtoi((acquired_time - driver.link_phase) / EVENT_NS));
 
         // the disturbance, then the rest of the run
         if (bunch_loss_after >= 0) begin
@@ -1530,6 +1766,7 @@ module tb_system;
             loss_end = loss_start + bunch_loss_ns;
             driver.bunch_stop_start = loss_start;
             driver.bunch_stop_end = loss_end;
+            last_phase_reset = loss_start;
             $display("%0.1f ns: bunch clock stopped until %0.1f ns", loss_start, loss_end);
             #(bunch_loss_ns + 200.0);
             while (dut.phase_acquired !== 1'b0 && $realtime < loss_end + 2000.0)
@@ -1573,8 +1810,11 @@ module tb_system;
             if (pll_b_unlock_after >= 0)
                 check("frames resume after the PLL B relock", frames_after_unlock >= 8,
                       $sformatf("%0d frames compared after the relock", frames_after_unlock));
-            $display("frames: %0d decoded, %0d compared, %0d matching, %0d skipped, %0d partial",
-                     frames_seen, frames_compared, frames_matching, frames_skipped, partial_frames);
+            if (phase_kept)
+                check("event phase kept after the first acquisition", acquired_time > 0.0 && dut.phase_acquired === 1'b1,
+                      $sformatf("phase_acquired %b at the end, %0d drops", dut.phase_acquired, phase_drops));
+            $display("frames: %0d decoded, %0d compared, %0d matching, %0d with lost layers, %0d skipped, %0d partial",
+                     frames_seen, frames_compared, frames_matching, frames_with_lost_layers, frames_skipped, partial_frames);
             $display("sent events compared: %0d to %0d", first_compared_event, last_compared_event);
             for (i = 0; i < mismatch_count && i < 64; i = i + 1)
                 $display("frame of sent event %0d (case event %0d, %0.1f ns) differs", mismatch_events[i],

@@ -27,6 +27,7 @@ module timing_unit_tb;
 
     string  scenario;
     integer false_cycle;
+    integer failed_layer;
 
     // ------------------------------------------------------------------
     // clocks, each edge placed from its absolute time
@@ -85,17 +86,32 @@ module timing_unit_tb;
         end
     endgenerate
 
-    // rx_sclk with a phase that drifts towards drift_target, 10 ps per cycle
+    // rx_sclk with a phase that drifts towards drift_target, 10 ps per
+    // cycle. Edges that fall in a stop are left out, and rx_count numbers
+    // every edge on the grid, so the layer frames keep their timeline. A
+    // stop moves the grid by rx_stop_shift, as a new CLKDIVF phase would.
     localparam real DRIFT_STEP = 0.01;
     real rx_offset = 3.1;
     real rx_drift = 0.0;
     real drift_target = 0.0;
+    real rx_stop_start = -1.0;
+    real rx_stop_end = -1.0;
+    real rx_stop_shift = 0.0;
+    integer rx_count = 0;
     initial begin : rx_gen
         integer n;
         if ($value$plusargs("rx_offset=%f", rx_offset)) ;
         #(START + rx_offset);
         for (n = 1; ; n = n + 1) begin
-            rx_sclk = 1; #(RX / 2); rx_sclk = 0;
+            rx_count = n - 1;
+            if ($realtime >= rx_stop_start && $realtime < rx_stop_end) begin
+                rx_drift = rx_drift + rx_stop_shift;
+                drift_target = drift_target + rx_stop_shift;
+                rx_stop_shift = 0.0;
+                #(RX / 2);
+            end else begin
+                rx_sclk = 1; #(RX / 2); rx_sclk = 0;
+            end
             if (rx_drift < drift_target)
                 rx_drift = rx_drift + DRIFT_STEP < drift_target ? rx_drift + DRIFT_STEP : drift_target;
             else if (rx_drift > drift_target)
@@ -176,12 +192,10 @@ module timing_unit_tb;
     // as from a receiver's register, and the arrival is that edge.
     integer completion [0:LAYERS-1];
     integer arrival_cycle = 40;
-    integer rx_count = 0;
     real    arrival_time = -1.0;
     integer layer;
 
     always @(posedge rx_sclk) begin
-        rx_count <= rx_count + 1;
         for (layer = 0; layer < LAYERS; layer = layer + 1)
             layer_frame_done[layer] <= completion[layer] == rx_count % FRAME;
         if (rx_count % FRAME == arrival_cycle)
@@ -372,7 +386,11 @@ module timing_unit_tb;
     // ------------------------------------------------------------------
 
     // After the last acquisition the edge must lie where a first acquisition
-    // on the true frames puts it, and the register must read its figure.
+    // on the true frames puts it, and the register must read its figure. A
+    // run that moved rx_sclk itself has moved the arrival against a kept
+    // edge, so there only the register is checked.
+    reg arrival_moved = 0;
+
     task final_place(input real retaken_after);
         integer h;
         real d;
@@ -383,9 +401,10 @@ module timing_unit_tb;
             placed = phase_acquired && rise_time > retaken_after && units[0].timing.held_valid
                   && h >= 3 && h <= 5 && d >= 2.75 - 0.01 && d <= 5.75 + 0.01
                   && d >= h - 0.25 - 0.01 && d <= h + 0.75 + 0.01;
-            check("event edge placed from the true frames", placed,
-                  $sformatf("phase_acquired %b since %0.2f ns, h %0d, edge %0.3f rx cycles after the arrival",
-                            phase_acquired, rise_time, h, d));
+            if (!arrival_moved)
+                check("event edge placed from the true frames", placed,
+                      $sformatf("phase_acquired %b since %0.2f ns, h %0d, edge %0.3f rx cycles after the arrival",
+                                phase_acquired, rise_time, h, d));
             check("latency register reads the design figure",
                   latency_bx == OUTPUT_BX + (h + ARRIVAL_RX) / 3 + 1,
                   $sformatf("latency_bx %0d with h %0d", latency_bx, h));
@@ -411,6 +430,50 @@ module timing_unit_tb;
         end
     endtask
 
+    task hold_phase;
+        begin
+            keep_phase = 1;
+            declare("phase_acquired held through relocks");
+            declare("event edge fixed through relocks");
+        end
+    endtask
+
+    // Layers that return one at a time come back in a shuffled order, each
+    // in the cycle that it had before it stopped.
+    integer home_cycle [0:LAYERS-1];
+    integer return_order [0:LAYERS-1];
+    integer order_seed = 1;
+
+    task keep_home;
+        integer l;
+        for (l = 0; l < LAYERS; l = l + 1)
+            home_cycle[l] = completion[l];
+    endtask
+
+    task shuffle_layers(input integer first, input integer last);
+        integer j, k, held;
+        begin
+            for (j = 0; j <= last - first; j = j + 1)
+                return_order[j] = first + j;
+            for (j = last - first; j > 0; j = j - 1) begin
+                k = {$random(order_seed)} % (j + 1);
+                held = return_order[j];
+                return_order[j] = return_order[k];
+                return_order[k] = held;
+            end
+        end
+    endtask
+
+    task return_layers(input integer layers, input integer gap);
+        integer j;
+        for (j = 0; j < layers; j = j + 1) begin
+            completion[return_order[j]] = home_cycle[return_order[j]];
+            $display("%0.2f ns: layer %0d back in cycle %0d", $realtime, return_order[j],
+                     home_cycle[return_order[j]]);
+            wait_slots(gap);
+        end
+    endtask
+
     // A fault in one unit's event count, for showing that the number check can fail
     initial
         if ($test$plusargs("plant_number")) begin
@@ -420,12 +483,33 @@ module timing_unit_tb;
         end
 
     integer i;
+    real rx_stop_ns;
+    integer gap;
+    integer drop_slots;
+    integer failures;
+    integer rx_shift;
+    real drift_ns;
+    real relock_at;
 
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "number";
         if (!$value$plusargs("false_cycle=%d", false_cycle))
             false_cycle = 33;
+        if (!$value$plusargs("failed_layer=%d", failed_layer))
+            failed_layer = 13;
+        if (!$value$plusargs("gap=%d", gap))
+            gap = 1;
+        if (!$value$plusargs("drop_slots=%d", drop_slots))
+            drop_slots = 6;
+        if (!$value$plusargs("failures=%d", failures))
+            failures = 1;
+        if (!$value$plusargs("rx_shift=%d", rx_shift))
+            rx_shift = 0;
+        if (!$value$plusargs("drift_ns=%f", drift_ns))
+            drift_ns = 0.0;
+        if ($value$plusargs("order_seed=%d", order_seed)) ;
+        arrival_moved = rx_shift != 0 || drift_ns != 0.0;
         for (i = 0; i < 2 * STARTS; i = i + 1)
             acquired_strobes[i] = 0;
         set_layers(0, LAYERS - 1, 40);
@@ -439,7 +523,8 @@ module timing_unit_tb;
         declare("tx_enable rises at the fourth tx strobe after phase_acquired");
         declare("tx_enable low while phase_acquired is low");
         declare("latency register nonzero after the first acquisition");
-        declare("event edge placed from the true frames");
+        if (!arrival_moved)
+            declare("event edge placed from the true frames");
         declare("latency register reads the design figure");
 
         // bx_reset in mid-slot, then an arrival ten rx cycles later
@@ -463,7 +548,7 @@ module timing_unit_tb;
             set_layers(7, 13, 43);
             arrival_cycle = 43;
             wait_acquired(40);
-            keep_phase = 1;
+            hold_phase;
             wait_slots(10);
             completion[13] = -1;
             wait_slots(30);
@@ -476,7 +561,7 @@ module timing_unit_tb;
             set_layers(7, 13, 41);
             arrival_cycle = 41;
             wait_acquired(40);
-            keep_phase = 1;
+            hold_phase;
             wait_slots(5);
             drift_to(-8.0);
             wait_slots(3);
@@ -500,7 +585,7 @@ module timing_unit_tb;
             completion[4] = 35;
             arrival_cycle = 42;
             wait_acquired(40);
-            keep_phase = 1;
+            hold_phase;
             wait_slots(5);
             set_layers(0, 3, -1);
             set_layers(5, 13, -1);
@@ -521,6 +606,106 @@ module timing_unit_tb;
             set_layers(0, 8, 40);
             wait_slots(40);
             final_place($realtime - 40 * SLOT);
+
+        // The same with one of the true layers gone for good before the
+        // false ones leave their cycle.
+        end else if (scenario == "false_majority_failed") begin
+            set_layers(0, 8, false_cycle);
+            wait_acquired(40);
+            wait_slots(10);
+            completion[failed_layer] = -1;
+            wait_slots(10);
+            set_layers(0, 8, -1);
+            wait_slots(30);
+            set_layers(0, 8, 40);
+            wait_slots(40);
+            final_place($realtime - 40 * SLOT);
+
+        // Every layer silent for three events, as after a stop of the input
+        // links, then back at the true cycle. With +rx_stop_ns the rx_sclk
+        // edges of that time are left out a slot into the pause.
+        end else if (scenario == "pause") begin
+            if (!$value$plusargs("rx_stop_ns=%f", rx_stop_ns))
+                rx_stop_ns = 0.0;
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(5);
+            set_layers(0, LAYERS - 1, -1);
+            rx_stop_start = $realtime + SLOT;
+            rx_stop_end = rx_stop_start + rx_stop_ns;
+            wait_slots(3);
+            set_layers(0, LAYERS - 1, 40);
+            wait_slots(30);
+            final_place(-1.0);
+
+        // Spread completions as in spread, or 7 layers in cycle 40 and 7 in
+        // 41 with +two_cycles. Every layer stops for five slots and comes
+        // back alone, +gap slots after the one before. With +rx_shift=1 or -1
+        // rx_sclk stops for 100 ns in the pause and returns half a cycle
+        // later or earlier, and +drift_ns drifts it before the pause.
+        end else if (scenario == "spread_return") begin
+            if ($test$plusargs("two_cycles")) begin
+                set_layers(7, 13, 41);
+                arrival_cycle = 41;
+            end else begin
+                set_layers(5, 6, 41);
+                set_layers(7, 13, 43);
+                arrival_cycle = 43;
+            end
+            keep_home;
+            shuffle_layers(0, LAYERS - 1);
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(5);
+            if (drift_ns != 0.0)
+                drift_to(drift_ns);
+            set_layers(0, LAYERS - 1, -1);
+            if (rx_shift != 0) begin
+                rx_stop_start = $realtime + SLOT;
+                rx_stop_end = rx_stop_start + 100.0;
+                rx_stop_shift = rx_shift * RX / 2.0;
+            end
+            wait_slots(5);
+            return_layers(LAYERS, gap);
+            wait_slots(20);
+            final_place(-1.0);
+
+        // Layers 0 and 1 locked 7 cycles ahead of the other twelve. Layers 4
+        // to 13 relock for 30 slots, layer 3 stops for +drop_slots more, and
+        // then every layer is back.
+        end else if (scenario == "false_pair") begin
+            set_layers(0, 1, 33);
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(5);
+            set_layers(4, 13, -1);
+            wait_slots(30);
+            completion[3] = -1;
+            wait_slots(drop_slots);
+            set_layers(3, 13, 40);
+            wait_slots(40);
+            final_place(-1.0);
+
+        // Layers 0 to 8 at a false offset through a calibration. +failures
+        // of the true layers, from 13 down, fail for good one slot apart.
+        // Then the false layers stop and come back alone in the true cycle.
+        end else if (scenario == "false_majority_failures") begin
+            keep_home;
+            shuffle_layers(0, 8);
+            set_layers(0, 8, false_cycle);
+            wait_acquired(40);
+            wait_slots(10);
+            for (i = 0; i < failures; i = i + 1) begin
+                completion[LAYERS - 1 - i] = -1;
+                wait_slots(1);
+            end
+            wait_slots(10);
+            set_layers(0, 8, -1);
+            relock_at = $realtime;
+            wait_slots(10);
+            return_layers(9, gap);
+            wait_slots(40);
+            final_place(relock_at);
 
         end else
             check("known scenario", 0, scenario);

@@ -39,3 +39,45 @@ simulations running beside it).
 Not covered: a real PLL's output during a gap of the reference, which the
 gap monitor makes irrelevant to L as long as each missing edge is seen; a
 bunch clock with a duty cycle outside 36% to 64%.
+
+## Stops of the input links and layers that fail for good
+
+Two faults of the ongoing measurement were seen in system runs. A stop of the
+forwarded clock and data of about 100 ns ended a correct phase: rx_sclk
+stops with the forwarded clock, so the receivers' frame counter fell about
+13 cycles behind, and for three events every layer still pulsed
+`layer_frame_done` from frames that no longer held their markers, about 13
+cycles from the true arrival. Two such measurements in whole groups ended
+the acquisition and could store h again. In the calibration with false frames
+on 9 layers, a correctly locked layer that failed for good kept every later
+group at 13 layers, below the 14 of the acquisition, so the phase stayed at
+the false frames with L 115.
+
+A layer now pulses `layer_frame_done` only for a good event, and a
+measurement counts when its group is more than half of a confirmed group that
+follows layers lost for good (specification, Acquisition, step 4). The review
+(Design review, sixth review) worked that rule against spread layers, a
+stop with a new rx CLKDIVF phase and two false layers left alone, which led to
+the reach of four cycles, the compact groups and the end of an acquisition
+only with the count at 20 or less (G3, G6, G7, G9).
+
+Each new run was made with the new testbench on the design before the change
+and on the changed one.
+
+| Run | Before | After |
+|---|---|---|
+| `tb-system`, stops of 90, 100 and 150 ns, first marker bit 2.2 ns after the bunch clock edge | 24 passed, 7 failed: phase_acquired dropped 0.95 to 1.54 us after the links returned, 31 to 33 of 33 to 34 slots idle, the event number restarted at 3, L 116 on 16 frames with the register at 117 | 31 passed, 0 failed: phase held, 133 frames compared (85 with the lost layers emptied and flagged), L and register 117 on each, layers locked again 16.0 to 17.6 us after each gap |
+| the same at 12.4 ns | 29 passed, 2 failed: phase dropped, event number restarted | 31 passed, 0 failed: 143 frames compared (95 with lost layers), L and register 117 on each, locked again 16.0 to 21.1 us after each gap |
+| `tb-system-calibration`, false_260 with layer 4 failed from the first ordinary event | 26 passed, 4 failed: L 115 with the register at 117 for 24 frames, until the run's bx reset | 30 passed, 0 failed: L and register 117 on all 48 compared frames, layer 4 flagged and empty in each |
+| `timing-unit`, false_majority_failed, false cycles 33 and 18 | event edge not placed from the true frames | passed |
+
+The runs after the change are those of `make tb-system tb-system-calibration`
+on the committed RTL (16 min 15 s for both targets with other runs beside
+them); the runs before are the same testbench on the commit before. Every
+gap costs each layer about 30 events, which it delivers emptied and flagged.
+The eight planted faults of the new checks (`make tb-system-planted`, rows
+phasekept to faileddesign) each failed their check.
+
+Not covered: a stop longer than the input clock monitor's timeout, which
+resets the receivers and is a loss of the links; stops while a layer is
+falsely locked.

@@ -133,3 +133,30 @@ cycles, the link strobe's count for LINK_START below 2), the same run:
 rx_sclk 161.4, tx_sclk 187.4, core_clk 194.7, link_clk 173.1, bx_clk 112.4
 MHz, 750 LUT4 and 340 FF. rx_sclk keeps 0.9% above its target, on the path
 from the group count into the arrival registers.
+
+## Timing unit with the counted groups of the event phase
+
+The event phase now counts a measurement against a confirmed group that
+follows layers lost for good, reaches four cycles and waits for the end of
+each group to see whether it is compact (specification, Acquisition). We
+ran `make tx-ooc-clocks` (seed 1) on the commit before the change and on the
+changed RTL, and seeds 2 and 3 of the same netlists by hand with
+`--timing-allow-fail`, a development run, to see the spread.
+
+| Clock | Target MHz | Before, seeds 1, 2, 3 | After, seeds 1, 2, 3 |
+|---|---|---|---|
+| rx_sclk | 160 | 145.6, 164.5, 157.3 | 170.3, 177.1, 163.4 |
+| tx_sclk | 160 | 182.6, 183.3, 180.0 | 157.2, 171.9, 164.4 |
+| core_clk | 133.3 | 196.5, 195.5, 191.7 | 190.3, 203.1, 210.0 |
+| link_clk | 80 | 168.9, 164.3, 170.5 | 169.4, 169.4, 156.0 |
+| bx_clk | 53.3 | 108.2, 110.2, 108.3 | 119.2, 120.7, 118.1 |
+
+The commit before already missed the target on rx_sclk in seeds 1 and 3, on
+the path from the group count into the arrival registers, which the change
+does not touch; the record above (161.4 MHz) was a single seed. After the
+change every clock meets its target in seeds 2 and 3, and seed 1 misses on
+tx_sclk, on the strobe counter's compare chain, which the change does not
+touch either. We read both as placement spread. The unit has 643 LUT4 and
+359 FF (644 and 342 before).
+
+Not run: the unit inside the image, which does not fit.
