@@ -478,3 +478,104 @@ register (117 for every distance from 3 to 5), and the gap monitor at a duty
 cycle of 36% and 64% with 0.5 ns of edge jitter. It noted that the monitor
 would see false gaps if eth_clk ran above 187.5 MHz, so it is now held in
 reset with the eth domain while PLL C is unlocked.
+
+Sixth review
+------------
+
+The sixth review covered two changes: the eye search, which now takes an end
+of a run as an edge of the eye only where the probe crosses a bit edge, and
+the event phase, which now counts only the pulses of good events and follows
+a move with fewer layers than at the acquisition. It ran in two passes on a
+bench of the timing unit alone, the receiver testbench with traced searches
+and sweeps of link seeds, start times and random preambles. G1 to G5 came from
+the first pass, G6 to G9 from the second, and all were fixed before the change
+was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - major
+     - A point inside a transition that finds the probe at ``o+1`` by
+       chance, then a bad point, then good points. A run joined over the bad
+       point took the chance point as its edge, and the tap came 0.32 to
+       0.36 ns from the middle of the eye. One-edge runs placed 32 taps
+       inside were 0.29 to 0.32 ns off when the edge point was a chance one.
+     - An edge point with a bad point right inside it is replaced by the
+       good point beyond. A run with one edge is placed 36 taps inside it.
+       A lost probe found again at ``o`` no longer joins runs.
+     - ``make tb-rx``, ``runs/rx-ooc.md`` sweep
+   * - G2
+     - major
+     - Frames that begin at point 13, a crossing at 14: the run of points 14
+       and 15 had a lower edge and won, and its tap of 148 was cut to 124,
+       0.77 ns from the middle.
+     - A run whose only edge puts the tap beyond the range does not count.
+     - ``runs/rx-ooc.md`` sweep
+   * - G3
+     - major
+     - Layer completions spread over cycles 40, 41 and 43, every layer
+       stopped and back one at a time. When any group larger than half of
+       the confirmed one counted, a group of 8 found the arrival three cycles
+       early twice, and the phase was taken again one crossing off.
+     - The reach is four cycles (G6).
+     - ``make timing-unit``
+   * - G4
+     - minor
+     - The step check of tb-rx needs 0.287 ns to the middle and the bound of
+       the specification is larger.
+     - Left as is: the 600 ps step is kept, and a pair at the bound for two
+       chance points in a row (0.41 ns) would fail it (README, Known issues).
+     - ``make tb-rx``
+   * - G5
+     - minor
+     - The receivers' port table still gave ``layer_frame_done`` for every
+       completed event.
+     - Table corrected.
+     - review of the text
+   * - G6
+     - major
+     - Spread completions as in G3 with a stop that leaves rx CLKDIVF on the
+       other edge, or 1.5 ns of drift, and layers back one by one: partial
+       groups found the arrival four cycles away, and the phase was taken
+       again with L one crossing below the register.
+     - The reach is four cycles, the candidate on either side of the event
+       edge (specification, Acquisition, step 4).
+     - ``make timing-unit``
+   * - G7
+     - major
+     - Two layers falsely locked 7 cycles early and the others relocking at
+       different times. Confirmations by groups of two false and two true
+       layers lowered the confirmed group to 4, and a group of two false and
+       one true layer then counted and moved the phase to the false frames.
+     - A confirmation lowers the confirmed group only when every pulse of its
+       group lies within four cycles of the arrival. Every measurement waits
+       for its group to end.
+     - ``make timing-unit``
+   * - G8
+     - major
+     - Random bits before the frames that hold the marker in two frames and
+       then one bit later made a one-point run with an edge, which counted
+       and kept a junk tap.
+     - A run of fewer than three good points does not count.
+     - review of the RTL, ``make tb-rx`` with ``+preamble_markers``
+   * - G9
+     - minor
+     - With the measurement waiting for its group, an acquisition that ended
+       in the last two crossings before an event edge let the strobe of a
+       link domain with ``LINK_START`` 0 carry the slot count.
+     - The acquisition ends only with the count at 20 or less.
+     - ``make timing-unit``, number scenario
+
+The review found sound the search after a lost probe, which starts at its
+offset and finds ``o`` or ``o+1`` before any other marker, the lock bounds
+recomputed from the RTL (one eye search 15.4 us, late frames 52.2 us),
+placements with both edges (worst 0.166 ns of 210), calibrations with one to
+five correctly locked layers failed for good (90 bench runs), and stops of
+90 to 150 ns at four rx offsets.
