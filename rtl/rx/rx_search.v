@@ -117,6 +117,11 @@ module rx_search (
     always @(posedge clk)
         search_over <= attempts == (probe_mode ? PROBE_LIMIT : SEARCH_LIMIT) - 3'd1;
 
+    // a fresh probe one sample after the lost one, a cycle ahead of S_EVALUATE
+    reg found_next;
+    always @(posedge clk)
+        found_next <= candidate_cycle == next_cycle && candidate_bit == next_bit;
+
     // Runs of good points. A run goes on over a single bad point while the
     // probe is held at o, and closes when the probe moves or is lost. Its
     // end is an eye edge only where the probe has crossed a bit edge, found
@@ -194,11 +199,6 @@ module rx_search (
     end
 
     wire [1:0] check_result = hit_candidate ? POINT_SAME : hit_shifted ? POINT_SHIFT : POINT_MISS;
-
-    // a fresh probe one sample after the lost one, a cycle ahead of S_EVALUATE
-    reg found_next;
-    always @(posedge clk)
-        found_next <= candidate_cycle == next_cycle && candidate_bit == next_bit;
 
     // taps of both pairs, only the served one moves
     wire [6:0] tap = select ? second_tap : first_tap;
