@@ -59,13 +59,20 @@ cov-run:
 	    +pll_phase_relock=1 +clkdivf_phase_relock=1 +pll_b_unlock_after=64,1200)
 	$(call cov_run,disturbed,$(COV_SYSTEM_BIN),$(TB_SYSTEM_RUN) +link_phase=6.0 +case=$(TB_SYSTEM_CASES)/ci \
 	    +events=96 +links_after_configuration +pll_phase=1 +clkdivf_phase=1 $(TB_SYSTEM_DISTURBANCES),1200)
+	$(call cov_run,gapearly,$(COV_SYSTEM_BIN),$(TB_SYSTEM_RUN) +case=$(TB_SYSTEM_CASES)/ci +events=72 \
+	    +links_after_configuration +pll_phase=0 +clkdivf_phase=0 +clkdivf_phase_relock=1 $(TB_SYSTEM_LINK_GAPS) \
+	    $(TB_SYSTEM_LINK_GAPS_EARLY),1200)
+	$(call cov_run,gaplate,$(COV_SYSTEM_BIN),$(TB_SYSTEM_RUN) +case=$(TB_SYSTEM_CASES)/ci +events=72 \
+	    +links_after_configuration +pll_phase=1 +clkdivf_phase=1 +clkdivf_phase_relock=0 $(TB_SYSTEM_LINK_GAPS) \
+	    $(TB_SYSTEM_LINK_GAPS_LATE),1200)
 	$(call cov_run,top,$(COV_TOP_BIN),+verilator+quiet +verilator+seed+$(TB_SEED) +verilator+error+limit+1000 \
 	    +pll_lock_ns=2000 +case=$(MODEL_CASES)/badcrc +repeated_case=$(MODEL_CASES)/falselock,900)
 	@if ls $(COV_BUILD)/*.failed > /dev/null 2>&1; then echo "cov-run: a testbench run failed"; exit 1; fi
 
 # Merge the runs. A missing coverage file stops the report with an error,
 # so no figure is printed from part of the runs.
-COV_DAT_FILES := $(COV_BUILD)/system.dat $(COV_BUILD)/disturbed.dat $(COV_BUILD)/top.dat
+COV_DAT_FILES := $(COV_BUILD)/system.dat $(COV_BUILD)/disturbed.dat $(COV_BUILD)/gapearly.dat \
+	$(COV_BUILD)/gaplate.dat $(COV_BUILD)/top.dat
 
 cov-report:
 	@rm -rf $(COV_BUILD)/*.info $(COV_BUILD)/annotated $(COV_BUILD)/uncovered.txt
@@ -73,9 +80,12 @@ cov-report:
 	verilator_coverage --write-info $(COV_BUILD)/merged.info $(COV_DAT_FILES)
 	verilator_coverage --write-info $(COV_BUILD)/system.info $(COV_BUILD)/system.dat
 	verilator_coverage --write-info $(COV_BUILD)/disturbed.info $(COV_BUILD)/disturbed.dat
+	verilator_coverage --write-info $(COV_BUILD)/gapearly.info $(COV_BUILD)/gapearly.dat
+	verilator_coverage --write-info $(COV_BUILD)/gaplate.info $(COV_BUILD)/gaplate.dat
 	verilator_coverage --write-info $(COV_BUILD)/top.info $(COV_BUILD)/top.dat
 	verilator_coverage --annotate $(COV_BUILD)/annotated --annotate-min 1 $(COV_DAT_FILES)
 	python3 tools/line_coverage.py --threshold $(COV_THRESHOLD) --root rtl --dat $(COV_DAT_FILES) \
 	    --info $(COV_BUILD)/merged.info --run system=$(COV_BUILD)/system.info \
-	    --run disturbed=$(COV_BUILD)/disturbed.info --run top=$(COV_BUILD)/top.info \
+	    --run disturbed=$(COV_BUILD)/disturbed.info --run gapearly=$(COV_BUILD)/gapearly.info \
+	    --run gaplate=$(COV_BUILD)/gaplate.info --run top=$(COV_BUILD)/top.info \
 	    --uncovered $(COV_BUILD)/uncovered.txt
