@@ -399,14 +399,19 @@ Testbench       Simulated   Wall time               Result
 tb-driver       3.6 us      0.2 s                   8 passed, 0 failed
 tb-framer       37 us       0.07 s, Icarus 2 s,     12 passed, 0 failed in each of the three runs
                             build 15 s
-tb-rx           121 us      13 s per run,           14 passed, 0 failed in both runs
-                            build about 50 s
-tb-top          138 us      14 s, build 148 s       14 passed, 0 failed
+tb-rx           121 us,     13 s per run,           14 passed, 0 failed in both badcrc runs, 10
+                about 300   build about 50 s        passed, 0 failed in each of the five
+                us late                             late-frame runs
+tb-top          138 us      14 s, build 148 s       25 passed, 0 failed
 tb-fourstate    9 us        8 s                     2 passed, 0 failed
 =============== =========== ======================= =============================================
 
-In ``tb-rx`` all 28 pairs locked 41.5 us after the start, and over link
-seeds 2 to 7 in both phases between 41.5 and 42.7 us, all 12 runs passing.
+In ``tb-rx`` all 28 pairs locked 39.1 us after the start in both badcrc
+runs. In the five late-frame runs every layer locked within 41.5 us of its
+first frame, and the largest distance of a sampling point from the middle of
+its eye was 0.152 to 0.196 ns (0.41 ns allowed). An earlier RTL locked over
+link seeds 2 to 7 in both phases between 41.5 and 42.7 us, all 12 runs
+passing.
 The falsely locked layer delivers again 21 events after the first frame that
 breaks its false offsets, and the disturbed layer 13 or 14 events after its
 frames are clean again, with one relock. Every stream had its first cell in
@@ -1083,10 +1088,16 @@ CI case, link phase 14 ns, loss           96           96         117       117 
 ``make tb-system``, disturbances          96           96         117       117          1000
 ``false_260``                             48           48         117       117          1111
 ``false_202``                             48           48         117       117          1110, then 1000
+link stops, input phase 2.2 ns            133          48         117       117          1111
+link stops, input phase 12.4 ns           143          48         117       117          1000
+``false_260``, layer 4 failed             48           0          117       117          1001
 ========================================= ============ ========== ========= ============ ============================
 
 Phase case bits are tx_sclk (bit 0), core_clk (1), link_clk (2) and valid (3),
-so both cases of every domain were run. The latency stayed at 117 crossings on
+so both cases of every domain were run. In the link-stop runs the frames
+that carry layers lost to a stop (85 and 95) and, in the run with layer 4
+failed, every frame are compared layer by layer: each flagged layer empty,
+every other layer with the model's flags and sum. The latency stayed at 117 crossings on
 every compared event of every run, across each relock, and the 3,000 events of
 the first run (the 2,000 of the case, then its first 1,000 again, since the
 link driver repeats a case) went through at one event per 600 ns with no frame

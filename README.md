@@ -50,7 +50,7 @@ Runs outside CI:
 | `make ooc` (or one of `rx-ooc`, `cluster-ooc`, `sortfinal-ooc`, `link-ooc`, `tx-ooc`) | out-of-context timing of the units on grade 7 |
 | `make pnr` | place and route of the whole image on grade 8; it stops with the pack utilisation while the image does not fit |
 | `make top-dev-pnr TOP_DEV_LAYERS=N` | development place and route of the image with clusterers on the first N layers only, with `--timing-allow-fail`, for clock figures and a placement picture while the whole image does not fit |
-| `make rx-equivalence` | the receivers and their registers beside those of an earlier commit, every output compared (needs the git history) |
+| `make rx-equivalence` | the receivers and their registers beside those of an earlier commit, every output compared (needs the git history; does not build now, see Known issues) |
 | `make tb-system-long` | the system testbench on 3,000 heavy events back to back and four more phase, fault, gap and reset runs (about 30 minutes) |
 | `make rx-smoke` | the receivers' smoke test in Icarus, with the reset runs (about 12 minutes) |
 | `make coverage` | line coverage of the RTL under the top-level testbenches, fails below 90% (about 9 minutes with its build) |
@@ -64,7 +64,7 @@ Each figure below comes from a run record in `runs/`, made on the RTL of the
 commit that added or last changed that record (`git log -- runs/NAME.md`), or
 from the make target named, run at the commit that the row names or else at
 the commit that changed this file last. No RTL has changed since commit
-f1a402b.
+851e3d4, which only moved a declaration of commit 915512b.
 
 ### Met
 
@@ -72,42 +72,43 @@ f1a402b.
 |---|---|---|
 | Pins, banks and I/O standards | 97 ports on 134 pins, bank rules checked, fails on eight broken copies | `runs/top-pack.md` |
 | Clock constraints | every FREQUENCY line equal to the clock plan computed from the PLL and divider settings of the RTL; the pack fails when nextpnr overrides a derived clock | `make top-pincheck top-pack`, `runs/constraint-checks.md` |
-| Pack on LFE5U-85F CABGA756 | every pin, 3 PLLs, 3 ECLKSYNCB, 2 CLKDIVF, 28 DELAYF and IDDRX2F, 7 ODDRX2F accepted; 176 of 208 EBR, 84 of 156 MULT18, 69,866 of 83,640 FF | `make top-pack`, `runs/top-full-pnr.md` |
+| Pack on LFE5U-85F CABGA756 | every pin, 3 PLLs, 3 ECLKSYNCB, 2 CLKDIVF, 28 DELAYF and IDDRX2F, 7 ODDRX2F accepted; 176 of 208 EBR, 84 of 156 MULT18, 70,303 of 83,640 FF (`make top-pack` in CI at commit 851e3d4) | `make top-pack`, `runs/top-full-pnr.md` |
 | PLL B reference from PLL A | routed in the development place and route | `runs/top-pack.md` |
 | I/O ring placed and routed, grade 8 | every clock met, rx_sclk 120.9 MHz at 120 (development run with `--timing-allow-fail`, seed 1, trigger path absent) | `runs/top-dev-pnr.md` |
 | Bit-exact model | 32 hand-worked tests, a second implementation in Python, 24 planted faults caught | `make model-test`, `make model-mutants` |
 | Cell order from the front end | a layer out of order or with a repeated address is emptied and flagged; reviewed (specification, Design review, fourth review) and checked in the model, the clusterer's testbenches and the system testbench | `make unit-cluster cluster-smoke tb-system` |
 | Register slice protocol | Murphi model, 93,687 states, no error | `make model` |
-| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock, with four layers that the cell rules reject, and 96 of 96 across a link reset, a core and link reset, bunch clock gaps of two and three periods and two bx resets, the event number counting slots through every reset that keeps the phase (`make tb-system`, in CI at commit f1a402b); 3,000 heavy events back to back at one per 600 ns, every frame bit for bit, and four more phase, fault, gap and reset runs, latency 117 crossings in every run (`make tb-system-long` on a clean clone of commit 9903b5e, 29 min 51 s) | `make tb-system`, `make tb-system-long` |
-| Latency | 117 crossings on every event, equal to the latency register, after gaps of the bunch clock and bx resets too; first input bit to bit 0 plus the 16 ns output delay checked on every frame against 3,000 ns, 2,939.9 to 2,944.1 ns measured, 2,963.9 ns at the worst arrival phase | `make tb-system`, specification, Latency |
-| Event phase | after a calibration with false frames on 9 of 14 layers (260 and 202 bits after the true markers) the phase is taken again at the true frames, L 117 equal to the register, also after a bx reset; spread layers, relocks and a lone false layer leave it alone; a missing bunch clock edge counts as a loss; reviewed (Design review, fifth review) | `make tb-system-calibration timing-unit`, `runs/event-phase.md` |
+| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock, with four layers that the cell rules reject, and 96 of 96 across a link reset, a core and link reset, bunch clock gaps of two and three periods and two bx resets, the event number counting slots through every reset that keeps the phase; two runs with three stops of the input links each, 133 and 143 frames, those with lost layers flagged and emptied and the rest as in the model (`make tb-system`, in CI at commit 851e3d4); 3,000 heavy events back to back at one per 600 ns, every frame bit for bit, and four more phase, fault, gap and reset runs, latency 117 crossings in every run (`make tb-system-long` on a clean clone of commit cae58e8, 27 min 27 s) | `make tb-system`, `make tb-system-long` |
+| Latency | 117 crossings on every event, equal to the latency register, after gaps of the bunch clock and bx resets too; first input bit to bit 0 plus the 16 ns output delay checked on every frame against 3,000 ns, 2,936.9 to 2,944.7 ns measured (`make tb-system` in CI at commit 851e3d4), 2,963.9 ns at the worst arrival phase | `make tb-system`, specification, Latency |
+| Event phase | after a calibration with false frames on 9 of 14 layers (260 and 202 bits after the true markers) the phase is taken again at the true frames, L 117 equal to the register, also after a bx reset and with a correctly locked layer failed for good; stops of the forwarded clock and data of 90 to 150 ns at input phases of 2.2 and 12.4 ns keep the phase, the event number count and L 117 on every frame; spread layers with a stop and a new rx CLKDIVF phase, relocks and one or two false layers left alone leave it alone; a missing bunch clock edge counts as a loss; reviewed (Design review, fifth and sixth reviews) | `make tb-system tb-system-calibration timing-unit`, `runs/event-phase.md` |
 | Trigger path schedule | every frame word equal to the model in every phase case, every transfer above its need (least 80.0 ns core to link, 37.5 ns link to tx), 13 core and link resets without a wrong frame | `make trigger-smoke` |
 | Register bus | tables written and read back, bad table refused, check restarted after a core reset, every failed request answered with zero data (28 of 28); the board reset clears every error counter and an rx reset keeps them (tb-top, 25 of 25) | `make trigger-registers tb-top top-slice-test` |
-| Link receive path through the real pins | all 28 pairs lock with per-pair skew and drift, streamed cells bit for bit, bad CRC flags only its layer, one pair relocks under traffic, forced false lock recovers; 14 of 14 checks; with frames that begin during the eye searches, every sampling point 764 ps or more from a transition and no error after a 600 ps step | `make tb-rx tb-top`, `runs/rx-ooc.md` |
+| Link receive path through the real pins | all 28 pairs lock with per-pair skew and drift, streamed cells bit for bit, bad CRC flags only its layer, one pair relocks under traffic, forced false lock recovers; 14 of 14 checks; with frames that begin during the eye searches after random bits with or without the marker, every sampling point within 0.196 ns of the middle of its eye (0.41 ns allowed) and no error after a 600 ps step, 0.256 ns at most over a sweep of 60 such runs | `make tb-rx tb-top`, `runs/rx-ooc.md` |
 | Output framer at its pins | six pairs and clock decoded, marker, CRC and content equal to the model; 12 of 12 checks | `make tb-framer` |
 | Trigger-path units against the model | clusterer, sorter, linker, finalize bit for bit on back-to-back events | `make unit-cluster unit-sort unit-link unit-final` |
-| Framer, timing unit and finalize, grade 7 | framer 163.5 MHz at 120, timing unit every clock a third above its rate, finalize 84.1 and 85.0 MHz at 80 | `runs/tx-ooc.md`, `runs/finalize-ooc.md` |
-| Line coverage of the RTL | 97.01% (2,918 of 3,008 lines) under the two tb-system runs and tb-top, against 90% | `make coverage`, `runs/coverage.md` |
+| Framer and finalize, grade 7 | framer 163.5 MHz at 120, finalize 84.1 and 85.0 MHz at 80 | `runs/tx-ooc.md`, `runs/finalize-ooc.md` |
+| Line coverage of the RTL | 97.29% (2,945 of 3,027 lines) under the four tb-system runs and tb-top, against 90% (`make coverage` on a clean clone of commit f7c518c) | `make coverage`, `runs/coverage.md` |
 | Clusterer latency | 47 core cycles from the verdict (48 after the last cell, budget 60) | `runs/clusterer-ooc.md` |
-| Planted faults | 5 of 5 caught, one in the LPF and one in its generator's clock table; all 36 plants of the system testbench caught by their checks (`make tb-system-planted` at commit f1a402b, run in three parts side by side) | `make mutants`, `tests/mutations.tsv`, `make tb-system-planted` |
-| CI | `make test` on a clean clone with an empty HOME: 30 passed, 0 failed, 11 min 23 s with four checks at a time (commit 9903b5e) | `.ci/run` |
+| Planted faults | 5 of 5 caught, one in the LPF and one in its generator's clock table; all 44 plants of the system testbench caught by their checks (`make tb-system-planted` on a clean clone of commit cae58e8, run in four parts side by side) | `make mutants`, `tests/mutations.tsv`, `make tb-system-planted` |
+| CI | `make test` on a clean clone with an empty HOME: 30 passed, 0 failed, 12 min 19 s with four checks at a time (commit 851e3d4) | `.ci/run` |
 
 ### Open
 
 | What | Best figure | Target | Record |
 |---|---|---|---|
-| Whole image on the device | 122,633 LUT4 (146%) and 69,866 FF (83%), so no placement | about 75,000 LUT4 | `runs/top-full-pnr.md`, specification, Device budget |
+| Whole image on the device | 122,932 LUT4 (146%) and 70,303 FF (84%) at commit 851e3d4, so no placement | about 75,000 LUT4 | `runs/top-full-pnr.md`, specification, Device budget |
 | Whole-image place and route, every clock | not possible while the image does not fit; development runs of smaller images (clusterers on no layer or on two, 76% to 86% of the logic) did not converge in routing | every clock met on grade 8, then 7 | `runs/top-full-pnr.md` |
 | Linker loop, grade 7 | 61.5 and 59.5 MHz at 17,652 LUT4 (five attempts, the fifth on area) | 80 MHz, about 6,500 LUT4 | `runs/linker-ooc.md` |
 | Clusterer, grade 7 | 123.4 and 119.6 MHz at 3,959 LUT4, 9 EBR (run 39) | 133 MHz, about 1,500 LUT4, 7 EBR | `runs/clusterer-ooc.md` |
 | Sorter, grade 7 | 120.4 and 118.8 MHz at 5,309 LUT4 | 133 MHz, 5,000 LUT4 | `runs/sorter-ooc.md` |
-| Receivers, grade 7 | rx_sclk 154.4 and 144.5 MHz at 12,710 LUT4 (`rx_logic` alone with the late-frame eye search) | 160 MHz, 8,400 LUT4 | `runs/rx-ooc.md` |
+| Receivers, grade 7 | rx_sclk 146.6, 154.8 and 155.1 MHz at 13,009 LUT4 (`rx_logic` alone, seeds 1 to 3) | 160 MHz, 8,400 LUT4 | `runs/rx-ooc.md` |
+| Timing unit, grade 7 | every clock a third above its rate on seeds 2 and 3; seed 1 tx_sclk 157.2 MHz | 160 MHz for tx_sclk and rx_sclk | `runs/tx-ooc.md` |
 | Finalize area | 5,076 LUT4, 20 MULT18 | 3,500 LUT4, 12 MULT18 | `runs/finalize-ooc.md` |
 | Ethernet MAC, SDRAM controller, spy and playback | not built, pins held inactive; the testbenches drive the register bus inside the image | | |
 
 ## Known issues
 
-- The image does not fit the device: 122,633 LUT4 (146%) and 69,866 FF (83%) (`make top-pack` at commit f1a402b, `runs/top-full-pnr.md`).
+- The image does not fit the device: 122,932 LUT4 (146%) and 70,303 FF (84%) (`make top-pack` in CI at commit 851e3d4, `runs/top-full-pnr.md`).
   It came down from 210% when the front end took over the order of the cells
   and the clusterer, finalize, the sorter and the receivers were made
   smaller. The specification (Device budget) shows why it cannot fit as
@@ -138,21 +139,29 @@ f1a402b.
 - During a calibration with false markers on most layers the event phase
   follows the false frames until those layers relock, and the frames sent
   meanwhile carry their false payloads, unflagged, two or three crossings
-  early (specification, Acquisition). False frames within two rx_sclk
-  cycles (8 bits) of the true ones are not told apart and may leave L one
-  crossing off the register. A move of the arrival is acted on only in a
-  group as large as that of the acquisition, so after a layer fails for
-  good the phase no longer follows a move until the next acquisition.
+  early (specification, Acquisition). False frames within four rx_sclk
+  cycles (16 bits) of the true ones are not told apart and may leave L one
+  crossing off the register.
 - The bunch gap monitor assumes a bunch clock duty cycle of 36% to 64% and
   an eth_clk below 187.5 MHz. A gap counts as a loss of the bunch clock and
   costs about 18 slots, which idle.
-- The eye search starts again after late frames only when the bits before
-  them never hold the marker pattern. Frames that begin while point 0 or 1
-  of the first pass is searched can leave the tap up to 16 taps high, and a
-  broken marker during an eye search can still cut the run of good points
-  (564 ps from a transition in a tb-rx run with the badcrc case, not in CI).
-  The specification's placement of a run cut at point 0 or 15 leaves about
-  728 ps in the worst case, below the 755 ps that a 600 ps step needs.
+- The eye search checks each test point in one frame, so a point inside a
+  data transition can find the marker by chance. Two such points in a row
+  can leave a sampling point up to 0.41 ns from the middle of its eye
+  (specification, Eye search), where a 600 ps step of the link would cost
+  the layer a relock. A sweep of 60 late-frame runs (1,680 pairs) saw
+  0.256 ns at most (`runs/rx-ooc.md`). A tap placed from one edge assumes
+  transitions of 0.31 ns, as in the link model of the testbench; wider or
+  narrower ones move it by half the difference.
+- The timing unit misses its margin of a third out of context on one seed
+  of three (tx_sclk 157.2 MHz against 160 on seed 1, on the strobe
+  counter's compare chain), as commit 9dd057c did on rx_sclk on seeds 1
+  and 3 (`runs/tx-ooc.md`).
+- `make rx-equivalence` no longer builds, because the receivers of its
+  reference commit lack the `rx_config_reset` port that commit 0f6c28b
+  added to the smoke testbench. Since the eye search change their taps
+  and `layer_frame_done` would differ anyway. The target served the area
+  work of the receivers and is kept with its record.
 - A core or link reset costs 7 to 15 event slots, which idle, because the
   rule for lost events also drops events that were complete in a linker
   (specification, Latency, Lost events).

@@ -172,3 +172,25 @@ reset during a request), the receivers' restart and pair logic (90.8% and
 coverage does not merge) and the timing unit (94.3%, the re-phase after a
 move, which `make timing-unit` and `tb-system-calibration` run). The runs and
 report took 380 s with the binaries built.
+
+## With the link-stop runs
+
+The eye search and the event phase changed, and tb-system got two runs with
+stops of the input links, which `make coverage` now repeats too. Run on a
+clean clone of commit f7c518c, 592 s of runs and report.
+
+| Run | Lines hit | Hit by no other run |
+|---|---|---|
+| tb-system, bunch clock loss and PLL B relock | 2,875 | 0 |
+| tb-system, resets and gaps | 2,885 | 0 |
+| tb-system, link stops at 2.2 ns | 2,926 | 3 |
+| tb-system, link stops at 12.4 ns | 2,915 | 0 |
+| tb-top | 2,799 | 12 |
+| all | 2,945 of 3,027, 97.29% | |
+
+The eye search is at 95.7%, the timing unit at 93.9%. In the timing unit no
+run reaches a measurement outside the reach, the wait for the count to stand
+at 20 or less, the re-phase after a move, or a drop of the bunch clock
+present level while bx_clk runs; `make timing-unit` runs the first three. In
+the eye search no run reaches a run over all 16 points, a search that uses
+up its attempts, or an eye request during a search.
