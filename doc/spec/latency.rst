@@ -246,8 +246,9 @@ The first acquisition after configuration takes the smallest ``j`` with
 distance ``h`` is cleared only by loading the bitstream. The board reset, the
 configuration state, bx_reset, losses of the bunch clock and every other reset
 keep it, and it is stored again only when an acquired phase is lost to a move
-of the arrival (step 4 below). Every later acquisition takes the ``j`` with ``m(j)`` equal to ``h - 1``, ``h`` or
-``h + 1``. Exactly one candidate qualifies, because candidates are three
+of the arrival (step 4 below). Every later acquisition takes the ``j`` with
+``m(j)`` equal to ``h - 1``, ``h`` or ``h + 1``, from a whole group (below).
+Exactly one candidate qualifies, because candidates are three
 cycles apart. This picks the same edge as before as long as the arrival has
 moved by less than one rx_sclk cycle (8.33 ns) against bx_clk since the
 first acquisition. A new rx CLKDIVF phase after a relock of the forwarded
@@ -255,6 +256,52 @@ clock can move the arrival by half a cycle, so the drift of the cables and
 the front end must stay below 4 ns. Beyond that, the nearest edge is taken
 and the event edge still follows the arrival by at least 1.75 rx_sclk cycles
 (14.6 ns).
+
+The distance ``h`` belongs to the majority edge of the layers that delivered
+when it was taken, and a part of those layers can complete up to four
+cycles from it. A layer accepts 3 cycles (12 samples) of skew between its
+two pairs, and the layers of one event may reach the inputs 10.4 ns apart
+(Interface, Links). With ten layers 2.15 ns and four 12.40 ns after a bunch
+clock edge, for example, the four alone complete two cycles after the
+majority of all fourteen when the word boundary falls between them, and the
+candidate rule then takes the edge one crossing later. Each measurement
+therefore returns the number of pulses of its own group as well as that of
+the group before its arrival, and the smaller of the two is its size. The
+bx_clk domain keeps, through every reset like ``h``, the size of the
+measurement that stored ``h`` and the whole group ``W``, the size of the
+last measurement that took an edge or confirmed the phase with at least
+``W``. A measurement of at least ``W`` is whole, and only a whole group takes
+an edge. A whole group whose own group is larger than the one that stored ``h`` and that finds the
+arrival outside ``h - 1`` to ``h + 1`` of an edge placed since the last bx
+reset or loss of the bunch clock stores ``h`` afresh, by the rule of the
+first acquisition, because more layers deliver than when it was taken.
+Within that range its size is kept as the size of ``h``. This also covers a
+first acquisition made while only some layers had locked. After a bx reset
+or a loss of the bunch clock the edge that ``h`` was taken against is gone,
+and a move of the arrival by two cycles cannot be told from drift by one,
+so the first edge then comes from the stored ``h``.
+
+A re-acquisition that finds no whole group waits for one. Once neither ``W``
+has been set nor a size below every size since has been measured for 256
+slots (153.6 us, about twice the 74 us in which a layer with a second marker
+on each pair locks), a measurement that is not smaller than those counts as
+whole and sets ``W``, so that layers which have failed for good are left
+out. While the phase is acquired the same rule lowers ``W`` without taking
+an edge.
+
+The rx_sclk domain also keeps the place of each layer, the cycle after the
+marker in which its frame completes. A layer whose completion comes within
+one cycle of its place takes the new cycle as its place, so the places
+follow drift. A layer that completes two cycles or more from its place has
+moved and keeps its old place, as a layer that relocks at other frames
+does. A marker spacing longer than 72 cycles, after a shift of the phase, a
+bx reset or a loss of the bunch clock, clears every place, and the next
+completion of each layer sets it. A shorter spacing comes from a stop of
+rx_sclk, which moves neither the marker nor the frames, and the places are
+kept, as they are through ``rx_reset``. A stop that hides a whole marker
+reads as a longer spacing and clears them as well. A layer that relocks at other frames
+after either is therefore seen to have moved.
+Each measurement returns how many layers of its own group have moved.
 
 The sequence is run by the bx_clk domain.
 
@@ -267,37 +314,55 @@ The sequence is run by the bx_clk domain.
    not the majority edge of its finished group, and waits for the next
    marker.
 3. Compute ``j`` with the rule above. If the distance is already stored and
-   ``j`` is a multiple of 24, set ``phase_acquired``. Otherwise shift the
+   the group is not whole, drop the measurement and go back to step 2. If
+   the distance is stored and ``j`` is a multiple of 24, set
+   ``phase_acquired``. Otherwise store ``h`` if it was not stored, shift the
    count so that the edge ``j`` crossings after the event edge becomes the
-   new event edge, store ``h`` if it was not stored, wait 48 crossings and
-   return to step 2. The count is set back by ``j mod 24`` only in a cycle in
-   which it stands at 22 or less and does not wrap below 0, so the marker of
+   new event edge, wait 48 crossings and return to step 2. A fresh ``h``
+   whose ``j`` is a multiple of 24 needs no shift and no wait. The count is
+   set back by ``j mod 24`` only in a cycle in which it stands at 22 or less and does not wrap below 0, so the marker of
    the old edge is never launched and the coming event edge is delayed by
    ``j mod 24`` crossings and never brought forward.
 4. While ``phase_acquired`` is set, repeat steps 2 and 3 without the wait.
-   A measurement that puts ``m(24)``, the distance to the next event edge,
-   between ``h - 4`` and ``h + 4`` confirms the phase, that is one whose
-   ``j`` is 23, 24 or 25 modulo 24. The reach covers the 3 cycles (12
-   samples) of skew that a layer accepts between its two pairs and one cycle
-   of drift or of a new rx CLKDIVF phase, so the majority edge of any part
-   of the correctly locked layers confirms. Two counted
-   measurements in a row outside that range end the acquisition:
-   ``phase_acquired`` drops and the count is shifted as in step 3. If the
+   A measurement larger than every group that has taken or confirmed the
+   edge since the acquisition, or one in which more than half of the layers
+   of its own group have moved, or exactly half with three or more moved,
+   confirms the phase only when ``m(24)``, the
+   distance to the next event edge, lies between ``h - 1`` and ``h + 1``, so ``j`` is a
+   multiple of 24 and a re-acquisition would take the same edge. Any other
+   confirms with ``m(24)`` between ``h - 4`` and ``h + 4``, that is with
+   ``j`` 23, 24 or 25 modulo 24. That reach covers the 3 cycles of skew
+   between the pairs of a layer and one cycle of drift or of a new rx
+   CLKDIVF phase, so the majority edge of any part of the correctly locked
+   layers confirms, and so does that of all of them when a single layer
+   relocks elsewhere. A whole group larger than the one that stored ``h``
+   that finds ``m(24)`` outside ``h - 1`` to ``h + 1`` stores it afresh,
+   and the phase stays acquired when the fresh ``j`` is a
+   multiple of 24. Two counted measurements in a row that do not confirm end
+   the acquisition: ``phase_acquired`` drops and the count is shifted as in
+   step 3, as it is for a fresh ``j`` that is not a multiple of 24. If the
    second one's ``m(j)`` equals ``h``, only the count was disturbed and ``h``
    still holds. Otherwise the arrival has moved against the bunch clock, so
    ``j`` and ``h`` are taken afresh by the rule of the first acquisition and
-   ``h`` is stored again. The measurement also returns the number of pulses
-   of the group before the arrival, and it counts only when that number is
-   more than half of the confirmed group. The confirmed group is set by the
-   measurement that sets ``phase_acquired``. Each confirmation sets it to
-   its own group when that is larger, and lowers it by one when its own
-   group is compact, with every pulse within four cycles of the arrival. A
-   falsely locked layer, or a few, left alone while the others relock thus
-   never move the phase, because the groups that hold them are not compact.
-   Layers that fail for good lower the confirmed group one measurement at a
-   time while the others go on confirming, so a move of the layers that
-   still deliver is followed however few they are. Every measurement waits
-   until its group has ended, to know whether it is compact. The acquisition
+   ``h`` is stored again. A measurement counts only when the group before
+   its arrival is more than half of the confirmed group, and when its own
+   group is not compact, with a pulse more than four cycles from the
+   arrival, only when at least half of ``W``, and two layers or more, have
+   moved. The confirmed group
+   is set to the group before the arrival of the measurement that sets
+   ``phase_acquired``. Each confirmation raises it to the group before its
+   own arrival when that is larger. It lowers it to that group when the
+   group is one layer smaller and its own group is compact, and any
+   measurement lowers it to a smaller group once the groups have not shrunk
+   for 256 slots. A falsely
+   locked layer, or a few, left alone while the others relock or come back
+   one at a time thus never move the phase, because the groups that hold
+   them are not compact and the first layers back do not lower the
+   confirmed group. Layers that fail for good one at a time lower the
+   confirmed group with them, and several at once after 256 slots, so a
+   move of the layers that still deliver is followed however few they
+   are. Every measurement waits until its group has ended, to know whether
+   it is compact. The acquisition
    ends only where the count stands at 20 or less, four crossings or more
    before the next event edge, so that the link domain sees the slot count
    stop before the strobe of that edge.
@@ -307,24 +372,64 @@ A first acquisition therefore needs at least two measurements.
 step 1, when bx_reset is asserted or the synchronized ``bx_clock_present``
 goes low.
 
+A re-acquisition while only part of the layers deliver, after a bx reset for
+example, waits with the slots idle until the whole group delivers again. If
+it does not within 256 slots of the last shrink, the edge is taken from the
+layers that deliver, and it can lie one crossing from the design figure
+when their majority edge lies two cycles or more from that of the whole
+group. This holds for layers that have failed for good as well, when their
+completions spread over more than one cycle. Once the others return, their
+group is larger than the one the phase was acquired with, so it confirms
+only where a re-acquisition from all layers would take the same edge, and
+otherwise two such measurements take the acquisition again. A layer that
+fails every other event also keeps the groups below ``W``, and a
+re-acquisition then waits the 256 slots as well. The slots are counted at
+the event edges, so the count stops while the bunch clock is lost.
+
 The usual move is that of falsely locked layers that were the majority at
 the first acquisition, for example on a repeated calibration payload. The
 event phase then follows their false frames, and until they relock the frames
-carry their false payloads, unflagged, and leave two or three crossings early
-while the register reads the design figure. Once they relock at their true
-offsets, the true frames become the majority, the arrival is measured there
-and the acquisition is taken again with a fresh ``h``, which puts L and the
-latency register back at their design figures. This holds as well when some
-layers have failed for good. Frames sent during a calibration with false
-markers are therefore not valid events. Drift, a new rx CLKDIVF phase and
-layers whose completions spread over up to four adjacent cycles move the
-majority edge by four cycles at most and change nothing. A stop of the forwarded clock
+carry their false payloads, unflagged, and leave early while the register
+reads the design figure. Once they relock at their true offsets, they have
+moved, and the groups in which they are the majority find the arrival at the
+true frames, two cycles or more from ``h``. The acquisition is then taken
+again, with a fresh ``h`` unless the true frames lie a whole number of
+candidates from the false ones, and L and the latency register are back at
+their design figures. This holds as well when some layers have failed for
+good or relock one at a time. Frames sent during a calibration with false
+markers are therefore not valid events.
+
+The rules cannot tell apart every case, and these can leave L one crossing
+from the register:
+
+* false frames whose majority edge lies one cycle from that of the true
+  frames, which can happen up to 7 bits from them, because they pass for
+  drift, and likewise layers that lock one cycle from those of a first
+  acquisition made while only some layers had locked;
+* a bx reset or a loss of the bunch clock before the acquisition has been
+  taken again, a few slots after the last false layer has relocked, because
+  it clears the places, and the re-acquisition then takes the edge that the
+  false ``h`` gives for the true frames;
+* a bx reset or a loss of the bunch clock after a first acquisition made
+  while only some layers had locked and before the others deliver, because
+  the first edge after it comes from the stored ``h``;
+* false layers that relock after so many others have failed for good that
+  they are fewer than half of the layers left, or exactly half with fewer
+  than three, because the wide reach then confirms the false edge;
+* a stop of rx_sclk that hides a whole marker after false layers have
+  taken the phase, because it clears the places before they relock;
+* an acquisition taken from part of the layers after 256 slots, when the
+  whole group that returns has completions more than four cycles from its
+  arrival and none of its layers has moved, because such a group does not
+  count.
+
+Drift, a new rx CLKDIVF phase and layers whose completions spread over up to
+four adjacent cycles move the majority edge by four cycles at most and
+change nothing while the phase is acquired. A stop of the forwarded clock
 shorter than the input clock monitor's timeout leaves the receivers' frame
 counter behind the frames, so every layer fails its events until it has
 relocked, about 30 events in the system testbench. Those events give no
-pulses, and the phase holds. False frames
-within four cycles (16 bits) of the true ones are not told apart, and may
-leave L one crossing off the register.
+pulses, and the phase holds.
 
 Core event start
 ^^^^^^^^^^^^^^^^

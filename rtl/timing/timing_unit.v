@@ -5,8 +5,10 @@
 // the marker and measures its phase case from the marker spacing. The phase
 // itself is taken from the layer frames of an event, at the cycle in which
 // most layers have completed, measured in rx_sclk cycles. The chosen
-// distance is held across every reset and is taken again only when the
-// arrival moves against the bunch clock while the phase is acquired.
+// distance is held across every reset and is taken again when the arrival
+// moves against the bunch clock while the phase is acquired, or when more
+// layers deliver than when it was taken. Only a whole group, with as many
+// layers as the last one that set it, takes an edge.
 module timing_unit #(
     parameter integer TX_START = 0,
     parameter integer CORE_START = 0,
@@ -78,12 +80,15 @@ module timing_unit #(
     // stored distance, kept through every reset
     reg       held_valid = 1'b0;
     reg [6:0] held_distance = 7'd0;
+    reg [3:0] held_group = 4'd0;
 
     // measurement handshake
     reg        measure_request;
     wire       measure_ack;
     wire [6:0] measure_count;
     wire [3:0] measure_group;
+    wire [3:0] measure_after;
+    wire [3:0] measure_moved;
     wire       measure_compact;
     (* async_reg = "true" *) reg [1:0] ack_bx = 2'b00;
     always @(posedge bx_clk)
@@ -91,26 +96,33 @@ module timing_unit #(
 
     // The edge choice divides by three with repeated subtraction, which
     // takes at most 45 cycles and keeps the bx_clk logic short. The
-    // measurements go on while the phase is acquired. Two in a row that find
-    // the arrival more than four cycles away from its place, each in a group
-    // larger than half of the confirmed group, end the acquisition, so a
-    // falsely locked layer left alone while the others relock is no move.
-    // A confirmation whose group is compact lowers the confirmed group by
-    // one at most, so layers that fail for good are followed down one
-    // measurement at a time, while a group with outlying false layers keeps
-    // it up.
+    // measurements go on while the phase is acquired. Two in a row that do
+    // not confirm, each in a group larger than half of the confirmed group,
+    // end the acquisition, so a falsely locked layer left alone while the
+    // others relock is no move.
+    // A confirmation lowers the confirmed group by one layer when its group
+    // is compact, so layers that fail for good one at a time are followed
+    // down, while a group with outlying false layers, or the first few
+    // layers back after a stop, keep it up. After 256 slots without a
+    // shrink any measurement lowers it to its group at once.
     localparam [2:0] SETTLE = 3'd0, ASK = 3'd1, DIVIDE = 3'd2, DECIDE = 3'd3, SHIFT = 3'd5;
     reg [2:0] state;
     reg [6:0] settle_count;
     reg [6:0] count_bx;
     reg [3:0] group_bx;
+    reg [3:0] after_bx;
+    reg [3:0] moved_bx;
     reg       compact_bx;
     reg [3:0] confirmed_group;
+    reg [3:0] edge_group;
     reg [7:0] remainder;
     reg [5:0] quotient;
     reg       fresh;
     reg       moved_once;
     reg       store_distance;
+    reg       take_group;
+    reg       regroup;
+    reg       edge_known;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0] edge_distance = {quotient, 1'b0} + {2'b00, quotient} - {1'b0, count_bx} - 8'd3;
@@ -121,7 +133,37 @@ module timing_unit #(
     // arrival within four cycles of the next event edge's place, which is
     // the candidate next to it on either side
     wire in_reach = edge_wrapped == 6'd0 || edge_wrapped == 6'd1 || edge_wrapped == 6'd23;
-    wire group_counts = {group_bx, 1'b0} > {1'b0, confirmed_group};
+
+    // Only a whole group, both groups of a measurement at least as large as
+    // the group the edge was last taken from, takes an edge. While the phase
+    // is acquired, a group larger than the one it was acquired with, or one
+    // in which most layers have moved from their own places, must find the
+    // arrival within one cycle of its place, and any other part confirms
+    // with the wide reach. A whole group larger than the one the distance
+    // came from that finds the arrival farther away from an edge placed
+    // since the last bx reset takes the distance afresh. Once the groups
+    // have not shrunk for 256 slots, the layers that deliver become the
+    // whole group.
+    reg  [3:0] whole_group = 4'd0;
+    reg  [3:0] least_group = 4'd0;
+    reg  [8:0] whole_age = 9'd0;
+    wire [3:0] smaller = after_bx < group_bx ? after_bx : group_bx;
+    wire       settled = whole_age[8] && smaller >= least_group;
+    wire       whole = smaller >= whole_group || (!phase_acquired && settled);
+    wire       grown = held_valid && whole && after_bx > held_group;
+    // Half of the group is enough from three moved layers up, so that one
+    // of two layers left does not lead.
+    wire [4:0] moved_twice = {moved_bx, 1'b0};
+    wire       moved_most = moved_twice > {1'b0, after_bx}
+                         || (moved_twice == {1'b0, after_bx} && moved_bx >= 4'd3);
+    wire       tight = smaller > edge_group || moved_most;
+    wire       confirms = !phase_acquired || tight ? edge_wrapped == 6'd0 : in_reach;
+
+    // A group whose layers lie apart counts only when at least half of the
+    // whole group, and two layers or more, have moved, so layers that come
+    // back at false frames beside the true ones do not end the acquisition.
+    wire       group_counts = {group_bx, 1'b0} > {1'b0, confirmed_group}
+                           && (compact_bx || ({moved_bx, 1'b0} >= {1'b0, whole_group} && moved_bx >= 4'd2));
 
     always @(posedge bx_clk or posedge bx_reset)
         if (bx_reset) begin
@@ -133,22 +175,31 @@ module timing_unit #(
             shift_crossings <= 5'd0;
             count_bx <= 7'd0;
             group_bx <= 4'd0;
+            after_bx <= 4'd0;
+            moved_bx <= 4'd0;
             compact_bx <= 1'b0;
             confirmed_group <= 4'd0;
+            edge_group <= 4'd0;
             remainder <= 8'd0;
             quotient <= 6'd0;
             fresh <= 1'b0;
             moved_once <= 1'b0;
             store_distance <= 1'b0;
+            take_group <= 1'b0;
+            regroup <= 1'b0;
+            edge_known <= 1'b0;
         end else begin
             shift_apply <= 1'b0;
             store_distance <= 1'b0;
+            take_group <= 1'b0;
+            regroup <= 1'b0;
             if (!present_bx[1]) begin
                 state <= SETTLE;
                 settle_count <= 7'd64;
                 measure_request <= 1'b0;
                 phase_acquired <= 1'b0;
                 moved_once <= 1'b0;
+                edge_known <= 1'b0;
             end else case (state)
                 SETTLE: begin
                     if (settle_count != 0)
@@ -163,6 +214,8 @@ module timing_unit #(
                         measure_request <= 1'b0;
                         count_bx <= measure_count;
                         group_bx <= measure_group;
+                        after_bx <= measure_after;
+                        moved_bx <= measure_moved;
                         compact_bx <= measure_compact;
                         remainder <= held_valid ? {1'b0, measure_count} + {1'b0, held_distance} + 8'd4
                                                 : {1'b0, measure_count} + GUARD_RX[7:0] + 8'd5;
@@ -179,16 +232,43 @@ module timing_unit #(
                         state <= DECIDE;
                 end
                 DECIDE: begin
-                    if (!fresh && (phase_acquired ? in_reach : edge_wrapped == 6'd0)) begin
-                        if (!phase_acquired || group_bx >= confirmed_group)
+                    take_group <= phase_acquired ? (whole && confirms) || settled : whole;
+                    if (phase_acquired && settled && group_bx < confirmed_group)
+                        confirmed_group <= group_bx;
+                    if (!fresh && !phase_acquired && !whole) begin
+                        settle_count <= 7'd0;
+                        state <= SETTLE;
+                    end else if (!fresh && edge_known && grown && edge_wrapped != 6'd0) begin
+                        // More layers deliver than when the distance was
+                        // taken, so it is taken afresh from them. After a
+                        // bx reset or a loss of the bunch clock the edge
+                        // that the distance was taken against is gone, and
+                        // a move of the arrival cannot be told from drift,
+                        // so the first edge then comes from the stored
+                        // distance.
+                        remainder <= {1'b0, count_bx} + GUARD_RX[7:0] + 8'd5;
+                        quotient <= 6'd0;
+                        fresh <= 1'b1;
+                        state <= DIVIDE;
+                    end else if (!fresh && confirms) begin
+                        if (!phase_acquired || group_bx >= confirmed_group || settled
+                                || (compact_bx && group_bx + 4'd1 == confirmed_group))
                             confirmed_group <= group_bx;
-                        else if (compact_bx)
-                            confirmed_group <= confirmed_group - 4'd1;
+                        if (!phase_acquired || smaller > edge_group)
+                            edge_group <= smaller;
+                        regroup <= grown;
+                        edge_known <= 1'b1;
                         phase_acquired <= 1'b1;
                         moved_once <= 1'b0;
                         settle_count <= 7'd0;
                         state <= SETTLE;
-                    end else if (phase_acquired && (!moved_once || !group_counts)) begin
+                    end else if (fresh && phase_acquired && edge_wrapped == 6'd0) begin
+                        store_distance <= 1'b1;
+                        take_group <= 1'b1;
+                        edge_group <= smaller;
+                        settle_count <= 7'd0;
+                        state <= SETTLE;
+                    end else if (!fresh && phase_acquired && (!moved_once || !group_counts)) begin
                         if (group_counts)
                             moved_once <= 1'b1;
                         settle_count <= 7'd0;
@@ -198,7 +278,7 @@ module timing_unit #(
                         // an event edge, so that the link domain sees the
                         // count stop before the strobe of that edge.
                         state <= DECIDE;
-                    end else if (phase_acquired && edge_distance[6:0] != held_distance) begin
+                    end else if (!fresh && phase_acquired && edge_distance[6:0] != held_distance) begin
                         // The arrival has moved against the bunch clock, not
                         // only the count, so the distance is taken afresh.
                         phase_acquired <= 1'b0;
@@ -211,6 +291,7 @@ module timing_unit #(
                         phase_acquired <= 1'b0;
                         moved_once <= 1'b0;
                         store_distance <= fresh;
+                        take_group <= fresh || phase_acquired || whole;
                         shift_crossings <= edge_wrapped[4:0];
                         state <= SHIFT;
                     end
@@ -220,7 +301,12 @@ module timing_unit #(
                 // later by the shift and no domain sees a short slot. The
                 // shift takes effect one cycle after it is requested here.
                 SHIFT: begin
-                    if (bx_phase <= 5'd21 && {1'b0, bx_phase} + 6'd2 >= {1'b0, shift_crossings}) begin
+                    if (shift_crossings == 5'd0) begin
+                        edge_known <= 1'b1;
+                        settle_count <= 7'd0;
+                        state <= SETTLE;
+                    end else if (bx_phase <= 5'd21 && {1'b0, bx_phase} + 6'd2 >= {1'b0, shift_crossings}) begin
+                        edge_known <= 1'b1;
                         shift_apply <= 1'b1;
                         settle_count <= 7'd48;
                         state <= SETTLE;
@@ -235,7 +321,20 @@ module timing_unit #(
         if (store_distance) begin
             held_valid <= 1'b1;
             held_distance <= edge_distance[6:0];
-        end
+            held_group <= smaller;
+        end else if (regroup)
+            held_group <= smaller;
+
+    // whole group, the least group since, and the slots since either was
+    // set, kept like the distance
+    always @(posedge bx_clk)
+        if (take_group || (state == DECIDE && smaller < least_group)) begin
+            if (take_group)
+                whole_group <= smaller;
+            least_group <= smaller;
+            whole_age <= 9'd0;
+        end else if (event_pre && !whole_age[8])
+            whole_age <= whole_age + 1'b1;
 
     // latency figure, divided again whenever the distance is stored
     reg [8:0] latency_remainder = 9'd0;
@@ -294,19 +393,22 @@ module timing_unit #(
             pulses_now = pulses_now + {3'd0, layer_frame_done[layer]};
     end
 
-    reg [3:0] pulses;
-    reg       frame_any;
-    reg       marker_rx;
+    reg [3:0]  pulses;
+    reg        frame_any;
+    reg [13:0] done_rx;
+    reg        marker_rx;
     always @(posedge rx_sclk) begin
         pulses <= pulses_now;
         frame_any <= |layer_frame_done;
+        done_rx <= layer_frame_done;
         marker_rx <= marker_edge;
     end
 
-    reg [6:0] since_marker;
+    reg [6:0] since_marker = 7'd127;
     reg [6:0] since_frame;
     reg       quiet;
     reg       stale;
+    reg       far;
     reg [3:0] group_count;
     reg [3:0] group_needed;
     reg [3:0] previous_total;
@@ -320,10 +422,13 @@ module timing_unit #(
     // group, counted once the group has ended.
     wire       group_first = frame_any && quiet;
     wire [3:0] last_total = stale ? 4'd0 : group_count;
-    wire [3:0] needed_now = !group_first ? group_needed
-                          : last_total == 4'd0 ? 4'd0 : {1'b0, last_total[3:1]} + 4'd1;
+    reg  [3:0] needed_first;
+    wire [3:0] needed_now = group_first ? needed_first : group_needed;
     wire       arrival = frame_any && needed_now != 4'd0 && pulses >= needed_now;
     wire [4:0] group_sum = {1'b0, group_count} + {1'b0, pulses};
+    // far is since_frame >= 99 a cycle early, and stale is always set by
+    // the time since_frame saturates.
+    wire       stale_next = !frame_any && far;
     wire [3:0] count_before = group_first ? 4'd0 : group_count;
     wire [3:0] count_after = group_first ? pulses : group_sum[4] ? 4'd15 : group_sum[3:0];
     // The group has been quiet for 36 cycles when this is used, so the
@@ -334,27 +439,28 @@ module timing_unit #(
 
     always @(posedge rx_sclk or posedge rx_reset)
         if (rx_reset) begin
-            since_marker <= 7'd127;
             since_frame <= 7'd127;
             quiet <= 1'b1;
             stale <= 1'b1;
+            far <= 1'b1;
+            needed_first <= 4'd0;
             group_count <= 4'd0;
             group_needed <= 4'd0;
             previous_total <= 4'd0;
         end else begin
-            if (marker_rx)
-                since_marker <= 7'd0;
-            else if (since_marker != 7'd127)
-                since_marker <= since_marker + 1'b1;
+            stale <= stale_next;
+            far <= !frame_any && since_frame >= 7'd98;
             if (frame_any) begin
                 since_frame <= 7'd0;
                 quiet <= 1'b0;
-                stale <= 1'b0;
             end else if (since_frame != 7'd127) begin
                 since_frame <= since_frame + 1'b1;
                 quiet <= since_frame >= 7'd35;
-                stale <= since_frame >= 7'd99;
             end
+
+            // Registered ahead of the first pulse of a group, which comes only
+            // after 36 quiet cycles, so the count behind it is settled.
+            needed_first <= stale_next || group_count == 4'd0 ? 4'd0 : {1'b0, group_count[3:1]} + 4'd1;
             if (group_first)
                 previous_total <= last_total;
             if (frame_any) begin
@@ -372,6 +478,88 @@ module timing_unit #(
             last_at <= since_marker;
     end
 
+    // Each layer's completion against its own place. A layer that comes
+    // back two cycles or more from where it was has moved, as a relock at
+    // other frames does, and keeps its old place until the marker moves.
+    // Within one cycle the place follows drift. A marker spacing longer
+    // than 72 cycles is a shift of the phase, a bx reset or a loss of the
+    // bunch clock, and forgets every place. A shorter one only means that
+    // rx_sclk stopped, which moves neither the marker nor the frames, but a
+    // stop that hides a whole marker reads as longer and forgets them too. The
+    // places are cleared in the two cycles after the marker, so that the
+    // spacing compare has a cycle of its own and no completion from before
+    // the marker is written after the clear.
+    // The compare with the place is registered before it is used, which is
+    // safe because a layer completes once in 72 cycles.
+    reg [13:0] group_mask;
+    reg [13:0] done_late, done_later;
+    reg [6:0]  done_at, done_at_later;
+    reg [6:0]  place [0:13];
+    reg [13:0] place_valid = 14'd0;
+    reg [13:0] place_near;
+    reg [13:0] layer_moved = 14'd0;
+    reg [3:0]  moved_total;
+    reg        marker_moved;
+    reg        marker_moved_later;
+
+    // The marker count and the places go on through rx_reset, so that a
+    // layer that relocks at other frames after it is seen to have moved.
+    always @(posedge rx_sclk)
+        if (marker_rx)
+            since_marker <= 7'd0;
+        else if (since_marker != 7'd127)
+            since_marker <= since_marker + 1'b1;
+
+    always @(posedge rx_sclk) begin
+        marker_moved <= marker_rx && since_marker > 7'd71;
+        marker_moved_later <= marker_moved;
+        group_mask <= group_first ? done_rx : group_mask | done_rx;
+        done_late <= done_rx;
+        done_at <= since_marker;
+        done_later <= done_late;
+        done_at_later <= done_at;
+    end
+
+    genvar layer_index;
+    generate
+        for (layer_index = 0; layer_index < 14; layer_index = layer_index + 1) begin : layer_place
+            wire [6:0] shift = done_at - place[layer_index];
+            always @(posedge rx_sclk)
+                place_near[layer_index] <= shift == 7'd0 || shift == 7'd1 || shift == 7'd127
+                                        || shift == 7'd71 || shift == 7'd57;
+            always @(posedge rx_sclk)
+                if (marker_moved || marker_moved_later)
+                    place_valid[layer_index] <= 1'b0;
+                else if (done_later[layer_index]) begin
+                    if (!place_valid[layer_index] || place_near[layer_index]) begin
+                        place[layer_index] <= done_at_later;
+                        place_valid[layer_index] <= 1'b1;
+                        layer_moved[layer_index] <= 1'b0;
+                    end else
+                        layer_moved[layer_index] <= 1'b1;
+                end
+        end
+    endgenerate
+
+    // Counted in two stages, because it is read only once the group has
+    // been quiet for 36 cycles.
+    integer moved_layer;
+    reg [2:0] moved_low_now, moved_high_now;
+    reg [2:0] moved_low, moved_high;
+    always @* begin
+        moved_low_now = 3'd0;
+        moved_high_now = 3'd0;
+        for (moved_layer = 0; moved_layer < 7; moved_layer = moved_layer + 1) begin
+            moved_low_now = moved_low_now + {2'd0, layer_moved[moved_layer] & group_mask[moved_layer]};
+            moved_high_now = moved_high_now + {2'd0, layer_moved[moved_layer + 7] & group_mask[moved_layer + 7]};
+        end
+    end
+    always @(posedge rx_sclk) begin
+        moved_low <= moved_low_now;
+        moved_high <= moved_high_now;
+        moved_total <= {1'b0, moved_low} + {1'b0, moved_high};
+    end
+
     localparam [2:0] RX_IDLE = 3'd0, RX_MARK = 3'd1, RX_ARRIVAL = 3'd2, RX_CLOSE = 3'd3, RX_ACK = 3'd4;
     reg [2:0] rx_state;
     reg [6:0] count_held;
@@ -382,17 +570,32 @@ module timing_unit #(
     reg       ack_rx;
     reg [6:0] count_rx;
     reg [3:0] group_rx;
+    reg [3:0] after_rx;
+    reg [3:0] moved_rx;
     reg       compact_rx;
     reg [3:0] held_total;
     assign measure_ack = ack_rx;
     assign measure_count = count_rx;
     assign measure_group = group_rx;
+    assign measure_after = after_rx;
+    assign measure_moved = moved_rx;
     assign measure_compact = compact_rx;
 
-    // every pulse of the closed group within four cycles of the arrival
-    wire [6:0] lead = count_held - first_at;
-    wire [6:0] lag = last_at - count_held;
-    wire       compact = lead <= 7'd4 && lag <= 7'd4;
+    // Every pulse of the closed group within four cycles of the arrival.
+    // Registered in two stages, because the group closes only 36 cycles
+    // after its last pulse.
+    reg [6:0] lead, lag;
+    reg       compact;
+    always @(posedge rx_sclk) begin
+        lead <= count_held - first_at;
+        lag <= last_at - count_held;
+        compact <= lead <= 7'd4 && lag <= 7'd4;
+    end
+
+    // kept arrival, or the majority cycle of its closed group
+    reg        held_majority;
+    always @(posedge rx_sclk)
+        held_majority <= held_kept || (held_before < needed_final && needed_final <= held_after);
 
     // arrival registered before the sequence acts on it
     reg       arrival_seen = 1'b0;
@@ -416,6 +619,8 @@ module timing_unit #(
             ack_rx <= 1'b0;
             count_rx <= 7'd0;
             group_rx <= 4'd0;
+            after_rx <= 4'd0;
+            moved_rx <= 4'd0;
             compact_rx <= 1'b0;
             held_total <= 4'd0;
             count_held <= 7'd0;
@@ -456,9 +661,11 @@ module timing_unit #(
                 if (marker_rx)
                     marker_again <= 1'b1;
                 if (quiet) begin
-                    if (held_kept || (held_before < needed_final && needed_final <= held_after)) begin
+                    if (held_majority) begin
                         count_rx <= count_held;
                         group_rx <= held_total;
+                        after_rx <= group_count;
+                        moved_rx <= moved_total;
                         compact_rx <= compact;
                         ack_rx <= 1'b1;
                         rx_state <= RX_ACK;
