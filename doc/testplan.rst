@@ -544,48 +544,128 @@ It keeps its own count of the event edges since the last acquisition and
 traces every link strobe back to the event edge at its place in the
 specification's table (Latency, Event-start strobes).
 
+The target starts its runs side by side, eight at a time, each with its own
+log in ``build/tx/timing_unit``, and then prints the last line of every run
+in the order of the list. A run passes only when it exits with zero and its
+last line reads ``N passed, 0 failed`` with N at least 1, so a run that
+crashes or passes its time limit of 300 s fails, and the target fails when
+any run does. The whole list takes about a minute on eight cores.
+
 =========================== =====================================================================================================
 Scenario                    Layer completions and disturbances
 =========================== =====================================================================================================
 ``number``                  all 14 layers in cycle 40, a bx_reset of 300 ns, then all layers in cycle 50 from 12 slots after the new acquisition
-``spread``                  5 layers in cycle 40, 2 in 41 and 7 in 43, then layer 13 absent for 30 slots
+``spread``                  5 layers in cycle 40, 2 in 41 and 7 in 43, then layer 13 absent for 30 slots, and in a second run
+                            for 300 slots (``+absent_slots=300``), long enough for the whole group to be lowered to the 13
+                            while the phase is acquired
 ``spread_drift``            7 layers in cycle 40 and 7 in 41, rx_sclk 5.0 ns after bx_clk (``+rx_offset=5.0``) and then
                             drifted 8 ns to either side at 10 ps per cycle, layer 13 absent for 30 slots at each end
 ``false_alone``             layer 4 in cycle 35, 7 cycles ahead of the other 13 in cycle 42, which then stay away for 20 slots
-``false_majority``          three runs, ``+false_cycle`` 33, 18 and 19: layers 0 to 8 in that cycle through the acquisition
-                            and 20 slots more, absent for 30 slots, then in cycle 40 with the others for 40 slots
+``false_majority``          six runs, ``+false_cycle`` 33, 18, 19, 36, 37 and 38: layers 0 to 8 in that cycle through the
+                            acquisition and 20 slots more, absent for 30 slots, then in cycle 40 with the others for 40 slots.
+                            In two more runs an rx_reset of 200 ns comes three slots after the return (``+rx_reset_slots=3``,
+                            false cycle 37) or ends at it (``+rx_reset_slots=0``, false cycle 42). The places of the layers
+                            are kept through the reset, so the layers that relock have still moved and the phase must
+                            follow them. In two runs with ``+rx_stop_ns=100`` (false cycles 43 and 37) rx_sclk stops for
+                            100 ns as the false layers leave, and every layer goes quiet with them and comes back in cycle
+                            40. The marker spacing across the stop is short, so the places are kept and the phase must
+                            follow the layers that moved
 ``false_majority_failed``   as ``false_majority`` in two runs, ``+false_cycle`` 33 and 18, with one true layer (13, or 9 with
                             ``+failed_layer=9``) gone for good from 10 slots after the acquisition, before the false layers leave
+``false_near_failed``       as ``false_majority_failed`` with the false frames four cycles or less ahead, in two runs,
+                            ``+false_cycle=36`` (layer 13 failed) and ``+false_cycle=37 +failed_layer=9``. The true layers alone
+                            stay within the reach and hold the phase. The false layers come back in cycle 40, two cycles or more
+                            from their places and most of every group, and the phase must follow them
+``false_near_stagger``      as ``false_near_failed`` in the same two runs, but the false layers relock one at a time, each away
+                            for two slots and back one slot before the next one leaves. The phase may move only once the
+                            seventh is back, when the moved layers are most of every group
 ``pause``                   every layer absent for three slots, then back in cycle 40, and in a second run rx_sclk stopped for
                             100 ns a slot into the pause (``+rx_stop_ns=100``)
 ``spread_return``           the completions of ``spread``, or 7 layers in cycle 40 and 7 in 41 with ``+two_cycles``, every layer
-                            absent for five slots and then back one at a time, ``+gap`` slots apart, in an order shuffled from
-                            ``+order_seed``
+                            absent for five slots (``+stop_slots``) and then back one at a time, ``+gap`` slots apart, in an
+                            order shuffled from ``+order_seed``
+``spread_failed_relock``    the completions of ``spread`` with layer 13 gone for good. 270 slots later, when the whole group has
+                            been lowered to the 13, layers 0 to 12 stop for five slots and come back one at a time, one slot
+                            apart, in an order shuffled from seed 1, each in its own cycle. The phase must hold
+``minority_moved``          the completions of ``spread`` with layer 13 gone for good, or with every layer in a second run
+                            (``+failed_layer=-1``). Layer 7 then stops for five slots and comes back alone in cycle 41, two
+                            cycles ahead of its place, so the majority edge of the layers that deliver lies two cycles ahead of
+                            the stored distance. One moved layer is no move, and the phase must hold
+``most_drifted``            the completions of ``spread`` with layer 13 gone for good, so the majority edge of the 13 lies two
+                            cycles ahead of the stored distance. Every layer but 5 and 6 then moves one cycle earlier, twice,
+                            ten slots apart, as drift would. Every place must follow its layer, and the phase must hold
 ``false_pair``              layers 0 and 1 in cycle 33, 7 cycles ahead of the other twelve in cycle 40. Layers 4 to 13 stay away
                             for 30 slots, layer 3 then for ``+drop_slots`` more (6 and 20 in two runs), and all are back for
                             the last 40 slots
 ``false_majority_failures`` layers 0 to 8 at ``+false_cycle`` through the acquisition and 10 slots more, ``+failures`` true layers
                             from 13 down gone for good one slot apart, and 10 slots later the false layers absent for 10 slots and
                             back in cycle 40 one at a time, ``+gap`` slots apart, in an order shuffled from ``+order_seed``
+``partial_reset``           layers 0 to 9 in ``+main_cycle`` (40 by default) and 10 to 13 ``+late`` cycles later. The ten stop, a
+                            bx_reset follows ten slots later, and the ten come back ``+away_slots`` after they stopped. The
+                            re-acquisition must wait for the whole group, or take the four alone once their groups have not
+                            shrunk for 256 slots
+``partial_reset_dead``      as ``partial_reset`` with ``+late`` 2 and ``+away_slots`` 40, and layer 9 gone for good
+                            ``+fail_wait`` slots before the ten stop. With 270 slots the whole group is lowered to the 13 live
+                            layers while the phase is acquired, so the re-acquisition waits only while the four alone deliver.
+                            With 100 it is still 14, and the re-acquisition waits 256 slots from the shrink to the four, well
+                            past the return of the nine. The bx_reset comes ``+reset_slots`` after the stop (10, or 0)
+``failed_reset``            ``+failures`` layers from 13 down gone for good, 2 and 6 in two runs, and a bx_reset 20 slots later.
+                            The layers left must take the phase once their groups have not shrunk for 256 slots
+``flaky_reset``             layer 13 fails every other event from ten slots before a bx_reset on. The other 13 must take the
+                            phase once their groups have not shrunk for 256 slots
+``false_near_dead``         as ``false_near_failed``, but ``+failures`` of the false layers, from 8 down, fail for good one slot
+                            apart in place of a true layer. With two failures and false cycle 37 the seven that relock are
+                            most of their own group of 12 and half of the whole group of 14, and with four failures and false
+                            cycle 44 they are five of ten. The phase must follow them within the bound
+``false_return``            all 14 layers in cycle 40 stop for five slots and come back one at a time, five slots apart
+                            (``+gap=5``), in an order shuffled from ``+order_seed``. The third to the sixth to come back
+                            (``+false_layers=4``) complete 21 cycles after the others (``+false_offset=21``), as falsely
+                            locked layers would, and ten slots after the last return they stop for three slots and relock in
+                            cycle 40. Three runs take four layers 21 cycles late, three 7 cycles late and four 21 cycles
+                            early. The phase must hold throughout
+``grown_reset``             layer 13 absent through the first acquisition. rx_sclk then drifts by ``+drift_ns`` in eight
+                            steps, two slots apart, and moves half a cycle the same way with ``+rx_shift``, 8.07 ns in all,
+                            earlier in one run and later in the other. A bx_reset follows, and layer 13 delivers from its
+                            release on. The phase must hold through the drift, and the re-acquisition must keep h and take
+                            the edge that the phase had before the reset
+``early_failed``            layers 0 to 9 in ``+main_cycle`` and 10 to 13 five cycles later (``+late=5``). Three layers from 0
+                            up fail for good at once (``+failures=3``), and three more 300 slots later (``+fail_wait=300``),
+                            with main cycles 41 and 39 in two runs. With these rx_sclk phases the four late layers complete
+                            in the cycle just before the first marker after a shift of the count. Their places must be set
+                            after the clear, so that they never read as moved, and the phase must hold throughout
+``pair_moved``              all 14 layers in cycle 40, then every layer but 0 and 13 gone for good, one every four slots.
+                            Layer 13 then relocks ``+late`` cycles later (2 and 3 in two runs) for 40 slots and comes back
+                            to cycle 40. One of the two layers left is no move, and the phase must hold
+``false_several``           layers 0 to 8 at ``+false_cycle`` (33 and 47 in two runs) through the acquisition and 10 slots
+                            more. False layers 0 to 4 and true layers 9 and 10 then fail for good at once, leaving four false
+                            and three true layers, and ``+fail_wait=10`` slots later the four relock in cycle 40 one at a
+                            time, each away for two slots. They never confirm the phase, so the confirmed group can only be
+                            lowered once the groups have not shrunk for 256 slots, and the phase must then follow them
+``late_join``               the last ``+first_layers`` layers (5, or 3 in a second run) lock alone in ``+main_cycle=38``. The
+                            others lock two cycles earlier (``+late=-2``) 7 slots after the start (``+join_slots=7.0``),
+                            between the two measurements of the first acquisition. The larger group must take h afresh, and
+                            the edge must be placed from all 14
 =========================== =====================================================================================================
 
 ``spread_return`` also moves rx_sclk against the bunch clock while the layers
 are away. With ``+rx_shift=1`` or ``-1`` rx_sclk stops for 100 ns a slot into
 the pause and comes back half a cycle later or earlier, as it does on a new rx
 CLKDIVF phase, and ``+drift_ns`` drifts it at 10 ps per cycle before the pause.
-Its runs and those of ``false_majority_failures`` are the following.
+Its runs and those of ``false_majority_failures``, ``partial_reset`` and
+``partial_reset_dead`` are the following.
 
-============ ======================== ========= ===============
-Completions  rx_sclk                  ``+gap``  ``+order_seed``
-============ ======================== ========= ===============
-40, 41, 43   not moved                3         3
-40, 41, 43   half a cycle earlier     1         4
-40, 41, 43   half a cycle later       3         3
-40, 41, 43   drifted 1.5 ns earlier   3         4
-40 and 41    not moved                1         1
-40 and 41    half a cycle later       1         2
-40 and 41    half a cycle earlier     3         5
-============ ======================== ========= ===============
+============ ======================== =============== ========= ===============
+Completions  rx_sclk                  ``+stop_slots`` ``+gap``  ``+order_seed``
+============ ======================== =============== ========= ===============
+40, 41, 43   not moved                5               3         3
+40, 41, 43   half a cycle earlier     5               1         4
+40, 41, 43   half a cycle later       5               3         3
+40, 41, 43   drifted 1.5 ns earlier   5               3         4
+40 and 41    not moved                5               1         1
+40 and 41    half a cycle later       5               1         2
+40 and 41    half a cycle earlier     5               3         5
+40, 41, 43   not moved                300             3         3
+============ ======================== =============== ========= ===============
 
 ================= ============== ========= ===============
 ``+false_cycle``  ``+failures``  ``+gap``  ``+order_seed``
@@ -597,10 +677,62 @@ Completions  rx_sclk                  ``+gap``  ``+order_seed``
 18                5              1         2
 ================= ============== ========= ===============
 
+========= ================ =============== ==========================================
+``+late`` ``+away_slots``  ``+main_cycle`` Ten back
+========= ================ =============== ==========================================
+1         40               40              before the 256 slots
+2         40               40              before the 256 slots
+3         40               41              before the 256 slots
+1         150              40              before the 256 slots
+2         150              40              before the 256 slots
+3         150              40              before the 256 slots
+1         300              41              after the four alone have taken the phase
+2         300              40              after the four alone have taken the phase
+3         300              42              after the four alone have taken the phase
+========= ================ =============== ==========================================
+
+================ ================= ===============================
+``+fail_wait``   ``+reset_slots``  Whole group when the ten stop
+================ ================= ===============================
+270              10                lowered to the 13 live layers
+270              0                 lowered to the 13 live layers
+100              10                still 14
+100              0                 still 14
+================ ================= ===============================
+
+The runs of ``false_near_dead``, ``false_return``, ``grown_reset``,
+``early_failed``, ``pair_moved``, ``false_several`` and ``late_join``, and those
+of ``false_majority`` with an rx_reset or an rx_sclk stop, also set the rx_sclk
+phase (``+rx_offset``, in ns after bx_clk, 3.1 by default).
+
+=================== ============================================================ ==============
+Scenario            Arguments                                                    ``+rx_offset``
+=================== ============================================================ ==============
+``false_near_dead`` ``+false_cycle=37 +failures=2``                              1.16
+``false_near_dead`` ``+false_cycle=44 +failures=4``                              4.36
+``false_return``    ``+false_layers=4 +false_offset=21 +gap=5``                  1.26
+``false_return``    ``+false_layers=3 +false_offset=7 +gap=5``                   3.75
+``false_return``    ``+false_layers=4 +false_offset=-21 +gap=5 +order_seed=2``   2.82
+``grown_reset``     ``+drift_ns=-3.9 +rx_shift=-1``                              0.25
+``grown_reset``     ``+drift_ns=3.9 +rx_shift=1``                                0.25
+``false_majority``  ``+false_cycle=37 +rx_reset_slots=3``                        7.52
+``false_majority``  ``+false_cycle=42 +rx_reset_slots=0``                        3.13
+``false_majority``  ``+false_cycle=43 +rx_stop_ns=100``                          7.27
+``false_majority``  ``+false_cycle=37 +rx_stop_ns=100``                          2.10
+``early_failed``    ``+main_cycle=41 +late=5 +failures=3 +fail_wait=300``        3.20
+``early_failed``    ``+main_cycle=39 +late=5 +failures=3 +fail_wait=300``        1.80
+``pair_moved``      ``+late=2``                                                  0.0
+``pair_moved``      ``+late=3``                                                  4.10
+``false_several``   ``+false_cycle=33 +fail_wait=10``                            1.46
+``false_several``   ``+false_cycle=47 +fail_wait=10``                            5.72
+``late_join``       ``+main_cycle=38 +late=-2 +join_slots=7.0``                  7.55
+``late_join``       ``+first_layers=3 +main_cycle=38 +late=-2 +join_slots=7.0``  5.73
+=================== ============================================================ ==============
+
 ============================================================== ====================================================================
 Check                                                          Rule
 ============================================================== ====================================================================
-phase acquired                                                 within 40 slots of the start and of the bx_reset release
+phase acquired                                                 within 40 slots of the start and of the bx_reset release, and in ``late_join`` within 60 slots of the join
 event number, LINK_START n                                     one check per ``LINK_START``: every link strobe after the acquisition carries the bench's count at its event edge, in both PLL B cases
 acquired link strobes in both PLL B cases                      at least 3 such strobes for every ``LINK_START`` in each case
 link strobe placed from its event edge                         every link strobe from one slot after the acquisition lies at the place of an event edge
@@ -609,11 +741,58 @@ event number 0 while the phase is not acquired                 every link strobe
 tx_enable rises at the fourth tx strobe after phase_acquired   low in the first three tx strobes after the acquisition, high from the fourth, and rising only in a strobe cycle (a strobe within three tx_sclk cycles of the acquisition may count as the first or not, because the level crosses two or three flip-flops)
 tx_enable low while phase_acquired is low                      low from 4.5 tx_sclk cycles after the drop
 latency register nonzero after the first acquisition           every bx_clk edge from the first acquisition on, through the bx_reset
-phase_acquired held through relocks                            ``spread``, ``spread_drift``, ``false_alone``, ``pause``, ``spread_return`` and ``false_pair``, every bx_clk edge after the acquisition
-event edge fixed through relocks                               the same scenarios, every event edge after the acquisition within 10 ps of the first, modulo 600 ns
-event edge placed from the true frames                         at the end, h of 3 to 5, and the edge 2.75 to 5.75 rx_sclk cycles after the arrival and h - 0.25 to h + 0.75 cycles after it. In ``false_majority`` and ``false_majority_failed`` the acquisition must have been taken after the layers returned, and in ``false_majority_failures`` after the false layers left. Runs with ``+rx_shift`` or ``+drift_ns`` leave this check out, because they move the arrival against an edge that must stay where it is
+phase_acquired held through relocks                            ``spread``, ``spread_drift``, ``false_alone``, ``pause``, ``spread_return``, ``false_pair``, ``spread_failed_relock``, ``minority_moved``, ``most_drifted``, ``false_return``, ``early_failed`` and ``pair_moved``, every bx_clk edge after the acquisition. In ``partial_reset``, ``partial_reset_dead`` and ``grown_reset`` up to the bx_reset, in ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead`` up to the return of the false layers (the seventh in ``false_near_stagger``) and again from the new placement, and in ``false_majority`` with an rx_reset or an rx_sclk stop and in ``false_several`` from the new placement
+event edge fixed through relocks                               the same scenarios and spans, every event edge within 10 ps of the first, modulo 600 ns
+event edge placed from the true frames                         at the end, h of 3 to 5, and the edge 2.75 to 5.75 rx_sclk cycles after the arrival and h - 0.25 to h + 0.75 cycles after it. In ``false_majority`` and ``false_majority_failed`` the acquisition must have been taken after the layers returned, in ``false_majority_failures`` after the false layers left, in ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead`` after they returned (the seventh in ``false_near_stagger``), and in ``false_several`` after the last false layer left. In ``late_join`` the arrival is that of all 14 layers, the majority edge of the nine that join. Runs with ``+rx_shift`` or ``+drift_ns`` leave this check out, because they move the arrival against an edge that must stay where it is
 latency register reads the design figure                       at the end, ``OUTPUT_BX + floor((h + ARRIVAL_RX) / 3) + 1`` with 89 and 78
+event edge placed from the true frames within the bound        ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead``, placed as above within 19 slots of the return of the false layers (the seventh in ``false_near_stagger``), ``false_majority`` with an rx_reset within 23 slots of the return and with an rx_sclk stop within 20, and ``false_several`` within 283 slots of the time the last false layer left
+no acquisition from a partial group                            phase_acquired low on every bx_clk edge from the bx_reset release until the return of the whole group in ``partial_reset`` with ``+away_slots`` 40 and 150 and in ``partial_reset_dead`` with ``+fail_wait=270``, until 252 slots after the stop or the failures in ``partial_reset`` with ``+away_slots=300`` and in ``failed_reset``, and until 255 slots after the stop in ``partial_reset_dead`` with ``+fail_wait=100``
+acquired once the whole group is back                          within 12 slots of the return in ``partial_reset`` with ``+away_slots`` 40 and 150, and in ``partial_reset_dead`` with ``+fail_wait=270``, where the whole group is the 13 live layers
+acquired from a steady part after the bound                    within 268 slots of the stop or the first failure in ``partial_reset`` with ``+away_slots=300``, ``failed_reset`` and ``flaky_reset``, and within 272 slots of the stop in ``partial_reset_dead`` with ``+fail_wait=100``
+event edge back at its place before the reset                  ``partial_reset``, ``partial_reset_dead``, ``failed_reset``, ``flaky_reset`` and ``grown_reset``, every event edge while the phase is acquired after the bx_reset within 10 ps of the last one before the layers stopped or failed (before the bx_reset in ``grown_reset``), modulo 600 ns. With ``+away_slots=300`` it applies from 20 slots after the ten return, because the four alone may take the edge a crossing late
+stored distance kept through the reset                         the same five scenarios, h at the end equal to h before the layers stopped or failed (before the bx_reset in ``grown_reset``)
+latency register kept through the reset                        the same, for ``latency_bx``
+layers join during the first acquisition                       ``late_join``, h already stored from the first layers and ``phase_acquired`` still low when the others lock
+scenario arguments in range                                    ``partial_reset_dead``, the failed layer among 0 to 9, ``+away_slots`` below 255, and ``+fail_wait`` at least 264 or at most 248, so that the whole group has been lowered, or has not, by the time the ten stop. ``false_near_dead``, ``+failures`` of 1 to 4, so that the false layers that relock are at least half of their own group. ``false_return``, ``+false_layers`` of 1 to 6, fewer than half of the whole group, and a false cycle other than 40 within the frame. ``early_failed``, ``+failures`` of 1 to 4, so that both steps fall among the ten early layers and some of them are left. ``late_join``, ``+first_layers`` of 1 to 6, so that the layers that join are most of the 14
 ============================================================== ====================================================================
+
+The bounds are in slots of 600 ns and follow from the acquisition rules
+(specification, Latency, Acquisition) on the bench's timeline. Measurements
+are decided three slots apart. A decision that shifts the count is followed
+by the acquisition within six slots, one for the shift, two for the wait of
+48 crossings and three for the measurement that confirms. After a return the
+first group is not whole, because the group before its arrival held only the
+layers that stayed, and the measurement under way may still hold it. A whole
+group is therefore decided within six slots of the return, and the phase is
+acquired within 12. When the ten stop, the first group of the four alone has
+no arrival, because four are fewer than half of the group before. The second
+is the last shrink, decided within seven slots of the stop, also when a
+bx_reset at the stop adds its 64 crossings. With ``+fail_wait=100`` the 256
+slots count from that shrink, and the acquisition comes within 7 + 256 + 3 +
+6 = 272 slots of the stop. With 270 the whole group is lowered in time,
+because the first group without layer 9 is measured within four slots of the
+failure and the first decision after the 256 slots within three more, 263
+slots in all.
+
+When false layers relock as most of their own group, the edge is placed from
+the true frames within 19 slots of their return. A measurement already under
+way takes up to three slots and the first moved frame one more. Two counted
+measurements, three slots each, end the acquisition, the shift takes up to
+one slot and its wait two, and one measurement takes the phase again, or two
+when a layer that was away is back and the larger group takes h afresh. An
+rx_reset adds four slots, because it throws away the measurement under way
+and the first group after its release has no arrival, so ``false_majority``
+with an rx_reset allows 23. After an rx_sclk stop every layer comes back
+together, and the first group back has no arrival because no layer delivered
+in the event before, so ``false_majority`` with a stop allows 20.
+
+In ``false_several`` the four false layers left never confirm the phase, and
+their groups hold less than half of the confirmed group of 14, so none counts
+until the confirmed group is lowered. That needs the groups to have stayed
+unshrunk for 256 slots, counted at the latest from the last false layer that
+leaves. As for layer 9 above, the smaller group is measured and decided within
+eight slots past the 256, and the acquisition is then taken again within the
+19 slots of a move, 256 + 8 + 19 = 283 slots in all.
 
 Besides the runs of the target, 333 runs passed on the present unit:
 ``spread_return`` in both completion patterns, not moved, shifted half a
@@ -621,6 +800,19 @@ cycle either way and drifted 1.5 ns either way, with gaps of 1 and 3 slots
 and seeds 1 to 12 (240 runs), ``false_pair`` with ``+drop_slots`` 2, 6 and 20,
 and ``false_majority_failures`` with false cycles 33, 18 and 19, one to five
 failures, gaps of 1 and 3 slots and seeds 1 to 3 (90 runs).
+
+The newer scenarios passed 374 more runs on the present unit, at rx_sclk
+phases drawn from 0 to 8.3 ns:
+
+* ``false_near_dead`` with false cycles 33, 36, 37, 38, 43, 44 and 47 and one
+  to four failures (56 runs), placed 9 to 14 slots after the return
+* ``false_return`` with one to six false layers 7 or 21 cycles either way and
+  gaps of 1, 3 and 5 slots (72 runs)
+* ``grown_reset`` with drifts of 2.0 and 3.9 ns either way, each with a half
+  cycle shift either way or none, at four rx_sclk phases (48 runs)
+* ``false_majority`` with false cycles 33, 36, 37, 42, 44 and 47 and an
+  rx_reset at the return or 1 to 8, 10 or 12 slots after it, at three rx_sclk
+  phases (198 runs), placed 9 to 15 slots after the return
 
 Each check was seen to fail, on an earlier version of the timing unit or on
 a plant. The previous version of the timing unit fails ``event number,
@@ -654,6 +846,60 @@ confirmed group lowered by every confirmation    both ``false_pair`` runs, phase
 whose group is smaller, compact or not           ``+drop_slots=6`` the placement, with h 5 and the edge 4.6 rx_sclk cycles
                                                  after the arrival
 ================================================ ============================================================================
+
+The checks of ``partial_reset_dead`` were seen to fail on three more copies
+of the present unit, which are not kept, and its argument check on
+``+fail_wait=260`` and on the default failed layer (13). The present unit
+failed the earlier form of that scenario, which kept the whole group at 14
+while the phase was acquired and expected no acquisition for 255 slots after
+the stop, in both of its runs (479 bx_clk edges bad in each).
+
+================================================ ============================================================================
+Copy of the timing unit                          Runs that fail
+================================================ ============================================================================
+whole group kept while the phase is acquired     ``partial_reset_dead +failed_layer=9``, acquired once the whole group is back
+                                                 and the placement from the true frames
+groups settled after 16 slots instead of 256     both ``partial_reset_dead`` runs without ``+reset_slots=0``, no acquisition
+                                                 from a partial group (312 of 707 and 671 of 1,187 bx_clk edges bad) and the
+                                                 event edge back at its place (21 of 38 edges bad)
+groups never settled                             ``partial_reset_dead`` with and without ``+fail_wait=100``, acquired from a
+                                                 steady part after the bound, acquired once the whole group is back and the
+                                                 placement from the true frames
+================================================ ============================================================================
+
+The nine runs of ``false_near_dead``, ``false_return``, ``grown_reset`` and
+``false_majority`` with an rx_reset came with five rules of the present unit,
+and they were also run on the unit before those rules. That unit held a
+measurement to the reach of one cycle only when more than half of the whole
+group had moved, counted a measurement whose own group was not compact,
+lowered the confirmed group by one on every compact confirmation with a
+smaller group, took h afresh from a larger whole group also after a bx_reset,
+and cleared the places of the layers at rx_reset. Each of the nine runs fails
+on it as below and passes on the present unit. Of the 176 further runs of
+``false_near_dead``, ``false_return`` and ``grown_reset`` listed above, it
+fails 32, 28 and 11.
+
+==================================================== ======================================================================
+Run                                                  Checks that fail on the unit before
+==================================================== ======================================================================
+``false_near_dead``, cycle 37, two failures          placed within the bound and placed from the true frames, the phase left
+                                                     on the false frames with h 5 and the edge 1.86 rx_sclk cycles after
+                                                     the arrival
+``false_near_dead``, cycle 44, four failures         the same, with h 3 and the edge 7.48 cycles after the arrival
+``false_return``, four 21 cycles late                phase_acquired held (264 of 3,072 bx_clk edges bad) and event edge
+                                                     fixed (17 of 128 edges bad, 175 ns away)
+``false_return``, three 7 cycles late                the same (262 of 3,072 and 6 of 129, 50 ns away)
+``false_return``, four 21 cycles early               the same (247 of 3,072 and 5 of 128, 175 ns away the other way)
+``grown_reset``, 8.07 ns earlier                     event edge back at its place (20 of 20 edges bad, 25 ns early) and
+                                                     stored distance kept (h 3 after the reset, 5 before)
+``grown_reset``, 8.07 ns later                       stored distance kept (h 4 after the reset, 5 before)
+``false_majority``, cycle 37, reset 3 slots after    placed within the bound and placed from the true frames, with h 4 and
+                                                     the edge 1.10 cycles after the arrival
+``false_majority``, cycle 42, reset at the return    the same, with h 5 and the edge 7.62 cycles after the arrival
+==================================================== ======================================================================
+
+The argument checks of ``false_near_dead`` and ``false_return`` were seen to
+fail on ``+failures=5``, ``+false_layers=7`` and ``+false_offset=40``.
 
 ``bunch_gap_tb`` runs ``bunch_gap_monitor`` alone. Its eth_clk is 100 ppm
 fast, so the sampling phase sweeps across the bunch clock, and every edge of
@@ -904,6 +1150,11 @@ Target                         Run                                              
                                ``false_260``, layer 4 failed from the first ordinary event, bx       48       1 and 0
                                reset after 24 frames
                                configuration state left before the bunch clock starts                none     drawn at random
+``tb-system-phase`` (CI)       CI case, layers 0 to 3 sent 10 ns after the others, bad CRC on the    72       0 and 0
+                               others for 14 events, bx reset in the third, after 24 frames
+                               the same                                                              72       1 and 1
+                               ``false_272``, bx reset after 24 frames                               48       0 and 0
+                               ``false_273``, bx reset after 24 frames                               48       1 and 1
 ``tb-system-planted``          one short run per planted fault, listed below                         16 or 64 drawn at random
 ============================== ===================================================================== ======== ================
 
@@ -1012,6 +1263,35 @@ write. The table check must then run after the core reset and end with the run
 started or refused, no earlier than its 3,587 core_clk cycles after the last
 release of the core reset.
 
+Event phase
+~~~~~~~~~~~
+
+``make tb-system-phase`` has four runs, which go side by side. The first two
+take the event phase again while only part of the layers deliver. Layers 0 to
+3 are sent 10 ns after the others (``+late_layers=000F
++late_layers_ns=10.0``), with the link phase at 2.35 ns and the pair skew cut
+to 0.1 ns, so that every first marker bit lies between 2.2 and 12.5 ns after
+its crossing and no two pairs are more than 10.4 ns apart. With
+``+crc_burst_layers=3FF0`` the ten early layers send a bad layer CRC for 14
+events (``+crc_burst_events``), long enough to lose their lock, and the first
+bx reset comes in the third of those events. While the early layers are away,
+the four late layers alone give the arrival, and their majority edge lies two
+rx_sclk cycles after that of all 14 layers. With link seed 3 and a start 47
+ns into an event, the first acquisition stores the distance of the early
+layers, and the late majority edge lies two cycles behind in both CLKDIVF
+phases. The frames of the events sent from the one before the burst until two
+events after every pair is locked again may have lost layers, as around a
+link gap. Every compared frame must leave at L 117 with ``latency_bx`` at 117,
+and at least 16 frames must be compared for events sent after the early layers
+are back.
+
+The other two runs repeat the first calibration run on ``false_272`` and
+``false_273``, whose second marker starts 16 and 15 bits before the next true
+marker (bit 272 or 273 of the pair frame). On the odd pair it falls in the
+layer's own CRC field, so ``make_calibration.cpp`` also solves for those CRC
+bits. The false frames are then about four rx_sclk cycles ahead of the true
+ones.
+
 Checks
 ~~~~~~
 
@@ -1061,6 +1341,9 @@ frames resume after each disturbance                  at least 8 frames compared
 false frames lock a majority of the layers            32 events after the first ordinary event, at least 8 of the 9 layers with a second marker, and no other layer, have stepped their relock counters since the acquisition
 layers locked again 32 events after the calibration   every pair locked at the end of the 32nd ordinary event (specification, Link receivers, Lock time)
 latency equals the design figure                      every compared frame has the L of ``+design_latency`` (117)
+latency register at the design figure                 every compared frame, the timing unit's ``latency_bx`` equals ``+design_latency``
+CRC burst layers lost their lock and relocked         once every pair is locked again, the relock counters of all burst layers and of no other layer have stepped since the burst began
+frames compared after the burst layers returned       at least 16 frames compared for events sent from two events after the burst layers locked again
 configuration state left while the core is in reset   early exit: the identifier reads back, status shows the core domain in reset, and run control bit 0 is cleared and reads back, all without an error
 table check runs after the core reset                 early exit: status bit 7 seen within 150 us after the bunch clock starts
 run starts or is refused after the table check        early exit: status bit 8, or bits 0 and 9, once bit 7 has cleared, at least 35.87 us after the last release of the core reset
@@ -1138,8 +1421,9 @@ plants are plusargs of the bench, or bad inputs that the bench already
 accepts. The first 22 planted rows were seen to fail in runs of the target, 17
 of them on the build of the long runs and five on a later CI build. The next
 14, from the time limit to the early exit, were seen to fail on the present
-RTL with the target's own command lines, and so were the last eight, those of
-the link gaps and the failed layer. The missing case had first run on to the
+RTL with the target's own command lines, and so were the next eight, those of
+the link gaps and the failed layer, and the last three, those of the design
+register and the CRC burst. The missing case had first run on to the
 time limit of its run, and the bench now stops at once when the case is
 incomplete.
 A planted run on the CI case takes 2 to 6 min.
@@ -1192,6 +1476,9 @@ event number counts the slots across a link gap       ``+link_gap_after=4 +plant
 latency and register at the design figure after a ... ``+link_gap_after=4 +design_latency=118``
 failed layer flagged and empty in every frame         ``+layer_fail=0 +plant_lost_frame_bit=1036``, the same bit inverted, so that layer 0 is not empty
 latency and register at the design figure with a ...  ``+layer_fail=0 +design_latency=118``
+latency register at the design figure                 ``+design_latency=118``
+CRC burst layers lost their lock and relocked         ``+crc_burst_layers=3FF0 +crc_burst_events=1 +bx_reset_after=4``, one bad event, which drops no lock
+frames compared after the burst layers returned       ``+crc_burst_layers=3FF0 +bx_reset_after=4``, the run ends after its 16 frames
 ===================================================== ===================================================================================
 
 Constraints and planted faults

@@ -10,7 +10,7 @@ CI_CHECKS := \
 	sortfinal-smoke cluster-smoke \
 	unit-cluster unit-sort unit-link unit-final \
 	trigger-smoke trigger-registers \
-	tb-rx tb-framer tb-top tb-system tb-system-calibration tb-fourstate \
+	tb-rx tb-framer tb-top tb-system tb-system-calibration tb-system-phase tb-fourstate \
 	top-pack \
 	mutants
 

@@ -265,7 +265,8 @@ TB_SYSTEM_PLANTED := flip lost offset step crc marker identifier radius badtable
 	missing short resume deadbunch allflip window latency unlock early \
 	number gaplatency gapedges zeroread registerstep resetleft time settings \
 	calfalse calbound caldesign earlycore earlycheck earlyresult \
-	phasekept linkgap gaprelock gaplayers gapnumber gapdesign failedlayer faileddesign
+	phasekept linkgap gaprelock gaplayers gapnumber gapdesign failedlayer faileddesign \
+	designregister burstlock burstreturn
 TB_SYSTEM_PLANT_flip := +plant_flip_event=30 +plant_flip_bit=700 +events=64
 TB_SYSTEM_CHECK_flip := frame matches frames.hex
 TB_SYSTEM_PLANT_lost := +plant_lost_frame=5
@@ -354,6 +355,12 @@ TB_SYSTEM_PLANT_failedlayer := +layer_fail=0 +plant_lost_frame_bit=1036
 TB_SYSTEM_CHECK_failedlayer := failed layer flagged and empty in every frame
 TB_SYSTEM_PLANT_faileddesign := +layer_fail=0 +design_latency=118
 TB_SYSTEM_CHECK_faileddesign := latency and register at the design figure with a failed layer
+TB_SYSTEM_PLANT_designregister := +design_latency=118
+TB_SYSTEM_CHECK_designregister := latency register at the design figure
+TB_SYSTEM_PLANT_burstlock := +crc_burst_layers=3FF0 +crc_burst_events=1 +bx_reset_after=4
+TB_SYSTEM_CHECK_burstlock := CRC burst layers lost their lock and relocked
+TB_SYSTEM_PLANT_burstreturn := +crc_burst_layers=3FF0 +bx_reset_after=4
+TB_SYSTEM_CHECK_burstreturn := frames compared after the burst layers returned
 
 TB_PAREN := (
 
@@ -373,7 +380,7 @@ tb-system-planted: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex
 # second time, and on a configuration state left before the core has run.
 TB_CALIBRATION_BUILD := $(TB_BUILD)/calibration
 TB_CALIBRATION_BIN := $(TB_CALIBRATION_BUILD)/make_calibration
-TB_CALIBRATION_DISTANCES := 260 202
+TB_CALIBRATION_DISTANCES := 260 202 272 273
 
 $(TB_CALIBRATION_BIN): tests/cases/calibration/make_calibration.cpp $(MODEL_LIBRARY)
 	@mkdir -p $(@D)
@@ -414,3 +421,43 @@ tb-system-calibration: $(TB_SYSTEM_BIN) tb-calibration-cases
 	$(call tb_system_run,+early_configuration_exit +bunch_clock_absent,300,tb-system-calibration)
 	$(call tb_system_latency,tb-system-calibration,3)
 	$(call tb_result,tb-system-calibration)
+
+# ------------------------------------------------------------ event phase
+
+# The event phase through a bx reset while only part of the layers deliver,
+# and calibrations whose false frames lie 16 and 15 bits ahead of the true
+# ones. In the first two runs, layers 4 to 13 send their first marker bit
+# 2.3 ns after the bunch clock edge and layers 0 to 3 send theirs 10 ns later.
+# The pair skew is cut to 0.1 ns, so that every pair lies inside the window in
+# which the latency register is exact and all lie within 10.4 ns of each
+# other. The ten early layers send a bad CRC for 14 events, and the bx reset
+# comes in the third of them. With link seed 3 and a start 47 ns into an
+# event, the first acquisition stores the distance of the early layers, and
+# the majority edge of the four late layers falls two rx_sclk cycles after
+# that of all 14, in both CLKDIVF phases. The runs are independent and go side
+# by side.
+TB_PHASE_SPLIT := +case=$(TB_SYSTEM_CASES)/ci +events=72 +links_after_configuration +design_latency=117 \
+	+link_seed=3 +link_start_phase=47 +link_phase=2.35 +link_skew=0.1 +link_drift=0.05 \
+	+late_layers=000F +late_layers_ns=10.0 +crc_burst_layers=3FF0 +bx_reset_after=24
+TB_PHASE_RUNS := split0 split1 false272 false273
+TB_PHASE_ARGS_split0 := $(TB_PHASE_SPLIT) +pll_phase=0 +clkdivf_phase=0
+TB_PHASE_ARGS_split1 := $(TB_PHASE_SPLIT) +pll_phase=1 +clkdivf_phase=1
+TB_PHASE_ARGS_false272 := +case=tests/cases/calibration/false_272 $(TB_CALIBRATION_RUN) +pll_phase=0 +clkdivf_phase=0
+TB_PHASE_ARGS_false273 := +case=tests/cases/calibration/false_273 $(TB_CALIBRATION_RUN) +pll_phase=1 +clkdivf_phase=1
+
+.PHONY: tb-system-phase
+
+tb-system-phase-run-%: $(TB_SYSTEM_BIN)
+	@rm -f $(TB_BUILD)/tb-system-phase-$*.log $(TB_BUILD)/tb-system-phase-$*.failed $(TB_BUILD)/tb-system-phase-$*.latency
+	$(call tb_system_run,$(TB_PHASE_ARGS_$*),1200,tb-system-phase-$*)
+
+# The committed calibration cases are checked against their generator by
+# tb-system-calibration, which CI may run at the same time.
+tb-system-phase: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex
+	@rm -f $(TB_BUILD)/tb-system-phase.failed $(TB_BUILD)/tb-system-phase.latency
+	@$(MAKE) --no-print-directory -j4 --output-sync=target $(addprefix tb-system-phase-run-,$(TB_PHASE_RUNS))
+	@for run in $(TB_PHASE_RUNS); do \
+	    cat $(TB_BUILD)/tb-system-phase-$$run.latency >> $(TB_BUILD)/tb-system-phase.latency 2>/dev/null; \
+	    if [ -f $(TB_BUILD)/tb-system-phase-$$run.failed ]; then echo $$run >> $(TB_BUILD)/tb-system-phase.failed; fi; done
+	$(call tb_system_latency,tb-system-phase,4)
+	$(call tb_result,tb-system-phase)

@@ -34,13 +34,21 @@ tx-smoke: $(TX_DIR)/tx_smoke.vvp
 TIMING_UNIT_RUNS := \
 	"timing_unit_tb +scenario=number" \
 	"timing_unit_tb +scenario=spread" \
+	"timing_unit_tb +scenario=spread +absent_slots=300" \
 	"timing_unit_tb +scenario=spread_drift +rx_offset=5.0" \
 	"timing_unit_tb +scenario=false_alone" \
 	"timing_unit_tb +scenario=false_majority +false_cycle=33" \
 	"timing_unit_tb +scenario=false_majority +false_cycle=18" \
 	"timing_unit_tb +scenario=false_majority +false_cycle=19" \
+	"timing_unit_tb +scenario=false_majority +false_cycle=36" \
+	"timing_unit_tb +scenario=false_majority +false_cycle=37" \
+	"timing_unit_tb +scenario=false_majority +false_cycle=38" \
 	"timing_unit_tb +scenario=false_majority_failed +false_cycle=33" \
 	"timing_unit_tb +scenario=false_majority_failed +false_cycle=18 +failed_layer=9" \
+	"timing_unit_tb +scenario=false_near_failed +false_cycle=36" \
+	"timing_unit_tb +scenario=false_near_failed +false_cycle=37 +failed_layer=9" \
+	"timing_unit_tb +scenario=false_near_stagger +false_cycle=36" \
+	"timing_unit_tb +scenario=false_near_stagger +false_cycle=37 +failed_layer=9" \
 	"timing_unit_tb +scenario=pause" \
 	"timing_unit_tb +scenario=pause +rx_stop_ns=100" \
 	"timing_unit_tb +scenario=spread_return +gap=3 +order_seed=3" \
@@ -50,6 +58,11 @@ TIMING_UNIT_RUNS := \
 	"timing_unit_tb +scenario=spread_return +two_cycles +gap=1 +order_seed=1" \
 	"timing_unit_tb +scenario=spread_return +two_cycles +rx_shift=1 +gap=1 +order_seed=2" \
 	"timing_unit_tb +scenario=spread_return +two_cycles +rx_shift=-1 +gap=3 +order_seed=5" \
+	"timing_unit_tb +scenario=spread_return +stop_slots=300 +gap=3 +order_seed=3" \
+	"timing_unit_tb +scenario=spread_failed_relock +gap=1 +order_seed=1" \
+	"timing_unit_tb +scenario=minority_moved" \
+	"timing_unit_tb +scenario=minority_moved +failed_layer=-1" \
+	"timing_unit_tb +scenario=most_drifted" \
 	"timing_unit_tb +scenario=false_pair +drop_slots=6" \
 	"timing_unit_tb +scenario=false_pair +drop_slots=20" \
 	"timing_unit_tb +scenario=false_majority_failures +false_cycle=33 +failures=1 +gap=1 +order_seed=1" \
@@ -57,6 +70,41 @@ TIMING_UNIT_RUNS := \
 	"timing_unit_tb +scenario=false_majority_failures +false_cycle=19 +failures=3 +gap=1 +order_seed=3" \
 	"timing_unit_tb +scenario=false_majority_failures +false_cycle=33 +failures=4 +gap=3 +order_seed=1" \
 	"timing_unit_tb +scenario=false_majority_failures +false_cycle=18 +failures=5 +gap=1 +order_seed=2" \
+	"timing_unit_tb +scenario=partial_reset +late=1 +away_slots=40" \
+	"timing_unit_tb +scenario=partial_reset +late=2 +away_slots=40" \
+	"timing_unit_tb +scenario=partial_reset +late=3 +away_slots=40 +main_cycle=41" \
+	"timing_unit_tb +scenario=partial_reset +late=1 +away_slots=150" \
+	"timing_unit_tb +scenario=partial_reset +late=2 +away_slots=150" \
+	"timing_unit_tb +scenario=partial_reset +late=3 +away_slots=150" \
+	"timing_unit_tb +scenario=partial_reset +late=1 +away_slots=300 +main_cycle=41" \
+	"timing_unit_tb +scenario=partial_reset +late=2 +away_slots=300" \
+	"timing_unit_tb +scenario=partial_reset +late=3 +away_slots=300 +main_cycle=42" \
+	"timing_unit_tb +scenario=partial_reset_dead +failed_layer=9" \
+	"timing_unit_tb +scenario=partial_reset_dead +failed_layer=9 +reset_slots=0" \
+	"timing_unit_tb +scenario=partial_reset_dead +failed_layer=9 +fail_wait=100" \
+	"timing_unit_tb +scenario=partial_reset_dead +failed_layer=9 +fail_wait=100 +reset_slots=0" \
+	"timing_unit_tb +scenario=failed_reset +failures=2" \
+	"timing_unit_tb +scenario=failed_reset +failures=6" \
+	"timing_unit_tb +scenario=flaky_reset" \
+	"timing_unit_tb +scenario=false_near_dead +false_cycle=37 +failures=2 +rx_offset=1.16" \
+	"timing_unit_tb +scenario=false_near_dead +false_cycle=44 +failures=4 +rx_offset=4.36" \
+	"timing_unit_tb +scenario=false_return +false_layers=4 +false_offset=21 +gap=5 +rx_offset=1.26" \
+	"timing_unit_tb +scenario=false_return +false_layers=3 +false_offset=7 +gap=5 +rx_offset=3.75" \
+	"timing_unit_tb +scenario=false_return +false_layers=4 +false_offset=-21 +gap=5 +order_seed=2 +rx_offset=2.82" \
+	"timing_unit_tb +scenario=grown_reset +drift_ns=-3.9 +rx_shift=-1 +rx_offset=0.25" \
+	"timing_unit_tb +scenario=grown_reset +drift_ns=3.9 +rx_shift=1 +rx_offset=0.25" \
+	"timing_unit_tb +scenario=false_majority +false_cycle=37 +rx_reset_slots=3 +rx_offset=7.52" \
+	"timing_unit_tb +scenario=false_majority +false_cycle=42 +rx_reset_slots=0 +rx_offset=3.13" \
+	"timing_unit_tb +scenario=false_majority +false_cycle=43 +rx_stop_ns=100 +rx_offset=7.27" \
+	"timing_unit_tb +scenario=false_majority +false_cycle=37 +rx_stop_ns=100 +rx_offset=2.10" \
+	"timing_unit_tb +scenario=early_failed +main_cycle=41 +late=5 +failures=3 +fail_wait=300 +rx_offset=3.20" \
+	"timing_unit_tb +scenario=early_failed +main_cycle=39 +late=5 +failures=3 +fail_wait=300 +rx_offset=1.80" \
+	"timing_unit_tb +scenario=pair_moved +late=2 +rx_offset=0.0" \
+	"timing_unit_tb +scenario=pair_moved +late=3 +rx_offset=4.10" \
+	"timing_unit_tb +scenario=false_several +false_cycle=33 +fail_wait=10 +rx_offset=1.46" \
+	"timing_unit_tb +scenario=false_several +false_cycle=47 +fail_wait=10 +rx_offset=5.72" \
+	"timing_unit_tb +scenario=late_join +main_cycle=38 +late=-2 +join_slots=7.0 +rx_offset=7.55" \
+	"timing_unit_tb +scenario=late_join +first_layers=3 +main_cycle=38 +late=-2 +join_slots=7.0 +rx_offset=5.73" \
 	"bunch_gap_tb +duty=36" \
 	"bunch_gap_tb +duty=64"
 
@@ -68,18 +116,29 @@ $(TX_DIR)/bunch_gap_tb.vvp: tests/tb/bunch_gap_tb.v tests/tb/tb_report.vh rtl/to
 	@mkdir -p $(TX_DIR)
 	iverilog -g2012 -Itests/tb -o $@ $(filter %.v,$^)
 
-# A run passes when it exits with zero and its last line counts no failure.
+# Runs go side by side, each with its own log. A run passes when it exits
+# with zero and its last line counts no failure, so a time-out, a crash or a
+# missing log fails it.
+TIMING_UNIT_LOGS := $(TX_DIR)/timing_unit
+TIMING_UNIT_JOBS := 8
+TIMING_UNIT_TIMEOUT := 300
+
 .PHONY: timing-unit
 timing-unit: $(TX_DIR)/timing_unit_tb.vvp $(TX_DIR)/bunch_gap_tb.vvp
-	@rm -f $(TX_DIR)/timing_unit.log; failed=0; \
-	for run in $(TIMING_UNIT_RUNS); do \
-		set -- $$run; echo "$$run"; \
-		timeout 300 vvp -n $(TX_DIR)/$$1.vvp "$${@:2}" > $(TX_DIR)/timing_unit.run 2>&1; status=$$?; \
-		cat $(TX_DIR)/timing_unit.run >> $(TX_DIR)/timing_unit.log; \
-		tail -1 $(TX_DIR)/timing_unit.run; \
-		if [ $$status -ne 0 ] || ! tail -1 $(TX_DIR)/timing_unit.run | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'; then \
-			grep FAIL $(TX_DIR)/timing_unit.run | head -20; failed=$$((failed + 1)); fi; \
-	done; \
+	@rm -rf $(TIMING_UNIT_LOGS) $(TX_DIR)/timing_unit.log
+	@mkdir -p $(TIMING_UNIT_LOGS)
+	@index=0; for run in $(TIMING_UNIT_RUNS); do \
+		index=$$((index + 1)); printf 'run%02d %s\n' $$index "$$run"; \
+	done > $(TIMING_UNIT_LOGS)/runs
+	@xargs -P $(TIMING_UNIT_JOBS) -n 1 -d '\n' -a $(TIMING_UNIT_LOGS)/runs bash -c 'set -- $$1; \
+		timeout $(TIMING_UNIT_TIMEOUT) vvp -n $(TX_DIR)/$$2.vvp "$${@:3}" > $(TIMING_UNIT_LOGS)/$$1.log 2>&1; \
+		echo $$? > $(TIMING_UNIT_LOGS)/$$1.rc' run || { echo "timing-unit: runner failed"; exit 1; }
+	@failed=0; while read -r name run; do \
+		log=$(TIMING_UNIT_LOGS)/$$name.log; status=$$(cat $(TIMING_UNIT_LOGS)/$$name.rc 2>/dev/null || echo none); \
+		echo "$$run"; tail -n 1 $$log 2>/dev/null; cat $$log >> $(TX_DIR)/timing_unit.log 2>/dev/null; \
+		if [ "$$status" != 0 ] || ! tail -n 1 $$log 2>/dev/null | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'; then \
+			grep FAIL $$log 2>/dev/null | head -20; echo "exit status $$status"; failed=$$((failed + 1)); fi; \
+	done < $(TIMING_UNIT_LOGS)/runs; \
 	if [ $$failed -ne 0 ]; then echo "timing-unit: $$failed runs failed"; exit 1; fi; \
 	echo "timing-unit: passed"
 

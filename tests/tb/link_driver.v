@@ -62,6 +62,16 @@ module link_driver #(
     integer failed_from = 1 << 30;
     reg     failed_random = 1'b0;
 
+    // CRC burst, a bad layer CRC on every layer of the set from sent event
+    // crc_burst_first to crc_burst_last
+    reg [PAIRS/2-1:0] crc_burst_layers = 0;
+    integer crc_burst_first = -1;
+    integer crc_burst_last = -2;
+
+    // late layers, sent late_ns after the others
+    reg [PAIRS/2-1:0] late_layers = 0;
+    real    late_ns = 0.0;
+
     // The lanes start once the testbench has set its hooks and raised go.
     reg ready = 1'b0;
     reg go = 1'b0;
@@ -80,6 +90,8 @@ module link_driver #(
         if ($value$plusargs("link_window=%f", window)) ;
         if ($value$plusargs("link_skew=%f", skew_limit)) ;
         if ($value$plusargs("link_drift=%f", link_drift)) ;
+        if ($value$plusargs("late_layers=%h", late_layers)) ;
+        if ($value$plusargs("late_layers_ns=%f", late_ns)) ;
         for (index = 0; index < PAIRS; index = index + 1) begin
             marker_off_first[index] = -1;
             marker_off_last[index] = -2;
@@ -169,7 +181,8 @@ module link_driver #(
                 payload = override_payload[layer];
                 frame = {8'hE4, p % 2 == 0 ? payload[559:280] : payload[279:0]};
             end
-            if (e == crc_error_event && p == 2 * crc_error_layer + 1)
+            if ((e == crc_error_event && p == 2 * crc_error_layer + 1) ||
+                    (crc_burst_layers[layer] && p % 2 == 1 && e >= crc_burst_first && e <= crc_burst_last))
                 frame[0] = ~frame[0];
             if (e >= marker_off_first[p] && e <= marker_off_last[p])
                 frame[FRAME_BITS-1 -: 8] = ~frame[FRAME_BITS-1 -: 8];
@@ -181,7 +194,7 @@ module link_driver #(
         real nominal;
         begin
             nominal = n * BIT;
-            bit_time = nominal + link_offset(nominal) + skew[p];
+            bit_time = nominal + link_offset(nominal) + skew[p] + (late_layers[p / 2] ? late_ns : 0.0);
         end
     endfunction
 

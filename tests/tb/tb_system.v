@@ -101,6 +101,8 @@ module tb_system;
             if ($value$plusargs("layer_fail=%d", failed_layer)) ;
             if ($value$plusargs("layer_fail_after=%d", failed_after)) ;
             failed_random = $test$plusargs("layer_fail_random");
+            if ($value$plusargs("crc_burst_layers=%h", crc_burst_layers)) ;
+            if ($value$plusargs("crc_burst_events=%d", crc_burst_events)) ;
 
             // planted faults, to see the checks fail
             if ($value$plusargs("plant_register_offset=%d", register_offset)) ;
@@ -710,12 +712,14 @@ module tb_system;
             compare = t >= compare_from && !(loss_start > 0.0 && t > loss_start && acquired_time < loss_start);
             if (compare && anchor_event < 0)
                 find_anchor(frame, t);
+            // no comparison until the search has found the frame's event
             if (compare && anchor_event >= 0) begin
                 e = anchor_event + $rtoi($floor((t - anchor_time) / EVENT_NS + 0.5));
                 compare = driver.event_time(e) >= compare_from &&
                           !(loss_start > 0.0 && driver.event_time(e) > loss_start - 200 * 25.0 &&
                             driver.event_time(e) < acquired_time);
-            end
+            end else
+                compare = 1'b0;
             if (!compare) begin
                 frames_skipped = frames_skipped + 1;
             end else begin
@@ -805,9 +809,16 @@ module tb_system;
                     latency_max = latency;
                 check("latency the same for every event", latency == first_latency,
                       $sformatf("sent event %0d: %0d crossings, first frame %0d", e, latency, first_latency));
-                if (design_latency >= 0)
+                if (design_latency >= 0) begin
                     check("latency equals the design figure", latency == design_latency,
                           $sformatf("sent event %0d: %0d crossings, design figure %0d", e, latency, design_latency));
+                    check("latency register at the design figure", dut.latency_bx == design_latency,
+                          $sformatf("sent event %0d: register %0d, design figure %0d", e, dut.latency_bx, design_latency));
+                end
+                if (bx_reset_rise > 0.0 && t > bx_reset_rise)
+                    frames_after_bx_reset = frames_after_bx_reset + 1;
+                if (burst_return > 0.0 && driver.event_time(e) >= burst_return)
+                    frames_after_return = frames_after_return + 1;
                 if (last_gap > 0.0 && t > last_gap)
                     check("latency kept after a bunch clock gap", latency + plant_gap_latency == first_latency,
                           $sformatf("sent event %0d: %0d crossings, first frame %0d", e, latency + plant_gap_latency,
@@ -1143,7 +1154,8 @@ module tb_system;
     always @(posedge dut.bx_reset)
         last_phase_reset = $realtime;
 
-    // Link gaps, with the sent events whose frames may flag lost layers
+    // Link gaps and CRC bursts, with the sent events whose frames may flag
+    // lost layers
     integer link_gap_count = 0;
     real link_gap_from [0:DISTURBANCE_LIMIT-1];
     real link_gap_to [0:DISTURBANCE_LIMIT-1];
@@ -1216,6 +1228,8 @@ module tb_system;
             control[14:8] = 7'd0;
             acquired_before = acquisitions;
             disturbance_active = 1'b1;
+            if (disturbance_kind[n] == BX_RESET && crc_burst_layers != 0 && burst_window < 0)
+                start_crc_burst();
 
             // first bit of the next frame
             first_bit = run_start;
@@ -1317,6 +1331,9 @@ module tb_system;
                 end
                 default: begin
                     name = "bx reset";
+                    if (burst_window >= 0 && burst_return < 0.0)
+                        $display("%0.1f ns: bx reset in sent event %0d, CRC burst from sent event %0d", $realtime,
+                                 $rtoi(($realtime - driver.link_phase) / EVENT_NS), driver.crc_burst_first);
                     register_write(32'h0000_0004, control | 32'h0100, error);
                     $display("%0.1f ns: %s, asserted %0.1f ns after the first bit of a frame", $realtime, name,
                              bx_reset_rise - first_bit);
@@ -1343,6 +1360,8 @@ module tb_system;
                              $realtime, reads, zeros);
                     while ((acquisitions == acquired_before || dut.phase_acquired !== 1'b1) && $realtime < stop)
                         #10.0;
+                    if (burst_window >= 0 && burst_return < 0.0)
+                        end_crc_burst();
                 end
             endcase
             $display("%0.1f ns: %s over", $realtime, name);
@@ -1397,6 +1416,79 @@ module tb_system;
         end
     endtask
 
+    // ---------------------------------------------------------- CRC burst
+
+    // With +crc_burst_layers=MASK (hex) the layers of the set send a bad CRC
+    // for +crc_burst_events events, 14 by default, so that they lose their
+    // lock. The burst goes with the first bx reset, which comes in the third
+    // event of the burst. The layers have returned once every pair is
+    // locked again, and the frames of the events sent from two events later
+    // on must all be whole.
+    reg [LAYERS-1:0] crc_burst_layers = 0;
+    integer crc_burst_events = 14;
+    integer burst_window = -1;
+    real burst_return = -1.0;
+    integer frames_after_return = 0;
+    integer frames_after_bx_reset = 0;
+    localparam integer RETURN_FRAMES = 16;
+
+    always @(posedge dut.bx_reset)
+        frames_after_bx_reset = 0;
+
+    task start_crc_burst;
+        integer first, failed;
+        begin
+            read_relocks(1'b0, failed);
+            burst_read_errors = failed;
+
+            // The lanes decide their bits ahead, so the burst starts three
+            // events from now.
+            first = $rtoi(($realtime - driver.link_phase) / EVENT_NS) + 3;
+            driver.crc_burst_first = first;
+            driver.crc_burst_last = first + crc_burst_events - 1;
+            driver.crc_burst_layers = crc_burst_layers;
+            burst_window = link_gap_count;
+            link_gap_count = link_gap_count + 1;
+            link_gap_from[burst_window] = driver.event_time(first - 1);
+            link_gap_to[burst_window] = 1.0e30;
+            $display("%0.1f ns: bad CRC on layers %b from sent event %0d to %0d (%0.1f ns)", $realtime, crc_burst_layers,
+                     first, driver.crc_burst_last, driver.event_time(first));
+            #(driver.event_time(first + 1) - $realtime);
+        end
+    endtask
+
+    task end_crc_burst;
+        integer l, failed, relocked, others;
+        real limit;
+        begin
+            limit = driver.event_time(driver.crc_burst_last + 1) + 5 * EVENT_NS;
+            if (limit > $realtime)
+                #(limit - $realtime);
+            limit = $realtime + 100000.0;
+            while (unlocked_pairs() != 0 && $realtime < limit)
+                #100.0;
+            read_relocks(1'b1, failed);
+            relocked = 0;
+            others = 0;
+            for (l = 0; l < LAYERS; l = l + 1)
+                if (relocks_after[l] != relocks_before[l]) begin
+                    if (crc_burst_layers[l])
+                        relocked = relocked + 1;
+                    else
+                        others = others + 1;
+                end
+            check("CRC burst layers lost their lock and relocked",
+                  burst_read_errors + failed == 0 && relocked == $countones(crc_burst_layers) && others == 0 &&
+                  unlocked_pairs() == 0,
+                  $sformatf("%0d of %0d burst layers and %0d others relocked, %0d pairs unlocked, %0d reads failed",
+                            relocked, $countones(crc_burst_layers), others, unlocked_pairs(), burst_read_errors + failed));
+            burst_return = $realtime + 2.0 * EVENT_NS;
+            link_gap_to[burst_window] = burst_return;
+            $display("%0.1f ns: burst layers locked again, frames of events sent from %0.1f ns on must be whole",
+                     $realtime, burst_return);
+        end
+    endtask
+
     // Runs with +phase_kept must never lose the phase once it is acquired.
     integer phase_drops = 0;
     always @(negedge dut.phase_acquired)
@@ -1420,6 +1512,7 @@ module tb_system;
     real calibration_acquired = -1.0;
     integer relocks_before [0:LAYERS-1];
     integer relocks_after [0:LAYERS-1];
+    integer burst_read_errors = 0;
 
     bit early_exit;
     bit bunch_clock_early;
@@ -1473,8 +1566,10 @@ module tb_system;
                     driver.calibration_last = -1;
                 $display("calibration: %0d events, second marker on layers %s", calibration_events, false_marker_list);
             end
-            if (design_latency >= 0)
+            if (design_latency >= 0) begin
                 declare("latency equals the design figure");
+                declare("latency register at the design figure");
+            end
         end
     endtask
 
@@ -1707,6 +1802,10 @@ module tb_system;
         end
         if (disturbed(LINK_GAP) || failed_layer >= 0)
             declare("lost layers flagged and empty, the others as in the model");
+        if (crc_burst_layers != 0) begin
+            declare("CRC burst layers lost their lock and relocked");
+            declare("frames compared after the burst layers returned");
+        end
         if (failed_layer >= 0) begin
             declare("failed layer flagged and empty in every frame");
             declare("latency and register at the design figure with a failed layer");
@@ -1813,9 +1912,17 @@ module tb_system;
             if (phase_kept)
                 check("event phase kept after the first acquisition", acquired_time > 0.0 && dut.phase_acquired === 1'b1,
                       $sformatf("phase_acquired %b at the end, %0d drops", dut.phase_acquired, phase_drops));
+            if (crc_burst_layers != 0)
+                check("frames compared after the burst layers returned", frames_after_return >= RETURN_FRAMES,
+                      burst_return > 0.0 ? $sformatf("%0d frames, %0d needed", frames_after_return, RETURN_FRAMES)
+                                         : "the burst layers never returned, or no bx reset started the burst");
             $display("frames: %0d decoded, %0d compared, %0d matching, %0d with lost layers, %0d skipped, %0d partial",
                      frames_seen, frames_compared, frames_matching, frames_with_lost_layers, frames_skipped, partial_frames);
             $display("sent events compared: %0d to %0d", first_compared_event, last_compared_event);
+            if (frames_after_bx_reset > 0)
+                $display("frames compared after the last bx reset: %0d", frames_after_bx_reset);
+            if (crc_burst_layers != 0)
+                $display("frames compared after the burst layers returned: %0d", frames_after_return);
             for (i = 0; i < mismatch_count && i < 64; i = i + 1)
                 $display("frame of sent event %0d (case event %0d, %0.1f ns) differs", mismatch_events[i],
                          mismatch_events[i] % case_events, driver.event_time(mismatch_events[i]));

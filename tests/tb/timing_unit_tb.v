@@ -116,7 +116,11 @@ module timing_unit_tb;
                 rx_drift = rx_drift + DRIFT_STEP < drift_target ? rx_drift + DRIFT_STEP : drift_target;
             else if (rx_drift > drift_target)
                 rx_drift = rx_drift - DRIFT_STEP > drift_target ? rx_drift - DRIFT_STEP : drift_target;
-            #(START + rx_offset + rx_drift + n * RX - $realtime);
+            // After a stop that moves the grid back by half a cycle the next
+            // edge is due at once, and rounding can make its delay slightly
+            // negative, which would stop the clock for good.
+            if (START + rx_offset + rx_drift + n * RX - $realtime > 0.0)
+                #(START + rx_offset + rx_drift + n * RX - $realtime);
         end
     end
 
@@ -136,7 +140,8 @@ module timing_unit_tb;
     always @(posedge core_clk[0]) if ($realtime > 300) core_reset <= 0;
     always @(posedge link_clk[0]) if ($realtime > 300) link_reset <= 0;
     always @(posedge tx_sclk) if ($realtime > 300) tx_reset <= 0;
-    always @(posedge rx_sclk) if ($realtime > 300) rx_reset <= 0;
+    reg rx_hold = 0;
+    always @(posedge rx_sclk) if ($realtime > 300 && !rx_hold) rx_reset <= 0;
     initial #200 bx_clock_present = 1;
 
     integer acquired_strobes [0:2*STARTS-1];
@@ -234,6 +239,8 @@ module timing_unit_tb;
     reg     acquired_once = 0;
     reg     keep_phase = 0;
     real    kept_edge = -1.0;
+    real    home_edge = -1.0;
+    real    last_acquired_edge = -1.0;
 
     always @(posedge phase_acquired) begin
         rise_time = $realtime;
@@ -271,6 +278,11 @@ module timing_unit_tb;
             if (kept_edge >= 0.0)
                 check("event edge fixed through relocks", near(wrap($realtime - kept_edge, SLOT), 0.0),
                       $sformatf("edge %0.2f ns away from its place", wrap($realtime - kept_edge, SLOT)));
+            if (home_edge >= 0.0 && acquired_before)
+                check("event edge back at its place before the reset", near(wrap($realtime - home_edge, SLOT), 0.0),
+                      $sformatf("edge %0.2f ns away from its place", wrap($realtime - home_edge, SLOT)));
+            if (acquired_before)
+                last_acquired_edge = $realtime;
             edge_time[slot] = $realtime;
             edge_counted[slot] = acquired_before;
             edge_number[slot] = count;
@@ -391,18 +403,26 @@ module timing_unit_tb;
     // edge, so there only the register is checked.
     reg arrival_moved = 0;
 
-    task final_place(input real retaken_after);
+    function bit placed_since(input real retaken_after);
         integer h;
         real d;
-        reg placed;
         begin
             h = units[0].timing.held_distance;
             d = edge_distance / RX;
-            placed = phase_acquired && rise_time > retaken_after && units[0].timing.held_valid
-                  && h >= 3 && h <= 5 && d >= 2.75 - 0.01 && d <= 5.75 + 0.01
-                  && d >= h - 0.25 - 0.01 && d <= h + 0.75 + 0.01;
+            placed_since = phase_acquired && rise_time > retaken_after && units[0].timing.held_valid
+                        && h >= 3 && h <= 5 && d >= 2.75 - 0.01 && d <= 5.75 + 0.01
+                        && d >= h - 0.25 - 0.01 && d <= h + 0.75 + 0.01;
+        end
+    endfunction
+
+    task final_place(input real retaken_after);
+        integer h;
+        real d;
+        begin
+            h = units[0].timing.held_distance;
+            d = edge_distance / RX;
             if (!arrival_moved)
-                check("event edge placed from the true frames", placed,
+                check("event edge placed from the true frames", placed_since(retaken_after),
                       $sformatf("phase_acquired %b since %0.2f ns, h %0d, edge %0.3f rx cycles after the arrival",
                                 phase_acquired, rise_time, h, d));
             check("latency register reads the design figure",
@@ -435,6 +455,139 @@ module timing_unit_tb;
             keep_phase = 1;
             declare("phase_acquired held through relocks");
             declare("event edge fixed through relocks");
+        end
+    endtask
+
+    task release_phase;
+        begin
+            keep_phase = 0;
+            kept_edge = -1.0;
+        end
+    endtask
+
+    // Layers that have moved and are most of the group end the acquisition
+    // with two counted measurements. After the shift one more takes it
+    // again, or two when a layer that was away is back and the larger group
+    // takes the distance afresh. A measurement takes up to three slots, the
+    // shift up to one and the wait after it two. One slot more covers the
+    // first moved frame, and three a measurement already under way.
+    localparam integer PLACE_SLOTS = 19;
+
+    task wait_placed(input real moved_at, input integer slots);
+        begin
+            declare("event edge placed from the true frames within the bound");
+            while ($realtime < moved_at + slots * SLOT && !placed_since(moved_at))
+                @(posedge bx_clk);
+            check("event edge placed from the true frames within the bound", placed_since(moved_at),
+                  $sformatf("phase_acquired %b since %0.2f ns, %0d slots after %0.2f ns", phase_acquired,
+                            rise_time, slots, moved_at));
+            if (placed_since(moved_at)) begin
+                $display("%0.2f ns: placed from the true frames %0.1f slots after the move", $realtime,
+                         ($realtime - moved_at) / SLOT);
+                hold_phase;
+            end
+        end
+    endtask
+
+    // A re-acquisition takes its edge only from a whole group, or from the
+    // layers that deliver once no group has shrunk for WHOLE_SLOTS. The
+    // last whole group can be measured up to three slots before its layers
+    // stop, so the low window ends four slots early.
+    localparam integer WHOLE_SLOTS = 256;
+
+    // Measurements are decided three slots apart. A decision that shifts
+    // the count is followed by the acquisition within SHIFT_SLOTS, because
+    // the shift waits up to one slot and then 48 crossings, and the
+    // measurement that confirms is decided in the next three.
+    localparam integer MEASURE_SLOTS = 3;
+    localparam integer SHIFT_SLOTS = 3 + MEASURE_SLOTS;
+
+    // An rx_reset throws away the measurement under way, and the first group
+    // after the release has no arrival because the group before it is
+    // unknown, so the reset costs a measurement and one slot.
+    localparam integer RX_RESET_SLOTS = MEASURE_SLOTS + 1;
+
+    // The first group after a return is not whole, because the group before
+    // its arrival is small, but the next one is. The measurement under way
+    // may still hold the first, so a whole group is decided within two
+    // measurements of the return.
+    localparam integer SETTLE_SLOTS = 2 * MEASURE_SLOTS + SHIFT_SLOTS;
+
+    // When the ten stop, the first group of the four alone has no arrival,
+    // because it holds fewer than half of the group before it. The next one
+    // is the shrink, decided within seven slots of the stop even when a bx
+    // reset at the stop adds its 64 crossings.
+    localparam integer SHRINK_SLOTS = 7;
+
+    // A layer that fails for good while the phase is acquired lowers W
+    // within eight slots past WHOLE_SLOTS. The smaller groups are measured
+    // within four slots of the failure and the next decision follows
+    // within three.
+    localparam integer LOWER_SLOTS = 8;
+
+    real partial_from = -1.0;
+    real partial_until = -1.0;
+
+    always @(posedge bx_clk)
+        if (partial_from >= 0.0 && $realtime >= partial_from && $realtime < partial_until)
+            check("no acquisition from a partial group", !phase_acquired,
+                  $sformatf("phase_acquired high since %0.2f ns, low expected until %0.2f ns",
+                            rise_time, partial_until));
+
+    task wait_acquired_by(input real deadline, input string name);
+        begin
+            while ($realtime < deadline && phase_acquired !== 1'b1)
+                @(posedge bx_clk);
+            check(name, phase_acquired === 1'b1, $sformatf("not by %0.2f ns", deadline));
+            $display("%0.2f ns: %s, phase_acquired %b", $realtime, name, phase_acquired);
+        end
+    endtask
+
+    task wait_until(input real at);
+        if (at > $realtime)
+            #(at - $realtime);
+    endtask
+
+    // stored distance and latency figure across a bx reset
+    integer distance_before;
+    integer latency_before;
+    real    edge_before;
+
+    task keep_figures;
+        begin
+            distance_before = units[0].timing.held_distance;
+            latency_before = latency_bx;
+            edge_before = last_acquired_edge;
+            declare("event edge back at its place before the reset");
+            declare("stored distance kept through the reset");
+            declare("latency register kept through the reset");
+        end
+    endtask
+
+    task check_figures;
+        begin
+            check("stored distance kept through the reset", units[0].timing.held_distance == distance_before,
+                  $sformatf("h %0d, %0d before the reset", units[0].timing.held_distance, distance_before));
+            check("latency register kept through the reset", latency_bx == latency_before,
+                  $sformatf("latency_bx %0d, %0d before the reset", latency_bx, latency_before));
+        end
+    endtask
+
+    task pulse_bx_reset;
+        begin
+            bx_reset = 1;
+            #(300.0);
+            @(posedge bx_clk) bx_reset <= 0;
+        end
+    endtask
+
+    // released at the first rx_sclk edge after the 200 ns
+    task pulse_rx_reset;
+        begin
+            rx_hold = 1;
+            rx_reset = 1;
+            #(200.0);
+            rx_hold = 0;
         end
     endtask
 
@@ -490,6 +643,25 @@ module timing_unit_tb;
     integer rx_shift;
     real drift_ns;
     real relock_at;
+    integer absent_slots;
+    integer main_cycle;
+    integer late;
+    integer away_slots;
+    real away_at;
+    real back_at;
+    real failed_at;
+    integer stop_slots;
+    integer fail_wait;
+    integer stop_first;
+    integer stop_last;
+    integer reset_slots;
+    integer moved_cycle;
+    integer rx_reset_slots;
+    integer false_layers;
+    integer false_offset;
+    real join_slots;
+    integer first_layers;
+    real shrink_at;
 
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
@@ -509,6 +681,38 @@ module timing_unit_tb;
         if (!$value$plusargs("drift_ns=%f", drift_ns))
             drift_ns = 0.0;
         if ($value$plusargs("order_seed=%d", order_seed)) ;
+        if (!$value$plusargs("absent_slots=%d", absent_slots))
+            absent_slots = 30;
+        if (!$value$plusargs("main_cycle=%d", main_cycle))
+            main_cycle = 40;
+        if (!$value$plusargs("late=%d", late))
+            late = 2;
+        if (!$value$plusargs("away_slots=%d", away_slots))
+            away_slots = 40;
+        if (!$value$plusargs("stop_slots=%d", stop_slots))
+            stop_slots = 5;
+        if (!$value$plusargs("fail_wait=%d", fail_wait))
+            fail_wait = 270;
+        if (!$value$plusargs("stop_first=%d", stop_first))
+            stop_first = 0;
+        if (!$value$plusargs("stop_last=%d", stop_last))
+            stop_last = 12;
+        if (!$value$plusargs("reset_slots=%d", reset_slots))
+            reset_slots = 10;
+        if (!$value$plusargs("moved_cycle=%d", moved_cycle))
+            moved_cycle = 41;
+        if (!$value$plusargs("rx_reset_slots=%d", rx_reset_slots))
+            rx_reset_slots = -1;
+        if (!$value$plusargs("false_layers=%d", false_layers))
+            false_layers = 4;
+        if (!$value$plusargs("false_offset=%d", false_offset))
+            false_offset = 21;
+        if (!$value$plusargs("rx_stop_ns=%f", rx_stop_ns))
+            rx_stop_ns = 0.0;
+        if (!$value$plusargs("join_slots=%f", join_slots))
+            join_slots = 7.0;
+        if (!$value$plusargs("first_layers=%d", first_layers))
+            first_layers = 5;
         arrival_moved = rx_shift != 0 || drift_ns != 0.0;
         for (i = 0; i < 2 * STARTS; i = i + 1)
             acquired_strobes[i] = 0;
@@ -543,6 +747,7 @@ module timing_unit_tb;
             final_place(-1.0);
 
         // 5 layers in cycle 40, 2 in 41 and 7 in 43, then layer 13 absent
+        // for +absent_slots
         end else if (scenario == "spread") begin
             set_layers(5, 6, 41);
             set_layers(7, 13, 43);
@@ -551,7 +756,7 @@ module timing_unit_tb;
             hold_phase;
             wait_slots(10);
             completion[13] = -1;
-            wait_slots(30);
+            wait_slots(absent_slots);
             completion[13] = 43;
             wait_slots(15);
             final_place(-1.0);
@@ -596,16 +801,37 @@ module timing_unit_tb;
             final_place(-1.0);
 
         // Layers 0 to 8 at a false offset through a calibration, then absent
-        // while they relock, then back at the true cycle.
+        // while they relock, then back at the true cycle. With
+        // +rx_reset_slots an rx_reset of 200 ns comes that many slots after
+        // their return, or ends at it with 0. With +rx_stop_ns rx_sclk stops
+        // for that time as the false layers leave, every layer fails with
+        // them, and all come back together.
         end else if (scenario == "false_majority") begin
             set_layers(0, 8, false_cycle);
             wait_acquired(40);
             wait_slots(20);
             set_layers(0, 8, -1);
+            if (rx_stop_ns > 0.0) begin
+                set_layers(9, LAYERS - 1, -1);
+                rx_stop_start = $realtime;
+                rx_stop_end = rx_stop_start + rx_stop_ns;
+            end
             wait_slots(30);
-            set_layers(0, 8, 40);
-            wait_slots(40);
-            final_place($realtime - 40 * SLOT);
+            if (rx_reset_slots == 0)
+                pulse_rx_reset;
+            set_layers(0, LAYERS - 1, 40);
+            relock_at = $realtime;
+            if (rx_reset_slots > 0) begin
+                wait_slots(rx_reset_slots);
+                pulse_rx_reset;
+            end
+            // After a stop the first group back has no arrival, which costs a slot.
+            if (rx_reset_slots >= 0)
+                wait_placed(relock_at, PLACE_SLOTS + RX_RESET_SLOTS);
+            else if (rx_stop_ns > 0.0)
+                wait_placed(relock_at, PLACE_SLOTS + 1);
+            wait_until(relock_at + 40 * SLOT);
+            final_place(relock_at);
 
         // The same with one of the true layers gone for good before the
         // false ones leave their cycle.
@@ -625,8 +851,6 @@ module timing_unit_tb;
         // links, then back at the true cycle. With +rx_stop_ns the rx_sclk
         // edges of that time are left out a slot into the pause.
         end else if (scenario == "pause") begin
-            if (!$value$plusargs("rx_stop_ns=%f", rx_stop_ns))
-                rx_stop_ns = 0.0;
             wait_acquired(40);
             hold_phase;
             wait_slots(5);
@@ -639,7 +863,7 @@ module timing_unit_tb;
             final_place(-1.0);
 
         // Spread completions as in spread, or 7 layers in cycle 40 and 7 in
-        // 41 with +two_cycles. Every layer stops for five slots and comes
+        // 41 with +two_cycles. Every layer stops for +stop_slots and comes
         // back alone, +gap slots after the one before. With +rx_shift=1 or -1
         // rx_sclk stops for 100 ns in the pause and returns half a cycle
         // later or earlier, and +drift_ns drifts it before the pause.
@@ -665,7 +889,7 @@ module timing_unit_tb;
                 rx_stop_end = rx_stop_start + 100.0;
                 rx_stop_shift = rx_shift * RX / 2.0;
             end
-            wait_slots(5);
+            wait_slots(stop_slots);
             return_layers(LAYERS, gap);
             wait_slots(20);
             final_place(-1.0);
@@ -707,6 +931,433 @@ module timing_unit_tb;
             wait_slots(40);
             final_place(relock_at);
 
+        // Layers 0 to 9 complete in +main_cycle and 10 to 13 +late cycles
+        // later. The ten stop, a bx reset follows ten slots later, and the
+        // ten come back +away_slots after they stopped.
+        end else if (scenario == "partial_reset") begin
+            set_layers(0, 9, main_cycle);
+            set_layers(10, 13, main_cycle + late);
+            arrival_cycle = main_cycle;
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(10);
+            keep_figures;
+            set_layers(0, 9, -1);
+            away_at = $realtime;
+            wait_slots(10);
+            keep_phase = 0;
+            kept_edge = -1.0;
+            pulse_bx_reset;
+            partial_from = $realtime;
+            declare("no acquisition from a partial group");
+            if (away_slots < WHOLE_SLOTS) begin
+                home_edge = edge_before;
+                partial_until = away_at + away_slots * SLOT;
+                wait_until(partial_until);
+                set_layers(0, 9, main_cycle);
+                back_at = $realtime;
+                wait_acquired_by(back_at + SETTLE_SLOTS * SLOT, "acquired once the whole group is back");
+            end else begin
+                partial_until = away_at + (WHOLE_SLOTS - 4) * SLOT;
+                wait_acquired_by(away_at + (WHOLE_SLOTS + SETTLE_SLOTS) * SLOT,
+                                 "acquired from a steady part after the bound");
+                $display("%0.2f ns: acquired %0.1f slots after the ten stopped", $realtime,
+                         ($realtime - away_at) / SLOT);
+                wait_until(away_at + away_slots * SLOT);
+                // The four alone may have placed the edge a crossing late,
+                // and the ten must move it back.
+                set_layers(0, 9, main_cycle);
+                wait_slots(20);
+                home_edge = edge_before;
+            end
+            wait_slots(30);
+            check_figures;
+            final_place(-1.0);
+
+        // As false_majority_failed with the false frames 4 cycles or less
+        // ahead. The true layers alone stay within reach and hold the phase.
+        // The false layers come back two cycles or more from their places,
+        // as most of the group, and the phase must follow them at once.
+        end else if (scenario == "false_near_failed") begin
+            set_layers(0, 8, false_cycle);
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(10);
+            completion[failed_layer] = -1;
+            wait_slots(10);
+            set_layers(0, 8, -1);
+            wait_slots(30);
+            release_phase;
+            set_layers(0, 8, 40);
+            relock_at = $realtime;
+            wait_placed(relock_at, PLACE_SLOTS);
+            wait_slots(30);
+            final_place(relock_at);
+
+        // +failures layers from 13 down fail for good, and a bx reset comes
+        // 20 slots later.
+        end else if (scenario == "failed_reset") begin
+            wait_acquired(40);
+            wait_slots(10);
+            keep_figures;
+            for (i = 0; i < failures; i = i + 1)
+                completion[LAYERS - 1 - i] = -1;
+            failed_at = $realtime;
+            wait_slots(20);
+            pulse_bx_reset;
+            partial_from = $realtime;
+            declare("no acquisition from a partial group");
+            partial_until = failed_at + (WHOLE_SLOTS - 4) * SLOT;
+            home_edge = edge_before;
+            wait_acquired_by(failed_at + (WHOLE_SLOTS + SETTLE_SLOTS) * SLOT,
+                             "acquired from a steady part after the bound");
+            $display("%0.2f ns: acquired %0.1f slots after the failures", $realtime,
+                     ($realtime - failed_at) / SLOT);
+            wait_slots(20);
+            check_figures;
+            final_place(-1.0);
+
+        // Layer 13 fails every other event from ten slots before a bx reset
+        // on. The other 13 layers must take the phase within the bound.
+        end else if (scenario == "flaky_reset") begin
+            wait_acquired(40);
+            wait_slots(10);
+            keep_figures;
+            failed_at = $realtime;
+            fork : flaky
+                forever begin
+                    completion[13] = -1;
+                    wait_slots(1);
+                    completion[13] = 40;
+                    wait_slots(1);
+                end
+                begin
+                    wait_slots(10);
+                    pulse_bx_reset;
+                    home_edge = edge_before;
+                    wait_acquired_by(failed_at + (WHOLE_SLOTS + SETTLE_SLOTS) * SLOT,
+                                     "acquired from a steady part after the bound");
+                    disable flaky;
+                end
+            join
+            completion[13] = 40;
+            wait_slots(20);
+            check_figures;
+            final_place(-1.0);
+
+        // Spread completions as in spread and layer 13 gone for good. After
+        // +fail_wait slots layers +stop_first to +stop_last stop for five
+        // slots and come back one at a time, +gap slots apart, each in its
+        // own cycle.
+        end else if (scenario == "spread_failed_relock") begin
+            set_layers(5, 6, 41);
+            set_layers(7, 13, 43);
+            arrival_cycle = 43;
+            keep_home;
+            shuffle_layers(stop_first, stop_last);
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(5);
+            completion[13] = -1;
+            wait_slots(fail_wait);
+            set_layers(stop_first, stop_last, -1);
+            wait_slots(5);
+            return_layers(stop_last - stop_first + 1, gap);
+            wait_slots(30);
+            final_place(-1.0);
+
+        // As false_near_failed, but the false layers relock one at a time,
+        // each away for two slots. The phase may move only from the seventh
+        // on, when the moved layers are most of every group.
+        end else if (scenario == "false_near_stagger") begin
+            set_layers(0, 8, false_cycle);
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(10);
+            completion[failed_layer] = -1;
+            wait_slots(10);
+            for (i = 0; i <= 8; i = i + 1) begin
+                completion[i] = -1;
+                wait_slots(2);
+                completion[i] = 40;
+                $display("%0.2f ns: layer %0d back in cycle 40", $realtime, i);
+                if (i == 6) begin
+                    release_phase;
+                    relock_at = $realtime;
+                end
+                wait_slots(gap);
+            end
+            wait_placed(relock_at, PLACE_SLOTS);
+            wait_slots(30);
+            final_place(relock_at);
+
+        // partial_reset with layer +failed_layer gone for good +fail_wait
+        // slots before the ten stop, and the bx reset +reset_slots after
+        // that. With the default 270 slots the groups of the 13 live layers
+        // have not shrunk for WHOLE_SLOTS by the stop, so W is lowered to 13
+        // while the phase is acquired. The re-acquisition then waits only
+        // while the four alone deliver and takes the home edge once the nine
+        // live early layers are back. With +fail_wait below WHOLE_SLOTS, W
+        // is still 14 and the 13 are not whole, so the wait runs WHOLE_SLOTS
+        // from the last shrink. That is the one to the four, measured after
+        // the stop.
+        end else if (scenario == "partial_reset_dead") begin
+            check("scenario arguments in range", failed_layer >= 0 && failed_layer <= 9
+                  && away_slots < WHOLE_SLOTS - 1
+                  && (fail_wait >= WHOLE_SLOTS + LOWER_SLOTS || fail_wait <= WHOLE_SLOTS - LOWER_SLOTS),
+                  $sformatf("+failed_layer=%0d +away_slots=%0d +fail_wait=%0d", failed_layer, away_slots,
+                            fail_wait));
+            set_layers(0, 9, main_cycle);
+            set_layers(10, 13, main_cycle + late);
+            arrival_cycle = main_cycle;
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(10);
+            completion[failed_layer] = -1;
+            wait_slots(fail_wait);
+            keep_figures;
+            home_edge = edge_before;
+            set_layers(0, 9, -1);
+            away_at = $realtime;
+            wait_slots(reset_slots);
+            release_phase;
+            pulse_bx_reset;
+            partial_from = $realtime;
+            declare("no acquisition from a partial group");
+            if (fail_wait >= WHOLE_SLOTS) begin
+                partial_until = away_at + away_slots * SLOT;
+                wait_until(partial_until);
+                set_layers(0, 9, main_cycle);
+                completion[failed_layer] = -1;
+                back_at = $realtime;
+                wait_acquired_by(back_at + SETTLE_SLOTS * SLOT, "acquired once the whole group is back");
+                if (phase_acquired)
+                    $display("%0.2f ns: acquired %0.1f slots after the nine came back", $realtime,
+                             ($realtime - back_at) / SLOT);
+            end else begin
+                partial_until = away_at + (WHOLE_SLOTS - 1) * SLOT;
+                wait_until(away_at + away_slots * SLOT);
+                set_layers(0, 9, main_cycle);
+                completion[failed_layer] = -1;
+                wait_acquired_by(away_at + (SHRINK_SLOTS + WHOLE_SLOTS + MEASURE_SLOTS + SHIFT_SLOTS) * SLOT,
+                                 "acquired from a steady part after the bound");
+                if (phase_acquired)
+                    $display("%0.2f ns: acquired %0.1f slots after the ten stopped", $realtime,
+                             ($realtime - away_at) / SLOT);
+            end
+            wait_slots(20);
+            check_figures;
+            final_place(-1.0);
+
+        // Spread completions and layer +failed_layer gone for good, or none
+        // with -1. Layer 7 then relocks alone in +moved_cycle, two cycles
+        // ahead of its place by default. Either way the majority of the
+        // layers that deliver ends two cycles ahead of the stored distance.
+        end else if (scenario == "minority_moved") begin
+            set_layers(5, 6, 41);
+            set_layers(7, 13, 43);
+            arrival_cycle = 43;
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(5);
+            if (failed_layer >= 0)
+                completion[failed_layer] = -1;
+            wait_slots(10);
+            completion[7] = -1;
+            wait_slots(5);
+            completion[7] = moved_cycle;
+            wait_slots(30);
+            final_place(-1.0);
+
+        // Spread completions and layer 13 gone for good, so the majority of
+        // the 13 lies two cycles ahead of the stored distance. All but layers
+        // 5 and 6 then move one cycle earlier, twice, ten slots apart, as
+        // drift would. The majority stays where it was, and every place must
+        // follow its layer.
+        end else if (scenario == "most_drifted") begin
+            set_layers(5, 6, 41);
+            set_layers(7, 13, 43);
+            arrival_cycle = 43;
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(5);
+            completion[13] = -1;
+            wait_slots(10);
+            set_layers(0, 4, 39);
+            set_layers(7, 12, 42);
+            wait_slots(10);
+            set_layers(0, 4, 38);
+            set_layers(7, 12, 41);
+            wait_slots(30);
+            final_place(-1.0);
+
+        // As false_near_failed, but +failures of the false layers, from 8
+        // down, fail for good one slot apart in place of a true layer. The
+        // false layers that relock are then at least half of their own
+        // group, and with two failures or more no longer most of the whole
+        // group.
+        end else if (scenario == "false_near_dead") begin
+            check("scenario arguments in range", failures >= 1 && failures <= 4,
+                  $sformatf("+failures=%0d", failures));
+            set_layers(0, 8, false_cycle);
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(10);
+            for (i = 0; i < failures; i = i + 1) begin
+                completion[8 - i] = -1;
+                wait_slots(1);
+            end
+            wait_slots(10);
+            set_layers(0, 8 - failures, -1);
+            wait_slots(10);
+            release_phase;
+            set_layers(0, 8 - failures, 40);
+            relock_at = $realtime;
+            wait_placed(relock_at, PLACE_SLOTS);
+            wait_slots(30);
+            final_place(relock_at);
+
+        // Every layer stops for +stop_slots and comes back alone, +gap slots
+        // apart, in an order shuffled from +order_seed. The third to the
+        // (+false_layers + 2)th come back +false_offset cycles from the
+        // others, as falsely locked layers would, and ten slots after the
+        // last return they stop for three slots and relock in cycle 40.
+        end else if (scenario == "false_return") begin
+            check("scenario arguments in range", false_layers >= 1 && false_layers <= 6
+                  && false_offset != 0 && 40 + false_offset >= 0 && 40 + false_offset < FRAME,
+                  $sformatf("+false_layers=%0d +false_offset=%0d", false_layers, false_offset));
+            keep_home;
+            shuffle_layers(0, LAYERS - 1);
+            for (i = 2; i < 2 + false_layers; i = i + 1)
+                home_cycle[return_order[i]] = 40 + false_offset;
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(10);
+            set_layers(0, LAYERS - 1, -1);
+            wait_slots(stop_slots);
+            return_layers(LAYERS, gap);
+            wait_slots(10);
+            for (i = 2; i < 2 + false_layers; i = i + 1)
+                completion[return_order[i]] = -1;
+            wait_slots(3);
+            for (i = 2; i < 2 + false_layers; i = i + 1)
+                completion[return_order[i]] = 40;
+            wait_slots(30);
+            final_place(-1.0);
+
+        // Layer 13 absent through the first acquisition. rx_sclk then drifts
+        // by +drift_ns in eight steps, two slots apart, and with +rx_shift
+        // moves by half a cycle as well. A bx_reset follows, and layer 13
+        // delivers from its release on.
+        end else if (scenario == "grown_reset") begin
+            completion[13] = -1;
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(10);
+            for (i = 1; i <= 8; i = i + 1) begin
+                drift_to(drift_ns * i / 8.0);
+                wait_slots(2);
+            end
+            if (rx_shift != 0) begin
+                rx_stop_start = $realtime + SLOT;
+                rx_stop_end = rx_stop_start + 100.0;
+                rx_stop_shift = rx_shift * RX / 2.0;
+                wait_slots(5);
+            end
+            wait_slots(15);
+            keep_figures;
+            release_phase;
+            pulse_bx_reset;
+            completion[13] = 40;
+            home_edge = edge_before;
+            wait_acquired(40);
+            wait_slots(20);
+            check_figures;
+            final_place(-1.0);
+
+        // Layers 0 to 9 in +main_cycle and 10 to 13 +late cycles later.
+        // Layers from 0 up fail for good, +failures at once and as many again
+        // +fail_wait slots later, and the phase must hold throughout.
+        end else if (scenario == "early_failed") begin
+            check("scenario arguments in range", failures >= 1 && failures <= 4,
+                  $sformatf("+failures=%0d", failures));
+            set_layers(0, 9, main_cycle);
+            set_layers(10, 13, main_cycle + late);
+            arrival_cycle = main_cycle;
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(10);
+            set_layers(0, failures - 1, -1);
+            wait_slots(fail_wait);
+            set_layers(failures, 2 * failures - 1, -1);
+            wait_slots(fail_wait);
+            final_place(-1.0);
+
+        // Every layer but 0 and 13 fails for good, one every four slots.
+        // Layer 13 then relocks +late cycles from its place for 40 slots and
+        // comes back. One layer of the two left must not move the phase.
+        end else if (scenario == "pair_moved") begin
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(10);
+            for (i = 1; i <= 12; i = i + 1) begin
+                completion[i] = -1;
+                wait_slots(4);
+            end
+            wait_slots(10);
+            completion[13] = -1;
+            wait_slots(2);
+            completion[13] = 40 + late;
+            wait_slots(40);
+            completion[13] = -1;
+            wait_slots(2);
+            completion[13] = 40;
+            wait_slots(30);
+            final_place(-1.0);
+
+        // Layers 0 to 8 at a false offset through a calibration. False layers
+        // 0 to 4 and true layers 9 and 10 fail for good at once, and
+        // +fail_wait slots later the false layers left relock in cycle 40 one
+        // at a time, each away for two slots. The groups stop shrinking when
+        // the last one leaves, and the confirmed group follows them down
+        // WHOLE_SLOTS later, so the acquisition is taken again within
+        // LOWER_SLOTS and PLACE_SLOTS past that.
+        end else if (scenario == "false_several") begin
+            set_layers(0, 8, false_cycle);
+            wait_acquired(40);
+            wait_slots(10);
+            set_layers(0, 4, -1);
+            set_layers(9, 10, -1);
+            wait_slots(fail_wait);
+            for (i = 5; i <= 8; i = i + 1) begin
+                completion[i] = -1;
+                shrink_at = $realtime;
+                wait_slots(2);
+                completion[i] = 40;
+                wait_slots(2);
+            end
+            wait_placed(shrink_at, WHOLE_SLOTS + LOWER_SLOTS + PLACE_SLOTS);
+            wait_slots(30);
+            final_place(shrink_at);
+
+        // The last +first_layers layers lock first in +main_cycle. The others
+        // lock +late cycles from them +join_slots after the start, between the
+        // two measurements of the first acquisition, and the edge must be
+        // placed from all fourteen.
+        end else if (scenario == "late_join") begin
+            check("scenario arguments in range", first_layers >= 1 && first_layers <= 6,
+                  $sformatf("+first_layers=%0d", first_layers));
+            set_layers(0, LAYERS - 1 - first_layers, -1);
+            set_layers(LAYERS - first_layers, LAYERS - 1, main_cycle);
+            arrival_cycle = main_cycle + late;
+            wait_until(join_slots * SLOT);
+            check("layers join during the first acquisition", units[0].timing.held_valid && !phase_acquired,
+                  $sformatf("h stored %b, phase_acquired %b", units[0].timing.held_valid, phase_acquired));
+            set_layers(0, LAYERS - 1 - first_layers, main_cycle + late);
+            wait_acquired(60);
+            wait_slots(30);
+            final_place(-1.0);
+
         end else
             check("known scenario", 0, scenario);
 
@@ -719,7 +1370,7 @@ module timing_unit_tb;
     end
 
     initial begin
-        #(400000.0);
+        #(450000.0);
         check("scenario finished in time", 0, "");
         report;
     end

@@ -48,13 +48,18 @@ struct Forced {
 
 unsigned with_forced(unsigned random, const Forced& forced) { return (random & ~forced.mask) | forced.value; }
 
-// CRC of the payload behind the second marker against its CRC field, zero
-// when the false frames are good
-uint16_t false_residue(const LayerSlots& slots, int distance)
+// CRC of the payload behind the second marker against its CRC field in the
+// low 16 bits, and above them one bit for each marker bit on the layer's own
+// CRC that differs from the marker. Zero when the false frames are good.
+uint32_t false_residue(const LayerSlots& slots, int distance, const std::vector<std::pair<int, int>>& crc_forced)
 {
-    std::array<Bits, 2> frames = pair_frames(encode_payload(slots));
+    Bits own = encode_payload(slots);
+    std::array<Bits, 2> frames = pair_frames(own);
     Bits payload = join_pairs(rotated(frames[0], distance), rotated(frames[1], distance));
-    return uint16_t(crc16(payload, 0, cell_bits) ^ get_field(payload, cell_bits, 16));
+    uint32_t residue = uint32_t(crc16(payload, 0, cell_bits) ^ get_field(payload, cell_bits, 16));
+    for (size_t i = 0; i < crc_forced.size(); ++i)
+        residue |= uint32_t(own[crc_forced[i].first] != crc_forced[i].second) << (16 + i);
+    return residue;
 }
 
 // A layer payload with valid cells whose two pair frames carry the marker a
@@ -63,7 +68,8 @@ uint16_t false_residue(const LayerSlots& slots, int distance)
 // the empty slots, which the cell rules ignore, are free. The residue is an
 // affine function of them over GF(2), so a set of free bits to invert is found
 // by elimination, and random starting values are drawn until no third marker
-// appears.
+// appears. A second marker that starts 23 bits or less before the next frame
+// overlaps the odd pair's CRC field, so those CRC bits join the residue.
 LayerSlots false_marker_layer(Random& random, int distance)
 {
     std::array<int, payload_bits> forced_bit;
@@ -73,11 +79,14 @@ LayerSlots false_marker_layer(Random& random, int distance)
             forced_bit[half * pair_payload_bits + distance - 8 + i] = (pair_marker >> (7 - i)) & 1;
 
     std::array<Forced, slot_count> address_forced{}, energy_forced{};
+    std::vector<std::pair<int, int>> crc_forced;
     for (int bit = 0; bit < payload_bits; ++bit) {
         if (forced_bit[bit] < 0)
             continue;
-        if (bit >= cell_bits)
-            throw Error("the false marker falls on the CRC field");
+        if (bit >= cell_bits) {
+            crc_forced.push_back({bit, forced_bit[bit]});
+            continue;
+        }
         int slot = bit / 17, place = bit % 17;
         Forced& field = place < 9 ? address_forced[slot] : energy_forced[slot];
         unsigned weight = place < 9 ? 1u << (8 - place) : 1u << (16 - place);
@@ -145,18 +154,18 @@ LayerSlots false_marker_layer(Random& random, int distance)
         for (int s = 0; s < slot_count; ++s)
             if (!used[s])
                 slots[s].address = uint16_t(address_forced[s].value);
-        uint16_t base = false_residue(slots, distance);
-        std::vector<uint16_t> change;
+        uint32_t base = false_residue(slots, distance, crc_forced);
+        std::vector<uint32_t> change;
         for (const auto& bit : free_bits) {
             slots[bit.first].address ^= uint16_t(bit.second);
-            change.push_back(uint16_t(false_residue(slots, distance) ^ base));
+            change.push_back(false_residue(slots, distance, crc_forced) ^ base);
             slots[bit.first].address ^= uint16_t(bit.second);
         }
 
         // basis of the changes, each row with the free bits that make it
-        std::vector<std::pair<uint16_t, std::vector<uint8_t>>> basis;
+        std::vector<std::pair<uint32_t, std::vector<uint8_t>>> basis;
         for (size_t i = 0; i < change.size(); ++i) {
-            uint16_t row = change[i];
+            uint32_t row = change[i];
             std::vector<uint8_t> bits(free_bits.size(), 0);
             bits[i] = 1;
             for (const auto& pivot : basis)
@@ -175,7 +184,7 @@ LayerSlots false_marker_layer(Random& random, int distance)
             for (int s = 0; s < slot_count; ++s)
                 if (!used[s])
                     slots[s].address = uint16_t(with_forced(random.below(cell_count), address_forced[s]));
-            uint16_t residue = false_residue(slots, distance);
+            uint32_t residue = false_residue(slots, distance, crc_forced);
             std::vector<uint8_t> invert(free_bits.size(), 0);
             for (const auto& pivot : basis)
                 if ((residue ^ pivot.first) < residue) {
