@@ -579,3 +579,146 @@ recomputed from the RTL (one eye search 15.4 us, late frames 52.2 us),
 placements with both edges (worst 0.166 ns of 210), calibrations with one to
 five correctly locked layers failed for good (90 bench runs), and stops of
 90 to 150 ns at four rx offsets.
+
+Seventh review
+--------------
+
+The seventh review covered the acquisition's rules for part of the layers:
+the whole group, the size of the group that stored ``h``, the place of each
+layer and the tight reach (specification, Acquisition). It ran in two passes
+on a bench of the timing unit alone that drives each layer from a command
+script and checks L against the latency register at every event edge. H1 to
+H4 came from the first pass (1,433 runs in 18 sets), H5 to H12 from the
+second (1,199 more runs in 11 sets, on the design with H1 to H4 fixed).
+H7, H9, the bx reset part of H4 and two parts of H10 are limits of the
+rules, listed in the specification (Acquisition) and the README's known
+issues. On the committed design the 2,627 runs show problems only in those
+cases, 97 runs in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - major
+     - Layers 0 to 8 falsely locked 12 bits early, layers 7 and 8 then fail
+       for good and the other seven relock at the true frames. Seven moved
+       layers were not more than half of ``W``, which still counted the two
+       dead ones, so the wide reach confirmed the false edge for about 270
+       slots, L 116 against a register of 117.
+     - Most layers moved is judged against the measurement's own group, and
+       at least half of it is enough.
+     - ``make timing-unit``
+   * - H2
+     - major
+     - Every layer stops for 5 slots and they come back one at a time, four
+       of them falsely locked 21 cycles late. The compact confirmations of
+       the first two lowered the confirmed group to 11, and a group of four
+       true and four false layers then counted twice and moved the phase to
+       the false frames for 12 slots, L 124.
+     - The confirmed group is lowered only to a compact group one layer
+       smaller, or to any group after 256 slots without a shrink. A group
+       that is not compact counts only when at least half of ``W`` have
+       moved.
+     - ``make timing-unit``
+   * - H3
+     - major
+     - Layer 13 absent at the first acquisition, drift of the arrival by
+       almost one cycle, a bx reset, then all 14 deliver. The larger group
+       stored ``h`` afresh after the reset, and the edge moved by one
+       crossing.
+     - A larger group stores ``h`` afresh only against an edge placed since
+       the last bx reset or loss of the bunch clock.
+     - ``make timing-unit``
+   * - H4
+     - major
+     - A bx reset, a loss of the bunch clock or an rx_reset up to six slots
+       after falsely locked layers relocked at the true frames, before the
+       acquisition had been taken again. The places were cleared, and the
+       re-acquisition kept the false ``h`` for good, one crossing off.
+     - The places are kept through ``rx_reset``. The bx reset and the loss
+       of the bunch clock remain (README, Known issues).
+     - ``make timing-unit`` for ``rx_reset``
+   * - H5
+     - major
+     - Nine false layers 3 cycles off take the phase, rx_sclk stops for
+       100 ns and every layer relocks at its true offset. The marker
+       spacing read short, every place was cleared, no layer had moved, and
+       the true arrival confirmed the false edge, L 118 against 117.
+     - Only a spacing longer than 72 cycles clears the places. A shorter one
+       comes from a stop of rx_sclk, which moves neither the marker nor the
+       frames.
+     - ``make timing-unit``
+   * - H6
+     - major
+     - Ten layers at cycle ``c`` and four at ``c + 5``, the early ones
+       failing for good in two steps. A completion in the cycle before a
+       marker was written after the places were cleared, so the four read as
+       moved, the acquisition ended and L went from 117 to 119.
+     - The places are cleared in both cycles after the marker.
+     - ``make timing-unit``
+   * - H7
+     - major
+     - Eight layers at ``c`` and six at ``c + 5``. The eight fail, a bx reset
+       comes, the six take the edge after 256 slots, then the eight return.
+       Their group is not compact and no layer has moved, so nothing counts,
+       L 115 against 117.
+     - Left as a limit. Counting such groups let false layers that return
+       beside true ones move the phase (H2).
+     - specification, Acquisition
+   * - H8
+     - major
+     - Nine false layers and five true, seven layers failing at once, the
+       false ones left relocking 10 slots later. The confirmed group was
+       lowered only by a confirmation, none came, and L stayed 114.
+     - Any measurement lowers the confirmed group once the groups have not
+       shrunk for 256 slots.
+     - ``make timing-unit``
+   * - H9
+     - major
+     - Nine false layers 3 cycles off and five true, five failing at once so
+       that four false and five true are left, the four relocking. Four of
+       nine have moved, so the wide reach keeps the false edge, L 116.
+     - Left as a limit.
+     - specification, Acquisition
+   * - H10
+     - major
+     - A first acquisition while only some layers have locked. Others that
+       lock two cycles earlier between its two measurements were seen in a
+       measurement whose group before the arrival was still the old one, and
+       ``h`` of the part was kept, L 116. Others one cycle off, or a bx reset
+       before they lock, keep ``h`` as well.
+     - The larger group is judged by the measurement's own group. The cases
+       one cycle off and with a bx reset are limits.
+     - ``make timing-unit``
+   * - H11
+     - major
+     - Twelve layers fail for good and one of the two left relocks two to
+       seven cycles later. One moved layer of two counted as most, and the
+       edge followed it, L 118 and 119.
+     - Exactly half counts as most only with three moved layers or more, and
+       a group that is not compact counts only with two moved layers or
+       more.
+     - ``make timing-unit``
+   * - H12
+     - minor
+     - An rx_reset one bx_clk cycle after a measurement is acknowledged
+       clears the result that the bx_clk domain is reading, so ``h`` is
+       stored from a count of zero and stored again at the next
+       measurement. All 24 such runs ended with the right edge.
+     - Left as is.
+     - review of the RTL
+
+The review found sound the partial groups around bx resets and losses of the
+bunch clock with late parts one to four cycles behind (132 runs), layers
+returning one at a time over the full skew of the links (48), spread layers
+with one to seven failed for good (78), false majorities 2 to 21.5 cycles
+away with none to five layers failed (560), drift up to 3.9 ns with a new rx
+CLKDIVF phase while part of the layers are away (56), rx_reset and stops of
+rx_sclk with spread and dead layers (84), and a layer that relocks elsewhere
+while most are away (80).

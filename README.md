@@ -63,8 +63,9 @@ stage is rebuilt from committed files.
 Each figure below comes from a run record in `runs/`, made on the RTL of the
 commit that added or last changed that record (`git log -- runs/NAME.md`), or
 from the make target named, run at the commit that the row names or else at
-the commit that changed this file last. No RTL has changed since commit
-851e3d4, which only moved a declaration of commit 915512b.
+the commit that changed this file last. The RTL last changed in commit
+4e91467, in the timing unit alone. Rows that name an earlier commit were not
+run again on it.
 
 ### Met
 
@@ -80,14 +81,15 @@ the commit that changed this file last. No RTL has changed since commit
 | Register slice protocol | Murphi model, 93,687 states, no error | `make model` |
 | Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock, with four layers that the cell rules reject, and 96 of 96 across a link reset, a core and link reset, bunch clock gaps of two and three periods and two bx resets, the event number counting slots through every reset that keeps the phase; two runs with three stops of the input links each, 133 and 143 frames, those with lost layers flagged and emptied and the rest as in the model (`make tb-system`, in CI at commit 851e3d4); 3,000 heavy events back to back at one per 600 ns, every frame bit for bit, and four more phase, fault, gap and reset runs, latency 117 crossings in every run (`make tb-system-long` on a clean clone of commit cae58e8, 27 min 27 s) | `make tb-system`, `make tb-system-long` |
 | Latency | 117 crossings on every event, equal to the latency register, after gaps of the bunch clock and bx resets too; first input bit to bit 0 plus the 16 ns output delay checked on every frame against 3,000 ns, 2,936.9 to 2,944.7 ns measured (`make tb-system` in CI at commit 851e3d4), 2,963.9 ns at the worst arrival phase | `make tb-system`, specification, Latency |
-| Event phase | after a calibration with false frames on 9 of 14 layers (260 and 202 bits after the true markers) the phase is taken again at the true frames, L 117 equal to the register, also after a bx reset and with a correctly locked layer failed for good; stops of the forwarded clock and data of 90 to 150 ns at input phases of 2.2 and 12.4 ns keep the phase, the event number count and L 117 on every frame; spread layers with a stop and a new rx CLKDIVF phase, relocks and one or two false layers left alone leave it alone; a missing bunch clock edge counts as a loss; reviewed (Design review, fifth and sixth reviews) | `make tb-system tb-system-calibration timing-unit`, `runs/event-phase.md` |
+| Event phase | after a calibration with false frames on 9 of 14 layers (260 and 202 bits after the true markers) the phase is taken again at the true frames, L 117 equal to the register, also after a bx reset and with a correctly locked layer failed for good; stops of the forwarded clock and data of 90 to 150 ns at input phases of 2.2 and 12.4 ns keep the phase, the event number count and L 117 on every frame; spread layers with a stop and a new rx CLKDIVF phase, relocks and one or two false layers left alone leave it alone; a missing bunch clock edge counts as a loss; with layers 10 ns apart and a bx reset while ten of them fail their CRC, on both rx CLKDIVF phases, and after calibrations with false frames 16 and 15 bits before the true ones, L and register 117 on every frame (`make tb-system-phase`, 4 runs, commit 4e91467); 75 runs of the timing unit alone; reviewed (Design review, fifth to seventh reviews) | `make tb-system tb-system-calibration tb-system-phase timing-unit`, `runs/event-phase.md` |
 | Trigger path schedule | every frame word equal to the model in every phase case, every transfer above its need (least 80.0 ns core to link, 37.5 ns link to tx), 13 core and link resets without a wrong frame | `make trigger-smoke` |
 | Register bus | tables written and read back, bad table refused, check restarted after a core reset, every failed request answered with zero data (28 of 28); the board reset clears every error counter and an rx reset keeps them (tb-top, 25 of 25) | `make trigger-registers tb-top top-slice-test` |
 | Link receive path through the real pins | all 28 pairs lock with per-pair skew and drift, streamed cells bit for bit, bad CRC flags only its layer, one pair relocks under traffic, forced false lock recovers; 14 of 14 checks; with frames that begin during the eye searches after random bits with or without the marker, every sampling point within 0.196 ns of the middle of its eye (0.41 ns allowed) and no error after a 600 ps step, 0.256 ns at most over a sweep of 60 such runs | `make tb-rx tb-top`, `runs/rx-ooc.md` |
 | Output framer at its pins | six pairs and clock decoded, marker, CRC and content equal to the model; 12 of 12 checks | `make tb-framer` |
 | Trigger-path units against the model | clusterer, sorter, linker, finalize bit for bit on back-to-back events | `make unit-cluster unit-sort unit-link unit-final` |
 | Framer and finalize, grade 7 | framer 163.5 MHz at 120, finalize 84.1 and 85.0 MHz at 80 | `runs/tx-ooc.md`, `runs/finalize-ooc.md` |
-| Line coverage of the RTL | 97.29% (2,945 of 3,027 lines) under the four tb-system runs and tb-top, against 90% (`make coverage` on a clean clone of commit f7c518c) | `make coverage`, `runs/coverage.md` |
+| Timing unit, grade 7 | every clock a third above its rate on seeds 1 to 8, rx_sclk 170.3 to 190.1 MHz and tx_sclk 274.2 to 310.1 MHz against 160 (`make tx-ooc-clocks` seed 1 on a clean clone of commit 4e91467, and the same flow on seeds 2 to 8) | `make tx-ooc-clocks`, `runs/tx-ooc.md` |
+| Line coverage of the RTL | 96.74% (3,029 of 3,131 lines) under the four tb-system runs and tb-top, against 90% (`make coverage` on the RTL of commit 4e91467) | `make coverage`, `runs/coverage.md` |
 | Clusterer latency | 47 core cycles from the verdict (48 after the last cell, budget 60) | `runs/clusterer-ooc.md` |
 | Planted faults | 5 of 5 caught, one in the LPF and one in its generator's clock table; all 44 plants of the system testbench caught by their checks (`make tb-system-planted` on a clean clone of commit cae58e8, run in four parts side by side) | `make mutants`, `tests/mutations.tsv`, `make tb-system-planted` |
 | CI | `make test` on a clean clone with an empty HOME: 30 passed, 0 failed, 12 min 19 s with four checks at a time (commit 851e3d4) | `.ci/run` |
@@ -102,7 +104,6 @@ the commit that changed this file last. No RTL has changed since commit
 | Clusterer, grade 7 | 123.4 and 119.6 MHz at 3,959 LUT4, 9 EBR (run 39) | 133 MHz, about 1,500 LUT4, 7 EBR | `runs/clusterer-ooc.md` |
 | Sorter, grade 7 | 120.4 and 118.8 MHz at 5,309 LUT4 | 133 MHz, 5,000 LUT4 | `runs/sorter-ooc.md` |
 | Receivers, grade 7 | rx_sclk 146.6, 154.8 and 155.1 MHz at 13,009 LUT4 (`rx_logic` alone, seeds 1 to 3) | 160 MHz, 8,400 LUT4 | `runs/rx-ooc.md` |
-| Timing unit, grade 7 | every clock a third above its rate on seeds 2 and 3; seed 1 tx_sclk 157.2 MHz | 160 MHz for tx_sclk and rx_sclk | `runs/tx-ooc.md` |
 | Finalize area | 5,076 LUT4, 20 MULT18 | 3,500 LUT4, 12 MULT18 | `runs/finalize-ooc.md` |
 | Ethernet MAC, SDRAM controller, spy and playback | not built, pins held inactive; the testbenches drive the register bus inside the image | | |
 
@@ -139,9 +140,24 @@ the commit that changed this file last. No RTL has changed since commit
 - During a calibration with false markers on most layers the event phase
   follows the false frames until those layers relock, and the frames sent
   meanwhile carry their false payloads, unflagged, two or three crossings
-  early (specification, Acquisition). False frames within four rx_sclk
-  cycles (16 bits) of the true ones are not told apart and may leave L one
-  crossing off the register.
+  early (specification, Acquisition).
+- The event phase rules cannot tell apart six cases, each of which can
+  leave L one crossing off the register (specification, Acquisition): false
+  frames whose majority edge lies one rx_sclk cycle from the true one; a bx
+  reset or a loss of the bunch clock a few slots after false layers relock,
+  or a stop of rx_sclk that hides a whole marker before they relock;
+  the same between a first acquisition from part of the layers and the
+  arrival of the others; false layers that relock after so many others have
+  failed for good that they are fewer than half of those left; and a whole
+  group spread over more than four cycles that returns after an acquisition
+  from part of the layers. A review bench of the timing unit alone saw five
+  of them in 97 of 2,627 runs, and the bench of `make timing-unit` the sixth
+  with stops of 300 and 500 ns (`runs/event-phase.md`).
+- A re-acquisition while only part of the layers deliver, after a bx reset
+  with some layers failing, waits with the slots idle until all of them
+  deliver again, and up to 256 slots (153.6 us) from the last shrink of the
+  groups when a layer has failed for good shortly before or fails every
+  other event (specification, Acquisition).
 - The bunch gap monitor assumes a bunch clock duty cycle of 36% to 64% and
   an eth_clk below 187.5 MHz. A gap counts as a loss of the bunch clock and
   costs about 18 slots, which idle.
@@ -153,10 +169,6 @@ the commit that changed this file last. No RTL has changed since commit
   0.256 ns at most (`runs/rx-ooc.md`). A tap placed from one edge assumes
   transitions of 0.31 ns, as in the link model of the testbench; wider or
   narrower ones move it by half the difference.
-- The timing unit misses its margin of a third out of context on one seed
-  of three (tx_sclk 157.2 MHz against 160 on seed 1, on the strobe
-  counter's compare chain), as commit 9dd057c did on rx_sclk on seeds 1
-  and 3 (`runs/tx-ooc.md`).
 - `make rx-equivalence` no longer builds, because the receivers of its
   reference commit lack the `rx_config_reset` port that commit 0f6c28b
   added to the smoke testbench. Since the eye search change their taps

@@ -194,3 +194,27 @@ at 20 or less, the re-phase after a move, or a drop of the bunch clock
 present level while bx_clk runs; `make timing-unit` runs the first three. In
 the eye search no run reaches a run over all 16 points, a search that uses
 up its attempts, or an eye request during a search.
+
+## With the places of the event phase
+
+The timing unit gained the whole group, the size of the stored distance and
+a place per layer. `make coverage` on the RTL of commit 4e91467, 579 s of
+runs and report:
+
+| Run | Lines hit | Hit by no other run |
+|---|---|---|
+| tb-system, bunch clock loss and PLL B relock | 2,959 | 0 |
+| tb-system, resets and gaps | 2,969 | 0 |
+| tb-system, link stops at 2.2 ns | 3,010 | 3 |
+| tb-system, link stops at 12.4 ns | 2,999 | 0 |
+| tb-top | 2,883 | 12 |
+| all | 3,029 of 3,131, 96.74% | |
+
+The timing unit is at 90.8% (403 of 444 lines). In these five runs no
+measurement fails to confirm, no re-acquisition waits for a whole group, the
+distance is never taken afresh, the confirmed group is never lowered by the
+256-slot rule, no shift is of zero crossings and the bunch clock present
+level never drops while bx_clk runs. `make timing-unit` has scenarios
+aimed at the first four of those paths, and `make tb-system-phase`, which
+coverage does not merge, runs the re-acquisitions after a partial group and
+a false relock.

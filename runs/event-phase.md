@@ -81,3 +81,87 @@ phasekept to faileddesign) each failed their check.
 Not covered: a stop longer than the input clock monitor's timeout, which
 resets the receivers and is a loss of the links; stops while a layer is
 falsely locked.
+
+## Partial groups and false frames near the true ones
+
+Two cases left L one crossing from the register for good on commit e004458.
+A re-acquisition after a bx reset, while ten of 14 layers were failing their
+CRC, took the edge from the four that still delivered, and their majority
+edge lay two rx_sclk cycles after that of all 14, so the edge one crossing
+later qualified. In a calibration with false frames 15 or 16 bits ahead of
+the true ones, the arrival at the true frames lay four cycles from the
+stored distance, inside the reach of four cycles with which step 4 confirms
+any part of the layers. Both came from decisions that ignored how many
+layers the group held.
+
+The timing unit now takes an edge only from a whole group, keeps the size of
+the group that stored the distance, and keeps a place for each layer, so a
+layer that relocks elsewhere is seen to have moved (specification,
+Acquisition). A group larger than any that took or confirmed the edge, or
+one in which at least half of the layers have moved, confirms only within
+one cycle of the stored distance. A larger whole group that finds the
+arrival farther away from an edge placed since the last bx reset takes the
+distance afresh.
+
+An earlier form of the change, without that last rule, passed the four runs
+below but failed the same split case with link seeds 1 and 4. There the
+first acquisition itself came while only the late layers had locked, the
+frames left at L 116, and nothing later corrected it. The review of the
+next form (Design review, seventh review) found four faults on a bench of
+its own (H1 to H4), and its second pass on the mended form found eight more
+(H5 to H12). They led to the place of each layer being kept through
+rx_reset and stops of rx_sclk, to the rules for the confirmed group, for
+counted groups that are not compact and for most layers moved, and to the
+edge test of the larger group. On the committed RTL the review bench's
+2,627 runs show problems only in five of the listed limits, 97 runs in all,
+and 19 runs of `make timing-unit` repeat the mended cases.
+
+The runs are `make tb-system-phase` with the new testbench on the RTL of
+commit e004458 and on that of commit 4e91467. The split runs send layers 0 to 3
+10 ns after the others, every pair inside the window of the latency figure,
+with a bx reset while layers 4 to 13 send a bad CRC for 14 events.
+
+| Run | Before | After |
+|---|---|---|
+| split, CLKDIVF phase 0 | 26 passed, 3 failed: L 118 on 41 of 72 frames, register 117 | 29 passed, 0 failed: L and register 117 on 72 frames, 35 after the ten layers returned |
+| split, CLKDIVF phase 1 | the same, 41 of 72 at L 118 | the same as phase 0 |
+| `false_272` calibration, bx reset after 24 frames | 27 passed, 3 failed: L 116 on 25 of 48 frames, register 117 | 29 passed, 0 failed: L and register 117 on 48 frames, 23 after the bx reset |
+| `false_273`, the same | 27 passed, 3 failed: L 116 on 25 of 48 frames | the same as `false_272` |
+| split with link seeds 1 and 4, both phases (development runs, not in the target) | not run | 29 passed, 0 failed each, L and register 117 on 72 frames |
+
+`make tb-system`, `make tb-system-calibration` and `make tb-system-long`
+passed on the RTL of commit 4e91467 with L and register 117 in every run (10, 8 and
+25 min side by side). The three planted faults of the new checks (rows
+designregister, burstlock and burstreturn of `make tb-system-planted`) each
+failed their check.
+
+`make timing-unit`, 75 runs of the timing unit alone, passed on the changed
+RTL in about a minute with eight runs at a time. The same bench on the RTL
+of commit e004458 fails 22 of its first 56 runs: false majorities at 36 to
+38 cycles (16 to 8 bits ahead of the true frames), alone, with a failed
+layer and relocking one at a time, the partial groups after a bx reset with
+late layers one to three cycles behind, and layers failed for good around a
+bx reset. The runs that guard the cases the reach of four cycles was made
+for (spread layers with stops, absences of 300 slots and a failed layer, a
+single layer that moves, drift of most layers, a layer that fails every
+other event) pass on both. The runs added for H1 to H12 fail on the form
+that each review pass ran and pass now.
+
+| Review bench set | Runs | With problems |
+|---|---|---|
+| bx reset or bunch clock loss after false layers relock | 70 | 7 |
+| false frames one cycle from the true ones | 32 | 4 |
+| first acquisition while some layers lock, and after it | 360 | 58, with the others one cycle off, or 1.5 cycles with drift, or with a bx reset or clock loss |
+| whole groups that are not compact | 100 | 14 |
+| several layers failing at once under a false majority | 144 | 6 |
+| small groups with moved layers | 112 | 8, exactly half moved with fewer than three |
+| the other 21 sets | 1,809 | 0 |
+
+A sixth limit came from the bench of `make timing-unit`: a false majority
+followed by a stop of rx_sclk of 300 or 500 ns, which hides a whole marker,
+kept the false edge in 10 of 10 development runs at five rx phases. Those
+runs are not in the target.
+
+Not covered: the six limits, which the specification (Acquisition) and the
+README's known issues list, and any run of the unit inside the image with
+real ECP5 clocks.

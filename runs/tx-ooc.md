@@ -160,3 +160,69 @@ touch either. We read both as placement spread. The unit has 643 LUT4 and
 359 FF (644 and 342 before).
 
 Not run: the unit inside the image, which does not fit.
+
+## Timing unit with the strobe wrap and the arrival terms registered
+
+`make tx-ooc-clocks` failed on seed 1 at commit e004458:
+
+```
+ERROR: Max frequency for clock      'tx_sclk': 157.16 MHz (FAIL at 160.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source tx_strobe.phase_next_LUT4_Z_3_D_CCU2C_S1_S0_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.36 Source tx_enable_TRELLIS_FF_Q.CE
+Info: 2.25 ns logic, 4.11 ns routing
+```
+
+The tx_sclk path ran from the strobe counter through its increment and its
+compare with zero into `tx_strobe_next` and the enable of `tx_enable`, five
+LUT levels. On seeds 3 to 7 rx_sclk had 0% to 4% of margin on the path from
+`frame_any` through the first pulse of a group and the majority needed into
+`arrival_seen`, six LUT levels, and seed 7 missed it at 160.0 MHz. We
+changed three things:
+
+- `event_strobe` registers one cycle ahead whether the counter will stand at
+  its last value, so `strobe_next` is one LUT after the marker flip-flops.
+  The strobes of every domain are unchanged.
+- The majority that the first pulse of a group needs is registered from the
+  count of the group before, which has been quiet for 36 cycles by then.
+- The compact flag of a closed group and the choice to keep its arrival are
+  registered, for the same reason.
+
+The event phase change made at the same time (specification, Acquisition,
+whole group and places) added a place per layer on rx_sclk and a compare of
+the group sizes on bx_clk. Its first layout missed rx_sclk on seed 5 at
+155.3 MHz, on the marker spacing compare (`since_marker` against 71, gated
+by `marker_rx`) into the enables of the places, four LUT levels. The
+spacing compare now has a register of its own, so the places are cleared one
+cycle after the marker. After the review's changes seed 6 had rx_sclk at
+163.8 MHz, on the compare of `since_frame` with 99 through `stale_next` into
+the registered majority. That compare is now registered a cycle early
+(`far`), which gives the same `stale` on every cycle because `since_frame`
+saturates only after passing 99. The last changes of the review left seed 3
+at 160.6 MHz on the compact flag of a closed group, two subtractions and
+their compares in one cycle, so the subtractions now have a register stage
+of their own. The flag is read 36 cycles after the last pulse of its group,
+well after both stages have settled. The table is the same netlist flow as
+`make tx-ooc-clocks` with seeds 1 to 8, before on commit e004458 and after
+on the RTL of commit 4e91467.
+
+| Clock | Target MHz | Before, seeds 1 to 8 | After, seeds 1 to 8 |
+|---|---|---|---|
+| rx_sclk | 160 | 170.3, 177.1, 163.4, 166.6, 163.7, 161.7, 160.0 (fail), 174.2 | 181.0, 184.9, 190.1, 170.3, 185.3, 174.4, 189.0, 181.4 |
+| tx_sclk | 160 | 157.2 (fail), 171.9, 164.4, 166.9, 163.0, 168.6, 167.2, 172.7 | 309.7, 298.4, 302.7, 303.6, 274.2, 310.1, 305.4, 304.9 |
+| core_clk | 133.3 | 175.7 to 210.0 | 264.1 to 312.1 |
+| link_clk | 80 | 156.0 to 177.5 | 255.6 to 282.9 |
+| bx_clk | 53.3 | 118.1 to 128.0 | 112.0 to 117.6 |
+
+The unit has 1,032 LUT4 (672 and 180 carry pairs) and 642 FF, against 643
+and 359 before, most of it for the 14 places. rx_sclk is the slowest clock
+against its target, 6.4% to 18.8% above it. Seed 4's path is the arrival
+path from `frame_any`, six LUT levels, which the change did not touch:
+
+```
+Info: Max frequency for clock      'rx_sclk': 170.30 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source frame_any_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.87 Source arrival_seen_TRELLIS_FF_Q.DI
+Info: 1.71 ns logic, 4.16 ns routing
+```
+
+Not run: the unit inside the image, which does not fit.
