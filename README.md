@@ -73,14 +73,14 @@ run again on it.
 |---|---|---|
 | Pins, banks and I/O standards | 97 ports on 134 pins, bank rules checked, fails on eight broken copies | `runs/top-pack.md` |
 | Clock constraints | every FREQUENCY line equal to the clock plan computed from the PLL and divider settings of the RTL; the pack fails when nextpnr overrides a derived clock | `make top-pincheck top-pack`, `runs/constraint-checks.md` |
-| Pack on LFE5U-85F CABGA756 | every pin, 3 PLLs, 3 ECLKSYNCB, 2 CLKDIVF, 28 DELAYF and IDDRX2F, 7 ODDRX2F accepted; 176 of 208 EBR, 84 of 156 MULT18, 70,303 of 83,640 FF (`make top-pack` in CI at commit 851e3d4) | `make top-pack`, `runs/top-full-pnr.md` |
+| Pack on LFE5U-85F CABGA756 | every pin, 3 PLLs, 3 ECLKSYNCB, 2 CLKDIVF, 28 DELAYF and IDDRX2F, 7 ODDRX2F accepted; 176 of 208 EBR, 84 of 156 MULT18, 70,586 of 83,640 FF (`make top-pack` in CI at commit 23088ae) | `make top-pack`, `runs/top-full-pnr.md` |
 | PLL B reference from PLL A | routed in the development place and route | `runs/top-pack.md` |
 | I/O ring placed and routed, grade 8 | every clock met, rx_sclk 120.9 MHz at 120 (development run with `--timing-allow-fail`, seed 1, trigger path absent) | `runs/top-dev-pnr.md` |
 | Bit-exact model | 32 hand-worked tests, a second implementation in Python, 24 planted faults caught | `make model-test`, `make model-mutants` |
 | Cell order from the front end | a layer out of order or with a repeated address is emptied and flagged; reviewed (specification, Design review, fourth review) and checked in the model, the clusterer's testbenches and the system testbench | `make unit-cluster cluster-smoke tb-system` |
 | Register slice protocol | Murphi model, 93,687 states, no error | `make model` |
-| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock, with four layers that the cell rules reject, and 96 of 96 across a link reset, a core and link reset, bunch clock gaps of two and three periods and two bx resets, the event number counting slots through every reset that keeps the phase; two runs with three stops of the input links each, 133 and 143 frames, those with lost layers flagged and emptied and the rest as in the model (`make tb-system`, in CI at commit 851e3d4); 3,000 heavy events back to back at one per 600 ns, every frame bit for bit, and four more phase, fault, gap and reset runs, latency 117 crossings in every run (`make tb-system-long` on a clean clone of commit cae58e8, 27 min 27 s) | `make tb-system`, `make tb-system-long` |
-| Latency | 117 crossings on every event, equal to the latency register, after gaps of the bunch clock and bx resets too; first input bit to bit 0 plus the 16 ns output delay checked on every frame against 3,000 ns, 2,936.9 to 2,944.7 ns measured (`make tb-system` in CI at commit 851e3d4), 2,963.9 ns at the worst arrival phase | `make tb-system`, specification, Latency |
+| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock, with four layers that the cell rules reject, and 96 of 96 across a link reset, a core and link reset, bunch clock gaps of two and three periods and two bx resets, the event number counting slots through every reset that keeps the phase; two runs with three stops of the input links each, 133 and 143 frames, those with lost layers flagged and emptied and the rest as in the model (`make tb-system`, in CI at commit 23088ae); 3,000 heavy events back to back at one per 600 ns, every frame bit for bit, and four more phase, fault, gap and reset runs, latency 117 crossings in every run (`make tb-system-long` on a clean clone of commit cae58e8, 27 min 27 s) | `make tb-system`, `make tb-system-long` |
+| Latency | 117 crossings on every event, equal to the latency register, after gaps of the bunch clock and bx resets too; first input bit to bit 0 plus the 16 ns output delay checked on every frame against 3,000 ns, 2,936.9 to 2,944.7 ns measured (`make tb-system` in CI at commit 23088ae), 2,963.9 ns at the worst arrival phase | `make tb-system`, specification, Latency |
 | Event phase | after a calibration with false frames on 9 of 14 layers (260 and 202 bits after the true markers) the phase is taken again at the true frames, L 117 equal to the register, also after a bx reset and with a correctly locked layer failed for good; stops of the forwarded clock and data of 90 to 150 ns at input phases of 2.2 and 12.4 ns keep the phase, the event number count and L 117 on every frame; spread layers with a stop and a new rx CLKDIVF phase, relocks and one or two false layers left alone leave it alone; a missing bunch clock edge counts as a loss; with layers 10 ns apart and a bx reset while ten of them fail their CRC, on both rx CLKDIVF phases, and after calibrations with false frames 16 and 15 bits before the true ones, L and register 117 on every frame (`make tb-system-phase`, 4 runs, commit 4e91467); 75 runs of the timing unit alone; reviewed (Design review, fifth to seventh reviews) | `make tb-system tb-system-calibration tb-system-phase timing-unit`, `runs/event-phase.md` |
 | Trigger path schedule | every frame word equal to the model in every phase case, every transfer above its need (least 80.0 ns core to link, 37.5 ns link to tx), 13 core and link resets without a wrong frame | `make trigger-smoke` |
 | Register bus | tables written and read back, bad table refused, check restarted after a core reset, every failed request answered with zero data (28 of 28); the board reset clears every error counter and an rx reset keeps them (tb-top, 25 of 25) | `make trigger-registers tb-top top-slice-test` |
@@ -92,13 +92,13 @@ run again on it.
 | Line coverage of the RTL | 96.74% (3,029 of 3,131 lines) under the four tb-system runs and tb-top, against 90% (`make coverage` on the RTL of commit 4e91467) | `make coverage`, `runs/coverage.md` |
 | Clusterer latency | 47 core cycles from the verdict (48 after the last cell, budget 60) | `runs/clusterer-ooc.md` |
 | Planted faults | 5 of 5 caught, one in the LPF and one in its generator's clock table; all 44 plants of the system testbench caught by their checks (`make tb-system-planted` on a clean clone of commit cae58e8, run in four parts side by side) | `make mutants`, `tests/mutations.tsv`, `make tb-system-planted` |
-| CI | `make test` on a clean clone with an empty HOME: 30 passed, 0 failed, 12 min 19 s with four checks at a time (commit 851e3d4) | `.ci/run` |
+| CI | `make test` on a clean clone with an empty HOME: 31 passed, 0 failed, 15 min 19 s with four checks at a time (commit 23088ae) | `.ci/run` |
 
 ### Open
 
 | What | Best figure | Target | Record |
 |---|---|---|---|
-| Whole image on the device | 122,932 LUT4 (146%) and 70,303 FF (84%) at commit 851e3d4, so no placement | about 75,000 LUT4 | `runs/top-full-pnr.md`, specification, Device budget |
+| Whole image on the device | 123,384 LUT4 (147%) and 70,586 FF (84%) at commit 23088ae, so no placement | about 75,000 LUT4 | `runs/top-full-pnr.md`, specification, Device budget |
 | Whole-image place and route, every clock | not possible while the image does not fit; development runs of smaller images (clusterers on no layer or on two, 76% to 86% of the logic) did not converge in routing | every clock met on grade 8, then 7 | `runs/top-full-pnr.md` |
 | Linker loop, grade 7 | 61.5 and 59.5 MHz at 17,652 LUT4 (five attempts, the fifth on area) | 80 MHz, about 6,500 LUT4 | `runs/linker-ooc.md` |
 | Clusterer, grade 7 | 123.4 and 119.6 MHz at 3,959 LUT4, 9 EBR (run 39) | 133 MHz, about 1,500 LUT4, 7 EBR | `runs/clusterer-ooc.md` |
@@ -109,7 +109,7 @@ run again on it.
 
 ## Known issues
 
-- The image does not fit the device: 122,932 LUT4 (146%) and 70,303 FF (84%) (`make top-pack` in CI at commit 851e3d4, `runs/top-full-pnr.md`).
+- The image does not fit the device: 123,384 LUT4 (147%) and 70,586 FF (84%) (`make top-pack` in CI at commit 23088ae, `runs/top-full-pnr.md`).
   It came down from 210% when the front end took over the order of the cells
   and the clusterer, finalize, the sorter and the receivers were made
   smaller. The specification (Device budget) shows why it cannot fit as
