@@ -276,10 +276,28 @@ arrival outside ``h - 1`` to ``h + 1`` of an edge placed since the last bx
 reset or loss of the bunch clock stores ``h`` afresh, by the rule of the
 first acquisition, because more layers deliver than when it was taken.
 Within that range its size is kept as the size of ``h``. This also covers a
-first acquisition made while only some layers had locked. After a bx reset
-or a loss of the bunch clock the edge that ``h`` was taken against is gone,
-and a move of the arrival by two cycles cannot be told from drift by one,
-so the first edge then comes from the stored ``h``.
+first acquisition made while only some layers had locked.
+
+The layers of the measurement that stored ``h``, or that last gave it the
+size of its own group, are kept with it as the stored layers. After a bx
+reset or a loss of the bunch clock there is no edge to compare with, and a
+move of the arrival by two cycles cannot be told from drift by one against
+the bunch clock. Until an edge has been placed again, a whole group therefore
+keeps ``h`` only when both of these hold, and otherwise it stores ``h``
+afresh by the rule of the first acquisition:
+
+* the majority edge of the stored layers in its own group lies within one
+  cycle of its arrival, that is at most half of those layers complete two
+  cycles or more before the arrival and more than half complete by the
+  cycle after it;
+* at most half of its layers have moved, or exactly half with fewer than
+  three (places below).
+
+For example, with ``h`` stored from four layers whose majority edge lies two
+cycles after that of all 14, the first group of 14 after a bx reset finds
+the four two cycles after its arrival and stores ``h`` afresh. Drift of every
+layer by one cycle, or a new rx CLKDIVF phase, moves the stored layers with
+the arrival, so ``h`` and L stay as they were.
 
 A re-acquisition that finds no whole group waits for one. Once neither ``W``
 has been set nor a size below every size since has been measured for 256
@@ -300,8 +318,16 @@ completion of each layer sets it. A shorter spacing comes from a stop of
 rx_sclk, which moves neither the marker nor the frames, and the places are
 kept, as they are through ``rx_reset``. A stop that hides a whole marker
 reads as a longer spacing and clears them as well. A layer that relocks at other frames
-after either is therefore seen to have moved.
-Each measurement returns how many layers of its own group have moved.
+after either is therefore seen to have moved. A completion more than 71
+cycles after the last marker, while the markers are absent, is not compared
+with its place. The layers seen to have moved when the places are cleared
+count as moved until an edge has been placed again, so a move seen before a
+bx reset or a loss of the bunch clock still counts after it. Every place is
+also cleared when the next measurement is asked for after ``h`` has been
+stored, because a move counts against the arrival that ``h`` was taken from.
+Each measurement returns how many layers of its own group have moved, the
+layers of its own group, and whether the majority edge of the stored layers
+lies within one cycle of its arrival.
 
 The sequence is run by the bx_clk domain.
 
@@ -314,8 +340,10 @@ The sequence is run by the bx_clk domain.
    not the majority edge of its finished group, and waits for the next
    marker.
 3. Compute ``j`` with the rule above. If the distance is already stored and
-   the group is not whole, drop the measurement and go back to step 2. If
-   the distance is stored and ``j`` is a multiple of 24, set
+   the group is not whole, drop the measurement and go back to step 2.
+   Before the first edge after a bx reset or a loss of the bunch clock, a
+   whole group that does not keep ``h`` by the rule above stores it afresh
+   first. If the distance is stored and ``j`` is a multiple of 24, set
    ``phase_acquired``. Otherwise store ``h`` if it was not stored, shift the
    count so that the edge ``j`` crossings after the event edge becomes the
    new event edge, wait 48 crossings and return to step 2. A fresh ``h``
@@ -406,13 +434,11 @@ from the register:
   frames, which can happen up to 7 bits from them, because they pass for
   drift, and likewise layers that lock one cycle from those of a first
   acquisition made while only some layers had locked;
-* a bx reset or a loss of the bunch clock before the acquisition has been
-  taken again, a few slots after the last false layer has relocked, because
-  it clears the places, and the re-acquisition then takes the edge that the
-  false ``h`` gives for the true frames;
-* a bx reset or a loss of the bunch clock after a first acquisition made
-  while only some layers had locked and before the others deliver, because
-  the first edge after it comes from the stored ``h``;
+* a bx reset or a loss of the bunch clock that comes after false layers
+  have relocked but before half of the group has completed a frame at the
+  new offsets, because a move is seen only from such a completion before
+  the places are cleared, and the re-acquisition then takes the edge that
+  the false ``h`` gives for the true frames;
 * false layers that relock after so many others have failed for good that
   they are fewer than half of the layers left, or exactly half with fewer
   than three, because the wide reach then confirms the false edge;

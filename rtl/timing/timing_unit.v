@@ -6,8 +6,9 @@
 // itself is taken from the layer frames of an event, at the cycle in which
 // most layers have completed, measured in rx_sclk cycles. The chosen
 // distance is held across every reset and is taken again when the arrival
-// moves against the bunch clock while the phase is acquired, or when more
-// layers deliver than when it was taken. Only a whole group, with as many
+// moves against the bunch clock while the phase is acquired, when more
+// layers deliver than when it was taken, or when most layers have moved to
+// other frames before a bx reset. Only a whole group, with as many
 // layers as the last one that set it, takes an edge.
 module timing_unit #(
     parameter integer TX_START = 0,
@@ -81,6 +82,8 @@ module timing_unit #(
     reg       held_valid = 1'b0;
     reg [6:0] held_distance = 7'd0;
     reg [3:0] held_group = 4'd0;
+    reg [13:0] held_layers = 14'd0;
+    reg        held_toggle = 1'b0;
 
     // measurement handshake
     reg        measure_request;
@@ -90,6 +93,8 @@ module timing_unit #(
     wire [3:0] measure_after;
     wire [3:0] measure_moved;
     wire       measure_compact;
+    wire [13:0] measure_layers;
+    wire       measure_matched;
     (* async_reg = "true" *) reg [1:0] ack_bx = 2'b00;
     always @(posedge bx_clk)
         ack_bx <= {ack_bx[0], measure_ack};
@@ -113,6 +118,8 @@ module timing_unit #(
     reg [3:0] after_bx;
     reg [3:0] moved_bx;
     reg       compact_bx;
+    reg [13:0] layers_bx;
+    reg       matched_bx;
     reg [3:0] confirmed_group;
     reg [3:0] edge_group;
     reg [7:0] remainder;
@@ -141,9 +148,11 @@ module timing_unit #(
     // arrival within one cycle of its place, and any other part confirms
     // with the wide reach. A whole group larger than the one the distance
     // came from that finds the arrival farther away from an edge placed
-    // since the last bx reset takes the distance afresh. Once the groups
-    // have not shrunk for 256 slots, the layers that deliver become the
-    // whole group.
+    // since the last bx reset takes the distance afresh. Before any edge
+    // is placed after a bx reset or a loss of the bunch clock, such a group
+    // or one in which most layers have moved takes it afresh at once. Once
+    // the groups have not shrunk for 256 slots, the layers that deliver
+    // become the whole group.
     reg  [3:0] whole_group = 4'd0;
     reg  [3:0] least_group = 4'd0;
     reg  [8:0] whole_age = 9'd0;
@@ -178,6 +187,8 @@ module timing_unit #(
             after_bx <= 4'd0;
             moved_bx <= 4'd0;
             compact_bx <= 1'b0;
+            layers_bx <= 14'd0;
+            matched_bx <= 1'b0;
             confirmed_group <= 4'd0;
             edge_group <= 4'd0;
             remainder <= 8'd0;
@@ -217,6 +228,8 @@ module timing_unit #(
                         after_bx <= measure_after;
                         moved_bx <= measure_moved;
                         compact_bx <= measure_compact;
+                        layers_bx <= measure_layers;
+                        matched_bx <= measure_matched;
                         remainder <= held_valid ? {1'b0, measure_count} + {1'b0, held_distance} + 8'd4
                                                 : {1'b0, measure_count} + GUARD_RX[7:0] + 8'd5;
                         quotient <= 6'd0;
@@ -238,14 +251,15 @@ module timing_unit #(
                     if (!fresh && !phase_acquired && !whole) begin
                         settle_count <= 7'd0;
                         state <= SETTLE;
-                    end else if (!fresh && edge_known && grown && edge_wrapped != 6'd0) begin
+                    end else if (!fresh && (edge_known ? grown && edge_wrapped != 6'd0 : !matched_bx || moved_most)) begin
                         // More layers deliver than when the distance was
                         // taken, so it is taken afresh from them. After a
-                        // bx reset or a loss of the bunch clock the edge
-                        // that the distance was taken against is gone, and
-                        // a move of the arrival cannot be told from drift,
-                        // so the first edge then comes from the stored
-                        // distance.
+                        // bx reset or a loss of the bunch clock there is no
+                        // edge to compare with. The distance is then kept
+                        // only when the layers that stored it arrive within
+                        // one cycle of the group and most layers have not
+                        // moved, because a move by two cycles cannot be
+                        // told from drift by one against the bunch clock.
                         remainder <= {1'b0, count_bx} + GUARD_RX[7:0] + 8'd5;
                         quotient <= 6'd0;
                         fresh <= 1'b1;
@@ -322,8 +336,12 @@ module timing_unit #(
             held_valid <= 1'b1;
             held_distance <= edge_distance[6:0];
             held_group <= smaller;
-        end else if (regroup)
+            held_layers <= layers_bx;
+            held_toggle <= !held_toggle;
+        end else if (regroup) begin
             held_group <= smaller;
+            held_layers <= layers_bx;
+        end
 
     // whole group, the least group since, and the slots since either was
     // set, kept like the distance
@@ -393,12 +411,24 @@ module timing_unit #(
             pulses_now = pulses_now + {3'd0, layer_frame_done[layer]};
     end
 
+    // The layers that stored the distance are taken when a request is
+    // seen, and the bx_clk domain changes them only while no request is up.
+    reg [13:0] stored_layers = 14'd0;
+    reg [3:0]  stored_pulses_now;
+    always @* begin
+        stored_pulses_now = 4'd0;
+        for (layer = 0; layer < 14; layer = layer + 1)
+            stored_pulses_now = stored_pulses_now + {3'd0, layer_frame_done[layer] & stored_layers[layer]};
+    end
+
     reg [3:0]  pulses;
+    reg [3:0]  stored_pulses = 4'd0;
     reg        frame_any;
     reg [13:0] done_rx;
     reg        marker_rx;
     always @(posedge rx_sclk) begin
         pulses <= pulses_now;
+        stored_pulses <= stored_pulses_now;
         frame_any <= |layer_frame_done;
         done_rx <= layer_frame_done;
         marker_rx <= marker_edge;
@@ -469,6 +499,17 @@ module timing_unit #(
             end
         end
 
+    // completions of the stored layers in the group, up to the cycle before
+    // and up to the one two cycles before
+    reg  [3:0] stored_count = 4'd0;
+    reg  [3:0] stored_count_before = 4'd0;
+    wire [4:0] stored_sum = {1'b0, group_first ? 4'd0 : stored_count} + {1'b0, stored_pulses};
+    wire [4:0] stored_through = {1'b0, stored_count} + {1'b0, stored_pulses};
+    always @(posedge rx_sclk) begin
+        stored_count <= stored_sum[4] ? 4'd15 : stored_sum[3:0];
+        stored_count_before <= group_first ? 4'd0 : stored_count;
+    end
+
     // first and last pulse of the group, against the marker like the arrival
     reg [6:0] first_at, last_at;
     always @(posedge rx_sclk) begin
@@ -488,12 +529,15 @@ module timing_unit #(
     // stop that hides a whole marker reads as longer and forgets them too. The
     // places are cleared in the two cycles after the marker, so that the
     // spacing compare has a cycle of its own and no completion from before
-    // the marker is written after the clear.
+    // the marker is written after the clear. A completion more than 71
+    // cycles after the last marker, while the markers are absent, has
+    // nothing to be compared with and is left out.
     // The compare with the place is registered before it is used, which is
     // safe because a layer completes once in 72 cycles.
     reg [13:0] group_mask;
     reg [13:0] done_late, done_later;
     reg [6:0]  done_at, done_at_later;
+    reg        done_in_slot, done_in_slot_later;
     reg [6:0]  place [0:13];
     reg [13:0] place_valid = 14'd0;
     reg [13:0] place_near;
@@ -501,6 +545,22 @@ module timing_unit #(
     reg [3:0]  moved_total;
     reg        marker_moved;
     reg        marker_moved_later;
+    reg        places_forget = 1'b0;
+
+    // Layers seen to have moved when the places are forgotten, kept until
+    // the bx_clk domain places an edge again. Until then they count as
+    // moved, so that a move seen before a bx reset or a loss of the bunch
+    // clock still takes the distance afresh after it.
+    (* async_reg = "true" *) reg [1:0] known_rx = 2'b00;
+    reg [13:0] moved_kept = 14'd0;
+    always @(posedge rx_sclk) begin
+        known_rx <= {known_rx[0], edge_known};
+        if (known_rx[1])
+            moved_kept <= 14'd0;
+        else if (marker_moved || marker_moved_later)
+            moved_kept <= moved_kept | layer_moved;
+    end
+    wire [13:0] moved_any = layer_moved | moved_kept;
 
     // The marker count and the places go on through rx_reset, so that a
     // layer that relocks at other frames after it is seen to have moved.
@@ -516,8 +576,10 @@ module timing_unit #(
         group_mask <= group_first ? done_rx : group_mask | done_rx;
         done_late <= done_rx;
         done_at <= since_marker;
+        done_in_slot <= since_marker <= 7'd71;
         done_later <= done_late;
         done_at_later <= done_at;
+        done_in_slot_later <= done_in_slot;
     end
 
     genvar layer_index;
@@ -528,9 +590,9 @@ module timing_unit #(
                 place_near[layer_index] <= shift == 7'd0 || shift == 7'd1 || shift == 7'd127
                                         || shift == 7'd71 || shift == 7'd57;
             always @(posedge rx_sclk)
-                if (marker_moved || marker_moved_later)
+                if (marker_moved || marker_moved_later || places_forget)
                     place_valid[layer_index] <= 1'b0;
-                else if (done_later[layer_index]) begin
+                else if (done_later[layer_index] && done_in_slot_later) begin
                     if (!place_valid[layer_index] || place_near[layer_index]) begin
                         place[layer_index] <= done_at_later;
                         place_valid[layer_index] <= 1'b1;
@@ -550,8 +612,8 @@ module timing_unit #(
         moved_low_now = 3'd0;
         moved_high_now = 3'd0;
         for (moved_layer = 0; moved_layer < 7; moved_layer = moved_layer + 1) begin
-            moved_low_now = moved_low_now + {2'd0, layer_moved[moved_layer] & group_mask[moved_layer]};
-            moved_high_now = moved_high_now + {2'd0, layer_moved[moved_layer + 7] & group_mask[moved_layer + 7]};
+            moved_low_now = moved_low_now + {2'd0, moved_any[moved_layer] & group_mask[moved_layer]};
+            moved_high_now = moved_high_now + {2'd0, moved_any[moved_layer + 7] & group_mask[moved_layer + 7]};
         end
     end
     always @(posedge rx_sclk) begin
@@ -574,12 +636,18 @@ module timing_unit #(
     reg [3:0] moved_rx;
     reg       compact_rx;
     reg [3:0] held_total;
+    reg [3:0] stored_early;
+    reg [3:0] stored_near;
+    reg [13:0] layers_rx;
+    reg       matched_rx;
     assign measure_ack = ack_rx;
     assign measure_count = count_rx;
     assign measure_group = group_rx;
     assign measure_after = after_rx;
     assign measure_moved = moved_rx;
     assign measure_compact = compact_rx;
+    assign measure_layers = layers_rx;
+    assign measure_matched = matched_rx;
 
     // Every pulse of the closed group within four cycles of the arrival.
     // Registered in two stages, because the group closes only 36 cycles
@@ -597,6 +665,26 @@ module timing_unit #(
     always @(posedge rx_sclk)
         held_majority <= held_kept || (held_before < needed_final && needed_final <= held_after);
 
+    // The majority cycle of the stored layers lies within one cycle of the
+    // arrival when at most half of them came two cycles or more before it
+    // and more than half by the cycle after it.
+    reg        stored_matched = 1'b0;
+    always @(posedge rx_sclk)
+        stored_matched <= {stored_early, 1'b0} <= {1'b0, stored_count}
+                       && {stored_near, 1'b0} > {1'b0, stored_count};
+
+    // A distance stored since the last request forgets the places, because
+    // a move counts against the arrival that the distance was taken from.
+    reg stored_toggle = 1'b0;
+    always @(posedge rx_sclk) begin
+        places_forget <= 1'b0;
+        if (request_rx[1] && rx_state == RX_IDLE) begin
+            stored_layers <= held_layers;
+            stored_toggle <= held_toggle;
+            places_forget <= held_toggle != stored_toggle;
+        end
+    end
+
     // arrival registered before the sequence acts on it
     reg       arrival_seen = 1'b0;
     reg       arrival_together;
@@ -604,8 +692,10 @@ module timing_unit #(
     reg [3:0] arrival_before;
     reg [3:0] arrival_total;
     reg [3:0] arrival_after;
+    reg [3:0] arrival_stored_early;
     always @(posedge rx_sclk) begin
         arrival_seen <= arrival && rx_state == RX_ARRIVAL;
+        arrival_stored_early <= group_first ? 4'd0 : stored_count_before;
         arrival_together <= needed_now >= 4'd2;
         arrival_count <= since_marker;
         arrival_before <= count_before;
@@ -623,6 +713,10 @@ module timing_unit #(
             moved_rx <= 4'd0;
             compact_rx <= 1'b0;
             held_total <= 4'd0;
+            stored_early <= 4'd0;
+            stored_near <= 4'd0;
+            layers_rx <= 14'd0;
+            matched_rx <= 1'b0;
             count_held <= 7'd0;
             held_before <= 4'd0;
             held_after <= 4'd0;
@@ -652,6 +746,8 @@ module timing_unit #(
                         held_after <= arrival_after;
                         held_total <= arrival_total;
                         held_kept <= arrival_together;
+                        stored_early <= arrival_stored_early;
+                        stored_near <= stored_through[4] ? 4'd15 : stored_through[3:0];
                         marker_again <= marker_rx;
                         rx_state <= RX_CLOSE;
                     end
@@ -667,6 +763,8 @@ module timing_unit #(
                         after_rx <= group_count;
                         moved_rx <= moved_total;
                         compact_rx <= compact;
+                        layers_rx <= group_mask;
+                        matched_rx <= stored_matched;
                         ack_rx <= 1'b1;
                         rx_state <= RX_ACK;
                     end else
