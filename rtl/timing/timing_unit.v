@@ -414,21 +414,13 @@ module timing_unit #(
     // The layers that stored the distance are taken when a request is
     // seen, and the bx_clk domain changes them only while no request is up.
     reg [13:0] stored_layers = 14'd0;
-    reg [3:0]  stored_pulses_now;
-    always @* begin
-        stored_pulses_now = 4'd0;
-        for (layer = 0; layer < 14; layer = layer + 1)
-            stored_pulses_now = stored_pulses_now + {3'd0, layer_frame_done[layer] & stored_layers[layer]};
-    end
 
     reg [3:0]  pulses;
-    reg [3:0]  stored_pulses = 4'd0;
     reg        frame_any;
     reg [13:0] done_rx;
     reg        marker_rx;
     always @(posedge rx_sclk) begin
         pulses <= pulses_now;
-        stored_pulses <= stored_pulses_now;
         frame_any <= |layer_frame_done;
         done_rx <= layer_frame_done;
         marker_rx <= marker_edge;
@@ -499,15 +491,31 @@ module timing_unit #(
             end
         end
 
-    // completions of the stored layers in the group, up to the cycle before
-    // and up to the one two cycles before
-    reg  [3:0] stored_count = 4'd0;
-    reg  [3:0] stored_count_before = 4'd0;
-    wire [4:0] stored_sum = {1'b0, group_first ? 4'd0 : stored_count} + {1'b0, stored_pulses};
-    wire [4:0] stored_through = {1'b0, stored_count} + {1'b0, stored_pulses};
+    // Completions of the stored layers in the group, counted in halves and
+    // one cycle behind the pulses, so the count reaches the cycle two
+    // before the current one.
+    reg [13:0] stored_done = 14'd0;
+    reg [2:0]  stored_low = 3'd0;
+    reg [2:0]  stored_high = 3'd0;
+    reg [2:0]  stored_low_now, stored_high_now;
+    reg        first_late = 1'b0;
+    reg [3:0]  stored_count = 4'd0;
+    integer stored_layer;
+    always @* begin
+        stored_low_now = 3'd0;
+        stored_high_now = 3'd0;
+        for (stored_layer = 0; stored_layer < 7; stored_layer = stored_layer + 1) begin
+            stored_low_now = stored_low_now + {2'd0, stored_done[stored_layer]};
+            stored_high_now = stored_high_now + {2'd0, stored_done[stored_layer + 7]};
+        end
+    end
+    wire [4:0] stored_sum = {1'b0, first_late ? 4'd0 : stored_count} + {2'b00, stored_low} + {2'b00, stored_high};
     always @(posedge rx_sclk) begin
+        stored_done <= layer_frame_done & stored_layers;
+        stored_low <= stored_low_now;
+        stored_high <= stored_high_now;
+        first_late <= group_first;
         stored_count <= stored_sum[4] ? 4'd15 : stored_sum[3:0];
-        stored_count_before <= group_first ? 4'd0 : stored_count;
     end
 
     // first and last pulse of the group, against the marker like the arrival
@@ -695,12 +703,20 @@ module timing_unit #(
     reg [3:0] arrival_stored_early;
     always @(posedge rx_sclk) begin
         arrival_seen <= arrival && rx_state == RX_ARRIVAL;
-        arrival_stored_early <= group_first ? 4'd0 : stored_count_before;
+        arrival_stored_early <= group_first || first_late ? 4'd0 : stored_count;
         arrival_together <= needed_now >= 4'd2;
         arrival_count <= since_marker;
         arrival_before <= count_before;
         arrival_total <= group_first ? last_total : previous_total;
         arrival_after <= count_after;
+    end
+
+    // count up to the cycle after the arrival, ready three cycles after it
+    reg [1:0] near_wait = 2'b00;
+    always @(posedge rx_sclk) begin
+        near_wait <= {near_wait[0], arrival_seen && rx_state == RX_ARRIVAL && arrival_count <= 7'd71};
+        if (near_wait[1])
+            stored_near <= stored_count;
     end
 
     always @(posedge rx_sclk or posedge rx_reset)
@@ -714,7 +730,6 @@ module timing_unit #(
             compact_rx <= 1'b0;
             held_total <= 4'd0;
             stored_early <= 4'd0;
-            stored_near <= 4'd0;
             layers_rx <= 14'd0;
             matched_rx <= 1'b0;
             count_held <= 7'd0;
@@ -747,7 +762,6 @@ module timing_unit #(
                         held_total <= arrival_total;
                         held_kept <= arrival_together;
                         stored_early <= arrival_stored_early;
-                        stored_near <= stored_through[4] ? 4'd15 : stored_through[3:0];
                         marker_again <= marker_rx;
                         rx_state <= RX_CLOSE;
                     end
