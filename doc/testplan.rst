@@ -645,6 +645,20 @@ Scenario                    Layer completions and disturbances
                             others lock two cycles earlier (``+late=-2``) 7 slots after the start (``+join_slots=7.0``),
                             between the two measurements of the first acquisition. The larger group must take h afresh, and
                             the edge must be placed from all 14
+``partial_first``           layers 0, 3, 6 and 9 complete ``+late`` cycles after ``+main_cycle`` and the other ten in it. Only
+                            the four (``+first_layers=4``) or only the ten (``+first_layers=10``) deliver through the first
+                            acquisition, and the others come back as a bx_reset begins, or as ``bx_clock_present`` drops for
+                            ``+loss_ns``, so the first whole group after it holds all 14. With the four two or three cycles late,
+                            h must be taken afresh and the edge placed from all 14 at the first acquisition after the restart.
+                            With the four one cycle late, or the ten first, h, the register and the edge must be kept
+``false_reset``             layers 0 to 8 at ``+false_cycle`` through the acquisition and 20 slots more, away for 10 slots and
+                            back in cycle 40. ``+reset_slots`` later, before the phase is taken again, a bx_reset comes or
+                            ``bx_clock_present`` drops for ``+loss_ns``. The first acquisition after it must place the edge from
+                            the true frames
+``drift_reset``             all 14 layers in cycle 40, rx_sclk drifted and moved half a cycle as in ``grown_reset``, then a
+                            bx_reset, or a loss with ``+loss_ns``. h, the register, the edge and its distance from the arrival
+                            must be kept. With ``+relock_first`` layers 0 to 8 first take the phase at ``+false_cycle`` and
+                            relock in cycle 40, and the phase must be placed from the true frames before the drift
 =========================== =====================================================================================================
 
 ``spread_return`` also moves rx_sclk against the bunch clock while the layers
@@ -701,38 +715,54 @@ Completions  rx_sclk                  ``+stop_slots`` ``+gap``  ``+order_seed``
 ================ ================= ===============================
 
 The runs of ``false_near_dead``, ``false_return``, ``grown_reset``,
-``early_failed``, ``pair_moved``, ``false_several`` and ``late_join``, and those
+``early_failed``, ``pair_moved``, ``false_several``, ``late_join``,
+``partial_first``, ``false_reset`` and ``drift_reset``, and those
 of ``false_majority`` with an rx_reset or an rx_sclk stop, also set the rx_sclk
 phase (``+rx_offset``, in ns after bx_clk, 3.1 by default).
 
-=================== ============================================================ ==============
-Scenario            Arguments                                                    ``+rx_offset``
-=================== ============================================================ ==============
-``false_near_dead`` ``+false_cycle=37 +failures=2``                              1.16
-``false_near_dead`` ``+false_cycle=44 +failures=4``                              4.36
-``false_return``    ``+false_layers=4 +false_offset=21 +gap=5``                  1.26
-``false_return``    ``+false_layers=3 +false_offset=7 +gap=5``                   3.75
-``false_return``    ``+false_layers=4 +false_offset=-21 +gap=5 +order_seed=2``   2.82
-``grown_reset``     ``+drift_ns=-3.9 +rx_shift=-1``                              0.25
-``grown_reset``     ``+drift_ns=3.9 +rx_shift=1``                                0.25
-``false_majority``  ``+false_cycle=37 +rx_reset_slots=3``                        7.52
-``false_majority``  ``+false_cycle=42 +rx_reset_slots=0``                        3.13
-``false_majority``  ``+false_cycle=43 +rx_stop_ns=100``                          7.27
-``false_majority``  ``+false_cycle=37 +rx_stop_ns=100``                          2.10
-``early_failed``    ``+main_cycle=41 +late=5 +failures=3 +fail_wait=300``        3.20
-``early_failed``    ``+main_cycle=39 +late=5 +failures=3 +fail_wait=300``        1.80
-``pair_moved``      ``+late=2``                                                  0.0
-``pair_moved``      ``+late=3``                                                  4.10
-``false_several``   ``+false_cycle=33 +fail_wait=10``                            1.46
-``false_several``   ``+false_cycle=47 +fail_wait=10``                            5.72
-``late_join``       ``+main_cycle=38 +late=-2 +join_slots=7.0``                  7.55
-``late_join``       ``+first_layers=3 +main_cycle=38 +late=-2 +join_slots=7.0``  5.73
-=================== ============================================================ ==============
+=================== ============================================================= ==============
+Scenario            Arguments                                                     ``+rx_offset``
+=================== ============================================================= ==============
+``false_near_dead`` ``+false_cycle=37 +failures=2``                               1.16
+``false_near_dead`` ``+false_cycle=44 +failures=4``                               4.36
+``false_return``    ``+false_layers=4 +false_offset=21 +gap=5``                   1.26
+``false_return``    ``+false_layers=3 +false_offset=7 +gap=5``                    3.75
+``false_return``    ``+false_layers=4 +false_offset=-21 +gap=5 +order_seed=2``    2.82
+``grown_reset``     ``+drift_ns=-3.9 +rx_shift=-1``                               0.25
+``grown_reset``     ``+drift_ns=3.9 +rx_shift=1``                                 0.25
+``false_majority``  ``+false_cycle=37 +rx_reset_slots=3``                         7.52
+``false_majority``  ``+false_cycle=42 +rx_reset_slots=0``                         3.13
+``false_majority``  ``+false_cycle=43 +rx_stop_ns=100``                           7.27
+``false_majority``  ``+false_cycle=37 +rx_stop_ns=100``                           2.10
+``early_failed``    ``+main_cycle=41 +late=5 +failures=3 +fail_wait=300``         3.20
+``early_failed``    ``+main_cycle=39 +late=5 +failures=3 +fail_wait=300``         1.80
+``pair_moved``      ``+late=2``                                                   0.0
+``pair_moved``      ``+late=3``                                                   4.10
+``false_several``   ``+false_cycle=33 +fail_wait=10``                             1.46
+``false_several``   ``+false_cycle=47 +fail_wait=10``                             5.72
+``late_join``       ``+main_cycle=38 +late=-2 +join_slots=7.0``                   7.55
+``late_join``       ``+first_layers=3 +main_cycle=38 +late=-2 +join_slots=7.0``   5.73
+``partial_first``   ``+first_layers=4 +late=2``                                   1.0, 5.0
+``partial_first``   ``+first_layers=4 +late=3``                                   1.0, 5.0
+``partial_first``   ``+first_layers=4 +late=1``                                   1.0
+``partial_first``   ``+first_layers=4 +late=2 +main_cycle=39 +loss_ns=3000``      5.0
+``partial_first``   ``+first_layers=4 +late=2 +main_cycle=41 +loss_ns=3000``      1.0
+``partial_first``   ``+first_layers=4 +late=3 +main_cycle=41 +loss_ns=3000``      5.0
+``partial_first``   ``+first_layers=10 +late=2``                                  1.0
+``partial_first``   ``+first_layers=10 +late=2 +main_cycle=41 +loss_ns=3000``     5.0
+``false_reset``     ``+false_cycle=33 +reset_slots=2``                            1.0
+``false_reset``     ``+false_cycle=38 +reset_slots=5``                            5.0
+``false_reset``     ``+false_cycle=18 +reset_slots=3 +loss_ns=3000``              1.0
+``drift_reset``     ``+drift_ns=-3.9 +rx_shift=-1``                               0.25
+``drift_reset``     ``+drift_ns=3.9 +rx_shift=1 +loss_ns=3000``                   0.25
+``drift_reset``     ``+relock_first +false_cycle=33 +drift_ns=3.9 +rx_shift=1``   0.25
+``drift_reset``     ``+relock_first +false_cycle=19 +drift_ns=-3.9 +rx_shift=-1`` 5.0
+=================== ============================================================= ==============
 
 ============================================================== ====================================================================
 Check                                                          Rule
 ============================================================== ====================================================================
-phase acquired                                                 within 40 slots of the start and of the bx_reset release, and in ``late_join`` within 60 slots of the join
+phase acquired                                                 within 40 slots of the start and of the bx_reset release or the return of ``bx_clock_present``, and in ``late_join`` within 60 slots of the join
 event number, LINK_START n                                     one check per ``LINK_START``: every link strobe after the acquisition carries the bench's count at its event edge, in both PLL B cases
 acquired link strobes in both PLL B cases                      at least 3 such strobes for every ``LINK_START`` in each case
 link strobe placed from its event edge                         every link strobe from one slot after the acquisition lies at the place of an event edge
@@ -741,19 +771,22 @@ event number 0 while the phase is not acquired                 every link strobe
 tx_enable rises at the fourth tx strobe after phase_acquired   low in the first three tx strobes after the acquisition, high from the fourth, and rising only in a strobe cycle (a strobe within three tx_sclk cycles of the acquisition may count as the first or not, because the level crosses two or three flip-flops)
 tx_enable low while phase_acquired is low                      low from 4.5 tx_sclk cycles after the drop
 latency register nonzero after the first acquisition           every bx_clk edge from the first acquisition on, through the bx_reset
-phase_acquired held through relocks                            ``spread``, ``spread_drift``, ``false_alone``, ``pause``, ``spread_return``, ``false_pair``, ``spread_failed_relock``, ``minority_moved``, ``most_drifted``, ``false_return``, ``early_failed`` and ``pair_moved``, every bx_clk edge after the acquisition. In ``partial_reset``, ``partial_reset_dead`` and ``grown_reset`` up to the bx_reset, in ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead`` up to the return of the false layers (the seventh in ``false_near_stagger``) and again from the new placement, and in ``false_majority`` with an rx_reset or an rx_sclk stop and in ``false_several`` from the new placement
+phase_acquired held through relocks                            ``spread``, ``spread_drift``, ``false_alone``, ``pause``, ``spread_return``, ``false_pair``, ``spread_failed_relock``, ``minority_moved``, ``most_drifted``, ``false_return``, ``early_failed`` and ``pair_moved``, every bx_clk edge after the acquisition. In ``partial_reset``, ``partial_reset_dead``, ``grown_reset`` and ``drift_reset`` up to the bx_reset or the loss, in ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead`` up to the return of the false layers (the seventh in ``false_near_stagger``) and again from the new placement, and in ``false_majority`` with an rx_reset or an rx_sclk stop and in ``false_several`` from the new placement
 event edge fixed through relocks                               the same scenarios and spans, every event edge within 10 ps of the first, modulo 600 ns
-event edge placed from the true frames                         at the end, h of 3 to 5, and the edge 2.75 to 5.75 rx_sclk cycles after the arrival and h - 0.25 to h + 0.75 cycles after it. In ``false_majority`` and ``false_majority_failed`` the acquisition must have been taken after the layers returned, in ``false_majority_failures`` after the false layers left, in ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead`` after they returned (the seventh in ``false_near_stagger``), and in ``false_several`` after the last false layer left. In ``late_join`` the arrival is that of all 14 layers, the majority edge of the nine that join. Runs with ``+rx_shift`` or ``+drift_ns`` leave this check out, because they move the arrival against an edge that must stay where it is
+event edge placed from the true frames                         at the end, h of 3 to 5, and the edge 2.75 to 5.75 rx_sclk cycles after the arrival and h - 0.25 to h + 0.75 cycles after it. In ``false_majority`` and ``false_majority_failed`` the acquisition must have been taken after the layers returned, in ``false_majority_failures`` after the false layers left, in ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead`` after they returned (the seventh in ``false_near_stagger``), and in ``false_several`` after the last false layer left. In ``late_join`` the arrival is that of all 14 layers, the majority edge of the nine that join. In ``partial_first`` and ``false_reset`` the acquisition must have been taken after the restart, and ``partial_first`` with ``+first_layers=4 +late=1`` and ``drift_reset`` leave the check out. Runs with ``+rx_shift`` or ``+drift_ns`` leave this check out, because they move the arrival against an edge that must stay where it is
 latency register reads the design figure                       at the end, ``OUTPUT_BX + floor((h + ARRIVAL_RX) / 3) + 1`` with 89 and 78
-event edge placed from the true frames within the bound        ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead``, placed as above within 19 slots of the return of the false layers (the seventh in ``false_near_stagger``), ``false_majority`` with an rx_reset within 23 slots of the return and with an rx_sclk stop within 20, and ``false_several`` within 283 slots of the time the last false layer left
+event edge placed from the true frames within the bound        ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead``, placed as above within 19 slots of the return of the false layers (the seventh in ``false_near_stagger``), ``false_majority`` with an rx_reset within 23 slots of the return and with an rx_sclk stop within 20, ``false_several`` within 283 slots of the time the last false layer left, and ``drift_reset`` with ``+relock_first`` within 19 slots of the return
 no acquisition from a partial group                            phase_acquired low on every bx_clk edge from the bx_reset release until the return of the whole group in ``partial_reset`` with ``+away_slots`` 40 and 150 and in ``partial_reset_dead`` with ``+fail_wait=270``, until 252 slots after the stop or the failures in ``partial_reset`` with ``+away_slots=300`` and in ``failed_reset``, and until 255 slots after the stop in ``partial_reset_dead`` with ``+fail_wait=100``
 acquired once the whole group is back                          within 12 slots of the return in ``partial_reset`` with ``+away_slots`` 40 and 150, and in ``partial_reset_dead`` with ``+fail_wait=270``, where the whole group is the 13 live layers
 acquired from a steady part after the bound                    within 268 slots of the stop or the first failure in ``partial_reset`` with ``+away_slots=300``, ``failed_reset`` and ``flaky_reset``, and within 272 slots of the stop in ``partial_reset_dead`` with ``+fail_wait=100``
-event edge back at its place before the reset                  ``partial_reset``, ``partial_reset_dead``, ``failed_reset``, ``flaky_reset`` and ``grown_reset``, every event edge while the phase is acquired after the bx_reset within 10 ps of the last one before the layers stopped or failed (before the bx_reset in ``grown_reset``), modulo 600 ns. With ``+away_slots=300`` it applies from 20 slots after the ten return, because the four alone may take the edge a crossing late
-stored distance kept through the reset                         the same five scenarios, h at the end equal to h before the layers stopped or failed (before the bx_reset in ``grown_reset``)
+event edge back at its place before the reset                  ``partial_reset``, ``partial_reset_dead``, ``failed_reset``, ``flaky_reset``, ``grown_reset``, ``drift_reset`` and ``partial_first`` with ``+first_layers=10`` or ``+late=1``, every event edge while the phase is acquired after the bx_reset within 10 ps of the last one before the layers stopped or failed (before the bx_reset or the loss in ``grown_reset``, ``drift_reset`` and ``partial_first``), modulo 600 ns. With ``+away_slots=300`` it applies from 20 slots after the ten return, because the four alone may take the edge a crossing late
+stored distance kept through the reset                         the same scenarios, h at the end equal to h before the layers stopped or failed (before the bx_reset in ``grown_reset``)
 latency register kept through the reset                        the same, for ``latency_bx``
+edge placed at the first acquisition after the restart         ``partial_first`` and ``false_reset``, two slots after the first rise of ``phase_acquired`` after the bx_reset or the loss the phase is still acquired from that rise and the edge lies as in "event edge placed from the true frames", so no later measurement took h again
+restart before the phase is taken again                        ``false_reset``, at the bx_reset or the loss ``phase_acquired`` is high and last rose before the false layers came back
+event edge kept against the arrival                            ``drift_reset``, the distance of the event edge from the arrival at the end within 10 ps of its value just before the bx_reset or the loss
 layers join during the first acquisition                       ``late_join``, h already stored from the first layers and ``phase_acquired`` still low when the others lock
-scenario arguments in range                                    ``partial_reset_dead``, the failed layer among 0 to 9, ``+away_slots`` below 255, and ``+fail_wait`` at least 264 or at most 248, so that the whole group has been lowered, or has not, by the time the ten stop. ``false_near_dead``, ``+failures`` of 1 to 4, so that the false layers that relock are at least half of their own group. ``false_return``, ``+false_layers`` of 1 to 6, fewer than half of the whole group, and a false cycle other than 40 within the frame. ``early_failed``, ``+failures`` of 1 to 4, so that both steps fall among the ten early layers and some of them are left. ``late_join``, ``+first_layers`` of 1 to 6, so that the layers that join are most of the 14
+scenario arguments in range                                    ``partial_reset_dead``, the failed layer among 0 to 9, ``+away_slots`` below 255, and ``+fail_wait`` at least 264 or at most 248, so that the whole group has been lowered, or has not, by the time the ten stop. ``false_near_dead``, ``+failures`` of 1 to 4, so that the false layers that relock are at least half of their own group. ``false_return``, ``+false_layers`` of 1 to 6, fewer than half of the whole group, and a false cycle other than 40 within the frame. ``early_failed``, ``+failures`` of 1 to 4, so that both steps fall among the ten early layers and some of them are left. ``late_join``, ``+first_layers`` of 1 to 6, so that the layers that join are most of the 14. ``partial_first``, ``+first_layers`` of 4 or 10 and ``+late`` of 1 to 3
 ============================================================== ====================================================================
 
 The bounds are in slots of 600 ns and follow from the acquisition rules

@@ -105,6 +105,23 @@ TIMING_UNIT_RUNS := \
 	"timing_unit_tb +scenario=false_several +false_cycle=47 +fail_wait=10 +rx_offset=5.72" \
 	"timing_unit_tb +scenario=late_join +main_cycle=38 +late=-2 +join_slots=7.0 +rx_offset=7.55" \
 	"timing_unit_tb +scenario=late_join +first_layers=3 +main_cycle=38 +late=-2 +join_slots=7.0 +rx_offset=5.73" \
+	"timing_unit_tb +scenario=partial_first +first_layers=4 +late=2 +rx_offset=1.0" \
+	"timing_unit_tb +scenario=partial_first +first_layers=4 +late=2 +rx_offset=5.0" \
+	"timing_unit_tb +scenario=partial_first +first_layers=4 +late=3 +rx_offset=1.0" \
+	"timing_unit_tb +scenario=partial_first +first_layers=4 +late=3 +rx_offset=5.0" \
+	"timing_unit_tb +scenario=partial_first +first_layers=4 +late=1 +rx_offset=1.0" \
+	"timing_unit_tb +scenario=partial_first +first_layers=4 +late=2 +main_cycle=39 +rx_offset=5.0 +loss_ns=3000" \
+	"timing_unit_tb +scenario=partial_first +first_layers=4 +late=2 +main_cycle=41 +rx_offset=1.0 +loss_ns=3000" \
+	"timing_unit_tb +scenario=partial_first +first_layers=4 +late=3 +main_cycle=41 +rx_offset=5.0 +loss_ns=3000" \
+	"timing_unit_tb +scenario=partial_first +first_layers=10 +late=2 +rx_offset=1.0" \
+	"timing_unit_tb +scenario=partial_first +first_layers=10 +late=2 +main_cycle=41 +rx_offset=5.0 +loss_ns=3000" \
+	"timing_unit_tb +scenario=false_reset +false_cycle=33 +reset_slots=2 +rx_offset=1.0" \
+	"timing_unit_tb +scenario=false_reset +false_cycle=38 +reset_slots=5 +rx_offset=5.0" \
+	"timing_unit_tb +scenario=false_reset +false_cycle=18 +reset_slots=3 +rx_offset=1.0 +loss_ns=3000" \
+	"timing_unit_tb +scenario=drift_reset +drift_ns=-3.9 +rx_shift=-1 +rx_offset=0.25" \
+	"timing_unit_tb +scenario=drift_reset +drift_ns=3.9 +rx_shift=1 +rx_offset=0.25 +loss_ns=3000" \
+	"timing_unit_tb +scenario=drift_reset +relock_first +false_cycle=33 +drift_ns=3.9 +rx_shift=1 +rx_offset=0.25" \
+	"timing_unit_tb +scenario=drift_reset +relock_first +false_cycle=19 +drift_ns=-3.9 +rx_shift=-1 +rx_offset=5.0 +loss_ns=3000" \
 	"bunch_gap_tb +duty=36" \
 	"bunch_gap_tb +duty=64"
 

@@ -591,6 +591,57 @@ module timing_unit_tb;
         end
     endtask
 
+    // bx reset, or a loss of the bunch clock for +loss_ns
+    real loss_ns;
+    real restart_at;
+
+    task restart_bunch;
+        begin
+            restart_at = $realtime;
+            if (loss_ns > 0.0) begin
+                bx_clock_present = 0;
+                #(loss_ns);
+                bx_clock_present = 1;
+            end else
+                pulse_bx_reset;
+        end
+    endtask
+
+    // The first acquisition after the restart must place the edge itself.
+    // A wrong edge is left for two measurements or more, so two slots after
+    // the rise it is still in place.
+    task first_place(input real after);
+        real first_rise;
+        begin
+            declare("edge placed at the first acquisition after the restart");
+            wait_acquired(40);
+            first_rise = rise_time;
+            wait_slots(2);
+            check("edge placed at the first acquisition after the restart",
+                  placed_since(after) && rise_time == first_rise,
+                  $sformatf("phase_acquired %b since %0.2f ns, first rise %0.2f ns, h %0d, edge %0.3f rx cycles after the arrival",
+                            phase_acquired, rise_time, first_rise, units[0].timing.held_distance,
+                            edge_distance / RX));
+        end
+    endtask
+
+    // edge against the arrival across the restart, for runs that moved
+    // rx_sclk before it
+    real arrival_edge_before;
+
+    task keep_arrival_edge;
+        begin
+            arrival_edge_before = edge_distance;
+            declare("event edge kept against the arrival");
+        end
+    endtask
+
+    task check_arrival_edge;
+        check("event edge kept against the arrival", near(edge_distance, arrival_edge_before),
+              $sformatf("edge %0.3f rx cycles after the arrival, %0.3f before the restart",
+                        edge_distance / RX, arrival_edge_before / RX));
+    endtask
+
     // Layers that return one at a time come back in a shuffled order, each
     // in the cycle that it had before it stopped.
     integer home_cycle [0:LAYERS-1];
@@ -662,6 +713,8 @@ module timing_unit_tb;
     real join_slots;
     integer first_layers;
     real shrink_at;
+    reg  first_four;
+    reg  expect_kept;
 
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
@@ -713,7 +766,15 @@ module timing_unit_tb;
             join_slots = 7.0;
         if (!$value$plusargs("first_layers=%d", first_layers))
             first_layers = 5;
-        arrival_moved = rx_shift != 0 || drift_ns != 0.0;
+        if (!$value$plusargs("loss_ns=%f", loss_ns))
+            loss_ns = 0.0;
+
+        // In partial_first the distance is kept after the restart when the
+        // first layers complete within one cycle of the majority of all 14.
+        // Kept from four layers a cycle late, it belongs to their arrival
+        // and not to the one the edge is now measured from.
+        expect_kept = scenario == "partial_first" && (first_layers == 10 || late <= 1);
+        arrival_moved = rx_shift != 0 || drift_ns != 0.0 || (expect_kept && first_layers == 4);
         for (i = 0; i < 2 * STARTS; i = i + 1)
             acquired_strobes[i] = 0;
         set_layers(0, LAYERS - 1, 40);
@@ -1356,6 +1417,110 @@ module timing_unit_tb;
             set_layers(0, LAYERS - 1 - first_layers, main_cycle + late);
             wait_acquired(60);
             wait_slots(30);
+            final_place(-1.0);
+
+        // Layers 0, 3, 6 and 9 complete +late cycles after +main_cycle and
+        // the other ten in it. Only the four deliver through the first
+        // acquisition with +first_layers=4, only the ten with 10. The others
+        // come back as a bx reset begins, or a loss of the bunch clock with
+        // +loss_ns, so the first whole group after it holds all 14. The
+        // distance is kept only when the first layers complete within one
+        // cycle of the ten, and is otherwise taken afresh from all 14.
+        end else if (scenario == "partial_first") begin
+            check("scenario arguments in range", (first_layers == 4 || first_layers == 10) && late >= 1 && late <= 3,
+                  $sformatf("+first_layers=%0d +late=%0d", first_layers, late));
+            for (i = 0; i < LAYERS; i = i + 1) begin
+                first_four = i % 3 == 0 && i <= 9;
+                home_cycle[i] = first_four ? main_cycle + late : main_cycle;
+                completion[i] = first_four == (first_layers == 4) ? home_cycle[i] : -1;
+            end
+            arrival_cycle = first_layers == 4 ? main_cycle + late : main_cycle;
+            wait_acquired(40);
+            wait_slots(10);
+            if (expect_kept)
+                keep_figures;
+            $display("%0.2f ns: %0d layers took h %0d, latency_bx %0d", $realtime, first_layers,
+                     units[0].timing.held_distance, latency_bx);
+
+            for (i = 0; i < LAYERS; i = i + 1)
+                completion[i] = home_cycle[i];
+            arrival_cycle = main_cycle;
+            restart_bunch;
+            if (expect_kept)
+                home_edge = edge_before;
+            if (arrival_moved)
+                wait_acquired(40);
+            else
+                first_place(restart_at);
+            wait_slots(30);
+            if (expect_kept)
+                check_figures;
+            final_place(restart_at);
+
+        // Layers 0 to 8 at +false_cycle through the first acquisition, away
+        // for ten slots and back in cycle 40. +reset_slots after their
+        // return, before the phase is taken again, a bx reset comes, or a
+        // loss of the bunch clock with +loss_ns. The layers seen to have
+        // moved are most of the group, so the first acquisition after it
+        // must place the edge from the true frames.
+        end else if (scenario == "false_reset") begin
+            set_layers(0, 8, false_cycle);
+            wait_acquired(40);
+            wait_slots(20);
+            set_layers(0, 8, -1);
+            wait_slots(10);
+            set_layers(0, 8, 40);
+            relock_at = $realtime;
+            wait_slots(reset_slots);
+            check("restart before the phase is taken again", phase_acquired && rise_time < relock_at,
+                  $sformatf("phase_acquired %b since %0.2f ns, layers back at %0.2f ns", phase_acquired,
+                            rise_time, relock_at));
+            restart_bunch;
+            first_place(restart_at);
+            wait_slots(30);
+            final_place(restart_at);
+
+        // All 14 layers in cycle 40. rx_sclk drifts by +drift_ns in eight
+        // steps, two slots apart, and with +rx_shift moves half a cycle the
+        // same way, as in grown_reset. A bx reset follows, or a loss of the
+        // bunch clock with +loss_ns, and h, the register and the edge must
+        // stay. With +relock_first layers 0 to 8 first take the phase at
+        // +false_cycle and relock in cycle 40, so the drift starts from a
+        // re-acquisition in which most layers were seen to move.
+        end else if (scenario == "drift_reset") begin
+            if ($test$plusargs("relock_first"))
+                set_layers(0, 8, false_cycle);
+            wait_acquired(40);
+            if ($test$plusargs("relock_first")) begin
+                wait_slots(20);
+                set_layers(0, 8, -1);
+                wait_slots(10);
+                set_layers(0, 8, 40);
+                relock_at = $realtime;
+                wait_placed(relock_at, PLACE_SLOTS);
+            end
+            hold_phase;
+            wait_slots(10);
+            for (i = 1; i <= 8; i = i + 1) begin
+                drift_to(drift_ns * i / 8.0);
+                wait_slots(2);
+            end
+            if (rx_shift != 0) begin
+                rx_stop_start = $realtime + SLOT;
+                rx_stop_end = rx_stop_start + 100.0;
+                rx_stop_shift = rx_shift * RX / 2.0;
+                wait_slots(5);
+            end
+            wait_slots(15);
+            keep_figures;
+            keep_arrival_edge;
+            release_phase;
+            restart_bunch;
+            home_edge = edge_before;
+            wait_acquired(40);
+            wait_slots(20);
+            check_figures;
+            check_arrival_edge;
             final_place(-1.0);
 
         end else
