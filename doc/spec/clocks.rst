@@ -104,13 +104,14 @@ event markers                   bx_shift_clk (both   three flip-flops, edge dete
                                 core, link
 measure request                 bx_clk, rx_sclk      two flip-flops                                 8 ns
 measure acknowledge             rx_sclk, bx_clk      two flip-flops                                 8 ns
-measure result, 35 bits         rx_sclk, bx_clk      held from the acknowledge until the request    8 ns
+measure result, 36 bits         rx_sclk, bx_clk      held from the acknowledge until the request    8 ns
                                                      drops (count, both groups, moved layers,
                                                      compact flag, layers of the group, stored
-                                                     layers matched)
+                                                     layers and own group matched)
 stored layers and store toggle, bx_clk, rx_sclk      taken when the request is seen, changed only   8 ns
 15 bits                                              in the cycle in which the request rises
 edge placed                     bx_clk, rx_sclk      two flip-flops                                 none
+edge lost toggle                bx_clk, rx_sclk      two flip-flops                                 none
 bunch clock present             eth_clk, bx and tx   two flip-flops                                 none
 phase acquired                  bx_clk, tx           two flip-flops                                 none
 slot count, 24 bits             bx_clk, link_clk     taken when the marker rise is seen, 33 ns or   30 ns

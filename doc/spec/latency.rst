@@ -279,7 +279,12 @@ Within that range its size is kept as the size of ``h``. This also covers a
 first acquisition made while only some layers had locked.
 
 The layers of the measurement that stored ``h``, or that last gave it the
-size of its own group, are kept with it as the stored layers. After a bx
+size of its own group, are kept with it as the stored layers, but only when
+the majority edge of that measurement's own group lies within one cycle of
+its arrival by the rule below. Otherwise no layers are kept. This happens
+when the arrival was taken from pulses that came together while the rest of
+the group came two cycles or more later, as when layers join in the event
+measured. After a bx
 reset or a loss of the bunch clock there is no edge to compare with, and a
 move of the arrival by two cycles cannot be told from drift by one against
 the bunch clock. Until an edge has been placed again, a whole group therefore
@@ -317,7 +322,9 @@ bx reset or a loss of the bunch clock, clears every place, and the next
 completion of each layer sets it. A shorter spacing comes from a stop of
 rx_sclk, which moves neither the marker nor the frames, and the places are
 kept, as they are through ``rx_reset``. A stop that hides a whole marker
-reads as a longer spacing and clears them as well. A layer that relocks at other frames
+can read as a longer spacing and then clears them as well. The first marker
+after a bx reset or a loss of the bunch clock clears them whatever spacing
+was counted, because rx_sclk may have stopped while the marker moved. A layer that relocks at other frames
 after either is therefore seen to have moved. A completion more than 71
 cycles after the last marker, while the markers are absent, is not compared
 with its place. The layers seen to have moved when the places are cleared
@@ -435,10 +442,12 @@ from the register:
   drift, and likewise layers that lock one cycle from those of a first
   acquisition made while only some layers had locked;
 * a bx reset or a loss of the bunch clock that comes after false layers
-  have relocked but before half of the group has completed a frame at the
-  new offsets, because a move is seen only from such a completion before
-  the places are cleared, and the re-acquisition then takes the edge that
-  the false ``h`` gives for the true frames;
+  have left their false frames and before half of the group has completed
+  a frame at the new offsets, or while a re-acquisition is still shifting
+  the count as they relock, because a move is seen only from such a
+  completion against a place set before the places are cleared. The
+  re-acquisition then takes the edge that the false ``h`` gives for the
+  true frames, and it stays there;
 * false layers that relock after so many others have failed for good that
   they are fewer than half of the layers left, or exactly half with fewer
   than three, because the wide reach then confirms the false edge;

@@ -95,6 +95,7 @@ module timing_unit #(
     wire       measure_compact;
     wire [13:0] measure_layers;
     wire       measure_matched;
+    wire       measure_own_matched;
     (* async_reg = "true" *) reg [1:0] ack_bx = 2'b00;
     always @(posedge bx_clk)
         ack_bx <= {ack_bx[0], measure_ack};
@@ -120,6 +121,7 @@ module timing_unit #(
     reg       compact_bx;
     reg [13:0] layers_bx;
     reg       matched_bx;
+    reg       own_matched_bx;
     reg [3:0] confirmed_group;
     reg [3:0] edge_group;
     reg [7:0] remainder;
@@ -189,6 +191,7 @@ module timing_unit #(
             compact_bx <= 1'b0;
             layers_bx <= 14'd0;
             matched_bx <= 1'b0;
+            own_matched_bx <= 1'b0;
             confirmed_group <= 4'd0;
             edge_group <= 4'd0;
             remainder <= 8'd0;
@@ -230,6 +233,7 @@ module timing_unit #(
                         compact_bx <= measure_compact;
                         layers_bx <= measure_layers;
                         matched_bx <= measure_matched;
+                        own_matched_bx <= measure_own_matched;
                         remainder <= held_valid ? {1'b0, measure_count} + {1'b0, held_distance} + 8'd4
                                                 : {1'b0, measure_count} + GUARD_RX[7:0] + 8'd5;
                         quotient <= 6'd0;
@@ -330,18 +334,33 @@ module timing_unit #(
             endcase
         end
 
-    // Quotient and count still hold the decision in the cycle after it.
+    // Quotient and count still hold the decision in the cycle after it. The
+    // layers of the group are kept only when its own majority edge lies
+    // within a cycle of the arrival, so that they arrive with the distance.
+    // Otherwise none are kept, and the first group after a bx reset takes
+    // the distance afresh.
+    wire [13:0] arriving_layers = own_matched_bx ? layers_bx : 14'd0;
     always @(posedge bx_clk)
         if (store_distance) begin
             held_valid <= 1'b1;
             held_distance <= edge_distance[6:0];
             held_group <= smaller;
-            held_layers <= layers_bx;
+            held_layers <= arriving_layers;
             held_toggle <= !held_toggle;
         end else if (regroup) begin
             held_group <= smaller;
-            held_layers <= layers_bx;
+            held_layers <= arriving_layers;
         end
+
+    // Every loss of the edge toggles a level for the rx_sclk domain, which
+    // then treats its next marker as moved whatever the spacing it counted.
+    reg known_last = 1'b0;
+    reg restart_toggle = 1'b0;
+    always @(posedge bx_clk) begin
+        known_last <= edge_known;
+        if (known_last && !edge_known)
+            restart_toggle <= !restart_toggle;
+    end
 
     // whole group, the least group since, and the slots since either was
     // set, kept like the distance
@@ -497,25 +516,35 @@ module timing_unit #(
     reg [13:0] stored_done = 14'd0;
     reg [2:0]  stored_low = 3'd0;
     reg [2:0]  stored_high = 3'd0;
-    reg [2:0]  stored_low_now, stored_high_now;
     reg        first_late = 1'b0;
     reg [3:0]  stored_count = 4'd0;
-    integer stored_layer;
-    always @* begin
-        stored_low_now = 3'd0;
-        stored_high_now = 3'd0;
-        for (stored_layer = 0; stored_layer < 7; stored_layer = stored_layer + 1) begin
-            stored_low_now = stored_low_now + {2'd0, stored_done[stored_layer]};
-            stored_high_now = stored_high_now + {2'd0, stored_done[stored_layer + 7]};
+
+    // A function keeps the count defined from time 0 in simulation, where
+    // an always block would wait for its first input change.
+    function [2:0] count_seven(input [6:0] bits);
+        integer bit_index;
+        begin
+            count_seven = 3'd0;
+            for (bit_index = 0; bit_index < 7; bit_index = bit_index + 1)
+                count_seven = count_seven + {2'd0, bits[bit_index]};
         end
-    end
+    endfunction
+    wire [2:0] stored_low_now = count_seven(stored_done[6:0]);
+    wire [2:0] stored_high_now = count_seven(stored_done[13:7]);
     wire [4:0] stored_sum = {1'b0, first_late ? 4'd0 : stored_count} + {2'b00, stored_low} + {2'b00, stored_high};
+
+    // the same count for every layer of the group
+    reg [3:0]  pulses_late = 4'd0;
+    reg [3:0]  own_count = 4'd0;
+    wire [4:0] own_sum = {1'b0, first_late ? 4'd0 : own_count} + {1'b0, pulses_late};
     always @(posedge rx_sclk) begin
         stored_done <= layer_frame_done & stored_layers;
         stored_low <= stored_low_now;
         stored_high <= stored_high_now;
         first_late <= group_first;
         stored_count <= stored_sum[4] ? 4'd15 : stored_sum[3:0];
+        pulses_late <= pulses;
+        own_count <= own_sum[4] ? 4'd15 : own_sum[3:0];
     end
 
     // first and last pulse of the group, against the marker like the arrival
@@ -534,7 +563,10 @@ module timing_unit #(
     // than 72 cycles is a shift of the phase, a bx reset or a loss of the
     // bunch clock, and forgets every place. A shorter one only means that
     // rx_sclk stopped, which moves neither the marker nor the frames, but a
-    // stop that hides a whole marker reads as longer and forgets them too. The
+    // stop that hides a whole marker can read as longer and forget them too.
+    // The first marker after a bx reset or a loss of the bunch clock forgets
+    // them whatever spacing was counted, because rx_sclk may have stopped
+    // while the marker moved. The
     // places are cleared in the two cycles after the marker, so that the
     // spacing compare has a cycle of its own and no completion from before
     // the marker is written after the clear. A completion more than 71
@@ -560,9 +592,18 @@ module timing_unit #(
     // moved, so that a move seen before a bx reset or a loss of the bunch
     // clock still takes the distance afresh after it.
     (* async_reg = "true" *) reg [1:0] known_rx = 2'b00;
+    (* async_reg = "true" *) reg [1:0] restart_rx = 2'b00;
+    reg        restart_seen = 1'b0;
+    reg        restart_pending = 1'b0;
     reg [13:0] moved_kept = 14'd0;
     always @(posedge rx_sclk) begin
         known_rx <= {known_rx[0], edge_known};
+        restart_rx <= {restart_rx[0], restart_toggle};
+        restart_seen <= restart_rx[1];
+        if (restart_rx[1] != restart_seen)
+            restart_pending <= 1'b1;
+        else if (marker_rx)
+            restart_pending <= 1'b0;
         if (known_rx[1])
             moved_kept <= 14'd0;
         else if (marker_moved || marker_moved_later)
@@ -579,7 +620,7 @@ module timing_unit #(
             since_marker <= since_marker + 1'b1;
 
     always @(posedge rx_sclk) begin
-        marker_moved <= marker_rx && since_marker > 7'd71;
+        marker_moved <= marker_rx && (since_marker > 7'd71 || restart_pending);
         marker_moved_later <= marker_moved;
         group_mask <= group_first ? done_rx : group_mask | done_rx;
         done_late <= done_rx;
@@ -648,6 +689,9 @@ module timing_unit #(
     reg [3:0] stored_near;
     reg [13:0] layers_rx;
     reg       matched_rx;
+    reg       own_matched_rx;
+    reg [3:0] own_early;
+    reg [3:0] own_near;
     assign measure_ack = ack_rx;
     assign measure_count = count_rx;
     assign measure_group = group_rx;
@@ -656,6 +700,7 @@ module timing_unit #(
     assign measure_compact = compact_rx;
     assign measure_layers = layers_rx;
     assign measure_matched = matched_rx;
+    assign measure_own_matched = own_matched_rx;
 
     // Every pulse of the closed group within four cycles of the arrival.
     // Registered in two stages, because the group closes only 36 cycles
@@ -680,6 +725,10 @@ module timing_unit #(
     always @(posedge rx_sclk)
         stored_matched <= {stored_early, 1'b0} <= {1'b0, stored_count}
                        && {stored_near, 1'b0} > {1'b0, stored_count};
+    reg        own_matched = 1'b0;
+    always @(posedge rx_sclk)
+        own_matched <= {own_early, 1'b0} <= {1'b0, own_count}
+                    && {own_near, 1'b0} > {1'b0, own_count};
 
     // A distance stored since the last request forgets the places, because
     // a move counts against the arrival that the distance was taken from.
@@ -701,9 +750,11 @@ module timing_unit #(
     reg [3:0] arrival_total;
     reg [3:0] arrival_after;
     reg [3:0] arrival_stored_early;
+    reg [3:0] arrival_own_early;
     always @(posedge rx_sclk) begin
         arrival_seen <= arrival && rx_state == RX_ARRIVAL;
         arrival_stored_early <= group_first || first_late ? 4'd0 : stored_count;
+        arrival_own_early <= group_first || first_late ? 4'd0 : own_count;
         arrival_together <= needed_now >= 4'd2;
         arrival_count <= since_marker;
         arrival_before <= count_before;
@@ -715,8 +766,10 @@ module timing_unit #(
     reg [1:0] near_wait = 2'b00;
     always @(posedge rx_sclk) begin
         near_wait <= {near_wait[0], arrival_seen && rx_state == RX_ARRIVAL && arrival_count <= 7'd71};
-        if (near_wait[1])
+        if (near_wait[1]) begin
             stored_near <= stored_count;
+            own_near <= own_count;
+        end
     end
 
     always @(posedge rx_sclk or posedge rx_reset)
@@ -732,6 +785,8 @@ module timing_unit #(
             stored_early <= 4'd0;
             layers_rx <= 14'd0;
             matched_rx <= 1'b0;
+            own_matched_rx <= 1'b0;
+            own_early <= 4'd0;
             count_held <= 7'd0;
             held_before <= 4'd0;
             held_after <= 4'd0;
@@ -762,6 +817,7 @@ module timing_unit #(
                         held_total <= arrival_total;
                         held_kept <= arrival_together;
                         stored_early <= arrival_stored_early;
+                        own_early <= arrival_own_early;
                         marker_again <= marker_rx;
                         rx_state <= RX_CLOSE;
                     end
@@ -779,6 +835,7 @@ module timing_unit #(
                         compact_rx <= compact;
                         layers_rx <= group_mask;
                         matched_rx <= stored_matched;
+                        own_matched_rx <= own_matched;
                         ack_rx <= 1'b1;
                         rx_state <= RX_ACK;
                     end else
