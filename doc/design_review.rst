@@ -722,3 +722,66 @@ away with none to five layers failed (560), drift up to 3.9 ns with a new rx
 CLKDIVF phase while part of the layers are away (56), rx_reset and stops of
 rx_sclk with spread and dead layers (84), and a layer that relocks elsewhere
 while most are away (80).
+
+Eighth review
+-------------
+
+The eighth review covered the rule for the first edge after a bx reset or a
+loss of the bunch clock: the stored layers, the moved layers kept across the
+clearing of the places, the completions left out while the markers are
+absent and the places forgotten after a stored ``h`` (specification,
+Acquisition). It ran on a bench of the timing unit alone, 1,414 runs in 8
+sets on the design under review and 1,125 on the design before it, each
+restart beside a control run without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - I1
+     - major
+     - Layers 9 to 13 take the phase alone, and layers 0 to 8 join two,
+       four or five cycles later in the very event that the next
+       measurement takes. Its arrival comes from the five, kept because
+       several pulses came together, and it stores all 14 as the layers of
+       ``h``. A bx reset or a loss of the bunch clock after it keeps ``h``
+       for the 14, whose majority edge is that of the nine, L 118 against a
+       register of 117. 108 of 108 such restarts failed.
+     - The layers are stored only when the measurement's own majority edge
+       lies within one cycle of its arrival, and none otherwise.
+     - ``make timing-unit``
+   * - I2
+     - major
+     - All 14 layers, rx_sclk drifted 3.9 ns and moved half a cycle, then
+       stopped for 600 ns across a bx reset. The counted marker spacing was
+       short, so the places were kept against a moved marker, every layer
+       read as moved, and ``h`` was taken afresh, one crossing from the
+       edge before. The design before the change passed.
+     - The bx_clk domain toggles a level whenever the edge is lost, and the
+       next marker in rx_sclk clears the places whatever spacing it counted.
+     - ``make timing-unit``
+   * - I3
+     - minor
+     - A bx reset while false layers are away from their false frames, or
+       while a re-acquisition still shifts the count as they relock, clears
+       the places before they complete anywhere new, so their move is never
+       seen and the false ``h`` places the edge for the true frames. The
+       list of cases in the specification said only "after false layers
+       have relocked".
+     - The list item states the whole window. Left as a limit.
+     - specification, Acquisition
+
+The change took the edge afresh in 201 restarts of the false relocks that
+failed on the design before it, with no restart failing that had passed
+there, apart from I2. The review found the new clock crossings safe: the
+stored layers and the store toggle change only at the bx_clk edge at which
+the request rises and are taken at least 16 ns later, and the kept moved
+layers are read only at the close of a group, long after the edge-placed
+level has settled. It did not cover a stop of bx_clk itself, metastability
+at the crossings, or L measured in time rather than from the edge against
+its control run.
