@@ -764,6 +764,13 @@ restart beside a control run without it.
        edge before. The design before the change passed.
      - The bx_clk domain toggles a level whenever the edge is lost, and the
        next marker in rx_sclk clears the places whatever spacing it counted.
+       The review's drift set then showed a second form, an rx_sclk stop of
+       100 ns in the slot that the reset ends with the layers completing
+       right after it (8 of 168 runs). Keeping only moves seen by the last
+       marker of regular spacing passed those runs but lost 18 restarts of
+       the false relocks a slot after the return, which the image can meet,
+       while the receivers never complete a frame right after a stop. That
+       form is therefore left as a limit of the unit alone.
      - ``make timing-unit``
    * - I3
      - minor

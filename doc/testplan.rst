@@ -549,7 +549,8 @@ log in ``build/tx/timing_unit``, and then prints the last line of every run
 in the order of the list. A run passes only when it exits with zero and its
 last line reads ``N passed, 0 failed`` with N at least 1, so a run that
 crashes or passes its time limit of 300 s fails, and the target fails when
-any run does. The whole list takes about a minute on eight cores.
+any run does. The whole list takes about 14 minutes of processor time, 3.5
+minutes with four runs at a time.
 
 =========================== =====================================================================================================
 Scenario                    Layer completions and disturbances
@@ -659,6 +660,24 @@ Scenario                    Layer completions and disturbances
                             bx_reset, or a loss with ``+loss_ns``. h, the register, the edge and its distance from the arrival
                             must be kept. With ``+relock_first`` layers 0 to 8 first take the phase at ``+false_cycle`` and
                             relock in cycle 40, and the phase must be placed from the true frames before the drift
+``join_reset``              layers 9 to 13 in cycle 40 take the phase alone. Layers 0 to 8 then join ``+late`` cycles later
+                            in the event that a measurement takes, while the phase is acquired, or with ``+join_first`` in
+                            that of the first measurement. A bx_reset follows 1 us after the bx_clk domain sees that
+                            measurement acknowledged (``+restart_ns``, none with -1), or ``bx_clock_present`` drops for
+                            ``+loss_ns``. The edge must end where a first acquisition from all 14 places it, as it does in the
+                            run without the restart
+``stop_reset``              all 14 layers in cycle 40, rx_sclk drifted and moved half a cycle as in ``drift_reset``. Then
+                            rx_sclk stops for ``+rx_stop_ns`` from 50 ns after a marker, a bx_reset comes 50 ns into the stop,
+                            and every layer fails from the stop for 30 slots (``+absent_slots``), as the receivers do until
+                            they have relocked, and comes back in cycle 40. In a second form ``bx_clock_present`` drops for
+                            ``+loss_ns`` with bx_reset held through the loss (``+loss_reset``), and an rx_reset comes
+                            ``+rx_reset_ns`` after the restart begins. h, the register, the edge and its distance from the
+                            arrival must be kept
+``stale_places``            as ``drift_reset`` with ``+relock_first``, the false frames two cycles after the true ones
+                            (``+false_cycle=42``). With h 3 from the false frames the true ones give h 5 on the same event
+                            edge, so h is stored afresh without a shift while the nine layers still read as moved against
+                            their places on the false frames. The drift leaves the edge more than 5.75 rx_sclk cycles after
+                            the arrival, where a fresh h would move it a crossing earlier
 =========================== =====================================================================================================
 
 ``spread_return`` also moves rx_sclk against the bunch clock while the layers
@@ -716,53 +735,66 @@ Completions  rx_sclk                  ``+stop_slots`` ``+gap``  ``+order_seed``
 
 The runs of ``false_near_dead``, ``false_return``, ``grown_reset``,
 ``early_failed``, ``pair_moved``, ``false_several``, ``late_join``,
-``partial_first``, ``false_reset`` and ``drift_reset``, and those
-of ``false_majority`` with an rx_reset or an rx_sclk stop, also set the rx_sclk
-phase (``+rx_offset``, in ns after bx_clk, 3.1 by default).
+``partial_first``, ``false_reset``, ``drift_reset``, ``join_reset``,
+``stop_reset`` and ``stale_places``, and those of ``false_majority`` with an
+rx_reset or an rx_sclk stop, also set the rx_sclk phase (``+rx_offset``, in ns
+after bx_clk, 3.1 by default).
 
-=================== ============================================================= ==============
-Scenario            Arguments                                                     ``+rx_offset``
-=================== ============================================================= ==============
-``false_near_dead`` ``+false_cycle=37 +failures=2``                               1.16
-``false_near_dead`` ``+false_cycle=44 +failures=4``                               4.36
-``false_return``    ``+false_layers=4 +false_offset=21 +gap=5``                   1.26
-``false_return``    ``+false_layers=3 +false_offset=7 +gap=5``                    3.75
-``false_return``    ``+false_layers=4 +false_offset=-21 +gap=5 +order_seed=2``    2.82
-``grown_reset``     ``+drift_ns=-3.9 +rx_shift=-1``                               0.25
-``grown_reset``     ``+drift_ns=3.9 +rx_shift=1``                                 0.25
-``false_majority``  ``+false_cycle=37 +rx_reset_slots=3``                         7.52
-``false_majority``  ``+false_cycle=42 +rx_reset_slots=0``                         3.13
-``false_majority``  ``+false_cycle=43 +rx_stop_ns=100``                           7.27
-``false_majority``  ``+false_cycle=37 +rx_stop_ns=100``                           2.10
-``early_failed``    ``+main_cycle=41 +late=5 +failures=3 +fail_wait=300``         3.20
-``early_failed``    ``+main_cycle=39 +late=5 +failures=3 +fail_wait=300``         1.80
-``pair_moved``      ``+late=2``                                                   0.0
-``pair_moved``      ``+late=3``                                                   4.10
-``false_several``   ``+false_cycle=33 +fail_wait=10``                             1.46
-``false_several``   ``+false_cycle=47 +fail_wait=10``                             5.72
-``late_join``       ``+main_cycle=38 +late=-2 +join_slots=7.0``                   7.55
-``late_join``       ``+first_layers=3 +main_cycle=38 +late=-2 +join_slots=7.0``   5.73
-``partial_first``   ``+first_layers=4 +late=2``                                   1.0, 5.0
-``partial_first``   ``+first_layers=4 +late=3``                                   1.0, 5.0
-``partial_first``   ``+first_layers=4 +late=1``                                   1.0
-``partial_first``   ``+first_layers=4 +late=2 +main_cycle=39 +loss_ns=3000``      5.0
-``partial_first``   ``+first_layers=4 +late=2 +main_cycle=41 +loss_ns=3000``      1.0
-``partial_first``   ``+first_layers=4 +late=3 +main_cycle=41 +loss_ns=3000``      5.0
-``partial_first``   ``+first_layers=10 +late=2``                                  1.0
-``partial_first``   ``+first_layers=10 +late=2 +main_cycle=41 +loss_ns=3000``     5.0
-``false_reset``     ``+false_cycle=33 +reset_slots=2``                            1.0
-``false_reset``     ``+false_cycle=38 +reset_slots=5``                            5.0
-``false_reset``     ``+false_cycle=18 +reset_slots=3 +loss_ns=3000``              1.0
-``drift_reset``     ``+drift_ns=-3.9 +rx_shift=-1``                               0.25
-``drift_reset``     ``+drift_ns=3.9 +rx_shift=1 +loss_ns=3000``                   0.25
-``drift_reset``     ``+relock_first +false_cycle=33 +drift_ns=3.9 +rx_shift=1``   0.25
-``drift_reset``     ``+relock_first +false_cycle=19 +drift_ns=-3.9 +rx_shift=-1`` 5.0
-=================== ============================================================= ==============
+=================== ========================================================================================= ==============
+Scenario            Arguments                                                                                 ``+rx_offset``
+=================== ========================================================================================= ==============
+``false_near_dead`` ``+false_cycle=37 +failures=2``                                                           1.16
+``false_near_dead`` ``+false_cycle=44 +failures=4``                                                           4.36
+``false_return``    ``+false_layers=4 +false_offset=21 +gap=5``                                               1.26
+``false_return``    ``+false_layers=3 +false_offset=7 +gap=5``                                                3.75
+``false_return``    ``+false_layers=4 +false_offset=-21 +gap=5 +order_seed=2``                                2.82
+``grown_reset``     ``+drift_ns=-3.9 +rx_shift=-1``                                                           0.25
+``grown_reset``     ``+drift_ns=3.9 +rx_shift=1``                                                             0.25
+``false_majority``  ``+false_cycle=37 +rx_reset_slots=3``                                                     7.52
+``false_majority``  ``+false_cycle=42 +rx_reset_slots=0``                                                     3.13
+``false_majority``  ``+false_cycle=43 +rx_stop_ns=100``                                                       7.27
+``false_majority``  ``+false_cycle=37 +rx_stop_ns=100``                                                       2.10
+``early_failed``    ``+main_cycle=41 +late=5 +failures=3 +fail_wait=300``                                     3.20
+``early_failed``    ``+main_cycle=39 +late=5 +failures=3 +fail_wait=300``                                     1.80
+``pair_moved``      ``+late=2``                                                                               0.0
+``pair_moved``      ``+late=3``                                                                               4.10
+``false_several``   ``+false_cycle=33 +fail_wait=10``                                                         1.46
+``false_several``   ``+false_cycle=47 +fail_wait=10``                                                         5.72
+``late_join``       ``+main_cycle=38 +late=-2 +join_slots=7.0``                                               7.55
+``late_join``       ``+first_layers=3 +main_cycle=38 +late=-2 +join_slots=7.0``                               5.73
+``partial_first``   ``+first_layers=4 +late=2``                                                               1.0, 5.0
+``partial_first``   ``+first_layers=4 +late=3``                                                               1.0, 5.0
+``partial_first``   ``+first_layers=4 +late=1``                                                               1.0
+``partial_first``   ``+first_layers=4 +late=2 +main_cycle=39 +loss_ns=3000``                                  5.0
+``partial_first``   ``+first_layers=4 +late=2 +main_cycle=41 +loss_ns=3000``                                  1.0
+``partial_first``   ``+first_layers=4 +late=3 +main_cycle=41 +loss_ns=3000``                                  5.0
+``partial_first``   ``+first_layers=10 +late=2``                                                              1.0
+``partial_first``   ``+first_layers=10 +late=2 +main_cycle=41 +loss_ns=3000``                                 5.0
+``false_reset``     ``+false_cycle=33 +reset_slots=2``                                                        1.0
+``false_reset``     ``+false_cycle=38 +reset_slots=5``                                                        5.0
+``false_reset``     ``+false_cycle=18 +reset_slots=3 +loss_ns=3000``                                          1.0
+``drift_reset``     ``+drift_ns=-3.9 +rx_shift=-1``                                                           0.25
+``drift_reset``     ``+drift_ns=3.9 +rx_shift=1 +loss_ns=3000``                                               0.25
+``drift_reset``     ``+relock_first +false_cycle=33 +drift_ns=3.9 +rx_shift=1``                               0.25
+``drift_reset``     ``+relock_first +false_cycle=19 +drift_ns=-3.9 +rx_shift=-1``                             5.0
+``join_reset``      ``+late=2``                                                                               0.25
+``join_reset``      ``+late=2 +loss_ns=3000``                                                                 0.25
+``join_reset``      ``+late=2 +restart_ns=-1``                                                                0.25
+``join_reset``      ``+join_first +late=2``                                                                   0.25
+``join_reset``      ``+join_first +late=2 +loss_ns=3000``                                                     5.5
+``join_reset``      ``+late=4``                                                                               2.5
+``join_reset``      ``+join_first +late=5``                                                                   0.25
+``stop_reset``      ``+drift_ns=-3.9 +rx_shift=-1 +rx_stop_ns=600``                                           0.25
+``stop_reset``      ``+drift_ns=-3.9 +rx_shift=-1 +rx_stop_ns=600 +loss_ns=400 +loss_reset +rx_reset_ns=100`` 0.25
+``stop_reset``      ``+drift_ns=3.9 +rx_shift=1 +rx_stop_ns=600``                                             4.0
+``stale_places``    ``+false_cycle=42 +drift_ns=-3.9 +rx_shift=-1``                                           0.25
+``stale_places``    ``+false_cycle=42 +drift_ns=-3.9 +rx_shift=-1 +loss_ns=3000``                             1.2
+=================== ========================================================================================= ==============
 
 ============================================================== ====================================================================
 Check                                                          Rule
 ============================================================== ====================================================================
-phase acquired                                                 within 40 slots of the start and of the bx_reset release or the return of ``bx_clock_present``, and in ``late_join`` within 60 slots of the join
+phase acquired                                                 within 40 slots of the start and of the bx_reset release or the return of ``bx_clock_present``, and in ``late_join`` within 60 slots of the join, in ``join_reset`` without a restart within 40 slots of the join, and in ``stop_reset`` within 40 slots of the return of the layers
 event number, LINK_START n                                     one check per ``LINK_START``: every link strobe after the acquisition carries the bench's count at its event edge, in both PLL B cases
 acquired link strobes in both PLL B cases                      at least 3 such strobes for every ``LINK_START`` in each case
 link strobe placed from its event edge                         every link strobe from one slot after the acquisition lies at the place of an event edge
@@ -771,22 +803,25 @@ event number 0 while the phase is not acquired                 every link strobe
 tx_enable rises at the fourth tx strobe after phase_acquired   low in the first three tx strobes after the acquisition, high from the fourth, and rising only in a strobe cycle (a strobe within three tx_sclk cycles of the acquisition may count as the first or not, because the level crosses two or three flip-flops)
 tx_enable low while phase_acquired is low                      low from 4.5 tx_sclk cycles after the drop
 latency register nonzero after the first acquisition           every bx_clk edge from the first acquisition on, through the bx_reset
-phase_acquired held through relocks                            ``spread``, ``spread_drift``, ``false_alone``, ``pause``, ``spread_return``, ``false_pair``, ``spread_failed_relock``, ``minority_moved``, ``most_drifted``, ``false_return``, ``early_failed`` and ``pair_moved``, every bx_clk edge after the acquisition. In ``partial_reset``, ``partial_reset_dead``, ``grown_reset`` and ``drift_reset`` up to the bx_reset or the loss, in ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead`` up to the return of the false layers (the seventh in ``false_near_stagger``) and again from the new placement, and in ``false_majority`` with an rx_reset or an rx_sclk stop and in ``false_several`` from the new placement
+phase_acquired held through relocks                            ``spread``, ``spread_drift``, ``false_alone``, ``pause``, ``spread_return``, ``false_pair``, ``spread_failed_relock``, ``minority_moved``, ``most_drifted``, ``false_return``, ``early_failed`` and ``pair_moved``, every bx_clk edge after the acquisition. In ``partial_reset``, ``partial_reset_dead``, ``grown_reset``, ``drift_reset``, ``stop_reset`` and ``stale_places`` up to the bx_reset or the loss (the marker before the stop in ``stop_reset``), in ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead`` up to the return of the false layers (the seventh in ``false_near_stagger``) and again from the new placement, and in ``false_majority`` with an rx_reset or an rx_sclk stop and in ``false_several`` from the new placement
 event edge fixed through relocks                               the same scenarios and spans, every event edge within 10 ps of the first, modulo 600 ns
-event edge placed from the true frames                         at the end, h of 3 to 5, and the edge 2.75 to 5.75 rx_sclk cycles after the arrival and h - 0.25 to h + 0.75 cycles after it. In ``false_majority`` and ``false_majority_failed`` the acquisition must have been taken after the layers returned, in ``false_majority_failures`` after the false layers left, in ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead`` after they returned (the seventh in ``false_near_stagger``), and in ``false_several`` after the last false layer left. In ``late_join`` the arrival is that of all 14 layers, the majority edge of the nine that join. In ``partial_first`` and ``false_reset`` the acquisition must have been taken after the restart, and ``partial_first`` with ``+first_layers=4 +late=1`` and ``drift_reset`` leave the check out. Runs with ``+rx_shift`` or ``+drift_ns`` leave this check out, because they move the arrival against an edge that must stay where it is
+event edge placed from the true frames                         at the end, h of 3 to 5, and the edge 2.75 to 5.75 rx_sclk cycles after the arrival and h - 0.25 to h + 0.75 cycles after it. In ``false_majority`` and ``false_majority_failed`` the acquisition must have been taken after the layers returned, in ``false_majority_failures`` after the false layers left, in ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead`` after they returned (the seventh in ``false_near_stagger``), and in ``false_several`` after the last false layer left. In ``late_join`` the arrival is that of all 14 layers, the majority edge of the nine that join, and so it is in ``join_reset``, where with a restart the acquisition must have been taken after it. In ``partial_first`` and ``false_reset`` the acquisition must have been taken after the restart, and ``partial_first`` with ``+first_layers=4 +late=1`` and ``drift_reset`` leave the check out. Runs with ``+rx_shift`` or ``+drift_ns`` leave this check out, because they move the arrival against an edge that must stay where it is
 latency register reads the design figure                       at the end, ``OUTPUT_BX + floor((h + ARRIVAL_RX) / 3) + 1`` with 89 and 78
-event edge placed from the true frames within the bound        ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead``, placed as above within 19 slots of the return of the false layers (the seventh in ``false_near_stagger``), ``false_majority`` with an rx_reset within 23 slots of the return and with an rx_sclk stop within 20, ``false_several`` within 283 slots of the time the last false layer left, and ``drift_reset`` with ``+relock_first`` within 19 slots of the return
+event edge placed from the true frames within the bound        ``false_near_failed``, ``false_near_stagger`` and ``false_near_dead``, placed as above within 19 slots of the return of the false layers (the seventh in ``false_near_stagger``), ``false_majority`` with an rx_reset within 23 slots of the return and with an rx_sclk stop within 20, ``false_several`` within 283 slots of the time the last false layer left, and ``drift_reset`` with ``+relock_first`` and ``stale_places`` within 19 slots of the return
 no acquisition from a partial group                            phase_acquired low on every bx_clk edge from the bx_reset release until the return of the whole group in ``partial_reset`` with ``+away_slots`` 40 and 150 and in ``partial_reset_dead`` with ``+fail_wait=270``, until 252 slots after the stop or the failures in ``partial_reset`` with ``+away_slots=300`` and in ``failed_reset``, and until 255 slots after the stop in ``partial_reset_dead`` with ``+fail_wait=100``
 acquired once the whole group is back                          within 12 slots of the return in ``partial_reset`` with ``+away_slots`` 40 and 150, and in ``partial_reset_dead`` with ``+fail_wait=270``, where the whole group is the 13 live layers
 acquired from a steady part after the bound                    within 268 slots of the stop or the first failure in ``partial_reset`` with ``+away_slots=300``, ``failed_reset`` and ``flaky_reset``, and within 272 slots of the stop in ``partial_reset_dead`` with ``+fail_wait=100``
-event edge back at its place before the reset                  ``partial_reset``, ``partial_reset_dead``, ``failed_reset``, ``flaky_reset``, ``grown_reset``, ``drift_reset`` and ``partial_first`` with ``+first_layers=10`` or ``+late=1``, every event edge while the phase is acquired after the bx_reset within 10 ps of the last one before the layers stopped or failed (before the bx_reset or the loss in ``grown_reset``, ``drift_reset`` and ``partial_first``), modulo 600 ns. With ``+away_slots=300`` it applies from 20 slots after the ten return, because the four alone may take the edge a crossing late
+event edge back at its place before the reset                  ``partial_reset``, ``partial_reset_dead``, ``failed_reset``, ``flaky_reset``, ``grown_reset``, ``drift_reset``, ``stop_reset``, ``stale_places`` and ``partial_first`` with ``+first_layers=10`` or ``+late=1``, every event edge while the phase is acquired after the bx_reset within 10 ps of the last one before the layers stopped or failed (before the bx_reset or the loss in ``grown_reset``, ``drift_reset``, ``stale_places`` and ``partial_first``, and before the stop in ``stop_reset``), modulo 600 ns. With ``+away_slots=300`` it applies from 20 slots after the ten return, because the four alone may take the edge a crossing late
 stored distance kept through the reset                         the same scenarios, h at the end equal to h before the layers stopped or failed (before the bx_reset in ``grown_reset``)
 latency register kept through the reset                        the same, for ``latency_bx``
 edge placed at the first acquisition after the restart         ``partial_first`` and ``false_reset``, two slots after the first rise of ``phase_acquired`` after the bx_reset or the loss the phase is still acquired from that rise and the edge lies as in "event edge placed from the true frames", so no later measurement took h again
 restart before the phase is taken again                        ``false_reset``, at the bx_reset or the loss ``phase_acquired`` is high and last rose before the false layers came back
-event edge kept against the arrival                            ``drift_reset``, the distance of the event edge from the arrival at the end within 10 ps of its value just before the bx_reset or the loss
+event edge kept against the arrival                            ``drift_reset``, ``stop_reset`` and ``stale_places``, the distance of the event edge from the arrival at the end within 10 ps of its value just before the bx_reset or the loss
 layers join during the first acquisition                       ``late_join``, h already stored from the first layers and ``phase_acquired`` still low when the others lock
-scenario arguments in range                                    ``partial_reset_dead``, the failed layer among 0 to 9, ``+away_slots`` below 255, and ``+fail_wait`` at least 264 or at most 248, so that the whole group has been lowered, or has not, by the time the ten stop. ``false_near_dead``, ``+failures`` of 1 to 4, so that the false layers that relock are at least half of their own group. ``false_return``, ``+false_layers`` of 1 to 6, fewer than half of the whole group, and a false cycle other than 40 within the frame. ``early_failed``, ``+failures`` of 1 to 4, so that both steps fall among the ten early layers and some of them are left. ``late_join``, ``+first_layers`` of 1 to 6, so that the layers that join are most of the 14. ``partial_first``, ``+first_layers`` of 4 or 10 and ``+late`` of 1 to 3
+layers join in the measured event                              ``join_reset``, when the bx_clk domain sees the measurement acknowledged, its group before the arrival holds the five first layers and its own group all 14, with the phase acquired, or with ``+join_first`` before h is stored
+h stored without a shift while most layers read as moved       ``stale_places``, once the edge is placed from the true frames, h was last stored after the false layers came back, the count has not been shifted since they came back, and more than half of the layers read as moved when h was stored
+drifted edge beyond the reach of a fresh h                     ``stale_places``, just before the bx_reset or the loss the edge lies more than 5.75 rx_sclk cycles after the arrival, so a fresh h would move it
+scenario arguments in range                                    ``partial_reset_dead``, the failed layer among 0 to 9, ``+away_slots`` below 255, and ``+fail_wait`` at least 264 or at most 248, so that the whole group has been lowered, or has not, by the time the ten stop. ``false_near_dead``, ``+failures`` of 1 to 4, so that the false layers that relock are at least half of their own group. ``false_return``, ``+false_layers`` of 1 to 6, fewer than half of the whole group, and a false cycle other than 40 within the frame. ``early_failed``, ``+failures`` of 1 to 4, so that both steps fall among the ten early layers and some of them are left. ``late_join``, ``+first_layers`` of 1 to 6, so that the layers that join are most of the 14. ``partial_first``, ``+first_layers`` of 4 or 10 and ``+late`` of 1 to 3. ``join_reset``, ``+late`` of 2 or more and within the frame, because layers one cycle from the first ones pass for drift. ``stop_reset``, ``+rx_stop_ns`` above 50, so that the restart falls inside the stop
 ============================================================== ====================================================================
 
 The bounds are in slots of 600 ns and follow from the acquisition rules
@@ -933,6 +968,68 @@ Run                                                  Checks that fail on the uni
 
 The argument checks of ``false_near_dead`` and ``false_return`` were seen to
 fail on ``+failures=5``, ``+false_layers=7`` and ``+false_offset=40``.
+
+The runs of ``join_reset`` and ``stop_reset`` check two rules of the present
+unit. It keeps the layers that stored h only when the majority edge of the
+measurement's own group lies within a cycle of its arrival, and it clears the
+places at the first marker after a bx_reset or a loss of the bunch clock
+whatever spacing was counted. The unit before those rules fails each of these
+runs except the one without a restart, as below, and passes every other run of
+the list. In every ``join_reset`` run of the list the present unit ends with
+the h and the edge that the same run gives without the restart
+(``+restart_ns=-1``). One such run is in the list and four more were run
+outside it, and the unit before passes all five with the same figures.
+
+============================================================ ==========================================================================
+Run                                                          Checks that fail on the unit before
+============================================================ ==========================================================================
+``join_reset``, acquired, bx_reset                           placed from the true frames, with h 5 and the edge 5.97 rx_sclk cycles
+                                                             after the arrival, where the present unit ends with h 3 and 2.97
+``join_reset``, acquired, loss                               the same
+``join_reset +join_first``, bx_reset                         the same
+``join_reset +join_first``, loss, rx_sclk at 5.5 ns          the same, with h 4 and the edge 5.34 cycles after the arrival (h 5)
+``join_reset +late=4``                                       the same, with h 4 and the edge 3.70 cycles after the arrival (h 3)
+``join_reset +join_first +late=5``                           the same, with h 5 and the edge 5.97 cycles after the arrival (h 3)
+``stop_reset``, 8.07 ns earlier, bx_reset                    event edge back at its place (20 of 20 edges bad, 25 ns early), stored
+                                                             distance kept (h 3 after the reset, 5 before) and event edge kept
+                                                             against the arrival (2.94 cycles, 5.94 before)
+``stop_reset``, 8.07 ns earlier, loss, bx_reset and rx_reset the same
+``stop_reset``, 8.07 ns later, bx_reset                      stored distance kept (h 3 after the reset, 4 before)
+============================================================ ==========================================================================
+
+``stale_places`` covers the clear of the places at the first request after h
+is stored, which no other run of the list needs. Both units pass it. A copy of
+the present unit that never clears the places there, which is not kept, fails
+both of its runs and passes the other 100 timing unit runs. At the bx_reset or
+the loss the nine relocked layers still read as moved against their places on
+the false frames, so the first group after it takes h afresh. That copy ends
+with h 3 and the edge 2.94 and 2.82 rx_sclk cycles after the arrival, against
+h 5 and 5.94 and 5.82 before, and fails the checks of the edge back at its
+place (20 of 20 edges bad, 25 ns early), of h kept and of the edge kept against
+the arrival. The run needs false frames that give h 3 one candidate before true
+frames that give h 5. With the true frames in cycle 40 this holds for rx_sclk
+phases up to about 1.8 ns. At 2.0 ns the drift leaves the edge 5.73 cycles
+after the arrival, where a fresh h takes the same edge, and the check of the
+drifted edge fails. With ``+false_cycle=33`` the new h needs a shift, which
+clears the places anyway, and the check of the store without a shift fails.
+
+Besides the runs of the target, 116 more runs of the three scenarios passed on
+the present unit:
+
+* ``join_reset`` at rx_sclk phases of 0.25, 1.0, 2.5, 4.0, 5.5, 7.0 and 8.0 ns,
+  acquired and in the first acquisition, 2, 4 and 5 cycles late, with a
+  bx_reset and with a loss (84 runs)
+* ``stop_reset`` at 0.25, 1.0, 2.5, 4.0, 5.5 and 7.0 ns, drifted either way,
+  with a bx_reset and with the loss, bx_reset and rx_reset (24 runs)
+* ``stale_places`` at 0, 0.5, 1.0 and 1.5 ns with a bx_reset and with a loss
+  (8 runs)
+
+The unit before fails all 108 runs of ``join_reset`` and ``stop_reset``, and
+the copy without the clear at the request fails all eight of ``stale_places``.
+The check that the layers join in the measured event was seen to fail on a
+copy of the bench that joins them one marker later, which is not kept, and the
+argument checks of ``join_reset`` and ``stop_reset`` on ``+late=1`` and on a
+run without ``+rx_stop_ns``.
 
 ``bunch_gap_tb`` runs ``bunch_gap_monitor`` alone. Its eth_clk is 100 ppm
 fast, so the sampling phase sweeps across the bunch clock, and every edge of

@@ -327,12 +327,9 @@ after a bx reset or a loss of the bunch clock clears them whatever spacing
 was counted, because rx_sclk may have stopped while the marker moved. A layer that relocks at other frames
 after either is therefore seen to have moved. A completion more than 71
 cycles after the last marker, while the markers are absent, is not compared
-with its place. The layers seen to have moved by the last marker with a
-regular spacing (71 or 72 cycles) before the places are cleared count as
-moved until an edge has been placed again, so a move seen before a bx reset
-or a loss of the bunch clock still counts after it. Moves seen only in the
-slot that the bx reset or the loss ends are not kept, because rx_sclk may
-have stopped in it and its completions then were counted short. Every place is
+with its place. The layers seen to have moved when the places are cleared
+count as moved until an edge has been placed again, so a move seen before a
+bx reset or a loss of the bunch clock still counts after it. Every place is
 also cleared when the next measurement is asked for after ``h`` has been
 stored, because a move counts against the arrival that ``h`` was taken from.
 Each measurement returns how many layers of its own group have moved, the
@@ -456,6 +453,12 @@ from the register:
   than three, because the wide reach then confirms the false edge;
 * a stop of rx_sclk that hides a whole marker after false layers have
   taken the phase, because it clears the places before they relock;
+* layers that complete right after a stop of rx_sclk in the slot that a bx
+  reset or a loss of the bunch clock ends, because their completions are
+  counted short and read as moves, and the re-acquisition then takes ``h``
+  afresh. The receivers never complete a frame in that slot, because after
+  a stop every layer fails its events until it has relocked (Link
+  receivers), so this is a case of the unit alone;
 * an acquisition taken from part of the layers after 256 slots, when the
   whole group that returns has completions more than four cycles from its
   arrival and none of its layers has moved, because such a group does not

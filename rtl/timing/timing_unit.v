@@ -585,17 +585,12 @@ module timing_unit #(
     reg [3:0]  moved_total;
     reg        marker_moved;
     reg        marker_moved_later;
-    reg        marker_regular = 1'b0;
-    reg [13:0] moved_settled = 14'd0;
     reg        places_forget = 1'b0;
 
     // Layers seen to have moved when the places are forgotten, kept until
     // the bx_clk domain places an edge again. Until then they count as
     // moved, so that a move seen before a bx reset or a loss of the bunch
-    // clock still takes the distance afresh after it. Only moves seen by the
-    // last marker of regular spacing are kept, because rx_sclk may have
-    // stopped in the slot that the bx reset ended, and then the completions
-    // of that slot were counted short.
+    // clock still takes the distance afresh after it.
     (* async_reg = "true" *) reg [1:0] known_rx = 2'b00;
     (* async_reg = "true" *) reg [1:0] restart_rx = 2'b00;
     reg        restart_seen = 1'b0;
@@ -611,8 +606,8 @@ module timing_unit #(
             restart_pending <= 1'b0;
         if (known_rx[1])
             moved_kept <= 14'd0;
-        else if (marker_moved_later)
-            moved_kept <= moved_kept | moved_settled;
+        else if (marker_moved || marker_moved_later)
+            moved_kept <= moved_kept | layer_moved;
     end
     wire [13:0] moved_any = layer_moved | moved_kept;
 
@@ -627,9 +622,6 @@ module timing_unit #(
     always @(posedge rx_sclk) begin
         marker_moved <= marker_rx && (since_marker > 7'd71 || restart_pending);
         marker_moved_later <= marker_moved;
-        marker_regular <= marker_rx && (since_marker == 7'd70 || since_marker == 7'd71) && !restart_pending;
-        if (marker_regular)
-            moved_settled <= layer_moved;
         group_mask <= group_first ? done_rx : group_mask | done_rx;
         done_late <= done_rx;
         done_at <= since_marker;
