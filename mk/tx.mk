@@ -122,6 +122,18 @@ TIMING_UNIT_RUNS := \
 	"timing_unit_tb +scenario=drift_reset +drift_ns=3.9 +rx_shift=1 +rx_offset=0.25 +loss_ns=3000" \
 	"timing_unit_tb +scenario=drift_reset +relock_first +false_cycle=33 +drift_ns=3.9 +rx_shift=1 +rx_offset=0.25" \
 	"timing_unit_tb +scenario=drift_reset +relock_first +false_cycle=19 +drift_ns=-3.9 +rx_shift=-1 +rx_offset=5.0 +loss_ns=3000" \
+	"timing_unit_tb +scenario=join_reset +late=2 +rx_offset=0.25" \
+	"timing_unit_tb +scenario=join_reset +late=2 +rx_offset=0.25 +loss_ns=3000" \
+	"timing_unit_tb +scenario=join_reset +late=2 +rx_offset=0.25 +restart_ns=-1" \
+	"timing_unit_tb +scenario=join_reset +join_first +late=2 +rx_offset=0.25" \
+	"timing_unit_tb +scenario=join_reset +join_first +late=2 +rx_offset=5.5 +loss_ns=3000" \
+	"timing_unit_tb +scenario=join_reset +late=4 +rx_offset=2.5" \
+	"timing_unit_tb +scenario=join_reset +join_first +late=5 +rx_offset=0.25" \
+	"timing_unit_tb +scenario=stop_reset +drift_ns=-3.9 +rx_shift=-1 +rx_stop_ns=600 +rx_offset=0.25" \
+	"timing_unit_tb +scenario=stop_reset +drift_ns=-3.9 +rx_shift=-1 +rx_stop_ns=600 +loss_ns=400 +loss_reset +rx_reset_ns=100 +rx_offset=0.25" \
+	"timing_unit_tb +scenario=stop_reset +drift_ns=3.9 +rx_shift=1 +rx_stop_ns=600 +rx_offset=4.0" \
+	"timing_unit_tb +scenario=stale_places +false_cycle=42 +drift_ns=-3.9 +rx_shift=-1 +rx_offset=0.25" \
+	"timing_unit_tb +scenario=stale_places +false_cycle=42 +drift_ns=-3.9 +rx_shift=-1 +rx_offset=1.2 +loss_ns=3000" \
 	"bunch_gap_tb +duty=36" \
 	"bunch_gap_tb +duty=64"
 

@@ -591,17 +591,23 @@ module timing_unit_tb;
         end
     endtask
 
-    // bx reset, or a loss of the bunch clock for +loss_ns
+    // bx reset, or a loss of the bunch clock for +loss_ns, with bx_reset
+    // held through the loss as well when +loss_reset is given
     real loss_ns;
     real restart_at;
+    reg  loss_reset;
 
     task restart_bunch;
         begin
             restart_at = $realtime;
             if (loss_ns > 0.0) begin
                 bx_clock_present = 0;
+                if (loss_reset)
+                    bx_reset = 1;
                 #(loss_ns);
                 bx_clock_present = 1;
+                if (loss_reset)
+                    @(posedge bx_clk) bx_reset <= 0;
             end else
                 pulse_bx_reset;
         end
@@ -715,6 +721,43 @@ module timing_unit_tb;
     real shrink_at;
     reg  first_four;
     reg  expect_kept;
+    reg  join_first;
+    real join_at;
+    real restart_ns;
+    real rx_reset_ns;
+    real stop_at;
+    reg  relock_first;
+
+    // rx_sclk drifted by +drift_ns in eight steps, two slots apart, and
+    // with +rx_shift moved half a cycle the same way in a stop of 100 ns
+    task drift_steps;
+        integer step;
+        begin
+            for (step = 1; step <= 8; step = step + 1) begin
+                drift_to(drift_ns * step / 8.0);
+                wait_slots(2);
+            end
+            if (rx_shift != 0) begin
+                rx_stop_start = $realtime + SLOT;
+                rx_stop_end = rx_stop_start + 100.0;
+                rx_stop_shift = rx_shift * RX / 2.0;
+                wait_slots(5);
+            end
+        end
+    endtask
+
+    // last store of the distance and the layers then read as moved, and
+    // the last shift of the count
+    real    store_at = -1.0;
+    integer moved_at_store = 0;
+    real    shift_at = -1.0;
+    always @(units[0].timing.held_toggle) begin
+        store_at = $realtime;
+        moved_at_store = $countones(units[0].timing.layer_moved);
+    end
+    always @(posedge bx_clk)
+        if (units[0].timing.shift_apply)
+            shift_at = $realtime;
 
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
@@ -768,6 +811,12 @@ module timing_unit_tb;
             first_layers = 5;
         if (!$value$plusargs("loss_ns=%f", loss_ns))
             loss_ns = 0.0;
+        loss_reset = $test$plusargs("loss_reset");
+        join_first = $test$plusargs("join_first");
+        if (!$value$plusargs("restart_ns=%f", restart_ns))
+            restart_ns = 1000.0;
+        if (!$value$plusargs("rx_reset_ns=%f", rx_reset_ns))
+            rx_reset_ns = -1.0;
 
         // In partial_first the distance is kept after the restart when the
         // first layers complete within one cycle of the majority of all 14.
@@ -1315,16 +1364,7 @@ module timing_unit_tb;
             wait_acquired(40);
             hold_phase;
             wait_slots(10);
-            for (i = 1; i <= 8; i = i + 1) begin
-                drift_to(drift_ns * i / 8.0);
-                wait_slots(2);
-            end
-            if (rx_shift != 0) begin
-                rx_stop_start = $realtime + SLOT;
-                rx_stop_end = rx_stop_start + 100.0;
-                rx_stop_shift = rx_shift * RX / 2.0;
-                wait_slots(5);
-            end
+            drift_steps;
             wait_slots(15);
             keep_figures;
             release_phase;
@@ -1487,11 +1527,25 @@ module timing_unit_tb;
         // stay. With +relock_first layers 0 to 8 first take the phase at
         // +false_cycle and relock in cycle 40, so the drift starts from a
         // re-acquisition in which most layers were seen to move.
-        end else if (scenario == "drift_reset") begin
-            if ($test$plusargs("relock_first"))
+        //
+        // stale_places relocks first, from false frames two cycles after the
+        // true ones. With h 3 from them the true frames give h 5 on the same
+        // event edge, so h is stored afresh without a shift, and the layers
+        // still read as moved against their places on the false frames. Only
+        // the clear at the next request sets the places again. Without it
+        // most layers would still count as moved after the bx reset, and the
+        // first group would take h afresh from the drifted arrival, one
+        // crossing from the kept edge.
+        end else if (scenario == "drift_reset" || scenario == "stale_places") begin
+            relock_first = $test$plusargs("relock_first") || scenario == "stale_places";
+            if (scenario == "stale_places") begin
+                declare("h stored without a shift while most layers read as moved");
+                declare("drifted edge beyond the reach of a fresh h");
+            end
+            if (relock_first)
                 set_layers(0, 8, false_cycle);
             wait_acquired(40);
-            if ($test$plusargs("relock_first")) begin
+            if (relock_first) begin
                 wait_slots(20);
                 set_layers(0, 8, -1);
                 wait_slots(10);
@@ -1499,24 +1553,118 @@ module timing_unit_tb;
                 relock_at = $realtime;
                 wait_placed(relock_at, PLACE_SLOTS);
             end
+            if (scenario == "stale_places") begin
+                check("h stored without a shift while most layers read as moved",
+                      store_at > relock_at && shift_at < relock_at && 2 * moved_at_store > LAYERS,
+                      $sformatf("h stored at %0.2f ns with %0d layers moved, last shift at %0.2f ns, relock at %0.2f ns",
+                                store_at, moved_at_store, shift_at, relock_at));
+                $display("%0.2f ns: h %0d stored with %0d layers moved", store_at,
+                         units[0].timing.held_distance, moved_at_store);
+            end
             hold_phase;
             wait_slots(10);
-            for (i = 1; i <= 8; i = i + 1) begin
-                drift_to(drift_ns * i / 8.0);
-                wait_slots(2);
-            end
-            if (rx_shift != 0) begin
-                rx_stop_start = $realtime + SLOT;
-                rx_stop_end = rx_stop_start + 100.0;
-                rx_stop_shift = rx_shift * RX / 2.0;
+            drift_steps;
+            wait_slots(15);
+            keep_figures;
+            keep_arrival_edge;
+            // A first acquisition puts the edge at most 5.75 cycles after the
+            // arrival, so from here a fresh h would move it.
+            if (scenario == "stale_places")
+                check("drifted edge beyond the reach of a fresh h", arrival_edge_before / RX > GUARD_RX + 2.75 + 0.01,
+                      $sformatf("edge %0.3f rx cycles after the arrival", arrival_edge_before / RX));
+            release_phase;
+            restart_bunch;
+            home_edge = edge_before;
+            wait_acquired(40);
+            wait_slots(20);
+            check_figures;
+            check_arrival_edge;
+            final_place(-1.0);
+
+        // Layers 9 to 13 complete in +main_cycle and take the phase alone.
+        // Layers 0 to 8 join +late cycles later in the event that the next
+        // measurement takes while the phase is acquired, or with +join_first
+        // in that of the first measurement. A bx reset, or a loss of the
+        // bunch clock with +loss_ns, follows +restart_ns after the bx_clk
+        // domain sees that measurement acknowledged, or none when it is
+        // negative. The edge must end where a first acquisition from all 14
+        // places it.
+        end else if (scenario == "join_reset") begin
+            check("scenario arguments in range", late >= 2 && main_cycle + late < FRAME,
+                  $sformatf("+late=%0d +main_cycle=%0d", late, main_cycle));
+            declare("layers join in the measured event");
+            set_layers(0, 8, -1);
+            set_layers(9, 13, main_cycle);
+            arrival_cycle = main_cycle + late;
+            if (!join_first) begin
+                wait_acquired(40);
                 wait_slots(5);
             end
+
+            // joined from the marker that the measurement waits for
+            @(posedge units[0].timing.request_rx[1]);
+            @(posedge units[0].timing.marker_rx);
+            set_layers(0, 8, main_cycle + late);
+            join_at = $realtime;
+            $display("%0.2f ns: layers 0 to 8 join in cycle %0d", join_at, main_cycle + late);
+            @(posedge units[0].timing.ack_bx[1]);
+            check("layers join in the measured event",
+                  units[0].timing.measure_group == 5 && units[0].timing.measure_after == LAYERS
+                  && (join_first ? !units[0].timing.held_valid : phase_acquired),
+                  $sformatf("group before %0d, own group %0d, h stored %b, phase_acquired %b",
+                            units[0].timing.measure_group, units[0].timing.measure_after,
+                            units[0].timing.held_valid, phase_acquired));
+
+            restart_at = -1.0;
+            if (restart_ns >= 0.0) begin
+                #(restart_ns);
+                restart_bunch;
+            end
+            wait_acquired(40);
+            wait_slots(30);
+            final_place(restart_at);
+
+        // All 14 layers in cycle 40, and rx_sclk drifted and moved as in
+        // drift_reset. rx_sclk then stops for +rx_stop_ns from 50 ns after a
+        // marker, and a bx reset, or a loss of the bunch clock with +loss_ns,
+        // comes 50 ns into the stop. With +loss_reset bx_reset is held through
+        // the loss, and with +rx_reset_ns an rx_reset follows that long after
+        // the restart begins. The layers fail from the stop for +absent_slots,
+        // as the receivers do until they have relocked, and come back in
+        // cycle 40. h, the register and the edge must stay.
+        end else if (scenario == "stop_reset") begin
+            check("scenario arguments in range", rx_stop_ns > 50.0, $sformatf("+rx_stop_ns=%0.1f", rx_stop_ns));
+            wait_acquired(40);
+            hold_phase;
+            wait_slots(10);
+            drift_steps;
             wait_slots(15);
             keep_figures;
             keep_arrival_edge;
             release_phase;
-            restart_bunch;
+
+            @(posedge units[0].timing.marker_rx);
+            #(50.0);
+            stop_at = $realtime;
+            rx_stop_start = stop_at;
+            rx_stop_end = stop_at + rx_stop_ns;
+            set_layers(0, LAYERS - 1, -1);
+            $display("%0.2f ns: rx_sclk stopped until %0.2f ns", stop_at, rx_stop_end);
+            fork
+                begin
+                    #(50.0);
+                    restart_bunch;
+                end
+                if (rx_reset_ns >= 0.0) begin
+                    #(50.0 + rx_reset_ns);
+                    pulse_rx_reset;
+                end
+            join
             home_edge = edge_before;
+
+            wait_until(stop_at + absent_slots * SLOT);
+            set_layers(0, LAYERS - 1, 40);
+            $display("%0.2f ns: every layer back in cycle 40", $realtime);
             wait_acquired(40);
             wait_slots(20);
             check_figures;
