@@ -339,6 +339,7 @@ tx_reset alone                                                             none 
 No unknown control output after reset                                      tb-fourstate                               passing
 Timing unit strobes, event number and tx_enable for every LINK_START       timing-unit                                passing
 Event phase back at the true frames after a false majority                 timing-unit, tb-system-calibration         passing
+Event phase after a restart that follows a partial or false acquisition    timing-unit, tb-system-phase               passing
 Missing bunch clock edges seen as a gap, none on a clean clock             timing-unit                                passing
 Every output frame equal to the model, with truncations                    tb-system                                  passing
 Latency L constant and within 3.0 us, in every phase case (R5)             tb-system, tb-system-calibration           passing
@@ -1285,6 +1286,13 @@ Target                         Run                                              
                                the same                                                              72       1 and 1
                                ``false_272``, bx reset after 24 frames                               48       0 and 0
                                ``false_273``, bx reset after 24 frames                               48       1 and 1
+                               CI case, four layers 10.25 ns after the others take the first         72       0 and 0
+                               acquisition alone, bx reset 4 us after the first candidate of the
+                               others, bx reset after 24 frames
+                               the same                                                              72       1 and 1
+                               the same with a bunch clock loss of 500 ns 1.5 us after the           72       0 and 0
+                               candidate in place of the first bx reset
+                               the same                                                              72       1 and 1
 ``tb-system-planted``          one short run per planted fault, listed below                         16 or 64 drawn at random
 ============================== ===================================================================== ======== ================
 
@@ -1396,7 +1404,8 @@ release of the core reset.
 Event phase
 ~~~~~~~~~~~
 
-``make tb-system-phase`` has four runs, which go side by side. The first two
+``make tb-system-phase`` has eight runs, which go side by side four at a
+time. The first two
 take the event phase again while only part of the layers deliver. Layers 0 to
 3 are sent 10 ns after the others (``+late_layers=000F
 +late_layers_ns=10.0``), with the link phase at 2.35 ns and the pair skew cut
@@ -1422,13 +1431,33 @@ layer's own CRC field, so ``make_calibration.cpp`` also solves for those CRC
 bits. The false frames are then about four rx_sclk cycles ahead of the true
 ones.
 
+The last four runs take the first acquisition from part of the layers and
+then restart it. Layers 0, 3, 6 and 9 send their first marker bit 12.40 ns
+after the bunch clock edge and the other ten 2.15 ns after it
+(``+late_layers=0249 +late_layers_ns=10.25``, pair skew 0.05 ns, no drift).
+With ``+hold_configuration`` run control keeps the configuration state until
+every layer has locked and the phase is acquired, and with
+``+blank_marker_layers=3DB6`` the ten early layers send 0x00 in place of both
+marker bytes until three events after the first acquisition, which the four
+late layers therefore take alone. Their majority edge lies two rx_sclk
+cycles after that of all 14. Once the markers are back, run control makes a
+bx reset 4 us after the first candidate offset of an early pair
+(``+candidate_bx_reset_ns=4000``, bits 0 and 8 written, then bit 0 alone
+100 ns later), or the bunch clock stops for 500 ns from 1.5 us after it
+(``+candidate_bunch_loss_ns=1500 +bunch_loss_ns=500``), so that the first
+measurement after it sees the early layers in the majority. The run starts
+once all 14 layers are locked, and a second bx reset comes after 24 frames.
+Every one of the 72 frames must leave at L 117 with ``latency_bx`` at 117.
+On the design before the stored layers were kept with the distance (commit
+5c01092) all four runs left every frame at L 116 with the register at 117.
+
 Checks
 ~~~~~~
 
 ===================================================== ===================================================================================
 Check                                                 Rule
 ===================================================== ===================================================================================
-case complete                                         frames, pair frames, 14 geometry tables, electron table and registers read, every frame with its marker
+case complete                                         frames, pair frames, 14 geometry tables, electron table and registers read, every frame with its marker, and every table file opened (a missing one no longer loads as zeros)
 register bus answers                                  identifier ``0x43414C4F`` and run control in the configuration state
 tables loaded without error                           every one of the 25,600 table writes completes without ``reg_error``
 tables read back                                      6 cells of every layer and 13 electron entries read back as written
@@ -1474,6 +1503,13 @@ latency equals the design figure                      every compared frame has t
 latency register at the design figure                 every compared frame, the timing unit's ``latency_bx`` equals ``+design_latency``
 CRC burst layers lost their lock and relocked         once every pair is locked again, the relock counters of all burst layers and of no other layer have stepped since the burst began
 frames compared after the burst layers returned       at least 16 frames compared for events sent from two events after the burst layers locked again
+outputs idle in the configuration state               with ``+hold_configuration``, clock and data low every 10 ns until run control leaves the configuration state
+first acquisition in the configuration state          with ``+blank_marker_layers``, status bit 2 set and ``latency_bx`` at ``+design_latency`` while only the layers outside the mask are locked
+candidate offset after the markers return             a pair of a blanked layer shows a non-zero candidate offset (pair status bits 24 to 16) after its markers return
+bx reset from the first candidate as planned          run control written with bits 0 and 8 ``+candidate_bx_reset_ns`` after that candidate, then with bit 0 alone ``+candidate_bx_reset_hold_ns`` later
+bunch clock loss from the first candidate as planned  the bunch clock stops ``+candidate_bunch_loss_ns`` after that candidate for ``+bunch_loss_ns``
+every layer locks and the phase is acquired again     after the restart, every pair locked and status bit 2 set before run control leaves the configuration state
+outputs idle while the phase is taken again           clock and data low every 10 ns from the restart until status bit 2 is set again
 configuration state left while the core is in reset   early exit: the identifier reads back, status shows the core domain in reset, and run control bit 0 is cleared and reads back, all without an error
 table check runs after the core reset                 early exit: status bit 7 seen within 150 us after the bunch clock starts
 run starts or is refused after the table check        early exit: status bit 8, or bits 0 and 9, once bit 7 has cleared, at least 35.87 us after the last release of the core reset

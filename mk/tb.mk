@@ -439,11 +439,39 @@ tb-system-calibration: $(TB_SYSTEM_BIN) tb-calibration-cases
 TB_PHASE_SPLIT := +case=$(TB_SYSTEM_CASES)/ci +events=72 +links_after_configuration +design_latency=117 \
 	+link_seed=3 +link_start_phase=47 +link_phase=2.35 +link_skew=0.1 +link_drift=0.05 \
 	+late_layers=000F +late_layers_ns=10.0 +crc_burst_layers=3FF0 +bx_reset_after=24
-TB_PHASE_RUNS := split0 split1 false272 false273
+
+# Four more runs join ten layers after a first acquisition from the other
+# four. Layers 0, 3, 6 and 9 send their first marker bit 12.40 ns after the
+# bunch clock edge and the others 2.15 ns after it, with a pair skew of
+# 0.05 ns and no drift, so every pair lies inside the exact window. Run
+# control holds the configuration state, and the ten early layers send 0x00
+# in place of both marker bytes until the phase is acquired, which it then is
+# from the four late layers alone. Their majority edge lies two rx_sclk
+# cycles after that of all 14. The markers then return, and a bx reset 4 us
+# after the first candidate offset of an early pair, or a loss of the bunch
+# clock for 500 ns from 1.5 us after it, lets the first measurement after it
+# find the early layers in the majority. That measurement must take the
+# distance afresh, because the distance kept from the four late layers would
+# send every frame at L 116. Link seed 3 and a start 1,247 ns after an event
+# boundary (47 ns into an event) make five early layers lock within 0.6 us of
+# each other, which gives the bx reset a range of 3.5 to 4.5 us after the
+# candidate in both CLKDIVF phases. The run starts once all 14 layers have
+# locked and has a second bx reset after 24 frames.
+TB_PHASE_JOIN := +case=$(TB_SYSTEM_CASES)/ci +events=72 +links_after_configuration +design_latency=117 \
+	+link_seed=3 +link_start_phase=1247 +link_phase=2.15 +link_skew=0.05 +link_drift=0 +late_layers=0249 \
+	+late_layers_ns=10.25 +blank_marker_layers=3DB6 +hold_configuration +bx_reset_after=24
+TB_PHASE_JOIN_RESET := $(TB_PHASE_JOIN) +candidate_bx_reset_ns=4000 +candidate_bx_reset_hold_ns=100
+TB_PHASE_JOIN_LOSS := $(TB_PHASE_JOIN) +candidate_bunch_loss_ns=1500 +bunch_loss_ns=500
+
+TB_PHASE_RUNS := split0 split1 false272 false273 joinreset0 joinreset1 joinloss0 joinloss1
 TB_PHASE_ARGS_split0 := $(TB_PHASE_SPLIT) +pll_phase=0 +clkdivf_phase=0
 TB_PHASE_ARGS_split1 := $(TB_PHASE_SPLIT) +pll_phase=1 +clkdivf_phase=1
 TB_PHASE_ARGS_false272 := +case=tests/cases/calibration/false_272 $(TB_CALIBRATION_RUN) +pll_phase=0 +clkdivf_phase=0
 TB_PHASE_ARGS_false273 := +case=tests/cases/calibration/false_273 $(TB_CALIBRATION_RUN) +pll_phase=1 +clkdivf_phase=1
+TB_PHASE_ARGS_joinreset0 := $(TB_PHASE_JOIN_RESET) +pll_phase=0 +clkdivf_phase=0
+TB_PHASE_ARGS_joinreset1 := $(TB_PHASE_JOIN_RESET) +pll_phase=1 +clkdivf_phase=1
+TB_PHASE_ARGS_joinloss0 := $(TB_PHASE_JOIN_LOSS) +pll_phase=0 +clkdivf_phase=0
+TB_PHASE_ARGS_joinloss1 := $(TB_PHASE_JOIN_LOSS) +pll_phase=1 +clkdivf_phase=1
 
 .PHONY: tb-system-phase
 
@@ -459,5 +487,5 @@ tb-system-phase: $(TB_SYSTEM_BIN) $(TB_SYSTEM_CASES)/ci/frames.hex
 	@for run in $(TB_PHASE_RUNS); do \
 	    cat $(TB_BUILD)/tb-system-phase-$$run.latency >> $(TB_BUILD)/tb-system-phase.latency 2>/dev/null; \
 	    if [ -f $(TB_BUILD)/tb-system-phase-$$run.failed ]; then echo $$run >> $(TB_BUILD)/tb-system-phase.failed; fi; done
-	$(call tb_system_latency,tb-system-phase,4)
+	$(call tb_system_latency,tb-system-phase,8)
 	$(call tb_result,tb-system-phase)

@@ -72,6 +72,11 @@ module link_driver #(
     reg [PAIRS/2-1:0] late_layers = 0;
     real    late_ns = 0.0;
 
+    // Layers of the set send 0x00 in place of both marker bytes up to and
+    // including sent event blank_marker_last.
+    reg [PAIRS/2-1:0] blank_marker_layers = 0;
+    integer blank_marker_last = 1 << 30;
+
     // The lanes start once the testbench has set its hooks and raised go.
     reg ready = 1'b0;
     reg go = 1'b0;
@@ -92,6 +97,7 @@ module link_driver #(
         if ($value$plusargs("link_drift=%f", link_drift)) ;
         if ($value$plusargs("late_layers=%h", late_layers)) ;
         if ($value$plusargs("late_layers_ns=%f", late_ns)) ;
+        if ($value$plusargs("blank_marker_layers=%h", blank_marker_layers)) ;
         for (index = 0; index < PAIRS; index = index + 1) begin
             marker_off_first[index] = -1;
             marker_off_last[index] = -2;
@@ -186,6 +192,8 @@ module link_driver #(
                 frame[0] = ~frame[0];
             if (e >= marker_off_first[p] && e <= marker_off_last[p])
                 frame[FRAME_BITS-1 -: 8] = ~frame[FRAME_BITS-1 -: 8];
+            if (blank_marker_layers[layer] && e <= blank_marker_last)
+                frame[FRAME_BITS-1 -: 8] = 8'h00;
             pair_frame = frame;
         end
     endfunction

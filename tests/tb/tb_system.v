@@ -85,6 +85,10 @@ module tb_system;
     integer failed_layer = -1;
     integer failed_after = 1;
     bit failed_random;
+    bit hold_configuration;
+    real candidate_bx_reset_ns = -1.0;
+    real candidate_bx_reset_hold_ns = 100.0;
+    real candidate_bunch_loss_ns = -1.0;
     reg settings_read = 1'b0;
 
     task read_settings;
@@ -103,6 +107,10 @@ module tb_system;
             failed_random = $test$plusargs("layer_fail_random");
             if ($value$plusargs("crc_burst_layers=%h", crc_burst_layers)) ;
             if ($value$plusargs("crc_burst_events=%d", crc_burst_events)) ;
+            hold_configuration = $test$plusargs("hold_configuration");
+            if ($value$plusargs("candidate_bx_reset_ns=%f", candidate_bx_reset_ns)) ;
+            if ($value$plusargs("candidate_bx_reset_hold_ns=%f", candidate_bx_reset_hold_ns)) ;
+            if ($value$plusargs("candidate_bunch_loss_ns=%f", candidate_bunch_loss_ns)) ;
 
             // planted faults, to see the checks fail
             if ($value$plusargs("plant_register_offset=%d", register_offset)) ;
@@ -136,6 +144,7 @@ module tb_system;
     integer cone_radius = -1;
     integer seed_threshold = -1;
     integer case_events = 0;
+    integer tables_opened = 0;
 
     task read_config;
         integer file, fields;
@@ -194,6 +203,7 @@ module tb_system;
                 file = $fopen(name, "r");
                 if (file != 0) begin
                     $fclose(file);
+                    tables_opened = tables_opened + 1;
                     for (i = 0; i < CELLS; i = i + 1)
                         geometry_layer[i] = 80'hx;
                     $readmemh(name, geometry_layer);
@@ -206,6 +216,7 @@ module tb_system;
             file = $fopen({case_folder, "/", electron_file}, "r");
             if (file != 0) begin
                 $fclose(file);
+                tables_opened = tables_opened + 1;
                 $readmemh({case_folder, "/", electron_file}, electron);
             end
             $display("case %s: %0d events, cone radius %0d, seed threshold %0d, geometry %s, electron %s",
@@ -216,7 +227,9 @@ module tb_system;
     function bit case_complete;
         integer i;
         begin
-            case_complete = case_events > 0 && cone_radius >= 0 && seed_threshold >= 0;
+            // A two-state simulator reads an entry never loaded as 0 and not
+            // X, so the files opened tell a missing table.
+            case_complete = case_events > 0 && cone_radius >= 0 && seed_threshold >= 0 && tables_opened == LAYERS + 1;
             for (i = 0; i < LAYERS * CELLS; i = i + 1)
                 if (^geometry[i] === 1'bx)
                     case_complete = 1'b0;
@@ -350,7 +363,14 @@ module tb_system;
             check("cone radius and seed threshold set", bad == 0,
                   $sformatf("%0d of 4 accesses failed or read back wrong", bad));
 
-            // leave the configuration state
+            if (!hold_configuration)
+                leave_configuration();
+        end
+    endtask
+
+    task leave_configuration;
+        bit error;
+        begin
             register_write(control_address, {31'd0, stay_in_configuration}, error);
             check("configuration state left", !error, "run control write failed");
             config_done_time = $realtime;
@@ -912,10 +932,16 @@ module tb_system;
     // While the bunch clock is lost and until the phase is acquired again,
     // the output pairs idle. The check starts 1 us into the loss, which
     // leaves the monitor and the PLL time to see it.
+    // A bx reset after the loss drops the phase as well, with the frame on
+    // the wire cut a few cycles later, so the check ends there.
     integer idle_samples = 0;
+    real reset_after_loss = -1.0;
+    always @(posedge dut.bx_reset)
+        if (loss_end > 0.0 && $realtime > loss_end && reset_after_loss < 0.0)
+            reset_after_loss = $realtime;
     always #10.0
         if (loss_start > 0.0 && $realtime > (idle_from_start ? loss_start - 1000.0 : loss_start + 1000.0) &&
-                ($realtime < loss_end || !dut.phase_acquired)) begin
+                ($realtime < loss_end || (!dut.phase_acquired && reset_after_loss < 0.0))) begin
             idle_samples = idle_samples + 1;
             check("outputs idle while the bunch clock is lost", tx_clk_out === 1'b0 && tx_data === 6'd0,
                   $sformatf("clock %b data %b", tx_clk_out, tx_data));
@@ -1658,6 +1684,169 @@ module tb_system;
         end
     endtask
 
+    // ------------------------------------------------ configuration held
+
+    // With +hold_configuration run control stays in the configuration state
+    // after the tables are loaded, until every pair has locked and the phase
+    // has been acquired. The layers of +blank_marker_layers (link driver)
+    // send no marker until the first acquisition, which therefore comes from
+    // the other layers alone, and send it again from the third event after.
+    // A bx reset (+candidate_bx_reset_ns) or a loss of the bunch clock
+    // (+candidate_bunch_loss_ns, as long as +bunch_loss_ns) is placed that
+    // long after the first candidate offset that one of their pairs shows.
+    localparam real HOLD_LIMIT_NS = 250000.0;
+    real hold_start = -1.0;
+    real candidate_time = -1.0;
+    real bx_reset_fall = -1.0;
+
+    always @(negedge dut.bx_reset)
+        bx_reset_fall = $realtime;
+
+    always #10.0
+        if (hold_start > 0.0 && config_done_time < 0.0)
+            check("outputs idle in the configuration state", tx_clk_out === 1'b0 && tx_data === 6'd0,
+                  $sformatf("clock %b data %b", tx_clk_out, tx_data));
+
+    // Once the run has started, a drop of the phase must idle the outputs
+    // until it is acquired again. The framer sees the drop within a few
+    // tx_sclk cycles and cuts the frame on the wire, so the check starts
+    // 100 ns after it.
+    always #10.0
+        if (hold_start > 0.0 && config_done_time > 0.0 && dut.phase_acquired === 1'b0 && phase_drop > config_done_time &&
+                $realtime > phase_drop + 100.0)
+            check("outputs idle while the phase is taken again", tx_clk_out === 1'b0 && tx_data === 6'd0,
+                  $sformatf("clock %b data %b, phase dropped at %0.1f ns", tx_clk_out, tx_data, phase_drop));
+
+    function integer locked_pairs(input reg [LAYERS-1:0] layers);
+        integer p;
+        begin
+            locked_pairs = 0;
+            for (p = 0; p < PAIRS; p = p + 1)
+                if (layers[p / 2])
+                    locked_pairs = locked_pairs + (dut.pair_status[32 * p] === 1'b1);
+        end
+    endfunction
+
+    function bit latency_as_designed(input integer figure);
+        latency_as_designed = design_latency >= 0 ? figure == design_latency : figure > 0;
+    endfunction
+
+    task hold_sequence;
+        reg [31:0] status;
+        reg [LAYERS-1:0] blanked, others;
+        reg [8:0] offsets [0:PAIRS-1];
+        bit error, release_error;
+        integer p, found, first_marker;
+        real limit, planned;
+        begin
+            hold_start = $realtime;
+            blanked = driver.blank_marker_layers;
+            others = ~blanked;
+            declare("outputs idle in the configuration state");
+            declare("first acquisition in the configuration state");
+            declare("every layer locks and the phase is acquired again");
+            if (blanked != 0)
+                declare("candidate offset after the markers return");
+            if (candidate_bx_reset_ns >= 0.0)
+                declare("bx reset from the first candidate as planned");
+            if (candidate_bunch_loss_ns >= 0.0)
+                declare("bunch clock loss from the first candidate as planned");
+
+            // first acquisition, from the layers that send their markers
+            limit = $realtime + HOLD_LIMIT_NS;
+            while (dut.phase_acquired !== 1'b1 && $realtime < limit)
+                #100.0;
+            register_read(32'h0000_0008, status, error);
+            read_timing_registers();
+            check("first acquisition in the configuration state",
+                  !error && status[2] && !status[8] && latency_as_designed(latency_register) &&
+                  locked_pairs(others) == 2 * $countones(others) && locked_pairs(blanked) == 0,
+                  $sformatf("status %h error %b, latency register %0d, %0d of %0d pairs with markers locked, %0d of the others",
+                            status, error, latency_register, locked_pairs(others), 2 * $countones(others),
+                            locked_pairs(blanked)));
+            $display("%0.1f ns: first acquisition, status %h, %0d pairs locked", $realtime, status, locked_pairs(others));
+
+            // markers back, then the first candidate of their pairs
+            if (blanked != 0) begin
+                first_marker = $rtoi(($realtime - driver.link_phase) / EVENT_NS) + 3;
+                driver.blank_marker_last = first_marker - 1;
+                if (driver.event_time(first_marker) > $realtime)
+                    #(driver.event_time(first_marker) - $realtime);
+                for (p = 0; p < PAIRS; p = p + 1)
+                    offsets[p] = dut.pair_status[32 * p + 16 +: 9];
+                $display("%0.1f ns: markers of layers %b sent from sent event %0d on, pair offsets%s", $realtime, blanked,
+                         first_marker, pair_offsets());
+                found = -1;
+                limit = $realtime + HOLD_LIMIT_NS;
+                while (found < 0 && $realtime < limit) begin
+                    #2.0;
+                    for (p = 0; p < PAIRS; p = p + 1)
+                        if (found < 0 && blanked[p / 2] && dut.pair_status[32 * p + 16 +: 9] != 9'd0 &&
+                                dut.pair_status[32 * p + 16 +: 9] != offsets[p])
+                            found = p;
+                end
+                candidate_time = $realtime;
+                check("candidate offset after the markers return", found >= 0,
+                      $sformatf("no pair of layers %b showed a new candidate offset in %0.1f us", blanked,
+                                HOLD_LIMIT_NS / 1000.0));
+                if (found >= 0)
+                    $display("%0.1f ns: pair %0d shows candidate offset %0d, %0d pairs locked", $realtime, found,
+                             dut.pair_status[32 * found + 16 +: 9], locked_pairs({LAYERS{1'b1}}));
+
+                // A run control write takes effect 4 ns after the second
+                // falling edge of eth_clk from here, so it lands within 8 ns
+                // of the plan.
+                if (candidate_bx_reset_ns >= 0.0 && found >= 0) begin
+                    planned = candidate_time + candidate_bx_reset_ns;
+                    while ($realtime < planned - 12.0)
+                        @(negedge eth_clk);
+                    register_write(32'h0000_0004, 32'h0000_0101, error);
+                    #(candidate_bx_reset_hold_ns);
+                    register_write(32'h0000_0004, 32'h0000_0001, release_error);
+                    while (dut.bx_reset !== 1'b0 && $realtime < planned + candidate_bx_reset_hold_ns + 1000.0)
+                        #1.0;
+                    check("bx reset from the first candidate as planned",
+                          !error && !release_error && bx_reset_rise >= planned - 10.0 && bx_reset_rise <= planned + 10.0 &&
+                          bx_reset_fall > bx_reset_rise,
+                          $sformatf("asserted %0.1f ns after the candidate, released %0.1f ns later, planned %0.1f, errors %b %b",
+                                    bx_reset_rise - candidate_time, bx_reset_fall - bx_reset_rise, candidate_bx_reset_ns,
+                                    error, release_error));
+                    $display("%0.1f ns: bx reset %0.1f ns after the candidate, %0.1f ns long, %0d pairs locked", $realtime,
+                             bx_reset_rise - candidate_time, bx_reset_fall - bx_reset_rise, locked_pairs({LAYERS{1'b1}}));
+                end
+                if (candidate_bunch_loss_ns >= 0.0 && found >= 0) begin
+                    loss_start = candidate_time + candidate_bunch_loss_ns;
+                    loss_end = loss_start + bunch_loss_ns;
+                    driver.bunch_stop_start = loss_start;
+                    driver.bunch_stop_end = loss_end;
+                    last_phase_reset = loss_start;
+                    #(loss_end + 30.0 - $realtime);
+                    check("bunch clock loss from the first candidate as planned",
+                          edges_between(loss_start, loss_end) == 0 && edges_between(loss_start - 26.0, loss_start) >= 1 &&
+                          edges_between(loss_end, loss_end + 30.0) >= 1,
+                          $sformatf("%0d rising edges from %0.1f to %0.1f ns", edges_between(loss_start, loss_end), loss_start,
+                                    loss_end));
+                    $display("%0.1f ns: bunch clock lost from %0.1f to %0.1f ns, %0.1f ns after the candidate, %0d pairs locked",
+                             $realtime, loss_start, loss_end, candidate_bunch_loss_ns, locked_pairs({LAYERS{1'b1}}));
+                end
+            end
+
+            // every layer locked and the phase acquired again
+            limit = $realtime + HOLD_LIMIT_NS;
+            while ((unlocked_pairs() != 0 || dut.phase_acquired !== 1'b1) && $realtime < limit)
+                #100.0;
+            #2000.0;
+            register_read(32'h0000_0008, status, error);
+            read_timing_registers();
+            check("every layer locks and the phase is acquired again",
+                  !error && status[2] && !status[8] && unlocked_pairs() == 0 && latency_as_designed(latency_register),
+                  $sformatf("status %h error %b, %0d pairs unlocked, latency register %0d", status, error, unlocked_pairs(),
+                            latency_register));
+            $display("%0.1f ns: every layer locked, status %h, pair offsets%s", $realtime, status, pair_offsets());
+            leave_configuration();
+        end
+    endtask
+
     // ------------------------------------------ early configuration exit
 
     // Run control leaves the configuration state while the bunch clock, and
@@ -1777,7 +1966,7 @@ module tb_system;
             declare("latency equals the latency register");
         declare("one frame per event, none dropped");
         declare("all wanted events compared");
-        if (bunch_loss_after >= 0) begin
+        if (bunch_loss_after >= 0 || candidate_bunch_loss_ns >= 0.0) begin
             declare("outputs idle while the bunch clock is lost");
             declare("frames resume after the bunch clock loss");
         end
@@ -1794,6 +1983,8 @@ module tb_system;
         end
         if (disturbed(BX_RESET))
             declare("latency register keeps its figure after a bx reset");
+        if (hold_configuration && disturbed(BX_RESET))
+            declare("outputs idle while the phase is taken again");
         if (disturbed(LINK_GAP)) begin
             declare("link gap as planned");
             declare("layers relock after a link gap");
@@ -1837,6 +2028,8 @@ module tb_system;
 
         configure();
         driver.go = 1'b1;
+        if (hold_configuration)
+            hold_sequence();
         check_run_started();
 
         // links locked, phase acquired
@@ -1903,7 +2096,7 @@ module tb_system;
             check("all wanted events compared", frames_compared >= events_wanted,
                   $sformatf("%0d of %0d events compared", frames_compared, events_wanted));
             count_frames();
-            if (bunch_loss_after >= 0)
+            if (bunch_loss_after >= 0 || candidate_bunch_loss_ns >= 0.0)
                 check("frames resume after the bunch clock loss", frames_after_loss >= 8,
                       $sformatf("%0d frames compared after the loss", frames_after_loss));
             if (pll_b_unlock_after >= 0)
