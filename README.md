@@ -64,7 +64,7 @@ Each figure below comes from a run record in `runs/`, made on the RTL of the
 commit that added or last changed that record (`git log -- runs/NAME.md`), or
 from the make target named, run at the commit that the row names or else at
 the commit that changed this file last. The RTL last changed in commit
-4e91467, in the timing unit alone. Rows that name an earlier commit were not
+54ea0a8, in the timing unit alone, and is the same as at commit a09cee8. Rows that name an earlier commit were not
 run again on it.
 
 ### Met
@@ -73,32 +73,32 @@ run again on it.
 |---|---|---|
 | Pins, banks and I/O standards | 97 ports on 134 pins, bank rules checked, fails on eight broken copies | `runs/top-pack.md` |
 | Clock constraints | every FREQUENCY line equal to the clock plan computed from the PLL and divider settings of the RTL; the pack fails when nextpnr overrides a derived clock | `make top-pincheck top-pack`, `runs/constraint-checks.md` |
-| Pack on LFE5U-85F CABGA756 | every pin, 3 PLLs, 3 ECLKSYNCB, 2 CLKDIVF, 28 DELAYF and IDDRX2F, 7 ODDRX2F accepted; 176 of 208 EBR, 84 of 156 MULT18, 70,586 of 83,640 FF (`make top-pack` in CI at commit 23088ae) | `make top-pack`, `runs/top-full-pnr.md` |
+| Pack on LFE5U-85F CABGA756 | every pin, 3 PLLs, 3 ECLKSYNCB, 2 CLKDIVF, 28 DELAYF and IDDRX2F, 7 ODDRX2F accepted; 176 of 208 EBR, 84 of 156 MULT18, 70,734 of 83,640 FF (`make top-pack` in CI at commit f666c34) | `make top-pack`, `runs/top-full-pnr.md` |
 | PLL B reference from PLL A | routed in the development place and route | `runs/top-pack.md` |
 | I/O ring placed and routed, grade 8 | every clock met, rx_sclk 120.9 MHz at 120 (development run with `--timing-allow-fail`, seed 1, trigger path absent) | `runs/top-dev-pnr.md` |
 | Bit-exact model | 32 hand-worked tests, a second implementation in Python, 24 planted faults caught | `make model-test`, `make model-mutants` |
 | Cell order from the front end | a layer out of order or with a repeated address is emptied and flagged; reviewed (specification, Design review, fourth review) and checked in the model, the clusterer's testbenches and the system testbench | `make unit-cluster cluster-smoke tb-system` |
 | Register slice protocol | Murphi model, 93,687 states, no error | `make model` |
-| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock, with four layers that the cell rules reject, and 96 of 96 across a link reset, a core and link reset, bunch clock gaps of two and three periods and two bx resets, the event number counting slots through every reset that keeps the phase; two runs with three stops of the input links each, 133 and 143 frames, those with lost layers flagged and emptied and the rest as in the model (`make tb-system`, in CI at commit 23088ae); 3,000 heavy events back to back at one per 600 ns, every frame bit for bit, and four more phase, fault, gap and reset runs, latency 117 crossings in every run (`make tb-system-long` on a clean clone of commit cae58e8, 27 min 27 s) | `make tb-system`, `make tb-system-long` |
-| Latency | 117 crossings on every event, equal to the latency register, after gaps of the bunch clock and bx resets too; first input bit to bit 0 plus the 16 ns output delay checked on every frame against 3,000 ns, 2,936.9 to 2,944.7 ns measured (`make tb-system` in CI at commit 23088ae), 2,963.9 ns at the worst arrival phase | `make tb-system`, specification, Latency |
-| Event phase | after a calibration with false frames on 9 of 14 layers (260 and 202 bits after the true markers) the phase is taken again at the true frames, L 117 equal to the register, also after a bx reset and with a correctly locked layer failed for good; stops of the forwarded clock and data of 90 to 150 ns at input phases of 2.2 and 12.4 ns keep the phase, the event number count and L 117 on every frame; spread layers with a stop and a new rx CLKDIVF phase, relocks and one or two false layers left alone leave it alone; a missing bunch clock edge counts as a loss; with layers 10 ns apart and a bx reset while ten of them fail their CRC, on both rx CLKDIVF phases, and after calibrations with false frames 16 and 15 bits before the true ones, L and register 117 on every frame (`make tb-system-phase`, 4 runs, commit 4e91467); 75 runs of the timing unit alone; reviewed (Design review, fifth to seventh reviews) | `make tb-system tb-system-calibration tb-system-phase timing-unit`, `runs/event-phase.md` |
+| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock, with four layers that the cell rules reject, and 96 of 96 across a link reset, a core and link reset, bunch clock gaps of two and three periods and two bx resets, the event number counting slots through every reset that keeps the phase; two runs with three stops of the input links each, 133 and 143 frames, those with lost layers flagged and emptied and the rest as in the model (`make tb-system`, in CI at commit f666c34); 3,000 heavy events back to back at one per 600 ns, every frame bit for bit, and four more phase, fault, gap and reset runs, latency 117 crossings in every run (`make tb-system-long` on a clean clone of commit cae58e8, 27 min 27 s) | `make tb-system`, `make tb-system-long` |
+| Latency | 117 crossings on every event, equal to the latency register, after gaps of the bunch clock and bx resets too; first input bit to bit 0 plus the 16 ns output delay checked on every frame against 3,000 ns, 2,936.9 to 2,944.7 ns measured (`make tb-system` in CI at commit f666c34), 2,963.9 ns at the worst arrival phase | `make tb-system`, specification, Latency |
+| Event phase | after a calibration with false frames on 9 of 14 layers (260 and 202 bits after the true markers) the phase is taken again at the true frames, L 117 equal to the register, also after a bx reset and with a correctly locked layer failed for good; stops of the forwarded clock and data of 90 to 150 ns at input phases of 2.2 and 12.4 ns keep the phase, the event number count and L 117 on every frame; spread layers with a stop and a new rx CLKDIVF phase, relocks and one or two false layers left alone leave it alone; a missing bunch clock edge counts as a loss; with layers 10 ns apart and a bx reset while ten of them fail their CRC, on both rx CLKDIVF phases, and after calibrations with false frames 16 and 15 bits before the true ones, L and register 117 on every frame; after a first acquisition from four layers 10.25 ns later than the other ten, a bx reset or a bunch clock loss while the ten lock and a second bx reset in the run, L and register 117 on all 72 frames of each run on both rx CLKDIVF phases (`make tb-system-phase`, 8 runs, in CI at commit f666c34); 104 runs of the timing unit alone; reviewed (Design review, fifth to eighth reviews) | `make tb-system tb-system-calibration tb-system-phase timing-unit`, `runs/event-phase.md` |
 | Trigger path schedule | every frame word equal to the model in every phase case, every transfer above its need (least 80.0 ns core to link, 37.5 ns link to tx), 13 core and link resets without a wrong frame | `make trigger-smoke` |
 | Register bus | tables written and read back, bad table refused, check restarted after a core reset, every failed request answered with zero data (28 of 28); the board reset clears every error counter and an rx reset keeps them (tb-top, 25 of 25) | `make trigger-registers tb-top top-slice-test` |
 | Link receive path through the real pins | all 28 pairs lock with per-pair skew and drift, streamed cells bit for bit, bad CRC flags only its layer, one pair relocks under traffic, forced false lock recovers; 14 of 14 checks; with frames that begin during the eye searches after random bits with or without the marker, every sampling point within 0.196 ns of the middle of its eye (0.41 ns allowed) and no error after a 600 ps step, 0.256 ns at most over a sweep of 60 such runs | `make tb-rx tb-top`, `runs/rx-ooc.md` |
 | Output framer at its pins | six pairs and clock decoded, marker, CRC and content equal to the model; 12 of 12 checks | `make tb-framer` |
 | Trigger-path units against the model | clusterer, sorter, linker, finalize bit for bit on back-to-back events | `make unit-cluster unit-sort unit-link unit-final` |
 | Framer and finalize, grade 7 | framer 163.5 MHz at 120, finalize 84.1 and 85.0 MHz at 80 | `runs/tx-ooc.md`, `runs/finalize-ooc.md` |
-| Timing unit, grade 7 | every clock a third above its rate on seeds 1 to 8, rx_sclk 170.3 to 190.1 MHz and tx_sclk 274.2 to 310.1 MHz against 160 (`make tx-ooc-clocks` seed 1 on a clean clone of commit 4e91467, and the same flow on seeds 2 to 8) | `make tx-ooc-clocks`, `runs/tx-ooc.md` |
-| Line coverage of the RTL | 96.74% (3,029 of 3,131 lines) under the four tb-system runs and tb-top, against 90% (`make coverage` on the RTL of commit 4e91467) | `make coverage`, `runs/coverage.md` |
+| Timing unit, grade 7 | every clock a third above its rate on seeds 1 to 8, rx_sclk 170.2 to 190.4 MHz and tx_sclk 291.9 to 308.8 MHz against 160 (`make tx-ooc-clocks` seed 1 on a clean clone of commit f666c34, rx_sclk 186.3 and tx_sclk 299.3 MHz, and the same flow on seeds 2 to 8 on the same RTL at commit a09cee8) | `make tx-ooc-clocks`, `runs/tx-ooc.md` |
+| Line coverage of the RTL | 96.84% (3,122 of 3,224 lines) under the four tb-system runs and tb-top, against 90% (`make coverage` on a clean clone of commit 6c1808d) | `make coverage`, `runs/coverage.md` |
 | Clusterer latency | 47 core cycles from the verdict (48 after the last cell, budget 60) | `runs/clusterer-ooc.md` |
 | Planted faults | 5 of 5 caught, one in the LPF and one in its generator's clock table; all 44 plants of the system testbench caught by their checks (`make tb-system-planted` on a clean clone of commit cae58e8, run in four parts side by side) | `make mutants`, `tests/mutations.tsv`, `make tb-system-planted` |
-| CI | `make test` on a clean clone with an empty HOME: 31 passed, 0 failed, 15 min 19 s with four checks at a time (commit 23088ae) | `.ci/run` |
+| CI | `make test` on a clean clone with an empty HOME: 31 passed, 0 failed, 15 min 41 s with four checks at a time (commit f666c34) | `.ci/run` |
 
 ### Open
 
 | What | Best figure | Target | Record |
 |---|---|---|---|
-| Whole image on the device | 123,384 LUT4 (147%) and 70,586 FF (84%) at commit 23088ae, so no placement | about 75,000 LUT4 | `runs/top-full-pnr.md`, specification, Device budget |
+| Whole image on the device | 123,523 LUT4 (147%) and 70,734 FF (84%) at commit f666c34, so no placement | about 75,000 LUT4 | `runs/top-full-pnr.md`, specification, Device budget |
 | Whole-image place and route, every clock | not possible while the image does not fit; development runs of smaller images (clusterers on no layer or on two, 76% to 86% of the logic) did not converge in routing | every clock met on grade 8, then 7 | `runs/top-full-pnr.md` |
 | Linker loop, grade 7 | 61.5 and 59.5 MHz at 17,652 LUT4 (five attempts, the fifth on area) | 80 MHz, about 6,500 LUT4 | `runs/linker-ooc.md` |
 | Clusterer, grade 7 | 123.4 and 119.6 MHz at 3,959 LUT4, 9 EBR (run 39) | 133 MHz, about 1,500 LUT4, 7 EBR | `runs/clusterer-ooc.md` |
@@ -109,7 +109,7 @@ run again on it.
 
 ## Known issues
 
-- The image does not fit the device: 123,384 LUT4 (147%) and 70,586 FF (84%) (`make top-pack` in CI at commit 23088ae, `runs/top-full-pnr.md`).
+- The image does not fit the device: 123,523 LUT4 (147%) and 70,734 FF (84%) (`make top-pack` in CI at commit f666c34, `runs/top-full-pnr.md`).
   It came down from 210% when the front end took over the order of the cells
   and the clusterer, finalize, the sorter and the receivers were made
   smaller. The specification (Device budget) shows why it cannot fit as
@@ -143,21 +143,30 @@ run again on it.
   early (specification, Acquisition).
 - The event phase rules cannot tell apart six cases, each of which can
   leave L one crossing off the register (specification, Acquisition): false
-  frames whose majority edge lies one rx_sclk cycle from the true one; a bx
-  reset or a loss of the bunch clock a few slots after false layers relock,
-  or a stop of rx_sclk that hides a whole marker before they relock;
-  the same between a first acquisition from part of the layers and the
-  arrival of the others; false layers that relock after so many others have
-  failed for good that they are fewer than half of those left; and a whole
-  group spread over more than four cycles that returns after an acquisition
-  from part of the layers. A review bench of the timing unit alone saw five
-  of them in 97 of 2,627 runs, and the bench of `make timing-unit` the sixth
-  with stops of 300 and 500 ns (`runs/event-phase.md`).
+  frames whose majority edge lies one rx_sclk cycle from the true one, and
+  likewise layers one cycle from those of a first acquisition from part of
+  the layers; a bx reset or a loss of the bunch clock after false layers
+  have left their false frames and before half of the group has completed a
+  frame at the true ones; a stop of rx_sclk that hides a whole marker before
+  false layers relock; false layers that relock after so many others have
+  failed for good that they are fewer than half of those left; a whole group
+  spread over more than four cycles that returns after an acquisition from
+  part of the layers; and, in the timing unit alone but not behind the
+  receivers, layers completing right after a stop of rx_sclk in the slot
+  that a bx reset ends. On the committed RTL the six sets of the eighth
+  review's bench (1,314 runs, made to find such cases) fail in 363 runs,
+  each in one of these cases or the 256-slot case below, and in two runs in
+  which the bench's own bx reset meets an event edge at the same instant
+  (`runs/event-phase.md`).
 - A re-acquisition while only part of the layers deliver, after a bx reset
   with some layers failing, waits with the slots idle until all of them
   deliver again, and up to 256 slots (153.6 us) from the last shrink of the
   groups when a layer has failed for good shortly before or fails every
-  other event (specification, Acquisition).
+  other event (specification, Acquisition). After those 256 slots the edge
+  comes from the layers that still deliver, and it lies one crossing from
+  the design figure when their majority edge lies two cycles or more from
+  that of all layers, for example when layers whose completions spread over
+  several cycles fail for good.
 - The bunch gap monitor assumes a bunch clock duty cycle of 36% to 64% and
   an eth_clk below 187.5 MHz. A gap counts as a loss of the bunch clock and
   costs about 18 slots, which idle.

@@ -218,3 +218,25 @@ level never drops while bx_clk runs. `make timing-unit` has scenarios
 aimed at the first four of those paths, and `make tb-system-phase`, which
 coverage does not merge, runs the re-acquisitions after a partial group and
 a false relock.
+
+## With the stored layers
+
+The timing unit gained the stored layers, the kept moves and the edge-lost
+toggle. `make coverage` on a clean clone of commit 6c1808d, whose RTL is
+the committed one, 781 s of runs and report:
+
+| Run | Lines hit | Hit by no other run |
+|---|---|---|
+| tb-system, bunch clock loss and PLL B relock | 3,051 | 0 |
+| tb-system, resets and gaps | 3,061 | 0 |
+| tb-system, link stops at 2.2 ns | 3,099 | 3 |
+| tb-system, link stops at 12.4 ns | 3,088 | 0 |
+| tb-top | 2,976 | 13 |
+| all | 3,122 of 3,224, 96.84% | |
+
+The timing unit is at 92.4% (496 of 537 lines). No run of the target
+takes the distance afresh from a larger group or before the first edge
+after a restart (lines 267 to 270), drops a group that is not whole before
+the acquisition (255 to 258) or lowers the confirmed group by the 256-slot
+rule (254). The runs that reach them are those of `make tb-system-phase`
+and `make timing-unit`, which coverage does not merge.

@@ -165,3 +165,67 @@ runs are not in the target.
 Not covered: the six limits, which the specification (Acquisition) and the
 README's known issues list, and any run of the unit inside the image with
 real ECP5 clocks.
+
+## Restart after an acquisition from part of the layers
+
+After a bx reset or a loss of the bunch clock the first edge came from the
+stored distance `h` whatever layers it had been taken from. With a first
+acquisition from four layers whose majority edge lies two rx_sclk cycles
+after that of all 14, the first group of 14 after the restart placed the
+edge one crossing early for good: L 116 with the register at 117. The rule
+of commit 4e91467 that takes `h` afresh from a larger group needed an edge
+placed since the bx reset, so it never applied there.
+
+A plain fresh take after every restart mended that case but failed the two
+`grown_reset` runs of `make timing-unit`, in which drift and half a cycle of
+rx_sclk across a bx reset must leave `h` alone. The timing unit now keeps
+the layers that stored `h` and, until an edge is placed again, keeps `h`
+only when their majority edge in the group lies within one cycle of its
+arrival and at most half of the group has moved (specification,
+Acquisition). Moves seen before the places are cleared are kept until then,
+completions while the markers are absent are not compared with places, and
+the places are forgotten after a stored `h`.
+
+The first layout of the change missed rx_sclk on two of eight seeds on the
+masked count of the stored layers (`runs/tx-ooc.md`), which is now
+pipelined. The review of the change (Design review, eighth review) found
+two faults on a bench of the unit alone: layers joining in the very event
+that a measurement takes were stored with an arrival that was not theirs
+(I1), and an rx_sclk stop across a bx reset kept the places against a moved
+marker (I2). Both are mended in commit a09cee8. A further change that kept
+only moves seen by a marker of regular spacing passed the review's eight
+drift runs with an rx_sclk stop in the slot of the reset, but lost 18
+restarts of its false-relock set, so it was taken back (commit 54ea0a8).
+Completions right after a stop do not reach the timing unit in the image,
+because the receivers fail every event after a stop until they relock.
+
+| Run | Before (commit 5c01092) | After (RTL of commit a09cee8) |
+|---|---|---|
+| `tb-system-phase` joinreset, CLKDIVF phases 0 and 1 | 31 passed, 2 failed: L 116 on 72 of 72 frames, register 117 | 33 passed, 0 failed: L and register 117 on 72 frames |
+| `tb-system-phase` joinloss, phases 0 and 1 | 33 passed, 2 failed: L 116 on 72 of 72 frames | 35 passed, 0 failed: L and register 117 on 72 frames |
+| `tb-system-phase` split and false runs | 29 passed, 0 failed each | the same |
+| `timing-unit` partial_first and false_reset, 11 runs | 7 fail, 4 with the edge a crossing early and 3 with a stale `h` | pass |
+| `timing-unit` join_reset and stop_reset, 9 runs | (commit d9682b7) 9 fail, `h` and the edge a crossing from the control run | pass |
+| `timing-unit` stale_places, 2 runs | (a copy that never forgets the places) 2 fail | pass |
+| `timing-unit` drift_reset and grown_reset, 6 runs | pass | pass |
+
+On the review bench, the six sets on the committed RTL give the following
+(the design before the change in the last column where it was run).
+
+| Set | Runs | Fail now | Fail on commit 5c01092 |
+|---|---|---|---|
+| late joiners (I1) | 216 | 0 | not run (108 on commit d9682b7) |
+| false relocks, restart at every point | 608 | 295, all in the window of the listed case | 496 |
+| partial first acquisitions | 216 | 48, stored layers one cycle off | 72 |
+| drift, stops, rx_reset, clock loss, repeated resets | 168 | 8, the stop in the slot of the reset | 0 |
+| layers failed for good, 256-slot rule | 27 | 12, as on the design before | 12 |
+| I1 window and I2 stop scan | 79 | 2, the bench's bx reset at the instant of an event edge | 29 |
+
+Of the false relocks, 201 restarts that failed before now pass and none
+that passed fails. `make tb-system`, `tb-system-calibration`,
+`tb-system-phase` (four runs) and `tb-system-long` passed on the RTL of
+commit d9682b7, with the testbench as it then stood in the working tree.
+
+Not covered: a stop of bx_clk itself; metastability at the new crossings;
+the unit inside the image with real ECP5 clocks, because the image does
+not fit.
