@@ -284,10 +284,12 @@ the majority edge of that measurement's own group lies within one cycle of
 its arrival by the rule below. Otherwise no layers are kept. This happens
 when the arrival was taken from pulses that came together while the rest of
 the group came two cycles or more later, as when layers join in the event
-measured. After a bx
-reset or a loss of the bunch clock there is no edge to compare with, and a
-move of the arrival by two cycles cannot be told from drift by one against
-the bunch clock. Until an edge has been placed again, a whole group therefore
+measured.
+
+After a bx reset or a loss of the bunch clock there is no edge to compare
+with, and a move of the arrival by two cycles cannot be told from drift by
+one against the bunch clock. Until an edge has been placed again, a whole
+group therefore
 keeps ``h`` only when both of these hold, and otherwise it stores ``h``
 afresh by the rule of the first acquisition:
 
@@ -333,8 +335,8 @@ bx reset or a loss of the bunch clock still counts after it. Every place is
 also cleared when the next measurement is asked for after ``h`` has been
 stored, because a move counts against the arrival that ``h`` was taken from.
 Each measurement returns how many layers of its own group have moved, the
-layers of its own group, and whether the majority edge of the stored layers
-lies within one cycle of its arrival.
+layers of its own group, and whether the majority edges of the stored layers
+and of its own group lie within one cycle of its arrival.
 
 The sequence is run by the bx_clk domain.
 
