@@ -79,7 +79,7 @@ run again on it.
 | Bit-exact model | 32 hand-worked tests, a second implementation in Python, 24 planted faults caught | `make model-test`, `make model-mutants` |
 | Cell order from the front end | a layer out of order or with a repeated address is emptied and flagged; reviewed (specification, Design review, fourth review) and checked in the model, the clusterer's testbenches and the system testbench | `make unit-cluster cluster-smoke tb-system` |
 | Register slice protocol | Murphi model, 93,687 states, no error | `make model` |
-| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock, with four layers that the cell rules reject, and 96 of 96 across a link reset, a core and link reset, bunch clock gaps of two and three periods and two bx resets, the event number counting slots through every reset that keeps the phase; two runs with three stops of the input links each, 133 and 143 frames, those with lost layers flagged and emptied and the rest as in the model (`make tb-system`, in CI at commit f666c34); 3,000 heavy events back to back at one per 600 ns, every frame bit for bit, and four more phase, fault, gap and reset runs, latency 117 crossings in every run (`make tb-system-long` on a clean clone of commit cae58e8, 27 min 27 s) | `make tb-system`, `make tb-system-long` |
+| Whole image against the model through its pins | 96 of 96 frames bit for bit across a bunch clock loss and a PLL B relock, with four layers that the cell rules reject, and 96 of 96 across a link reset, a core and link reset, bunch clock gaps of two and three periods and two bx resets, the event number counting slots through every reset that keeps the phase; two runs with three stops of the input links each, 133 and 143 frames, those with lost layers flagged and emptied and the rest as in the model (`make tb-system`, in CI at commit f666c34); 3,000 heavy events back to back at one per 600 ns, every frame bit for bit, and four more phase, fault, gap and reset runs, latency 117 crossings and the register 117 in every run (`make tb-system-long` on a clean clone of commit f666c34, 26 min 20 s beside other simulations) | `make tb-system`, `make tb-system-long` |
 | Latency | 117 crossings on every event, equal to the latency register, after gaps of the bunch clock and bx resets too; first input bit to bit 0 plus the 16 ns output delay checked on every frame against 3,000 ns, 2,936.9 to 2,944.7 ns measured (`make tb-system` in CI at commit f666c34), 2,963.9 ns at the worst arrival phase | `make tb-system`, specification, Latency |
 | Event phase | after a calibration with false frames on 9 of 14 layers (260 and 202 bits after the true markers) the phase is taken again at the true frames, L 117 equal to the register, also after a bx reset and with a correctly locked layer failed for good; stops of the forwarded clock and data of 90 to 150 ns at input phases of 2.2 and 12.4 ns keep the phase, the event number count and L 117 on every frame; spread layers with a stop and a new rx CLKDIVF phase, relocks and one or two false layers left alone leave it alone; a missing bunch clock edge counts as a loss; with layers 10 ns apart and a bx reset while ten of them fail their CRC, on both rx CLKDIVF phases, and after calibrations with false frames 16 and 15 bits before the true ones, L and register 117 on every frame; after a first acquisition from four layers 10.25 ns later than the other ten, a bx reset or a bunch clock loss while the ten lock and a second bx reset in the run, L and register 117 on all 72 frames of each run on both rx CLKDIVF phases (`make tb-system-phase`, 8 runs, in CI at commit f666c34); 104 runs of the timing unit alone; reviewed (Design review, fifth to eighth reviews) | `make tb-system tb-system-calibration tb-system-phase timing-unit`, `runs/event-phase.md` |
 | Trigger path schedule | every frame word equal to the model in every phase case, every transfer above its need (least 80.0 ns core to link, 37.5 ns link to tx), 13 core and link resets without a wrong frame | `make trigger-smoke` |
@@ -91,7 +91,7 @@ run again on it.
 | Timing unit, grade 7 | every clock a third above its rate on seeds 1 to 8, rx_sclk 170.2 to 190.4 MHz and tx_sclk 291.9 to 308.8 MHz against 160 (`make tx-ooc-clocks` seed 1 on a clean clone of commit f666c34, rx_sclk 186.3 and tx_sclk 299.3 MHz, and the same flow on seeds 2 to 8 on the same RTL at commit a09cee8) | `make tx-ooc-clocks`, `runs/tx-ooc.md` |
 | Line coverage of the RTL | 96.84% (3,122 of 3,224 lines) under the four tb-system runs and tb-top, against 90% (`make coverage` on a clean clone of commit 6c1808d) | `make coverage`, `runs/coverage.md` |
 | Clusterer latency | 47 core cycles from the verdict (48 after the last cell, budget 60) | `runs/clusterer-ooc.md` |
-| Planted faults | 5 of 5 caught, one in the LPF and one in its generator's clock table; all 44 plants of the system testbench caught by their checks (`make tb-system-planted` on a clean clone of commit cae58e8, run in four parts side by side) | `make mutants`, `tests/mutations.tsv`, `make tb-system-planted` |
+| Planted faults | 5 of 5 caught, one in the LPF and one in its generator's clock table; all 47 plants of the system testbench caught by their checks (`make tb-system-planted` on a clean clone of commit f666c34, run in parts side by side) | `make mutants`, `tests/mutations.tsv`, `make tb-system-planted` |
 | CI | `make test` on a clean clone with an empty HOME: 31 passed, 0 failed, 15 min 41 s with four checks at a time (commit f666c34) | `.ci/run` |
 
 ### Open

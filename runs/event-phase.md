@@ -222,9 +222,10 @@ On the review bench, the six sets on the committed RTL give the following
 | I1 window and I2 stop scan | 79 | 2, the bench's bx reset at the instant of an event edge | 29 |
 
 Of the false relocks, 201 restarts that failed before now pass and none
-that passed fails. `make tb-system`, `tb-system-calibration`,
-`tb-system-phase` (four runs) and `tb-system-long` passed on the RTL of
-commit d9682b7, with the testbench as it then stood in the working tree.
+that passed fails. On the committed RTL, `make tb-system`,
+`tb-system-calibration` and `tb-system-phase` (eight runs) passed in CI at
+commit f666c34, and `make tb-system-long` on a clean clone of the same
+commit (26 min 20 s), each with L and the register at 117 in every run.
 
 Not covered: a stop of bx_clk itself; metastability at the new crossings;
 the unit inside the image with real ECP5 clocks, because the image does
